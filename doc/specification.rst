@@ -1,0 +1,343 @@
+.. ===========================================================================
+.. specification.rst
+.. Function, arithmetic, timing rules and plan of the block
+.. ===========================================================================
+
+=================================
+Glaucodot-RAKE Specification
+=================================
+
+Glaucodot-RAKE is the despreader and rake combiner of a four-carrier
+cdma2000 1x forward-link test receiver in IHP SG13G2 at 157.2864 MHz. One
+carrier partition, ``rake_carrier``, is hardened once and placed four
+times (``u_carrier0`` to ``u_carrier3``) under the top level, ``rake_top``.
+The received signal is QPSK spread by the short PN pair, covered by Walsh
+codes or quasi-orthogonal functions (QOF), and scrambled at the symbol rate
+by the user's long code. The ports, packets and registers are given in the
+interface specification, which this document uses by name.
+
+1. Time base
+============
+
+The chip rate is 1.2288 Mcps and clk_core runs at 128 cycles per chip. The
+samples arrive at eight per chip and antenna. A window is 128 chips of a
+finger's own PN timing (16,384 cycles).
+
+1.1 Carrier time
+----------------
+
+Each partition counts the chips of its carrier. The chip count t (15 bits,
+wrapping) increments at every sample of phase 0, and the first phase-0
+sample after a reset or a sample flush has t = 0. Samples that arrive
+before it are ignored. A sample of phase q that follows the phase-0 sample
+of chip t has the eighth-chip time 8t + q.
+
+The partition also keeps a grid counter g of 7 bits. It is set to 0 in the
+cycle in which the first phase-0 sample after a reset or flush is taken
+from the port register, and then counts every cycle. A sample of phase q
+is due at g = 16q, and arrives within a few cycles of that because of the
+asynchronous crossing.
+
+1.2 Finger timing
+-----------------
+
+A finger is programmed with a PN position D (15 bits) and a sample phase
+phi (3 bits), together the delay DELTA = 8D + phi in eighths of a chip.
+The finger's chip k is the chip whose on-time sample is the sample of
+phase phi at carrier chip t = k + D, so that k = t - D modulo 32,768. The
+late sample of chip k is the next sample of phase (phi + 4) mod 8, half a
+chip later, and the early sample of chip k is the late sample of chip
+k - 1, held in a register. The finger's window index is k / 128 (8 bits)
+and its chip within the window is n = k mod 128.
+
+2. Finger front end
+===================
+
+2.1 Short PN
+------------
+
+The I and Q short PN sequences have period 32,768. Each is the maximal
+sequence of its generator polynomial from the NIST report on the cdma2000
+reverse link (section 3.2), with a zero inserted after its run of 14
+zeros. The sequences follow the recurrences
+
+* i(n) = i(n-2) xor i(n-6) xor i(n-7) xor i(n-8) xor i(n-10) xor i(n-15)
+* q(n) = q(n-3) xor q(n-4) xor q(n-5) xor q(n-9) xor q(n-10) xor q(n-11)
+  xor q(n-12) xor q(n-15)
+
+over the maximal sequence m, started from m(0) to m(13) = 0 and m(14) = 1.
+The block's sequence s has s(k) = 0 for k = 0 to 14 and s(k) = m(k - 1)
+for k = 15 to 32,767. A bit b gives the value 1 - 2b.
+
+After an enable or a change of D the finger brings its generators to the
+new chip index by stepping them forward or backward from a carrier
+reference generator, eight steps a cycle. This takes at most 2,100 cycles.
+
+2.2 Despreading
+---------------
+
+A sample x = xI + j xQ of the finger's antenna is despread with the PN
+values cI and cQ of its chip:
+
+* dI = xI cI + xQ cQ
+* dQ = xQ cI - xI cQ
+
+Each result has 12 bits. The on-time result d is written to the chip queue
+rounded to 8 bits as sign(d) floor((|d| + 4) / 8), limited to -127 to 127
+(design review R12).
+
+2.3 Pilot correlators and estimates
+-----------------------------------
+
+Over each window the finger sums its despread on-time results (PO), its
+on-time results times the auxiliary Walsh value (PA), its early results
+(PE) and its late results (PL), each as a complex sum of 19-bit parts. The
+Walsh value of code a at chip n is -1 where the parity of (a AND n) is 1,
+and +1 elsewhere. After chip 127 of window w:
+
+* HC = HC + ((PO - HC) >>> KE) and HA = HA + ((PA - HA) >>> KE), per part,
+  where >>> is an arithmetic shift (a floor);
+* the estimate of window w is H >>> ES, limited to -127 to 127 per part,
+  where H is HC or HA as the pilot select bit chooses. It is latched into
+  the finger's estimate register of parity w mod 2, and weights every
+  symbol of window w (design review R11).
+
+The filters start at zero after an enable or a timing write.
+
+2.4 Delay-locked loop
+---------------------
+
+The loop follows the NIST report (section 5.1), with the division replaced
+by a compare. After chip 127 of window w the magnitudes |PE|, |PO| and |PL|
+(|I| + |Q|, 20 bits) are filtered as Y = Y + ((M - Y) >>> KD). With the
+loop enabled, DIFF = YL - YE, and where 16 |DIFF| > THR x YO the delay
+DELTA moves one eighth of a chip: later (+1) where DIFF is positive and
+earlier (-1) where it is negative. The move applies from chip 0 of window
+w + 1, so the finger moves at most once per window. The early sample of
+the first chip after a move is the held late sample, one eighth of a chip
+away from its nominal place. Lock is YO > YE and YO > YL.
+
+2.5 Enable and timing changes
+-----------------------------
+
+A write to F_CTRL or F_TIMING takes effect at the finger's next window
+boundary, or at once for a finger that is not receiving. The finger then
+computes its first window F from its new chip index k0 at that moment:
+F is the first window index w after k0 / 128 whose chip 0 comes at least
+17 chips after the change, and, where w has the parity of a window that
+the finger is still processing, at least 132 chips after it (review case
+"moving a finger to an earlier path"). F is shown in F_STATE at once.
+Chips before window F are not written. A disable stops receiving at the
+boundary, and the window already received is still processed.
+
+A sample flush (smp_flush) stops every receiving finger at once, sets its
+samples-lost flag and abandons the window being received. A window already
+received is still processed. The finger stays stopped until the host writes
+F_CTRL or F_TIMING.
+
+3. Chip queue and passes
+========================
+
+3.1 Queue
+---------
+
+A chip queue word holds four consecutive chips of one finger, chip 4j + m
+in bits 16m + 15 to 16m with I in the low byte. Finger f uses SRAM f mod 3
+in slot f / 3, and an SRAM holds four slots by two windows by 32 words,
+at address {slot, window parity, word}. Each SRAM reads in a four-cycle
+frame in which slot s owns the cycles with g mod 4 = s. With three fingers
+or fewer on an SRAM the fourth cycle takes the writes. With four, the last
+word of each window is kept in registers by parity and never written, and
+its read cycle takes that finger's writes.
+
+3.2 Pass grid
+-------------
+
+A window is processed in 128 passes of 128 cycles. A finger in slot s
+starts its passes at g = s, and in pass i (0 to 127) its lanes take chip n
+in the pass's cycle n. Pass i works Walsh slot p = the 7-bit reversal of
+i.
+
+The nominal write of the window's last chip is taken from the finger's
+delay, not from the observed arrival: it lies at g = 16 ((phi + 4) mod 8).
+Its offset O from the pass boundary that starts the window is kept by the
+finger. On an enable or timing change O is that value where it is at most
+64, else that value less 128. A loop move changes O by 16 for each eighth
+of a chip. Where O would exceed 80, the boundary moves one pass later (O
+falls by 128) and the lanes idle one pass. Where O would fall below -80,
+it moves one pass earlier (O rises by 128) and pass 0 of the next window
+is skipped: its four slots get nothing from that finger, and F_COUNTS
+counts it. The hysteresis keeps a loop that hunts around the half-grid
+point from losing a pass at every step (review case "tracking loop that
+hunts"). Every read then comes at least 40 cycles after its word was
+written and before it is written again.
+
+3.3 Lanes
+---------
+
+Lane l of a finger serves mask set l. In pass p it reads slot (l, p) of
+the slot table. A slot that is off gives nothing. Otherwise, with length
+L, code k = p mod L and segment j = p / L, the lane sums over chips n = jL
+to jL + L - 1 the chip times the Walsh value of k at n times the conjugate
+of mask set l's value at chip n (mask set 0 is +1 everywhere). The sum has
+15-bit parts, and the accumulator's clock is gated off outside the
+segment. At the end of the segment the sum moves to the lane's dump
+register with its window and p.
+
+4. Combiner
+===========
+
+4.1 Weighting and deskew
+------------------------
+
+The combiner takes one dump a cycle from the fingers' dump registers,
+round robin. A dump s of finger f in window w is weighted by the
+conjugate of f's estimate e of parity w mod 2:
+
+* RE = sI eI + sQ eQ and IM = sQ eI - sI eQ
+* the weighted parts are floor((RE + 64) / 128) and floor((IM + 64) / 128)
+
+Each weighted dump is added, with saturation to 16 bits, into the deskew
+entry of its slot. Deskew SRAM l holds mask set l at address {w mod 2, p},
+I in bits 31:16 and Q in bits 15:0. The update reads at edge 0, registers
+the read data at edge 1, registers the sum at edge 2 and writes on port B
+at edge 3. An update that meets one in flight to the same entry takes the
+newer sum, at every distance up to the write.
+
+4.2 Windows
+-----------
+
+A window opens when a finger starts its first pass of it, and only an open
+window can close. Each finger reports the oldest window for which it may
+still produce dumps. Window w closes when every finger that is receiving
+or processing reports a later window, and its dumps have all been taken.
+It is forced closed when some finger has started pass 96 of window w + 1,
+which leaves 32 passes (4,096 cycles) to read it out before w + 2 needs
+its entries (review case "forced close mixes window w with w + 2"). If a
+finger starts window w + 2 while w is still open or being read out, w + 2
+is discarded whole: none of its dumps are added and the carrier's overrun
+count rises by one. A dump for a window that is closed, discarded or not
+open is dropped and counted against its finger. With no finger active the
+combiner waits, so nothing is sent (design review R1).
+
+4.3 Readout
+-----------
+
+A closed window is read in slot order, mask set by mask set and p from 0
+to 127. Each slot that is on is sent to the top with its window index,
+slot, length code and flag, and its entry is cleared. Slots that are off
+are passed over at one a cycle. The readout of one carrier takes at least
+512 cycles and, with all four carriers sharing the symbol output, up to
+2,048 cycles.
+
+The delay spread S (in chips) is the largest difference of delay between
+the fingers of a carrier. A window closes 128 S cycles after the earliest
+finger starts the next one, and must be read out within the forced-close
+allowance, so sym_ready may be low for at most (96 - S) x 128 + 2,048
+cycles of every window with all slots on. At S = 96 that is 2,048 cycles,
+and at S = 0 it is 14,336.
+
+4.4 Initialization
+------------------
+
+After rst_core_n the combiner clears every entry of both windows in 256
+cycles before it takes the first update. cfg_ready is low until then.
+
+5. Tables
+=========
+
+The slot table (128 rows of four 4-bit entries) and the mask table (32
+rows of three times four 2-bit values) are latch arrays written through
+row clock gates. They may be written only while the carrier is idle: every
+finger stopped, no pass running and no window open or being read out
+(review case "slot table rewritten while the last window is still
+processed"). A write at any other time is refused and sets C_STATUS bit 1.
+The slot table has one read port, shared by the lanes of every finger
+(one read a pass each), the readout and register reads. The mask table has
+one read port for each chip-queue SRAM, read in the frame slot of the chip
+word.
+
+6. Top level
+============
+
+6.1 Sample ingress
+------------------
+
+The sample bus is registered on clk_smp and crosses to clk_core in an
+asynchronous FIFO of eight words with Gray-coded pointers. Each word goes
+to the partition of its carrier.
+
+6.2 Host link and bridge
+------------------------
+
+Packets are collected on clk_host and cross to clk_core as one 48-bit
+entry through an asynchronous FIFO of four entries. Responses cross back
+through a FIFO of four 32-bit words. The bridge on clk_core carries out
+one packet at a time and waits for the response of a read before it takes
+the next packet.
+
+6.3 Long-code descrambler
+-------------------------
+
+Each carrier has a 42-bit long-code generator with the characteristic
+polynomial of the NIST report (section 3.2), stepped in Galois form:
+the state shifts up by one bit and, where bit 41 was 1, is XORed with the
+polynomial's lower terms (bits 35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17,
+16, 10, 7, 6, 5, 3, 2, 1 and 0). The masked bit of a chip is the parity of
+the state AND the mask, taken before the step.
+
+The generator runs in the PN timing of a reference delay, LC_CTRL's
+reference delay R: its chip index is r = t - R. Once LC_CTRL is armed, the
+generator loads LC_STATE at the chip where r = 128 times the load window,
+and from then on steps once every chip of the carrier, whether or not a
+finger is active (review case "long-code descrambler falls out of step").
+At every chip with r mod 128 = 0 it saves its state, tagged with the
+window r / 128, in one of four registers chosen by the window's two low
+bits. Before the first symbol of a window W is descrambled, the 128 masked
+bits of W are stepped out from the saved state into a register, which
+holds back the carrier's symbols for 128 cycles. A flagged symbol of slot
+p and length L is negated (with saturation) where the bit at chip
+p AND NOT (L - 1) is 1. Where no saved state of W exists, the window's
+symbols are sent unchanged and LC_STATUS counts the window.
+
+6.4 Symbol arbiter
+------------------
+
+The arbiter takes the four carriers' descrambled symbols round robin into
+the sym output register, one a cycle.
+
+7. Resets
+=========
+
+Each reset is asserted asynchronously and released through a synchronizer
+in its own domain. A reset of one domain alone leaves the others running
+and flushes both sides of every crossing that it touches.
+
+============  ================================================================
+Reset alone   Outcome in mid-traffic
+============  ================================================================
+rst_core_n    Partitions, bridge, descramblers and arbiter are reset; every
+              finger, table and register returns to its reset value. The
+              sample FIFO and both host FIFOs are emptied. host_in_ready
+              falls at a clk_host edge and rises after the initialization
+              sweep. A packet that was collected but not carried out is
+              dropped.
+rst_smp_n     The sample FIFO is emptied and every partition gets smp_flush:
+              each receiving finger stops with its samples-lost flag set,
+              windows already received are still processed and read out,
+              and the grid and chip count align again at the next phase-0
+              sample. TOP_STATUS marks the carriers.
+rst_host_n    The packet being collected and both host FIFOs are dropped.
+              A read in progress in the bridge completes without a
+              response. host_in_ready rises once the reset has been released
+              and synchronized.
+============  ================================================================
+
+8. Throughput
+=============
+
+A lane retires one chip-code product per cycle, so a finger retires four
+products a cycle and a carrier 4 FINGERS. The testbench's sustained
+workload measures the sum over delivered symbols of L times the fingers
+enabled on the carrier, per clk_core cycle over whole windows, and the
+specification requires at least 3.98 products per finger and cycle.
