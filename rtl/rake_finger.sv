@@ -1,0 +1,651 @@
+// ============================================================================
+// rake_finger.sv
+// Finger timing, chip words and pass schedule
+// ============================================================================
+
+module rake_finger #(
+  parameter int SLOT = 0
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  // Carrier time
+  input  logic        time_valid,
+  input  logic [14:0] chip_count,
+  input  logic [6:0]  grid,
+  input  logic        sample_valid,
+  input  logic [39:0] sample_data,
+  input  logic [2:0]  sample_phase,
+  input  logic [14:0] reference_i,
+  input  logic [14:0] reference_q,
+  input  logic        smp_flush,
+
+  // Registers
+  input  logic [10:0] ctrl,
+  input  logic [17:0] timing,
+  input  logic [15:0] loop,
+  input  logic        ctrl_write,
+  input  logic        timing_write,
+
+  // Chip queue
+  output logic        wr_valid,
+  output logic        wr_parity,
+  output logic [4:0]  wr_word,
+  output logic [63:0] wr_data,
+  input  logic        wr_ack,
+
+  // Pass schedule
+  output logic        pass_start,
+  output logic [7:0]  pass_window,
+  output logic [6:0]  pass_index,
+  output logic        next_valid,
+  output logic [7:0]  next_window,
+  output logic [6:0]  next_index,
+
+  // Estimates
+  output logic [7:0]  est0_i,
+  output logic [7:0]  est0_q,
+  output logic [7:0]  est1_i,
+  output logic [7:0]  est1_q,
+
+  // Combiner reports
+  output logic        busy,
+  output logic [7:0]  oldest_window,
+  output logic        proc_valid,
+  output logic [7:0]  proc_window,
+  output logic [6:0]  proc_index,
+  output logic        start_pulse,
+  output logic [7:0]  start_window,
+  output logic        skip_pulse,
+
+  // Status
+  output logic        receiving,
+  output logic        lock,
+  output logic        samples_lost,
+  output logic        first_valid,
+  output logic [7:0]  first_window,
+  output logic        processing,
+  output logic [17:0] position,
+  output logic [19:0] energy,
+  output logic [7:0]  est_latest_i,
+  output logic [7:0]  est_latest_q,
+  output logic [7:0]  est_latest_window,
+  output logic [15:0] skipped_count
+);
+
+  // ==========================================================================
+  // Applied settings
+  // ==========================================================================
+
+  logic        run_enable;
+  logic        antenna;
+  logic        pilot_select;
+  logic [6:0]  auxiliary_code;
+  logic        loop_enable;
+  logic [14:0] delay;
+  logic [3:0]  offset;
+
+  // offset is O / 16 as a 4-bit signed value. Its low three bits are the late
+  // sample phase, and the on-time phase is that plus 4.
+  logic [2:0]  phase_late;
+  logic [2:0]  phase_ontime;
+
+  assign phase_late   = offset[2:0];
+  assign phase_ontime = {!offset[2], offset[1:0]};
+  assign position     = {phase_ontime, delay};
+
+  // ==========================================================================
+  // Generator
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE    = 3'd0,
+    SEQ_ONTIME1 = 3'd1,
+    SEQ_ONTIME2 = 3'd2,
+    SEQ_LATE1   = 3'd3,
+    SEQ_LATE2   = 3'd4
+  } sequence_t;
+
+  sequence_t   sequence_state;
+  logic        apply_now;
+  logic [1:0]  apply_phase;
+  logic [14:0] chip_index;
+  logic [14:0] remaining;
+  logic        aligned;
+  logic        code_i;
+  logic        code_q;
+  logic        next_code_i;
+  logic        next_code_q;
+  logic [2:0]  new_phase_late;
+  logic        passed_late;
+  logic [14:0] start_offset;
+  logic [6:0]  chip_in_window;
+  logic [7:0]  window_now;
+  logic [7:0]  window_before;
+
+  assign chip_in_window = chip_index[6:0];
+  assign window_now     = chip_index[14:7];
+  assign window_before  = window_now - 8'd1;
+
+  // The first chip is the one whose late sample comes next
+  assign new_phase_late = timing[17:15] ^ 3'd4;
+  assign passed_late    = (sample_phase >= new_phase_late);
+  assign start_offset   = {14'd0, passed_late} - {14'd0, timing[17]} - timing[14:0];
+
+  rake_pn_gen #(
+    .STEPPING    (1'b1)
+  ) u_generator (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .run         (run_enable),
+    .load        (apply_now && ctrl[0]),
+    .load_index  (chip_count),
+    .load_state_i(reference_i),
+    .load_state_q(reference_q),
+    .load_offset (start_offset),
+    .advance     (sequence_state == SEQ_LATE2),
+    .index       (chip_index),
+    .state_i     (),
+    .state_q     (),
+    .remaining   (remaining),
+    .aligned     (aligned),
+    .chip_i      (code_i),
+    .chip_q      (code_q),
+    .next_chip_i (next_code_i),
+    .next_chip_q (next_code_q)
+  );
+
+  // ==========================================================================
+  // Sample sequence
+  // ==========================================================================
+
+  logic arrival_ontime;
+  logic arrival_late;
+
+  assign arrival_ontime = sample_valid && run_enable && !apply_now && (sample_phase == phase_ontime);
+  assign arrival_late   = sample_valid && run_enable && !apply_now && (sample_phase == phase_late);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sequence_state <= SEQ_IDLE;
+    end else if (arrival_ontime) begin
+      sequence_state <= SEQ_ONTIME1;
+    end else if (arrival_late) begin
+      sequence_state <= SEQ_LATE1;
+    end else begin
+      case (sequence_state)
+        SEQ_ONTIME1: sequence_state <= SEQ_ONTIME2;
+        SEQ_LATE1:   sequence_state <= SEQ_LATE2;
+        default:     sequence_state <= SEQ_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Despreading and pilot correlators
+  // ==========================================================================
+
+  logic               despread;
+  logic               accumulate;
+  logic [1:0]         target;
+  logic               restart;
+  logic               walsh_negate;
+  logic [15:0]        rounded_chip;
+  logic signed [18:0] ontime_i;
+  logic signed [18:0] ontime_q;
+  logic signed [18:0] auxiliary_i;
+  logic signed [18:0] auxiliary_q;
+  logic signed [18:0] early_i;
+  logic signed [18:0] early_q;
+  logic signed [18:0] late_i;
+  logic signed [18:0] late_q;
+
+  // The early result of chip k + 1 is the late sample of chip k despread with
+  // the next chip's code, so no early sample is held.
+  assign despread     = arrival_ontime || arrival_late || (sequence_state == SEQ_LATE1);
+  assign accumulate   = (sequence_state != SEQ_IDLE);
+  assign walsh_negate = (sequence_state == SEQ_ONTIME2) && (^(auxiliary_code & chip_in_window));
+
+  always_comb begin
+    case (sequence_state)
+      SEQ_ONTIME2: target = 2'd1;
+      SEQ_LATE2:   target = 2'd2;
+      SEQ_LATE1:   target = 2'd3;
+      default:     target = 2'd0;
+    endcase
+  end
+
+  assign restart = (sequence_state == SEQ_LATE2) ? (chip_in_window == 7'd127) : (chip_in_window == 7'd0);
+
+  rake_finger_pilot u_pilot (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .sample     (antenna ? sample_data[39:20] : sample_data[19:0]),
+    .despread   (despread),
+    .code_i     ((sequence_state == SEQ_LATE1) ? next_code_i : code_i),
+    .code_q     ((sequence_state == SEQ_LATE1) ? next_code_q : code_q),
+    .accumulate (accumulate),
+    .target     (target),
+    .restart    (restart),
+    .negate     (walsh_negate),
+    .ontime_i   (ontime_i),
+    .ontime_q   (ontime_q),
+    .auxiliary_i(auxiliary_i),
+    .auxiliary_q(auxiliary_q),
+    .early_i    (early_i),
+    .early_q    (early_q),
+    .late_i     (late_i),
+    .late_q     (late_q),
+    .chip       (rounded_chip)
+  );
+
+  // ==========================================================================
+  // Estimates and loop
+  // ==========================================================================
+
+  logic loop_busy;
+  logic move_request;
+  logic move_later;
+  logic [7:0] est_window;
+
+  rake_finger_loop u_loop (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clear       (apply_now),
+    .start_early (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd126)),
+    .start_late  (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127)),
+    .window      (window_before),
+    .pilot_select(pilot_select),
+    .loop_enable (loop_enable),
+    .loop        (loop),
+    .ontime_i    (ontime_i),
+    .ontime_q    (ontime_q),
+    .auxiliary_i (auxiliary_i),
+    .auxiliary_q (auxiliary_q),
+    .early_i     (early_i),
+    .early_q     (early_q),
+    .late_i      (late_i),
+    .late_q      (late_q),
+    .busy        (loop_busy),
+    .move_request(move_request),
+    .move_later  (move_later),
+    .lock        (lock),
+    .energy      (energy),
+    .est0_i      (est0_i),
+    .est0_q      (est0_q),
+    .est1_i      (est1_i),
+    .est1_q      (est1_q),
+    .est_window  (est_window)
+  );
+
+  assign est_latest_window = est_window;
+  assign est_latest_i      = est_window[0] ? est1_i : est0_i;
+  assign est_latest_q      = est_window[0] ? est1_q : est0_q;
+
+  // ==========================================================================
+  // Change control
+  // ==========================================================================
+
+  logic       pending;
+  logic       started;
+  logic       synced;
+  logic       old_mode;
+  logic       new_begun;
+  logic [7:0] last_window;
+  logic [1:0] first_extra;
+  logic       start_receiving;
+
+  // A change waits for the window boundary while receiving, and for the
+  // loop to close the window just received
+  assign apply_now = pending && time_valid && !smp_flush && (apply_phase == 2'd0)
+                     && (sequence_state == SEQ_IDLE) && !loop_busy
+                     && (!receiving || (chip_in_window == 7'd0));
+
+  assign start_receiving = arrival_ontime && first_valid && !receiving && !started && aligned
+                           && (apply_phase == 2'd0) && (chip_index == {first_window, 7'd0});
+
+  // First window: chip 0 at least 18 chips ahead, or 132 where its parity
+  // is that of a window still being processed
+  logic [14:0] first_chip;
+  logic [1:0]  first_step;
+
+  assign first_chip = chip_index + remaining;
+
+  always_comb begin
+    if (first_chip[6:0] <= 7'd110) begin
+      first_step = (old_mode && (!first_chip[7] == last_window[0])) ? 2'd2 : 2'd1;
+    end else begin
+      first_step = (old_mode && (first_chip[7] == last_window[0]) && (first_chip[6:0] > 7'd124)) ? 2'd3 : 2'd2;
+    end
+  end
+
+  // ==========================================================================
+  // Loop moves
+  // ==========================================================================
+
+  logic       move_pending;
+  logic       move_direction_later;
+  logic       move_tag;
+  logic       adjust_pending;
+  logic       adjust_idle;
+  logic       adjust_tag;
+  logic       move_now;
+  logic [3:0] offset_later;
+  logic [3:0] offset_earlier;
+
+  // Applied halfway between the late sample of chip 127 and the earliest
+  // on-time sample of chip 0 (one eighth of a chip earlier than nominal)
+  assign move_now       = move_pending && !pending && (grid == {phase_late + 3'd2, 4'd0});
+  assign offset_later   = offset + 4'd1;
+  assign offset_earlier = offset - 4'd1;
+
+  // ==========================================================================
+  // Pass schedule
+  // ==========================================================================
+
+  logic        running;
+  logic        skipped;
+  logic        previous_running;
+  logic [6:0]  pass_cycle;
+  logic        boundary;
+  logic        adjust_here;
+  logic        idle_here;
+  logic        skip_here;
+  logic [14:0] next_pass;
+  logic        old_valid;
+  logic        new_valid;
+  logic [7:0]  upper_window;
+  logic        next_past_last;
+  logic        resync;
+  logic [14:0] resync_pass;
+
+  // Window order within half the index range
+  function automatic logic is_before(input logic [7:0] first, input logic [7:0] second);
+    is_before = ((first - second) & 8'h80) != 8'd0;
+  endfunction
+
+  assign pass_cycle  = grid - 7'(SLOT);
+  assign boundary    = (pass_cycle == 7'd127);
+  assign adjust_here = adjust_pending && (pass_index == 7'd127) && (adjust_tag == pass_window[0]);
+  assign idle_here   = adjust_here && adjust_idle;
+  assign skip_here   = adjust_here && !adjust_idle;
+
+  always_comb begin
+    next_pass = {pass_window, pass_index} + (skip_here ? 15'd2 : 15'd1);
+    if (idle_here) begin
+      next_pass = {pass_window, pass_index};
+    end
+  end
+
+  assign next_window    = next_pass[14:7];
+  assign next_index     = next_pass[6:0];
+  assign upper_window   = receiving ? window_now : last_window;
+  assign old_valid      = (next_window == last_window) || (running && (next_window == pass_window));
+  assign new_valid      = synced && started && !is_before(next_window, first_window)
+                          && !is_before(upper_window, next_window);
+  assign next_past_last = is_before(last_window, next_window);
+  assign next_valid     = !idle_here && (old_mode ? old_valid : new_valid);
+
+  // The pass number of this period from the chip index, at a grid point
+  // where no late sample is being taken: pass = k - 127 - [phi >= 4] - [O < 0]
+  assign resync      = (grid == 7'd56) && !old_mode && !synced && run_enable && first_valid
+                       && aligned && (apply_phase == 2'd0);
+  assign resync_pass = chip_index - 15'd127 - {14'd0, !offset[2]} - {14'd0, offset[3]};
+
+  assign pass_start   = running && (pass_cycle == 7'd0);
+  assign start_pulse  = pass_start && ((pass_index == 7'd0) || skipped);
+  assign start_window = pass_window;
+  assign skip_pulse   = pass_start && skipped;
+  assign proc_valid   = running;
+  assign proc_window  = pass_window;
+  assign proc_index   = pass_index;
+  assign processing   = running;
+
+  // ==========================================================================
+  // Control registers
+  // ==========================================================================
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_enable           <= 1'b0;
+      antenna              <= 1'b0;
+      pilot_select         <= 1'b0;
+      auxiliary_code       <= 7'd0;
+      loop_enable          <= 1'b0;
+      delay                <= 15'd0;
+      offset               <= 4'd4;
+      pending              <= 1'b0;
+      apply_phase          <= 2'd0;
+      first_extra          <= 2'd0;
+      first_valid          <= 1'b0;
+      first_window         <= 8'd0;
+      receiving            <= 1'b0;
+      started              <= 1'b0;
+      synced               <= 1'b0;
+      old_mode             <= 1'b0;
+      new_begun            <= 1'b0;
+      last_window          <= 8'd0;
+      samples_lost         <= 1'b0;
+      move_pending         <= 1'b0;
+      move_direction_later <= 1'b0;
+      move_tag             <= 1'b0;
+      adjust_pending       <= 1'b0;
+      adjust_idle          <= 1'b0;
+      adjust_tag           <= 1'b0;
+      pass_window          <= 8'd0;
+      pass_index           <= 7'd0;
+      running              <= 1'b0;
+      skipped              <= 1'b0;
+      previous_running     <= 1'b0;
+    end else begin
+
+      // Host writes
+      if (ctrl_write || timing_write) begin
+        samples_lost <= 1'b0;
+      end
+
+      // Apply a change
+      if (apply_now) begin
+        run_enable     <= ctrl[0];
+        antenna        <= ctrl[1];
+        pilot_select   <= ctrl[2];
+        auxiliary_code <= ctrl[9:3];
+        loop_enable    <= ctrl[10];
+        delay          <= timing[14:0];
+        offset         <= {new_phase_late > 3'd4, new_phase_late};
+        if (receiving) begin
+          last_window <= window_before;
+        end
+        old_mode     <= old_mode || started;
+        started      <= 1'b0;
+        receiving    <= 1'b0;
+        synced       <= 1'b0;
+        new_begun    <= 1'b0;
+        first_valid  <= 1'b0;
+        move_pending <= 1'b0;
+        apply_phase  <= ctrl[0] ? 2'd1 : 2'd0;
+      end else if (apply_phase == 2'd1) begin
+        first_window <= first_chip[14:7];
+        first_extra  <= first_step;
+        apply_phase  <= 2'd2;
+      end else if (apply_phase == 2'd2) begin
+        first_window <= first_window + {6'd0, first_extra};
+        first_valid  <= 1'b1;
+        apply_phase  <= 2'd0;
+      end
+
+      if (start_receiving) begin
+        receiving <= 1'b1;
+        started   <= 1'b1;
+      end
+
+      // Loop moves
+      if (move_request) begin
+        move_pending         <= 1'b1;
+        move_direction_later <= move_later;
+        move_tag             <= !chip_index[7];
+      end
+      if (move_now) begin
+        move_pending <= 1'b0;
+        if (move_direction_later) begin
+          if (phase_late == 3'd3) begin
+            delay <= delay + 15'd1;
+          end
+          if (offset_later == 4'd6) begin
+            offset         <= 4'b1110;
+            adjust_pending <= 1'b1;
+            adjust_idle    <= 1'b1;
+            adjust_tag     <= move_tag;
+          end else begin
+            offset <= offset_later;
+          end
+        end else begin
+          if (phase_late == 3'd4) begin
+            delay <= delay - 15'd1;
+          end
+          if (offset_earlier == 4'b1010) begin
+            offset         <= 4'd2;
+            adjust_pending <= 1'b1;
+            adjust_idle    <= 1'b0;
+            adjust_tag     <= move_tag;
+          end else begin
+            offset <= offset_earlier;
+          end
+        end
+      end
+
+      // Pass boundary
+      if (boundary) begin
+        pass_window      <= next_window;
+        pass_index       <= next_index;
+        running          <= next_valid;
+        skipped          <= skip_here;
+        previous_running <= running;
+        if (adjust_here) begin
+          adjust_pending <= 1'b0;
+        end
+        if (old_mode && next_past_last) begin
+          old_mode <= 1'b0;
+        end
+        if (!old_mode && started && !receiving && next_past_last) begin
+          started <= 1'b0;
+        end
+        if (next_valid && !old_mode) begin
+          new_begun <= 1'b1;
+        end
+      end else if (resync) begin
+        pass_window    <= resync_pass[14:7];
+        pass_index     <= resync_pass[6:0];
+        synced         <= 1'b1;
+        adjust_pending <= 1'b0;
+      end
+
+      // Sample flush stops the finger and abandons the window being received
+      if (smp_flush) begin
+        if (run_enable) begin
+          samples_lost <= 1'b1;
+        end
+        run_enable   <= 1'b0;
+        pending      <= 1'b0;
+        apply_phase  <= 2'd0;
+        move_pending <= 1'b0;
+        receiving    <= 1'b0;
+        if (receiving) begin
+          if (old_mode || (window_now == first_window)) begin
+            started <= 1'b0;
+          end else begin
+            last_window <= window_before;
+          end
+        end
+      end else if (apply_now) begin
+        pending <= 1'b0;
+      end
+
+      if (ctrl_write || timing_write) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chip words
+  // ==========================================================================
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wr_data   <= 64'd0;
+      wr_valid  <= 1'b0;
+      wr_word   <= 5'd0;
+      wr_parity <= 1'b0;
+    end else begin
+      if (sequence_state == SEQ_ONTIME1) begin
+        case (chip_in_window[1:0])
+          2'd0:    wr_data[15:0]  <= rounded_chip;
+          2'd1:    wr_data[31:16] <= rounded_chip;
+          2'd2:    wr_data[47:32] <= rounded_chip;
+          default: wr_data[63:48] <= rounded_chip;
+        endcase
+      end
+      if (wr_ack) begin
+        wr_valid <= 1'b0;
+      end
+      if (receiving && (sequence_state == SEQ_ONTIME2) && (chip_in_window[1:0] == 2'd3)) begin
+        wr_valid  <= 1'b1;
+        wr_word   <= chip_in_window[6:2];
+        wr_parity <= chip_index[7];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Skipped passes
+  // ==========================================================================
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      skipped_count <= 16'd0;
+    end else if (timing_write) begin
+      skipped_count <= 16'd0;
+    end else if (skip_pulse) begin
+      skipped_count <= skipped_count + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Combiner reports
+  // ==========================================================================
+
+  logic       tail;
+  logic       current_valid;
+  logic [7:0] current_window;
+  logic       old_pending_valid;
+  logic       first_pending_valid;
+  logic       new_pending_valid;
+  logic [7:0] older_a;
+  logic [7:0] older_b;
+  logic       older_a_valid;
+  logic       older_b_valid;
+
+  function automatic logic [7:0] older(input logic [7:0] first, input logic [7:0] second);
+    older = is_before(first, second) ? first : second;
+  endfunction
+
+  // The previous pass's dumps reach the lanes' registers within 8 cycles
+  assign tail                = previous_running && (pass_cycle < 7'd8);
+  assign current_valid       = tail || running;
+  assign current_window      = (tail && (pass_index <= 7'd1)) ? pass_window - 8'd1 : pass_window;
+  assign old_pending_valid   = old_mode && !running;
+  assign first_pending_valid = first_valid && (run_enable || started) && !new_begun;
+  assign new_pending_valid   = started && new_begun && !running && !old_mode;
+
+  assign older_a_valid = current_valid || old_pending_valid;
+  assign older_a       = (current_valid && old_pending_valid) ? older(current_window, last_window)
+                         : (current_valid ? current_window : last_window);
+  assign older_b_valid = first_pending_valid || new_pending_valid;
+  assign older_b       = first_pending_valid ? first_window : next_window;
+
+  assign busy          = older_a_valid || older_b_valid || run_enable;
+  assign oldest_window = (older_a_valid && older_b_valid) ? older(older_a, older_b)
+                         : (older_a_valid ? older_a : older_b);
+
+endmodule
