@@ -1,0 +1,336 @@
+// ============================================================================
+// rake_longcode.sv
+// Long-code generator and symbol descrambler of one carrier
+// ============================================================================
+
+module rake_longcode (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        sample_valid,
+  input  logic [2:0]  sample_phase,
+  input  logic        sample_flush,
+  input  logic        reg_write,
+  input  logic [3:0]  reg_offset,
+  input  logic [31:0] reg_data,
+  output logic [31:0] reg_read_data,
+  input  logic        part_valid,
+  input  logic [52:0] part_data,
+  output logic        part_ready,
+  output logic        symbol_valid,
+  output logic [37:0] symbol_data,
+  input  logic        symbol_take
+);
+
+  // Long-code polynomial below x^42, from the NIST report on the cdma2000
+  // reverse link (section 3.2)
+  localparam logic [41:0] POLYNOMIAL = 42'h00A8E6F04EF;
+
+  function automatic logic [41:0] step(input logic [41:0] state);
+    return {state[40:0], 1'b0} ^ (state[41] ? POLYNOMIAL : 42'd0);
+  endfunction
+
+  // Negation folds into the rounding adder: -x + 4 = ~x + 5
+  function automatic logic [12:0] round_part(input logic [15:0] value, input logic negate);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    sum = ({value[15], value} ^ {17{negate}}) + {14'd0, 2'b10, negate};
+    return (!sum[16] && sum[15]) ? 13'h0FFF : sum[15:3];
+  endfunction
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [41:0] mask;
+  logic [41:0] load_state;
+  logic [14:0] reference_delay;
+  logic [7:0]  load_window;
+  logic        armed;
+  logic        running;
+  logic [15:0] windows_sent;
+  logic [7:0]  windows_missing;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mask            <= '0;
+      load_state      <= '0;
+      reference_delay <= '0;
+      load_window     <= '0;
+    end else if (reg_write) begin
+      case (reg_offset)
+        4'h0: mask[31:0]        <= reg_data;
+        4'h1: mask[41:32]       <= reg_data[9:0];
+        4'h2: load_state[31:0]  <= reg_data;
+        4'h3: load_state[41:32] <= reg_data[9:0];
+        4'h4: begin
+          reference_delay <= reg_data[14:0];
+          load_window     <= reg_data[22:15];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    case (reg_offset)
+      4'h0:    reg_read_data = mask[31:0];
+      4'h1:    reg_read_data = {22'd0, mask[41:32]};
+      4'h2:    reg_read_data = load_state[31:0];
+      4'h3:    reg_read_data = {22'd0, load_state[41:32]};
+      4'h4:    reg_read_data = {armed, 8'd0, load_window, reference_delay};
+      4'h5:    reg_read_data = {windows_sent, windows_missing, 7'd0, running};
+      default: reg_read_data = '0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Carrier chip count
+  // ==========================================================================
+
+  logic        aligned;
+  logic [14:0] chip;
+  logic        chip_strobe;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      aligned     <= 1'b0;
+      chip        <= '0;
+      chip_strobe <= 1'b0;
+    end else if (sample_flush) begin
+      aligned     <= 1'b0;
+      chip_strobe <= 1'b0;
+    end else begin
+      chip_strobe <= sample_valid && sample_phase == 3'd0;
+      if (sample_valid && sample_phase == 3'd0) begin
+        aligned <= 1'b1;
+        chip    <= aligned ? chip + 15'd1 : 15'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Generator
+  // ==========================================================================
+
+  logic [14:0] reference_chip;
+  logic        load_now;
+  logic        advance_generator;
+  logic [41:0] generator;
+  logic [41:0] current_state;
+  logic        save_now;
+  logic [1:0]  save_slot;
+
+  assign reference_chip    = chip - reference_delay;
+  assign load_now          = chip_strobe && armed && reference_chip == {load_window, 7'd0};
+  assign advance_generator = load_now || (chip_strobe && running);
+  assign current_state     = load_now ? load_state : step(generator);
+  assign save_now          = advance_generator && reference_chip[6:0] == 7'd0;
+  assign save_slot         = reference_chip[8:7];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      generator <= '0;
+    end else if (advance_generator) begin
+      generator <= current_state;
+    end
+  end
+
+  // The chip count restarts at a flush, and the generator stops until armed
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      running <= 1'b0;
+    end else if (sample_flush) begin
+      running <= 1'b0;
+    end else if (load_now) begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (reg_write && reg_offset == 4'h4) begin
+      armed <= reg_data[31];
+    end else if (load_now) begin
+      armed <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Saved window states
+  // ==========================================================================
+
+  logic [3:0][41:0] saved_state;
+  logic [3:0][5:0]  saved_tag;
+  logic [3:0]       saved_valid;
+  logic [127:0]     bits;
+  logic [7:0]       bits_window;
+  logic             bits_valid;
+  logic             bits_present;
+  logic             filling;
+  logic [6:0]       fill_count;
+  logic [1:0]       bits_slot;
+  logic             fill_done;
+  logic             fill_lost;
+
+  assign bits_slot = bits_window[1:0];
+  assign fill_done = filling && fill_count == 7'd127;
+  assign fill_lost = filling && save_now && save_slot == bits_slot;
+
+  // A save into the slot being stepped out wins, and that window then goes
+  // out without its bits.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      saved_state <= '0;
+      saved_tag   <= '0;
+      saved_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (save_now && save_slot == 2'(slot)) begin
+          saved_state[slot] <= current_state;
+          saved_tag[slot]   <= reference_chip[14:9];
+          saved_valid[slot] <= 1'b1;
+        end else if (filling && bits_slot == 2'(slot)) begin
+          saved_state[slot] <= step(saved_state[slot]);
+          if (fill_done) begin
+            saved_valid[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Symbol intake
+  // ==========================================================================
+
+  logic        landed_valid;
+  logic [52:0] landed;
+  logic        held_valid;
+  logic [52:0] held;
+  logic        head_valid;
+  logic [52:0] head;
+  logic [7:0]  head_window;
+  logic        bits_ready;
+  logic        advance;
+  logic        arrival;
+  logic        held_valid_next;
+
+  assign arrival     = part_valid && part_ready;
+  assign head_valid  = landed_valid || held_valid;
+  assign head        = held_valid ? held : landed;
+  assign head_window = head[52:45];
+  assign bits_ready  = bits_valid && bits_window == head_window;
+  assign advance     = head_valid && bits_ready && (!symbol_valid || symbol_take);
+
+  always_comb begin
+    if (held_valid) begin
+      held_valid_next = !advance || landed_valid;
+    end else begin
+      held_valid_next = landed_valid && !advance;
+    end
+  end
+
+  // The ready to the partition is a register, so a word may land while the
+  // head is stalled. The held register takes it, and ready stays low while
+  // that register is full.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      landed_valid <= 1'b0;
+      landed       <= '0;
+      held_valid   <= 1'b0;
+      held         <= '0;
+      part_ready   <= 1'b0;
+    end else begin
+      if (!held_valid || advance) begin
+        landed_valid <= arrival;
+        held         <= landed;
+      end
+      if (arrival) begin
+        landed <= part_data;
+      end
+      held_valid <= held_valid_next;
+      part_ready <= !held_valid_next;
+    end
+  end
+
+  // ==========================================================================
+  // Window bits
+  // ==========================================================================
+
+  logic [1:0] head_slot;
+  logic       window_start;
+  logic       saved_hit;
+
+  assign head_slot    = head_window[1:0];
+  // A start waits out the chip strobe, the only cycle with saves, and its
+  // lookup then sees a slot's new contents.
+  assign window_start = head_valid && !filling && !bits_ready && !chip_strobe;
+  assign saved_hit    = saved_valid[head_slot] && saved_tag[head_slot] == head_window[7:2];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bits            <= '0;
+      bits_window     <= '0;
+      bits_valid      <= 1'b0;
+      bits_present    <= 1'b0;
+      filling         <= 1'b0;
+      fill_count      <= '0;
+      windows_sent    <= '0;
+      windows_missing <= '0;
+    end else if (window_start) begin
+      bits_window  <= head_window;
+      bits_valid   <= !saved_hit;
+      bits_present <= 1'b0;
+      filling      <= saved_hit;
+      fill_count   <= '0;
+      windows_sent <= windows_sent + 16'd1;
+      if (!saved_hit) begin
+        windows_missing <= windows_missing + 8'd1;
+      end
+    end else if (fill_lost) begin
+      bits_valid      <= 1'b1;
+      filling         <= 1'b0;
+      windows_missing <= windows_missing + 8'd1;
+    end else if (filling) begin
+      bits       <= {^(saved_state[bits_slot] & mask), bits[127:1]};
+      fill_count <= fill_count + 7'd1;
+      if (fill_done) begin
+        bits_valid   <= 1'b1;
+        bits_present <= 1'b1;
+        filling      <= 1'b0;
+      end
+    end else if (save_now && save_slot == bits_slot) begin
+      // The slot has moved on to a later window. Dropping the bits makes a
+      // late repeat of this window index fetch fresh ones.
+      bits_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Descrambling and rounding
+  // ==========================================================================
+
+  logic [6:0] low_chips;
+  logic [6:0] chip_index;
+  logic       negate;
+
+  assign low_chips  = 7'((8'd2 << head[35:33]) - 8'd1);
+  assign chip_index = head[42:36] & ~low_chips;
+  assign negate     = head[32] && bits_present && bits[chip_index];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      symbol_valid <= 1'b0;
+      symbol_data  <= '0;
+    end else if (advance) begin
+      symbol_valid <= 1'b1;
+      symbol_data  <= {head[44:36], head[47:45], round_part(head[31:16], negate), round_part(head[15:0], negate)};
+    end else if (symbol_take) begin
+      symbol_valid <= 1'b0;
+    end
+  end
+
+endmodule
