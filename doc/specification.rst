@@ -27,14 +27,18 @@ finger's own PN timing (16,384 cycles).
 ----------------
 
 Each partition counts the chips of its carrier. The chip count t (15 bits,
-wrapping) increments at every sample of phase 0, and the first phase-0
-sample after a reset or a sample flush has t = 0. Samples that arrive
-before it are ignored. A sample of phase q that follows the phase-0 sample
-of chip t has the eighth-chip time 8t + q.
+wrapping) increments at every sample of phase 0. The first phase-0 sample
+after a reset has t = 0, and so has, after a sample flush, the first
+phase-0 sample that arrives 16,640 cycles (130 chips) or more after the
+flush. Samples that arrive before it are ignored. The wait covers the
+passes that a finger still runs on a window received before the flush
+(at most 128 passes, one idle pass and an offset of 80 cycles), so that
+no running pass sees the grid restart. A sample of phase q that follows
+the phase-0 sample of chip t has the eighth-chip time 8t + q.
 
 The partition also keeps a grid counter g of 7 bits. It is set to 0 in the
-cycle in which the first phase-0 sample after a reset or flush is taken
-from the port register, and then counts every cycle. A sample of phase q
+cycle in which the phase-0 sample that starts the chip count is taken from
+the port register, and then counts every cycle. A sample of phase q
 is due at g = 16q, and arrives within a few cycles of that because of the
 asynchronous crossing.
 
@@ -124,7 +128,7 @@ A write to F_CTRL or F_TIMING takes effect at the finger's next window
 boundary, or at once for a finger that is not receiving. The finger then
 computes its first window F from its new chip index k0 at that moment:
 F is the first window index w after k0 / 128 whose chip 0 comes at least
-17 chips after the change, and, where w has the parity of a window that
+18 chips after the change, and, where w has the parity of a window that
 the finger is still processing, at least 132 chips after it (review case
 "moving a finger to an earlier path"). F is shown in F_STATE at once.
 Chips before window F are not written. A disable stops receiving at the
@@ -191,7 +195,11 @@ register with its window and p.
 ------------------------
 
 The combiner takes one dump a cycle from the fingers' dump registers,
-round robin. A dump s of finger f in window w is weighted by the
+round robin. A dump waits until its finger has latched the estimate of the
+dump's window, which can come up to about 100 cycles after pass 0 starts,
+because pass 0 may start 80 cycles before the window's last chip. A dump
+whose finger has moved past its window without that estimate (a window
+abandoned at a sample flush) is dropped and counted. A dump s of finger f in window w is weighted by the
 conjugate of f's estimate e of parity w mod 2:
 
 * RE = sI eI + sQ eQ and IM = sQ eI - sI eQ
@@ -325,8 +333,9 @@ rst_core_n    Partitions, bridge, descramblers and arbiter are reset; every
 rst_smp_n     The sample FIFO is emptied and every partition gets smp_flush:
               each receiving finger stops with its samples-lost flag set,
               windows already received are still processed and read out,
-              and the grid and chip count align again at the next phase-0
-              sample. TOP_STATUS marks the carriers.
+              and the grid and chip count align again at the first phase-0
+              sample 130 chips after the flush (section 1.1). TOP_STATUS
+              marks the carriers.
 rst_host_n    The packet being collected and both host FIFOs are dropped.
               A read in progress in the bridge completes without a
               response. host_in_ready rises once the reset has been released

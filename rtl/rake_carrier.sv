@@ -85,9 +85,14 @@ module rake_carrier #(
     logic [14:0] reference_i;
     logic [14:0] reference_q;
 
+    // The grid restarts only once no finger has passes left to run, because
+    // the lanes and queue of a window still processed follow the grid.
+    logic        grid_free;
+
     rake_carrier_time u_time (
         .clk_core     (clk_core),
         .rst_core_n   (rst_core_n),
+        .align_allowed(grid_free),
         .smp_valid    (smp_valid_q),
         .smp_data     (smp_data_q),
         .smp_flush    (smp_flush_q),
@@ -135,6 +140,8 @@ module rake_carrier #(
     logic [FINGERS-1:0][7:0]  est1_q;
 
     logic [FINGERS-1:0]       finger_busy;
+
+    assign grid_free = !(|finger_busy);
     logic [FINGERS-1:0][7:0]  oldest_window;
     logic [FINGERS-1:0]       proc_valid;
     logic [FINGERS-1:0][7:0]  proc_window;
@@ -154,6 +161,8 @@ module rake_carrier #(
     logic [FINGERS-1:0][7:0]  est_latest_i;
     logic [FINGERS-1:0][7:0]  est_latest_q;
     logic [FINGERS-1:0][7:0]  est_latest_window;
+    logic [FINGERS-1:0][1:0]  est_tag_valid;
+    logic [FINGERS-1:0][15:0] est_tag_window;
     logic [FINGERS-1:0][15:0] skipped_count;
 
     logic [FINGERS-1:0][63:0] chip_word;
@@ -236,6 +245,8 @@ module rake_carrier #(
             .est_latest_i      (est_latest_i[f]),
             .est_latest_q      (est_latest_q[f]),
             .est_latest_window (est_latest_window[f]),
+            .est_tag_valid     (est_tag_valid[f]),
+            .est_tag_window    (est_tag_window[f]),
             .skipped_count     (skipped_count[f])
         );
 
@@ -395,6 +406,8 @@ module rake_carrier #(
         .est0_q          (est0_q),
         .est1_i          (est1_i),
         .est1_q          (est1_q),
+        .est_tag_valid   (est_tag_valid),
+        .est_tag_window  (est_tag_window),
         .finger_busy     (finger_busy),
         .oldest_window   (oldest_window),
         .proc_valid      (proc_valid),

@@ -9,6 +9,7 @@ module rake_carrier_time (
   input  logic        smp_valid,
   input  logic [42:0] smp_data,
   input  logic        smp_flush,
+  input  logic        align_allowed,
   output logic        time_valid,
   output logic [14:0] chip_count,
   output logic [6:0]  grid,
@@ -20,12 +21,27 @@ module rake_carrier_time (
   output logic [14:0] reference_q
 );
 
-  logic take;
-  logic align;
-  logic chip_start;
+  logic        take;
+  logic        align;
+  logic        chip_start;
+  logic [14:0] settle;
+
+  // After a flush the grid waits 130 chips, the longest that a finger can
+  // still run passes of a window received before it, so that no running
+  // pass sees the grid jump.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      settle <= 15'd0;
+    end else if (smp_flush) begin
+      settle <= 15'd16640;
+    end else if (settle != 15'd0) begin
+      settle <= settle - 15'd1;
+    end
+  end
 
   // Samples before the first phase-0 sample after a reset or flush are ignored
-  assign take       = smp_valid && !smp_flush && (time_valid || (smp_data[42:40] == 3'd0));
+  assign take       = smp_valid && !smp_flush
+                      && (time_valid || (align_allowed && (settle == 15'd0) && (smp_data[42:40] == 3'd0)));
   assign align      = take && !time_valid;
   assign chip_start = take && time_valid && (smp_data[42:40] == 3'd0);
 

@@ -20,6 +20,8 @@ module rake_combiner #(
     input  logic [FINGERS-1:0][7:0]          est0_q,
     input  logic [FINGERS-1:0][7:0]          est1_i,
     input  logic [FINGERS-1:0][7:0]          est1_q,
+    input  logic [FINGERS-1:0][1:0]          est_tag_valid,
+    input  logic [FINGERS-1:0][15:0]         est_tag_window,
 
     input  logic [FINGERS-1:0]               finger_busy,
     input  logic [FINGERS-1:0][7:0]          oldest_window,
@@ -112,7 +114,25 @@ module rake_combiner #(
     logic [DUMPS-1:0]  eligible_above;
     logic [DUMPS-1:0]  grant;
 
-    assign eligible       = dump_valid & ~grant_q;
+    logic [DUMPS-1:0]  estimate_ready;
+    logic [DUMPS-1:0]  abandoned;
+    logic [DUMPS-1:0]  stale_q;
+
+    // A dump of pass 0 can come up to about 100 cycles before the estimate
+    // of its window is latched, so it waits for it. A dump whose finger has
+    // moved past its window without that estimate is taken and dropped.
+    always_comb begin
+        for (int k = 0; k < DUMPS; k++) begin
+            logic       parity;
+            logic [7:0] past;
+            parity            = dump_window[k][0];
+            past              = oldest_window[k/4] - dump_window[k];
+            estimate_ready[k] = est_tag_valid[k/4][parity] && (est_tag_window[k/4][8*parity +: 8] == dump_window[k]);
+            abandoned[k]      = !finger_busy[k/4] || (!past[7] && (past != 8'd0));
+        end
+    end
+
+    assign eligible       = dump_valid & ~grant_q & (estimate_ready | abandoned);
     assign eligible_above = eligible & round_mask_q;
 
     always_comb begin
@@ -126,9 +146,11 @@ module rake_combiner #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             grant_q      <= '0;
+            stale_q      <= '0;
             round_mask_q <= '0;
         end else begin
             grant_q <= grant;
+            stale_q <= grant & ~estimate_ready;
             if (|grant) begin
                 round_mask_q <= ~((grant << 1) - 1'b1);
             end
@@ -186,8 +208,9 @@ module rake_combiner #(
         end
     end
 
-    assign take_accept = (accept_base && (take_window == base_window))
-                      || (accept_next && (take_window == next_window));
+    assign take_accept = !(|stale_q)
+                      && ((accept_base && (take_window == base_window))
+                       || (accept_next && (take_window == next_window)));
 
     // ========================================================================
     // Readout fetch

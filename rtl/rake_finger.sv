@@ -70,6 +70,8 @@ module rake_finger #(
   output logic [7:0]  est_latest_i,
   output logic [7:0]  est_latest_q,
   output logic [7:0]  est_latest_window,
+  output logic [1:0]  est_tag_valid,
+  output logic [15:0] est_tag_window,
   output logic [15:0] skipped_count
 );
 
@@ -247,6 +249,7 @@ module rake_finger #(
   logic move_request;
   logic move_later;
   logic [7:0] est_window;
+  logic       est_latched;
 
   rake_finger_loop u_loop (
     .clk_core    (clk_core),
@@ -275,8 +278,10 @@ module rake_finger #(
     .est0_q      (est0_q),
     .est1_i      (est1_i),
     .est1_q      (est1_q),
-    .est_window  (est_window)
+    .est_window  (est_window),
+    .est_latched (est_latched)
   );
+
 
   assign est_latest_window = est_window;
   assign est_latest_i      = est_window[0] ? est1_i : est0_i;
@@ -647,5 +652,31 @@ module rake_finger #(
   assign busy          = older_a_valid || older_b_valid || run_enable;
   assign oldest_window = (older_a_valid && older_b_valid) ? older(older_a, older_b)
                          : (older_a_valid ? older_a : older_b);
+
+  // ==========================================================================
+  // Estimate tags
+  // ==========================================================================
+
+  // Window tags of the two estimate registers. A restart of the filters
+  // keeps only the newest tag and that of the window being processed, so
+  // that a new window of an older index never takes an estimate from the
+  // old timing. A move later by more than about a window is not covered.
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      est_tag_valid  <= 2'b00;
+      est_tag_window <= 16'd0;
+    end else if (est_latched) begin
+      est_tag_valid[window_before[0]]          <= 1'b1;
+      est_tag_window[8*window_before[0] +: 8] <= window_before;
+    end else if (apply_now) begin
+      for (int q = 0; q < 2; q++) begin
+        if (!((est_tag_window[8*q +: 8] == est_window)
+              || (running && (est_tag_window[8*q +: 8] == pass_window)))) begin
+          est_tag_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
 
 endmodule

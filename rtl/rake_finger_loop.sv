@@ -30,7 +30,8 @@ module rake_finger_loop (
   output logic [7:0]         est0_q,
   output logic [7:0]         est1_i,
   output logic [7:0]         est1_q,
-  output logic [7:0]         est_window
+  output logic [7:0]         est_window,
+  output logic               est_latched
 );
 
   // ==========================================================================
@@ -327,8 +328,9 @@ module rake_finger_loop (
   logic [7:0] latch_i;
   logic [7:0] latch_q;
 
-  assign latch_i = scale_estimate(channel_i, scale_shift);
-  assign latch_q = scale_estimate(channel_q, scale_shift);
+  assign latch_i     = scale_estimate(channel_i, scale_shift);
+  assign latch_q     = scale_estimate(channel_q, scale_shift);
+  assign est_latched = (step == STEP_LATCH);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
