@@ -1,0 +1,57 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, then setup and hold repair
+# ============================================================================
+
+set stage_input 4_place
+source [file dirname [file normalize [info script]]]/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree too, so no leaf cluster may be
+# larger.
+clock_tree_synthesis \
+    -buf_list                  $::env(CTS_BUF_LIST) \
+    -root_buf                  $::env(CTS_ROOT_BUF) \
+    -sink_clustering_size      $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers  $::env(CTS_BUF_DISTANCE) \
+    -max_skew                  $::env(CTS_MAX_SKEW)
+
+# Port budgets count from the mean arrival of the built tree, which the
+# constraints compute once they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -corner slow -format full_clock_expanded > $::env(OUT)/reports/5_cts_setup.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded > $::env(OUT)/reports/5_cts_hold.rpt
+report_design_area
+
+save_stage 5_cts

@@ -1,0 +1,33 @@
+# ============================================================================
+# finish.tcl
+# Fill, extraction, timing and the stage's netlist
+# ============================================================================
+
+set stage_input 6_route
+source [file dirname [file normalize [info script]]]/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Fill cells only: the kit's decap cells break Metal1 spacing beside
+# routed wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+save_stage 7_finish
+write_verilog $::env(OUT)/7_finish.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $::env(OUT)/7_finish.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -corner slow -format full_clock_expanded > $::env(OUT)/reports/7_finish_setup.rpt
+report_checks -path_delay min -corner fast -format full_clock_expanded > $::env(OUT)/reports/7_finish_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,285 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, tracks, macros, halos and pins
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/load.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        set site_width [expr {[$site getWidth] / double($dbu)}]
+        set row_height [expr {[$site getHeight] / double($dbu)}]
+    }
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc macro_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc row_area {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set area [expr {$area + [$box getDX] / double($dbu) * [$box getDY] / double($dbu)}]
+    }
+    return $area
+}
+
+# Cell area after the scan swap
+set scan_twin [dict create {*}$::env(SCAN_FLOP_MAP)]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "floorplan: cell area %.0f um2 with scan flip-flops" $cell_area]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+# The kit's own Metal1 to Metal5 tracks miss the cells' pin grid, so each of
+# these layers gets 0.48 um in x and 0.42 um in y.
+proc make_layer_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# ----------------------------------------------------------------------------
+# Partition: SRAM stacks
+# ----------------------------------------------------------------------------
+# Each column is stacked from the core's north edge. Two SRAMs whose pin
+# edges face each other share one logic channel, and back-to-back SRAMs
+# keep only a narrow gap.
+proc stack_sram_column {master orients x_left top} {
+    lassign [macro_size $master] width height
+    set names [instances_of $master]
+    if {[llength $names] != [llength $orients]} {
+        error "[llength $names] instances of $master for [llength $orients] places in the column"
+    }
+    set y_top $top
+    set previous {}
+    foreach name $names orient $orients {
+        if {$previous eq {}} {
+            set gap [expr {$orient eq "MX" ? $::env(SRAM_PIN_CHANNEL) : 0.0}]
+        } elseif {$previous eq "MX" && $orient eq "R0"} {
+            set gap $::env(SRAM_BACK_GAP)
+        } else {
+            set gap $::env(SRAM_PIN_CHANNEL)
+        }
+        set y_top [expr {$y_top - $gap}]
+        set y [expr {floor(($y_top - $height) / $::row_height) * $::row_height}]
+        set inst [[ord::get_db_block] findInst $name]
+        place_macro -macro_name $name -location [list $x_left $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set y_top $y
+        set previous $orient
+    }
+    return [expr {$top - $y_top}]
+}
+
+proc floorplan_partition {core_width core_height} {
+    set margin_x $::env(CORE_MARGIN_X)
+    set margin_y $::env(CORE_MARGIN_Y)
+    set die_width  [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    initialize_floorplan -site $::env(PLACE_SITE) \
+        -die_area  [list 0 0 $die_width $die_height] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    make_layer_tracks
+
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set top [expr {[$core yMax] / double($dbu)}]
+    lassign [macro_size $::env(SRAM_EAST_MASTER)] east_width
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus NONE
+        }
+    }
+    set east_left [expr {floor(($margin_x + $core_width - $east_width) / $::site_width) * $::site_width}]
+    set west_height [stack_sram_column $::env(SRAM_WEST_MASTER) $::env(SRAM_WEST_ORIENT) $margin_x $top]
+    set east_height [stack_sram_column $::env(SRAM_EAST_MASTER) $::env(SRAM_EAST_ORIENT) $east_left $top]
+    set halo $::env(MACRO_PLACE_HALO)
+    cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
+    return [expr {max($west_height, $east_height)}]
+}
+
+if {$::env(LEVEL) eq "rake_carrier"} {
+    lassign [macro_size $::env(SRAM_WEST_MASTER)] west_width
+    lassign [macro_size $::env(SRAM_EAST_MASTER)] east_width
+    set core_width [snap_up [expr {$west_width + $::env(SRAM_COLUMN_GAP) + $east_width}] $site_width]
+
+    # The rows lost to the stacks and halos do not depend on the height, so
+    # one trial outline gives the height for the target utilization.
+    set trial_height [snap_up 1200 $row_height]
+    floorplan_partition $core_width $trial_height
+    set blocked [expr {$core_width * $trial_height - [row_area]}]
+    if {[info exists ::env(CORE_HEIGHT)]} {
+        set core_height $::env(CORE_HEIGHT)
+    } else {
+        set needed [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $blocked}]
+        set core_height [expr {round($needed / $core_width / $row_height) * $row_height}]
+    }
+    set stack_height [floorplan_partition $core_width $core_height]
+    if {$stack_height + 2 * $::env(MACRO_PLACE_HALO) > $core_height} {
+        error "core height $core_height um leaves no room below the SRAM stacks ($stack_height um)"
+    }
+    puts [format "floorplan: core %.2f x %.2f um, rows %.0f um2, macros and halos %.0f um2" \
+              $core_width $core_height [row_area] $blocked]
+    puts [format "floorplan: utilization %.1f %%" [expr {100.0 * $cell_area / [row_area]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Top: L outline and partitions
+# ----------------------------------------------------------------------------
+# The die is an L, the bounding box less the notch at its southwest corner
+# that the front end fills. The notch's north edge is the spine's south
+# boundary.
+if {$::env(LEVEL) eq "rake_top"} {
+    lassign [macro_size $::env(PARTITION_MASTER)] part_width part_height
+    set margin  $::env(TOP_EDGE_MARGIN)
+    set channel $::env(TOP_CHANNEL)
+    set spine   $::env(TOP_SPINE_HEIGHT)
+    set columns [llength $::env(TOP_NORTH_ROW)]
+    set width   [snap_up [expr {2 * $margin + $columns * $part_width + ($columns - 1) * $channel}] $site_width]
+    set north_y [snap_up [expr {$margin + $part_height + $spine}] $row_height]
+    set height  [snap_up [expr {$north_y + $part_height + $margin}] $row_height]
+    set notch_width  [snap_up [expr {$::env(TOP_NOTCH_WIDTH) * $part_width}] $site_width]
+    set notch_height [expr {$north_y - $spine}]
+    set notch_height [expr {floor($notch_height / $row_height) * $row_height}]
+    set inset $::env(CORE_MARGIN)
+
+    set die_polygon [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height \
+                         $notch_width $notch_height]
+    set core_polygon [list [expr {$notch_width + $inset}] $inset [expr {$width - $inset}] $inset \
+                          [expr {$width - $inset}] [expr {$height - $inset}] $inset [expr {$height - $inset}] \
+                          $inset [expr {$notch_height + $inset}] [expr {$notch_width + $inset}] [expr {$notch_height + $inset}]]
+    initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_polygon -core_area $core_polygon
+    make_layer_tracks
+
+    set x [snap_up $margin $site_width]
+    foreach name $::env(TOP_NORTH_ROW) {
+        place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
+        [$block findInst $name] setPlacementStatus FIRM
+        set east_x $x
+        set x [expr {floor(($x + $part_width + $channel) / $site_width) * $site_width}]
+    }
+    set x $east_x
+    foreach name $::env(TOP_SOUTH_ROW) {
+        place_macro -macro_name $name -location [list $x [snap_up $margin $row_height]] -orientation R180 -exact
+        [$block findInst $name] setPlacementStatus FIRM
+        set x [expr {$x - $part_width - $channel}]
+    }
+    set halo $::env(PARTITION_HALO)
+    cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
+
+    set box_area [expr {$width * $height}]
+    set notch_area [expr {$notch_width * $notch_height}]
+    puts [format "floorplan: bounding box %.2f x %.2f um, notch %.2f x %.2f um (%.1f %%), L %.3f mm2" \
+              $width $height $notch_width $notch_height [expr {100.0 * $notch_area / $box_area}] \
+              [expr {($box_area - $notch_area) / 1e6}]]
+    puts [format "floorplan: rows %.0f um2, cell area %.0f um2, utilization %.1f %%" \
+              [row_area] $cell_area [expr {100.0 * $cell_area / [row_area]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc ports_by_bit {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return [lsort -dictionary -unique $names]
+}
+
+# Each interface's pins are spread evenly over its own stretch of an edge,
+# in bus order, alternating between the edge's two pin layers.
+# A pin is 0.72 um long, and its centre lies half that inside the die.
+proc spread_pins {patterns layers from to fixed along} {
+    set ports [ports_by_bit $patterns]
+    if {$ports eq {}} {
+        error "pin group $patterns matches no port"
+    }
+    set step [expr {($to - $from) / [llength $ports]}]
+    set position [expr {$from + $step / 2}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        if {$along eq "x"} {
+            set location [list [expr {round($position / 0.48) * 0.48}] $fixed]
+            set size {0.2 0.72}
+        } else {
+            set location [list $fixed [expr {round($position / 0.42) * 0.42}]]
+            set size {0.72 0.2}
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+        set position [expr {$position + $step}]
+        incr index
+    }
+}
+
+proc inst_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                 [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set die_width  [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+if {$::env(LEVEL) eq "rake_carrier"} {
+    foreach group $::env(IO_SOUTH_GROUPS) {
+        lassign [lrange $group end-1 end] begin end
+        spread_pins [lrange $group 0 end-2] $::env(IO_PLACER_V) \
+            [expr {$begin * $die_width}] [expr {$end * $die_width}] 0.36 x
+    }
+} else {
+    foreach group $::env(IO_NORTH_GROUPS) {
+        lassign $group patterns west east
+        spread_pins $patterns $::env(IO_PLACER_V) [lindex [inst_box $west] 2] [lindex [inst_box $east] 0] \
+            [expr {$die_height - 0.36}] x
+    }
+    lassign $::env(IO_NOTCH_NORTH) patterns begin end
+    spread_pins $patterns $::env(IO_PLACER_V) [expr {$begin * $notch_width}] [expr {$end * $notch_width}] \
+        [expr {$notch_height + $::env(IO_NOTCH_INSET) + 0.36}] x
+    lassign $::env(IO_NOTCH_EAST) patterns begin end
+    spread_pins $patterns $::env(IO_PLACER_H) [expr {$begin * $notch_height}] [expr {$end * $notch_height}] \
+        [expr {$notch_width + $::env(IO_NOTCH_INSET) + 0.36}] y
+    lassign $::env(IO_SPINE_EAST) patterns begin end
+    spread_pins $patterns $::env(IO_PLACER_H) [expr {$notch_height + $begin * $spine}] \
+        [expr {$notch_height + $end * $spine}] [expr {$die_width - 0.36}] y
+}
+
+save_stage 1_floorplan

@@ -1,0 +1,106 @@
+# ============================================================================
+# rake_carrier.cfg.tcl
+# Layout settings of the carrier partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set ::env(DESIGN_NAME)          rake_carrier
+set ::env(SRAM_LEF_DIR)         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+set ::env(SRAM_LIB_DIR)         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set ::env(MACRO_NAMES)          {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cell area (flip-flops counted as their scan twins) over the rows left
+# after macros and halos are cut out.
+set ::env(CORE_UTILIZATION)     62
+set ::env(CORE_MARGIN_X)        4.80
+set ::env(CORE_MARGIN_Y)        7.56
+
+# Chip-queue SRAMs stand in the west column, deskew SRAMs in the east one,
+# each listed from north to south with its orientation. R0 has its pins on
+# the south edge, MX on the north edge.
+set ::env(SRAM_WEST_MASTER)     RM_IHPSG13_1P_256x64_c2_bm_bist
+set ::env(SRAM_WEST_ORIENT)     {R0 MX R0}
+set ::env(SRAM_EAST_MASTER)     RM_IHPSG13_2P_256x32_c2_bm_bist
+set ::env(SRAM_EAST_ORIENT)     {R0 MX R0 MX}
+set ::env(SRAM_PIN_CHANNEL)     60.0
+set ::env(SRAM_BACK_GAP)        10.0
+set ::env(SRAM_COLUMN_GAP)      60.0
+set ::env(MACRO_PLACE_HALO)     10.0
+
+# Signal pins on the south edge, by interface, as shares of the die width
+set ::env(IO_SOUTH_GROUPS) {
+    {smp_*                                  0.04 0.34}
+    {cfg_* sts_*                            0.36 0.48}
+    {clk_core rst_core_n                    0.49 0.51}
+    {test_mode scan_en scan_in* scan_out*   0.52 0.62}
+    {sym_*                                  0.64 0.96}
+}
+set ::env(IO_PLACER_H)          Metal3
+set ::env(IO_PLACER_V)          {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# Routing layers and tracks
+# ----------------------------------------------------------------------------
+set ::env(MIN_ROUTING_LAYER)    Metal2
+set ::env(MAX_ROUTING_LAYER)    Metal5
+set ::env(ROUTING_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::env(SCAN_CHAINS)          8
+set ::env(SCAN_FLOP_MAP) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set ::env(SCAN_LOCKUP_CELL)     sg13g2_dllrq_1
+set ::env(SCAN_SYNC_FIRST)      {*stage1*}
+set ::env(SCAN_ROW_BAND)        30.24
+set ::env(SCAN_PARTITION_MASTER) {}
+set ::env(TIEHI_CELL_AND_PORT)  {sg13g2_tiehi L_HI}
+set ::env(TIELO_CELL_AND_PORT)  {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ::env(PDN_RAIL_WIDTH)       0.44
+set ::env(PDN_PIN_LAYER)        TopMetal1
+set ::env(PDN_TOP_LAYER)        TopMetal1
+set ::env(PDN_TOP_WIDTH)        2.20
+set ::env(PDN_TOP_PITCH)        50.00
+set ::env(PDN_TOP_OFFSET)       10.00
+set ::env(PDN_MACRO_LAYER)      Metal5
+set ::env(PDN_MACRO_WIDTH)      2.00
+set ::env(PDN_MACRO_PITCH)      20.00
+set ::env(PDN_MACRO_OFFSET)     4.00
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set ::env(PLACE_DENSITY)        0.68
+set ::env(OCV_DERATE)           0.05
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set ::env(CTS_BUF_LIST)         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
+set ::env(CTS_CLUSTER_SIZE)     8
+set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_BUF_DISTANCE)     100
+set ::env(CTS_MAX_SKEW)         0.3
+set ::env(SETUP_SLACK_MARGIN)   0.0
+set ::env(HOLD_SLACK_MARGIN)    0.1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set ::env(FILL_CELLS)           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

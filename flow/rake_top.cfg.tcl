@@ -1,0 +1,105 @@
+# ============================================================================
+# rake_top.cfg.tcl
+# Layout settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set ::env(DESIGN_NAME)          rake_top
+set ::env(SRAM_LEF_DIR)         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+set ::env(SRAM_LIB_DIR)         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set ::env(MACRO_NAMES)          {}
+set ::env(PARTITION_MASTER)     rake_carrier
+set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partitions u_carrier0 to u_carrier2 stand in the north row facing the
+# spine with their south edges, u_carrier3 turned in the south row.
+set ::env(TOP_NORTH_ROW)        {u_carrier0 u_carrier1 u_carrier2}
+set ::env(TOP_SOUTH_ROW)        {u_carrier3}
+set ::env(TOP_CHANNEL)          30.0
+set ::env(TOP_EDGE_MARGIN)      20.0
+set ::env(TOP_SPINE_HEIGHT)     200.0
+set ::env(TOP_NOTCH_WIDTH)      1.3
+set ::env(CORE_MARGIN)          5.04
+set ::env(PARTITION_HALO)       10.0
+
+# Pins by interface, each group spread over a share of its edge. North pins
+# lie in the channel between two partitions, the sample bus on the notch's
+# inner edges, the symbol output at the spine's east end.
+set ::env(IO_NORTH_GROUPS) {
+    {{test_mode scan_en scan_in* scan_out* clk_scan}   u_carrier0 u_carrier1}
+    {{host_in_* host_out_* clk_host rst_host_n}         u_carrier1 u_carrier2}
+}
+# The router takes the notch as an obstruction, and a pin that touches it
+# counts as a short, so pins on the notch's edges stand this far inside.
+set ::env(IO_NOTCH_INSET)       0.30
+set ::env(IO_NOTCH_NORTH)       {{smp_data*}                    0.50 0.98}
+set ::env(IO_NOTCH_EAST)        {{clk_smp rst_smp_n}            0.80 0.95}
+set ::env(IO_SPINE_EAST)        {{sym_* clk_core rst_core_n}    0.10 0.90}
+set ::env(IO_PLACER_H)          {Metal3 Metal5}
+set ::env(IO_PLACER_V)          {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# Routing layers and tracks
+# ----------------------------------------------------------------------------
+set ::env(MIN_ROUTING_LAYER)    Metal2
+set ::env(MAX_ROUTING_LAYER)    TopMetal1
+set ::env(ROUTING_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::env(SCAN_CHAINS)          8
+set ::env(SCAN_FLOP_MAP) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set ::env(SCAN_LOCKUP_CELL)     sg13g2_dllrq_1
+set ::env(SCAN_SYNC_FIRST)      {*stage1*}
+set ::env(SCAN_ROW_BAND)        30.24
+set ::env(SCAN_PARTITION_MASTER) rake_carrier
+set ::env(TIEHI_CELL_AND_PORT)  {sg13g2_tiehi L_HI}
+set ::env(TIELO_CELL_AND_PORT)  {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ::env(PDN_RAIL_WIDTH)       0.44
+set ::env(PDN_PIN_LAYER)        TopMetal2
+set ::env(PDN_TOP_LAYER)        TopMetal1
+set ::env(PDN_TOP_WIDTH)        2.20
+set ::env(PDN_TOP_PITCH)        50.00
+set ::env(PDN_TOP_OFFSET)       10.00
+set ::env(PDN_POWER_LAYER)      TopMetal2
+set ::env(PDN_POWER_WIDTH)      4.00
+set ::env(PDN_POWER_PITCH)      40.00
+set ::env(PDN_POWER_OFFSET)     10.00
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set ::env(PLACE_DENSITY)        0.60
+set ::env(OCV_DERATE)           0.05
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set ::env(CTS_BUF_LIST)         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
+set ::env(CTS_CLUSTER_SIZE)     8
+set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_BUF_DISTANCE)     100
+set ::env(CTS_MAX_SKEW)         0.3
+set ::env(SETUP_SLACK_MARGIN)   0.0
+set ::env(HOLD_SLACK_MARGIN)    0.1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set ::env(FILL_CELLS)           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,28 @@
+# ============================================================================
+# views.tcl
+# Abstract, timing view and netlist of a finished level
+# ============================================================================
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+if {![info exists ::env(CORNER)]} {
+    error "environment variable CORNER is not set"
+}
+set stage_input 7_finish
+source [file dirname [file normalize [info script]]]/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set views $::env(OUT)/views
+file mkdir $views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_timing_model -corner $::env(CORNER) -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
+    $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
+
+if {$::env(CORNER) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    write_verilog $views/$::env(DESIGN_NAME).v
+    write_spef $views/$::env(DESIGN_NAME).spef
+}
