@@ -295,7 +295,9 @@ polynomial's lower terms (bits 35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17,
 the state AND the mask, taken before the step.
 
 The generator runs in the PN timing of a reference delay, LC_CTRL's
-reference delay R: its chip index is r = t - R. Once LC_CTRL is armed, the
+reference delay R: its chip index is r = t - R, where the top counts the
+carrier's chips by the rule of section 1.1, so that its count restarts
+with the partition's 130 chips after a flush. Once LC_CTRL is armed, the
 generator loads LC_STATE at the chip where r = 128 times the load window,
 and from then on steps once every chip of the carrier, whether or not a
 finger is active (review case "long-code descrambler falls out of step").

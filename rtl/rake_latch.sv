@@ -12,13 +12,13 @@ module rake_latch #(
     output logic [WIDTH-1:0] q
 );
 
-    for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-        sg13g2_dlhrq_1 u_cell (
-            .D       (data[b]),
-            .GATE    (gate),
-            .RESET_B (rst_n),
-            .Q       (q[b])
-        );
+    // Mapped to the kit's resettable latch (sg13g2_dlhrq_1) by synthesis
+    always_latch begin
+        if (!rst_n) begin
+            q <= '0;
+        end else if (gate) begin
+            q <= data;
+        end
     end
 
 endmodule

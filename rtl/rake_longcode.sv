@@ -92,18 +92,28 @@ module rake_longcode (
   logic        aligned;
   logic [14:0] chip;
   logic        chip_strobe;
+  logic [14:0] settle;
+  logic        chip_start;
+
+  // Restarts with the partition's own count, 130 chips after a flush
+  assign chip_start = sample_valid && (sample_phase == 3'd0) && (aligned || (settle == 15'd0));
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       aligned     <= 1'b0;
       chip        <= '0;
       chip_strobe <= 1'b0;
+      settle      <= '0;
     end else if (sample_flush) begin
       aligned     <= 1'b0;
       chip_strobe <= 1'b0;
+      settle      <= 15'd16640;
     end else begin
-      chip_strobe <= sample_valid && sample_phase == 3'd0;
-      if (sample_valid && sample_phase == 3'd0) begin
+      if (settle != 15'd0) begin
+        settle <= settle - 15'd1;
+      end
+      chip_strobe <= chip_start;
+      if (chip_start) begin
         aligned <= 1'b1;
         chip    <= aligned ? chip + 15'd1 : 15'd0;
       end
