@@ -1,0 +1,1746 @@
+// ============================================================================
+// rake_tb.sv
+// Self-checking top-level testbench of rake_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rake_tb;
+
+  import rake_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int WINDOW_CYCLES = 16384;
+  localparam int CHIP_TICKS    = 32;
+  localparam int WINDOW_TICKS  = 128 * CHIP_TICKS;
+  localparam int FINGER_SLOTS  = 12;
+  localparam int NONE          = -1000000;
+  localparam int OPEN          = 1000000;
+  localparam int TOP           = 4;
+
+  // finger registers at 16f
+  localparam int F_CTRL     = 'h0;
+  localparam int F_TIMING   = 'h1;
+  localparam int F_LOOP     = 'h2;
+  localparam int F_STATE    = 'h8;
+  localparam int F_POSITION = 'h9;
+  localparam int F_ENERGY   = 'hA;
+  localparam int F_ESTIMATE = 'hB;
+  localparam int F_COUNTS   = 'hC;
+
+  // carrier registers
+  localparam int C_STATUS = 'h100;
+  localparam int C_COUNTS = 'h101;
+  localparam int C_CLEAR  = 'h102;
+  localparam int SLOT_ROW = 'h200;
+  localparam int MASK_ROW = 'h300;
+
+  // top registers, long code of carrier c at 0x010 + 16c
+  localparam int TOP_ID      = 'h000;
+  localparam int TOP_STATUS  = 'h001;
+  localparam int LC_MASK_LO  = 'h0;
+  localparam int LC_MASK_HI  = 'h1;
+  localparam int LC_STATE_LO = 'h2;
+  localparam int LC_STATE_HI = 'h3;
+  localparam int LC_CTRL     = 'h4;
+  localparam int LC_STATUS   = 'h5;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_smp;
+  logic        clk_host;
+  logic        clk_scan;
+  logic        rst_core_n;
+  logic        rst_smp_n;
+  logic        rst_host_n;
+  logic [45:0] smp_data;
+  logic [39:0] sym_data;
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [15:0] host_in_data;
+  logic        host_in_valid;
+  logic        host_in_ready;
+  logic [31:0] host_out_data;
+  logic        host_out_valid;
+  logic        host_out_ready;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  rake_top dut (
+    .clk_core       (clk_core),
+    .clk_smp        (clk_smp),
+    .clk_host       (clk_host),
+    .clk_scan       (clk_scan),
+    .rst_core_n     (rst_core_n),
+    .rst_smp_n      (rst_smp_n),
+    .rst_host_n     (rst_host_n),
+    .smp_data       (smp_data),
+    .sym_data       (sym_data),
+    .sym_valid      (sym_valid),
+    .sym_ready      (sym_ready),
+    .host_in_data   (host_in_data),
+    .host_in_valid  (host_in_valid),
+    .host_in_ready  (host_in_ready),
+    .host_out_data  (host_out_data),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rake_tb_host host (
+    .clk_host       (clk_host),
+    .rst_host_n     (rst_host_n),
+    .rst_core_n     (rst_core_n),
+    .host_in_data   (host_in_data),
+    .host_in_valid  (host_in_valid),
+    .host_in_ready  (host_in_ready),
+    .host_out_data  (host_out_data),
+    .host_out_valid (host_out_valid),
+    .host_out_ready (host_out_ready)
+  );
+
+  // ==========================================================================
+  // Run settings and results
+  // ==========================================================================
+
+  string       test_name;
+  string       reset_name;
+  int unsigned seed;
+  real         core_period;
+  int          fingers;
+  int          errors;
+  int          checks;
+  int          symbol_failures;
+  bit          bench_started;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%s", message);
+  endfunction
+
+  function automatic void pass(string message);
+    checks++;
+    $display("[%0t] check ok: %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    if (value >= 0) return value / divisor;
+    return -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // nearest full window to a guess with the given low bits
+  function automatic int full_window(int guess, int low_bits, int width);
+    int span;
+    int diff;
+    span = 1 << width;
+    diff = (low_bits - guess) & (span - 1);
+    if (diff >= span / 2) diff -= span;
+    return guess + diff;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // clk_smp is exactly four clk_core periods, so a chip is 128 core cycles.
+  // With a stretch set, one clk_smp period in that many is 1 ps longer, which
+  // walks the sample phase slowly across the core cycle.
+  bit  clocks_on;
+  int  smp_stretch_every;
+  real smp_phase_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    int periods;
+    clk_smp = 1'b0;
+    periods = 0;
+    wait (clocks_on);
+    #(smp_phase_ns);
+    forever begin
+      #(2.0 * core_period) clk_smp = 1'b1;
+      #(2.0 * core_period) clk_smp = 1'b0;
+      periods++;
+      if (smp_stretch_every > 0 && periods % smp_stretch_every == 0) #0.001;
+    end
+  end
+
+  initial begin
+    clk_host = 1'b0;
+    wait (clocks_on);
+    forever #5.0 clk_host = ~clk_host;
+  end
+
+  // clk_scan stays low, since test_mode is never set
+  initial clk_scan = 1'b0;
+
+  // ==========================================================================
+  // Carrier models
+  // ==========================================================================
+
+  // model[c] gives the symbols of every window below switch_window[c] and
+  // later[c] those from it on; source[c] gives the samples being sent.
+  rake_carrier_model model         [4];
+  rake_carrier_model later         [4];
+  rake_carrier_model source        [4];
+  int                switch_window [4];
+  longint unsigned   long_code_mask[4];
+  int                path_eighths  [4][$];
+  int                path_antenna  [4][$];
+
+  function automatic rake_carrier_model model_for(int carrier, int window);
+    if (later[carrier] != null && window >= switch_window[carrier]) return later[carrier];
+    return model[carrier];
+  endfunction
+
+  function automatic rake_carrier_model new_model(int carrier, int unsigned model_seed);
+    rake_carrier_model created;
+    created = new(carrier, model_seed);
+    created.set_long_code(long_code_mask[carrier], 64'h2_5A5A_1234_0001 + 64'(carrier) * 64'h1_0000_7777);
+    return created;
+  endfunction
+
+  function automatic void new_carrier(int carrier);
+    long_code_mask[carrier] = {$urandom, $urandom} & 64'h3FF_FFFF_FFFF;
+    model[carrier]          = new_model(carrier, seed * 16 + carrier);
+    later[carrier]          = null;
+    switch_window[carrier]  = OPEN;
+    source[carrier]         = model[carrier];
+    path_eighths[carrier].delete();
+    path_antenna[carrier].delete();
+  endfunction
+
+  function automatic void add_path(int carrier, int eighths, int antenna, int gain_i, int gain_q);
+    model[carrier].add_path(eighths, antenna, gain_i, gain_q);
+    path_eighths[carrier].push_back(eighths);
+    path_antenna[carrier].push_back(antenna);
+  endfunction
+
+  // Three delays on both antennas or on antenna 0, 3.25 and 9.625 chips
+  // apart, or 3 and 9 chips apart to keep one sample phase
+  function automatic void standard_paths(int carrier, int base, int antennas, bit same_phase = 1'b0);
+    int offsets [3];
+    offsets = same_phase ? '{0, 24, 72} : '{0, 26, 77};
+    for (int i = 0; i < 3; i++) begin
+      add_path(carrier, base + offsets[i], 0, 80 - 30 * i, 30 + 10 * i);
+      if (antennas > 1) add_path(carrier, base + offsets[i], 1, -40 + 25 * i, 70 - 20 * i);
+    end
+  endfunction
+
+  // every slot at length 128, descrambled; slot (0, 0) carries the pilot
+  function automatic void channels_full(rake_carrier_model target, int amplitude);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 128; k++) begin
+        target.add_channel(l, k, 6, 1'b1, (l == 0 && k == 0) ? 0 : amplitude);
+      end
+    end
+  endfunction
+
+  // Each mask set carries every length from 4 to 128, on codes drawn at
+  // random from the free part of the code tree.
+  function automatic void channels_mixed(rake_carrier_model target, int amplitude, int flag_percent, int reserved_code);
+    int lengths [8];
+    bit taken [128];
+    int length;
+    int start;
+    int code;
+    bit free;
+    lengths = '{4, 8, 16, 32, 64, 128, 128, 64};
+    for (int l = 0; l < 4; l++) begin
+      foreach (taken[p]) taken[p] = 1'b0;
+      if (l == 0) begin
+        target.add_channel(0, 0, 6, 1'b1, 0);
+        taken[0] = 1'b1;
+        if (reserved_code > 0) taken[reserved_code] = 1'b1;
+      end
+      foreach (lengths[i]) begin
+        length = lengths[i];
+        start  = $urandom_range(length - 1);
+        code   = -1;
+        for (int j = 0; j < length && code < 0; j++) begin
+          free = 1'b1;
+          for (int p = (start + j) % length; p < 128; p += length) if (taken[p]) free = 1'b0;
+          if (free) code = (start + j) % length;
+        end
+        if (code < 0) continue;
+        for (int p = code; p < 128; p += length) taken[p] = 1'b1;
+        target.add_channel(l, code, $clog2(length) - 1, $urandom_range(99) < flag_percent,
+                           amplitude + $urandom_range(amplitude));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sample bus
+  // ==========================================================================
+
+  // Phase p of carrier c goes in cycle 4p + c of the chip. tick counts
+  // clk_smp cycles from the first chip sent (32 a chip).
+  bit     stream_on;
+  int     tb_chip;
+  int     tb_cycle;
+  longint tick;
+  bit     smp_release_request;
+  int     smp_release_chip;
+
+  always @(negedge clk_smp) begin
+    int carrier;
+    int phase;
+
+    // release rst_smp_n so that its first cycle carries phase 0
+    if (smp_release_request && tb_cycle == 0) begin
+      rst_smp_n           = 1'b1;
+      smp_release_request = 1'b0;
+      smp_release_chip    = tb_chip;
+    end
+
+    if (stream_on) begin
+      carrier       = tb_cycle & 3;
+      phase         = tb_cycle >> 2;
+      smp_data      = {1'b1, 2'(carrier), 3'(phase), source[carrier].sample(tb_chip, phase)};
+      tick          = longint'(tb_chip) * CHIP_TICKS + tb_cycle;
+      host.tick_now = tick;
+      tb_cycle++;
+      if (tb_cycle == CHIP_TICKS) begin
+        tb_cycle = 0;
+        tb_chip++;
+      end
+    end else begin
+      smp_data = '0;
+    end
+  end
+
+  task automatic start_stream();
+    @(posedge clk_smp);
+    tb_chip   = 0;
+    tb_cycle  = 0;
+    stream_on = 1'b1;
+    @(negedge clk_smp);
+    note("sample stream started");
+  endtask
+
+  task automatic wait_chip(int chip);
+    while (tb_chip < chip) @(negedge clk_smp);
+  endtask
+
+  // ==========================================================================
+  // Symbol output
+  // ==========================================================================
+
+  longint      core_cycle;
+  bit          sym_offer;
+  logic [39:0] sym_word;
+  bit          core_reset_between;
+  int          ready_low_percent;
+  int          ready_burst_low;
+
+  // received symbols, by carrier and full window
+  bit [511:0]  got               [longint];
+  int          got_count         [longint];
+  longint      first_cycle       [longint];
+  longint      window_products   [longint];
+  int          window_ref        [4];
+  int          allow_low         [4];
+  int          allow_high        [4];
+  int          symbol_total      [4];
+  longint      last_symbol_cycle [4];
+
+  function automatic longint key_of(int carrier, int window);
+    return longint'(window) * 4 + carrier;
+  endfunction
+
+  function automatic int slot_length(rake_carrier_model target, int slot);
+    bit [15:0] row;
+    int        code;
+    row  = target.slot_row(slot % 128);
+    code = row[4 * (slot / 128) +: 3];
+    return (code >= 1 && code <= 6) ? (1 << (code + 1)) : 0;
+  endfunction
+
+  function automatic void collect(logic [39:0] word);
+    int                carrier;
+    int                slot;
+    int                window;
+    int                value_i;
+    int                value_q;
+    int                expect_i;
+    int                expect_q;
+    longint            key;
+    rake_carrier_model target;
+
+    if ($isunknown(word)) begin
+      symbol_failures++;
+      fail($sformatf("symbol word 0x%010x has unknown bits", word));
+      return;
+    end
+    carrier = word[39:38];
+    slot    = word[37:29];
+    value_i = int'(signed'(word[25:13]));
+    value_q = int'(signed'(word[12:0]));
+    window  = full_window(window_ref[carrier], word[28:26], 3);
+    if (window > window_ref[carrier]) window_ref[carrier] = window;
+    key     = key_of(carrier, window);
+
+    symbol_total[carrier]++;
+    last_symbol_cycle[carrier] = core_cycle;
+    if (!got.exists(key)) begin
+      got[key]             = '0;
+      got_count[key]       = 0;
+      first_cycle[key]     = core_cycle;
+      window_products[key] = 0;
+    end
+
+    if (window < allow_low[carrier] || window > allow_high[carrier]) begin
+      symbol_failures++;
+      fail($sformatf("symbol of carrier %0d window %0d slot %0d outside the windows allowed now (%0d to %0d)",
+                     carrier, window, slot, allow_low[carrier], allow_high[carrier]));
+      return;
+    end
+    if (got[key][slot]) begin
+      symbol_failures++;
+      fail($sformatf("symbol of carrier %0d window %0d slot %0d delivered twice", carrier, window, slot));
+      return;
+    end
+    got[key][slot] = 1'b1;
+    got_count[key]++;
+
+    target = model_for(carrier, window);
+    if (!target.expected(window, slot, expect_i, expect_q)) begin
+      symbol_failures++;
+      fail($sformatf("symbol of carrier %0d window %0d slot %0d (%0d, %0d) where none is expected",
+                     carrier, window, slot, value_i, value_q));
+    end else if (expect_i != value_i || expect_q != value_q) begin
+      symbol_failures++;
+      fail($sformatf("symbol of carrier %0d window %0d slot (%0d, %0d), length %0d, is (%0d, %0d), expected (%0d, %0d)",
+                     carrier, window, slot / 128, slot % 128, slot_length(target, slot), value_i, value_q, expect_i, expect_q));
+    end
+    window_products[key] += longint'(slot_length(target, slot)) * target.contributing(window);
+  endfunction
+
+  always @(negedge rst_core_n) core_reset_between = 1'b1;
+
+  // Symbols are sampled and sym_ready driven at the falling edge.
+  always @(negedge clk_core) begin
+    int phase;
+    core_cycle++;
+    if (sym_offer && rst_core_n && !core_reset_between) collect(sym_word);
+    core_reset_between = 1'b0;
+
+    if (bench_started && !rst_core_n && sym_valid !== 1'b0)
+      fail("sym_valid is not low while rst_core_n is asserted");
+
+    phase     = int'(core_cycle % WINDOW_CYCLES);
+    sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent);
+    sym_offer = sym_valid === 1'b1 && sym_ready;
+    sym_word  = sym_data;
+  end
+
+  function automatic int expected_count(int carrier, int window);
+    rake_carrier_model target;
+    int                count;
+    int                value_i;
+    int                value_q;
+    target = model_for(carrier, window);
+    count  = 0;
+    for (int s = 0; s < 512; s++) if (target.expected(window, s, value_i, value_q)) count++;
+    return count;
+  endfunction
+
+  // Waits until every expected symbol of the window has come, or until the
+  // window is a whole window overdue.
+  task automatic wait_complete(int carrier, int window);
+    int     need;
+    longint key;
+    need = expected_count(carrier, window);
+    key  = key_of(carrier, window);
+    while (!(got_count.exists(key) && got_count[key] >= need) && tb_chip < 128 * (window + 3) + 200) begin
+      repeat (64) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_first_symbol(int carrier, int window);
+    while (!got_count.exists(key_of(carrier, window)) && tb_chip < 128 * (window + 3) + 200) begin
+      repeat (16) @(negedge clk_core);
+    end
+    if (!got_count.exists(key_of(carrier, window)))
+      fail($sformatf("no symbol of carrier %0d window %0d", carrier, window));
+  endtask
+
+  function automatic void check_windows(int carrier, int first, int last);
+    rake_carrier_model target;
+    int                expected_total;
+    int                missing;
+    int                value_i;
+    int                value_q;
+    longint            key;
+    expected_total = 0;
+    missing        = 0;
+    for (int w = first; w <= last; w++) begin
+      target = model_for(carrier, w);
+      key    = key_of(carrier, w);
+      for (int s = 0; s < 512; s++) begin
+        if (!target.expected(w, s, value_i, value_q)) continue;
+        expected_total++;
+        if (!got.exists(key) || !got[key][s]) begin
+          missing++;
+          if (missing <= 8) note($sformatf("missing symbol: carrier %0d window %0d slot (%0d, %0d)", carrier, w, s / 128, s % 128));
+        end
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("carrier %0d windows %0d to %0d: %0d of %0d expected symbols missing", carrier, first, last, missing, expected_total));
+    else if (expected_total == 0)
+      fail($sformatf("carrier %0d windows %0d to %0d: the model expects no symbol", carrier, first, last));
+    else
+      pass($sformatf("carrier %0d windows %0d to %0d: all %0d symbols delivered and equal to the model", carrier, first, last, expected_total));
+  endfunction
+
+  task automatic expect_quiet(int first, int last, int cycles, string why);
+    int counted [4];
+    for (int c = first; c <= last; c++) counted[c] = symbol_total[c];
+    repeat (cycles) @(negedge clk_core);
+    for (int c = first; c <= last; c++) begin
+      if (symbol_total[c] != counted[c])
+        fail($sformatf("carrier %0d sent %0d symbols %s", c, symbol_total[c] - counted[c], why));
+      else
+        pass($sformatf("carrier %0d sent no symbol for %0d cycles %s", c, cycles, why));
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset and host-link rules
+  // ==========================================================================
+
+  realtime host_edge;
+  realtime core_release_at;
+  bit      core_waiting;
+  int      host_edges_since_core_reset;
+
+  always @(posedge clk_host) begin
+    host_edge = $realtime;
+    if (core_waiting && !rst_core_n) host_edges_since_core_reset++;
+  end
+
+  // host_in_ready changes only at clk_host edges, except when rst_host_n clears it
+  always @(host_in_ready) begin
+    if (bench_started && rst_host_n === 1'b1 && $realtime != host_edge)
+      fail($sformatf("host_in_ready changed to %b between clk_host edges", host_in_ready));
+  end
+
+  always @(negedge rst_core_n) begin
+    if (bench_started) begin
+      core_waiting                = 1'b1;
+      host_edges_since_core_reset = 0;
+    end
+  end
+
+  always @(posedge rst_core_n) core_release_at = $realtime;
+
+  always @(negedge clk_host) begin
+    if (bench_started) begin
+      if (!rst_host_n && host_in_ready !== 1'b0)
+        fail("host_in_ready is not low while rst_host_n is asserted");
+      if (core_waiting) begin
+        if (!rst_core_n && host_edges_since_core_reset >= 3 && host_in_ready !== 1'b0)
+          fail("host_in_ready still high three clk_host cycles after rst_core_n was asserted");
+        if (rst_core_n && host_in_ready === 1'b1) begin
+          if ($realtime < core_release_at + 256.0 * core_period)
+            fail("host_in_ready rose before the deskew initialization could have finished");
+          else
+            pass($sformatf("host_in_ready low from rst_core_n until %0.0f ns after its release",
+                           ($realtime - core_release_at)));
+          core_waiting = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  real watchdog_windows;
+
+  initial begin
+    wait (watchdog_windows > 0);
+    #(watchdog_windows * WINDOW_CYCLES * core_period);
+    $error("watchdog: test %s still running after %0.1f windows", test_name, watchdog_windows);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic read_register(input int target, input int address, output logic [31:0] value);
+    bit ok;
+    host.read(target, address, value, ok);
+    if (!ok) fail($sformatf("read of target %0d address 0x%03x not answered", target, address));
+    else if ($isunknown(value)) fail($sformatf("read of target %0d address 0x%03x returns 0x%08x", target, address, value));
+  endtask
+
+  task automatic expect_register(int target, int address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    read_register(target, address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: target %0d address 0x%03x reads 0x%08x, expected 0x%08x (mask 0x%08x)",
+                     what, target, address, value, expected, mask));
+    else
+      pass($sformatf("%s: target %0d address 0x%03x reads 0x%08x", what, target, address, value & mask));
+  endtask
+
+  function automatic int long_code_base(int carrier);
+    return 'h010 + 16 * carrier;
+  endfunction
+
+  task automatic write_tables(int carrier, rake_carrier_model target);
+    for (int p = 0; p < 128; p++) void'(host.write(carrier, SLOT_ROW + p, 32'(target.slot_row(p))));
+    for (int r = 0; r < 32; r++) void'(host.write(carrier, MASK_ROW + r, 32'(target.mask_row(r))));
+  endtask
+
+  task automatic write_all_tables();
+    for (int c = 0; c < 4; c++) write_tables(c, model[c]);
+    host.wait_idle();
+  endtask
+
+  // Finger count: fingers at or above FINGERS ignore writes and read zero.
+  task automatic probe_fingers();
+    logic [31:0] value;
+    bit          present [FINGER_SLOTS];
+    expect_register(TOP, TOP_ID, 32'h5241_4B45, 32'hFFFF_FFFF, "identity");
+    for (int f = 0; f < FINGER_SLOTS; f++) void'(host.write(0, 16 * f + F_CTRL, 32'({7'(f + 1), 3'b100})));
+    fingers = 0;
+    for (int f = 0; f < FINGER_SLOTS; f++) begin
+      read_register(0, 16 * f + F_CTRL, value);
+      present[f] = value === 32'({7'(f + 1), 3'b100});
+      if (!present[f] && value !== 32'd0)
+        fail($sformatf("F_CTRL of finger %0d reads 0x%08x, neither the value written nor zero", f, value));
+      if (present[f] && fingers == f) fingers = f + 1;
+    end
+    for (int f = fingers; f < FINGER_SLOTS; f++) begin
+      if (present[f]) fail($sformatf("finger %0d answers although finger %0d does not", f, fingers));
+    end
+    if (fingers < 5 || fingers > 12) fail($sformatf("%0d fingers per carrier, outside 5 to 12", fingers));
+    else pass($sformatf("%0d fingers per carrier answer, the rest read zero", fingers));
+    for (int f = 0; f < fingers; f++) void'(host.write(0, 16 * f + F_CTRL, 0));
+    host.wait_idle();
+    $display("FIGURE fingers_per_carrier %0d", fingers);
+  endtask
+
+  // ==========================================================================
+  // Fingers
+  // ==========================================================================
+
+  // Timing registers count from the chip at which the partitions' chip
+  // count last restarted (origin, in chips of the bench).
+  int        origin;
+  int        finger_eighths [4][FINGER_SLOTS];
+  bit [10:0] finger_ctrl    [4][FINGER_SLOTS];
+  bit [15:0] finger_loop    [4][FINGER_SLOTS];
+  int        finger_first   [4][FINGER_SLOTS];
+
+  typedef struct {
+    int     carrier;
+    int     finger;
+    int     packet;
+    int     busy_window;
+    bit     at_boundary;
+    longint boundary_tick;
+    bit     to_later;
+  } change_t;
+
+  change_t changes [$];
+
+  function automatic bit [17:0] timing_value(int eighths);
+    return {3'(eighths & 7), 15'(((eighths >>> 3) - origin) & 32767)};
+  endfunction
+
+  function automatic bit [10:0] control_value(bit loop_on, int aux_code, bit aux_pilot, int antenna, bit enable);
+    return {loop_on, 7'(aux_code), aux_pilot, 1'(antenna), enable};
+  endfunction
+
+  function automatic bit [15:0] loop_value(int ke, int kd, int threshold, int es);
+    return {4'(es), 4'(threshold), 4'(kd), 4'(ke)};
+  endfunction
+
+  function automatic longint delay_ticks(int carrier, int eighths);
+    return longint'(eighths >>> 3) * CHIP_TICKS + 4 * (eighths & 7) + carrier;
+  endfunction
+
+  // First window of a change taking effect at change_tick, by the rule of
+  // 18 chips, or 132 where the window has the parity of one still processed
+  function automatic int first_window_at(int carrier, longint change_tick, int eighths, int busy_window);
+    longint offset;
+    longint start;
+    int     window;
+    int     need;
+    offset = delay_ticks(carrier, eighths);
+    window = int'(floor_div(change_tick - offset, WINDOW_TICKS)) + 1;
+    forever begin
+      start = longint'(window) * WINDOW_TICKS + offset;
+      need  = (busy_window != NONE && ((window - busy_window) & 1) == 0) ? 132 : 18;
+      if (start - change_tick >= need * CHIP_TICKS) return window;
+      window++;
+    end
+  endfunction
+
+  task automatic prepare_finger(int carrier, int finger, int eighths, bit [15:0] loop);
+    finger_eighths[carrier][finger] = eighths;
+    finger_loop[carrier][finger]    = loop;
+    void'(host.write(carrier, 16 * finger + F_LOOP, 32'(loop)));
+    void'(host.write(carrier, 16 * finger + F_TIMING, 32'(timing_value(eighths))));
+  endtask
+
+  task automatic enable_finger(int carrier, int finger, bit [10:0] ctrl, bit to_later = 1'b0);
+    change_t change;
+    finger_ctrl[carrier][finger] = ctrl;
+    change.carrier       = carrier;
+    change.finger        = finger;
+    change.packet        = host.write(carrier, 16 * finger + F_CTRL, 32'(ctrl));
+    change.busy_window   = NONE;
+    change.at_boundary   = 1'b0;
+    change.boundary_tick = 0;
+    change.to_later      = to_later;
+    changes.push_back(change);
+  endtask
+
+  // New timing for a receiving finger: it takes effect at the next boundary,
+  // after which the window just received is still processed.
+  task automatic retime_finger(int carrier, int finger, int eighths);
+    change_t change;
+    longint  old_offset;
+    int      last_window;
+    old_offset  = delay_ticks(carrier, finger_eighths[carrier][finger]);
+    last_window = int'(floor_div(tick + 24 - old_offset, WINDOW_TICKS));
+    change.carrier       = carrier;
+    change.finger        = finger;
+    change.packet        = host.write(carrier, 16 * finger + F_TIMING, 32'(timing_value(eighths)));
+    change.busy_window   = last_window;
+    change.at_boundary   = 1'b1;
+    change.boundary_tick = longint'(last_window + 1) * WINDOW_TICKS + old_offset;
+    change.to_later      = 1'b0;
+    changes.push_back(change);
+    model[carrier].disable_finger(finger, last_window);
+    note($sformatf("carrier %0d finger %0d moves from %0d to %0d eighths after window %0d",
+                   carrier, finger, finger_eighths[carrier][finger], eighths, last_window));
+    finger_eighths[carrier][finger] = eighths;
+  endtask
+
+  // Disable at the next boundary; returns the last window received
+  task automatic disable_finger(int carrier, int finger, output int last_window);
+    longint offset;
+    offset      = delay_ticks(carrier, finger_eighths[carrier][finger]);
+    last_window = int'(floor_div(tick + 24 - offset, WINDOW_TICKS));
+    finger_ctrl[carrier][finger][0] = 1'b0;
+    void'(host.write(carrier, 16 * finger + F_CTRL, 32'(finger_ctrl[carrier][finger])));
+    model[carrier].disable_finger(finger, last_window);
+  endtask
+
+  // Reads F_STATE of every pending change, checks the first window against
+  // the rule, and hands the finger to the model.
+  task automatic settle_fingers();
+    change_t           change;
+    logic [31:0]       state;
+    longint            change_tick;
+    int                early;
+    int                late;
+    int                first;
+    rake_carrier_model target;
+    while (changes.size() > 0) begin
+      change = changes.pop_front();
+      host.wait_sent(change.packet);
+      change_tick = change.at_boundary ? change.boundary_tick : host.done_tick[change.packet];
+      if (change.at_boundary) begin
+        while (tick < change.boundary_tick + 2 * CHIP_TICKS) @(negedge clk_smp);
+      end
+      early = first_window_at(change.carrier, change_tick, finger_eighths[change.carrier][change.finger], change.busy_window);
+      late  = first_window_at(change.carrier, change_tick + CHIP_TICKS / 2, finger_eighths[change.carrier][change.finger], change.busy_window);
+      read_register(change.carrier, 16 * change.finger + F_STATE, state);
+      first = full_window(early, state[11:4], 8);
+      if (!state[3]) begin
+        fail($sformatf("carrier %0d finger %0d: F_STATE 0x%08x does not show a first window", change.carrier, change.finger, state));
+        first = early;
+      end else if (first != early && first != late) begin
+        fail($sformatf("carrier %0d finger %0d: first window %0d, expected %0d", change.carrier, change.finger, first, early));
+        first = early;
+      end else if (early != late) begin
+        note($sformatf("carrier %0d finger %0d: first window %0d (change near the threshold, %0d or %0d allowed)",
+                       change.carrier, change.finger, first, early, late));
+      end else begin
+        pass($sformatf("carrier %0d finger %0d: first window %0d", change.carrier, change.finger, first));
+      end
+      finger_first[change.carrier][change.finger] = first;
+      target = change.to_later ? later[change.carrier] : model[change.carrier];
+      target.set_time_origin(origin);
+      target.set_finger(change.finger, finger_ctrl[change.carrier][change.finger],
+                        timing_value(finger_eighths[change.carrier][change.finger]),
+                        finger_loop[change.carrier][change.finger], first);
+    end
+  endtask
+
+  function automatic bit [15:0] default_loop();
+    return loop_value(1, 2, 4, 8);
+  endfunction
+
+  // Finger f takes path f modulo the number of paths, on that path's antenna.
+  task automatic prepare_standard(int carrier, int count);
+    int path;
+    for (int f = 0; f < count; f++) begin
+      path = f % path_eighths[carrier].size();
+      prepare_finger(carrier, f, path_eighths[carrier][path], default_loop());
+    end
+  endtask
+
+  task automatic enable_standard(int carrier, int count);
+    int path;
+    for (int f = 0; f < count; f++) begin
+      path = f % path_eighths[carrier].size();
+      enable_finger(carrier, f, control_value(1'b0, 0, 1'b0, path_antenna[carrier][path], 1'b1));
+    end
+  endtask
+
+  function automatic int first_of_carrier(int carrier, int count);
+    int first;
+    first = OPEN;
+    for (int f = 0; f < count; f++) if (finger_first[carrier][f] < first) first = finger_first[carrier][f];
+    return first;
+  endfunction
+
+  // ==========================================================================
+  // Long code
+  // ==========================================================================
+
+  // The generator is loaded with the state of PN window load_window at bench
+  // chip load_chip. A window before the first one with symbols is loaded, so
+  // every descrambled window comes from a stepped and saved state.
+  task automatic program_long_code(int carrier, int load_window, int load_chip, rake_carrier_model target);
+    longint unsigned state;
+    int              reference;
+    int              base;
+    state     = target.long_code_state(load_window);
+    reference = (load_chip - origin - 128 * load_window) & 32767;
+    base      = long_code_base(carrier);
+    void'(host.write(TOP, base + LC_MASK_LO, long_code_mask[carrier][31:0]));
+    void'(host.write(TOP, base + LC_MASK_HI, 32'(long_code_mask[carrier][41:32])));
+    void'(host.write(TOP, base + LC_STATE_LO, state[31:0]));
+    void'(host.write(TOP, base + LC_STATE_HI, 32'(state[41:32])));
+    void'(host.write(TOP, base + LC_CTRL, {1'b1, 8'h00, 8'(load_window), 15'(reference)}));
+  endtask
+
+  task automatic arm_long_codes(int count);
+    for (int c = 0; c < 4; c++) program_long_code(c, first_of_carrier(c, count) - 1, tb_chip + 4, model[c]);
+    host.wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Status checks
+  // ==========================================================================
+
+  function automatic int windows_delivered(int carrier);
+    int count;
+    count = 0;
+    foreach (got_count[key]) if ((key & 3) == carrier) count++;
+    return count;
+  endfunction
+
+  // Drained and sent counts against the windows seen, no overrun, no drop
+  task automatic check_counts(int carrier, int drained_base, int sent_base, int count, int late_finger = -1);
+    logic [31:0] value;
+    int          seen;
+    seen = windows_delivered(carrier);
+    read_register(carrier, C_COUNTS, value);
+    if (value[31:16] != 0) fail($sformatf("carrier %0d: %0d overruns", carrier, value[31:16]));
+    else if (value[15:0] != 16'(drained_base + seen))
+      fail($sformatf("carrier %0d: C_COUNTS shows %0d windows drained, %0d delivered", carrier, value[15:0] - drained_base, seen));
+    else pass($sformatf("carrier %0d: %0d windows drained, no overrun", carrier, seen));
+    read_register(TOP, long_code_base(carrier) + LC_STATUS, value);
+    if (value[15:8] != 0) fail($sformatf("carrier %0d: %0d windows sent without their long-code bits", carrier, value[15:8]));
+    else if (value[31:16] != 16'(sent_base + seen))
+      fail($sformatf("carrier %0d: LC_STATUS shows %0d windows sent, %0d delivered", carrier, value[31:16] - sent_base, seen));
+    else pass($sformatf("carrier %0d: every window sent with its long-code bits", carrier));
+    for (int f = 0; f < count; f++) begin
+      if (f == late_finger) continue;
+      read_register(carrier, 16 * f + F_COUNTS, value);
+      if (value[31:16] != 0) fail($sformatf("carrier %0d finger %0d: %0d dumps dropped", carrier, f, value[31:16]));
+    end
+  endtask
+
+  // F_POSITION, F_ESTIMATE, F_ENERGY and lock against the model, read in
+  // the middle of a window so that no update is near
+  task automatic check_finger_state(int carrier, int finger);
+    logic [31:0] value;
+    int          window;
+    int          delay;
+    int          energy;
+    bit          lock;
+    int          estimate_i;
+    int          estimate_q;
+    bit          skipped;
+    window = int'(floor_div(tick - delay_ticks(carrier, finger_eighths[carrier][finger]), WINDOW_TICKS)) - 1;
+    if (!model_for(carrier, window).finger_state(finger, window, delay, energy, lock, estimate_i, estimate_q, skipped)) begin
+      note($sformatf("carrier %0d finger %0d has no model state for window %0d", carrier, finger, window));
+      return;
+    end
+    expect_register(carrier, 16 * finger + F_POSITION, 32'({3'(delay & 7), 15'(delay >>> 3)}), 32'h3FFFF,
+                    $sformatf("carrier %0d finger %0d position after window %0d", carrier, finger, window));
+    expect_register(carrier, 16 * finger + F_ESTIMATE, {8'h00, 8'(window), 8'(estimate_q), 8'(estimate_i)}, 32'hFF_FFFF,
+                    $sformatf("carrier %0d finger %0d estimate of window %0d", carrier, finger, window));
+    expect_register(carrier, 16 * finger + F_ENERGY, 32'(energy & 20'hFFFFF), 32'hFFFFF,
+                    $sformatf("carrier %0d finger %0d pilot energy after window %0d", carrier, finger, window));
+    expect_register(carrier, 16 * finger + F_STATE, 32'({lock, 1'b0}), 32'h2,
+                    $sformatf("carrier %0d finger %0d lock after window %0d", carrier, finger, window));
+  endtask
+
+  // Skipped passes counted so far against the model's skipped windows
+  task automatic check_skips(int carrier, int finger, int last_window, int expected_skips);
+    logic [31:0] value;
+    int          delay;
+    int          energy;
+    bit          lock;
+    int          estimate_i;
+    int          estimate_q;
+    bit          skipped;
+    int          modelled;
+    modelled = 0;
+    for (int w = finger_first[carrier][finger]; w <= last_window; w++) begin
+      if (model_for(carrier, w).finger_state(finger, w, delay, energy, lock, estimate_i, estimate_q, skipped) && skipped)
+        modelled++;
+    end
+    if (expected_skips >= 0 && modelled != expected_skips)
+      fail($sformatf("carrier %0d finger %0d: the model skips %0d passes, the case needs %0d", carrier, finger, modelled, expected_skips));
+    expect_register(carrier, 16 * finger + F_COUNTS, 32'(modelled), 32'hFFFF,
+                    $sformatf("carrier %0d finger %0d skipped passes up to window %0d", carrier, finger, last_window));
+  endtask
+
+  // ==========================================================================
+  // Common start
+  // ==========================================================================
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_smp_n  = 1'b0;
+    rst_host_n = 1'b0;
+    repeat (8) @(posedge clk_host);
+    rst_host_n = 1'b1;
+    rst_smp_n  = 1'b1;
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    bench_started = 1'b1;
+    core_waiting  = 1'b1;
+    while (host_in_ready !== 1'b1 && core_cycle < 4000) @(negedge clk_host);
+    if (host_in_ready !== 1'b1) fail("host_in_ready never rose after reset");
+  endtask
+
+  // Tables, stream, fingers and long code for every carrier, from chip 0
+  task automatic start_carriers(int count);
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, count);
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) enable_standard(c, count);
+    settle_fingers();
+    arm_long_codes(count);
+  endtask
+
+  task automatic wait_windows(int first, int last);
+    for (int w = first; w <= last; w++) begin
+      for (int c = 0; c < 4; c++) wait_complete(c, w);
+    end
+    repeat (600) @(negedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real    rate;
+    longint products;
+    longint cycles;
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(120);
+      channels_full(model[c], 9);
+      model[c].set_noise(6);
+      standard_paths(c, 8 * (24 + 2 * c) + c, 2);
+    end
+    start_carriers(fingers);
+    wait_windows(0, 0);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, fingers);
+    for (int c = 0; c < 4; c++) check_finger_state(c, 0);
+    expect_register(TOP, long_code_base(0) + LC_CTRL, 32'h0, 32'h8000_0000, "long code loaded, arm clear");
+
+    // throughput over window 0, from its first symbol to the first of window 1
+    rate = 0.0;
+    for (int c = 0; c < 4; c++) wait_first_symbol(c, 1);
+    for (int c = 0; c < 4; c++) begin
+      products = window_products[key_of(c, 0)];
+      cycles   = first_cycle[key_of(c, 1)] - first_cycle[key_of(c, 0)];
+      note($sformatf("carrier %0d: %0d products in %0d cycles", c, products, cycles));
+      if (cycles > 0) rate += real'(products) / real'(cycles);
+    end
+    $display("FIGURE products_per_cycle %0.3f", rate);
+    if (rate < 3.98 * 4 * fingers)
+      fail($sformatf("%0.3f products per cycle, below 3.98 per finger of %0d carriers of %0d fingers", rate, 4, fingers));
+    else
+      pass($sformatf("%0.3f products per cycle, %0.3f per finger", rate, rate / (4 * fingers)));
+  endtask
+
+  // ==========================================================================
+  // Test: lengths, masks, long code, phase step and saturation
+  // ==========================================================================
+
+  task automatic test_lengths();
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_noise(c == 2 ? 0 : 5);
+    end
+
+    // lengths 4 to 128 on all mask sets, mixed flags and all flags
+    model[0].set_pilot(110);
+    channels_mixed(model[0], 40, 50, 0);
+    standard_paths(0, 8 * 25 + 3, 2);
+    model[3].set_pilot(110);
+    channels_mixed(model[3], 40, 100, 0);
+    standard_paths(3, 8 * 31 + 6, 2);
+
+    // phase step of a quarter turn from window 1 on
+    model[1].set_pilot(110);
+    channels_mixed(model[1], 40, 50, 0);
+    model[1].set_phase_step(1, 1);
+    standard_paths(1, 8 * 27 + 5, 2);
+
+    // full-scale input, chips at plus and minus 127 on a matching channel
+    model[2].set_aux_pilot(5, 300);
+    model[2].set_saturate(1'b1);
+    model[2].add_channel(0, 5, 6, 1'b1, 0);
+    model[2].add_channel(1, 3, 6, 1'b0, 0);
+    model[2].add_channel(2, 1, 3, 1'b1, 0);
+    model[2].add_channel(3, 2, 1, 1'b0, 0);
+    add_path(2, 8 * 29 + 2, 0, 100, 0);
+
+    // sym_ready low 9,000 cycles of every window, within the allowance
+    ready_burst_low = 9000;
+
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      if (c == 2) begin
+        for (int f = 0; f < 2; f++) prepare_finger(2, f, path_eighths[2][0], loop_value(0, 2, 4, 12));
+      end else begin
+        for (int f = 0; f < fingers; f++)
+          prepare_finger(c, f, path_eighths[c][f % path_eighths[c].size()], (c == 1) ? loop_value(0, 2, 4, 8) : default_loop());
+      end
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      if (c == 2) begin
+        for (int f = 0; f < 2; f++) enable_finger(2, f, control_value(1'b0, 5, 1'b1, 0, 1'b1));
+      end else begin
+        enable_standard(c, fingers);
+      end
+    end
+    settle_fingers();
+    arm_long_codes(fingers);
+    wait_windows(0, 1);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, (c == 2) ? 2 : fingers);
+  endtask
+
+  // ==========================================================================
+  // Tests: each reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic standard_mixed_carriers();
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      channels_mixed(model[c], 40, 60, 0);
+      model[c].set_noise(5);
+      standard_paths(c, 8 * (24 + c) + 2 * c, 2);
+    end
+  endtask
+
+  // Registers that a stream of writes may touch in mid-traffic: the load
+  // state of each long code, used only when a load is armed
+  function automatic int stream_address(int index);
+    return long_code_base(index % 4) + ((index / 4) % 2 == 0 ? LC_STATE_LO : LC_STATE_HI);
+  endfunction
+
+  function automatic logic [31:0] stream_mask(int index);
+    return ((index / 4) % 2 == 0) ? 32'hFFFF_FFFF : 32'h3FF;
+  endfunction
+
+  // Reads back every register of the stream; allowed[i] tells which packets
+  // may have taken effect and which must have
+  task automatic check_stream(int packets[$], logic [31:0] values[$], int registers, logic [31:0] reset_value[8],
+                              bit must[$], bit may[$], string what);
+    logic [31:0] value;
+    logic [31:0] final_value;
+    logic [31:0] maybe_value;
+    bit          has_maybe;
+    for (int r = 0; r < registers; r++) begin
+      final_value = reset_value[r];
+      has_maybe   = 1'b0;
+      maybe_value = 'x;
+      foreach (packets[i]) begin
+        if (i % registers != r) continue;
+        if (must[i]) begin
+          final_value = values[i];
+          has_maybe   = 1'b0;
+        end else if (may[i]) begin
+          maybe_value = values[i];
+          has_maybe   = 1'b1;
+        end
+      end
+      read_register(TOP, stream_address(r), value);
+      value &= stream_mask(r);
+      if (value === (final_value & stream_mask(r)) || (has_maybe && value === (maybe_value & stream_mask(r))))
+        pass($sformatf("%s: register 0x%03x holds 0x%08x", what, stream_address(r), value));
+      else
+        fail($sformatf("%s: register 0x%03x holds 0x%08x, expected 0x%08x", what, stream_address(r), value,
+                       final_value & stream_mask(r)));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int          packets [$];
+    logic [31:0] values  [$];
+    bit          must    [$];
+    bit          may     [$];
+    logic [31:0] zeros   [8];
+    realtime     reset_at;
+    realtime     release_at;
+    int          first;
+
+    standard_mixed_carriers();
+    start_carriers(fingers);
+    for (int c = 0; c < 4; c++) wait_complete(c, 0);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+
+    // a stream of writes that rst_core_n cuts, asserted 2 ns before a clk_host edge
+    for (int i = 0; i < 24; i++) begin
+      values.push_back($urandom);
+      packets.push_back(host.write(TOP, stream_address(i % 8), values[i]));
+    end
+    host.wait_sent(packets[7]);
+    while (!(host.busy && host.sent_words == 1)) @(negedge clk_host);
+    #3.0;
+    rst_core_n = 1'b0;
+    reset_at   = $realtime;
+    note("rst_core_n asserted in the middle of a write packet");
+    for (int c = 0; c < 4; c++) allow_high[c] = -OPEN;
+
+    // release after the phase-0 samples of the chip, so that the next chip restarts the count
+    repeat (40) @(negedge clk_core);
+    @(posedge clk_smp);
+    while (tb_cycle != 5) @(posedge clk_smp);
+    #1.0;
+    rst_core_n = 1'b1;
+    release_at = $realtime;
+    origin     = tb_chip + 1;
+    note($sformatf("rst_core_n released, chip count restarts at bench chip %0d", origin));
+
+    host.wait_idle();
+    foreach (packets[i]) begin
+      must.push_back(!host.cut[packets[i]] && host.done_time[packets[i]] > release_at);
+      may.push_back(1'b0);
+      if (host.done_time[packets[i]] > reset_at && host.done_time[packets[i]] < release_at)
+        note($sformatf("packet %0d was completed while the core was in reset, so it is dropped", i));
+    end
+    foreach (zeros[r]) zeros[r] = '0;
+    check_stream(packets, values, 8, zeros, must, may, "after rst_core_n");
+
+    // everything else back at its reset value
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++) begin
+        expect_register(c, 16 * f + F_CTRL, 0, 32'h7FF, "finger disabled by rst_core_n");
+        expect_register(c, 16 * f + F_TIMING, 0, 32'h3FFFF, "finger timing cleared by rst_core_n");
+      end
+      expect_register(c, C_STATUS, 32'h1, 32'hF, "carrier idle after rst_core_n");
+      expect_register(c, C_COUNTS, 0, 32'hFFFF_FFFF, "carrier counts cleared by rst_core_n");
+      expect_register(TOP, long_code_base(c) + LC_CTRL, 0, 32'hFFFF_FFFF, "long-code control cleared by rst_core_n");
+      expect_register(TOP, long_code_base(c) + LC_MASK_LO, 0, 32'hFFFF_FFFF, "long-code mask cleared by rst_core_n");
+    end
+
+    // traffic again from the restarted chip count
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    settle_fingers();
+    arm_long_codes(fingers);
+    for (int c = 0; c < 4; c++) begin
+      first         = first_of_carrier(c, fingers);
+      allow_low[c]  = first;
+      allow_high[c] = OPEN;
+      window_ref[c] = first;
+    end
+    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c]);
+    repeat (600) @(negedge clk_core);
+    for (int c = 0; c < 4; c++) check_windows(c, allow_low[c], allow_low[c]);
+    for (int c = 0; c < 4; c++) check_counts(c, -windows_delivered(c) + 1, -windows_delivered(c) + 1, fingers);
+  endtask
+
+  task automatic test_reset_smp();
+    int          packets [$];
+    logic [31:0] values  [$];
+    bit          must    [$];
+    bit          may     [$];
+    logic [31:0] zeros   [8];
+    int          last_received [4];
+    int          window;
+    int          first;
+    int          flush_chip;
+    logic [31:0] value;
+
+    standard_mixed_carriers();
+    start_carriers(fingers);
+
+    // flush in the middle of window 1 for every finger
+    wait_chip(128 + 80);
+    for (int c = 0; c < 4; c++) begin
+      last_received[c] = OPEN;
+      for (int f = 0; f < fingers; f++) begin
+        window = int'(floor_div(tick - delay_ticks(c, finger_eighths[c][f]), WINDOW_TICKS)) - 1;
+        if (window < last_received[c]) last_received[c] = window;
+      end
+    end
+
+    // writes across the sample reset all take effect
+    for (int i = 0; i < 8; i++) begin
+      values.push_back($urandom);
+      packets.push_back(host.write(TOP, stream_address(i), values[i]));
+    end
+    host.wait_sent(packets[2]);
+
+    // assert in the middle of a chip, so that the restart 130 chips after
+    // the flush falls far from every phase-0 sample
+    wait_chip(tb_chip + 1);
+    while (tb_cycle != CHIP_TICKS / 2) @(negedge clk_smp);
+    flush_chip = tb_chip;
+    rst_smp_n  = 1'b0;
+    note($sformatf("rst_smp_n asserted at bench chip %0d", tb_chip));
+    for (int c = 0; c < 4; c++) begin
+      allow_high[c] = last_received[c];
+      for (int f = 0; f < fingers; f++) model[c].disable_finger(f, last_received[c]);
+    end
+    repeat (3 * 32) @(negedge clk_smp);
+    smp_release_request = 1'b1;
+    while (smp_release_request) @(negedge clk_smp);
+    origin = flush_chip + 131;
+    note($sformatf("rst_smp_n released at bench chip %0d, chip count restarts at bench chip %0d", smp_release_chip, origin));
+
+    // windows already received are still processed and read out
+    for (int c = 0; c < 4; c++) wait_complete(c, last_received[c]);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, last_received[c]);
+    host.wait_idle();
+    foreach (packets[i]) begin
+      must.push_back(1'b1);
+      may.push_back(1'b0);
+    end
+    foreach (zeros[r]) zeros[r] = '0;
+    check_stream(packets, values, 8, zeros, must, may, "across rst_smp_n");
+
+    // no symbol until a finger is programmed again
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++)
+        expect_register(c, 16 * f + F_STATE, 32'h4, 32'h5, $sformatf("carrier %0d finger %0d stopped, samples lost", c, f));
+    end
+    expect_register(TOP, TOP_STATUS, 32'hF, 32'hF, "every carrier marked in TOP_STATUS");
+    void'(host.write(TOP, TOP_STATUS, 0));
+    expect_register(TOP, TOP_STATUS, 32'h0, 32'hF, "TOP_STATUS cleared by a write");
+    expect_quiet(0, 3, 3000, "after the flush with no finger running");
+
+    // traffic again from the restarted chip count
+    wait_chip(origin + 2);
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    settle_fingers();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++)
+        expect_register(c, 16 * f + F_STATE, 32'h0, 32'h4, $sformatf("carrier %0d finger %0d samples-lost flag cleared", c, f));
+    end
+    arm_long_codes(fingers);
+    for (int c = 0; c < 4; c++) begin
+      first         = first_of_carrier(c, fingers);
+      allow_low[c]  = first;
+      allow_high[c] = OPEN;
+      window_ref[c] = first;
+    end
+    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c]);
+    repeat (600) @(negedge clk_core);
+    for (int c = 0; c < 4; c++) check_windows(c, allow_low[c], allow_low[c]);
+    for (int c = 0; c < 4; c++) begin
+      read_register(c, C_COUNTS, value);
+      if (value[31:16] != 0) fail($sformatf("carrier %0d: %0d overruns", c, value[31:16]));
+    end
+  endtask
+
+  task automatic test_reset_host();
+    int          packets [$];
+    logic [31:0] values  [$];
+    bit          must    [$];
+    bit          may     [$];
+    logic [31:0] zeros   [8];
+    int          cut_packet;
+    int          cut_read;
+    int          after_write;
+    int          after_read;
+    logic [31:0] after_value;
+    realtime     released_at;
+
+    standard_mixed_carriers();
+    start_carriers(fingers);
+    wait_chip(200);
+
+    // completed writes, then a read and a write that the reset cuts
+    for (int i = 0; i < 8; i++) begin
+      values.push_back($urandom);
+      packets.push_back(host.write(TOP, stream_address(i), values[i]));
+    end
+    host.wait_idle();
+    repeat (40) @(negedge clk_host);
+    cut_read   = host.post_read(TOP, TOP_ID);
+    cut_packet = host.write(TOP, stream_address(0), ~values[0]);
+    while (!(host.busy && host.current.id == cut_packet && host.sent_words == 2)) @(negedge clk_host);
+    #2.0;
+    rst_host_n = 1'b0;
+    note("rst_host_n asserted after two words of a write packet, with a read in flight");
+
+    // the next packet waits at the port from the first cycle after release
+    after_value = $urandom;
+    after_write = host.write(TOP, stream_address(1), after_value);
+    repeat (6) @(negedge clk_host);
+    #1.0;
+    rst_host_n  = 1'b1;
+    released_at = $realtime;
+    host.wait_sent(after_write);
+    if (host.done_time[after_write] - released_at > 100.0)
+      fail($sformatf("host_in_ready took %0.0f ns to rise after rst_host_n", host.done_time[after_write] - released_at));
+    else
+      pass("packet offered in the first cycle after rst_host_n is taken");
+
+    values[1] = after_value;
+    foreach (packets[i]) begin
+      must.push_back(1'b1);
+      may.push_back(1'b0);
+    end
+    foreach (zeros[r]) zeros[r] = '0;
+    check_stream(packets, values, 8, zeros, must, may, "after rst_host_n");
+    if (!host.cut[cut_read] && !host.answered[cut_read]) fail("the read cut by rst_host_n is still outstanding");
+
+    // traffic goes on untouched
+    wait_windows(0, 0);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, fingers);
+  endtask
+
+  // ==========================================================================
+  // Test: last chip at the grid boundary, sample phase swept
+  // ==========================================================================
+
+  task automatic test_grid();
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      channels_mixed(model[c], 40, 60, 0);
+      model[c].set_noise(5);
+      // sample phase 4 puts the last chip's nominal write on g = 0
+      standard_paths(c, 8 * (24 + 2 * c) + 4, 2, 1'b1);
+    end
+    start_carriers(fingers);
+    wait_windows(0, 1);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
+    for (int c = 0; c < 4; c++) begin
+      check_counts(c, 0, 0, fingers);
+      for (int f = 0; f < fingers; f++)
+        expect_register(c, 16 * f + F_COUNTS, 0, 32'hFFFF, $sformatf("carrier %0d finger %0d skipped no pass at the grid boundary", c, f));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: table writes while running and while idle
+  // ==========================================================================
+
+  task automatic test_tables();
+    int          last_window;
+    int          first;
+    logic [31:0] value;
+    int          need;
+    int          waited;
+    int          rows [4];
+
+    rows = '{0, 5, 64, 127};
+    standard_mixed_carriers();
+    for (int c = 0; c < 2; c++) begin
+      later[c] = new_model(c, seed * 16 + c + 8);
+      later[c].set_pilot(110);
+      channels_mixed(later[c], 40, 40, 0);
+      later[c].set_noise(5);
+      for (int i = 0; i < path_eighths[c].size(); i++)
+        later[c].add_path(path_eighths[c][i], path_antenna[c][i], 80 - 30 * (i / 2), 30 + 10 * (i / 2));
+    end
+    ready_low_percent = 25;
+    start_carriers(fingers);
+
+    // refused while the fingers run
+    wait_chip(60);
+    for (int c = 0; c < 2; c++) begin
+      void'(host.write(c, SLOT_ROW + 5, 32'(later[c].slot_row(5) ^ 16'h0111)));
+      expect_register(c, C_STATUS, 32'h2, 32'h3, $sformatf("carrier %0d slot write refused while running", c));
+      expect_register(c, SLOT_ROW + 5, 32'(model[c].slot_row(5)), 32'hFFFF, $sformatf("carrier %0d slot row unchanged", c));
+      void'(host.write(c, C_CLEAR, 32'h2));
+      expect_register(c, C_STATUS, 32'h0, 32'h2, $sformatf("carrier %0d refused flag cleared", c));
+    end
+
+    // disabled at the boundary after window 0
+    for (int c = 0; c < 2; c++) begin
+      for (int f = 0; f < fingers; f++) disable_finger(c, f, last_window);
+      allow_high[c] = last_window;
+      note($sformatf("carrier %0d fingers disabled after window %0d", c, last_window));
+    end
+
+    // still refused while the last window is processed and drained
+    wait_chip(128 + 24 + 60);
+    for (int c = 0; c < 2; c++) begin
+      void'(host.write(c, MASK_ROW + 3, 32'(later[c].mask_row(3) ^ 24'h00_0F00)));
+      expect_register(c, C_STATUS, 32'h2, 32'h3, $sformatf("carrier %0d mask write refused while the last window is processed", c));
+      expect_register(c, MASK_ROW + 3, 32'(model[c].mask_row(3)), 32'hFF_FFFF, $sformatf("carrier %0d mask row unchanged", c));
+      void'(host.write(c, C_CLEAR, 32'h2));
+    end
+
+    // idle only once the last window is out
+    for (int c = 0; c < 2; c++) begin
+      waited = 0;
+      do begin
+        read_register(c, C_STATUS, value);
+        waited++;
+      end while (!value[0] && waited < 2000);
+      need = expected_count(c, allow_high[c]);
+      if (!value[0]) fail($sformatf("carrier %0d never became idle", c));
+      else if (!got_count.exists(key_of(c, allow_high[c])) || got_count[key_of(c, allow_high[c])] < need)
+        fail($sformatf("carrier %0d shows idle before window %0d was drained", c, allow_high[c]));
+      else pass($sformatf("carrier %0d idle after window %0d was drained", c, allow_high[c]));
+    end
+    for (int c = 0; c < 2; c++) check_windows(c, 0, allow_high[c]);
+
+    // new tables while idle, read back
+    for (int c = 0; c < 2; c++) write_tables(c, later[c]);
+    host.wait_idle();
+    for (int c = 0; c < 2; c++) begin
+      foreach (rows[i]) begin
+        int row;
+        row = rows[i];
+        expect_register(c, SLOT_ROW + row, 32'(later[c].slot_row(row)), 32'hFFFF, $sformatf("carrier %0d slot row %0d written while idle", c, row));
+      end
+      expect_register(c, MASK_ROW + 3, 32'(later[c].mask_row(3)), 32'hFF_FFFF, $sformatf("carrier %0d mask row 3 written while idle", c));
+      expect_register(c, C_STATUS, 32'h1, 32'h3, $sformatf("carrier %0d idle, nothing refused", c));
+      source[c] = later[c];
+    end
+
+    // tables loaded with every finger off send nothing
+    expect_quiet(0, 1, 1500, "with tables loaded and every finger off");
+
+    // the new tables hold from the first window after re-enable
+    for (int c = 0; c < 2; c++) begin
+      for (int f = 0; f < fingers; f++) begin
+        finger_ctrl[c][f][0] = 1'b1;
+        enable_finger(c, f, finger_ctrl[c][f], 1'b1);
+      end
+    end
+    settle_fingers();
+    for (int c = 0; c < 2; c++) begin
+      first            = first_of_carrier(c, fingers);
+      switch_window[c] = first;
+      allow_low[c]     = first;
+      allow_high[c]    = OPEN;
+      window_ref[c]    = first;
+    end
+    for (int c = 0; c < 2; c++) wait_complete(c, switch_window[c]);
+    for (int c = 2; c < 4; c++) wait_complete(c, switch_window[0]);
+    repeat (600) @(negedge clk_core);
+    for (int c = 0; c < 2; c++) check_windows(c, switch_window[c], switch_window[c]);
+    for (int c = 2; c < 4; c++) check_windows(c, 0, switch_window[0]);
+  endtask
+
+  // ==========================================================================
+  // Test: spread, late fingers, re-timing and enable in mid-window
+  // ==========================================================================
+
+  task automatic test_spread();
+    logic [31:0] value;
+    int          drops_early;
+    int          late;
+
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      channels_mixed(model[c], 40, 60, 0);
+      model[c].set_noise((c == 0 || c == 2) ? 0 : 5);
+      standard_paths(c, 8 * (24 + c) + 3 * c, (c == 0 || c == 2) ? 1 : 2);
+    end
+    // a path 15 chips after finger 1's for its new timing
+    add_path(1, path_eighths[1][1] + 8 * 15, path_antenna[1][1], 60, -40);
+    late = fingers - 1;
+
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+
+    // The last finger of carrier 0 sits 200 chips late and that of carrier 2
+    // 130 chips late, both on an antenna with no signal, so that what they
+    // add is zero and the model can leave them out.
+    prepare_finger(0, late, path_eighths[0][0] + 8 * 200, default_loop());
+    prepare_finger(2, late, path_eighths[2][0] + 8 * 130, default_loop());
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) enable_standard(c, (c == 3) ? fingers : fingers - 1);
+    for (int c = 0; c < 4; c += 2) begin
+      finger_ctrl[c][late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+      void'(host.write(c, 16 * late + F_CTRL, 32'(finger_ctrl[c][late])));
+    end
+    settle_fingers();
+    arm_long_codes(fingers - 1);
+
+    // carrier 1: finger 1 moves 15 chips later, the last finger starts mid-window
+    wait_chip(90);
+    retime_finger(1, 1, finger_eighths[1][1] + 8 * 15);
+    prepare_finger(1, late, path_eighths[1][late % 6], default_loop());
+    enable_finger(1, late, control_value(1'b0, 0, 1'b0, path_antenna[1][late % 6], 1'b1));
+    settle_fingers();
+
+    wait_windows(0, 1);
+    read_register(0, 16 * late + F_COUNTS, value);
+    drops_early = value[31:16];
+    wait_windows(2, 2);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 2);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, fingers, (c == 0 || c == 2) ? late : -1);
+    read_register(0, 16 * late + F_COUNTS, value);
+    if (drops_early == 0 || value[31:16] <= drops_early)
+      fail($sformatf("late finger's dropped dumps do not rise: %0d, then %0d", drops_early, value[31:16]));
+    else
+      pass($sformatf("late finger's dropped dumps rise: %0d, then %0d", drops_early, value[31:16]));
+    read_register(2, 16 * late + F_COUNTS, value);
+    if (value[31:16] == 0) fail("the finger 130 chips late dropped no dump");
+    else pass($sformatf("the finger 130 chips late dropped %0d dumps", value[31:16]));
+  endtask
+
+  // ==========================================================================
+  // Test: tracking loop, hunting and walking across the half-grid point
+  // ==========================================================================
+
+  task automatic test_loop();
+    bit [15:0] loop;
+    int        on_time [4];
+    int        finger_phase [4];
+    int        count;
+
+    // finger phase and where the path lies against its on-time sample
+    finger_phase = '{0, 7, 1, 0};
+    on_time      = '{3, -3, 6, 0};
+    loop         = loop_value(0, 0, 2, 8);
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(120);
+      channels_mixed(model[c], 40, 60, 0);
+      model[c].set_noise(c == 3 ? 12 : 0);
+      add_path(c, 8 * (26 + c) + finger_phase[c] - on_time[c], 0, 90, 20);
+      add_path(c, 8 * (26 + c) + finger_phase[c] - on_time[c], 1, -30, 80);
+    end
+    // carrier 3: a second path one eighth later, so the peak lies between phases
+    add_path(3, 8 * 29 + 1, 0, 90, 20);
+    add_path(3, 8 * 29 + 1, 1, -30, 80);
+
+    // fingers 0 to 2 share slot 0 of their SRAMs, so their grid offsets match
+    count = 3;
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < count; f++) prepare_finger(c, f, 8 * (26 + c) + finger_phase[c], loop);
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < count; f++) enable_finger(c, f, control_value(1'b1, 0, 1'b0, f & 1, 1'b1));
+    end
+    settle_fingers();
+    arm_long_codes(count);
+
+    wait_windows(0, 2);
+    for (int c = 0; c < 4; c++) check_finger_state(c, 0);
+    wait_windows(3, 3);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 3);
+    check_skips(0, 0, 3, 0);
+    check_skips(1, 0, 3, 0);
+    check_skips(2, 0, 3, 1);
+    check_skips(2, 1, 3, 1);
+    check_skips(3, 0, 3, -1);
+    for (int c = 0; c < 4; c++) check_finger_state(c, 1);
+  endtask
+
+  // ==========================================================================
+  // Test: long code in step, earlier path
+  // ==========================================================================
+
+  task automatic test_longcode();
+    int last_window;
+
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      channels_mixed(model[c], 40, 100, 0);
+      model[c].set_noise(5);
+    end
+    // carriers 0 and 1: one finger at 30 chips, a second path 10 chips earlier
+    for (int c = 0; c < 2; c++) begin
+      add_path(c, 8 * 30 + c, 0, 90, 30);
+      add_path(c, 8 * 20 + c, 0, 70, -40);
+    end
+    // carrier 2: fingers near 50 to 60 chips, and a path at 30
+    standard_paths(2, 8 * 50 + 2, 2);
+    add_path(2, 8 * 60 + 2, 0, 60, 50);
+    add_path(2, 8 * 30 + 2, 0, 60, 50);
+    standard_paths(3, 8 * 24 + 3, 2);
+
+    write_all_tables();
+    prepare_finger(0, 0, path_eighths[0][0], default_loop());
+    prepare_finger(1, 0, path_eighths[1][0], default_loop());
+    for (int f = 0; f < fingers; f++)
+      prepare_finger(2, f, (f == fingers - 1) ? path_eighths[2][6] : path_eighths[2][f % 6], default_loop());
+    prepare_standard(3, fingers);
+    host.wait_idle();
+    start_stream();
+    enable_finger(0, 0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    enable_finger(1, 0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    for (int f = 0; f < fingers; f++)
+      enable_finger(2, f, control_value(1'b0, 0, 1'b0, (f == fingers - 1) ? 0 : path_antenna[2][f % 6], 1'b1));
+    enable_standard(3, fingers);
+    settle_fingers();
+    for (int c = 0; c < 4; c++) begin
+      program_long_code(c, first_of_carrier(c, (c < 2) ? 1 : fingers) - 1, tb_chip + 4, model[c]);
+    end
+    host.wait_idle();
+
+    // carrier 0: moved 10 chips earlier, carrier 1: paused, carrier 2: moved 30 chips earlier
+    wait_chip(100);
+    retime_finger(0, 0, path_eighths[0][1]);
+    disable_finger(1, 0, last_window);
+    retime_finger(2, fingers - 1, path_eighths[2][7]);
+    settle_fingers();
+    wait_chip(300);
+    finger_ctrl[1][0][0] = 1'b1;
+    enable_finger(1, 0, finger_ctrl[1][0]);
+    settle_fingers();
+
+    wait_windows(0, 0);
+    wait_windows(3, 3);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+    for (int c = 0; c < 4; c++) check_windows(c, 3, 3);
+    for (int c = 0; c < 2; c++) begin
+      if (got_count.exists(key_of(c, 1)) || got_count.exists(key_of(c, 2)))
+        fail($sformatf("carrier %0d sent symbols of a window that no finger received", c));
+      else
+        pass($sformatf("carrier %0d sent nothing for windows 1 and 2, which no finger received", c));
+      check_counts(c, 0, 0, 1);
+    end
+    for (int c = 2; c < 4; c++) check_windows(c, 1, 2);
+    check_counts(2, 0, 0, fingers);
+    check_counts(3, 0, 0, fingers);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    errors            = 0;
+    checks            = 0;
+    symbol_failures   = 0;
+    bench_started     = 1'b0;
+    clocks_on         = 1'b0;
+    stream_on         = 1'b0;
+    tb_chip           = 0;
+    tb_cycle          = 0;
+    tick              = 0;
+    origin            = 0;
+    core_cycle        = 0;
+    sym_offer         = 1'b0;
+    ready_low_percent = 0;
+    ready_burst_low   = 0;
+    smp_stretch_every = 0;
+    smp_phase_ns      = 1.3;
+    watchdog_windows  = 0;
+    test_mode         = 1'b0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    smp_data          = '0;
+    sym_ready         = 1'b1;
+    rst_core_n        = 1'b0;
+    rst_smp_n         = 1'b0;
+    rst_host_n        = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      window_ref[c]        = 0;
+      allow_low[c]         = -OPEN;
+      allow_high[c]        = OPEN;
+      symbol_total[c]      = 0;
+      last_symbol_cycle[c] = 0;
+      switch_window[c]     = OPEN;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
+    void'($urandom(seed));
+    if (test_name == "grid") smp_stretch_every = 2;
+    watchdog_windows = 8.0;
+    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period));
+
+    clocks_on = 1'b1;
+    reset_all();
+    probe_fingers();
+
+    case (test_name)
+      "workload":   test_workload();
+      "lengths":    test_lengths();
+      "resets": begin
+        if (!$value$plusargs("reset=%s", reset_name)) reset_name = "core";
+        if (reset_name == "core") test_reset_core();
+        else if (reset_name == "sample") test_reset_smp();
+        else if (reset_name == "host") test_reset_host();
+        else fail($sformatf("unknown reset %s", reset_name));
+      end
+      "grid":       test_grid();
+      "tables":     test_tables();
+      "spread":     test_spread();
+      "loop":       test_loop();
+      "longcode":   test_longcode();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d checks passed, %0d symbols checked, %0d failures", checks,
+                   symbol_total[0] + symbol_total[1] + symbol_total[2] + symbol_total[3], errors + host.errors));
+    if (errors == 0 && host.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
