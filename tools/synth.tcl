@@ -20,10 +20,12 @@ foreach lef $::env(SYNTH_LEFS) {
     read_lef $lef
 }
 
-# Latches, scan flip-flops, delay cells, tri-state drivers and the plain
-# clock gate enter the netlist only by instance or by the layout's own steps.
+# Scan flip-flops, delay cells, tri-state drivers and the plain clock gate
+# enter the netlist only by instance or by the layout's own steps. The
+# table latches are inferred from rake_latch and map to sg13g2_dlhq_1,
+# the one latch left free.
 set_dont_use {
-    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_sdf* sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 }
@@ -71,6 +73,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
+# The layout estimate alone let area recovery rebuild pipelined adders as
+# ripple chains that the timer then missed by up to 1 ns; a 25% derate on
+# the estimate keeps the margin that placement and scan take.
+set_layout_estimate -figures {derate 0.25}
 synthesize -stages $out/synth_stages
 write_netlist $out/synth.v
 
