@@ -52,14 +52,6 @@ set budget  [expr {0.5 * $period}]
 set_input_delay  {*}$outside -max $budget [get_ports rst_core_n]
 set_input_delay  {*}$outside -min 0.0     [get_ports rst_core_n]
 
-# A table latch closes on the falling edge, so its reset recovery would get
-# no time after the top's half of the period. Its row gate opens only for a
-# host write, and cfg_ready stays low through the 256-cycle initialization
-# sweep after the release, so the release is given two cycles.
-set table_latch_resets [get_pins {u_slot_table.g_row*.u_latch.g_bit*.u_cell/RESET_B u_mask_table.g_row*.u_latch.g_bit*.u_cell/RESET_B}]
-set_multicycle_path -setup 2 -from [get_ports rst_core_n] -to $table_latch_resets
-set_multicycle_path -hold  1 -from [get_ports rst_core_n] -to $table_latch_resets
-
 # Samples
 set_input_delay  {*}$outside -max $budget [get_ports {smp_valid smp_data* smp_flush}]
 set_input_delay  {*}$outside -min 0.0     [get_ports {smp_valid smp_data* smp_flush}]

@@ -38,7 +38,6 @@ module rake_carrier #(
     logic        cfg_write_q;
     logic [11:0] cfg_addr_q;
     logic [23:0] cfg_data_q;
-    logic        sym_ready_q;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -49,7 +48,6 @@ module rake_carrier #(
             cfg_write_q <= 1'b0;
             cfg_addr_q  <= '0;
             cfg_data_q  <= '0;
-            sym_ready_q <= 1'b0;
         end else begin
             smp_valid_q <= smp_valid;
             smp_flush_q <= smp_flush;
@@ -60,7 +58,6 @@ module rake_carrier #(
             cfg_write_q <= cfg_write;
             cfg_addr_q  <= cfg_addr;
             cfg_data_q  <= cfg_data[23:0];
-            sym_ready_q <= sym_ready;
         end
     end
 
@@ -421,7 +418,7 @@ module rake_carrier #(
         .slot_data       (slot_read_data),
         .sym_valid       (sym_valid),
         .sym_data        (sym_data),
-        .sym_ready_q     (sym_ready_q),
+        .sym_ready       (sym_ready),
         .count_clear     (timing_write),
         .init_done       (init_done),
         .window_open     (window_open),

@@ -38,7 +38,7 @@ module rake_combiner #(
 
     output logic                             sym_valid,
     output logic [52:0]                      sym_data,
-    input  logic                             sym_ready_q,
+    input  logic                             sym_ready,
 
     input  logic [FINGERS-1:0]               count_clear,
     output logic                             init_done,
@@ -105,6 +105,27 @@ module rake_combiner #(
     assign accept_next = base_valid && (slot_state[~base_parity] == OPEN);
 
     // ========================================================================
+    // Finger report registers
+    // ========================================================================
+
+    // A finger's busy flag and oldest window come from logic over its pass
+    // state, so they are registered before any use. Acting one cycle later
+    // is safe, because a finger reports a later window only when it will make
+    // no more dumps for the earlier ones.
+    logic [FINGERS-1:0]      busy_q;
+    logic [FINGERS-1:0][7:0] oldest_q;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            busy_q   <= '0;
+            oldest_q <= '0;
+        end else begin
+            busy_q   <= finger_busy;
+            oldest_q <= oldest_window;
+        end
+    end
+
+    // ========================================================================
     // Dump arbiter
     // ========================================================================
 
@@ -126,20 +147,40 @@ module rake_combiner #(
             logic       parity;
             logic [7:0] past;
             parity            = dump_window[k][0];
-            past              = oldest_window[k/4] - dump_window[k];
-            estimate_ready[k] = est_tag_valid[k/4][parity] && (est_tag_window[k/4][8*parity +: 8] == dump_window[k]);
-            abandoned[k]      = !finger_busy[k/4] || (!past[7] && (past != 8'd0));
+            past              = oldest_q[k/4] - dump_window[k];
+            estimate_ready[k] = est_tag_valid[k/4][parity] && ((parity ? est_tag_window[k/4][15:8] : est_tag_window[k/4][7:0]) == dump_window[k]);
+            abandoned[k]      = !busy_q[k/4] || (!past[7] && (past != 8'd0));
         end
     end
 
+    // Bit k of the result is set where a bit below k is set in the word
+    function automatic logic [DUMPS-1:0] set_below(input logic [DUMPS-1:0] word);
+        logic [DUMPS-1:0] spread;
+        spread = word << 1;
+        for (int distance = 1; distance < DUMPS; distance = 2 * distance) begin
+            spread = spread | (spread << distance);
+        end
+        set_below = spread;
+    endfunction
+
+    logic [DUMPS-1:0]  below_above;
+    logic [DUMPS-1:0]  below_all;
+    logic [DUMPS-1:0]  round_mask;
+
     assign eligible       = dump_valid & ~grant_q & (estimate_ready | abandoned);
     assign eligible_above = eligible & round_mask_q;
+    assign below_above    = set_below(eligible_above);
+    assign below_all      = set_below(eligible);
 
+    // Lowest eligible dump above the last grant, else the lowest of all. The
+    // next mask holds the dumps above the one granted.
     always_comb begin
         if (|eligible_above) begin
-            grant = eligible_above & (~eligible_above + 1'b1);
+            grant      = eligible_above & ~below_above;
+            round_mask = below_above;
         end else begin
-            grant = eligible & (~eligible + 1'b1);
+            grant      = eligible & ~below_all;
+            round_mask = below_all;
         end
     end
 
@@ -152,7 +193,7 @@ module rake_combiner #(
             grant_q <= grant;
             stale_q <= grant & ~estimate_ready;
             if (|grant) begin
-                round_mask_q <= ~((grant << 1) - 1'b1);
+                round_mask_q <= round_mask;
             end
         end
     end
@@ -240,7 +281,14 @@ module rake_combiner #(
                    && ((queue_count + {2'b00, fetch_arriving_q}) < 3'(QUEUE_LIMIT));
     assign slot_row = fetch_index[6:0];
 
-    assign arriving_entry = slot_data[4*fetch_lane_q +: 4];
+    always_comb begin
+        case (fetch_lane_q)
+            2'd0:    arriving_entry = slot_data[3:0];
+            2'd1:    arriving_entry = slot_data[7:4];
+            2'd2:    arriving_entry = slot_data[11:8];
+            default: arriving_entry = slot_data[15:12];
+        endcase
+    end
     assign head_entry     = queue_entry[queue_head];
     assign head_emit      = (head_entry[2:0] != 3'd0) && (head_entry[2:0] != 3'd7);
 
@@ -366,6 +414,8 @@ module rake_combiner #(
     // Complex weighting
     // ========================================================================
 
+    // The rounding constant 64 is added in the first stage with the products
+    // ii and qi, so that the second stage adds two words.
     logic signed [22:0] product_ii;
     logic signed [22:0] product_qq;
     logic signed [22:0] product_qi;
@@ -377,8 +427,8 @@ module rake_combiner #(
     logic signed [16:0] weighted_i;
     logic signed [16:0] weighted_q;
 
-    assign real_sum = product_ii + product_qq + 24'sd64;
-    assign imag_sum = product_qi - product_iq + 24'sd64;
+    assign real_sum = product_ii + product_qq;
+    assign imag_sum = product_qi - product_iq;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -389,9 +439,9 @@ module rake_combiner #(
             weighted_i <= '0;
             weighted_q <= '0;
         end else begin
-            product_ii <= $signed(b_si) * $signed(b_ei);
+            product_ii <= $signed(b_si) * $signed(b_ei) + 23'sd64;
             product_qq <= $signed(b_sq) * $signed(b_eq);
-            product_qi <= $signed(b_sq) * $signed(b_ei);
+            product_qi <= $signed(b_sq) * $signed(b_ei) + 23'sd64;
             product_iq <= $signed(b_si) * $signed(b_eq);
             weighted_i <= real_sum[23:7];
             weighted_q <= imag_sum[23:7];
@@ -564,41 +614,45 @@ module rake_combiner #(
     // Symbol FIFO and output
     // ========================================================================
 
-    // The port ready is registered, so a transfer is learned one cycle late
-    // and the presented word moves on in the cycle after it was taken.
+    // The port drives sym_valid and sym_data from registers. The ready from
+    // the top selects the next word into them, so a word leaves the FIFO
+    // in the cycle of its transfer.
     logic [FIFO_DEPTH-1:0][52:0] fifo_word;
     logic [1:0]        fifo_head;
     logic [1:0]        fifo_tail;
     logic [2:0]        fifo_count;
-    logic              presented_q;
-    logic              advance;
-    logic [1:0]        head_now;
+    logic              output_load;
+    logic              fifo_pop;
     logic              fifo_push;
     logic [52:0]       push_word;
 
-    assign advance        = presented_q && sym_ready_q;
-    assign head_now       = fifo_head + {1'b0, advance};
-    assign fifo_count_now = fifo_count - {2'b00, advance};
-    assign sym_valid      = (fifo_count_now != 3'd0);
-    assign sym_data       = fifo_word[head_now];
+    assign output_load    = !sym_valid || sym_ready;
+    assign fifo_pop       = output_load && (fifo_count != 3'd0);
+    assign fifo_count_now = fifo_count - {2'b00, fifo_pop};
 
     assign fifo_push = d_valid && d_readout && d_emit;
     assign push_word = {base_window, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            fifo_word   <= '0;
-            fifo_head   <= '0;
-            fifo_tail   <= '0;
-            fifo_count  <= '0;
-            presented_q <= 1'b0;
+            fifo_word  <= '0;
+            fifo_head  <= '0;
+            fifo_tail  <= '0;
+            fifo_count <= '0;
+            sym_valid  <= 1'b0;
+            sym_data   <= '0;
         end else begin
-            fifo_head   <= head_now;
-            presented_q <= sym_valid;
-            fifo_count  <= fifo_count_now + {2'b00, fifo_push};
+            fifo_count <= fifo_count_now + {2'b00, fifo_push};
             if (fifo_push) begin
                 fifo_word[fifo_tail] <= push_word;
                 fifo_tail            <= fifo_tail + 2'd1;
+            end
+            if (output_load) begin
+                sym_valid <= (fifo_count != 3'd0);
+            end
+            if (fifo_pop) begin
+                sym_data  <= fifo_word[fifo_head];
+                fifo_head <= fifo_head + 2'd1;
             end
         end
     end
@@ -621,7 +675,7 @@ module rake_combiner #(
 
     always_comb begin
         for (int f = 0; f < FINGERS; f++) begin
-            oldest_distance[f] = oldest_window[f] - base_window;
+            oldest_distance[f] = oldest_q[f] - base_window;
             proc_distance[f]   = proc_window[f] - base_window;
             late_pass[f]       = (proc_index[f] >= 7'd96);
         end
@@ -635,8 +689,8 @@ module rake_combiner #(
             force_next_q <= '0;
         end else begin
             for (int f = 0; f < FINGERS; f++) begin
-                past_base_q[f]  <= !finger_busy[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
-                past_next_q[f]  <= !finger_busy[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
+                past_base_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
+                past_next_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
                 force_base_q[f] <= proc_valid[f]
                                 && !proc_distance[f][7]
                                 && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && late_pass[f]));
@@ -681,11 +735,15 @@ module rake_combiner #(
 
     assign readout_in_flight = (a_valid && a_readout) || (r_valid && r_readout) || (d_valid && d_readout);
 
+    // Lowest pending finger first
     always_comb begin
-        start_pick  = start_pending & (~start_pending + 1'b1);
+        logic earlier;
+        earlier     = 1'b0;
         start_value = '0;
         for (int f = 0; f < FINGERS; f++) begin
-            start_value = start_value | (start_held[f] & {8{start_pick[f]}});
+            start_pick[f] = start_pending[f] && !earlier;
+            earlier       = earlier || start_pending[f];
+            start_value   = start_value | (start_held[f] & {8{start_pick[f]}});
         end
     end
 
@@ -752,7 +810,7 @@ module rake_combiner #(
                         next_discard_window = start_value;
                     end
                 end
-            end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|finger_busy)) begin
+            end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
                 event_now          = 1'b1;
                 next_base_valid    = 1'b0;
                 next_discard_valid = 1'b0;
@@ -792,6 +850,7 @@ module rake_combiner #(
     assign draining      = base_valid && ((slot_state[0] == CLOSED) || (slot_state[1] == CLOSED));
     assign combiner_idle = (!base_valid || (slot_state == {EMPTY, EMPTY}))
                         && (fifo_count == 3'd0)
+                        && !sym_valid
                         && !d_valid
                         && !r_valid
                         && !a_valid;

@@ -203,8 +203,8 @@ module rake_finger #(
   logic signed [18:0] late_q;
 
   // The early result of chip k + 1 is the late sample of chip k despread with
-  // the next chip's code, so no early sample is held.
-  assign despread     = arrival_ontime || arrival_late || (sequence_state == SEQ_LATE1);
+  // the next chip's code (recode), so no early sample is held.
+  assign despread     = arrival_ontime || arrival_late;
   assign accumulate   = (sequence_state != SEQ_IDLE);
   assign walsh_negate = (sequence_state == SEQ_ONTIME2) && (^(auxiliary_code & chip_in_window));
 
@@ -224,6 +224,7 @@ module rake_finger #(
     .rst_core_n (rst_core_n),
     .sample     (antenna ? sample_data[39:20] : sample_data[19:0]),
     .despread   (despread),
+    .recode     (sequence_state == SEQ_LATE1),
     .code_i     ((sequence_state == SEQ_LATE1) ? next_code_i : code_i),
     .code_q     ((sequence_state == SEQ_LATE1) ? next_code_q : code_q),
     .accumulate (accumulate),
@@ -246,16 +247,29 @@ module rake_finger #(
   // ==========================================================================
 
   logic loop_busy;
+  logic early_ready;
   logic move_request;
   logic move_later;
   logic [7:0] est_window;
   logic       est_latched;
 
+  // The correlators add one cycle after each update, so the loop reads the
+  // early sums one cycle after the early update of chip 127. No change can
+  // apply in that cycle: the chip index is 127 while receiving, and the time
+  // is not valid after a flush.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      early_ready <= 1'b0;
+    end else begin
+      early_ready <= receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd126);
+    end
+  end
+
   rake_finger_loop u_loop (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .clear       (apply_now),
-    .start_early (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd126)),
+    .start_early (early_ready),
     .start_late  (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127)),
     .window      (window_before),
     .pilot_select(pilot_select),
@@ -297,7 +311,7 @@ module rake_finger #(
   logic       old_mode;
   logic       new_begun;
   logic [7:0] last_window;
-  logic [1:0] first_extra;
+  logic [2:0] first_extra;
   logic       start_receiving;
 
   // A change waits for the window boundary while receiving, and for the
@@ -310,11 +324,17 @@ module rake_finger #(
                            && (apply_phase == 2'd0) && (chip_index == {first_window, 7'd0});
 
   // First window: chip 0 at least 18 chips ahead, or 132 where its parity
-  // is that of a window still being processed
-  logic [14:0] first_chip;
+  // is that of a window still being processed. The target chip is index plus
+  // remaining, and its window is summed over two cycles, the upper bits first
+  // and then the carry of the chip bits together with the step.
+  logic [7:0]  first_low;
+  logic [7:0]  first_chip;
+  logic [7:0]  first_upper;
   logic [1:0]  first_step;
 
-  assign first_chip = chip_index + remaining;
+  assign first_low   = {1'b0, chip_index[6:0]} + {1'b0, remaining[6:0]};
+  assign first_chip  = {chip_index[7] ^ remaining[7] ^ first_low[7], first_low[6:0]};
+  assign first_upper = chip_index[14:7] + remaining[14:7];
 
   always_comb begin
     if (first_chip[6:0] <= 7'd110) begin
@@ -421,7 +441,7 @@ module rake_finger #(
       offset               <= 4'd4;
       pending              <= 1'b0;
       apply_phase          <= 2'd0;
-      first_extra          <= 2'd0;
+      first_extra          <= 3'd0;
       first_valid          <= 1'b0;
       first_window         <= 8'd0;
       receiving            <= 1'b0;
@@ -470,11 +490,11 @@ module rake_finger #(
         move_pending <= 1'b0;
         apply_phase  <= ctrl[0] ? 2'd1 : 2'd0;
       end else if (apply_phase == 2'd1) begin
-        first_window <= first_chip[14:7];
-        first_extra  <= first_step;
+        first_window <= first_upper;
+        first_extra  <= {1'b0, first_step} + {2'd0, first_low[7]};
         apply_phase  <= 2'd2;
       end else if (apply_phase == 2'd2) begin
-        first_window <= first_window + {6'd0, first_extra};
+        first_window <= first_window + {5'd0, first_extra};
         first_valid  <= 1'b1;
         apply_phase  <= 2'd0;
       end
@@ -662,21 +682,33 @@ module rake_finger #(
   // that a new window of an older index never takes an estimate from the
   // old timing. A move later by more than about a window is not covered.
 
+  logic [7:0] tag_even;
+  logic [7:0] tag_odd;
+  logic       keep_even;
+  logic       keep_odd;
+
+  assign keep_even = (tag_even == est_window) || (running && (tag_even == pass_window));
+  assign keep_odd  = (tag_odd == est_window) || (running && (tag_odd == pass_window));
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      est_tag_valid  <= 2'b00;
-      est_tag_window <= 16'd0;
+      est_tag_valid <= 2'b00;
+      tag_even      <= 8'd0;
+      tag_odd       <= 8'd0;
     end else if (est_latched) begin
-      est_tag_valid[window_before[0]]          <= 1'b1;
-      est_tag_window[8*window_before[0] +: 8] <= window_before;
-    end else if (apply_now) begin
-      for (int q = 0; q < 2; q++) begin
-        if (!((est_tag_window[8*q +: 8] == est_window)
-              || (running && (est_tag_window[8*q +: 8] == pass_window)))) begin
-          est_tag_valid[q] <= 1'b0;
-        end
+      if (window_before[0]) begin
+        est_tag_valid[1] <= 1'b1;
+        tag_odd          <= window_before;
+      end else begin
+        est_tag_valid[0] <= 1'b1;
+        tag_even         <= window_before;
       end
+    end else if (apply_now) begin
+      est_tag_valid[0] <= est_tag_valid[0] && keep_even;
+      est_tag_valid[1] <= est_tag_valid[1] && keep_odd;
     end
   end
+
+  assign est_tag_window = {tag_odd, tag_even};
 
 endmodule

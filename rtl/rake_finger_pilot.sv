@@ -8,6 +8,7 @@ module rake_finger_pilot (
   input  logic               rst_core_n,
   input  logic [19:0]        sample,
   input  logic               despread,
+  input  logic               recode,
   input  logic               code_i,
   input  logic               code_q,
   input  logic               accumulate,
@@ -34,32 +35,75 @@ module rake_finger_pilot (
   // Despreader
   // ==========================================================================
 
-  // The result is kept as the sum u and a sign, d = -u where the I code is
-  // -1, which leaves one adder per part in this stage.
+  // The sample is kept as the two sums xI + xQ and xI - xQ, placed by the
+  // codes, and a sign per part: dI = +-part_i and dQ = +-part_q. The codes
+  // only steer the sums, so no code logic lies in front of an adder.
   logic [11:0] sample_i;
   logic [11:0] sample_q;
+  logic [11:0] sum_plus;
+  logic [11:0] sum_minus;
   logic        codes_equal;
-  logic [11:0] sum_i;
-  logic [11:0] sum_q;
   logic [11:0] part_i;
   logic [11:0] part_q;
-  logic        part_negative;
+  logic        negative_i;
+  logic        negative_q;
+  logic        swapped;
 
   assign sample_i    = {{2{sample[9]}}, sample[9:0]};
   assign sample_q    = {{2{sample[19]}}, sample[19:10]};
+  assign sum_plus    = sample_i + sample_q;
+  assign sum_minus   = sample_i - sample_q;
   assign codes_equal = (code_i == code_q);
-  assign sum_i       = sample_i + (sample_q ^ {12{!codes_equal}}) + {11'd0, !codes_equal};
-  assign sum_q       = sample_q + (sample_i ^ {12{codes_equal}}) + {11'd0, codes_equal};
+
+  // The early result reuses the late sample with the next chip's codes. It
+  // changes the signs only, and swaps the parts where the codes' equality
+  // changes (swapped).
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      part_i     <= 12'd0;
+      part_q     <= 12'd0;
+      negative_i <= 1'b0;
+      negative_q <= 1'b0;
+      swapped    <= 1'b0;
+    end else if (despread) begin
+      part_i     <= codes_equal ? sum_plus : sum_minus;
+      part_q     <= codes_equal ? sum_minus : sum_plus;
+      negative_i <= code_i;
+      negative_q <= code_i ^ codes_equal;
+      swapped    <= 1'b0;
+    end else if (recode) begin
+      negative_i <= code_i;
+      negative_q <= code_i ^ codes_equal;
+      swapped    <= swapped ^ negative_i ^ negative_q ^ codes_equal;
+    end
+  end
+
+  // ==========================================================================
+  // Correlator update stage
+  // ==========================================================================
+
+  // Each update is registered here and added in the next cycle, which the
+  // parts allow because the finger's next sample comes tens of cycles later.
+  // A restart selects no base, so the sum starts from zero.
+  logic [3:0]  update;
+  logic [3:0]  base_select;
+  logic        update_swap;
+  logic        subtract_i;
+  logic        subtract_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      part_i        <= 12'd0;
-      part_q        <= 12'd0;
-      part_negative <= 1'b0;
-    end else if (despread) begin
-      part_i        <= sum_i;
-      part_q        <= sum_q;
-      part_negative <= code_i;
+      update      <= 4'd0;
+      base_select <= 4'd0;
+      update_swap <= 1'b0;
+      subtract_i  <= 1'b0;
+      subtract_q  <= 1'b0;
+    end else begin
+      update      <= accumulate ? (4'd1 << target) : 4'd0;
+      base_select <= (accumulate && !restart) ? (4'd1 << target) : 4'd0;
+      update_swap <= swapped;
+      subtract_i  <= negative_i ^ negate;
+      subtract_q  <= negative_q ^ negate;
     end
   end
 
@@ -67,44 +111,26 @@ module rake_finger_pilot (
   // Correlators
   // ==========================================================================
 
-  logic [18:0] base_i;
-  logic [18:0] base_q;
-  logic        subtract;
-  logic [18:0] total_i;
-  logic [18:0] total_q;
+  logic [18:0]        base_i;
+  logic [18:0]        base_q;
+  logic signed [18:0] operand_i;
+  logic signed [18:0] operand_q;
+  logic [18:0]        total_i;
+  logic [18:0]        total_q;
 
-  always_comb begin
-    case (target)
-      TARGET_ONTIME: begin
-        base_i = ontime_i;
-        base_q = ontime_q;
-      end
-      TARGET_AUXILIARY: begin
-        base_i = auxiliary_i;
-        base_q = auxiliary_q;
-      end
-      TARGET_EARLY: begin
-        base_i = early_i;
-        base_q = early_q;
-      end
-      TARGET_LATE: begin
-        base_i = late_i;
-        base_q = late_q;
-      end
-      default: begin
-        base_i = 19'd0;
-        base_q = 19'd0;
-      end
-    endcase
-    if (restart) begin
-      base_i = 19'd0;
-      base_q = 19'd0;
-    end
-  end
+  assign base_i = (ontime_i    & {19{base_select[TARGET_ONTIME]}})
+                | (auxiliary_i & {19{base_select[TARGET_AUXILIARY]}})
+                | (early_i     & {19{base_select[TARGET_EARLY]}})
+                | (late_i      & {19{base_select[TARGET_LATE]}});
+  assign base_q = (ontime_q    & {19{base_select[TARGET_ONTIME]}})
+                | (auxiliary_q & {19{base_select[TARGET_AUXILIARY]}})
+                | (early_q     & {19{base_select[TARGET_EARLY]}})
+                | (late_q      & {19{base_select[TARGET_LATE]}});
 
-  assign subtract = part_negative ^ negate;
-  assign total_i  = base_i + ({{7{part_i[11]}}, part_i} ^ {19{subtract}}) + {18'd0, subtract};
-  assign total_q  = base_q + ({{7{part_q[11]}}, part_q} ^ {19{subtract}}) + {18'd0, subtract};
+  assign operand_i = 19'($signed(update_swap ? part_q : part_i));
+  assign operand_q = 19'($signed(update_swap ? part_i : part_q));
+  assign total_i   = subtract_i ? base_i - operand_i : base_i + operand_i;
+  assign total_q   = subtract_q ? base_q - operand_q : base_q + operand_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -116,25 +142,23 @@ module rake_finger_pilot (
       early_q     <= 19'sd0;
       late_i      <= 19'sd0;
       late_q      <= 19'sd0;
-    end else if (accumulate) begin
-      case (target)
-        TARGET_ONTIME: begin
-          ontime_i <= total_i;
-          ontime_q <= total_q;
-        end
-        TARGET_AUXILIARY: begin
-          auxiliary_i <= total_i;
-          auxiliary_q <= total_q;
-        end
-        TARGET_EARLY: begin
-          early_i <= total_i;
-          early_q <= total_q;
-        end
-        default: begin
-          late_i <= total_i;
-          late_q <= total_q;
-        end
-      endcase
+    end else begin
+      if (update[TARGET_ONTIME]) begin
+        ontime_i <= total_i;
+        ontime_q <= total_q;
+      end
+      if (update[TARGET_AUXILIARY]) begin
+        auxiliary_i <= total_i;
+        auxiliary_q <= total_q;
+      end
+      if (update[TARGET_EARLY]) begin
+        early_i <= total_i;
+        early_q <= total_q;
+      end
+      if (update[TARGET_LATE]) begin
+        late_i <= total_i;
+        late_q <= total_q;
+      end
     end
   end
 
@@ -143,7 +167,8 @@ module rake_finger_pilot (
   // ==========================================================================
 
   // sign(d) floor((|d| + 4) / 8) equals (d + 4) >>> 3 for d >= 0 and
-  // (d + 3) >>> 3 below zero; the sign of d comes from u and the code.
+  // (d + 3) >>> 3 below zero. It is read only after an on-time despread,
+  // when the parts are not swapped.
   function automatic logic [7:0] round_chip(input logic [11:0] part, input logic negative);
     logic        below_zero;
     logic [8:0]  scaled;
@@ -158,6 +183,6 @@ module rake_finger_pilot (
     end
   endfunction
 
-  assign chip = {round_chip(part_q, part_negative), round_chip(part_i, part_negative)};
+  assign chip = {round_chip(part_q, negative_q), round_chip(part_i, negative_i)};
 
 endmodule

@@ -1,23 +1,21 @@
 // ============================================================================
 // rake_latch.sv
-// Row of resettable transparent-high latches
+// Row of transparent-high latches
 // ============================================================================
 
 module rake_latch #(
     parameter int WIDTH = 1
 ) (
-    input  logic             rst_n,
     input  logic             gate,
     input  logic [WIDTH-1:0] data,
     output logic [WIDTH-1:0] q
 );
 
-    // Mapped to the kit's resettable latch (sg13g2_dlhrq_1) by synthesis
+    // Mapped to the kit's latch (sg13g2_dlhq_1) by synthesis. The tables
+    // have no reset: the host writes every row that a finger uses.
     always_latch begin
-        if (!rst_n) begin
-            q <= '0;
-        end else if (gate) begin
-            q <= data;
+        if (gate) begin
+            q = data;
         end
     end
 

@@ -41,10 +41,9 @@ module rake_mask_table (
         rake_latch #(
             .WIDTH (24)
         ) u_latch (
-            .rst_n (rst_core_n),
-            .gate  (row_clock),
-            .data  (write_data),
-            .q     (row_value[r])
+            .gate (row_clock),
+            .data (write_data),
+            .q    (row_value[r])
         );
     end
 

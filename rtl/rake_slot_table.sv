@@ -49,10 +49,9 @@ module rake_slot_table #(
         rake_latch #(
             .WIDTH (16)
         ) u_latch (
-            .rst_n (rst_core_n),
-            .gate  (row_clock),
-            .data  (write_data),
-            .q     (row_value[r])
+            .gate (row_clock),
+            .data (write_data),
+            .q    (row_value[r])
         );
     end
 
