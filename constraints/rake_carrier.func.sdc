@@ -25,8 +25,9 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # The top holds scan_en low in functional operation, so the clock gates
 # follow their functional enables and the scan multiplexers pass functional
-# data. The partition reads no test_mode of its own.
+# data. test_mode low selects the partition's own reset synchronizer.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -48,7 +49,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget  [expr {0.5 * $period}]
 
-# Reset, released by the top's synchronizer
+# Reset, released by the top's synchronizer and again by the partition's
 set_input_delay  {*}$outside -max $budget [get_ports rst_core_n]
 set_input_delay  {*}$outside -min 0.0     [get_ports rst_core_n]
 

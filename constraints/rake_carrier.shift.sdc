@@ -26,8 +26,10 @@ set_timing_derate -late  -net_delay  1.05
 # Test pins
 # ----------------------------------------------------------------------------
 # Shift holds scan_en high: every clock gate is open and every scan
-# flip-flop takes its chain input.
+# flip-flop takes its chain input. test_mode high takes the reset straight
+# from the pin.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds every reset inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_core_n]

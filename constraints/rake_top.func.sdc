@@ -73,6 +73,23 @@ set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports scan_ou
 set_output_delay {*}$outside -min 0.0                        [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
+# Scan data in functional operation
+# ----------------------------------------------------------------------------
+# scan_out carries data only while scan_en is high, and its shift timing is
+# checked in mode shift at the scan clock; in func it would time the last
+# chain hop across the die against the core clock.
+set_false_path -to [get_ports scan_out*]
+
+# The scan flip-flops check the setup of their scan input whatever scan_en
+# says, but with scan_en held low that input never reaches a register. The
+# chain hops are timed in mode shift. The pins exist once the layout has
+# swapped in the scan flip-flops, so synthesis reads no such exception.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins] > 0} {
+    set_false_path -to $scan_data_pins
+}
+
+# ----------------------------------------------------------------------------
 # Host link (clk_host)
 # ----------------------------------------------------------------------------
 set outside [at_mean_arrival clk_host]

@@ -1,6 +1,8 @@
 {
   "top": "rake_carrier",
   "files": [
+    "rtl/rake_reset_sync.sv",
+    "rtl/rake_sync.sv",
     "rtl/rake_clock_gate.sv",
     "rtl/rake_latch.sv",
     "rtl/rake_sram_sp256x64.sv",
@@ -34,8 +36,6 @@
   "bench": {
     "top": "rake_tb",
     "files": [
-      "rtl/rake_sync.sv",
-      "rtl/rake_reset_sync.sv",
       "rtl/rake_clock_mux.sv",
       "rtl/rake_async_fifo.sv",
       "rtl/rake_ingress.sv",

@@ -39,8 +39,19 @@ module rake_carrier #(
     logic [11:0] cfg_addr_q;
     logic [23:0] cfg_data_q;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    // The partition releases its own reset, so that the release reaches its
+    // 9,700 registers within one period from a register beside them.
+    logic core_reset_n;
+
+    rake_reset_sync u_reset_sync (
+        .clk       (clk_core),
+        .rst_n_in  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_reset_n)
+    );
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
             smp_valid_q <= 1'b0;
             smp_data_q  <= '0;
             smp_flush_q <= 1'b0;
@@ -65,7 +76,7 @@ module rake_carrier #(
     // layout, so the scan pins are open here.
     logic unused_inputs;
 
-    assign unused_inputs = ^{cfg_data[31:24], test_mode, scan_in};
+    assign unused_inputs = ^{cfg_data[31:24], scan_in};
     assign scan_out           = 8'd0;
 
     // ========================================================================
@@ -88,7 +99,7 @@ module rake_carrier #(
 
     rake_carrier_time u_time (
         .clk_core     (clk_core),
-        .rst_core_n   (rst_core_n),
+        .rst_core_n   (core_reset_n),
         .align_allowed(grid_free),
         .smp_valid    (smp_valid_q),
         .smp_data     (smp_data_q),
@@ -193,7 +204,7 @@ module rake_carrier #(
             .SLOT (f / 3)
         ) u_finger (
             .clk_core          (clk_core),
-            .rst_core_n        (rst_core_n),
+            .rst_core_n        (core_reset_n),
             .time_valid        (time_valid),
             .chip_count        (chip_count),
             .grid              (grid),
@@ -251,7 +262,7 @@ module rake_carrier #(
             .FINGER (f)
         ) u_lanes (
             .clk_core    (clk_core),
-            .rst_core_n  (rst_core_n),
+            .rst_core_n  (core_reset_n),
             .scan_en     (scan_en),
             .grid        (grid),
             .pass_start  (pass_start[f]),
@@ -307,7 +318,7 @@ module rake_carrier #(
             .NFINGERS (SLOTS)
         ) u_queue (
             .clk_core    (clk_core),
-            .rst_core_n  (rst_core_n),
+            .rst_core_n  (core_reset_n),
             .scan_en     (scan_en),
             .grid        (grid),
             .wr_valid    (queue_wr_valid),
@@ -346,7 +357,7 @@ module rake_carrier #(
         .FINGERS (FINGERS)
     ) u_slot_table (
         .clk_core      (clk_core),
-        .rst_core_n    (rst_core_n),
+        .rst_core_n    (core_reset_n),
         .scan_en       (scan_en),
         .write_valid   (slot_write_valid),
         .write_row     (slot_write_row),
@@ -365,7 +376,7 @@ module rake_carrier #(
 
     rake_mask_table u_mask_table (
         .clk_core    (clk_core),
-        .rst_core_n  (rst_core_n),
+        .rst_core_n  (core_reset_n),
         .scan_en     (scan_en),
         .grid        (grid),
         .write_valid (mask_write_valid),
@@ -392,7 +403,7 @@ module rake_carrier #(
         .FINGERS (FINGERS)
     ) u_combiner (
         .clk_core        (clk_core),
-        .rst_core_n      (rst_core_n),
+        .rst_core_n      (core_reset_n),
         .dump_valid      (dump_valid),
         .dump_window     (dump_window),
         .dump_p          (dump_p),
@@ -437,7 +448,7 @@ module rake_carrier #(
         .FINGERS (FINGERS)
     ) u_regs (
         .clk_core          (clk_core),
-        .rst_core_n        (rst_core_n),
+        .rst_core_n        (core_reset_n),
         .cfg_valid_q       (cfg_valid_q),
         .cfg_write_q       (cfg_write_q),
         .cfg_addr_q        (cfg_addr_q),
