@@ -8,21 +8,29 @@
 if {![info exists ::env(CORNER)]} {
     error "environment variable CORNER is not set"
 }
-set stage_input 7_finish
+# The placed database gives early views, from which the top is placed
+# before the partition is routed.
+set stage_input [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "7_finish"}]
 source [file dirname [file normalize [info script]]]/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set views $::env(OUT)/views
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(OUT)/views"}]
 file mkdir $views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+if {$stage_input eq "7_finish"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $::env(CORNER) -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
     $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
     write_verilog $views/$::env(DESIGN_NAME).v
-    write_spef $views/$::env(DESIGN_NAME).spef
+    if {$stage_input eq "7_finish"} {
+        write_spef $views/$::env(DESIGN_NAME).spef
+    }
 }

@@ -1,0 +1,266 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout, views and sign-off of every level
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+LEVELS      := rake_carrier rake_top
+BUILD       := build
+THREADS     ?= $(shell nproc)
+SIGNOFF     ?= signoff
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF    := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF    := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_SLOW   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_SLOW   := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_LEFS   := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+CORNERS     := slow typ fast
+
+export PDK_ROOT FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# RTL lists come from each level's design description.
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' designs/$(1).json $(2) 2>/dev/null)
+
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_list,$(level),files)))
+$(foreach level,$(LEVELS),$(eval INCLUDES_$(level) := $(call design_list,$(level),inc)))
+$(foreach level,$(LEVELS),$(eval SDC_FUNC_$(level) := constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_SHIFT_$(level) := constraints/$(level).shift.sdc))
+
+TOP_rake_carrier        := rake_carrier
+CLOCKS_rake_carrier     := clk_core
+RESETS_rake_carrier     := rst_core_n
+BLACKBOXES_rake_carrier :=
+SYNTH_LIBS_rake_carrier := $(CELL_SLOW) $(SRAM_SLOW)
+SYNTH_LEFS_rake_carrier := $(CELL_LEF) $(SRAM_LEFS)
+
+# The top keeps the partition as a macro. Its views are read once the
+# partition has been built, and until then synthesis estimates its pins.
+PARTITION_VIEWS         ?= $(BUILD)/rake_carrier/views
+PARTITION_LEF           := $(PARTITION_VIEWS)/rake_carrier.lef
+PARTITION_SLOW          := $(PARTITION_VIEWS)/rake_carrier_slow.lib
+PARTITION_FAST          := $(PARTITION_VIEWS)/rake_carrier_fast.lib
+
+TOP_rake_top            := rake_top
+CLOCKS_rake_top         := clk_core clk_smp clk_host clk_scan
+RESETS_rake_top         := rst_core_n rst_smp_n rst_host_n
+BLACKBOXES_rake_top     := rake_carrier
+SYNTH_LIBS_rake_top     := $(CELL_SLOW) $(SRAM_SLOW) $(wildcard $(PARTITION_SLOW))
+SYNTH_LEFS_rake_top     := $(CELL_LEF) $(SRAM_LEFS) $(wildcard $(PARTITION_LEF))
+EXTRA_LEFS_rake_top     := $(PARTITION_LEF)
+EXTRA_LIBS_rake_top     := slow $(PARTITION_SLOW) fast $(PARTITION_FAST)
+EXTRA_VIEWS_rake_top    := $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of an input changes, never for its date
+# alone. Each stamp holds the sums of the stage's inputs and settings, and
+# is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+define synthesis_rules
+$(BUILD)/$(1)/synth.sha: FORCE
+	$$(call stamp,$(RTL_$(1)) designs/$(1).json $(SDC_FUNC_$(1)) tools/synth.tcl $(SYNTH_LIBS_$(1)) $(SYNTH_LEFS_$(1)),$(SYNTH_PARAMETERS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	@mkdir -p $(BUILD)/$(1)/reports
+	@printf '%s\n' $(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
+	@echo "synthesis of $(1)"
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/rtl.f,$(BUILD)/$(1))
+	@$$(call count_cells,$(BUILD)/$(1)/reports/synth_cells.txt) | tee $(BUILD)/$(1)/reports/synth_counts.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# The synthesized netlist is proved equal to the RTL.
+define equivalence_rules
+$(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/synth.v
+	@echo "equivalence of $(1)"
+	$$(call prove_equivalence,$(1),$(BUILD)/$(1)/synth.v,$$(realpath $(BUILD))/$(1))
+	touch $$@
+
+equivalence-$(1): $(BUILD)/$(1)/equivalence/passed
+.PHONY: equivalence-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Each stage is a script of flow/ and leaves NUMBER_STAGE.odb and .def in
+# the level's build folder for the next one.
+STAGES       := floorplan scan pdn place cts route finish
+OUTPUT_floorplan := 1_floorplan
+OUTPUT_scan      := 2_scan
+OUTPUT_pdn       := 3_pdn
+OUTPUT_place     := 4_place
+OUTPUT_cts       := 5_cts
+OUTPUT_route     := 6_route
+OUTPUT_finish    := 7_finish
+FLOW_COMMON      := flow/load.tcl
+
+layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
+	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
+	EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))'
+
+# $(call layout_rules,LEVEL,STAGE,INPUT): the stage output follows the stamp
+# of its input, its script and the level's settings.
+define layout_rules
+$(BUILD)/$(1)/$(OUTPUT_$(2)).sha: FORCE | $(3) $(EXTRA_VIEWS_$(1))
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(EXTRA_VIEWS_$(1)),)
+
+$(BUILD)/$(1)/$(OUTPUT_$(2)).odb: $(BUILD)/$(1)/$(OUTPUT_$(2)).sha | $(3)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) of $(1)"
+	@$(call layout_environment,$(1)) $$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(OUTPUT_$(2)).log)
+
+$(BUILD)/$(1)/$(OUTPUT_$(2)).def: $(BUILD)/$(1)/$(OUTPUT_$(2)).odb
+
+$(2)-$(1): $(BUILD)/$(1)/$(OUTPUT_$(2)).odb
+.PHONY: $(2)-$(1)
+endef
+
+STAGE_INPUT_floorplan := synth.v
+STAGE_INPUT_scan      := 1_floorplan.odb
+STAGE_INPUT_pdn       := 2_scan.odb
+STAGE_INPUT_place     := 3_pdn.odb
+STAGE_INPUT_cts       := 4_place.odb
+STAGE_INPUT_route     := 5_cts.odb
+STAGE_INPUT_finish    := 6_route.odb
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+    $(eval $(call layout_rules,$(level),$(stage),$(BUILD)/$(level)/$(STAGE_INPUT_$(stage))))))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Hand-off views of a level: GDS, abstract, timing models by corner (each
+# in a session of its own), netlist, parasitics and constraints.
+define view_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb flow/views.tcl
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	@echo "views of $(1)"
+	$(foreach corner,$(CORNERS),$(call layout_environment,$(1)) CORNER=$(corner) SDC_FOR_VIEWS=1 $$(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log)
+	)
+	cp $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(BUILD)/$(1)/views/
+	if [ -f $(BUILD)/$(1)/7_finish.gds ]; then cp $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/views/$(1).gds; fi
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+.PHONY: views-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Early views of the placed partition, from which the top is floorplanned
+# and placed before the partition is routed: make PARTITION_VIEWS=... .
+PLACED_VIEWS := $(BUILD)/rake_carrier/views_placed
+
+$(PLACED_VIEWS)/rake_carrier.lef: $(BUILD)/rake_carrier/$(OUTPUT_place).odb flow/views.tcl
+	@mkdir -p $(PLACED_VIEWS) $(BUILD)/rake_carrier/logs
+	@echo "placed views of rake_carrier"
+	for corner in $(CORNERS); do \
+	    $(call layout_environment,rake_carrier) CORNER=$$corner SDC_FOR_VIEWS=1 VIEW_SOURCE=$(OUTPUT_place) VIEW_DIR=$(PLACED_VIEWS) \
+	    $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(BUILD)/rake_carrier/logs/views_placed_$$corner.log flow/views.tcl > /dev/null; \
+	done
+
+$(PLACED_VIEWS)/rake_carrier_slow.lib $(PLACED_VIEWS)/rake_carrier_typ.lib $(PLACED_VIEWS)/rake_carrier_fast.lib: $(PLACED_VIEWS)/rake_carrier.lef
+
+views-placed: $(PLACED_VIEWS)/rake_carrier.lef
+.PHONY: views-placed
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The testbench checks, with mutants once the bench passes
+TEST_CHECKS ?= lock,design,bench
+
+define signoff_rules
+signoff-$(1): $(BUILD)/$(1)/7_finish.odb
+	$(SIGNOFF) run signoff/$(1).toml
+
+test-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/$(1).test
+
+early-$(1): $(BUILD)/$(1)/$(EARLY_INPUT_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(EARLY_INPUT_$(1)) --out $(BUILD)/signoff/$(1).early
+
+.PHONY: signoff-$(1) test-$(1) early-$(1)
+endef
+
+# CI places the partition, writes its early views from the placement, and
+# places the top on them, until the partition routes.
+CI_STAGE_rake_carrier  ?= place
+CI_STAGE_rake_top      ?= place
+EARLY_INPUT_rake_carrier := $(if $(filter synth,$(CI_STAGE_rake_carrier)),synth.v,$(OUTPUT_$(CI_STAGE_rake_carrier)).def)
+EARLY_INPUT_rake_top     := $(if $(filter synth,$(CI_STAGE_rake_top)),synth.v,$(OUTPUT_$(CI_STAGE_rake_top)).def)
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+.PHONY: all synth place route views signoff test ci
+all: route
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+place: $(foreach level,$(LEVELS),place-$(level))
+
+route: $(foreach level,$(LEVELS),route-$(level))
+
+views: $(foreach level,$(LEVELS),views-$(level))
+
+# The partition is signed off first, because the top reads its views.
+signoff:
+	$(MAKE) signoff-rake_carrier views-rake_carrier
+	$(MAKE) signoff-rake_top
+
+test: $(foreach level,$(LEVELS),test-$(level))
+
+# The floorplan check holds the placed design to the floorplan and scan
+# targets.
+check-floorplan-%: $(BUILD)/%/$(OUTPUT_place).def
+	@mkdir -p $(BUILD)/$*/logs
+	$(call layout_environment,$*) DEF=$< $(call layout,scripts/check_floorplan.tcl,$(BUILD)/$*/logs/check_floorplan.log)
+
+# Every part runs under make -k, and the early runs pull the flow as far
+# as each level's CI stage. Equivalence is proved on the synthesized
+# netlist until the flow's own netlist carries stitched chains.
+ci: test ci-rake_carrier ci-rake_top
+
+ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier
+
+ci-rake_top:
+	$(MAKE) -k PARTITION_VIEWS=$(PLACED_VIEWS) early-rake_top equivalence-rake_top check-floorplan-rake_top
+
+.PHONY: ci-rake_carrier ci-rake_top

@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ===========================================================================
+
+=============================
+Glaucodot-RAKE Design Review
+=============================
+
+The plan was reviewed against the requirements before design work began,
+and again where later cases questioned it. Each finding below is a failing
+case that was worked through the plan. The fix is part of the
+specification, and the last column names the testbench run or the layout
+run that covers it. A run marked *planned* does not exist yet.
+
+1. Findings on the plan
+=======================
+
+The findings on the first plan are listed in the following table.
+
+====  ===========================================  ========  ==========================================  ==========================
+ID    Failing case                                 Severity  Fix                                         Covered by
+====  ===========================================  ========  ==========================================  ==========================
+R1    With no finger active every window counts    serious   A window opens only when a finger starts    Bench test=resets
+      as finished, so windows close back to back             it; with none active the combiner waits     (sample reset), test=tables
+      and stream zeros                                        (specification 4.2)
+R2    Crossing jitter moves the last-chip write    serious   Pass start from the programmed timing on    Bench test=grid
+      across a grid boundary, so a pass is                   a fixed grid, skip or idle only at the
+      booked twice                                           hysteresis points (specification 3.2)
+R3    A reset cuts a multi-word host packet and    serious   Packets cross whole; host_in_ready low      Bench test=resets
+      the link loses framing                                 from core reset until the core is ready
+                                                             (interface 3.2)
+R4    A table write while fingers are in           serious   Tables writable only with the carrier       Bench test=tables
+      different passes mixes two lengths in one              idle, other writes refused and flagged
+      symbol                                                 (specification 5)
+R5    A finger 200 chips late holds every window   serious   Forced close, late dumps dropped and        Bench test=spread
+      open and the good fingers lose passes                  counted per finger (specification 4.2)
+R6    A re-timed or new finger never finishes the  serious   Each finger reports its first window; a     Bench test=spread
+      oldest open window, so it never closes                 window closes when every finger finished
+                                                             it or starts later (specification 2.5, 4.2)
+R7    The top needs each symbol's length and flag  serious   Symbols carry window, slot, length and      Bench test=lengths
+      and the long-code bits at chip jL in slot              flag; the window's 128 bits are stepped
+      order                                                  out before its readout (specification 6.3)
+R8    The L cannot meet 7 mm2 with flip-flop       serious   Tables as latch arrays; outline at risk     Run: first synthesis and
+      tables                                                 and set at RTL freeze                       floorplan check (planned)
+R9    The channel between P2 and P3 overflows and  serious   Spine of top area faced by every partition  Run: top global route and
+      P0's pins cannot reach the top region                  pin edge; P3 turned R180                    floorplan check (planned)
+R10   SRAM input hold and fast-corner offsets      serious   Intent about 0.65 ns, built 0.85 ns slow    Run: skew schedule and hold
+      cannot meet an 0.8 ns intent                           and 0.45 ns fast; a delay cell per input    at both corners (planned)
+R11   The last pass of a window is weighted with   minor     Two estimates per finger by window parity   Bench test=lengths
+      the next window's estimate
+R12   A chip of -128 negated overflows the 15-bit  minor     Chips rounded to plus and minus 127         Bench test=lengths
+      accumulator
+R13   The symbol output budget seemed to limit the minor     Port budgets count from the mean clock      Run: sign-off timing
+      insertion delay to 2.8 ns                              arrival at the port registers               (planned)
+====  ===========================================  ========  ==========================================  ==========================
+
+2. Cases from the second review
+===============================
+
+The cases of the second review that held for the plan are listed in the
+following table, with the rule that now stands in the specification.
+
+====  ===========================================  ========  ==========================================  ==========================
+ID    Failing case                                 Severity  Fix                                         Covered by
+====  ===========================================  ========  ==========================================  ==========================
+C1    The long-code generator stepped only before  serious   The generator runs in a reference PN        Bench test=longcode
+      a readout falls behind when a window never             timing and steps every chip; states are
+      opens or all fingers pause                             saved per window (specification 6.3)
+C2    A finger moved to an earlier path            serious   The first window is one whose chip 0 comes  Bench test=longcode
+      overwrites chips that its lanes still read             after the old window's last pass where
+                                                             their parities match (specification 2.5)
+C3    A table write after the last disable         serious   Idle also requires no pass running and no   Bench test=tables
+      changes the readout of the last window                 window open or being read out
+                                                             (specification 5)
+C4    A forced close at the start of w + 2 mixes   serious   Forced close at pass 96 of w + 1; w + 2     Bench test=spread
+      w + 2 updates into w's entries                         discarded whole if w is not read out
+                                                             (specification 4.2)
+C5    host_in_ready falling asynchronously can     serious   host_in_ready changes only at clk_host      Bench test=resets
+      lose one word and shift every later packet             edges from a synchronized core reset
+                                                             (interface 3.2)
+C6    A loop hunting across the half-grid point    minor     Hysteresis: the boundary moves only when    Bench test=loop
+      loses a pass at every second window                    the offset passes plus or minus 80 cycles
+                                                             (specification 3.2)
+====  ===========================================  ========  ==========================================  ==========================

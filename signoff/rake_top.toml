@@ -1,0 +1,128 @@
+# ============================================================================
+# rake_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/rake_top.limits.toml"
+design  = "designs/rake_top.json"
+
+[files]
+synth = "build/rake_top/synth.v"
+def   = "build/rake_top/7_finish.def"
+gds   = "build/rake_top/7_finish.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rake_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rake_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets left to the project
+# ----------------------------------------------------------------------------
+# Clock, reset and test pins take the same driver as the interfaces, and
+# the chains leave on clk_core with half its period.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.1789]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift the tester drives and samples every port on clk_scan, with half
+# the period outside the block.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "rake_carrier"
+lef  = "build/rake_carrier/views/rake_carrier.lef"
+gds  = "build/rake_carrier/views/rake_carrier.gds"
+lib  = { slow = "build/rake_carrier/views/rake_carrier_slow.lib", typical = "build/rake_carrier/views/rake_carrier_typ.lib", fast = "build/rake_carrier/views/rake_carrier_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_smp_n", "rst_host_n"]
+reason = "resets assert asynchronously and are released through rake_reset_sync in each domain they reach"
+
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_smp_n", "rst_host_n"]
+reason = "the tester holds every reset inactive during shift, when test_mode passes the pins straight to the registers"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test pins, set before a test and held through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray"]
+reason = "Gray pointers of the sample FIFO between clk_smp and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.smp_up", "u_bridge.core_up"]
+reason = "running flags of the sample side and the core side, seen in clk_core and clk_host through rake_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_fifo.memory*"]
+reason = "sample FIFO words, read in clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.u_packet_fifo.wr_gray", "u_host_link.u_packet_fifo.rd_gray", "u_host_link.u_response_fifo.wr_gray", "u_host_link.u_response_fifo.rd_gray"]
+reason = "Gray pointers of the packet and response FIFOs between clk_host and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_link.u_packet_fifo.memory*", "u_host_link.u_response_fifo.memory*"]
+reason = "packet and response entries, read only behind the synchronized write pointer of their FIFO"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps in scan flip-flops, stitches the chains and adds lockup latches after synthesis, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Latches
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
