@@ -212,7 +212,7 @@ test-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/$(1).test
 
 early-$(1): $(BUILD)/$(1)/$(EARLY_INPUT_$(1))
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(EARLY_INPUT_$(1)) --out $(BUILD)/signoff/$(1).early
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(EARLY_INPUT_$(1)) --out $(BUILD)/signoff/$(1).early $(EARLY_FLAGS_$(1))
 
 .PHONY: signoff-$(1) test-$(1) early-$(1)
 endef
@@ -221,6 +221,7 @@ endef
 # places the top on them, until the partition routes.
 CI_STAGE_rake_carrier  ?= place
 CI_STAGE_rake_top      ?= place
+EARLY_FLAGS_rake_top   := -D partition_views=$(PARTITION_VIEWS)
 EARLY_INPUT_rake_carrier := $(if $(filter synth,$(CI_STAGE_rake_carrier)),synth.v,$(OUTPUT_$(CI_STAGE_rake_carrier)).def)
 EARLY_INPUT_rake_top     := $(if $(filter synth,$(CI_STAGE_rake_top)),synth.v,$(OUTPUT_$(CI_STAGE_rake_top)).def)
 

@@ -75,18 +75,19 @@ set_output_delay {*}$outside -min 0.0                        [get_ports scan_out
 # ----------------------------------------------------------------------------
 # Scan data in functional operation
 # ----------------------------------------------------------------------------
-# scan_out carries data only while scan_en is high, and its shift timing is
-# checked in mode shift at the scan clock; in func it would time the last
-# chain hop across the die against the core clock.
-set_false_path -to [get_ports scan_out*]
-
-# The scan flip-flops check the setup of their scan input whatever scan_en
-# says, but with scan_en held low that input never reaches a register. The
-# chain hops are timed in mode shift. The pins exist once the layout has
-# swapped in the scan flip-flops, so synthesis reads no such exception.
+# With scan_en held low no scan input reaches a register and scan_out
+# carries no data that anything reads, yet the scan flip-flops check the
+# setup of their scan input whatever scan_en says. Each chain hop, within
+# one clock or across a lockup latch between domains, is bounded here by
+# half the scan period, which mode shift needs, in place of the core
+# period. The pins exist once the layout has swapped in the scan
+# flip-flops, so synthesis reads no such bound.
+set scan_hop_bound [expr {0.5 * 40.0}]
+set_max_delay $scan_hop_bound -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins] > 0} {
-    set_false_path -to $scan_data_pins
+    set_max_delay $scan_hop_bound -ignore_clock_latency -to $scan_data_pins
 }
 
 # ----------------------------------------------------------------------------

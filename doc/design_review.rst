@@ -11,7 +11,7 @@ The plan was reviewed against the requirements before design work began,
 and again where later cases questioned it. Each finding below is a failing
 case that was worked through the plan. The fix is part of the
 specification, and the last column names the testbench run or the layout
-run that covers it. A run marked *planned* does not exist yet.
+run that covers it. A run marked planned does not exist yet.
 
 1. Findings on the plan
 =======================
@@ -23,7 +23,7 @@ ID    Failing case                                 Severity  Fix                
 ====  ===========================================  ========  ==========================================  ==========================
 R1    With no finger active every window counts    serious   A window opens only when a finger starts    Bench test=resets
       as finished, so windows close back to back             it; with none active the combiner waits     (sample reset), test=tables
-      and stream zeros                                        (specification 4.2)
+      and stream zeros                                       (specification 4.2)
 R2    Crossing jitter moves the last-chip write    serious   Pass start from the programmed timing on    Bench test=grid
       across a grid boundary, so a pass is                   a fixed grid, skip or idle only at the
       booked twice                                           hysteresis points (specification 3.2)
@@ -37,22 +37,24 @@ R5    A finger 200 chips late holds every window   serious   Forced close, late 
       open and the good fingers lose passes                  counted per finger (specification 4.2)
 R6    A re-timed or new finger never finishes the  serious   Each finger reports its first window; a     Bench test=spread
       oldest open window, so it never closes                 window closes when every finger finished
-                                                             it or starts later (specification 2.5, 4.2)
+                                                             it or starts later (specification 4.2)    
 R7    The top needs each symbol's length and flag  serious   Symbols carry window, slot, length and      Bench test=lengths
       and the long-code bits at chip jL in slot              flag; the window's 128 bits are stepped
-      order                                                  out before its readout (specification 6.3)
+      order                                                  out before readout (specification 6.3)    
 R8    The L cannot meet 7 mm2 with flip-flop       serious   Tables as latch arrays; outline at risk     Run: first synthesis and
-      tables                                                 and set at RTL freeze                       floorplan check (planned)
+      tables                                                 and set at RTL freeze                       floorplan check, runs 01
+                                                                                                         and 04 (outline open)
 R9    The channel between P2 and P3 overflows and  serious   Spine of top area faced by every partition  Run: top global route and
-      P0's pins cannot reach the top region                  pin edge; P3 turned R180                    floorplan check (planned)
+      P0's pins cannot reach the top region                  pin edge; P3 turned R180                    floorplan check, run 04;
+                                                                                                         global route planned
 R10   SRAM input hold and fast-corner offsets      serious   Intent about 0.65 ns, built 0.85 ns slow    Run: skew schedule and hold
       cannot meet an 0.8 ns intent                           and 0.45 ns fast; a delay cell per input    at both corners (planned)
 R11   The last pass of a window is weighted with   minor     Two estimates per finger by window parity   Bench test=lengths
       the next window's estimate
 R12   A chip of -128 negated overflows the 15-bit  minor     Chips rounded to plus and minus 127         Bench test=lengths
       accumulator
-R13   The symbol output budget seemed to limit the minor     Port budgets count from the mean clock      Run: sign-off timing
-      insertion delay to 2.8 ns                              arrival at the port registers               (planned)
+R13   The symbol output budget seemed to limit     minor     Port budgets count from the mean clock      Run: sign-off timing
+      the insertion delay to 2.8 ns                          arrival at the port registers               (planned)
 ====  ===========================================  ========  ==========================================  ==========================
 
 2. Cases from the second review

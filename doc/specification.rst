@@ -87,7 +87,7 @@ values cI and cQ of its chip:
 * dQ = xQ cI - xI cQ
 
 Each result has 12 bits. The on-time result d is written to the chip queue
-rounded to 8 bits as sign(d) floor((|d| + 4) / 8), limited to -127 to 127
+rounded to 8 bits as sign(d) floor((abs(d) + 4) / 8), limited to -127 to 127
 (design review R12).
 
 2.3 Pilot correlators and estimates
@@ -112,9 +112,9 @@ The filters start at zero after an enable or a timing write.
 ---------------------
 
 The loop follows the NIST report (section 5.1), with the division replaced
-by a compare. After chip 127 of window w the magnitudes |PE|, |PO| and |PL|
-(|I| + |Q|, 20 bits) are filtered as Y = Y + ((M - Y) >>> KD). With the
-loop enabled, DIFF = YL - YE, and where 16 |DIFF| > THR x YO the delay
+by a compare. After chip 127 of window w the magnitudes of PE, PO and PL
+(abs(I) + abs(Q), 20 bits) are filtered as Y = Y + ((M - Y) >>> KD). With the
+loop enabled, DIFF = YL - YE, and where 16 abs(DIFF) > THR x YO the delay
 DELTA moves one eighth of a chip: later (+1) where DIFF is positive and
 earlier (-1) where it is negative. The move applies from chip 0 of window
 w + 1, so the finger moves at most once per window. The early sample of
@@ -256,7 +256,8 @@ cycles before it takes the first update. cfg_ready is low until then.
 
 The slot table (128 rows of four 4-bit entries) and the mask table (32
 rows of three times four 2-bit values) are latch arrays written through
-row clock gates. They may be written only while the carrier is idle: every
+row clock gates. They have no reset, so their contents after power-up are
+unknown and the host must write every row before it enables a finger. They may be written only while the carrier is idle: every
 finger stopped, no pass running and no window open or being read out
 (review case "slot table rewritten while the last window is still
 processed"). A write at any other time is refused and sets C_STATUS bit 1.
@@ -327,7 +328,8 @@ and flushes both sides of every crossing that it touches.
 Reset alone   Outcome in mid-traffic
 ============  ================================================================
 rst_core_n    Partitions, bridge, descramblers and arbiter are reset; every
-              finger, table and register returns to its reset value. The
+              finger and register returns to its reset value, and the slot
+              and mask tables keep their contents (section 5). The
               sample FIFO and both host FIFOs are emptied. host_in_ready
               falls at a clk_host edge and rises after the initialization
               sweep. A packet that was collected but not carried out is

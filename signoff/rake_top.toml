@@ -6,6 +6,9 @@
 include = "signoff/rake_top.limits.toml"
 design  = "designs/rake_top.json"
 
+[vars]
+partition_views = "build/rake_carrier/views"
+
 [files]
 synth = "build/rake_top/synth.v"
 def   = "build/rake_top/7_finish.def"
@@ -53,11 +56,13 @@ load_ff   = 20
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The routed partition's views; an early run before the partition routes
+# takes those of its placement with -D partition_views=...
 [[macro]]
 name = "rake_carrier"
-lef  = "build/rake_carrier/views/rake_carrier.lef"
-gds  = "build/rake_carrier/views/rake_carrier.gds"
-lib  = { slow = "build/rake_carrier/views/rake_carrier_slow.lib", typical = "build/rake_carrier/views/rake_carrier_typ.lib", fast = "build/rake_carrier/views/rake_carrier_fast.lib" }
+lef  = "$partition_views/rake_carrier.lef"
+gds  = "$partition_views/rake_carrier.gds"
+lib  = { slow = "$partition_views/rake_carrier_slow.lib", typical = "$partition_views/rake_carrier_typ.lib", fast = "$partition_views/rake_carrier_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
