@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the runs and their records
+.. ===========================================================================
+
+========
+Runs
+========
+
+Each run that decided something has a record in this folder. The runs are
+listed in the following table. Hold, overflow and DRC count stay empty
+until a level has a clock tree and a routed database.
+
+===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
+Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Overflow  DRC    Cell area (um2)
+===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
+01   rake_carrier   synthesis     6fd0e6e     -0.86       -328        none   none      none   753,490
+02   rake_top       bench         6fd0e6e     none        none        none   none      none   none
+03   rake_top       bench         0def714     none        none        none   none      none   none
+04   rake_carrier   placement     dad003d     -0.59       -75.50      none   none      none   815,609
+04   rake_carrier   placement     527f4c6     -0.58       -3.82       none   none      none   852,231
+04   rake_top       placement     527f4c6     +0.18       0.00        none   none      none   405,551 (own)
+===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
+
+Run 01 synthesized the partition for each FINGERS value. Run 02 found
+short slots weighted with an old estimate. Run 03 cut the bench time
+from 1,290 s to 96 s. Run 04 placed both levels at full size. The slack
+of run 01 is the synthesis path report, and that of run 04 the placed
+database with ideal clocks at the slow corner. The partition's -0.58 ns
+falls on the SRAM read paths alone, which meet once the scheduled SRAM
+clock offset is applied.
