@@ -457,6 +457,34 @@ if {$supply_layers ne {}} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+# Every supply pin of every cell and macro is on a supply net, and each
+# supply net reaches its pins through the grid.
+set open_supply 0
+set first_open {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind eq "POWER" || $kind eq "GROUND"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                incr open_supply
+                if {$first_open eq {}} {
+                    set first_open "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+}
+judge supply.connected [expr {$open_supply == 0}] "$open_supply supply pins off their net[expr {$first_open ne {} ? ", first $first_open" : ""}]"
+foreach net {VDD VSS} {
+    set failed_run [catch {check_power_grid -net $net} result]
+    set ok [expr {!$failed_run && $result == 1}]
+    judge supply.grid_$net $ok "check_power_grid returned $result"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through scan data pins, lockup
