@@ -241,9 +241,11 @@ A rounded value is floor((x + 4) / 8), limited to -4096 to 4095.
 6. Partition ports
 ==================
 
-The partition has a single clock, clk_core, and its reset rst_core_n is
-released synchronously by the top level. Its ports are listed in the
-following table.
+The partition has a single clock, clk_core. Its reset rst_core_n comes
+from the top level's synchronizer and is released again by a synchronizer
+of the partition's own, two cycles later, so that the release reaches
+every register of the partition within one period. Its ports are listed
+in the following table.
 
 =====================  =====  ==================================================
 Port                   Dir    Function
