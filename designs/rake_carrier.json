@@ -63,7 +63,9 @@
       "+test=tables",
       "+test=spread",
       "+test=loop",
-      "+test=longcode"
+      "+test=longcode",
+      "+test=fingers",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,10 +33,15 @@ Clock       Period (ns)  Note
 clk_core    6.3578       ``+period_ns``
 clk_smp     25.4312      Four clk_core periods, first edge 1.3 ns late
 clk_host    10.0
-clk_scan    --           Held low, since test_mode stays low
+clk_scan    6.3578       Only in the test-mode check, else held low
 ==========  ===========  ====================================================
 
-test_mode, scan_en and scan_in are held at 0 in every run. Inputs change
+scan_en and scan_in are held at 0 in every run, and test_mode is held at 0
+except in the test-mode check at the start of the fingers run. There
+test_mode is high, clk_host runs at the clk_core period and clk_scan follows
+it, so that every domain of the block runs on clk_scan while the bench's
+drivers stay in step. The sample bus then carries a valid word in one
+cycle of four, which keeps a chip at 128 cycles. Inputs change
 and outputs are sampled at the falling edge of their clock, half a period
 away from the edge that makes a transfer, which keeps the bench free of
 races in Verilator, in the simulator and on netlists.
@@ -155,6 +160,24 @@ Run                             Checks
                                 never open (carrier 0), one finger paused over windows 1 and
                                 2 (carrier 1), every slot descrambled. A finger moved 30
                                 chips earlier with others running (carrier 2).
+``+test=fingers``               First, with test_mode high and clk_scan clocking every
+                                domain: identity, and finger 0 of each carrier finds its
+                                first window and starts receiving. Then, after a reset into
+                                the functional clocks, every finger of every carrier with
+                                the loop on, 1 or 2 eighths after its own path, so that it
+                                walks later across +80 (one idle pass) and then hunts
+                                between its early and late sample. The auxiliary pilot is
+                                selected on half of the fingers. F_POSITION, F_ESTIMATE with
+                                its window, F_ENERGY and F_STATE of every finger after
+                                windows 2 and 3, and skipped passes, against the model.
+``+test=overrun``               sym_ready held low from chip 250 until every finger has
+                                started window 2, beyond the allowance of specification
+                                section 4.3, on every carrier. Window 2 is never delivered,
+                                windows 0, 1 and 3 are exact, C_COUNTS shows exactly one
+                                overrun, and every finger's F_COUNTS shows every dump of
+                                window 2 dropped. The long codes load at the start of
+                                window 2, so windows 0 and 1 go out without their bits and
+                                LC_STATUS counts exactly two such windows of three sent.
 ==============================  ============================================================
 
 3. Throughput figure
@@ -221,21 +244,29 @@ the layout runs and sign-off.
 
 The bench does not cover the following, for the reason given.
 
-* Scan shift and test_mode. The scan chains are inserted by the layout and
-  are simulated by their own script.
+* Scan shift. The scan chains are inserted by the layout and are simulated
+  by their own script. Test mode with scan_en low is checked only for as
+  long as a finger needs to start receiving.
 * A deskew entry that saturates at plus or minus 32767, where the result
   depends on the order of the updates. Every run keeps the sums below it.
-* sym_ready held low beyond the allowance of specification section 4.3, and
-  the overrun that then discards a window whole. The spread run checks only
-  that no overrun occurs.
+* An overrun that discards two windows in a row, or a window whose state
+  is still open when w + 2 starts. The overrun run discards one window while
+  its older window is being read out.
 * Wrapping of the 8-bit window index, of the 15-bit chip count and of the
   status counters. The runs last fewer than 8 windows.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
-* Loop moves of fingers in slot 1 to 3 of their chip-queue SRAM at exactly
-  plus or minus 80 cycles, where the specification leaves open whether the
-  offset counts from g = 0 or from the finger's own grid start g = s. The
-  loop run uses fingers in slot 0 only.
+* Loop moves of fingers in slot 1 to 3 of their chip-queue SRAM that cross
+  -80 cycles, where the specification leaves open whether the offset counts
+  from g = 0 or from the finger's own grid start g = s. A walk later across
+  +80 gives the same outcome either way, and the fingers run makes it in
+  every slot. The walk earlier is made by slot-0 fingers only (loop run).
+* A full sample FIFO. The sample bus is never held off and clk_core empties
+  the FIFO four times faster than clk_smp fills it, so no stimulus within
+  the specification fills it, and its outcome is not specified.
+* The order in which the combiner takes dumps. Interface section 4.3 leaves
+  it free, and every run keeps the deskew sums below saturation, where the
+  order would show.
 * Other values of FINGERS than the one built. The bench finds the count from
   F_CTRL writes and adapts every run to it.
 
@@ -260,9 +291,11 @@ Run                             Length      Windows of symbols
 ``+test=spread``                566 us      0 to 2
 ``+test=loop``                  594 us      0 to 3
 ``+test=longcode``              612 us      0 and 3
+``+test=fingers``               629 us      0 to 3
+``+test=overrun``               601 us      0, 1 and 3
 ==============================  ==========  ====================
 
-The ten runs simulate 4.8 ms of clk_core, about 46 windows. The cost of a
+The twelve runs simulate 6.0 ms of clk_core, about 58 windows. The cost of a
 window in the simulator is set by the partitions, in which every latch
 cell of the slot and mask tables and every gated clock of the lanes is
 evaluated at each clock edge.

@@ -184,14 +184,19 @@ module rake_tb;
     end
   end
 
+  // In the test-mode check clk_host runs at the clk_core period and clk_scan
+  // follows it, so that the host driver stays in step with the design.
+  bit  scan_clocking;
+
   initial begin
     clk_host = 1'b0;
     wait (clocks_on);
-    forever #5.0 clk_host = ~clk_host;
+    forever #(scan_clocking ? core_period / 2.0 : 5.0) clk_host = ~clk_host;
   end
 
-  // clk_scan stays low, since test_mode is never set
   initial clk_scan = 1'b0;
+
+  always @(clk_host) if (scan_clocking) clk_scan = clk_host;
 
   // ==========================================================================
   // Carrier models
@@ -324,8 +329,29 @@ module rake_tb;
         tb_cycle = 0;
         tb_chip++;
       end
-    end else begin
+    end else if (!scan_stream_on) begin
       smp_data = '0;
+    end
+  end
+
+  // With clk_scan clocking the sample domain, one word in four is valid, so
+  // that a chip still takes 128 cycles.
+  bit scan_stream_on;
+  int scan_cycle;
+
+  always @(negedge clk_host) begin
+    int slot;
+    if (scan_stream_on) begin
+      slot = scan_cycle >> 2;
+      if ((scan_cycle & 3) == 0) smp_data = {1'b1, 2'(slot & 3), 3'(slot >> 2), 40'd0};
+      else smp_data = '0;
+      tick          = longint'(tb_chip) * CHIP_TICKS + slot;
+      host.tick_now = tick;
+      scan_cycle++;
+      if (scan_cycle == 4 * CHIP_TICKS) begin
+        scan_cycle = 0;
+        tb_chip++;
+      end
     end
   end
 
@@ -363,6 +389,10 @@ module rake_tb;
   int          allow_high        [4];
   int          symbol_total      [4];
   longint      last_symbol_cycle [4];
+  int          discarded_window  [4];
+  bit          plain_window      [longint];
+  int          hold_from_chip;
+  int          hold_to_chip;
 
   function automatic longint key_of(int carrier, int window);
     return longint'(window) * 4 + carrier;
@@ -374,6 +404,23 @@ module rake_tb;
     row  = target.slot_row(slot % 128);
     code = row[4 * (slot / 128) +: 3];
     return (code >= 1 && code <= 6) ? (1 << (code + 1)) : 0;
+  endfunction
+
+  // A window sent without its long-code bits carries the rounded sums as
+  // they are.
+  function automatic bit expected_word(rake_carrier_model target, int carrier, int window, int slot,
+                                       output int value_i, output int value_q);
+    int sum_i;
+    int sum_q;
+    if (!plain_window.exists(key_of(carrier, window))) return target.expected(window, slot, value_i, value_q);
+    if (!target.expected_sum(window, slot, sum_i, sum_q)) return 1'b0;
+    value_i = int'(floor_div(sum_i + 4, 8));
+    value_q = int'(floor_div(sum_q + 4, 8));
+    if (value_i > 4095) value_i = 4095;
+    if (value_i < -4096) value_i = -4096;
+    if (value_q > 4095) value_q = 4095;
+    if (value_q < -4096) value_q = -4096;
+    return 1'b1;
   endfunction
 
   function automatic void collect(logic [39:0] word);
@@ -415,6 +462,11 @@ module rake_tb;
                      carrier, window, slot, allow_low[carrier], allow_high[carrier]));
       return;
     end
+    if (window == discarded_window[carrier]) begin
+      symbol_failures++;
+      fail($sformatf("symbol of carrier %0d window %0d slot %0d from a discarded window", carrier, window, slot));
+      return;
+    end
     if (got[key][slot]) begin
       symbol_failures++;
       fail($sformatf("symbol of carrier %0d window %0d slot %0d delivered twice", carrier, window, slot));
@@ -424,7 +476,7 @@ module rake_tb;
     got_count[key]++;
 
     target = model_for(carrier, window);
-    if (!target.expected(window, slot, expect_i, expect_q)) begin
+    if (!expected_word(target, carrier, window, slot, expect_i, expect_q)) begin
       symbol_failures++;
       fail($sformatf("symbol of carrier %0d window %0d slot %0d (%0d, %0d) where none is expected",
                      carrier, window, slot, value_i, value_q));
@@ -449,7 +501,8 @@ module rake_tb;
       fail("sym_valid is not low while rst_core_n is asserted");
 
     phase     = int'(core_cycle % WINDOW_CYCLES);
-    sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent);
+    sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
+                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip);
     sym_offer = sym_valid === 1'b1 && sym_ready;
     sym_word  = sym_data;
   end
@@ -909,6 +962,41 @@ module rake_tb;
                     $sformatf("carrier %0d finger %0d pilot energy after window %0d", carrier, finger, window));
     expect_register(carrier, 16 * finger + F_STATE, 32'({lock, 1'b0}), 32'h2,
                     $sformatf("carrier %0d finger %0d lock after window %0d", carrier, finger, window));
+  endtask
+
+  // Every finger register against the model. Each finger is read between
+  // chips 8 and 112 of its own window, away from the loop and estimate
+  // updates at the boundary, and while it processes the window before.
+  task automatic check_finger_registers(int carrier, int finger);
+    longint into;
+    int     window;
+    int     delay;
+    int     energy;
+    bit     lock;
+    int     estimate_i;
+    int     estimate_q;
+    bit     skipped;
+    string  what;
+    do begin
+      into   = tick - delay_ticks(carrier, finger_eighths[carrier][finger]);
+      window = int'(floor_div(into, WINDOW_TICKS));
+      into   = into - longint'(window) * WINDOW_TICKS;
+      if (into < 8 * CHIP_TICKS || into > 112 * CHIP_TICKS) @(negedge clk_smp);
+    end while (into < 8 * CHIP_TICKS || into > 112 * CHIP_TICKS);
+    window--;
+    what = $sformatf("carrier %0d finger %0d after window %0d", carrier, finger, window);
+    if (!model_for(carrier, window).finger_state(finger, window, delay, energy, lock, estimate_i, estimate_q, skipped)) begin
+      fail($sformatf("%s: the model has no state", what));
+      return;
+    end
+    expect_register(carrier, 16 * finger + F_POSITION, 32'({3'(delay & 7), 15'(delay >>> 3)}), 32'h3FFFF,
+                    {what, ", position"});
+    expect_register(carrier, 16 * finger + F_ESTIMATE, {8'h00, 8'(window), 8'(estimate_q), 8'(estimate_i)},
+                    32'hFF_FFFF, {what, ", estimate and its window"});
+    expect_register(carrier, 16 * finger + F_ENERGY, 32'(energy & 20'hFFFFF), 32'hFFFFF, {what, ", pilot energy"});
+    expect_register(carrier, 16 * finger + F_STATE,
+                    32'({8'(window), 1'b1, 8'(finger_first[carrier][finger]), 1'b1, 1'b0, lock, 1'b1}),
+                    32'h1F_FFFF, {what, ", state and lock"});
   endtask
 
   // Skipped passes counted so far against the model's skipped windows
@@ -1598,6 +1686,182 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: every finger tracking, both pilots, registers of every finger
+  // ==========================================================================
+
+  // Finger f of carrier c sits 2 eighths after its path at sample phase 0
+  // where f + c is even, and 1 eighth after it at phase 7 where it is odd.
+  // Both walk later across +80, so the lanes idle one pass, and then hunt
+  // between the early and the late sample (offsets -3 and -4). The channels
+  // are kept weak, since the masked codes correlate with the pilot by
+  // chance and would otherwise steer the loop.
+  task automatic test_fingers();
+    bit [15:0] loop;
+    int        finger_delay;
+    int        antenna;
+    bit        auxiliary;
+    int        aux_code [4];
+
+    aux_code = '{5, 22, 37, 91};
+    loop     = loop_value(1, 0, 2, 8);
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      model[c].set_aux_pilot(aux_code[c], 100);
+      channels_mixed(model[c], 12, 60, aux_code[c]);
+      model[c].set_noise(5);
+      for (int f = 0; f < fingers; f++) begin
+        finger_delay = 8 * (24 + 3 * f + c) + (((f + c) & 1) ? 7 : 0);
+        add_path(c, finger_delay - (((f + c) & 1) ? 1 : 2), f & 1, 90 - 10 * (f % 3), (f & 2) ? -40 : 30);
+      end
+    end
+
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++) prepare_finger(c, f, 8 * (24 + 3 * f + c) + (((f + c) & 1) ? 7 : 0), loop);
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++) begin
+        antenna   = f & 1;
+        auxiliary = ((f >> 1) + c) & 1;
+        enable_finger(c, f, control_value(1'b1, aux_code[c], auxiliary, antenna, 1'b1));
+      end
+    end
+    settle_fingers();
+    arm_long_codes(fingers);
+
+    // registers after windows 2 and 3
+    wait_chip(128 * 3 + 8 * 3 + 3 * fingers + 24);
+    for (int c = 0; c < 4; c++) for (int f = 0; f < fingers; f++) check_finger_registers(c, f);
+    wait_chip(128 * 4 + 8 * 3 + 3 * fingers + 24);
+    for (int c = 0; c < 4; c++) for (int f = 0; f < fingers; f++) check_finger_registers(c, f);
+
+    wait_windows(0, 3);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 3);
+    for (int c = 0; c < 4; c++) begin
+      check_counts(c, 0, 0, fingers);
+      for (int f = 0; f < fingers; f++) check_skips(c, f, 3, -1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: overrun and windows without long-code bits
+  // ==========================================================================
+
+  // Overrun: sym_ready stays low from before window 0 closes until every
+  // finger has started window 2, which is then discarded on every carrier.
+  // The long codes load at the start of window 2, so windows 0 and 1 have
+  // no saved state and go out unchanged.
+  task automatic test_overrun();
+    int          on_slots [4];
+    int          load_chip;
+    bit [15:0]   row;
+
+    standard_mixed_carriers();
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    settle_fingers();
+    for (int c = 0; c < 4; c++) begin
+      if (first_of_carrier(c, fingers) != 0) fail($sformatf("carrier %0d does not start at window 0", c));
+      load_chip = origin + 128 * 2 + 4;
+      program_long_code(c, 2, load_chip, model[c]);
+      plain_window[key_of(c, 0)] = 1'b1;
+      plain_window[key_of(c, 1)] = 1'b1;
+      discarded_window[c]        = 2;
+      on_slots[c]                = 0;
+      for (int p = 0; p < 128; p++) begin
+        row = model[c].slot_row(p);
+        for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) on_slots[c]++;
+      end
+    end
+    host.wait_idle();
+    expect_register(TOP, long_code_base(2) + LC_CTRL, 32'h8000_0000, 32'h8000_0000, "long code armed, not loaded yet");
+
+    // The fingers lie 24 to 37 chips late, so window 0 closes near chip 290
+    // and window 2 starts near chip 408.
+    hold_from_chip = 250;
+    hold_to_chip   = 128 * 3 + 37 + 24;
+    wait_windows(0, 1);
+    if (tb_chip < hold_to_chip) fail("windows 0 and 1 were read out while sym_ready was held low");
+    for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
+
+    // every dump of window 2 dropped and counted, window 3 exact
+    for (int c = 0; c < 4; c++) wait_complete(c, 3);
+    repeat (600) @(negedge clk_core);
+    for (int c = 0; c < 4; c++) begin
+      check_windows(c, 3, 3);
+      expect_register(c, C_COUNTS, {16'd1, 16'd3}, 32'hFFFF_FFFF,
+                      $sformatf("carrier %0d one overrun, windows 0, 1 and 3 drained", c));
+      expect_register(TOP, long_code_base(c) + LC_STATUS, {16'd3, 8'd2, 8'd0}, 32'hFFFF_FF00,
+                      $sformatf("carrier %0d windows 0 and 1 sent without long-code bits", c));
+      for (int f = 0; f < fingers; f++)
+        expect_register(c, 16 * f + F_COUNTS, {16'(on_slots[c]), 16'd0}, 32'hFFFF_FFFF,
+                        $sformatf("carrier %0d finger %0d every dump of window 2 dropped", c, f));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test mode: clk_scan clocks every domain
+  // ==========================================================================
+
+  // With test_mode high and scan_en low the block runs on clk_scan alone.
+  // Finger 0 of each carrier must find its first window and start
+  // receiving from samples taken on clk_scan.
+  task automatic check_scan_clocking();
+    logic [31:0] value;
+    int          packet [4];
+    int          early;
+    int          late;
+    int          first;
+
+    test_mode     = 1'b1;
+    scan_clocking = 1'b1;
+    reset_all();
+    expect_register(TOP, TOP_ID, 32'h5241_4B45, 32'hFFFF_FFFF, "identity with clk_scan clocking");
+    for (int c = 0; c < 4; c++) void'(host.write(c, F_TIMING, 32'(timing_value(8 * 24))));
+    host.wait_idle();
+    @(negedge clk_host);
+    scan_stream_on = 1'b1;
+    wait_chip(2);
+    for (int c = 0; c < 4; c++) packet[c] = host.write(c, F_CTRL, 32'(control_value(1'b0, 0, 1'b0, 0, 1'b1)));
+    host.wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      early = first_window_at(c, host.done_tick[packet[c]], 8 * 24, NONE);
+      late  = first_window_at(c, host.done_tick[packet[c]] + CHIP_TICKS / 2, 8 * 24, NONE);
+      read_register(c, F_STATE, value);
+      first = full_window(early, value[11:4], 8);
+      if (!value[3] || (first != early && first != late))
+        fail($sformatf("carrier %0d with clk_scan clocking: F_STATE 0x%08x, first window %0d expected", c, value, early));
+      else
+        pass($sformatf("carrier %0d with clk_scan clocking: first window %0d", c, first));
+    end
+    wait_chip(24 + 2);
+    for (int c = 0; c < 4; c++)
+      expect_register(c, F_STATE, 32'h1, 32'h1, $sformatf("carrier %0d finger 0 receiving with clk_scan clocking", c));
+
+    // back to the functional clocks, in reset, asserted away from the
+    // falling edge at which the port rules are sampled
+    #1.0;
+    rst_core_n     = 1'b0;
+    rst_smp_n      = 1'b0;
+    rst_host_n     = 1'b0;
+    scan_stream_on = 1'b0;
+    smp_data       = '0;
+    repeat (4) @(negedge clk_host);
+    test_mode      = 1'b0;
+    scan_clocking  = 1'b0;
+    clk_scan       = 1'b0;
+    tb_chip        = 0;
+    tb_cycle       = 0;
+    tick           = 0;
+  endtask
+
+  // ==========================================================================
   // Test: long code in step, earlier path
   // ==========================================================================
 
@@ -1688,6 +1952,11 @@ module rake_tb;
     ready_burst_low   = 0;
     smp_stretch_every = 0;
     smp_phase_ns      = 1.3;
+    scan_clocking     = 1'b0;
+    scan_stream_on    = 1'b0;
+    scan_cycle        = 0;
+    hold_from_chip    = 0;
+    hold_to_chip      = 0;
     watchdog_windows  = 0;
     test_mode         = 1'b0;
     scan_en           = 1'b0;
@@ -1704,6 +1973,7 @@ module rake_tb;
       symbol_total[c]      = 0;
       last_symbol_cycle[c] = 0;
       switch_window[c]     = OPEN;
+      discarded_window[c]  = NONE;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1715,6 +1985,7 @@ module rake_tb;
     note($sformatf("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period));
 
     clocks_on = 1'b1;
+    if (test_name == "fingers") check_scan_clocking();
     reset_all();
     probe_fingers();
 
@@ -1733,6 +2004,8 @@ module rake_tb;
       "spread":     test_spread();
       "loop":       test_loop();
       "longcode":   test_longcode();
+      "fingers":    test_fingers();
+      "overrun":    test_overrun();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
