@@ -184,14 +184,15 @@ module rake_tb;
     end
   end
 
-  // In the test-mode check clk_host runs at the clk_core period and clk_scan
-  // follows it, so that the host driver stays in step with the design.
+  // In the test-mode check clk_host runs at the scan period (40 ns) and
+  // clk_scan follows it, so that the host driver stays in step with the
+  // design.
   bit  scan_clocking;
 
   initial begin
     clk_host = 1'b0;
     wait (clocks_on);
-    forever #(scan_clocking ? core_period / 2.0 : 5.0) clk_host = ~clk_host;
+    forever #(scan_clocking ? 20.0 : 5.0) clk_host = ~clk_host;
   end
 
   initial clk_scan = 1'b0;
@@ -1025,6 +1026,7 @@ module rake_tb;
   // ==========================================================================
 
   task automatic reset_all();
+    longint released;
     rst_core_n = 1'b0;
     rst_smp_n  = 1'b0;
     rst_host_n = 1'b0;
@@ -1035,7 +1037,8 @@ module rake_tb;
     rst_core_n    = 1'b1;
     bench_started = 1'b1;
     core_waiting  = 1'b1;
-    while (host_in_ready !== 1'b1 && core_cycle < 4000) @(negedge clk_host);
+    released      = core_cycle;
+    while (host_in_ready !== 1'b1 && core_cycle < released + 4000) @(negedge clk_host);
     if (host_in_ready !== 1'b1) fail("host_in_ready never rose after reset");
   endtask
 
