@@ -44,88 +44,106 @@ is rotated, because rotation would turn the pins away from the rows.
 2.1 Macro placement
 -------------------
 
-The chip-queue SRAMs form a column against the west edge of the core,
-beside the finger and lane logic, and the deskew SRAMs a column against the
-east edge, beside the combiner. Both columns start at the north edge of
-the core. Within a column, SRAMs alternate between R0 and MX so that two
-pin edges face each other across one logic channel, and the backs of the
-next pair meet across a narrow gap. The lowest SRAM of the west column
-faces the open logic field with its pins. The SRAMs are found by master,
-in instance name order, so the first chip-queue SRAM is at the top of the
-west column.
+The chip-queue SRAMs stand on the west side of the core, beside the finger
+and lane logic, and the deskew SRAMs on the east side, beside the combiner.
+Every SRAM is placed along the north or the south edge of the core, in a
+stack that hangs from the north edge or stands on the south edge. Below the
+two SRAMs of the north row, the west and east stacks never share a height.
+At every height one side is open logic, so each pin channel opens sideways
+onto the rows of the other side. The SRAMs are found by master and taken in
+instance name order.
 
-The arrangement from north to south is listed in the following table.
+The stacks are listed in the following table, each from the edge inward.
 
-=======  ==================================  ================================
-Column   Orientations, north to south        Space between neighbours
-=======  ==================================  ================================
-West     R0, MX, R0                          60 um channel, 10 um gap
-East     R0, MX, R0, MX                      60 um channel, 10 um gap, 60 um
-=======  ==================================  ================================
+======  ======  =====================================  =====================
+Side    Edge    SRAMs and orientations                 Gaps from the edge
+======  ======  =====================================  =====================
+West    North   ``g_queue[0]`` R0, ``g_queue[1]`` MX,  0, 120 um channel,
+                ``g_queue[2]`` R0                      10 um
+East    North   ``g_deskew[0]`` R0                     0
+East    South   ``g_deskew[1]`` MX, ``g_deskew[2]``    0, 150 um channel,
+                R0, ``g_deskew[3]`` MX                 10 um
+======  ======  =====================================  =====================
 
-The column heights are therefore 3 x 118.78 + 60 + 10 = 426.34 um in the
-west and 4 x 136.97 + 60 + 10 + 60 = 677.88 um in the east, before each
-SRAM is moved down to the next row boundary.
+The west stack is 3 x 118.78 + 120 + 10 = 486.34 um high and the east
+stacks 136.97 and 3 x 136.97 + 150 + 10 = 570.91 um, before each SRAM is
+moved to the next row boundary. ``g_queue[0]`` and ``g_queue[1]`` face each
+other across their channel, as do ``g_deskew[1]`` and ``g_deskew[2]``. The
+other three SRAMs face the open logic between the stacks, so every pin
+edge faces south in R0 or north in MX onto rows.
 
 2.2 Channels and halos
 ----------------------
 
 The specification asks for at least 40 um of channel at each pin edge. A
-pin channel is 60 um wide, and a halo of 10 um is kept free of rows around
-every SRAM, which leaves 40 um of rows (ten rows of 3.78 um) in each
-channel. These rows hold the SRAM's read-data registers, the tie cells of
-its BIST, byte-mask and delay pins, and the delay cells that SRAM input hold
-needs, which together take about a third of the rows of a channel shared by
-two SRAMs. A pair of SRAMs brings about 280 signal nets into its channel,
-against about 190 horizontal tracks after the routing adjustments (Metal3
-at half and Metal5 at 85% of 142 tracks each), and most of these nets end
-on registers in the same channel.
+halo of 10 um is kept free of rows around every SRAM, and the back-to-back
+gap of 10 um lies wholly within the halos. The SRAMs block Metal1 to
+Metal4, so a wire can cross a stack only on Metal5, which runs
+horizontally. A pin channel between two SRAMs is therefore drained through
+its open end, on Metal3 and Metal5. After the routing adjustments (Metal3
+at half and Metal5 at 85% of a 0.42 um pitch) that end carries about 3.2
+tracks per um of channel height.
 
-The two columns are 60 um apart. Since the SRAMs block every vertical
-layer, this gap carries all the vertical wiring between the upper channels
-and the logic field: 125 tracks each on Metal2 and Metal4, or about 150
-after the adjustments. The back-to-back gap of 10 um lies wholly within the
-halos and holds no rows.
+A chip-queue SRAM has 139 signal pins that are not tied off and a deskew
+SRAM 118, so the channels carry the figures in the following table.
+
+=====================================  ========  ==========  ===============
+Channel                                Height    Nets        Tracks at mouth
+=====================================  ========  ==========  ===============
+``g_queue[0]`` / ``g_queue[1]``        120 um    278         386 (72%)
+``g_deskew[1]`` / ``g_deskew[2]``      150 um    236         482 (49%)
+=====================================  ========  ==========  ===============
+
+The deskew channel opens west beside the pins, where the logic is densest,
+so it keeps more margin. Each SRAM also stands 19.20 um in from the core's
+west or east edge. With the halo that leaves 9.2 um of core beside it,
+below the 10 um that the row cutter keeps, so a strip of 24 um from the
+die edge holds no rows. The few wires that pass a stack on its outer side
+use the strip's 50 tracks on each of Metal2 and Metal4.
 
 2.3 Outline
 -----------
 
-The core width is set by the two columns: 784.48 + 60 + 702.83 = 1547.31
-um, rounded up to the site grid of 0.48 um, gives 1547.52 um. The die adds
-4.80 um on each side (1557.12 um) and 7.56 um (two rows) at the top and
-bottom, which is room for the pins and keeps the rows on the 0.42 um track
-grid of Metal1 and Metal3.
+The core width is set by the north row: 784.48 + 702.83 um of SRAM, a gap
+of 21.60 um between them (two halos and a little more) and the inset of
+19.20 um at each end give 1547.31 um, rounded up to the site grid of 0.48
+um, or 1547.52 um. The die adds 4.80 um on each side (1557.12 um) and 7.56
+um (two rows) at the top and bottom, which is room for the pins and keeps
+the rows on the 0.42 um track grid of Metal1 and Metal3.
 
 Utilization is counted as standard-cell area over the rows left after the
 macros and their halos are cut out, with every flip-flop counted as its scan
 twin. The rows lost to macros and halos do not depend on the core height,
-since the columns hang from the north edge, so the floorplan script measures
-them once on a trial outline (about 0.764 mm2, of which 0.665 mm2 is SRAM)
+since each stack is fixed to its own edge, so the floorplan script measures
+them once on a trial outline (about 0.775 mm2, of which 0.665 mm2 is SRAM)
 and then sets the core height H from the cell area A as
 
     H = (A / 0.62 + A_blocked) / 1547.52 um
 
-rounded up to whole rows. For example, A = 0.4 mm2 gives H = 910.6 um
-and a footprint of 1557.12 x 926.3 um (1.44 mm2). The height may be frozen
-by setting ``CORE_HEIGHT`` once the outline becomes a limit.
+rounded to whole rows. The east side needs 136.97 + 570.91 um of stacks
+and at least 60 um of logic between them, so H must be at least 768 um.
+For example, A = 0.4 mm2 gives H = 918.54 um and a footprint of 1557.12 x
+933.66 um (1.45 mm2). The height may be frozen by setting ``CORE_HEIGHT``
+once the outline becomes a limit.
 
 2.4 Pins
 --------
 
 Every signal pin lies on the south edge, which faces the spine of the top
-level. Each interface takes its own stretch of the edge, with its pins
-spread evenly in bus order and alternating between Metal2 and Metal4. The
-stretches follow the logic behind them and are listed in the following
-table as shares of the die width from the west corner.
+level. The east part of that edge lies under the south deskew stack, so
+the pins take the west half. Each interface takes its own stretch, with
+its pins spread evenly in bus order and alternating between Metal2 and
+Metal4. The stretches are listed in the following table as shares of the
+die width from the west corner.
 
 =============================================  ===============  =========
 Ports                                          Stretch          Pins
 =============================================  ===============  =========
-smp_*                                          0.04 to 0.34     45
-cfg_*, sts_*                                   0.36 to 0.48     80
+smp_*                                          0.02 to 0.14     45
+cfg_*, sts_*                                   0.15 to 0.28     80
+test_mode, scan_en, scan_in, scan_out          0.29 to 0.33     18
+sym_*                                          0.34 to 0.48     55
 clk_core, rst_core_n                           0.49 to 0.51     2
-test_mode, scan_en, scan_in, scan_out          0.52 to 0.62     18
-sym_*                                          0.64 to 0.96     55
 =============================================  ===============  =========
 
 The clock pin lies at the middle of the edge, so that the tree starts at
@@ -289,6 +307,6 @@ printed as open and does not fail the check.
 The outline limit of 7.0 mm2 bounds the partition's height. With a =
 1557.12 um, m = 20 um, c = 29.76 um and s = 200 um, the L stays within 7.0
 mm2 only for a partition die height b of about 784 um or less. That leaves
-a core height of about 769 um, about 0.43 mm2 of rows after the 0.764 mm2
-that macros and halos take, and so about 0.26 mm2 of cells at 62%,
-flip-flops counted with scan.
+a core height of about 769 um, just above the 768 um that the east stacks
+need, and about 0.41 mm2 of rows after the 0.775 mm2 that macros and halos
+take, so about 0.26 mm2 of cells at 62%, flip-flops counted with scan.

@@ -74,36 +74,58 @@ proc make_layer_tracks {} {
 }
 
 # ----------------------------------------------------------------------------
-# Partition: SRAM stacks
+# Partition: SRAMs along the core's edges
 # ----------------------------------------------------------------------------
-# Each column is stacked from the core's north edge. Two SRAMs whose pin
-# edges face each other share one logic channel, and back-to-back SRAMs
-# keep only a narrow gap.
-proc stack_sram_column {master orients x_left top} {
-    lassign [macro_size $master] width height
-    set names [instances_of $master]
-    if {[llength $names] != [llength $orients]} {
-        error "[llength $names] instances of $master for [llength $orients] places in the column"
-    }
-    set y_top $top
-    set previous {}
-    foreach name $names orient $orients {
-        if {$previous eq {}} {
-            set gap [expr {$orient eq "MX" ? $::env(SRAM_PIN_CHANNEL) : 0.0}]
-        } elseif {$previous eq "MX" && $orient eq "R0"} {
-            set gap $::env(SRAM_BACK_GAP)
-        } else {
-            set gap $::env(SRAM_PIN_CHANNEL)
+# Each side of the core keeps a stack hanging from the north edge and one
+# standing on the south edge. Below the north row the west and east stacks
+# never share a height, so every pin channel opens sideways onto rows and
+# none has to drain through the narrow gap between two SRAMs.
+proc place_srams {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set edge(north) [expr {[$core yMax] / double($dbu)}]
+    set edge(south) [expr {[$core yMin] / double($dbu)}]
+    set left  [expr {[$core xMin] / double($dbu)}]
+    set right [expr {[$core xMax] / double($dbu)}]
+
+    set queue(west) [instances_of $::env(SRAM_WEST_MASTER)]
+    set queue(east) [instances_of $::env(SRAM_EAST_MASTER)]
+    lassign [macro_size $::env(SRAM_WEST_MASTER)] width(west) height(west)
+    lassign [macro_size $::env(SRAM_EAST_MASTER)] width(east) height(east)
+    set inset $::env(SRAM_EDGE_INSET)
+    set x(west) [expr {$left + $inset}]
+    set x(east) [expr {floor(($right - $inset - $width(east)) / $::site_width) * $::site_width}]
+    foreach side {west east} {
+        set wanted [llength [lsearch -all -index 0 -exact $::env(SRAM_PLACES) $side]]
+        if {$wanted != [llength $queue($side)]} {
+            error "[llength $queue($side)] $side SRAMs for $wanted places"
         }
-        set y_top [expr {$y_top - $gap}]
-        set y [expr {floor(($y_top - $height) / $::row_height) * $::row_height}]
-        set inst [[ord::get_db_block] findInst $name]
-        place_macro -macro_name $name -location [list $x_left $y] -orientation $orient -exact
-        $inst setPlacementStatus FIRM
-        set y_top $y
-        set previous $orient
+        set reach($side,north) $edge(north)
+        set reach($side,south) $edge(south)
     }
-    return [expr {$top - $y_top}]
+
+    foreach place $::env(SRAM_PLACES) {
+        lassign $place side anchor gap orient
+        set name [lindex $queue($side) 0]
+        set queue($side) [lrange $queue($side) 1 end]
+        if {$anchor eq "north"} {
+            set y [expr {floor(($reach($side,north) - $gap - $height($side)) / $::row_height) * $::row_height}]
+            set reach($side,north) $y
+        } else {
+            set y [expr {ceil(($reach($side,south) + $gap - $edge(south)) / $::row_height) * $::row_height + $edge(south)}]
+            set reach($side,south) [expr {$y + $height($side)}]
+        }
+        place_macro -macro_name $name -location [list $x($side) $y] -orientation $orient -exact
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+
+    # Logic height left between the two stacks of each side
+    set field 1e9
+    foreach side {west east} {
+        set field [expr {min($field, $reach($side,north) - $reach($side,south))}]
+    }
+    return $field
 }
 
 proc floorplan_partition {core_width core_height} {
@@ -116,31 +138,26 @@ proc floorplan_partition {core_width core_height} {
         -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
     make_layer_tracks
 
-    set core [[ord::get_db_block] getCoreArea]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set top [expr {[$core yMax] / double($dbu)}]
-    lassign [macro_size $::env(SRAM_EAST_MASTER)] east_width
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             $inst setPlacementStatus NONE
         }
     }
-    set east_left [expr {floor(($margin_x + $core_width - $east_width) / $::site_width) * $::site_width}]
-    set west_height [stack_sram_column $::env(SRAM_WEST_MASTER) $::env(SRAM_WEST_ORIENT) $margin_x $top]
-    set east_height [stack_sram_column $::env(SRAM_EAST_MASTER) $::env(SRAM_EAST_ORIENT) $east_left $top]
+    set field [place_srams]
     set halo $::env(MACRO_PLACE_HALO)
     cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
-    return [expr {max($west_height, $east_height)}]
+    return $field
 }
 
 if {$::env(LEVEL) eq "rake_carrier"} {
     lassign [macro_size $::env(SRAM_WEST_MASTER)] west_width
     lassign [macro_size $::env(SRAM_EAST_MASTER)] east_width
-    set core_width [snap_up [expr {$west_width + $::env(SRAM_COLUMN_GAP) + $east_width}] $site_width]
+    set core_width [expr {$west_width + $east_width + $::env(SRAM_NORTH_GAP) + 2 * $::env(SRAM_EDGE_INSET)}]
+    set core_width [snap_up $core_width $site_width]
 
-    # The rows lost to the stacks and halos do not depend on the height, so
+    # The rows lost to the SRAMs and halos do not depend on the height, so
     # one trial outline gives the height for the target utilization.
-    set trial_height [snap_up 1200 $row_height]
+    set trial_height [snap_up 1400 $row_height]
     floorplan_partition $core_width $trial_height
     set blocked [expr {$core_width * $trial_height - [row_area]}]
     if {[info exists ::env(CORE_HEIGHT)]} {
@@ -149,12 +166,12 @@ if {$::env(LEVEL) eq "rake_carrier"} {
         set needed [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) + $blocked}]
         set core_height [expr {round($needed / $core_width / $row_height) * $row_height}]
     }
-    set stack_height [floorplan_partition $core_width $core_height]
-    if {$stack_height + 2 * $::env(MACRO_PLACE_HALO) > $core_height} {
-        error "core height $core_height um leaves no room below the SRAM stacks ($stack_height um)"
+    set field [floorplan_partition $core_width $core_height]
+    if {$field < $::env(SRAM_PIN_CHANNEL)} {
+        error [format "core height %.2f um leaves %.2f um between the SRAM stacks" $core_height $field]
     }
-    puts [format "floorplan: core %.2f x %.2f um, rows %.0f um2, macros and halos %.0f um2" \
-              $core_width $core_height [row_area] $blocked]
+    puts [format "floorplan: core %.2f x %.2f um, rows %.0f um2, macros and halos %.0f um2, field %.2f um" \
+              $core_width $core_height [row_area] $blocked $field]
     puts [format "floorplan: utilization %.1f %%" [expr {100.0 * $cell_area / [row_area]}]]
 }
 

@@ -21,25 +21,39 @@ set ::env(CORE_UTILIZATION)     62
 set ::env(CORE_MARGIN_X)        4.80
 set ::env(CORE_MARGIN_Y)        7.56
 
-# Chip-queue SRAMs stand in the west column, deskew SRAMs in the east one,
-# each listed from north to south with its orientation. R0 has its pins on
-# the south edge, MX on the north edge.
+# Chip-queue SRAMs stand on the west side of the core and deskew SRAMs on
+# the east side, taken in instance name order. Each place is side, stack
+# (hanging from the north edge or standing on the south edge), gap to the
+# edge or to the SRAM before it in that stack, and orientation. R0 has its
+# pins on the south edge, MX on the north edge.
 set ::env(SRAM_WEST_MASTER)     RM_IHPSG13_1P_256x64_c2_bm_bist
-set ::env(SRAM_WEST_ORIENT)     {R0 MX R0}
 set ::env(SRAM_EAST_MASTER)     RM_IHPSG13_2P_256x32_c2_bm_bist
-set ::env(SRAM_EAST_ORIENT)     {R0 MX R0 MX}
+set ::env(SRAM_PLACES) {
+    {west north   0  R0}
+    {west north 120  MX}
+    {west north  10  R0}
+    {east north   0  R0}
+    {east south   0  MX}
+    {east south 150  R0}
+    {east south  10  MX}
+}
 set ::env(SRAM_PIN_CHANNEL)     60.0
-set ::env(SRAM_BACK_GAP)        10.0
-set ::env(SRAM_COLUMN_GAP)      60.0
+set ::env(SRAM_NORTH_GAP)       21.60
 set ::env(MACRO_PLACE_HALO)     10.0
 
-# Signal pins on the south edge, by interface, as shares of the die width
+# Every SRAM stands this far in from the core's west or east edge. The
+# strip holds no rows, so the few wires that pass a stack on its outer side
+# find free tracks there.
+set ::env(SRAM_EDGE_INSET)      19.20
+
+# Signal pins on the south edge, by interface, as shares of the die width.
+# The east half of the edge lies under the deskew stack.
 set ::env(IO_SOUTH_GROUPS) {
-    {smp_*                                  0.04 0.34}
-    {cfg_* sts_*                            0.36 0.48}
+    {smp_*                                  0.02 0.14}
+    {cfg_* sts_*                            0.15 0.28}
+    {test_mode scan_en scan_in* scan_out*   0.29 0.33}
+    {sym_*                                  0.34 0.48}
     {clk_core rst_core_n                    0.49 0.51}
-    {test_mode scan_en scan_in* scan_out*   0.52 0.62}
-    {sym_*                                  0.64 0.96}
 }
 set ::env(IO_PLACER_H)          Metal3
 set ::env(IO_PLACER_V)          {Metal2 Metal4}

@@ -17,7 +17,7 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_report_file $::env(OUT)/reports/6_congestion.rpt
+global_route -verbose -congestion_report_file $::env(OUT)/reports/6_congestion.rpt
 estimate_parasitics -global_routing
 repair_antennas
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
