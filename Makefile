@@ -125,7 +125,7 @@ OUTPUT_place     := 4_place
 OUTPUT_cts       := 5_cts
 OUTPUT_route     := 6_route
 OUTPUT_finish    := 7_finish
-FLOW_COMMON      := flow/load.tcl
+FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl
 
 layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
@@ -201,15 +201,17 @@ views-placed: $(PLACED_VIEWS)/rake_carrier.lef
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The testbench checks, with mutants once the bench passes
-TEST_CHECKS ?= lock,design,bench
+# The testbench checks, with mutants once the bench passes. The two levels
+# run side by side, each on half the cores.
+TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CORES  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 define signoff_rules
 signoff-$(1): $(BUILD)/$(1)/7_finish.odb
 	$(SIGNOFF) run signoff/$(1).toml
 
 test-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/$(1).test
+	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) -j $(TEST_CORES) --out $(BUILD)/signoff/$(1).test
 
 early-$(1): $(BUILD)/$(1)/$(EARLY_INPUT_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(EARLY_INPUT_$(1)) --out $(BUILD)/signoff/$(1).early $(EARLY_FLAGS_$(1))
@@ -246,7 +248,8 @@ signoff:
 	$(MAKE) signoff-rake_carrier views-rake_carrier
 	$(MAKE) signoff-rake_top
 
-test: $(foreach level,$(LEVELS),test-$(level))
+test:
+	$(MAKE) -j 2 $(foreach level,$(LEVELS),test-$(level))
 
 # The floorplan check holds the placed design to the floorplan and scan
 # targets.

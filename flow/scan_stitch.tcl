@@ -220,3 +220,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts "scan: $chain_count chains stitched over [llength $domains] clock domains, $lockups lockup latches"
+
+# Lockup latches and their ties join the supply nets
+global_connect
