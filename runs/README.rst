@@ -20,9 +20,15 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 04   rake_carrier   placement     dad003d     -0.59       -75.50      none   none      none   815,609
 04   rake_carrier   placement     527f4c6     -0.58       -3.82       none   none      none   852,231
 04   rake_top       placement     527f4c6     +0.18       0.00        none   none      none   405,551 (own)
+06   rake_carrier   global route  527f4c6     0.00        0.00        +0.10  failed    none   852,231
+06   rake_carrier   finish        e11bb74     0.00        0.00        -0.61  none      0      852,231
+06   rake_top       placement     e11bb74     +1.05       0.00        none   none      none   405,551 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
-Run 01 synthesized the partition for each FINGERS value. Run 02 found
+Run 01 synthesized the partition for each FINGERS value. Run 05 showed
+the floorplan check failing on damaged inputs. Run 06 rearranged the
+partition's SRAMs until it routed with no violation, and placed the top
+on the routed partition's views. Run 02 found
 short slots weighted with an old estimate. Run 03 cut the bench time
 from 1,290 s to 96 s. Run 04 placed both levels at full size. The slack
 of run 01 is the synthesis path report, and that of run 04 the placed
