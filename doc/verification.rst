@@ -170,15 +170,70 @@ Run                             Checks
                                 selected on half of the fingers. F_POSITION, F_ESTIMATE with
                                 its window, F_ENERGY and F_STATE of every finger after
                                 windows 2 and 3, and skipped passes, against the model.
-``+test=overrun``               sym_ready held low from chip 250 until every finger has
-                                started window 2, beyond the allowance of specification
-                                section 4.3, on every carrier. Window 2 is never delivered,
-                                windows 0, 1 and 3 are exact, C_COUNTS shows exactly one
-                                overrun, and every finger's F_COUNTS shows every dump of
-                                window 2 dropped. The long codes load at the start of
-                                window 2, so windows 0 and 1 go out without their bits and
-                                LC_STATUS counts exactly two such windows of three sent.
+                                The PN positions are moved back by whole windows, so that
+                                the window indices of carriers 0 to 3 run from 190, 62,
+                                126 and 254 and cross 191/192, 63/64, 127/128 and 255/0.
+                                Carrier 3 meets the short-PN wrap and its inserted zero
+                                with every finger.
+``+test=overrun``               sym_ready held low from chip 250 until two chips after
+                                finger 0 of carrier 0 starts pass 96 of window 2, beyond
+                                the allowance of specification section 4.3, on every
+                                carrier. Window 2 is never delivered, windows 0, 1 and 3
+                                are exact, C_COUNTS shows exactly one overrun, and every
+                                finger's F_COUNTS shows every dump of window 2 dropped.
+                                The long codes load at the start of window 2, so windows 0
+                                and 1 go out without their bits and LC_STATUS counts
+                                exactly two such windows of three sent. Carrier 0 has its
+                                last finger 112 chips after finger 0 on an antenna with no
+                                signal. Its windows 0 and 3 are forced closed, and window
+                                1 is forced closed as the next window while window 0
+                                waits for readout (section 2.2).
 ==============================  ============================================================
+
+2.1 Window indices
+------------------
+
+The model counts windows from PN index 0 of lap 0, so a finger whose PN
+position lies a few windows before a lap's end has negative windows in the
+model. The bench keeps, for each carrier, the number of whole windows by
+which its positions were moved, and waits for and checks the windows of
+that carrier with it. The windows of the fingers run are listed in the
+following table.
+
+=======  ================  ===============  ==============
+Carrier  Model windows     Index (8 bits)   Crossing
+=======  ================  ===============  ==============
+0        -66 to -63        190 to 193       191/192
+1        -194 to -191      62 to 65         63/64
+2        -130 to -127      126 to 129       127/128
+3        -2 to 1           254 to 1         255/0, PN wrap
+=======  ================  ===============  ==============
+
+Every carrier has every finger on, so each finger index meets each
+crossing. The first window and the window in processing in F_STATE, and
+the window of F_ESTIMATE, are read for every finger after the third and
+fourth window.
+
+2.2 Forced close of the next window
+-----------------------------------
+
+Window w is forced closed when some finger starts pass 96 of w + 1
+(specification section 4.2). The rule applies in the same way to w + 1
+while w is still held, which only happens when the readout of w is held
+off. In the overrun run finger 0 of carrier 0 sits at 24 chips and phase 0,
+so it starts pass 0 of window w at chip 151 + 128 w. The late finger sits
+at 136 chips and starts pass 0 of window w at chip 263 + 128 w, so it is
+in pass 112 of w when finger 0 starts pass 96 of w + 1. sym_ready stays
+low until two chips after finger 0 starts pass 96 of window 2, so window
+1 is closed as the next window, with window 0 still waiting for readout.
+
+The late finger's dropped dumps are counted as follows: every slot that
+is on in window 2, which is discarded, and in each of windows 0, 1 and 3
+the slots of passes 112 to 127 (pass i works Walsh slot p, the 7-bit
+reversal of i). The slots of pass 111, which ends at the close, may be
+counted or not, because the specification does not give the cycle of the
+close against a dump made at the same pass boundary. The late finger adds
+zero to every entry, so the symbols of the carrier are still exact.
 
 3. Throughput figure
 ====================
@@ -252,8 +307,16 @@ The bench does not cover the following, for the reason given.
 * An overrun that discards two windows in a row, or a window whose state
   is still open when w + 2 starts. The overrun run discards one window while
   its older window is being read out.
-* Wrapping of the 8-bit window index, of the 15-bit chip count and of the
-  status counters. The runs last fewer than 8 windows.
+* Wrapping of the 15-bit chip count and of the status counters. The runs
+  last fewer than 8 windows. The 8-bit window index and the short-PN index
+  do wrap in the fingers run.
+* The release of the partition's own reset synchronizer (interface section
+  6). Leaving it out, or releasing one cycle early, moves the end of reset
+  by one or two clk_core cycles. Neither specification states an outcome
+  at that precision: host_in_ready is only bounded below (256 cycles after
+  rst_core_n), the top's synchronizer and the sample crossing add a number
+  of cycles that is not given, and every run releases rst_core_n far from
+  a phase-0 sample.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
 * Loop moves of fingers in slot 1 to 3 of their chip-queue SRAM that cross
@@ -284,18 +347,44 @@ Run                             Length      Windows of symbols
 ``+test=workload``              384 us      0, first of 1
 ``+test=lengths``               395 us      0 and 1
 ``+test=resets +reset=core``    601 us      0, then 3
-``+test=resets +reset=sample``  600 us      0, then 3
+``+test=resets +reset=sample``  599 us      0, then 3
 ``+test=resets +reset=host``    289 us      0
 ``+test=grid``                  396 us      0 and 1
 ``+test=tables``                600 us      0, then 3
 ``+test=spread``                566 us      0 to 2
 ``+test=loop``                  594 us      0 to 3
 ``+test=longcode``              612 us      0 and 3
-``+test=fingers``               629 us      0 to 3
-``+test=overrun``               601 us      0, 1 and 3
+``+test=fingers``               754 us      0 to 3
+``+test=overrun``               671 us      0, 1 and 3
 ==============================  ==========  ====================
 
-The twelve runs simulate 6.0 ms of clk_core, about 58 windows. The cost of a
+The twelve runs simulate 6.5 ms of clk_core, about 62 windows. The cost of a
 window in the simulator is set by the partitions, in which every latch
 cell of the slot and mask tables and every gated clock of the lanes is
 evaluated at each clock edge.
+
+7. Mutation survivors
+=====================
+
+The mutants of the partition that no run can catch are listed in the
+following table with the reason.
+
+=========================================  ===================================================
+Mutant                                     Reason
+=========================================  ===================================================
+Slot table read data never reset           The register is loaded in every cycle and
+                                           nothing reads it in the first cycle after
+                                           reset, when cfg_ready is still low and no finger
+                                           runs.
+Reset synchronizer, first stage stuck at   The partition leaves reset one or two cycles
+1, or bypassed as in test mode             early. No outcome at that precision is specified
+                                           (section 5).
+Short-PN next chip at index 32767 not      The generator state at index 32767 holds m(32767)
+held at zero                               = m(0) = 0 in the bit that is used, so the next
+                                           chip is 0 with or without the hold. The fingers
+                                           run passes the wrap with every finger.
+Bit 7 of a finger's current window set     Only reaches the combiner for the eight cycles
+in its oldest-window report                after an idle pass of a finger that still works
+                                           an old window, and then only delays a close by
+                                           those cycles.
+=========================================  ===================================================

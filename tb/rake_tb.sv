@@ -230,6 +230,7 @@ module rake_tb;
     model[carrier]          = new_model(carrier, seed * 16 + carrier);
     later[carrier]          = null;
     switch_window[carrier]  = OPEN;
+    window_shift[carrier]   = 0;
     source[carrier]         = model[carrier];
     path_eighths[carrier].delete();
     path_antenna[carrier].delete();
@@ -391,6 +392,7 @@ module rake_tb;
   int          symbol_total      [4];
   longint      last_symbol_cycle [4];
   int          discarded_window  [4];
+  int          window_shift      [4];
   bit          plain_window      [longint];
   int          hold_from_chip;
   int          hold_to_chip;
@@ -520,19 +522,22 @@ module rake_tb;
   endfunction
 
   // Waits until every expected symbol of the window has come, or until the
-  // window is a whole window overdue.
+  // window is a whole window overdue. A carrier whose PN positions were
+  // moved by whole windows has its windows shifted against the bench's
+  // chips by window_shift.
   task automatic wait_complete(int carrier, int window);
     int     need;
     longint key;
     need = expected_count(carrier, window);
     key  = key_of(carrier, window);
-    while (!(got_count.exists(key) && got_count[key] >= need) && tb_chip < 128 * (window + 3) + 200) begin
+    while (!(got_count.exists(key) && got_count[key] >= need)
+           && tb_chip < 128 * (window - window_shift[carrier] + 3) + 200) begin
       repeat (64) @(negedge clk_core);
     end
   endtask
 
   task automatic wait_first_symbol(int carrier, int window);
-    while (!got_count.exists(key_of(carrier, window)) && tb_chip < 128 * (window + 3) + 200) begin
+    while (!got_count.exists(key_of(carrier, window)) && tb_chip < 128 * (window - window_shift[carrier] + 3) + 200) begin
       repeat (16) @(negedge clk_core);
     end
     if (!got_count.exists(key_of(carrier, window)))
@@ -1055,7 +1060,7 @@ module rake_tb;
 
   task automatic wait_windows(int first, int last);
     for (int w = first; w <= last; w++) begin
-      for (int c = 0; c < 4; c++) wait_complete(c, w);
+      for (int c = 0; c < 4; c++) wait_complete(c, w + window_shift[c]);
     end
     repeat (600) @(negedge clk_core);
   endtask
@@ -1692,36 +1697,50 @@ module rake_tb;
   // Test: every finger tracking, both pilots, registers of every finger
   // ==========================================================================
 
+  // Delay of finger f of carrier c in the fingers run, with the carrier's
+  // move by whole windows
+  function automatic int fingers_delay(int carrier, int finger);
+    return 8 * (24 + 3 * finger + carrier) + (((finger + carrier) & 1) ? 7 : 0) - 8 * 128 * window_shift[carrier];
+  endfunction
+
   // Finger f of carrier c sits 2 eighths after its path at sample phase 0
   // where f + c is even, and 1 eighth after it at phase 7 where it is odd.
   // Both walk later across +80, so the lanes idle one pass, and then hunt
   // between the early and the late sample (offsets -3 and -4). The channels
   // are kept weak, since the masked codes correlate with the pilot by
   // chance and would otherwise steer the loop.
+  //
+  // Each carrier's PN positions are moved back by whole windows, so that
+  // its first window has the index 190, 62, 126 or 254 and its four windows
+  // cross 191/192, 63/64, 127/128 and 255/0, the last with the short-PN wrap
+  // and its inserted zero. The model counts these windows from PN index 0,
+  // so they are negative (-66, -194, -130 and -2).
   task automatic test_fingers();
     bit [15:0] loop;
-    int        finger_delay;
     int        antenna;
     bit        auxiliary;
     int        aux_code [4];
+    int        shift    [4];
 
     aux_code = '{5, 22, 37, 91};
+    shift    = '{-66, -194, -130, -2};
     loop     = loop_value(1, 0, 2, 8);
     for (int c = 0; c < 4; c++) begin
       new_carrier(c);
+      window_shift[c] = shift[c];
+      window_ref[c]   = shift[c];
       model[c].set_pilot(110);
       model[c].set_aux_pilot(aux_code[c], 100);
       channels_mixed(model[c], 12, 60, aux_code[c]);
       model[c].set_noise(5);
       for (int f = 0; f < fingers; f++) begin
-        finger_delay = 8 * (24 + 3 * f + c) + (((f + c) & 1) ? 7 : 0);
-        add_path(c, finger_delay - (((f + c) & 1) ? 1 : 2), f & 1, 90 - 10 * (f % 3), (f & 2) ? -40 : 30);
+        add_path(c, fingers_delay(c, f) - (((f + c) & 1) ? 1 : 2), f & 1, 90 - 10 * (f % 3), (f & 2) ? -40 : 30);
       end
     end
 
     write_all_tables();
     for (int c = 0; c < 4; c++) begin
-      for (int f = 0; f < fingers; f++) prepare_finger(c, f, 8 * (24 + 3 * f + c) + (((f + c) & 1) ? 7 : 0), loop);
+      for (int f = 0; f < fingers; f++) prepare_finger(c, f, fingers_delay(c, f), loop);
     end
     host.wait_idle();
     start_stream();
@@ -1742,10 +1761,10 @@ module rake_tb;
     for (int c = 0; c < 4; c++) for (int f = 0; f < fingers; f++) check_finger_registers(c, f);
 
     wait_windows(0, 3);
-    for (int c = 0; c < 4; c++) check_windows(c, 0, 3);
+    for (int c = 0; c < 4; c++) check_windows(c, shift[c], shift[c] + 3);
     for (int c = 0; c < 4; c++) begin
       check_counts(c, 0, 0, fingers);
-      for (int f = 0; f < fingers; f++) check_skips(c, f, 3, -1);
+      for (int f = 0; f < fingers; f++) check_skips(c, f, shift[c] + 3, -1);
     end
   endtask
 
@@ -1753,24 +1772,66 @@ module rake_tb;
   // Test: overrun and windows without long-code bits
   // ==========================================================================
 
+  // Bench chip at whose grid boundary a finger starts pass 0 of a window,
+  // before any loop move. Pass 0 starts 64 cycles before the last chip's
+  // nominal write at sample phase 0, and one chip later at every other phase.
+  function automatic int pass_zero_chip(int eighths, int window);
+    return (eighths >>> 3) + 128 * window + 127 + ((eighths & 7) != 0 ? 1 : 0);
+  endfunction
+
+  // Slots of a pass that are on: pass i works Walsh slot p, the 7-bit
+  // reversal of i, in every mask set
+  function automatic int pass_slots(rake_carrier_model target, int pass);
+    bit [15:0] row;
+    int        count;
+    row   = target.slot_row(int'({<<{7'(pass)}}));
+    count = 0;
+    for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) count++;
+    return count;
+  endfunction
+
   // Overrun: sym_ready stays low from before window 0 closes until every
-  // finger has started window 2, which is then discarded on every carrier.
+  // finger is well into window 2, which is then discarded on every carrier.
   // The long codes load at the start of window 2, so windows 0 and 1 have
   // no saved state and go out unchanged.
+  //
+  // Carrier 0 also has its last finger 112 chips after finger 0, on an
+  // antenna with no signal, so that every dump it adds is zero. Each window
+  // w of that finger is forced closed when finger 0 starts pass 96 of
+  // w + 1, which drops its last 16 passes. For window 1 this is the forced
+  // close of the next window, because sym_ready is held until after that
+  // pass and window 0 is still waiting for readout.
   task automatic test_overrun();
     int          on_slots [4];
     int          load_chip;
     bit [15:0]   row;
+    int          late;
+    int          late_eighths;
+    int          close_pass;
+    int          sure_drops;
+    int          boundary_drops;
+    int          windows [3];
+    logic [31:0] value;
 
     standard_mixed_carriers();
+    new_carrier(0);
+    model[0].set_pilot(110);
+    channels_mixed(model[0], 40, 60, 0);
+    standard_paths(0, 8 * 24, 1);
+    late         = fingers - 1;
+    late_eighths = 8 * (24 + 112);
+
     write_all_tables();
     for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    prepare_finger(0, late, late_eighths, default_loop());
     host.wait_idle();
     start_stream();
-    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    for (int c = 0; c < 4; c++) enable_standard(c, (c == 0) ? fingers - 1 : fingers);
+    finger_ctrl[0][late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    void'(host.write(0, 16 * late + F_CTRL, 32'(finger_ctrl[0][late])));
     settle_fingers();
     for (int c = 0; c < 4; c++) begin
-      if (first_of_carrier(c, fingers) != 0) fail($sformatf("carrier %0d does not start at window 0", c));
+      if (first_of_carrier(c, (c == 0) ? fingers - 1 : fingers) != 0) fail($sformatf("carrier %0d does not start at window 0", c));
       load_chip = origin + 128 * 2 + 4;
       program_long_code(c, 2, load_chip, model[c]);
       plain_window[key_of(c, 0)] = 1'b1;
@@ -1786,9 +1847,10 @@ module rake_tb;
     expect_register(TOP, long_code_base(2) + LC_CTRL, 32'h8000_0000, 32'h8000_0000, "long code armed, not loaded yet");
 
     // The fingers lie 24 to 37 chips late, so window 0 closes near chip 290
-    // and window 2 starts near chip 408.
+    // and window 2 starts near chip 408. The hold ends two chips after
+    // finger 0 of carrier 0 starts pass 96 of window 2.
     hold_from_chip = 250;
-    hold_to_chip   = 128 * 3 + 37 + 24;
+    hold_to_chip   = pass_zero_chip(finger_eighths[0][0], 2) + 96 + 2;
     wait_windows(0, 1);
     if (tb_chip < hold_to_chip) fail("windows 0 and 1 were read out while sym_ready was held low");
     for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
@@ -1802,10 +1864,32 @@ module rake_tb;
                       $sformatf("carrier %0d one overrun, windows 0, 1 and 3 drained", c));
       expect_register(TOP, long_code_base(c) + LC_STATUS, {16'd3, 8'd2, 8'd0}, 32'hFFFF_FF00,
                       $sformatf("carrier %0d windows 0 and 1 sent without long-code bits", c));
-      for (int f = 0; f < fingers; f++)
+      for (int f = 0; f < fingers; f++) begin
+        if (c == 0 && f == late) continue;
         expect_register(c, 16 * f + F_COUNTS, {16'(on_slots[c]), 16'd0}, 32'hFFFF_FFFF,
                         $sformatf("carrier %0d finger %0d every dump of window 2 dropped", c, f));
+      end
     end
+
+    // Late finger: window 2 whole, and in windows 0, 1 and 3 every pass
+    // that starts at or after the forced close. The pass that ends at the
+    // close may go either way, because its last dumps meet the close.
+    windows        = '{0, 1, 3};
+    sure_drops     = on_slots[0];
+    boundary_drops = 0;
+    foreach (windows[i]) begin
+      close_pass = pass_zero_chip(finger_eighths[0][0], windows[i] + 1) + 96 - pass_zero_chip(late_eighths, windows[i]);
+      for (int pass = close_pass; pass < 128; pass++) sure_drops += pass_slots(model[0], pass);
+      boundary_drops += pass_slots(model[0], close_pass - 1);
+    end
+    wait_chip(pass_zero_chip(late_eighths, 3) + 130);
+    read_register(0, 16 * late + F_COUNTS, value);
+    if (value[31:16] < sure_drops || value[31:16] > sure_drops + boundary_drops)
+      fail($sformatf("carrier 0 late finger dropped %0d dumps, expected %0d to %0d", value[31:16], sure_drops,
+                     sure_drops + boundary_drops));
+    else
+      pass($sformatf("carrier 0 late finger dropped %0d dumps (%0d to %0d allowed), windows 0, 1 and 3 forced closed",
+                     value[31:16], sure_drops, sure_drops + boundary_drops));
   endtask
 
   // ==========================================================================
@@ -1977,6 +2061,7 @@ module rake_tb;
       last_symbol_cycle[c] = 0;
       switch_window[c]     = OPEN;
       discarded_window[c]  = NONE;
+      window_shift[c]      = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
