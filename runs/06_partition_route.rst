@@ -44,14 +44,19 @@ Global route                          failed           no edge short
 Detailed route violations             not reached      0
 Antenna violations after repair       not reached      0
 Setup WNS after extraction (ns)       not reached      0.00
-Hold WNS after extraction (ns)        not reached      -0.61
+Hold WNS, finish report (ns)          not reached      -0.61
+Hold WNS, SPEF on both corners (ns)   not reached      +0.21 slow, +0.06 fast
 ====================================  ===============  ===============
 
-The hold misses after extraction are on the SRAM data and address
-inputs (the worst fast-corner path in the report is
-u_combiner.sram_wr_data[3] into a deskew SRAM, -0.24 ns), which is the
-case of design review R10: the scheduled early SRAM clocks and a delay
-cell on each SRAM input are not built yet. The tree builder spent up to
+The finish stage extracts one process corner in its own session and its
+report printed -0.61 ns of hold (a deskew SRAM data input, -0.24 ns in
+its path report). A separate timing session that read the stage's SPEF
+on both corners found hold met at both: +0.21 ns at the slow corner and
++0.06 ns at the fast one, the closest being SRAM data and address inputs
+and a scan input. Neither uses the minimum-RC extraction that sign-off
+applies at the fast corner, so the hold figure is not settled, and the
+scheduled early SRAM clocks of design review R10, with a delay cell on
+each SRAM input where needed, are not built yet. The tree builder spent up to
 1.43 ns of skew on setup, which the 0.6 ns skew target does not allow
 outside the scheduled groups; the own skew report that would judge it is
 not written. Nothing was signed off: no GDS was streamed, and the

@@ -21,7 +21,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 04   rake_carrier   placement     527f4c6     -0.58       -3.82       none   none      none   852,231
 04   rake_top       placement     527f4c6     +0.18       0.00        none   none      none   405,551 (own)
 06   rake_carrier   global route  527f4c6     0.00        0.00        +0.10  failed    none   852,231
-06   rake_carrier   finish        e11bb74     0.00        0.00        -0.61  none      0      852,231
+06   rake_carrier   finish        e11bb74     0.00        0.00        +0.06  none      0      852,231
 06   rake_top       placement     e11bb74     +1.05       0.00        none   none      none   405,551 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
