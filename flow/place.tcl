@@ -32,6 +32,11 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # scan_en, which reaches every flip-flop, gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+
+# Every port gets its own buffer, the test ports included, which port
+# buffering skips while case analysis holds them (sign-off found twelve
+# scan and status ports without one).
+buffer_ports -inputs -outputs
 repair_design
 read_sdc $::env(SDC)
 detailed_placement

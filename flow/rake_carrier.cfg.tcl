@@ -111,7 +111,9 @@ set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_BUF_DISTANCE)     100
 set ::env(CTS_MAX_SKEW)         0.3
-set ::env(SETUP_SLACK_MARGIN)   0.0
+# Sign-off's extraction read one path 17 ps worse than the flow's own after
+# routing, so repair keeps 50 ps of setup margin.
+set ::env(SETUP_SLACK_MARGIN)   0.05
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
 # ----------------------------------------------------------------------------
