@@ -24,13 +24,15 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 06   rake_carrier   finish        e11bb74     0.00        0.00        +0.06  none      0      852,231
 06   rake_top       placement     e11bb74     +1.05       0.00        none   none      none   405,551 (own)
 07   rake_carrier   sign-off STA  198d874     0.00        0.00        +0.07  none      0      852,231
+07   rake_carrier   sign-off STA  acc7da8     0.00        0.00        +0.07  none      0      852,231
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
 the floorplan check failing on damaged inputs. Run 06 rearranged the
 partition's SRAMs until it routed with no violation, and placed the top
 on the routed partition's views. Run 07 timed the routed partition with
-the sign-off command: setup, hold and clocks pass, port buffers do not. Run 02 found
+the sign-off command: setup, hold and clocks pass, and after the port
+buffers and a 50 ps setup margin the electrical check passes too. Run 02 found
 short slots weighted with an old estimate. Run 03 cut the bench time
 from 1,290 s to 96 s. Run 04 placed both levels at full size. The slack
 of run 01 is the synthesis path report, and that of run 04 the placed
