@@ -68,7 +68,10 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call prove_equivalence,LEVEL,NETLIST,FOLDER): the checker refuses paths
+# $(call prove_equivalence,LEVEL,NETLIST,FOLDER[,SUBFOLDER,REFERENCE_OPTIONS]):
+# SUBFOLDER (default equivalence) holds the job, and REFERENCE_OPTIONS are
+# added to the reference's command, such as --remove-port for the scan
+# outputs of a layout netlist. The checker refuses paths
 # through links and inputs in its own folder, so it runs in the real level
 # folder with its inputs one folder below. Both designs start from their
 # resets, scan is held off, and inferred
@@ -77,15 +80,15 @@ endef
 # behind instantiated gates that it cannot pair, so glitches on clocks and
 # resets are left to the sign-off checks.
 define prove_equivalence
-@mkdir -p $(3)/equivalence
+@mkdir -p $(3)/$(or $(4),equivalence)
 @$(SYNTHESIS_TOOL) ref --top $(TOP_$(1)) $(foreach lib,$(SYNTH_LIBS_$(1)),--lib $(lib)) \
     $(foreach module,$(BLACKBOXES_$(1)),--blackbox $(module)) \
-    --findings $(3)/equivalence/findings.txt -o $(3)/equivalence/reference.v $(RTL_$(1)) \
-    > $(3)/equivalence/reference.log 2>&1 || { tail -n 20 $(3)/equivalence/reference.log; exit 1; }
-@cp $(2) $(3)/equivalence/netlist.v
+    $(5) --findings $(3)/$(or $(4),equivalence)/findings.txt -o $(3)/$(or $(4),equivalence)/reference.v $(RTL_$(1)) \
+    > $(3)/$(or $(4),equivalence)/reference.log 2>&1 || { tail -n 20 $(3)/$(or $(4),equivalence)/reference.log; exit 1; }
+@cp $(2) $(3)/$(or $(4),equivalence)/netlist.v
 @{ echo "input_paths:"; \
-  echo "  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']"; \
-  echo "  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']"; \
+  echo "  - ['$(or $(4),equivalence)/reference.v', '$(or $(4),equivalence)/reference.v.boxes']"; \
+  echo "  - ['$(or $(4),equivalence)/netlist.v', '$(or $(4),equivalence)/reference.v.boxes']"; \
   echo "verilog_design1_top: '$(TOP_$(1))'"; \
   echo "verilog_design2_top: '$(TOP_$(1))'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(lib)'))]"; \
@@ -99,11 +102,11 @@ define prove_equivalence
   echo "clock_gates: as_enables"; \
   echo "control_rule: off"; \
   echo "hints: ['synth_hints']"; \
-  echo "report_json: 'equivalence/report.json'"; \
-  echo "budget_wall_s: 1800"; } > $(3)/equivalence/job.yaml
-@cd $(3) && $(EQUIVALENCE_TOOL) --config equivalence/job.yaml > equivalence/check.log 2>&1 \
-    || { tail -n 20 equivalence/check.log; exit 1; }
-@tail -n 1 $(3)/equivalence/check.log
+  echo "report_json: '$(or $(4),equivalence)/report.json'"; \
+  echo "budget_wall_s: 1800"; } > $(3)/$(or $(4),equivalence)/job.yaml
+@cd $(3) && $(EQUIVALENCE_TOOL) --config $(or $(4),equivalence)/job.yaml > $(or $(4),equivalence)/check.log 2>&1 \
+    || { tail -n 20 $(or $(4),equivalence)/check.log; exit 1; }
+@tail -n 1 $(3)/$(or $(4),equivalence)/check.log
 endef
 
 comma := ,
