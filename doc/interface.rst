@@ -259,7 +259,7 @@ cfg_valid              in     Request valid
 cfg_ready              out    Request accepted
 cfg_write              in     1 for a write, 0 for a read
 cfg_addr[11:0]         in     Register address
-cfg_data[31:0]         in     Write data
+cfg_data[23:0]         in     Write data (no register field is wider than 24 bits)
 sts_valid              out    Read response valid (one cycle, no ready)
 sts_data[31:0]         out    Read response data
 sym_valid              out    Symbol valid

@@ -15,7 +15,7 @@ module rake_carrier #(
     output logic        cfg_ready,
     input  logic        cfg_write,
     input  logic [11:0] cfg_addr,
-    input  logic [31:0] cfg_data,
+    input  logic [23:0] cfg_data,
     output logic        sts_valid,
     output logic [31:0] sts_data,
     output logic        sym_valid,
@@ -68,15 +68,14 @@ module rake_carrier #(
             cfg_valid_q <= cfg_valid;
             cfg_write_q <= cfg_write;
             cfg_addr_q  <= cfg_addr;
-            cfg_data_q  <= cfg_data[23:0];
+            cfg_data_q  <= cfg_data;
         end
     end
 
-    // No register holds write data above bit 23. Chains are stitched in the
-    // layout, so the scan pins are open here.
+    // Chains are stitched in the layout, so the scan pins are open here.
     logic unused_inputs;
 
-    assign unused_inputs = ^{cfg_data[31:24], scan_in};
+    assign unused_inputs = ^scan_in;
     assign scan_out           = 8'd0;
 
     // ========================================================================
