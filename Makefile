@@ -112,18 +112,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 # Each stage is a script of flow/ and leaves NUMBER_STAGE.odb and .def in
 # the level's build folder for the next one.
-STAGES       := floorplan scan pdn place cts route finish
+STAGES       := floorplan scan pdn place cts route eco finish
 OUTPUT_floorplan := 1_floorplan
 OUTPUT_scan      := 2_scan
 OUTPUT_pdn       := 3_pdn
 OUTPUT_place     := 4_place
 OUTPUT_cts       := 5_cts
 OUTPUT_route     := 6_route
+OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
 FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl
 
@@ -154,10 +156,71 @@ STAGE_INPUT_pdn       := 2_scan.odb
 STAGE_INPUT_place     := 3_pdn.odb
 STAGE_INPUT_cts       := 4_place.odb
 STAGE_INPUT_route     := 5_cts.odb
-STAGE_INPUT_finish    := 6_route.odb
+STAGE_INPUT_eco       := 6_route.odb
+STAGE_INPUT_finish    := 6_eco.odb
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
     $(eval $(call layout_rules,$(level),$(stage),$(BUILD)/$(level)/$(STAGE_INPUT_$(stage))))))
+
+# The last netlist of the flow is proved equal to the RTL as well, with
+# scan held off. Its scan outputs are taken off a copy and off the
+# reference, and the partitions' scan inputs are tied low as in the RTL.
+define final_equivalence_rules
+$(BUILD)/$(1)/equivalence_final/passed: $(BUILD)/$(1)/$(OUTPUT_$(FINAL_STAGE_$(1))).odb scripts/strip_scan.py
+	@echo "equivalence of the $(FINAL_STAGE_$(1)) netlist of $(1)"
+	@mkdir -p $(BUILD)/$(1)/equivalence_final
+	python3 scripts/strip_scan.py $(BUILD)/$(1)/$(OUTPUT_$(FINAL_STAGE_$(1))).v \
+	    $(BUILD)/$(1)/equivalence_final/stripped.v $(TOP_$(1)) $(BLACKBOXES_$(1))
+	$$(call prove_equivalence,$(1),$(BUILD)/$(1)/equivalence_final/stripped.v,$$(realpath $(BUILD))/$(1),equivalence_final,--remove-port scan_out)
+	touch $$@
+
+equivalence-final-$(1): $(BUILD)/$(1)/equivalence_final/passed
+.PHONY: equivalence-final-$(1)
+endef
+
+FINAL_STAGE_rake_carrier ?= finish
+FINAL_STAGE_rake_top     ?= finish
+$(foreach level,$(LEVELS),$(eval $(call final_equivalence_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The finished DEF is streamed with the kit's cell and SRAM layouts, and at
+# the top with the partition's GDS, into one flat-referenced GDS. The layer
+# technology is written beside the DEF, since its LEF paths count from the
+# DEF's folder and the vias are lost otherwise.
+PYTHON_EXE   ?= /opt/eda/bin/python
+KLAYOUT      ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS     := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS     := $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+# Eight edge and corner cells of each SRAM's bit-cell kit are empty in the
+# kit's own SRAM layouts.
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(EDGE_TB|CORNER|LE_con_corner|LE_con_edge_lr)
+GDS_IN_rake_carrier := $(CELL_GDS) $(SRAM_GDS)
+GDS_IN_rake_top     := $(CELL_GDS) $(SRAM_GDS) $(PARTITION_VIEWS)/rake_carrier.gds
+GDS_LEFS_rake_carrier := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+GDS_LEFS_rake_top     := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PARTITION_LEF)
+
+define gds_rules
+$(BUILD)/$(1)/7_finish.gds: $(BUILD)/$(1)/7_finish.odb $(GDS_IN_$(1))
+	@echo "GDS of $(1)"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	    --lef-files $(foreach lef,$(GDS_LEFS_$(1)),$$(abspath $(lef))) \
+	    --reference-dir $(BUILD)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/$(1)/logs/gds.log 2>&1
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+	    -rd in_def=$(BUILD)/$(1)/7_finish.def -rd in_files="$(GDS_IN_$(1))" \
+	    -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+gds-$(1): $(BUILD)/$(1)/7_finish.gds
+.PHONY: gds-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Views
@@ -165,13 +228,13 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
 # Hand-off views of a level: GDS, abstract, timing models by corner (each
 # in a session of its own), netlist, parasitics and constraints.
 define view_rules
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds flow/views.tcl
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@echo "views of $(1)"
 	$(foreach corner,$(CORNERS),$(call layout_environment,$(1)) CORNER=$(corner) SDC_FOR_VIEWS=1 $$(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log)
 	)
 	cp $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(BUILD)/$(1)/views/
-	if [ -f $(BUILD)/$(1)/7_finish.gds ]; then cp $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/views/$(1).gds; fi
+	cp $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/views/$(1).gds
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 
@@ -219,8 +282,7 @@ early-$(1): $(BUILD)/$(1)/$(EARLY_INPUT_$(1))
 .PHONY: signoff-$(1) test-$(1) early-$(1)
 endef
 
-# CI places the partition, writes its early views from the placement, and
-# places the top on them, until the partition routes.
+# The early runs judge the constraints on each level's placement.
 CI_STAGE_rake_carrier  ?= place
 CI_STAGE_rake_top      ?= place
 EARLY_FLAGS_rake_top   := -D partition_views=$(PARTITION_VIEWS)
@@ -257,14 +319,22 @@ check-floorplan-%: $(BUILD)/%/$(OUTPUT_place).def
 	@mkdir -p $(BUILD)/$*/logs
 	$(call layout_environment,$*) DEF=$< $(call layout,scripts/check_floorplan.tcl,$(BUILD)/$*/logs/check_floorplan.log)
 
-# Every part runs under make -k, and the early runs pull the flow as far
-# as each level's CI stage. Equivalence is proved on the synthesized
-# netlist until the flow's own netlist carries stitched chains.
+# The route check holds the router's markers, antenna nets and the
+# extracted slack of the finished level to zero, less what signoff/pending
+# lists.
+check-route-%: $(BUILD)/%/$(OUTPUT_finish).odb scripts/check_route.py
+	python3 scripts/check_route.py $* $(BUILD)/$* signoff/pending
+
+# Every part runs under make -k. Each level is taken through detailed
+# routing and finish, checked, and its last netlist proved equal to the
+# RTL; the top is laid out on the routed partition's views.
 ci: test ci-rake_carrier ci-rake_top
 
-ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier
+ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
+	check-route-rake_carrier equivalence-final-rake_carrier
 
-ci-rake_top:
-	$(MAKE) -k PARTITION_VIEWS=$(PLACED_VIEWS) early-rake_top equivalence-rake_top check-floorplan-rake_top
+ci-rake_top: views-rake_carrier
+	$(MAKE) -k early-rake_top equivalence-rake_top check-floorplan-rake_top \
+	    check-route-rake_top equivalence-final-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top

@@ -15,13 +15,14 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree too, so no leaf cluster may be
-# larger.
+# larger. A fixed distance between buffers gave a partition 25 levels and
+# 3.5 ns of insertion, and 1.6 ns without it, so the builder spaces its
+# buffers by slew alone.
 clock_tree_synthesis \
     -buf_list                  $::env(CTS_BUF_LIST) \
     -root_buf                  $::env(CTS_ROOT_BUF) \
     -sink_clustering_size      $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers  $::env(CTS_BUF_DISTANCE) \
     -max_skew                  $::env(CTS_MAX_SKEW)
 
 # Port budgets count from the mean arrival of the built tree, which the

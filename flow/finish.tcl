@@ -3,7 +3,7 @@
 # Fill, extraction, timing and the stage's netlist
 # ============================================================================
 
-set stage_input 6_route
+set stage_input 6_eco
 source [file dirname [file normalize [info script]]]/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -21,12 +21,19 @@ check_placement -verbose
 save_stage 7_finish
 write_verilog $::env(OUT)/7_finish.v
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(OUT)/7_finish.spef
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+
+# Slack after extraction, for the stage check
+set metrics [open $::env(OUT)/reports/7_finish_metrics.txt w]
+puts $metrics [format "setup_slack_ns    %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $metrics [format "setup_tns_ns      %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $metrics [format "hold_slack_ns     %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+close $metrics
 report_checks -path_delay max -corner slow -format full_clock_expanded > $::env(OUT)/reports/7_finish_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded > $::env(OUT)/reports/7_finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -109,7 +109,6 @@ set ::env(CTS_BUF_LIST)         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
 set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
-set ::env(CTS_BUF_DISTANCE)     100
 set ::env(CTS_MAX_SKEW)         0.3
 # Sign-off's extraction read one path 17 ps worse than the flow's own after
 # routing, so repair keeps 50 ps of setup margin.

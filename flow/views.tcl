@@ -20,7 +20,7 @@ set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(OUT)
 file mkdir $views
 if {$stage_input eq "7_finish"} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

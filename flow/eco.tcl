@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl
+# Timing and electrical ECO on the routed database
+# ============================================================================
+
+set stage_input 6_route
+source [file dirname [file normalize [info script]]]/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+proc extracted_figures {} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] \
+                 [expr {[sta::worst_slack_cmd min] * 1e9}] \
+                 [expr {$slew + $capacitance}]]
+}
+lassign [extracted_figures] setup hold electrical
+puts [format "eco: before  setup %.3f ns  hold %.3f ns  slew and capacitance violations %d" \
+          $setup $hold $electrical]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Nothing moves unless the routed database misses. Cells that stay are
+# locked, so that only new and resized cells are legalized, and every net
+# on a changed or moved cell is routed again.
+set block [ord::get_db_block]
+set repaired 0
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    global_route -start_incremental
+    if {$electrical > 0} {
+        repair_design
+    }
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    detailed_route \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+        -output_drc           $::env(OUT)/reports/6_eco_drc.rpt
+    set repaired 1
+    lassign [extracted_figures] setup hold electrical
+    puts [format "eco: after   setup %.3f ns  hold %.3f ns  slew and capacitance violations %d" \
+              $setup $hold $electrical]
+}
+if {!$repaired} {
+    puts "eco: nothing to repair"
+    file copy -force $::env(OUT)/reports/6_route_drc.rpt $::env(OUT)/reports/6_eco_drc.rpt
+}
+
+# Router markers and antenna nets, for the stage check
+set router_violations 0
+set report [open $::env(OUT)/reports/6_eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+        incr router_violations
+    }
+}
+close $report
+set metrics [open $::env(OUT)/reports/6_eco_metrics.txt w]
+puts $metrics "router_violations $router_violations"
+puts $metrics "antenna_nets      [check_antennas]"
+close $metrics
+
+save_stage 6_eco
