@@ -14,6 +14,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+source [file dirname [file normalize [info script]]]/clock_schedule.tcl
+schedule_detach
+
 # The kit's fanout limit of 8 binds the tree too, so no leaf cluster may be
 # larger. A fixed distance between buffers gave a partition 25 levels and
 # 3.5 ns of insertion, and 1.6 ns without it, so the builder spaces its
@@ -33,6 +36,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+schedule_attach
 
 # ----------------------------------------------------------------------------
 # Timing repair

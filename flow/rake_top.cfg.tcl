@@ -95,6 +95,7 @@ set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
 set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_SKEW)         0.3
+set ::env(CLOCK_SCHEDULE_PINS)  {}
 set ::env(SETUP_SLACK_MARGIN)   0.0
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
