@@ -1,0 +1,26 @@
+# ============================================================================
+# simulate.mk
+# Simulator command for the scan and X checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Command
+# ----------------------------------------------------------------------------
+SIMULATOR         ?= poppy sim
+SIMULATOR_THREADS ?= 4
+SIMULATOR_COMMAND  = $(SIMULATOR) --threads $(SIMULATOR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# $(call scan_shift,LEVEL): shifts every chain of the level's routed netlist.
+# File list, log and the command to repeat it go to BUILD/LEVEL/scan_shift.
+define scan_shift
+SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/scan_shift.py $(1) --build $(BUILD)
+endef
+
+# $(call x_check,VIEWS): the four-state run of the top on each view (rtl,
+# synth, final), into BUILD/rake_top/xcheck.
+define x_check
+SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/xcheck.py $(1) --build $(BUILD)
+endef
