@@ -127,7 +127,7 @@ OUTPUT_cts       := 5_cts
 OUTPUT_route     := 6_route
 OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
-FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl
+FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl scripts/scale_spef.py
 
 layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \

@@ -17,9 +17,8 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
 proc extracted_figures {} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    extract_corners 6_eco
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     return [list [expr {[sta::worst_slack_cmd max] * 1e9}] \
@@ -38,7 +37,8 @@ puts [format "eco: before  setup %.3f ns  hold %.3f ns  slew and capacitance vio
 # on a changed or moved cell is routed again.
 set block [ord::get_db_block]
 set repaired 0
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+# The ECO keeps a margin of its own above the corners' extracted slack.
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -51,11 +51,11 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     if {$electrical > 0} {
         repair_design
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
-    if {$hold < 0} {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
     detailed_placement
     foreach inst [$block getInsts] {

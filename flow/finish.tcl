@@ -20,9 +20,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 save_stage 7_finish
 write_verilog $::env(OUT)/7_finish.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(OUT)/7_finish.spef
+extract_corners 7_finish
 
 report_worst_slack -max
 report_worst_slack -min

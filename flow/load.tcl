@@ -81,8 +81,60 @@ if {[info exists ::env(SDC)]} {
 }
 set_timing_derate -early [expr {1.0 - $::env(OCV_DERATE)}]
 set_timing_derate -late  [expr {1.0 + $::env(OCV_DERATE)}]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Wire estimates and extraction
+# ----------------------------------------------------------------------------
+# The slow corner is timed with maximum RC and the fast one with minimum
+# RC, each 11% from the extracted nominal, as sign-off does. The platform's
+# estimates are scaled the same way for each corner, so that repairs before
+# routing aim at the corners that sign-off times.
+set rc_factors {slow 1.11 typ 1.0 fast 0.89}
+
+# The platform's RC script sets vias to a tenth of the kit's resistance;
+# the kit's values (ohms) are used for estimates and extraction alike.
+set via_ohms {Cont 22.0 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2}
+
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc_lines [split [read $platform_rc] \n]
+close $platform_rc
+foreach corner $corners {
+    set factor [dict get $rc_factors $corner]
+    foreach line $platform_rc_lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+            continue
+        }
+        set arguments [lrange $line 1 end]
+        set via [expr {"-via" in $arguments ? [lindex $arguments [lsearch $arguments -via]+1] : ""}]
+        for {set i 0} {$i < [llength $arguments]} {incr i} {
+            if {[lindex $arguments $i] ni {-resistance -capacitance}} {
+                continue
+            }
+            set value [lindex $arguments [incr i]]
+            if {$via ne "" && [lindex $arguments $i-1] eq "-resistance"} {
+                set value [expr {[dict get $via_ohms $via] / 1000.0}]
+            }
+            lset arguments $i [expr {$value * $factor}]
+        }
+        [lindex $line 0] {*}$arguments -corner $corner
+    }
+}
+
+proc extract_corners {name} {
+    foreach {layer ohms} $::via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $::env(OUT)/$name.spef
+    foreach corner $::corners {
+        set factor [dict get $::rc_factors $corner]
+        set spef $::env(OUT)/${name}_$corner.spef
+        exec python3 $::flow_dir/../scripts/scale_spef.py $::env(OUT)/$name.spef $spef $factor
+        read_spef -corner $corner $spef
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Stage output

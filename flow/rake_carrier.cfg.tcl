@@ -124,6 +124,14 @@ set ::env(SETUP_SLACK_MARGIN)   0.05
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Margins over the slack extracted at both corners, below which the routed
+# database is repaired.
+set ::env(ECO_SETUP_MARGIN)     0.02
+set ::env(ECO_HOLD_MARGIN)      0.02
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 set ::env(FILL_CELLS)           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -19,8 +19,7 @@ set_propagated_clock [all_clocks]
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(OUT)/views"}]
 file mkdir $views
 if {$stage_input eq "7_finish"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    extract_corners views_$::env(CORNER)
 } else {
     estimate_parasitics -placement
 }
@@ -31,6 +30,6 @@ if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
     write_verilog $views/$::env(DESIGN_NAME).v
     if {$stage_input eq "7_finish"} {
-        write_spef $views/$::env(DESIGN_NAME).spef
+        file copy -force $::env(OUT)/views_slow.spef $views/$::env(DESIGN_NAME).spef
     }
 }
