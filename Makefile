@@ -15,6 +15,7 @@ THREADS     ?= $(shell nproc)
 SIGNOFF     ?= signoff
 
 include tools/tools.mk
+include tools/simulate.mk
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -324,6 +325,20 @@ check-floorplan-%: $(BUILD)/%/$(OUTPUT_place).def
 # lists.
 check-route-%: $(BUILD)/%/$(OUTPUT_finish).odb scripts/check_route.py
 	python3 scripts/check_route.py $* $(BUILD)/$* signoff/pending
+
+# Scan shift through every chain of a level's finished netlist, and the
+# four-state run of the top in which no control output may be unknown
+# after reset.
+scan-rake_carrier: $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
+	$(call scan_shift,rake_carrier)
+
+scan-rake_top: $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
+	$(call scan_shift,rake_top)
+
+xcheck: $(BUILD)/rake_top/synth.v $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
+	$(call x_check,rtl synth final)
+
+.PHONY: scan-rake_carrier scan-rake_top xcheck
 
 # Every part runs under make -k. Each level is taken through detailed
 # routing and finish, checked, and its last netlist proved equal to the
