@@ -129,6 +129,7 @@ OUTPUT_route     := 6_route
 OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
 FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl scripts/scale_spef.py
+STAGE_SCRIPTS_cts := flow/clock_schedule.tcl
 
 layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
@@ -138,7 +139,7 @@ layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 # of its input, its script and the level's settings.
 define layout_rules
 $(BUILD)/$(1)/$(OUTPUT_$(2)).sha: FORCE | $(3) $(EXTRA_VIEWS_$(1))
-	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(EXTRA_VIEWS_$(1)),)
+	$$(call stamp,$(3) flow/$(2).tcl $(STAGE_SCRIPTS_$(2)) $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(EXTRA_VIEWS_$(1)),)
 
 $(BUILD)/$(1)/$(OUTPUT_$(2)).odb: $(BUILD)/$(1)/$(OUTPUT_$(2)).sha | $(3)
 	@mkdir -p $(BUILD)/$(1)/logs

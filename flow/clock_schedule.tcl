@@ -67,8 +67,9 @@ proc schedule_attach {} {
     puts [format "clock schedule: mean register arrival %.3f ns over %d registers, target %.3f ns" \
               $mean $count $target]
 
-    # Taps of the tree with room for one more load
+    # Taps of the tree with room for more loads
     set taps {}
+    set tap_loads [dict create]
     foreach inst [$block getInsts] {
         if {![string match clkbuf_* [$inst getName]]} {
             continue
@@ -93,6 +94,7 @@ proc schedule_attach {} {
         }
         lassign [$inst getLocation] x y
         lappend taps [list $net $arrival $x $y]
+        dict set tap_loads [$net getName] $loads
     }
 
     # One buffer for each pin, beside the pin, on the nearest tap in time
@@ -111,6 +113,9 @@ proc schedule_attach {} {
         set best_cost 1e9
         foreach tap $taps {
             lassign $tap net arrival x y
+            if {[dict get $tap_loads [$net getName]] >= $::env(CTS_CLUSTER_SIZE)} {
+                continue
+            }
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
             set cost [expr {abs($arrival + $::env(CLOCK_SCHEDULE_BUFFER_NS) - $target) + $distance * 0.0005}]
             if {$cost < $best_cost} {
@@ -122,6 +127,7 @@ proc schedule_attach {} {
             error "clock schedule: no tap for $inst_name/$pin_name"
         }
         lassign $best tap_net tap_arrival
+        dict incr tap_loads [$tap_net getName]
         set name "clock_schedule_[llength $placed]"
         set buffer [odb::dbInst_create $block $buffer_master $name]
         set net [odb::dbNet_create $block ${name}_net]
@@ -154,6 +160,10 @@ proc schedule_attach {} {
         set best_cost 1e9
         foreach tap $taps {
             lassign $tap net arrival x y
+            if {[$net getName] ne $tap_name
+                && [dict get $tap_loads [$net getName]] >= $::env(CTS_CLUSTER_SIZE)} {
+                continue
+            }
             set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($micron)}]
             set cost [expr {abs($arrival + $delay - $target) + $distance * 0.0005}]
             if {$cost < $best_cost} {
@@ -163,7 +173,9 @@ proc schedule_attach {} {
         }
         lassign $best tap_net tap_arrival
         set input [$buffer findITerm A]
-        if {[[$input getNet] getName] ne [$tap_net getName]} {
+        if {$tap_name ne [$tap_net getName]} {
+            dict incr tap_loads $tap_name -1
+            dict incr tap_loads [$tap_net getName]
             $input disconnect
             $input connect $tap_net
         }

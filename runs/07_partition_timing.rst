@@ -45,7 +45,7 @@ Figure                        First        Port buffers      50 ps margin
 electrical                    18 of 19     19 of 19          19 of 19
 slack                         36 of 36     35 of 36          36 of 36
 setup WNS (ns)                0.00         -0.017            0.00
-clocks                        10 of 10     not run           CLOCKS_RESULT
+clocks                        10 of 10     not run           10 of 10
 detailed route violations     0            0                 0
 ============================  ===========  ================  ==============
 
