@@ -264,6 +264,21 @@ views-placed: $(PLACED_VIEWS)/rake_carrier.lef
 .PHONY: views-placed
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# A picture of the finished layout, without the power grid, from OpenROAD.
+define picture_rules
+$(BUILD)/$(1)/7_finish.png: $(BUILD)/$(1)/7_finish.odb flow/picture.tcl
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=7_finish EXTRA_LEFS='$(EXTRA_LEFS_$(1))' QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+picture-$(1): $(BUILD)/$(1)/7_finish.png
+.PHONY: picture-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The testbench checks, with mutants once the bench passes. The two levels

@@ -26,4 +26,6 @@ foreach name {VDD VSS} {
         }
     }
 }
-save_image -width 1600 $::env(OUT)/$::env(STAGE).png
+# Pin shapes are left out: the top's supply pins cover every strap and
+# each is marked, which stacks into a band across the die.
+save_image -width 1600 -display_option {"Shape Types/Pins" false} $::env(OUT)/$::env(STAGE).png
