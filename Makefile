@@ -16,6 +16,7 @@ SIGNOFF     ?= signoff
 
 include tools/tools.mk
 include tools/simulate.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Kit
