@@ -15,6 +15,7 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # Clock tree
 # ----------------------------------------------------------------------------
 source [file dirname [file normalize [info script]]]/clock_schedule.tcl
+source [file dirname [file normalize [info script]]]/clock_balance.tcl
 schedule_detach
 
 # The kit's fanout limit of 8 binds the tree too, so no leaf cluster may be
@@ -37,6 +38,7 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 schedule_attach
+balance_test_clock
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -6,6 +6,7 @@
 set stage_input 6_route
 source [file dirname [file normalize [info script]]]/load.tcl
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -17,8 +18,13 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
+# Both modes at both corners: the shift scenes join after the first
+# extraction.
 proc extracted_figures {} {
     extract_corners 6_eco
+    if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+        add_shift_mode 6_eco
+    }
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     return [list [expr {[sta::worst_slack_cmd max] * 1e9}] \

@@ -6,6 +6,7 @@
 set stage_input 6_eco
 source [file dirname [file normalize [info script]]]/load.tcl
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -21,6 +22,7 @@ check_placement -verbose
 save_stage 7_finish
 write_verilog $::env(OUT)/7_finish.v
 extract_corners 7_finish
+add_shift_mode 7_finish
 
 report_worst_slack -max
 report_worst_slack -min
@@ -34,5 +36,6 @@ puts $metrics [format "hold_slack_ns     %.4f" [expr {[sta::worst_slack_cmd min]
 close $metrics
 report_checks -path_delay max -corner slow -format full_clock_expanded > $::env(OUT)/reports/7_finish_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded > $::env(OUT)/reports/7_finish_hold.rpt
+report_checks -path_delay min -corner shift_slow -format full_clock_expanded > $::env(OUT)/reports/7_finish_shift_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

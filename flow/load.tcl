@@ -46,11 +46,14 @@ set corner_files {
 }
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
 define_corners {*}$corners
+set corner_libs [dict create]
 foreach corner $corners {
     lassign [dict get $corner_files $corner] cells macro_suffix
     read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/$cells
+    dict lappend corner_libs $corner $::env(PLATFORM_DIR)/lib/$cells
     foreach master $::env(MACRO_NAMES) {
         read_liberty -corner $corner $::env(SRAM_LIB_DIR)/${master}_$macro_suffix.lib
+        dict lappend corner_libs $corner $::env(SRAM_LIB_DIR)/${master}_$macro_suffix.lib
     }
 }
 
@@ -61,6 +64,7 @@ foreach {corner lib} [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS)
     }
     if {[file exists $lib]} {
         read_liberty -corner $corner $lib
+        dict lappend corner_libs $corner $lib
     } else {
         puts "load: no timing view $lib"
     }
@@ -86,10 +90,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 # Wire estimates and extraction
 # ----------------------------------------------------------------------------
-# The slow corner is timed with maximum RC and the fast one with minimum
-# RC, each 11% from the extracted nominal, as sign-off does. The platform's
-# estimates are scaled the same way for each corner, so that repairs before
-# routing aim at the corners that sign-off times.
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, its capacitance 12% above and below the nominal extraction.
+# The flow scales resistance and capacitance alike by 11%, which read the
+# partition's worst path a little worse than sign-off, and scales the
+# platform's estimates the same way, so that repairs before routing aim at
+# those corners.
 set rc_factors {slow 1.11 typ 1.0 fast 0.89}
 
 # The platform's RC script sets vias to a tenth of the kit's resistance;
@@ -121,6 +127,27 @@ foreach corner $corners {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# The routed stages time shift beside the functional mode, each corner a
+# scene of its own, so that hold repair covers the test clock's paths too.
+# The functional constraints must then be read with set_mode func first.
+# The shift constraints are read a second time once the clocks propagate,
+# because their port budgets follow the tree's arrivals.
+proc add_shift_mode {name} {
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    foreach corner $::corners {
+        read_spef -name shift_$corner $::env(OUT)/${name}_$corner.spef
+        define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner] -spef shift_$corner
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 proc extract_corners {name} {
     foreach {layer ohms} $::via_ohms {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -133,6 +160,9 @@ proc extract_corners {name} {
         set spef $::env(OUT)/${name}_$corner.spef
         exec python3 $::flow_dir/../scripts/scale_spef.py $::env(OUT)/$name.spef $spef $factor
         read_spef -corner $corner $spef
+        if {"shift_$corner" in [lmap scene [sta::scenes] {$scene name}]} {
+            read_spef -name shift_$corner $spef
+        }
     }
 }
 

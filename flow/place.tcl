@@ -29,9 +29,10 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 
 # The test inputs are held constant by case analysis, under which repair
 # leaves their nets alone. They are repaired with it lifted, so that
-# scan_en, which reaches every flip-flop, gets its buffer tree.
+# scan_en, which reaches every flip-flop, gets its buffer tree, and the
+# top's chain inputs get their port buffers.
 estimate_parasitics -placement
-unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis [get_ports -quiet {scan_en test_mode scan_in*}]
 
 # Every port gets its own buffer, the test ports included, which port
 # buffering skips while case analysis holds them (sign-off found twelve

@@ -112,12 +112,15 @@ set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_SKEW)         0.3
 
 # Scheduled SRAM clocks: an intent of 0.65 ns early, built as 0.85 ns at
-# the slow corner, since a buffered offset at the fast corner is about 0.53
-# of its slow value.
+# the slow corner. The timing plan takes a buffered offset at the fast
+# corner as 0.53 of its slow value; the layout gives about 0.37.
 set ::env(CLOCK_SCHEDULE_PINS)       {A_CLK B_CLK}
 set ::env(CLOCK_SCHEDULE_SLOW_NS)    0.85
 set ::env(CLOCK_SCHEDULE_BUFFER)     sg13g2_buf_8
 set ::env(CLOCK_SCHEDULE_BUFFER_NS)  0.12
+
+# The partition has one clock tree in every mode.
+set ::env(TEST_CLOCK_BALANCED)  {}
 # Sign-off's extraction read one path 17 ps worse than the flow's own after
 # routing, so repair keeps 50 ps of setup margin.
 set ::env(SETUP_SLACK_MARGIN)   0.05

@@ -49,6 +49,7 @@ set ::env(IO_PLACER_V)          {Metal2 Metal4}
 set ::env(MIN_ROUTING_LAYER)    Metal2
 set ::env(MAX_ROUTING_LAYER)    TopMetal1
 set ::env(ROUTING_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set ::env(PARTITION_DIODE)      sg13g2_antennanp
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -96,6 +97,15 @@ set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_SKEW)         0.3
 set ::env(CLOCK_SCHEDULE_PINS)  {}
+
+# In shift clk_scan passes every clock mux. It is delayed ahead of the
+# sample and host muxes until their trees' registers arrive with the top's
+# clk_core registers, whose tree is about 2 ns longer.
+set ::env(TEST_CLOCK_PORT)       clk_scan
+set ::env(TEST_CLOCK_REFERENCE)  {u_core_clock_mux.u_mux clk_core}
+set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_mux.u_mux clk_host}
+set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
+set ::env(TEST_CLOCK_MAX_CELLS)  24
 set ::env(SETUP_SLACK_MARGIN)   0.0
 set ::env(HOLD_SLACK_MARGIN)    0.1
 

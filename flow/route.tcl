@@ -15,6 +15,48 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at partition inputs
+# ----------------------------------------------------------------------------
+# A partition's abstract gives its inputs a gate area, but the router's
+# antenna repair does not count it, and sign-off found wires to two
+# partition inputs over the ratio. Each signal input of a partition gets a
+# diode beside its pin, outside the partition.
+if {[info exists ::env(PARTITION_DIODE)]} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
+    set micron [$block getDbUnitsPerMicron]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - 6 * $micron}]
+            } else {
+                set y [expr {[$box yMax] + 2 * $micron}]
+            }
+            set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+    global_connect
+    detailed_placement
+    puts "route: $diodes diodes at partition inputs"
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 global_route -verbose -congestion_report_file $::env(OUT)/reports/6_congestion.rpt

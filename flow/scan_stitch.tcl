@@ -131,6 +131,18 @@ if {$last_domain in $domains} {
     set domains [concat [lsearch -all -inline -not -exact $domains $last_domain] [list $last_domain]]
 }
 
+# A segment must not end on a synchronizer's first stage, since the next
+# domain's lockup latch, a partition or scan_out would then load it. Such a
+# flop changes places with the one before it.
+proc sync_off_end {flops} {
+    set end [expr {[llength $flops] - 1}]
+    while {$end > 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $flops $end] getName]]} {
+        set flops [lreplace $flops [expr {$end - 1}] $end [lindex $flops $end] [lindex $flops [expr {$end - 1}]]]
+        incr end -1
+    }
+    return $flops
+}
+
 # Each domain's snake is cut into one segment per chain.
 set segments [dict create]
 foreach domain $domains {
@@ -143,7 +155,7 @@ foreach domain $domains {
         foreach entry [lrange $ordered $first $last] {
             lappend flops [lindex $entry 2]
         }
-        dict set segments $domain $chain $flops
+        dict set segments $domain $chain [sync_off_end $flops]
     }
 }
 
@@ -159,15 +171,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach domain $domains {
         foreach inst [dict get $segments $domain $chain] {
             lappend members [list $inst $domain]
-        }
-    }
-
-    # A chain must not end on a synchronizer's first stage.
-    if {$partitions eq {}} {
-        set end [expr {[llength $members] - 1}]
-        while {$end > 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $members $end 0] getName]]} {
-            set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
-            incr end -1
         }
     }
 

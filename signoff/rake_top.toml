@@ -120,9 +120,16 @@ reason = "packet and response entries, read only behind the synchronized write p
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_carrier*/scan_in*"]
 stage  = "layout"
-reason = "the layout swaps in scan flip-flops, stitches the chains and adds lockup latches after synthesis, and the RTL ties scan_out low"
+reason = "the layout swaps in scan flip-flops, stitches the chains through the top's flip-flops and the partitions and adds lockup latches after synthesis, and the RTL ties scan_out and the partitions' scan_in low"
+
+# ----------------------------------------------------------------------------
+# Registers the structural comparison leaves undecided
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["g_longcode*.u_longcode.bits*"]
+reason    = "the comparison of the synthesized top with the RTL leaves the next state of bit 127 of each long-code window undecided; the equivalence check of the synthesized top against the RTL (make equivalence-rake_top) proves the whole netlist"
 
 # ----------------------------------------------------------------------------
 # Latches
