@@ -132,15 +132,17 @@ if {$last_domain in $domains} {
 }
 
 # A segment must not end on a synchronizer's first stage, since the next
-# domain's lockup latch, a partition or scan_out would then load it. Such a
-# flop changes places with the one before it.
+# domain's lockup latch, a partition or scan_out would then load it. The
+# last flop that is not a first stage moves to the end of the segment.
 proc sync_off_end {flops} {
-    set end [expr {[llength $flops] - 1}]
-    while {$end > 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $flops $end] getName]]} {
-        set flops [lreplace $flops [expr {$end - 1}] $end [lindex $flops $end] [lindex $flops [expr {$end - 1}]]]
-        incr end -1
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $flops $last] getName]]} {
+        incr last -1
     }
-    return $flops
+    if {$last < 0 || $last == [llength $flops] - 1} {
+        return $flops
+    }
+    return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 }
 
 # Each domain's snake is cut into one segment per chain.

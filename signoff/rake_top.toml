@@ -119,10 +119,10 @@ reason = "packet and response entries, read only behind the synchronized write p
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_carrier*/scan_in*"]
+hold   = { scan_en = 0, "u_carrier*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout swaps in scan flip-flops, stitches the chains through the top's flip-flops and the partitions and adds lockup latches after synthesis, and the RTL ties scan_out and the partitions' scan_in low"
+reason = "the layout swaps in scan flip-flops, stitches the chains through the top's flip-flops and the partitions and adds lockup latches after synthesis, and the RTL ties scan_out and the partitions' scan_in low; with scan_en low no partition reads scan_in"
 
 # ----------------------------------------------------------------------------
 # Registers the structural comparison leaves undecided
