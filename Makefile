@@ -282,9 +282,9 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The testbench checks, with mutants once the bench passes. The two levels
-# run side by side, each on half the cores.
-TEST_CHECKS ?= lock,design,bench,mutants
+# The testbench checks, with coverage since the RTL freeze and mutants.
+# The two levels run side by side, each on half the cores.
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_CORES  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 define signoff_rules
@@ -357,16 +357,28 @@ xcheck: $(BUILD)/rake_top/synth.v $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD
 
 .PHONY: scan-rake_carrier scan-rake_top xcheck
 
+# The IR-drop sum of both levels per rail, from the IR logs of each level's
+# full sign-off run in BUILD/signoff.
+ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff signoff/pending
+
+.PHONY: ir-sum
+
 # Every part runs under make -k. Each level is taken through detailed
 # routing and finish, checked, and its last netlist proved equal to the
-# RTL; the top is laid out on the routed partition's views.
+# RTL; the top is laid out on the routed partition's views. The project's
+# own scan, four-state, flat timing, clock and hold-buffer checks run on
+# the finished layouts. The IR-drop sum needs both levels' full sign-off
+# runs and is left to make ir-sum.
 ci: test ci-rake_carrier ci-rake_top
 
 ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
-	check-route-rake_carrier equivalence-final-rake_carrier
+	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
+	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier
 
 ci-rake_top: views-rake_carrier
 	$(MAKE) -k early-rake_top equivalence-rake_top check-floorplan-rake_top \
-	    check-route-rake_top equivalence-final-rake_top
+	    check-route-rake_top equivalence-final-rake_top scan-rake_top xcheck \
+	    timing-flat-rake_top clocks-rake_top hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top

@@ -56,15 +56,16 @@ def check_view(view, build, out, options):
     print(f"{view}: simulator exit {code} after {seconds:.0f} s, log {log}")
 
     problems = []
-    pattern = re.compile(r"^SIGNAL (\S+) checks (\d+) unknown (\d+) (PASS|FAIL)$")
+    pattern = re.compile(r"^SIGNAL (\S+) checks (\d+) unknown (\d+) (PASS|FAIL|NONE)$")
     signals = 0
     for line in output.splitlines():
         found = pattern.match(line.strip())
         if found:
             signals += 1
             name, checks, unknown, verdict = found.groups()
-            print(f"{view}: {name:18s} checks {int(checks):6d}  unknown {int(unknown):6d}  {verdict}")
-            if verdict != "PASS":
+            note = "  (not judged: never valid in the run)" if verdict == "NONE" else ""
+            print(f"{view}: {name:18s} checks {int(checks):6d}  unknown {int(unknown):6d}  {verdict}{note}")
+            if verdict == "FAIL":
                 problems.append(f"{name} unknown in {unknown} of {checks} samples")
         elif line.startswith("RESPONSES"):
             print(f"{view}: {line.strip().lower()}")

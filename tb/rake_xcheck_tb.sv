@@ -221,6 +221,10 @@ module rake_xcheck_tb;
 
   string names [SIGNALS] = '{"sym_valid", "sym_data", "host_in_ready",
                              "host_out_valid", "host_out_data", "scan_out_in_reset"};
+
+  // Control outputs must be sampled; the data outputs are judged only
+  // while their valid is high, which a short run may never reach.
+  bit    control [SIGNALS] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
   int    checks [SIGNALS];
   int    unknown [SIGNALS];
 
@@ -254,8 +258,12 @@ module rake_xcheck_tb;
     failures = 0;
     for (int index = 0; index < SIGNALS; index++) begin
       string verdict;
-      verdict = unknown[index] == 0 ? "PASS" : "FAIL";
-      if (unknown[index] != 0) failures++;
+      if (unknown[index] != 0 || (control[index] && checks[index] == 0)) begin
+        verdict = "FAIL";
+        failures++;
+      end else begin
+        verdict = checks[index] == 0 ? "NONE" : "PASS";
+      end
       $display("SIGNAL %s checks %0d unknown %0d %s", names[index], checks[index], unknown[index], verdict);
     end
     $display("RESPONSES %0d of %0d", responses, requests);
