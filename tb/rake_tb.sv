@@ -377,6 +377,8 @@ module rake_tb;
   longint      core_cycle;
   bit          sym_offer;
   logic [39:0] sym_word;
+  bit          sym_held;
+  logic [39:0] sym_held_word;
   bit          core_reset_between;
   int          ready_low_percent;
   int          ready_burst_low;
@@ -498,6 +500,11 @@ module rake_tb;
     int phase;
     core_cycle++;
     if (sym_offer && rst_core_n && !core_reset_between) collect(sym_word);
+
+    // a word not taken stays offered, unchanged
+    if (sym_held && rst_core_n && !core_reset_between && !test_mode
+        && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
+      fail($sformatf("sym_data 0x%010x withdrawn or changed before it was taken", sym_held_word));
     core_reset_between = 1'b0;
 
     if (bench_started && !rst_core_n && sym_valid !== 1'b0)
@@ -506,8 +513,10 @@ module rake_tb;
     phase     = int'(core_cycle % WINDOW_CYCLES);
     sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
                 && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip);
-    sym_offer = sym_valid === 1'b1 && sym_ready;
-    sym_word  = sym_data;
+    sym_offer     = sym_valid === 1'b1 && sym_ready;
+    sym_word      = sym_data;
+    sym_held      = sym_valid === 1'b1 && !sym_ready;
+    sym_held_word = sym_data;
   end
 
   function automatic int expected_count(int carrier, int window);
@@ -889,6 +898,8 @@ module rake_tb;
   // Long code
   // ==========================================================================
 
+  logic [31:0] long_code_ctrl [4];
+
   // The generator is loaded with the state of PN window load_window at bench
   // chip load_chip. A window before the first one with symbols is loaded, so
   // every descrambled window comes from a stepped and saved state.
@@ -903,7 +914,8 @@ module rake_tb;
     void'(host.write(TOP, base + LC_MASK_HI, 32'(long_code_mask[carrier][41:32])));
     void'(host.write(TOP, base + LC_STATE_LO, state[31:0]));
     void'(host.write(TOP, base + LC_STATE_HI, 32'(state[41:32])));
-    void'(host.write(TOP, base + LC_CTRL, {1'b1, 8'h00, 8'(load_window), 15'(reference)}));
+    long_code_ctrl[carrier] = {1'b1, 8'h00, 8'(load_window), 15'(reference)};
+    void'(host.write(TOP, base + LC_CTRL, long_code_ctrl[carrier]));
   endtask
 
   task automatic arm_long_codes(int count);
@@ -1041,6 +1053,7 @@ module rake_tb;
     @(negedge clk_core);
     rst_core_n    = 1'b1;
     bench_started = 1'b1;
+    $asserton;
     core_waiting  = 1'b1;
     released      = core_cycle;
     while (host_in_ready !== 1'b1 && core_cycle < released + 4000) @(negedge clk_host);
@@ -1393,6 +1406,41 @@ module rake_tb;
     end
   endtask
 
+  // Reserved targets and unmapped addresses read zero, and writes to them
+  // change nothing. Responses are held off half of the time meanwhile.
+  task automatic check_unmapped();
+    int holes [4];
+    holes = '{'h005, 'h103, 'h280, 'h320};
+    host.out_ready_percent = 50;
+
+    void'(host.write(5, long_code_base(0) + LC_MASK_LO, 32'hFFFF_FFFF));
+    void'(host.write(7, long_code_base(0) + LC_MASK_HI, 32'hFFFF_FFFF));
+    void'(host.write(TOP, 'h002, 32'hFFFF_FFFF));
+    void'(host.write(TOP, long_code_base(0) + 'h6, 32'hFFFF_FFFF));
+    foreach (holes[i]) void'(host.write(0, holes[i], 32'hFFFF_FFFF));
+
+    for (int target = 5; target < 8; target++)
+      expect_register(target, long_code_base(0) + LC_MASK_LO, 0, 32'hFFFF_FFFF, "reserved target");
+    expect_register(TOP, 'h002, 0, 32'hFFFF_FFFF, "unmapped top address");
+    expect_register(TOP, long_code_base(0) + 'h6, 0, 32'hFFFF_FFFF, "unmapped long-code address");
+    foreach (holes[i]) expect_register(0, holes[i], 0, 32'hFFFF_FFFF, "unmapped carrier address");
+
+    expect_register(TOP, long_code_base(0) + LC_MASK_LO, long_code_mask[0][31:0], 32'hFFFF_FFFF,
+                    "long-code mask after writes to unmapped addresses");
+    expect_register(TOP, long_code_base(0) + LC_MASK_HI, 32'(long_code_mask[0][41:32]), 32'h3FF,
+                    "long-code mask after writes to unmapped addresses");
+    expect_register(0, C_STATUS, 32'h0, 32'h2, "no table write refused after writes to unmapped addresses");
+    expect_register(0, SLOT_ROW, 32'(model[0].slot_row(0)), 32'hFFFF, "slot row 0 after writes to unmapped addresses");
+    expect_register(0, MASK_ROW, 32'(model[0].mask_row(0)), 32'hFF_FFFF, "mask row 0 after writes to unmapped addresses");
+    expect_register(TOP, long_code_base(0) + LC_CTRL, long_code_ctrl[0], 32'h7F_FFFF,
+                    "long-code control after writes to unmapped addresses");
+    expect_register(0, F_CTRL, 32'(finger_ctrl[0][0]), 32'h7FF, "finger 0 control after writes to unmapped addresses");
+    expect_register(0, F_TIMING, 32'(timing_value(finger_eighths[0][0])), 32'h3FFFF,
+                    "finger 0 timing after writes to unmapped addresses");
+    expect_register(0, F_LOOP, 32'(finger_loop[0][0]), 32'hFFFF, "finger 0 loop settings after writes to unmapped addresses");
+    host.out_ready_percent = 100;
+  endtask
+
   task automatic test_reset_host();
     int          packets [$];
     logic [31:0] values  [$];
@@ -1445,6 +1493,8 @@ module rake_tb;
     foreach (zeros[r]) zeros[r] = '0;
     check_stream(packets, values, 8, zeros, must, may, "after rst_host_n");
     if (!host.cut[cut_read] && !host.answered[cut_read]) fail("the read cut by rst_host_n is still outstanding");
+    check_unmapped();
+    check_stream(packets, values, 8, zeros, must, may, "after writes to unmapped addresses");
 
     // traffic goes on untouched
     wait_windows(0, 0);
@@ -1682,7 +1732,10 @@ module rake_tb;
     arm_long_codes(count);
 
     wait_windows(0, 2);
-    for (int c = 0; c < 4; c++) check_finger_state(c, 0);
+    for (int c = 0; c < 4; c++) begin
+      check_finger_state(c, 0);
+      check_finger_state(c, 1);
+    end
     wait_windows(3, 3);
     for (int c = 0; c < 4; c++) check_windows(c, 0, 3);
     check_skips(0, 0, 3, 0);
@@ -1795,18 +1848,24 @@ module rake_tb;
   // The long codes load at the start of window 2, so windows 0 and 1 have
   // no saved state and go out unchanged.
   //
-  // Carrier 0 also has its last finger 112 chips after finger 0, on an
+  // Carrier 0 also has its last finger 112 chips after finger 3, on an
   // antenna with no signal, so that every dump it adds is zero. Each window
-  // w of that finger is forced closed when finger 0 starts pass 96 of
+  // w of that finger is forced closed when finger 3 starts pass 96 of
   // w + 1, which drops its last 16 passes. For window 1 this is the forced
   // close of the next window, because sym_ready is held until after that
   // pass and window 0 is still waiting for readout.
+  //
+  // Finger 3 is alone on the earliest path of carrier 0 and the others sit
+  // 9.6 chips later, so that every forced close comes from a finger other
+  // than finger 0. Any finger may force the close, and a second finger on
+  // the earliest path would force it in the same cycle and hide a fault.
   task automatic test_overrun();
     int          on_slots [4];
     int          load_chip;
     bit [15:0]   row;
     int          late;
     int          late_eighths;
+    int          earliest;
     int          close_pass;
     int          sure_drops;
     int          boundary_drops;
@@ -1820,9 +1879,11 @@ module rake_tb;
     standard_paths(0, 8 * 24, 1);
     late         = fingers - 1;
     late_eighths = 8 * (24 + 112);
+    earliest     = 3;
 
     write_all_tables();
-    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    for (int c = 1; c < 4; c++) prepare_standard(c, fingers);
+    for (int f = 0; f < late; f++) prepare_finger(0, f, path_eighths[0][(f == earliest) ? 0 : 2], default_loop());
     prepare_finger(0, late, late_eighths, default_loop());
     host.wait_idle();
     start_stream();
@@ -1848,9 +1909,9 @@ module rake_tb;
 
     // The fingers lie 24 to 37 chips late, so window 0 closes near chip 290
     // and window 2 starts near chip 408. The hold ends two chips after
-    // finger 0 of carrier 0 starts pass 96 of window 2.
+    // finger 3 of carrier 0 starts pass 96 of window 2.
     hold_from_chip = 250;
-    hold_to_chip   = pass_zero_chip(finger_eighths[0][0], 2) + 96 + 2;
+    hold_to_chip   = pass_zero_chip(finger_eighths[0][earliest], 2) + 96 + 2;
     wait_windows(0, 1);
     if (tb_chip < hold_to_chip) fail("windows 0 and 1 were read out while sym_ready was held low");
     for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
@@ -1878,7 +1939,7 @@ module rake_tb;
     sure_drops     = on_slots[0];
     boundary_drops = 0;
     foreach (windows[i]) begin
-      close_pass = pass_zero_chip(finger_eighths[0][0], windows[i] + 1) + 96 - pass_zero_chip(late_eighths, windows[i]);
+      close_pass = pass_zero_chip(finger_eighths[0][earliest], windows[i] + 1) + 96 - pass_zero_chip(late_eighths, windows[i]);
       for (int pass = close_pass; pass < 128; pass++) sure_drops += pass_slots(model[0], pass);
       boundary_drops += pass_slots(model[0], close_pass - 1);
     end
@@ -2022,6 +2083,11 @@ module rake_tb;
   // Run
   // ==========================================================================
 
+  // The design's assertions wait for the first reset, because a netlist
+  // that starts from random state holds its reset synchronizers' state
+  // until they are clocked.
+  initial $assertoff;
+
   initial begin
     errors            = 0;
     checks            = 0;
@@ -2035,6 +2101,7 @@ module rake_tb;
     origin            = 0;
     core_cycle        = 0;
     sym_offer         = 1'b0;
+    sym_held          = 1'b0;
     ready_low_percent = 0;
     ready_burst_low   = 0;
     smp_stretch_every = 0;

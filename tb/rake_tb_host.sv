@@ -47,11 +47,15 @@ module rake_tb_host (
   longint      tick_now;
   bit          host_reset_seen;
   bit          core_reset_seen;
+  int          start_edges;
 
   // sampled at the previous falling edge
   bit          in_offer;
   bit          out_offer;
   logic [31:0] out_word;
+  bit          out_held;
+  logic [31:0] out_held_word;
+  bit          out_reset_seen;
 
   initial begin
     host_in_data      = '0;
@@ -64,8 +68,11 @@ module rake_tb_host (
     tick_now          = 0;
     in_offer          = 1'b0;
     out_offer         = 1'b0;
+    out_held          = 1'b0;
+    out_reset_seen    = 1'b0;
     host_reset_seen   = 1'b0;
     core_reset_seen   = 1'b0;
+    start_edges       = 0;
   end
 
   function automatic void fail(string message);
@@ -88,11 +95,13 @@ module rake_tb_host (
 
   always @(negedge rst_host_n) begin
     host_reset_seen = 1'b1;
+    out_reset_seen  = 1'b1;
     drop_reads("rst_host_n");
   end
 
   always @(negedge rst_core_n) begin
     core_reset_seen = 1'b1;
+    out_reset_seen  = 1'b1;
     drop_reads("rst_core_n");
   end
 
@@ -146,6 +155,11 @@ module rake_tb_host (
     end
     in_offer = host_in_valid && host_in_ready;
 
+    // a response not taken stays offered, unchanged
+    if (out_held && !out_reset_seen && rst_host_n && rst_core_n
+        && (host_out_valid !== 1'b1 || host_out_data !== out_held_word))
+      fail($sformatf("response 0x%08x withdrawn or changed before it was taken", out_held_word));
+
     // response offered at the last falling edge
     answer_taken = out_offer && rst_host_n && rst_core_n && !core_reset_seen;
     if (answer_taken) begin
@@ -160,13 +174,19 @@ module rake_tb_host (
     end
     core_reset_seen = 1'b0;
 
-    // no response while either side is in reset
-    if ((!rst_host_n || !rst_core_n) && host_out_valid === 1'b1)
+    // No response while either side is in reset. The first reset is
+    // judged from the fourth edge on, since a netlist that starts from
+    // random state needs its reset synchronizers clocked before it acts.
+    if (start_edges < 4) start_edges++;
+    if ((!rst_host_n || !rst_core_n) && host_out_valid === 1'b1 && start_edges >= 4)
       fail("host_out_valid high during reset");
 
     host_out_ready = ($urandom_range(99) < out_ready_percent);
     out_offer      = host_out_valid === 1'b1 && host_out_ready;
     out_word       = host_out_data;
+    out_held       = host_out_valid === 1'b1 && !host_out_ready;
+    out_held_word  = host_out_data;
+    out_reset_seen = 1'b0;
   end
 
   // ==========================================================================
