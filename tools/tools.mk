@@ -91,7 +91,7 @@ define prove_equivalence
   echo "  - ['$(or $(4),equivalence)/netlist.v', '$(or $(4),equivalence)/reference.v.boxes']"; \
   echo "verilog_design1_top: '$(TOP_$(1))'"; \
   echo "verilog_design2_top: '$(TOP_$(1))'"; \
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(lib)'))]"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(abspath $(lib))'))]"; \
   echo "mode: replace"; \
   echo "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(foreach reset,$(RESETS_$(1)),$(reset)=0)))}"; \
   echo "reset_cycles: 4"; \
