@@ -14,7 +14,7 @@ The top level is an L around the front end, built from the partition's
 footprint. The layout scripts in ``flow/`` compute every size below from
 the settings in ``flow/rake_carrier.cfg.tcl`` and ``flow/rake_top.cfg.tcl``,
 and ``scripts/check_floorplan.tcl`` holds each layout to the targets of
-section 5.
+section 8.
 
 1. Memories
 ===========
@@ -251,11 +251,132 @@ the port or clock multiplexer that its clock comes from. At the top, chain
 i runs through segment i of every domain, the partitions' own domain last,
 with a lockup latch (``sg13g2_dllrq_1``, gated by the clock of the
 flip-flop before it) at each change of domain, and then through
-``u_carrier0`` to ``u_carrier3`` in turn. No chain ends on a
-synchronizer's first stage (instances matching ``*stage1*``). Everything is
+``u_carrier0`` to ``u_carrier3`` in turn. No segment of a chain ends on a
+synchronizer's first stage (instances matching ``*stage1*``), because the
+next domain's lockup latch, a partition or a scan output would load it
+there; such a flop changes places with the one before it. Everything is
 placed again once the chains are stitched.
 
-5. Checks
+5. Clock trees
+==============
+
+Each clock gets a tree of its own once placement is done, built from
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with a
+``sg13g2_buf_16`` at the root. Leaf clusters hold at most 8 sinks within
+60 um, because the kit's fanout limit of 8 binds the tree too, and the
+builder is bounded to 0.3 ns of skew. No fixed distance between buffers
+is given: with one, the partition's tree had 25 levels and 3.5 ns of
+insertion delay, and without it 1.7 ns. The constraints are read again
+once the tree is built, so that the port budgets count from its mean
+arrival, and setup and hold are repaired.
+
+5.1 Scheduled SRAM clocks
+-------------------------
+
+The SRAMs take 5.15 to 5.6 ns from clock to read data at the slow corner,
+so their clocks run early. Before the tree is built, the eleven SRAM
+clock pins of the partition are taken off the clock net: A_CLK of the
+three chip-queue SRAMs, and A_CLK and B_CLK of the four deskew SRAMs.
+Once it is built, each pin is hung through a ``sg13g2_buf_8`` of its own,
+placed in the SRAM's pin channel, on the tap whose arrival plus the
+buffer's delay lies nearest to 0.85 ns before the mean arrival at the
+registers at the slow corner. A tap costs 1 ps for every 2 um between it
+and the buffer. The tap is chosen a second time with each buffer's delay
+as placed, and no tap may exceed the cluster size of 8 loads.
+
+The timing plan's intent is an offset of 0.65 ns, built as about 0.85 ns
+at the slow corner and 0.45 ns at the fast one, on the assumption that a
+buffered offset at the fast corner is about 0.53 of its slow value. The
+kit's cells are faster than that at the fast corner. The offsets of the
+routed partition, from its extracted wires, are shown in the following
+table (clock check of run 09, the same in every partition copy at the
+top).
+
+==========================================  ======  ==========  ==========
+SRAM clock pins                             Count   Slow (ns)   Fast (ns)
+==========================================  ======  ==========  ==========
+Chip queue, A_CLK                           3       0.46-0.64   0.16-0.23
+Deskew, A_CLK and B_CLK                     8       0.60-0.79   0.24-0.31
+==========================================  ======  ==========  ==========
+
+The fast offset is about 0.37 of the slow one. An offset within 0.25 ns
+of the intent at the slow corner (0.90 ns at most) can then be no more
+than about 0.34 ns at the fast corner, below the band's 0.40 ns, so no
+choice of tap meets the band at both corners. The fast corner's miss is
+listed as an open item, and the setup and hold checks of the SRAM paths
+pass at both corners with these offsets.
+
+5.2 Top level
+-------------
+
+At the top, clk_core runs from its port on the east edge along the spine
+to the top's registers and to the partitions' clock pins. The partitions
+are sinks whose timing views carry their internal latency, so the
+builder balances the top's registers against each partition's pin
+arrival plus its internal insertion delay. clk_smp and clk_host have
+trees of their own in the spine. The top has no scheduled pins.
+
+In shift, test_mode makes each of the three clock muxes pass clk_scan, so
+every tree is timed against one clock. The clk_core tree behind its mux
+takes about 2 ns longer than the other two, which left hold misses of up
+to 1.5 ns on the crossings and a clk_scan port skew of 1.68 ns against the
+limit of 1.2 ns. Once the trees are built, clk_scan is delayed ahead of
+the sample and host muxes (and the copies of them that repair made) by a
+chain of ``sg13g2_dlygate4sd1_1`` cells, one cell at a time until their
+registers' mean arrival reaches that of the top's clk_core registers.
+The functional clocks do not pass these cells. The report
+``reports/clock_balance.txt`` gives each tree's delay, the delay added and
+the remaining miss.
+
+6. Timing closure
+=================
+
+Every stage times the slow and the fast corner together. Sign-off times
+the slow corner with maximum RC and the fast one with minimum RC, and the
+flow follows it from placement to the end: the platform's wire estimates
+are scaled by 1.11 for the slow corner and 0.89 for the fast one, the
+kit's via resistances replace the platform's, which are a tenth of them,
+and the nominal extraction after routing is written as a SPEF copy for
+each corner with its resistances and capacitances scaled the same way.
+Sign-off scales capacitance alone by 1.12 and 0.88, so the flow's slow
+corner reads slightly the worse of the two. With nominal RC, the flow had
+read 0.00 ns on a path that sign-off timed at -0.041 ns.
+
+Setup is repaired after the tree and after global routing with 50 ps of
+margin in the partition and none at the top, and hold with 100 ps, in
+the functional mode. After detailed routing, the ECO stage extracts both
+corners and times the shift mode beside the functional one, each corner a
+scene of its own. Where setup or hold in either mode is within 20 ps of
+failing or a slew or capacitance limit is broken, it repairs the timing,
+legalizes the changed cells with the rest held in place, and routes again
+only the nets of changed or moved cells. The finish stage reports both
+modes.
+
+Before global routing, each signal input of a partition gets an antenna
+diode (``sg13g2_antennanp``) beside its pin at the top. The partition's
+abstract gives its inputs a gate area, but the router's antenna repair
+does not count it, and sign-off found two top-level wires to partition
+inputs over the antenna ratio (432 and 208 against 200).
+
+7. GDS and views
+================
+
+The finish stage fills the rows with filler cells only (``sg13g2_fill_*``),
+because the kit's decap cells break Metal1 spacing beside routed wires,
+and writes the netlist and the corners' SPEF. The DEF is streamed with
+KLayout together with the kit's cell and SRAM layouts, and at the top
+with the partition's GDS, into one GDS. Eight edge and corner cells of
+the SRAMs' bit-cell kits are empty in the kit's own SRAM layouts and are
+allowed to be so.
+
+The partition's hand-off views are its abstract LEF, its netlist, its
+slow-corner SPEF and a Liberty timing view for each of the slow, typical
+and fast corners. Each is written from the functional constraints without
+their driving cells, in a session of its own with one corner loaded. With
+several corners loaded, the fast view would take the slow corner's
+clock-to-output delay and hide hold misses at the top.
+
+8. Checks
 =========
 
 The floorplan check reads a layout's DEF and the level's settings and
@@ -301,7 +422,7 @@ and the top needs ``EXTRA_LEFS`` pointing at the partition's abstract. A
 miss that is listed in ``signoff/pending`` under ``floorplan.ITEM`` is
 printed as open and does not fail the check.
 
-6. Outline at risk
+9. Outline at risk
 ==================
 
 The outline limit of 7.0 mm2 bounds the partition's height. With a =

@@ -354,3 +354,19 @@ products a cycle and a carrier 4 FINGERS. The testbench's sustained
 workload measures the sum over delivered symbols of L times the fingers
 enabled on the carrier, per clk_core cycle over whole windows, and the
 specification requires at least 3.98 products per finger and cycle.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 12d3b1a, whose last change narrowed the
+partition's write-data port to the 24 bits that its registers hold. Both
+levels were laid out to GDS and signed off in full from it, and the bench
+reaches 98.0% of the partition's lines and 96.1% of its branches. A later
+change to the RTL needs a reason from a sign-off report, a review finding
+or a failing test, and is listed in the following table with it.
+
+==========  ==================================================  ===========
+Commit      Change                                              Reason
+==========  ==================================================  ===========
+none        no RTL change since the freeze                      none
+==========  ==================================================  ===========

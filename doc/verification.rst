@@ -92,7 +92,11 @@ after rst_core_n until at least 256 clk_core      specification 4.4
 cycles after its release
 host_out_valid low while either reset is          Interface 3.2
 asserted, and no response without a read
+host_out_valid and host_out_data held until the   Interface 1
+transfer, unless a reset intervenes
 sym_valid low while rst_core_n is asserted        Interface 1
+sym_valid and sym_data held until the transfer,   Interface 1
+unless rst_core_n intervenes
 Every read answered within 4,000 clk_host cycles  Interface 3.1
 Watchdog of 8 windows (131,072 clk_core cycles)
 ================================================  ==========================
@@ -134,7 +138,13 @@ Run                             Checks
                                 flight, the next packet offered in the first cycle after
                                 release. The cut packet and the read leave no trace, the
                                 others take effect, and window 0, read out after the reset,
-                                is untouched.
+                                is untouched. Then, with host_out_ready low half of the
+                                time, reserved targets and unmapped top, long-code and
+                                carrier addresses read zero. Writes to them change no
+                                register: the long-code registers of carrier 0, the load
+                                states of every carrier, a slot and a mask row, C_STATUS
+                                and finger 0's F_CTRL, F_TIMING and F_LOOP read back as
+                                before.
 ``+test=grid``                  Every finger at sample phase 4, so that the last chip's
                                 nominal write falls 0 to 3 cycles from its grid boundary,
                                 with clk_smp stretched 1 ps every second period (about one
@@ -154,8 +164,9 @@ Run                             Checks
                                 (carrier 0), walking later across +80 (carrier 1), walking
                                 earlier across -80 and then hunting around it (carrier 2),
                                 and a path between two sample phases with noise (carrier 3).
-                                Skipped passes, position, estimate, energy and lock against
-                                the model.
+                                Skipped passes, and the position, estimate with its window,
+                                energy and lock of fingers 0 and 1 after window 3 and of
+                                finger 1 after window 4, against the model.
 ``+test=longcode``              One finger moved 10 chips earlier, so that windows 1 and 2
                                 never open (carrier 0), one finger paused over windows 1 and
                                 2 (carrier 1), every slot descrambled. A finger moved 30
@@ -176,18 +187,20 @@ Run                             Checks
                                 Carrier 3 meets the short-PN wrap and its inserted zero
                                 with every finger.
 ``+test=overrun``               sym_ready held low from chip 250 until two chips after
-                                finger 0 of carrier 0 starts pass 96 of window 2, beyond
+                                finger 3 of carrier 0 starts pass 96 of window 2, beyond
                                 the allowance of specification section 4.3, on every
                                 carrier. Window 2 is never delivered, windows 0, 1 and 3
                                 are exact, C_COUNTS shows exactly one overrun, and every
                                 finger's F_COUNTS shows every dump of window 2 dropped.
                                 The long codes load at the start of window 2, so windows 0
                                 and 1 go out without their bits and LC_STATUS counts
-                                exactly two such windows of three sent. Carrier 0 has its
-                                last finger 112 chips after finger 0 on an antenna with no
-                                signal. Its windows 0 and 3 are forced closed, and window
-                                1 is forced closed as the next window while window 0
-                                waits for readout (section 2.2).
+                                exactly two such windows of three sent. Carrier 0 has
+                                finger 3 alone on its earliest path, the other fingers
+                                9.6 chips later, and its last finger 112 chips after
+                                finger 3 on an antenna with no signal. Its windows 0 and
+                                3 are forced closed, and window 1 is forced closed as the
+                                next window while window 0 waits for readout (section
+                                2.2).
 ==============================  ============================================================
 
 2.1 Window indices
@@ -220,12 +233,19 @@ fourth window.
 Window w is forced closed when some finger starts pass 96 of w + 1
 (specification section 4.2). The rule applies in the same way to w + 1
 while w is still held, which only happens when the readout of w is held
-off. In the overrun run finger 0 of carrier 0 sits at 24 chips and phase 0,
+off. In the overrun run finger 3 of carrier 0 sits at 24 chips and phase 0,
 so it starts pass 0 of window w at chip 151 + 128 w. The late finger sits
 at 136 chips and starts pass 0 of window w at chip 263 + 128 w, so it is
-in pass 112 of w when finger 0 starts pass 96 of w + 1. sym_ready stays
-low until two chips after finger 0 starts pass 96 of window 2, so window
+in pass 112 of w when finger 3 starts pass 96 of w + 1. sym_ready stays
+low until two chips after finger 3 starts pass 96 of window 2, so window
 1 is closed as the next window, with window 0 still waiting for readout.
+
+Any finger may force the close, so finger 3 alone is placed on the
+earliest path and the other fingers 9.6 chips later. A second finger on
+that path would force the same close in the same cycle and hide a fault in
+the first finger's part of the rule. Without the close of the
+next window, window 1 would close only after window 0 is read out, and the
+late finger would drop fewer dumps than the count below.
 
 The late finger's dropped dumps are counted as follows: every slot that
 is on in window 2, which is discarded, and in each of windows 0, 1 and 3
@@ -333,6 +353,28 @@ The bench does not cover the following, for the reason given.
 * Other values of FINGERS than the one built. The bench finds the count from
   F_CTRL writes and adapts every run to it.
 
+The tables run fails in sign-off's gate-level runs from random start seed
+3, at both levels and on both netlists: carrier 0 reads idle before the
+bench has received every symbol of window 0. The fault is the bench's.
+C_STATUS idle covers the partition only (specification section 5), while
+the check expects every symbol of the last window at the pins, and up to
+five words that the partition has handed on can still wait in the top's
+long-code stage (three) and the symbol arbiter (two). A probe of the RTL
+from that start showed the carrier idle at core cycle 44034 with three
+words of slots 507 to 509 in the top, the read answered at cycle 44048
+with 264 of 265 symbols received, and the last symbol 4 ns after the
+failure. The RTL fails the same way from a zero start with bench seeds 3,
+7, 9, 10 and 13. Random start only changes the stimulus, because the
+bench's clocks have no initial value, so a falling edge at time 0 draws
+from the random stream before the tables are made.
+
+The fix lets those words arrive before the count is judged, and fails if
+more than five are missing. It passed with simulator seeds 3 to 27 from
+random start and bench seeds 2 to 13 from zeros in a scratch copy, but it
+weakens the check at the pins: a fault whose idle ignored the combiner's
+own four-word queue would still pass. It is not applied yet, and the run
+is listed as open at both levels.
+
 6. Simulated length
 ===================
 
@@ -358,33 +400,133 @@ Run                             Length      Windows of symbols
 ``+test=overrun``               671 us      0, 1 and 3
 ==============================  ==========  ====================
 
-The twelve runs simulate 6.5 ms of clk_core, about 62 windows. The cost of a
-window in the simulator is set by the partitions, in which every latch
-cell of the slot and mask tables and every gated clock of the lanes is
-evaluated at each clock edge.
+The twelve runs simulate 6.5 ms of clk_core, about 62 windows. They took
+132 s of processor time at rake_carrier and 134 s at rake_top in the bench
+runs with the testbench of commit 68ecb75, against the 40 s that the bench
+rules ask for. The cost of a window in the simulator is set by the
+partitions, in which every latch cell of the slot and mask tables and
+every gated clock of the lanes is evaluated at each clock edge.
 
-7. Mutation survivors
-=====================
+7. Mutants
+==========
 
-The mutants of the partition that no run can catch are listed in the
-following table with the reason.
+In the mutant run with the testbench of commit 68ecb75 (and in run 09) the
+runs caught 25 of the 30 mutants drawn over all modules of the partition,
+against the 26 that sign-off asks for, and 19 of the 20 drawn in its
+control logic, against 14. One more mutant was proved equivalent and one
+was set aside by the sign-off rule, without proof. The partition's mutant
+bar is therefore not met. Each survivor is listed in the following table
+with the reason why no run catches it.
 
-=========================================  ===================================================
-Mutant                                     Reason
-=========================================  ===================================================
-Slot table read data never reset           The register is loaded in every cycle and
-                                           nothing reads it in the first cycle after
-                                           reset, when cfg_ready is still low and no finger
-                                           runs.
-Reset synchronizer, first stage stuck at   The partition leaves reset one or two cycles
-1, or bypassed as in test mode             early. No outcome at that precision is specified
-                                           (section 5).
-Short-PN next chip at index 32767 not      The generator state at index 32767 holds m(32767)
-held at zero                               = m(0) = 0 in the bit that is used, so the next
-                                           chip is 0 with or without the hold. The fingers
-                                           run passes the wrap with every finger.
-Bit 7 of a finger's current window set     Only reaches the combiner for the eight cycles
-in its oldest-window report                after an idle pass of a finger that still works
-                                           an old window, and then only delays a close by
-                                           those cycles.
-=========================================  ===================================================
+======  =========================================  ===================================================
+Number  Mutant                                     Reason
+======  =========================================  ===================================================
+11      Slot table read data never reset           The register is loaded in every cycle, and no
+                                                   reader takes it in the first cycle after reset,
+                                                   when no read has been granted. The mutant is
+                                                   equivalent, but its proof does not finish.
+16      Reset synchronizer of the partition,       The partition leaves reset one cycle early.
+        first stage stuck at 1                     Its inputs stay idle for several cycles after
+                                                   the top's own release, because the first sample
+                                                   has to cross the sample FIFO, so the only
+                                                   outcome is that cfg_ready, and with it
+                                                   host_in_ready, may rise one cycle earlier.
+                                                   Neither specification gives that rise to the
+                                                   cycle (section 5).
+17      Reset synchronizer of the partition        As mutant 16, with the partition leaving reset
+        bypassed, as in test mode                  two cycles early.
+21      Bit 7 of finger 3's current window set     This path of the report is used only in the
+        where it is older than the last window     first eight cycles of an idle pass of a finger
+        received                                   that still works windows of its old timing, and
+                                                   only while its last pass was in a window before
+                                                   the last one received. An idle pass begins 96
+                                                   cycles before the late sample of the last chip
+                                                   of the window being received, and a change of
+                                                   timing takes effect only after that sample, so
+                                                   the finger never reaches that state.
+24      Short-PN next chip at index 32767 not      The generator state at index 32767 holds m(0),
+        held at zero (finger 4)                    which is 0, in the bit that gives the next chip,
+                                                   so the next chip is 0 with or without the hold.
+                                                   The state always matches the index, since every
+                                                   load comes from the reference generator. The
+                                                   fingers run passes the wrap with every finger.
+101     Combiner base window never reset           Every use of the base window is qualified by its
+        (control logic)                            valid flag, which is reset, and the first start
+                                                   loads the base window before the flag is set.
+======  =========================================  ===================================================
+
+The overrun run catches the forced close of window w + 1 (specification
+section 4.2) since finger 3 alone is placed on the earliest path of
+carrier 0 (section 2.2). Mutants 16 and 17 would need a test of the
+partition's reset release to the cycle, which only a bench of the
+partition's own ports could make. Mutants 11, 21 and 24 change no output
+in any state that the design can reach.
+
+At the top level the mutant run with the testbench of commit 68ecb75
+caught 28 of 30 mutants over all modules and 17 of 20 in control logic,
+which meets both bars. Mutant 5 of that draw (bit 1 of a finger's estimate
+window stuck at 0) is caught by the loop run, which reads F_ESTIMATE of
+finger 1 after window 3. Every window that the fingers run reads has bit 1
+clear. The mutant run itself counted mutants 1, 3, 4 and 5 as hangs,
+because their first runs reached the processor-time limit while the
+machine was loaded. Mutants 1, 3 and 4 failed a run in the top's mutant
+run of 651a475, with the same RTL, and a repeat of the loop run with
+mutant 5 fails at that read. The survivors are listed in the following
+table.
+
+======  =========================================  ===================================================
+Number  Mutant                                     Reason
+======  =========================================  ===================================================
+24      Chip-queue SRAM enable stuck at 1          The SRAM also reads in idle cycles, and nothing
+                                                   uses those reads. The rule that sets such
+                                                   mutants aside did not finish at this size.
+27      Despread condition of a pilot              The sign register is then loaded in every
+        correlator's sign register stuck at 1      cycle. It differs only for one cycle after the
+                                                   early update's step, before the chip index
+                                                   advances, and no update uses it then.
+93      Phase condition of a finger's start of     The first window is shown valid only once the
+        reception stuck at 1 (control logic)       phase has returned to zero, so the term is
+                                                   redundant.
+97      Condition of the dump arbiter's round      The arbiter takes the lowest finger first
+        robin inverted (control logic)             instead of in turn. The order of dumps is free
+                                                   (interface section 4.3), and the combiner takes
+                                                   one dump a cycle against 4 FINGERS in 128.
+100     Recode condition of a pilot                The swap flag then also toggles outside a
+        correlator's swap flag stuck at 1          recode, by a term that is zero once the chip
+        (control logic)                            index has advanced, and the next sample clears
+                                                   it before any update uses it.
+======  =========================================  ===================================================
+
+8. Code coverage
+================
+
+The coverage of the RTL by the twelve runs, as the sign-off coverage check
+measures it, is listed in the following table. The figures come from the
+coverage runs with the testbench of commit 68ecb75, and run 09 gave the
+same. Nothing is excluded.
+
+=============  ============================  ============================
+Level          Lines                         Branches
+=============  ============================  ============================
+rake_carrier   98.0% (1,137 of 1,160)        96.1% (448 of 466)
+rake_top       98.2% (1,467 of 1,494)        96.8% (609 of 629)
+=============  ============================  ============================
+
+The branches that no run reaches are the following.
+
+* Saturation of a deskew entry and of a rounded symbol part (section 5).
+* The estimate limit of plus or minus 127, and loop thresholds with bit 0
+  or bit 3 set, which no run programs.
+* A register read of a slot row that has to wait for the shared read
+  port, and the default arm of the partition's register state machine,
+  which no state code reaches.
+* The combiner's step to a discarded window with both of its window
+  slots empty, which needs two overruns in a row (section 5).
+* Catch-up stepping of a finger's PN generator by eight chips across the
+  wrap at index 32767.
+* A flush that meets a finger disabled, not yet receiving or in its first
+  window.
+* Two arms of a finger's oldest-window report, one of them the path of
+  mutant 21 (section 7).
+* A save into the long-code register whose bits are being stepped out,
+  which needs a window read out about four windows late.
