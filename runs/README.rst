@@ -25,6 +25,10 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 06   rake_top       placement     e11bb74     +1.05       0.00        none   none      none   405,551 (own)
 07   rake_carrier   sign-off STA  198d874     0.00        0.00        +0.07  none      0      852,231
 07   rake_carrier   sign-off STA  acc7da8     0.00        0.00        +0.07  none      0      852,231
+08   rake_carrier   sign-off      f466d7e     0.00        0.00        +0.05  none      0      1,068,856
+08   rake_top       sign-off      f466d7e     +1.26       0.00        -1.51  none      0      421,685 (own)
+09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
+09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -38,4 +42,9 @@ from 1,290 s to 96 s. Run 04 placed both levels at full size. The slack
 of run 01 is the synthesis path report, and that of run 04 the placed
 database with ideal clocks at the slow corner. The partition's -0.58 ns
 falls on the SRAM read paths alone, which meet once the scheduled SRAM
-clock offset is applied.
+clock offset is applied. Run 08 took both levels to GDS and through the
+whole sign-off for the first time. Its top hold figure is that of the
+shift mode, which no stage repaired yet. Run 09 signed both levels off
+again after the fixes that run 08 called for. The file signoff.csv in
+this folder holds the main figures of each level's last full run, as the
+sign-off command's ``--record`` option writes them.
