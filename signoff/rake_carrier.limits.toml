@@ -21,3 +21,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.8]
+
+# Footprint at the specification's 62% utilization, from the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 2350000

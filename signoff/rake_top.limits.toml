@@ -70,3 +70,8 @@ load_ff = 20
 figure = "products_per_finger_cycle"
 value = "bench_products_per_cycle / (4 * bench_fingers_per_carrier)"
 min = 3.98
+
+# Outline: an L of at most 7 mm2 whose notch is a fifth of its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 8750000
