@@ -81,7 +81,10 @@ set_output_delay {*}$outside -min 0.0                        [get_ports scan_out
 # one clock or across a lockup latch between domains, is bounded here by
 # half the scan period, which mode shift needs, in place of the core
 # period. The pins exist once the layout has swapped in the scan
-# flip-flops, so synthesis reads no such bound.
+# flip-flops, so synthesis reads no such bound. The bound is safe because
+# the finished netlist, with scan_en held low, is proved equal to the RTL
+# (make equivalence-final-rake_top), so no scan input reaches a register
+# in this mode.
 set scan_hop_bound [expr {0.5 * 40.0}]
 set_max_delay $scan_hop_bound -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

@@ -370,3 +370,40 @@ Commit      Change                                              Reason
 ==========  ==================================================  ===========
 none        no RTL change since the freeze                      none
 ==========  ==================================================  ===========
+
+10. Timing exceptions
+=====================
+
+Every exception in the constraints of both levels is listed in the
+following table with its reason. Paths between clk_core, clk_smp and
+clk_host are asynchronous and cross only through the synchronizers and
+Gray-coded FIFOs of section 6. Their bounds keep the bits of one pointer
+within one sampling edge and leave no hold check between the clocks.
+
+==========================================  =======  =========================================
+Paths                                       Mode     Exception and reason
+==========================================  =======  =========================================
+Reset ports to the first stages of the      func     Bounded to one clk_core period, no hold
+reset synchronizers (top)                            check. The release is retimed in each
+                                                     domain by its synchronizer.
+Gray pointers of the sample, packet and     func     Bounded to one clk_core period, no hold
+response FIFOs into the first stage of               check, between asynchronous clocks.
+the other side's synchronizer (top)
+FIFO storage to the reading clock (top)     func     Bounded to one clk_core period, no hold
+                                                     check. A word is written two cycles of
+                                                     the reading clock before the pointer that
+                                                     shows it.
+Running and ready flags into their          func     Bounded to one clk_core period, no hold
+synchronizers (top)                                  check, between asynchronous clocks.
+Scan hops within clk_core and across        func     Bounded to 20 ns, half the clk_scan
+lockup latches, into every SCD pin and               period, in place of the core period.
+to scan_out (top)                                    With scan_en held low no scan input
+                                                     reaches a register. This is proved by
+                                                     the equivalence of the finished netlist
+                                                     with scan_en held low against the RTL
+                                                     (make equivalence-final-rake_top).
+scan_en, test_mode and the chain inputs     func     Held low by case analysis, as in
+(both levels)                                        functional operation.
+test_mode, scan_en and the reset ports      shift    Held high by case analysis, as during
+(both levels)                                        scan shift.
+==========================================  =======  =========================================
