@@ -402,8 +402,8 @@ to scan_out (top)                                    With scan_en held low no sc
                                                      the equivalence of the finished netlist
                                                      with scan_en held low against the RTL
                                                      (make equivalence-final-rake_top).
-scan_en, test_mode and the chain inputs     func     Held low by case analysis, as in
-(both levels)                                        functional operation.
+scan_en and test_mode (both levels), and    func     Held low by case analysis, as in
+the chain inputs (top)                               functional operation.
 test_mode, scan_en and the reset ports      shift    Held high by case analysis, as during
 (both levels)                                        scan shift.
 ==========================================  =======  =========================================
