@@ -374,7 +374,7 @@ ci: test ci-rake_carrier ci-rake_top
 
 ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
 	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
-	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier
+	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
 
 ci-rake_top: views-rake_carrier
 	$(MAKE) -k early-rake_top equivalence-rake_top check-floorplan-rake_top \

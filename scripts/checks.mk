@@ -62,3 +62,23 @@ hold-buffers-$(1): $(CHECK_INPUTS_$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Table latches
+# ----------------------------------------------------------------------------
+# Time borrowed by the slot and mask table latches, and the slack of the
+# paths that leave them, in func at each corner.
+define latch_rule
+latches-$(1)-$(2): $(CHECK_INPUTS_$(1))
+	@mkdir -p $(CHECK_BUILD)/$(1)/checks
+	$(call check_environment,$(1)) CORNER=$(2) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/latch_timing.tcl > $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log 2>&1; \
+	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log; exit $$$$status
+
+.PHONY: latches-$(1)-$(2)
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call latch_rule,rake_carrier,$(corner))))
+
+latches-rake_carrier: $(foreach corner,$(CHECK_CORNERS),latches-rake_carrier-$(corner))
+.PHONY: latches-rake_carrier
