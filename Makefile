@@ -284,12 +284,14 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 # ----------------------------------------------------------------------------
 # The testbench checks, with coverage since the RTL freeze and mutants.
 # The two levels run side by side, each on half the cores.
+# SIGNOFF_FLAGS takes --record or --release for a whole run.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_FLAGS ?=
 TEST_CORES  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 define signoff_rules
-signoff-$(1): $(BUILD)/$(1)/7_finish.odb
-	$(SIGNOFF) run signoff/$(1).toml
+signoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/synth.v
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 test-$(1):
 	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) -j $(TEST_CORES) --out $(BUILD)/signoff/$(1).test
@@ -323,10 +325,27 @@ route: $(foreach level,$(LEVELS),route-$(level))
 
 views: $(foreach level,$(LEVELS),views-$(level))
 
-# The partition is signed off first, because the top reads its views.
+# The partition is signed off first, because the top reads its views and
+# its sign-off report. Every step runs even after one has failed, and the
+# project's own checks follow on the finished layouts.
+OWN_CHECKS := check-floorplan-rake_carrier check-floorplan-rake_top \
+	check-route-rake_carrier check-route-rake_top \
+	equivalence-final-rake_carrier equivalence-final-rake_top \
+	scan-rake_carrier scan-rake_top xcheck \
+	timing-flat-rake_carrier timing-flat-rake_top \
+	clocks-rake_carrier clocks-rake_top \
+	hold-buffers-rake_carrier hold-buffers-rake_top \
+	latches-rake_carrier ir-sum
+
 signoff:
-	$(MAKE) signoff-rake_carrier views-rake_carrier
-	$(MAKE) signoff-rake_top
+	status=0; \
+	$(MAKE) signoff-rake_carrier || status=1; \
+	$(MAKE) views-rake_carrier signoff-rake_top || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+.PHONY: own-checks
 
 test:
 	$(MAKE) -j 2 $(foreach level,$(LEVELS),test-$(level))
