@@ -16,11 +16,14 @@ SDC_HELPER_DIR   ?= /opt/signoff
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,LEVEL,FILE_LIST,OUT): the Makefile sets TOP_, RESETS_,
-# BLACKBOXES_, SYNTH_LIBS_, SYNTH_LEFS_ and SDC_FUNC_ for each level.
+# $(call synthesize,LEVEL,FILE_LIST,OUT[,SCRIPT,UNITS]): the Makefile sets
+# TOP_, RESETS_, BLACKBOXES_, SYNTH_LIBS_, SYNTH_LEFS_ and SDC_FUNC_ for each
+# level. SCRIPT defaults to tools/synth.tcl, and UNITS names the modules that
+# tools/synth_by_unit.tcl keeps apart.
 SYNTH_PARAMETERS ?=
 
 define synthesize
+SYNTH_UNITS='$(5)' \
 SYNTH_TOP='$(TOP_$(1))' \
 SYNTH_OUT='$(3)' \
 SYNTH_FILE_LIST='$(2)' \
@@ -34,7 +37,7 @@ SYNTH_LEFS='$(SYNTH_LEFS_$(1))' \
 SYNTH_SDC='$(SDC_FUNC_$(1))' \
 SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 SYNTH_THREADS='$(THREADS)' \
-$(SYNTHESIS_TOOL) --run-record $(3)/synth.record tools/synth.tcl > $(3)/synth.log 2>&1 \
+$(SYNTHESIS_TOOL) --run-record $(3)/synth.record $(or $(4),tools/synth.tcl) > $(3)/synth.log 2>&1 \
     || { tail -n 40 $(3)/synth.log; exit 1; }
 endef
 
@@ -63,6 +66,13 @@ awk '$$3 ~ /^sg13g2_/ { \
      END { printf "logic_cells %d\nflip_flops %d\nlatches %d\nbuffers %d\ncells %d\n", logic, flops, latches, buffers, cells; \
            printf "cell_area_um2 %.0f\ncell_area_without_buffers_um2 %.0f\nmacros %d\nmacro_area_um2 %.0f\n", \
            area, area - buffer_area, macros, macro_area }' $(1)
+endef
+
+# $(call area_by_unit,REPORT,TOP,UNITS,FOLDS): cells and area of each kept
+# unit from the per-module report of tools/synth_by_unit.tcl. A fold
+# PARENT/CHILD counts the child's cells in its parent.
+define area_by_unit
+python3 tools/area_by_unit.py $(1) --top $(2) $(foreach unit,$(3),--unit $(unit)) $(foreach fold,$(4),--fold $(fold))
 endef
 
 # ----------------------------------------------------------------------------
