@@ -101,6 +101,28 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
+# ----------------------------------------------------------------------------
+# Area by unit
+# ----------------------------------------------------------------------------
+# A scratch synthesis of the partition keeps these units apart, each built in
+# place under the timing of the whole partition, so that the areas add up to
+# about the flat figure. Its netlist is never laid out.
+AREA_UNITS := rake_finger rake_pn_gen rake_finger_pilot rake_finger_loop \
+              rake_lanes rake_chip_queue rake_slot_table rake_mask_table \
+              rake_combiner rake_carrier_regs rake_carrier_time
+AREA_FOLDS := rake_carrier_time/rake_pn_gen
+AREA_OUT   := $(BUILD)/area_by_unit
+
+area-by-unit:
+	@mkdir -p $(AREA_OUT)/reports
+	@printf '%s\n' $(RTL_rake_carrier) > $(AREA_OUT)/rtl.f
+	@echo "synthesis of rake_carrier by unit"
+	@$(call synthesize,rake_carrier,$(AREA_OUT)/rtl.f,$(AREA_OUT),tools/synth_by_unit.tcl,$(AREA_UNITS))
+	@$(call area_by_unit,$(AREA_OUT)/reports/synth_cells_by_unit.txt,rake_carrier,$(AREA_UNITS),$(AREA_FOLDS)) \
+	    | tee $(AREA_OUT)/reports/area_by_unit.txt
+
+.PHONY: area-by-unit
+
 # The synthesized netlist is proved equal to the RTL.
 define equivalence_rules
 $(BUILD)/$(1)/equivalence/passed: $(BUILD)/$(1)/synth.v
