@@ -85,3 +85,55 @@ C6    A loop hunting across the half-grid point    minor     Hysteresis: the bou
       loses a pass at every second window                    the offset passes plus or minus 80 cycles
                                                              (specification 3.2)
 ====  ===========================================  ========  ==========================================  ==========================
+
+3. Review of a shared finger datapath
+=====================================
+
+The outline miss led to a plan that shares datapaths between the fingers
+of a partition where their rates allow it: one loop engine for the
+estimate filters and the delay-locked loop of five fingers, and one
+correlator engine that forms the despread sums once per antenna and
+updates each finger's pilot sums in turn. The lanes cannot be shared,
+since each retires one product per cycle. The plan was reviewed by a
+reviewer who had no part in it and was given only the requirements, the
+architecture and the plan. The findings are listed in the following
+table.
+
+====  ===========================================  ========  ==========================================  ==========================
+ID    Failing case                                 Severity  Fix                                         Covered by
+====  ===========================================  ========  ==========================================  ==========================
+D1    Six fingers on one correlator pair need 12   serious   ceil(FINGERS / 5) pairs, finger f on pair   Not built
+      update slots and have 11, so the twelfth               f mod pairs
+      update adds the next sample (FINGERS = 6,
+      11 or 12)
+D2    Every engine margin assumes a crossing       serious   Derive the jitter bound, or keep a second   Not built
+      jitter of at most 2 cycles; at 3 cycles                copy of the despread sums with a sample
+      finger 4's second update reads the next                tag in each record
+      sample
+D3    A flush between the late samples of chips    minor     Shadow the early energy and commit it with  Not built
+      126 and 127 leaves the early energy of the             the loop step, and let queued phases of a
+      old window, and queued phases of a flushed             flushed finger run to completion
+      finger are not defined
+D4    The rounded chip leaves the engine up to 9   minor     State the engine's chip latency in the      Not built
+      cycles later, which comes off the chip                 chip-queue timing
+      queue's 60-cycle read-after-write margin
+D5    The loop step names the previous window's    minor     Name the shadow copy as the operand         Not built
+      pilot energy as the operand of its limit
+D6    Flip-flops priced at 58 um2 against the      minor     Reprice at the measured figure and compare  Run 13
+      measured 49 um2, and the baseline is the               flat with flat
+      synthesis with units kept apart
+D7    The SRAM alternative is argued by area       minor     Argue it by port bandwidth, and call the    Run 13
+      where bandwidth decides, and a slot-table              combination marginal
+      SRAM with both engines (20.3%) lies within
+      the estimate's error
+====  ===========================================  ========  ==========================================  ==========================
+
+The reviewer recomputed the estimate and found it sound. Even with both
+engines at no cost, removing all correlator and loop logic and their
+working registers saves 150,365 um2, 17.5% of the partition's cell area,
+and 19.3% with the chip-word change. The realistic saving is 9 to 11%.
+The change is adopted only if it saves at least 20% of the partition's
+cell area, so it was not adopted. No shared RTL was written and no trial
+synthesis of it was run, since the bound above is below the bar. The RTL
+stays frozen, and the findings stand against the plan of the change
+should it be taken up again.

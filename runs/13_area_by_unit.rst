@@ -77,3 +77,29 @@ well under that.
 The lanes cannot be shared, since each retires one product per cycle at
 length 128. The SRAMs are unchanged by this run. The netlist with the
 units kept was not laid out, and no figure here rests on a layout.
+
+Sharing between fingers
+=======================
+
+From the rates in the specification, the fingers can share the loop and
+estimate steps, which run once a window for each finger, and the pilot
+correlator updates, which take a few cycles in each 128-cycle chip. The
+estimates from the unit areas are listed in the following table.
+
+========================================  ============  =======
+Change                                    Saving (um2)  Share
+========================================  ============  =======
+Shared loop engine                        46,800        5.4%
+Shared correlator engine                  33,000        3.8%
+Both                                      79,800        9.3%
+Bound: both engines at no cost            150,365       17.5%
+========================================  ============  =======
+
+The flip-flops that hold each finger's state stay, so the saving falls
+on small logic cells. The bound leaves out the cost of the engines,
+their schedules and their selection, and still misses the 20% that an
+architecture change must save to be adopted. The plan was reviewed
+(doc/design_review.rst section 3), the review confirmed the bound, and
+the change was not adopted. The one measured change that would pass 20%
+is the slot table as an eighth SRAM, which reverses finding R8 and was
+not taken up.
