@@ -55,7 +55,7 @@ crossings                          a first stage feeding a lockup latch         
 electrical, port buffers           8 scan inputs without a buffer                   case analysis lifted
 antenna                            2 nets at partition inputs, ratio 432 and 208    diodes at partition inputs
 equiv, rtl: macros                 32 partition scan inputs differ                  listed as inserted
-rtl: registers                     bit 127 of each long-code window undecided       listed, proved by eqcheck
+rtl: registers                     bit 127 of each long-code window undecided       listed, proved equal
 gatesim                            RTL assertion fails before reset has acted       assertions wait for reset
 =================================  ===============================================  =============================
 
