@@ -26,13 +26,15 @@ check_environment = LEVEL=$(1) DESIGN_DIR=$(BUILD)/$(1) PARTITION_DIR=$(BUILD)/r
 # ----------------------------------------------------------------------------
 # One session for each mode and corner. Under make -k every session runs
 # even after one has failed. Each log is printed after its run, and the
-# run's own exit status is the recipe's.
+# run's own exit status is the recipe's. The recipe shell stops at the
+# first failing command, so the status is caught with || to print the log
+# of a failed run too.
 define flat_timing_rule
 timing-flat-$(1)-$(2)-$(3): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) MODE=$(2) CORNER=$(3) \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/$(1)/checks/flat_timing.$(1).$(2).$(3).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/flat_timing.$(1).$(2).$(3).log; exit $$$$status
+	status=0; $(call check_environment,$(1)) MODE=$(2) CORNER=$(3) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/$(1)/checks/flat_timing.$(1).$(2).$(3).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/flat_timing.$(1).$(2).$(3).log; exit $$$$status
 
 .PHONY: timing-flat-$(1)-$(2)-$(3)
 endef
@@ -48,15 +50,15 @@ timing-flat-$(1): $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS
 
 clocks-$(1): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log; exit $$$$status
+	status=0; $(call check_environment,$(1)) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log; exit $$$$status
 
 hold-buffers-$(1): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) EXTRA_LEFS='$$(EXTRA_LEFS_$(1))' \
-	    $(OPENROAD_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_hold_buffers.tcl > $(CHECK_BUILD)/$(1)/checks/hold_buffers.$(1).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/hold_buffers.$(1).log; exit $$$$status
+	status=0; $(call check_environment,$(1)) EXTRA_LEFS='$$(EXTRA_LEFS_$(1))' \
+	    $(OPENROAD_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_hold_buffers.tcl > $(CHECK_BUILD)/$(1)/checks/hold_buffers.$(1).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/hold_buffers.$(1).log; exit $$$$status
 
 .PHONY: timing-flat-$(1) clocks-$(1) hold-buffers-$(1)
 endef
