@@ -73,3 +73,46 @@ reason = "the layout swaps in scan flip-flops and stitches the chains after synt
 what   = "latch"
 names  = ["u_slot_table.*", "u_mask_table.*"]
 reason = "the slot and mask tables are quasi-static latch arrays behind rake_latch, written through row clock gates"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each case damages the copy's build and runs its check with -o on the
+# stage database, so that make takes the finished files as they are and
+# lays nothing out again.
+[[fault]]
+name    = "floorplan_flipped_sram"
+build   = "python3 tests/cases/floorplan_flipped_sram.py"
+command = "make THREADS=4 -o build/rake_carrier/4_place.def check-floorplan-rake_carrier"
+says    = "FAIL channel.u_combiner.g_deskew"
+needs   = ["build/rake_carrier/4_place.def"]
+
+[[fault]]
+name    = "route_violations"
+build   = "python3 tests/cases/route_violations.py"
+command = "make -o build/rake_carrier/7_finish.odb check-route-rake_carrier"
+says    = "FAIL route.rake_carrier.router_violations"
+
+[[fault]]
+name    = "clocks_late_sram_clock"
+build   = "python3 tests/cases/clocks_late_sram_clock.py"
+command = "make -o build/rake_carrier/7_finish.odb clocks-rake_carrier"
+says    = "FAIL clocks.rake_carrier.schedule"
+release = true
+needs   = ["build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef", "build/rake_carrier/7_finish_fast.spef"]
+
+[[fault]]
+name    = "hold_buffers_delay_cells"
+build   = "python3 tests/cases/hold_buffers_delay_cells.py"
+command = "make -o build/rake_carrier/7_finish.odb hold-buffers-rake_carrier"
+says    = "FAIL hold_buffers.rake_carrier"
+release = true
+needs   = ["build/rake_carrier/7_finish.def"]
+
+[[fault]]
+name    = "scan_shift_cut_chain"
+build   = "python3 tests/cases/scan_shift_cut_chain.py"
+command = "make -o build/rake_carrier/7_finish.odb scan-rake_carrier"
+says    = "7 passed, 1 failed"
+release = true
+needs   = ["build/rake_carrier/7_finish.v"]

@@ -138,3 +138,39 @@ reason    = "the comparison of the synthesized top with the RTL leaves the next 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each case damages the copy's build and runs its check with -o on the
+# stage databases, so that make takes the finished files as they are and
+# lays nothing out again. The IR sum reads the IR logs of both levels'
+# last full runs in build/signoff.
+[[fault]]
+name    = "scan_missing_lockup"
+build   = "python3 tests/cases/scan_missing_lockup.py"
+command = "make THREADS=4 -o build/rake_top/4_place.def check-floorplan-rake_top"
+says    = "1 domain changes without a lockup latch"
+needs   = ["build/rake_top/4_place.def", "build/rake_carrier/views/rake_carrier.lef"]
+
+[[fault]]
+name    = "ir_sum_partition_drop"
+build   = "python3 tests/cases/ir_sum_partition_drop.py"
+command = "make ir-sum"
+says    = "FAIL ir_sum.VDD"
+
+[[fault]]
+name    = "flat_timing_slow_parasitics"
+build   = "python3 tests/cases/flat_timing_slow_parasitics.py"
+command = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb timing-flat-rake_top-func-slow"
+says    = "FAIL timing.rake_top.func.slow.setup"
+release = true
+needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
+
+[[fault]]
+name    = "xcheck_unreset_host"
+build   = "python3 tests/cases/xcheck_unreset_host.py"
+command = "make -o build/rake_top/synth.v -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb xcheck"
+says    = "synth: FAIL: host_in_ready unknown"
+release = true
+needs   = ["build/rake_top/synth.v", "build/rake_top/7_finish.v", "build/rake_carrier/7_finish.v"]
