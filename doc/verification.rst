@@ -530,3 +530,63 @@ The branches that no run reaches are the following.
   mutant 21 (section 7).
 * A save into the long-code register whose bits are being stepped out,
   which needs a window read out about four windows late.
+
+9. Fault cases of the own checks
+================================
+
+Each of the project's own checks is kept with a damaged input that must
+make it fail. The damage is a script in tests/cases/, which edits a file
+of the build in sign-off's copy of the project and refuses to run where
+build/ is a link, as it is in a checkout. Each case has a ``[[fault]]``
+entry at the end of its level's sign-off configuration, with the check's
+make target and the text that it prints on failure. The targets run with
+make's ``-o`` on the stage databases, so that the check takes the finished
+files as they are and nothing is laid out again. Cases that take more than
+a few seconds run with ``--release`` only.
+
+The cases are listed in the following table. Each was run by hand on a
+copy of the project with the build files of run 09, once damaged and once
+undamaged, and the message is the one that the damaged copy printed.
+
+===============================  ================================  ========================================  ========================================
+Case                             Check (make target)               Damage                                    Message on failure
+===============================  ================================  ========================================  ========================================
+floorplan_flipped_sram           check-floorplan-rake_carrier      ``g_deskew[2]`` turned from R0 to MX, so  FAIL channel.u_combiner.g_deskew ...
+                                                                   its pins face ``g_deskew[3]``             10.45 um in front of the pins
+scan_missing_lockup              check-floorplan-rake_top          Lockup latch ``scan_lockup_3_0`` taken    FAIL scan.chain_3: ... 1 domain changes
+                                                                   out of chain 3 (clk_host to clk_smp)      without a lockup latch
+route_violations                 check-route-rake_carrier          14 router markers in the ECO's report     FAIL route.rake_carrier.router_violations
+flat_timing_slow_parasitics      timing-flat-rake_top-func-slow    Partition's slow SPEF capacitance         FAIL timing.rake_top.func.slow.setup
+                                                                   scaled by 3
+clocks_late_sram_clock           clocks-rake_carrier               First scheduled SRAM clock net with 400   FAIL clocks.rake_carrier.schedule.slow:
+                                                                   times its capacitance and 20 times its    offsets -0.089 to 0.785 ns
+                                                                   resistance, both corners
+hold_buffers_delay_cells         hold-buffers-rake_carrier         Every ``sg13g2_buf_1`` of the finished    FAIL hold_buffers.rake_carrier: 6.682 %
+                                                                   partition made ``sg13g2_dlygate4sd3_1``
+ir_sum_partition_drop            ir-sum                            Partition's VDD drop raised to 2.95%      FAIL ir_sum.VDD: 3.010%
+scan_shift_cut_chain             scan-rake_carrier                 SCD of one scan flip-flop tied low        chain 0 measured -1 ... FAIL,
+                                                                                                             7 passed, 1 failed
+xcheck_unreset_host              xcheck                            RESET_B of both stages of the host reset  synth: FAIL: host_in_ready unknown in
+                                                                   synchronizer tied high (synthesized       1096 of 1302 samples
+                                                                   netlist)
+===============================  ================================  ========================================  ========================================
+
+On the undamaged copy every one of these targets passed, with only the
+items that signoff/pending lists reported as open.
+
+Sign-off's fault check planted the four routine cases (floorplan, scan,
+route and IR sum) from the two configurations as they stand, and found
+each failing with its message and passing undamaged. A release run cannot
+be limited to one check, so the five release cases were planted by a run
+of the fault check alone on a copy of the project with their release
+flags removed. All nine were caught there, in 180 s for the partition's
+five and 464 s for the top's four. A full release run has not planted
+them yet. The first run of the
+hold-buffer case showed that the flat timing, clock and hold-buffer
+targets printed nothing when their check failed, because the recipe shell
+stopped at the failing command before the log was shown. The targets now
+catch the status and print the log first.
+
+The floorplan check prints its last 40 lines on failure, so a failing
+item near the top of its report (a setting, the utilization or a keep-out)
+is seen in its log only.
