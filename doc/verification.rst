@@ -569,6 +569,8 @@ scan_shift_cut_chain             scan-rake_carrier                 SCD of one sc
 xcheck_unreset_host              xcheck                            RESET_B of both stages of the host reset  synth: FAIL: host_in_ready unknown in
                                                                    synchronizer tied high (synthesized       1096 of 1302 samples
                                                                    netlist)
+latches_cut_period               latches-rake_carrier-slow         Partition clock period cut from 6.3578    FAIL latches.rake_carrier.slow.slot_table
+                                                                   to 1.5 ns in the copy's constraints       .setup: -1.5259 ns leaving 2048 latches
 ===============================  ================================  ========================================  ========================================
 
 On the undamaged copy every one of these targets passed, with only the

@@ -73,9 +73,9 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 define latch_rule
 latches-$(1)-$(2): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) CORNER=$(2) \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/latch_timing.tcl > $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log; exit $$$$status
+	status=0; $(call check_environment,$(1)) CORNER=$(2) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/latch_timing.tcl > $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/latch_timing.$(1).$(2).log; exit $$$$status
 
 .PHONY: latches-$(1)-$(2)
 endef

@@ -116,3 +116,11 @@ command = "make -o build/rake_carrier/7_finish.odb scan-rake_carrier"
 says    = "7 passed, 1 failed"
 release = true
 needs   = ["build/rake_carrier/7_finish.v"]
+
+[[fault]]
+name    = "latches_cut_period"
+build   = "python3 tests/cases/latches_cut_period.py"
+command = "make -o build/rake_carrier/7_finish.odb latches-rake_carrier-slow"
+says    = "FAIL latches.rake_carrier.slow.slot_table.setup"
+release = true
+needs   = ["build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
