@@ -5,31 +5,22 @@
 
 # The SRAMs take 5.15 to 5.6 ns from clock to read data at the slow corner,
 # so their clock pins are taken off the tree before it is built and hung on
-# it afterwards, each through a buffer of its own, where the tree arrives
-# CLOCK_SCHEDULE_SLOW_NS before the mean of the registers.
+# it afterwards, each SRAM through a driver of its own. Every group has its
+# own intent, and each SRAM gets the tap, driver and depth that bring its
+# offsets nearest to that intent at the slow and the fast corner at once.
 
-proc schedule_detach {} {
-    set ::scheduled_pins {}
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $::env(MACRO_NAMES)} {
-            continue
-        }
-        foreach pin $::env(CLOCK_SCHEDULE_PINS) {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            lappend ::scheduled_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-            $iterm disconnect
-        }
-    }
-    puts "clock schedule: [llength $::scheduled_pins] SRAM clock pins taken off the tree"
+# ----------------------------------------------------------------------------
+# Offsets
+# ----------------------------------------------------------------------------
+# A session holds the slow and fast corners: the late arrival is the slow
+# corner's and the early one the fast corner's. Every cell and net is
+# derated alike, so dividing by the derate gives the arrival midway between
+# early and late, as sign-off's clock check counts it.
+proc schedule_derates {} {
+    return [list [expr {1.0 + $::env(OCV_DERATE)}] [expr {1.0 - $::env(OCV_DERATE)}]]
 }
 
-# Rising-edge arrival: max is the slow corner's late arrival and min the
-# fast corner's early one.
-proc pin_arrival {name {kind max}} {
+proc schedule_arrival {name kind} {
     set arrival [get_property [get_pins $name] arrival_${kind}_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         return ""
@@ -37,20 +28,120 @@ proc pin_arrival {name {kind max}} {
     return $arrival
 }
 
-proc mean_register_arrival {kind} {
-    set total 0.0
+# Mean arrival at the flip-flops, slow and fast. SRAMs and clock gates are
+# left out, as sign-off's clock check leaves them out.
+proc schedule_means {} {
+    set slow 0.0
+    set fast 0.0
     set count 0
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-        set arrival [pin_arrival [get_full_name $pin] $kind]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell ref_name] in $::env(MACRO_NAMES) || [get_property $cell is_clock_gate]} {
+            continue
         }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq "" || $late eq "INF" || $early eq "-INF"} {
+            continue
+        }
+        set slow [expr {$slow + $late}]
+        set fast [expr {$fast + $early}]
+        incr count
     }
     if {$count == 0} {
-        error "clock schedule: no register clock arrival found"
+        error "clock schedule: no flip-flop clock arrival found"
     }
-    return [list [expr {$total / $count}] $count]
+    return [list [expr {$slow / $count}] [expr {$fast / $count}] $count]
+}
+
+# Offsets of one SRAM clock pin at the slow and fast corner
+proc schedule_offsets {pin means} {
+    lassign [schedule_derates] late_derate early_derate
+    lassign $means slow_mean fast_mean
+    set late [schedule_arrival $pin max]
+    set early [schedule_arrival $pin min]
+    if {$late eq "" || $early eq ""} {
+        return ""
+    }
+    return [list [expr {($slow_mean - $late) / $late_derate}] \
+                 [expr {($fast_mean - $early) / $early_derate}]]
+}
+
+# Worst distance of the two offsets from the intent
+proc schedule_miss {offsets intent} {
+    lassign $offsets slow fast
+    return [expr {max(abs($slow - $intent), abs($fast - $intent))}]
+}
+
+# ----------------------------------------------------------------------------
+# Before the tree
+# ----------------------------------------------------------------------------
+# Each group is an SRAM master, its clock pins and its intent.
+proc schedule_detach {} {
+    set ::scheduled_pins {}
+    set block [ord::get_db_block]
+    foreach group $::env(CLOCK_SCHEDULE_GROUPS) {
+        lassign $group group_name master pins intent
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            foreach pin $pins {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                lappend ::scheduled_pins [list [$inst getName] $pin $group_name $intent]
+                $iterm disconnect
+            }
+        }
+    }
+    puts "clock schedule: [llength $::scheduled_pins] SRAM clock pins taken off the tree"
+}
+
+# ----------------------------------------------------------------------------
+# After the tree
+# ----------------------------------------------------------------------------
+# Buffers of the tree that no clock gate stands ahead of. An SRAM clock
+# must never hang behind a register's clock gate.
+proc schedule_taps {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+                lappend nets [$port getNet]
+            }
+        }
+    }
+    set taps {}
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match *buf* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [$output getNet] in $nets} {
+                continue
+            }
+            lappend nets [$output getNet]
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend taps $inst
+            }
+        }
+    }
+    return $taps
+}
+
+proc schedule_connect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+        $iterm connect $net
+    }
 }
 
 proc schedule_attach {} {
@@ -59,141 +150,214 @@ proc schedule_attach {} {
     }
     set block [ord::get_db_block]
     set database [ord::get_db]
+    set micron [$block getDbUnitsPerMicron]
+    lassign [schedule_derates] late_derate early_derate
     estimate_parasitics -placement
+    set means [schedule_means]
+    puts [format "clock schedule: mean flip-flop arrival %.3f ns slow, %.3f ns fast, over %d flip-flops" \
+              [expr {[lindex $means 0] / $late_derate}] [expr {[lindex $means 1] / $early_derate}] \
+              [lindex $means 2]]
 
-    # Mean arrival at the registers
-    lassign [mean_register_arrival max] mean count
-    set target [expr {$mean - $::env(CLOCK_SCHEDULE_SLOW_NS)}]
-    puts [format "clock schedule: mean register arrival %.3f ns over %d registers, target %.3f ns" \
-              $mean $count $target]
-
-    # Taps of the tree with room for more loads
+    # Taps with room for one more load
     set taps {}
     set tap_loads [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
-            continue
-        }
-        set output [$inst findITerm X]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
-                incr loads
-            }
-        }
-        if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
-            continue
-        }
-        set arrival [pin_arrival [$inst getName]/X]
-        if {$arrival eq ""} {
+    foreach inst [schedule_taps] {
+        set net [[$inst findITerm X] getNet]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set late [schedule_arrival [$inst getName]/X max]
+        set early [schedule_arrival [$inst getName]/X min]
+        if {$loads >= $::env(CTS_CLUSTER_SIZE) || $late eq "" || $early eq ""} {
             continue
         }
         lassign [$inst getLocation] x y
-        lappend taps [list $net $arrival $x $y]
+        lappend taps [list $net $late $early $x $y]
         dict set tap_loads [$net getName] $loads
     }
+    puts "clock schedule: [llength $taps] taps with room for a load"
 
-    # One buffer for each pin, beside the pin, on the nearest tap in time
-    # and place. A tap costs 1 ps of arrival error for every 2 um of wire.
-    set buffer_master [$database findMaster $::env(CLOCK_SCHEDULE_BUFFER)]
-    set micron [$block getDbUnitsPerMicron]
-    set placed {}
+    # One driver for each SRAM, in its pin channel beside its scheduled
+    # pins, and a second stage ahead of it that a tap may be given to
+    # delay the SRAM by one buffer. Both start on the nearest tap and are
+    # legalized before any tap is tried.
+    set sram_pins [dict create]
     foreach entry $::scheduled_pins {
-        lassign $entry inst_name pin_name old_net
+        lassign $entry inst_name pin_name group_name intent
+        dict lappend sram_pins $inst_name $pin_name
+        dict set sram_group $inst_name [list $group_name $intent]
+    }
+    set stage_master [$database findMaster $::env(CLOCK_SCHEDULE_STAGE)]
+    set drivers {}
+    dict for {inst_name pin_names} $sram_pins {
         set inst [$block findInst $inst_name]
-        set iterm [$inst findITerm $pin_name]
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set best ""
-        set best_cost 1e9
-        foreach tap $taps {
-            lassign $tap net arrival x y
-            if {[dict get $tap_loads [$net getName]] >= $::env(CTS_CLUSTER_SIZE)} {
-                continue
-            }
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-            set cost [expr {abs($arrival + $::env(CLOCK_SCHEDULE_BUFFER_NS) - $target) + $distance * 0.0005}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $tap
-            }
-        }
-        if {$best eq ""} {
-            error "clock schedule: no tap for $inst_name/$pin_name"
-        }
-        lassign $best tap_net tap_arrival
-        dict incr tap_loads [$tap_net getName]
-        set name "clock_schedule_[llength $placed]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $tap_net
-        [$buffer findITerm X] connect $net
-        $iterm connect $net
-        # Beside the pin, in the SRAM's pin channel
         set sram_box [$inst getBBox]
+        set xs {}
+        set ys {}
+        foreach pin_name $pin_names {
+            set box [[$inst findITerm $pin_name] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set pin_y [lindex $ys 0]
         if {$pin_y - [$sram_box yMin] < [$sram_box yMax] - $pin_y} {
             set buffer_y [expr {[$sram_box yMin] - 4 * $micron}]
         } else {
             set buffer_y [expr {[$sram_box yMax] + 2 * $micron}]
         }
-        $buffer setLocation $pin_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        lappend placed [list $inst_name $pin_name [$tap_net getName] $tap_arrival $name]
+        set nearest ""
+        set nearest_distance 1e18
+        foreach tap $taps {
+            lassign $tap net late early x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest $net
+            }
+        }
+        set name "clock_schedule_[llength $drivers]"
+        set driver [odb::dbInst_create $block [$database findMaster [lindex $::env(CLOCK_SCHEDULE_DRIVERS) 0]] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $nearest
+        [$driver findITerm X] connect $net
+        foreach pin_name $pin_names {
+            [$inst findITerm $pin_name] connect $net
+        }
+        $driver setLocation $pin_x $buffer_y
+        $driver setPlacementStatus PLACED
+        set stage [odb::dbInst_create $block $stage_master ${name}_stage]
+        set stage_net [odb::dbNet_create $block ${name}_stage_net]
+        $stage_net setSigType CLOCK
+        [$stage findITerm X] connect $stage_net
+        $stage setLocation [expr {$pin_x - 10 * $micron}] $buffer_y
+        $stage setPlacementStatus PLACED
+        lappend drivers [list $inst_name $pin_names {*}[dict get $sram_group $inst_name] $name]
     }
     detailed_placement
     estimate_parasitics -placement
+    set means [schedule_means]
 
-    # Second choice of tap, with each buffer's own delay as now placed
-    set refined {}
-    foreach entry $placed {
-        lassign $entry inst_name pin_name tap_name tap_arrival buffer_name
-        set buffer [$block findInst $buffer_name]
-        set delay [expr {[pin_arrival $inst_name/$pin_name] - [pin_arrival $buffer_name/A]}]
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set best ""
-        set best_cost 1e9
-        foreach tap $taps {
-            lassign $tap net arrival x y
-            if {[$net getName] ne $tap_name
-                && [dict get $tap_loads [$net getName]] >= $::env(CTS_CLUSTER_SIZE)} {
-                continue
+    # Buffer and wire delay from a tap to the SRAM, measured on the tap that
+    # the driver hangs on, rank the taps. The best few are then tried one by
+    # one with their own wire, with each driver size and with and without
+    # the second stage, since the wire from a distant tap costs more at the
+    # slow corner than at the fast one and the taps' arrivals leave gaps. A
+    # tap takes at most one scheduled SRAM, because each long branch also
+    # slows the tap's own registers. The second pass tries again with every
+    # other SRAM on its tap.
+    set candidates $::env(CLOCK_SCHEDULE_CANDIDATES)
+    set chosen [dict create]
+    foreach pass {1 2} {
+        foreach entry $drivers {
+            lassign $entry inst_name pin_names group_name intent name
+            set driver [$block findInst $name]
+            set stage [$block findInst ${name}_stage]
+            set input [$driver findITerm A]
+            set stage_input [$stage findITerm A]
+            set stage_net [$block findNet ${name}_stage_net]
+            set pin $inst_name/[lindex $pin_names 0]
+            if {[dict exists $chosen $name]} {
+                lassign [dict get $chosen $name] tap_name master stages
+                set current [$block findNet $tap_name]
+            } else {
+                lassign [list [[$input getNet] getName] [[$driver getMaster] getName] 1] tap_name master stages
+                set current [$input getNet]
             }
-            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($micron)}]
-            set cost [expr {abs($arrival + $delay - $target) + $distance * 0.0005}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $tap
+            set tap_pin [expr {$stages == 1 ? "$name/A" : "${name}_stage/A"}]
+            set stage_late [expr {[schedule_arrival $pin max] - [schedule_arrival $tap_pin max]}]
+            set stage_early [expr {[schedule_arrival $pin min] - [schedule_arrival $tap_pin min]}]
+            lassign [$driver getLocation] driver_x driver_y
+            set taken [lmap item [dict values [dict remove $chosen $name]] {lindex $item 0}]
+
+            set ranked {}
+            foreach tap $taps {
+                lassign $tap net late early x y
+                if {[$net getName] in $taken} {
+                    continue
+                }
+                set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+                set slow [expr {([lindex $means 0] - $late - $stage_late) / $late_derate}]
+                set fast [expr {([lindex $means 1] - $early - $stage_early) / $early_derate}]
+                set estimate [expr {min([schedule_miss [list $slow $fast] $intent], \
+                                        [schedule_miss [list [expr {$slow - 0.12}] [expr {$fast - 0.05}]] $intent]) \
+                                    + $distance * 0.0005}]
+                lappend ranked [list $estimate $net]
             }
+            set nets [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$candidates - 1}]] {
+                lindex $item 1
+            }]
+            if {$current ni $nets && [$current getName] ni $taken} {
+                lappend nets $current
+            }
+            set best {}
+            set best_miss 1e9
+            foreach net $nets {
+                foreach master $::env(CLOCK_SCHEDULE_DRIVERS) {
+                    $driver swapMaster [$database findMaster $master]
+                    foreach stages {1 2} {
+                        if {$stages == 1} {
+                            schedule_connect $stage_input NULL
+                            schedule_connect $input $net
+                        } else {
+                            schedule_connect $stage_input $net
+                            schedule_connect $input $stage_net
+                        }
+                        estimate_parasitics -placement
+                        set offsets [schedule_offsets $pin $means]
+                        if {$offsets eq ""} {
+                            continue
+                        }
+                        set miss [schedule_miss $offsets $intent]
+                        if {$miss < $best_miss} {
+                            set best_miss $miss
+                            set best [list [$net getName] $master $stages]
+                        }
+                    }
+                }
+            }
+            if {$best eq {}} {
+                error "clock schedule: no tap for $inst_name"
+            }
+            lassign $best tap_name master stages
+            $driver swapMaster [$database findMaster $master]
+            if {$stages == 1} {
+                schedule_connect $stage_input NULL
+                schedule_connect $input [$block findNet $tap_name]
+            } else {
+                schedule_connect $stage_input [$block findNet $tap_name]
+                schedule_connect $input $stage_net
+            }
+            dict set chosen $name $best
         }
-        lassign $best tap_net tap_arrival
-        set input [$buffer findITerm A]
-        if {$tap_name ne [$tap_net getName]} {
-            dict incr tap_loads $tap_name -1
-            dict incr tap_loads [$tap_net getName]
-            $input disconnect
-            $input connect $tap_net
+        estimate_parasitics -placement
+        set means [schedule_means]
+    }
+
+    # Second stages left unused are removed.
+    foreach entry $drivers {
+        set name [lindex $entry end]
+        if {[lindex [dict get $chosen $name] 2] == 1} {
+            odb::dbInst_destroy [$block findInst ${name}_stage]
+            odb::dbNet_destroy [$block findNet ${name}_stage_net]
         }
-        lappend refined [list $inst_name $pin_name [$tap_net getName] $tap_arrival $buffer_name]
     }
     estimate_parasitics -placement
+    set means [schedule_means]
 
-    # Achieved offsets at both corners, from the placement's wires
-    set slow_mean [lindex [mean_register_arrival max] 0]
-    set fast_mean [lindex [mean_register_arrival min] 0]
+    # Offsets at both corners, from the placement's wires
     set report [open $::env(OUT)/reports/clock_schedule.txt w]
-    puts $report [format "%-44s %-6s %-28s %10s %10s" SRAM pin tap "slow (ns)" "fast (ns)"]
-    foreach entry $refined {
-        lassign $entry inst_name pin_name tap_name
-        set slow [expr {$slow_mean - [pin_arrival $inst_name/$pin_name max]}]
-        set fast [expr {$fast_mean - [pin_arrival $inst_name/$pin_name min]}]
-        puts $report [format "%-44s %-6s %-28s %10.3f %10.3f" $inst_name $pin_name $tap_name $slow $fast]
+    puts $report [format "%-44s %-6s %-11s %6s %-28s %-13s %6s %9s %9s %7s" \
+                      SRAM pin group intent tap driver stages "slow (ns)" "fast (ns)" miss]
+    foreach entry $drivers {
+        lassign $entry inst_name pin_names group_name intent name
+        lassign [dict get $chosen $name] tap_name master stages
+        foreach pin_name $pin_names {
+            lassign [schedule_offsets $inst_name/$pin_name $means] slow fast
+            puts $report [format "%-44s %-6s %-11s %6.2f %-28s %-13s %6d %9.3f %9.3f %7.3f" $inst_name $pin_name \
+                              $group_name $intent $tap_name $master $stages $slow $fast \
+                              [schedule_miss [list $slow $fast] $intent]]
+        }
     }
     close $report
-    puts "clock schedule: [llength $refined] SRAM clock pins hung on the tree, see reports/clock_schedule.txt"
+    puts "clock schedule: [llength $::scheduled_pins] SRAM clock pins on [llength $drivers] drivers, see reports/clock_schedule.txt"
 }

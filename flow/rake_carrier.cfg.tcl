@@ -111,13 +111,18 @@ set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_SKEW)         0.3
 
-# Scheduled SRAM clocks: an intent of 0.65 ns early, built as 0.85 ns at
-# the slow corner. The timing plan takes a buffered offset at the fast
-# corner as 0.53 of its slow value; the layout gives about 0.37.
-set ::env(CLOCK_SCHEDULE_PINS)       {A_CLK B_CLK}
-set ::env(CLOCK_SCHEDULE_SLOW_NS)    0.85
-set ::env(CLOCK_SCHEDULE_BUFFER)     sg13g2_buf_8
-set ::env(CLOCK_SCHEDULE_BUFFER_NS)  0.12
+# Scheduled SRAM clocks: each group is an SRAM master, its clock pins and
+# its intended offset (ns before the mean flip-flop arrival), which must
+# hold within the band at the slow and the fast corner. The intents are
+# derived in the floorplan document (section 5.1). The best few taps by
+# estimate are tried with their own wires.
+set ::env(CLOCK_SCHEDULE_GROUPS) {
+    {chip_queue  RM_IHPSG13_1P_256x64_c2_bm_bist  {A_CLK}        0.29}
+    {deskew      RM_IHPSG13_2P_256x32_c2_bm_bist  {A_CLK B_CLK}  0.26}
+}
+set ::env(CLOCK_SCHEDULE_DRIVERS)    {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
+set ::env(CLOCK_SCHEDULE_STAGE)      sg13g2_buf_4
+set ::env(CLOCK_SCHEDULE_CANDIDATES) 12
 
 # The partition has one clock tree in every mode.
 set ::env(TEST_CLOCK_BALANCED)  {}

@@ -96,7 +96,7 @@ set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
 set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_SKEW)         0.3
-set ::env(CLOCK_SCHEDULE_PINS)  {}
+set ::env(CLOCK_SCHEDULE_GROUPS) {}
 
 # In shift clk_scan passes every clock mux. It is delayed ahead of the
 # sample and host muxes until their trees' registers arrive with the top's
