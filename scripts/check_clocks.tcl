@@ -5,13 +5,15 @@
 
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
-# Mode func at both corners. No clock is generated, so one session can
-# hold both corners without mixing their latencies.
+# Both corners in one session, for the mode that MODE names (func by
+# default). No clock is generated, so the corners' latencies do not mix.
+# The scheduled SRAM clocks are judged in func only.
 set check_key clocks
 require_environment {LEVEL OUT}
 set check_key clocks.$::env(LEVEL)
+set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "func"}]
 set corners {slow fast}
-load_flat_design $corners func
+load_flat_design $corners $mode
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -19,16 +21,27 @@ load_flat_design $corners func
 set insertion_limit  5.1
 set skew_limit       0.6
 set offset_limit     1.2
-set offset_intent    0.65
 set offset_band      0.25
 
-# Scheduled groups: SRAM master and the number of its scheduled clock pins
-# in each partition. The pin names are those that the flow's schedule
-# hangs early.
-set scheduled_groups [list \
-    chip_queue  $::env(SRAM_WEST_MASTER)  3 \
-    deskew      $::env(SRAM_EAST_MASTER)  8]
-set scheduled_pin_names $::env(CLOCK_SCHEDULE_PINS)
+# Scheduled groups as the flow builds them (name, SRAM master, clock pins,
+# intent), and the number of scheduled pins that each partition must have
+set expected_pins {chip_queue 3 deskew 8}
+set scheduled_groups {}
+foreach group $::env(CLOCK_SCHEDULE_GROUPS) {
+    lassign $group group_name master pin_names intent
+    if {![dict exists $expected_pins $group_name]} {
+        cannot_run "unknown scheduled group $group_name"
+    }
+    lappend scheduled_groups $group_name $master $pin_names $intent
+}
+if {[llength $scheduled_groups] / 4 != [dict size $expected_pins]} {
+    cannot_run "the layout settings schedule [expr {[llength $scheduled_groups] / 4}] groups, not [dict size $expected_pins]"
+}
+foreach {group_name master pin_names intent} $scheduled_groups {
+    if {![string is double -strict $intent] || $intent <= 0.0 || $intent > $offset_limit} {
+        cannot_run "intent $intent of $group_name lies outside 0 to $offset_limit ns"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrival
@@ -100,7 +113,8 @@ foreach clock [all_clocks] {
 # partition alone is its own and only instance.
 set instances [expr {$partition_instances ne {} ? $partition_instances : [list $level]}]
 set sram_pins {}
-foreach {group master expected} $scheduled_groups {
+foreach {group master pin_names intent} $scheduled_groups {
+    set expected [dict get $expected_pins $group]
     foreach instance $instances {
         dict set sram_pins $instance $group {}
     }
@@ -111,7 +125,7 @@ foreach {group master expected} $scheduled_groups {
             cannot_run "SRAM $cell_name lies outside every partition instance"
         }
         foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin name] in $scheduled_pin_names} {
+            if {[get_property $pin name] in $pin_names} {
                 dict set sram_pins $instance $group [concat [dict get $sram_pins $instance $group] $pin]
             }
         }
@@ -119,7 +133,7 @@ foreach {group master expected} $scheduled_groups {
     foreach instance $instances {
         set found [llength [dict get $sram_pins $instance $group]]
         if {$found != $expected} {
-            cannot_run "$instance has $found $group SRAM clock pins ($scheduled_pin_names of $master), not $expected"
+            cannot_run "$instance has $found $group SRAM clock pins ($pin_names of $master), not $expected"
         }
     }
 }
@@ -131,9 +145,9 @@ foreach {group master expected} $scheduled_groups {
 # and derated. Skew is the spread of the registers' arrivals, each taken
 # midway between early and late, which removes the derates.
 file mkdir $::env(OUT)
-set report $::env(OUT)/clocks.$level.rpt
+set report $::env(OUT)/clocks.$level.[expr {$mode eq "func" ? "rpt" : "$mode.rpt"}]
 set channel [open $report w]
-puts $channel "Clock arrival of $level, flat, mode func, propagated (ns)"
+puts $channel "Clock arrival of $level, flat, mode $mode, propagated (ns)"
 puts $channel "Insertion: latest late arrival at a register or scheduled SRAM clock pin."
 puts $channel "Skew: spread of the registers' arrivals midway between early and late."
 puts $channel "Registers without a clock: $unclocked"
@@ -186,11 +200,16 @@ close $channel
 # early and late. The table latches sit behind row clock gates and are
 # left out of the mean, as the flow's schedule and the port budgets leave
 # them out.
+if {$mode ne "func"} {
+    puts "report $report"
+    finish
+}
 set core clk_core
 if {![dict exists $arrivals $core]} {
     cannot_run "no register of $core found"
 }
 set offsets {}
+set register_means {}
 foreach instance $instances {
     set prefix [expr {$partition_instances ne {} ? "$instance/" : ""}]
     foreach corner $corners {
@@ -204,7 +223,8 @@ foreach instance $instances {
             cannot_run "$instance has no $core flip-flop"
         }
         set register_mean [mean $middles]
-        foreach {group master expected} $scheduled_groups {
+        dict set register_means $instance $corner [list $register_mean [llength $middles]]
+        foreach {group master pin_names intent} $scheduled_groups {
             foreach pin [dict get $sram_pins $instance $group] {
                 set name [get_full_name $pin]
                 set arrival [source_rise_arrival $pin $core $corner]
@@ -213,7 +233,7 @@ foreach instance $instances {
                 }
                 set achieved [middle $arrival]
                 lappend offsets [list $instance $group $corner $name $register_mean $achieved \
-                                     [expr {$register_mean - $achieved}]]
+                                     [expr {$register_mean - $achieved}] $intent]
             }
         }
     }
@@ -222,73 +242,137 @@ foreach instance $instances {
 foreach corner $corners {
     set rows [lsearch -all -inline -exact -index 2 $offsets $corner]
     set values [lmap item $rows {lindex $item 6}]
-    set groups {}
-    foreach {group master expected} $scheduled_groups {
+    set ranges {}
+    foreach {group master pin_names intent} $scheduled_groups {
         set group_values [lmap item [lsearch -all -inline -exact -index 1 $rows $group] {lindex $item 6}]
-        lappend groups [format "%s %.3f to %.3f ns" $group \
+        lappend ranges [format "%s %.3f to %.3f ns" $group \
                             [tcl::mathfunc::min {*}$group_values] [tcl::mathfunc::max {*}$group_values]]
     }
     set largest [tcl::mathfunc::max {*}$values]
-    set smallest [tcl::mathfunc::min {*}$values]
-    set miss [expr {max($largest - $offset_intent, $offset_intent - $smallest)}]
     judge $check_key.offset.$corner [expr {$largest <= $offset_limit}] \
-        [format "largest %.3f ns over %d pins (%s)" $largest [llength $values] [join $groups {, }]] \
+        [format "largest %.3f ns over %d pins (%s)" $largest [llength $values] [join $ranges {, }]] \
         "at most $offset_limit ns"
-    judge $check_key.schedule.$corner [expr {$miss <= $offset_band}] \
-        [format "worst miss %.3f ns, offsets %.3f to %.3f ns" $miss $smallest $largest] \
-        "within $offset_band ns of $offset_intent ns"
+}
+
+# Each group against its own intent at each corner
+foreach {group master pin_names intent} $scheduled_groups {
+    foreach corner $corners {
+        set values [lmap item [lsearch -all -inline -exact -index 2 \
+                                   [lsearch -all -inline -exact -index 1 $offsets $group] $corner] {lindex $item 6}]
+        set smallest [tcl::mathfunc::min {*}$values]
+        set largest [tcl::mathfunc::max {*}$values]
+        set miss [expr {max($largest - $intent, $intent - $smallest)}]
+        judge $check_key.schedule.$group.$corner [expr {$miss <= $offset_band}] \
+            [format "worst miss %.3f ns, offsets %.3f to %.3f ns over %d pins" \
+                 $miss $smallest $largest [llength $values]] \
+            "within $offset_band ns of $intent ns"
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Skew schedule
 # ----------------------------------------------------------------------------
-# Intended arrival is the partition's mean flip-flop arrival less the
-# intent, and the allowed arrivals lie within the band around it.
-set schedule $::env(OUT)/skew_schedule.$level.rpt
-set channel [open $schedule w]
-puts $channel "Skew schedule of $level: intended against achieved clk_core arrival (ns)"
-puts $channel [format "Intent %.2f ns early at both corners, within %.2f ns, at most %.2f ns" \
-                   $offset_intent $offset_band $offset_limit]
-puts $channel "Arrivals midway between early and late, from the clk_core port, flat over all levels."
-puts $channel ""
-set row "%-12s %-11s %-6s %4s %9s %9s %13s %13s %13s %7s"
-puts $channel [format $row Instance Group Corner Pins Flip-flop Intended Allowed Achieved Achieved Miss]
-puts $channel [format $row "" "" "" "" mean arrival arrival arrival offset ""]
-puts $channel [string repeat - 111]
-foreach instance $instances {
-    foreach {group master expected} $scheduled_groups {
-        foreach corner $corners {
-            set rows [lsearch -all -inline -exact -index 2 \
-                          [lsearch -all -inline -exact -index 1 \
-                               [lsearch -all -inline -exact -index 0 $offsets $instance] $group] $corner]
-            set achieved [lmap item $rows {lindex $item 5}]
-            set values   [lmap item $rows {lindex $item 6}]
-            set register_mean [lindex $rows 0 4]
-            set least    [tcl::mathfunc::min {*}$values]
-            set largest  [tcl::mathfunc::max {*}$values]
-            set miss [expr {abs($largest - $offset_intent) > abs($least - $offset_intent) ?
-                            $largest - $offset_intent : $least - $offset_intent}]
-            set intended [expr {$register_mean - $offset_intent}]
-            puts $channel [format $row $instance $group $corner [llength $rows] \
-                               [format %.3f $register_mean] [format %.3f $intended] \
-                               [format "%.3f %.3f" [expr {$intended - $offset_band}] [expr {$intended + $offset_band}]] \
-                               [format "%.3f %.3f" [tcl::mathfunc::min {*}$achieved] [tcl::mathfunc::max {*}$achieved]] \
-                               [format "%.3f %.3f" $least $largest] [format %+.3f $miss]]
+# Written as reStructuredText, to be included in the floorplan document.
+# Intended arrival is the flip-flop mean less the intent, and the margin
+# is what is left of the band at the worse corner.
+proc rst_table {channel header rows} {
+    set widths {}
+    foreach cell $header {
+        lappend widths [string length $cell]
+    }
+    foreach row $rows {
+        set i 0
+        foreach cell $row {
+            lset widths $i [expr {max([lindex $widths $i], [string length $cell])}]
+            incr i
         }
     }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    puts $channel $rule
+    foreach line [concat [list $header] [list {}] $rows] {
+        if {$line eq {}} {
+            puts $channel $rule
+            continue
+        }
+        set cells {}
+        set i 0
+        foreach cell $line {
+            lappend cells [format "%-[lindex $widths $i]s" $cell]
+            incr i
+        }
+        puts $channel [string trimright [join $cells "  "]]
+    }
+    puts $channel $rule
 }
 
-puts $channel ""
-puts $channel "Each scheduled SRAM clock pin"
-puts $channel ""
-set row "%-64s %-6s %9s %9s %9s %7s"
-puts $channel [format $row Pin Corner Intended Achieved Offset Miss]
-puts $channel [string repeat - 109]
-foreach item [lsort -index 3 [lsort -index 2 -decreasing $offsets]] {
-    lassign $item instance group corner name register_mean achieved offset
-    puts $channel [format $row $name $corner [format %.3f [expr {$register_mean - $offset_intent}]] \
-                       [format %.3f $achieved] [format %.3f $offset] [format %+.3f [expr {$offset - $offset_intent}]]]
+proc rst_paragraph {channel text} {
+    set line ""
+    foreach word $text {
+        if {$line ne "" && [string length "$line $word"] > 76} {
+            puts $channel $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    puts $channel $line
 }
+
+set commit unknown
+catch {set commit [exec git -C $root describe --always --dirty --abbrev=7]}
+set schedule $::env(OUT)/skew_schedule.$level.rst
+set channel [open $schedule w]
+puts $channel ".. Generated by scripts/check_clocks.tcl (make clocks-$level), checkout $commit,"
+puts $channel ".. from [join [lmap file $netlists {file tail $file}] {, }] and the extracted parasitics"
+puts $channel ".. [join [lmap file $spef_files {file tail $file}] {, }]. Not to be edited by hand."
+puts $channel ""
+rst_paragraph $channel "Every offset is counted from the mean clk_core arrival at the flip-flops\
+    of its own partition, which is given in the following table. Arrivals are taken midway\
+    between early and late, from the clk_core port, with the extracted wires of the slow\
+    corner (maximum RC) and the fast corner (minimum RC)."
+puts $channel ""
+set rows {}
+foreach instance $instances {
+    foreach corner $corners {
+        lassign [dict get $register_means $instance $corner] register_mean count
+        lappend rows [list $instance $corner $count [format %.3f $register_mean]]
+    }
+}
+rst_table $channel {Instance Corner Flip-flops {Mean arrival (ns)}} $rows
+
+foreach {group master pin_names intent} $scheduled_groups {
+    set low [expr {max(0.0, $intent - $offset_band)}]
+    set high [expr {$intent + $offset_band}]
+    puts $channel ""
+    rst_paragraph $channel [format "The %s group (%s of %s) is intended %.2f ns early, so each\
+        offset must lie between %.2f and %.2f ns at both corners. Its pins are listed in the\
+        following table." [string map {_ -} $group] [join $pin_names " and "] $master $intent \
+                                $low $high]
+    puts $channel ""
+    set rows {}
+    foreach item [lsort -index 3 [lsearch -all -inline -exact -index 1 $offsets $group]] {
+        lassign $item instance item_group corner name register_mean achieved offset
+        dict set by_pin $name $corner [list [expr {$register_mean - $intent}] $achieved $offset]
+    }
+    foreach name [lsort [dict keys $by_pin]] {
+        set margin $offset_band
+        set cells [list "``$name``"]
+        foreach corner $corners {
+            lassign [dict get $by_pin $name $corner] intended achieved offset
+            lappend cells [format %.3f $intended] [format %.3f $achieved] [format %.3f $offset]
+            set margin [expr {min($margin, $offset_band - abs($offset - $intent))}]
+        }
+        lappend cells [format %+.3f $margin]
+        lappend rows $cells
+    }
+    unset by_pin
+    rst_table $channel [list {SRAM clock pin} \
+                            {Slow intended} {Slow achieved} {Slow offset} \
+                            {Fast intended} {Fast achieved} {Fast offset} {Margin}] $rows
+}
+puts $channel ""
+rst_paragraph $channel "Times are in ns. The margin is what is left of the $offset_band ns band at\
+    the worse corner, and a negative margin is a miss."
 close $channel
 puts "reports $report $schedule"
 

@@ -43,14 +43,19 @@ $(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK
 # ----------------------------------------------------------------------------
 # Clocks and hold buffers
 # ----------------------------------------------------------------------------
+# The clock check runs once for each mode, both runs even after one has
+# failed.
 define check_rules
 timing-flat-$(1): $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),timing-flat-$(1)-$(mode)-$(corner)))
 
 clocks-$(1): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).log; exit $$$$status
+	status=0; for mode in $(CHECK_MODES); do \
+	    $(call check_environment,$(1)) MODE=$$$$mode \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$$$$mode.log 2>&1 \
+	        || status=1; \
+	    cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$$$$mode.log; \
+	done; exit $$$$status
 
 hold-buffers-$(1): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
