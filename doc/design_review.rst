@@ -47,14 +47,19 @@ R8    The L cannot meet 7 mm2 with flip-flop       serious   Tables as latch arr
 R9    The channel between P2 and P3 overflows and  serious   Spine of top area faced by every partition  Run: top global route and
       P0's pins cannot reach the top region                  pin edge; P3 turned R180                    floorplan check, run 04;
                                                                                                          global route planned
-R10   SRAM input hold and fast-corner offsets      serious   Intent about 0.65 ns, built 0.85 ns slow    Run: skew schedule and hold
-      cannot meet an 0.8 ns intent                           and 0.45 ns fast; a delay cell per input    at both corners (planned)
+R10   SRAM input hold and fast-corner offsets      serious   Intent about 0.65 ns, built 0.85 ns slow    Run 10: skew schedule and
+      cannot meet an 0.8 ns intent                           and 0.45 ns fast; a delay cell per input    hold at both corners (the
+                                                             (intent replaced under R14)                 intent as R14)
 R11   The last pass of a window is weighted with   minor     Two estimates per finger by window parity   Bench test=lengths
       the next window's estimate
 R12   A chip of -128 negated overflows the 15-bit  minor     Chips rounded to plus and minus 127         Bench test=lengths
       accumulator
 R13   The symbol output budget seemed to limit     minor     Port budgets count from the mean clock      Run: sign-off timing
       the insertion delay to 2.8 ns                          arrival at the port registers               (planned)
+R14   One intent of 0.65 ns cannot hold at both    serious   One intent per group, from what its SRAM    Run 10: skew schedule,
+      corners, as a buffered offset at the fast              read paths need at the slow corner (0.29    SRAM setup and hold at
+      corner is only 0.35 to 0.40 of its slow                ns chip queue, 0.26 ns deskew), each built  both corners
+      value                                                  inside its band (floorplan 5.1)
 ====  ===========================================  ========  ==========================================  ==========================
 
 2. Cases from the second review

@@ -274,39 +274,121 @@ arrival, and setup and hold are repaired.
 -------------------------
 
 The SRAMs take 5.15 to 5.6 ns from clock to read data at the slow corner,
-so their clocks run early. Before the tree is built, the eleven SRAM
-clock pins of the partition are taken off the clock net: A_CLK of the
-three chip-queue SRAMs, and A_CLK and B_CLK of the four deskew SRAMs.
-Once it is built, each pin is hung through a ``sg13g2_buf_8`` of its own,
-placed in the SRAM's pin channel, on the tap whose arrival plus the
-buffer's delay lies nearest to 0.85 ns before the mean arrival at the
-registers at the slow corner. A tap costs 1 ps for every 2 um between it
-and the buffer. The tap is chosen a second time with each buffer's delay
-as placed, and no tap may exceed the cluster size of 8 loads.
+so their clocks run early. The offset of an SRAM clock pin is the mean
+clk_core arrival at the partition's flip-flops less the arrival at the
+pin, both taken midway between early and late. SRAMs, clock gates and the
+table latches are left out of the mean. The eleven scheduled pins form
+two groups, each with its own intent, which the offset must meet within
+0.25 ns at the slow and at the fast corner. The groups are listed in the
+following table.
 
-The timing plan's intent is an offset of 0.65 ns, built as about 0.85 ns
-at the slow corner and 0.45 ns at the fast one, on the assumption that a
-buffered offset at the fast corner is about 0.53 of its slow value. The
-kit's cells are faster than that at the fast corner. The offsets of the
-routed partition, from its extracted wires, are shown in the following
-table (clock check of run 09, the same in every partition copy at the
-top).
+===========  ====================================  ===========  ==========
+Group        SRAM clock pins                       Pins         Intent
+===========  ====================================  ===========  ==========
+chip_queue   A_CLK of the three chip-queue SRAMs   3            0.29 ns
+deskew       A_CLK and B_CLK of the four deskew    8            0.26 ns
+             SRAMs
+===========  ====================================  ===========  ==========
 
-==========================================  ======  ==========  ==========
-SRAM clock pins                             Count   Slow (ns)   Fast (ns)
-==========================================  ======  ==========  ==========
-Chip queue, A_CLK                           3       0.46-0.64   0.16-0.23
-Deskew, A_CLK and B_CLK                     8       0.60-0.79   0.24-0.31
-==========================================  ======  ==========  ==========
+Before the tree is built, the scheduled pins are taken off the clock net.
+Once it is built, each SRAM gets one driver (``sg13g2_buf_4``, ``_8`` or
+``_16``) in its pin channel, which drives all of its scheduled pins, and
+the driver is hung on a tap of the tree. A tap is a buffer of the clk_core
+tree with no clock gate ahead of it and with room for one more load under
+the fanout limit of 8, and it carries at most one SRAM, because a long
+branch also slows the tap's own registers. The twelve best taps by
+estimate are tried with their own wires, each with the three driver sizes
+and with and without a second stage (``sg13g2_buf_4``) ahead of the
+driver. The trial that keeps the larger of the two corners' distances
+from the intent smallest is kept. A second pass repeats the trials with
+every other SRAM in place. The second stage fills the gaps between the
+arrivals of the taps, and the report ``reports/clock_schedule.txt`` gives
+each SRAM's tap, driver, depth and estimated offsets.
 
-The fast offset is about 0.37 of the slow one. An offset within 0.25 ns
-of the intent at the slow corner (0.90 ns at most) can then be no more
-than about 0.34 ns at the fast corner, below the band's 0.40 ns, so no
-choice of tap meets the band at both corners. The fast corner's miss is
-listed as an open item, and the setup and hold checks of the SRAM paths
-pass at both corners with these offsets.
+A buffered offset at the fast corner is a fraction r of its slow value,
+because the tree's buffers are about 2.4 times slower at the slow corner
+while the wires' RC differs by only about 25%. The routed figures are given in the
+following table.
 
-5.2 Top level
+===========  ===============  ===============
+Group        r, run 09        r, run 10
+===========  ===============  ===============
+chip_queue   0.35 to 0.36     0.40 to 0.42
+deskew       0.40 to 0.41     0.38 to 0.43
+===========  ===============  ===============
+
+An intent I holds at both corners only if some offset lies within 0.25 ns
+of it at both, that is I <= 0.25 (1 + r) / (1 - r), or 0.52 ns at r =
+0.35. An offset S built at the slow corner misses the intent by S - I
+there and by I - rS at the fast corner, so the intent that balances the
+two misses is I = S (1 + r) / 2, and the miss is then S (1 - r) / 2.
+
+The intent of each group follows from the offset that its SRAM read paths
+need at the slow corner. The read setup slack of each SRAM is given in the
+following table, from the flat timing of the routed partition (functional
+constraints, 5% OCV, 200 ps of uncertainty, extracted wires at maximum
+RC). The launch clock is derated late by 5%, so one nanosecond of offset
+gives 1.05 ns of slack, and the need N is the offset at which the slack
+would reach zero.
+
+==================  ============  ===========  ============  ===========  ===========
+SRAM                Offset,       Slack,       Offset,       Slack,       N (ns)
+                    run 09 (ns)   run 09 (ns)  run 10 (ns)   run 10 (ns)
+==================  ============  ===========  ============  ===========  ===========
+``g_queue[0]``      0.636         0.387        0.404         0.183        0.27
+``g_queue[1]``      0.638         0.466        0.328         0.250        0.19
+``g_queue[2]``      0.456         0.727        0.319         0.601        -0.24
+``g_deskew[0]``     0.607         0.402        0.366         0.313        0.22
+``g_deskew[1]``     0.600         0.789        0.321         0.460        -0.12
+``g_deskew[2]``     0.785         0.878        0.336         0.402        -0.05
+``g_deskew[3]``     0.635         0.562        0.333         0.274        0.10
+==================  ============  ===========  ============  ===========  ===========
+
+N is the larger of the two runs. The same SRAM's need moved by up to 0.16
+ns between the two layouts of the same netlist, as repair and placement change the
+wire from A_DOUT to the capture registers, so the built slow offset S is
+the group's largest need plus 0.15 ns. The intents follow from the
+formulas above, as the following table shows.
+
+===========  =========  =========  =======  ===========  ===============
+Group        Need N     S = N +    r        I = S (1 +   Miss S (1 -
+                        0.15                r) / 2       r) / 2
+===========  =========  =========  =======  ===========  ===============
+chip_queue   0.27 ns    0.42 ns    0.37     0.29 ns      0.13 ns
+deskew       0.22 ns    0.37 ns    0.40     0.26 ns      0.11 ns
+===========  =========  =========  =======  ===========  ===============
+
+Both intents lie well below the bound of 0.52 ns, and each is planned to
+leave 0.12 ns or more of the band unused (run 10 left 0.095 ns or more). The timing plan's
+figures of about 0.40 and 0.45 ns would leave at most 0.07 ns, since the
+miss grows with the intent, and the SRAM read paths need no more than
+the offsets above. No read path needs an offset beyond the band, so no
+capture register has to move. The binding chip-queue reads run from
+A_DOUT through one repair buffer over a long wire (about 0.07 pF) to
+``read_word`` registers behind their mask clock gate, and a capture
+register placed beside the macro would lower N further.
+
+The write and address inputs lose slack as the offset grows. Their setup
+slack at the slow corner was at least 1.40 ns in run 09 (deskew B port)
+and 2.01 ns in run 10, far beyond any offset in the band. Their hold is
+repaired with delay cells. The lower offsets of run 10 raised the hold
+buffers from 0.42% to 0.52% of cell area, and the SRAM inputs' hold
+slack at the fast corner is at least +0.05 ns.
+
+5.2 Skew schedule
+-----------------
+
+The skew schedule below is written by the clock check (``make
+clocks-rake_carrier``, ``scripts/check_clocks.tcl``) from the routed
+partition's netlist and its extracted parasitics at the slow and the fast
+corner, and is not edited by hand. The figures are those of run 10, the
+layout of commit f25ae04 checked at commit 828ae6d. At the top every
+partition copy shows the same offsets, and ``make clocks-rake_top``
+lists them by instance.
+
+.. include:: skew_schedule.rst
+
+5.3 Top level
 -------------
 
 At the top, clk_core runs from its port on the east edge along the spine
@@ -326,7 +408,9 @@ chain of ``sg13g2_dlygate4sd1_1`` cells, one cell at a time until their
 registers' mean arrival reaches that of the top's clk_core registers.
 The functional clocks do not pass these cells. The report
 ``reports/clock_balance.txt`` gives each tree's delay, the delay added and
-the remaining miss.
+the remaining miss. The clock check holds clk_scan in shift to the same limits
+as the functional clocks, 5.1 ns of insertion and 0.6 ns of skew over the
+registers of all three trees.
 
 6. Timing closure
 =================
