@@ -13,9 +13,10 @@
 # Offsets
 # ----------------------------------------------------------------------------
 # A session holds the slow and fast corners: the late arrival is the slow
-# corner's and the early one the fast corner's. Every cell and net is
-# derated alike, so dividing by the derate gives the arrival midway between
-# early and late, as sign-off's clock check counts it.
+# corner's and the early one the fast corner's. No clock is generated in
+# the partition, so the corners' latencies do not mix. Every cell and net
+# is derated alike, so dividing by the derate gives the arrival midway
+# between early and late, as sign-off's clock check counts it.
 proc schedule_derates {} {
     return [list [expr {1.0 + $::env(OCV_DERATE)}] [expr {1.0 - $::env(OCV_DERATE)}]]
 }
