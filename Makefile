@@ -57,6 +57,7 @@ SYNTH_LEFS_rake_carrier := $(CELL_LEF) $(SRAM_LEFS)
 PARTITION_VIEWS         ?= $(BUILD)/rake_carrier/views
 PARTITION_LEF           := $(PARTITION_VIEWS)/rake_carrier.lef
 PARTITION_SLOW          := $(PARTITION_VIEWS)/rake_carrier_slow.lib
+PARTITION_TYP           := $(PARTITION_VIEWS)/rake_carrier_typ.lib
 PARTITION_FAST          := $(PARTITION_VIEWS)/rake_carrier_fast.lib
 
 TOP_rake_top            := rake_top
@@ -66,7 +67,7 @@ BLACKBOXES_rake_top     := rake_carrier
 SYNTH_LIBS_rake_top     := $(CELL_SLOW) $(SRAM_SLOW) $(wildcard $(PARTITION_SLOW))
 SYNTH_LEFS_rake_top     := $(CELL_LEF) $(SRAM_LEFS) $(wildcard $(PARTITION_LEF))
 EXTRA_LEFS_rake_top     := $(PARTITION_LEF)
-EXTRA_LIBS_rake_top     := slow $(PARTITION_SLOW) fast $(PARTITION_FAST)
+EXTRA_LIBS_rake_top     := slow $(PARTITION_SLOW) typ $(PARTITION_TYP) fast $(PARTITION_FAST)
 EXTRA_VIEWS_rake_top    := $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST)
 
 # ----------------------------------------------------------------------------
@@ -382,3 +383,59 @@ ci-rake_top: views-rake_carrier
 	    timing-flat-rake_top clocks-rake_top hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# What chip integration takes of each level, in build/handoff/LEVEL: the
+# GDS (the top's holds the partitions' layouts), the abstract, the final
+# netlist, a timing view and the parasitics of each corner, and the
+# constraints of each mode with their port budgets resolved on the built
+# tree.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_MODES  := func shift
+
+define handoff_rules
+$(BUILD)/$(1)/7_finish_slow.spef $(BUILD)/$(1)/7_finish_fast.spef: $(BUILD)/$(1)/7_finish.odb
+
+# The typical corner's parasitics are the nominal extraction.
+$(BUILD)/$(1)/7_finish_typ.spef: $(BUILD)/$(1)/7_finish.odb
+	cp $(BUILD)/$(1)/7_finish.spef $$@
+
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/7_finish.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): \
+    $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/7_finish_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The constraints are read alone, without the functional ones that the
+# layout stages load first.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc): $(HANDOFF)/$(1)/$(1).%.sdc: \
+    constraints/$(1).%.sdc $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish_slow.spef flow/handoff_sdc.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=slow MODE_SDC=$$< SDC_OUT=$$@ \
+	    EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
+	    $$(call layout,flow/handoff_sdc.tcl,$(BUILD)/$(1)/logs/handoff_$$*_sdc.log)
+
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+.PHONY: handoff-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+.PHONY: handoff
