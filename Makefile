@@ -391,9 +391,10 @@ ci-rake_top: views-rake_carrier
 # GDS (the top's holds the partitions' layouts), the abstract, the final
 # netlist, a timing view and the parasitics of each corner, and the
 # constraints of each mode with their port budgets resolved on the built
-# tree.
+# tree. make handoff builds them and checks each timing view.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_MODES  := func shift
+CHECKED_VIEWS  ?= $(HANDOFF)
 
 define handoff_rules
 $(BUILD)/$(1)/7_finish_slow.spef $(BUILD)/$(1)/7_finish_fast.spef: $(BUILD)/$(1)/7_finish.odb
@@ -436,6 +437,28 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# Each timing view against flat timing of its level's final netlist and
+# parasitics at its corner, one session a corner. CHECKED_VIEWS names
+# another folder of views to check.
+CHECK_PARASITICS_rake_carrier = $(BUILD)/rake_carrier/7_finish_$(1).spef
+CHECK_PARASITICS_rake_top     = $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef
 
-.PHONY: handoff
+define view_check_rule
+check-views-$(1)-$(2): $(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib $(call CHECK_PARASITICS_$(1),$(2)) $(CHECK_INPUTS_$(1))
+	@mkdir -p $(CHECK_BUILD)/$(1)/checks
+	$(call check_environment,$(1)) CORNER=$(2) VIEW=$(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_views.tcl > $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log 2>&1; \
+	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log; exit $$$$status
+
+.PHONY: check-views-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_check_rule,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval check-views-$(level): $(foreach corner,$(CORNERS),check-views-$(level)-$(corner))))
+
+check-views: $(foreach level,$(LEVELS),check-views-$(level))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+	$(MAKE) -k check-views
+
+.PHONY: check-views $(foreach level,$(LEVELS),check-views-$(level)) handoff
