@@ -369,12 +369,53 @@ with the partition's GDS, into one GDS. Eight edge and corner cells of
 the SRAMs' bit-cell kits are empty in the kit's own SRAM layouts and are
 allowed to be so.
 
-The partition's hand-off views are its abstract LEF, its netlist, its
-slow-corner SPEF and a Liberty timing view for each of the slow, typical
-and fast corners. Each is written from the functional constraints without
-their driving cells, in a session of its own with one corner loaded. With
-several corners loaded, the fast view would take the slow corner's
+The hand-off views of each level are its GDS, its abstract LEF, its final
+netlist, a Liberty timing view and a SPEF for each of the slow, typical
+and fast corners, and the SDC of each mode. The top's GDS contains the
+partition's layout, since the partition's GDS is merged into it. Each
+Liberty view is written from the functional constraints without their
+driving cells, in a session of its own with one corner loaded. With
+several corners loaded, the fast view could take the slow corner's
 clock-to-output delay and hide hold misses at the top.
+
+7.1 View check
+--------------
+
+Every port arc of a Liberty view is compared with flat timing of the
+level's final netlist and SPEF at the view's corner. The flat timing reads
+the functional constraints without driving cells, so that every port
+switches in zero time as the first entry of each table assumes, and with
+no clock uncertainty, which belongs to the level that reads the view. The
+figures are defined in the following table.
+
+===================  ===============================  ====================================
+Arc                  From the view                    From flat timing
+===================  ===============================  ====================================
+Input setup          Setup constraint at zero clock   Data delay from the port, which
+                     and data transition              switches at the clock edge, less the
+                                                      capture clock latency, plus the
+                                                      register's setup time
+Input hold           Hold constraint at zero clock    Capture clock latency less the data
+                     and data transition              delay, plus the register's hold time
+Clock-to-output,     Delay table at zero clock        Latest and earliest arrival at the
+late and early       transition and the port net's    port from the clock edge
+                     total capacitance
+===================  ===============================  ====================================
+
+Each figure is taken for a rising and a falling data edge, on the worst
+path of that edge. The setup and hold arcs include the 5% on-chip
+variation, because the level that reads the view derates no check arc.
+The clock-to-output arcs are compared without it, because the reading
+level derates them as it derates any cell arc. Only inputs whose worst
+path ends at a rising-edge register are compared. A registered port
+without its arc, or an arc without a flat path, fails the check.
+
+An arc may differ from flat timing by at most 10 ps. The view's output
+tables add a load to their driving cell alone, whereas flat timing also
+sees the port net's wire answer to it, and the view is written to five
+digits. A view of the wrong corner moves clock-to-output arcs by hundreds
+of picoseconds, and 10 ps is a sixth of the top's least hold slack at the
+fast corner (+0.061 ns).
 
 8. Checks
 =========
