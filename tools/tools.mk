@@ -13,6 +13,10 @@ EQUIVALENCE_TOOL ?= eqcheck
 # signoff's helper for port budgets, which the SDC files source
 SDC_HELPER_DIR   ?= /opt/signoff
 
+# Settings of the layout tool for the timing view sessions, which
+# flow/views.tcl sources
+export VIEW_TOOL_SETTINGS := $(CURDIR)/tools/views.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
