@@ -405,6 +405,9 @@ $(BUILD)/$(1)/7_finish_typ.spef: $(BUILD)/$(1)/7_finish.odb
 
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
 
+# The views follow the layout tool's own settings for them too.
+$(BUILD)/$(1)/views/$(1).lef: $(VIEW_TOOL_SETTINGS)
+
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/7_finish.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@

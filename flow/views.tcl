@@ -12,6 +12,9 @@ if {![info exists ::env(CORNER)]} {
 # before the partition is routed.
 set stage_input [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "7_finish"}]
 source [file dirname [file normalize [info script]]]/load.tcl
+if {[info exists ::env(VIEW_TOOL_SETTINGS)]} {
+    source $::env(VIEW_TOOL_SETTINGS)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
