@@ -10,10 +10,13 @@ Run 14: Hand-off views and their check
 The hand-off views of both levels were built with ``make handoff`` (commit
 075d1b3) from the finished databases of run 09, and every Liberty view
 was checked against flat timing with ``make check-views`` (commit
-cb49587). The databases were copied from run 09. Their content stamps
-named another build folder, so make ran the layout stages once more, and
-the finished databases, netlists and SPEF files came out byte for byte
-those of run 09.
+cb49587). The top's views missed the check on three hold arcs. After the
+view sessions were set to time gate inputs one at a time (commit d24d4f6),
+``make handoff`` wrote the views again and every view passed. The
+databases were copied from run 09. Their content stamps named another
+build folder, so make ran the layout stages once more, and the finished
+databases, netlists and SPEF files came out byte for byte those of run
+09.
 
 1. Views
 ========
@@ -30,7 +33,7 @@ View                                rake_carrier       rake_top
 GDS                                 77.3 MB            121.3 MB
 Abstract LEF                        86.7 kB            84.8 kB
 Netlist                             10.9 MB            9.0 MB
-Liberty, slow / typical / fast      609 / 611 / 612    475 / 488 / 479
+Liberty, slow / typical / fast      609 / 611 / 612    475 / 488 / 480
                                     kB                 kB
 SPEF, each corner                   105 MB             40.7 MB
 SDC, func / shift                   89.7 / 89.5 kB     479 / 69.5 kB
@@ -41,40 +44,46 @@ SDC, func / shift                   89.7 / 89.5 kB     479 / 69.5 kB
 
 The check compares each setup, hold and clock-to-output arc with flat
 timing of the level's final netlist and SPEF at the view's corner, and
-allows 10 ps (doc/floorplan.rst section 7.1). Its figures are given in
-the following table, with the absolute difference of each arc.
+allows 10 ps (doc/floorplan.rst section 7.1). The figures of the last run
+(commit d24d4f6) are given in the following table, with the absolute
+difference of each arc.
 
-=============  ======  =====  ==========  ==========  ===============================  =======  =======
-Level          Corner  Arcs   Worst (ns)  Mean (ns)   Worst arc                        Outside  Verdict
-=============  ======  =====  ==========  ==========  ===============================  =======  =======
-rake_carrier   slow    754    0.0030      0.0004      sym_data[26] output early fall   0        pass
-rake_carrier   typ     754    0.0018      0.0003      sym_data[26] output early rise   0        pass
-rake_carrier   fast    754    0.0013      0.0002      sts_data[31] output early rise   0        pass
-rake_top       slow    592    0.0356      0.0026      smp_data[45] hold rise           3        open
-rake_top       typ     592    0.0208      0.0020      smp_data[45] hold rise           2        open
-rake_top       fast    592    0.0148      0.0009      smp_data[45] hold fall           2        open
-=============  ======  =====  ==========  ==========  ===============================  =======  =======
+=============  ======  =====  ==========  ==========  ===============================  =======
+Level          Corner  Arcs   Worst (ns)  Mean (ns)   Worst arc                        Outside
+=============  ======  =====  ==========  ==========  ===============================  =======
+rake_carrier   slow    754    0.0030      0.0004      sym_data[26] output early fall   0
+rake_carrier   typ     754    0.0018      0.0003      sym_data[26] output early rise   0
+rake_carrier   fast    754    0.0013      0.0002      sts_data[31] output early rise   0
+rake_top       slow    592    0.0091      0.0024      sym_ready hold rise              0
+rake_top       typ     592    0.0083      0.0024      scan_out[1] output late rise     0
+rake_top       fast    592    0.0033      0.0010      scan_out[1] output late rise     0
+=============  ======  =====  ==========  ==========  ===============================  =======
 
 Every registered port had its arcs at both levels. At the top, the seven
 setup arcs of the reset inputs were not compared, since those paths end at
-the reset pins of synchronizers under a maximum-delay bound. The check
-reports of the top at the slow corner begin:
+the reset pins of synchronizers under a maximum-delay bound. The top's
+worst arcs at the slow corner are close to the tolerance, and all come
+from the clk_core clock mux (``u_core_clock_mux.u_mux``, sg13g2_mux2_2).
+Its output slew is 0.0804 ns in the layout tool and 0.0955 ns in OpenSTA,
+so the view's clk_core registers are clocked about 9 ps early, and the
+view asks that much less hold of sym_ready than flat timing does:
 
 .. code-block:: text
 
-   smp_data[45]     clk_smp    hold          rise     -0.6530    -0.6886     0.0356
-   host_out_ready   clk_host   hold          rise      0.1776     0.1472     0.0304
-   smp_data[45]     clk_smp    hold          fall     -0.6329    -0.6625     0.0296
    sym_ready        clk_core   hold          rise      2.2744     2.2835    -0.0091
+   sym_ready        clk_core   hold          fall      2.1438     2.1524    -0.0087
+   sym_data[4]      clk_core   output_late   fall      4.7932     4.8018    -0.0085
 
-3. The top's misses
-===================
+3. The top's first misses
+=========================
 
-The same path was timed by the layout tool in the session that writes the
-view and by OpenSTA, with the partitions both as views and flat. OpenSTA
-gave the same slack either way (+0.6886 ns for smp_data[45]), so the
-partitions' views are not the cause. The two tools part at one cell of
-each path, with equal input slew and load:
+The first views of the top missed the check on the hold arcs of
+smp_data[45] and host_out_ready. The same paths were timed by the layout
+tool in the session that writes the view and by OpenSTA, with the
+partitions both as views and flat. OpenSTA gave the same slack either way
+(+0.6886 ns for smp_data[45]), so the partitions' views were not the
+cause. The two tools parted at one sg13g2_a22oi_1 on each path, with
+equal input slew and load:
 
 .. code-block:: text
 
@@ -85,16 +94,19 @@ each path, with equal input slew and load:
 
 For the first of these cells both tools print the same tables and delays
 in a delay report (0.1139 and 0.1290 ns for its two B2 fall arcs before
-derating), so the difference lies in how each one takes the cell's
-state-dependent arcs on the early path. The clk_core clock mux (``u_core_clock_mux.u_mux``,
-sg13g2_mux2_2) shows a smaller effect of the same kind: its output slew is
-0.0804 ns in the layout tool and 0.0955 ns in OpenSTA, which makes the
-top's clock-to-output arcs about 8 ps shorter in the view at the slow
-corner. Every arc
-outside the tolerance is a hold arc that the view overstates, so a level
-that reads the view errs on the safe side. The three misses stand in
-signoff/pending. Writing the top's views with OpenROAD from the finished
-DEF would take OpenSTA's timing into them, and was not tried.
+derating). The layout tool times gate inputs that carry one signal as
+switching together unless told otherwise, and OpenSTA times them one at a
+time. The view sessions now take them one at a time (tools/views.tcl).
+The partition's views came out byte for byte the same, and the top's
+arcs moved as in the following table.
+
+=============  ======  =========================  =========================
+Level          Corner  Before (commit cb49587)    After (commit d24d4f6)
+=============  ======  =========================  =========================
+rake_top       slow    0.0356 ns, 3 outside       0.0091 ns, 0 outside
+rake_top       typ     0.0208 ns, 2 outside       0.0083 ns, 0 outside
+rake_top       fast    0.0148 ns, 2 outside       0.0033 ns, 0 outside
+=============  ======  =========================  =========================
 
 4. Bad inputs
 =============

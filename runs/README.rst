@@ -29,8 +29,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 08   rake_top       sign-off      f466d7e     +1.26       0.00        -1.51  none      0      421,685 (own)
 09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
-14   rake_carrier   views         cb49587     0.00        0.00        +0.05  none      0      1,068,856
-14   rake_top       views         cb49587     +0.94       0.00        +0.12  none      0      426,994 (own)
+14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
+14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -49,6 +49,8 @@ whole sign-off for the first time. Its top hold figure is that of the
 shift mode, which no stage repaired yet. Run 09 signed both levels off
 again after the fixes that run 08 called for. Run 14 wrote the hand-off
 views of the layouts of run 09 and checked every timing view against flat
-timing; the top's views miss the check on three hold arcs. The file signoff.csv in
+timing. The top's first views missed it on three hold arcs, and passed
+once the view sessions timed gate inputs that carry one signal one at a
+time. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
