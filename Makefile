@@ -403,7 +403,7 @@ $(BUILD)/$(1)/7_finish_slow.spef $(BUILD)/$(1)/7_finish_fast.spef: $(BUILD)/$(1)
 $(BUILD)/$(1)/7_finish_typ.spef: $(BUILD)/$(1)/7_finish.odb
 	cp $(BUILD)/$(1)/7_finish.spef $$@
 
-$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
 
 # The views follow the layout tool's own settings for them too.
 $(BUILD)/$(1)/views/$(1).lef: $(VIEW_TOOL_SETTINGS)
