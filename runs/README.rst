@@ -31,6 +31,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
 10   rake_carrier   sign-off STA  828ae6d     0.00        0.00        +0.05  none      0      1,068,965
 13   rake_carrier   synthesis     78c8084     -0.06       -0.06       none   none      none   860,229 (units)
+14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
+14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -52,6 +54,10 @@ SRAM group its own intent and built the partition's SRAM clocks inside
 the band at both corners, with the sign-off timing groups and the
 project's clock, flat timing and hold-buffer checks on the new layout.
 Run 13 synthesized the partition with its units kept apart and gives the
-area of each unit. The file signoff.csv in
+area of each unit. Run 14 wrote the hand-off
+views of the layouts of run 09 and checked every timing view against flat
+timing. The top's first views missed it on three hold arcs, and passed
+once the view sessions timed gate inputs that carry one signal one at a
+time. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
