@@ -52,10 +52,12 @@ module rake_tb;
   // Ports and design
   // ==========================================================================
 
-  logic        clk_core;
-  logic        clk_smp;
-  logic        clk_host;
-  logic        clk_scan;
+  // The clocks start low, so that no falling edge at time 0 draws from the
+  // random stream, whatever state the simulator starts the bench in.
+  logic        clk_core = 1'b0;
+  logic        clk_smp  = 1'b0;
+  logic        clk_host = 1'b0;
+  logic        clk_scan = 1'b0;
   logic        rst_core_n;
   logic        rst_smp_n;
   logic        rst_host_n;
@@ -165,14 +167,12 @@ module rake_tb;
   real smp_phase_ns;
 
   initial begin
-    clk_core = 1'b0;
     wait (clocks_on);
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
     int periods;
-    clk_smp = 1'b0;
     periods = 0;
     wait (clocks_on);
     #(smp_phase_ns);
@@ -190,12 +190,9 @@ module rake_tb;
   bit  scan_clocking;
 
   initial begin
-    clk_host = 1'b0;
     wait (clocks_on);
     forever #(scan_clocking ? 20.0 : 5.0) clk_host = ~clk_host;
   end
-
-  initial clk_scan = 1'b0;
 
   always @(clk_host) if (scan_clocking) clk_scan = clk_host;
 
