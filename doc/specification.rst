@@ -164,16 +164,24 @@ i.
 
 The nominal write of the window's last chip is taken from the finger's
 delay, not from the observed arrival: it lies at g = 16 ((phi + 4) mod 8).
-Its offset O from the pass boundary that starts the window is kept by the
-finger. On an enable or timing change O is that value where it is at most
-64, else that value less 128. A loop move changes O by 16 for each eighth
-of a chip. Where O would exceed 80, the boundary moves one pass later (O
-falls by 128) and the lanes idle one pass. Where O would fall below -80,
-it moves one pass earlier (O rises by 128) and pass 0 of the next window
-is skipped: its four slots get nothing from that finger, and F_COUNTS
-counts it. The hysteresis keeps a loop that hunts around the half-grid
-point from losing a pass at every step (review case "tracking loop that
-hunts"). Every read then comes at least 40 cycles after its word was
+Its offset O from the grid point g = 0 that starts the window is kept by
+the finger. On an enable or timing change O is that value where it is at
+most 64, else that value less 128. A loop move changes O by 16 for each
+eighth of a chip. Where O would exceed 80, the boundary moves one pass
+later (O falls by 128) and the lanes idle one pass. Where O would fall
+below -80, it moves one pass earlier (O rises by 128) and pass 0 of the
+next window is skipped: its four slots get nothing from that finger, and
+F_COUNTS counts it. The hysteresis keeps a loop that hunts around the
+half-grid point from losing a pass at every step (review case "tracking
+loop that hunts").
+
+O is counted from g = 0 in every slot, so a finger in slot s crosses both
+thresholds at the same loop moves as a finger of slot 0 on the same path.
+Against its own pass boundary at g = s the write lies at O - s, so that its
+band runs from -80 - s to 80 - s. Its reads come s cycles later than in
+slot 0. That widens the margin after the write and narrows the margin
+before the word is written again, which is well over 100 cycles, by at
+most 3. Every read then comes at least 40 cycles after its word was
 written and before it is written again.
 
 3.3 Lanes

@@ -235,7 +235,8 @@ package rake_model_pkg;
       held_q      = 0;
       windows.delete();
 
-      // grid offset of the last chip's nominal write
+      // Offset of the last chip's nominal write from g = 0. It is the same
+      // in every chip-queue slot, although slot s starts its passes at g = s.
       arrival = 16 * ((start_delay + 4) & 7);
       offset  = (arrival <= 64) ? arrival : arrival - 128;
     endfunction
@@ -922,7 +923,7 @@ package rake_model_pkg;
       record.lock    = e.yo > e.ye && e.yo > e.yl;
       e.skip_next    = 1'b0;
 
-      // pass grid offset with hysteresis
+      // pass grid offset with hysteresis, thresholds counted from g = 0
       if (move != 0) begin
         e.delay  += move;
         e.offset += 16 * move;

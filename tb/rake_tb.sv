@@ -1714,17 +1714,21 @@ module rake_tb;
     add_path(3, 8 * 29 + 1, 0, 90, 20);
     add_path(3, 8 * 29 + 1, 1, -30, 80);
 
-    // fingers 0 to 2 share slot 0 of their SRAMs, so their grid offsets match
+    // Fingers 0 to 2 start their passes at g = 0 (slot 0). Carrier 2 also
+    // runs finger 3, which starts at g = 1 (slot 1), on finger 1's path and
+    // antenna, so that the walk earlier across -80 is made in both slots.
     count = 3;
     write_all_tables();
     for (int c = 0; c < 4; c++) begin
       for (int f = 0; f < count; f++) prepare_finger(c, f, 8 * (26 + c) + finger_phase[c], loop);
     end
+    prepare_finger(2, 3, 8 * 28 + finger_phase[2], loop);
     host.wait_idle();
     start_stream();
     for (int c = 0; c < 4; c++) begin
       for (int f = 0; f < count; f++) enable_finger(c, f, control_value(1'b1, 0, 1'b0, f & 1, 1'b1));
     end
+    enable_finger(2, 3, control_value(1'b1, 0, 1'b0, 1, 1'b1));
     settle_fingers();
     arm_long_codes(count);
 
@@ -1733,14 +1737,17 @@ module rake_tb;
       check_finger_state(c, 0);
       check_finger_state(c, 1);
     end
+    check_finger_state(2, 3);
     wait_windows(3, 3);
     for (int c = 0; c < 4; c++) check_windows(c, 0, 3);
     check_skips(0, 0, 3, 0);
     check_skips(1, 0, 3, 0);
     check_skips(2, 0, 3, 1);
     check_skips(2, 1, 3, 1);
+    check_skips(2, 3, 3, 1);
     check_skips(3, 0, 3, -1);
     for (int c = 0; c < 4; c++) check_finger_state(c, 1);
+    check_finger_state(2, 3);
   endtask
 
   // ==========================================================================
