@@ -186,6 +186,20 @@ Address   Name           Acc   Contents
                                (1 to 3) at chip 4r + m (m 0 to 3)
 ========  =============  ====  ==============================================
 
+C_STATUS bit 0 (idle) covers the partition only. It reads 1 once every
+finger is stopped, no pass runs, no window is open or being read out, and
+every word of the last window has left the partition's symbol port. Up to
+five of those words can then still be in the top level: three in the
+carrier's long-code stage (its input, hold and output registers) and two
+in the symbol arbiter (the sym_data register and its skid register). Every
+word carries the length code and descramble flag of its slot (partition
+symbol word bits 35:32), so a table write accepted at idle does not change
+them. They are transferred at the symbol output within 14 clk_core cycles
+with sym_ready high after idle is read: the two arbiter words first, then
+each of the three long-code words behind at most three words of the other
+carriers. The bound holds once the window's long-code bits are ready,
+which they are from the window's first symbol on.
+
 A slot table entry holds the descramble flag in bit 3 and the length code
 in bits 2:0. Code 0 switches the slot off, codes 1 to 6 give a length L of
 2 to the power (code + 1), that is 4 to 128 chips, and code 7 is treated as
@@ -202,6 +216,9 @@ Requests                                        Outcome
 ==============================================  ==============================
 Slot or mask table write while the carrier      Refused, table unchanged,
 is not idle (C_STATUS bit 0 low)                C_STATUS bit 1 set
+Slot or mask table write at idle while words    Accepted. The words are sent
+of the last window are still in the top         unchanged, with the length
+                                                and flag they left with
 Table write, then a read of the same row        The read returns the new value
 Status read meeting a finger's own update       The read returns either the
                                                 old or the new value

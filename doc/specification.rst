@@ -269,6 +269,9 @@ unknown and the host must write every row before it enables a finger. They may b
 finger stopped, no pass running and no window open or being read out
 (review case "slot table rewritten while the last window is still
 processed"). A write at any other time is refused and sets C_STATUS bit 1.
+Idle covers the partition only. Words of the last window that have left it
+keep the length and flag they were read out with, and the interface
+specification bounds how long they stay in the top level.
 The slot table has one read port, shared by the lanes of every finger
 (one read a pass each), the readout and register reads. The mask table has
 one read port for each chip-queue SRAM, read in the frame slot of the chip

@@ -383,6 +383,10 @@ module rake_tb;
   // received symbols, by carrier and full window
   bit [511:0]  got               [longint];
   int          got_count         [longint];
+  realtime     pin_time          [$];
+  longint      pin_key           [$];
+  realtime     ready_time        [$];
+  bit          status_hold;
   longint      first_cycle       [longint];
   longint      window_products   [longint];
   int          window_ref        [4];
@@ -476,6 +480,8 @@ module rake_tb;
     end
     got[key][slot] = 1'b1;
     got_count[key]++;
+    pin_time.push_back($realtime);
+    pin_key.push_back(key);
 
     target = model_for(carrier, window);
     if (!expected_word(target, carrier, window, slot, expect_i, expect_q)) begin
@@ -509,7 +515,8 @@ module rake_tb;
 
     phase     = int'(core_cycle % WINDOW_CYCLES);
     sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
-                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip);
+                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold;
+    if (sym_ready) ready_time.push_back($realtime);
     sym_offer     = sym_valid === 1'b1 && sym_ready;
     sym_word      = sym_data;
     sym_held      = sym_valid === 1'b1 && !sym_ready;
@@ -589,6 +596,96 @@ module rake_tb;
       else
         pass($sformatf("carrier %0d sent no symbol for %0d cycles %s", c, cycles, why));
     end
+  endtask
+
+  // ==========================================================================
+  // Idle and the words in the top
+  // ==========================================================================
+
+  // A carrier that reads idle has handed every word of its last window to
+  // the top, which holds up to five of them: three in the carrier's
+  // long-code stage and two in the symbol arbiter. C_STATUS is read with
+  // sym_ready held low from 32 cycles before the request until the response,
+  // so nothing leaves the pins meanwhile, and the top is full whenever the
+  // partition still holds a word. The first two words at the pins after the
+  // release are then the arbiter's, and the carrier may send at most three
+  // more words of the window. They must all arrive within 14 cycles with
+  // sym_ready high: the two arbiter words, then each of the three behind at
+  // most three words of the other carriers.
+  localparam int LONG_CODE_WORDS  = 3;
+  localparam int TOP_READY_CYCLES = 2 + 3 * 4;
+
+  realtime status_release;
+
+  task automatic read_status_held(int carrier, output logic [31:0] value);
+    status_hold = 1'b1;
+    repeat (32) @(negedge clk_core);
+    read_register(carrier, C_STATUS, value);
+    @(negedge clk_core);
+    status_release = $realtime;
+    status_hold    = 1'b0;
+  endtask
+
+  task automatic check_idle_window(int carrier, int window);
+    longint  key;
+    int      need;
+    int      at_pins;
+    int      arbiter_words;
+    int      later_words;
+    int      seen;
+    int      cycles;
+    int      waited;
+    realtime last_at;
+
+    key     = key_of(carrier, window);
+    need    = expected_count(carrier, window);
+    waited  = 0;
+    while (!(got_count.exists(key) && got_count[key] >= need) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (4 * TOP_READY_CYCLES) @(negedge clk_core);
+
+    at_pins       = 0;
+    arbiter_words = 0;
+    later_words   = 0;
+    seen          = 0;
+    last_at       = status_release;
+    foreach (pin_time[i]) begin
+      if (pin_time[i] <= status_release) begin
+        if (pin_key[i] == key) at_pins++;
+        continue;
+      end
+      seen++;
+      if (pin_key[i] != key) continue;
+      if (seen <= 2) arbiter_words++;
+      else later_words++;
+      last_at = pin_time[i];
+    end
+    note($sformatf("carrier %0d idle: %0d words of window %0d at the pins, %0d in the arbiter, %0d after them",
+                   carrier, at_pins, window, arbiter_words, later_words));
+
+    if (later_words > LONG_CODE_WORDS)
+      fail($sformatf("carrier %0d reads idle with at least %0d words of window %0d still in the partition",
+                     carrier, later_words - LONG_CODE_WORDS, window));
+    else
+      pass($sformatf("carrier %0d: every word of window %0d had left the partition when idle was read", carrier, window));
+
+    if (at_pins + arbiter_words + later_words != need) begin
+      fail($sformatf("carrier %0d: %0d of %0d words of window %0d reached the pins", carrier,
+                     at_pins + arbiter_words + later_words, need, window));
+      return;
+    end
+
+    // sym_ready driven at a falling edge serves the rising edge after it
+    cycles = 0;
+    foreach (ready_time[i]) if (ready_time[i] >= status_release && ready_time[i] < last_at) cycles++;
+    if (cycles > TOP_READY_CYCLES)
+      fail($sformatf("carrier %0d: the words of window %0d in the top at idle took %0d cycles with sym_ready high, more than %0d",
+                     carrier, window, cycles, TOP_READY_CYCLES));
+    else
+      pass($sformatf("carrier %0d: the words of window %0d in the top at idle reached the pins within %0d cycles with sym_ready high",
+                     carrier, window, cycles));
   endtask
 
   // ==========================================================================
@@ -1530,7 +1627,6 @@ module rake_tb;
     int          last_window;
     int          first;
     logic [31:0] value;
-    int          need;
     int          waited;
     int          rows [4];
 
@@ -1573,18 +1669,16 @@ module rake_tb;
       void'(host.write(c, C_CLEAR, 32'h2));
     end
 
-    // idle only once the last window is out
+    // idle only once the last window has left the partition
     for (int c = 0; c < 2; c++) begin
       waited = 0;
       do begin
-        read_register(c, C_STATUS, value);
+        read_status_held(c, value);
+        if (!value[0]) repeat (16) @(negedge clk_core);
         waited++;
-      end while (!value[0] && waited < 2000);
-      need = expected_count(c, allow_high[c]);
+      end while (!value[0] && waited < 500);
       if (!value[0]) fail($sformatf("carrier %0d never became idle", c));
-      else if (!got_count.exists(key_of(c, allow_high[c])) || got_count[key_of(c, allow_high[c])] < need)
-        fail($sformatf("carrier %0d shows idle before window %0d was drained", c, allow_high[c]));
-      else pass($sformatf("carrier %0d idle after window %0d was drained", c, allow_high[c]));
+      else check_idle_window(c, allow_high[c]);
     end
     for (int c = 0; c < 2; c++) check_windows(c, 0, allow_high[c]);
 
@@ -2114,6 +2208,7 @@ module rake_tb;
     scan_stream_on    = 1'b0;
     scan_cycle        = 0;
     hold_from_chip    = 0;
+    status_hold       = 1'b0;
     hold_to_chip      = 0;
     watchdog_windows  = 0;
     test_mode         = 1'b0;
