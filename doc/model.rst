@@ -64,9 +64,10 @@ Quantizer     floor((sum + 64) / 128) plus noise, limited to -512 to 511. With
 A finger is given by its F_CTRL, F_TIMING and F_LOOP values and its first
 window. From that window on it is run chip by chip: sample pick, despreading,
 chip rounding, pilot correlators, estimate filters and latch, and the loop
-with its pass offset O. The lanes, weighting, deskew sums, descrambler and
-rounding then follow for every slot that is on. A window is computed when it
-is first asked for. The results are listed in the following table.
+with its pass offset O, which is counted from g = 0 whatever the finger's
+chip-queue slot. The lanes, weighting, deskew sums, descrambler and rounding
+then follow for every slot that is on. A window is computed when it is first
+asked for. The results are listed in the following table.
 
 ======================  ========================================================
 Function                Result

@@ -151,7 +151,9 @@ Run                             Checks
                                 core cycle over windows 0 and 1). No pass skipped.
 ``+test=tables``                Slot and mask writes refused and flagged while fingers run
                                 and while the last window is processed, tables unchanged,
-                                C_CLEAR. Idle only after the last window is read out. New
+                                C_CLEAR. Idle only once every word of the last window has
+                                left the partition, and those still in the top at the pins
+                                within 14 cycles with sym_ready high (section 2.3). New
                                 tables written while idle, no symbol with every finger
                                 off, and the new tables used from the first window after
                                 re-enable (carriers 0 and 1).
@@ -164,9 +166,12 @@ Run                             Checks
                                 (carrier 0), walking later across +80 (carrier 1), walking
                                 earlier across -80 and then hunting around it (carrier 2),
                                 and a path between two sample phases with noise (carrier 3).
-                                Skipped passes, and the position, estimate with its window,
-                                energy and lock of fingers 0 and 1 after window 3 and of
-                                finger 1 after window 4, against the model.
+                                Carrier 2 makes the walk earlier with fingers 0 and 1 in
+                                chip-queue slot 0 and with finger 3 in slot 1. Skipped
+                                passes, and the position, estimate with its window, energy
+                                and lock of fingers 0 and 1 (and 3 of carrier 2) after
+                                window 3 and of finger 1 (and 3) after window 4, against
+                                the model.
 ``+test=longcode``              One finger moved 10 chips earlier, so that windows 1 and 2
                                 never open (carrier 0), one finger paused over windows 1 and
                                 2 (carrier 1), every slot descrambled. A finger moved 30
@@ -255,6 +260,32 @@ counted or not, because the specification does not give the cycle of the
 close against a dump made at the same pass boundary. The late finger adds
 zero to every entry, so the symbols of the carrier are still exact.
 
+2.3 Idle and the words in the top
+---------------------------------
+
+C_STATUS idle covers the partition only, and up to five words of the last
+window can still be in the top when it is read (interface section 4.2).
+The tables run therefore reads C_STATUS with sym_ready held low from 32
+clk_core cycles before the request until the response, and releases it for
+16 cycles between reads. No word leaves the pins during a read, and the
+top is full whenever the partition still holds a word: the symbol arbiter
+holds two words and the carrier's long-code stage three. The first two
+words at the pins after the release are then the arbiter's, and the
+carrier may send at most three more words of the window. Any more are
+counted as words still in the partition at idle. Every word of the window
+must then have arrived within 14 cycles with sym_ready high, counted from
+the release.
+
+The bench sees only the ports, so the check rests on the structure of the
+top that the interface specification states. Short releases let the
+partition reach idle while its last words are still in the top, which
+happened in 17 of 22 idle reads over bench seeds 1 to 10 and 13 (at most
+one word in the arbiter and two after it). Two faulty scratch copies of
+the RTL, run once and not kept, failed the check with bench seeds 1, 3
+and 7. An idle that ignored the combiner's symbol FIFO and output register
+left 3, 3 and 5 words in the partition, and a long-code stage that held a
+lone word until the next chip took 76 to 79 cycles with sym_ready high.
+
 3. Throughput figure
 ====================
 
@@ -303,7 +334,8 @@ C1     longcode                              Windows never opened and a pause, e
 C2     longcode                              Finger 30 chips earlier, first window
                                              w + 3, window w exact
 C3     tables                                Write refused while the last window is
-                                             processed, idle only after its readout
+                                             processed, idle only once it has left the
+                                             partition
 C4     spread                                Finger 130 chips late, other symbols exact
 C5     resets (core), every run              Edge rule on host_in_ready, packet framing
                                              after rst_core_n
@@ -339,11 +371,12 @@ The bench does not cover the following, for the reason given.
   a phase-0 sample.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
-* Loop moves of fingers in slot 1 to 3 of their chip-queue SRAM that cross
-  -80 cycles, where the specification leaves open whether the offset counts
-  from g = 0 or from the finger's own grid start g = s. A walk later across
-  +80 gives the same outcome either way, and the fingers run makes it in
-  every slot. The walk earlier is made by slot-0 fingers only (loop run).
+* An idle that ignores the combiner's symbol FIFO alone. The FIFO holds a
+  word with the output register empty for one cycle only, after a push, so
+  a status read rarely meets that state. A scratch copy of the RTL with
+  that fault passed the tables run with bench seeds 1, 3 and 7. An idle
+  that ignores both the FIFO and the output register fails it (section
+  2.3).
 * A full sample FIFO. The sample bus is never held off and clk_core empties
   the FIFO four times faster than clk_smp fills it, so no stimulus within
   the specification fills it, and its outcome is not specified.
@@ -353,27 +386,19 @@ The bench does not cover the following, for the reason given.
 * Other values of FINGERS than the one built. The bench finds the count from
   F_CTRL writes and adapts every run to it.
 
-The tables run fails in sign-off's gate-level runs from random start seed
-3, at both levels and on both netlists: carrier 0 reads idle before the
-bench has received every symbol of window 0. The fault is the bench's.
-C_STATUS idle covers the partition only (specification section 5), while
-the check expects every symbol of the last window at the pins, and up to
-five words that the partition has handed on can still wait in the top's
-long-code stage (three) and the symbol arbiter (two). A probe of the RTL
-from that start showed the carrier idle at core cycle 44034 with three
-words of slots 507 to 509 in the top, the read answered at cycle 44048
-with 264 of 265 symbols received, and the last symbol 4 ns after the
-failure. The RTL fails the same way from a zero start with bench seeds 3,
-7, 9, 10 and 13. Random start only changes the stimulus, because the
-bench's clocks have no initial value, so a falling edge at time 0 draws
-from the random stream before the tables are made.
-
-The fix lets those words arrive before the count is judged, and fails if
-more than five are missing. It passed with simulator seeds 3 to 27 from
-random start and bench seeds 2 to 13 from zeros in a scratch copy, but it
-weakens the check at the pins: a fault whose idle ignored the combiner's
-own four-word queue would still pass. It is not applied yet, and the run
-is listed as open at both levels.
+The tables run used to fail sign-off's gate-level runs from random start
+seed 3, at both levels and on both netlists (run 09). It read C_STATUS idle
+and then expected every symbol of the last window at the pins, while idle
+covers the partition only and up to five words can still be in the top.
+The run now checks idle as section 2.3 describes. The bench's clocks are
+also declared low, so a random start no longer draws another stimulus
+than a zero start. With the testbench of commit 21a0798 sign-off's
+gate-level check of rake_top passed every run on both of the top's
+netlists, from random starts 1 to 3 and from all ones. The tables run
+passed on the partition's synthesized and final netlists under the RTL top
+in repeats of sign-off's commands, from the same starts and with bench
+seed 3 from random start 3. The partition's own gate-level check was not
+run again.
 
 6. Simulated length
 ===================
@@ -401,11 +426,14 @@ Run                             Length      Windows of symbols
 ==============================  ==========  ====================
 
 The twelve runs simulate 6.5 ms of clk_core, about 62 windows. They took
-132 s of processor time at rake_carrier and 134 s at rake_top in the bench
-runs with the testbench of commit 68ecb75, against the 40 s that the bench
-rules ask for. The cost of a window in the simulator is set by the
-partitions, in which every latch cell of the slot and mask tables and
-every gated clock of the lanes is evaluated at each clock edge.
+109 s of processor time at rake_carrier and 127 s at rake_top in the bench
+runs with the testbench of commit 21a0798 (132 s and 134 s with that of
+commit 68ecb75), against the 40 s that the bench rules ask for. The time
+depends on the load of the machine. The simulated lengths were measured
+again with commit 21a0798 and are those of the table. The cost of a window
+in the simulator is set by the partitions, in which every latch cell of
+the slot and mask tables and every gated clock of the lanes is evaluated
+at each clock edge.
 
 7. Mutants
 ==========
