@@ -273,7 +273,7 @@ scan_out[7:0]          out    Scan chain outputs
 
 Every read request is answered by one sts_valid pulse, in order, at least
 one cycle after it is accepted. cfg_ready is low during reset and during
-the initialization sweep of the deskew queue.
+the initialization sweep of the deskew queue (section 6.1).
 
 The partition symbol word is listed in the following table.
 
@@ -287,3 +287,46 @@ Bits       Field
 44:36      Slot: mask set in 44:43, Walsh slot p in 42:36
 52:45      Window index
 =========  ==========================================================
+
+6.1 Reset and first access
+--------------------------
+
+The assertion of rst_core_n resets every register of the partition at
+once, with no clock edge. cfg_ready, sts_valid and sym_valid fall with it.
+A request already taken but not yet carried out is dropped without
+changing any register, and a read not yet answered is never answered. The
+slot and mask tables keep their contents. Every input is ignored while
+rst_core_n is low.
+
+The release is counted in rising edges of clk_core, edge 1 being the first
+rising edge after rst_core_n rises. rst_core_n must meet the recovery time
+to edge 1, which it does at the top level because it comes from a clk_core
+register there. With test_mode low the ports then behave as listed in the
+following table, whatever was offered on them before.
+
+=====  ====================================================================
+Edge   Partition
+=====  ====================================================================
+1, 2   The partition's own synchronizer releases its reset. The port
+       registers are still reset, so a sample, flush or request offered at
+       these edges is ignored.
+3      First edge out of reset. The port registers take their inputs, so a
+       phase-0 sample offered here is the first that can align the chip
+       count. The initialization sweep of the deskew queue starts.
+259    The sweep is done, after 256 writes.
+260    cfg_ready rises.
+261    First edge at which a request can be taken.
+=====  ====================================================================
+
+A request taken at edge T is carried out at edge T + 2. A write has then
+taken effect, and a read drives sts_valid high for the one cycle from edge
+T + 2 to edge T + 3. cfg_ready rises again at edge T + 7, so the next
+request can be taken at edge T + 8, or later for a slot table read, which
+waits for the shared read port. While no request is offered, cfg_ready is
+high in every second cycle. A write taken at edge 261 is therefore seen by
+a read taken at edge 269. sym_valid stays low until a finger has been
+enabled after the release and its first window has been read out.
+
+With test_mode high the synchronizer is bypassed and every edge in the
+table comes two edges earlier, so cfg_ready rises at edge 258.
+
