@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. verification.rst
-.. Top-level testbench, its runs and what they cover
+.. Testbenches, their runs and what they cover
 .. ===========================================================================
 
 =====================================
@@ -13,9 +13,11 @@ and checks every symbol word against the reference model
 (``model/rake_model_pkg.sv``), one ``rake_carrier_model`` per carrier. It was
 written from the specification and the interface specification, not from
 the RTL. The partition is tested where it stands, as the four instances
-under the top. The bench overrides no parameter, reaches nothing inside the
-design, uses no DPI and writes no file. Each run ends with ``BENCH PASS``
-when every check passed, and a failed check calls ``$error``.
+under the top, and its reset release at its own ports by a second
+testbench, ``rake_carrier_tb`` (section 1.4). Neither bench overrides a
+parameter, reaches inside the design, uses DPI or writes a file. Each run
+ends with ``BENCH PASS`` when every check passed, and a failed check calls
+``$error``.
 
 1. Testbench
 ============
@@ -100,6 +102,91 @@ unless rst_core_n intervenes
 Every read answered within 4,000 clk_host cycles  Interface 3.1
 Watchdog of 8 windows (131,072 clk_core cycles)
 ================================================  ==========================
+
+1.4 Partition testbench
+-----------------------
+
+The testbench ``rake_carrier_tb`` (``tb/rake_carrier_tb.sv``) drives one
+``rake_carrier`` at its own ports. Through the top, the sample FIFO and the
+clk_host crossing hide the cycle at which the partition leaves reset, so
+the edges of interface section 6.1 are checked here. clk_core runs at
+``+period_ns``, inputs change and outputs are sampled at the falling edge,
+and test_mode and scan_en are held low. The bench keeps a copy of F_CTRL,
+F_TIMING and F_LOOP of every finger as written since the last reset, and
+counts rising edges from each release as section 6.1 does. Every run makes
+the three resets listed in the following table.
+
+=================  ==========================================================
+Reset              Stimulus
+=================  ==========================================================
+Power-on           Released at ``+phase`` percent of the period after a
+                   rising edge. A write of finger 0's F_LOOP is offered from
+                   before the release, and a phase-0 sample at edges 1 and
+                   2 (and through the reset where the release falls in the
+                   second half of the period). Finger 0 is then enabled.
+Alone, no traffic  Asserted and released at random phases. A read of finger
+                   0's F_LOOP is offered through the reset, and a phase-0
+                   sample at edge 3 alone. Finger 0 is then enabled.
+In mid-traffic     A sample every 16 cycles with its phases in order, every
+                   slot row at length 128, every finger on, random writes
+                   and reads of the finger registers and of fingers that are
+                   not built, and sym_ready low in 30% of the cycles. The
+                   reset is asserted before a rising edge while a symbol is
+                   held and, where the traffic allows, a read is open, once
+                   symbols flow (about 37,000 cycles). It is released at a
+                   random phase with the stream and the traffic going on.
+=================  ==========================================================
+
+The checks are listed in the following table.
+
+===========================================================  ============
+Rule                                                         Source
+===========================================================  ============
+cfg_ready, sts_valid and sym_valid low 50 ps after the       Interface
+assertion of rst_core_n, and low at every edge until edge    6.1
+260 after the release
+cfg_ready high at edge 260                                   Interface 6.1
+The request offered through each reset taken at edge 261     Interface 6.1
+A write taken at edge 261 read back, a read taken at edge    Interface 6.1
+261 returns the reset value, and F_CTRL of every finger
+reads zero after the reset in mid-traffic
+A phase-0 sample at edges 1 and 2 leaves finger 0 without    Interface 6.1
+a first window (F_STATE bits 0 and 3 clear), and one at
+edge 3 gives it one (bit 3 set)
+Every read answered once, within 16 cycles, with the value   Interface
+last written, zero for a finger that is not built, and no    4.2, 6, 6.1
+answer to a read open at the assertion
+sym_data held until the transfer, and no symbol before a     Interface
+finger is enabled or in the 2,000 cycles after the reset     1, 6.1
+in mid-traffic
+Table rows written while idle are not refused                Specification
+(C_STATUS bit 1)                                             5
+Watchdog of 120,000 clk_core cycles
+===========================================================  ============
+
+The sign-off configuration runs the bench with ``+phase=5 +seed=1``,
+``+phase=50 +seed=2`` and ``+phase=95 +seed=3`` (lengths in section 6).
+The sign-off bench check runs ``rake_tb`` alone, and these runs pass in
+the coverage and mutant checks.
+
+Each check was seen to fail on a scratch copy of the RTL with one fault
+applied, as listed in the following table. None of these copies is kept.
+
+==============================================  ==========================================
+Fault                                           Check that failed
+==============================================  ==========================================
+First stage of the partition's reset            cfg_ready high at edge 259, first request
+synchronizer stuck at 1 (mutant 16)             taken at edge 260, F_STATE first window
+                                                known from the sample in reset
+Synchronizer bypassed as in test mode           cfg_ready high at edge 258, first request
+(mutant 17)                                     taken at edge 259, same F_STATE failure
+Symbol output register reset synchronously      sym_valid still high after the assertion
+F_LOOP without reset                            First-cycle read after the reset
+sts_valid raised once more in the settle        sts_valid with no read open
+state
+sts_valid never raised for a read               Read not answered within 16 cycles
+Combiner symbol FIFO count without reset        sym_valid high before edge 260
+==============================================  ==========================================
 
 2. Runs
 =======
@@ -330,13 +417,14 @@ The bench does not cover the following, for the reason given.
 * Wrapping of the 15-bit chip count and of the status counters. The runs
   last fewer than 8 windows. The 8-bit window index and the short-PN index
   do wrap in the fingers run.
-* The release of the partition's own reset synchronizer (interface section
-  6). Leaving it out, or releasing one cycle early, moves the end of reset
-  by one or two clk_core cycles. Neither specification states an outcome
-  at that precision: host_in_ready is only bounded below (256 cycles after
-  rst_core_n), the top's synchronizer and the sample crossing add a number
-  of cycles that is not given, and every run releases rst_core_n far from
-  a phase-0 sample.
+* The release of the partition's own reset synchronizer in ``rake_tb``.
+  Through the top, host_in_ready is only bounded below (256 cycles after
+  rst_core_n), and the top's synchronizer and the sample crossing add a
+  number of cycles that is not given. The partition testbench checks the
+  release to the edge (section 1.4).
+* Symbol values and test_mode high in the partition testbench. It checks
+  the symbol port's protocol around its resets only, and the bypassed
+  synchronizer of test mode (two edges earlier) is not simulated.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
 * Loop moves of fingers in slot 1 to 3 of their chip-queue SRAM that cross
@@ -407,16 +495,25 @@ rules ask for. The cost of a window in the simulator is set by the
 partitions, in which every latch cell of the slot and mask tables and
 every gated clock of the lanes is evaluated at each clock edge.
 
+The three runs of the partition testbench simulate about 257 us each and
+took 0.4 to 0.8 s of processor time each in the coverage runs of run 10.
+
 7. Mutants
 ==========
 
-In the mutant run with the testbench of commit 68ecb75 (and in run 09) the
-runs caught 25 of the 30 mutants drawn over all modules of the partition,
-against the 26 that sign-off asks for, and 19 of the 20 drawn in its
-control logic, against 14. One more mutant was proved equivalent and one
-was set aside by the sign-off rule, without proof. The partition's mutant
-bar is therefore not met. Each survivor is listed in the following table
-with the reason why no run catches it.
+In run 10, with the benches of commit 85590f8, the runs of both
+testbenches caught 27 of the 30 mutants drawn over all modules of the
+partition, against the 26 that sign-off asks for, and 19 of the 20 drawn
+in its control logic, against 14. Mutant 13 (cfg_data_q never reset) was
+proved equivalent and mutant 15 was set aside by the sign-off rule,
+without proof. The partition testbench catches mutants 16 and 17, which
+``rake_tb`` alone missed in run 09 (25 of 30): with the first stage of the
+reset synchronizer stuck at 1, cfg_ready rises at edge 259 and the first
+request is taken at edge 260, and with the synchronizer bypassed both come
+one edge earlier still. Sign-off counts an extra testbench only outside a
+release, and at a release ``rake_tb`` alone binds, where the score is still
+25 of 30 (83.3%). Each survivor is listed in the following table with the
+reason why no run catches it.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -425,16 +522,6 @@ Number  Mutant                                     Reason
                                                    reader takes it in the first cycle after reset,
                                                    when no read has been granted. The mutant is
                                                    equivalent, but its proof does not finish.
-16      Reset synchronizer of the partition,       The partition leaves reset one cycle early.
-        first stage stuck at 1                     Its inputs stay idle for several cycles after
-                                                   the top's own release, because the first sample
-                                                   has to cross the sample FIFO, so the only
-                                                   outcome is that cfg_ready, and with it
-                                                   host_in_ready, may rise one cycle earlier.
-                                                   Neither specification gives that rise to the
-                                                   cycle (section 5).
-17      Reset synchronizer of the partition        As mutant 16, with the partition leaving reset
-        bypassed, as in test mode                  two cycles early.
 21      Bit 7 of finger 3's current window set     This path of the report is used only in the
         where it is older than the last window     first eight cycles of an idle pass of a finger
         received                                   that still works windows of its old timing, and
@@ -457,10 +544,8 @@ Number  Mutant                                     Reason
 
 The overrun run catches the forced close of window w + 1 (specification
 section 4.2) since finger 3 alone is placed on the earliest path of
-carrier 0 (section 2.2). Mutants 16 and 17 would need a test of the
-partition's reset release to the cycle, which only a bench of the
-partition's own ports could make. Mutants 11, 21 and 24 change no output
-in any state that the design can reach.
+carrier 0 (section 2.2). Mutants 11, 21 and 24 change no output in any
+state that the design can reach.
 
 At the top level the mutant run with the testbench of commit 68ecb75
 caught 28 of 30 mutants over all modules and 17 of 20 in control logic,
@@ -500,23 +585,28 @@ Number  Mutant                                     Reason
 8. Code coverage
 ================
 
-The coverage of the RTL by the twelve runs, as the sign-off coverage check
-measures it, is listed in the following table. The figures come from the
-coverage runs with the testbench of commit 68ecb75, and run 09 gave the
-same. Nothing is excluded.
+The coverage of the RTL, as the sign-off coverage check measures it, is
+listed in the following table. The figures of ``rake_tb`` alone come from
+the coverage runs with the testbench of commit 68ecb75, and runs 09 and 10
+gave the same. The partition's figures with both testbenches come from
+run 10. Nothing is excluded.
 
-=============  ============================  ============================
-Level          Lines                         Branches
-=============  ============================  ============================
-rake_carrier   98.0% (1,137 of 1,160)        96.1% (448 of 466)
-rake_top       98.2% (1,467 of 1,494)        96.8% (609 of 629)
-=============  ============================  ============================
+===========================  ============================  ============================
+Level and testbenches        Lines                         Branches
+===========================  ============================  ============================
+rake_carrier, both           98.4% (1,141 of 1,160)        97.0% (452 of 466)
+rake_carrier, rake_tb alone  98.0% (1,137 of 1,160)        96.1% (448 of 466)
+rake_top                     98.2% (1,467 of 1,494)        96.8% (609 of 629)
+===========================  ============================  ============================
 
-The branches that no run reaches are the following.
+The partition testbench adds the estimate limit of plus or minus 127 and
+loop thresholds with bit 0 or bit 3 set, which its random F_LOOP values
+reach. It does not check their outcome. The branches that no run reaches
+are the following.
 
 * Saturation of a deskew entry and of a rounded symbol part (section 5).
 * The estimate limit of plus or minus 127, and loop thresholds with bit 0
-  or bit 3 set, which no run programs.
+  or bit 3 set, in ``rake_tb``, which programs neither.
 * A register read of a slot row that has to wait for the shared read
   port, and the default arm of the partition's register state machine,
   which no state code reaches.
