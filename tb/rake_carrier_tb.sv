@@ -135,7 +135,6 @@ module rake_carrier_tb;
   request_t requests [$];
   request_t reads    [$];
   int       taken_edge;
-  longint   taken_cycle;
   int       taken_count;
   bit       offer_now;
   bit       taken_now;
@@ -222,7 +221,6 @@ module rake_carrier_tb;
     if (taken_now) begin
       request     = requests.pop_front();
       taken_edge  = edges;
-      taken_cycle = cycle;
       taken_count++;
       if (request.write) begin
         apply_write(request.addr, request.data);
@@ -234,8 +232,8 @@ module rake_carrier_tb;
       taken_now   = 1'b0;
     end
 
-    // read responses
-    if (sts_valid === 1'b1) begin
+    // read responses, judged from the first rising edge on
+    if (cycle != 0 && sts_valid === 1'b1) begin
       if (reads.size() == 0) begin
         fail($sformatf("sts_valid with no read outstanding (sts_data 0x%08x)", sts_data));
       end else begin
@@ -247,7 +245,7 @@ module rake_carrier_tb;
           pass($sformatf("%s: read of 0x%03x returns 0x%08x", request.what, request.addr, sts_data));
       end
       answer_wait = 0;
-    end else if (sts_valid !== 1'b0) begin
+    end else if (cycle != 0 && sts_valid !== 1'b0) begin
       fail("sts_valid unknown");
     end else if (reads.size() != 0) begin
       answer_wait++;
@@ -279,11 +277,12 @@ module rake_carrier_tb;
   // until cfg_ready rises at edge READY_EDGE. cfg_ready must then rise at
   // exactly that edge.
   bit  release_watch;
-  int  ready_edge_seen;
   bit  symbols_expected;
 
+  // Outputs are judged from the first rising edge on, since a four-state
+  // simulator sees a falling edge at time 0, before the reset has acted.
   always @(negedge clk_core) begin
-    if (rst_core_n !== 1'b1 || (release_watch && edges < READY_EDGE)) begin
+    if (cycle != 0 && (rst_core_n !== 1'b1 || (release_watch && edges < READY_EDGE))) begin
       if (cfg_ready !== 1'b0)
         fail($sformatf("cfg_ready is %b at edge %0d after the release, before edge %0d", cfg_ready, edges, READY_EDGE));
       if (sts_valid !== 1'b0)
@@ -296,7 +295,6 @@ module rake_carrier_tb;
       if (cfg_ready !== 1'b1) begin
         fail($sformatf("cfg_ready is %b at edge %0d after the release, expected high", cfg_ready, edges));
       end else begin
-        ready_edge_seen = edges;
         pass($sformatf("cfg_ready rises at edge %0d after the release", edges));
       end
     end
