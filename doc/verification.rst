@@ -167,7 +167,9 @@ Watchdog of 120,000 clk_core cycles
 The sign-off configuration runs the bench with ``+phase=5 +seed=1``,
 ``+phase=50 +seed=2`` and ``+phase=95 +seed=3`` (lengths in section 6).
 The sign-off bench check runs ``rake_tb`` alone, and these runs pass in
-the coverage and mutant checks.
+the coverage and mutant checks. They also pass in Verilator from zero,
+all-ones and random starts, and in the simulator's four-state run, where
+outputs are judged from the first rising edge on.
 
 Each check was seen to fail on a scratch copy of the RTL with one fault
 applied, as listed in the following table. None of these copies is kept.
@@ -501,8 +503,8 @@ took 0.4 to 0.8 s of processor time each in the coverage runs of run 10.
 7. Mutants
 ==========
 
-In run 10, with the benches of commit 85590f8, the runs of both
-testbenches caught 27 of the 30 mutants drawn over all modules of the
+In run 10, with the benches of commits 85590f8 and 2894293, the runs of
+both testbenches caught 27 of the 30 mutants drawn over all modules of the
 partition, against the 26 that sign-off asks for, and 19 of the 20 drawn
 in its control logic, against 14. Mutant 13 (cfg_data_q never reset) was
 proved equivalent and mutant 15 was set aside by the sign-off rule,

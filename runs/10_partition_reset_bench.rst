@@ -44,7 +44,12 @@ the mutant check passed:
    PASS  mutants      2 of 2 items passed, 1559 s
    SIGNOFF PARTIAL rake_carrier (not signed off): 4 passed; not applicable: lock
 
-The lock check had no locked limits to compare against in the working copy
+The partition testbench then failed four checks in the simulator's
+four-state run, all at time 0, where the clock's first assignment is a
+falling edge before the reset has acted. Commit 2894293 judges its outputs
+from the first rising edge on, and the checks were run a third time with
+it. They passed with the same figures (coverage 360 s, mutants 1434 s),
+and mutants 16 and 17 again failed the run at phase 95. The lock check had no locked limits to compare against in the working copy
 where both runs were made. The figures are compared in the following
 table.
 

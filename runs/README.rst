@@ -29,7 +29,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 08   rake_top       sign-off      f466d7e     +1.26       0.00        -1.51  none      0      421,685 (own)
 09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
-10   rake_carrier   mutants       85590f8     none        none        none   none      none   none
+10   rake_carrier   mutants       2894293     none        none        none   none      none   none
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
