@@ -33,6 +33,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 13   rake_carrier   synthesis     78c8084     -0.06       -0.06       none   none      none   860,229 (units)
 14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
 14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
+15   rake_carrier   mutants       2894293     none        none        none   none      none   none
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -58,6 +59,7 @@ area of each unit. Run 14 wrote the hand-off
 views of the layouts of run 09 and checked every timing view against flat
 timing. The top's first views missed it on three hold arcs, and passed
 once the view sessions timed gate inputs that carry one signal one at a
-time. The file signoff.csv in
+time. Run 15 added the partition's reset
+testbench and met its mutant bar outside a release. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
