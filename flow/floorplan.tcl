@@ -178,22 +178,27 @@ if {$::env(LEVEL) eq "rake_carrier"} {
 # ----------------------------------------------------------------------------
 # Top: L outline and partitions
 # ----------------------------------------------------------------------------
-# The die is an L, the bounding box less the notch at its southwest corner
-# that the front end fills. The notch's north edge is the spine's south
-# boundary.
+# The partitions stand in one row and face the spine below them with their
+# south edges. The notch that the front end fills lies under the spine's
+# west part, and a foot at the east end closes the L. The notch is made as
+# deep as it takes to cover the given share of the bounding box, so the
+# outline follows the partition's abstract.
 if {$::env(LEVEL) eq "rake_top"} {
     lassign [macro_size $::env(PARTITION_MASTER)] part_width part_height
-    set margin  $::env(TOP_EDGE_MARGIN)
-    set channel $::env(TOP_CHANNEL)
+    set margin  [snap_up $::env(TOP_EDGE_MARGIN) $site_width]
     set spine   $::env(TOP_SPINE_HEIGHT)
-    set columns [llength $::env(TOP_NORTH_ROW)]
-    set width   [snap_up [expr {2 * $margin + $columns * $part_width + ($columns - 1) * $channel}] $site_width]
-    set north_y [snap_up [expr {$margin + $part_height + $spine}] $row_height]
+    set pitch   [expr {floor(($part_width + $::env(TOP_CHANNEL)) / $site_width) * $site_width}]
+    set columns [llength $::env(TOP_PARTITIONS)]
+    set width   [snap_up [expr {2 * $margin + ($columns - 1) * $pitch + $part_width}] $site_width]
+    set notch_width [expr {$width - [snap_up $::env(TOP_FOOT_WIDTH) $site_width]}]
+
+    set share $::env(TOP_NOTCH_SHARE)
+    set above [expr {$spine + $part_height + $margin}]
+    set notch_height [expr {$share * $width * $above / ($notch_width - $share * $width)}]
+    set notch_height [expr {round($notch_height / $row_height) * $row_height}]
+    set north_y [snap_up [expr {$notch_height + $spine}] $row_height]
     set height  [snap_up [expr {$north_y + $part_height + $margin}] $row_height]
-    set notch_width  [snap_up [expr {$::env(TOP_NOTCH_WIDTH) * $part_width}] $site_width]
-    set notch_height [expr {$north_y - $spine}]
-    set notch_height [expr {floor($notch_height / $row_height) * $row_height}]
-    set inset $::env(CORE_MARGIN)
+    set inset   $::env(CORE_MARGIN)
 
     set die_polygon [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height \
                          $notch_width $notch_height]
@@ -203,24 +208,19 @@ if {$::env(LEVEL) eq "rake_top"} {
     initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_polygon -core_area $core_polygon
     make_layer_tracks
 
-    set x [snap_up $margin $site_width]
-    foreach name $::env(TOP_NORTH_ROW) {
+    set x $margin
+    foreach name $::env(TOP_PARTITIONS) {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
         [$block findInst $name] setPlacementStatus FIRM
-        set east_x $x
-        set x [expr {floor(($x + $part_width + $channel) / $site_width) * $site_width}]
-    }
-    set x $east_x
-    foreach name $::env(TOP_SOUTH_ROW) {
-        place_macro -macro_name $name -location [list $x [snap_up $margin $row_height]] -orientation R180 -exact
-        [$block findInst $name] setPlacementStatus FIRM
-        set x [expr {$x - $part_width - $channel}]
+        set x [expr {$x + $pitch}]
     }
     set halo $::env(PARTITION_HALO)
     cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 
     set box_area [expr {$width * $height}]
     set notch_area [expr {$notch_width * $notch_height}]
+    puts [format "floorplan: partition %.2f x %.2f um, spine %.2f um, foot %.2f um" \
+              $part_width $part_height [expr {$north_y - $notch_height}] [expr {$width - $notch_width}]]
     puts [format "floorplan: bounding box %.2f x %.2f um, notch %.2f x %.2f um (%.1f %%), L %.3f mm2" \
               $width $height $notch_width $notch_height [expr {100.0 * $notch_area / $box_area}] \
               [expr {($box_area - $notch_area) / 1e6}]]
@@ -288,12 +288,11 @@ if {$::env(LEVEL) eq "rake_carrier"} {
         spread_pins $patterns $::env(IO_PLACER_V) [lindex [inst_box $west] 2] [lindex [inst_box $east] 0] \
             [expr {$die_height - 0.36}] x
     }
-    lassign $::env(IO_NOTCH_NORTH) patterns begin end
-    spread_pins $patterns $::env(IO_PLACER_V) [expr {$begin * $notch_width}] [expr {$end * $notch_width}] \
-        [expr {$notch_height + $::env(IO_NOTCH_INSET) + 0.36}] x
-    lassign $::env(IO_NOTCH_EAST) patterns begin end
-    spread_pins $patterns $::env(IO_PLACER_H) [expr {$begin * $notch_height}] [expr {$end * $notch_height}] \
-        [expr {$notch_width + $::env(IO_NOTCH_INSET) + 0.36}] y
+    foreach group $::env(IO_NOTCH_NORTH) {
+        lassign $group patterns begin end
+        spread_pins $patterns $::env(IO_PLACER_V) [expr {$begin * $notch_width}] [expr {$end * $notch_width}] \
+            [expr {$notch_height + $::env(IO_NOTCH_INSET) + 0.36}] x
+    }
     lassign $::env(IO_SPINE_EAST) patterns begin end
     spread_pins $patterns $::env(IO_PLACER_H) [expr {$notch_height + $begin * $spine}] \
         [expr {$notch_height + $end * $spine}] [expr {$die_width - 0.36}] y

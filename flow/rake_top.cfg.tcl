@@ -16,20 +16,23 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Partitions u_carrier0 to u_carrier2 stand in the north row facing the
-# spine with their south edges, u_carrier3 turned in the south row.
-set ::env(TOP_NORTH_ROW)        {u_carrier0 u_carrier1 u_carrier2}
-set ::env(TOP_SOUTH_ROW)        {u_carrier3}
+# The four partitions stand in one row over the spine, each facing it with
+# its south edge. The spine is sized for the wires along it, the foot for
+# the symbol output at the east end, and the notch takes a fifth of the
+# bounding box under the spine's west part.
+set ::env(TOP_PARTITIONS)       {u_carrier0 u_carrier1 u_carrier2 u_carrier3}
 set ::env(TOP_CHANNEL)          30.0
-set ::env(TOP_EDGE_MARGIN)      20.0
-set ::env(TOP_SPINE_HEIGHT)     200.0
-set ::env(TOP_NOTCH_WIDTH)      1.3
+set ::env(TOP_EDGE_MARGIN)      10.0
+set ::env(TOP_SPINE_HEIGHT)     240.0
+set ::env(TOP_FOOT_WIDTH)       200.0
+set ::env(TOP_NOTCH_SHARE)      0.20
 set ::env(CORE_MARGIN)          5.04
 set ::env(PARTITION_HALO)       10.0
 
 # Pins by interface, each group spread over a share of its edge. North pins
-# lie in the channel between two partitions, the sample bus on the notch's
-# inner edges, the symbol output at the spine's east end.
+# lie in the channel between two partitions, the sample bus and its clock
+# on the notch's north edge below the middle of the row, the symbol output
+# at the spine's east end.
 set ::env(IO_NORTH_GROUPS) {
     {{test_mode scan_en scan_in* scan_out* clk_scan}   u_carrier0 u_carrier1}
     {{host_in_* host_out_* clk_host rst_host_n}         u_carrier1 u_carrier2}
@@ -37,8 +40,10 @@ set ::env(IO_NORTH_GROUPS) {
 # The router takes the notch as an obstruction, and a pin that touches it
 # counts as a short, so pins on the notch's edges stand this far inside.
 set ::env(IO_NOTCH_INSET)       0.30
-set ::env(IO_NOTCH_NORTH)       {{smp_data*}                    0.50 0.98}
-set ::env(IO_NOTCH_EAST)        {{clk_smp rst_smp_n}            0.80 0.95}
+set ::env(IO_NOTCH_NORTH) {
+    {{smp_data*}                                        0.44 0.50}
+    {{clk_smp rst_smp_n}                                0.50 0.51}
+}
 set ::env(IO_SPINE_EAST)        {{sym_* clk_core rst_core_n}    0.10 0.90}
 set ::env(IO_PLACER_H)          {Metal3 Metal5}
 set ::env(IO_PLACER_V)          {Metal2 Metal4}

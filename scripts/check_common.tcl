@@ -117,7 +117,7 @@ proc load_flat_design {corners mode} {
     if {[info exists ::env(PARTITION_MASTER)]} {
         require_environment {PARTITION_DIR}
         set partition $::env(PARTITION_MASTER)
-        set partition_instances [concat $::env(TOP_NORTH_ROW) $::env(TOP_SOUTH_ROW)]
+        set partition_instances $::env(TOP_PARTITIONS)
         lappend netlists $::env(PARTITION_DIR)/7_finish.v
         source $root/flow/$partition.cfg.tcl
     }

@@ -311,25 +311,23 @@ if {$level eq "rake_carrier"} {
         judge channel.$name [expr {$free >= $sram_min_channel}] [format "%.2f um in front of the pins" $free]
     }
 } else {
-    set north_row {}
-    foreach name $::env(TOP_NORTH_ROW) {
+    set row {}
+    foreach name $::env(TOP_PARTITIONS) {
         set inst [$block findInst $name]
-        judge orientation.$name [expr {[$inst getOrient] eq "R0"}] "[$inst getOrient] in the north row"
+        judge orientation.$name [expr {[$inst getOrient] eq "R0"}] "[$inst getOrient] in the row"
         set sides [pin_edge $inst]
         judge pin_edge.$name [expr {[dict keys $sides] eq "south"}] "signal pins on [dict keys $sides]"
-        lappend north_row [box_um [$inst getBBox]]
+        lappend row [box_um [$inst getBBox]]
     }
-    foreach name $::env(TOP_SOUTH_ROW) {
-        set inst [$block findInst $name]
-        judge orientation.$name [expr {[$inst getOrient] eq "R180"}] "[$inst getOrient] in the south row"
-        set sides [pin_edge $inst]
-        judge pin_edge.$name [expr {[dict keys $sides] eq "north"}] "signal pins on [dict keys $sides]"
+    set row [lsort -real -index 0 $row]
+    for {set i 1} {$i < [llength $row]} {incr i} {
+        set gap [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]
+        judge channel.row_$i [expr {$gap > 0 && $gap <= $partition_channel}] [format "%.2f um" $gap]
     }
-    set north_row [lsort -real -index 0 $north_row]
-    for {set i 1} {$i < [llength $north_row]} {incr i} {
-        set gap [expr {[lindex $north_row $i 0] - [lindex $north_row [expr {$i - 1}] 2]}]
-        judge channel.north_$i [expr {$gap > 0 && $gap <= $partition_channel}] [format "%.2f um" $gap]
-    }
+
+    # The spine lies between the notch's north edge and the partitions.
+    set row_bottom [lindex [lsort -real -index 1 $row] 0 1]
+    set spine [expr {$row_bottom - $inner_y}]
 }
 
 # ----------------------------------------------------------------------------
@@ -421,17 +419,13 @@ if {$level eq "rake_carrier"} {
         set to   [lindex [box_um [[$block findInst $east] getBBox]] 0]
         check_group north $patterns y $die_y1 $from $to
     }
-    lassign $::env(IO_NOTCH_NORTH) patterns begin end
-    check_group notch $patterns y $inner_y [expr {$die_x0 + $begin * ($inner_x - $die_x0)}] \
-        [expr {$die_x0 + $end * ($inner_x - $die_x0)}]
-    lassign $::env(IO_NOTCH_EAST) patterns begin end
-    check_group notch $patterns x $inner_x [expr {$die_y0 + $begin * ($inner_y - $die_y0)}] \
-        [expr {$die_y0 + $end * ($inner_y - $die_y0)}]
+    foreach group $::env(IO_NOTCH_NORTH) {
+        lassign $group patterns begin end
+        check_group notch $patterns y $inner_y [expr {$die_x0 + $begin * ($inner_x - $die_x0)}] \
+            [expr {$die_x0 + $end * ($inner_x - $die_x0)}]
+    }
     lassign $::env(IO_SPINE_EAST) patterns begin end
-    set spine_bottom [lindex [lsort -real -index 3 $north_row] 0 1]
-    set spine_bottom [expr {$spine_bottom - $::env(TOP_SPINE_HEIGHT)}]
-    check_group spine $patterns x $die_x1 [expr {$inner_y + $begin * $::env(TOP_SPINE_HEIGHT)}] \
-        [expr {$inner_y + $end * $::env(TOP_SPINE_HEIGHT)}]
+    check_group spine $patterns x $die_x1 [expr {$inner_y + $begin * $spine}] [expr {$inner_y + $end * $spine}]
 }
 
 # ----------------------------------------------------------------------------
