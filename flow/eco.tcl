@@ -18,6 +18,22 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
+# The test inputs are constant under case analysis in both modes, which
+# hides the slew of the scan_en tree, although sign-off judges it. Slew
+# and capacitance are therefore counted and repaired with the case
+# analysis lifted in the functional mode, as at placement.
+set test_ports {scan_en test_mode scan_in*}
+
+proc lift_test_cases {} {
+    set_mode func
+    unset_case_analysis [get_ports -quiet $::test_ports]
+}
+
+proc restore_test_cases {} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # Both modes at both corners: the shift scenes join after the first
 # extraction.
 proc extracted_figures {} {
@@ -25,8 +41,10 @@ proc extracted_figures {} {
     if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
         add_shift_mode 6_eco
     }
+    lift_test_cases
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    restore_test_cases
     return [list [expr {[sta::worst_slack_cmd max] * 1e9}] \
                  [expr {[sta::worst_slack_cmd min] * 1e9}] \
                  [expr {$slew + $capacitance}]]
@@ -54,15 +72,18 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
     }
 
     global_route -start_incremental
-    if {$electrical > 0} {
-        repair_design
-    }
     if {$setup < $::env(ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
     if {$hold < $::env(ECO_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
+
+    # Electrical repair comes last, so that it also covers the buffers
+    # that hold repair put on long wires (a port wire up a channel).
+    lift_test_cases
+    repair_design
+    restore_test_cases
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
