@@ -45,8 +45,8 @@ R8    The L cannot meet 7 mm2 with flip-flop       serious   Tables as latch arr
       tables                                                 and set at RTL freeze                       floorplan check, runs 01
                                                                                                          and 04 (outline open)
 R9    The channel between P2 and P3 overflows and  serious   Spine of top area faced by every partition  Run: top global route and
-      P0's pins cannot reach the top region                  pin edge; P3 turned R180                    floorplan check, run 04;
-                                                                                                         global route planned
+      P0's pins cannot reach the top region                  pin edge; all four in one row (run 11)      floorplan check, runs 04
+                                                                                                         and 11
 R10   SRAM input hold and fast-corner offsets      serious   Intent about 0.65 ns, built 0.85 ns slow    Run: skew schedule and hold
       cannot meet an 0.8 ns intent                           and 0.45 ns fast; a delay cell per input    at both corners (planned)
 R11   The last pass of a window is weighted with   minor     Two estimates per finger by window parity   Bench test=lengths

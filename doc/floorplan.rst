@@ -164,47 +164,94 @@ the TopMetal1 straps above. ``VDDARRAY!`` is joined to ``VDD``.
 3.1 Outline
 -----------
 
-The top level is built from the partition's footprint, a wide by b high.
-Three partitions (``u_carrier0`` to ``u_carrier2``) stand in the north row
-in R0, facing the spine with their south edges. ``u_carrier3`` stands at
-the east end of the south row in R180, facing the spine with its north
-edge, so every partition's pins open onto top area. The settings that
-complete the outline are listed in the following table.
+The top level is built from the partition's footprint, a wide by b high,
+which the floorplan reads from the partition's abstract. The four
+partitions (``u_carrier0`` to ``u_carrier3``) stand in one row in R0,
+each facing the spine below it with its south edge, so every partition's
+pins open onto top area. The notch that the front end fills lies under
+the spine's west part, and a narrow foot at the east end closes the L.
+The settings that complete the outline are listed in the following table.
 
 ==========================  ==========  ======================================
 Setting                     Value       Purpose
 ==========================  ==========  ======================================
-Edge margin m               20 um       Pins and rows between die edge and
-                                        partitions
-Channel c                   29.76 um    Between neighbours in the north row
-                                        (30 um rounded down to the site grid)
-Spine height s              200 um      Top logic and the wires along it
-Notch width                 1.3 a       Front end at the southwest corner
-Notch height                m + b       Up to the spine's south boundary
+Edge margin m               10 um       Between die edge and partitions, as
+                                        wide as the halo, so no row is left
+                                        along the edge
+Channel c                   29.76 um    Between neighbours in the row (30 um
+                                        rounded down to the site grid)
+Spine height s              240 um      Top logic and the wires along it
+                                        (section 3.2)
+Foot width f                200 um      Closes the L at the east end
+Notch share q               0.20        Front end at the southwest corner
 Partition halo              10 um       Rows kept away from every partition
 ==========================  ==========  ======================================
 
-The bounding box is (2m + 3a + 2c) by (2m + 2b + s), and the notch takes
-1.3a by (m + b) from its southwest corner. The die is this L as a polygon,
-and its core is the same L inset by 5.04 um, so no row or cell can enter
-the notch. With s/b near 0.24 the notch is about 1.3 / (3 x 2.24), or a
-fifth of the bounding box. The top's own logic sits in the spine and in the
-south region between the notch and ``u_carrier3``, which is about 0.7a less
-the margin and a channel wide.
+The bounding box is W = 2m + 4a + 3c wide. The notch is W - f wide, and
+its depth d is the one at which it takes the share q of the bounding box:
+
+    q W (d + s + b + m) = (W - f) d,  so  d = q W (s + b + m) / (W - f - q W)
+
+rounded to whole rows. The spine runs from the notch's north edge to the
+row of partitions, and the height of the bounding box is d + s + b + m.
+The die is this L as a polygon, and its core is the same L inset by
+5.04 um, so no row or cell can enter the notch. For the partition of
+1557.12 x 1508.22 um the figures are those of the following table.
+
+=====================================  =======================================
+Figure                                 Value
+=====================================  =======================================
+Bounding box                           6337.92 x 2218.86 um (14.063 mm2)
+Notch                                  6137.76 x 457.38 um (20.0%)
+L                                      11.256 mm2
+Top area (L less four partitions)      1.862 mm2, of which 1.498 mm2 rows
+=====================================  =======================================
+
+Every top-level cell lies in the spine or the foot. A partition that
+shrinks in height lowers the L directly, while a change of the partition's
+width moves every partition and pin with it.
+
+Three partitions over a fourth one turned R180 beside the notch give a
+larger L. The notch then has to reach up to the spine, so it is b deep,
+and a fifth of the bounding box makes it about 1.3a wide. That leaves a
+top region of about 0.7a by b beside it, which the top's own cells do not
+need. The two arrangements are compared in run 11.
 
 3.2 Spine
 ---------
 
-The spine carries the wires that run along the partitions. The worst cut,
-between two north-row partitions, sees the sample ports of the partitions
-further east (45 wires each), the configuration and status ports of two
-partitions (80 each), the symbol streams of two carriers on their way to
-the arbiter at the east end (42 each), the scan links between partitions
-and the clocks and resets, about 400 wires in all. Metal3 and Metal5 carry
-about 2.4 wires per um each at their 0.42 um pitch. Planned at half their
-capacity, because Metal3 also serves the cells, the wires need about 170
-um. The top's registers at each partition's port (about 180 flip-flops,
-11,400 um2) add one band of rows along the pins, and 200 um is kept.
+The spine carries the wires that run along the row. The top's own logic
+gathers as one cluster under the middle two partitions, between the
+sample and host pins and the symbol output, and the worst cut runs
+through it. The wires between modules that must cross the middle, with
+each long-code unit in front of its own partition, are counted from the
+netlist in the following table.
+
+====================================================  ==========  ==========
+Signals                                               Per copy    At the cut
+====================================================  ==========  ==========
+Sample data and flush, to every partition             44          44
+Configuration address, data and write, to every       45          45
+partition and long-code unit
+Clock, resets and test pins                           4           4
+Handshakes, status and long-code registers of a       69          138
+partition, to the bridge and the ingress
+Symbols of a long-code unit, to the arbiter           40          80
+Scan links between partitions                         8           8
+Total                                                             319
+====================================================  ==========  ==========
+
+The placer draws the long-code units into the cluster as well (they sit
+between x = 1.7 and 5.0 mm), and the cluster's own nets about double the
+count. In the layouts of run 11, 520 to 610 routed nets cross the middle
+of the spine, whatever its height between 140 and 240 um. Metal3 and
+Metal5 carry 2.38 tracks per um each, and the router plans on half of
+Metal3 and 85% of Metal5, because Metal3 also serves the cells, which
+gives 3.2 tracks per um. 600 nets then need about 190 um of spine, and
+the cells beneath the wires take part of Metal3 as well. The global router fits the middle within its capacity
+from 240 um on, which is kept. The spine's rows (about 1.4 mm2) hold the
+top's cells (about 0.41 mm2 placed) at under 30%, so the spine height is
+set by its wires, not by its cells.
 
 3.3 Pins
 --------
@@ -219,14 +266,18 @@ host_in_*, host_out_*, clk_host,           North edge, in the channel between
 rst_host_n                                 ``u_carrier1`` and ``u_carrier2``
 test_mode, scan_en, scan_in, scan_out,     North edge, in the channel between
 clk_scan                                   ``u_carrier0`` and ``u_carrier1``
-smp_data                                   Notch's north edge, east half
-clk_smp, rst_smp_n                         Notch's east edge, near its top
+smp_data                                   Notch's north edge, 0.44 to 0.50
+                                           of its width
+clk_smp, rst_smp_n                         Notch's north edge, 0.50 to 0.51
+                                           of its width
 sym_*, clk_core, rst_core_n                East edge, within the spine
 =========================================  ===================================
 
-The host link has 54 pins. At one pin every two tracks on each of Metal2
-and Metal4 they need 54 x 0.96 / 2 = 26 um, which the channel of 29.76 um
-holds, and its wires reach the spine down the same channel.
+The sample pins lie below the middle of the row, so that the sample bus
+reaches the farthest partition's pins within about 2.7 mm. The host link
+has 54 pins. At one pin every two tracks on each of Metal2 and Metal4
+they need 54 x 0.96 / 2 = 26 um, which the channel of 29.76 um holds, and
+its wires reach the spine down the same channel.
 
 3.4 Power grid
 --------------
@@ -392,9 +443,8 @@ Utilization once placed                      At most 75%
 Cells and rows within a halo                 None
 Macro orientation (partition)                R0 or MX, pins north or south
 Channel in front of an SRAM's pins           At least 40 um
-Partition orientation (top)                  R0 in the north row, R180 in
-                                             the south row, pins facing the
-                                             spine
+Partition orientation (top)                  R0 in one row, pins on the
+                                             south edge facing the spine
 Channel between partitions                   Over 0 and at most 30 um
 Pins                                         Each group on its own edge and
                                              stretch, none off the die's edges
@@ -425,9 +475,15 @@ printed as open and does not fail the check.
 9. Outline at risk
 ==================
 
-The outline limit of 7.0 mm2 bounds the partition's height. With a =
-1557.12 um, m = 20 um, c = 29.76 um and s = 200 um, the L stays within 7.0
-mm2 only for a partition die height b of about 784 um or less. That leaves
-a core height of about 769 um, just above the 768 um that the east stacks
-need, and about 0.41 mm2 of rows after the 0.775 mm2 that macros and halos
-take, so about 0.26 mm2 of cells at 62%, flip-flops counted with scan.
+The outline limit of 7.0 mm2 bounds the partition's height. With the
+notch at exactly a fifth, the L is 0.8 of the bounding box, and from
+section 3.1
+
+    L = (W + q W f / (W - f - q W)) (s + b + m) = 6390 um x (250 um + b)
+
+for a = 1557.12 um, m = 10 um, s = 240 um and f = 200 um. The L stays
+within 7.0 mm2, and the bounding box within 8.75 mm2, only for a
+partition die height b of about 845 um or less. That leaves a core height
+of about 830 um and, after the 0.775 mm2 that macros and halos take,
+about 0.51 mm2 of rows, so about 0.32 mm2 of cells at 62%, flip-flops
+counted with scan. The partition of run 09 places 1.07 mm2 of cells.
