@@ -17,9 +17,9 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Floorplan
 # ----------------------------------------------------------------------------
 # The four partitions stand in one row over the spine, each facing it with
-# its south edge. The spine is sized for the wires along it, the foot for
-# the symbol output at the east end, and the notch takes a fifth of the
-# bounding box under the spine's west part.
+# its south edge. The spine is sized for the wires along its middle, the
+# notch takes a fifth of the bounding box under the spine's west part, and
+# a narrow foot closes the L at the east end.
 set ::env(TOP_PARTITIONS)       {u_carrier0 u_carrier1 u_carrier2 u_carrier3}
 set ::env(TOP_CHANNEL)          30.0
 set ::env(TOP_EDGE_MARGIN)      10.0
