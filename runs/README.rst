@@ -29,6 +29,9 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 08   rake_top       sign-off      f466d7e     +1.26       0.00        -1.51  none      0      421,685 (own)
 09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
+11   rake_top       finish        6a2c7cb     +0.08       0.00        +0.13  51,101    0      471,075 (own)
+11   rake_top       finish        602e463     +0.78       0.00        +0.15  301       0      436,060 (own)
+11   rake_top       sign-off STA  602e463     +0.73       0.00        +0.12  none      0      436,060 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -45,6 +48,11 @@ falls on the SRAM read paths alone, which meet once the scheduled SRAM
 clock offset is applied. Run 08 took both levels to GDS and through the
 whole sign-off for the first time. Its top hold figure is that of the
 shift mode, which no stage repaired yet. Run 09 signed both levels off
-again after the fixes that run 08 called for. The file signoff.csv in
+again after the fixes that run 08 called for. Run 11 laid the top out
+with the four partitions in one row, first over a spine of 140 um (the
+settings of commit 6a2c7cb with the spine height changed), which the
+global router overflowed, and then over one of 240 um with the ECO's
+electrical repair extended, and ran the timing and layout checks of the
+sign-off on it. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
