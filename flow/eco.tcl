@@ -81,9 +81,11 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
 
     # Electrical repair comes last, so that it also covers the buffers
     # that hold repair put on long wires (a port wire up a channel).
-    lift_test_cases
-    repair_design
-    restore_test_cases
+    if {$electrical > 0 || $hold < $::env(ECO_HOLD_MARGIN)} {
+        lift_test_cases
+        repair_design
+        restore_test_cases
+    }
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
