@@ -132,6 +132,13 @@ limits before hold. It now counts and repairs them with the test inputs'
 case analysis lifted, after hold repair. It found 10 violations and left
 none, and the second sign-off passed all 15 checks of both groups.
 
+Run without a condition, that last repair also put six buffers against
+crosstalk into a copy of the partition's routed database of run 09, which
+had no violation. It now runs only after a violation or a hold repair
+(commit 02e9076). The partition's ECO then routes no net again, as in run
+09, and the whole top flow, run again from synthesis's netlist, gave the
+same finished DEF and netlist bit for bit.
+
 5. Results
 ==========
 
