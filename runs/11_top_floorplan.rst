@@ -170,6 +170,7 @@ Scan shift, 8 chains                pass                    pass
 Global route overflow               1 track on 1 edge       301 tracks on 277
                                                             edges
 Router DRC, antenna nets            0, 0                    0, 0
+DRC and LVS (sign-off decks)        pass                    pass
 clk_core insertion, slow / fast     3.268 / 1.396 ns        4.088 / 1.725 ns
 clk_core skew, slow / fast          0.352 / 0.201 ns        0.559 / 0.253 ns
 Hold-buffer area                    0.92%                   1.78%
@@ -210,8 +211,16 @@ netlist was proved equal to the RTL with scan held off
 (``make equivalence-final-rake_top``), and the early run on the placement
 (``make early-rake_top``) passed its three checks.
 
-The GDS of the top was not merged, so DRC and LVS were not run, nor were
-the function, logic and project groups of the sign-off (the gate-level
-runs among them), nor the IR-drop sum. runs/signoff.csv still holds the
+The GDS was merged (``make gds-rake_top``) and the sign-off's decks ran
+on it (``--only drc,lvs``, build/so_decks), with the partition as a black
+box whose own run 09 passed both:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 785 s
+   PASS  drc          3 of 3 items passed, 2066 s
+
+The function, logic and project groups of the sign-off (the gate-level
+runs among them) were not run on this layout, nor was the IR-drop sum. runs/signoff.csv still holds the
 figures of run 09, so the record check of the next full run, which
 rewrites it, will differ on the die area and wire length.
