@@ -30,6 +30,9 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
 10   rake_carrier   sign-off STA  828ae6d     0.00        0.00        +0.05  none      0      1,068,965
+11   rake_top       finish        6a2c7cb     +0.08       0.00        +0.13  51,101    0      471,075 (own)
+11   rake_top       finish        602e463     +0.78       0.00        +0.15  301       0      436,060 (own)
+11   rake_top       sign-off STA  602e463     +0.73       0.00        +0.12  none      0      436,060 (own)
 13   rake_carrier   synthesis     78c8084     -0.06       -0.06       none   none      none   860,229 (units)
 14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
 14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
@@ -60,6 +63,11 @@ views of the layouts of run 09 and checked every timing view against flat
 timing. The top's first views missed it on three hold arcs, and passed
 once the view sessions timed gate inputs that carry one signal one at a
 time. Run 15 added the partition's reset
-testbench and met its mutant bar outside a release. The file signoff.csv in
+testbench and met its mutant bar outside a release. Run 11 laid the top out
+with the four partitions in one row, first over a spine of 140 um (the
+settings of commit 6a2c7cb with the spine height changed), which the
+global router overflowed, and then over one of 240 um with the ECO's
+electrical repair extended, and ran the timing and layout checks of the
+sign-off on it. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
