@@ -142,3 +142,38 @@ cell area, so it was not adopted. No shared RTL was written and no trial
 synthesis of it was run, since the bound above is below the bar. The RTL
 stays frozen, and the findings stand against the plan of the change
 should it be taken up again.
+
+4. Review of the top's row floorplan
+====================================
+
+The outline work placed the four partitions in one row over the spine,
+with a shallow notch under the spine's west part and a foot at the east
+end, in place of three partitions over one (section 3.1 of the floorplan
+document, run 11). The change was reviewed by a reviewer who had no part
+in it and was given only the requirements, the architecture and the
+change. The findings are listed in the following table.
+
+====  ===========================================  ========  ==========================================  ==========================
+ID    Failing case                                 Severity  Fix or reason for none                      Covered by
+====  ===========================================  ========  ==========================================  ==========================
+T1    The spine height comes from a placement      serious   Not fixed. Bounding each long-code unit to  Run 11: 301 tracks over
+      that gathers every long-code unit into one             a region in front of its partition was not  the global router's
+      cluster, so 520 to 610 nets cross the                  tried. The layout routes clean, and the     capacity, detailed route
+      middle, the spine grows to 240 um and the              remaining overflow is listed in floorplan   clean (open)
+      global route still overflows by 301 tracks             section 3.2
+T2    The notch becomes a strip of 6.14 by 0.46    serious   Not fixed. The requirements give the notch  Floorplan check of the
+      mm, and nothing shows that the front end               as a fifth of the bounding box at the       notch share and corners;
+      fits it or that its sample outputs can lie             southwest corner and no shape for the       the front end's shape is
+      2.7 to 3.1 mm along it                                 front end. The shape is stated as a limit   open (integration notes)
+                                                             for integration
+T3    The area gain was measured at run 09's       minor     Stated in floorplan section 9: at the       Run 11
+      partition height; at the height that meets             height that meets 7 mm2 one row and three
+      7 mm2 one row and three over one come out              over one are within 0.4 mm2, and one row
+      nearly equal, while the longer trunk's                 keeps the costs of the longer trunk
+      skew and hold costs stay
+T4    Run 11 gives no shift-mode clock figures,    minor     The clock check now measures clk_scan in    Final sign-off run, clock
+      although clk_scan runs 1.5 mm down a                   shift at both corners                       check in shift
+      channel that cannot be buffered
+T5    The sample path to the farthest pins was     minor     Corrected in floorplan section 3.3          Floorplan check of the pin
+      given as 2.7 mm; it is 3.27 mm                                                                     stretch
+====  ===========================================  ========  ==========================================  ==========================

@@ -248,8 +248,14 @@ of the spine, whatever its height between 140 and 240 um. Metal3 and
 Metal5 carry 2.38 tracks per um each, and the router plans on half of
 Metal3 and 85% of Metal5, because Metal3 also serves the cells, which
 gives 3.2 tracks per um. 600 nets then need about 190 um of spine, and
-the cells beneath the wires take part of Metal3 as well. The global router fits the middle within its capacity
-from 240 um on, which is kept. The spine's rows (about 1.4 mm2) hold the
+the cells beneath the wires take part of Metal3 as well. At 240 um the
+global router leaves 301 tracks over its adjusted capacity on 277 gcell
+edges, all with free tracks, the tightest area stays under what detailed
+routing can fill, and detailed routing ends clean, so 240 um is kept. The
+height follows from an unconstrained placement. Bounding each long-code
+unit to a region in front of its own partition would bring the count at
+the cut back toward 319 and the spine toward 140 um, and has not been
+tried. The spine's rows (about 1.4 mm2) hold the
 top's cells (about 0.41 mm2 placed) at under 30%, so the spine height is
 set by its wires, not by its cells.
 
@@ -273,8 +279,9 @@ clk_smp, rst_smp_n                         Notch's north edge, 0.50 to 0.51
 sym_*, clk_core, rst_core_n                East edge, within the spine
 =========================================  ===================================
 
-The sample pins lie below the middle of the row, so that the sample bus
-reaches the farthest partition's pins within about 2.7 mm. The host link
+The sample pins lie below the middle of the row. The sample bus reaches
+the nearest pins of ``u_carrier0`` within 2.71 mm and its farthest
+within 3.27 mm, and the ingress registers the bus before it goes on. The host link
 has 54 pins. At one pin every two tracks on each of Metal2 and Metal4
 they need 54 x 0.96 / 2 = 26 um, which the channel of 29.76 um holds, and
 its wires reach the spine down the same channel.
@@ -612,3 +619,11 @@ partition die height b of about 845 um or less. That leaves a core height
 of about 830 um and, after the 0.775 mm2 that macros and halos take,
 about 0.51 mm2 of rows, so about 0.32 mm2 of cells at 62%, flip-flops
 counted with scan. The partition of run 09 places 1.07 mm2 of cells.
+
+At that height the arrangement of three partitions over one, with a 150
+um spine, would also come to about 7.07 mm2, so one row gains little
+there. It is kept at the present partition height, where it saves 1.21
+mm2 against run 09, at the cost of a clk_core trunk 1.6 mm longer (skew
+0.56 ns against 0.35 ns, hold buffers 1.78% against 0.92%, run 11). The
+notch is a strip of about 6.1 by 0.46 mm, and the front end that fills it
+must take that shape (integration notes, section 1).
