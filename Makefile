@@ -348,27 +348,34 @@ route: $(foreach level,$(LEVELS),route-$(level))
 
 views: $(foreach level,$(LEVELS),views-$(level))
 
-# The partition is signed off first, because the top reads its views and
-# its sign-off report. Every step runs even after one has failed, and the
-# project's own checks follow on the finished layouts.
-OWN_CHECKS := check-floorplan-rake_carrier check-floorplan-rake_top \
-	check-route-rake_carrier check-route-rake_top \
-	equivalence-final-rake_carrier equivalence-final-rake_top \
-	scan-rake_carrier scan-rake_top xcheck \
-	timing-flat-rake_carrier timing-flat-rake_top \
-	clocks-rake_carrier clocks-rake_top \
-	hold-buffers-rake_carrier hold-buffers-rake_top \
-	latches-rake_carrier ir-sum
+# The partition is signed off first, because the top's run reads its
+# report. The top's layout and the partition's own checks run beside the
+# partition's sign-off, and the top's own checks beside the top's. Every
+# step runs even after one has failed.
+OWN_CHECKS_rake_carrier := check-floorplan-rake_carrier check-route-rake_carrier \
+	equivalence-final-rake_carrier scan-rake_carrier timing-flat-rake_carrier \
+	clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
+OWN_CHECKS_rake_top := check-floorplan-rake_top check-route-rake_top \
+	equivalence-final-rake_top scan-rake_top xcheck timing-flat-rake_top \
+	clocks-rake_top hold-buffers-rake_top
+OWN_CHECKS := $(OWN_CHECKS_rake_carrier) $(OWN_CHECKS_rake_top) ir-sum
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-rake_carrier || status=1; \
-	$(MAKE) views-rake_carrier signoff-rake_top || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) views-rake_carrier || status=1; \
+	$(MAKE) -k -j 3 signoff-rake_carrier gds-rake_top own-checks-rake_carrier || status=1; \
+	$(MAKE) -k -j 2 signoff-rake_top own-checks-rake_top || status=1; \
+	$(MAKE) ir-sum || status=1; \
 	exit $$status
 
+own-checks-rake_carrier:
+	$(MAKE) -k $(OWN_CHECKS_rake_carrier)
+
+own-checks-rake_top:
+	$(MAKE) -k $(OWN_CHECKS_rake_top)
+
 own-checks: $(OWN_CHECKS)
-.PHONY: own-checks
+.PHONY: own-checks own-checks-rake_carrier own-checks-rake_top
 
 test:
 	$(MAKE) -j 2 $(foreach level,$(LEVELS),test-$(level))
