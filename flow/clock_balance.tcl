@@ -9,6 +9,16 @@
 # tree's registers arrive with the reference tree's. The functional clocks
 # do not pass these delays.
 
+# Rising-edge arrival at a pin: max is the slow corner's late arrival and
+# min the fast corner's early one
+proc pin_arrival {name {kind max}} {
+    set arrival [get_property [get_pins $name] arrival_${kind}_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        return ""
+    }
+    return $arrival
+}
+
 # The mux instances whose inputs are those of the named mux, copies made by
 # timing repair included
 proc mux_copies {name} {
