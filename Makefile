@@ -337,6 +337,11 @@ check-floorplan-%: $(BUILD)/%/$(OUTPUT_place).def
 	@mkdir -p $(BUILD)/$*/logs
 	$(call layout_environment,$*) DEF=$< $(call layout,scripts/check_floorplan.tcl,$(BUILD)/$*/logs/check_floorplan.log)
 
+# Cells that each layout stage added, by kind, from the stage DEFs
+cell-growth-%: $(BUILD)/%/$(OUTPUT_finish).odb scripts/cell_growth.py
+	python3 scripts/cell_growth.py $(BUILD)/$* $(CELL_LEF) $(SRAM_LEFS) --config flow/$*.cfg.tcl \
+	    | tee $(BUILD)/$*/reports/cell_growth.txt
+
 # The route check holds the router's markers, antenna nets and the
 # extracted slack of the finished level to zero, less what signoff/pending
 # lists.
