@@ -18,9 +18,79 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 global_placement -density $::env(PLACE_DENSITY)
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
 
-# One tie cell for each load, beside it
+# Tie cells, at first one beside each load
 repair_tie_fanout -separation 2 [join $::env(TIELO_CELL_AND_PORT) /]
 repair_tie_fanout -separation 2 [join $::env(TIEHI_CELL_AND_PORT) /]
+
+# Nearly every tied pin is an SRAM's mask, test data or test address bit,
+# held for good, so neighbouring bits of one SRAM share a tie cell up to the
+# fanout limit. With one tie for each pin the ties took 1,638 cells. The
+# SRAMs' control pins keep a tie each, on the shortest wire. Repair would
+# split the shared ties again, so their nets are kept untouched.
+proc share_ties {cell_and_port limit span} {
+    lassign $cell_and_port cell_name port_name
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads [dict create]
+    foreach tie [$block getInsts] {
+        if {[[$tie getMaster] getName] ne $cell_name} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [[[$tie findITerm $port_name] getNet] getITerms] {
+            if {[$iterm getInst] ne $tie} {
+                lappend sinks $iterm
+            }
+        }
+        set sink [lindex $sinks 0]
+        if {[llength $sinks] != 1 || ![[[$sink getInst] getMaster] isBlock]
+            || [string first "\[" [[$sink getMTerm] getName]] < 0} {
+            continue
+        }
+        set box [$sink getBBox]
+        dict lappend loads [[$sink getInst] getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $tie $sink]
+    }
+
+    set removed 0
+    set shared {}
+    dict for {load_name entries} $loads {
+        set groups {}
+        set group {}
+        foreach entry [lsort -real -index 0 $entries] {
+            if {[llength $group] == $limit || ($group ne {} && [lindex $entry 0] - [lindex $group 0 0] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        lappend groups $group
+        foreach group $groups {
+            set keeper [lindex $group [expr {[llength $group] / 2}] 1]
+            set shared_net [[$keeper findITerm $port_name] getNet]
+            foreach entry $group {
+                lassign $entry x tie sink
+                if {$tie eq $keeper} {
+                    continue
+                }
+                set net [$sink getNet]
+                $sink disconnect
+                $sink connect $shared_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            if {[llength $group] > 1} {
+                lappend shared [$shared_net getName]
+            }
+        }
+    }
+    if {$shared ne {}} {
+        set_dont_touch [get_nets $shared]
+    }
+    puts "place: $removed $cell_name cells shared away over [llength $shared] nets"
+}
+share_ties $::env(TIELO_CELL_AND_PORT) 8 60.0
+share_ties $::env(TIEHI_CELL_AND_PORT) 8 60.0
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
