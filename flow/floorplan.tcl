@@ -93,9 +93,6 @@ proc place_srams {} {
     set queue(east) [instances_of $::env(SRAM_EAST_MASTER)]
     lassign [macro_size $::env(SRAM_WEST_MASTER)] width(west) height(west)
     lassign [macro_size $::env(SRAM_EAST_MASTER)] width(east) height(east)
-    set inset $::env(SRAM_EDGE_INSET)
-    set x(west) [expr {$left + $inset}]
-    set x(east) [expr {floor(($right - $inset - $width(east)) / $::site_width) * $::site_width}]
     foreach side {west east} {
         set wanted [llength [lsearch -all -index 0 -exact $::env(SRAM_PLACES) $side]]
         if {$wanted != [llength $queue($side)]} {
@@ -106,7 +103,15 @@ proc place_srams {} {
     }
 
     foreach place $::env(SRAM_PLACES) {
-        lassign $place side anchor gap orient
+        lassign $place side anchor gap orient inset
+        if {$inset eq ""} {
+            set inset 0.0
+        }
+        if {$side eq "west"} {
+            set x [expr {ceil(($left + $inset) / $::site_width) * $::site_width}]
+        } else {
+            set x [expr {floor(($right - $inset - $width(east)) / $::site_width) * $::site_width}]
+        }
         set name [lindex $queue($side) 0]
         set queue($side) [lrange $queue($side) 1 end]
         if {$anchor eq "north"} {
@@ -116,7 +121,7 @@ proc place_srams {} {
             set y [expr {ceil(($reach($side,south) + $gap - $edge(south)) / $::row_height) * $::row_height + $edge(south)}]
             set reach($side,south) [expr {$y + $height($side)}]
         }
-        place_macro -macro_name $name -location [list $x($side) $y] -orientation $orient -exact
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
         [$block findInst $name] setPlacementStatus FIRM
     }
 
@@ -144,15 +149,14 @@ proc floorplan_partition {core_width core_height} {
         }
     }
     set field [place_srams]
-    set halo $::env(MACRO_PLACE_HALO)
-    cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
+    cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) -row_min_width 10
     return $field
 }
 
 if {$::env(LEVEL) eq "rake_carrier"} {
     lassign [macro_size $::env(SRAM_WEST_MASTER)] west_width
     lassign [macro_size $::env(SRAM_EAST_MASTER)] east_width
-    set core_width [expr {$west_width + $east_width + $::env(SRAM_NORTH_GAP) + 2 * $::env(SRAM_EDGE_INSET)}]
+    set core_width [expr {$west_width + $east_width + $::env(SRAM_NORTH_GAP)}]
     set core_width [snap_up $core_width $site_width]
 
     # The rows lost to the SRAMs and halos do not depend on the height, so

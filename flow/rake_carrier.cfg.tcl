@@ -18,33 +18,42 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Cell area (flip-flops counted as their scan twins) over the rows left
 # after macros and halos are cut out.
 set ::env(CORE_UTILIZATION)     62
-set ::env(CORE_MARGIN_X)        4.80
-set ::env(CORE_MARGIN_Y)        7.56
+
+# One row above and below the core and five sites beside it. The south
+# pins need no more, and the SRAMs stand on the core's edges.
+set ::env(CORE_MARGIN_X)        2.40
+set ::env(CORE_MARGIN_Y)        3.78
 
 # Chip-queue SRAMs stand on the west side of the core and deskew SRAMs on
 # the east side, taken in instance name order. Each place is side, stack
 # (hanging from the north edge or standing on the south edge), gap to the
-# edge or to the SRAM before it in that stack, and orientation. R0 has its
-# pins on the south edge, MX on the north edge.
+# edge or to the SRAM before it in that stack, orientation and, where
+# given, the distance from the core's west or east edge. R0 has its pins on
+# the south edge, MX on the north edge. SRAMs that stand back to back abut.
+# The deskew pin channel is closed to the east by the core edge, so the two
+# SRAMs above it stand in from that edge, which leaves its far end a way
+# north beside them.
 set ::env(SRAM_WEST_MASTER)     RM_IHPSG13_1P_256x64_c2_bm_bist
 set ::env(SRAM_EAST_MASTER)     RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::env(SRAM_PLACES) {
     {west north   0  R0}
     {west north 120  MX}
-    {west north  10  R0}
+    {west north   0  R0}
     {east north   0  R0}
     {east south   0  MX}
-    {east south 150  R0}
-    {east south  10  MX}
+    {east south 150  R0  19.20}
+    {east south   0  MX  19.20}
 }
 set ::env(SRAM_PIN_CHANNEL)     60.0
-set ::env(SRAM_NORTH_GAP)       21.60
-set ::env(MACRO_PLACE_HALO)     10.0
+# Two short-edge halos between the SRAMs of the north row
+set ::env(SRAM_NORTH_GAP)       4.80
 
-# Every SRAM stands this far in from the core's west or east edge. The
-# strip holds no rows, so the few wires that pass a stack on its outer side
-# find free tracks there.
-set ::env(SRAM_EDGE_INSET)      19.20
+# Rows keep 5 um from an SRAM's long edges, where its pins are, and 2.4 um
+# from its short edges, which carry none. The global-route overflow along
+# the pin edges was no higher with 5 um than with 10 um, and higher with
+# 2.4 um, so 5 um keeps some room for the pins.
+set ::env(MACRO_HALO_X)         2.40
+set ::env(MACRO_HALO_Y)         5.0
 
 # Signal pins on the south edge, by interface, as shares of the die width.
 # The east half of the edge lies under the deskew stack.

@@ -85,9 +85,9 @@ proc overlaps {a b} {
     return [expr {$ax1 > $bx0 + 1e-6 && $ax0 < $bx1 - 1e-6 && $ay1 > $by0 + 1e-6 && $ay0 < $by1 - 1e-6}]
 }
 
-proc grow {box amount} {
+proc grow {box amount_x amount_y} {
     lassign $box x0 y0 x1 y1
-    return [list [expr {$x0 - $amount}] [expr {$y0 - $amount}] [expr {$x1 + $amount}] [expr {$y1 + $amount}]]
+    return [list [expr {$x0 - $amount_x}] [expr {$y0 - $amount_y}] [expr {$x1 + $amount_x}] [expr {$y1 + $amount_y}]]
 }
 
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
@@ -156,11 +156,17 @@ if {$placed} {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-set halo [expr {$level eq "rake_carrier" ? $::env(MACRO_PLACE_HALO) : $::env(PARTITION_HALO)}]
+if {$level eq "rake_carrier"} {
+    set halo_x $::env(MACRO_HALO_X)
+    set halo_y $::env(MACRO_HALO_Y)
+} else {
+    set halo_x $::env(PARTITION_HALO)
+    set halo_y $::env(PARTITION_HALO)
+}
 set intruders 0
 set covered_rows 0
 foreach macro $macros {
-    set keep_out [grow [box_um [$macro getBBox]] [expr {$halo - 0.01}]]
+    set keep_out [grow [box_um [$macro getBBox]] [expr {$halo_x - 0.01}] [expr {$halo_y - 0.01}]]
     foreach row $rows {
         if {[overlaps $row $keep_out]} {
             incr covered_rows
@@ -173,7 +179,7 @@ foreach macro $macros {
     }
 }
 judge keep_out [expr {$intruders == 0 && $covered_rows == 0}] \
-    "$intruders cells and $covered_rows rows within $halo um of a macro"
+    "$intruders cells and $covered_rows rows within $halo_x um (x) or $halo_y um (y) of a macro"
 
 set overlapping {}
 for {set i 0} {$i < [llength $macros]} {incr i} {
