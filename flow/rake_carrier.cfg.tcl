@@ -117,7 +117,9 @@ set ::env(OCV_DERATE)           0.05
 set ::env(CTS_BUF_LIST)         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
 set ::env(CTS_CLUSTER_SIZE)     8
-set ::env(CTS_CLUSTER_DIAMETER) 60
+# Leaves gather sinks from 120 um. Within 60 um they averaged 3.6 sinks
+# against the fanout limit of 8, and the tree took 3,400 buffers.
+set ::env(CTS_CLUSTER_DIAMETER) 120
 set ::env(CTS_MAX_SKEW)         0.3
 
 # Scheduled SRAM clocks: an intent of 0.65 ns early, built as 0.85 ns at
