@@ -29,7 +29,9 @@ set ::env(CORE_MARGIN_Y)        3.78
 # (hanging from the north edge or standing on the south edge), gap to the
 # edge or to the SRAM before it in that stack, orientation and, where
 # given, the distance from the core's west or east edge. R0 has its pins on
-# the south edge, MX on the north edge. SRAMs that stand back to back abut.
+# the south edge, MX on the north edge. The chip-queue SRAMs that stand
+# back to back keep 10 um apart: abutted, the kit's DRC deck found 516
+# well-spacing errors (NW.b1) along their backs. The deskew pair abuts.
 # The deskew pin channel is closed to the east by the core edge, so the two
 # SRAMs above it stand in from that edge, which leaves its far end a way
 # north beside them.
@@ -38,7 +40,7 @@ set ::env(SRAM_EAST_MASTER)     RM_IHPSG13_2P_256x32_c2_bm_bist
 set ::env(SRAM_PLACES) {
     {west north   0  R0}
     {west north 120  MX}
-    {west north   0  R0}
+    {west north  10  R0}
     {east north   0  R0}
     {east south   0  MX}
     {east south 150  R0  19.20}
