@@ -135,8 +135,9 @@ set ::env(CLOCK_SCHEDULE_BUFFER_NS)  0.12
 # The partition has one clock tree in every mode.
 set ::env(TEST_CLOCK_BALANCED)  {}
 # Sign-off's extraction read one path 17 ps worse than the flow's own after
-# routing, so repair keeps 50 ps of setup margin.
-set ::env(SETUP_SLACK_MARGIN)   0.05
+# routing, and with 50 ps of setup margin one layout still missed by 5 ps
+# there, so repair keeps 100 ps.
+set ::env(SETUP_SLACK_MARGIN)   0.10
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
 # ----------------------------------------------------------------------------
