@@ -47,11 +47,11 @@ is rotated, because rotation would turn the pins away from the rows.
 The chip-queue SRAMs stand on the west side of the core, beside the finger
 and lane logic, and the deskew SRAMs on the east side, beside the combiner.
 Every SRAM is placed along the north or the south edge of the core, in a
-stack that hangs from the north edge or stands on the south edge. Below the
-two SRAMs of the north row, the west and east stacks never share a height.
-At every height one side is open logic, so each pin channel opens sideways
-onto the rows of the other side. The SRAMs are found by master and taken in
-instance name order.
+stack that hangs from the north edge or stands on the south edge, and on
+the core's west or east edge. Below the two SRAMs of the north row, the
+west and east stacks never share a height. At every height one side is
+open logic, so each pin channel opens sideways onto the rows of the other
+side. The SRAMs are found by master and taken in instance name order.
 
 The stacks are listed in the following table, each from the edge inward.
 
@@ -61,28 +61,33 @@ Side    Edge    SRAMs and orientations                 Gaps from the edge
 West    North   ``g_queue[0]`` R0, ``g_queue[1]`` MX,  0, 120 um channel,
                 ``g_queue[2]`` R0                      10 um
 East    North   ``g_deskew[0]`` R0                     0
-East    South   ``g_deskew[1]`` MX, ``g_deskew[2]``    0, 150 um channel,
-                R0, ``g_deskew[3]`` MX                 10 um
+East    South   ``g_deskew[1]`` MX, ``g_deskew[2]``    0, 150 um channel, 0
+                R0, ``g_deskew[3]`` MX
 ======  ======  =====================================  =====================
 
-The west stack is 3 x 118.78 + 120 + 10 = 486.34 um high and the east
-stacks 136.97 and 3 x 136.97 + 150 + 10 = 570.91 um, before each SRAM is
-moved to the next row boundary. ``g_queue[0]`` and ``g_queue[1]`` face each
-other across their channel, as do ``g_deskew[1]`` and ``g_deskew[2]``. The
-other three SRAMs face the open logic between the stacks, so every pin
-edge faces south in R0 or north in MX onto rows.
+The west stack is 3 x 118.78 + 120 + 10 = 486.34 um high and the east stacks
+136.97 and 3 x 136.97 + 150 = 560.91 um, before each SRAM is moved to the
+next row boundary. ``g_queue[0]`` and ``g_queue[1]`` face each other across
+their channel, as do ``g_deskew[1]`` and ``g_deskew[2]``. The other three
+SRAMs face the open logic between the stacks, so every pin edge faces
+south in R0 or north in MX onto rows. ``g_deskew[2]`` and ``g_deskew[3]``
+stand back to back and abut. ``g_queue[1]`` and ``g_queue[2]`` keep 10 um
+between their backs, because abutted the kit's DRC deck found 516
+well-spacing errors (NW.b1) along them. ``g_deskew[2]`` and
+``g_deskew[3]`` stand 19.20 um in from the core's east edge, and every
+other SRAM stands on the core's edge.
 
 2.2 Channels and halos
 ----------------------
 
-The specification asks for at least 40 um of channel at each pin edge. A
-halo of 10 um is kept free of rows around every SRAM, and the back-to-back
-gap of 10 um lies wholly within the halos. The SRAMs block Metal1 to
-Metal4, so a wire can cross a stack only on Metal5, which runs
-horizontally. A pin channel between two SRAMs is therefore drained through
-its open end, on Metal3 and Metal5. After the routing adjustments (Metal3
-at half and Metal5 at 85% of a 0.42 um pitch) that end carries about 3.2
-tracks per um of channel height.
+The specification asks for at least 40 um of channel at each pin edge.
+Rows keep 5 um from an SRAM's long edges, which carry its pins, and 2.4 um
+from its short edges, which carry none. The SRAMs block Metal1 to Metal4,
+so a wire can cross a stack only on Metal5, which runs horizontally. A pin
+channel between two SRAMs is therefore drained through its open end, on
+Metal3 and Metal5. After the routing adjustments (Metal3 at half and Metal5
+at 85% of a 0.42 um pitch) that end carries about 3.2 tracks per um of
+channel height.
 
 A chip-queue SRAM has 139 signal pins that are not tied off and a deskew
 SRAM 118, so the channels carry the figures in the following table.
@@ -94,36 +99,63 @@ Channel                                Height    Nets        Tracks at mouth
 ``g_deskew[1]`` / ``g_deskew[2]``      150 um    236         482 (49%)
 =====================================  ========  ==========  ===============
 
-The deskew channel opens west beside the pins, where the logic is densest,
-so it keeps more margin. Each SRAM also stands 19.20 um in from the core's
-west or east edge. With the halo that leaves 9.2 um of core beside it,
-below the 10 um that the row cutter keeps, so a strip of 24 um from the
-die edge holds no rows. The few wires that pass a stack on its outer side
-use the strip's 50 tracks on each of Metal2 and Metal4.
+Each channel also holds rows, and the cells placed there reach the rest of
+the logic through the same mouth. The chip-queue channel opens east onto
+the field beside the deskew stacks, and its cells drain that way. The
+deskew channel opens west, and its far end lies 700 um from the mouth, so
+``g_deskew[2]`` and ``g_deskew[3]`` leave a passage of 19.20 um beside the
+core's east edge, from the channel's far end to the combiner above the
+stack. Without it, routing sent one net from the far end 1.8 mm round the
+stack, which broke the capacitance limit. With its 2.4 um halo the
+passage holds rows 16.8 um wide.
+
+The halos were taken from the global-route congestion of the trials in
+the following table (run 12). Overflow is counted in tracks over the
+adjusted capacity, every edge with free tracks left, within 15 um of a
+pin edge. Trials with the same halo but other passages, tie cells or clock
+trees vary by up to three times.
+
+==============================  =======  =====================  ============
+Halo on the pin edges           Trials   Overflow along pin     Detailed
+                                         edges (tracks)         route
+==============================  =======  =====================  ============
+10 um                           3        115 to 469             clean
+5 um                            6        58 to 318              clean
+2.4 um                          2        247 and 508            clean
+==============================  =======  =====================  ============
+
+A pin-edge halo of 5 um leaves no more overflow along the pin edges than
+10 um, and 2.4 um gives the most in both of its trials, so 5 um is kept.
+The rowless strips of 24 um that run 09 kept beside every stack held 87%
+of its overflow, all from wires that passed a stack on its outer side.
 
 2.3 Outline
 -----------
 
-The core width is set by the north row: 784.48 + 702.83 um of SRAM, a gap
-of 21.60 um between them (two halos and a little more) and the inset of
-19.20 um at each end give 1547.31 um, rounded up to the site grid of 0.48
-um, or 1547.52 um. The die adds 4.80 um on each side (1557.12 um) and 7.56
-um (two rows) at the top and bottom, which is room for the pins and keeps
-the rows on the 0.42 um track grid of Metal1 and Metal3.
+The core width is set by the north row: 784.48 + 702.83 um of SRAM and a
+gap of 4.80 um between them (two short-edge halos) give 1492.11 um,
+rounded up to the site grid of 0.48 um, or 1492.32 um. The die adds 2.40
+um (five sites) on each side and 3.78 um (one row) at the top and bottom,
+which is room for the pins on the south edge and keeps the rows on the
+0.42 um track grid of Metal1 and Metal3.
 
 Utilization is counted as standard-cell area over the rows left after the
 macros and their halos are cut out, with every flip-flop counted as its scan
 twin. The rows lost to macros and halos do not depend on the core height,
 since each stack is fixed to its own edge, so the floorplan script measures
-them once on a trial outline (about 0.775 mm2, of which 0.665 mm2 is SRAM)
+them once on a trial outline (about 0.721 mm2, of which 0.665 mm2 is SRAM)
 and then sets the core height H from the cell area A as
 
-    H = (A / 0.62 + A_blocked) / 1547.52 um
+    H = (A / 0.62 + A_blocked) / 1492.32 um
 
-rounded to whole rows. The east side needs 136.97 + 570.91 um of stacks
-and at least 60 um of logic between them, so H must be at least 768 um.
-For example, A = 0.4 mm2 gives H = 918.54 um and a footprint of 1557.12 x
-933.66 um (1.45 mm2). The height may be frozen by setting ``CORE_HEIGHT``
+rounded to whole rows. The east side needs 136.97 + 560.91 um of stacks
+and at least 60 um of logic between them, so H must be at least 758 um.
+The frozen netlist has A = 0.952 mm2, which gives H = 1512.00 um and a
+footprint of 1497.12 x 1519.56 um (2.275 mm2). Of that footprint, 1.536
+mm2 are rows, 0.665 mm2 SRAM, 0.056 mm2 halos and the gap between the
+chip-queue SRAMs, and 0.019 mm2 the die margins. The cells that
+placement, the clock tree and repair add (0.084 mm2 in run 12) are not
+counted, and they fill the rows to 67%. The height may be frozen by setting ``CORE_HEIGHT``
 once the outline becomes a limit.
 
 2.4 Pins
@@ -263,8 +295,10 @@ placed again once the chains are stitched.
 Each clock gets a tree of its own once placement is done, built from
 ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with a
 ``sg13g2_buf_16`` at the root. Leaf clusters hold at most 8 sinks within
-60 um, because the kit's fanout limit of 8 binds the tree too, and the
-builder is bounded to 0.3 ns of skew. No fixed distance between buffers
+120 um, because the kit's fanout limit of 8 binds the tree too, and the
+builder is bounded to 0.3 ns of skew. Within 60 um a leaf drove 3.6 sinks
+on average, and the tree took about 3,400 buffers against about 2,250
+(run 12). No fixed distance between buffers
 is given: with one, the partition's tree had 25 levels and 3.5 ns of
 insertion delay, and without it 1.7 ns. The constraints are read again
 once the tree is built, so that the port budgets count from its mean
@@ -342,7 +376,7 @@ Sign-off scales capacitance alone by 1.12 and 0.88, so the flow's slow
 corner reads slightly the worse of the two. With nominal RC, the flow had
 read 0.00 ns on a path that sign-off timed at -0.041 ns.
 
-Setup is repaired after the tree and after global routing with 50 ps of
+Setup is repaired after the tree and after global routing with 100 ps of
 margin in the partition and none at the top, and hold with 100 ps, in
 the functional mode. After detailed routing, the ECO stage extracts both
 corners and times the shift mode beside the functional one, each corner a

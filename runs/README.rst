@@ -29,6 +29,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 08   rake_top       sign-off      f466d7e     +1.26       0.00        -1.51  none      0      421,685 (own)
 09   rake_carrier   sign-off      895f227     0.00        0.00        +0.05  none      0      1,068,856
 09   rake_top       sign-off      895f227     +0.94       0.00        +0.12  none      0      426,994 (own)
+12   rake_carrier   finish        6ab5eae     0.00        0.00        +0.06  none      0      1,036,489
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -45,6 +46,8 @@ falls on the SRAM read paths alone, which meet once the scheduled SRAM
 clock offset is applied. Run 08 took both levels to GDS and through the
 whole sign-off for the first time. Its top hold figure is that of the
 shift mode, which no stage repaired yet. Run 09 signed both levels off
-again after the fixes that run 08 called for. The file signoff.csv in
+again after the fixes that run 08 called for. Run 12 took the partition's
+die from 2.348 to 2.275 mm2 with smaller halos and insets, and counted the
+cells that each stage adds. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
