@@ -33,6 +33,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 11   rake_top       finish        6a2c7cb     +0.08       0.00        +0.13  51,101    0      471,075 (own)
 11   rake_top       finish        602e463     +0.78       0.00        +0.15  301       0      436,060 (own)
 11   rake_top       sign-off STA  602e463     +0.73       0.00        +0.12  none      0      436,060 (own)
+12   rake_carrier   finish        6ab5eae     0.00        0.00        +0.06  none      0      1,036,489
 13   rake_carrier   synthesis     78c8084     -0.06       -0.06       none   none      none   860,229 (units)
 14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
 14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
@@ -55,19 +56,16 @@ whole sign-off for the first time. Its top hold figure is that of the
 shift mode, which no stage repaired yet. Run 09 signed both levels off
 again after the fixes that run 08 called for. Run 10 gave each scheduled
 SRAM group its own intent and built the partition's SRAM clocks inside
-the band at both corners, with the sign-off timing groups and the
-project's clock, flat timing and hold-buffer checks on the new layout.
+the band at both corners. Run 11 laid the top out with the four
+partitions in one row, first over a spine of 140 um (the settings of
+commit 6a2c7cb with the spine height changed), which the global router
+overflowed, and then over one of 240 um with the ECO's electrical repair
+extended. Run 12 took the partition's die from 2.348 to 2.275 mm2 with
+smaller halos and insets, and counted the cells that each stage adds.
 Run 13 synthesized the partition with its units kept apart and gives the
-area of each unit. Run 14 wrote the hand-off
-views of the layouts of run 09 and checked every timing view against flat
-timing. The top's first views missed it on three hold arcs, and passed
-once the view sessions timed gate inputs that carry one signal one at a
-time. Run 15 added the partition's reset
-testbench and met its mutant bar outside a release. Run 11 laid the top out
-with the four partitions in one row, first over a spine of 140 um (the
-settings of commit 6a2c7cb with the spine height changed), which the
-global router overflowed, and then over one of 240 um with the ECO's
-electrical repair extended, and ran the timing and layout checks of the
-sign-off on it. The file signoff.csv in
+area of each unit. Run 14 wrote the hand-off views of the layouts of run
+09 and checked every timing view against flat timing. Run 15 added the
+partition's reset testbench and met its mutant bar outside a release.
+The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
