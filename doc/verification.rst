@@ -702,8 +702,11 @@ each failing with its message and passing undamaged. A release run cannot
 be limited to one check, so the five release cases were planted by a run
 of the fault check alone on a copy of the project with their release
 flags removed. All nine were caught there, in 180 s for the partition's
-five and 464 s for the top's four. A full release run has not planted
-them yet. The first run of the
+five and 464 s for the top's four. In the full sign-off of
+the top (run 16) the IR-sum case failed the fault check, because its
+undamaged copy had no IR logs of the top: the fault check takes its copy
+before the same run's IR check has written them. The case therefore has
+no entry in the configuration and is run by hand as above. The first run of the
 hold-buffer case showed that the flat timing, clock and hold-buffer
 targets printed nothing when their check failed, because the recipe shell
 stopped at the failing command before the log was shown. The targets now

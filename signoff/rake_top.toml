@@ -144,20 +144,15 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # ----------------------------------------------------------------------------
 # Each case damages the copy's build and runs its check with -o on the
 # stage databases, so that make takes the finished files as they are and
-# lays nothing out again. The IR sum reads the IR logs of both levels'
-# last full runs in build/signoff.
+# lays nothing out again. The IR-sum case has no entry: its check reads
+# the IR logs that the same run writes, and the copy that the fault check
+# plants is taken before they exist.
 [[fault]]
 name    = "scan_missing_lockup"
 build   = "python3 tests/cases/scan_missing_lockup.py"
 command = "make THREADS=4 -o build/rake_top/4_place.def check-floorplan-rake_top"
 says    = "1 domain changes without a lockup latch"
 needs   = ["build/rake_top/4_place.def", "build/rake_carrier/views/rake_carrier.lef"]
-
-[[fault]]
-name    = "ir_sum_partition_drop"
-build   = "python3 tests/cases/ir_sum_partition_drop.py"
-command = "make ir-sum"
-says    = "FAIL ir_sum.VDD"
 
 [[fault]]
 name    = "flat_timing_slow_parasitics"
