@@ -473,8 +473,8 @@ slack at the fast corner is at least +0.05 ns.
 The skew schedule below is written by the clock check (``make
 clocks-rake_carrier``, ``scripts/check_clocks.tcl``) from the routed
 partition's netlist and its extracted parasitics at the slow and the fast
-corner, and is not edited by hand. The figures are those of run 10, the
-layout of commit f25ae04 checked at commit 828ae6d. At the top every
+corner, and is not edited by hand. The figures are those of run 16, the
+final sign-off of commit a7faa7d. At the top every
 partition copy shows the same offsets, and ``make clocks-rake_top``
 lists them by instance.
 
