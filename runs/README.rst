@@ -38,6 +38,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
 14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
 15   rake_carrier   mutants       2894293     none        none        none   none      none   none
+16   rake_carrier   sign-off      a7faa7d     0.00        0.00        +0.04  none      0      1,049,229
+16   rake_top       sign-off      a7faa7d     +0.50       0.00        +0.10  none      0      445,147 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -66,6 +68,9 @@ Run 13 synthesized the partition with its units kept apart and gives the
 area of each unit. Run 14 wrote the hand-off views of the layouts of run
 09 and checked every timing view against flat timing. Run 15 added the
 partition's reset testbench and met its mutant bar outside a release.
+Run 16 is ``make signoff`` of commit a7faa7d from a clean checkout: the
+partition signed off, and the top open on its outline and its own
+checks' shift-mode clock and hold-buffer figures.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
