@@ -645,14 +645,15 @@ The outline limit of 7.0 mm2 bounds the partition's height. With the
 notch at exactly a fifth, the L is 0.8 of the bounding box, and from
 section 3.1
 
-    L = (W + q W f / (W - f - q W)) (s + b + m) = 6390 um x (250 um + b)
+    L = (W + q W f / (W - f - q W)) (s + b + m) = 6148 um x (252 um + b)
 
-for a = 1557.12 um, m = 10 um, s = 240 um and f = 200 um. The L stays
-within 7.0 mm2, and the bounding box within 8.75 mm2, only for a
-partition die height b of about 845 um or less. That leaves a core height
-of about 830 um and, after the 0.775 mm2 that macros and halos take,
-about 0.51 mm2 of rows, so about 0.32 mm2 of cells at 62%, flip-flops
-counted with scan. The partition of run 09 places 1.07 mm2 of cells.
+for a = 1497.12 um, m = 10 um, s = 241.92 um and f = 200 um (run 16,
+where b = 1519.56 um gives 10.90 mm2). The L stays within 7.0 mm2, and
+the bounding box within 8.75 mm2, only for a partition die height b of
+about 886 um or less. That leaves a core height of about 870 um and,
+after the 0.721 mm2 that macros and halos take, about 0.58 mm2 of rows,
+so about 0.36 mm2 of cells at 62%, flip-flops counted with scan. The
+partition of run 16 places 1.05 mm2 of cells.
 
 At that height the arrangement of three partitions over one, with a 150
 um spine, would also come to about 7.07 mm2, so one row gains little
