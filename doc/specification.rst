@@ -382,6 +382,9 @@ Commit      Change                                              Reason
 none        no RTL change since the freeze                      none
 ==========  ==================================================  ===========
 
+Release 1.0 (tag v1.0) carries the frozen RTL unchanged. Its layouts and
+sign-off figures are those of commit a7faa7d (run 16).
+
 10. Timing exceptions
 =====================
 
