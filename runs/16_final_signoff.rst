@@ -175,13 +175,28 @@ the 7.0 mm2 outline. Four partitions alone take 9.10 mm2.
 4. The top's sign-off run again
 ===============================
 
-To be completed from the second run of the top (commit 4219697).
+The top's sign-off was run again from commit 4219697 on the same
+layouts and the same partition run, with ``--record``. Every figure came
+out as in the first run, and the fault check now planted its one routine
+case:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2378 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 1.3623e+07 (at most 8.75e+06) [open: ...]
+   PASS  faults       1 of 1 items passed, 4 s
+   SIGNOFF OPEN rake_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, record
+
+runs/signoff.csv holds the figures of the partition's run and of this
+run of the top.
 
 5. Not run or not met
 =====================
 
-The release runs of both levels are recorded in run 17 (doc: the
-README). The shift-mode clock and hold-buffer misses of the top are open.
+The release runs of both levels are recorded in run 18. The shift-mode
+clock and hold-buffer misses of the top are open.
 The hand-off views were not built from this layout (run 14 built them
 from the layouts of run 09). The typical-corner figures rest on the SRAMs'
 typical views, and the fast corner on views characterized at -55 C.
