@@ -40,6 +40,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 15   rake_carrier   mutants       2894293     none        none        none   none      none   none
 16   rake_carrier   sign-off      a7faa7d     0.00        0.00        +0.04  none      0      1,049,229
 16   rake_top       sign-off      a7faa7d     +0.50       0.00        +0.10  none      0      445,147 (own)
+18   rake_carrier   release       a7faa7d     0.00        0.00        +0.04  none      0      1,049,229
+18   rake_top       release       4219697     +0.50       0.00        +0.10  none      0      445,147 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -70,7 +72,9 @@ area of each unit. Run 14 wrote the hand-off views of the layouts of run
 partition's reset testbench and met its mutant bar outside a release.
 Run 16 is ``make signoff`` of commit a7faa7d from a clean checkout: the
 partition signed off, and the top open on its outline and its own
-checks' shift-mode clock and hold-buffer figures.
+checks' shift-mode clock and hold-buffer figures. Run 18 ran the release
+bars on both levels, which fail on the partition's mutant score by its
+own bench alone and on the top's outline goal.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
