@@ -9,45 +9,66 @@ Glaucodot-RAKE Integration Notes
 
 The block that a chip places is the top level ``rake_top``, an L-shaped
 hard macro in IHP SG13G2 that contains four copies of the carrier
-partition ``rake_carrier`` (``u_carrier0`` to ``u_carrier3``). The front
-end of the receiver fills the notch at the southwest corner of the L. The
-block is handed over as the views of section 10.
+partition ``rake_carrier`` (``u_carrier0`` to ``u_carrier3``) in one row.
+The front end of the receiver fills the notch, a strip along the south
+edge under the west part of the top-level spine. The block is handed over
+as the views of section 10.
 
-Every figure below comes from run 09, the last full sign-off of both
-levels (layouts of commit 895f227, records in runs/), unless its row names
-another source. The block is not signed off. Its open items are listed in
-section 11, and the outline of section 1 and the scheduled SRAM clocks of
-section 11 may still change.
+Every figure below comes from run 16, the full sign-off of commit a7faa7d
+(``make signoff``), unless its row names another source. The outline,
+pins and supply straps are read from the top's finished DEF, and the
+clock, scan, power and IR figures from the project's own checks and the
+sign-off reports of that run. The top's sign-off was run a second time
+on the same layouts with the configuration of commit 4219697, which
+dropped one case of the fault check, and it gave the same slack, power
+and IR drop. The block is not signed off. Its open items are listed in
+section 11.
 
 1. Outline
 ==========
 
 The die is an L, given as a six-corner polygon in the LEF and DEF, with
-its origin at the southwest corner of the bounding box. The notch is the
-rectangle that the L leaves out of that box. The figures of the outline
-are listed in the following table.
+its origin at the southwest corner of the bounding box. The four
+partitions stand in one row in R0, each with its south edge on the spine.
+The notch is the rectangle that the L leaves out of the bounding box, and
+the foot at the east end closes the L beside it. The figures of the
+outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 09)
+Figure                              Value (run 16)
 ==================================  ======================================
-Bounding box                        4771.68 x 3262.14 um (15.566 mm2)
-L (die area)                        12.466 mm2
-Notch                               2024.64 x 1530.90 um (3.100 mm2),
-                                    19.9% of the bounding box
-Die corners (um)                    (0, 1530.90), (0, 3262.14),
-                                    (4771.68, 3262.14), (4771.68, 0),
-                                    (2024.64, 0), (2024.64, 1530.90)
-Partition footprint                 1557.12 x 1508.22 um, four copies
-Partitions, north row (R0)          ``u_carrier0`` at (20.16, 1731.24),
-                                    ``u_carrier1`` at (1607.04, 1731.24),
-                                    ``u_carrier2`` at (3193.92, 1731.24)
-Partition, south row (R180)         ``u_carrier3`` at (3193.92, 22.68)
+Bounding box                        6097.92 x 2233.98 um (13.623 mm2)
+L (die area)                        10.903 mm2
+Notch                               5897.76 x 461.16 um (2.720 mm2),
+                                    20.0% of the bounding box
+Die corners (um)                    (0, 461.16), (0, 2233.98),
+                                    (6097.92, 2233.98), (6097.92, 0),
+                                    (5897.76, 0), (5897.76, 461.16)
+Partition footprint                 1497.12 x 1519.56 um, four copies
+Partitions, one row (R0)            ``u_carrier0`` at (10.08, 703.08),
+                                    ``u_carrier1`` at (1536.96, 703.08),
+                                    ``u_carrier2`` at (3063.84, 703.08),
+                                    ``u_carrier3`` at (4590.72, 703.08)
+Channels between partitions         29.76 um
+Spine                               y = 461.16 to 703.08 um (241.92 um),
+                                    the whole width of the die
+Foot                                x = 5897.76 to 6097.92 um (200.16 um),
+                                    y = 0 to 461.16 um
 ==================================  ======================================
 
-The notch's north edge (y = 1530.90 um) and east edge (x = 2024.64 um)
-are the inner edges that face the front end. The spine of top-level logic
-runs east to west between the partition rows, from y = 1530.90 um to
-y = 1731.24 um.
+The notch's north edge (y = 461.16 um) and east edge (x = 5897.76 um, the
+foot's west side) are the inner edges that face the front end. The
+partitions keep 10.08 um from the west and east die edges and 11.34 um
+from the north edge.
+
+The notch is a strip of about 5.9 by 0.46 mm, which is a limit for
+integration. The statement of work fixes its share of the bounding box
+and its corner but gives no shape for the front end, and nothing in the
+block shows that the front end fits such a strip. The front end that
+fills the notch must take that shape, and its sample outputs must reach
+the sample pins at x = 2.60 to 2.99 mm along the notch's north edge
+(section 2). The point stands open in the design review record (section
+4, finding T2).
 
 2. Pins
 =======
@@ -55,28 +76,30 @@ y = 1731.24 um.
 Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 (on a horizontal edge) or 0.72 x 0.20 um on Metal3 or Metal5 (on a
 vertical edge), with its outer side on the die edge. Pins on the notch's
-edges stand 0.30 um inside it, because the router takes the notch as an
-obstruction. The pins are placed by interface as listed in the following
-table (positions are pin centres).
+north edge stand 0.30 um inside the die from that edge, because the router
+takes the notch as an obstruction. The pins are placed by interface as
+listed in the following table (positions are pin centres).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
 ================================  ============================  =====================  ==========================
-smp_data[45:0]                    Notch, north (y = 1531.56)    x 1022.88 to 1973.76   Metal2, Metal4 alternating
-clk_smp                           Notch, east (x = 2025.30)     y 1282.26              Metal3
-rst_smp_n                         Notch, east (x = 2025.30)     y 1396.92              Metal5
-clk_core, rst_core_n              East (x = 4771.32)            y 1552.74, 1556.52     Metal3, Metal5
-sym_data[39:0]                    East (x = 4771.32)            y 1559.88 to 1701.84   Metal3, Metal5 alternating
-sym_ready, sym_valid              East (x = 4771.32)            y 1705.62, 1708.98     Metal3, Metal5
-clk_scan, test_mode, scan_*       North (y = 3261.78)           x 1578.24 to 1606.08   Metal2, Metal4 alternating
-clk_host, rst_host_n, host_*      North (y = 3261.78)           x 3164.64 to 3193.44   Metal2, Metal4 alternating
+smp_data[45:0]                    Notch, north (y = 461.82)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
+clk_smp                           Notch, north (y = 461.82)     x 2963.52              Metal2
+rst_smp_n                         Notch, north (y = 461.82)     x 2993.28              Metal4
+clk_core, rst_core_n              East (x = 6097.56)            y 487.20, 491.82       Metal3, Metal5
+sym_data[39:0]                    East (x = 6097.56)            y 496.02 to 666.12     Metal3, Metal5 alternating
+sym_ready, sym_valid              East (x = 6097.56)            y 670.74, 674.94       Metal3, Metal5
+clk_scan, test_mode, scan_*       North (y = 2233.62)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
+clk_host, rst_host_n, host_*      North (y = 2233.62)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
 VDD, VSS                          Whole L                       Section 4              TopMetal2
 ================================  ============================  =====================  ==========================
 
-The test and scan pins lie in the channel between ``u_carrier0`` and
-``u_carrier1``, and the host link's pins in the channel between
-``u_carrier1`` and ``u_carrier2``. The west edge, the south edge and the
-notch's other edges carry no pins.
+The symbol output and clk_core enter at the spine's east end. The test
+and scan pins lie in the channel between ``u_carrier0`` and
+``u_carrier1`` (x = 1507.20 to 1536.96 um), and the host link's pins in
+the channel between ``u_carrier1`` and ``u_carrier2`` (x = 3034.08 to
+3063.84 um). The west edge, the south edge of the foot and the notch's
+east edge carry no pins.
 
 3. Keep-outs and routing layers
 ===============================
@@ -95,12 +118,17 @@ Level             Signal layers             Grid                 Supply pins
 ``rake_carrier``  Metal2 to Metal5          Metal5, TopMetal1    TopMetal1
 ================  ========================  ===================  =================
 
-Nothing of the block lies in the notch on any layer. The floorplan check
-holds it free of cells, rows and macros (item outline.notch_empty), and
-the routed DEF of run 09 has no wire or strap in it, since the router
-takes the notch as an obstruction. The notch is left wholly to the front
-end, with the sample bus and clk_smp at its inner edges. Rows and cells
-keep 5.04 um inside the die edge.
+Nothing of the block lies in the notch on any layer. The finished DEF of
+run 16 has no cell, row, signal wire or supply shape inside it, and the
+floorplan check finds no cell, macro or row there (item
+outline.notch_empty). The core is the L inset by 5.04 um, and the router
+takes the notch as an obstruction. The notch is left wholly to the front end, with the sample
+bus, clk_smp and rst_smp_n on its north edge. The top's rows lie 5.28 um
+inside the west and east die edges and the notch's east edge, and 7.56
+um above the south edge and the notch's north edge. Rows lie only in the
+spine and the foot, and they end 11.34 um below the partitions, outside
+the partitions' halo of 10 um, so the channels between the partitions
+hold no cells.
 
 4. Supply
 =========
@@ -108,24 +136,26 @@ keep 5.04 um inside the die edge.
 4.1 Connection on TopMetal2
 ---------------------------
 
-VDD and VSS are each one pin of 81 horizontal TopMetal2 straps, 4.0 um
-wide on a 40 um pitch, the two nets alternating every 20 um. The straps
-are listed in the following table.
+VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
+40 um pitch, the two nets alternating every 20 um. Above the notch the
+straps run the whole width of the die, and beside it they cover the foot
+alone. The straps are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
 ======  =========================  ==================  ======================
-VDD     37.56 to 1517.56           38                  2026.64 to 4766.40
-VDD     1557.56 to 3237.56         43                  5.28 to 4766.40
-VSS     17.56 to 1497.56           38                  2026.64 to 4766.40
-VSS     1537.56 to 3217.56         43                  5.28 to 4766.40
+VDD     37.56 to 437.56            11                  5899.76 to 6092.64
+VDD     477.56 to 2197.56          44                  5.28 to 6092.64
+VSS     17.56 to 457.56            12                  5899.76 to 6092.64
+VSS     497.56 to 2217.56          44                  5.28 to 6092.64
 ======  =========================  ==================  ======================
 
-TopMetal2 is the kit's top layer, so the chip joins its grid to the
-straps' ends along the west and east die edges and along the notch's east
-edge. The ends stand 5.28 um inside the west and east edges and 2.0 um
-inside the notch's east edge. The supply is 1.20 V typical (1.08 V at the slow corner and 1.32 V
-at the fast corner).
+VDD thus has 55 straps and VSS 56. TopMetal2 is the kit's top layer, so
+the chip joins its grid to the straps' ends along the west and east die
+edges and along the notch's east edge. The ends stand 5.28 um inside the
+west and east edges and 2.0 um inside the notch's east edge. The supply
+is 1.20 V typical (1.08 V at the slow corner and 1.32 V at the fast
+corner).
 
 4.2 Static IR drop
 ------------------
@@ -134,19 +164,24 @@ The statement of work allows a static drop of 3% per rail, and since the
 drops of the levels add, the locked limits share it as 1.5% in the
 partition and 1.5% at the top. The sign-off analysis holds every supply
 pin shape of a level at the ideal supply, so the figures start at the
-straps and do not include the chip's grid. The drops and the share of the
-3% that is left are listed in the following table (IR logs of run 09, and
-the IR sum of both levels, ``make ir-sum``).
+straps and do not include the chip's grid. The top is fed over its 55 VDD
+and 56 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
+and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
+is left are listed in the following table (IR logs of the sign-off of
+run 16, and ``make ir-sum`` at the end of that run).
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition                 0.598 mV (0.050%)       0.921 mV (0.077%)
-Measured, top                       0.687 mV (0.057%)       0.616 mV (0.051%)
-Sum of both levels (IR sum)         0.110%                  0.130%
-Left of the 3%                      2.89%                   2.87%
+Measured, partition                 0.668 mV (0.056%)       0.695 mV (0.058%)
+Measured, top                       0.729 mV (0.061%)       0.909 mV (0.076%)
+Sum of both levels (IR sum)         0.120%                  0.140%
+Left of the 3%                      2.88%                   2.86%
 ==================================  ======================  ======================
+
+The IR sum adds the percentages as the IR logs print them, to two
+decimals. The drops in mV add to 0.117% on VDD and 0.134% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -177,31 +212,33 @@ the block's port registers, so they assume that the chip clocks its own
 registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
-gives the spread of the port registers around it (sign-off clock check,
-run 09).
+gives the spread of the port registers around it (sign-off clock check
+of the top, second run of run 16).
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.027 / 1.907 / 1.279                  0.030 / 0.011 / 0.012
-clk_smp     0.966 / 0.607 / 0.406                  0.010 / 0.009 / 0.008
-clk_host    1.459 / 0.906 / 0.592                  0.010 / 0.007 / 0.005
-clk_scan    3.873 / 2.378 / 1.558                  0.233 / 0.087 / 0.040
+clk_core    3.878 / 2.460 / 1.644                  0.057 / 0.033 / 0.019
+clk_smp     1.197 / 0.762 / 0.520                  0.023 / 0.014 / 0.010
+clk_host    1.616 / 1.025 / 0.695                  0.024 / 0.014 / 0.013
+clk_scan    4.790 / 3.082 / 2.098                  0.457 / 0.345 / 0.246
 ==========  =====================================  =====================================
 
-The insertion delay and skew of every register of each functional clock,
-counted flat over both levels, are listed in the following table (the
-project's clock check on the layouts of run 09). The latest arrival of
-clk_core lies in a partition and that of clk_host at a lockup latch.
+The insertion delay and skew of every register of each clock, counted
+flat over both levels, are listed in the following table (the project's
+clock check on the layouts of run 16, mode func for the functional clocks
+and mode shift for clk_scan). The latest arrival of clk_core and clk_scan
+lies at a long-code register of the top (``g_longcode[2]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    3.268 / 1.396                 0.352 / 0.201
-clk_smp     1.037 / 0.435                 0.043 / 0.021
-clk_host    1.647 / 0.660                 0.032 / 0.013
+clk_core    4.197 / 1.751                 0.542 / 0.215
+clk_smp     1.346 / 0.553                 0.103 / 0.024
+clk_host    1.744 / 0.733                 0.048 / 0.023
+clk_scan    5.240 / 2.219                 0.638 / 0.309
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -209,11 +246,21 @@ factor of about 2.4 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
-of the pin is not part of that limit.
+of the pin is not part of that limit. clk_scan misses both limits at the
+slow corner (section 11).
 
 Eleven SRAM clock pins in each partition are scheduled early against the
-partition's registers, which the chip does not see at the block's pins.
-Their present offsets are in section 11.
+partition's own flip-flops, which the chip does not see at the block's
+pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
+its group's intent at both corners, as the following table shows (clock
+check of run 16). The offsets are the same in every copy.
+
+===========  =========  ==================  ==================  ============
+Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
+===========  =========  ==================  ==================  ============
+chip_queue   0.29 ns    0.376 to 0.405      0.162 to 0.171      0.128 ns
+deskew       0.26 ns    0.288 to 0.402      0.129 to 0.171      0.142 ns
+===========  =========  ==================  ==================  ============
 
 6. Port budgets
 ===============
@@ -221,7 +268,8 @@ Their present offsets are in section 11.
 Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
-with 5% on-chip variation inside the block. They are listed in the
+with 5% on-chip variation inside the block. They are set in the
+constraints of both modes, unchanged since run 09, and are listed in the
 following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -271,12 +319,14 @@ rises, so the clocks must run for a reset to be released, though not for
 it to be asserted. After rst_core_n the partitions leave reset two
 clk_core cycles after the top, through their own synchronizer, and the
 combiner then clears the deskew queue in 256 cycles. host_in_ready stays
-low until that is done. At power-up all three resets are held asserted
-until the three clocks run, and they may then be released in any order.
-The slot and mask tables have no reset, so the host must write every row
-before it enables a finger. The outcome of each reset alone in
-mid-traffic is given in specification section 7, and the ready rules of
-the host link in interface section 3.2.
+low until that is done. The partition's edges from its release to the
+first request that it can take are given in interface section 6.1. At
+power-up all three resets are held asserted until the three clocks run,
+and they may then be released in any order. The slot and mask tables
+have no reset, so the host must write every row before it enables a
+finger. The outcome of each reset alone in mid-traffic is given in
+specification section 7, and the ready rules of the host link in
+interface section 3.2.
 
 8. Test mode and scan
 =====================
@@ -303,7 +353,8 @@ stands at each change of clock domain, two in each chain and 16 in all.
 No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
-table (scan shift check on the routed netlists of run 09).
+table (chain report of the scan stage and the scan shift check on the
+finished netlists of run 16, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
@@ -320,9 +371,10 @@ Chain  Top's own    Partitions    Lockup      Length
 =====  ===========  ============  ==========  ============
 
 A full load therefore takes 3937 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by delay cells
-(1.77 and 1.29 ns), so that those trees' registers arrive with the
-clk_core registers.
+delayed ahead of the sample and host clock multiplexers by eight delay
+cells each (1.950 and 1.961 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 2.820 ns from its
+multiplexer (clock balance report of run 16, estimated on the placement).
 
 9. Power
 ========
@@ -332,80 +384,92 @@ netlists with their parasitics, at the typical corner (1.20 V, 25 C), on
 the activity of the testbench's sustained workload: every finger of every
 carrier on, all 512 slots at length 128 and descrambled, over 383.6 us
 (the run ``+test=workload``). The activity comes from a simulation
-without cell delays, so glitch power is left out. The figures are listed
-in the following table.
+without cell delays, so glitch power is left out. The top counts each
+partition with the figure of the partition's own run. The figures are
+listed in the following table (power reports of the partition's sign-off
+and of the top's second sign-off run, run 16).
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        68.6         Clock 17.4, registers 35.3,
-                                                   logic 4.3, SRAMs 11.6
-Four partitions                       274.4
-Top level's own cells                 32.8         Clock 9.8
-Block                                 307.1        256 mA at 1.20 V
+Each partition                        67.7         Clock 16.3, registers 35.2,
+                                                   logic 4.6, SRAMs 11.6
+Four partitions                       270.7
+Top level's own cells                 33.5         Clock 10.3, registers 22.1,
+                                                   logic 1.2
+Block                                 304.2        253 mA at 1.20 V
 ====================================  ===========  ==============================
 
-Leakage is 0.015 mW in each partition and 0.005 mW in the top's own
+Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
 cells. No figure was taken at the slow or fast corner or with another
 workload.
 
 10. Hand-off views
 ==================
 
-The top's views are made by the same rule as the partition's, from the
-finished layout, one corner a session and from the functional constraints
-without driving cells. Run 09 built the partition's views, which the top
-reads, but not the top's own. The views are listed in the following
-table, in build/rake_top/views/ unless the row says otherwise.
+The views of both levels are built from the finished layouts by ``make
+handoff``, and ``make check-views`` compares every port arc of each
+timing view with flat timing of its level, within 10 ps (run 14). Each
+timing view is written from the functional constraints without driving
+cells, in a session of its own for each corner. Run 16 built the
+partition's views, which the top reads, and the top's GDS. ``make
+signoff`` does not build the top's other views, so they have not yet been
+made from the layout of run 16. The top's views are listed in the
+following table, in build/handoff/rake_top/.
 
-================================  ============================================
-View                              Make target and file
-================================  ============================================
-Layout                            ``make gds-rake_top``,
-                                  build/rake_top/7_finish.gds
-Abstract, netlist, parasitics     ``make views-rake_top``, rake_top.lef,
-                                  rake_top.v, rake_top.spef (slow corner)
-Timing, slow / typical / fast     ``make views-rake_top``, rake_top_slow.lib,
-                                  rake_top_typ.lib, rake_top_fast.lib
-Constraints                       rake_top.func.sdc, rake_top.shift.sdc
-================================  ============================================
+==================================  ============================================
+View                                File
+==================================  ============================================
+Layout                              rake_top.gds, which holds the partition's
+                                    layout four times
+Abstract                            rake_top.lef
+Netlist                             rake_top.v
+Timing, slow / typical / fast       rake_top_slow.lib, rake_top_typ.lib,
+                                    rake_top_fast.lib
+Parasitics, slow / typical / fast   rake_top_slow.spef, rake_top_typ.spef,
+                                    rake_top_fast.spef
+Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
+                                    the port budgets resolved on the built tree
+==================================  ============================================
 
 11. Known limits
 ================
 
-The items that sign-off or the project's own checks list as open in
-signoff/pending are given in plain words in the following table.
+The items that signoff/pending of commit a7faa7d lists as open, and the
+checks that fail in run 16, are given in plain words in the following
+table.
 
 =========================================  ====================================================
 Item                                       Limit
 =========================================  ====================================================
-Outline                                    The L takes 12.47 mm2 (bounding box 15.57 mm2)
+Outline (pending)                          The L takes 10.90 mm2 (bounding box 13.62 mm2)
                                            against the 7.0 mm2 of the specification. A
-                                           partition needs 2.348 mm2 at 62% utilization
+                                           partition needs 2.275 mm2 at 62% utilization
                                            with five fingers, the fewest the specification
-                                           accepts.
-Bounding box                               15.57 mm2 against the 8.75 mm2 box of a 7 mm2 L
+                                           accepts, so the four partitions alone take
+                                           9.10 mm2. The pending entry still quotes the
+                                           11.26 mm2 of run 11.
+Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
-                                           outline.
-Scheduled SRAM clocks, fast corner         The eleven scheduled SRAM clock pins of each
-                                           partition arrive 0.46 to 0.79 ns ahead of its
-                                           registers at the slow corner but only 0.16 to
-                                           0.31 ns at the fast corner, below the band of
-                                           0.40 to 0.90 ns. Setup and hold of every SRAM
-                                           path pass at both corners. The same holds in
-                                           every partition copy at the top.
-Gate-level tables run                      The testbench's tables run fails from one random
-                                           start on both netlists of both levels. It expects
-                                           every symbol at the pins once a carrier reads
-                                           idle, while up to five words can still wait in
-                                           the top. The fault is the testbench's, and the
-                                           RTL fails the same way.
-Partition's level check                    The top's sign-off fails its level check because
-                                           the partition's own run fails on the tables run
-                                           above.
-Partition mutants                          The testbench catches 25 of 30 mutants of the
-                                           partition against the 26 that sign-off asks for.
+                                           outline, and the top's sign-off lists its
+                                           die-area goal as open.
+Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
+                                           front end must take that shape (section 1).
+clk_scan in shift, slow corner             The clock check measures 5.240 ns of insertion
+                                           delay and 0.638 ns of skew over 42,763
+                                           registers, against 5.1 and 0.6 ns. The fast
+                                           corner passes (2.219 and 0.309 ns). Listed as
+                                           open from commit 4219697 on.
+Hold buffers at the top                    The hold buffers and delay cells take 3.635% of
+                                           the top's own cell area (16,181 of 445,147 um2,
+                                           1,164 cells) against 2%. The partition's take
+                                           0.482%. Listed as open from commit 4219697 on.
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels, but it is not signed off until these items are closed.
+levels. The partition's sign-off passes (SIGNOFF PASS). The top's first
+sign-off of run 16 ended in SIGNOFF FAIL, because the fault check's case
+for the IR sum found no IR logs of the top in its copy of the build, and
+its second run, without that case, ended in SIGNOFF OPEN on the die-area
+goal alone. The IR sum itself passes (section 4.2). The block is not
+signed off until the items above are closed.
