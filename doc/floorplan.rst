@@ -660,5 +660,5 @@ um spine, would also come to about 7.07 mm2, so one row gains little
 there. It is kept at the present partition height, where it saves 1.21
 mm2 against run 09, at the cost of a clk_core trunk 1.6 mm longer (skew
 0.56 ns against 0.35 ns, hold buffers 1.78% against 0.92%, run 11). The
-notch is a strip of about 6.1 by 0.46 mm, and the front end that fills it
+notch is a strip of about 5.9 by 0.46 mm (run 16), and the front end that fills it
 must take that shape (integration notes, section 1).

@@ -118,7 +118,7 @@ Flat timing, hold, shift slow /     +0.133 / +0.023 ns
 fast
 Flat timing, setup                  0.00 ns in every mode and corner (the
                                     partitions' latches borrow)
-clk_core insertion, skew, own check 4.21 ns, 0.50 ns slow (func)
+clk_core insertion, skew, own check 4.197 ns, 0.542 ns slow (func)
 clk_scan insertion, skew, own check 5.240 ns, 0.638 ns slow (fails);
                                     2.219 ns, 0.309 ns fast
 Hold buffers, own check             3.635% of the top's cell area (fails)
