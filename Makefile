@@ -502,9 +502,9 @@ CHECK_PARASITICS_rake_top     = $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/ra
 define view_check_rule
 check-views-$(1)-$(2): $(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib $(call CHECK_PARASITICS_$(1),$(2)) $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	$(call check_environment,$(1)) CORNER=$(2) VIEW=$(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_views.tcl > $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log 2>&1; \
-	    status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log; exit $$$$status
+	status=0; $(call check_environment,$(1)) CORNER=$(2) VIEW=$(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_views.tcl > $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/views.$(1).$(2).log; exit $$$$status
 
 .PHONY: check-views-$(1)-$(2)
 endef
