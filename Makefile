@@ -154,6 +154,7 @@ OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
 FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl scripts/scale_spef.py
 STAGE_SCRIPTS_cts := flow/clock_schedule.tcl flow/clock_balance.tcl
+STAGE_SCRIPTS_eco := flow/clock_balance.tcl
 
 layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \

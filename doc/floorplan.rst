@@ -301,9 +301,9 @@ following table.
 Ports                                      Place
 =========================================  ===================================
 host_in_*, host_out_*, clk_host,           North edge, in the channel between
-rst_host_n                                 ``u_carrier1`` and ``u_carrier2``
-test_mode, scan_en, scan_in, scan_out,     North edge, in the channel between
-clk_scan                                   ``u_carrier0`` and ``u_carrier1``
+rst_host_n, clk_scan                       ``u_carrier1`` and ``u_carrier2``
+test_mode, scan_en, scan_in, scan_out      North edge, in the channel between
+                                           ``u_carrier0`` and ``u_carrier1``
 smp_data                                   Notch's north edge, 0.44 to 0.50
                                            of its width
 clk_smp, rst_smp_n                         Notch's north edge, 0.50 to 0.51
@@ -314,9 +314,13 @@ sym_*, clk_core, rst_core_n                East edge, within the spine
 The sample pins lie below the middle of the row. The sample bus reaches
 the nearest pins of ``u_carrier0`` within 2.71 mm and its farthest
 within 3.27 mm, and the ingress registers the bus before it goes on. The host link
-has 54 pins. At one pin every two tracks on each of Metal2 and Metal4
-they need 54 x 0.96 / 2 = 26 um, which the channel of 29.76 um holds, and
-its wires reach the spine down the same channel.
+has 54 pins, and clk_scan shares its channel. At one pin every two tracks
+on each of Metal2 and Metal4 the 55 pins need 55 x 0.96 / 2 = 26.4 um,
+which the channel of 29.76 um holds, and their wires reach the spine down
+the same channel. clk_scan enters there because that channel opens onto
+the spine within about 0.35 mm of all three clock muxes. From the scan
+channel at the west end of the row, its wire ran 1.75 mm along the spine
+to the core clock mux.
 
 3.4 Power grid
 --------------
@@ -498,11 +502,18 @@ limit of 1.2 ns. Once the trees are built, clk_scan is delayed ahead of
 the sample and host muxes (and the copies of them that repair made) by a
 chain of ``sg13g2_dlygate4sd1_1`` cells, one cell at a time until their
 registers' mean arrival reaches that of the top's clk_core registers.
-The functional clocks do not pass these cells. The report
-``reports/clock_balance.txt`` gives each tree's delay, the delay added and
-the remaining miss. The clock check holds clk_scan in shift to the same limits
-as the functional clocks, 5.1 ns of insertion and 0.6 ns of skew over the
-registers of all three trees.
+Each tree is counted from the mux input that its functional clock enters
+by, so the muxes' own delays are balanced too. The functional clocks do
+not pass these cells. The report ``reports/clock_balance.txt`` gives each
+tree's delay, the delay added and the remaining miss.
+
+This balance rests on placement estimates. The ECO measures it again on
+the extracted wires at the slow corner and adds or takes out whole delay
+cells, each counted at the mean delay of its chain, before hold is
+repaired, because the crossings between the trees are timed in shift and
+every 0.1 ns of miss there costs hold buffers. The clock check holds
+clk_scan in shift to the same limits as the functional clocks, 5.1 ns of
+insertion and 0.6 ns of skew over the registers of all three trees.
 
 6. Timing closure
 =================

@@ -10,11 +10,23 @@
 # do not pass these delays.
 
 # Rising-edge arrival at a pin: max is the slow corner's late arrival and
-# min the fast corner's early one
+# min the fast corner's early one. The functional scenes are named, because
+# the ECO also times shift, whose test clock reaches every register.
 proc pin_arrival {name {kind max}} {
-    set arrival [get_property [get_pins $name] arrival_${kind}_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        return ""
+    set scene [expr {$kind eq "max" ? "slow" : "fast"}]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $name]]
+    set arrival ""
+    foreach line [split $text "\n"] {
+        if {![regexp {^\(\S+ \^\) r (\S+):(\S+) f} [string trim $line] -> early late]} {
+            continue
+        }
+        set value [expr {$kind eq "max" ? $late : $early}]
+        if {![string is double -strict $value]} {
+            continue
+        }
+        if {$arrival eq "" || ($kind eq "max" ? $value > $arrival : $value < $arrival)} {
+            set arrival $value
+        }
     }
     return $arrival
 }
@@ -53,8 +65,8 @@ proc mux_copies {name} {
     return $copies
 }
 
-# Nets of the test clock up to the muxes, through the port buffer and the
-# buffers and inverter pairs that repair put in
+# Nets of the test clock up to the muxes, through the port buffer, the
+# buffers and inverter pairs that repair put in and the balance's delay cells
 proc test_clock_nets {} {
     set port [[ord::get_db_block] findBTerm $::env(TEST_CLOCK_PORT)]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -65,7 +77,9 @@ proc test_clock_nets {} {
         foreach iterm [[lindex $nets $i] getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || !([string match *buf* $master] || [string match *inv* $master])} {
+            set passes [expr {[string match *buf* $master] || [string match *inv* $master]
+                              || [string match test_clock_delay* [$inst getName]]}]
+            if {![$iterm isInputSignal] || !$passes} {
                 continue
             }
             foreach output [$inst getITerms] {
@@ -95,9 +109,19 @@ proc test_pins {name} {
     return $pins
 }
 
-# Mean arrival at the clock's registers less the arrival at its mux output
+# Mean arrival at the clock's registers less the arrival at the mux input
+# that the clock enters by. The mux is counted with its tree, because the
+# three muxes differ in drive and load (0.20 to 0.28 ns at the slow corner
+# on placement estimates, 0.20 to 0.48 ns routed).
 proc tree_delay {name clock} {
-    set root [pin_arrival $name/X]
+    set test [test_pins $name]
+    set root ""
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $test
+            && $clock in [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
+            set root [pin_arrival [get_full_name $pin]]
+        }
+    }
     set total 0.0
     set count 0
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
@@ -174,4 +198,119 @@ proc balance_test_clock {} {
     delete_clock [get_clocks test_clock_probe]
     detailed_placement
     puts "clock balance: test clock delays written to reports/clock_balance.txt"
+}
+
+# ----------------------------------------------------------------------------
+# Balance on the extracted wires
+# ----------------------------------------------------------------------------
+# The balance above rests on placement estimates. Routed, the sample
+# registers arrived up to 0.58 ns before the core registers' mean at the
+# slow corner, and hold repair paid for the difference on every crossing.
+# The ECO therefore measures each tree again on the extracted wires and
+# adds or takes out delay cells.
+
+# Delay cells that drive a mux's test pin, from the mux back
+proc delay_chain {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set chain {}
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match test_clock_delay* [$driver getName]]} {
+            break
+        }
+        lappend chain $driver
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $chain
+}
+
+proc input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    error "clock balance: [$inst getName] has no input"
+}
+
+# Delay cells to add (positive) or take out (negative) ahead of each
+# balanced mux, each cell counted at the mean delay of its chain
+proc test_clock_corrections {} {
+    set corrections {}
+    if {[llength $::env(TEST_CLOCK_BALANCED)] == 0} {
+        return $corrections
+    }
+    lassign $::env(TEST_CLOCK_REFERENCE) reference_mux reference_clock
+    set reference_tree [tree_delay $reference_mux $reference_clock]
+    create_clock -name test_clock_probe -period 40.0 [get_ports $::env(TEST_CLOCK_PORT)]
+    set_propagated_clock [get_clocks test_clock_probe]
+    set reference_arrival [mean_test_arrival [test_pins $reference_mux]]
+    foreach {mux clock} $::env(TEST_CLOCK_BALANCED) {
+        set tree [tree_delay $mux $clock]
+        set pins [test_pins $mux]
+        set arrival [mean_test_arrival $pins]
+        set miss [expr {$arrival - ($reference_arrival + $reference_tree - $tree)}]
+        set chain [delay_chain [lindex $pins 0]]
+        set cells 0
+        if {$chain ne {}} {
+            set start [pin_arrival [input_pin [lindex $chain end]]]
+            set step [expr {($arrival - $start) / [llength $chain]}]
+            set cells [expr {max(-[llength $chain], -round($miss / $step))}]
+        }
+        puts [format "clock balance: %s misses by %.3f ns on the extracted wires, %+d delay cells" \
+                  $mux $miss $cells]
+        lappend corrections $mux $cells
+    }
+    delete_clock [get_clocks test_clock_probe]
+    return $corrections
+}
+
+# Applies the corrections and returns the nets of the changed chains
+proc apply_test_clock_corrections {corrections} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach {mux cells} $corrections {
+        set pins [test_pins $mux]
+        set chain [delay_chain [lindex $pins 0]]
+        foreach inst [lrange $chain 0 [expr {-$cells - 1}]] {
+            set cell [get_cells [$inst getName]]
+            unset_dont_touch $cell
+            remove_buffers $cell
+        }
+        lassign [[$block findInst $mux] getLocation] x y
+        for {set i 0} {$i < $cells} {incr i} {
+            set cell [insert_buffer -buffer_cell $::env(TEST_CLOCK_DELAY_CELL) -load_pins [test_pins $mux] \
+                          -load_pins_on_diff_nets -buffer_name test_clock_delay -net_name test_clock_delay \
+                          -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron - 4.0}]]]
+            set_dont_touch $cell
+        }
+        if {$cells != 0} {
+            set pins [test_pins $mux]
+            foreach pin $pins {
+                lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            }
+            foreach inst [delay_chain [lindex $pins 0]] {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                        lappend nets [[$iterm getNet] getName]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
 }

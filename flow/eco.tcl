@@ -53,6 +53,16 @@ lassign [extracted_figures] setup hold electrical
 puts [format "eco: before  setup %.3f ns  hold %.3f ns  slew and capacitance violations %d" \
           $setup $hold $electrical]
 
+# Test clock balance
+source [file dirname [file normalize [info script]]]/clock_balance.tcl
+set corrections [test_clock_corrections]
+set rebalance 0
+foreach {mux cells} $corrections {
+    if {$cells != 0} {
+        set rebalance 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -62,7 +72,7 @@ puts [format "eco: before  setup %.3f ns  hold %.3f ns  slew and capacitance vio
 set block [ord::get_db_block]
 set repaired 0
 # The ECO keeps a margin of its own above the corners' extracted slack.
-if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0} {
+if {$rebalance || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -72,6 +82,7 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
     }
 
     global_route -start_incremental
+    set rebalanced_nets [apply_test_clock_corrections $corrections]
     if {$setup < $::env(ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
@@ -106,6 +117,9 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $ele
                 dict set touched [$net getName] $net
             }
         }
+    }
+    foreach name $rebalanced_nets {
+        dict set touched $name [$block findNet $name]
     }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
