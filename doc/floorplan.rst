@@ -507,11 +507,13 @@ by, so the muxes' own delays are balanced too. The functional clocks do
 not pass these cells. The report ``reports/clock_balance.txt`` gives each
 tree's delay, the delay added and the remaining miss.
 
-This balance rests on placement estimates. The ECO measures it again on
-the extracted wires at the slow corner and adds or takes out whole delay
-cells, each counted at the mean delay of its chain, before hold is
-repaired, because the crossings between the trees are timed in shift and
-every 0.1 ns of miss there costs hold buffers. The clock check holds
+This balance rests on placement estimates and on the muxes' functional
+arcs. Before hold is repaired, the ECO times the shift mode at the slow
+corner on the extracted wires, compares each balanced tree's mean register
+arrival with the clk_core registers' mean, and adds or takes out whole
+delay cells, each counted at the mean delay of its chain. The crossings
+between the trees are timed in shift, so every 0.1 ns of miss there costs
+hold buffers. The clock check holds
 clk_scan in shift to the same limits as the functional clocks, 5.1 ns of
 insertion and 0.6 ns of skew over the registers of all three trees.
 

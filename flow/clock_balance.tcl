@@ -12,8 +12,10 @@
 # Rising-edge arrival at a pin: max is the slow corner's late arrival and
 # min the fast corner's early one. The functional scenes are named, because
 # the ECO also times shift, whose test clock reaches every register.
-proc pin_arrival {name {kind max}} {
-    set scene [expr {$kind eq "max" ? "slow" : "fast"}]
+proc pin_arrival {name {kind max} {scene ""}} {
+    if {$scene eq ""} {
+        set scene [expr {$kind eq "max" ? "slow" : "fast"}]
+    }
     with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $name]]
     set arrival ""
     foreach line [split $text "\n"] {
@@ -203,11 +205,15 @@ proc balance_test_clock {} {
 # ----------------------------------------------------------------------------
 # Balance on the extracted wires
 # ----------------------------------------------------------------------------
-# The balance above rests on placement estimates. Routed, the sample
-# registers arrived up to 0.58 ns before the core registers' mean at the
-# slow corner, and hold repair paid for the difference on every crossing.
-# The ECO therefore measures each tree again on the extracted wires and
-# adds or takes out delay cells.
+# The balance above rests on placement estimates and on the functional
+# arcs of the muxes. Routed, the sample registers arrived up to 0.58 ns
+# before the core registers' mean in shift at the slow corner, and hold
+# repair paid for the difference on every crossing. A mux's test arc can
+# also be slower than its functional one (0.43 against 0.21 ns), behind
+# the delay cells and the mux copies that repair made. The ECO therefore
+# times the shift scene itself on the extracted wires and adds or takes
+# out delay cells until each tree's registers arrive with the reference
+# tree's.
 
 # Delay cells that drive a mux's test pin, from the mux back
 proc delay_chain {pin_name} {
@@ -246,38 +252,69 @@ proc input_pin {inst} {
     error "clock balance: [$inst getName] has no input"
 }
 
+# Mean arrival in a scene at the clock pins of the given pins' names
+proc mean_arrival {pins scene} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [pin_arrival $pin max $scene]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "clock balance: no arrival in $scene"
+    }
+    return [expr {$total / $count}]
+}
+
+# Register clock pins of a clock, the partitions' clock pins left out
+proc clock_pin_names {clock} {
+    set partition [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : ""}]
+    set names {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $partition} {
+            lappend names [get_full_name $pin]
+        }
+    }
+    return $names
+}
+
 # Delay cells to add (positive) or take out (negative) ahead of each
-# balanced mux, each cell counted at the mean delay of its chain
+# balanced mux, from the shift scene at the slow corner, each cell counted
+# at the mean delay of its chain. The functional mode must be current, and
+# is current again on return.
 proc test_clock_corrections {} {
     set corrections {}
     if {[llength $::env(TEST_CLOCK_BALANCED)] == 0} {
         return $corrections
     }
     lassign $::env(TEST_CLOCK_REFERENCE) reference_mux reference_clock
-    set reference_tree [tree_delay $reference_mux $reference_clock]
-    create_clock -name test_clock_probe -period 40.0 [get_ports $::env(TEST_CLOCK_PORT)]
-    set_propagated_clock [get_clocks test_clock_probe]
-    set reference_arrival [mean_test_arrival [test_pins $reference_mux]]
+    set reference_pins [clock_pin_names $reference_clock]
+    set balanced {}
     foreach {mux clock} $::env(TEST_CLOCK_BALANCED) {
-        set tree [tree_delay $mux $clock]
-        set pins [test_pins $mux]
-        set arrival [mean_test_arrival $pins]
-        set miss [expr {$arrival - ($reference_arrival + $reference_tree - $tree)}]
-        set chain [delay_chain [lindex $pins 0]]
+        lappend balanced $mux [clock_pin_names $clock]
+    }
+    set_mode shift
+    set reference [mean_arrival $reference_pins shift_slow]
+    foreach {mux pins} $balanced {
+        set miss [expr {[mean_arrival $pins shift_slow] - $reference}]
+        set test [test_pins $mux]
+        set chain [delay_chain [lindex $test 0]]
         set cells 0
         if {$chain ne {}} {
-            set start [pin_arrival [input_pin [lindex $chain end]]]
-            set step [expr {($arrival - $start) / [llength $chain]}]
+            set start [pin_arrival [input_pin [lindex $chain end]] max shift_slow]
+            set step [expr {([mean_arrival $test shift_slow] - $start) / [llength $chain]}]
             set cells [expr {max(-[llength $chain], -round($miss / $step))}]
         }
-        puts [format "clock balance: %s misses by %.3f ns on the extracted wires, %+d delay cells" \
+        puts [format "clock balance: %s misses by %.3f ns in shift on the extracted wires, %+d delay cells" \
                   $mux $miss $cells]
         lappend corrections $mux $cells
     }
-    delete_clock [get_clocks test_clock_probe]
+    set_mode func
     return $corrections
 }
-
 # Applies the corrections and returns the nets of the changed chains
 proc apply_test_clock_corrections {corrections} {
     set block [ord::get_db_block]
