@@ -318,9 +318,9 @@ has 54 pins, and clk_scan shares its channel. At one pin every two tracks
 on each of Metal2 and Metal4 the 55 pins need 55 x 0.96 / 2 = 26.4 um,
 which the channel of 29.76 um holds, and their wires reach the spine down
 the same channel. clk_scan enters there because that channel opens onto
-the spine within about 0.35 mm of all three clock muxes. From the scan
-channel at the west end of the row, its wire ran 1.75 mm along the spine
-to the core clock mux.
+the spine about 0.3 mm from the core clock mux, whose tree is the longest.
+From the scan channel at the west end of the row, its wire ran 1.75 mm
+along the spine to that mux.
 
 3.4 Power grid
 --------------

@@ -33,9 +33,9 @@ set ::env(PARTITION_HALO)       10.0
 # lie in the channel between two partitions, the sample bus and its clock
 # on the notch's north edge below the middle of the row, the symbol output
 # at the spine's east end.
-# clk_scan enters by the host link's channel, the one nearest the three
-# clock muxes. From the scan channel its wire ran 1.75 mm along the spine
-# to the core clock mux and took 1.2 ns of the shift insertion delay.
+# clk_scan enters by the host link's channel, the one nearest the core
+# clock mux. From the scan channel its wire ran 1.75 mm along the spine to
+# that mux and took 1.2 ns of the shift insertion delay.
 set ::env(IO_NORTH_GROUPS) {
     {{test_mode scan_en scan_in* scan_out*}             u_carrier0 u_carrier1}
     {{host_in_* host_out_* clk_host rst_host_n clk_scan} u_carrier1 u_carrier2}
