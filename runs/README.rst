@@ -38,6 +38,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 14   rake_carrier   views         d24d4f6     0.00        0.00        +0.05  none      0      1,068,856
 14   rake_top       views         d24d4f6     +0.94       0.00        +0.12  none      0      426,994 (own)
 15   rake_carrier   mutants       2894293     none        none        none   none      none   none
+17   rake_top       finish        d58c804     +0.48       0.00        +0.13  311       0      436,347 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -66,6 +67,9 @@ Run 13 synthesized the partition with its units kept apart and gives the
 area of each unit. Run 14 wrote the hand-off views of the layouts of run
 09 and checked every timing view against flat timing. Run 15 added the
 partition's reset testbench and met its mutant bar outside a release.
+Run 17 was a trial on run 16's netlist and partition that brought
+clk_scan in by the host link's channel and balanced the shift trees
+again in the ECO, which took the top's hold-buffer share under 2%.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
