@@ -21,7 +21,10 @@ clock, scan, power and IR figures from the project's own checks and the
 sign-off reports of that run. The top's sign-off was run a second time
 on the same layouts with the configuration of commit 4219697, which
 dropped one case of the fault check, and it gave the same slack, power
-and IR drop. The block is not signed off. Its open items are listed in
+and IR drop. The top was then laid out again at commit 48a3931 with the
+shift clock balanced on the extracted wires, and signed off again (run
+19); the pins, clock, scan, hold, IR and power figures of the top come
+from that run where a row says so. The block is not signed off. Its open items are listed in
 section 11.
 
 1. Outline
@@ -89,8 +92,9 @@ rst_smp_n                         Notch, north (y = 461.82)     x 2993.28       
 clk_core, rst_core_n              East (x = 6097.56)            y 487.20, 491.82       Metal3, Metal5
 sym_data[39:0]                    East (x = 6097.56)            y 496.02 to 666.12     Metal3, Metal5 alternating
 sym_ready, sym_valid              East (x = 6097.56)            y 670.74, 674.94       Metal3, Metal5
-clk_scan, test_mode, scan_*       North (y = 2233.62)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
-clk_host, rst_host_n, host_*      North (y = 2233.62)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
+test_mode, scan_*                 North (y = 2233.62)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
+clk_host, rst_host_n, host_*,     North (y = 2233.62)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
+clk_scan (x 3035.04)
 VDD, VSS                          Whole L                       Section 4              TopMetal2
 ================================  ============================  =====================  ==========================
 
@@ -175,13 +179,13 @@ Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
 Measured, partition                 0.668 mV (0.056%)       0.695 mV (0.058%)
-Measured, top                       0.729 mV (0.061%)       0.909 mV (0.076%)
-Sum of both levels (IR sum)         0.120%                  0.140%
-Left of the 3%                      2.88%                   2.86%
+Measured, top (run 19)              0.784 mV (0.065%)       0.729 mV (0.061%)
+Sum of both levels (IR sum)         0.130%                  0.120%
+Left of the 3%                      2.87%                   2.88%
 ==================================  ======================  ======================
 
 The IR sum adds the percentages as the IR logs print them, to two
-decimals. The drops in mV add to 0.117% on VDD and 0.134% on VSS.
+decimals. The drops in mV add to 0.121% on VDD and 0.119% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -219,26 +223,26 @@ of the top, second run of run 16).
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.878 / 2.460 / 1.644                  0.057 / 0.033 / 0.019
-clk_smp     1.197 / 0.762 / 0.520                  0.023 / 0.014 / 0.010
-clk_host    1.616 / 1.025 / 0.695                  0.024 / 0.014 / 0.013
-clk_scan    4.790 / 3.082 / 2.098                  0.457 / 0.345 / 0.246
+clk_core    3.894 / 2.470 / 1.651                  0.057 / 0.033 / 0.019
+clk_smp     1.304 / 0.824 / 0.555                  0.023 / 0.014 / 0.010
+clk_host    1.655 / 1.027 / 0.671                  0.024 / 0.014 / 0.013
+clk_scan    4.429 / 2.727 / 1.758                  0.457 / 0.345 / 0.246
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check on the layouts of run 16, mode func for the functional clocks
-and mode shift for clk_scan). The latest arrival of clk_core and clk_scan
-lies at a long-code register of the top (``g_longcode[2]``).
+clock check on the top's layout of run 19, mode func for the functional
+clocks and mode shift for clk_scan). The latest arrival of clk_core and
+clk_scan lies at a long-code register of the top (``g_longcode[1]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.197 / 1.751                 0.542 / 0.215
-clk_smp     1.346 / 0.553                 0.103 / 0.024
-clk_host    1.744 / 0.733                 0.048 / 0.023
-clk_scan    5.240 / 2.219                 0.638 / 0.309
+clk_core    4.258 / 1.764                 0.531 / 0.226
+clk_smp     1.448 / 0.630                 0.065 / 0.053
+clk_host    1.889 / 0.755                 0.088 / 0.038
+clk_scan    4.808 / 1.905                 0.531 / 0.316
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -246,8 +250,8 @@ factor of about 2.4 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
-of the pin is not part of that limit. clk_scan misses both limits at the
-slow corner (section 11).
+of the pin is not part of that limit. Every clock meets both at both
+corners.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
@@ -371,10 +375,11 @@ Chain  Top's own    Partitions    Lockup      Length
 =====  ===========  ============  ==========  ============
 
 A full load therefore takes 3937 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by eight delay
-cells each (1.950 and 1.961 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 2.820 ns from its
-multiplexer (clock balance report of run 16, estimated on the placement).
+delayed ahead of the sample and host clock multiplexers by seven and five
+delay cells (1.757 and 1.702 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.128 ns from its
+multiplexer input (clock balance report of run 19). The ECO balances the
+trees again on the extracted wires before hold is repaired.
 
 9. Power
 ========
@@ -395,9 +400,9 @@ Part                                  Power (mW)   Note
 Each partition                        67.7         Clock 16.3, registers 35.2,
                                                    logic 4.6, SRAMs 11.6
 Four partitions                       270.7
-Top level's own cells                 33.5         Clock 10.3, registers 22.1,
-                                                   logic 1.2
-Block                                 304.2        253 mA at 1.20 V
+Top level's own cells                 33.6         Clock 10.4, registers 22.1,
+                                                   logic 1.1
+Block (run 19)                        304.3        254 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
@@ -455,15 +460,11 @@ Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of
                                            die-area goal as open.
 Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
                                            front end must take that shape (section 1).
-clk_scan in shift, slow corner             The clock check measures 5.240 ns of insertion
-                                           delay and 0.638 ns of skew over 42,763
-                                           registers, against 5.1 and 0.6 ns. The fast
-                                           corner passes (2.219 and 0.309 ns). Listed as
-                                           open from commit 4219697 on.
-Hold buffers at the top                    The hold buffers and delay cells take 3.635% of
-                                           the top's own cell area (16,181 of 445,147 um2,
-                                           1,164 cells) against 2%. The partition's take
-                                           0.482%. Listed as open from commit 4219697 on.
+Top timing views                           98 of 592 port arcs of the top's slow view, and 2
+                                           of its typical view, lie more than 10 ps from
+                                           flat timing (worst 14.5 ps), in the views of
+                                           run 16's top. The views of run 19's top were not
+                                           built.
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both

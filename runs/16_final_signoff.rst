@@ -3,9 +3,9 @@
 .. Sign-off of both levels from a clean checkout
 .. ===========================================================================
 
-==================================================
+=====================================================
 Run 16: Sign-off of both levels from a clean checkout
-==================================================
+=====================================================
 
 ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` was run on a clean
 checkout of commit a7faa7d with an empty build folder. It synthesized and
@@ -113,13 +113,12 @@ Top cell area, placed cells         445,147 um2, 24,497 cells
 Setup, func, slow / typical / fast  +0.497 / +1.953 / +2.440 ns
 Hold, func, slow / typical / fast   +0.342 / +0.192 / +0.111 ns
 Hold, shift, slow / fast            +0.342 / +0.096 ns
-Flat timing, hold, func slow / fast +0.133 / +0.044 ns
-Flat timing, hold, shift slow /     +0.133 / +0.023 ns
-fast
+Flat hold, func, slow / fast        +0.133 / +0.044 ns
+Flat hold, shift, slow / fast       +0.133 / +0.023 ns
 Flat timing, setup                  0.00 ns in every mode and corner (the
                                     partitions' latches borrow)
-clk_core insertion, skew, own check 4.197 ns, 0.542 ns slow (func)
-clk_scan insertion, skew, own check 5.240 ns, 0.638 ns slow (fails);
+clk_core insertion and skew         4.197 ns, 0.542 ns slow (func)
+clk_scan insertion and skew         5.240 ns, 0.638 ns slow (fails);
                                     2.219 ns, 0.309 ns fast
 Hold buffers, own check             3.635% of the top's cell area (fails)
 Static IR drop, VDD / VSS           0.061% / 0.076%; sum of both levels
@@ -133,8 +132,8 @@ The top's ECO met 127 hold misses in shift, worst -0.418 ns at
 run 11 needed 168 with the partition of run 09. The clk_scan insertion
 is spent in about 4.5 mm of wire from the clk_scan pin at the west end of
 the row's north edge to the clk_core clock mux at the east end, ahead of
-the 2.8 ns clk_core tree. Both misses stand in signoff/pending and are
-not fixed in this run.
+the 2.8 ns clk_core tree. Both misses were fixed at their cause in run 17 and signed off in
+run 19.
 
 3. Outline attempts
 ===================

@@ -13,7 +13,7 @@ insertion delay (5.240 ns against 5.1 ns) and skew (0.638 ns against
 0.6 ns) in shift at the slow corner. The causes were found on the routed
 database of run 16, and the top was laid out again from its floorplan
 with run 16's synthesized netlist and its finished partition and views,
-which were not laid out again. This run is a trial. Run 16's layout and
+which were not laid out again. This run was a trial, and its fix was adopted at commit 48a3931 and signed off in run 19. Run 16's layout and
 sign-off stand as they are, and no sign-off run was made on this layout.
 
 1. Hold buffers

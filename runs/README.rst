@@ -43,6 +43,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 17   rake_top       finish        d58c804     +0.48       0.00        +0.13  311       0      436,347 (own)
 18   rake_carrier   release       a7faa7d     0.00        0.00        +0.04  none      0      1,049,229
 18   rake_top       release       4219697     +0.50       0.00        +0.10  none      0      445,147 (own)
+19   rake_top       sign-off      48a3931     +0.45       0.00        +0.03  none      0      436,347 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -78,7 +79,8 @@ clk_scan in by the host link's channel and balanced the shift trees
 again in the ECO, which took the top's hold-buffer share under 2%.
 Run 18 ran the release
 bars on both levels, which fail on the partition's mutant score by its
-own bench alone and on the top's outline goal.
+own bench alone and on the top's outline goal. Run 19 signed the top off
+again with the fix of run 17, which its own checks now pass.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
