@@ -51,3 +51,9 @@ The two release failures are the open items of signoff/pending: the
 outline, and the partition's reset release to the cycle, which only the
 partition's own testbench sees (doc/verification.rst section 7). Neither
 was changed for the release.
+
+Both runs were made on run 16's layouts. A release run of the top on its
+layout of run 19 was started after that run, and had passed every check
+it had reached (gate-level simulation, LVS and IR among them) when this
+record was written, with its mutant and DRC checks still running. Its
+verdict is not known, and it is not counted here.
