@@ -382,8 +382,10 @@ Commit      Change                                              Reason
 none        no RTL change since the freeze                      none
 ==========  ==================================================  ===========
 
-Release 1.0 (tag v1.0) carries the frozen RTL unchanged. Its layouts and
-sign-off figures are those of commit a7faa7d (run 16).
+Release 1.0 (tag v1.0) carries the frozen RTL unchanged. Its partition
+layout and sign-off are those of commit a7faa7d (run 16), and its top
+layout and sign-off those of commit 48a3931 (run 19), which changed only
+the top's shift clock balance and its clk_scan pin.
 
 10. Timing exceptions
 =====================
