@@ -73,6 +73,7 @@
     "files": [
       "model/rake_model_pkg.sv",
       "tb/rake_tb_host.sv",
+      "tb/rake_tb_partition.sv",
       "tb/rake_tb.sv"
     ],
     "inc": [],
@@ -82,9 +83,9 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=resets +reset=core",
-      "+test=resets +reset=sample",
-      "+test=resets +reset=host",
+      "+test=resets +reset=core +partition=5",
+      "+test=resets +reset=sample +partition=50",
+      "+test=resets +reset=host +partition=95",
       "+test=grid",
       "+test=tables",
       "+test=spread",

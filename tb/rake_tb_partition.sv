@@ -1,11 +1,14 @@
 // ============================================================================
-// rake_carrier_tb.sv
-// Reset release at the carrier partition's own ports
+// rake_tb_partition.sv
+// Carrier partition reset release at its own ports
 // ============================================================================
 
 `timescale 1ns/1ps
 
-module rake_carrier_tb;
+module rake_tb_partition (
+  output bit done,
+  output int errors
+);
 
   // ==========================================================================
   // Constants
@@ -49,7 +52,7 @@ module rake_carrier_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  rake_carrier dut (
+  rake_carrier partition (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .smp_valid  (smp_valid),
@@ -78,21 +81,35 @@ module rake_carrier_tb;
   int unsigned seed;
   int          phase_percent;
   real         core_period;
-  int          errors;
   int          checks;
 
   function automatic void fail(string message);
     errors++;
-    $error("%s", message);
+    $error("partition: %s", message);
   endfunction
 
   function automatic void pass(string message);
     checks++;
-    $display("[%0t] check ok: %s", $time, message);
+    $display("[%0t] partition: check ok: %s", $time, message);
   endfunction
 
   function automatic void note(string message);
-    $display("[%0t] %s", $time, message);
+    $display("[%0t] partition: %s", $time, message);
+  endfunction
+
+  // A stream of its own, so that this bench leaves the top-level bench's
+  // $urandom sequence as it was.
+  int unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned high);
+    return random32() % (high + 1);
   endfunction
 
   // ==========================================================================
@@ -197,7 +214,7 @@ module rake_carrier_tb;
     request_t request;
     request.write    = 1'b0;
     request.addr     = addr;
-    request.data     = 24'($urandom);
+    request.data     = 24'(random32());
     request.expected = expected;
     request.mask     = mask;
     request.shadow   = use_shadow;
@@ -262,9 +279,9 @@ module rake_carrier_tb;
       cfg_offered = 1'b1;
     end else if (!cfg_offered) begin
       cfg_valid = 1'b0;
-      cfg_write = 1'(($urandom));
-      cfg_addr  = 12'($urandom);
-      cfg_data  = 24'($urandom);
+      cfg_write = 1'(random32());
+      cfg_addr  = 12'(random32());
+      cfg_data  = 24'(random32());
     end
     offer_now = cfg_valid && cfg_ready === 1'b1 && rst_core_n === 1'b1;
   end
@@ -359,18 +376,18 @@ module rake_carrier_tb;
   always @(negedge clk_core) begin
     smp_flush = 1'b0;
     smp_valid = 1'b0;
-    smp_data  = {3'($urandom), 40'({$urandom, $urandom})};
+    smp_data  = {3'(random32()), 40'({random32(), random32()})};
     if (stream_on) begin
       if (stream_count % SAMPLE_CYCLES == 0) begin
         smp_valid = 1'b1;
-        smp_data  = {3'((stream_count / SAMPLE_CYCLES) % 8), 40'({$urandom, $urandom})};
+        smp_data  = {3'((stream_count / SAMPLE_CYCLES) % 8), 40'({random32(), random32()})};
       end
       stream_count++;
     end else if (rst_core_n === 1'b0 || release_watch) begin
       foreach (probe_edges[i]) begin
         if (probe_edges[i] == edges + 1 && (rst_core_n === 1'b1 || probe_edges[i] == 1)) begin
           smp_valid = 1'b1;
-          smp_data  = {3'd0, 40'({$urandom, $urandom})};
+          smp_data  = {3'd0, 40'({random32(), random32()})};
         end
       end
     end
@@ -388,7 +405,7 @@ module rake_carrier_tb;
     if (sym_held && rst_core_n === 1'b1 && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
       fail($sformatf("sym_data 0x%014x withdrawn or changed before it was taken", sym_held_word));
     if (sym_valid === 1'b1 && sym_ready) symbols++;
-    sym_ready     = ($urandom_range(99) < 70);
+    sym_ready     = (random_range(99) < 70);
     sym_held      = sym_valid === 1'b1 && !sym_ready && rst_core_n === 1'b1;
     sym_held_word = sym_data;
   end
@@ -402,7 +419,7 @@ module rake_carrier_tb;
   initial begin
     wait (clock_on);
     #(WATCHDOG_CYCLES * core_period);
-    $error("watchdog: still running after %0d cycles", WATCHDOG_CYCLES);
+    $error("partition: watchdog: still running after %0d cycles", WATCHDOG_CYCLES);
     $display("BENCH FAIL");
     $finish;
   end
@@ -412,7 +429,7 @@ module rake_carrier_tb;
   // ==========================================================================
 
   function automatic int random_percent();
-    return 5 + $urandom_range(90);
+    return 5 + random_range(90);
   endfunction
 
   task automatic random_traffic(int count);
@@ -420,15 +437,15 @@ module rake_carrier_tb;
     int          pick;
     logic [11:0] base;
     repeat (count) begin
-      f    = $urandom_range(FINGERS - 1);
+      f    = random_range(FINGERS - 1);
       base = 12'(16 * f);
-      pick = $urandom_range(5);
+      pick = random_range(5);
       case (pick)
-        0, 1: queue_write(base + F_LOOP, 24'($urandom));
+        0, 1: queue_write(base + F_LOOP, 24'(random32()));
         2:    queue_read(base + F_LOOP, "");
         3:    queue_read(base + F_CTRL, "");
         4:    queue_read(base + F_TIMING, "");
-        default: queue_read(12'(16 * (FINGERS + $urandom_range(15 - FINGERS))) + F_LOOP, "", '0, '1, 1'b0);
+        default: queue_read(12'(16 * (FINGERS + random_range(15 - FINGERS))) + F_LOOP, "", '0, '1, 1'b0);
       endcase
     end
   endtask
@@ -439,7 +456,7 @@ module rake_carrier_tb;
   task automatic step_power_on();
     logic [15:0] loop_value;
     note("step 1: power-on release");
-    loop_value = 16'($urandom) | 16'h0001;
+    loop_value = 16'(random32()) | 16'h0001;
     probe_edges = '{1, 2};
     queue_write(F_LOOP, 24'(loop_value));
     repeat (20) @(negedge clk_core);
@@ -466,7 +483,7 @@ module rake_carrier_tb;
     assert_reset();
     probe_edges = '{3};
     queue_read(F_LOOP, "first-cycle read after reset", 32'd0, '1, 1'b0);
-    repeat (3 + $urandom_range(20)) @(negedge clk_core);
+    repeat (3 + random_range(20)) @(negedge clk_core);
     release_reset(random_percent());
     expect_first_transfer("read of finger 0 F_LOOP offered through reset");
     queue_read(F_CTRL, "F_CTRL reset value", 32'd0, '1, 1'b0);
@@ -487,7 +504,7 @@ module rake_carrier_tb;
     wait_idle();
     stream_on = 1'b1;
     for (int p = 0; p < 128; p++) queue_write(SLOT_ROW + 12'(p), 24'h000006);
-    for (int r = 0; r < 32; r++) queue_write(MASK_ROW + 12'(r), 24'($urandom));
+    for (int r = 0; r < 32; r++) queue_write(MASK_ROW + 12'(r), 24'(random32()));
     queue_read(C_STATUS, "tables written while idle", 32'd0, 32'h0000_0002, 1'b0);
     for (int f = 0; f < FINGERS; f++) begin
       queue_write(12'(16 * f) + F_LOOP, 24'h002222);
@@ -511,11 +528,11 @@ module rake_carrier_tb;
       @(negedge clk_core);
       if (sym_held && (reads.size() != 0 || wait_cycles >= 60)) break;
     end
-    #(core_period * (1 + $urandom_range(45)) / 100.0);
+    #(core_period * (1 + random_range(45)) / 100.0);
     note($sformatf("rst_core_n asserted with sym_valid %b, cfg_ready %b, %0d reads open and %0d requests queued",
                    sym_valid, cfg_ready, reads.size(), requests.size()));
     assert_reset();
-    repeat (2 + $urandom_range(30)) @(negedge clk_core);
+    repeat (2 + random_range(30)) @(negedge clk_core);
     release_reset(random_percent());
     expect_first_transfer("request offered through the mid-traffic reset");
     symbols_before = symbols;
@@ -546,22 +563,28 @@ module rake_carrier_tb;
     scan_in          = '0;
     clear_shadows();
 
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("phase=%d", phase_percent)) phase_percent = 50;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
-    void'($urandom(seed));
-    note($sformatf("seed %0d, release phase %0d%%, clk_core period %0.4f ns", seed, phase_percent, core_period));
-    clock_on = 1'b1;
+    errors = 0;
+    checks = 0;
+    done   = 1'b0;
 
-    step_power_on();
-    step_quiet_reset();
-    step_busy_reset();
+    // idle, clock stopped, unless the run names a release phase
+    if (!$value$plusargs("partition=%d", phase_percent)) begin
+      done = 1'b1;
+    end else begin
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
+      random_state = seed * 32'd2654435761 + 32'(phase_percent) * 32'd40503 + 32'd1;
+      note($sformatf("seed %0d, release phase %0d%%, clk_core period %0.4f ns", seed, phase_percent, core_period));
+      clock_on = 1'b1;
 
-    note($sformatf("%0d checks passed, %0d requests taken, %0d symbols, %0d failures",
-                   checks, taken_count, symbols, errors));
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+      step_power_on();
+      step_quiet_reset();
+      step_busy_reset();
+
+      note($sformatf("%0d checks passed, %0d requests taken, %0d symbols, %0d failures",
+                     checks, taken_count, symbols, errors));
+      done = 1'b1;
+    end
   end
 
 endmodule
