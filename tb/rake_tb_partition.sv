@@ -32,8 +32,8 @@ module rake_tb_partition (
   // Ports and design
   // ==========================================================================
 
-  logic        clk_core;
-  logic        rst_core_n;
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b0;
   logic        smp_valid;
   logic [42:0] smp_data;
   logic        smp_flush;
@@ -80,8 +80,8 @@ module rake_tb_partition (
 
   int unsigned seed;
   int          phase_percent;
-  real         core_period;
-  int          checks;
+  real         core_period = 6.3578;
+  int          checks = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -99,7 +99,7 @@ module rake_tb_partition (
 
   // A stream of its own, so that this bench leaves the top-level bench's
   // $urandom sequence as it was.
-  int unsigned random_state;
+  int unsigned random_state = 1;
 
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -116,8 +116,8 @@ module rake_tb_partition (
   // Clock and edge count
   // ==========================================================================
 
-  bit     clock_on;
-  longint cycle;
+  bit     clock_on = 1'b0;
+  longint cycle    = 0;
 
   initial begin
     clk_core = 1'b0;
@@ -126,7 +126,7 @@ module rake_tb_partition (
   end
 
   // Edge 1 is the first rising edge after rst_core_n rises.
-  int edges;
+  int edges = 0;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -151,12 +151,12 @@ module rake_tb_partition (
 
   request_t requests [$];
   request_t reads    [$];
-  int       taken_edge;
-  int       taken_count;
-  bit       offer_now;
-  bit       taken_now;
-  bit       cfg_offered;
-  int       answer_wait;
+  int       taken_edge  = 0;
+  int       taken_count = 0;
+  bit       offer_now   = 1'b0;
+  bit       taken_now   = 1'b0;
+  bit       cfg_offered = 1'b0;
+  int       answer_wait = 0;
 
   // Registers that the traffic touches, as written since the last reset
   logic [10:0] ctrl_shadow   [FINGERS];
@@ -293,8 +293,8 @@ module rake_tb_partition (
   // No port accepts or offers anything from the assertion of rst_core_n
   // until cfg_ready rises at edge READY_EDGE. cfg_ready must then rise at
   // exactly that edge.
-  bit  release_watch;
-  bit  symbols_expected;
+  bit  release_watch    = 1'b0;
+  bit  symbols_expected = 1'b0;
 
   // Outputs are judged from the first rising edge on, since a four-state
   // simulator sees a falling edge at time 0, before the reset has acted.
@@ -369,8 +369,8 @@ module rake_tb_partition (
 
   // A stream sends phase p of each chip every SAMPLE_CYCLES cycles, in order.
   // A probe offers one phase-0 sample at chosen edges after the release.
-  bit stream_on;
-  int stream_count;
+  bit stream_on    = 1'b0;
+  int stream_count = 0;
   int probe_edges [$];
 
   always @(negedge clk_core) begin
@@ -397,9 +397,9 @@ module rake_tb_partition (
   // Symbol port
   // ==========================================================================
 
-  bit          sym_held;
+  bit          sym_held = 1'b0;
   logic [52:0] sym_held_word;
-  int          symbols;
+  int          symbols  = 0;
 
   always @(negedge clk_core) begin
     if (sym_held && rst_core_n === 1'b1 && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
