@@ -13,10 +13,12 @@ and checks every symbol word against the reference model
 (``model/rake_model_pkg.sv``), one ``rake_carrier_model`` per carrier. It was
 written from the specification and the interface specification, not from
 the RTL. The partition is tested where it stands, as the four instances
-under the top, and its reset release at its own ports by a second
-testbench, ``rake_carrier_tb`` (section 1.4). Neither bench overrides a
-parameter, reaches inside the design, uses DPI or writes a file. Each run
-ends with ``BENCH PASS`` when every check passed, and a failed check calls
+under the top. A fifth instance beside the top is driven at its own ports
+by the bench module ``rake_tb_partition`` (``tb/rake_tb_partition.sv``),
+which checks its reset release to the edge in the three reset runs
+(section 1.4). The bench overrides no parameter, reaches inside neither
+instance, uses no DPI and writes no file. Each run ends with
+``BENCH PASS`` when every check passed, and a failed check calls
 ``$error``.
 
 1. Testbench
@@ -103,18 +105,39 @@ Every read answered within 4,000 clk_host cycles  Interface 3.1
 Watchdog of 8 windows (131,072 clk_core cycles)
 ================================================  ==========================
 
-1.4 Partition testbench
------------------------
+1.4 Partition at its own ports
+------------------------------
 
-The testbench ``rake_carrier_tb`` (``tb/rake_carrier_tb.sv``) drives one
-``rake_carrier`` at its own ports. Through the top, the sample FIFO and the
-clk_host crossing hide the cycle at which the partition leaves reset, so
-the edges of interface section 6.1 are checked here. clk_core runs at
-``+period_ns``, inputs change and outputs are sampled at the falling edge,
-and test_mode and scan_en are held low. The bench keeps a copy of F_CTRL,
-F_TIMING and F_LOOP of every finger as written since the last reset, and
-counts rising edges from each release as section 6.1 does. Every run makes
-the three resets listed in the following table.
+Through the top, the sample FIFO and the clk_host crossing hide the cycle
+at which the partition leaves reset. The edges of interface section 6.1
+are therefore checked on a second ``rake_carrier`` instance, which the
+bench module ``rake_tb_partition`` drives at its own ports beside the top.
+The instance has a clk_core of its own at ``+period_ns``, which runs only
+in the runs that give a release phase with ``+partition=N``, listed in the
+following table. In every other run its clock stays low and its reset
+asserted, so it adds no simulation time there.
+
+================================================  =============
+Run                                               Release phase
+================================================  =============
+``+test=resets +reset=core +partition=5``         5%
+``+test=resets +reset=sample +partition=50``      50%
+``+test=resets +reset=host +partition=95``        95%
+================================================  =============
+
+The partition case runs alongside the top's reset test and ends at about
+257 us, before the shortest of these runs, so the runs keep their lengths.
+Sign-off allows twelve runs in a bench, which ``rake_tb`` already has, and
+the case was therefore added to existing runs. It draws its stimulus from
+a random stream of its own, seeded from ``+seed`` and the phase, to avoid
+changing the stimulus of the top's test. Its failures count in the run's
+verdict.
+
+Inputs change and outputs are sampled at the falling edge, and test_mode
+and scan_en are held low. The module keeps a copy of F_CTRL, F_TIMING and
+F_LOOP of every finger as written since the last reset, and counts rising
+edges from each release as section 6.1 does. Every run with a release
+phase makes the three resets listed in the following table.
 
 =================  ==========================================================
 Reset              Stimulus
@@ -164,15 +187,19 @@ Table rows written while idle are not refused                Specification
 Watchdog of 120,000 clk_core cycles
 ===========================================================  ============
 
-The sign-off configuration runs the bench with ``+phase=5 +seed=1``,
-``+phase=50 +seed=2`` and ``+phase=95 +seed=3`` (lengths in section 6).
-The sign-off bench check runs ``rake_tb`` alone, and these runs pass in
-the coverage and mutant checks. They also pass in Verilator from zero,
-all-ones and random starts, and in the simulator's four-state run, where
-outputs are judged from the first rising edge on.
+The module was the partition's own testbench ``rake_carrier_tb``, which
+sign-off ran as an extra testbench and does not count at a release. Its
+checks are unchanged, and the extra testbench was removed from the sign-off
+configuration. Every variable that the module reads before setting it has
+an initial value, so that a random start of the gate-level check leaves
+its clock stopped. As a testbench of its own it passed in Verilator from
+zero, all-ones and random starts, and in the simulator's four-state run,
+where outputs are judged from the first rising edge on. Inside
+``rake_tb`` it has been run by the sign-off bench and mutant checks only.
 
 Each check was seen to fail on a scratch copy of the RTL with one fault
-applied, as listed in the following table. None of these copies is kept.
+applied, as listed in the following table, with the module still a
+testbench of its own. None of these copies is kept.
 
 ==============================================  ==========================================
 Fault                                           Check that failed
@@ -217,12 +244,15 @@ Run                             Checks
                                 middle of a stream of write packets. Packets completed
                                 after the release take effect, those completed in reset are
                                 dropped, and all other registers read their reset values.
-                                Traffic again from the restarted chip count.
+                                Traffic again from the restarted chip count. With
+                                ``+partition=5``, the partition's resets at its own ports
+                                (section 1.4).
 ``+test=resets +reset=sample``  rst_smp_n in the middle of window 1 and of a write stream,
                                 released so that its first cycle carries phase 0. Window 0
                                 still read out, nothing later until the fingers are written
                                 again, F_STATE samples-lost and TOP_STATUS, every write
-                                taken. Traffic again from the restarted chip count.
+                                taken. Traffic again from the restarted chip count. With
+                                ``+partition=50``, as for the core reset.
 ``+test=resets +reset=host``    rst_host_n after two words of a write packet with a read in
                                 flight, the next packet offered in the first cycle after
                                 release. The cut packet and the read leave no trace, the
@@ -233,7 +263,7 @@ Run                             Checks
                                 register: the long-code registers of carrier 0, the load
                                 states of every carrier, a slot and a mask row, C_STATUS
                                 and finger 0's F_CTRL, F_TIMING and F_LOOP read back as
-                                before.
+                                before. With ``+partition=95``, as for the core reset.
 ``+test=grid``                  Every finger at sample phase 4, so that the last chip's
                                 nominal write falls 0 to 3 cycles from its grid boundary,
                                 with clk_smp stretched 1 ps every second period (about one
@@ -451,14 +481,14 @@ The bench does not cover the following, for the reason given.
 * Wrapping of the 15-bit chip count and of the status counters. The runs
   last fewer than 8 windows. The 8-bit window index and the short-PN index
   do wrap in the fingers run.
-* The release of the partition's own reset synchronizer in ``rake_tb``.
-  Through the top, host_in_ready is only bounded below (256 cycles after
-  rst_core_n), and the top's synchronizer and the sample crossing add a
-  number of cycles that is not given. The partition testbench checks the
-  release to the edge (section 1.4).
-* Symbol values and test_mode high in the partition testbench. It checks
-  the symbol port's protocol around its resets only, and the bypassed
-  synchronizer of test mode (two edges earlier) is not simulated.
+* The release of the partition's own reset synchronizer through the top.
+  There host_in_ready is only bounded below (256 cycles after rst_core_n),
+  and the top's synchronizer and the sample crossing add a number of
+  cycles that is not given. The instance beside the top is checked to the
+  edge instead (section 1.4).
+* Symbol values and test_mode high at the instance beside the top. Its
+  checks cover the symbol port's protocol around its resets only, and the
+  bypassed synchronizer of test mode (two edges earlier) is not simulated.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
 * An idle that ignores the combiner's symbol FIFO alone. The FIFO holds a
