@@ -142,7 +142,7 @@ phase makes the three resets listed in the following table.
 =================  ==========================================================
 Reset              Stimulus
 =================  ==========================================================
-Power-on           Released at ``+phase`` percent of the period after a
+Power-on           Released at ``+partition`` percent of the period after a
                    rising edge. A write of finger 0's F_LOOP is offered from
                    before the release, and a phase-0 sample at edges 1 and
                    2 (and through the reset where the release falls in the
@@ -189,13 +189,16 @@ Watchdog of 120,000 clk_core cycles
 
 The module was the partition's own testbench ``rake_carrier_tb``, which
 sign-off ran as an extra testbench and does not count at a release. Its
-checks are unchanged, and the extra testbench was removed from the sign-off
-configuration. Every variable that the module reads before setting it has
-an initial value, so that a random start of the gate-level check leaves
-its clock stopped. As a testbench of its own it passed in Verilator from
-zero, all-ones and random starts, and in the simulator's four-state run,
-where outputs are judged from the first rising edge on. Inside
-``rake_tb`` it has been run by the sign-off bench and mutant checks only.
+checks are unchanged, and the extra testbench was removed from the
+sign-off configuration. Every variable that the module reads before
+setting it has an initial value, so that a random start of the gate-level
+check leaves its clock stopped. As a testbench of its own it passed in
+Verilator from zero, all-ones and random starts, and in the simulator's
+four-state run, where outputs are judged from the first rising edge on.
+Inside ``rake_tb`` the three reset runs with their phases passed in the
+sign-off bench, coverage and mutant checks, in the mutant check's repeat
+from an all-ones start, and in the simulator's four-state run. The
+gate-level check has not been run with it.
 
 Each check was seen to fail on a scratch copy of the RTL with one fault
 applied, as listed in the following table, with the module still a
@@ -555,25 +558,31 @@ in the simulator is set by the partitions, in which every latch cell of
 the slot and mask tables and every gated clock of the lanes is evaluated
 at each clock edge.
 
-The three runs of the partition testbench simulate about 257 us each and
-took 0.4 to 0.8 s of processor time each in the coverage runs of run 15.
+The partition case ends at about 257 us in each of the three reset runs,
+so the lengths of the table stand. Its processor time was measured by
+running each reset run with and without ``+partition`` side by side, twice,
+on the bench of commit cfbc7fc. It added 1.8 s to the core reset run,
+1.3 s to the sample reset run and 0.8 s to the host reset run (means of
+the two repeats), about 4 s in all. In the same session the sign-off bench
+check reported 111 s for the twelve runs without the case and 136 s and
+129 s with it, a spread that the load of the machine sets.
 
 7. Mutants
 ==========
 
-In run 15, with the benches of commits 85590f8 and 2894293, the runs of
-both testbenches caught 27 of the 30 mutants drawn over all modules of the
-partition, against the 26 that sign-off asks for, and 19 of the 20 drawn
-in its control logic, against 14. Mutant 13 (cfg_data_q never reset) was
-proved equivalent and mutant 15 was set aside by the sign-off rule,
-without proof. The partition testbench catches mutants 16 and 17, which
-``rake_tb`` alone missed in run 09 (25 of 30): with the first stage of the
-reset synchronizer stuck at 1, cfg_ready rises at edge 259 and the first
-request is taken at edge 260, and with the synchronizer bypassed both come
-one edge earlier still. Sign-off counts an extra testbench only outside a
-release, and at a release ``rake_tb`` alone binds, where the score is still
-25 of 30 (83.3%). Each survivor is listed in the following table with the
-reason why no run catches it.
+With the testbench of commit cfbc7fc, ``rake_tb`` alone caught 27 of the
+30 mutants drawn over all modules of the partition, against the 26 that
+sign-off asks for, and 19 of the 20 drawn in its control logic, against
+14, in a mutant check of 999 s. The partition's configuration has no extra
+testbench, so this is the score that a release counts. Mutant 13
+(cfg_data_q never reset) was proved equivalent and mutant 15 was set aside
+by the sign-off rule, without proof. Mutants 16 and 17 of the partition's
+reset synchronizer, which the top's instances cannot show (25 of 30 in run
+09 and run 18), fail at the instance beside the top (section 1.4). With
+the first stage stuck at 1, cfg_ready rises at edge 259, and with the
+synchronizer bypassed as in test mode at edge 258. The earlier partition
+testbench caught both in the same way in run 15. Each survivor is listed
+in the following table with the reason why no run catches it.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -616,8 +625,9 @@ clear. The mutant run itself counted mutants 1, 3, 4 and 5 as hangs,
 because their first runs reached the processor-time limit while the
 machine was loaded. Mutants 1, 3 and 4 failed a run in the top's mutant
 run of 651a475, with the same RTL, and a repeat of the loop run with
-mutant 5 fails at that read. The survivors are listed in the following
-table.
+mutant 5 fails at that read. The top's mutant check has not been run
+since the partition case was added to its reset runs. The survivors are
+listed in the following table.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -646,27 +656,25 @@ Number  Mutant                                     Reason
 ================
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
-listed in the following table. The figures of ``rake_tb`` alone come from
-the coverage runs with the testbench of commit 68ecb75, and run 09
-gave the same. The partition's figures with both testbenches come from
-run 15. Nothing is excluded.
+listed in the following table. The partition's figures come from the
+coverage check with the testbench of commit cfbc7fc, the top's from the
+coverage runs with the testbench of commit 68ecb75, before the partition
+case was added. Nothing is excluded.
 
-===========================  ============================  ============================
-Level and testbenches        Lines                         Branches
-===========================  ============================  ============================
-rake_carrier, both           98.4% (1,141 of 1,160)        97.0% (452 of 466)
-rake_carrier, rake_tb alone  98.0% (1,137 of 1,160)        96.1% (448 of 466)
-rake_top                     98.2% (1,467 of 1,494)        96.8% (609 of 629)
-===========================  ============================  ============================
+============  ============================  ============================
+Level         Lines                         Branches
+============  ============================  ============================
+rake_carrier  98.4% (1,141 of 1,160)        97.0% (452 of 466)
+rake_top      98.2% (1,467 of 1,494)        96.8% (609 of 629)
+============  ============================  ============================
 
-The partition testbench adds the estimate limit of plus or minus 127 and
-loop thresholds with bit 0 or bit 3 set, which its random F_LOOP values
-reach. It does not check their outcome. The branches that no run reaches
-are the following.
+The partition case adds the estimate limit of plus or minus 127 and loop
+thresholds with bit 0 or bit 3 set, which its random F_LOOP values reach,
+to the 98.0% of lines and 96.1% of branches that the top's instances
+reach alone (run 09). It does not check their outcome. The branches that
+no run reaches are the following.
 
 * Saturation of a deskew entry and of a rounded symbol part (section 5).
-* The estimate limit of plus or minus 127, and loop thresholds with bit 0
-  or bit 3 set, in ``rake_tb``, which programs neither.
 * A register read of a slot row that has to wait for the shared read
   port, and the default arm of the partition's register state machine,
   which no state code reaches.
