@@ -564,8 +564,8 @@ running each reset run with and without ``+partition`` side by side, twice,
 on the bench of commit cfbc7fc. It added 1.8 s to the core reset run,
 1.3 s to the sample reset run and 0.8 s to the host reset run (means of
 the two repeats), about 4 s in all. In the same session the sign-off bench
-check reported 111 s for the twelve runs without the case and 136 s and
-129 s with it, a spread that the load of the machine sets.
+check reported 111 s for the twelve runs without the case, and 114 to
+136 s in four checks with it, a spread that the load of the machine sets.
 
 7. Mutants
 ==========
