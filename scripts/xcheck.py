@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # xcheck.py
-# Four-state check of rake_top's control outputs after reset
+# Four-state check of rake_top's outputs after reset
 # ============================================================================
 
 import argparse
@@ -13,7 +13,8 @@ from pathlib import Path
 from scan_shift import ROOT, PARTITION, CheckError, kit_models, run_simulator, show_tail
 
 TOP = "rake_top"
-XCHECK_BENCH = ROOT / "tb" / "rake_xcheck_tb.sv"
+XCHECK_BENCH = [ROOT / "tb" / "rake_tb_host.sv", ROOT / "tb" / "rake_xcheck_tb.sv"]
+SIGNALS = ("sym_valid", "sym_data", "host_in_ready", "host_out_valid", "host_out_data", "scan_out_in_reset")
 VIEWS = ("rtl", "synth", "final")
 
 
@@ -48,7 +49,7 @@ def view_sources(view, build, options):
 def check_view(view, build, out, options):
     """Runs one view. Returns a list of problems, empty when it passed."""
     file_list = out / f"xcheck_{view}.f"
-    lines = kit_models() + view_sources(view, build, options) + [str(XCHECK_BENCH)]
+    lines = kit_models() + view_sources(view, build, options) + [str(path) for path in XCHECK_BENCH]
     file_list.write_text("\n".join(lines) + "\n")
 
     log = out / f"xcheck_{view}.log"
@@ -56,21 +57,25 @@ def check_view(view, build, out, options):
     print(f"{view}: simulator exit {code} after {seconds:.0f} s, log {log}")
 
     problems = []
-    pattern = re.compile(r"^SIGNAL (\S+) checks (\d+) unknown (\d+) (PASS|FAIL|NONE)$")
-    signals = 0
+    pattern = re.compile(r"^SIGNAL (\S+) checks (\d+) unknown (\d+) (\S+)$")
+    judged = []
     for line in output.splitlines():
         found = pattern.match(line.strip())
         if found:
-            signals += 1
             name, checks, unknown, verdict = found.groups()
-            note = "  (not judged: never valid in the run)" if verdict == "NONE" else ""
-            print(f"{view}: {name:18s} checks {int(checks):6d}  unknown {int(unknown):6d}  {verdict}{note}")
-            if verdict == "FAIL":
+            judged.append(name)
+            print(f"{view}: {name:18s} checks {int(checks):6d}  unknown {int(unknown):6d}  {verdict}")
+            if int(checks) == 0:
+                problems.append(f"{name} never valid in the run")
+            elif int(unknown) != 0:
                 problems.append(f"{name} unknown in {unknown} of {checks} samples")
-        elif line.startswith("RESPONSES"):
+            elif verdict != "PASS":
+                problems.append(f"{name} judged {verdict}")
+        elif line.startswith(("SYMBOLS", "LONGCODE", "RESPONSES", "RUN")):
             print(f"{view}: {line.strip().lower()}")
-    if signals == 0:
-        problems.append("no signal results")
+    for name in SIGNALS:
+        if name not in judged:
+            problems.append(f"{name} has no result")
     if code != 0 or "XCHECK PASS" not in output:
         problems.append(f"simulation did not end with XCHECK PASS (exit {code})")
         show_tail(output)
@@ -81,7 +86,7 @@ def check_view(view, build, out, options):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Four-state check of the top's control outputs after reset")
+    parser = argparse.ArgumentParser(description="Four-state check of the top's outputs after reset")
     parser.add_argument("views", nargs="*", metavar="VIEW", help="rtl, synth or final (default: all three)")
     parser.add_argument("--build", default="build", help="build folder of the levels")
     parser.add_argument("--netlist", help="top netlist in place of the view's own")
