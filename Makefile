@@ -399,8 +399,8 @@ check-route-%: $(BUILD)/%/$(OUTPUT_finish).odb scripts/check_route.py
 	python3 scripts/check_route.py $* $(BUILD)/$* signoff/pending
 
 # Scan shift through every chain of a level's finished netlist, and the
-# four-state run of the top in which no control output may be unknown
-# after reset.
+# four-state run of the top in which no output may be unknown after reset
+# and every output must be judged.
 scan-rake_carrier: $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
 	$(call scan_shift,rake_carrier)
 

@@ -169,3 +169,11 @@ command = "make -o build/rake_top/synth.v -o build/rake_top/7_finish.odb -o buil
 says    = "synth: FAIL: host_in_ready unknown"
 release = true
 needs   = ["build/rake_top/synth.v", "build/rake_top/7_finish.v", "build/rake_carrier/7_finish.v"]
+
+[[fault]]
+name    = "xcheck_unreset_symbol"
+build   = "python3 tests/cases/xcheck_unreset_symbol.py"
+command = "make -o build/rake_top/synth.v -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb xcheck"
+says    = "synth: FAIL: sym_data unknown"
+release = true
+needs   = ["build/rake_top/synth.v", "build/rake_top/7_finish.v", "build/rake_carrier/7_finish.v"]
