@@ -344,15 +344,20 @@ module rake_xcheck_tb;
     end
   endfunction
 
+  // sym_ready is low in every fourth cycle, so that the arbiter's skid
+  // register carries symbols too. A symbol is counted at its transfer.
   always @(negedge clk_core) begin
+    logic ready;
+    ready = core_cycles % 4 != 1;
     if (checking && !finished) begin
       check(0, 64'(sym_valid));
       if (sym_valid === 1'b1) begin
         check(1, 64'(sym_data));
-        if (!$isunknown(sym_data[39:38])) symbols[sym_data[39:38]]++;
+        if (ready && !$isunknown(sym_data[39:38])) symbols[sym_data[39:38]]++;
       end
       if (rst_core_n === 1'b0) check(5, 64'(scan_out));
     end
+    sym_ready = ready;
   end
 
   always @(negedge clk_host) begin
