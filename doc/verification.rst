@@ -190,6 +190,104 @@ sts_valid never raised for a read               Read not answered within 16 cycl
 Combiner symbol FIFO count without reset        sym_valid high before edge 260
 ==============================================  ==========================================
 
+1.5 Four-state run of the top
+-----------------------------
+
+The testbench ``rake_xcheck_tb`` (``tb/rake_xcheck_tb.sv``, with the
+host-link driver ``rake_tb_host``) runs ``rake_top`` in the simulator's
+four states from an unknown start, on three views: the RTL, the
+synthesized top with the partition as RTL, and both routed netlists with
+the kit's cell and SRAM models. ``make xcheck`` runs the three views. No
+output may be unknown after reset, and every output must be sampled at
+least once, so a run that never reaches a symbol fails rather than leaving
+sym_data unjudged.
+
+The three resets are held for 400 ns and released together. The sample
+stream carries random antenna samples in the order of interface section 2
+from the release on. The run then sets up a short channel on every
+carrier, as listed in the following table.
+
+==========  =================================================================
+Step        Stimulus
+==========  =================================================================
+Reads       ID, C_STATUS of carrier 0 and F_STATE of carrier 3 finger 0, as
+            soon as host_in_ready rises.
+Tables      Every slot row and mask row of the four carriers. Every slot of
+            every mask set is on, with lengths 4 to 128 in turn and the
+            descramble flag on every other slot.
+Finger      Finger 0 of each carrier on antenna 0 with its loop off, at
+            sample phase 0 and a PN position below 128 chosen so that chip 0
+            of its first window comes 24 chips after the write. F_STATE is
+            read back for the first window.
+Long code   Mask and load state of each carrier. The state is loaded 8
+            chips after the write as that of the window before the
+            finger's first.
+End         Once every carrier has sent the 512 symbols of its first window,
+            LC_STATUS of each carrier is read and the run ends 64 cycles
+            later.
+==========  =================================================================
+
+The lead of 24 chips exceeds the 18 of specification section 2.5, because
+the bench counts its chips from the first sample it sends and can run up
+to a chip ahead of the carriers. A first window that slipped to the next
+one would add 16,384 cycles and end the run at its limit. sym_ready is low
+in every fourth clk_core cycle, so that symbols also pass through the
+arbiter's skid register.
+
+Outputs are sampled at the falling edge of their clock, as listed in the
+following table.
+
+==============  =========  ====================================================
+Signal          Clock      Sampled
+==============  =========  ====================================================
+sym_valid       clk_core   From 100 ns into the reset to the end of the run
+sym_data        clk_core   While sym_valid is high
+host_in_ready   clk_host   From 100 ns into the reset to the end of the run
+host_out_valid  clk_host   From 100 ns into the reset to the end of the run
+host_out_data   clk_host   While host_out_valid is high
+scan_out        clk_core   While rst_core_n is asserted
+==============  =========  ====================================================
+
+A signal fails when any of its samples is unknown or when it was never
+sampled. scan_out is sampled in reset only. With scan_en low it shows the
+last flip-flop of each chain, and some of those are data registers that
+load SRAM read data, which stays unknown until the SRAM is written. The
+tester reads scan_out only in shift. The run also fails when a carrier
+has not sent 512 symbols within 48,000 clk_core cycles of the release,
+when a read is not answered, when F_STATE shows no first window, or when
+LC_STATUS shows no window sent or a window sent without its long-code bits.
+
+The results of ``make -o build/rake_top/synth.v -o
+build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb xcheck``
+at commit bb7b48a, on the finished layouts of both levels, are listed in
+the following table as samples checked and samples unknown.
+
+==================  ============  ============  ============
+Signal              rtl           synth         final
+==================  ============  ============  ============
+sym_valid           42,994 / 0    42,994 / 0    42,994 / 0
+sym_data            2,730 / 0     2,730 / 0     2,730 / 0
+host_in_ready       27,336 / 0    27,336 / 0    27,336 / 0
+host_out_valid      27,336 / 0    27,336 / 0    27,336 / 0
+host_out_data       11 / 0        11 / 0        11 / 0
+scan_out in reset   47 / 0        47 / 0        47 / 0
+Simulator time      5 s           8 s           69 s
+==================  ============  ============  ============
+
+Every view ran 42,947 clk_core cycles (273 us) after the release, sent the
+2,048 symbols of window 0 and answered all 11 reads, and every carrier
+showed one window sent with its long-code bits. No symbol can leave before
+its window has been received and processed, about two windows (32,768
+cycles) after the finger's first chip, and the reads, table writes and
+finger set-up take the first 4,430 cycles. The time of the final view
+depends on the load of the machine. The run has one seed.
+
+With the run limit cut to 2,000 cycles in a scratch copy of the bench, the
+RTL view failed with ``rtl: FAIL: sym_data never valid in the run``, and
+every carrier showed no window sent. The damaged copy of section 9
+(case xcheck_unreset_symbol) failed the synth view with sym_data unknown
+in 2,730 of 2,730 samples.
+
 2. Runs
 =======
 
@@ -666,7 +764,11 @@ a few seconds run with ``--release`` only.
 
 The cases are listed in the following table. Each was run by hand on a
 copy of the project with the build files of run 09, once damaged and once
-undamaged, and the message is the one that the damaged copy printed.
+undamaged, and the message is the one that the damaged copy printed. The
+case xcheck_unreset_symbol came with the run of section 1.5 and was run
+the same way on a copy that held the synthesized top and the routed
+netlists of both levels from that run's build. Its rtl and final views
+passed there.
 
 ===============================  ================================  ========================================  ========================================
 Case                             Check (make target)               Damage                                    Message on failure
@@ -689,6 +791,9 @@ scan_shift_cut_chain             scan-rake_carrier                 SCD of one sc
 xcheck_unreset_host              xcheck                            RESET_B of both stages of the host reset  synth: FAIL: host_in_ready unknown in
                                                                    synchronizer tied high (synthesized       1096 of 1302 samples
                                                                    netlist)
+xcheck_unreset_symbol            xcheck                            D of the ``sym_data[0]`` flip-flop tied   synth: FAIL: sym_data unknown in
+                                                                   to its Q and RESET_B tied high            2730 of 2730 samples
+                                                                   (synthesized netlist)
 latches_cut_period               latches-rake_carrier-slow         Partition clock period cut from 6.3578    FAIL latches.rake_carrier.slow.slot_table
                                                                    to 1.5 ns in the copy's constraints       .setup: -1.5259 ns leaving 2048 latches
 ===============================  ================================  ========================================  ========================================
@@ -715,3 +820,6 @@ catch the status and print the log first.
 The floorplan check prints its last 40 lines on failure, so a failing
 item near the top of its report (a setting, the utilization or a keep-out)
 is seen in its log only.
+
+Sign-off's fault check has not yet planted xcheck_unreset_symbol, which
+runs with ``--release`` only.
