@@ -284,7 +284,9 @@ depends on the load of the machine. The run has one seed.
 
 With the run limit cut to 2,000 cycles in a scratch copy of the bench, the
 RTL view failed with ``rtl: FAIL: sym_data never valid in the run``, and
-every carrier showed no window sent. The damaged copy of section 9
+every carrier showed no window sent. A watchdog ends the run as a failure
+52,000 cycles after the release, for a host link that stops taking words.
+The damaged copy of section 9
 (case xcheck_unreset_symbol) failed the synth view with sym_data unknown
 in 2,730 of 2,730 samples.
 
@@ -768,7 +770,8 @@ undamaged, and the message is the one that the damaged copy printed. The
 case xcheck_unreset_symbol came with the run of section 1.5 and was run
 the same way on a copy that held the synthesized top and the routed
 netlists of both levels from that run's build. Its rtl and final views
-passed there.
+passed there. xcheck_unreset_host was run again on the synth view with
+that bench and still failed, with the count in the table.
 
 ===============================  ================================  ========================================  ========================================
 Case                             Check (make target)               Damage                                    Message on failure
@@ -789,7 +792,7 @@ ir_sum_partition_drop            ir-sum                            Partition's V
 scan_shift_cut_chain             scan-rake_carrier                 SCD of one scan flip-flop tied low        chain 0 measured -1 ... FAIL,
                                                                                                              7 passed, 1 failed
 xcheck_unreset_host              xcheck                            RESET_B of both stages of the host reset  synth: FAIL: host_in_ready unknown in
-                                                                   synchronizer tied high (synthesized       1096 of 1302 samples
+                                                                   synchronizer tied high (synthesized       32887 of 33092 samples
                                                                    netlist)
 xcheck_unreset_symbol            xcheck                            D of the ``sym_data[0]`` flip-flop tied   synth: FAIL: sym_data unknown in
                                                                    to its Q and RESET_B tied high            2730 of 2730 samples

@@ -316,6 +316,18 @@ module rake_xcheck_tb;
     finished = 1'b1;
   end
 
+  // Watchdog
+  // A host link that stops taking words would hold the channel set-up
+  // forever, so the run is cut and failed once the limit is well past.
+  initial begin
+    wait (core_cycles >= RUN_LIMIT + 4000);
+    if (!finished) begin
+      failures++;
+      $display("run stalled: %0d clk_core cycles after reset", core_cycles);
+      finished = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
