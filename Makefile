@@ -500,6 +500,26 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 CHECK_PARASITICS_rake_carrier = $(BUILD)/rake_carrier/7_finish_$(1).spef
 CHECK_PARASITICS_rake_top     = $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef
 
+# OpenSTA's timing models of each level from the files that flat timing
+# reads, one session a corner, beside the layout tool's views. They lack
+# early clock-to-output arcs and are not handed off.
+CHECK_NETLISTS_rake_carrier := $(BUILD)/rake_carrier/7_finish.v
+CHECK_NETLISTS_rake_top     := $(BUILD)/rake_top/7_finish.v $(BUILD)/rake_carrier/7_finish.v
+
+define timing_view_rule
+$(BUILD)/$(1)/timing/$(1)_$(2).lib: $(CHECK_NETLISTS_$(1)) $(call CHECK_PARASITICS_$(1),$(2)) $(SDC_FUNC_$(1)) \
+    flow/timing_view.tcl scripts/check_common.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	@echo "timing view of $(1), $(2) corner"
+	$(call check_environment,$(1)) CORNER=$(2) VIEW_DIR=$$(@D) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit flow/timing_view.tcl \
+	    > $(BUILD)/$(1)/logs/timing_view_$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/timing_view_$(2).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call timing_view_rule,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval timing-views-$(level): $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing/$(level)_$(corner).lib)))
+.PHONY: $(foreach level,$(LEVELS),timing-views-$(level))
+
 define view_check_rule
 check-views-$(1)-$(2): $(CHECKED_VIEWS)/$(1)/$(1)_$(2).lib $(call CHECK_PARASITICS_$(1),$(2)) $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
