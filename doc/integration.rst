@@ -415,12 +415,13 @@ workload.
 The views of both levels are built from the finished layouts by ``make
 handoff``, and ``make check-views`` compares every port arc of each
 timing view with flat timing of its level, within 10 ps (run 14). Each
-timing view is written from the functional constraints without driving
-cells, in a session of its own for each corner. Run 16 built the
-partition's views, which the top reads, and the top's GDS. ``make
-signoff`` does not build the top's other views, so they have not yet been
-made from the layout of run 16. The top's views are listed in the
-following table, in build/handoff/rake_top/.
+timing view is written by the layout tool from the functional constraints
+without driving cells, in a session of its own for each corner. Run 16
+built the partition's views, which the top reads, and the top's GDS.
+``make signoff`` does not build the top's other views.
+
+The top's views are listed in the following table, in
+build/handoff/rake_top/.
 
 ==================================  ============================================
 View                                File
@@ -436,6 +437,52 @@ Parasitics, slow / typical / fast   rake_top_slow.spef, rake_top_typ.spef,
 Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
                                     the port budgets resolved on the built tree
 ==================================  ============================================
+
+
+10.1 Top timing views against flat timing
+-----------------------------------------
+
+The top's view session differs from flat timing in two places, which
+were measured on the layout of run 19 at the slow corner with
+``report_checks -fields {slew cap input_pins}`` in the view session and
+in OpenSTA. The parasitics are not a cause, because the session's own
+extraction of the top is byte for byte the 7_finish_slow.spef that flat
+timing reads.
+
+The first place is the clock muxes. The select pins of
+``u_sample_clock_mux.u_mux`` and ``u_core_clock_mux.u_mux`` are held by
+case analysis on test_mode, and the long test_mode net gives them a slew
+of 0.91 and 0.80 ns in OpenSTA. OpenSTA keeps the select-to-output arc in
+the output slew, and the layout tool does not, so the same cell with the
+same load (0.0184 pF) and the same delay (0.2453 ns) has a different
+output slew. Every clk_smp register is then clocked about 10 ps earlier in
+the view than in flat timing, and each hold arc of smp_data is that much
+smaller. With the select arcs disabled in OpenSTA, its figures equal the
+layout tool's, so the difference is the tools' own.
+
+The following table gives the figures of the smp_data[31] hold path.
+
+===============================  ===============  ===============  ===============
+Figure (slow)                    Layout tool      OpenSTA, views   OpenSTA, flat
+===============================  ===============  ===============  ===============
+Sample mux X slew, rise (ns)     0.0844           0.1018           0.1018
+clkbuf_0__00387_ delay (ns)      0.1635           0.1732           0.1732
+Hold slack, zero input delay     0.2476           0.2378           0.2378
+Same, select arcs disabled       not run          0.2480           not run
+===============================  ===============  ===============  ===============
+
+The second place is the partition. The view session reads the
+partition's Liberty view, and flat timing its netlist and SPEF. The
+clock-to-output of scan_out[0] (clk_core, late, rise) is 8.8926 ns in
+flat timing, 8.9039 ns in OpenSTA with the partition's Liberty view and
+8.9056 ns in the layout tool. About 11 of its 13 ps come from the
+partition's view and 2 ps from the tool.
+
+OpenSTA's own write_timing_model was tried on the flat design, from the
+netlists and SPEF files that flat timing reads. It writes the late
+clock-to-output arcs only, without the early ones that hold at the next
+level needs, and no minimum period, so it has not replaced the layout
+tool's views.
 
 11. Known limits
 ================
@@ -463,8 +510,11 @@ Notch shape                                The notch is a strip of 5.90 by 0.46 
 Top timing views                           98 of 592 port arcs of the top's slow view, and 2
                                            of its typical view, lie more than 10 ps from
                                            flat timing (worst 14.5 ps), in the views of
-                                           run 16's top. The views of run 19's top were not
-                                           built.
+                                           run 16's top. On run 19's top the causes are the
+                                           clock muxes' output slew, which the layout tool
+                                           and OpenSTA take differently, and the partition's
+                                           Liberty view (section 10.1). The hand-off views of
+                                           run 19's top were not built or checked.
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
