@@ -479,10 +479,18 @@ flat timing, 8.9039 ns in OpenSTA with the partition's Liberty view and
 partition's view and 2 ps from the tool.
 
 OpenSTA's own write_timing_model was tried on the flat design, from the
-netlists and SPEF files that flat timing reads. It writes the late
-clock-to-output arcs only, without the early ones that hold at the next
-level needs, and no minimum period, so it has not replaced the layout
-tool's views.
+netlists and SPEF files that flat timing reads (``make
+timing-views-rake_top``). It writes the late clock-to-output arcs only,
+without the early ones that hold at the next level needs, and no minimum
+period, so it has not replaced the layout tool's views. The view check
+gives the following figures at the slow corner of run 19's top.
+
+================================  =====  ==========  ===============================  =======
+View                              Arcs   Worst (ns)  Worst arc                        Outside
+================================  =====  ==========  ===============================  =======
+Layout tool, as handed off        592    0.0212      scan_out[0] output late rise     52
+OpenSTA, flat design              426    0.2641      sym_ready setup fall             426
+================================  =====  ==========  ===============================  =======
 
 11. Known limits
 ================
