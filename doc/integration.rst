@@ -488,7 +488,7 @@ gives the following figures at the slow corner of run 19's top.
 ================================  =====  ==========  ===============================  =======
 View                              Arcs   Worst (ns)  Worst arc                        Outside
 ================================  =====  ==========  ===============================  =======
-Layout tool, as handed off        592    0.0212      scan_out[0] output late rise     52
+Layout tool, flow/views.tcl      592    0.0212      scan_out[0] output late rise     52
 OpenSTA, flat design              426    0.2641      sym_ready setup fall             426
 ================================  =====  ==========  ===============================  =======
 
