@@ -254,11 +254,24 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Hand-off views of a level: GDS, abstract, timing models by corner (each
 # in a session of its own), netlist, parasitics and constraints.
+#
+# The top's timing views come from flow/views_flat.tcl, which times the
+# partitions from their netlist and parasitics as flat timing does. Its
+# layout session then writes the abstract, netlist and parasitics alone.
+VIEW_CORNERS_rake_carrier := $(CORNERS)
+VIEW_CORNERS_rake_top     := slow
+FLAT_VIEW_CORNERS_rake_top := $(CORNERS)
+FLAT_VIEW_INPUTS_rake_top := flow/views_flat.tcl $(BUILD)/rake_top/7_finish.v $(BUILD)/rake_carrier/7_finish.v \
+    $(foreach corner,$(CORNERS),$(BUILD)/rake_top/7_finish_$(corner).spef $(BUILD)/rake_carrier/7_finish_$(corner).spef)
+
 define view_rules
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds flow/views.tcl $(FLAT_VIEW_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@echo "views of $(1)"
-	$(foreach corner,$(CORNERS),$(call layout_environment,$(1)) CORNER=$(corner) SDC_FOR_VIEWS=1 $$(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log)
+	$(foreach corner,$(VIEW_CORNERS_$(1)),$(call layout_environment,$(1)) CORNER=$(corner) SDC_FOR_VIEWS=1 $$(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log)
+	)
+	$(foreach corner,$(FLAT_VIEW_CORNERS_$(1)),LEVEL=$(1) CORNER=$(corner) DESIGN_DIR=$(BUILD)/$(1) PARTITION_DIR=$(BUILD)/rake_carrier \
+	    SDC=$(SDC_FUNC_$(1)) VIEW_DIR=$(BUILD)/$(1)/views $$(call layout,flow/views_flat.tcl,$(BUILD)/$(1)/logs/views_flat_$(corner).log)
 	)
 	cp $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(BUILD)/$(1)/views/
 	cp $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/views/$(1).gds

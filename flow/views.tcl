@@ -26,8 +26,12 @@ if {$stage_input eq "7_finish"} {
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -corner $::env(CORNER) -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
-    $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
+# A level with partitions gets its timing views from views_flat.tcl, which
+# times the partitions from their netlist rather than their own views.
+if {![info exists ::env(PARTITION_MASTER)]} {
+    write_timing_model -corner $::env(CORNER) -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
+        $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
+}
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
