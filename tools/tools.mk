@@ -14,7 +14,7 @@ EQUIVALENCE_TOOL ?= eqcheck
 SDC_HELPER_DIR   ?= /opt/signoff
 
 # Settings of the layout tool for the timing view sessions, which
-# flow/views.tcl sources
+# flow/views.tcl and flow/views_flat.tcl source
 export VIEW_TOOL_SETTINGS := $(CURDIR)/tools/views.tcl
 
 # ----------------------------------------------------------------------------
