@@ -416,9 +416,14 @@ The views of both levels are built from the finished layouts by ``make
 handoff``, and ``make check-views`` compares every port arc of each
 timing view with flat timing of its level, within 10 ps (run 14). Each
 timing view is written by the layout tool from the functional constraints
-without driving cells, in a session of its own for each corner. Run 16
-built the partition's views, which the top reads, and the top's GDS.
-``make signoff`` does not build the top's other views.
+without driving cells, in a session of its own for each corner. The
+partition's sessions read its routed database (flow/views.tcl). The top's
+sessions read the final netlists of both levels, the top's SPEF and the
+partition's SPEF in each of the four instances by its path, exactly the
+files that flat timing reads (flow/views_flat.tcl). The top's abstract,
+netlist and parasitics still come from its routed database. Run 16 built
+the partition's views, which the top reads, and the top's GDS. ``make
+signoff`` does not build the top's other views.
 
 The top's views are listed in the following table, in
 build/handoff/rake_top/.
@@ -442,25 +447,38 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Top timing views against flat timing
 -----------------------------------------
 
-The top's view session differs from flat timing in two places, which
-were measured on the layout of run 19 at the slow corner with
-``report_checks -fields {slew cap input_pins}`` in the view session and
-in OpenSTA. The parasitics are not a cause, because the session's own
-extraction of the top is byte for byte the 7_finish_slow.spef that flat
-timing reads.
+The views of run 19's top were built with ``make views-rake_top`` and
+``make handoff-rake_top`` and checked with ``make check-views``. In every
+view session of the top each driver with a load has parasitics at its
+corner. The only 512 drivers without them are the unused B_DOUT pins of
+the deskew SRAMs. The check gives the following figures.
 
-The first place is the clock muxes. The select pins of
-``u_sample_clock_mux.u_mux`` and ``u_core_clock_mux.u_mux`` are held by
-case analysis on test_mode, and the long test_mode net gives them a slew
-of 0.91 and 0.80 ns in OpenSTA. OpenSTA keeps the select-to-output arc in
-the output slew, and the layout tool does not, so the same cell with the
-same load (0.0184 pF) and the same delay (0.2453 ns) has a different
-output slew. Every clk_smp register is then clocked about 10 ps earlier in
-the view than in flat timing, and each hold arc of smp_data is that much
-smaller. With the select arcs disabled in OpenSTA, its figures equal the
-layout tool's, so the difference is the tools' own.
+============  ======  ====  ==========  ===============================  =======
+Level         Corner  Arcs  Worst (ns)  Worst arc                        Outside
+============  ======  ====  ==========  ===============================  =======
+rake_carrier  slow    754   0.0035      sym_data[22] output early rise   0
+rake_carrier  typ     754   0.0023      sym_data[16] output early rise   0
+rake_carrier  fast    754   0.0015      sym_data[22] output early rise   0
+rake_top      slow    592   0.0227      scan_out[0] output late rise     53
+rake_top      typ     592   0.0127      scan_out[0] output late fall     2
+rake_top      fast    592   0.0066      scan_out[0] output late rise     0
+============  ======  ====  ==========  ===============================  =======
 
-The following table gives the figures of the smp_data[31] hold path.
+Both remaining causes are differences between the layout tool and
+OpenSTA, which times flat. They were measured at the slow corner with
+``report_checks -fields {slew cap input_pins}`` in both tools.
+
+The first cause is the clock muxes, and it accounts for 45 of the 53
+slow arcs outside, all of them smp_data hold arcs (10.0 to 11.4 ps). The
+select pins of ``u_sample_clock_mux.u_mux`` and ``u_core_clock_mux.u_mux``
+are held by case analysis on test_mode, and the long test_mode net gives
+them a slew of 0.91 and 0.80 ns in OpenSTA. OpenSTA keeps the
+select-to-output arc in the output slew, and the layout tool does not, so
+the same cell with the same load (0.0184 pF) and the same delay
+(0.2453 ns) has a different output slew. Every clk_smp register is then
+clocked about 10 ps earlier in the view than in flat timing, and each
+hold arc of smp_data is that much smaller. The following table gives the
+figures of the smp_data[31] hold path.
 
 ===============================  ===============  ===============  ===============
 Figure (slow)                    Layout tool      OpenSTA, views   OpenSTA, flat
@@ -471,12 +489,43 @@ Hold slack, zero input delay     0.2476           0.2378           0.2378
 Same, select arcs disabled       not run          0.2480           not run
 ===============================  ===============  ===============  ===============
 
-The second place is the partition. The view session reads the
-partition's Liberty view, and flat timing its netlist and SPEF. The
-clock-to-output of scan_out[0] (clk_core, late, rise) is 8.8926 ns in
-flat timing, 8.9039 ns in OpenSTA with the partition's Liberty view and
-8.9056 ns in the layout tool. About 11 of its 13 ps come from the
-partition's view and 2 ps from the tool.
+With ``set_disable_timing -from S -to X`` on the four clock mux cells in
+a copy of the functional constraints, read by both the view session and
+the check, only 8 slow arcs lie outside, and the smp_data[31] hold arcs
+differ by 0.4 ps. That constraint is not taken into the project for the
+following reasons. It is true in both modes, because test_mode never
+changes within a mode, but it only changes how OpenSTA derives the slew
+of a pin that case analysis already holds, and it would make the timing
+that signs off less pessimistic to suit the view. The muxes must be named
+by instance, and the layout adds clones of them
+(``clone_1_u_host_clock_mux_u_mux``). The constraints are also inputs of
+synthesis and of every layout stage of the top, so the change would
+leave the layout of run 19 out of date. The 8 scan_out arcs would still
+lie outside.
+
+The second cause is the nets that leave a partition, and it accounts for
+the 8 other slow arcs, all clock-to-output arcs of scan_out (10.6 to
+22.7 ps). The two typical arcs outside are those of scan_out[0] as well.
+The layout tool joins the top's part of such a net to the partition's
+part, and OpenSTA's flat timing counts the partition's part alone. The
+following table gives the figures of the scan_out[0] path from
+u_carrier3 without derating.
+
+=======================================  ===============  ===============
+Figure (slow)                            Layout tool      OpenSTA, flat
+=======================================  ===============  ===============
+Load of u_carrier3/output11432 (pF)      0.0148           0.0132
+Delay of u_carrier3/output11432 (ns)     0.3191           0.3113
+Delay of rebuffer5546 (ns)               0.4828           0.4767
+Arrival at scan_out[0], from CLK (ns)    5.3175           5.3003
+Clock-to-output, late rise (ns)          8.9153           8.8926
+=======================================  ===============  ===============
+
+OpenSTA's load is the partition's part of the net (7.68 fF in its SPEF)
+and the inverter's input (5.45 fF). The top's SPEF gives the net another
+1.65 fF, which only the layout tool counts. The earlier view session,
+which read the partition's Liberty view, gave 8.9056 ns on the same arc,
+and OpenSTA with that view 8.9039 ns.
 
 OpenSTA's own write_timing_model was tried on the flat design, from the
 netlists and SPEF files that flat timing reads (``make
@@ -485,12 +534,14 @@ without the early ones that hold at the next level needs, and no minimum
 period, so it has not replaced the layout tool's views. The view check
 gives the following figures at the slow corner of run 19's top.
 
-================================  =====  ==========  ===============================  =======
-View                              Arcs   Worst (ns)  Worst arc                        Outside
-================================  =====  ==========  ===============================  =======
-Layout tool, flow/views.tcl      592    0.0212      scan_out[0] output late rise     52
-OpenSTA, flat design              426    0.2641      sym_ready setup fall             426
-================================  =====  ==========  ===============================  =======
+=========================================  =====  ==========  ============================  =======
+View                                       Arcs   Worst (ns)  Worst arc                     Outside
+=========================================  =====  ==========  ============================  =======
+Layout tool, partition's Liberty view      592    0.0212      scan_out[0] output late rise  52
+Layout tool, partitions flat               592    0.0227      scan_out[0] output late rise  53
+Same, clock mux select arcs disabled       592    0.0227      scan_out[0] output late rise  8
+OpenSTA, flat design                       426    0.2641      sym_ready setup fall          426
+=========================================  =====  ==========  ============================  =======
 
 11. Known limits
 ================
@@ -515,14 +566,13 @@ Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of
                                            die-area goal as open.
 Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
                                            front end must take that shape (section 1).
-Top timing views                           98 of 592 port arcs of the top's slow view, and 2
+Top timing views                           53 of 592 port arcs of the top's slow view, and 2
                                            of its typical view, lie more than 10 ps from
-                                           flat timing (worst 14.5 ps), in the views of
-                                           run 16's top. On run 19's top the causes are the
-                                           clock muxes' output slew, which the layout tool
-                                           and OpenSTA take differently, and the partition's
-                                           Liberty view (section 10.1). The hand-off views of
-                                           run 19's top were not built or checked.
+                                           flat timing (worst 22.7 ps), in the views of
+                                           run 19's top. Both causes are differences
+                                           between the layout tool and OpenSTA: the clock
+                                           muxes' output slew and the nets that leave a
+                                           partition (section 10.1).
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
