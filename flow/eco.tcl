@@ -69,10 +69,12 @@ foreach {mux cells} $corrections {
 # Nothing moves unless the routed database misses. Cells that stay are
 # locked, so that only new and resized cells are legalized, and every net
 # on a changed or moved cell is routed again.
+# The ECO keeps a margin of its own above the corners' extracted slack. A
+# round that leaves a miss is followed by another, up to ECO_ROUNDS.
 set block [ord::get_db_block]
 set repaired 0
-# The ECO keeps a margin of its own above the corners' extracted slack.
-if {$rebalance || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0} {
+while {$repaired < $::env(ECO_ROUNDS)
+       && ($rebalance || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $electrical > 0)} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -82,7 +84,11 @@ if {$rebalance || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_M
     }
 
     global_route -start_incremental
-    set rebalanced_nets [apply_test_clock_corrections $corrections]
+    set rebalanced_nets {}
+    if {$rebalance} {
+        set rebalanced_nets [apply_test_clock_corrections $corrections]
+        set rebalance 0
+    }
     if {$setup < $::env(ECO_SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     }
@@ -133,10 +139,10 @@ if {$rebalance || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_M
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
         -output_drc           $::env(OUT)/reports/6_eco_drc.rpt
-    set repaired 1
+    incr repaired
     lassign [extracted_figures] setup hold electrical
-    puts [format "eco: after   setup %.3f ns  hold %.3f ns  slew and capacitance violations %d" \
-              $setup $hold $electrical]
+    puts [format "eco: round %d  setup %.3f ns  hold %.3f ns  slew and capacitance violations %d" \
+              $repaired $setup $hold $electrical]
 }
 if {!$repaired} {
     puts "eco: nothing to repair"

@@ -152,6 +152,7 @@ set ::env(HOLD_SLACK_MARGIN)    0.1
 # database is repaired.
 set ::env(ECO_SETUP_MARGIN)     0.02
 set ::env(ECO_HOLD_MARGIN)      0.02
+set ::env(ECO_ROUNDS)           3
 
 # ----------------------------------------------------------------------------
 # Finish
