@@ -152,7 +152,7 @@ OUTPUT_cts       := 5_cts
 OUTPUT_route     := 6_route
 OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
-FLOW_COMMON      := flow/load.tcl flow/scan_stitch.tcl scripts/scale_spef.py
+FLOW_COMMON      := flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl scripts/scale_spef.py
 STAGE_SCRIPTS_cts := flow/clock_schedule.tcl flow/clock_balance.tcl
 STAGE_SCRIPTS_eco := flow/clock_balance.tcl
 

@@ -23,6 +23,7 @@ set ::env(TECH_LEF)      $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set ::env(SC_LEF)        $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 set ::env(PLACE_SITE)    CoreSite
 source $flow_dir/$::env(LEVEL).cfg.tcl
+source $flow_dir/regions.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

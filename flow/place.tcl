@@ -15,6 +15,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 # The chains follow this placement and are placed again with the rest.
+if {[info exists ::env(TOP_REGIONS)]} {
+    build_regions
+}
 global_placement -density $::env(PLACE_DENSITY)
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
 

@@ -56,7 +56,10 @@ set ::env(IO_PLACER_V)          {Metal2 Metal4}
 # ----------------------------------------------------------------------------
 set ::env(MIN_ROUTING_LAYER)    Metal2
 set ::env(MAX_ROUTING_LAYER)    TopMetal1
-set ::env(ROUTING_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The spine's rows are under a third full, so Metal3 keeps a quarter of its
+# tracks for the cells' pins rather than the partition's half, and Metal5,
+# which carries no power and no pins, a tenth.
+set ::env(ROUTING_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.10 TopMetal1 0.15}
 set ::env(PARTITION_DIODE)      sg13g2_antennanp
 
 # ----------------------------------------------------------------------------
@@ -93,7 +96,20 @@ set ::env(PDN_POWER_OFFSET)     10.00
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set ::env(PLACE_DENSITY)        0.60
+set ::env(PLACE_DENSITY)        0.40
+
+# Each long-code unit, with the gates that feed its registers alone, is
+# placed in a region of the spine's upper 120 um in front of its own
+# partition. Left free, the placer gathered all four in the middle of the
+# spine. The shared units take the rows below the regions.
+set ::env(TOP_REGIONS) {
+    {g_longcode[0]. u_carrier0}
+    {g_longcode[1]. u_carrier1}
+    {g_longcode[2]. u_carrier2}
+    {g_longcode[3]. u_carrier3}
+}
+set ::env(TOP_SHARED_UNITS)     {u_ingress u_host_link u_bridge u_sym_arbiter u_core u_sample u_host u_link}
+set ::env(TOP_REGION_DEPTH)     120.0
 set ::env(OCV_DERATE)           0.05
 
 # ----------------------------------------------------------------------------
@@ -114,7 +130,9 @@ set ::env(TEST_CLOCK_REFERENCE)  {u_core_clock_mux.u_mux clk_core}
 set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_mux.u_mux clk_host}
 set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(TEST_CLOCK_MAX_CELLS)  24
-set ::env(SETUP_SLACK_MARGIN)   0.0
+# Setup read up to 0.38 ns worse after detailed routing than at global
+# route, so the repair there keeps 0.1 ns in hand.
+set ::env(SETUP_SLACK_MARGIN)   0.1
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
 # ----------------------------------------------------------------------------
@@ -124,6 +142,7 @@ set ::env(HOLD_SLACK_MARGIN)    0.1
 # database is repaired.
 set ::env(ECO_SETUP_MARGIN)     0.02
 set ::env(ECO_HOLD_MARGIN)      0.02
+set ::env(ECO_ROUNDS)           3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -129,9 +129,8 @@ proc build_regions {} {
         set depth [expr {round($::env(TOP_REGION_DEPTH) * $dbu) / [$site getHeight] * [$site getHeight]}]
         set bottom [expr {max($bottom, $top - $depth)}]
 
-        set inset [expr {round($::env(TOP_REGION_INSET) * $dbu) / [$site getWidth] * [$site getWidth]}]
-        set left [expr {[$box xMin] + $inset}]
-        set right [expr {[$box xMax] - $inset}]
+        set left [$box xMin]
+        set right [$box xMax]
         set region [odb::dbRegion_create $block region_$partition_of($unit)]
         odb::dbBox_create $region $left $bottom $right $top
         dict set groups $unit [odb::dbGroup_create $region group_$partition_of($unit)]
