@@ -156,11 +156,14 @@ change. The findings are listed in the following table.
 ====  ===========================================  ========  ==========================================  ==========================
 ID    Failing case                                 Severity  Fix or reason for none                      Covered by
 ====  ===========================================  ========  ==========================================  ==========================
-T1    The spine height comes from a placement      serious   Not fixed. Bounding each long-code unit to  Run 11: 301 tracks over
-      that gathers every long-code unit into one             a region in front of its partition was not  the global router's
-      cluster, so 520 to 610 nets cross the                  tried. The layout routes clean, and the     capacity, detailed route
-      middle, the spine grows to 240 um and the              remaining overflow is listed in floorplan   clean (open)
-      global route still overflows by 301 tracks             section 3.2
+T1    The spine height comes from a placement      serious   Fixed in run 20. Each long-code unit is     Run 20: no overflow at
+      that gathers every long-code unit into one             placed in a region in front of its own      either global route
+      cluster, so 520 to 610 nets cross the                  partition, and the spine height is derived  before detailed routing
+      middle, the spine grows to 240 um and the              from the nets crossing its worst cut (579)  (run 19: 747 and 311
+      global route still overflows by 301 tracks             and the horizontal tracks of Metal3 and     tracks); spine, L and
+                                                             Metal5 (floorplan section 3.2). The         box unchanged
+                                                             shared units keep the count near 600, so
+                                                             the height stays at 240 um
 T2    The notch becomes a strip of 6.14 by 0.46    serious   Not fixed. The requirements give the notch  Floorplan check of the
       mm, and nothing shows that the front end               as a fifth of the bounding box at the       notch share and corners;
       fits it or that its sample outputs can lie             southwest corner and no shape for the       the front end's shape is

@@ -252,11 +252,18 @@ need. The two arrangements are compared in run 11.
 3.2 Spine
 ---------
 
-The spine carries the wires that run along the row. The top's own logic
-gathers as one cluster under the middle two partitions, between the
-sample and host pins and the symbol output, and the worst cut runs
-through it. The wires between modules that must cross the middle, with
-each long-code unit in front of its own partition, are counted from the
+The spine carries the top's cells and the wires that run along the row.
+Each long-code unit is placed in a region in front of its own partition:
+a band as wide as the partition and 120 um deep under the partition's
+halo. A gate joins a unit's region when every register and partition
+input that it feeds belongs to that unit alone, and a repair buffer
+joins it when all its connections lie inside. The shared units (sample
+ingress, host link, bridge, arbiter, clock muxes and reset
+synchronizers) take the rows below the regions. The regions hold 14,347
+cells (about 0.28 mm2) and 3,900 gates stay free.
+
+The wires between modules that must cross the middle, with each
+long-code unit in front of its own partition, are counted from the
 netlist in the following table.
 
 ====================================================  ==========  ==========
@@ -273,23 +280,48 @@ Scan links between partitions                         8           8
 Total                                                             319
 ====================================================  ==========  ==========
 
-The placer draws the long-code units into the cluster as well (they sit
-between x = 1.7 and 5.0 mm), and the cluster's own nets about double the
-count. In the layouts of run 11, 520 to 610 routed nets cross the middle
-of the spine, whatever its height between 140 and 240 um. Metal3 and
-Metal5 carry 2.38 tracks per um each, and the router plans on half of
-Metal3 and 85% of Metal5, because Metal3 also serves the cells, which
-gives 3.2 tracks per um. 600 nets then need about 190 um of spine, and
-the cells beneath the wires take part of Metal3 as well. At 240 um the
-global router leaves 301 tracks over its adjusted capacity on 277 gcell
-edges, all with free tracks, the tightest area stays under what detailed
-routing can fill, and detailed routing ends clean, so 240 um is kept. The
-height follows from an unconstrained placement. Bounding each long-code
-unit to a region in front of its own partition would bring the count at
-the cut back toward 319 and the spine toward 140 um, and has not been
-tried. The spine's rows (about 1.4 mm2) hold the
-top's cells (about 0.41 mm2 placed) at under 30%, so the spine height is
-set by its wires, not by its cells.
+The placed database crosses a cut of the spine with more nets than that,
+because the shared units' own nets, the repair buffers on long wires and
+each region's own nets along its partition's width come on top. The nets
+whose pins lie on both sides of each cut were counted on the placed
+databases of run 19 (no regions) and run 20 (regions), as the following
+table gives for the worst cuts.
+
+==============================  ===============  ===============
+Cut (x)                         Run 19           Run 20
+==============================  ===============  ===============
+2.5 mm                          547              568
+3.0 mm                          608              451
+3.5 mm                          613              579
+4.0 mm                          401              493
+Worst                           613 (3.5 mm)     579 (3.5 mm)
+==============================  ===============  ===============
+
+The regions take the long-code units out of the middle, but the count at
+the worst cut falls only from 613 to 579, since the shared units stay
+between the sample pins, the host channel and the arbiter and their
+buses reach every partition. The spine height follows from that demand.
+Metal3 and Metal5 carry the horizontal wires at a 0.42 um pitch, 2.38
+tracks per um each. The router keeps a quarter of Metal3 for the cells'
+pins and a tenth of Metal5, which holds no power and no pins, so a
+spine of height s offers 3.93 s tracks across a cut. The nets inside the
+spine (each region's own, the shared units' and the clock tree) need
+the rest. In the trials of run 20 the global route ended with no
+overflow only where the crossing nets took at most 0.62 of the tracks at
+the worst cut, so
+
+    s = N / (0.62 x 3.93 per um) = 579 / 2.44 per um = 238 um
+
+and the spine stays at 240 um (241.92 um in whole rows), and with it the
+L and the bounding box. The trials with the regions, at Metal3
+adjustments of 0.2 to 0.3, left 19 to 63 tracks over the router's
+capacity at a 220 um spine, 22 to 25 at 230 um and 0 to 3 at 240 um,
+depending on the placement density and the repair margin. Run 20's
+layout routes globally with no overflow before detailed routing, both
+before and after the repair at global route. Run 19's adjustments of
+0.5 and 0.15 left 627 tracks over with the regions, and the same
+settings as run 20 without the regions left 15 and 10 tracks over, with
+644 nets across the worst cut.
 
 3.3 Pins
 --------

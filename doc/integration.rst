@@ -64,8 +64,12 @@ foot's west side) are the inner edges that face the front end. The
 partitions keep 10.08 um from the west and east die edges and 11.34 um
 from the north edge.
 
-The notch is a strip of about 5.9 by 0.46 mm, which is a limit for
-integration. The statement of work fixes its share of the bounding box
+The notch's final rectangle runs from (0, 0) to (5897.76, 461.16) um, a
+strip of about 5.9 by 0.46 mm, which is a limit for integration. The
+largest front end that it holds is that rectangle, 5897.76 x 461.16 um
+(2.720 mm2), less the spacing that chip integration keeps between blocks
+along the notch's north and east edges; at 10 um of spacing it is
+5887.76 x 451.16 um (2.656 mm2). The statement of work fixes its share of the bounding box
 and its corner but gives no shape for the front end, and nothing in the
 block shows that the front end fits such a strip. The front end that
 fills the notch must take that shape, and its sample outputs must reach
