@@ -46,7 +46,6 @@
       "rtl/rake_top.sv",
       "model/rake_model_pkg.sv",
       "tb/rake_tb_host.sv",
-      "tb/rake_tb_partition.sv",
       "tb/rake_tb.sv"
     ],
     "inc": [],
@@ -57,9 +56,9 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=resets +reset=core +partition=5",
-      "+test=resets +reset=sample +partition=50",
-      "+test=resets +reset=host +partition=95",
+      "+test=resets +reset=core",
+      "+test=resets +reset=sample",
+      "+test=resets +reset=host",
       "+test=grid",
       "+test=tables",
       "+test=spread",

@@ -13,12 +13,10 @@ and checks every symbol word against the reference model
 (``model/rake_model_pkg.sv``), one ``rake_carrier_model`` per carrier. It was
 written from the specification and the interface specification, not from
 the RTL. The partition is tested where it stands, as the four instances
-under the top. A fifth instance beside the top is driven at its own ports
-by the bench module ``rake_tb_partition`` (``tb/rake_tb_partition.sv``),
-which checks its reset release to the edge in the three reset runs
-(section 1.4). The bench overrides no parameter, reaches inside neither
-instance, uses no DPI and writes no file. Each run ends with
-``BENCH PASS`` when every check passed, and a failed check calls
+under the top, and its reset release at its own ports by a second
+testbench, ``rake_carrier_tb`` (section 1.4). Neither bench overrides a
+parameter, reaches inside the design, uses DPI or writes a file. Each run
+ends with ``BENCH PASS`` when every check passed, and a failed check calls
 ``$error``.
 
 1. Testbench
@@ -105,44 +103,23 @@ Every read answered within 4,000 clk_host cycles  Interface 3.1
 Watchdog of 8 windows (131,072 clk_core cycles)
 ================================================  ==========================
 
-1.4 Partition at its own ports
-------------------------------
+1.4 Partition testbench
+-----------------------
 
-Through the top, the sample FIFO and the clk_host crossing hide the cycle
-at which the partition leaves reset. The edges of interface section 6.1
-are therefore checked on a second ``rake_carrier`` instance, which the
-bench module ``rake_tb_partition`` drives at its own ports beside the top.
-The instance has a clk_core of its own at ``+period_ns``, which runs only
-in the runs that give a release phase with ``+partition=N``, listed in the
-following table. In every other run its clock stays low and its reset
-asserted, so it adds no simulation time there.
-
-================================================  =============
-Run                                               Release phase
-================================================  =============
-``+test=resets +reset=core +partition=5``         5%
-``+test=resets +reset=sample +partition=50``      50%
-``+test=resets +reset=host +partition=95``        95%
-================================================  =============
-
-The partition case runs alongside the top's reset test and ends at about
-257 us, before the shortest of these runs, so the runs keep their lengths.
-Sign-off allows twelve runs in a bench, which ``rake_tb`` already has, and
-the case was therefore added to existing runs. It draws its stimulus from
-a random stream of its own, seeded from ``+seed`` and the phase, to avoid
-changing the stimulus of the top's test. Its failures count in the run's
-verdict.
-
-Inputs change and outputs are sampled at the falling edge, and test_mode
-and scan_en are held low. The module keeps a copy of F_CTRL, F_TIMING and
-F_LOOP of every finger as written since the last reset, and counts rising
-edges from each release as section 6.1 does. Every run with a release
-phase makes the three resets listed in the following table.
+The testbench ``rake_carrier_tb`` (``tb/rake_carrier_tb.sv``) drives one
+``rake_carrier`` at its own ports. Through the top, the sample FIFO and the
+clk_host crossing hide the cycle at which the partition leaves reset, so
+the edges of interface section 6.1 are checked here. clk_core runs at
+``+period_ns``, inputs change and outputs are sampled at the falling edge,
+and test_mode and scan_en are held low. The bench keeps a copy of F_CTRL,
+F_TIMING and F_LOOP of every finger as written since the last reset, and
+counts rising edges from each release as section 6.1 does. Every run makes
+the three resets listed in the following table.
 
 =================  ==========================================================
 Reset              Stimulus
 =================  ==========================================================
-Power-on           Released at ``+partition`` percent of the period after a
+Power-on           Released at ``+phase`` percent of the period after a
                    rising edge. A write of finger 0's F_LOOP is offered from
                    before the release, and a phase-0 sample at edges 1 and
                    2 (and through the reset where the release falls in the
@@ -187,22 +164,15 @@ Table rows written while idle are not refused                Specification
 Watchdog of 120,000 clk_core cycles
 ===========================================================  ============
 
-The module was the partition's own testbench ``rake_carrier_tb``, which
-sign-off ran as an extra testbench and does not count at a release. Its
-checks are unchanged, and the extra testbench was removed from the
-sign-off configuration. Every variable that the module reads before
-setting it has an initial value, so that a random start of the gate-level
-check leaves its clock stopped. As a testbench of its own it passed in
-Verilator from zero, all-ones and random starts, and in the simulator's
-four-state run, where outputs are judged from the first rising edge on.
-Inside ``rake_tb`` the three reset runs with their phases passed in the
-sign-off bench, coverage and mutant checks, in the mutant check's repeat
-from an all-ones start, and in the simulator's four-state run. The
-gate-level check has not been run with it.
+The sign-off configuration runs the bench with ``+phase=5 +seed=1``,
+``+phase=50 +seed=2`` and ``+phase=95 +seed=3`` (lengths in section 6).
+The sign-off bench check runs ``rake_tb`` alone, and these runs pass in
+the coverage and mutant checks. They also pass in Verilator from zero,
+all-ones and random starts, and in the simulator's four-state run, where
+outputs are judged from the first rising edge on.
 
 Each check was seen to fail on a scratch copy of the RTL with one fault
-applied, as listed in the following table, with the module still a
-testbench of its own. None of these copies is kept.
+applied, as listed in the following table. None of these copies is kept.
 
 ==============================================  ==========================================
 Fault                                           Check that failed
@@ -347,15 +317,12 @@ Run                             Checks
                                 middle of a stream of write packets. Packets completed
                                 after the release take effect, those completed in reset are
                                 dropped, and all other registers read their reset values.
-                                Traffic again from the restarted chip count. With
-                                ``+partition=5``, the partition's resets at its own ports
-                                (section 1.4).
+                                Traffic again from the restarted chip count.
 ``+test=resets +reset=sample``  rst_smp_n in the middle of window 1 and of a write stream,
                                 released so that its first cycle carries phase 0. Window 0
                                 still read out, nothing later until the fingers are written
                                 again, F_STATE samples-lost and TOP_STATUS, every write
-                                taken. Traffic again from the restarted chip count. With
-                                ``+partition=50``, as for the core reset.
+                                taken. Traffic again from the restarted chip count.
 ``+test=resets +reset=host``    rst_host_n after two words of a write packet with a read in
                                 flight, the next packet offered in the first cycle after
                                 release. The cut packet and the read leave no trace, the
@@ -366,7 +333,7 @@ Run                             Checks
                                 register: the long-code registers of carrier 0, the load
                                 states of every carrier, a slot and a mask row, C_STATUS
                                 and finger 0's F_CTRL, F_TIMING and F_LOOP read back as
-                                before. With ``+partition=95``, as for the core reset.
+                                before.
 ``+test=grid``                  Every finger at sample phase 4, so that the last chip's
                                 nominal write falls 0 to 3 cycles from its grid boundary,
                                 with clk_smp stretched 1 ps every second period (about one
@@ -584,14 +551,14 @@ The bench does not cover the following, for the reason given.
 * Wrapping of the 15-bit chip count and of the status counters. The runs
   last fewer than 8 windows. The 8-bit window index and the short-PN index
   do wrap in the fingers run.
-* The release of the partition's own reset synchronizer through the top.
-  There host_in_ready is only bounded below (256 cycles after rst_core_n),
-  and the top's synchronizer and the sample crossing add a number of
-  cycles that is not given. The instance beside the top is checked to the
-  edge instead (section 1.4).
-* Symbol values and test_mode high at the instance beside the top. Its
-  checks cover the symbol port's protocol around its resets only, and the
-  bypassed synchronizer of test mode (two edges earlier) is not simulated.
+* The release of the partition's own reset synchronizer in ``rake_tb``.
+  Through the top, host_in_ready is only bounded below (256 cycles after
+  rst_core_n), and the top's synchronizer and the sample crossing add a
+  number of cycles that is not given. The partition testbench checks the
+  release to the edge (section 1.4).
+* Symbol values and test_mode high in the partition testbench. It checks
+  the symbol port's protocol around its resets only, and the bypassed
+  synchronizer of test mode (two edges earlier) is not simulated.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
 * An idle that ignores the combiner's symbol FIFO alone. The FIFO holds a
@@ -658,31 +625,25 @@ in the simulator is set by the partitions, in which every latch cell of
 the slot and mask tables and every gated clock of the lanes is evaluated
 at each clock edge.
 
-The partition case ends at about 257 us in each of the three reset runs,
-so the lengths of the table stand. Its processor time was measured by
-running each reset run with and without ``+partition`` side by side, twice,
-on the bench of commit cfbc7fc. It added 1.8 s to the core reset run,
-1.3 s to the sample reset run and 0.8 s to the host reset run (means of
-the two repeats), about 4 s in all. In the same session the sign-off bench
-check reported 111 s for the twelve runs without the case, and 114 to
-136 s in four checks with it, a spread that the load of the machine sets.
+The three runs of the partition testbench simulate about 257 us each and
+took 0.4 to 0.8 s of processor time each in the coverage runs of run 15.
 
 7. Mutants
 ==========
 
-With the testbench of commit cfbc7fc, ``rake_tb`` alone caught 27 of the
-30 mutants drawn over all modules of the partition, against the 26 that
-sign-off asks for, and 19 of the 20 drawn in its control logic, against
-14, in a mutant check of 999 s. The partition's configuration has no extra
-testbench, so this is the score that a release counts. Mutant 13
-(cfg_data_q never reset) was proved equivalent and mutant 15 was set aside
-by the sign-off rule, without proof. Mutants 16 and 17 of the partition's
-reset synchronizer, which the top's instances cannot show (25 of 30 in run
-09 and run 18), fail at the instance beside the top (section 1.4). With
-the first stage stuck at 1, cfg_ready rises at edge 259, and with the
-synchronizer bypassed as in test mode at edge 258. The earlier partition
-testbench caught both in the same way in run 15. Each survivor is listed
-in the following table with the reason why no run catches it.
+In run 15, with the benches of commits 85590f8 and 2894293, the runs of
+both testbenches caught 27 of the 30 mutants drawn over all modules of the
+partition, against the 26 that sign-off asks for, and 19 of the 20 drawn
+in its control logic, against 14. Mutant 13 (cfg_data_q never reset) was
+proved equivalent and mutant 15 was set aside by the sign-off rule,
+without proof. The partition testbench catches mutants 16 and 17, which
+``rake_tb`` alone missed in run 09 (25 of 30): with the first stage of the
+reset synchronizer stuck at 1, cfg_ready rises at edge 259 and the first
+request is taken at edge 260, and with the synchronizer bypassed both come
+one edge earlier still. Sign-off counts an extra testbench only outside a
+release, and at a release ``rake_tb`` alone binds, where the score is still
+25 of 30 (83.3%). Each survivor is listed in the following table with the
+reason why no run catches it.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -725,9 +686,8 @@ clear. The mutant run itself counted mutants 1, 3, 4 and 5 as hangs,
 because their first runs reached the processor-time limit while the
 machine was loaded. Mutants 1, 3 and 4 failed a run in the top's mutant
 run of 651a475, with the same RTL, and a repeat of the loop run with
-mutant 5 fails at that read. The top's mutant check has not been run
-since the partition case was added to its reset runs. The survivors are
-listed in the following table.
+mutant 5 fails at that read. The survivors are listed in the following
+table.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -756,25 +716,27 @@ Number  Mutant                                     Reason
 ================
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
-listed in the following table. The partition's figures come from the
-coverage check with the testbench of commit cfbc7fc, the top's from the
-coverage runs with the testbench of commit 68ecb75, before the partition
-case was added. Nothing is excluded.
+listed in the following table. The figures of ``rake_tb`` alone come from
+the coverage runs with the testbench of commit 68ecb75, and run 09
+gave the same. The partition's figures with both testbenches come from
+run 15. Nothing is excluded.
 
-============  ============================  ============================
-Level         Lines                         Branches
-============  ============================  ============================
-rake_carrier  98.4% (1,141 of 1,160)        97.0% (452 of 466)
-rake_top      98.2% (1,467 of 1,494)        96.8% (609 of 629)
-============  ============================  ============================
+===========================  ============================  ============================
+Level and testbenches        Lines                         Branches
+===========================  ============================  ============================
+rake_carrier, both           98.4% (1,141 of 1,160)        97.0% (452 of 466)
+rake_carrier, rake_tb alone  98.0% (1,137 of 1,160)        96.1% (448 of 466)
+rake_top                     98.2% (1,467 of 1,494)        96.8% (609 of 629)
+===========================  ============================  ============================
 
-The partition case adds the estimate limit of plus or minus 127 and loop
-thresholds with bit 0 or bit 3 set, which its random F_LOOP values reach,
-to the 98.0% of lines and 96.1% of branches that the top's instances
-reach alone (run 09). It does not check their outcome. The branches that
-no run reaches are the following.
+The partition testbench adds the estimate limit of plus or minus 127 and
+loop thresholds with bit 0 or bit 3 set, which its random F_LOOP values
+reach. It does not check their outcome. The branches that no run reaches
+are the following.
 
 * Saturation of a deskew entry and of a rounded symbol part (section 5).
+* The estimate limit of plus or minus 127, and loop thresholds with bit 0
+  or bit 3 set, in ``rake_tb``, which programs neither.
 * A register read of a slot row that has to wait for the shared read
   port, and the default arm of the partition's register state machine,
   which no state code reaches.

@@ -112,16 +112,6 @@ module rake_tb;
     .host_out_ready (host_out_ready)
   );
 
-  // A second carrier partition, driven at its own ports in the reset runs
-  // that name a release phase (+partition=N), and left unclocked otherwise.
-  bit partition_done;
-  int partition_errors;
-
-  rake_tb_partition partition_bench (
-    .done   (partition_done),
-    .errors (partition_errors)
-  );
-
   // ==========================================================================
   // Run settings and results
   // ==========================================================================
@@ -2273,11 +2263,9 @@ module rake_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
-    wait (partition_done);
     note($sformatf("%0d checks passed, %0d symbols checked, %0d failures", checks,
-                   symbol_total[0] + symbol_total[1] + symbol_total[2] + symbol_total[3],
-                   errors + host.errors + partition_errors));
-    if (errors == 0 && host.errors == 0 && partition_errors == 0) $display("BENCH PASS");
+                   symbol_total[0] + symbol_total[1] + symbol_total[2] + symbol_total[3], errors + host.errors));
+    if (errors == 0 && host.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end

@@ -1,14 +1,11 @@
 // ============================================================================
-// rake_tb_partition.sv
-// Carrier partition reset release at its own ports
+// rake_carrier_tb.sv
+// Reset release at the carrier partition's own ports
 // ============================================================================
 
 `timescale 1ns/1ps
 
-module rake_tb_partition (
-  output bit done,
-  output int errors
-);
+module rake_carrier_tb;
 
   // ==========================================================================
   // Constants
@@ -32,8 +29,8 @@ module rake_tb_partition (
   // Ports and design
   // ==========================================================================
 
-  logic        clk_core = 1'b0;
-  logic        rst_core_n = 1'b0;
+  logic        clk_core;
+  logic        rst_core_n;
   logic        smp_valid;
   logic [42:0] smp_data;
   logic        smp_flush;
@@ -52,7 +49,7 @@ module rake_tb_partition (
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  rake_carrier partition (
+  rake_carrier dut (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .smp_valid  (smp_valid),
@@ -80,44 +77,30 @@ module rake_tb_partition (
 
   int unsigned seed;
   int          phase_percent;
-  real         core_period = 6.3578;
-  int          checks = 0;
+  real         core_period;
+  int          errors;
+  int          checks;
 
   function automatic void fail(string message);
     errors++;
-    $error("partition: %s", message);
+    $error("%s", message);
   endfunction
 
   function automatic void pass(string message);
     checks++;
-    $display("[%0t] partition: check ok: %s", $time, message);
+    $display("[%0t] check ok: %s", $time, message);
   endfunction
 
   function automatic void note(string message);
-    $display("[%0t] partition: %s", $time, message);
-  endfunction
-
-  // A stream of its own, so that this bench leaves the top-level bench's
-  // $urandom sequence as it was.
-  int unsigned random_state = 1;
-
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
-
-  function automatic int unsigned random_range(int unsigned high);
-    return random32() % (high + 1);
+    $display("[%0t] %s", $time, message);
   endfunction
 
   // ==========================================================================
   // Clock and edge count
   // ==========================================================================
 
-  bit     clock_on = 1'b0;
-  longint cycle    = 0;
+  bit     clock_on;
+  longint cycle;
 
   initial begin
     clk_core = 1'b0;
@@ -126,7 +109,7 @@ module rake_tb_partition (
   end
 
   // Edge 1 is the first rising edge after rst_core_n rises.
-  int edges = 0;
+  int edges;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -151,12 +134,12 @@ module rake_tb_partition (
 
   request_t requests [$];
   request_t reads    [$];
-  int       taken_edge  = 0;
-  int       taken_count = 0;
-  bit       offer_now   = 1'b0;
-  bit       taken_now   = 1'b0;
-  bit       cfg_offered = 1'b0;
-  int       answer_wait = 0;
+  int       taken_edge;
+  int       taken_count;
+  bit       offer_now;
+  bit       taken_now;
+  bit       cfg_offered;
+  int       answer_wait;
 
   // Registers that the traffic touches, as written since the last reset
   logic [10:0] ctrl_shadow   [FINGERS];
@@ -214,7 +197,7 @@ module rake_tb_partition (
     request_t request;
     request.write    = 1'b0;
     request.addr     = addr;
-    request.data     = 24'(random32());
+    request.data     = 24'($urandom);
     request.expected = expected;
     request.mask     = mask;
     request.shadow   = use_shadow;
@@ -279,9 +262,9 @@ module rake_tb_partition (
       cfg_offered = 1'b1;
     end else if (!cfg_offered) begin
       cfg_valid = 1'b0;
-      cfg_write = 1'(random32());
-      cfg_addr  = 12'(random32());
-      cfg_data  = 24'(random32());
+      cfg_write = 1'(($urandom));
+      cfg_addr  = 12'($urandom);
+      cfg_data  = 24'($urandom);
     end
     offer_now = cfg_valid && cfg_ready === 1'b1 && rst_core_n === 1'b1;
   end
@@ -293,8 +276,8 @@ module rake_tb_partition (
   // No port accepts or offers anything from the assertion of rst_core_n
   // until cfg_ready rises at edge READY_EDGE. cfg_ready must then rise at
   // exactly that edge.
-  bit  release_watch    = 1'b0;
-  bit  symbols_expected = 1'b0;
+  bit  release_watch;
+  bit  symbols_expected;
 
   // Outputs are judged from the first rising edge on, since a four-state
   // simulator sees a falling edge at time 0, before the reset has acted.
@@ -369,25 +352,25 @@ module rake_tb_partition (
 
   // A stream sends phase p of each chip every SAMPLE_CYCLES cycles, in order.
   // A probe offers one phase-0 sample at chosen edges after the release.
-  bit stream_on    = 1'b0;
-  int stream_count = 0;
+  bit stream_on;
+  int stream_count;
   int probe_edges [$];
 
   always @(negedge clk_core) begin
     smp_flush = 1'b0;
     smp_valid = 1'b0;
-    smp_data  = {3'(random32()), 40'({random32(), random32()})};
+    smp_data  = {3'($urandom), 40'({$urandom, $urandom})};
     if (stream_on) begin
       if (stream_count % SAMPLE_CYCLES == 0) begin
         smp_valid = 1'b1;
-        smp_data  = {3'((stream_count / SAMPLE_CYCLES) % 8), 40'({random32(), random32()})};
+        smp_data  = {3'((stream_count / SAMPLE_CYCLES) % 8), 40'({$urandom, $urandom})};
       end
       stream_count++;
     end else if (rst_core_n === 1'b0 || release_watch) begin
       foreach (probe_edges[i]) begin
         if (probe_edges[i] == edges + 1 && (rst_core_n === 1'b1 || probe_edges[i] == 1)) begin
           smp_valid = 1'b1;
-          smp_data  = {3'd0, 40'({random32(), random32()})};
+          smp_data  = {3'd0, 40'({$urandom, $urandom})};
         end
       end
     end
@@ -397,15 +380,15 @@ module rake_tb_partition (
   // Symbol port
   // ==========================================================================
 
-  bit          sym_held = 1'b0;
+  bit          sym_held;
   logic [52:0] sym_held_word;
-  int          symbols  = 0;
+  int          symbols;
 
   always @(negedge clk_core) begin
     if (sym_held && rst_core_n === 1'b1 && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
       fail($sformatf("sym_data 0x%014x withdrawn or changed before it was taken", sym_held_word));
     if (sym_valid === 1'b1 && sym_ready) symbols++;
-    sym_ready     = (random_range(99) < 70);
+    sym_ready     = ($urandom_range(99) < 70);
     sym_held      = sym_valid === 1'b1 && !sym_ready && rst_core_n === 1'b1;
     sym_held_word = sym_data;
   end
@@ -419,7 +402,7 @@ module rake_tb_partition (
   initial begin
     wait (clock_on);
     #(WATCHDOG_CYCLES * core_period);
-    $error("partition: watchdog: still running after %0d cycles", WATCHDOG_CYCLES);
+    $error("watchdog: still running after %0d cycles", WATCHDOG_CYCLES);
     $display("BENCH FAIL");
     $finish;
   end
@@ -429,7 +412,7 @@ module rake_tb_partition (
   // ==========================================================================
 
   function automatic int random_percent();
-    return 5 + random_range(90);
+    return 5 + $urandom_range(90);
   endfunction
 
   task automatic random_traffic(int count);
@@ -437,15 +420,15 @@ module rake_tb_partition (
     int          pick;
     logic [11:0] base;
     repeat (count) begin
-      f    = random_range(FINGERS - 1);
+      f    = $urandom_range(FINGERS - 1);
       base = 12'(16 * f);
-      pick = random_range(5);
+      pick = $urandom_range(5);
       case (pick)
-        0, 1: queue_write(base + F_LOOP, 24'(random32()));
+        0, 1: queue_write(base + F_LOOP, 24'($urandom));
         2:    queue_read(base + F_LOOP, "");
         3:    queue_read(base + F_CTRL, "");
         4:    queue_read(base + F_TIMING, "");
-        default: queue_read(12'(16 * (FINGERS + random_range(15 - FINGERS))) + F_LOOP, "", '0, '1, 1'b0);
+        default: queue_read(12'(16 * (FINGERS + $urandom_range(15 - FINGERS))) + F_LOOP, "", '0, '1, 1'b0);
       endcase
     end
   endtask
@@ -456,7 +439,7 @@ module rake_tb_partition (
   task automatic step_power_on();
     logic [15:0] loop_value;
     note("step 1: power-on release");
-    loop_value = 16'(random32()) | 16'h0001;
+    loop_value = 16'($urandom) | 16'h0001;
     probe_edges = '{1, 2};
     queue_write(F_LOOP, 24'(loop_value));
     repeat (20) @(negedge clk_core);
@@ -483,7 +466,7 @@ module rake_tb_partition (
     assert_reset();
     probe_edges = '{3};
     queue_read(F_LOOP, "first-cycle read after reset", 32'd0, '1, 1'b0);
-    repeat (3 + random_range(20)) @(negedge clk_core);
+    repeat (3 + $urandom_range(20)) @(negedge clk_core);
     release_reset(random_percent());
     expect_first_transfer("read of finger 0 F_LOOP offered through reset");
     queue_read(F_CTRL, "F_CTRL reset value", 32'd0, '1, 1'b0);
@@ -504,7 +487,7 @@ module rake_tb_partition (
     wait_idle();
     stream_on = 1'b1;
     for (int p = 0; p < 128; p++) queue_write(SLOT_ROW + 12'(p), 24'h000006);
-    for (int r = 0; r < 32; r++) queue_write(MASK_ROW + 12'(r), 24'(random32()));
+    for (int r = 0; r < 32; r++) queue_write(MASK_ROW + 12'(r), 24'($urandom));
     queue_read(C_STATUS, "tables written while idle", 32'd0, 32'h0000_0002, 1'b0);
     for (int f = 0; f < FINGERS; f++) begin
       queue_write(12'(16 * f) + F_LOOP, 24'h002222);
@@ -528,11 +511,11 @@ module rake_tb_partition (
       @(negedge clk_core);
       if (sym_held && (reads.size() != 0 || wait_cycles >= 60)) break;
     end
-    #(core_period * (1 + random_range(45)) / 100.0);
+    #(core_period * (1 + $urandom_range(45)) / 100.0);
     note($sformatf("rst_core_n asserted with sym_valid %b, cfg_ready %b, %0d reads open and %0d requests queued",
                    sym_valid, cfg_ready, reads.size(), requests.size()));
     assert_reset();
-    repeat (2 + random_range(30)) @(negedge clk_core);
+    repeat (2 + $urandom_range(30)) @(negedge clk_core);
     release_reset(random_percent());
     expect_first_transfer("request offered through the mid-traffic reset");
     symbols_before = symbols;
@@ -563,28 +546,22 @@ module rake_tb_partition (
     scan_in          = '0;
     clear_shadows();
 
-    errors = 0;
-    checks = 0;
-    done   = 1'b0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("phase=%d", phase_percent)) phase_percent = 50;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
+    void'($urandom(seed));
+    note($sformatf("seed %0d, release phase %0d%%, clk_core period %0.4f ns", seed, phase_percent, core_period));
+    clock_on = 1'b1;
 
-    // idle, clock stopped, unless the run names a release phase
-    if (!$value$plusargs("partition=%d", phase_percent)) begin
-      done = 1'b1;
-    end else begin
-      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-      if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
-      random_state = seed * 32'd2654435761 + 32'(phase_percent) * 32'd40503 + 32'd1;
-      note($sformatf("seed %0d, release phase %0d%%, clk_core period %0.4f ns", seed, phase_percent, core_period));
-      clock_on = 1'b1;
+    step_power_on();
+    step_quiet_reset();
+    step_busy_reset();
 
-      step_power_on();
-      step_quiet_reset();
-      step_busy_reset();
-
-      note($sformatf("%0d checks passed, %0d requests taken, %0d symbols, %0d failures",
-                     checks, taken_count, symbols, errors));
-      done = 1'b1;
-    end
+    note($sformatf("%0d checks passed, %0d requests taken, %0d symbols, %0d failures",
+                   checks, taken_count, symbols, errors));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
   end
 
 endmodule
