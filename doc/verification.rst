@@ -642,8 +642,27 @@ reset synchronizer stuck at 1, cfg_ready rises at edge 259 and the first
 request is taken at edge 260, and with the synchronizer bypassed both come
 one edge earlier still. Sign-off counts an extra testbench only outside a
 release, and at a release ``rake_tb`` alone binds, where the score is still
-25 of 30 (83.3%). Each survivor is listed in the following table with the
-reason why no run catches it.
+25 of 30 (83.3%).
+
+The partition's reset cases cannot join ``rake_tb`` as runs of its own.
+From the top's pins the partition's release is hard to see: after a core
+reset the sample FIFO is empty until its pointers have crossed, so no
+sample reaches a partition at edges 1 and 2, and the first host request
+waits for cfg_ready at edge 260 (258 with the mutant) but is answered
+through the host link's clock crossing, whose latency the specification
+does not give to the cycle. A second partition
+beside the top, driven at its own ports in the three reset runs, caught
+both mutants (27 of 30 by ``rake_tb`` alone), but sign-off's power check
+then failed: it reads the activity of every instance of the partition in
+the testbench and found that of the second one, whose clock stands still
+in the workload run ("no clock of the mode func runs in the workload
+test=workload"). The testbench may hold the design only once, as the
+device under test, so the reset cases stay in the partition testbench and
+the bar at a release stays open at 25 of 30. Mutants 11, 21 and 24 change
+no output in any reachable state, so no better test raises that score.
+
+Each survivor is listed in the following table with the reason why no run
+catches it.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
