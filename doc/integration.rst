@@ -14,18 +14,13 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 16, the full sign-off of commit a7faa7d
-(``make signoff``), unless its row names another source. The outline,
-pins and supply straps are read from the top's finished DEF, and the
-clock, scan, power and IR figures from the project's own checks and the
-sign-off reports of that run. The top's sign-off was run a second time
-on the same layouts with the configuration of commit 4219697, which
-dropped one case of the fault check, and it gave the same slack, power
-and IR drop. The top was then laid out again at commit 48a3931 with the
-shift clock balanced on the extracted wires, and signed off again (run
-19); the pins, clock, scan, hold, IR and power figures of the top come
-from that run where a row says so. The block is not signed off. Its open items are listed in
-section 11.
+Every figure below comes from run 21, the full sign-off of commit 2e6c512
+(``make signoff`` from a clean checkout) and the hand-off views built after
+it, unless its row names another source. The outline, pins and supply
+straps are read from the top's finished DEF, and the clock, scan, power and
+IR figures from the project's own checks and the sign-off reports of that
+run. The partition's layout is that of run 16 and the top's that of run
+20. The block is not signed off. Its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -38,7 +33,7 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 16)
+Figure                              Value (run 21)
 ==================================  ======================================
 Bounding box                        6097.92 x 2233.98 um (13.623 mm2)
 L (die area)                        10.903 mm2
@@ -176,20 +171,20 @@ straps and do not include the chip's grid. The top is fed over its 55 VDD
 and 56 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
 and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
 is left are listed in the following table (IR logs of the sign-off of
-run 16, and ``make ir-sum`` at the end of that run).
+run 21, and ``make ir-sum`` at the end of that run).
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
 Measured, partition                 0.668 mV (0.056%)       0.695 mV (0.058%)
-Measured, top (run 19)              0.784 mV (0.065%)       0.729 mV (0.061%)
-Sum of both levels (IR sum)         0.130%                  0.120%
-Left of the 3%                      2.87%                   2.88%
+Measured, top                       1.530 mV (0.127%)       1.450 mV (0.121%)
+Sum of both levels (IR sum)         0.190%                  0.180%
+Left of the 3%                      2.81%                   2.82%
 ==================================  ======================  ======================
 
-The IR sum adds the percentages as the IR logs print them, to two
-decimals. The drops in mV add to 0.121% on VDD and 0.119% on VSS.
+The IR sum adds the percentages as the IR logs print them. The drops in
+mV add to 0.183% on VDD and 0.179% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -221,32 +216,32 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it (sign-off clock check
-of the top, second run of run 16).
+of the top, run 21).
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.894 / 2.470 / 1.651                  0.057 / 0.033 / 0.019
-clk_smp     1.304 / 0.824 / 0.555                  0.023 / 0.014 / 0.010
-clk_host    1.655 / 1.027 / 0.671                  0.024 / 0.014 / 0.013
-clk_scan    4.429 / 2.727 / 1.758                  0.457 / 0.345 / 0.246
+clk_core    3.850 / 2.468 / 1.672                  0.081 / 0.051 / 0.034
+clk_smp     1.226 / 0.778 / 0.519                  0.016 / 0.010 / 0.010
+clk_host    1.709 / 1.086 / 0.728                  0.036 / 0.021 / 0.017
+clk_scan    4.321 / 2.671 / 1.749                  0.099 / 0.081 / 0.058
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check on the top's layout of run 19, mode func for the functional
-clocks and mode shift for clk_scan). The latest arrival of clk_core and
-clk_scan lies at a long-code register of the top (``g_longcode[1]``).
+clock check in run 21, mode func for the functional clocks and mode shift
+for clk_scan). The latest arrival of clk_core and clk_scan lies at a
+long-code register of the top (``g_longcode[2]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.258 / 1.764                 0.531 / 0.226
-clk_smp     1.448 / 0.630                 0.065 / 0.053
-clk_host    1.889 / 0.755                 0.088 / 0.038
-clk_scan    4.808 / 1.905                 0.531 / 0.316
+clk_core    4.249 / 1.783                 0.478 / 0.179
+clk_smp     1.314 / 0.548                 0.068 / 0.028
+clk_host    1.915 / 0.789                 0.055 / 0.027
+clk_scan    4.705 / 1.856                 0.478 / 0.179
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -379,10 +374,10 @@ Chain  Top's own    Partitions    Lockup      Length
 =====  ===========  ============  ==========  ============
 
 A full load therefore takes 3937 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by seven and five
-delay cells (1.757 and 1.702 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.128 ns from its
-multiplexer input (clock balance report of run 19). The ECO balances the
+delayed ahead of the sample and host clock multiplexers by seven delay
+cells each (1.819 and 1.812 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.151 ns from its
+multiplexer input (clock balance report of run 21). The ECO balances the
 trees again on the extracted wires before hold is repaired.
 
 9. Power
@@ -395,8 +390,8 @@ carrier on, all 512 slots at length 128 and descrambled, over 383.6 us
 (the run ``+test=workload``). The activity comes from a simulation
 without cell delays, so glitch power is left out. The top counts each
 partition with the figure of the partition's own run. The figures are
-listed in the following table (power reports of the partition's sign-off
-and of the top's second sign-off run, run 16).
+listed in the following table (power reports of both levels' sign-off in
+run 21).
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
@@ -404,9 +399,9 @@ Part                                  Power (mW)   Note
 Each partition                        67.7         Clock 16.3, registers 35.2,
                                                    logic 4.6, SRAMs 11.6
 Four partitions                       270.7
-Top level's own cells                 33.6         Clock 10.4, registers 22.1,
-                                                   logic 1.1
-Block (run 19)                        304.3        254 mA at 1.20 V
+Top level's own cells                 36.6         Clock 13.3, registers 22.1,
+                                                   logic 1.3
+Block                                 307.3        256 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
@@ -425,9 +420,9 @@ partition's sessions read its routed database (flow/views.tcl). The top's
 sessions read the final netlists of both levels, the top's SPEF and the
 partition's SPEF in each of the four instances by its path, exactly the
 files that flat timing reads (flow/views_flat.tcl). The top's abstract,
-netlist and parasitics still come from its routed database. Run 16 built
-the partition's views, which the top reads, and the top's GDS. ``make
-signoff`` does not build the top's other views.
+netlist and parasitics still come from its routed database. ``make
+signoff`` builds the partition's views, which the top reads, and the
+top's GDS, and ``make handoff`` the rest (run 21).
 
 The top's views are listed in the following table, in
 build/handoff/rake_top/.
@@ -450,6 +445,34 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 
 10.1 Top timing views against flat timing
 -----------------------------------------
+
+The views of release 1.0.1 were built by ``make handoff`` after ``make
+signoff`` in the build of run 21, and the view check gives the figures of
+the following table.
+
+============  ======  ====  ==========  ===============================  =======
+Level         Corner  Arcs  Worst (ns)  Worst arc                        Outside
+============  ======  ====  ==========  ===============================  =======
+rake_carrier  slow    754   0.0035      sym_data[22] output early rise   0
+rake_carrier  typ     754   0.0023      sym_data[16] output early rise   0
+rake_carrier  fast    754   0.0015      sym_data[22] output early rise   0
+rake_top      slow    592   0.0211      scan_out[0] output late rise     114
+rake_top      typ     592   0.0124      scan_out[0] output late rise     3
+rake_top      fast    592   0.0053      scan_out[0] output late rise     0
+============  ======  ====  ==========  ===============================  =======
+
+Of the 114 slow arcs outside, 104 are clk_host arcs (host input holds and
+host output late arcs, 10.1 to 19.0 ps) and 10 are scan_out arcs. On this
+layout the long test_mode net reaches the host clock mux's select pin
+with a slew of 1.83 ns, and OpenSTA takes it into the mux's output slew
+(0.1682 against 0.1327 ns rise), so the next clock buffer is 16.5 ps
+slower and every clk_host register 17 ps later than in the view. With the
+select-to-output arcs of the three clock muxes disabled in a copy of the
+check, all 104 clk_host arcs come within 4.3 ps of the view, and the 9
+arcs still outside are all scan_out arcs (worst 21.1 ps). Of the three
+typical arcs outside, two are scan_out[0] and one a host_in_data[13]
+hold. Both causes are the ones found on run 19's top and measured below,
+so the two rows stay open in signoff/pending as differences of the tools.
 
 The views of run 19's top were built with ``make views-rake_top`` and
 ``make handoff-rake_top`` and checked with ``make check-views``. In every
@@ -550,9 +573,9 @@ OpenSTA, flat design                       426    0.2641      sym_ready setup fa
 11. Known limits
 ================
 
-The items that signoff/pending of commit a7faa7d lists as open, and the
-checks that fail in run 16, are given in plain words in the following
-table.
+The items that signoff/pending of commit 2e6c512 lists as open, and the
+checks that fail in the release runs of run 21, are given in plain words
+in the following table.
 
 =========================================  ====================================================
 Item                                       Limit
@@ -562,27 +585,28 @@ Outline (pending)                          The L takes 10.90 mm2 (bounding box 1
                                            partition needs 2.275 mm2 at 62% utilization
                                            with five fingers, the fewest the specification
                                            accepts, so the four partitions alone take
-                                           9.10 mm2. The pending entry still quotes the
-                                           11.26 mm2 of run 11.
+                                           9.10 mm2.
 Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
 Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
                                            front end must take that shape (section 1).
-Top timing views                           53 of 592 port arcs of the top's slow view, and 2
-                                           of its typical view, lie more than 10 ps from
-                                           flat timing (worst 22.7 ps), in the views of
-                                           run 19's top. Both causes are differences
-                                           between the layout tool and OpenSTA: the clock
-                                           muxes' output slew and the nets that leave a
+Top timing views (pending, tool)           114 of 592 port arcs of the top's slow view, and
+                                           3 of its typical view, lie more than 10 ps from
+                                           flat timing (worst 21.1 ps). Both causes are
+                                           differences between the layout tool and
+                                           OpenSTA: a clock mux's output slew with its
+                                           select held, and the nets that leave a
                                            partition (section 10.1).
+Partition mutant bar at a release          The design's own testbench catches 25 of 30
+                                           against 26. The partition testbench that
+                                           catches the other two counts outside a release
+                                           only.
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels. The partition's sign-off passes (SIGNOFF PASS). The top's first
-sign-off of run 16 ended in SIGNOFF FAIL, because the fault check's case
-for the IR sum found no IR logs of the top in its copy of the build, and
-its second run, without that case, ended in SIGNOFF OPEN on the die-area
-goal alone. The IR sum itself passes (section 4.2). The block is not
-signed off until the items above are closed.
+levels. The partition's sign-off passes (SIGNOFF PASS), and its release
+run fails on the mutant bar alone. The top's sign-off ends in SIGNOFF
+OPEN on the die-area goal alone, and its release run fails on that goal.
+The block is not signed off until the items above are closed.

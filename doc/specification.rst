@@ -382,10 +382,13 @@ Commit      Change                                              Reason
 none        no RTL change since the freeze                      none
 ==========  ==================================================  ===========
 
-Release 1.0 (tag v1.0) carries the frozen RTL unchanged. Its partition
-layout and sign-off are those of commit a7faa7d (run 16), and its top
-layout and sign-off those of commit 48a3931 (run 19), which changed only
-the top's shift clock balance and its clk_scan pin.
+Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
+partition layout and sign-off are those of commit a7faa7d (run 16), and
+its top layout and sign-off those of commit 48a3931 (run 19), which
+changed only the top's shift clock balance and its clk_scan pin. Release
+1.0.1 carries it unchanged too. Its design is that of commit 2e6c512,
+signed off in run 21, with the partition's layout of run 16 and the top's
+long-code regions of run 20.
 
 10. Timing exceptions
 =====================
