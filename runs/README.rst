@@ -44,6 +44,9 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 18   rake_carrier   release       a7faa7d     0.00        0.00        +0.04  none      0      1,049,229
 18   rake_top       release       4219697     +0.50       0.00        +0.10  none      0      445,147 (own)
 19   rake_top       sign-off      48a3931     +0.45       0.00        +0.03  none      0      436,347 (own)
+20   rake_top       finish        e4cc124     +0.13       0.00        +0.12  0         0      459,277 (own)
+21   rake_carrier   sign-off      2e6c512     0.00        0.00        +0.04  none      0      1,049,229
+21   rake_top       sign-off      2e6c512     +0.12       0.00        +0.12  0         0      459,277 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -80,7 +83,28 @@ again in the ECO, which took the top's hold-buffer share under 2%.
 Run 18 ran the release
 bars on both levels, which fail on the partition's mutant score by its
 own bench alone and on the top's outline goal. Run 19 signed the top off
-again with the fix of run 17, which its own checks now pass.
+again with the fix of run 17, which its own checks now pass. Run 20
+placed each long-code unit in a region in front of its partition and
+derived the spine height from the nets across it, and its global routes
+end with no overflow. Run 21 is ``make signoff`` of commit 2e6c512 from a
+clean checkout with ``--record``, the release runs of both levels and
+the hand-off views, which make release 1.0.1.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
+
+Releases
+========
+
+Each release is named by the commit that records it and by the commits
+of the design it signs off, as the following table gives. A fresh clone
+of the repository need not hold the release tags, so the commits are
+what names a release.
+
+=======  =========================  ==================================  =======
+Release  Commit of the records      Design                              Runs
+=======  =========================  ==================================  =======
+1.0      3f2da3d                    partition a7faa7d, top 48a3931      16-19
+1.0.1    the commit that adds       both levels 2e6c512                 20, 21
+         run 21 (tag v1.0.1)
+=======  =========================  ==================================  =======
