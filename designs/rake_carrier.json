@@ -34,38 +34,30 @@
     "sync": false
   },
   "bench": {
-    "top": "rake_tb",
+    "top": "rake_carrier_tb",
     "files": [
-      "rtl/rake_clock_mux.sv",
-      "rtl/rake_async_fifo.sv",
-      "rtl/rake_ingress.sv",
-      "rtl/rake_host_link.sv",
-      "rtl/rake_bridge.sv",
-      "rtl/rake_longcode.sv",
-      "rtl/rake_sym_arbiter.sv",
-      "rtl/rake_top.sv",
       "model/rake_model_pkg.sv",
-      "tb/rake_tb_host.sv",
-      "tb/rake_tb.sv"
+      "tb/rake_carrier_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 120,
-    "instance": "dut.u_carrier0",
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=resets +reset=core",
-      "+test=resets +reset=sample",
-      "+test=resets +reset=host",
       "+test=grid",
       "+test=tables",
       "+test=spread",
       "+test=loop",
-      "+test=longcode",
       "+test=fingers",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=resets +reset=core",
+      "+test=resets +reset=flush",
+      "+test=release +test_mode=0",
+      "+test=release +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,17 +75,6 @@ names  = ["u_slot_table.*", "u_mask_table.*"]
 reason = "the slot and mask tables are quasi-static latch arrays behind rake_latch, written through row clock gates"
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-# The partition's own ports, for its reset release to the cycle, which the
-# top's sample crossing and host link hide from the top-level bench.
-[[extra_bench]]
-top       = "rake_carrier_tb"
-files     = ["tb/rake_carrier_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+phase=5 +seed=1", "+phase=50 +seed=2", "+phase=95 +seed=3"]
-
-# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 # Each case damages the copy's build and runs its check with -o on the

@@ -1,35 +1,46 @@
 // ============================================================================
 // rake_carrier_tb.sv
-// Reset release at the carrier partition's own ports
+// Self-checking testbench of the carrier partition
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module rake_carrier_tb;
 
+  import rake_model_pkg::*;
+
   // ==========================================================================
   // Constants
   // ==========================================================================
 
-  localparam int READY_EDGE      = 260;
-  localparam int FINGERS         = 5;
-  localparam int ANSWER_CYCLES   = 16;
-  localparam int SAMPLE_CYCLES   = 16;
-  localparam int WATCHDOG_CYCLES = 120000;
+  localparam int WINDOW_CYCLES = 16384;
+  localparam int CHIP_CYCLES   = 128;
+  localparam int FINGERS       = 5;
+  localparam int FINGER_SLOTS  = 16;
+  localparam int NONE          = -1000000;
+  localparam int OPEN          = 1000000;
+  localparam int READY_EDGE    = 260;
+  localparam int SLOT_WAIT     = 2048;
 
-  localparam logic [11:0] F_CTRL   = 12'h000;
-  localparam logic [11:0] F_TIMING = 12'h001;
-  localparam logic [11:0] F_LOOP   = 12'h002;
-  localparam logic [11:0] F_STATE  = 12'h008;
-  localparam logic [11:0] C_STATUS = 12'h100;
-  localparam logic [11:0] SLOT_ROW = 12'h200;
-  localparam logic [11:0] MASK_ROW = 12'h300;
+  localparam int F_CTRL     = 'h0;
+  localparam int F_TIMING   = 'h1;
+  localparam int F_LOOP     = 'h2;
+  localparam int F_STATE    = 'h8;
+  localparam int F_POSITION = 'h9;
+  localparam int F_ENERGY   = 'hA;
+  localparam int F_ESTIMATE = 'hB;
+  localparam int F_COUNTS   = 'hC;
+  localparam int C_STATUS   = 'h100;
+  localparam int C_COUNTS   = 'h101;
+  localparam int C_CLEAR    = 'h102;
+  localparam int SLOT_ROW   = 'h200;
+  localparam int MASK_ROW   = 'h300;
 
   // ==========================================================================
   // Ports and design
   // ==========================================================================
 
-  logic        clk_core;
+  logic        clk_core = 1'b0;
   logic        rst_core_n;
   logic        smp_valid;
   logic [42:0] smp_data;
@@ -75,11 +86,13 @@ module rake_carrier_tb;
   // Run settings and results
   // ==========================================================================
 
+  string       test_name;
+  string       reset_name;
   int unsigned seed;
-  int          phase_percent;
-  real         core_period;
-  int          errors;
-  int          checks;
+  real         core_period = 6.3578;
+  int          errors = 0;
+  int          checks = 0;
+  int          fingers;
 
   function automatic void fail(string message);
     errors++;
@@ -95,166 +108,398 @@ module rake_carrier_tb;
     $display("[%0t] %s", $time, message);
   endfunction
 
+  function automatic longint floor_div(longint value, longint divisor);
+    if (value >= 0) return value / divisor;
+    return -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // nearest full window to a guess with the given low bits
+  function automatic int full_window(int guess, int low_bits, int width);
+    int span;
+    int diff;
+    span = 1 << width;
+    diff = (low_bits - guess) & (span - 1);
+    if (diff >= span / 2) diff -= span;
+    return guess + diff;
+  endfunction
+
+  `include "rake_carrier_tb_release.svh"
+
   // ==========================================================================
-  // Clock and edge count
+  // Clock, edges and reset
   // ==========================================================================
 
-  bit     clock_on;
+  bit     clock_on = 1'b0;
   longint cycle;
+  longint release_cycle;
+  bit     reset_seen;
 
   initial begin
-    clk_core = 1'b0;
     wait (clock_on);
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
-  // Edge 1 is the first rising edge after rst_core_n rises.
-  int edges;
+  // Edge n after a release is cycle - release_cycle, edge 1 being the first
+  // rising edge after rst_core_n rises.
+  always @(posedge rst_core_n) release_cycle = cycle;
 
-  always @(posedge clk_core) begin
-    cycle++;
-    if (rst_core_n === 1'b1) edges++;
+  function automatic longint edge_now();
+    return cycle - release_cycle;
+  endfunction
+
+  // ==========================================================================
+  // Carrier model
+  // ==========================================================================
+
+  // model gives the symbols of every window below switch_window and later
+  // those from it on; source gives the samples being sent.
+  rake_carrier_model model;
+  rake_carrier_model later;
+  rake_carrier_model source;
+  int                switch_window;
+  int                path_eighths [$];
+  int                path_antenna [$];
+
+  function automatic rake_carrier_model model_for(int window);
+    if (later != null && window >= switch_window) return later;
+    return model;
+  endfunction
+
+  function automatic void new_carrier();
+    model         = new(0, seed * 16);
+    later         = null;
+    switch_window = OPEN;
+    source        = model;
+    path_eighths.delete();
+    path_antenna.delete();
+  endfunction
+
+  function automatic void add_path(int eighths, int antenna, int gain_i, int gain_q);
+    model.add_path(eighths, antenna, gain_i, gain_q);
+    path_eighths.push_back(eighths);
+    path_antenna.push_back(antenna);
+  endfunction
+
+  // Three delays on both antennas or on antenna 0, 3.25 and 9.625 chips
+  // apart, or 3 and 9 chips apart to keep one sample phase
+  function automatic void standard_paths(int base, int antennas, bit same_phase = 1'b0);
+    int offsets [3];
+    offsets = same_phase ? '{0, 24, 72} : '{0, 26, 77};
+    for (int i = 0; i < 3; i++) begin
+      add_path(base + offsets[i], 0, 80 - 30 * i, 30 + 10 * i);
+      if (antennas > 1) add_path(base + offsets[i], 1, -40 + 25 * i, 70 - 20 * i);
+    end
+  endfunction
+
+  // every slot at length 128; slot (0, 0) carries the pilot
+  function automatic void channels_full(rake_carrier_model target, int amplitude);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 128; k++) target.add_channel(l, k, 6, k[0], (l == 0 && k == 0) ? 0 : amplitude);
+    end
+  endfunction
+
+  // Each mask set carries every length from 4 to 128, on codes drawn at
+  // random from the free part of the code tree.
+  function automatic void channels_mixed(rake_carrier_model target, int amplitude, int flag_percent, int reserved_code);
+    int lengths [8];
+    bit taken [128];
+    int length;
+    int start;
+    int code;
+    bit free;
+    lengths = '{4, 8, 16, 32, 64, 128, 128, 64};
+    for (int l = 0; l < 4; l++) begin
+      foreach (taken[p]) taken[p] = 1'b0;
+      if (l == 0) begin
+        target.add_channel(0, 0, 6, 1'b1, 0);
+        taken[0] = 1'b1;
+        if (reserved_code > 0) taken[reserved_code] = 1'b1;
+      end
+      foreach (lengths[i]) begin
+        length = lengths[i];
+        start  = $urandom_range(length - 1);
+        code   = -1;
+        for (int j = 0; j < length && code < 0; j++) begin
+          free = 1'b1;
+          for (int p = (start + j) % length; p < 128; p += length) if (taken[p]) free = 1'b0;
+          if (free) code = (start + j) % length;
+        end
+        if (code < 0) continue;
+        for (int p = code; p < 128; p += length) taken[p] = 1'b1;
+        target.add_channel(l, code, $clog2(length) - 1, $urandom_range(99) < flag_percent,
+                           amplitude + $urandom_range(amplitude));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sample port
+  // ==========================================================================
+
+  // Sample s (phase s mod 8 of bench chip s / 8) is offered at stream cycle
+  // 16 s plus a jitter of 0 to jitter_max cycles, as the top's crossing
+  // delivers it. stream_cycle counts falling edges from the first sample.
+  bit     stream_on;
+  longint stream_cycle;
+  longint sample_index;
+  int     sample_jitter;
+  int     jitter_max;
+  bit     flush_request;
+  longint flush_cycle;
+  bit     drive_on;
+
+  always @(negedge clk_core) if (drive_on) begin
+    smp_valid = 1'b0;
+    smp_flush = 1'b0;
+    smp_data  = {3'($urandom), 40'({$urandom, $urandom})};
+    if (flush_request) begin
+      smp_flush     = 1'b1;
+      flush_request = 1'b0;
+      flush_cycle   = stream_cycle;
+    end
+    if (stream_on) begin
+      if (stream_cycle == 16 * sample_index + sample_jitter) begin
+        smp_valid = 1'b1;
+        smp_data  = {3'(sample_index % 8), source.sample(int'(sample_index / 8), int'(sample_index % 8))};
+        sample_index++;
+        sample_jitter = $urandom_range(jitter_max);
+      end
+      stream_cycle++;
+    end
   end
 
-  always @(negedge rst_core_n) edges = 0;
+  function automatic int bench_chip();
+    return int'(stream_cycle / CHIP_CYCLES);
+  endfunction
+
+  task automatic start_stream();
+    @(negedge clk_core);
+    stream_cycle  = 0;
+    sample_index  = 0;
+    sample_jitter = 0;
+    stream_on     = 1'b1;
+    note("sample stream started");
+  endtask
+
+  task automatic wait_chip(int chip);
+    while (bench_chip() < chip) @(negedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
 
   // ==========================================================================
   // Configuration port
   // ==========================================================================
 
   typedef struct {
+    int          id;
     bit          write;
     logic [11:0] addr;
     logic [23:0] data;
-    logic [31:0] expected;
-    logic [31:0] mask;
-    bit          shadow;
-    string       what;
+    bit          table_taken;
+    longint      taken;
   } request_t;
 
-  request_t requests [$];
-  request_t reads    [$];
-  int       taken_edge;
-  int       taken_count;
-  bit       offer_now;
-  bit       taken_now;
-  bit       cfg_offered;
-  int       answer_wait;
+  request_t        requests   [$];
+  request_t        open_reads [$];
+  int              next_id;
+  bit              done       [int];
+  longint          done_tick  [int];
+  longint          done_edge  [int];
+  bit              answered   [int];
+  logic [31:0]     answer     [int];
+  bit              offer_now;
+  bit              taken_now;
+  bit              cfg_offered;
+  longint          ready_due;
+  int              cfg_gap_percent;
+  int              slot_wait_longest = 0;
 
-  // Registers that the traffic touches, as written since the last reset
-  logic [10:0] ctrl_shadow   [FINGERS];
-  logic [17:0] timing_shadow [FINGERS];
-  logic [15:0] loop_shadow   [FINGERS];
+  // Registers as written since the last reset, and the tables as written
+  // since power-on
+  logic [10:0] ctrl_shadow   [FINGER_SLOTS];
+  logic [17:0] timing_shadow [FINGER_SLOTS];
+  logic [15:0] loop_shadow   [FINGER_SLOTS];
+  logic [15:0] slot_shadow   [128];
+  logic [23:0] mask_shadow   [32];
 
   function automatic void clear_shadows();
-    for (int f = 0; f < FINGERS; f++) begin
+    for (int f = 0; f < FINGER_SLOTS; f++) begin
       ctrl_shadow[f]   = '0;
       timing_shadow[f] = '0;
       loop_shadow[f]   = '0;
     end
   endfunction
 
-  function automatic logic [31:0] shadow_value(logic [11:0] addr);
-    int f;
-    f = int'(addr[7:4]);
-    if (addr[11:8] != 4'h0 || f >= FINGERS) return 32'd0;
-    case (addr[3:0])
-      4'h0:    return 32'(ctrl_shadow[f]);
-      4'h1:    return 32'(timing_shadow[f]);
-      4'h2:    return 32'(loop_shadow[f]);
-      default: return 32'd0;
-    endcase
+  function automatic bit is_slot_row(logic [11:0] addr);
+    return addr[11:7] == 5'b00100;
   endfunction
 
-  function automatic void apply_write(logic [11:0] addr, logic [23:0] data);
-    int f;
-    f = int'(addr[7:4]);
-    if (addr[11:8] != 4'h0 || f >= FINGERS) return;
-    case (addr[3:0])
-      4'h0: ctrl_shadow[f]   = data[10:0];
-      4'h1: timing_shadow[f] = data[17:0];
-      4'h2: loop_shadow[f]   = data[15:0];
-      default: ;
-    endcase
+  function automatic bit is_mask_row(logic [11:0] addr);
+    return addr[11:5] == 7'b0011000;
   endfunction
 
-  task automatic queue_write(logic [11:0] addr, logic [23:0] data);
-    request_t request;
-    request.write    = 1'b1;
-    request.addr     = addr;
-    request.data     = data;
-    request.expected = '0;
-    request.mask     = '0;
-    request.shadow   = 1'b0;
-    request.what     = "";
-    requests.push_back(request);
-  endtask
+  function automatic void apply_write(request_t request);
+    int f;
+    f = int'(request.addr[7:4]);
+    if (request.addr[11:8] == 4'h0 && f < FINGERS) begin
+      case (request.addr[3:0])
+        4'h0:    ctrl_shadow[f]   = request.data[10:0];
+        4'h1:    timing_shadow[f] = request.data[17:0];
+        4'h2:    loop_shadow[f]   = request.data[15:0];
+        default: ;
+      endcase
+    end
+    if (request.table_taken && is_slot_row(request.addr)) slot_shadow[request.addr[6:0]] = request.data[15:0];
+    if (request.table_taken && is_mask_row(request.addr)) mask_shadow[request.addr[4:0]] = request.data[23:0];
+  endfunction
 
-  // The expected value is taken from the shadows when the read is taken,
-  // unless use_shadow is clear.
-  task automatic queue_read(logic [11:0] addr, string what, logic [31:0] expected = '0,
-                            logic [31:0] mask = '1, bit use_shadow = 1'b1);
+  // table_taken tells whether a table write must be accepted (carrier idle)
+  function automatic int post_write(int addr, logic [23:0] data, bit table_taken = 1'b1);
     request_t request;
-    request.write    = 1'b0;
-    request.addr     = addr;
-    request.data     = 24'($urandom);
-    request.expected = expected;
-    request.mask     = mask;
-    request.shadow   = use_shadow;
-    request.what     = what;
+    request.id          = next_id++;
+    request.write       = 1'b1;
+    request.addr        = 12'(addr);
+    request.data        = data;
+    request.table_taken = table_taken;
+    request.taken       = 0;
     requests.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic int post_read(int addr);
+    request_t request;
+    request.id          = next_id++;
+    request.write       = 1'b0;
+    request.addr        = 12'(addr);
+    request.data        = 24'($urandom);
+    request.table_taken = 1'b0;
+    request.taken       = 0;
+    requests.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic wait_taken(int id);
+    while (!done.exists(id)) @(negedge clk_core);
   endtask
 
   task automatic wait_idle();
-    while (requests.size() != 0 || reads.size() != 0 || cfg_offered) @(negedge clk_core);
+    while (requests.size() != 0 || open_reads.size() != 0 || cfg_offered) @(negedge clk_core);
   endtask
 
-  // Inputs change and outputs are sampled at the falling edge. A transfer
-  // decided there is confirmed at the rising edge unless a reset came in
-  // between.
-  always @(posedge clk_core) taken_now = offer_now && rst_core_n === 1'b1;
+  task automatic read_register(input int addr, output logic [31:0] value);
+    int     id;
+    longint posted;
+    id     = post_read(addr);
+    posted = cycle;
+    while (!answered.exists(id) && cycle < posted + 4000 && rst_core_n === 1'b1) @(negedge clk_core);
+    if (!answered.exists(id)) begin
+      fail($sformatf("read of 0x%03x not answered", addr));
+      value = 'x;
+      return;
+    end
+    value = answer[id];
+    answer.delete(id);
+    answered.delete(id);
+    if ($isunknown(value)) fail($sformatf("read of 0x%03x returns 0x%08x", addr, value));
+  endtask
 
-  always @(negedge clk_core) begin
-    request_t request;
+  task automatic expect_register(int addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    read_register(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x (mask 0x%08x)", what, addr, value, expected, mask));
+    else
+      pass($sformatf("%s: 0x%03x reads 0x%08x", what, addr, value & mask));
+  endtask
+
+  // Registers that hold what was written: finger settings and table rows
+  task automatic expect_written(int addr, string what);
+    int          f;
     logic [31:0] expected;
+    f        = (addr >> 4) & 15;
+    expected = 32'd0;
+    if (addr < 'h100 && f < FINGERS) begin
+      case (addr & 15)
+        F_CTRL:   expected = 32'(ctrl_shadow[f]);
+        F_TIMING: expected = 32'(timing_shadow[f]);
+        F_LOOP:   expected = 32'(loop_shadow[f]);
+        default:  ;
+      endcase
+    end
+    if (is_slot_row(12'(addr))) expected = 32'(slot_shadow[addr & 127]);
+    if (is_mask_row(12'(addr))) expected = 32'(mask_shadow[addr & 31]);
+    expect_register(addr, expected, 32'hFFFF_FFFF, what);
+  endtask
+
+  always @(posedge clk_core) begin
+    cycle++;
+    taken_now = offer_now && rst_core_n === 1'b1;
+  end
+
+  // Inputs change and outputs are sampled at the falling edge. A request
+  // taken at edge T is answered at edge T + 2 (a slot row later), and
+  // cfg_ready rises again at T + 7, or 5 edges after a slot row's answer.
+  // Unoffered, cfg_ready is high every second cycle.
+  always @(negedge clk_core) if (drive_on) begin : cfg_port
+    request_t request;
 
     if (taken_now) begin
-      request     = requests.pop_front();
-      taken_edge  = edges;
-      taken_count++;
+      request       = requests.pop_front();
+      request.taken = cycle;
+      done[request.id]      = 1'b1;
+      done_tick[request.id] = stream_cycle;
+      done_edge[request.id] = edge_now();
       if (request.write) begin
-        apply_write(request.addr, request.data);
+        apply_write(request);
+        ready_due = cycle + 7;
       end else begin
-        if (request.shadow) request.expected = shadow_value(request.addr);
-        reads.push_back(request);
+        open_reads.push_back(request);
+        ready_due = is_slot_row(request.addr) ? OPEN : cycle + 7;
       end
       cfg_offered = 1'b0;
       taken_now   = 1'b0;
     end
 
-    // read responses, judged from the first rising edge on
-    if (cycle != 0 && sts_valid === 1'b1) begin
-      if (reads.size() == 0) begin
-        fail($sformatf("sts_valid with no read outstanding (sts_data 0x%08x)", sts_data));
-      end else begin
-        request = reads.pop_front();
-        if ((sts_data & request.mask) !== (request.expected & request.mask))
-          fail($sformatf("%s: read of 0x%03x returns 0x%08x, expected 0x%08x (mask 0x%08x)",
-                         request.what, request.addr, sts_data, request.expected, request.mask));
-        else if (request.what != "")
-          pass($sformatf("%s: read of 0x%03x returns 0x%08x", request.what, request.addr, sts_data));
+    if (reset_seen && rst_core_n === 1'b1) begin
+      if (sts_valid === 1'b1) begin
+        if (open_reads.size() == 0) begin
+          fail($sformatf("sts_valid with no read open (sts_data 0x%08x)", sts_data));
+        end else begin
+          request = open_reads.pop_front();
+          if (!is_slot_row(request.addr) && cycle != request.taken + 2)
+            fail($sformatf("read of 0x%03x taken at cycle %0d answered at %0d", request.addr, request.taken, cycle));
+          if (is_slot_row(request.addr)) begin
+            ready_due = cycle + 5;
+            if (cycle - request.taken > slot_wait_longest) slot_wait_longest = int'(cycle - request.taken);
+          end
+          answered[request.id] = 1'b1;
+          answer[request.id]   = sts_data;
+        end
+      end else if (sts_valid !== 1'b0) begin
+        fail("sts_valid unknown");
       end
-      answer_wait = 0;
-    end else if (cycle != 0 && sts_valid !== 1'b0) begin
-      fail("sts_valid unknown");
-    end else if (reads.size() != 0) begin
-      answer_wait++;
-      if (answer_wait > ANSWER_CYCLES)
-        fail($sformatf("read of 0x%03x not answered within %0d cycles", reads[0].addr, ANSWER_CYCLES));
+      if (open_reads.size() != 0) begin
+        if (!is_slot_row(open_reads[0].addr) && cycle > open_reads[0].taken + 2)
+          fail($sformatf("read of 0x%03x not answered at edge T + 2", open_reads[0].addr));
+        if (is_slot_row(open_reads[0].addr) && cycle > open_reads[0].taken + SLOT_WAIT) begin
+          fail($sformatf("slot row read 0x%03x not answered within %0d cycles", open_reads[0].addr, SLOT_WAIT));
+          void'(open_reads.pop_front());
+        end
+      end
+      if (ready_due != OPEN && ready_due != NONE && cfg_ready !== (cycle >= ready_due))
+        fail($sformatf("cfg_ready is %b at cycle %0d, next rise due at %0d", cfg_ready, cycle, ready_due));
+      if (ready_due == NONE && cfg_ready === 1'b1) begin
+        if (edge_now() != READY_EDGE && test_mode === 1'b0)
+          fail($sformatf("cfg_ready first high at edge %0d after the release, expected %0d", edge_now(), READY_EDGE));
+        ready_due = cycle;
+      end
     end
 
     // a request stays offered, unchanged, until it is taken
-    if (!cfg_offered && requests.size() != 0) begin
+    if (!cfg_offered && requests.size() != 0 && $urandom_range(99) >= cfg_gap_percent) begin
       cfg_valid   = 1'b1;
       cfg_write   = requests[0].write;
       cfg_addr    = requests[0].addr;
@@ -262,303 +507,1230 @@ module rake_carrier_tb;
       cfg_offered = 1'b1;
     end else if (!cfg_offered) begin
       cfg_valid = 1'b0;
-      cfg_write = 1'(($urandom));
+      cfg_write = 1'($urandom);
       cfg_addr  = 12'($urandom);
       cfg_data  = 24'($urandom);
     end
     offer_now = cfg_valid && cfg_ready === 1'b1 && rst_core_n === 1'b1;
-  end
-
-  // ==========================================================================
-  // Reset rules
-  // ==========================================================================
-
-  // No port accepts or offers anything from the assertion of rst_core_n
-  // until cfg_ready rises at edge READY_EDGE. cfg_ready must then rise at
-  // exactly that edge.
-  bit  release_watch;
-  bit  symbols_expected;
-
-  // Outputs are judged from the first rising edge on, since a four-state
-  // simulator sees a falling edge at time 0, before the reset has acted.
-  always @(negedge clk_core) begin
-    if (cycle != 0 && (rst_core_n !== 1'b1 || (release_watch && edges < READY_EDGE))) begin
-      if (cfg_ready !== 1'b0)
-        fail($sformatf("cfg_ready is %b at edge %0d after the release, before edge %0d", cfg_ready, edges, READY_EDGE));
-      if (sts_valid !== 1'b0)
-        fail($sformatf("sts_valid is %b at edge %0d, while the partition is in reset or initializing", sts_valid, edges));
-      if (sym_valid !== 1'b0)
-        fail($sformatf("sym_valid is %b at edge %0d, while the partition is in reset or initializing", sym_valid, edges));
-    end
-    if (release_watch && rst_core_n === 1'b1 && edges == READY_EDGE) begin
-      release_watch = 1'b0;
-      if (cfg_ready !== 1'b1) begin
-        fail($sformatf("cfg_ready is %b at edge %0d after the release, expected high", cfg_ready, edges));
-      end else begin
-        pass($sformatf("cfg_ready rises at edge %0d after the release", edges));
-      end
-    end
-    if (!symbols_expected && sym_valid === 1'b1 && rst_core_n === 1'b1 && !release_watch)
-      fail("sym_valid with no finger enabled since the last reset");
-  end
-
-  // Outputs fall with the assertion itself, not at a clock edge
-  task automatic assert_reset();
-    rst_core_n = 1'b0;
-
-    // a request taken at the edge just before is lost with the reset
-    if (taken_now) begin
-      void'(requests.pop_front());
-      taken_now   = 1'b0;
-      cfg_offered = 1'b0;
-    end
-    offer_now = 1'b0;
-    #0.05;
-    if (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || sym_valid !== 1'b0)
-      fail($sformatf("outputs not cleared by the assertion of rst_core_n: cfg_ready %b sts_valid %b sym_valid %b",
-                     cfg_ready, sts_valid, sym_valid));
-    else
-      pass("cfg_ready, sts_valid and sym_valid low at the assertion of rst_core_n");
-    reads.delete();
-    answer_wait      = 0;
-    symbols_expected = 1'b0;
-    clear_shadows();
-  endtask
-
-  // Release at the given fraction of the period after a rising edge
-  task automatic release_reset(int percent);
-    @(posedge clk_core);
-    #(core_period * percent / 100.0);
-    release_watch = 1'b1;
-    rst_core_n    = 1'b1;
-    note($sformatf("rst_core_n released %0d%% of a period after a rising edge", percent));
-  endtask
-
-  // The request offered through reset is taken at the first edge that can
-  // take one, edge READY_EDGE + 1.
-  task automatic expect_first_transfer(string what);
-    int count;
-    count = taken_count;
-    while (taken_count == count) @(negedge clk_core);
-    if (taken_edge != READY_EDGE + 1)
-      fail($sformatf("%s taken at edge %0d after the release, expected edge %0d", what, taken_edge, READY_EDGE + 1));
-    else
-      pass($sformatf("%s taken at edge %0d after the release", what, taken_edge));
-  endtask
-
-  // ==========================================================================
-  // Sample port
-  // ==========================================================================
-
-  // A stream sends phase p of each chip every SAMPLE_CYCLES cycles, in order.
-  // A probe offers one phase-0 sample at chosen edges after the release.
-  bit stream_on;
-  int stream_count;
-  int probe_edges [$];
-
-  always @(negedge clk_core) begin
-    smp_flush = 1'b0;
-    smp_valid = 1'b0;
-    smp_data  = {3'($urandom), 40'({$urandom, $urandom})};
-    if (stream_on) begin
-      if (stream_count % SAMPLE_CYCLES == 0) begin
-        smp_valid = 1'b1;
-        smp_data  = {3'((stream_count / SAMPLE_CYCLES) % 8), 40'({$urandom, $urandom})};
-      end
-      stream_count++;
-    end else if (rst_core_n === 1'b0 || release_watch) begin
-      foreach (probe_edges[i]) begin
-        if (probe_edges[i] == edges + 1 && (rst_core_n === 1'b1 || probe_edges[i] == 1)) begin
-          smp_valid = 1'b1;
-          smp_data  = {3'd0, 40'({$urandom, $urandom})};
-        end
-      end
-    end
+    if (reset_seen && rst_core_n === 1'b1 && cfg_ready === 1'b1 && ready_due != OPEN && ready_due != NONE && !offer_now)
+      ready_due = cycle + 2;
   end
 
   // ==========================================================================
   // Symbol port
   // ==========================================================================
 
+  bit          sym_offer;
+  logic [52:0] sym_word;
   bit          sym_held;
   logic [52:0] sym_held_word;
-  int          symbols;
+  bit          reset_between;
+  int          ready_low_percent;
+  int          ready_burst_low;
+  int          hold_from_chip;
+  int          hold_to_chip;
 
-  always @(negedge clk_core) begin
-    if (sym_held && rst_core_n === 1'b1 && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
+  bit [511:0]  got             [int];
+  int          got_count       [int];
+  longint      first_cycle     [int];
+  longint      window_products [int];
+  int          window_ref;
+  int          allow_low;
+  int          allow_high;
+  int          discarded_window;
+  int          symbol_total = 0;
+  int          last_window;
+  int          last_slot;
+
+  function automatic int length_of(bit [3:0] entry);
+    return (entry[2:0] >= 1 && entry[2:0] <= 6) ? (1 << (entry[2:0] + 1)) : 0;
+  endfunction
+
+  function automatic void collect(logic [52:0] word);
+    int                slot;
+    int                window;
+    int                value_i;
+    int                value_q;
+    int                expect_i;
+    int                expect_q;
+    bit [3:0]          entry;
+    rake_carrier_model target;
+
+    if ($isunknown(word)) begin
+      fail($sformatf("symbol word 0x%014x has unknown bits", word));
+      return;
+    end
+    slot    = int'(word[44:36]);
+    value_i = int'(signed'(word[31:16]));
+    value_q = int'(signed'(word[15:0]));
+    window  = full_window(window_ref, int'(word[52:45]), 8);
+    if (window > window_ref) window_ref = window;
+    symbol_total++;
+
+    if (window < last_window || (window == last_window && slot <= last_slot))
+      fail($sformatf("symbol of window %0d slot %0d after window %0d slot %0d", window, slot, last_window, last_slot));
+    last_window = window;
+    last_slot   = slot;
+
+    if (!got.exists(window)) begin
+      got[window]             = '0;
+      got_count[window]       = 0;
+      first_cycle[window]     = cycle;
+      window_products[window] = 0;
+    end
+    if (window < allow_low || window > allow_high) begin
+      fail($sformatf("symbol of window %0d slot %0d outside the windows allowed now (%0d to %0d)",
+                     window, slot, allow_low, allow_high));
+      return;
+    end
+    if (window == discarded_window) begin
+      fail($sformatf("symbol of window %0d slot %0d from a discarded window", window, slot));
+      return;
+    end
+    if (got[window][slot]) begin
+      fail($sformatf("symbol of window %0d slot %0d delivered twice", window, slot));
+      return;
+    end
+    got[window][slot] = 1'b1;
+    got_count[window]++;
+
+    target = model_for(window);
+    entry  = target.slot_entry(slot / 128, slot % 128);
+    if (word[35:32] !== {entry[2:0], entry[3]})
+      fail($sformatf("symbol of window %0d slot %0d carries length code %0d flag %b, expected %0d and %b",
+                     window, slot, word[35:33], word[32], entry[2:0], entry[3]));
+    if (!target.expected_sum(window, slot, expect_i, expect_q))
+      fail($sformatf("symbol of window %0d slot %0d (%0d, %0d) where none is expected", window, slot, value_i, value_q));
+    else if (expect_i != value_i || expect_q != value_q)
+      fail($sformatf("symbol of window %0d slot (%0d, %0d), length %0d, is (%0d, %0d), expected (%0d, %0d)",
+                     window, slot / 128, slot % 128, length_of(entry), value_i, value_q, expect_i, expect_q));
+    window_products[window] += longint'(length_of(entry)) * target.contributing(window);
+  endfunction
+
+  always @(negedge rst_core_n) reset_between = 1'b1;
+
+  always @(negedge clk_core) if (drive_on) begin : sym_port
+    int phase;
+    if (sym_offer && rst_core_n === 1'b1 && !reset_between) collect(sym_word);
+
+    if (sym_held && rst_core_n === 1'b1 && !reset_between && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
       fail($sformatf("sym_data 0x%014x withdrawn or changed before it was taken", sym_held_word));
-    if (sym_valid === 1'b1 && sym_ready) symbols++;
-    sym_ready     = ($urandom_range(99) < 70);
-    sym_held      = sym_valid === 1'b1 && !sym_ready && rst_core_n === 1'b1;
+    if (reset_seen && rst_core_n === 1'b1 && sym_valid !== 1'b0 && sym_valid !== 1'b1) fail("sym_valid unknown");
+    reset_between = 1'b0;
+
+    phase     = int'(stream_cycle % WINDOW_CYCLES);
+    sym_ready = !(stream_on && phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
+                && !(bench_chip() >= hold_from_chip && bench_chip() < hold_to_chip);
+    sym_offer     = reset_seen && sym_valid === 1'b1 && sym_ready;
+    sym_word      = sym_data;
+    sym_held      = reset_seen && sym_valid === 1'b1 && !sym_ready;
     sym_held_word = sym_data;
   end
 
-  always @(negedge rst_core_n) sym_held = 1'b0;
+  function automatic int expected_count(int window);
+    rake_carrier_model target;
+    int                count;
+    int                value_i;
+    int                value_q;
+    target = model_for(window);
+    count  = 0;
+    for (int s = 0; s < 512; s++) if (target.expected_sum(window, s, value_i, value_q)) count++;
+    return count;
+  endfunction
+
+  // Waits until every expected symbol of the window has come, or until it
+  // is a whole window overdue.
+  task automatic wait_complete(int window, int shift = 0);
+    int need;
+    need = expected_count(window);
+    while (!(got_count.exists(window) && got_count[window] >= need) && bench_chip() < 128 * (window - shift + 3) + 200)
+      wait_cycles(64);
+  endtask
+
+  task automatic wait_first_symbol(int window);
+    while (!got_count.exists(window) && bench_chip() < 128 * (window + 3) + 200) wait_cycles(16);
+    if (!got_count.exists(window)) fail($sformatf("no symbol of window %0d", window));
+  endtask
+
+  function automatic void check_windows(int first, int last);
+    rake_carrier_model target;
+    int                expected_total;
+    int                missing;
+    int                value_i;
+    int                value_q;
+    expected_total = 0;
+    missing        = 0;
+    for (int w = first; w <= last; w++) begin
+      target = model_for(w);
+      for (int s = 0; s < 512; s++) begin
+        if (!target.expected_sum(w, s, value_i, value_q)) continue;
+        expected_total++;
+        if (!got.exists(w) || !got[w][s]) begin
+          missing++;
+          if (missing <= 8) note($sformatf("missing symbol: window %0d slot (%0d, %0d)", w, s / 128, s % 128));
+        end
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("windows %0d to %0d: %0d of %0d expected symbols missing", first, last, missing, expected_total));
+    else if (expected_total == 0)
+      fail($sformatf("windows %0d to %0d: the model expects no symbol", first, last));
+    else
+      pass($sformatf("windows %0d to %0d: all %0d symbols delivered and equal to the model", first, last, expected_total));
+  endfunction
+
+  task automatic expect_quiet(int cycles, string why);
+    int counted;
+    counted = symbol_total;
+    wait_cycles(cycles);
+    if (symbol_total != counted) fail($sformatf("%0d symbols sent %s", symbol_total - counted, why));
+    else pass($sformatf("no symbol for %0d cycles %s", cycles, why));
+  endtask
+
+  // ==========================================================================
+  // Reset rules
+  // ==========================================================================
+
+  // Outputs are low while rst_core_n is asserted, judged once it has acted
+  always @(negedge clk_core) begin
+    if (reset_seen && rst_core_n === 1'b0 && (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || sym_valid !== 1'b0))
+      fail($sformatf("outputs not low in reset: cfg_ready %b sts_valid %b sym_valid %b", cfg_ready, sts_valid, sym_valid));
+  end
+
+  // Outputs fall with the assertion itself, not at a clock edge. A request
+  // taken at the edge just before is dropped, and open reads are never
+  // answered.
+  task automatic assert_reset();
+    rst_core_n = 1'b0;
+    if (taken_now) begin
+      request_t dropped;
+      dropped = requests.pop_front();
+      note($sformatf("request for 0x%03x taken just before the reset is dropped", dropped.addr));
+      taken_now   = 1'b0;
+      cfg_offered = 1'b0;
+    end
+    offer_now = 1'b0;
+    #0.05;
+    reset_seen = 1'b1;
+    if (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || sym_valid !== 1'b0)
+      fail($sformatf("outputs not cleared by the assertion of rst_core_n: cfg_ready %b sts_valid %b sym_valid %b",
+                     cfg_ready, sts_valid, sym_valid));
+    if (open_reads.size() != 0) note($sformatf("%0d reads open at the assertion, never answered", open_reads.size()));
+    open_reads.delete();
+    ready_due = NONE;
+    clear_shadows();
+  endtask
+
+  // Released a fraction of the period after a rising edge
+  task automatic release_reset(int percent);
+    @(posedge clk_core);
+    #(core_period * percent / 100.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    longint started;
+    started = cycle;
+    while (cfg_ready !== 1'b1 && cycle < started + 1000) @(negedge clk_core);
+    if (cfg_ready !== 1'b1) fail("cfg_ready never rose after the release");
+  endtask
 
   // ==========================================================================
   // Watchdog
   // ==========================================================================
 
+  real watchdog_windows = 0.0;
+
   initial begin
-    wait (clock_on);
-    #(WATCHDOG_CYCLES * core_period);
-    $error("watchdog: still running after %0d cycles", WATCHDOG_CYCLES);
+    wait (watchdog_windows > 0);
+    #(watchdog_windows * WINDOW_CYCLES * core_period);
+    $error("watchdog: test %s still running after %0.1f windows", test_name, watchdog_windows);
     $display("BENCH FAIL");
     $finish;
   end
 
   // ==========================================================================
-  // Steps
+  // Tables and finger count
   // ==========================================================================
 
-  function automatic int random_percent();
-    return 5 + $urandom_range(90);
+  task automatic write_tables(rake_carrier_model target);
+    for (int p = 0; p < 128; p++) void'(post_write(SLOT_ROW + p, 24'(target.slot_row(p))));
+    for (int r = 0; r < 32; r++) void'(post_write(MASK_ROW + r, target.mask_row(r)));
+    wait_idle();
+  endtask
+
+  // Fingers at or above FINGERS ignore writes and read zero.
+  task automatic probe_fingers();
+    logic [31:0] value;
+    bit          present [FINGER_SLOTS];
+    for (int f = 0; f < FINGER_SLOTS; f++) void'(post_write(16 * f + F_CTRL, 24'({7'(f + 1), 3'b100})));
+    fingers = 0;
+    for (int f = 0; f < FINGER_SLOTS; f++) begin
+      read_register(16 * f + F_CTRL, value);
+      present[f] = value === 32'({7'(f + 1), 3'b100});
+      if (!present[f] && value !== 32'd0)
+        fail($sformatf("F_CTRL of finger %0d reads 0x%08x, neither the value written nor zero", f, value));
+      if (present[f] && fingers == f) fingers = f + 1;
+    end
+    for (int f = fingers; f < FINGER_SLOTS; f++) if (present[f]) fail($sformatf("finger %0d answers beyond %0d", f, fingers));
+    if (fingers != FINGERS) fail($sformatf("%0d fingers answer, %0d are built", fingers, FINGERS));
+    else pass($sformatf("%0d fingers answer, the rest read zero", fingers));
+    for (int f = 0; f < FINGER_SLOTS; f++) void'(post_write(16 * f + F_CTRL, 0));
+    wait_idle();
+    $display("FIGURE fingers_per_carrier %0d", fingers);
+  endtask
+
+  // ==========================================================================
+  // Fingers
+  // ==========================================================================
+
+  // Timing registers count from the bench chip at which the partition's chip
+  // count last restarted.
+  int        origin;
+  int        finger_eighths [FINGER_SLOTS];
+  bit [10:0] finger_ctrl    [FINGER_SLOTS];
+  bit [15:0] finger_loop    [FINGER_SLOTS];
+  int        finger_first   [FINGER_SLOTS];
+
+  typedef struct {
+    int     finger;
+    int     id;
+    int     busy_window;
+    bit     at_boundary;
+    longint boundary_tick;
+    bit     to_later;
+  } change_t;
+
+  change_t changes [$];
+
+  function automatic bit [17:0] timing_value(int eighths);
+    return {3'(eighths & 7), 15'(((eighths >>> 3) - origin) & 32767)};
   endfunction
 
-  task automatic random_traffic(int count);
-    int          f;
-    int          pick;
-    logic [11:0] base;
+  function automatic bit [10:0] control_value(bit loop_on, int aux_code, bit aux_pilot, int antenna, bit enable);
+    return {loop_on, 7'(aux_code), aux_pilot, 1'(antenna), enable};
+  endfunction
+
+  function automatic bit [15:0] loop_value(int ke, int kd, int threshold, int es);
+    return {4'(es), 4'(threshold), 4'(kd), 4'(ke)};
+  endfunction
+
+  function automatic bit [15:0] default_loop();
+    return loop_value(1, 2, 4, 8);
+  endfunction
+
+  function automatic longint delay_ticks(int eighths);
+    return longint'(eighths >>> 3) * CHIP_CYCLES + 16 * (eighths & 7);
+  endfunction
+
+  // First window of a change taking effect at change_tick: chip 0 at least
+  // 18 chips later, or 132 where the window has the parity of one still
+  // processed
+  function automatic int first_window_at(longint change_tick, int eighths, int busy_window);
+    longint offset;
+    longint start;
+    int     window;
+    int     need;
+    offset = delay_ticks(eighths);
+    window = int'(floor_div(change_tick - offset, WINDOW_CYCLES)) + 1;
+    forever begin
+      start = longint'(window) * WINDOW_CYCLES + offset;
+      need  = (busy_window != NONE && ((window - busy_window) & 1) == 0) ? 132 : 18;
+      if (start - change_tick >= need * CHIP_CYCLES) return window;
+      window++;
+    end
+  endfunction
+
+  task automatic prepare_finger(int finger, int eighths, bit [15:0] loop);
+    finger_eighths[finger] = eighths;
+    finger_loop[finger]    = loop;
+    void'(post_write(16 * finger + F_LOOP, 24'(loop)));
+    void'(post_write(16 * finger + F_TIMING, 24'(timing_value(eighths))));
+  endtask
+
+  task automatic enable_finger(int finger, bit [10:0] ctrl, bit to_later = 1'b0);
+    change_t change;
+    finger_ctrl[finger]  = ctrl;
+    change.finger        = finger;
+    change.id            = post_write(16 * finger + F_CTRL, 24'(ctrl));
+    change.busy_window   = NONE;
+    change.at_boundary   = 1'b0;
+    change.boundary_tick = 0;
+    change.to_later      = to_later;
+    changes.push_back(change);
+  endtask
+
+  // New timing for a receiving finger: it takes effect at the next boundary,
+  // after which the window just received is still processed.
+  task automatic retime_finger(int finger, int eighths);
+    change_t change;
+    longint  old_offset;
+    int      last_received;
+    old_offset    = delay_ticks(finger_eighths[finger]);
+    last_received = int'(floor_div(stream_cycle + 16 - old_offset, WINDOW_CYCLES));
+    change.finger        = finger;
+    change.id            = post_write(16 * finger + F_TIMING, 24'(timing_value(eighths)));
+    change.busy_window   = last_received;
+    change.at_boundary   = 1'b1;
+    change.boundary_tick = longint'(last_received + 1) * WINDOW_CYCLES + old_offset;
+    change.to_later      = 1'b0;
+    changes.push_back(change);
+    model.disable_finger(finger, last_received);
+    note($sformatf("finger %0d moves from %0d to %0d eighths after window %0d", finger, finger_eighths[finger],
+                   eighths, last_received));
+    finger_eighths[finger] = eighths;
+  endtask
+
+  // Disable at the next boundary; returns the last window received
+  task automatic disable_finger(int finger, output int last_received);
+    longint offset;
+    offset        = delay_ticks(finger_eighths[finger]);
+    last_received = int'(floor_div(stream_cycle + 16 - offset, WINDOW_CYCLES));
+    finger_ctrl[finger][0] = 1'b0;
+    void'(post_write(16 * finger + F_CTRL, 24'(finger_ctrl[finger])));
+    model.disable_finger(finger, last_received);
+  endtask
+
+  // Reads F_STATE of every pending change, checks the first window against
+  // the rule, and hands the finger to the model.
+  task automatic settle_fingers();
+    change_t           change;
+    logic [31:0]       state;
+    longint            change_tick;
+    int                early;
+    int                late;
+    int                first;
+    rake_carrier_model target;
+    while (changes.size() > 0) begin
+      change = changes.pop_front();
+      wait_taken(change.id);
+      change_tick = change.at_boundary ? change.boundary_tick : done_tick[change.id] + 2;
+      if (change.at_boundary) while (stream_cycle < change.boundary_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
+      early = first_window_at(change_tick, finger_eighths[change.finger], change.busy_window);
+      late  = first_window_at(change_tick + CHIP_CYCLES / 2, finger_eighths[change.finger], change.busy_window);
+      read_register(16 * change.finger + F_STATE, state);
+      first = full_window(early, int'(state[11:4]), 8);
+      if (!state[3]) begin
+        fail($sformatf("finger %0d: F_STATE 0x%08x does not show a first window", change.finger, state));
+        first = early;
+      end else if (first != early && first != late) begin
+        fail($sformatf("finger %0d: first window %0d, expected %0d", change.finger, first, early));
+        first = early;
+      end else begin
+        pass($sformatf("finger %0d: first window %0d", change.finger, first));
+      end
+      finger_first[change.finger] = first;
+      target = change.to_later ? later : model;
+      target.set_time_origin(origin);
+      target.set_finger(change.finger, finger_ctrl[change.finger], timing_value(finger_eighths[change.finger]),
+                        finger_loop[change.finger], first);
+    end
+  endtask
+
+  // Finger f takes path f modulo the number of paths, on that path's antenna.
+  task automatic prepare_standard(int count);
+    for (int f = 0; f < count; f++) prepare_finger(f, path_eighths[f % path_eighths.size()], default_loop());
+  endtask
+
+  task automatic enable_standard(int count);
+    for (int f = 0; f < count; f++)
+      enable_finger(f, control_value(1'b0, 0, 1'b0, path_antenna[f % path_eighths.size()], 1'b1));
+  endtask
+
+  function automatic int first_of(int count);
+    int first;
+    first = OPEN;
+    for (int f = 0; f < count; f++) if (finger_first[f] < first) first = finger_first[f];
+    return first;
+  endfunction
+
+  task automatic start_fingers(int count);
+    write_tables(model);
+    prepare_standard(count);
+    wait_idle();
+    start_stream();
+    enable_standard(count);
+    settle_fingers();
+  endtask
+
+  task automatic wait_windows(int first, int last, int shift = 0);
+    for (int w = first; w <= last; w++) wait_complete(w, shift);
+    wait_cycles(600);
+  endtask
+
+  // ==========================================================================
+  // Status checks
+  // ==========================================================================
+
+  function automatic int windows_delivered();
+    return got_count.size();
+  endfunction
+
+  task automatic check_counts(int drained_base, int count, int late_finger = -1);
+    logic [31:0] value;
+    int          seen;
+    seen = windows_delivered();
+    read_register(C_COUNTS, value);
+    if (value[31:16] != 0) fail($sformatf("%0d overruns", value[31:16]));
+    else if (value[15:0] != 16'(drained_base + seen))
+      fail($sformatf("C_COUNTS shows %0d windows drained, %0d delivered", value[15:0] - drained_base, seen));
+    else pass($sformatf("%0d windows drained, no overrun", seen));
+    for (int f = 0; f < count; f++) begin
+      if (f == late_finger) continue;
+      read_register(16 * f + F_COUNTS, value);
+      if (value[31:16] != 0) fail($sformatf("finger %0d: %0d dumps dropped", f, value[31:16]));
+    end
+  endtask
+
+  // Every finger register against the model, read between chips 8 and 112
+  // of the finger's own window, away from the updates at the boundary
+  task automatic check_finger_registers(int finger, bit full_state = 1'b1);
+    longint into;
+    int     window;
+    int     delay;
+    int     energy;
+    bit     lock;
+    int     estimate_i;
+    int     estimate_q;
+    bit     skipped;
+    string  what;
+    do begin
+      into   = stream_cycle - delay_ticks(finger_eighths[finger]);
+      window = int'(floor_div(into, WINDOW_CYCLES));
+      into   = into - longint'(window) * WINDOW_CYCLES;
+      if (into < 8 * CHIP_CYCLES || into > 112 * CHIP_CYCLES) @(negedge clk_core);
+    end while (into < 8 * CHIP_CYCLES || into > 112 * CHIP_CYCLES);
+    window--;
+    what = $sformatf("finger %0d after window %0d", finger, window);
+    if (!model_for(window).finger_state(finger, window, delay, energy, lock, estimate_i, estimate_q, skipped)) begin
+      fail($sformatf("%s: the model has no state", what));
+      return;
+    end
+    expect_register(16 * finger + F_POSITION, 32'({3'(delay & 7), 15'(delay >>> 3)}), 32'hFFFF_FFFF, {what, ", position"});
+    expect_register(16 * finger + F_ESTIMATE, {8'h00, 8'(window), 8'(estimate_q), 8'(estimate_i)}, 32'hFFFF_FFFF,
+                    {what, ", estimate and its window"});
+    expect_register(16 * finger + F_ENERGY, 32'(energy & 20'hFFFFF), 32'hFFFF_FFFF, {what, ", pilot energy"});
+    if (full_state)
+      expect_register(16 * finger + F_STATE, 32'({8'(window), 1'b1, 8'(finger_first[finger]), 1'b1, 1'b0, lock, 1'b1}),
+                      32'hFFFF_FFFF, {what, ", state and lock"});
+    else
+      expect_register(16 * finger + F_STATE, 32'({lock, 1'b0}), 32'h2, {what, ", lock"});
+  endtask
+
+  task automatic check_skips(int finger, int last, int expected_skips, output int modelled);
+    logic [31:0] value;
+    int          delay;
+    int          energy;
+    bit          lock;
+    int          estimate_i;
+    int          estimate_q;
+    bit          skipped;
+    modelled = 0;
+    for (int w = finger_first[finger]; w <= last; w++) begin
+      if (model_for(w).finger_state(finger, w, delay, energy, lock, estimate_i, estimate_q, skipped) && skipped)
+        modelled++;
+    end
+    if (expected_skips >= 0 && modelled != expected_skips)
+      fail($sformatf("finger %0d: the model skips %0d passes, the case needs %0d", finger, modelled, expected_skips));
+    expect_register(16 * finger + F_COUNTS, 32'(modelled), 32'hFFFF, $sformatf("finger %0d skipped passes up to window %0d", finger, last));
+  endtask
+
+  // ==========================================================================
+  // Common start
+  // ==========================================================================
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    wait_cycles(4);
+    reset_seen = 1'b1;
+    $asserton;
+    wait_cycles(4);
+    release_reset(10 + $urandom_range(80));
+    wait_ready();
+    clear_shadows();
+  endtask
+
+  task automatic standard_mixed();
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(5);
+    standard_paths(8 * 24 + 2, 2);
+  endtask
+
+  // Mid-traffic register traffic: reads of finger settings and of rows
+  task automatic register_traffic(int count);
+    int f;
     repeat (count) begin
-      f    = $urandom_range(FINGERS - 1);
-      base = 12'(16 * f);
-      pick = $urandom_range(5);
-      case (pick)
-        0, 1: queue_write(base + F_LOOP, 24'($urandom));
-        2:    queue_read(base + F_LOOP, "");
-        3:    queue_read(base + F_CTRL, "");
-        4:    queue_read(base + F_TIMING, "");
-        default: queue_read(12'(16 * (FINGERS + $urandom_range(15 - FINGERS))) + F_LOOP, "", '0, '1, 1'b0);
+      f = $urandom_range(FINGER_SLOTS - 1);
+      case ($urandom_range(4))
+        0:       expect_written(16 * f + F_LOOP, "finger loop settings");
+        1:       expect_written(16 * f + F_CTRL, "finger control");
+        2:       expect_written(16 * f + F_TIMING, "finger timing");
+        3:       expect_written(SLOT_ROW + $urandom_range(127), "slot row while running");
+        default: expect_written(MASK_ROW + $urandom_range(31), "mask row while running");
       endcase
     end
   endtask
 
-  // Power-on release. The probe offers a phase-0 sample at edges 1 and 2,
-  // where the port registers are still in reset, so time must stay
-  // unaligned and finger 0 must not find its first window.
-  task automatic step_power_on();
-    logic [15:0] loop_value;
-    note("step 1: power-on release");
-    loop_value = 16'($urandom) | 16'h0001;
-    probe_edges = '{1, 2};
-    queue_write(F_LOOP, 24'(loop_value));
-    repeat (20) @(negedge clk_core);
-    release_reset(phase_percent);
-    expect_first_transfer("write of finger 0 F_LOOP offered through reset");
-    queue_read(F_LOOP, "first-cycle write read back", 32'(loop_value), '1, 1'b0);
-    queue_write(F_TIMING, 24'h000040);
-    queue_write(F_CTRL, 24'h000001);
-    wait_idle();
-    repeat (40) @(negedge clk_core);
-    queue_read(F_STATE, "no first window from samples offered in reset", 32'd0, 32'h0000_0009, 1'b0);
-    wait_idle();
-    probe_edges.delete();
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real    rate;
+    longint products;
+    longint cycles;
+    new_carrier();
+    model.set_pilot(120);
+    channels_full(model, 9);
+    model.set_noise(6);
+    standard_paths(8 * 24 + 1, 2);
+    start_fingers(fingers);
+    wait_windows(0, 0);
+    check_windows(0, 0);
+    check_counts(0, fingers);
+    check_finger_registers(0);
+
+    // throughput over window 0, from its first symbol to the first of window 1
+    wait_first_symbol(1);
+    products = window_products[0];
+    cycles   = first_cycle[1] - first_cycle[0];
+    note($sformatf("%0d products in %0d cycles", products, cycles));
+    rate = (cycles > 0) ? real'(products) / real'(cycles) : 0.0;
+    $display("FIGURE products_per_cycle %0.3f", rate);
+    if (rate < 3.98 * fingers)
+      fail($sformatf("%0.3f products per cycle, below 3.98 per finger of %0d fingers", rate, fingers));
+    else
+      pass($sformatf("%0.3f products per cycle, %0.3f per finger", rate, rate / fingers));
+    wait_windows(1, 1);
+    check_windows(1, 1);
+
+    // a sample flush ends the run, so that every input pin has toggled
+    flush_request = 1'b1;
+    wait_cycles(200);
+    for (int f = 0; f < fingers; f++)
+      expect_register(16 * f + F_STATE, 32'h4, 32'h5, $sformatf("finger %0d stopped by the flush", f));
   endtask
 
-  // Reset alone with no traffic. The probe offers a phase-0 sample at edge
-  // 3, the first that the port registers take, so finger 0 must find its
-  // first window once enabled. The first request is a read that must show
-  // the reset value.
-  task automatic step_quiet_reset();
-    note("step 2: reset alone, no traffic");
+  // ==========================================================================
+  // Test: lengths 4 to 128, masks, flags and a phase step
+  // ==========================================================================
+
+  task automatic test_lengths();
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 50, 0);
+    model.set_noise(5);
+    model.set_phase_step(1, 1);
+    standard_paths(8 * 27 + 5, 2);
+    ready_burst_low = 9000;
+    cfg_gap_percent = 50;
+    start_fingers(fingers);
+    wait_chip(100);
+    register_traffic(20);
+
+    // slot rows read while the readout holds the shared read port
+    wait_first_symbol(0);
+    for (int i = 0; i < 24; i++) begin
+      expect_written(SLOT_ROW + $urandom_range(127), "slot row read during the readout");
+      wait_cycles($urandom_range(3));
+    end
+    wait_windows(0, 1);
+    check_windows(0, 1);
+    check_counts(0, fingers);
+  endtask
+
+  // ==========================================================================
+  // Test: last chip at the grid boundary, crossing jitter
+  // ==========================================================================
+
+  task automatic test_grid();
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(5);
+    // sample phase 4 puts the last chip's nominal write on g = 0
+    standard_paths(8 * 26 + 4, 2, 1'b1);
+    jitter_max        = 3;
+    ready_low_percent = 20;
+    start_fingers(fingers);
+    wait_windows(0, 1);
+    check_windows(0, 1);
+    check_counts(0, fingers);
+    for (int f = 0; f < fingers; f++)
+      expect_register(16 * f + F_COUNTS, 0, 32'hFFFF, $sformatf("finger %0d skipped no pass at the grid boundary", f));
+  endtask
+
+  // ==========================================================================
+  // Test: table writes while running and while idle
+  // ==========================================================================
+
+  task automatic test_tables();
+    int          last_received;
+    int          first;
+    logic [31:0] value;
+    int          waited;
+
+    standard_mixed();
+    later = new(0, seed * 16 + 8);
+    later.set_pilot(110);
+    channels_mixed(later, 40, 40, 0);
+    later.set_noise(5);
+    for (int i = 0; i < path_eighths.size(); i++)
+      later.add_path(path_eighths[i], path_antenna[i], 80 - 30 * (i / 2), 30 + 10 * (i / 2));
+    ready_low_percent = 25;
+    start_fingers(fingers);
+
+    // refused while the fingers run, and slot rows read through the shared port
+    wait_chip(60);
+    void'(post_write(SLOT_ROW + 5, 24'(later.slot_row(5) ^ 16'h0111), 1'b0));
+    expect_register(C_STATUS, 32'h2, 32'h3, "slot write refused while running");
+    for (int p = 0; p < 128; p += 9) expect_written(SLOT_ROW + p, "slot row read while the lanes run");
+    void'(post_write(MASK_ROW + 3, later.mask_row(3) ^ 24'h00_0F00, 1'b0));
+    expect_written(MASK_ROW + 3, "mask row unchanged by a refused write");
+    void'(post_write(C_CLEAR, 24'h1));
+    expect_register(C_STATUS, 32'h2, 32'h2, "refused flag kept by C_CLEAR bit 0");
+    void'(post_write(C_CLEAR, 24'h2));
+    expect_register(C_STATUS, 32'h0, 32'h2, "refused flag cleared");
+
+    // disabled at the boundary after window 0
+    for (int f = 0; f < fingers; f++) disable_finger(f, last_received);
+    allow_high = last_received;
+    note($sformatf("fingers disabled after window %0d", last_received));
+
+    // still refused while the last window is processed
+    wait_chip(128 + 24 + 60);
+    void'(post_write(MASK_ROW + 3, later.mask_row(3) ^ 24'h00_0F00, 1'b0));
+    expect_register(C_STATUS, 32'h2, 32'h3, "mask write refused while the last window is processed");
+    expect_written(MASK_ROW + 3, "mask row unchanged");
+    void'(post_write(C_CLEAR, 24'h2));
+
+    // idle only once the last window has left
+    waited = 0;
+    do begin
+      read_register(C_STATUS, value);
+      if (!value[0]) wait_cycles(16);
+      waited++;
+    end while (!value[0] && waited < 2000);
+    if (!value[0]) fail("carrier never became idle");
+    else if (!got_count.exists(allow_high) || got_count[allow_high] != expected_count(allow_high))
+      fail($sformatf("idle read before every word of window %0d had left", allow_high));
+    else pass($sformatf("idle once window %0d had left", allow_high));
+    check_windows(0, allow_high);
+
+    // new tables while idle, read back
+    write_tables(later);
+    for (int p = 0; p < 128; p += 7) expect_written(SLOT_ROW + p, "slot row written while idle");
+    for (int r = 0; r < 32; r += 5) expect_written(MASK_ROW + r, "mask row written while idle");
+    expect_register(C_STATUS, 32'h1, 32'hF, "idle, nothing refused");
+    source = later;
+
+    expect_quiet(1500, "with tables loaded and every finger off");
+
+    // the new tables hold from the first window after re-enable
+    for (int f = 0; f < fingers; f++) begin
+      finger_ctrl[f][0] = 1'b1;
+      enable_finger(f, finger_ctrl[f], 1'b1);
+    end
+    settle_fingers();
+    first         = first_of(fingers);
+    switch_window = first;
+    allow_low     = first;
+    allow_high    = OPEN;
+    window_ref    = first;
+    wait_complete(first);
+    wait_cycles(600);
+    check_windows(first, first);
+  endtask
+
+  // ==========================================================================
+  // Test: spread, late finger, re-timing and enable in mid-window
+  // ==========================================================================
+
+  task automatic test_spread();
+    logic [31:0] value;
+    int          drops_early;
+    int          late;
+
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(0);
+    standard_paths(8 * 24 + 3, 1);
+    // a path 15 chips after finger 1's for its new timing
+    add_path(path_eighths[1] + 8 * 15, 0, 60, -40);
+    late = fingers - 1;
+    ready_low_percent = 10;
+
+    write_tables(model);
+    prepare_standard(fingers - 1);
+
+    // The last finger sits 200 chips late on an antenna with no signal, so
+    // that it adds zero and the model can leave it out.
+    prepare_finger(late, path_eighths[0] + 8 * 200, default_loop());
+    wait_idle();
+    start_stream();
+    enable_standard(fingers - 2);
+    finger_ctrl[late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    void'(post_write(16 * late + F_CTRL, 24'(finger_ctrl[late])));
+    settle_fingers();
+
+    // finger 1 moves 15 chips later, finger 3 starts in mid-window
+    wait_chip(90);
+    retime_finger(1, finger_eighths[1] + 8 * 15);
+    enable_finger(fingers - 2, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+
+    wait_windows(0, 1);
+    read_register(16 * late + F_COUNTS, value);
+    drops_early = value[31:16];
+    wait_windows(2, 2);
+    check_windows(0, 2);
+    check_counts(0, fingers, late);
+    read_register(16 * late + F_COUNTS, value);
+    if (drops_early == 0 || value[31:16] <= drops_early)
+      fail($sformatf("late finger's dropped dumps do not rise: %0d, then %0d", drops_early, value[31:16]));
+    else
+      pass($sformatf("late finger's dropped dumps rise: %0d, then %0d", drops_early, value[31:16]));
+  endtask
+
+  // ==========================================================================
+  // Test: tracking loop walking across the half-grid point
+  // ==========================================================================
+
+  // Fingers 0 to 2 (slot 0) and 3 (slot 1) sit at phase 1 with the path 6
+  // eighths earlier, so they walk earlier across -80 and skip a pass.
+  // Finger 4 sits at phase 7 with its path 3 eighths later and walks later
+  // across +80, so its lanes idle one pass.
+  task automatic test_loop();
+    bit [15:0] loop;
+    int        count;
+    int        skips;
+    loop = loop_value(0, 0, 2, 8);
+    new_carrier();
+    model.set_pilot(120);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(0);
+    add_path(8 * 28 + 1 - 6, 0, 90, 20);
+    add_path(8 * 28 + 1 - 6, 1, -30, 80);
+    add_path(8 * 60 + 7 + 3, 0, 70, -20);
+    add_path(8 * 60 + 7 + 3, 1, 30, 60);
+    ready_low_percent = 15;
+
+    write_tables(model);
+    for (int f = 0; f < 4; f++) prepare_finger(f, 8 * 28 + 1, loop);
+    prepare_finger(4, 8 * 60 + 7, loop_value(2, 1, 9, 4));
+    wait_idle();
+    start_stream();
+    for (int f = 0; f < 4; f++) enable_finger(f, control_value(1'b1, 0, 1'b0, f & 1, 1'b1));
+    enable_finger(4, control_value(1'b1, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+
+    wait_windows(0, 2);
+    for (int f = 0; f < fingers; f++) check_finger_registers(f, 1'b0);
+    wait_windows(3, 5);
+    check_windows(0, 5);
+    // pass 0 of window 6 has started by now, so its skip counts too
+    skips = 0;
+    for (int f = 0; f < fingers; f++) begin
+      check_skips(f, 6, -1, count);
+      if (f < 4) skips += count;
+    end
+    if (skips == 0) fail("no finger walked across -80 and skipped a pass");
+    else pass($sformatf("%0d skipped passes in the fingers that walk earlier", skips));
+    for (int f = 0; f < fingers; f++) check_finger_registers(f, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: every finger tracking, both pilots, across the PN wrap
+  // ==========================================================================
+
+  // PN positions are moved back by two windows, so the first window has the
+  // index 254 and the run crosses 255/0 with the short-PN wrap. The model
+  // counts these windows from PN index 0, so they are negative.
+  int shift;
+
+  function automatic int fingers_delay(int finger);
+    return 8 * (24 + 3 * finger) + ((finger & 1) ? 7 : 0) - 8 * 128 * shift;
+  endfunction
+
+  task automatic test_fingers();
+    int        skips;
+    bit [15:0] loop;
+    int        aux_code;
+    int        holes [4];
+    aux_code   = 37;
+    shift      = -2;
+    window_ref = shift;
+    loop       = loop_value(1, 0, 2, 8);
+    new_carrier();
+    model.set_pilot(110);
+    model.set_aux_pilot(aux_code, 100);
+    channels_mixed(model, 12, 60, aux_code);
+    model.set_noise(5);
+    for (int f = 0; f < fingers; f++)
+      add_path(fingers_delay(f) - ((f & 1) ? 1 : 2), f & 1, 90 - 10 * (f % 3), (f & 2) ? -40 : 30);
+
+    // unmapped addresses read zero and writes to them change nothing
+    holes = '{'h00D, 'h103, 'h280, 'h320};
+    foreach (holes[i]) void'(post_write(holes[i], 24'hFFFFFF));
+    foreach (holes[i]) expect_register(holes[i], 0, 32'hFFFF_FFFF, "unmapped address");
+    expect_register(C_STATUS, 32'h1, 32'hF, "idle, nothing refused after writes to unmapped addresses");
+
+    write_tables(model);
+    for (int f = 0; f < fingers; f++) prepare_finger(f, fingers_delay(f), loop);
+    wait_idle();
+    start_stream();
+    for (int f = 0; f < fingers; f++)
+      enable_finger(f, control_value(1'b1, aux_code, (((f + 1) >> 1) & 1), f & 1, 1'b1));
+    settle_fingers();
+    for (int f = 0; f < fingers; f++) expect_written(16 * f + F_LOOP, "loop settings");
+
+    wait_chip(128 * 3 + 8 * 3 + 3 * fingers + 24);
+    for (int f = 0; f < fingers; f++) check_finger_registers(f);
+    wait_windows(shift, shift + 3, shift);
+    check_windows(shift, shift + 3);
+    check_counts(0, fingers);
+    for (int f = 0; f < fingers; f++) check_skips(f, shift + 3, -1, skips);
+  endtask
+
+  // ==========================================================================
+  // Test: overrun
+  // ==========================================================================
+
+  // Pass 0 of a window starts at the grid boundary 64 cycles before the last
+  // chip's nominal write at sample phase 0, one chip later at other phases.
+  function automatic int pass_zero_chip(int eighths, int window);
+    return (eighths >>> 3) + 128 * window + 127 + ((eighths & 7) != 0 ? 1 : 0);
+  endfunction
+
+  function automatic int pass_slots(rake_carrier_model target, int pass);
+    bit [15:0] row;
+    int        count;
+    row   = target.slot_row(int'({<<{7'(pass)}}));
+    count = 0;
+    for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) count++;
+    return count;
+  endfunction
+
+  // sym_ready stays low from before window 0 closes until the earliest
+  // finger is well into window 2, which is then discarded. The last finger
+  // sits 112 chips after finger 3 on an antenna with no signal, so each of
+  // its windows is forced closed when finger 3 starts pass 96 of the next.
+  // Finger 3 alone is on the earliest path, so that no other finger forces
+  // the close in the same cycle.
+  task automatic test_overrun();
+    int          on_slots;
+    int          late;
+    int          late_eighths;
+    int          earliest;
+    int          close_pass;
+    int          sure_drops;
+    int          boundary_drops;
+    int          windows [3];
+    logic [31:0] value;
+    bit [15:0]   row;
+
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(5);
+    standard_paths(8 * 24, 1);
+    late         = fingers - 1;
+    late_eighths = 8 * (24 + 112);
+    earliest     = 3;
+
+    write_tables(model);
+    for (int f = 0; f < late; f++) prepare_finger(f, path_eighths[(f == earliest) ? 0 : 2], default_loop());
+    prepare_finger(late, late_eighths, default_loop());
+    wait_idle();
+    start_stream();
+    for (int f = 0; f < late; f++) enable_finger(f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    finger_ctrl[late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    void'(post_write(16 * late + F_CTRL, 24'(finger_ctrl[late])));
+    settle_fingers();
+    if (first_of(late) != 0) fail("the carrier does not start at window 0");
+    discarded_window = 2;
+    on_slots = 0;
+    for (int p = 0; p < 128; p++) begin
+      row = model.slot_row(p);
+      for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) on_slots++;
+    end
+
+    hold_from_chip = 250;
+    hold_to_chip   = pass_zero_chip(finger_eighths[earliest], 2) + 96 + 2;
+    wait_windows(0, 1);
+    if (bench_chip() < hold_to_chip) fail("windows 0 and 1 were read out while sym_ready was held low");
+    check_windows(0, 1);
+    expect_register(C_STATUS, 32'h0, 32'h1, "not idle with fingers running");
+
+    // every dump of window 2 dropped and counted, window 3 exact
+    wait_complete(3);
+    wait_cycles(600);
+    check_windows(3, 3);
+    expect_register(C_COUNTS, {16'd1, 16'd3}, 32'hFFFF_FFFF, "one overrun, windows 0, 1 and 3 drained");
+    for (int f = 0; f < late; f++)
+      expect_register(16 * f + F_COUNTS, {16'(on_slots), 16'd0}, 32'hFFFF_FFFF,
+                      $sformatf("finger %0d every dump of window 2 dropped", f));
+
+    // Late finger: window 2 whole, and in windows 0, 1 and 3 every pass that
+    // starts at or after the forced close. The pass that ends at the close
+    // may go either way.
+    windows        = '{0, 1, 3};
+    sure_drops     = on_slots;
+    boundary_drops = 0;
+    foreach (windows[i]) begin
+      close_pass = pass_zero_chip(finger_eighths[earliest], windows[i] + 1) + 96 - pass_zero_chip(late_eighths, windows[i]);
+      for (int pass = close_pass; pass < 128; pass++) sure_drops += pass_slots(model, pass);
+      boundary_drops += pass_slots(model, close_pass - 1);
+    end
+    wait_chip(pass_zero_chip(late_eighths, 3) + 130);
+    read_register(16 * late + F_COUNTS, value);
+    if (value[31:16] < sure_drops || value[31:16] > sure_drops + boundary_drops)
+      fail($sformatf("late finger dropped %0d dumps, expected %0d to %0d", value[31:16], sure_drops, sure_drops + boundary_drops));
+    else
+      pass($sformatf("late finger dropped %0d dumps (%0d to %0d allowed)", value[31:16], sure_drops, sure_drops + boundary_drops));
+  endtask
+
+  // ==========================================================================
+  // Test: core reset in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    int          first;
+    int          id;
+    int          pending;
+    logic [31:0] value;
+
+    standard_mixed();
+    ready_low_percent = 30;
+    start_fingers(fingers);
+    wait_complete(0);
+    check_windows(0, 0);
+
+    // a read taken and open, a symbol held, and a request offered
+    wait_chip(200);
+    while (sym_valid !== 1'b1) @(negedge clk_core);
+    ready_low_percent = 100;
+    wait_idle();
+    id = post_read(16 * 2 + F_LOOP);
+    wait_taken(id);
+    pending = post_write(16 * 1 + F_LOOP, 24'h00ABCD);
+    #(core_period * 0.2);
+    note($sformatf("rst_core_n asserted with sym_valid %b, %0d reads open", sym_valid, open_reads.size()));
+    assert_reset();
+    allow_high = -OPEN;
+    wait_cycles(20);
+    ready_low_percent = 30;
+
+    // released after the phase-0 sample of a chip, so that the next chip
+    // restarts the count
+    while (stream_cycle % CHIP_CYCLES != 20) @(negedge clk_core);
+    release_reset(30);
+    origin = bench_chip() + 1;
+    note($sformatf("rst_core_n released, chip count restarts at bench chip %0d", origin));
+    wait_taken(pending);
+    if (done_edge[pending] != READY_EDGE + 1)
+      fail($sformatf("write offered through the reset taken at edge %0d, expected %0d", done_edge[pending], READY_EDGE + 1));
+    else
+      pass($sformatf("write offered through the reset taken at edge %0d", done_edge[pending]));
+    if (answered.exists(id)) fail("the read open at the assertion was answered");
+    expect_written(16 * 1 + F_LOOP, "write in the first cycle after the reset");
+
+    // every register back at its reset value
+    for (int f = 0; f < fingers; f++) begin
+      expect_written(16 * f + F_CTRL, "finger control reset");
+      expect_written(16 * f + F_TIMING, "finger timing reset");
+      if (f != 1) expect_written(16 * f + F_LOOP, "finger loop reset");
+      expect_register(16 * f + F_STATE, 0, 32'hFFFF_FFFF, "finger state reset");
+      expect_register(16 * f + F_POSITION, 0, 32'hFFFF_FFFF, "finger position reset");
+      expect_register(16 * f + F_ENERGY, 0, 32'hFFFF_FFFF, "finger energy reset");
+      expect_register(16 * f + F_ESTIMATE, 0, 32'hFFFF_FFFF, "finger estimate reset");
+      expect_register(16 * f + F_COUNTS, 0, 32'hFFFF_FFFF, "finger counts reset");
+    end
+    expect_register(C_STATUS, 32'h1, 32'hFFFF_FFFF, "carrier idle after the reset");
+    expect_register(C_COUNTS, 0, 32'hFFFF_FFFF, "carrier counts reset");
+
+    // the tables keep their contents
+    for (int p = 0; p < 128; p++) expect_written(SLOT_ROW + p, "slot row kept through the reset");
+    for (int r = 0; r < 32; r++) expect_written(MASK_ROW + r, "mask row kept through the reset");
+    expect_quiet(2000, "after the reset with no finger enabled");
+
+    // traffic again from the restarted chip count
+    got.delete();
+    got_count.delete();
+    last_window = NONE;
+    prepare_standard(fingers);
+    enable_standard(fingers);
+    settle_fingers();
+    first      = first_of(fingers);
+    allow_low  = first;
+    allow_high = OPEN;
+    window_ref = first;
+    wait_complete(first);
+    wait_cycles(600);
+    check_windows(first, first);
+    check_counts(0, fingers);
+    read_register(C_STATUS, value);
+  endtask
+
+  // ==========================================================================
+  // Test: sample flush in mid-window
+  // ==========================================================================
+
+  // A flush stops every receiving finger with its samples-lost flag set,
+  // abandons the window being received and keeps the one already received.
+  // The chip count restarts at the first phase-0 sample 130 chips or more
+  // after the flush.
+  task automatic test_reset_flush();
+    int          last_received;
+    int          first;
+    int          flush_chip;
+    logic [31:0] value;
+
+    standard_mixed();
+    ready_low_percent = 20;
+    start_fingers(fingers);
+
+    wait_chip(128 + 80);
+    last_received = OPEN;
+    for (int f = 0; f < fingers; f++) begin
+      first = int'(floor_div(stream_cycle - delay_ticks(finger_eighths[f]), WINDOW_CYCLES)) - 1;
+      if (first < last_received) last_received = first;
+    end
+    while (stream_cycle % CHIP_CYCLES != 64) @(negedge clk_core);
+    flush_chip    = bench_chip();
+    flush_request = 1'b1;
     @(negedge clk_core);
-    #(core_period * random_percent() / 100.0);
-    assert_reset();
-    probe_edges = '{3};
-    queue_read(F_LOOP, "first-cycle read after reset", 32'd0, '1, 1'b0);
-    repeat (3 + $urandom_range(20)) @(negedge clk_core);
-    release_reset(random_percent());
-    expect_first_transfer("read of finger 0 F_LOOP offered through reset");
-    queue_read(F_CTRL, "F_CTRL reset value", 32'd0, '1, 1'b0);
-    queue_write(F_TIMING, 24'h000040);
-    queue_write(F_CTRL, 24'h000001);
-    wait_idle();
-    repeat (40) @(negedge clk_core);
-    queue_read(F_STATE, "first window known from the sample at edge 3", 32'h0000_0008, 32'h0000_0008, 1'b0);
-    wait_idle();
-    probe_edges.delete();
-  endtask
+    allow_high = last_received;
+    for (int f = 0; f < fingers; f++) model.disable_finger(f, last_received);
+    origin = flush_chip + 131;
+    note($sformatf("smp_flush at bench chip %0d, chip count restarts at bench chip %0d", flush_chip, origin));
 
-  // Reset in mid-traffic: samples, register traffic and symbols running.
-  task automatic step_busy_reset();
-    int symbols_before;
-    note("step 3: reset in mid-traffic");
-    queue_write(F_CTRL, 24'h000000);
-    wait_idle();
-    stream_on = 1'b1;
-    for (int p = 0; p < 128; p++) queue_write(SLOT_ROW + 12'(p), 24'h000006);
-    for (int r = 0; r < 32; r++) queue_write(MASK_ROW + 12'(r), 24'($urandom));
-    queue_read(C_STATUS, "tables written while idle", 32'd0, 32'h0000_0002, 1'b0);
-    for (int f = 0; f < FINGERS; f++) begin
-      queue_write(12'(16 * f) + F_LOOP, 24'h002222);
-      queue_write(12'(16 * f) + F_TIMING, 24'(8 * f));
-      queue_write(12'(16 * f) + F_CTRL, 24'h000001);
-    end
-    symbols_expected = 1'b1;
-    wait_idle();
+    wait_complete(last_received);
+    wait_cycles(600);
+    check_windows(0, last_received);
+    for (int f = 0; f < fingers; f++)
+      expect_register(16 * f + F_STATE, 32'h4, 32'h5, $sformatf("finger %0d stopped, samples lost", f));
+    expect_quiet(3000, "after the flush with no finger running");
+    read_register(C_COUNTS, value);
+    if (value[15:0] != 16'(last_received + 1)) fail($sformatf("C_COUNTS shows %0d windows drained", value[15:0]));
 
-    symbols_before = symbols;
-    while (symbols == symbols_before) begin
-      random_traffic(4);
-      wait_idle();
-    end
-    note($sformatf("symbols flowing after %0d cycles", cycle));
-
-    // Assert the reset before the next rising edge while a symbol is held
-    // and, where the traffic allows, a read is open.
-    random_traffic(60);
-    for (int wait_cycles = 0; wait_cycles < 100; wait_cycles++) begin
-      @(negedge clk_core);
-      if (sym_held && (reads.size() != 0 || wait_cycles >= 60)) break;
-    end
-    #(core_period * (1 + $urandom_range(45)) / 100.0);
-    note($sformatf("rst_core_n asserted with sym_valid %b, cfg_ready %b, %0d reads open and %0d requests queued",
-                   sym_valid, cfg_ready, reads.size(), requests.size()));
-    assert_reset();
-    repeat (2 + $urandom_range(30)) @(negedge clk_core);
-    release_reset(random_percent());
-    expect_first_transfer("request offered through the mid-traffic reset");
-    symbols_before = symbols;
-    random_traffic(40);
-    for (int f = 0; f < FINGERS; f++) queue_read(12'(16 * f) + F_CTRL, "F_CTRL reset after mid-traffic reset", 32'd0, '1, 1'b0);
-    wait_idle();
-    repeat (2000) @(negedge clk_core);
-    if (symbols != symbols_before) fail("symbols taken after the mid-traffic reset with every finger reset");
-    else pass("no symbol after the mid-traffic reset");
+    // traffic again from the restarted chip count
+    wait_chip(origin + 2);
+    prepare_standard(fingers);
+    enable_standard(fingers);
+    settle_fingers();
+    for (int f = 0; f < fingers; f++)
+      expect_register(16 * f + F_STATE, 32'h0, 32'h4, $sformatf("finger %0d samples-lost flag cleared", f));
+    first      = first_of(fingers);
+    allow_low  = first;
+    allow_high = OPEN;
+    window_ref = first;
+    wait_complete(first);
+    wait_cycles(600);
+    check_windows(first, first);
+    read_register(C_COUNTS, value);
+    if (value[31:16] != 0) fail($sformatf("%0d overruns", value[31:16]));
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
 
-  initial begin
-    rst_core_n       = 1'b0;
-    smp_valid        = 1'b0;
-    smp_data         = '0;
-    smp_flush        = 1'b0;
-    cfg_valid        = 1'b0;
-    cfg_write        = 1'b0;
-    cfg_addr         = '0;
-    cfg_data         = '0;
-    sym_ready        = 1'b0;
-    test_mode        = 1'b0;
-    scan_en          = 1'b0;
-    scan_in          = '0;
-    clear_shadows();
+  // The design's assertions wait for the first reset, because a netlist that
+  // starts from random state holds its synchronizer until it is clocked.
+  initial $assertoff;
 
+  initial begin
+    fingers           = FINGERS;
+    cycle             = 0;
+    release_cycle     = 0;
+    reset_seen        = 1'b0;
+    stream_on         = 1'b0;
+    stream_cycle      = 0;
+    sample_index      = 0;
+    sample_jitter     = 0;
+    jitter_max        = 0;
+    flush_request     = 1'b0;
+    flush_cycle       = 0;
+    drive_on          = 1'b0;
+    next_id           = 0;
+    offer_now         = 1'b0;
+    taken_now         = 1'b0;
+    cfg_offered       = 1'b0;
+    ready_due         = NONE;
+    cfg_gap_percent   = 0;
+    sym_offer         = 1'b0;
+    sym_held          = 1'b0;
+    reset_between     = 1'b0;
+    ready_low_percent = 0;
+    ready_burst_low   = 0;
+    hold_from_chip    = 0;
+    hold_to_chip      = 0;
+    window_ref        = 0;
+    allow_low         = -OPEN;
+    allow_high        = OPEN;
+    discarded_window  = NONE;
+    last_window       = NONE;
+    last_slot         = 0;
+    origin            = 0;
+    shift             = 0;
+    rst_core_n        = 1'b0;
+    test_mode         = 1'b0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    smp_valid         = 1'b0;
+    smp_flush         = 1'b0;
+    smp_data          = '0;
+    cfg_valid         = 1'b0;
+    cfg_write         = 1'b0;
+    cfg_addr          = '0;
+    cfg_data          = '0;
+    sym_ready         = 1'b0;
+    requests.delete();
+    open_reads.delete();
+    clear_shadows();
+    foreach (slot_shadow[p]) slot_shadow[p] = 'x;
+    foreach (mask_shadow[r]) mask_shadow[r] = 'x;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("phase=%d", phase_percent)) phase_percent = 50;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
     void'($urandom(seed));
-    note($sformatf("seed %0d, release phase %0d%%, clk_core period %0.4f ns", seed, phase_percent, core_period));
+    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period));
     clock_on = 1'b1;
 
-    step_power_on();
-    step_quiet_reset();
-    step_busy_reset();
+    if (test_name == "release") begin
+      watchdog_windows = 4.0;
+      release_run();
+    end else begin
+      watchdog_windows = 8.0;
+      drive_on         = 1'b1;
+      reset_all();
+      probe_fingers();
+      case (test_name)
+        "workload": test_workload();
+        "lengths":  test_lengths();
+        "grid":     test_grid();
+        "tables":   test_tables();
+        "spread":   test_spread();
+        "loop":     test_loop();
+        "fingers":  test_fingers();
+        "overrun":  test_overrun();
+        "resets": begin
+          if (!$value$plusargs("reset=%s", reset_name)) reset_name = "core";
+          if (reset_name == "core") test_reset_core();
+          else if (reset_name == "flush") test_reset_flush();
+          else fail($sformatf("unknown reset %s", reset_name));
+        end
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
-    note($sformatf("%0d checks passed, %0d requests taken, %0d symbols, %0d failures",
-                   checks, taken_count, symbols, errors));
+    note($sformatf("slot row reads answered at most %0d cycles after they were taken", slot_wait_longest));
+    note($sformatf("%0d checks passed, %0d symbols checked, %0d failures", checks, symbol_total, errors));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
