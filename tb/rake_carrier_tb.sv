@@ -1303,6 +1303,11 @@ module rake_carrier_tb;
   // eighths earlier, so they walk earlier across -80 and skip a pass.
   // Finger 4 sits at phase 7 with its path 3 eighths later and walks later
   // across +80, so its lanes idle one pass.
+  // Fingers 3 and 4 select the auxiliary pilot with code 0, whose Walsh
+  // value is +1 at every chip, so HA follows HC and their estimates weight
+  // the symbols at full size; the fingers run selects it on fingers 1 and 2
+  // with code 37. Between the two runs every finger index but 0 has its
+  // auxiliary filter weighting symbols.
   task automatic test_loop();
     bit [15:0] loop;
     int        count;
@@ -1323,8 +1328,8 @@ module rake_carrier_tb;
     prepare_finger(4, 8 * 60 + 7, loop_value(2, 1, 9, 4));
     wait_idle();
     start_stream();
-    for (int f = 0; f < 4; f++) enable_finger(f, control_value(1'b1, 0, 1'b0, f & 1, 1'b1));
-    enable_finger(4, control_value(1'b1, 0, 1'b0, 0, 1'b1));
+    for (int f = 0; f < 4; f++) enable_finger(f, control_value(1'b1, 0, f == 3, f & 1, 1'b1));
+    enable_finger(4, control_value(1'b1, 0, 1'b1, 0, 1'b1));
     settle_fingers();
 
     wait_windows(0, 2);
