@@ -7,17 +7,20 @@
 Glaucodot-RAKE Verification Plan
 =====================================
 
-The testbench ``rake_tb`` (``tb/rake_tb.sv``, with the host-link driver
-``rake_tb_host`` in ``tb/rake_tb_host.sv``) drives ``rake_top`` at its ports
-and checks every symbol word against the reference model
-(``model/rake_model_pkg.sv``), one ``rake_carrier_model`` per carrier. It was
+Each level has a testbench of its own as its main bench, and each was
 written from the specification and the interface specification, not from
-the RTL. The partition is tested where it stands, as the four instances
-under the top, and its reset release at its own ports by a second
-testbench, ``rake_carrier_tb`` (section 1.4). Neither bench overrides a
-parameter, reaches inside the design, uses DPI or writes a file. Each run
+the RTL. ``rake_tb`` (``tb/rake_tb.sv``, with the host-link driver
+``rake_tb_host`` in ``tb/rake_tb_host.sv``) drives ``rake_top`` at its
+ports and checks every symbol word against the reference model
+(``model/rake_model_pkg.sv``), one ``rake_carrier_model`` per carrier; it is
+the bench of the top's sign-off. ``rake_carrier_tb``
+(``tb/rake_carrier_tb.sv``, section 1.4) drives one ``rake_carrier`` at its
+own ports and checks every symbol word at the partition's symbol port
+against the same model; it is the bench of the partition's sign-off, and
+checks the partition's reset release to the edge. Neither bench overrides
+a parameter, reaches inside the design, uses DPI or writes a file. Each run
 ends with ``BENCH PASS`` when every check passed, and a failed check calls
-``$error``.
+``$error``. Sections 1.1 to 1.3 and 2 to 4 describe ``rake_tb``.
 
 1. Testbench
 ============
@@ -106,89 +109,187 @@ Watchdog of 8 windows (131,072 clk_core cycles)
 1.4 Partition testbench
 -----------------------
 
-The testbench ``rake_carrier_tb`` (``tb/rake_carrier_tb.sv``) drives one
-``rake_carrier`` at its own ports. Through the top, the sample FIFO and the
-clk_host crossing hide the cycle at which the partition leaves reset, so
-the edges of interface section 6.1 are checked here. clk_core runs at
-``+period_ns``, inputs change and outputs are sampled at the falling edge,
-and test_mode and scan_en are held low. The bench keeps a copy of F_CTRL,
-F_TIMING and F_LOOP of every finger as written since the last reset, and
-counts rising edges from each release as section 6.1 does. Every run makes
-the three resets listed in the following table.
+The testbench ``rake_carrier_tb`` (``tb/rake_carrier_tb.sv``, with the
+reset-release cases in ``tb/rake_carrier_tb_release.svh``) is the main
+bench of ``rake_carrier``: sign-off's bench, coverage, mutant, gate-level
+and power checks of the partition run it alone. It holds one
+``rake_carrier`` as ``dut`` and drives it at its own ports (interface
+section 6), with one ``rake_carrier_model`` of the reference model (two in
+the tables run, for the tables before and after the rewrite). It checks
+every symbol word at the partition's symbol port against the model's
+partial sum of its slot, which is the partition's word before the top's
+long-code descrambling, and every register read against what the
+specification gives. A partition that is hardened once and placed four
+times is thus signed off by a bench at its own ports, and its reset
+release is checked to the edge, which the top's sample FIFO and host-link
+crossing hide from ``rake_tb``.
 
-=================  ==========================================================
-Reset              Stimulus
-=================  ==========================================================
-Power-on           Released at ``+phase`` percent of the period after a
-                   rising edge. A write of finger 0's F_LOOP is offered from
-                   before the release, and a phase-0 sample at edges 1 and
-                   2 (and through the reset where the release falls in the
-                   second half of the period). Finger 0 is then enabled.
-Alone, no traffic  Asserted and released at random phases. A read of finger
-                   0's F_LOOP is offered through the reset, and a phase-0
-                   sample at edge 3 alone. Finger 0 is then enabled.
-In mid-traffic     A sample every 16 cycles with its phases in order, every
-                   slot row at length 128, every finger on, random writes
-                   and reads of the finger registers and of fingers that are
-                   not built, and sym_ready low in 30% of the cycles. The
-                   reset is asserted before a rising edge while a symbol is
-                   held and, where the traffic allows, a read is open, once
-                   symbols flow (about 37,000 cycles). It is released at a
-                   random phase with the stream and the traffic going on.
-=================  ==========================================================
+clk_core runs at ``+period_ns``. Inputs change and outputs are sampled at
+the falling edge. test_mode is low except in the release run with
+``+test_mode=1``, and scan_en and scan_in are held at 0. Outputs are
+judged only after a reset has acted, since the gate-level runs start from
+random states.
+
+The sample port carries sample s, phase s mod 8 of the bench's chip s / 8,
+at stream cycle 16 s from the model's ``sample(t, q)``, with a jitter of 0
+to 3 cycles in the grid run, as the top's crossing delivers it. Other
+cycles carry random data with smp_valid low. A request on the
+configuration port stays offered, unchanged, until it is taken, and
+random address and data stand on the port between requests. sym_ready is
+low in a random share of the cycles that each run sets (10 to 30%), in a
+burst of 9,000 cycles of every window in the lengths run, and held low
+over a window in the overrun run. Every run but the release runs starts
+with a reset released at a random phase, then writes F_CTRL of all 16
+finger slots, reads them back to find the fingers built (``FIGURE
+fingers_per_carrier``), writes the tables, and writes every timing
+relative to the chip at which the partition's chip count restarted.
 
 The checks are listed in the following table.
 
 ===========================================================  ============
 Rule                                                         Source
 ===========================================================  ============
+Every symbol word taken has no unknown bit, comes in order   Specification
+(window, then slot), once, within the windows that the run   4; interface
+allows and from no discarded window, carries the length      5, 6
+code and flag of its slot table entry, and equals the
+model's partial sum of the slot, I and Q, bit for bit
+Every symbol that the model expects in a checked window is   Specification
+delivered                                                    4.2, 4.3
+sym_data held unchanged until it is taken, unless a reset    Interface 6
+intervenes
+A read taken at edge T answered at T + 2, a slot row read    Interface
+when the shared read port allows (within 2,048 cycles),      4.2, 6
+with the value written since the last reset (finger
+registers) or since power-on (tables), zero for a finger
+not built and for an unmapped address; no sts_valid without
+a read open
+cfg_ready high again at T + 7 after a request, 5 cycles      Interface 6
+after a slot row's answer, and every second cycle while
+nothing is offered
 cfg_ready, sts_valid and sym_valid low 50 ps after the       Interface
-assertion of rst_core_n, and low at every edge until edge    6.1
-260 after the release
-cfg_ready high at edge 260                                   Interface 6.1
-The request offered through each reset taken at edge 261     Interface 6.1
-A write taken at edge 261 read back, a read taken at edge    Interface 6.1
-261 returns the reset value, and F_CTRL of every finger
-reads zero after the reset in mid-traffic
-A phase-0 sample at edges 1 and 2 leaves finger 0 without    Interface 6.1
-a first window (F_STATE bits 0 and 3 clear), and one at
-edge 3 gives it one (bit 3 set)
-Every read answered once, within 16 cycles, with the value   Interface
-last written, zero for a finger that is not built, and no    4.2, 6, 6.1
-answer to a read open at the assertion
-sym_data held until the transfer, and no symbol before a     Interface
-finger is enabled or in the 2,000 cycles after the reset     1, 6.1
-in mid-traffic
-Table rows written while idle are not refused                Specification
-(C_STATUS bit 1)                                             5
-Watchdog of 120,000 clk_core cycles
+assertion of rst_core_n and low throughout the reset;        6.1;
+cfg_ready first high at edge 260 after the release (258      specification
+with test_mode high); a request offered through the reset    7
+taken at edge 261 (259); a read open at the assertion
+never answered
+First window of every enable and timing change against       Specification
+specification section 2.5 (either of two windows within      2.5
+half a chip of a threshold), read from F_STATE
+F_POSITION, F_ESTIMATE with its window, F_ENERGY and         Specification
+F_STATE with lock of every finger against the model, read    2.3, 2.4
+between chips 8 and 112 of its window; skipped passes in
+F_COUNTS
+C_COUNTS (windows drained, overruns), dropped dumps in       Specification
+F_COUNTS, C_STATUS idle and refused, C_CLEAR                 4, 5
+``products_per_cycle`` at least 3.98 per finger built        Specification
+(workload run, section 3)                                    8
+Watchdog of 8 windows (4 in the release runs)
 ===========================================================  ============
 
-The sign-off configuration runs the bench with ``+phase=5 +seed=1``,
-``+phase=50 +seed=2`` and ``+phase=95 +seed=3`` (lengths in section 6).
-The sign-off bench check runs ``rake_tb`` alone, and these runs pass in
-the coverage and mutant checks. They also pass in Verilator from zero,
-all-ones and random starts, and in the simulator's four-state run, where
-outputs are judged from the first rising edge on.
+The twelve runs are listed in the following table with what each checks
+beyond the symbols of its windows.
 
-Each check was seen to fail on a scratch copy of the RTL with one fault
-applied, as listed in the following table. None of these copies is kept.
+=================================  ========================================================
+Run                                Checks
+=================================  ========================================================
+``+test=workload``                 Every slot at length 128, three paths on both antennas,
+                                   every finger on. Windows 0 and 1, C_COUNTS, F_COUNTS and
+                                   finger 0's registers. Prints ``FIGURE
+                                   products_per_cycle`` over window 0, from its first
+                                   symbol to the first of window 1, and fails below 3.98
+                                   per finger. Ends with a flush that stops every finger,
+                                   so that every input pin toggles. This run gives the
+                                   partition's activity for the power check.
+``+test=lengths``                  Lengths 4 to 128 on all four mask sets, flags on half of
+                                   the slots, a phase step at window 1, sym_ready low for
+                                   9,000 cycles of every window, requests with gaps in half
+                                   of the cycles, 20 reads of finger registers and rows while
+                                   running, and 24 slot row reads during the readout, which
+                                   wait for the shared read port. Windows 0 and 1.
+``+test=grid``                     Every path at sample phase 4, so that the last chip's
+                                   nominal write falls on the grid boundary, with a sample
+                                   jitter of 0 to 3 cycles. Windows 0 and 1, no pass
+                                   skipped.
+``+test=tables``                   Slot and mask writes refused and flagged while the
+                                   fingers run and while the last window is processed, rows
+                                   unchanged, C_CLEAR bit 0 keeping and bit 1 clearing the
+                                   flag. Idle only once every word of the last window has
+                                   left the partition. New tables written while idle and
+                                   read back, no symbol for 1,500 cycles with every finger
+                                   off, and the new tables used from the first window after
+                                   re-enable.
+``+test=spread``                   The last finger 200 chips late on an antenna with no
+                                   signal: other symbols exact, its dropped dumps counted
+                                   and rising, no overrun. Finger 1 moved 15 chips later,
+                                   and another finger enabled in the middle of window 0.
+                                   Windows 0 to 2.
+``+test=loop``                     Loop on with KE = 0 and KD = 0: fingers 0 to 3 walk
+                                   earlier across -80 and skip a pass (fingers 0 to 2 in
+                                   chip-queue slot 0, finger 3 in slot 1), and finger 4
+                                   (KE = 2, KD = 1, ES = 4) walks later across +80.
+                                   Fingers 3 and 4 select the auxiliary pilot with code 0,
+                                   whose Walsh value is +1 at every chip. Finger registers
+                                   after windows 2 and 5, skipped passes, windows 0 to 5.
+``+test=fingers``                  Every finger with the loop on, 1 or 2 eighths after its
+                                   own path, an auxiliary pilot on code 37 selected on
+                                   fingers 1 and 2, and noise. Unmapped addresses read zero
+                                   and writes to them change nothing. The PN positions are
+                                   moved back two windows, so that the window index runs
+                                   from 254 to 1 and every finger crosses 255/0 and the
+                                   short-PN wrap. Finger registers, counts and skipped
+                                   passes, windows 254 to 1.
+``+test=overrun``                  sym_ready held low from chip 250 until two chips after
+                                   finger 3 starts pass 96 of window 2. Window 2 is
+                                   discarded and every one of its dumps dropped, windows 0,
+                                   1 and 3 exact, C_COUNTS one overrun and three windows
+                                   drained. The last finger sits 112 chips after finger 3,
+                                   which alone is on the earliest path, on an antenna with no
+                                   signal, and its dropped dumps follow the forced closes of
+                                   section 2.2.
+``+test=resets +reset=core``       rst_core_n asserted once symbols flow, with a symbol held,
+                                   a read open and a write offered. Outputs fall with the
+                                   assertion, the open read is never answered, the write is
+                                   taken at edge 261 and read back, every finger register
+                                   and C_STATUS and C_COUNTS read their reset values, the
+                                   tables keep their rows, and no symbol comes for 2,000
+                                   cycles. Then fingers again from the restarted chip count,
+                                   first window exact.
+``+test=resets +reset=flush``      smp_flush in the middle of a window with every finger
+                                   receiving. The window already received is delivered
+                                   exact and nothing later, every finger is stopped with its
+                                   samples-lost flag, no symbol for 3,000 cycles, C_COUNTS.
+                                   Fingers again after the count restarts 130 chips later,
+                                   flags cleared, first window exact, no overrun.
+``+test=release +test_mode=0``     A short reset for every edge n of the release table and
+                                   either side of it (0, 1 to 4, 258 to 263), released at a
+                                   random phase with random inputs through the reset. A
+                                   write and a phase-0 sample offered at edge n: the write
+                                   taken at the first edge that may take it and read back,
+                                   finger 0 enabled, and F_STATE showing a first window only
+                                   where the sample aligned the chip count (edge 3 or
+                                   later). A read and a flush offered at edge n, with a
+                                   sample at the next edge that can take it: the read
+                                   answered idle at T + 2, and a flush taken holds the
+                                   alignment off. A slot row write taken just before a
+                                   reset is dropped and the row kept. Each case ends with
+                                   the assertion, with cfg_ready high, a read open or
+                                   sts_valid high, at which every output must fall.
+``+test=release +test_mode=1``     The same cases with test_mode high, where the reset
+                                   synchronizer is bypassed and every edge of the table
+                                   comes two edges earlier.
+=================================  ========================================================
 
-==============================================  ==========================================
-Fault                                           Check that failed
-==============================================  ==========================================
-First stage of the partition's reset            cfg_ready high at edge 259, first request
-synchronizer stuck at 1 (mutant 16)             taken at edge 260, F_STATE first window
-                                                known from the sample in reset
-Synchronizer bypassed as in test mode           cfg_ready high at edge 258, first request
-(mutant 17)                                     taken at edge 259, same F_STATE failure
-Symbol output register reset synchronously      sym_valid still high after the assertion
-F_LOOP without reset                            First-cycle read after the reset
-sts_valid raised once more in the settle        sts_valid with no read open
-state
-sts_valid never raised for a read               Read not answered within 16 cycles
-Combiner symbol FIFO count without reset        sym_valid high before edge 260
-==============================================  ==========================================
+The simulated length and the processor time of each run are given in
+section 6.
+
+Each check of the testbench was seen to fail once. Twenty-six wrong
+expectations were planted in scratch copies of the testbench, one at a
+time, and each made its run fail; the release cases failed on scratch
+copies of the RTL with mutants 16 and 17 (first stage of the reset
+synchronizer stuck at 1, and the synchronizer bypassed as in test mode)
+and on wrong expected edges. None of these copies is kept. Sign-off's
+mutant check then shows the runs failing on the RTL's faults (section 7).
 
 1.5 Four-state run of the top
 -----------------------------
@@ -491,6 +592,12 @@ cycle, so the sum is 16 FINGERS (80 at FINGERS = 5). The sign-off goal
 ``products_per_finger_cycle`` divides it by 4 FINGERS and must reach 3.98.
 The run fails below that.
 
+The workload run of ``rake_carrier_tb`` measures the same figure for its
+one carrier, from its window 0 to the first symbol of window 1, and fails
+below 3.98 per finger. It prints it under the same name,
+``products_per_cycle``, so the partition's figure is 4 FINGERS (20 at
+FINGERS = 5), a quarter of the top's.
+
 4. Coverage of the review
 =========================
 
@@ -556,9 +663,17 @@ The bench does not cover the following, for the reason given.
   rst_core_n), and the top's synchronizer and the sample crossing add a
   number of cycles that is not given. The partition testbench checks the
   release to the edge (section 1.4).
-* Symbol values and test_mode high in the partition testbench. It checks
-  the symbol port's protocol around its resets only, and the bypassed
-  synchronizer of test mode (two edges earlier) is not simulated.
+* Symbols with test_mode high in the partition testbench. Its release run
+  with ``+test_mode=1`` checks the bypassed synchronizer (every edge two
+  earlier) with no finger producing; ``rake_tb``'s fingers run has a finger
+  of every carrier start receiving in test mode.
+* The assertion of rst_core_n while symbols flow in the partition's
+  release runs, which offer no symbol traffic. The core-reset run asserts
+  it once, with a symbol held.
+* The auxiliary pilot filter of finger 0 weighting symbols in the
+  partition testbench, which selects the auxiliary pilot on fingers 1 and
+  2 (fingers run) and 3 and 4 (loop run) only. ``rake_tb`` selects it on
+  finger 0 of carriers 1 and 3.
 * A status read that meets the finger's own update, where either value is
   allowed. Finger status is read in the middle of a window.
 * An idle that ignores the combiner's symbol FIFO alone. The FIFO holds a
@@ -576,6 +691,11 @@ The bench does not cover the following, for the reason given.
 * Other values of FINGERS than the one built. The bench finds the count from
   F_CTRL writes and adapts every run to it.
 
+A failing run of either testbench reports its first failed check only.
+In Verilator, which the sign-off checks use, the first ``$error`` stops
+the simulation, so such a run prints no ``BENCH FAIL`` line; sign-off
+counts it as failed, since it ends without ``BENCH PASS``.
+
 The tables run used to fail sign-off's gate-level runs from random start
 seed 3, at both levels and on both netlists (run 09). It read C_STATUS idle
 and then expected every symbol of the last window at the pins, while idle
@@ -587,8 +707,10 @@ gate-level check of rake_top passed every run on both of the top's
 netlists, from random starts 1 to 3 and from all ones. The tables run
 passed on the partition's synthesized and final netlists under the RTL top
 in repeats of sign-off's commands, from the same starts and with bench
-seed 3 from random start 3. The partition's own gate-level check was not
-run again.
+seed 3 from random start 3. With ``rake_carrier_tb`` as the partition's
+bench, the partition's gate-level check of run 22 passed all twelve runs
+on the synthesized and the final netlist, from random starts 1 to 3 and
+from all ones (24 items).
 
 6. Simulated length
 ===================
@@ -615,51 +737,86 @@ Run                             Length      Windows of symbols
 ``+test=overrun``               671 us      0, 1 and 3
 ==============================  ==========  ====================
 
-The twelve runs simulate 6.5 ms of clk_core, about 62 windows. They took
-109 s of processor time at rake_carrier and 127 s at rake_top in the bench
-runs with the testbench of commit 21a0798 (132 s and 134 s with that of
-commit 68ecb75), against the 40 s that the bench rules ask for. The time
-depends on the load of the machine. The simulated lengths were measured
-again with commit 21a0798 and are those of the table. The cost of a window
-in the simulator is set by the partitions, in which every latch cell of
-the slot and mask tables and every gated clock of the lanes is evaluated
-at each clock edge.
+The twelve runs of ``rake_tb`` simulate 6.5 ms of clk_core, about 62
+windows. They took 133 s of processor time at rake_top in the bench
+check of run 22, against the 40 s that the bench rules ask for (127 s
+with the testbench of commit 21a0798, 134 s with that of commit
+68ecb75). The time depends on the load of the machine. The simulated
+lengths were measured with commit 21a0798 and are those of the table.
+The cost of a window in the simulator is set by the four partitions, in
+which every latch cell of the slot and mask tables and every gated clock
+of the lanes is evaluated at each clock edge.
 
-The three runs of the partition testbench simulate about 257 us each and
-took 0.4 to 0.8 s of processor time each in the coverage runs of run 15.
+The runs of ``rake_carrier_tb`` hold one partition and are listed in the
+following table with the simulated length and the processor time that
+Verilator gave for each in the bench check of run 22, which ran beside
+the rest of the partition's sign-off on a loaded machine.
+
+=================================  ==========  ==============  ===================
+Run                                Length      Processor time  Windows of symbols
+=================================  ==========  ==============  ===================
+``+test=workload``                 362 us      0.98 s          0 and 1
+``+test=lengths``                  391 us      0.88 s          0 and 1
+``+test=grid``                     362 us      0.89 s          0 and 1
+``+test=tables``                   568 us      1.62 s          0 to the last
+                                                               before the disable,
+                                                               then the first
+                                                               after re-enable
+``+test=spread``                   535 us      1.50 s          0 to 2
+``+test=loop``                     801 us      2.31 s          0 to 5
+``+test=fingers``                  572 us      1.57 s          254 to 1
+``+test=overrun``                  645 us      1.63 s          0, 1 and 3
+``+test=resets +reset=core``       673 us      1.89 s          0, then the first
+                                                               after the reset
+``+test=resets +reset=flush``      568 us      1.47 s          0 to the last
+                                                               received, then the
+                                                               first after the
+                                                               flush
+``+test=release +test_mode=0``     46 us       0.10 s          none
+``+test=release +test_mode=1``     38 us       0.10 s          none
+=================================  ==========  ==============  ===================
+
+The twelve runs simulate 5.56 ms and took 14.9 s of processor time in
+all, the figure that the bench check reports as ``rtl_simulation_s``,
+against the 40 s guidance.
 
 7. Mutants
 ==========
 
-In run 15, with the benches of commits 85590f8 and 2894293, the runs of
-both testbenches caught 27 of the 30 mutants drawn over all modules of the
-partition, against the 26 that sign-off asks for, and 19 of the 20 drawn
-in its control logic, against 14. Mutant 13 (cfg_data_q never reset) was
-proved equivalent and mutant 15 was set aside by the sign-off rule,
-without proof. The partition testbench catches mutants 16 and 17, which
-``rake_tb`` alone missed in run 09 (25 of 30): with the first stage of the
-reset synchronizer stuck at 1, cfg_ready rises at edge 259 and the first
-request is taken at edge 260, and with the synchronizer bypassed both come
-one edge earlier still. Sign-off counts an extra testbench only outside a
-release, and at a release ``rake_tb`` alone binds, where the score is still
-25 of 30 (83.3%).
+In run 22 the partition's mutant check, with ``rake_carrier_tb`` alone,
+caught 27 of the 30 mutants drawn over all modules of the partition,
+against the 26 that sign-off asks for, and 19 of the 20 drawn in its
+control logic, against 14. Mutant 13 (cfg_data_q never reset) was proved
+equivalent and mutant 15 was set aside by the sign-off rule, without
+proof. Since this testbench is the partition's main bench, the same
+scores bind at a release.
 
-The partition's reset cases cannot join ``rake_tb`` as runs of its own.
-From the top's pins the partition's release is hard to see: after a core
-reset the sample FIFO is empty until its pointers have crossed, so no
-sample reaches a partition at edges 1 and 2, and the first host request
-waits for cfg_ready at edge 260 (258 with the mutant) but is answered
-through the host link's clock crossing, whose latency the specification
-does not give to the cycle. A second partition
-beside the top, driven at its own ports in the three reset runs, caught
-both mutants (27 of 30 by ``rake_tb`` alone), but sign-off's power check
-then failed: it reads the activity of every instance of the partition in
-the testbench and found that of the second one, whose clock stands still
-in the workload run ("no clock of the mode func runs in the workload
-test=workload"). The testbench may hold the design only once, as the
-device under test, so the reset cases stay in the partition testbench and
-the bar at a release stays open at 25 of 30. Mutants 11, 21 and 24 change
-no output in any reachable state, so no better test raises that score.
+The release runs catch mutants 16 and 17 of the reset synchronizer (its
+first stage stuck at 1, and the synchronizer bypassed as in test mode),
+which move cfg_ready and the first request one and two edges earlier.
+Through the top these stay hidden: after a core reset the sample FIFO is
+empty until its pointers have crossed, and the first host request waits
+for cfg_ready but is answered through the host link's clock crossing,
+whose latency the specification does not give to the cycle. With
+``rake_tb`` as the partition's bench, release 1.0.1 (run 21) caught 25 of
+30 at a release for that reason.
+
+The loop run catches mutants 6 and 103, which damage the auxiliary pilot
+filter of finger 4 (bit 7 of the Q sum inverted when it is written) and
+of finger 3 (the filter written at every update of the finger's
+correlators). The testbench of commit 9b1e584 selected the auxiliary
+pilot on fingers 1 and 2 only and missed both (26 of 30 and 18 of 20).
+The loop run now selects it on fingers 3 and 4, with code 0, whose Walsh
+value is +1 at every chip, so that HA follows HC and the two fingers'
+estimates weight their symbols at full size. The sign-off mutant check
+with that testbench (commit 343032d, run 22) shows both caught by the
+loop run.
+
+The mutant check names the run that failed first for each mutant caught.
+In run 22 these were the grid run for 19 mutants, the release run with
+test_mode high for 9, the fingers run for 5, the tables and loop runs for
+3 each, the release run with test_mode low and the overrun run for 2
+each, and the core-reset, lengths and workload runs for 1 each.
 
 Each survivor is listed in the following table with the reason why no run
 catches it.
@@ -696,9 +853,10 @@ section 4.2) since finger 3 alone is placed on the earliest path of
 carrier 0 (section 2.2). Mutants 11, 21 and 24 change no output in any
 state that the design can reach.
 
-At the top level the mutant run with the testbench of commit 68ecb75
-caught 28 of 30 mutants over all modules and 17 of 20 in control logic,
-which meets both bars. Mutant 5 of that draw (bit 1 of a finger's estimate
+At the top level the mutant check of run 22, with ``rake_tb``, caught 28
+of 30 mutants over all modules and 17 of 20 in control logic, which
+meets both bars, with the same survivors as the testbench of commit
+68ecb75. Mutant 5 of that draw (bit 1 of a finger's estimate
 window stuck at 0) is caught by the loop run, which reads F_ESTIMATE of
 finger 1 after window 3. Every window that the fingers run reads has bit 1
 clear. The mutant run itself counted mutants 1, 3, 4 and 5 as hangs,
@@ -735,40 +893,42 @@ Number  Mutant                                     Reason
 ================
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
-listed in the following table. The figures of ``rake_tb`` alone come from
-the coverage runs with the testbench of commit 68ecb75, and run 09
-gave the same. The partition's figures with both testbenches come from
-run 15. Nothing is excluded.
+listed in the following table. Each level's figures come from its main
+bench alone in run 22. Nothing is excluded.
 
-===========================  ============================  ============================
-Level and testbenches        Lines                         Branches
-===========================  ============================  ============================
-rake_carrier, both           98.4% (1,141 of 1,160)        97.0% (452 of 466)
-rake_carrier, rake_tb alone  98.0% (1,137 of 1,160)        96.1% (448 of 466)
-rake_top                     98.2% (1,467 of 1,494)        96.8% (609 of 629)
-===========================  ============================  ============================
+=============================  ============================  ============================
+Level and testbench            Lines                         Branches
+=============================  ============================  ============================
+rake_carrier, rake_carrier_tb  98.2% (1,139 of 1,160)        97.4% (454 of 466)
+rake_top, rake_tb              98.2% (1,467 of 1,494)        96.8% (609 of 629)
+=============================  ============================  ============================
 
-The partition testbench adds the estimate limit of plus or minus 127 and
-loop thresholds with bit 0 or bit 3 set, which its random F_LOOP values
-reach. It does not check their outcome. The branches that no run reaches
-are the following.
+The branches of the partition that no run of ``rake_carrier_tb`` reaches
+are the following, from the coverage check's list of uncovered lines.
 
-* Saturation of a deskew entry and of a rounded symbol part (section 5).
-* The estimate limit of plus or minus 127, and loop thresholds with bit 0
-  or bit 3 set, in ``rake_tb``, which programs neither.
-* A register read of a slot row that has to wait for the shared read
-  port, and the default arm of the partition's register state machine,
-  which no state code reaches.
+* Saturation of a deskew entry at plus or minus 32767 (four branches,
+  section 5).
+* The lower estimate limit of -127. The upper one is reached.
+* The default arm of the partition's register state machine, which no
+  state code reaches.
 * The combiner's step to a discarded window with both of its window
   slots empty, which needs two overruns in a row (section 5).
-* Catch-up stepping of a finger's PN generator by eight chips across the
-  wrap at index 32767.
-* A flush that meets a finger disabled, not yet receiving or in its first
-  window.
+* A flush that meets a receiving finger in its first window or still
+  working windows of its old timing. The flush run meets every finger
+  after its first window.
 * Two arms of a finger's oldest-window report, one of them the path of
   mutant 21 (section 7).
-* A save into the long-code register whose bits are being stepped out,
-  which needs a window read out about four windows late.
+* Catch-up stepping of a finger's PN generator by eight chips across the
+  wrap at index 32767 (two branches).
+
+At the top, ``rake_tb`` leaves every one of these open, and also the
+upper estimate limit, loop thresholds with bit 0 or bit 3 set, a slot
+row read that waits for the shared read port, a flush that meets a
+finger disabled or not yet receiving, the saturation of a rounded symbol
+part in the long-code stage, and a save into the long-code register
+whose bits are being stepped out, which needs a window read out about
+four windows late (20 branches in all, from the coverage check of run
+22).
 
 9. Fault cases of the own checks
 ================================
