@@ -136,7 +136,7 @@ to 3 cycles in the grid run, as the top's crossing delivers it. Other
 cycles carry random data with smp_valid low. A request on the
 configuration port stays offered, unchanged, until it is taken, and
 random address and data stand on the port between requests. sym_ready is
-low in a random share of the cycles that each run sets (10 to 30%), in a
+low in a random share of the cycles that each run sets (up to 30%), in a
 burst of 9,000 cycles of every window in the lengths run, and held low
 over a window in the overrun run. Every run but the release runs starts
 with a reset released at a random phase, then writes F_CTRL of all 16
@@ -193,7 +193,7 @@ beyond the symbols of its windows.
 =================================  ========================================================
 Run                                Checks
 =================================  ========================================================
-``+test=workload``                 Every slot at length 128, three paths on both antennas,
+``+test=workload``                 Every slot at length 128, three delays on both antennas,
                                    every finger on. Windows 0 and 1, C_COUNTS, F_COUNTS and
                                    finger 0's registers. Prints ``FIGURE
                                    products_per_cycle`` over window 0, from its first
