@@ -14,9 +14,11 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 21, the full sign-off of commit 2e6c512
+Every figure below comes from run 22, the full sign-off of commit 343032d
 (``make signoff`` from a clean checkout) and the hand-off views built after
-it, unless its row names another source. The outline, pins and supply
+it, unless its row names another source. Run 22 laid out the design of
+commit 2e6c512 again and came out with run 21's layouts, so figures that
+name run 21 hold for run 22 too. The outline, pins and supply
 straps are read from the top's finished DEF, and the clock, scan, power and
 IR figures from the project's own checks and the sign-off reports of that
 run. The partition's layout is that of run 16 and the top's that of run
@@ -171,20 +173,20 @@ straps and do not include the chip's grid. The top is fed over its 55 VDD
 and 56 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
 and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
 is left are listed in the following table (IR logs of the sign-off of
-run 21, and ``make ir-sum`` at the end of that run).
+run 22, and ``make ir-sum`` at the end of that run).
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition                 0.668 mV (0.056%)       0.695 mV (0.058%)
+Measured, partition                 0.682 mV (0.057%)       0.713 mV (0.059%)
 Measured, top                       1.530 mV (0.127%)       1.450 mV (0.121%)
 Sum of both levels (IR sum)         0.190%                  0.180%
 Left of the 3%                      2.81%                   2.82%
 ==================================  ======================  ======================
 
 The IR sum adds the percentages as the IR logs print them. The drops in
-mV add to 0.183% on VDD and 0.179% on VSS.
+mV add to 0.184% on VDD and 0.180% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -385,23 +387,25 @@ trees again on the extracted wires before hold is repaired.
 
 The power of the block comes from sign-off's analysis of the routed
 netlists with their parasitics, at the typical corner (1.20 V, 25 C), on
-the activity of the testbench's sustained workload: every finger of every
-carrier on, all 512 slots at length 128 and descrambled, over 383.6 us
-(the run ``+test=workload``). The activity comes from a simulation
-without cell delays, so glitch power is left out. The top counts each
-partition with the figure of the partition's own run. The figures are
-listed in the following table (power reports of both levels' sign-off in
-run 21).
+the activity of each level's testbench in its sustained workload (the run
+``+test=workload``). At the top every finger of every carrier is on, with
+all 512 slots at length 128 and descrambled, over 383.6 us. The
+partition's figure comes from the partition testbench: every finger on,
+all 512 slots at length 128 and every other one descrambled, over
+361.8 us. The activity comes from a simulation without cell delays, so
+glitch power is left out. The top counts each partition with the figure
+of the partition's own run. The figures are listed in the following
+table (power reports of both levels' sign-off in run 22).
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        67.7         Clock 16.3, registers 35.2,
-                                                   logic 4.6, SRAMs 11.6
-Four partitions                       270.7
+Each partition                        68.9         Clock 16.4, registers 35.9,
+                                                   logic 4.9, SRAMs 11.7
+Four partitions                       275.7
 Top level's own cells                 36.6         Clock 13.3, registers 22.1,
                                                    logic 1.3
-Block                                 307.3        256 mA at 1.20 V
+Block                                 312.4        260 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
@@ -573,8 +577,8 @@ OpenSTA, flat design                       426    0.2641      sym_ready setup fa
 11. Known limits
 ================
 
-The items that signoff/pending of commit 2e6c512 lists as open, and the
-checks that fail in the release runs of run 21, are given in plain words
+The items that signoff/pending of commit 343032d lists as open, and the
+checks that fail in the release runs of run 22, are given in plain words
 in the following table.
 
 =========================================  ====================================================
@@ -599,14 +603,11 @@ Top timing views (pending, tool)           114 of 592 port arcs of the top's slo
                                            OpenSTA: a clock mux's output slew with its
                                            select held, and the nets that leave a
                                            partition (section 10.1).
-Partition mutant bar at a release          The design's own testbench catches 25 of 30
-                                           against 26. The partition testbench that
-                                           catches the other two counts outside a release
-                                           only.
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels. The partition's sign-off passes (SIGNOFF PASS), and its release
-run fails on the mutant bar alone. The top's sign-off ends in SIGNOFF
-OPEN on the die-area goal alone, and its release run fails on that goal.
+levels. The partition's sign-off passes (SIGNOFF PASS), and so does its
+release run, with the partition's own testbench as its main bench. The
+top's sign-off ends in SIGNOFF OPEN on the die-area goal alone, and its
+release run fails on that goal.
 The block is not signed off until the items above are closed.

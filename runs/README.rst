@@ -47,6 +47,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 20   rake_top       finish        e4cc124     +0.13       0.00        +0.12  0         0      459,277 (own)
 21   rake_carrier   sign-off      2e6c512     0.00        0.00        +0.04  none      0      1,049,229
 21   rake_top       sign-off      2e6c512     +0.12       0.00        +0.12  0         0      459,277 (own)
+22   rake_carrier   sign-off      343032d     0.00        0.00        +0.04  none      0      1,049,229
+22   rake_top       sign-off      343032d     +0.12       0.00        +0.12  0         0      459,277 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -88,7 +90,11 @@ placed each long-code unit in a region in front of its partition and
 derived the spine height from the nets across it, and its global routes
 end with no overflow. Run 21 is ``make signoff`` of commit 2e6c512 from a
 clean checkout with ``--record``, the release runs of both levels and
-the hand-off views, which make release 1.0.1.
+the hand-off views, which make release 1.0.1. Run 22 is ``make signoff``
+of commit 343032d from a clean checkout with ``--record``, the release
+runs of both levels and the hand-off views, which make release 1.1: the
+partition signs off by its own testbench, ``rake_carrier_tb``, at a
+release too, and both layouts are those of run 21.
 The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
@@ -107,4 +113,6 @@ Release  Commit of the records      Design                              Runs
 1.0      3f2da3d                    partition a7faa7d, top 48a3931      16-19
 1.0.1    the commit that adds       both levels 2e6c512                 20, 21
          run 21 (tag v1.0.1)
+1.1      the commit that adds       both levels 343032d (the RTL,       22
+         run 22                     constraints and flow of 2e6c512)
 =======  =========================  ==================================  =======

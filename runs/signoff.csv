@@ -1,6 +1,6 @@
 name,figure,value
 rake_carrier,bench_fingers_per_carrier,5
-rake_carrier,bench_products_per_cycle,80
+rake_carrier,bench_products_per_cycle,20
 rake_carrier,cell_area_um2,1.04923e+06
 rake_carrier,core_area_um2,2.06459e+06
 rake_carrier,die_area_um2,2.27496e+06
@@ -8,7 +8,7 @@ rake_carrier,excepted_endpoints,0
 rake_carrier,exceptions,5
 rake_carrier,hold_slack_ns,0.042485
 rake_carrier,period_ns,6.3578
-rake_carrier,power_mw,67.6717
+rake_carrier,power_mw,68.9353
 rake_carrier,setup_slack_ns,0
 rake_carrier,synth_cells,53846
 rake_carrier,timed_endpoints,41558
@@ -23,7 +23,7 @@ rake_top,exceptions,29
 rake_top,hold_slack_ns,0.120309
 rake_top,max_delays_ns,26.3578
 rake_top,period_ns,6.3578
-rake_top,power_mw,307.337
+rake_top,power_mw,312.391
 rake_top,products_per_finger_cycle,4
 rake_top,setup_slack_ns,0.118757
 rake_top,synth_cells,19401
