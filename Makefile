@@ -444,10 +444,12 @@ ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rak
 	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
 	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
 
+# The top's clock check runs both modes in turn for about ten minutes, so
+# it is started first, beside the others.
 ci-rake_top: views-rake_carrier
 	$(MAKE) -k early-rake_top equivalence-rake_top check-floorplan-rake_top \
-	    check-route-rake_top equivalence-final-rake_top scan-rake_top xcheck \
-	    timing-flat-rake_top clocks-rake_top hold-buffers-rake_top
+	    clocks-rake_top check-route-rake_top equivalence-final-rake_top \
+	    timing-flat-rake_top scan-rake_top xcheck hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top
 
