@@ -198,6 +198,7 @@ proc balance_test_clock {} {
     }
     close $report
     delete_clock [get_clocks test_clock_probe]
+    join_region_buffers
     detailed_placement
     puts "clock balance: test clock delays written to reports/clock_balance.txt"
 }

@@ -234,6 +234,7 @@ proc schedule_attach {} {
         $stage setPlacementStatus PLACED
         lappend drivers [list $inst_name $pin_names {*}[dict get $sram_group $inst_name] $name]
     }
+    join_region_buffers
     detailed_placement
     estimate_parasitics -placement
     set means [schedule_means]

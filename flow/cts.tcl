@@ -36,6 +36,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+join_region_buffers
 detailed_placement
 schedule_attach
 balance_test_clock
@@ -46,6 +47,7 @@ balance_test_clock
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_region_buffers
 detailed_placement
 check_placement -verbose
 

@@ -103,6 +103,7 @@ while {$repaired < $::env(ECO_ROUNDS)
         repair_design
         restore_test_cases
     }
+    join_region_buffers
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -113,6 +113,7 @@ unset_case_analysis [get_ports -quiet {scan_en test_mode scan_in*}]
 buffer_ports -inputs -outputs
 repair_design
 read_sdc $::env(SDC)
+join_region_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Each unit of TOP_REGIONS is kept in the spine in front of its partition.
-# Synthesis names only the registers, so a gate joins a unit when every
+# A unit's registers are found by their instance names, which synthesis
+# keeps. Its gates are found by tracing, because the top is synthesized
+# flat and its gates have made-up names: a gate joins a unit when every
 # register and partition input that it feeds belongs to that unit alone.
 # A gate that also feeds a shared unit (TOP_SHARED_UNITS), another unit,
 # another partition or an output port stays free. Joined by nearness
@@ -161,7 +163,8 @@ proc build_regions {} {
 }
 
 # Buffers and inverters that repair puts on a net inside a region, with
-# every cell that they connect to in that region, join it. Left out of it,
+# every cell that they connect to in that region, join it. The stage
+# scripts call this ahead of each detailed placement. Left out of it,
 # legalization pushed them to the region's edge, where they crowded the
 # channel between two regions. Buffers that reach a cell outside, the
 # clock tree's among them, stay free.
@@ -212,14 +215,5 @@ proc join_region_buffers {} {
     }
     if {$joined > 0} {
         puts "regions: $joined buffers joined their regions"
-    }
-}
-
-# Every detailed placement of the flow lets the new buffers join first.
-if {[info commands ::flow_detailed_placement] eq ""} {
-    rename ::detailed_placement ::flow_detailed_placement
-    proc ::detailed_placement {args} {
-        join_region_buffers
-        ::flow_detailed_placement {*}$args
     }
 }

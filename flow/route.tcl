@@ -52,6 +52,7 @@ if {[info exists ::env(PARTITION_DIODE)]} {
         }
     }
     global_connect
+    join_region_buffers
     detailed_placement
     puts "route: $diodes diodes at partition inputs"
 }
@@ -64,6 +65,7 @@ estimate_parasitics -global_routing
 repair_antennas
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+join_region_buffers
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
