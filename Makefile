@@ -153,7 +153,7 @@ OUTPUT_route     := 6_route
 OUTPUT_eco       := 6_eco
 OUTPUT_finish    := 7_finish
 FLOW_COMMON      := flow/load.tcl flow/regions.tcl flow/scan_stitch.tcl scripts/scale_spef.py
-STAGE_SCRIPTS_cts := flow/clock_schedule.tcl flow/clock_balance.tcl
+STAGE_SCRIPTS_cts := flow/clock_schedule.tcl flow/clock_balance.tcl flow/test_selects.tcl
 STAGE_SCRIPTS_eco := flow/clock_balance.tcl
 
 layout_environment = LEVEL=$(1) OUT=$(BUILD)/$(1) THREADS=$(THREADS) \

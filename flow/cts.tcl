@@ -36,6 +36,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+if {[info exists ::env(TEST_SELECT_PINS)]} {
+    source [file dirname [file normalize [info script]]]/test_selects.tcl
+    drive_test_selects
+}
 join_region_buffers
 detailed_placement
 schedule_attach
