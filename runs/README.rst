@@ -103,16 +103,14 @@ Releases
 ========
 
 Each release is named by the commit that records it and by the commits
-of the design it signs off, as the following table gives. A fresh clone
-of the repository need not hold the release tags, so the commits are
-what names a release.
+of the design it signs off, as the following table gives. The repository
+holds no tags.
 
 =======  =========================  ==================================  =======
 Release  Commit of the records      Design                              Runs
 =======  =========================  ==================================  =======
 1.0      3f2da3d                    partition a7faa7d, top 48a3931      16-19
-1.0.1    the commit that adds       both levels 2e6c512                 20, 21
-         run 21 (tag v1.0.1)
-1.1      the commit that adds       both levels 343032d (the RTL,       22
-         run 22                     constraints and flow of 2e6c512)
+1.0.1    93c9fa9                    both levels 2e6c512                 20, 21
+1.1      881ca68                    both levels 343032d (the RTL,       22
+                                    constraints and flow of 2e6c512)
 =======  =========================  ==================================  =======
