@@ -262,7 +262,7 @@ VIEW_CORNERS_rake_carrier := $(CORNERS)
 VIEW_CORNERS_rake_top     := slow
 FLAT_VIEW_CORNERS_rake_top := $(CORNERS)
 FLAT_VIEW_INPUTS_rake_top := flow/views_flat.tcl $(BUILD)/rake_top/7_finish.v $(BUILD)/rake_carrier/7_finish.v \
-    $(foreach corner,$(CORNERS),$(BUILD)/rake_top/7_finish_$(corner).spef $(BUILD)/rake_carrier/7_finish_$(corner).spef)
+    $(foreach corner,$(CORNERS),$(call CHECK_PARASITICS_rake_top,$(corner)))
 
 define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds flow/views.tcl $(FLAT_VIEW_INPUTS_$(1))
@@ -512,8 +512,6 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # Each timing view against flat timing of its level's final netlist and
 # parasitics at its corner, one session a corner. CHECKED_VIEWS names
 # another folder of views to check.
-CHECK_PARASITICS_rake_carrier = $(BUILD)/rake_carrier/7_finish_$(1).spef
-CHECK_PARASITICS_rake_top     = $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef
 
 # OpenSTA's timing models of each level from the files that flat timing
 # reads, one session a corner, beside the layout tool's views. They lack

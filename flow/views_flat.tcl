@@ -3,9 +3,9 @@
 # Timing view of the top, partitions timed flat
 # ============================================================================
 
-# The partitions are timed from their final netlist and parasitics, read
-# into each instance by its path, as flat timing and the view check read
-# them, rather than through the partition's own Liberty view.
+# The partitions are timed from their final netlist and the stitched
+# parasitics of both levels, as flat timing and the view check read them,
+# rather than through the partition's own Liberty view.
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $flow_dir] scripts check_common.tcl]
 set check_key views_flat
@@ -45,9 +45,8 @@ foreach master $::env(MACRO_NAMES) {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-# The hierarchy is kept, because the layout tool reads a file by -path
-# only into a kept instance. Each file is read for the corner: a file read
-# by -name alone is not timed in this session.
+# The hierarchy is kept, because the stitched SPEF names the partition
+# pins and the partitions' nets by their hierarchical names.
 read_verilog $::env(DESIGN_DIR)/7_finish.v
 read_verilog $::env(PARTITION_DIR)/7_finish.v
 link_design -hier $level
@@ -57,10 +56,9 @@ foreach name $instances {
     }
 }
 
-read_spef -corner $corner $::env(DESIGN_DIR)/7_finish_$corner.spef
-foreach name $instances {
-    read_spef -corner $corner -path $name $::env(PARTITION_DIR)/7_finish_$corner.spef
-}
+lassign [flat_parasitics $corner] spef boundary_table
+require_files [list $spef $boundary_table]
+read_spef -corner $corner $spef
 
 # Every driver with a load must have parasitics. The deskew SRAMs' unused
 # B_DOUT pins drive nothing and have none.
@@ -91,6 +89,7 @@ if {$missing ne {} || $partial > 0} {
         $partial partly annotated"
 }
 puts "parasitics: [llength [split [string trim $drivers] "\n"]] drivers without load or parasitics, $partial partly annotated"
+check_boundary_nets $corner $boundary_table $instances
 
 # ----------------------------------------------------------------------------
 # Constraints and view

@@ -96,10 +96,101 @@ proc read_parasitics {file args} {
     }
 }
 
+# The top's parasitics at one corner, stitched with the partition's by
+# scripts/stitch_spef.py, and its table of the nets that cross a
+# partition's edge
+proc flat_parasitics {corner} {
+    set folder $::env(DESIGN_DIR)/flat
+    return [list $folder/7_finish_$corner.spef $folder/7_finish_$corner.tsv]
+}
+
+# The wire capacitance of a net at one corner, in pF. Where the report
+# gives a range, its ends are equal for wires.
+proc wire_capacitance {net corner} {
+    set name [get_full_name $net]
+    if {[catch {with_output_to_variable text [list report_net -scene $corner -digits 8 $name]} message]
+        || ![regexp {Wire capacitance: ([0-9.]+(?:[eE][-+]?[0-9]+)?)} $text -> capacitance]} {
+        cannot_run "corner $corner: no wire capacitance of net $name in report_net"
+    }
+    return $capacitance
+}
+
+# Every net on a partition pin must hold the top's part and the
+# partition's part: its wire capacitance as read at the table's corner
+# must be the sum of both in the table, and the table must list every
+# such pin.
+proc check_boundary_nets {corner table instances} {
+    set sources [dict create top $::env(DESIGN_DIR)/7_finish_$corner.spef \
+                     partition $::env(PARTITION_DIR)/7_finish_$corner.spef]
+    set channel [open $table]
+    set rows {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^# (top|partition)\t(.*)$} $line -> level file]} {
+            if {[file normalize $file] ne [file normalize [dict get $sources $level]]} {
+                cannot_run "$table was stitched from $file, not from [dict get $sources $level]"
+            }
+            dict unset sources $level
+            continue
+        }
+        if {$line eq "" || [string match "net\t*" $line]} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 2]]
+            || ![string is double -strict [lindex $fields 3]]} {
+            cannot_run "unparsed line of $table: $line"
+        }
+        lappend rows $fields
+    }
+    close $channel
+    if {[dict size $sources] > 0} {
+        cannot_run "$table names no [join [dict keys $sources] { or }] SPEF"
+    }
+
+    # Pins
+    set listed [dict create]
+    foreach row $rows {
+        foreach name [split [lindex $row 1] ,] {
+            dict set listed $name [lindex $row 0]
+        }
+    }
+    set pins [dict create]
+    foreach instance $instances {
+        foreach pin [get_pins $instance/*] {
+            set name [get_full_name $pin]
+            if {![dict exists $listed $name]} {
+                cannot_run "$name joins the top, and $table lists no net on it"
+            }
+            dict set pins $name $pin
+        }
+    }
+    if {[dict size $pins] != [dict size $listed]} {
+        cannot_run "$table lists [dict size $listed] partition pins, the netlist has [dict size $pins]"
+    }
+
+    # Both parts of each net
+    set worst 0.0
+    foreach row $rows {
+        lassign $row name pin_names top_part partition_part
+        set pin [dict get $pins [lindex [split $pin_names ,] 0]]
+        set wire [wire_capacitance [get_nets -of_objects $pin] $corner]
+        set sum [expr {$top_part + $partition_part}]
+        set difference [expr {abs($wire - $sum)}]
+        if {$difference > 2e-7 + 1e-5 * $sum} {
+            cannot_run [format "net %s on %s has %.4f fF of wire, and its parts sum to %.4f fF\
+                (top %.4f fF, partition %.4f fF)" $name $pin_names [expr {$wire * 1e3}] \
+                [expr {$sum * 1e3}] [expr {$top_part * 1e3}] [expr {$partition_part * 1e3}]]
+        }
+        set worst [expr {max($worst, $difference)}]
+    }
+    puts [format "corner %s: %d nets on %d partition pins hold both parts, largest difference %.5f fF" \
+              $corner [llength $rows] [dict size $pins] [expr {$worst * 1e3}]]
+}
+
 # The level's final netlist and extracted parasitics, and at the top the
-# partition's, read into each partition instance by its path. Environment:
-# LEVEL, DESIGN_DIR (the level's build folder) and, at the top,
-# PARTITION_DIR. Sets level, partition_instances, macro_masters, sdc,
+# partition's netlist and the stitched parasitics of both levels.
+# Environment: LEVEL, DESIGN_DIR (the level's build folder) and, at the
+# top, PARTITION_DIR. Sets level, partition_instances, macro_masters, sdc,
 # netlists and spef_files.
 proc load_flat_design {corners mode} {
     global root level partition_instances macro_masters sdc netlists spef_files
@@ -127,13 +218,17 @@ proc load_flat_design {corners mode} {
 
     set sdc $root/constraints/$level.$mode.sdc
     set spef_files {}
+    set boundary_tables {}
     foreach corner $corners {
-        lappend spef_files $::env(DESIGN_DIR)/7_finish_$corner.spef
-        if {$partition_instances ne {}} {
-            lappend spef_files $::env(PARTITION_DIR)/7_finish_$corner.spef
+        if {$partition_instances eq {}} {
+            lappend spef_files $::env(DESIGN_DIR)/7_finish_$corner.spef
+        } else {
+            lassign [flat_parasitics $corner] spef table
+            lappend spef_files $spef
+            lappend boundary_tables $table
         }
     }
-    require_files [concat $netlists $spef_files $sdc]
+    require_files [concat $netlists $spef_files $boundary_tables $sdc]
 
     # Libraries
     define_corners {*}$corners
@@ -167,15 +262,11 @@ proc load_flat_design {corners mode} {
         }
     }
 
-    # Parasitics. A read by corner starts that corner's parasitics afresh
-    # and names them after it, so the partitions are read into them by that
-    # name. The top goes first, because a net that crosses a partition's
-    # edge is joined from both files.
-    foreach corner $corners {
-        read_parasitics $::env(DESIGN_DIR)/7_finish_$corner.spef -corner $corner
-        foreach name $partition_instances {
-            read_parasitics $::env(PARTITION_DIR)/7_finish_$corner.spef -name $corner -path $name
-        }
+    # Parasitics, one file a corner. At the top it holds the partitions'
+    # nets too, and each net that crosses a partition's edge whole. Read
+    # from two files, such a net keeps only one file's part.
+    foreach corner $corners file $spef_files {
+        read_parasitics $file -corner $corner
     }
 
     # Constraints against the built tree
@@ -215,5 +306,8 @@ proc load_flat_design {corners mode} {
             cannot_run "corner $corner: [llength $missing] loaded drivers without parasitics\
                 (first [lindex $missing 0]), $partial partly annotated"
         }
+    }
+    foreach corner $corners table $boundary_tables {
+        check_boundary_nets $corner $table $partition_instances
     }
 }

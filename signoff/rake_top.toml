@@ -162,6 +162,16 @@ says    = "FAIL timing.rake_top.func.slow.setup"
 release = true
 needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
 
+# The stitched SPEF is built first and then damaged. Its stamp holds the
+# sums of its inputs alone, so make keeps the damaged copy.
+[[fault]]
+name    = "flat_timing_boundary_part"
+build   = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb stitch-rake_top-slow && python3 tests/cases/flat_timing_boundary_part.py"
+command = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb timing-flat-rake_top-func-slow"
+says    = "of wire, and its parts sum to"
+release = true
+needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
+
 [[fault]]
 name    = "xcheck_unreset_host"
 build   = "python3 tests/cases/xcheck_unreset_host.py"
