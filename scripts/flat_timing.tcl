@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+source [file join [file dirname [file normalize [info script]]] select_slews.tcl]
 
 # One mode and one corner a session, as sign-off times them
 set check_key timing
@@ -66,6 +67,11 @@ foreach {check side} {setup max hold min} {
         report_checks -path_delay $side -slack_max -1e-6 -group_path_count 1000 -endpoint_path_count 1 \
             -format end -digits 4 >> $report
     }
+}
+
+# Clock selects of the levels that drive them from test_mode
+if {[info exists ::env(TEST_SELECT_PINS)]} {
+    judge_select_slews $check_key.selects test_mode $report
 }
 puts "report $report"
 
