@@ -320,18 +320,21 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 # Sign-off
 # ----------------------------------------------------------------------------
 # The testbench checks, with coverage since the RTL freeze and mutants.
-# The two levels run side by side, each on half the cores.
-# SIGNOFF_FLAGS takes --record or --release for a whole run.
+# The two levels run side by side, each on half the cores unless
+# TEST_CORES_LEVEL says otherwise. SIGNOFF_FLAGS takes --record or
+# --release for a whole run.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS ?=
 TEST_CORES  ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
+TEST_CORES_rake_carrier ?= $(TEST_CORES)
+TEST_CORES_rake_top     ?= $(TEST_CORES)
 
 define signoff_rules
 signoff-$(1): $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/synth.v
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 test-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) -j $(TEST_CORES) --out $(BUILD)/signoff/$(1).test
+	$(SIGNOFF) run signoff/$(1).toml --only $(TEST_CHECKS) -j $(TEST_CORES_$(1)) --out $(BUILD)/signoff/$(1).test
 
 early-$(1): $(BUILD)/$(1)/$(EARLY_INPUT_$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(EARLY_INPUT_$(1)) --out $(BUILD)/signoff/$(1).early $(EARLY_FLAGS_$(1))
