@@ -307,7 +307,9 @@ proc load_flat_design {corners mode} {
                 (first [lindex $missing 0]), $partial partly annotated"
         }
     }
-    foreach corner $corners table $boundary_tables {
-        check_boundary_nets $corner $table $partition_instances
+    if {$partition_instances ne {}} {
+        foreach corner $corners table $boundary_tables {
+            check_boundary_nets $corner $table $partition_instances
+        }
     }
 }
