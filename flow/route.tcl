@@ -20,7 +20,11 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # A partition's abstract gives its inputs a gate area, but the router's
 # antenna repair does not count it, and sign-off found wires to two
 # partition inputs over the ratio. Each signal input of a partition gets a
-# diode beside its pin, outside the partition.
+# diode beside its pin, outside the partition. In front of a partition
+# with a region the diode joins the region's group, since legalization
+# otherwise pushed it out below the region, up to 130 um from its pin,
+# and sign-off found the wire to u_carrier3/smp_data[30] over the ratio
+# (run 23).
 if {[info exists ::env(PARTITION_DIODE)]} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
@@ -46,6 +50,10 @@ if {[info exists ::env(PARTITION_DIODE)]} {
             }
             set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
             [$diode findITerm A] connect $net
+            set group [$block findGroup group_[$inst getName]]
+            if {$group ne "NULL"} {
+                $group addInst $diode
+            }
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
             incr diodes
