@@ -549,6 +549,18 @@ hold buffers. The clock check holds
 clk_scan in shift to the same limits as the functional clocks, 5.1 ns of
 insertion and 0.6 ns of skew over the registers of all three trees.
 
+test_mode reaches the three muxes' select pins through a buffer chain of
+its own, which the tree stage lays once the tree builder has placed the
+muxes (flow/test_selects.tcl). The chain leaves the port buffer, turns
+down to the row of the middle select pin and runs along it with an
+``sg13g2_buf_4`` every 300 um, and an ``sg13g2_buf_8`` beside each pin
+drives that pin alone. The chain's cells and nets are kept from repair.
+Left to repair with the rest of test_mode, the host mux's select had a
+slew of 1.83 ns at the slow corner (run 22), and OpenSTA takes a held
+select's slew into the mux's output slew. Flat timing holds each select
+pin's slew to at most the least slew of the same mux's clock inputs
+(integration notes, section 10.1).
+
 6. Timing closure
 =================
 
@@ -603,7 +615,8 @@ clock-to-output delay and hide hold misses at the top.
 --------------
 
 Every port arc of a Liberty view is compared with flat timing of the
-level's final netlist and SPEF at the view's corner. The flat timing reads
+level's final netlist and SPEF at the view's corner, at the top the
+stitched SPEF of both levels. The flat timing reads
 the functional constraints without driving cells, so that every port
 switches in zero time as the first entry of each table assumes, and with
 no clock uncertainty, which belongs to the level that reads the view. The

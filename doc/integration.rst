@@ -421,12 +421,27 @@ timing view with flat timing of its level, within 10 ps (run 14). Each
 timing view is written by the layout tool from the functional constraints
 without driving cells, in a session of its own for each corner. The
 partition's sessions read its routed database (flow/views.tcl). The top's
-sessions read the final netlists of both levels, the top's SPEF and the
-partition's SPEF in each of the four instances by its path, exactly the
-files that flat timing reads (flow/views_flat.tcl). The top's abstract,
-netlist and parasitics still come from its routed database. ``make
-signoff`` builds the partition's views, which the top reads, and the
-top's GDS, and ``make handoff`` the rest (run 21).
+sessions read the final netlists of both levels and the stitched SPEF of
+the corner, the files that flat timing reads (flow/views_flat.tcl). The
+top's abstract, netlist and parasitics still come from its routed
+database. ``make signoff`` builds the partition's views, which the top
+reads, and the top's GDS, and ``make handoff`` the rest (run 21).
+
+The stitched SPEF holds the whole flat top at one corner. It is written
+by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
+with every partition net under the path of each instance. Each of the 762
+nets that cross a partition's edge (on 768 partition pins, six nets reach
+two) becomes one net in which the top's part and the partition's part
+meet at the partition pin. Read as two files, one after the other, such a
+net lost the partition's coupling capacitors on its port node, 77.4 fF
+over 164 nets at the slow corner and at most 2.86 fF on one net. Each
+coupling capacitor that the top's SPEF hangs on a pin inside a partition
+(75 in each instance, 4.37 fF at slow) is written as a capacitor to
+ground on that pin, since OpenSTA drops a coupling capacitor whose other
+node lies in another net's part. After each read, every flat session
+checks that each boundary net's wire capacitance equals the sum of its
+two parts as the table beside the SPEF lists them, and fails otherwise
+(fault case flat_timing_boundary_part).
 
 The top's views are listed in the following table, in
 build/handoff/rake_top/.
@@ -450,135 +465,95 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Top timing views against flat timing
 -----------------------------------------
 
-The views of release 1.0.1 were built by ``make handoff`` after ``make
-signoff`` in the build of run 21, and the view check gives the figures of
-the following table.
+The top's views of release 1.2 were built by ``make handoff-rake_top``
+and checked by ``make check-views-rake_top`` in a build whose finished
+DEF and netlist of both levels are byte for byte those of run 23. The
+view check gives the figures of the following table, against those of
+run 22. The partition's views were not checked again, since its layout
+is that of run 22.
 
-============  ======  ====  ==========  ===============================  =======
-Level         Corner  Arcs  Worst (ns)  Worst arc                        Outside
-============  ======  ====  ==========  ===============================  =======
-rake_carrier  slow    754   0.0035      sym_data[22] output early rise   0
-rake_carrier  typ     754   0.0023      sym_data[16] output early rise   0
-rake_carrier  fast    754   0.0015      sym_data[22] output early rise   0
-rake_top      slow    592   0.0211      scan_out[0] output late rise     114
-rake_top      typ     592   0.0124      scan_out[0] output late rise     3
-rake_top      fast    592   0.0053      scan_out[0] output late rise     0
-============  ======  ====  ==========  ===============================  =======
+============  ======  ====  ===========================  ==========================================  =======
+Level         Corner  Arcs  Run 22 worst (ns), outside   Run 23 worst (ns)                           Outside
+============  ======  ====  ===========================  ==========================================  =======
+rake_carrier  slow    754   0.0035, 0                    as run 22                                   0
+rake_carrier  typ     754   0.0023, 0                    as run 22                                   0
+rake_carrier  fast    754   0.0015, 0                    as run 22                                   0
+rake_top      slow    592   0.0211, 114                  0.0103, scan_out[6] output late rise        1
+rake_top      typ     592   0.0124, 3                    0.0062, scan_out[5] output late rise        0
+rake_top      fast    592   0.0053, 0                    0.0016, host_out_data[1] output early rise  0
+============  ======  ====  ===========================  ==========================================  =======
 
-Of the 114 slow arcs outside, 104 are clk_host arcs (host input holds and
-host output late arcs, 10.1 to 19.0 ps) and 10 are scan_out arcs. On this
-layout the long test_mode net reaches the host clock mux's select pin
-with a slew of 1.83 ns, and OpenSTA takes it into the mux's output slew
-(0.1682 against 0.1327 ns rise), so the next clock buffer is 16.5 ps
-slower and every clk_host register 17 ps later than in the view. With the
-select-to-output arcs of the three clock muxes disabled in a copy of the
-check, all 104 clk_host arcs come within 4.3 ps of the view, and the 9
-arcs still outside are all scan_out arcs (worst 21.1 ps). Of the three
-typical arcs outside, two are scan_out[0] and one a host_in_data[13]
-hold. Both causes are the ones found on run 19's top and measured below,
-so the two rows stay open in signoff/pending as differences of the tools.
+Two faults of run 22 caused its misses, and both are mended. The first
+was the long test_mode net, which reached the host clock mux's select
+pin with a slew of 1.83 ns at the slow corner. OpenSTA takes the slew of
+a held select into the mux's output slew, so each clk_host register was
+clocked about 17 ps later in flat timing than in the view, and 104 host
+arcs lay outside. The layout now drives the three select pins through a
+buffer chain of their own (floorplan document, section 5.3), and the
+select slews are those of the following table, the least slew of each
+mux's clock inputs beside them. Flat timing judges these slews in every
+session.
 
-The views of run 19's top were built with ``make views-rake_top`` and
-``make handoff-rake_top`` and checked with ``make check-views``. In every
-view session of the top each driver with a load has parasitics at its
-corner. The only 512 drivers without them are the unused B_DOUT pins of
-the deskew SRAMs. The check gives the following figures.
+=========================  ==========================  ==========================
+Select pin (ns)            Run 22, slow / fast         Run 23, slow / fast
+=========================  ==========================  ==========================
+u_host_clock_mux.u_mux     1.828 / 0.661               0.033 / 0.014
+u_sample_clock_mux.u_mux   0.623 / 0.230               0.032 / 0.014
+u_core_clock_mux.u_mux     0.357 / 0.125               0.034 / 0.015
+Least clock input, func    not run / 0.058             0.104 / 0.053
+Least clock input, shift   0.041 / not run             0.047 / 0.020
+=========================  ==========================  ==========================
 
-============  ======  ====  ==========  ===============================  =======
-Level         Corner  Arcs  Worst (ns)  Worst arc                        Outside
-============  ======  ====  ==========  ===============================  =======
-rake_carrier  slow    754   0.0035      sym_data[22] output early rise   0
-rake_carrier  typ     754   0.0023      sym_data[16] output early rise   0
-rake_carrier  fast    754   0.0015      sym_data[22] output early rise   0
-rake_top      slow    592   0.0227      scan_out[0] output late rise     53
-rake_top      typ     592   0.0127      scan_out[0] output late fall     2
-rake_top      fast    592   0.0066      scan_out[0] output late rise     0
-============  ======  ====  ==========  ===============================  =======
+Run 22's figures come from flat timing of its layout with the stitched
+SPEF, in func at fast and in shift at slow, where the select check fails
+(``3 of 3 pins slower than their clocks`` and ``2 of 3``); run 23's from
+flat timing in every mode at both corners, where it passes.
 
-Both remaining causes are differences between the layout tool and
-OpenSTA, which times flat. They were measured at the slow corner with
-``report_checks -fields {slew cap input_pins}`` in both tools.
+The second fault was flat timing's reading of the nets that leave a
+partition, which lost the partition's coupling capacitors on the port
+node (section 10). With the stitched SPEF, run 22's own layout and views
+leave 105 slow arcs outside, all 104 host arcs and scan_out[4] (10.3 ps),
+and the nine other scan_out arcs within 10 ps. The layout tool's view is the
+same with either reading.
 
-The first cause is the clock muxes, and it accounts for 45 of the 53
-slow arcs outside, all of them smp_data hold arcs (10.0 to 11.4 ps). The
-select pins of ``u_sample_clock_mux.u_mux`` and ``u_core_clock_mux.u_mux``
-are held by case analysis on test_mode, and the long test_mode net gives
-them a slew of 0.91 and 0.80 ns in OpenSTA. OpenSTA keeps the
-select-to-output arc in the output slew, and the layout tool does not, so
-the same cell with the same load (0.0184 pF) and the same delay
-(0.2453 ns) has a different output slew. Every clk_smp register is then
-clocked about 10 ps earlier in the view than in flat timing, and each
-hold arc of smp_data is that much smaller. The following table gives the
-figures of the smp_data[31] hold path.
+The one arc left outside is the late rise of scan_out[6], 10.3 ps,
+which lies in signoff/pending. Its path runs from
+``u_carrier3/g_queue[1].u_queue.g_slot[1].read_word[9]`` through the
+partition's output buffer and the top's chain to the port, and the two
+tools time it from the same netlists and stitched SPEF as follows.
 
-===============================  ===============  ===============  ===============
-Figure (slow)                    Layout tool      OpenSTA, views   OpenSTA, flat
-===============================  ===============  ===============  ===============
-Sample mux X slew, rise (ns)     0.0844           0.1018           0.1018
-clkbuf_0__00387_ delay (ns)      0.1635           0.1732           0.1732
-Hold slack, zero input delay     0.2476           0.2378           0.2378
-Same, select arcs disabled       not run          0.2480           not run
-===============================  ===============  ===============  ===============
+==========================================  ===============  ===============
+Figure (slow)                               Layout tool      OpenSTA, flat
+==========================================  ===============  ===============
+Slew at u_carrier3/output11438/X (ns)       0.3567           0.3549
+Delay of rebuffer7121 (ns)                  0.6527           0.6513
+Delay of rebuffer7122 (ns)                  1.0961           1.0942
+Data arrival at scan_out[6] (ns)            6.2472           6.2423
+Clock-to-output, late rise (ns)             9.8054           9.7951
+==========================================  ===============  ===============
 
-With ``set_disable_timing -from S -to X`` on the four clock mux cells in
-a copy of the functional constraints, read by both the view session and
-the check, only 8 slow arcs lie outside, and the smp_data[31] hold arcs
-differ by 0.4 ps. That constraint is not taken into the project for the
-following reasons. It is true in both modes, because test_mode never
-changes within a mode, but it only changes how OpenSTA derives the slew
-of a pin that case analysis already holds, and it would make the timing
-that signs off less pessimistic to suit the view. The muxes must be named
-by instance, and the layout adds clones of them
-(``clone_1_u_host_clock_mux_u_mux``). The constraints are also inputs of
-synthesis and of every layout stage of the top, so the change would
-leave the layout of run 19 out of date. The 8 scan_out arcs would still
-lie outside.
+The data path gives 4.9 ps of the difference, spread over the stages
+that drive slews of 0.36 to 1.15 ns, where the two delay calculators
+part by 1 to 2 ps a stage. The other 5.4 ps lie in the clock's arrival
+at the flip-flop, by difference. The top's part of this path runs with
+slews up to 1.35 ns, where an inverter (``rebuffer7122``, sg13g2_inv_2)
+drives 0.330 pF. In shift the path has 10.57 ns to spare, so repair
+leaves its slews up to the library's limit. A tighter slew limit on the
+top's scan outputs would shorten these slews and the tools' difference
+with them, and was not tried in this release. No constraint was added to
+bring the view nearer flat timing, since that would make the timing that
+signs off less pessimistic to suit a view.
 
-The second cause is the nets that leave a partition, and it accounts for
-the 8 other slow arcs, all clock-to-output arcs of scan_out (10.6 to
-22.7 ps). The two typical arcs outside are those of scan_out[0] as well.
-The layout tool joins the top's part of such a net to the partition's
-part, and OpenSTA's flat timing counts the partition's part alone. The
-following table gives the figures of the scan_out[0] path from
-u_carrier3 without derating.
-
-=======================================  ===============  ===============
-Figure (slow)                            Layout tool      OpenSTA, flat
-=======================================  ===============  ===============
-Load of u_carrier3/output11432 (pF)      0.0148           0.0132
-Delay of u_carrier3/output11432 (ns)     0.3191           0.3113
-Delay of rebuffer5546 (ns)               0.4828           0.4767
-Arrival at scan_out[0], from CLK (ns)    5.3175           5.3003
-Clock-to-output, late rise (ns)          8.9153           8.8926
-=======================================  ===============  ===============
-
-OpenSTA's load is the partition's part of the net (7.68 fF in its SPEF)
-and the inverter's input (5.45 fF). The top's SPEF gives the net another
-1.65 fF, which only the layout tool counts. The earlier view session,
-which read the partition's Liberty view, gave 8.9056 ns on the same arc,
-and OpenSTA with that view 8.9039 ns.
-
-OpenSTA's own write_timing_model was tried on the flat design, from the
-netlists and SPEF files that flat timing reads (``make
+OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
 without the early ones that hold at the next level needs, and no minimum
-period, so it has not replaced the layout tool's views. The view check
-gives the following figures at the slow corner of run 19's top.
-
-=========================================  =====  ==========  ============================  =======
-View                                       Arcs   Worst (ns)  Worst arc                     Outside
-=========================================  =====  ==========  ============================  =======
-Layout tool, partition's Liberty view      592    0.0212      scan_out[0] output late rise  52
-Layout tool, partitions flat               592    0.0227      scan_out[0] output late rise  53
-Same, clock mux select arcs disabled       592    0.0227      scan_out[0] output late rise  8
-OpenSTA, flat design                       426    0.2641      sym_ready setup fall          426
-=========================================  =====  ==========  ============================  =======
+period, so it has not replaced the layout tool's views.
 
 11. Known limits
 ================
 
-The items that signoff/pending of commit 343032d lists as open, and the
-checks that fail in the release runs of run 22, are given in plain words
+The items that signoff/pending lists as open in release 1.2, and the
+checks that fail in the release runs of run 23, are given in plain words
 in the following table.
 
 =========================================  ====================================================
@@ -596,13 +571,12 @@ Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of
                                            die-area goal as open.
 Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
                                            front end must take that shape (section 1).
-Top timing views (pending, tool)           114 of 592 port arcs of the top's slow view, and
-                                           3 of its typical view, lie more than 10 ps from
-                                           flat timing (worst 21.1 ps). Both causes are
-                                           differences between the layout tool and
-                                           OpenSTA: a clock mux's output slew with its
-                                           select held, and the nets that leave a
-                                           partition (section 10.1).
+Top timing views (pending)                 One of 592 port arcs of the top's slow view,
+                                           the late rise of scan_out[6], lies 10.3 ps from
+                                           flat timing, against the 10 ps of the view
+                                           check. Its path runs with slews up to 1.35 ns
+                                           in the top, where the layout tool and OpenSTA
+                                           derive delays 4.9 ps apart (section 10.1).
 =========================================  ====================================================
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
