@@ -14,9 +14,14 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 22, the full sign-off of commit 343032d
-(``make signoff`` from a clean checkout) and the hand-off views built after
-it, unless its row names another source. Run 22 laid out the design of
+The figures of sections 10, 10.1 and 11 come from run 23, the sign-off
+of release 1.2. Run 23's top layout differs from run 22's from the clock
+tree stage on, and its clock, power and IR figures are given in
+runs/23_release_1_2.rst; the outline, pins, supply straps and partition
+are those of run 22. Every other figure below comes from run 22, the
+full sign-off of commit 343032d (``make signoff`` from a clean checkout)
+and the hand-off views built after it, unless its row names another
+source. Run 22 laid out the design of
 commit 2e6c512 again and came out with run 21's layouts, so figures that
 name run 21 hold for run 22 too. The outline, pins and supply
 straps are read from the top's finished DEF, and the clock, scan, power and
