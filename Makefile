@@ -265,7 +265,7 @@ FLAT_VIEW_INPUTS_rake_top := flow/views_flat.tcl $(BUILD)/rake_top/7_finish.v $(
     $(foreach corner,$(CORNERS),$(call CHECK_PARASITICS_rake_top,$(corner)))
 
 define view_rules
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.gds flow/views.tcl $(FLAT_VIEW_INPUTS_$(1))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb flow/views.tcl $(FLAT_VIEW_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@echo "views of $(1)"
 	$(foreach corner,$(VIEW_CORNERS_$(1)),$(call layout_environment,$(1)) CORNER=$(corner) SDC_FOR_VIEWS=1 $$(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log)
@@ -274,11 +274,16 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/7_finish.odb $(BUILD)/$(1)/7_finish.
 	    SDC=$(SDC_FUNC_$(1)) VIEW_DIR=$(BUILD)/$(1)/views $$(call layout,flow/views_flat.tcl,$(BUILD)/$(1)/logs/views_flat_$(corner).log)
 	)
 	cp $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) $(BUILD)/$(1)/views/
-	cp $(BUILD)/$(1)/7_finish.gds $(BUILD)/$(1)/views/$(1).gds
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 
-views-$(1): $(BUILD)/$(1)/views/$(1).lef
+# The layout's copy has a rule of its own: the top's layout reads the
+# abstract and the timing views alone, and need not wait for the GDS.
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/7_finish.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds
 .PHONY: views-$(1)
 endef
 
@@ -394,8 +399,11 @@ own-checks-rake_top:
 own-checks: $(OWN_CHECKS)
 .PHONY: own-checks own-checks-rake_carrier own-checks-rake_top
 
+# CI_NICE lowers the priority of work that runs beside CI's layout chain.
+CI_NICE ?=
+
 test:
-	$(MAKE) -j 2 $(foreach level,$(LEVELS),test-$(level))
+	$(CI_NICE) $(MAKE) -j 2 $(foreach level,$(LEVELS),test-$(level))
 
 # The floorplan check holds the placed design to the floorplan and scan
 # targets.
@@ -441,17 +449,37 @@ ir-sum:
 # own scan, four-state, flat timing, clock and hold-buffer checks run on
 # the finished layouts. The IR-drop sum needs both levels' full sign-off
 # runs and is left to make ir-sum.
+#
+# The longest part of CI is one chain: the partition's synthesis and
+# layout, its abstract and timing views, the top's layout on them, the
+# stitched parasitics and the top's flat checks. This make runs the chain
+# itself. The bench checks and the partition's own checks run beside it,
+# each in a make of its own at the priority that CI_NICE gives, once the
+# files that they read are built; -o keeps those makes from touching what
+# this one builds. The top's synthesis reads the partition's views if they
+# exist when make starts, so it runs in the top's make, which starts once
+# the views are built.
 ci: test ci-rake_carrier ci-rake_top
 
-ci-rake_carrier: early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
+CI_CHECKS_rake_carrier := early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
 	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
 	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
 
-# The top's clock check runs both modes in turn for about ten minutes, so
-# it is started first, beside the others.
-ci-rake_top: views-rake_carrier
-	$(MAKE) -k early-rake_top equivalence-rake_top check-floorplan-rake_top \
-	    clocks-rake_top check-route-rake_top equivalence-final-rake_top \
+CI_BUILT_rake_carrier := $(BUILD)/rake_carrier/synth.v $(BUILD)/rake_carrier/$(OUTPUT_place).def \
+	$(BUILD)/rake_carrier/$(OUTPUT_finish).odb
+
+ci-rake_carrier: $(CI_BUILT_rake_carrier)
+	$(CI_NICE) $(MAKE) -k $(foreach file,$(CI_BUILT_rake_carrier),-o $(file)) \
+	    $(CI_CHECKS_rake_carrier)
+
+# Each mode of the top's clock check is a session of about five minutes,
+# so both are started first, beside the others.
+CI_BUILT_rake_top := $(PARTITION_LEF) $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
+
+ci-rake_top: $(CI_BUILT_rake_top)
+	$(MAKE) -k $(foreach file,$(CI_BUILT_rake_top),-o $(file)) \
+	    clocks-rake_top-func clocks-rake_top-shift early-rake_top equivalence-rake_top \
+	    check-floorplan-rake_top check-route-rake_top equivalence-final-rake_top \
 	    timing-flat-rake_top scan-rake_top xcheck hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top
@@ -475,7 +503,7 @@ $(BUILD)/$(1)/7_finish_slow.spef $(BUILD)/$(1)/7_finish_fast.spef: $(BUILD)/$(1)
 $(BUILD)/$(1)/7_finish_typ.spef: $(BUILD)/$(1)/7_finish.odb
 	cp $(BUILD)/$(1)/7_finish.spef $$@
 
-$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
 
 # The views follow the layout tool's own settings for them too.
 $(BUILD)/$(1)/views/$(1).lef: $(VIEW_TOOL_SETTINGS)

@@ -75,19 +75,24 @@ $(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(FLAT_
 # ----------------------------------------------------------------------------
 # Clocks and hold buffers
 # ----------------------------------------------------------------------------
-# The clock check runs once for each mode, both runs even after one has
-# failed.
+# The clock check runs once for each mode, in a session of its own; under
+# make -k both run even after one has failed.
+define clock_rule
+clocks-$(1)-$(2): $(CHECK_INPUTS_$(1)) $(foreach corner,$(CHECK_CORNERS),$(call CHECK_PARASITICS_$(1),$(corner)))
+	@mkdir -p $(CHECK_BUILD)/$(1)/checks
+	status=0; $(call check_environment,$(1)) MODE=$(2) \
+	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$(2).log 2>&1 \
+	    || status=$$$$?; cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$(2).log; exit $$$$status
+
+.PHONY: clocks-$(1)-$(2)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(CHECK_MODES),$(eval $(call clock_rule,$(level),$(mode)))))
+
 define check_rules
 timing-flat-$(1): $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),timing-flat-$(1)-$(mode)-$(corner)))
 
-clocks-$(1): $(CHECK_INPUTS_$(1)) $(foreach corner,$(CHECK_CORNERS),$(call CHECK_PARASITICS_$(1),$(corner)))
-	@mkdir -p $(CHECK_BUILD)/$(1)/checks
-	status=0; for mode in $(CHECK_MODES); do \
-	    $(call check_environment,$(1)) MODE=$$$$mode \
-	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clocks.tcl > $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$$$$mode.log 2>&1 \
-	        || status=1; \
-	    cat $(CHECK_BUILD)/$(1)/checks/clocks.$(1).$$$$mode.log; \
-	done; exit $$$$status
+clocks-$(1): $(foreach mode,$(CHECK_MODES),clocks-$(1)-$(mode))
 
 hold-buffers-$(1): $(CHECK_INPUTS_$(1))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
