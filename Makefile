@@ -75,11 +75,13 @@ EXTRA_VIEWS_rake_top    := $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST)
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of an input changes, never for its date
 # alone. Each stamp holds the sums of the stage's inputs and settings, and
-# is rewritten only when they differ.
+# is rewritten only when they differ. Makes that run side by side (the
+# signoff target's) walk the same stamps, so each writes its sums to a
+# file of its own, named by its shell's process number, and renames it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo 'settings: $(2)'; } > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@next=$@.next.$$$$; { sha256sum $(1); echo 'settings: $(2)'; } > $$next; \
+	if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 .PHONY: FORCE
