@@ -49,7 +49,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 21   rake_top       sign-off      2e6c512     +0.12       0.00        +0.12  0         0      459,277 (own)
 22   rake_carrier   sign-off      343032d     0.00        0.00        +0.04  none      0      1,049,229
 22   rake_top       sign-off      343032d     +0.12       0.00        +0.12  0         0      459,277 (own)
-23   rake_carrier   sign-off      abf8fe6     0.00        0.00        +0.04  none      0      1,049,229
+23   rake_carrier   sign-off      aa3b17a     0.00        0.00        +0.04  none      0      1,049,229
 23   rake_top       sign-off      aa3b17a     +0.40       0.00        +0.11  0         0      465,265 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
@@ -96,10 +96,10 @@ the hand-off views, which make release 1.0.1. Run 22 is ``make signoff``
 of commit 343032d from a clean checkout with ``--record``, the release
 runs of both levels and the hand-off views, which make release 1.1: the
 partition signs off by its own testbench, ``rake_carrier_tb``, at a
-release too, and both layouts are those of run 21. Run 23 is ``make
-signoff`` from a clean checkout with ``--record`` (the partition at
-commit abf8fe6, the top again at aa3b17a after its antenna fault), the
-partition's release run and the top's views, which make release 1.2:
+release too, and both layouts are those of run 21. Run 23 is the steps
+of ``make signoff`` from a clean checkout of cffe941 (design aa3b17a)
+with ``--record``, after four earlier full runs that stopped, the
+release runs of both levels and the hand-off views, which make release 1.2:
 flat timing with each boundary net whole, a buffer chain from test_mode
 to the clock mux selects, and the diodes at the partitions' inputs in
 the regions in front of them. The file signoff.csv in
@@ -120,6 +120,6 @@ Release  Commit of the records      Design                              Runs
 1.0.1    93c9fa9                    both levels 2e6c512                 20, 21
 1.1      881ca68                    both levels 343032d (the RTL,       22
                                     constraints and flow of 2e6c512)
-1.2      the commit that adds       partition abf8fe6, top aa3b17a      23
+1.2      the commit that adds       both levels aa3b17a                 23
          run 23
 =======  =========================  ==================================  =======
