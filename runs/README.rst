@@ -120,6 +120,5 @@ Release  Commit of the records      Design                              Runs
 1.0.1    93c9fa9                    both levels 2e6c512                 20, 21
 1.1      881ca68                    both levels 343032d (the RTL,       22
                                     constraints and flow of 2e6c512)
-1.2      the commit that adds       both levels aa3b17a                 23
-         run 23
+1.2      7ff5df4                    both levels aa3b17a                 23
 =======  =========================  ==================================  =======
