@@ -29,12 +29,12 @@ finger's own PN timing (16,384 cycles).
 Each partition counts the chips of its carrier. The chip count t (15 bits,
 wrapping) increments at every sample of phase 0. The first phase-0 sample
 after a reset has t = 0, and so has, after a sample flush, the first
-phase-0 sample that arrives 16,640 cycles (130 chips) or more after the
-flush. Samples that arrive before it are ignored. The wait covers the
-passes that a finger still runs on a window received before the flush
-(at most 128 passes, one idle pass and an offset of 80 cycles), so that
-no running pass sees the grid restart. A sample of phase q that follows
-the phase-0 sample of chip t has the eighth-chip time 8t + q.
+phase-0 sample that arrives 16,641 cycles or more after the flush. Samples
+that arrive before it are ignored. The wait covers the passes that a finger
+still runs on a window received before the flush (at most 128 passes, one
+idle pass and an offset of 80 cycles), so that no running pass sees the
+grid restart. A sample of phase q that follows the phase-0 sample of chip t
+has the eighth-chip time 8t + q.
 
 The partition also keeps a grid counter g of 7 bits. It is set to 0 in the
 cycle in which the phase-0 sample that starts the chip count is taken from
@@ -126,13 +126,14 @@ away from its nominal place. Lock is YO > YE and YO > YL.
 
 A write to F_CTRL or F_TIMING takes effect at the finger's next window
 boundary, or at once for a finger that is not receiving. The finger then
-computes its first window F from its new chip index k0 at that moment:
-F is the first window index w after k0 / 128 whose chip 0 comes at least
-18 chips after the change, and, where w has the parity of a window that
-the finger is still processing, at least 132 chips after it (review case
-"moving a finger to an earlier path"). F is shown in F_STATE at once.
-Chips before window F are not written. A disable stops receiving at the
-boundary, and the window already received is still processed.
+computes its first window F from its new chip index k0, which is the chip
+whose late sample the finger takes next. F is the first window index w
+after k0 / 128 whose chip 0 is at least 18 chips after k0, and, where w has
+the parity of a window that the finger is still processing, at least 132
+chips after k0 (review case "moving a finger to an earlier path"). Chip 0
+of F thus comes at least 17.5 chips after the change. F is shown in F_STATE
+at once. Chips before window F are not written. A disable stops receiving
+at the boundary, and the window already received is still processed.
 
 A sample flush (smp_flush) stops every receiving finger at once, sets its
 samples-lost flag and abandons the window being received. A window already
@@ -309,10 +310,11 @@ the state AND the mask, taken before the step.
 The generator runs in the PN timing of a reference delay, LC_CTRL's
 reference delay R: its chip index is r = t - R, where the top counts the
 carrier's chips by the rule of section 1.1, so that its count restarts
-with the partition's 130 chips after a flush. Once LC_CTRL is armed, the
-generator loads LC_STATE at the chip where r = 128 times the load window,
-and from then on steps once every chip of the carrier, whether or not a
-finger is active (review case "long-code descrambler falls out of step").
+with the partition's, 16,641 cycles or more after a flush. Once LC_CTRL is
+armed, the generator loads LC_STATE at the chip where r = 128 times the
+load window, and from then on steps once every chip of the carrier,
+whether or not a finger is active (review case "long-code descrambler
+falls out of step").
 At every chip with r mod 128 = 0 it saves its state, tagged with the
 window r / 128, in one of four registers chosen by the window's two low
 bits. Before the first symbol of a window W is descrambled, the 128 masked
@@ -349,8 +351,8 @@ rst_smp_n     The sample FIFO is emptied and every partition gets smp_flush:
               each receiving finger stops with its samples-lost flag set,
               windows already received are still processed and read out,
               and the grid and chip count align again at the first phase-0
-              sample 130 chips after the flush (section 1.1). TOP_STATUS
-              marks the carriers.
+              sample 16,641 cycles or more after the flush (section 1.1).
+              TOP_STATUS marks the carriers.
 rst_host_n    The packet being collected and both host FIFOs are dropped.
               A read in progress in the bridge completes without a
               response. host_in_ready rises once the reset has been released

@@ -77,11 +77,10 @@ must not repeat, and must equal ``expected(window, slot)``. Each run then
 checks that every symbol expected in its windows was delivered.
 
 The first window of every enable or timing write is computed by the bench
-from specification section 2.5 (17 chips, or 132 chips where the parity
-matches a window still processed) and compared with F_STATE. Where the write
-arrives within half a chip of a threshold, either window is accepted and the
-run prints which one the design chose. The model is then given the finger
-from that window on.
+by the rule of specification section 2.5 and compared with F_STATE. Where
+the write arrives within half a chip of a threshold, either window is
+accepted and the run prints which one the design chose. The model is then
+given the finger from that window on.
 
 The port rules in the following table are checked in every run, at every
 clock edge that they concern.
