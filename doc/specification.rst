@@ -119,13 +119,16 @@ DELTA moves one eighth of a chip: later (+1) where DIFF is positive and
 earlier (-1) where it is negative. The move applies from chip 0 of window
 w + 1, so the finger moves at most once per window. The early sample of
 the first chip after a move is the held late sample, one eighth of a chip
-away from its nominal place. Lock is YO > YE and YO > YL.
+away from its nominal place. Lock is YO > YE and YO > YL. An F_LOOP write
+applies from the next window end on and does not restart the finger.
 
 2.5 Enable and timing changes
 -----------------------------
 
 A write to F_CTRL or F_TIMING takes effect at the finger's next window
-boundary, or at once for a finger that is not receiving. The finger then
+boundary, or at once for a finger that is not receiving. A write carried
+out before the late sample of chip 0 of a window takes effect at the
+boundary before that window, which is then not received. The finger then
 computes its first window F from its new chip index k0, which is the chip
 whose late sample the finger takes next. F is the first window index w
 after k0 / 128 whose chip 0 is at least 18 chips after k0, and, where w has
@@ -137,8 +140,15 @@ at the boundary, and the window already received is still processed.
 
 A sample flush (smp_flush) stops every receiving finger at once, sets its
 samples-lost flag and abandons the window being received. A window already
-received is still processed. The finger stays stopped until the host writes
-F_CTRL or F_TIMING.
+received is still processed. Where pass 0 of the abandoned window has
+started, that window is still read out, without the flushed finger's dumps,
+which are dropped and counted in F_COUNTS. The finger stays stopped until
+the host writes F_CTRL or F_TIMING.
+
+A finger enabled before the chip count starts, after a reset or during a
+flush's wait, computes F when the count starts, from t = 0. Until then
+F_STATE bits 1 and 3 to 11 keep their earlier values, and C_STATUS may read
+idle.
 
 3. Chip queue and passes
 ========================
@@ -323,6 +333,10 @@ holds back the carrier's symbols for 128 cycles. A flagged symbol of slot
 p and length L is negated (with saturation) where the bit at chip
 p AND NOT (L - 1) is 1. Where no saved state of W exists, the window's
 symbols are sent unchanged and LC_STATUS counts the window.
+
+Where LC_CTRL is armed while the generator runs, the new reference delay
+applies at once. The generator steps its old sequence until the load, and
+windows whose states are saved meanwhile are descrambled with it.
 
 6.4 Symbol arbiter
 ------------------
