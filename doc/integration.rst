@@ -203,10 +203,12 @@ sign-off feeds each strap over its whole length.
 =========
 
 The block has four clock pins. clk_core, clk_smp and clk_host run in mode
-func and are asynchronous to each other. clk_scan replaces all three in
-mode shift through the test clock multiplexers. Each functional clock has
-its own tree in the block, and the partitions' trees are balanced into the
-top's clk_core tree. The clocks are listed in the following table.
+func and are timed as asynchronous to each other. clk_smp runs at exactly a
+quarter of clk_core's frequency, from the same reference, and its phase is
+free. clk_scan replaces all three in mode shift through the test clock
+multiplexers. Each functional clock has its own tree in the block, and the
+partitions' trees are balanced into the top's clk_core tree. The clocks are
+listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty

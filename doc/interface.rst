@@ -129,7 +129,8 @@ Address   Name           Acc   Contents
 ========  =============  ====  ==============================================
 0x000     ID             RO    0x52414B45
 0x001     TOP_STATUS     RO    Bit c (0 to 3): carrier c lost samples since
-                               the last write to TOP_STATUS (sticky)
+                               the last write to TOP_STATUS (sticky).
+                               rst_smp_n sets all four bits
 0x001     TOP_STATUS     WO    Any write clears the sticky bits
 +0x0      LC_MASK_LO     RW    Long-code mask, bits 31:0
 +0x1      LC_MASK_HI     RW    Long-code mask, bits 41:32 in bits 9:0
@@ -145,7 +146,10 @@ Address   Name           Acc   Contents
 ----------------------------------------
 
 Finger f (0 to FINGERS-1) has its registers at 16f. Writes to a finger at
-or above FINGERS are ignored and its reads return zero.
+or above FINGERS are ignored and its reads return zero. Every partition
+register reads zero after a reset, except C_STATUS bit 0, which reads 1
+once the initialization sweep is done, and the slot and mask table rows,
+which keep their contents.
 
 ========  =============  ====  ==============================================
 Address   Name           Acc   Contents
@@ -157,10 +161,12 @@ Address   Name           Acc   Contents
 +0x2      F_LOOP         RW    3:0 estimate filter shift KE, 7:4 loop filter
                                shift KD, 11:8 loop threshold THR,
                                15:12 estimate scaling shift ES
-+0x8      F_STATE        RO    0 receiving, 1 lock, 2 samples lost (sticky
-                               until the next F_CTRL or F_TIMING write),
-                               3 first window known, 11:4 first window,
-                               12 processing, 20:13 window in processing
++0x8      F_STATE        RO    0 receiving (from the on-time sample of chip
+                               0 of window F), 1 lock, 2 samples lost
+                               (sticky until the next F_CTRL or F_TIMING
+                               write), 3 first window known, 11:4 first
+                               window, 12 processing, 20:13 window in
+                               processing
 +0x9      F_POSITION     RO    14:0 current D, 17:15 current phase (after
                                loop moves)
 +0xA      F_ENERGY       RO    19:0 filtered on-time pilot magnitude YO
@@ -170,6 +176,9 @@ Address   Name           Acc   Contents
                                (both wrap, cleared by an F_TIMING write)
 ========  =============  ====  ==============================================
 
+F_ENERGY, F_ESTIMATE and the lock bit are free while the finger is stopped
+and until its window F has ended, and F_POSITION while it is stopped.
+
 The carrier registers follow.
 
 ========  =============  ====  ==============================================
@@ -177,6 +186,7 @@ Address   Name           Acc   Contents
 ========  =============  ====  ==============================================
 0x100     C_STATUS       RO    0 idle (tables writable), 1 table write
                                refused (sticky), 2 open window, 3 draining
+                               (a window is being read out)
 0x101     C_COUNTS       RO    15:0 windows drained, 31:16 overruns (wrap)
 0x102     C_CLEAR        WO    Bit 1 clears the refused flag
 0x200+p   SLOT_ROW       RW    Slot table row p (0 to 127): bits 4l+3:4l
@@ -185,6 +195,9 @@ Address   Name           Acc   Contents
                                8(s-1)+2m+1:8(s-1)+2m hold mask set s
                                (1 to 3) at chip 4r + m (m 0 to 3)
 ========  =============  ====  ==============================================
+
+Up to five words of a drained window may still wait at the partition's
+symbol port once C_STATUS bit 3 falls.
 
 C_STATUS bit 0 (idle) covers the partition only. It reads 1 once every
 finger is stopped, no pass runs, no window is open or being read out, and
@@ -253,7 +266,9 @@ Bits       Field
 39:38      Carrier
 =========  ==========================================================
 
-A rounded value is floor((x + 4) / 8), limited to -4096 to 4095.
+A rounded value is floor((x + 4) / 8), limited to -4096 to 4095. A flagged
+symbol's 16-bit sum is negated with saturation before it is rounded, where
+its long-code bit is 1 (specification section 6.3).
 
 6. Partition ports
 ==================
@@ -338,11 +353,12 @@ Edge   Partition
 A request taken at edge T is carried out at edge T + 2. A write has then
 taken effect, and a read drives sts_valid high for the one cycle from edge
 T + 2 to edge T + 3. cfg_ready rises again at edge T + 7, so the next
-request can be taken at edge T + 8, or later for a slot table read, which
-waits for the shared read port. While no request is offered, cfg_ready is
-high in every second cycle. A write taken at edge 261 is therefore seen by
-a read taken at edge 269. sym_valid stays low until a finger has been
-enabled after the release and its first window has been read out.
+request can be taken at edge T + 8. A slot table read is answered when the
+shared read port is free (at T + 4 on an idle carrier), and cfg_ready rises
+five edges after its answer. While no request is offered, cfg_ready is high
+in every second cycle. A write taken at edge 261 is therefore seen by a
+read taken at edge 269. sym_valid stays low until a finger has been enabled
+after the release and its first window has been read out.
 
 With test_mode high the synchronizer is bypassed and every edge in the
 table comes two edges earlier, so cfg_ready rises at edge 258.
