@@ -677,35 +677,47 @@ module rake_finger #(
   // Estimate tags
   // ==========================================================================
 
-  // Window tags of the two estimate registers. A restart of the filters
-  // keeps only the newest tag and that of the window being processed, so
-  // that a new window of an older index never takes an estimate from the
-  // old timing. A move later by more than about a window is not covered.
+  // Window tags of the two estimate registers. A change restarts the
+  // filters, so both tags turn stale. A stale tag still serves the dumps of
+  // windows received before the change, which may wait in the lanes and the
+  // combiner well after the change, and is cleared when the first pass
+  // after the change starts, because a new window can reuse its index.
 
   logic [7:0] tag_even;
   logic [7:0] tag_odd;
-  logic       keep_even;
-  logic       keep_odd;
+  logic [1:0] tag_stale;
+  logic       new_pass;
 
-  assign keep_even = (tag_even == est_window) || (running && (tag_even == pass_window));
-  assign keep_odd  = (tag_odd == est_window) || (running && (tag_odd == pass_window));
+  assign new_pass = pass_start && !old_mode;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       est_tag_valid <= 2'b00;
+      tag_stale     <= 2'b00;
       tag_even      <= 8'd0;
       tag_odd       <= 8'd0;
-    end else if (est_latched) begin
-      if (window_before[0]) begin
-        est_tag_valid[1] <= 1'b1;
-        tag_odd          <= window_before;
-      end else begin
+    end else begin
+      if (est_latched && !window_before[0]) begin
         est_tag_valid[0] <= 1'b1;
+        tag_stale[0]     <= 1'b0;
         tag_even         <= window_before;
+      end else if (apply_now) begin
+        tag_stale[0] <= 1'b1;
+      end else if (new_pass && tag_stale[0]) begin
+        est_tag_valid[0] <= 1'b0;
+        tag_stale[0]     <= 1'b0;
       end
-    end else if (apply_now) begin
-      est_tag_valid[0] <= est_tag_valid[0] && keep_even;
-      est_tag_valid[1] <= est_tag_valid[1] && keep_odd;
+
+      if (est_latched && window_before[0]) begin
+        est_tag_valid[1] <= 1'b1;
+        tag_stale[1]     <= 1'b0;
+        tag_odd          <= window_before;
+      end else if (apply_now) begin
+        tag_stale[1] <= 1'b1;
+      end else if (new_pass && tag_stale[1]) begin
+        est_tag_valid[1] <= 1'b0;
+        tag_stale[1]     <= 1'b0;
+      end
     end
   end
 
