@@ -313,6 +313,7 @@ module rake_finger #(
   logic [7:0] last_window;
   logic [2:0] first_extra;
   logic       start_receiving;
+  logic       first_receiving;
 
   // A change waits for the window boundary while receiving, and for the
   // loop to close the window just received
@@ -322,6 +323,9 @@ module rake_finger #(
 
   assign start_receiving = arrival_ontime && first_valid && !receiving && !started && aligned
                            && (apply_phase == 2'd0) && (chip_index == {first_window, 7'd0});
+
+  // Receiving the first window, which leaves no window received before it
+  assign first_receiving = receiving && (window_now == first_window);
 
   // First window: chip 0 at least 18 chips ahead, or 132 where its parity
   // is that of a window still being processed. The target chip is index plus
@@ -478,10 +482,10 @@ module rake_finger #(
         loop_enable    <= ctrl[10];
         delay          <= timing[14:0];
         offset         <= {new_phase_late > 3'd4, new_phase_late};
-        if (receiving) begin
+        if (receiving && !first_receiving) begin
           last_window <= window_before;
         end
-        old_mode     <= old_mode || started;
+        old_mode     <= old_mode || (started && !first_receiving);
         started      <= 1'b0;
         receiving    <= 1'b0;
         synced       <= 1'b0;
@@ -576,7 +580,7 @@ module rake_finger #(
         move_pending <= 1'b0;
         receiving    <= 1'b0;
         if (receiving) begin
-          if (old_mode || (window_now == first_window)) begin
+          if (old_mode || first_receiving) begin
             started <= 1'b0;
           end else begin
             last_window <= window_before;
