@@ -265,12 +265,18 @@ module rake_finger #(
     end
   end
 
+  // A flush in the cycle of the last late sample abandons the window, as the
+  // flush branch below decides, so its estimate is never latched
+  logic start_late;
+
+  assign start_late = receiving && !smp_flush && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127);
+
   rake_finger_loop u_loop (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .clear       (apply_now),
     .start_early (early_ready),
-    .start_late  (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127)),
+    .start_late  (start_late),
     .window      (window_before),
     .pilot_select(pilot_select),
     .loop_enable (loop_enable),
