@@ -330,8 +330,10 @@ module rake_finger #(
   assign start_receiving = arrival_ontime && first_valid && !receiving && !started && aligned
                            && (apply_phase == 2'd0) && (chip_index == {first_window, 7'd0});
 
-  // Receiving the first window, which leaves no window received before it
-  assign first_receiving = receiving && (window_now == first_window);
+  // Receiving the first window, which leaves no window received before it.
+  // Once a pass has begun the index is not compared, because it repeats
+  // every 256 windows.
+  assign first_receiving = receiving && !new_begun && (window_now == first_window);
 
   // First window: chip 0 at least 18 chips ahead, or 132 where its parity
   // is that of a window still being processed. The target chip is index plus
@@ -416,7 +418,7 @@ module rake_finger #(
   assign next_index     = next_pass[6:0];
   assign upper_window   = receiving ? window_now : last_window;
   assign old_valid      = (next_window == last_window) || (running && (next_window == pass_window));
-  assign new_valid      = synced && started && !is_before(next_window, first_window)
+  assign new_valid      = synced && started && (new_begun || !is_before(next_window, first_window))
                           && !is_before(upper_window, next_window);
   assign next_past_last = is_before(last_window, next_window);
   assign next_valid     = !idle_here && (old_mode ? old_valid : new_valid);
