@@ -265,12 +265,18 @@ module rake_finger #(
     end
   end
 
+  // A flush in the cycle of the last late sample abandons the window, as the
+  // flush branch below decides, so its estimate is never latched
+  logic start_late;
+
+  assign start_late = receiving && !smp_flush && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127);
+
   rake_finger_loop u_loop (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .clear       (apply_now),
     .start_early (early_ready),
-    .start_late  (receiving && (sequence_state == SEQ_LATE2) && (chip_in_window == 7'd127)),
+    .start_late  (start_late),
     .window      (window_before),
     .pilot_select(pilot_select),
     .loop_enable (loop_enable),
@@ -313,6 +319,7 @@ module rake_finger #(
   logic [7:0] last_window;
   logic [2:0] first_extra;
   logic       start_receiving;
+  logic       first_receiving;
 
   // A change waits for the window boundary while receiving, and for the
   // loop to close the window just received
@@ -322,6 +329,11 @@ module rake_finger #(
 
   assign start_receiving = arrival_ontime && first_valid && !receiving && !started && aligned
                            && (apply_phase == 2'd0) && (chip_index == {first_window, 7'd0});
+
+  // Receiving the first window, which leaves no window received before it.
+  // Once a pass has begun the index is not compared, because it repeats
+  // every 256 windows.
+  assign first_receiving = receiving && !new_begun && (window_now == first_window);
 
   // First window: chip 0 at least 18 chips ahead, or 132 where its parity
   // is that of a window still being processed. The target chip is index plus
@@ -406,7 +418,7 @@ module rake_finger #(
   assign next_index     = next_pass[6:0];
   assign upper_window   = receiving ? window_now : last_window;
   assign old_valid      = (next_window == last_window) || (running && (next_window == pass_window));
-  assign new_valid      = synced && started && !is_before(next_window, first_window)
+  assign new_valid      = synced && started && (new_begun || !is_before(next_window, first_window))
                           && !is_before(upper_window, next_window);
   assign next_past_last = is_before(last_window, next_window);
   assign next_valid     = !idle_here && (old_mode ? old_valid : new_valid);
@@ -478,10 +490,10 @@ module rake_finger #(
         loop_enable    <= ctrl[10];
         delay          <= timing[14:0];
         offset         <= {new_phase_late > 3'd4, new_phase_late};
-        if (receiving) begin
+        if (receiving && !first_receiving) begin
           last_window <= window_before;
         end
-        old_mode     <= old_mode || started;
+        old_mode     <= old_mode || (started && !first_receiving);
         started      <= 1'b0;
         receiving    <= 1'b0;
         synced       <= 1'b0;
@@ -576,7 +588,7 @@ module rake_finger #(
         move_pending <= 1'b0;
         receiving    <= 1'b0;
         if (receiving) begin
-          if (old_mode || (window_now == first_window)) begin
+          if (old_mode || first_receiving) begin
             started <= 1'b0;
           end else begin
             last_window <= window_before;
@@ -677,35 +689,47 @@ module rake_finger #(
   // Estimate tags
   // ==========================================================================
 
-  // Window tags of the two estimate registers. A restart of the filters
-  // keeps only the newest tag and that of the window being processed, so
-  // that a new window of an older index never takes an estimate from the
-  // old timing. A move later by more than about a window is not covered.
+  // Window tags of the two estimate registers. A change restarts the
+  // filters, so both tags turn stale. A stale tag still serves the dumps of
+  // windows received before the change, which may wait in the lanes and the
+  // combiner well after the change, and is cleared when the first pass
+  // after the change starts, because a new window can reuse its index.
 
   logic [7:0] tag_even;
   logic [7:0] tag_odd;
-  logic       keep_even;
-  logic       keep_odd;
+  logic [1:0] tag_stale;
+  logic       new_pass;
 
-  assign keep_even = (tag_even == est_window) || (running && (tag_even == pass_window));
-  assign keep_odd  = (tag_odd == est_window) || (running && (tag_odd == pass_window));
+  assign new_pass = pass_start && !old_mode;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       est_tag_valid <= 2'b00;
+      tag_stale     <= 2'b00;
       tag_even      <= 8'd0;
       tag_odd       <= 8'd0;
-    end else if (est_latched) begin
-      if (window_before[0]) begin
-        est_tag_valid[1] <= 1'b1;
-        tag_odd          <= window_before;
-      end else begin
+    end else begin
+      if (est_latched && !window_before[0]) begin
         est_tag_valid[0] <= 1'b1;
+        tag_stale[0]     <= 1'b0;
         tag_even         <= window_before;
+      end else if (apply_now) begin
+        tag_stale[0] <= 1'b1;
+      end else if (new_pass && tag_stale[0]) begin
+        est_tag_valid[0] <= 1'b0;
+        tag_stale[0]     <= 1'b0;
       end
-    end else if (apply_now) begin
-      est_tag_valid[0] <= est_tag_valid[0] && keep_even;
-      est_tag_valid[1] <= est_tag_valid[1] && keep_odd;
+
+      if (est_latched && window_before[0]) begin
+        est_tag_valid[1] <= 1'b1;
+        tag_stale[1]     <= 1'b0;
+        tag_odd          <= window_before;
+      end else if (apply_now) begin
+        tag_stale[1] <= 1'b1;
+      end else if (new_pass && tag_stale[1]) begin
+        est_tag_valid[1] <= 1'b0;
+        tag_stale[1]     <= 1'b0;
+      end
     end
   end
 
