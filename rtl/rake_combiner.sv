@@ -92,6 +92,7 @@ module rake_combiner #(
     logic [1:0][1:0]   slot_state;
     logic              discard_valid;
     logic [7:0]        discard_window;
+    logic              discard_far;
     logic              event_q;
 
     logic              base_parity;
@@ -712,12 +713,14 @@ module rake_combiner #(
     logic [FINGERS-1:0] start_pick;
     logic [7:0]        start_value;
     logic [7:0]        start_distance;
+    logic [7:0]        discard_distance;
 
     logic              next_base_valid;
     logic [7:0]        next_base_window;
     logic [1:0][1:0]   next_slot_state;
     logic              next_discard_valid;
     logic [7:0]        next_discard_window;
+    logic              next_discard_far;
     logic              event_now;
     logic              retire_drained;
     logic              count_overrun;
@@ -747,7 +750,8 @@ module rake_combiner #(
         end
     end
 
-    assign start_distance = start_value - base_window;
+    assign start_distance   = start_value - base_window;
+    assign discard_distance = start_value - discard_window;
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -755,6 +759,7 @@ module rake_combiner #(
         next_slot_state     = slot_state;
         next_discard_valid  = discard_valid;
         next_discard_window = discard_window;
+        next_discard_far    = discard_far;
         event_now           = 1'b0;
         retire_drained      = 1'b0;
         count_overrun       = 1'b0;
@@ -798,17 +803,27 @@ module rake_combiner #(
                     next_base_window                = start_value;
                     next_slot_state                 = {EMPTY, EMPTY};
                     next_slot_state[start_value[0]] = OPEN;
+                end else if (discard_valid) begin
+                    // While the output stalls, the held windows can fall any number
+                    // of windows behind the fingers, so a start is judged against the
+                    // newest discarded window. Once that lies 128 or more after the
+                    // base, a start that seems to follow the base is a later lap.
+                    if (!discard_distance[7] && (discard_distance != 8'd0)) begin
+                        count_overrun       = 1'b1;
+                        next_discard_window = start_value;
+                        next_discard_far    = discard_far || start_distance[7];
+                    end else if (!discard_far && (start_distance == 8'd1) && (slot_state[~base_parity] == EMPTY)) begin
+                        next_slot_state[~base_parity] = OPEN;
+                    end
                 end else if (start_distance == 8'd1) begin
                     if (slot_state[~base_parity] == EMPTY) begin
                         next_slot_state[~base_parity] = OPEN;
                     end
                 end else if (!start_distance[7] && (start_distance >= 8'd2)) begin
                     // Window w+2 or later while w is still held is discarded whole
-                    if (!(discard_valid && (discard_window == start_value))) begin
-                        count_overrun       = 1'b1;
-                        next_discard_valid  = 1'b1;
-                        next_discard_window = start_value;
-                    end
+                    count_overrun       = 1'b1;
+                    next_discard_valid  = 1'b1;
+                    next_discard_window = start_value;
                 end
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
                 event_now          = 1'b1;
@@ -825,6 +840,7 @@ module rake_combiner #(
             slot_state     <= {EMPTY, EMPTY};
             discard_valid  <= 1'b0;
             discard_window <= '0;
+            discard_far    <= 1'b0;
             event_q        <= 1'b0;
             start_pending  <= '0;
             start_held     <= '0;
@@ -834,6 +850,7 @@ module rake_combiner #(
             slot_state     <= next_slot_state;
             discard_valid  <= next_discard_valid;
             discard_window <= next_discard_window;
+            discard_far    <= next_discard_valid && next_discard_far;
             event_q        <= event_now;
             for (int f = 0; f < FINGERS; f++) begin
                 if (start_pulse[f]) begin
