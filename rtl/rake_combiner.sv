@@ -138,11 +138,14 @@ module rake_combiner #(
 
     logic [DUMPS-1:0]  estimate_ready;
     logic [DUMPS-1:0]  abandoned;
-    logic [DUMPS-1:0]  stale_q;
+    logic [DUMPS-1:0]  dump_cut;
+    logic [DUMPS-1:0]  refused_q;
+    logic [1:0][FINGERS-1:0] cut_q;
 
     // A dump of pass 0 can come up to about 100 cycles before the estimate
     // of its window is latched, so it waits for it. A dump whose finger has
-    // moved past its window without that estimate is taken and dropped.
+    // moved past its window without that estimate, or has been cut from its
+    // window, is taken and dropped.
     always_comb begin
         for (int k = 0; k < DUMPS; k++) begin
             logic       parity;
@@ -151,6 +154,7 @@ module rake_combiner #(
             past              = oldest_q[k/4] - dump_window[k];
             estimate_ready[k] = est_tag_valid[k/4][parity] && ((parity ? est_tag_window[k/4][15:8] : est_tag_window[k/4][7:0]) == dump_window[k]);
             abandoned[k]      = !busy_q[k/4] || (!past[7] && (past != 8'd0));
+            dump_cut[k]       = cut_q[parity][k/4];
         end
     end
 
@@ -188,11 +192,11 @@ module rake_combiner #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             grant_q      <= '0;
-            stale_q      <= '0;
+            refused_q    <= '0;
             round_mask_q <= '0;
         end else begin
-            grant_q <= grant;
-            stale_q <= grant & ~estimate_ready;
+            grant_q   <= grant;
+            refused_q <= grant & (~estimate_ready | dump_cut);
             if (|grant) begin
                 round_mask_q <= round_mask;
             end
@@ -250,7 +254,7 @@ module rake_combiner #(
         end
     end
 
-    assign take_accept = !(|stale_q)
+    assign take_accept = !(|refused_q)
                       && ((accept_base && (take_window == base_window))
                        || (accept_next && (take_window == next_window)));
 
@@ -666,38 +670,72 @@ module rake_combiner #(
     // judged in the cycle after another.
     logic [FINGERS-1:0] past_base_q;
     logic [FINGERS-1:0] past_next_q;
-    logic [FINGERS-1:0] force_base_q;
-    logic [FINGERS-1:0] force_next_q;
+    logic              force_base_q;
+    logic              force_next_q;
     logic [FINGERS-1:0] start_pending;
     logic [FINGERS-1:0][7:0] start_held;
     logic [FINGERS-1:0][7:0] oldest_distance;
     logic [FINGERS-1:0][7:0] proc_distance;
-    logic [FINGERS-1:0] late_pass;
+    logic [FINGERS-1:0] late_base;
+    logic [FINGERS-1:0] late_next;
+    logic              cut_base;
+    logic              cut_next;
+    logic              force_base;
+    logic              force_next;
 
+    // A window is cut when a finger starts pass 96 of the window after it.
+    // Fingers still in an earlier pass of it then lose their dumps and stop
+    // holding it open, while fingers that have finished it deliver their last
+    // dumps. Pass 127 counts as finished, because the pass boundary of a later
+    // chip-queue slot comes up to three cycles after. The close is forced one
+    // pass later.
     always_comb begin
+        cut_base   = 1'b0;
+        cut_next   = 1'b0;
+        force_base = 1'b0;
+        force_next = 1'b0;
         for (int f = 0; f < FINGERS; f++) begin
+            logic ahead;
+            logic final_pass;
+            logic cut_pass;
+            logic force_pass;
             oldest_distance[f] = oldest_q[f] - base_window;
             proc_distance[f]   = proc_window[f] - base_window;
-            late_pass[f]       = (proc_index[f] >= 7'd96);
+            ahead              = proc_valid[f] && !proc_distance[f][7];
+            final_pass         = (proc_index[f] == 7'd127);
+            cut_pass           = (proc_index[f] >= 7'd96);
+            force_pass         = (proc_index[f] >= 7'd97);
+            cut_base           = cut_base || (ahead && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && cut_pass)));
+            cut_next           = cut_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && cut_pass)));
+            force_base         = force_base || (ahead && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && force_pass)));
+            force_next         = force_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && force_pass)));
+            late_base[f]       = !ahead || ((proc_distance[f] == 8'd0) && !final_pass);
+            late_next[f]       = !ahead || (proc_distance[f] == 8'd0) || ((proc_distance[f] == 8'd1) && !final_pass);
         end
     end
 
+    // Cut flags are kept by slot parity, so that they still fit the window
+    // that a slot holds in the cycle after the base moves on.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             past_base_q  <= '0;
             past_next_q  <= '0;
-            force_base_q <= '0;
-            force_next_q <= '0;
+            force_base_q <= 1'b0;
+            force_next_q <= 1'b0;
+            cut_q        <= '0;
         end else begin
+            force_base_q <= force_base;
+            force_next_q <= force_next;
             for (int f = 0; f < FINGERS; f++) begin
-                past_base_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
-                past_next_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
-                force_base_q[f] <= proc_valid[f]
-                                && !proc_distance[f][7]
-                                && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && late_pass[f]));
-                force_next_q[f] <= proc_valid[f]
-                                && !proc_distance[f][7]
-                                && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && late_pass[f]));
+                past_base_q[f] <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
+                past_next_q[f] <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
+            end
+            for (int b = 0; b < 2; b++) begin
+                if (b == int'(base_parity)) begin
+                    cut_q[b] <= late_base & {FINGERS{cut_base}};
+                end else begin
+                    cut_q[b] <= late_next & {FINGERS{cut_next}};
+                end
             end
         end
     end
@@ -729,12 +767,12 @@ module rake_combiner #(
     always_comb begin
         pending_parity = '0;
         for (int k = 0; k < DUMPS; k++) begin
-            pending_parity[dump_window[k][0]] = pending_parity[dump_window[k][0]] | dump_valid[k];
+            pending_parity[dump_window[k][0]] = pending_parity[dump_window[k][0]] | (dump_valid[k] && !dump_cut[k]);
         end
     end
 
-    assign close_base = ((&past_base_q) && !pending_parity[base_parity]) || (|force_base_q);
-    assign close_next = ((&past_next_q) && !pending_parity[~base_parity]) || (|force_next_q);
+    assign close_base = ((&(past_base_q | cut_q[base_parity])) && !pending_parity[base_parity]) || force_base_q;
+    assign close_next = ((&(past_next_q | cut_q[~base_parity])) && !pending_parity[~base_parity]) || force_next_q;
 
     assign readout_in_flight = (a_valid && a_readout) || (r_valid && r_readout) || (d_valid && d_readout);
 
