@@ -92,6 +92,7 @@ module rake_combiner #(
     logic [1:0][1:0]   slot_state;
     logic              discard_valid;
     logic [7:0]        discard_window;
+    logic              discard_far;
     logic              event_q;
 
     logic              base_parity;
@@ -137,11 +138,14 @@ module rake_combiner #(
 
     logic [DUMPS-1:0]  estimate_ready;
     logic [DUMPS-1:0]  abandoned;
-    logic [DUMPS-1:0]  stale_q;
+    logic [DUMPS-1:0]  dump_cut;
+    logic [DUMPS-1:0]  refused_q;
+    logic [1:0][FINGERS-1:0] cut_q;
 
     // A dump of pass 0 can come up to about 100 cycles before the estimate
     // of its window is latched, so it waits for it. A dump whose finger has
-    // moved past its window without that estimate is taken and dropped.
+    // moved past its window without that estimate, or has been cut from its
+    // window, is taken and dropped.
     always_comb begin
         for (int k = 0; k < DUMPS; k++) begin
             logic       parity;
@@ -150,6 +154,7 @@ module rake_combiner #(
             past              = oldest_q[k/4] - dump_window[k];
             estimate_ready[k] = est_tag_valid[k/4][parity] && ((parity ? est_tag_window[k/4][15:8] : est_tag_window[k/4][7:0]) == dump_window[k]);
             abandoned[k]      = !busy_q[k/4] || (!past[7] && (past != 8'd0));
+            dump_cut[k]       = cut_q[parity][k/4];
         end
     end
 
@@ -187,11 +192,11 @@ module rake_combiner #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             grant_q      <= '0;
-            stale_q      <= '0;
+            refused_q    <= '0;
             round_mask_q <= '0;
         end else begin
-            grant_q <= grant;
-            stale_q <= grant & ~estimate_ready;
+            grant_q   <= grant;
+            refused_q <= grant & (~estimate_ready | dump_cut);
             if (|grant) begin
                 round_mask_q <= round_mask;
             end
@@ -249,7 +254,7 @@ module rake_combiner #(
         end
     end
 
-    assign take_accept = !(|stale_q)
+    assign take_accept = !(|refused_q)
                       && ((accept_base && (take_window == base_window))
                        || (accept_next && (take_window == next_window)));
 
@@ -665,38 +670,72 @@ module rake_combiner #(
     // judged in the cycle after another.
     logic [FINGERS-1:0] past_base_q;
     logic [FINGERS-1:0] past_next_q;
-    logic [FINGERS-1:0] force_base_q;
-    logic [FINGERS-1:0] force_next_q;
+    logic              force_base_q;
+    logic              force_next_q;
     logic [FINGERS-1:0] start_pending;
     logic [FINGERS-1:0][7:0] start_held;
     logic [FINGERS-1:0][7:0] oldest_distance;
     logic [FINGERS-1:0][7:0] proc_distance;
-    logic [FINGERS-1:0] late_pass;
+    logic [FINGERS-1:0] late_base;
+    logic [FINGERS-1:0] late_next;
+    logic              cut_base;
+    logic              cut_next;
+    logic              force_base;
+    logic              force_next;
 
+    // A window is cut when a finger starts pass 96 of the window after it.
+    // Fingers still in an earlier pass of it then lose their dumps and stop
+    // holding it open, while fingers that have finished it deliver their last
+    // dumps. Pass 127 counts as finished, because the pass boundary of a later
+    // chip-queue slot comes up to three cycles after. The close is forced one
+    // pass later.
     always_comb begin
+        cut_base   = 1'b0;
+        cut_next   = 1'b0;
+        force_base = 1'b0;
+        force_next = 1'b0;
         for (int f = 0; f < FINGERS; f++) begin
+            logic ahead;
+            logic final_pass;
+            logic cut_pass;
+            logic force_pass;
             oldest_distance[f] = oldest_q[f] - base_window;
             proc_distance[f]   = proc_window[f] - base_window;
-            late_pass[f]       = (proc_index[f] >= 7'd96);
+            ahead              = proc_valid[f] && !proc_distance[f][7];
+            final_pass         = (proc_index[f] == 7'd127);
+            cut_pass           = (proc_index[f] >= 7'd96);
+            force_pass         = (proc_index[f] >= 7'd97);
+            cut_base           = cut_base || (ahead && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && cut_pass)));
+            cut_next           = cut_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && cut_pass)));
+            force_base         = force_base || (ahead && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && force_pass)));
+            force_next         = force_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && force_pass)));
+            late_base[f]       = !ahead || ((proc_distance[f] == 8'd0) && !final_pass);
+            late_next[f]       = !ahead || (proc_distance[f] == 8'd0) || ((proc_distance[f] == 8'd1) && !final_pass);
         end
     end
 
+    // Cut flags are kept by slot parity, so that they still fit the window
+    // that a slot holds in the cycle after the base moves on.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             past_base_q  <= '0;
             past_next_q  <= '0;
-            force_base_q <= '0;
-            force_next_q <= '0;
+            force_base_q <= 1'b0;
+            force_next_q <= 1'b0;
+            cut_q        <= '0;
         end else begin
+            force_base_q <= force_base;
+            force_next_q <= force_next;
             for (int f = 0; f < FINGERS; f++) begin
-                past_base_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
-                past_next_q[f]  <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
-                force_base_q[f] <= proc_valid[f]
-                                && !proc_distance[f][7]
-                                && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && late_pass[f]));
-                force_next_q[f] <= proc_valid[f]
-                                && !proc_distance[f][7]
-                                && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && late_pass[f]));
+                past_base_q[f] <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd1));
+                past_next_q[f] <= !busy_q[f] || (!oldest_distance[f][7] && (oldest_distance[f] >= 8'd2));
+            end
+            for (int b = 0; b < 2; b++) begin
+                if (b == int'(base_parity)) begin
+                    cut_q[b] <= late_base & {FINGERS{cut_base}};
+                end else begin
+                    cut_q[b] <= late_next & {FINGERS{cut_next}};
+                end
             end
         end
     end
@@ -712,12 +751,14 @@ module rake_combiner #(
     logic [FINGERS-1:0] start_pick;
     logic [7:0]        start_value;
     logic [7:0]        start_distance;
+    logic [7:0]        discard_distance;
 
     logic              next_base_valid;
     logic [7:0]        next_base_window;
     logic [1:0][1:0]   next_slot_state;
     logic              next_discard_valid;
     logic [7:0]        next_discard_window;
+    logic              next_discard_far;
     logic              event_now;
     logic              retire_drained;
     logic              count_overrun;
@@ -726,12 +767,12 @@ module rake_combiner #(
     always_comb begin
         pending_parity = '0;
         for (int k = 0; k < DUMPS; k++) begin
-            pending_parity[dump_window[k][0]] = pending_parity[dump_window[k][0]] | dump_valid[k];
+            pending_parity[dump_window[k][0]] = pending_parity[dump_window[k][0]] | (dump_valid[k] && !dump_cut[k]);
         end
     end
 
-    assign close_base = ((&past_base_q) && !pending_parity[base_parity]) || (|force_base_q);
-    assign close_next = ((&past_next_q) && !pending_parity[~base_parity]) || (|force_next_q);
+    assign close_base = ((&(past_base_q | cut_q[base_parity])) && !pending_parity[base_parity]) || force_base_q;
+    assign close_next = ((&(past_next_q | cut_q[~base_parity])) && !pending_parity[~base_parity]) || force_next_q;
 
     assign readout_in_flight = (a_valid && a_readout) || (r_valid && r_readout) || (d_valid && d_readout);
 
@@ -747,7 +788,8 @@ module rake_combiner #(
         end
     end
 
-    assign start_distance = start_value - base_window;
+    assign start_distance   = start_value - base_window;
+    assign discard_distance = start_value - discard_window;
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -755,6 +797,7 @@ module rake_combiner #(
         next_slot_state     = slot_state;
         next_discard_valid  = discard_valid;
         next_discard_window = discard_window;
+        next_discard_far    = discard_far;
         event_now           = 1'b0;
         retire_drained      = 1'b0;
         count_overrun       = 1'b0;
@@ -798,17 +841,27 @@ module rake_combiner #(
                     next_base_window                = start_value;
                     next_slot_state                 = {EMPTY, EMPTY};
                     next_slot_state[start_value[0]] = OPEN;
+                end else if (discard_valid) begin
+                    // While the output stalls, the held windows can fall any number
+                    // of windows behind the fingers, so a start is judged against the
+                    // newest discarded window. Once that lies 128 or more after the
+                    // base, a start that seems to follow the base is a later lap.
+                    if (!discard_distance[7] && (discard_distance != 8'd0)) begin
+                        count_overrun       = 1'b1;
+                        next_discard_window = start_value;
+                        next_discard_far    = discard_far || start_distance[7];
+                    end else if (!discard_far && (start_distance == 8'd1) && (slot_state[~base_parity] == EMPTY)) begin
+                        next_slot_state[~base_parity] = OPEN;
+                    end
                 end else if (start_distance == 8'd1) begin
                     if (slot_state[~base_parity] == EMPTY) begin
                         next_slot_state[~base_parity] = OPEN;
                     end
                 end else if (!start_distance[7] && (start_distance >= 8'd2)) begin
                     // Window w+2 or later while w is still held is discarded whole
-                    if (!(discard_valid && (discard_window == start_value))) begin
-                        count_overrun       = 1'b1;
-                        next_discard_valid  = 1'b1;
-                        next_discard_window = start_value;
-                    end
+                    count_overrun       = 1'b1;
+                    next_discard_valid  = 1'b1;
+                    next_discard_window = start_value;
                 end
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
                 event_now          = 1'b1;
@@ -825,6 +878,7 @@ module rake_combiner #(
             slot_state     <= {EMPTY, EMPTY};
             discard_valid  <= 1'b0;
             discard_window <= '0;
+            discard_far    <= 1'b0;
             event_q        <= 1'b0;
             start_pending  <= '0;
             start_held     <= '0;
@@ -834,6 +888,7 @@ module rake_combiner #(
             slot_state     <= next_slot_state;
             discard_valid  <= next_discard_valid;
             discard_window <= next_discard_window;
+            discard_far    <= next_discard_valid && next_discard_far;
             event_q        <= event_now;
             for (int f = 0; f < FINGERS; f++) begin
                 if (start_pulse[f]) begin
