@@ -4,16 +4,19 @@
 // ============================================================================
 
 module rake_async_fifo #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int WIDTH  = 8,
+  parameter int DEPTH  = 4,
+  parameter int STAGES = 2
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_open = 1'b1,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_open = 1'b1,
   input  logic             rd_ready,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data
@@ -49,8 +52,10 @@ module rake_async_fifo #(
 
   logic [WIDTH-1:0] memory [DEPTH];
   logic [ADDR:0]    wr_gray;
+  logic [ADDR:0]    wr_gray_sampled;
   logic [ADDR:0]    wr_gray_synced;
   logic [ADDR:0]    rd_gray;
+  logic [ADDR:0]    rd_gray_sampled;
   logic [ADDR:0]    rd_gray_synced;
   logic [ADDR-1:0]  wr_address;
   logic [ADDR-1:0]  rd_address;
@@ -58,28 +63,34 @@ module rake_async_fifo #(
   logic             rd_pop;
 
   // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // No reset. A reset of the writer must not change a word that the reader
+  // may be taking, and no word is read before the pointer that shows it.
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
+      memory[wr_address] <= wr_data;
+    end
+  end
+
+  // ==========================================================================
   // Write side
   // ==========================================================================
 
+  // While wr_open is low the reader is in reset: the side stays full and
+  // empties itself at every edge.
   assign wr_address = gray_address(wr_gray);
-  assign wr_full    = wr_gray == (rd_gray_synced ^ WRAP);
+  assign wr_full    = !wr_open || wr_gray == (rd_gray_synced ^ WRAP);
   assign wr_push    = wr_valid && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_gray <= '0;
+    end else if (!wr_open) begin
+      wr_gray <= '0;
     end else if (wr_push) begin
       wr_gray <= gray_increment(wr_gray);
-    end
-  end
-
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        memory[i] <= '0;
-      end
-    end else if (wr_push) begin
-      memory[wr_address] <= wr_data;
     end
   end
 
@@ -88,8 +99,8 @@ module rake_async_fifo #(
   ) u_rd_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
-    .d     (rd_gray),
-    .q     (rd_gray_synced)
+    .d     (wr_open ? rd_gray : '0),
+    .q     (rd_gray_sampled)
   );
 
   // ==========================================================================
@@ -97,12 +108,14 @@ module rake_async_fifo #(
   // ==========================================================================
 
   assign rd_address = gray_address(rd_gray);
-  assign rd_valid   = rd_gray != wr_gray_synced;
+  assign rd_valid   = rd_open && rd_gray != wr_gray_synced;
   assign rd_pop     = rd_valid && rd_ready;
   assign rd_data    = memory[rd_address];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_gray <= '0;
+    end else if (!rd_open) begin
       rd_gray <= '0;
     end else if (rd_pop) begin
       rd_gray <= gray_increment(rd_gray);
@@ -114,8 +127,47 @@ module rake_async_fifo #(
   ) u_wr_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     (wr_gray),
-    .q     (wr_gray_synced)
+    .d     (rd_open ? wr_gray : '0),
+    .q     (wr_gray_sampled)
   );
+
+  // ==========================================================================
+  // Third synchronizer stage
+  // ==========================================================================
+
+  // A side whose open flag comes from the other side's reset takes three
+  // stages. The pointer that the other side's reset clears then arrives one
+  // edge after the open flag, which travels two stages, so the side is
+  // closed before it can see a pointer caught in the clear.
+  if (STAGES > 2) begin : g_third_stage
+    logic [ADDR:0] rd_gray_late;
+    logic [ADDR:0] wr_gray_late;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        rd_gray_late <= '0;
+      end else if (!wr_open) begin
+        rd_gray_late <= '0;
+      end else begin
+        rd_gray_late <= rd_gray_sampled;
+      end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        wr_gray_late <= '0;
+      end else if (!rd_open) begin
+        wr_gray_late <= '0;
+      end else begin
+        wr_gray_late <= wr_gray_sampled;
+      end
+    end
+
+    assign rd_gray_synced = rd_gray_late;
+    assign wr_gray_synced = wr_gray_late;
+  end else begin : g_two_stages
+    assign rd_gray_synced = rd_gray_sampled;
+    assign wr_gray_synced = wr_gray_sampled;
+  end
 
 endmodule

@@ -6,7 +6,7 @@
 module rake_bridge (
   input  logic              clk_core,
   input  logic              core_rst_n,
-  input  logic              link_rst_n,
+  input  logic              link_open,
   input  logic              packet_valid,
   input  logic [47:0]       packet_data,
   output logic              packet_take,
@@ -102,10 +102,12 @@ module rake_bridge (
     end
   end
 
-  // Cleared by a host-side reset. The read under way then completes without
-  // an answer.
-  always_ff @(posedge clk_core or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // Cleared while the host side is in reset. The read under way then
+  // completes without an answer.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      respond <= 1'b0;
+    end else if (!link_open) begin
       respond <= 1'b0;
     end else if (packet_take) begin
       respond <= packet_read;

@@ -14,8 +14,10 @@ module rake_host_link (
   output logic        host_out_valid,
   input  logic        host_out_ready,
   input  logic        clk_core,
+  input  logic        core_rst_n,
   input  logic        link_core_rst_n,
   input  logic        core_up,
+  output logic        host_open,
   output logic        packet_valid,
   output logic [47:0] packet_data,
   input  logic        packet_take,
@@ -26,6 +28,9 @@ module rake_host_link (
 
   logic        link_up;
   logic        core_up_host;
+  logic        host_down_seen;
+  logic        core_open;
+  logic        core_open_host;
   logic [1:0]  word_index;
   logic [14:0] header;
   logic [15:0] data_low;
@@ -111,36 +116,81 @@ module rake_host_link (
   end
 
   // ==========================================================================
+  // Link state across the crossing
+  // ==========================================================================
+
+  // The core ends of both FIFOs and the bridge share the core reset. A
+  // host-side reset reaches them as link_up through a synchronizer and
+  // closes them at a clk_core edge, so the bridge never sees a FIFO output
+  // change between edges.
+  rake_sync #(
+    .WIDTH (1)
+  ) u_host_open_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (link_up),
+    .q     (host_open)
+  );
+
+  // The host ends open only once the core ends have been seen closed and
+  // open again since the last link reset. A short host-side reset can end
+  // before the core side has noticed it.
+  always_ff @(posedge clk_core or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      host_down_seen <= 1'b0;
+      core_open      <= 1'b0;
+    end else begin
+      host_down_seen <= host_down_seen || !host_open;
+      core_open      <= host_open && host_down_seen;
+    end
+  end
+
+  rake_sync #(
+    .WIDTH (1)
+  ) u_core_open_sync (
+    .clk   (clk_host),
+    .rst_n (link_host_rst_n),
+    .d     (core_open),
+    .q     (core_open_host)
+  );
+
+  // ==========================================================================
   // Crossings
   // ==========================================================================
 
   rake_async_fifo #(
-    .WIDTH (48),
-    .DEPTH (4)
+    .WIDTH  (48),
+    .DEPTH  (4),
+    .STAGES (3)
   ) u_packet_fifo (
     .wr_clk   (clk_host),
     .wr_rst_n (link_host_rst_n),
+    .wr_open  (core_open_host),
     .wr_valid (packet_push),
     .wr_data  (packet_entry),
     .wr_full  (packet_fifo_full),
     .rd_clk   (clk_core),
-    .rd_rst_n (link_core_rst_n),
+    .rd_rst_n (core_rst_n),
+    .rd_open  (host_open),
     .rd_ready (packet_take),
     .rd_valid (packet_valid),
     .rd_data  (packet_data)
   );
 
   rake_async_fifo #(
-    .WIDTH (32),
-    .DEPTH (4)
+    .WIDTH  (32),
+    .DEPTH  (4),
+    .STAGES (3)
   ) u_response_fifo (
     .wr_clk   (clk_core),
-    .wr_rst_n (link_core_rst_n),
+    .wr_rst_n (core_rst_n),
+    .wr_open  (host_open),
     .wr_valid (response_valid),
     .wr_data  (response_data),
     .wr_full  (response_full),
     .rd_clk   (clk_host),
     .rd_rst_n (link_host_rst_n),
+    .rd_open  (core_open_host),
     .rd_ready (output_load),
     .rd_valid (response_ready),
     .rd_data  (response_word)

@@ -62,8 +62,10 @@ module rake_top (
   // Resets
   // ==========================================================================
 
-  // Each crossing is reset from the pins of both its domains. A reset of
-  // either side then empties both ends together.
+  // Both ends of the sample FIFO and the host ends of the host link are
+  // reset from the pins of both domains. The host link's core ends share
+  // the core reset with the bridge, and a host-side reset closes them at a
+  // clk_core edge instead.
   logic core_reset_n;
   logic sample_core_reset_n;
   logic link_core_reset_n;
@@ -162,6 +164,7 @@ module rake_top (
   logic              response_valid;
   logic [31:0]       response_data;
   logic              response_full;
+  logic              host_open;
   logic              core_up;
   logic [3:0]        longcode_write;
   logic [3:0][31:0]  longcode_read_data;
@@ -177,8 +180,10 @@ module rake_top (
     .host_out_valid  (host_out_valid),
     .host_out_ready  (host_out_ready),
     .clk_core        (core_clock),
+    .core_rst_n      (core_reset_n),
     .link_core_rst_n (link_core_reset_n),
     .core_up         (core_up),
+    .host_open       (host_open),
     .packet_valid    (packet_valid),
     .packet_data     (packet_data),
     .packet_take     (packet_take),
@@ -190,7 +195,7 @@ module rake_top (
   rake_bridge u_bridge (
     .clk_core           (core_clock),
     .core_rst_n         (core_reset_n),
-    .link_rst_n         (link_core_reset_n),
+    .link_open          (host_open),
     .packet_valid       (packet_valid),
     .packet_data        (packet_data),
     .packet_take        (packet_take),
