@@ -173,8 +173,15 @@ set_max_delay -ignore_clock_latency $core_period \
 set_false_path -hold \
     -from [get_cells *u_host_link.u_response_fifo.memory*] -to [get_clocks clk_host]
 
-# The core side's ready state reaches clk_host through its own synchronizer.
+# The core side's ready state and the core ends' link state reach clk_host
+# through their own synchronizers.
 set_max_delay -ignore_clock_latency $core_period \
-    -from [get_clocks clk_core] -to [get_cells *u_host_link.u_core_up_sync.stage1*]
+    -from [get_clocks clk_core] -to [get_cells {*u_host_link.u_core_up_sync.stage1* *u_host_link.u_core_open_sync.stage1*}]
 set_false_path -hold \
-    -from [get_clocks clk_core] -to [get_cells *u_host_link.u_core_up_sync.stage1*]
+    -from [get_clocks clk_core] -to [get_cells {*u_host_link.u_core_up_sync.stage1* *u_host_link.u_core_open_sync.stage1*}]
+
+# The host side's link state reaches clk_core the same way.
+set_max_delay -ignore_clock_latency $core_period \
+    -from [get_clocks clk_host] -to [get_cells *u_host_link.u_host_open_sync.stage1*]
+set_false_path -hold \
+    -from [get_clocks clk_host] -to [get_cells *u_host_link.u_host_open_sync.stage1*]

@@ -77,7 +77,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_smp_n", "rst_host_n"]
-reason = "resets assert asynchronously and are released through rake_reset_sync in each domain they reach"
+reason = "each pin asserts asynchronously and is released through rake_reset_sync in every domain that it reaches; no reset clears a FIFO word, and the core ends of the packet and response FIFOs take the core reset with the bridge, so a host-side reset reaches them only as a synchronized link state at a clk_core edge"
 
 [[crossing]]
 scheme = "static"
@@ -97,23 +97,25 @@ reason = "Gray pointers of the sample FIFO between clk_smp and clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.smp_up", "u_bridge.core_up"]
-reason = "running flags of the sample side and the core side, seen in clk_core and clk_host through rake_sync"
+from   = ["u_ingress.smp_up", "u_bridge.core_up", "u_host_link.link_up", "u_host_link.core_open"]
+reason = "running flags of the sample side, the core side and both ends of the host link, seen in the other clock through rake_sync"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress.u_fifo.memory*"]
-reason = "sample FIFO words, read in clk_core only behind the synchronized write pointer"
+reason = "sample FIFO words have no reset and are read in clk_core only behind the synchronized write pointer, two clk_core edges after they are written"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_host_link.u_packet_fifo.wr_gray", "u_host_link.u_packet_fifo.rd_gray", "u_host_link.u_response_fifo.wr_gray", "u_host_link.u_response_fifo.rd_gray"]
-reason = "Gray pointers of the packet and response FIFOs between clk_host and clk_core"
+scheme   = "synchroniser"
+from     = ["u_host_link.u_packet_fifo.wr_gray", "u_host_link.u_packet_fifo.rd_gray", "u_host_link.u_response_fifo.wr_gray", "u_host_link.u_response_fifo.rd_gray"]
+stages   = 3
+gated_by = ["u_host_link.u_host_open_sync.stage2", "u_host_link.u_core_open_sync.stage2"]
+reason   = "Gray pointers of the packet and response FIFOs between clk_host and clk_core, three stages each; every stage is held at zero while the other end is in reset, as the link state that travels two stages says"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_host_link.u_packet_fifo.memory*", "u_host_link.u_response_fifo.memory*"]
-reason = "packet and response entries, read only behind the synchronized write pointer of their FIFO"
+reason = "packet and response entries have no reset and are read only behind the synchronized write pointer of their FIFO, three reading-clock edges after they are written; a reset of either end closes the other end before a pointer that the reset clears can reach it"
 
 # ----------------------------------------------------------------------------
 # Scan
