@@ -9,7 +9,6 @@ module rake_ingress (
   input  logic [45:0] smp_data,
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic        fifo_rst_n,
   output logic [3:0]  carrier_valid,
   output logic [42:0] carrier_data,
   output logic        carrier_flush
@@ -27,10 +26,14 @@ module rake_ingress (
 
   // The full flag is left open. The bus is never held off, and the core side
   // drains a word every cycle, which the sample rate cannot outrun.
+  // The core end takes the core reset alone. A sample-domain reset closes it
+  // at a clk_core edge through the synchronized running flag, one edge ahead
+  // of the write pointer that the reset clears, which takes three stages.
   /* verilator lint_off PINCONNECTEMPTY */
   rake_async_fifo #(
-    .WIDTH (45),
-    .DEPTH (8)
+    .WIDTH  (45),
+    .DEPTH  (8),
+    .STAGES (3)
   ) u_fifo (
     .wr_clk   (clk_smp),
     .wr_rst_n (smp_rst_n),
@@ -38,7 +41,8 @@ module rake_ingress (
     .wr_data  (smp_data[44:0]),
     .wr_full  (),
     .rd_clk   (clk_core),
-    .rd_rst_n (fifo_rst_n),
+    .rd_rst_n (core_rst_n),
+    .rd_open  (smp_running),
     .rd_ready (1'b1),
     .rd_valid (fifo_valid),
     .rd_data  (fifo_data)
@@ -49,16 +53,16 @@ module rake_ingress (
   // Partition port registers
   // ==========================================================================
 
-  always_ff @(posedge clk_core or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       carrier_valid <= '0;
     end else begin
       carrier_valid <= fifo_valid ? 4'b0001 << fifo_data[44:43] : 4'b0000;
     end
   end
 
-  always_ff @(posedge clk_core or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       carrier_data <= '0;
     end else if (fifo_valid) begin
       carrier_data <= fifo_data[42:0];

@@ -62,12 +62,11 @@ module rake_top (
   // Resets
   // ==========================================================================
 
-  // Both ends of the sample FIFO and the host ends of the host link are
-  // reset from the pins of both domains. The host link's core ends share
-  // the core reset with the bridge, and a host-side reset closes them at a
-  // clk_core edge instead.
+  // The sample FIFO's write end and the host ends of the host link are
+  // reset from the pins of both domains. The core ends of both crossings
+  // take the core reset alone, and a sample-side or host-side reset closes
+  // them at a clk_core edge instead.
   logic core_reset_n;
-  logic sample_core_reset_n;
   logic link_core_reset_n;
   logic sample_reset_n;
   logic host_reset_n;
@@ -78,13 +77,6 @@ module rake_top (
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
-  );
-
-  rake_reset_sync u_sample_core_reset (
-    .clk       (core_clock),
-    .rst_n_in  (rst_core_n && rst_smp_n),
-    .test_mode (test_mode),
-    .rst_n_out (sample_core_reset_n)
   );
 
   rake_reset_sync u_link_core_reset (
@@ -148,7 +140,6 @@ module rake_top (
     .smp_data      (smp_data),
     .clk_core      (core_clock),
     .core_rst_n    (core_reset_n),
-    .fifo_rst_n    (sample_core_reset_n),
     .carrier_valid (carrier_smp_valid),
     .carrier_data  (carrier_smp_data),
     .carrier_flush (carrier_smp_flush)

@@ -77,7 +77,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_smp_n", "rst_host_n"]
-reason = "each pin asserts asynchronously and is released through rake_reset_sync in every domain that it reaches; no reset clears a FIFO word, and the core ends of the packet and response FIFOs take the core reset with the bridge, so a host-side reset reaches them only as a synchronized link state at a clk_core edge"
+reason = "each pin asserts asynchronously and is released through rake_reset_sync in every domain that it reaches; no reset clears a FIFO word, and the core ends of the sample, packet and response FIFOs take the core reset alone, so a sample-side or host-side reset reaches them only as a synchronized state at a clk_core edge"
 
 [[crossing]]
 scheme = "static"
@@ -91,9 +91,11 @@ from   = ["test_mode", "scan_en"]
 reason = "test pins, set before a test and held through it"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray"]
-reason = "Gray pointers of the sample FIFO between clk_smp and clk_core"
+scheme   = "synchroniser"
+from     = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray"]
+stages   = 3
+gated_by = ["u_ingress.u_smp_up_sync.stage2"]
+reason   = "Gray pointers of the sample FIFO between clk_smp and clk_core, three stages each; the core end's stages are held at zero while the sample side is in reset, as its running flag, which travels two stages, says"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,7 +105,7 @@ reason = "running flags of the sample side, the core side and both ends of the h
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress.u_fifo.memory*"]
-reason = "sample FIFO words have no reset and are read in clk_core only behind the synchronized write pointer, two clk_core edges after they are written"
+reason = "sample FIFO words have no reset and are read in clk_core only behind the synchronized write pointer, three clk_core edges after they are written; a sample-side reset closes the core end before a pointer that the reset clears can reach it"
 
 [[crossing]]
 scheme   = "synchroniser"
