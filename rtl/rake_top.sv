@@ -62,10 +62,11 @@ module rake_top (
   // Resets
   // ==========================================================================
 
-  // Each crossing is reset from the pins of both its domains. A reset of
-  // either side then empties both ends together.
+  // The sample FIFO's write end and the host ends of the host link are
+  // reset from the pins of both domains. The core ends of both crossings
+  // take the core reset alone, and a sample-side or host-side reset closes
+  // them at a clk_core edge instead.
   logic core_reset_n;
-  logic sample_core_reset_n;
   logic link_core_reset_n;
   logic sample_reset_n;
   logic host_reset_n;
@@ -76,13 +77,6 @@ module rake_top (
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
-  );
-
-  rake_reset_sync u_sample_core_reset (
-    .clk       (core_clock),
-    .rst_n_in  (rst_core_n && rst_smp_n),
-    .test_mode (test_mode),
-    .rst_n_out (sample_core_reset_n)
   );
 
   rake_reset_sync u_link_core_reset (
@@ -146,7 +140,6 @@ module rake_top (
     .smp_data      (smp_data),
     .clk_core      (core_clock),
     .core_rst_n    (core_reset_n),
-    .fifo_rst_n    (sample_core_reset_n),
     .carrier_valid (carrier_smp_valid),
     .carrier_data  (carrier_smp_data),
     .carrier_flush (carrier_smp_flush)
@@ -162,6 +155,7 @@ module rake_top (
   logic              response_valid;
   logic [31:0]       response_data;
   logic              response_full;
+  logic              host_open;
   logic              core_up;
   logic [3:0]        longcode_write;
   logic [3:0][31:0]  longcode_read_data;
@@ -177,8 +171,10 @@ module rake_top (
     .host_out_valid  (host_out_valid),
     .host_out_ready  (host_out_ready),
     .clk_core        (core_clock),
+    .core_rst_n      (core_reset_n),
     .link_core_rst_n (link_core_reset_n),
     .core_up         (core_up),
+    .host_open       (host_open),
     .packet_valid    (packet_valid),
     .packet_data     (packet_data),
     .packet_take     (packet_take),
@@ -190,7 +186,7 @@ module rake_top (
   rake_bridge u_bridge (
     .clk_core           (core_clock),
     .core_rst_n         (core_reset_n),
-    .link_rst_n         (link_core_reset_n),
+    .link_open          (host_open),
     .packet_valid       (packet_valid),
     .packet_data        (packet_data),
     .packet_take        (packet_take),
