@@ -382,6 +382,7 @@ module rake_finger #(
   logic [7:0]  upper_window;
   logic        next_past_last;
   logic        resync;
+  logic        resync_later;
   logic [14:0] resync_pass;
 
   // Window order within half the index range
@@ -411,11 +412,15 @@ module rake_finger #(
   assign next_past_last = is_before(last_window, next_window);
   assign next_valid     = !idle_here && (old_mode ? old_valid : new_valid);
 
-  // The pass number of this period from the chip index, at a grid point
-  // where no late sample is being taken: pass = k - 127 - [phi >= 4] - [O < 0]
-  assign resync      = (grid == 7'd56) && !old_mode && !synced && run_enable && first_valid
-                       && aligned && (apply_phase == 2'd0);
-  assign resync_pass = chip_index - 15'd127 - {14'd0, !offset[2]} - {14'd0, offset[3]};
+  // The pass number of this period, taken when the late sample of chip k
+  // arrives: pass = k - 127, less one where the sample comes 72 cycles or more
+  // into the pass. The arrival is used rather than the nominal time because a
+  // carrier's samples may come anywhere in the chip. In the boundary cycle
+  // the number is that of the next pass.
+  assign resync       = arrival_late && !old_mode && !synced && first_valid
+                        && aligned && (apply_phase == 2'd0);
+  assign resync_later = (pass_cycle >= 7'd72) && !boundary;
+  assign resync_pass  = chip_index - 15'd127 - {14'd0, resync_later};
 
   assign pass_start   = running && (pass_cycle == 7'd0);
   assign start_pulse  = pass_start && ((pass_index == 7'd0) || skipped);
@@ -558,7 +563,9 @@ module rake_finger #(
         if (next_valid && !old_mode) begin
           new_begun <= 1'b1;
         end
-      end else if (resync) begin
+      end
+
+      if (resync) begin
         pass_window    <= resync_pass[14:7];
         pass_index     <= resync_pass[6:0];
         synced         <= 1'b1;
