@@ -312,9 +312,10 @@ module rake_longcode (
         bits_present <= 1'b1;
         filling      <= 1'b0;
       end
-    end else if (save_now && save_slot == bits_slot) begin
-      // The slot has moved on to a later window. Dropping the bits makes a
-      // late repeat of this window index fetch fresh ones.
+    end else if (save_now && reference_chip[14:7] == bits_window) begin
+      // The count has come round to this window index again. Dropping the
+      // bits makes that window fetch fresh ones, while a window held at the
+      // head in a long stall keeps its own.
       bits_valid <= 1'b0;
     end
   end
