@@ -175,6 +175,8 @@ module rake_longcode (
   logic [3:0][41:0] saved_state;
   logic [3:0][5:0]  saved_tag;
   logic [3:0]       saved_valid;
+  logic [3:0]       saved_stale;
+  logic             stale_drop;
   logic [127:0]     bits;
   logic [7:0]       bits_window;
   logic             bits_valid;
@@ -188,6 +190,25 @@ module rake_longcode (
   assign bits_slot = bits_window[1:0];
   assign fill_done = filling && fill_count == 7'd127;
   assign fill_lost = filling && save_now && save_slot == bits_slot;
+
+  // States saved before a flush still serve the windows received before it,
+  // which reach the head within the stall allowance of the restart. They
+  // are dropped at chip 192 of the restarted count, ahead of the first
+  // window of the new count (chip 255 at the earliest). At most two saves
+  // can come between, so some slot is still marked then.
+  assign stale_drop = chip_strobe && chip == 15'd192 && |saved_stale;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      saved_stale <= '0;
+    end else if (sample_flush) begin
+      saved_stale <= '1;
+    end else if (stale_drop) begin
+      saved_stale <= '0;
+    end else if (save_now) begin
+      saved_stale[save_slot] <= 1'b0;
+    end
+  end
 
   // A save into the slot being stepped out wins, and that window then goes
   // out without its bits.
@@ -207,6 +228,8 @@ module rake_longcode (
           if (fill_done) begin
             saved_valid[slot] <= 1'b0;
           end
+        end else if (stale_drop && saved_stale[slot]) begin
+          saved_valid[slot] <= 1'b0;
         end
       end
     end
@@ -312,10 +335,10 @@ module rake_longcode (
         bits_present <= 1'b1;
         filling      <= 1'b0;
       end
-    end else if (save_now && reference_chip[14:7] == bits_window) begin
-      // The count has come round to this window index again. Dropping the
-      // bits makes that window fetch fresh ones, while a window held at the
-      // head in a long stall keeps its own.
+    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !bits_ready)) begin
+      // The count has come round to this window index again, or has
+      // restarted. Dropping the bits makes that window fetch fresh ones,
+      // while a window held at the head in a long stall keeps its own.
       bits_valid <= 1'b0;
     end
   end
