@@ -246,6 +246,8 @@ module rake_longcode (
   logic        head_valid;
   logic [52:0] head;
   logic [7:0]  head_window;
+  logic        window_match;
+  logic        bit_waiting;
   logic        bits_ready;
   logic        advance;
   logic        arrival;
@@ -255,7 +257,7 @@ module rake_longcode (
   assign head_valid  = landed_valid || held_valid;
   assign head        = held_valid ? held : landed;
   assign head_window = head[52:45];
-  assign bits_ready  = bits_valid && bits_window == head_window;
+  assign bits_ready  = window_match && !bit_waiting;
   assign advance     = head_valid && bits_ready && (!symbol_valid || symbol_take);
 
   always_comb begin
@@ -298,9 +300,10 @@ module rake_longcode (
   logic       saved_hit;
 
   assign head_slot    = head_window[1:0];
+  assign window_match = bits_valid && bits_window == head_window;
   // A start waits out the chip strobe, the only cycle with saves, and its
   // lookup then sees a slot's new contents.
-  assign window_start = head_valid && !filling && !bits_ready && !chip_strobe;
+  assign window_start = head_valid && !filling && !window_match && !chip_strobe;
   assign saved_hit    = saved_valid[head_slot] && saved_tag[head_slot] == head_window[7:2];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -315,8 +318,8 @@ module rake_longcode (
       windows_missing <= '0;
     end else if (window_start) begin
       bits_window  <= head_window;
-      bits_valid   <= !saved_hit;
-      bits_present <= 1'b0;
+      bits_valid   <= 1'b1;
+      bits_present <= saved_hit;
       filling      <= saved_hit;
       fill_count   <= '0;
       windows_sent <= windows_sent + 16'd1;
@@ -324,18 +327,16 @@ module rake_longcode (
         windows_missing <= windows_missing + 8'd1;
       end
     end else if (fill_lost) begin
-      bits_valid      <= 1'b1;
+      bits_present    <= 1'b0;
       filling         <= 1'b0;
       windows_missing <= windows_missing + 8'd1;
     end else if (filling) begin
-      bits       <= {^(saved_state[bits_slot] & mask), bits[127:1]};
-      fill_count <= fill_count + 7'd1;
+      bits[fill_count] <= ^(saved_state[bits_slot] & mask);
+      fill_count       <= fill_count + 7'd1;
       if (fill_done) begin
-        bits_valid   <= 1'b1;
-        bits_present <= 1'b1;
-        filling      <= 1'b0;
+        filling <= 1'b0;
       end
-    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !bits_ready)) begin
+    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !window_match)) begin
       // The count has come round to this window index again, or has
       // restarted. Dropping the bits makes that window fetch fresh ones,
       // while a window held at the head in a long stall keeps its own.
@@ -354,6 +355,11 @@ module rake_longcode (
   assign low_chips  = 7'((8'd2 << head[35:33]) - 8'd1);
   assign chip_index = head[42:36] & ~low_chips;
   assign negate     = head[32] && bits_present && bits[chip_index];
+
+  // The bits are stepped out in chip order while the window is sent. The
+  // readout runs in slot order and a slot needs no later chip than its own,
+  // so a flagged symbol waits for its bit at most a few cycles.
+  assign bit_waiting = filling && head[32] && chip_index >= fill_count;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
