@@ -336,7 +336,7 @@ module rake_longcode (
       if (fill_done) begin
         filling <= 1'b0;
       end
-    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !window_match)) begin
+    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !(head_valid && window_match))) begin
       // The count has come round to this window index again, or has
       // restarted. Dropping the bits makes that window fetch fresh ones,
       // while a window held at the head in a long stall keeps its own.
