@@ -177,7 +177,7 @@ module rake_longcode (
   logic [3:0]       saved_valid;
   logic [3:0]       saved_stale;
   logic             stale_drop;
-  logic [127:0]     bits;
+  logic [31:0]      bits;
   logic [7:0]       bits_window;
   logic             bits_valid;
   logic             bits_present;
@@ -331,8 +331,11 @@ module rake_longcode (
       filling         <= 1'b0;
       windows_missing <= windows_missing + 8'd1;
     end else if (filling) begin
-      bits[fill_count] <= ^(saved_state[bits_slot] & mask);
-      fill_count       <= fill_count + 7'd1;
+      // Slots are at least four chips long, so every fourth chip's bit is kept
+      if (fill_count[1:0] == 2'd0) begin
+        bits[fill_count[6:2]] <= ^(saved_state[bits_slot] & mask);
+      end
+      fill_count <= fill_count + 7'd1;
       if (fill_done) begin
         filling <= 1'b0;
       end
@@ -354,7 +357,7 @@ module rake_longcode (
 
   assign low_chips  = 7'((8'd2 << head[35:33]) - 8'd1);
   assign chip_index = head[42:36] & ~low_chips;
-  assign negate     = head[32] && bits_present && bits[chip_index];
+  assign negate     = head[32] && bits_present && bits[chip_index[6:2]];
 
   // The bits are stepped out in chip order while the window is sent. The
   // readout runs in slot order and a slot needs no later chip than its own,
