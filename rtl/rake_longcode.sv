@@ -210,8 +210,8 @@ module rake_longcode (
     end
   end
 
-  // A save into the slot being stepped out wins, and that window then goes
-  // out without its bits.
+  // A save into the slot being stepped out wins, and the rest of that
+  // window then goes out without its bits.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       saved_state <= '0;
