@@ -310,20 +310,26 @@ carry nothing that the chip reads.
 Each reset pin is active low, asserted asynchronously and released
 through a two-stage synchronizer in each clock domain that it reaches.
 A reset of one domain alone leaves the others running and empties both
-ends of every crossing that it touches. The synchronizers that each pin
-drives are listed in the following table.
+ends of every crossing that it touches. No reset clears a FIFO word. The
+core ends of the three FIFOs take the core reset alone, and a reset of
+the sample or host side empties them at a clk_core edge, once the
+running flag or link state of that side, synchronized in clk_core, falls.
+The synchronizers that each pin drives are listed in the following table.
 
 ============  ============================  ====================================
 Pin           Synchronized in               Logic that it clears
 ============  ============================  ====================================
 rst_core_n    clk_core, clk_smp, clk_host   Partitions, bridge, descramblers and
-                                            arbiter, both ends of the sample FIFO
-                                            and of both host FIFOs
-rst_smp_n     clk_smp, clk_core             Sample capture and both ends of the
-                                            sample FIFO, and a flush of every
-                                            partition
-rst_host_n    clk_host, clk_core            Host link and both ends of both host
-                                            FIFOs
+                                            arbiter, and both ends of the sample
+                                            FIFO and of both host FIFOs
+rst_smp_n     clk_smp                       Sample capture and the sample FIFO's
+                                            write end; its core end is emptied,
+                                            and every partition flushed, through
+                                            the running flag
+rst_host_n    clk_host, clk_core            The host ends of the host link; the
+                                            core ends of both host FIFOs and the
+                                            bridge's pending response are emptied
+                                            through the link state
 ============  ============================  ====================================
 
 A release takes effect two edges of each domain's clock after the pin

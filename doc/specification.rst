@@ -140,7 +140,9 @@ at the boundary, and the window already received is still processed.
 
 A sample flush (smp_flush) stops every receiving finger at once, sets its
 samples-lost flag and abandons the window being received. A window already
-received is still processed. Where pass 0 of the abandoned window has
+received is still processed. A window counts as received once the
+partition's port has taken the late sample of its chip 127 four or more
+edges before it takes the flush. Where pass 0 of the abandoned window has
 started, that window is still read out, without the flushed finger's dumps,
 which are dropped and counted in F_COUNTS. The finger stays stopped until
 the host writes F_CTRL or F_TIMING.
@@ -173,12 +175,17 @@ starts its passes at g = s, and in pass i (0 to 127) its lanes take chip n
 in the pass's cycle n. Pass i works Walsh slot p = the 7-bit reversal of
 i.
 
-The nominal write of the window's last chip is taken from the finger's
-delay, not from the observed arrival: it lies at g = 16 ((phi + 4) mod 8).
-Its offset O from the grid point g = 0 that starts the window is kept by
-the finger. On an enable or timing change O is that value where it is at
-most 64, else that value less 128. A loop move changes O by 16 for each
-eighth of a chip. Where O would exceed 80, the boundary moves one pass
+The passes are numbered once after each enable or timing change, from the
+arrival of the finger's own late sample. Where the late sample of chip k
+arrives less than 72 cycles into a pass, that pass is numbered k - 127,
+else k - 128, so that the window's last late sample lands between 56
+cycles before and 71 cycles after the start of its pass 0 in any order of
+the sample words (interface specification section 2). The offset O of
+that sample from the grid point g = 0 that starts the window is then kept
+by the finger, so that crossing jitter never moves the boundary. In the
+standard order the sample arrives near g = 16 ((phi + 4) mod 8), and on an
+enable or timing change O is that value where it is at most 64, else that
+value less 128. A loop move changes O by 16 for each eighth of a chip. Where O would exceed 80, the boundary moves one pass
 later (O falls by 128) and the lanes idle one pass. Where O would fall
 below -80, it moves one pass earlier (O rises by 128) and pass 0 of the
 next window is skipped: its four slots get nothing from that finger, and
@@ -238,12 +245,17 @@ A window opens when a finger starts its first pass of it, and only an open
 window can close. Each finger reports the oldest window for which it may
 still produce dumps. Window w closes when every finger that is receiving
 or processing reports a later window, and its dumps have all been taken.
-It is forced closed when some finger has started pass 96 of window w + 1,
-which leaves 32 passes (4,096 cycles) to read it out before w + 2 needs
-its entries (review case "forced close mixes window w with w + 2"). If a
-finger starts window w + 2 while w is still open or being read out, w + 2
-is discarded whole: none of its dumps are added and the carrier's overrun
-count rises by one. A dump for a window that is closed, discarded or not
+When some finger starts pass 96 of window w + 1, every finger that has
+not reached pass 127 of w is cut off from it: its later dumps of w are
+dropped and counted, and it no longer holds w open. The fingers that have
+reached pass 127 are waited for, and w closes once their last dumps have
+been taken. It is forced closed when some finger starts pass 97 of window
+w + 1, which leaves 31 passes (3,968 cycles) to read it out before w + 2
+needs its entries (review case "forced close mixes window w with
+w + 2"). If a finger starts window w + 2 or a later window while w is
+still open or being read out, that window is discarded whole: none of its
+dumps are added and the carrier's overrun count rises by one for each
+window so discarded, however long sym_ready stays low. A dump for a window that is closed, discarded or not
 open is dropped and counted against its finger. With no finger active the
 combiner waits, so nothing is sent (design review R1).
 
@@ -327,12 +339,22 @@ whether or not a finger is active (review case "long-code descrambler
 falls out of step").
 At every chip with r mod 128 = 0 it saves its state, tagged with the
 window r / 128, in one of four registers chosen by the window's two low
-bits. Before the first symbol of a window W is descrambled, the 128 masked
-bits of W are stepped out from the saved state into a register, which
-holds back the carrier's symbols for 128 cycles. A flagged symbol of slot
-p and length L is negated (with saturation) where the bit at chip
-p AND NOT (L - 1) is 1. Where no saved state of W exists, the window's
-symbols are sent unchanged and LC_STATUS counts the window.
+bits. When the first symbol of a window W reaches the descrambler, the
+masked bits of W are stepped out from the saved state, one chip a cycle,
+while the window is sent. A flagged symbol of slot p and length L is
+negated (with saturation) where the bit at chip p AND NOT (L - 1) is 1,
+and waits until that bit has been stepped out. Slots come in order and
+none needs a chip later than its own p, so the wait is a few cycles. Where
+no saved state of W exists, the window's symbols are sent unchanged and
+LC_STATUS counts the window. A save into the register being stepped out
+ends the step-out: the rest of that window is sent unchanged, and
+LC_STATUS counts it as sent without its bits. The bits of a window held
+at the head in a long output stall are kept until the count comes round
+to its index again.
+
+States saved before a sample flush still serve the windows received
+before it, and are dropped at chip 192 of the restarted count, before the
+first window of the new count can be read out.
 
 Where LC_CTRL is armed while the generator runs, the new reference delay
 applies at once. The generator steps its old sequence until the load, and
@@ -425,11 +447,11 @@ Gray pointers of the sample, packet and     func     Bounded to one clk_core per
 response FIFOs into the first stage of               check, between asynchronous clocks.
 the other side's synchronizer (top)
 FIFO storage to the reading clock (top)     func     Bounded to one clk_core period, no hold
-                                                     check. A word is written two cycles of
+                                                     check. A word is written three cycles of
                                                      the reading clock before the pointer that
                                                      shows it.
-Running and ready flags into their          func     Bounded to one clk_core period, no hold
-synchronizers (top)                                  check, between asynchronous clocks.
+Running, ready and link-state flags into    func     Bounded to one clk_core period, no hold
+their synchronizers (top)                            check, between asynchronous clocks.
 Scan hops within clk_core and across        func     Bounded to 20 ns, half the clk_scan
 lockup latches, into every SCD pin and               period, in place of the core period.
 to scan_out (top)                                    With scan_en held low no scan input
