@@ -414,11 +414,61 @@ reaches 98.0% of the partition's lines and 96.1% of its branches. A later
 change to the RTL needs a reason from a sign-off report, a review finding
 or a failing test, and is listed in the following table with it.
 
-==========  ==================================================  ===========
-Commit      Change                                              Reason
-==========  ==================================================  ===========
-none        no RTL change since the freeze                      none
-==========  ==================================================  ===========
+================  ==================================================  ============================================
+Commit            Change                                              Reason
+================  ==================================================  ============================================
+d64f0c7           rake_finger: a change marks both estimate tags      Failing test: the last dumps of a window
+                  stale; a stale tag serves the dumps of windows      were dropped at a change just after its last
+                  received before the change and is cleared when the  pass boundary, and pass-0 dumps after a
+                  first pass after it starts                          restart took an old estimate of the same
+                                                                      index (sections 2.3, 2.5, 4.1, 4.2)
+
+74658cf           rake_finger: a change in chip 0 of the first        Failing test: the finger processed window F
+                  window leaves no window received before it          - 1, which it never received (section 2.5)
+
+317966c           rake_finger: a flush in the cycle of the last late  Failing test: a window abandoned in that
+                  sample also stops the loop's start                  cycle was read out with pass 0 only
+                                                                      (sections 2.5, 7)
+
+0e53760           rake_finger: the first-window comparisons hold      Failing test: every finger stopped 128
+                  only until the first pass has begun                 windows after its first window (sections
+                                                                      1.2, 2.5)
+
+5e87a76           rake_finger: passes numbered from the arrival of    Failing test: in other legal sample orders
+                  the finger's own late sample                        pass 0 read the window's last word before it
+                                                                      was written (section 3.2, interface
+                                                                      specification section 2)
+
+8306831           rake_combiner: a start during an output stall is    Failing test: stalls of 128 windows or more
+                  judged against the newest discarded window          left starts uncounted or mixed windows
+                                                                      (section 4.2)
+
+7f50bd6           rake_combiner: pass 96 of w + 1 cuts off the        Failing test: at a spread of 96 chips the
+                  fingers behind, the finished ones are waited for,   late finger's pass 127 was dropped (sections
+                  and the close is forced at pass 97                  4.2, 4.3)
+
+4867b77           rake_longcode: the head window's bits are dropped   Failing test: a window held in a long stall
+                  only when the count comes round to its index        lost its bits and was counted twice (section
+                                                                      6.3, interface specification section 4.1)
+
+7232e1c, d122fe1  rake_longcode: states and bits of the count before  Failing test: a window of the new count was
+                  a flush are dropped at chip 192 of the new count    descrambled with a state saved before the
+                                                                      flush (section 6.3)
+
+8f8db24, aaa7157  rake_longcode: bits stepped out while the window    Failing test: the top lost windows within
+                  is sent, 32 kept, a flagged symbol waits for its    the stall budget of section 4.3
+                  own bit
+
+f2421a8           rake_async_fifo, rake_host_link, rake_bridge,       Failing test: rst_host_n alone with a skew
+                  rake_top: FIFO words without reset, host FIFOs'     between the reset trees wrote 0 to F_CTRL or
+                  core ends on the core reset and closed at a         hung the bridge (section 7)
+                  clk_core edge by the link state, three-stage
+                  pointers
+
+47a4b35           rake_ingress, rake_top: the sample FIFO's core end  rst_smp_n alone cleared the partitions'
+                  on the core reset, closed at a clk_core edge by     sample inputs between clk_core edges
+                  the running flag, three-stage pointers              (section 7)
+================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
 partition layout and sign-off are those of commit a7faa7d (run 16), and
