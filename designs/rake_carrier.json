@@ -54,10 +54,10 @@
       "+test=loop",
       "+test=fingers",
       "+test=overrun",
-      "+test=resets +reset=core",
-      "+test=resets +reset=flush",
-      "+test=release +test_mode=0",
-      "+test=release +test_mode=1"
+      "+test=resets",
+      "+test=release",
+      "+test=boundaries",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

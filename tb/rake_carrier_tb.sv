@@ -238,7 +238,10 @@ module rake_carrier_tb;
 
   // Sample s (phase s mod 8 of bench chip s / 8) is offered at stream cycle
   // 16 s plus a jitter of 0 to jitter_max cycles, as the top's crossing
-  // delivers it. stream_cycle counts falling edges from the first sample.
+  // delivers it, or at phase_cycle of its phase within the chip for another
+  // order of the bus words. stream_cycle counts falling edges from the first
+  // sample.
+  int     phase_cycle [8] = '{0, 16, 32, 48, 64, 80, 96, 112};
   bit     stream_on;
   longint stream_cycle;
   longint sample_index;
@@ -246,19 +249,21 @@ module rake_carrier_tb;
   int     jitter_max;
   bit     flush_request;
   longint flush_cycle;
+  longint flush_at = -1;
   bit     drive_on;
+  bit     filler_on = 1'b1;
 
   always @(negedge clk_core) if (drive_on) begin
     smp_valid = 1'b0;
     smp_flush = 1'b0;
-    smp_data  = {3'($urandom), 40'({$urandom, $urandom})};
-    if (flush_request) begin
+    if (filler_on) smp_data = {3'($urandom), 40'({$urandom, $urandom})};
+    if (flush_request || (stream_on && stream_cycle == flush_at)) begin
       smp_flush     = 1'b1;
       flush_request = 1'b0;
       flush_cycle   = stream_cycle;
     end
     if (stream_on) begin
-      if (stream_cycle == 16 * sample_index + sample_jitter) begin
+      if (stream_cycle == CHIP_CYCLES * (sample_index / 8) + phase_cycle[sample_index % 8] + sample_jitter) begin
         smp_valid = 1'b1;
         smp_data  = {3'(sample_index % 8), source.sample(int'(sample_index / 8), int'(sample_index % 8))};
         sample_index++;
@@ -507,9 +512,11 @@ module rake_carrier_tb;
       cfg_offered = 1'b1;
     end else if (!cfg_offered) begin
       cfg_valid = 1'b0;
-      cfg_write = 1'($urandom);
-      cfg_addr  = 12'($urandom);
-      cfg_data  = 24'($urandom);
+      if (filler_on) begin
+        cfg_write = 1'($urandom);
+        cfg_addr  = 12'($urandom);
+        cfg_data  = 24'($urandom);
+      end
     end
     offer_now = cfg_valid && cfg_ready === 1'b1 && rst_core_n === 1'b1;
     if (reset_seen && rst_core_n === 1'b1 && cfg_ready === 1'b1 && ready_due != OPEN && ready_due != NONE && !offer_now)
@@ -542,8 +549,30 @@ module rake_carrier_tb;
   int          last_window;
   int          last_slot;
 
+  // A window with two allowed outcomes: the model's, or alternative's
+  rake_carrier_model alternative;
+  int                either_window = NONE;
+  int                either_model;
+  int                either_alternative;
+
   function automatic int length_of(bit [3:0] entry);
     return (entry[2:0] >= 1 && entry[2:0] <= 6) ? (1 << (entry[2:0] + 1)) : 0;
+  endfunction
+
+  function automatic void either_symbol(rake_carrier_model target, int window, int slot, int value_i, int value_q);
+    int model_i;
+    int model_q;
+    int other_i;
+    int other_q;
+    bit model_match;
+    bit other_match;
+    model_match = target.expected_sum(window, slot, model_i, model_q) && model_i == value_i && model_q == value_q;
+    other_match = alternative.expected_sum(window, slot, other_i, other_q) && other_i == value_i && other_q == value_q;
+    if (model_match) either_model++;
+    if (other_match) either_alternative++;
+    if (!model_match && !other_match)
+      fail($sformatf("symbol of window %0d slot (%0d, %0d) is (%0d, %0d), expected (%0d, %0d) or (%0d, %0d)",
+                     window, slot / 128, slot % 128, value_i, value_q, model_i, model_q, other_i, other_q));
   endfunction
 
   function automatic void collect(logic [52:0] word);
@@ -599,7 +628,9 @@ module rake_carrier_tb;
     if (word[35:32] !== {entry[2:0], entry[3]})
       fail($sformatf("symbol of window %0d slot %0d carries length code %0d flag %b, expected %0d and %b",
                      window, slot, word[35:33], word[32], entry[2:0], entry[3]));
-    if (!target.expected_sum(window, slot, expect_i, expect_q))
+    if (window == either_window) begin
+      either_symbol(target, window, slot, value_i, value_q);
+    end else if (!target.expected_sum(window, slot, expect_i, expect_q))
       fail($sformatf("symbol of window %0d slot %0d (%0d, %0d) where none is expected", window, slot, value_i, value_q));
     else if (expect_i != value_i || expect_q != value_q)
       fail($sformatf("symbol of window %0d slot (%0d, %0d), length %0d, is (%0d, %0d), expected (%0d, %0d)",
@@ -820,7 +851,7 @@ module rake_carrier_tb;
   endfunction
 
   function automatic longint delay_ticks(int eighths);
-    return longint'(eighths >>> 3) * CHIP_CYCLES + 16 * (eighths & 7);
+    return longint'(eighths >>> 3) * CHIP_CYCLES + phase_cycle[eighths & 7];
   endfunction
 
   // First window of a change taking effect at change_tick: chip 0 at least
@@ -1641,6 +1672,443 @@ module rake_carrier_tb;
   endtask
 
   // ==========================================================================
+  // Test: changes, flushes and far fingers at window boundaries
+  // ==========================================================================
+
+  // Every part starts from a core reset and a new sample stream, so that
+  // the parts do not depend on one another.
+  task automatic new_part(string name);
+    note($sformatf("part: %s", name));
+    if (stream_on) begin
+      wait_idle();
+      stream_on = 1'b0;
+      assert_reset();
+      wait_cycles(8);
+      release_reset(10 + $urandom_range(80));
+      wait_ready();
+    end
+    got.delete();
+    got_count.delete();
+    first_cycle.delete();
+    window_products.delete();
+    changes.delete();
+    last_window      = NONE;
+    last_slot        = 0;
+    window_ref       = 0;
+    allow_low        = -OPEN;
+    allow_high       = OPEN;
+    discarded_window = NONE;
+    either_window    = NONE;
+    alternative      = null;
+    hold_from_chip   = 0;
+    hold_to_chip     = 0;
+    origin           = 0;
+    flush_at         = -1;
+    phase_cycle      = '{0, 16, 32, 48, 64, 80, 96, 112};
+  endtask
+
+  // Stream cycle of a finger's sample of chip k at the given phase
+  function automatic longint sample_tick(int eighths, int chip, int phase);
+    int carrier_chip;
+    carrier_chip = (eighths >>> 3) + chip + ((phase < (eighths & 7)) ? 1 : 0);
+    return longint'(carrier_chip) * CHIP_CYCLES + phase_cycle[phase];
+  endfunction
+
+  function automatic int late_phase(int eighths);
+    return ((eighths & 7) + 4) & 7;
+  endfunction
+
+  // Fingers on one delay, every slot on, disabled in the middle of window
+  // F + 1. The disable takes effect at the next boundary, a few cycles
+  // after pass 127 of window F has ended, and both windows must still come
+  // out whole.
+  task automatic part_disable(int phase, int count);
+    int last_received;
+    int first;
+
+    new_part($sformatf("%0d fingers at phase %0d disabled at a boundary", count, phase));
+    new_carrier();
+    model.set_pilot(110);
+    channels_full(model, 9);
+    model.set_noise(4);
+    add_path(8 * 24 + phase, 0, 90, 30);
+    add_path(8 * 24 + phase, 1, -40, 70);
+    write_tables(model);
+    for (int f = 0; f < count; f++) prepare_finger(f, 8 * 24 + phase, default_loop());
+    wait_idle();
+    start_stream();
+    for (int f = 0; f < count; f++) enable_finger(f, control_value(1'b0, 0, 1'b0, f & 1, 1'b1));
+    settle_fingers();
+    first = first_of(count);
+
+    wait_chip(24 + 128 * (first + 1) + 64);
+    for (int f = 0; f < count; f++) disable_finger(f, last_received);
+    if (last_received != first + 1) fail($sformatf("disable written in window %0d, not in %0d", last_received, first + 1));
+    allow_high = last_received;
+    wait_delivered(last_received, 300);
+    wait_cycles(600);
+    check_windows(first, last_received);
+    check_counts(0, count);
+    for (int f = 0; f < count; f++)
+      expect_register(16 * f + F_STATE, 32'h0, 32'h1001, $sformatf("finger %0d stopped after window %0d", f, last_received));
+  endtask
+
+  // A new timing written between the on-time and the late sample of chip 0
+  // of the finger's first window F. The change may act at once, with F not
+  // received and no window processed, or at the end of F. Either way no
+  // window before F is processed.
+  task automatic part_first_chip();
+    longint      on_time;
+    longint      change_tick;
+    longint      boundary_tick;
+    int          first;
+    int          moved;
+    int          now_early;
+    int          now_late;
+    int          boundary_first;
+    int          id;
+    logic [31:0] state;
+
+    new_part("new timing in the first chip of the first window");
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(4);
+    standard_paths(8 * 24 + 2, 1);
+    write_tables(model);
+    prepare_finger(0, path_eighths[0], default_loop());
+    wait_idle();
+    start_stream();
+    enable_finger(0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+    first = finger_first[0];
+    moved = path_eighths[2];
+
+    on_time = sample_tick(finger_eighths[0], 128 * first, finger_eighths[0] & 7);
+    wait_idle();
+    while (stream_cycle < on_time + 24) @(negedge clk_core);
+    id = post_write(F_TIMING, 24'(timing_value(moved)));
+    wait_taken(id);
+    change_tick = done_tick[id] + 2;
+    if (change_tick <= on_time || change_tick >= sample_tick(finger_eighths[0], 128 * first, late_phase(finger_eighths[0])))
+      fail($sformatf("the write acts at stream cycle %0d, outside chip 0 of window %0d", change_tick, first));
+    read_register(F_STATE, state);
+
+    now_early      = first_window_at(change_tick, moved, NONE);
+    now_late       = first_window_at(change_tick + CHIP_CYCLES / 2, moved, NONE);
+    boundary_tick  = on_time + WINDOW_CYCLES;
+    boundary_first = first_window_at(boundary_tick, moved, first);
+    model.disable_finger(0, state[0] ? first : first - 1);
+    finger_eighths[0] = moved;
+
+    if (!state[0]) begin
+      // at once: F never received, nothing to process
+      if (state[12] || !state[3] || (state[11:4] != 8'(now_early) && state[11:4] != 8'(now_late)))
+        fail($sformatf("change at once: F_STATE 0x%08x, expected first window %0d and no window processed", state, now_early));
+      else
+        pass($sformatf("change at once, window %0d not received, first window now %0d", first, state[11:4]));
+      finger_first[0] = full_window(now_early, int'(state[11:4]), 8);
+      while (stream_cycle < change_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
+      expect_register(F_STATE, {19'd0, 8'(finger_first[0]), 1'b1, 3'd0}, 32'h1F_FFFD,
+                      "still no window received or processed two chips after the change");
+    end else begin
+      // at the end of F: F received and processed
+      if (state[12] || !state[3] || state[11:4] != 8'(first))
+        fail($sformatf("change at the boundary: F_STATE 0x%08x, expected window %0d still received", state, first));
+      while (stream_cycle < boundary_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
+      expect_register(F_STATE, {11'd0, 8'(first), 1'b1, 8'(boundary_first), 1'b1, 3'd0}, 32'h1F_FFFD,
+                      $sformatf("change at the end of window %0d, first window %0d", first, boundary_first));
+      finger_first[0] = boundary_first;
+    end
+    model.set_finger(0, finger_ctrl[0], timing_value(moved), finger_loop[0], finger_first[0]);
+    if (!state[0]) allow_low = finger_first[0];
+
+    wait_delivered(finger_first[0], 300);
+    wait_cycles(600);
+    check_windows(state[0] ? first : finger_first[0], finger_first[0]);
+    check_counts(0, 1);
+  endtask
+
+  // Two fingers 96 chips apart on one sample phase, every slot on: the
+  // forced close must not cut the late finger's last pass.
+  task automatic part_spread();
+    new_part("fingers 96 chips apart");
+    new_carrier();
+    model.set_pilot(110);
+    channels_full(model, 9);
+    model.set_noise(4);
+    add_path(8 * 24 + 3, 0, 90, 30);
+    add_path(8 * (24 + 96) + 3, 0, 60, -50);
+    start_fingers(2);
+    if (finger_first[0] != finger_first[1]) fail("the two fingers do not start in one window");
+    wait_delivered(finger_first[0], 600);
+    wait_cycles(600);
+    check_windows(finger_first[0], finger_first[0]);
+    check_counts(0, 2);
+  endtask
+
+  // Other legal orders of the bus words within a chip change the arrival of
+  // each phase, but not the symbols. Every finger sits at phase 0.
+  task automatic part_order(int cycles [8]);
+    new_part($sformatf("phases at cycles %p of the chip", cycles));
+    phase_cycle = cycles;
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(5);
+    standard_paths(8 * 24, 2, 1'b1);
+    start_fingers(fingers);
+    wait_windows(0, 1);
+    check_windows(0, 1);
+    check_counts(0, fingers);
+  endtask
+
+  // Signal of the flush part: fingers A and B before the flushes, and A and
+  // B again after the count restarts
+  localparam int FLUSH_A     = 40;
+  localparam int FLUSH_B     = 22;
+  localparam int FLUSH_MOVED = FLUSH_A + 500;
+
+  // Every slot on. Mask sets 1 to 3 run codes of length 4, 8 and 16, so that
+  // pass 0 dumps long before the window's estimate is latched.
+  function automatic void flush_signal(rake_carrier_model target);
+    target.set_pilot(110);
+    for (int k = 0; k < 128; k++) target.add_channel(0, k, 6, 1'b0, (k == 0) ? 0 : 9);
+    for (int k = 0; k < 4; k++) target.add_channel(1, k, 1, 1'b0, 12);
+    for (int k = 0; k < 8; k++) target.add_channel(2, k, 2, 1'b0, 11);
+    for (int k = 0; k < 16; k++) target.add_channel(3, k, 3, 1'b0, 10);
+    target.set_noise(4);
+    target.add_path(8 * FLUSH_A + 5, 0, 90, 30);
+    target.add_path(8 * FLUSH_B + 2, 1, -40, 70);
+    target.add_path(8 * FLUSH_MOVED, 0, 70, -60);
+    target.add_path(8 * (FLUSH_MOVED - 20) + 2, 1, 50, 60);
+  endfunction
+
+  function automatic int restart_chip(longint flush_tick);
+    return int'((flush_tick + 130 * CHIP_CYCLES + CHIP_CYCLES - 1) / CHIP_CYCLES);
+  endfunction
+
+  // Finger A at phase 5 and B 18 chips earlier. smp_flush is taken three
+  // edges after A's late sample of chip 127 of window w, while A starts
+  // pass 0 of w and latches its estimate: w may come out whole, or without
+  // A's dumps, which are then dropped and counted. Both fingers are then
+  // disabled, and after the restart A is enabled so that its first window W
+  // has the index of its newest estimate from before the flush. W must be
+  // weighted by the new estimate. A second flush falls inside pass 0 of
+  // A's window W + 1 while A still receives it, and W + 1 comes out
+  // without A.
+  task automatic part_flushes();
+    int          w;
+    int          newest;
+    int          enable_chip;
+    int          drops;
+    int          total;
+    int          pass_zero;
+    longint      late_tick;
+    logic [31:0] value;
+
+    new_part("flushes at the last chip");
+    new_carrier();
+    flush_signal(model);
+    alternative = new(0, seed * 16);
+    flush_signal(alternative);
+    write_tables(model);
+    prepare_finger(0, 8 * FLUSH_A + 5, default_loop());
+    prepare_finger(1, 8 * FLUSH_B + 2, default_loop());
+    wait_idle();
+    start_stream();
+    enable_finger(0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    enable_finger(1, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+    settle_fingers();
+    alternative.set_time_origin(origin);
+    for (int f = 0; f < 2; f++)
+      alternative.set_finger(f, finger_ctrl[f], timing_value(finger_eighths[f]), finger_loop[f], finger_first[f]);
+
+    // first flush just after A's last sample of w
+    w         = finger_first[0] + 1;
+    late_tick = sample_tick(finger_eighths[0], 128 * w + 127, late_phase(finger_eighths[0]));
+    flush_at  = late_tick + 3;
+    model.disable_finger(0, w);
+    model.disable_finger(1, w);
+    alternative.disable_finger(0, w - 1);
+    alternative.disable_finger(1, w);
+    either_window      = w;
+    either_model       = 0;
+    either_alternative = 0;
+    allow_high         = w;
+    while (stream_cycle <= flush_at) @(negedge clk_core);
+    flush_at = -1;
+    origin   = restart_chip(flush_cycle);
+    note($sformatf("smp_flush three edges after A's late sample of chip 127 of window %0d", w));
+
+    wait_delivered(w, 300);
+    wait_cycles(600);
+    check_windows(first_of(2), w);
+    total = expected_count(w);
+    read_register(F_COUNTS, value);
+    drops = int'(value[31:16]);
+    if (either_model == total && drops == 0)
+      pass($sformatf("window %0d whole, no dump of A dropped", w));
+    else if (either_alternative == total && drops > 0 && drops <= total)
+      pass($sformatf("window %0d without A, %0d of A's dumps dropped", w, drops));
+    else
+      fail($sformatf("window %0d: %0d of %0d symbols whole, %0d without A, %0d of A's dumps dropped",
+                     w, either_model, total, either_alternative, drops));
+    either_window = NONE;
+    expect_register(16 + F_COUNTS, 32'h0, 32'hFFFF_0000, "no dump of B dropped");
+    for (int f = 0; f < 2; f++)
+      expect_register(16 * f + F_STATE, 32'h4, 32'h1005, $sformatf("finger %0d stopped by the flush, samples lost", f));
+
+    // both off; A's newest estimate is of w - 1 or w
+    read_register(F_ESTIMATE, value);
+    newest = full_window(w, int'(value[23:16]), 8);
+    if (newest != w && newest != w - 1) fail($sformatf("A's newest estimate is of window %0d, after window %0d", newest, w));
+    for (int f = 0; f < 2; f++) begin
+      finger_ctrl[f][0] = 1'b0;
+      void'(post_write(16 * f + F_CTRL, 24'(finger_ctrl[f])));
+    end
+    expect_register(C_STATUS, 32'h1, 32'h5, "carrier idle after the flush with both fingers off");
+
+    // A again, its first window W with the index of that estimate
+    enable_chip = FLUSH_MOVED + 128 * newest - 100;
+    if (enable_chip < origin + 2) fail($sformatf("enable at chip %0d comes before the restart at %0d", enable_chip, origin));
+    wait_chip(enable_chip - 1);
+    for (int window = newest; window <= w; window++) begin
+      got.delete(window);
+      got_count.delete(window);
+    end
+    last_window = NONE;
+    window_ref  = newest;
+    allow_low   = newest;
+    allow_high  = OPEN;
+    prepare_finger(0, 8 * FLUSH_MOVED, default_loop());
+    prepare_finger(1, 8 * (FLUSH_MOVED - 20) + 2, default_loop());
+    enable_finger(0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    enable_finger(1, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+    settle_fingers();
+    if (finger_first[0] != newest) fail($sformatf("A starts at window %0d, not at %0d", finger_first[0], newest));
+
+    // second flush inside pass 0 of W + 1, before A's late sample of chip 127
+    late_tick = sample_tick(finger_eighths[0], 128 * (newest + 1) + 127, late_phase(finger_eighths[0]));
+    flush_at  = late_tick - phase_cycle[4] + 30;
+    model.disable_finger(0, newest);
+    model.disable_finger(1, newest + 1);
+    allow_high = newest + 1;
+    wait_delivered(newest, 500);
+    check_windows(newest, newest);
+    while (stream_cycle <= flush_at) @(negedge clk_core);
+    flush_at = -1;
+    note($sformatf("smp_flush in pass 0 of window %0d", newest + 1));
+    wait_delivered(newest + 1, 300);
+    wait_cycles(600);
+    check_windows(newest + 1, newest + 1);
+    pass_zero = pass_slots(model, 0);
+    expect_register(F_COUNTS, {16'(pass_zero), 16'd0}, 32'hFFFF_0000,
+                    $sformatf("A's %0d dumps of pass 0 of window %0d dropped", pass_zero, newest + 1));
+    expect_register(16 + F_COUNTS, 32'h0, 32'hFFFF_0000, "no dump of B dropped");
+    read_register(C_COUNTS, value);
+    if (value[31:16] != 0) fail($sformatf("%0d overruns", value[31:16]));
+  endtask
+
+  // +part=NAME runs one part alone
+  task automatic test_boundaries();
+    string part;
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (part == "all" || part == "disable") begin
+      part_disable(3, 1);
+      part_disable(4, fingers);
+      part_disable(5, fingers);
+    end
+    if (part == "all" || part == "first") part_first_chip();
+    if (part == "all" || part == "flushes") part_flushes();
+    if (part == "all" || part == "spread") part_spread();
+    if (part == "all" || part == "order") begin
+      part_order('{0, 4, 8, 12, 16, 20, 24, 28});
+      part_order('{0, 88, 92, 96, 100, 104, 108, 112});
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: long output stalls
+  // ==========================================================================
+
+  // Waits for every expected symbol of a window, for at most the given time
+  task automatic wait_delivered(int window, int chips);
+    int     need;
+    longint deadline;
+    need     = expected_count(window);
+    deadline = stream_cycle + longint'(chips) * CHIP_CYCLES;
+    while (!(got_count.exists(window) && got_count[window] >= need) && stream_cycle < deadline) wait_cycles(64);
+  endtask
+
+  // One finger with 33 slots on, more than the readout can move into the
+  // output queue, so that window F stays in readout. sym_ready is low from
+  // the start of the finger's second window until it receives F + 259: the
+  // finger runs past F + 128, and F + 257, which has the index of F + 1, is
+  // processed while F and F + 1 wait. Every window started after F + 1 is
+  // discarded and counted, and F and F + 1 come out as they were.
+  // Idle inputs stay unchanged in this run, which almost halves its time.
+  task automatic test_stalls();
+    int          first;
+    int          release_window;
+    int          started;
+    int          on_slots;
+    int          into;
+    bit [15:0]   row;
+
+    filler_on = 1'b0;
+    new_carrier();
+    model.set_pilot(110);
+    model.add_channel(0, 0, 6, 1'b0, 0);
+    model.add_channel(0, 5, 3, 1'b1, 50);
+    model.add_channel(1, 3, 3, 1'b0, 60);
+    model.add_channel(2, 14, 3, 1'b1, 40);
+    model.add_channel(3, 9, 3, 1'b0, 70);
+    model.set_noise(4);
+    add_path(8 * 20 + 2, 0, 90, -30);
+    on_slots = 0;
+    for (int p = 0; p < 128; p++) begin
+      row = model.slot_row(p);
+      for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) on_slots++;
+    end
+    start_fingers(1);
+    first          = finger_first[0];
+    release_window = first + 259;
+    window_ref     = first;
+    allow_low      = first;
+    allow_high     = first + 1;
+    hold_from_chip = (path_eighths[0] >>> 3) + 128 * (first + 1);
+    hold_to_chip   = (path_eighths[0] >>> 3) + 128 * release_window + 64;
+    note($sformatf("first window %0d, sym_ready low from chip %0d to chip %0d", first, hold_from_chip, hold_to_chip));
+
+    // still running 130 windows on, every later start counted
+    wait_chip((path_eighths[0] >>> 3) + 128 * (first + 130) + 10);
+    check_finger_registers(0);
+    into    = bench_chip() - (path_eighths[0] >>> 3);
+    started = into / 128 - 1;
+    if (into % 128 > 120) fail("C_COUNTS read too close to a pass boundary");
+    expect_register(C_COUNTS, {16'(started - first - 1), 16'd0}, 32'hFFFF_FFFF,
+                    $sformatf("windows %0d to %0d discarded while window %0d waits", first + 2, started, first));
+
+    // F and F + 1 as they were, then the first window started after the stall
+    wait_chip(hold_to_chip);
+    wait_delivered(first, 40);
+    wait_delivered(first + 1, 40);
+    check_windows(first, first + 1);
+    check_finger_registers(0);
+    expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd2}, 32'hFFFF_FFFF,
+                    $sformatf("windows %0d to %0d discarded, two drained", first + 2, release_window - 1));
+    expect_register(F_COUNTS, {16'(on_slots * (release_window - first - 2)), 16'd0}, 32'hFFFF_FFFF,
+                    "every dump of the discarded windows dropped");
+    window_ref = release_window;
+    allow_low  = release_window;
+    allow_high = OPEN;
+    wait_delivered(release_window, 300);
+    check_windows(release_window, release_window);
+    expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd3}, 32'hFFFF_FFFF, "three windows drained");
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1711,7 +2179,12 @@ module rake_carrier_tb;
       watchdog_windows = 4.0;
       release_run();
     end else begin
-      watchdog_windows = 8.0;
+      case (test_name)
+        "stalls":     watchdog_windows = 268.0;
+        "boundaries": watchdog_windows = 60.0;
+        "resets":     watchdog_windows = 16.0;
+        default:      watchdog_windows = 8.0;
+      endcase
       drive_on         = 1'b1;
       reset_all();
       probe_fingers();
@@ -1724,11 +2197,15 @@ module rake_carrier_tb;
         "loop":     test_loop();
         "fingers":  test_fingers();
         "overrun":  test_overrun();
+        "stalls":   test_stalls();
+        "boundaries": test_boundaries();
         "resets": begin
-          if (!$value$plusargs("reset=%s", reset_name)) reset_name = "core";
-          if (reset_name == "core") test_reset_core();
-          else if (reset_name == "flush") test_reset_flush();
-          else fail($sformatf("unknown reset %s", reset_name));
+          if (!$value$plusargs("reset=%s", reset_name)) reset_name = "both";
+          if (reset_name == "core" || reset_name == "both") test_reset_core();
+          if (reset_name == "both") new_part("sample flush");
+          if (reset_name == "flush" || reset_name == "both") test_reset_flush();
+          if (reset_name != "core" && reset_name != "flush" && reset_name != "both")
+            fail($sformatf("unknown reset %s", reset_name));
         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase

@@ -400,20 +400,30 @@
   // Run
   // ==========================================================================
 
+  // Both modes in turn, or the one given by +test_mode
   task automatic release_run();
     int unsigned seed;
     int          mode;
-    int          offers [$];
 
-    if (!$value$plusargs("test_mode=%d", mode)) mode = 0;
     if (!$value$plusargs("period_ns=%f", release_period)) release_period = 6.3578;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    release_shift  = (mode != 0) ? 2 : 0;
+    if ($value$plusargs("test_mode=%d", mode)) begin
+      release_mode(mode != 0);
+    end else begin
+      release_mode(1'b0);
+      release_mode(1'b1);
+    end
+  endtask
+
+  task automatic release_mode(bit mode);
+    int offers [$];
+
+    release_shift  = mode ? 2 : 0;
     release_checks = 0;
     release_clear_lists();
 
     rst_core_n = 1'b0;
-    test_mode  = (mode != 0);
+    test_mode  = mode;
     scan_en    = 1'b0;
     scan_in    = '0;
     smp_valid  = 1'b0;
@@ -432,7 +442,7 @@
     release_active = 1'b1;
 
     // Edges of the release table and the edges either side. At edge 0 the
-  // request is held from the assertion on.
+    // request is held from the assertion on.
     offers = '{0, 1, 2, 3, 4, 258, 259, 260, 261, 262, 263};
     foreach (offers[i]) begin
       if (offers[i] == 0 || offers[i] - release_shift >= 1) begin
@@ -444,5 +454,5 @@
 
     repeat (4) @(negedge clk_core);
     release_active = 1'b0;
-    note($sformatf("release cases done, %0d checks passed", release_checks));
+    note($sformatf("release cases with test_mode %0d done, %0d checks passed", test_mode, release_checks));
   endtask
