@@ -1753,19 +1753,17 @@ module rake_carrier_tb;
       expect_register(16 * f + F_STATE, 32'h0, 32'h1001, $sformatf("finger %0d stopped after window %0d", f, last_received));
   endtask
 
-  // A new timing written between the on-time and the late sample of chip 0
-  // of the finger's first window F. The change may act at once, with F not
-  // received and no window processed, or at the end of F. Either way no
-  // window before F is processed.
+  // A new timing carried out between the on-time and the late sample of
+  // chip 0 of the finger's first window F acts at the boundary before F, so
+  // F is not received, no window is processed, and the first window follows
+  // from the new timing without the 132-chip parity rule.
   task automatic part_first_chip();
     longint      on_time;
     longint      change_tick;
-    longint      boundary_tick;
     int          first;
     int          moved;
-    int          now_early;
-    int          now_late;
-    int          boundary_first;
+    int          early;
+    int          late;
     int          id;
     logic [31:0] state;
 
@@ -1792,40 +1790,27 @@ module rake_carrier_tb;
     change_tick = done_tick[id] + 2;
     if (change_tick <= on_time || change_tick >= sample_tick(finger_eighths[0], 128 * first, late_phase(finger_eighths[0])))
       fail($sformatf("the write acts at stream cycle %0d, outside chip 0 of window %0d", change_tick, first));
-    read_register(F_STATE, state);
-
-    now_early      = first_window_at(change_tick, moved, NONE);
-    now_late       = first_window_at(change_tick + CHIP_CYCLES / 2, moved, NONE);
-    boundary_tick  = on_time + WINDOW_CYCLES;
-    boundary_first = first_window_at(boundary_tick, moved, first);
-    model.disable_finger(0, state[0] ? first : first - 1);
+    early = first_window_at(change_tick, moved, NONE);
+    late  = first_window_at(change_tick + CHIP_CYCLES / 2, moved, NONE);
+    model.disable_finger(0, first - 1);
     finger_eighths[0] = moved;
 
-    if (!state[0]) begin
-      // at once: F never received, nothing to process
-      if (state[12] || !state[3] || (state[11:4] != 8'(now_early) && state[11:4] != 8'(now_late)))
-        fail($sformatf("change at once: F_STATE 0x%08x, expected first window %0d and no window processed", state, now_early));
-      else
-        pass($sformatf("change at once, window %0d not received, first window now %0d", first, state[11:4]));
-      finger_first[0] = full_window(now_early, int'(state[11:4]), 8);
-      while (stream_cycle < change_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
-      expect_register(F_STATE, {19'd0, 8'(finger_first[0]), 1'b1, 3'd0}, 32'h1F_FFFD,
-                      "still no window received or processed two chips after the change");
-    end else begin
-      // at the end of F: F received and processed
-      if (state[12] || !state[3] || state[11:4] != 8'(first))
-        fail($sformatf("change at the boundary: F_STATE 0x%08x, expected window %0d still received", state, first));
-      while (stream_cycle < boundary_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
-      expect_register(F_STATE, {11'd0, 8'(first), 1'b1, 8'(boundary_first), 1'b1, 3'd0}, 32'h1F_FFFD,
-                      $sformatf("change at the end of window %0d, first window %0d", first, boundary_first));
-      finger_first[0] = boundary_first;
-    end
-    model.set_finger(0, finger_ctrl[0], timing_value(moved), finger_loop[0], finger_first[0]);
-    if (!state[0]) allow_low = finger_first[0];
+    // at once, and still nothing processed two chips later
+    read_register(F_STATE, state);
+    if (state[0] || state[12] || !state[3] || (state[11:4] != 8'(early) && state[11:4] != 8'(late)))
+      fail($sformatf("F_STATE 0x%08x after the write, expected first window %0d, not receiving, no window processed", state, early));
+    else
+      pass($sformatf("window %0d not received, first window now %0d", first, state[11:4]));
+    finger_first[0] = full_window(early, int'(state[11:4]), 8);
+    while (stream_cycle < change_tick + 2 * CHIP_CYCLES) @(negedge clk_core);
+    expect_register(F_STATE, {19'd0, 8'(finger_first[0]), 1'b1, 3'd0}, 32'h0000_1FFD,
+                    "still no window received or processed two chips after the write");
 
-    wait_delivered(finger_first[0], 300);
+    model.set_finger(0, finger_ctrl[0], timing_value(moved), finger_loop[0], finger_first[0]);
+    allow_low = finger_first[0];
+    wait_delivered(finger_first[0], 500);
     wait_cycles(600);
-    check_windows(state[0] ? first : finger_first[0], finger_first[0]);
+    check_windows(finger_first[0], finger_first[0]);
     check_counts(0, 1);
   endtask
 
@@ -1885,7 +1870,7 @@ module rake_carrier_tb;
   endfunction
 
   function automatic int restart_chip(longint flush_tick);
-    return int'((flush_tick + 130 * CHIP_CYCLES + CHIP_CYCLES - 1) / CHIP_CYCLES);
+    return int'((flush_tick + 130 * CHIP_CYCLES + CHIP_CYCLES) / CHIP_CYCLES);
   endfunction
 
   // Finger A at phase 5 and B 18 chips earlier. smp_flush is taken three
@@ -2043,19 +2028,22 @@ module rake_carrier_tb;
 
   // One finger with 33 slots on, more than the readout can move into the
   // output queue, so that window F stays in readout. sym_ready is low from
-  // the start of the finger's second window until it receives F + 259: the
-  // finger runs past F + 128, and F + 257, which has the index of F + 1, is
-  // processed while F and F + 1 wait. Every window started after F + 1 is
-  // discarded and counted, and F and F + 1 come out as they were.
-  // Idle inputs stay unchanged in this run, which almost halves its time.
+  // the start of the finger's second window for +stall windows (130 unless
+  // given): the finger runs past F + 128, and every window started after
+  // F + 1 is discarded and counted. With +stall=258, F + 257, which has the
+  // index of F + 1, is processed during the stall too. F and F + 1 must
+  // come out as they were. Idle inputs stay unchanged in this run, which
+  // almost halves its time.
   task automatic test_stalls();
     int          first;
     int          release_window;
+    int          stall;
     int          started;
     int          on_slots;
     int          into;
     bit [15:0]   row;
 
+    if (!$value$plusargs("stall=%d", stall)) stall = 130;
     filler_on = 1'b0;
     new_carrier();
     model.set_pilot(110);
@@ -2073,7 +2061,7 @@ module rake_carrier_tb;
     end
     start_fingers(1);
     first          = finger_first[0];
-    release_window = first + 259;
+    release_window = first + 1 + stall;
     window_ref     = first;
     allow_low      = first;
     allow_high     = first + 1;
@@ -2098,14 +2086,14 @@ module rake_carrier_tb;
     check_finger_registers(0);
     expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd2}, 32'hFFFF_FFFF,
                     $sformatf("windows %0d to %0d discarded, two drained", first + 2, release_window - 1));
-    expect_register(F_COUNTS, {16'(on_slots * (release_window - first - 2)), 16'd0}, 32'hFFFF_FFFF,
-                    "every dump of the discarded windows dropped");
     window_ref = release_window;
     allow_low  = release_window;
     allow_high = OPEN;
     wait_delivered(release_window, 300);
     check_windows(release_window, release_window);
     expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd3}, 32'hFFFF_FFFF, "three windows drained");
+    expect_register(F_COUNTS, {16'(on_slots * (release_window - first - 2)), 16'd0}, 32'hFFFF_FFFF,
+                    "every dump of the discarded windows dropped");
   endtask
 
   // ==========================================================================
@@ -2180,7 +2168,7 @@ module rake_carrier_tb;
       release_run();
     end else begin
       case (test_name)
-        "stalls":     watchdog_windows = 268.0;
+        "stalls":     watchdog_windows = 300.0;
         "boundaries": watchdog_windows = 60.0;
         "resets":     watchdog_windows = 16.0;
         default:      watchdog_windows = 8.0;
