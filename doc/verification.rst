@@ -132,13 +132,17 @@ random states.
 
 The sample port carries sample s, phase s mod 8 of the bench's chip s / 8,
 at stream cycle 16 s from the model's ``sample(t, q)``, with a jitter of 0
-to 3 cycles in the grid run, as the top's crossing delivers it. Other
-cycles carry random data with smp_valid low. A request on the
+to 3 cycles in the grid run, as the top's crossing delivers it. The
+boundaries run also places phase q at cycle 4q of the chip, and phase 0 at
+cycle 0 with phases 1 to 7 at cycles 88 to 112, as two other word orders of
+interface section 2 deliver them. Other cycles carry random data with
+smp_valid low, except in the stalls run, which holds the idle inputs. A request on the
 configuration port stays offered, unchanged, until it is taken, and
 random address and data stand on the port between requests. sym_ready is
 low in a random share of the cycles that each run sets (up to 30%), in a
-burst of 9,000 cycles of every window in the lengths run, and held low
-over a window in the overrun run. Every run but the release runs starts
+burst of 9,000 cycles of every window in the lengths run, held low
+over a window in the overrun run and for 130 windows in the stalls run.
+Every run but the release runs starts
 with a reset released at a random phase, then writes F_CTRL of all 16
 finger slots, reads them back to find the fingers built (``FIGURE
 fingers_per_carrier``), writes the tables, and writes every timing
@@ -247,21 +251,22 @@ Run                                Checks
                                    which alone is on the earliest path, on an antenna with no
                                    signal, and its dropped dumps follow the forced closes of
                                    section 2.2.
-``+test=resets +reset=core``       rst_core_n asserted once symbols flow, with a symbol held,
+``+test=resets``                   rst_core_n asserted once symbols flow, with a symbol held,
                                    a read open and a write offered. Outputs fall with the
                                    assertion, the open read is never answered, the write is
                                    taken at edge 261 and read back, every finger register
                                    and C_STATUS and C_COUNTS read their reset values, the
                                    tables keep their rows, and no symbol comes for 2,000
                                    cycles. Then fingers again from the restarted chip count,
-                                   first window exact.
-``+test=resets +reset=flush``      smp_flush in the middle of a window with every finger
-                                   receiving. The window already received is delivered
-                                   exact and nothing later, every finger is stopped with its
+                                   first window exact. After another core reset, smp_flush
+                                   in the middle of a window with every finger receiving.
+                                   The window already received is delivered exact and
+                                   nothing later, every finger is stopped with its
                                    samples-lost flag, no symbol for 3,000 cycles, C_COUNTS.
                                    Fingers again after the count restarts 130 chips later,
                                    flags cleared, first window exact, no overrun.
-``+test=release +test_mode=0``     A short reset for every edge n of the release table and
+                                   ``+reset=core`` or ``+reset=flush`` runs one case alone.
+``+test=release``                  A short reset for every edge n of the release table and
                                    either side of it (0, 1 to 4, 258 to 263), released at a
                                    random phase with random inputs through the reset. A
                                    write and a phase-0 sample offered at edge n: the write
@@ -274,10 +279,51 @@ Run                                Checks
                                    alignment off. A slot row write taken just before a
                                    reset is dropped and the row kept. Each case ends with
                                    the assertion, with cfg_ready high, a read open or
-                                   sts_valid high, at which every output must fall.
-``+test=release +test_mode=1``     The same cases with test_mode high, where the reset
-                                   synchronizer is bypassed and every edge of the table
-                                   comes two edges earlier.
+                                   sts_valid high, at which every output must fall. The
+                                   cases run with test_mode low and then with test_mode
+                                   high, where the reset synchronizer is bypassed and every
+                                   edge of the table comes two edges earlier
+                                   (``+test_mode=0`` or ``+test_mode=1`` runs one).
+``+test=boundaries``               Five parts, each after a core reset and with a new sample
+                                   stream (``+part=disable``, ``first``, ``flushes``,
+                                   ``spread`` or ``order`` runs one). Disable: fingers on one
+                                   delay with every slot at length 128 are disabled in
+                                   window F + 1, so that the change acts a few cycles after
+                                   pass 127 of F has ended (one finger at phase 3, then every
+                                   finger at phase 4 and at phase 5). F and F + 1 exact, no
+                                   dump dropped, fingers stopped (specification 2.5, 4.2).
+                                   First: an F_TIMING write carried out between the on-time
+                                   and the late sample of chip 0 of the first window F.
+                                   F_STATE shows F not received, no window processed and the
+                                   first window of the new timing, at once and two chips
+                                   later, and that window is exact (specification 2.5).
+                                   Flushes: finger A at phase 5, B 18 chips earlier, every
+                                   slot on with lengths 4 to 128. smp_flush three edges
+                                   after A's late sample of chip 127 of window w, where w
+                                   must come out whole with no dump of A dropped, or
+                                   without A with A's dumps dropped, and not a mix of the
+                                   two. Both fingers are disabled, and after the restart A
+                                   is enabled at phase 0 so that its first window W has the
+                                   index of its newest estimate from before the flush: W
+                                   exact, pass 0 included (specification 2.3, 4.1). A
+                                   second flush 30 cycles into pass 0 of W + 1, while A
+                                   still receives it: W + 1 exact without A and A's four
+                                   pass-0 dumps counted (specification 2.5).
+                                   Spread: two fingers 96 chips apart on one sample phase,
+                                   every slot on, window exact and no dump dropped
+                                   (specification 4.2, 4.3). Order: every finger at phase
+                                   0, phases at cycles 4q and then at 0, 88 to 112 of the
+                                   chip, windows 0 and 1 exact (interface 2).
+``+test=stalls``                   One finger with 33 slots on, more than the output queue
+                                   holds. sym_ready low from the start of window F + 1 for
+                                   130 windows (``+stall=N`` for another length). After
+                                   window F + 129, F_STATE, F_POSITION, F_ESTIMATE and
+                                   F_ENERGY against the model, and C_COUNTS with one overrun
+                                   for every window started after F + 1. After the release,
+                                   F and F + 1 exact, the first window started after the
+                                   stall exact, C_COUNTS, and every dump of the discarded
+                                   windows counted in F_COUNTS (specification 1.2, 2.5, 4.2;
+                                   interface 1).
 =================================  ========================================================
 
 The simulated length and the processor time of each run are given in
@@ -290,6 +336,33 @@ copies of the RTL with mutants 16 and 17 (first stage of the reset
 synchronizer stuck at 1, and the synchronizer bypassed as in test mode)
 and on wrong expected edges. None of these copies is kept. Sign-off's
 mutant check then shows the runs failing on the RTL's faults (section 7).
+
+The boundaries and stalls runs were written against faults of the RTL of
+commit 5418113, and each of their checks was seen to fail there, with
+sign-off's bench check passing the other ten runs. The first failing check
+of each part on that RTL is listed in the following table. Every part
+passes on the RTL with the corrected ``rake_finger.sv`` and
+``rake_combiner.sv`` of commits 0e53760, 7f50bd6 and 5e87a76.
+
+===============  =============================================================
+Part             First failing check on the RTL of commit 5418113
+===============  =============================================================
+disable          Window 0 slot (3, 127) is (0, 0), expected (-61, -84), and
+                 one dump dropped (phase 3); with five fingers at phase 4
+                 slot (3, 127) lacks finger 4 and one dump is dropped
+first            F_STATE two chips after the write reads 0x001ff018
+                 (window 255 processing), expected 0x00000018
+flushes          Window 1: 4 of 512 symbols whole, 508 without A, no dump of A
+                 dropped; then window W = 1 after the restart has its p = 0
+                 symbols of lengths 4, 8 and 16 weighted by the old estimate
+spread           Window 0 slot (0, 127) is (-66, -87), expected (25, -368),
+                 and four dumps of the late finger dropped
+order            Window 0 slot (0, 0) is (1530, -20), expected (1728, -16)
+                 (phase q at cycle 4q)
+stalls           F_STATE after window 129 reads 0x0010200b (not processing),
+                 expected 0x0010300b; with the finger corrected alone, C_COUNTS
+                 shows 126 overruns where 128 are due
+===============  =============================================================
 
 1.5 Four-state run of the top
 -----------------------------
@@ -652,9 +725,28 @@ The bench does not cover the following, for the reason given.
   long as a finger needs to start receiving.
 * A deskew entry that saturates at plus or minus 32767, where the result
   depends on the order of the updates. Every run keeps the sums below it.
-* An overrun that discards two windows in a row, or a window whose state
-  is still open when w + 2 starts. The overrun run discards one window while
-  its older window is being read out.
+* A window whose state is still open when w + 2 starts. The overrun run
+  discards one window while its older window is being read out, and the
+  stalls run discards 128 in a row while both held windows are closed.
+* A stall long enough that a window 256 after F + 1 starts during it.
+  ``+test=stalls +stall=258`` reaches it, but takes 41.5 s of processor time
+  and stays out of the runs of sign-off. It passes on the corrected RTL.
+  With the finger corrected alone it fails on C_COUNTS only (127 overruns
+  where 257 are due), because F + 1 is closed during the stall and the
+  dumps with its index are dropped, so a stall that adds such dumps into
+  the held window is not reproduced by this bench.
+* Twelve fingers. With the five fingers built, the disable part at phase 5
+  passes on the RTL of commit 5418113 as well, since the round robin takes
+  the last dumps before the change acts, and the order part has two
+  fingers on chip-queue SRAM 0, where the last word of each window is
+  still written to the SRAM. Both parts were run once on scratch copies
+  of the RTL and the testbench built with FINGERS = 12. On the RTL of
+  commit 5418113 twelve fingers at phase 5 left window 0 slot (0, 127) at
+  (980, -1434) where (1278, -1884) is due, and the order part failed at
+  window 0 slot (0, 0). Both parts passed on the corrected RTL.
+* A flush inside pass 0 of a window still being received, and the second
+  order of the boundaries run (phase 0 first, then phases 1 to 7 at cycles
+  88 to 112), pass on the RTL of commit 5418113 as well.
 * Wrapping of the 15-bit chip count and of the status counters. The runs
   last fewer than 8 windows. The 8-bit window index and the short-PN index
   do wrap in the fingers run.
@@ -749,36 +841,46 @@ of the lanes is evaluated at each clock edge.
 
 The runs of ``rake_carrier_tb`` hold one partition and are listed in the
 following table with the simulated length and the processor time that
-Verilator gave for each in the bench check of run 22, which ran beside
-the rest of the partition's sign-off on a loaded machine.
+Verilator gave for each, built with the options of sign-off's bench check,
+on the corrected RTL of section 1.4 and beside other work on the machine.
 
 =================================  ==========  ==============  ===================
 Run                                Length      Processor time  Windows of symbols
 =================================  ==========  ==============  ===================
-``+test=workload``                 362 us      0.98 s          0 and 1
-``+test=lengths``                  391 us      0.88 s          0 and 1
-``+test=grid``                     362 us      0.89 s          0 and 1
-``+test=tables``                   568 us      1.62 s          0 to the last
+``+test=workload``                 362 us      0.85 s          0 and 1
+``+test=lengths``                  391 us      0.76 s          0 and 1
+``+test=grid``                     362 us      0.69 s          0 and 1
+``+test=tables``                   568 us      0.76 s          0 to the last
                                                                before the disable,
                                                                then the first
                                                                after re-enable
-``+test=spread``                   535 us      1.50 s          0 to 2
-``+test=loop``                     801 us      2.31 s          0 to 5
-``+test=fingers``                  572 us      1.57 s          254 to 1
-``+test=overrun``                  645 us      1.63 s          0, 1 and 3
-``+test=resets +reset=core``       673 us      1.89 s          0, then the first
-                                                               after the reset
-``+test=resets +reset=flush``      568 us      1.47 s          0 to the last
+``+test=spread``                   535 us      1.02 s          0 to 2
+``+test=loop``                     801 us      0.99 s          0 to 5
+``+test=fingers``                  572 us      0.82 s          254 to 1
+``+test=overrun``                  645 us      0.82 s          0, 1 and 3
+``+test=resets``                   1,239 us    1.65 s          0, then the first
+                                                               after the reset;
+                                                               0 to the last
                                                                received, then the
                                                                first after the
                                                                flush
-``+test=release +test_mode=0``     46 us       0.10 s          none
-``+test=release +test_mode=1``     38 us       0.10 s          none
+``+test=release``                  85 us       0.17 s          none
+``+test=boundaries``               3,201 us    7.20 s          two to four in each
+                                                               of eight cases
+``+test=stalls``                   13,887 us   16.60 s         F, F + 1 and F + 131
 =================================  ==========  ==============  ===================
 
-The twelve runs simulate 5.56 ms and took 14.9 s of processor time in
-all, the figure that the bench check reports as ``rtl_simulation_s``,
-against the 40 s guidance.
+The twelve runs simulate 22.6 ms and took 32.3 s of processor time in
+all, against the 40 s guidance. The stalls run alone simulates 135
+windows, and its time is set by the partition's logic, which costs about
+0.12 s of processor time a window whatever the number of fingers and
+slots on. It cannot be made shorter, because the finger must run past
+window F + 128 and the stall must outlast 128 window starts. Holding the
+idle inputs unchanged in this run took its first 130 windows on the RTL
+of commit 5418113 from 24.6 s to 17.9 s. The same run took 19.7 s on a
+more loaded machine, and ``+stall=258`` took 41.5 s. On the RTL of commit
+5418113 sign-off's bench check failed the two new runs at their first
+check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 
 7. Mutants
 ==========
