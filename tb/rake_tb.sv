@@ -1416,9 +1416,30 @@ module rake_tb;
     int          first;
     int          flush_chip;
     logic [31:0] value;
+    int          sent_before    [4];
+    int          missing_before [4];
+    int          load_chip      [4];
+    int          saved_last;
+    bit          stale_hit;
 
     standard_mixed_carriers();
-    start_carriers(fingers);
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    settle_fingers();
+
+    // The long codes load the state of window 2 about 20 chips into the
+    // stream, so that their saves run ahead of the fingers and windows 2 and
+    // 3 are saved before the flush. Windows 0 and 1 have no saved state.
+    for (int c = 0; c < 4; c++) begin
+      load_chip[c] = tb_chip + 20;
+      program_long_code(c, 2, load_chip[c], model[c]);
+      plain_window[key_of(c, 0)] = 1'b1;
+      plain_window[key_of(c, 1)] = 1'b1;
+    end
+    host.wait_idle();
 
     // flush in the middle of window 1 for every finger
     wait_chip(128 + 80);
@@ -1484,17 +1505,40 @@ module rake_tb;
       for (int f = 0; f < fingers; f++)
         expect_register(c, 16 * f + F_STATE, 32'h0, 32'h4, $sformatf("carrier %0d finger %0d samples-lost flag cleared", c, f));
     end
-    arm_long_codes(fingers);
+
+    // The long codes are armed again with a load after the first two
+    // windows of the new count, which therefore have no saved state. One
+    // of them has the index of a window saved before the flush, whose
+    // state must not descramble it.
     for (int c = 0; c < 4; c++) begin
-      first         = first_of_carrier(c, fingers);
-      allow_low[c]  = first;
-      allow_high[c] = OPEN;
-      window_ref[c] = first;
+      read_register(TOP, long_code_base(c) + LC_STATUS, value);
+      sent_before[c]    = value[31:16];
+      missing_before[c] = value[15:8];
+      first             = first_of_carrier(c, fingers);
+      allow_low[c]      = first;
+      allow_high[c]     = OPEN;
+      window_ref[c]     = first;
+      plain_window[key_of(c, first)]     = 1'b1;
+      plain_window[key_of(c, first + 1)] = 1'b1;
+      saved_last = 2 + (flush_chip - load_chip[c]) / 128;
+      stale_hit  = (first >= 2 && first <= saved_last) || (first + 1 >= 2 && first + 1 <= saved_last);
+      if (!stale_hit)
+        fail($sformatf("carrier %0d: windows %0d and %0d were never saved before the flush (2 to %0d), the case needs one of them",
+                       c, first, first + 1, saved_last));
+      else
+        note($sformatf("carrier %0d: windows %0d and %0d of the new count go out before the long-code load, windows 2 to %0d were saved before the flush",
+                       c, first, first + 1, saved_last));
+      program_long_code(c, first + 4, origin + 128 * (first + 3) + 80, model[c]);
     end
-    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c]);
+    host.wait_idle();
+    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c] + 1);
     repeat (600) @(negedge clk_core);
-    for (int c = 0; c < 4; c++) check_windows(c, allow_low[c], allow_low[c]);
     for (int c = 0; c < 4; c++) begin
+      check_windows(c, allow_low[c], allow_low[c] + 1);
+      expect_register(TOP, long_code_base(c) + LC_CTRL, 32'h8000_0000, 32'h8000_0000,
+                      $sformatf("carrier %0d long code still armed after two windows of the new count", c));
+      expect_register(TOP, long_code_base(c) + LC_STATUS, {16'(sent_before[c] + 2), 8'(missing_before[c] + 2), 8'h00},
+                      32'hFFFF_FF00, $sformatf("carrier %0d two windows of the new count sent without long-code bits", c));
       read_register(c, C_COUNTS, value);
       if (value[31:16] != 0) fail($sformatf("carrier %0d: %0d overruns", c, value[31:16]));
     end
