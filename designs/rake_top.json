@@ -86,8 +86,8 @@
       "+test=resets +reset=sample",
       "+test=resets +reset=host",
       "+test=grid",
-      "+test=tables",
-      "+test=spread",
+      "+test=tables +order=phase0",
+      "+test=spread +order=carrier",
       "+test=loop",
       "+test=longcode",
       "+test=fingers",

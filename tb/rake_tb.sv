@@ -297,8 +297,30 @@ module rake_tb;
   // Sample bus
   // ==========================================================================
 
-  // Phase p of carrier c goes in cycle 4p + c of the chip. tick counts
-  // clk_smp cycles from the first chip sent (32 a chip).
+  // Phase p of carrier c goes in cycle 4p + c of the chip, or in another
+  // order that keeps each carrier's phases in turn (+order): carrier by
+  // carrier (8c + p), or phase 0 of every carrier first and then the other
+  // phases carrier by carrier. tick counts clk_smp cycles from the first
+  // chip sent (32 a chip).
+  string  bus_order;
+  int     cycle_carrier [CHIP_TICKS];
+  int     cycle_phase   [CHIP_TICKS];
+  int     carrier_cycle [4][8];
+
+  function automatic void set_bus_order();
+    int cycle;
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (bus_order == "carrier") cycle = 8 * c + p;
+        else if (bus_order == "phase0") cycle = (p == 0) ? c : 4 + 7 * c + p - 1;
+        else cycle = 4 * p + c;
+        carrier_cycle[c][p]  = cycle;
+        cycle_carrier[cycle] = c;
+        cycle_phase[cycle]   = p;
+      end
+    end
+  endfunction
+
   bit     stream_on;
   int     tb_chip;
   int     tb_cycle;
@@ -318,8 +340,8 @@ module rake_tb;
     end
 
     if (stream_on) begin
-      carrier       = tb_cycle & 3;
-      phase         = tb_cycle >> 2;
+      carrier       = cycle_carrier[tb_cycle];
+      phase         = cycle_phase[tb_cycle];
       smp_data      = {1'b1, 2'(carrier), 3'(phase), source[carrier].sample(tb_chip, phase)};
       tick          = longint'(tb_chip) * CHIP_TICKS + tb_cycle;
       host.tick_now = tick;
@@ -846,7 +868,7 @@ module rake_tb;
   endfunction
 
   function automatic longint delay_ticks(int carrier, int eighths);
-    return longint'(eighths >>> 3) * CHIP_TICKS + 4 * (eighths & 7) + carrier;
+    return longint'(eighths >>> 3) * CHIP_TICKS + carrier_cycle[carrier][eighths & 7];
   endfunction
 
   // First window of a change taking effect at change_tick, by the rule of
@@ -2277,10 +2299,16 @@ module rake_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
+    if (!$value$plusargs("order=%s", bus_order)) bus_order = "standard";
+    if (bus_order != "standard" && bus_order != "carrier" && bus_order != "phase0") begin
+      fail($sformatf("unknown sample bus order %s", bus_order));
+      bus_order = "standard";
+    end
+    set_bus_order();
     void'($urandom(seed));
     if (test_name == "grid") smp_stretch_every = 2;
     watchdog_windows = 8.0;
-    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns, %s sample bus order", test_name, seed, core_period, bus_order));
 
     clocks_on = 1'b1;
     if (test_name == "fingers") check_scan_clocking();
