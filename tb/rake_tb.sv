@@ -422,6 +422,20 @@ module rake_tb;
   int          hold_from_chip;
   int          hold_to_chip;
 
+  // sym_ready low for stall_cycles once stall_symbols symbols of one window
+  // of one carrier have been taken
+  bit          stall_armed;
+  int          stall_carrier;
+  int          stall_window;
+  int          stall_symbols;
+  int          stall_cycles;
+  longint      stall_until;
+
+  // sym_ready low for budget_low cycles of every 16,384, from budget_anchor on
+  bit          budget_on;
+  longint      budget_anchor;
+  int          budget_low;
+
   function automatic longint key_of(int carrier, int window);
     return longint'(window) * 4 + carrier;
   endfunction
@@ -502,6 +516,12 @@ module rake_tb;
     end
     got[key][slot] = 1'b1;
     got_count[key]++;
+    if (stall_armed && carrier == stall_carrier && window == stall_window && got_count[key] == stall_symbols) begin
+      stall_armed = 1'b0;
+      stall_until = core_cycle + stall_cycles;
+      note($sformatf("sym_ready low for %0d cycles after %0d symbols of carrier %0d window %0d",
+                     stall_cycles, stall_symbols, carrier, window));
+    end
     pin_time.push_back($realtime);
     pin_key.push_back(key);
 
@@ -537,7 +557,9 @@ module rake_tb;
 
     phase     = int'(core_cycle % WINDOW_CYCLES);
     sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
-                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold;
+                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold
+                && core_cycle >= stall_until
+                && !(budget_on && core_cycle >= budget_anchor && (core_cycle - budget_anchor) % WINDOW_CYCLES < budget_low);
     if (sym_ready) ready_time.push_back($realtime);
     sym_offer     = sym_valid === 1'b1 && sym_ready;
     sym_word      = sym_data;
@@ -1051,7 +1073,7 @@ module rake_tb;
   endfunction
 
   // Drained and sent counts against the windows seen, no overrun, no drop
-  task automatic check_counts(int carrier, int drained_base, int sent_base, int count, int late_finger = -1);
+  task automatic check_counts(int carrier, int drained_base, int sent_base, int count, int late_finger = -1, int missing = 0);
     logic [31:0] value;
     int          seen;
     seen = windows_delivered(carrier);
@@ -1061,10 +1083,11 @@ module rake_tb;
       fail($sformatf("carrier %0d: C_COUNTS shows %0d windows drained, %0d delivered", carrier, value[15:0] - drained_base, seen));
     else pass($sformatf("carrier %0d: %0d windows drained, no overrun", carrier, seen));
     read_register(TOP, long_code_base(carrier) + LC_STATUS, value);
-    if (value[15:8] != 0) fail($sformatf("carrier %0d: %0d windows sent without their long-code bits", carrier, value[15:8]));
+    if (value[15:8] != 8'(missing))
+      fail($sformatf("carrier %0d: %0d windows sent without their long-code bits, expected %0d", carrier, value[15:8], missing));
     else if (value[31:16] != 16'(sent_base + seen))
       fail($sformatf("carrier %0d: LC_STATUS shows %0d windows sent, %0d delivered", carrier, value[31:16] - sent_base, seen));
-    else pass($sformatf("carrier %0d: every window sent with its long-code bits", carrier));
+    else pass($sformatf("carrier %0d: %0d windows sent, %0d of them without their long-code bits", carrier, seen, missing));
     for (int f = 0; f < count; f++) begin
       if (f == late_finger) continue;
       read_register(carrier, 16 * f + F_COUNTS, value);
@@ -2179,6 +2202,7 @@ module rake_tb;
 
   task automatic test_longcode();
     int last_window;
+    int latest;
 
     for (int c = 0; c < 4; c++) begin
       new_carrier(c);
@@ -2211,9 +2235,26 @@ module rake_tb;
       enable_finger(2, f, control_value(1'b0, 0, 1'b0, (f == fingers - 1) ? 0 : path_antenna[2][f % 6], 1'b1));
     enable_standard(3, fingers);
     settle_fingers();
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 3; c++) begin
       program_long_code(c, first_of_carrier(c, (c < 2) ? 1 : fingers) - 1, tb_chip + 4, model[c]);
     end
+
+    // Carrier 3 runs its long code ahead of its fingers, so that the save of
+    // window w + 4 into the register of window w comes 24 chips after w
+    // closes. That is well after w has been read out, unless sym_ready is
+    // held low meanwhile, which it is for 5,000 cycles (within the allowance
+    // of every carrier) after the 100th symbol of window 2. Windows 0 and 1
+    // have no saved state and go out unchanged.
+    latest = 0;
+    for (int f = 0; f < fingers; f++) if (finger_eighths[3][f] > latest) latest = finger_eighths[3][f];
+    program_long_code(3, 2, pass_zero_chip(latest, 3) + 24 - 128 * 4, model[3]);
+    plain_window[key_of(3, 0)] = 1'b1;
+    plain_window[key_of(3, 1)] = 1'b1;
+    stall_carrier = 3;
+    stall_window  = 2;
+    stall_symbols = 100;
+    stall_cycles  = 5000;
+    stall_armed   = 1'b1;
     host.wait_idle();
 
     // carrier 0: moved 10 chips earlier, carrier 1: paused, carrier 2: moved 30 chips earlier
@@ -2240,7 +2281,8 @@ module rake_tb;
     end
     for (int c = 2; c < 4; c++) check_windows(c, 1, 2);
     check_counts(2, 0, 0, fingers);
-    check_counts(3, 0, 0, fingers);
+    check_counts(3, 0, 0, fingers, -1, 2);
+    if (stall_armed) fail("sym_ready was never held low in window 2 of carrier 3");
   endtask
 
   // ==========================================================================
@@ -2276,6 +2318,11 @@ module rake_tb;
     hold_from_chip    = 0;
     status_hold       = 1'b0;
     hold_to_chip      = 0;
+    stall_armed       = 1'b0;
+    stall_until       = 0;
+    budget_on         = 1'b0;
+    budget_anchor     = 0;
+    budget_low        = 0;
     watchdog_windows  = 0;
     test_mode         = 1'b0;
     scan_en           = 1'b0;
