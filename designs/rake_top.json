@@ -82,16 +82,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lengths",
-      "+test=resets +reset=core",
+      "+test=resets +reset=host,core",
       "+test=resets +reset=sample",
-      "+test=resets +reset=host",
       "+test=grid",
       "+test=tables +order=phase0",
       "+test=spread +order=carrier",
       "+test=loop",
       "+test=longcode",
       "+test=fingers",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=budget"
     ]
   },
   "spec": "doc/specification.rst",

@@ -322,6 +322,7 @@ module rake_tb;
   endfunction
 
   bit     stream_on;
+  longint stream_cycle;
   int     tb_chip;
   int     tb_cycle;
   longint tick;
@@ -342,6 +343,7 @@ module rake_tb;
     if (stream_on) begin
       carrier       = cycle_carrier[tb_cycle];
       phase         = cycle_phase[tb_cycle];
+      if (tb_chip == 0 && tb_cycle == 0) stream_cycle = core_cycle;
       smp_data      = {1'b1, 2'(carrier), 3'(phase), source[carrier].sample(tb_chip, phase)};
       tick          = longint'(tb_chip) * CHIP_TICKS + tb_cycle;
       host.tick_now = tick;
@@ -431,10 +433,14 @@ module rake_tb;
   int          stall_cycles;
   longint      stall_until;
 
-  // sym_ready low for budget_low cycles of every 16,384, from budget_anchor on
+  // sym_ready low for budget_low cycles from budget_from, set anew for each
+  // window of budget_spread (its spread in chips)
   bit          budget_on;
-  longint      budget_anchor;
+  longint      budget_from;
   int          budget_low;
+  int          budget_spread [$];
+  int          budget_next;
+  int          budget_margin;
 
   function automatic longint key_of(int carrier, int window);
     return longint'(window) * 4 + carrier;
@@ -559,7 +565,7 @@ module rake_tb;
     sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
                 && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold
                 && core_cycle >= stall_until
-                && !(budget_on && core_cycle >= budget_anchor && (core_cycle - budget_anchor) % WINDOW_CYCLES < budget_low);
+                && !(budget_on && core_cycle >= budget_from && core_cycle < budget_from + budget_low);
     if (sym_ready) ready_time.push_back($realtime);
     sym_offer     = sym_valid === 1'b1 && sym_ready;
     sym_word      = sym_data;
@@ -1372,7 +1378,9 @@ module rake_tb;
     end
   endtask
 
-  task automatic test_reset_core();
+  // With host_first, rst_host_n is tested first, alone, before window 0 is
+  // read out.
+  task automatic test_reset_core(bit host_first);
     int          packets [$];
     logic [31:0] values  [$];
     bit          must    [$];
@@ -1384,8 +1392,13 @@ module rake_tb;
 
     standard_mixed_carriers();
     start_carriers(fingers);
+    if (host_first) host_reset_checks();
     for (int c = 0; c < 4; c++) wait_complete(c, 0);
     for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+    if (host_first) begin
+      repeat (600) @(negedge clk_core);
+      for (int c = 0; c < 4; c++) check_counts(c, 0, 0, fingers);
+    end
 
     // a stream of writes that rst_core_n cuts, asserted 2 ns before a clk_host edge
     for (int i = 0; i < 24; i++) begin
@@ -1624,7 +1637,8 @@ module rake_tb;
     host.out_ready_percent = 100;
   endtask
 
-  task automatic test_reset_host();
+  // rst_host_n in mid-traffic at chip 200, before window 0 is read out
+  task automatic host_reset_checks();
     int          packets [$];
     logic [31:0] values  [$];
     bit          must    [$];
@@ -1633,12 +1647,9 @@ module rake_tb;
     int          cut_packet;
     int          cut_read;
     int          after_write;
-    int          after_read;
     logic [31:0] after_value;
     realtime     released_at;
 
-    standard_mixed_carriers();
-    start_carriers(fingers);
     wait_chip(200);
 
     // completed writes, then a read and a write that the reset cuts
@@ -1678,6 +1689,12 @@ module rake_tb;
     if (!host.cut[cut_read] && !host.answered[cut_read]) fail("the read cut by rst_host_n is still outstanding");
     check_unmapped();
     check_stream(packets, values, 8, zeros, must, may, "after writes to unmapped addresses");
+  endtask
+
+  task automatic test_reset_host();
+    standard_mixed_carriers();
+    start_carriers(fingers);
+    host_reset_checks();
 
     // traffic goes on untouched
     wait_windows(0, 0);
@@ -2009,6 +2026,104 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: output stall budget at spreads of 0, 48 and 95 chips
+  // ==========================================================================
+
+  // Every carrier sends all 512 slots at length 128, descrambled, and has
+  // two fingers at D (one on each antenna). Window i has the spread S of
+  // entry i of the list 0, 48 and 95 chips, through a finger at D + S that
+  // is enabled so that its first window is window i. After window i closes,
+  // sym_ready is held low for exactly the allowance of specification
+  // section 4.3 at that spread, (96 - S) x 128 + 2,048 cycles, from 200
+  // cycles after the close. The window closes when its latest finger ends
+  // pass 127, at the grid boundary where that finger starts pass 0 of the
+  // next window. Every window must be delivered, and none of the windows
+  // that start until two windows after the last must be discarded.
+  localparam int BUDGET_DELAY  = 8 * 24;
+  localparam int BUDGET_OFFSET = 200;
+
+  always @(negedge clk_smp) begin
+    int close_chip;
+    if (budget_on && budget_next < budget_spread.size()) begin
+      close_chip = pass_zero_chip(BUDGET_DELAY + 8 * budget_spread[budget_next], budget_next + 1);
+      if (tb_chip >= close_chip - 8) begin
+        budget_from = stream_cycle + 128 * longint'(close_chip) + BUDGET_OFFSET;
+        budget_low  = (96 - budget_spread[budget_next]) * 128 + 2048 - budget_margin;
+        note($sformatf("window %0d at spread %0d closes near chip %0d, sym_ready low for %0d cycles from 200 cycles later",
+                       budget_next, budget_spread[budget_next], close_chip, budget_low));
+        budget_next++;
+      end
+    end
+  end
+
+  task automatic test_budget();
+    int spreads [$];
+    int spread;
+    int last;
+    int enable_chip;
+
+    if ($value$plusargs("spread=%d", spread)) spreads.push_back(spread);
+    else spreads = '{0, 48, 95};
+    if (!$value$plusargs("budget_margin=%d", budget_margin)) budget_margin = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(120);
+      channels_full(model[c], 9);
+      model[c].set_noise(4);
+      add_path(c, BUDGET_DELAY, 0, 80, 30);
+      add_path(c, BUDGET_DELAY, 1, -40, 70);
+      foreach (spreads[i]) if (spreads[i] > 0) add_path(c, BUDGET_DELAY + 8 * spreads[i], 0, 60 - 10 * i, 20 * i - 30);
+    end
+
+    // fingers 0 and 1 at D, and finger 2 + i at D + S of window i
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < 2; f++) prepare_finger(c, f, BUDGET_DELAY, default_loop());
+      foreach (spreads[i]) prepare_finger(c, 2 + i, BUDGET_DELAY + 8 * spreads[i], default_loop());
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      enable_finger(c, 0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+      enable_finger(c, 1, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+      if (spreads[0] > 0) enable_finger(c, 2, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    end
+    settle_fingers();
+    arm_long_codes(2);
+    for (int c = 0; c < 4; c++) begin
+      if (first_of_carrier(c, 2) != 0 || (spreads[0] > 0 && finger_first[c][2] != 0))
+        fail($sformatf("carrier %0d does not start at window 0 with every finger", c));
+    end
+    budget_spread = spreads;
+    budget_next   = 0;
+    budget_on     = 1'b1;
+
+    // The finger of window i is enabled 40 chips after chip 0 of its path in
+    // window i - 1, so that its first window is window i.
+    for (int i = 1; i < spreads.size(); i++) begin
+      enable_chip = 128 * (i - 1) + (BUDGET_DELAY >>> 3) + spreads[i] + 40;
+      wait_chip(enable_chip);
+      for (int c = 0; c < 4; c++) enable_finger(c, 2 + i, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+      settle_fingers();
+      for (int c = 0; c < 4; c++) begin
+        if (finger_first[c][2 + i] != i)
+          fail($sformatf("carrier %0d: the finger at spread %0d starts at window %0d, the case needs %0d", c,
+                         spreads[i], finger_first[c][2 + i], i));
+      end
+    end
+
+    // A window lost to the readout of window i is discarded when the
+    // earliest finger starts it, and C_COUNTS counts the overrun then.
+    last = spreads.size() - 1;
+    for (int c = 0; c < 4; c++) wait_complete(c, last);
+    wait_chip(pass_zero_chip(BUDGET_DELAY, last + 2) + 4);
+    budget_on = 1'b0;
+    for (int c = 0; c < 4; c++) check_windows(c, 0, last);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, 2 + spreads.size());
+  endtask
+
+  // ==========================================================================
   // Test: overrun and windows without long-code bits
   // ==========================================================================
 
@@ -2321,8 +2436,9 @@ module rake_tb;
     stall_armed       = 1'b0;
     stall_until       = 0;
     budget_on         = 1'b0;
-    budget_anchor     = 0;
+    budget_from       = 0;
     budget_low        = 0;
+    budget_next       = 0;
     watchdog_windows  = 0;
     test_mode         = 1'b0;
     scan_en           = 1'b0;
@@ -2367,7 +2483,8 @@ module rake_tb;
       "lengths":    test_lengths();
       "resets": begin
         if (!$value$plusargs("reset=%s", reset_name)) reset_name = "core";
-        if (reset_name == "core") test_reset_core();
+        if (reset_name == "core") test_reset_core(1'b0);
+        else if (reset_name == "host,core") test_reset_core(1'b1);
         else if (reset_name == "sample") test_reset_smp();
         else if (reset_name == "host") test_reset_host();
         else fail($sformatf("unknown reset %s", reset_name));
@@ -2379,6 +2496,7 @@ module rake_tb;
       "longcode":   test_longcode();
       "fingers":    test_fingers();
       "overrun":    test_overrun();
+      "budget":     test_budget();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
