@@ -1649,6 +1649,8 @@ module rake_tb;
     int          after_write;
     logic [31:0] after_value;
     realtime     released_at;
+    string       skew_tree;
+    int          skew_edges;
 
     wait_chip(200);
 
@@ -1689,7 +1691,97 @@ module rake_tb;
     if (!host.cut[cut_read] && !host.answered[cut_read]) fail("the read cut by rst_host_n is still outstanding");
     check_unmapped();
     check_stream(packets, values, 8, zeros, must, may, "after writes to unmapped addresses");
+`ifdef RAKE_TB_RESET_SKEW
+    // +skew_tree and +skew_edges pick one case, since a case that fails
+    // leaves finger 0 of carrier 0 stopped for those after it
+    if (!$value$plusargs("skew_tree=%s", skew_tree)) skew_tree = "both";
+    if (!$value$plusargs("skew_edges=%d", skew_edges)) skew_edges = -2;
+    for (int host_tree_first = 1; host_tree_first >= 0; host_tree_first--) begin
+      for (int edges = -1; edges < 5; edges++) begin
+        if ((skew_tree == "both" || (skew_tree == "host") == host_tree_first) && (skew_edges == -2 || skew_edges == edges))
+          skewed_host_reset_case(host_tree_first, edges);
+      end
+    end
+`endif
   endtask
+
+`ifdef RAKE_TB_RESET_SKEW
+  // ==========================================================================
+  // Skew between the two reset trees of the host-link crossing
+  // ==========================================================================
+
+  // rst_host_n reaches the packet FIFO through two reset trees, one timed
+  // on clk_host (write side) and one on clk_core (read side and bridge),
+  // which fall together in a simulation without delays. Here one tree's
+  // net is forced low, and rst_host_n follows after one clk_core edge.
+  // This reaches inside the design, so sign-off's bench, which must stay at
+  // the ports, leaves it out.
+  task automatic skewed_host_reset(bit host_tree_first);
+    int waited;
+    host.out_reset_seen = 1'b1;
+    if (host_tree_first) force dut.link_host_reset_n = 1'b0;
+    else force dut.link_core_reset_n = 1'b0;
+    @(negedge clk_core);
+    rst_host_n = 1'b0;
+    #1.0;
+    if (host_tree_first) release dut.link_host_reset_n;
+    else release dut.link_core_reset_n;
+    repeat (6) @(negedge clk_host);
+    #1.0;
+    rst_host_n = 1'b1;
+    waited     = 0;
+    while (host_in_ready !== 1'b1 && waited < 100) begin
+      @(negedge clk_host);
+      waited++;
+    end
+  endtask
+
+  // A write waits in the packet FIFO behind a read that the bridge cannot
+  // take, since the response FIFO is full (edges < 0), or the first tree
+  // falls at the falling clk_core edge that follows the clk_host edge taking
+  // the write's last word by edges rising clk_core edges, so that one of the
+  // cases meets the bridge taking it. A waiting write is dropped, one being
+  // taken may complete, and no other register may change.
+  task automatic skewed_host_reset_case(bit host_tree_first, int edges);
+    int          packets [$];
+    logic [31:0] values  [$];
+    bit          must    [$];
+    bit          may     [$];
+    logic [31:0] zeros   [8];
+    int          last;
+    string       what;
+
+    what = $sformatf("%s tree first, %s", host_tree_first ? "host" : "core",
+                     (edges < 0) ? "write waiting behind a read" : $sformatf("write %0d clk_core edges before", edges));
+    foreach (zeros[r]) zeros[r] = '0;
+    for (int i = 0; i < 8; i++) begin
+      values.push_back($urandom);
+      packets.push_back(host.write(TOP, stream_address(i), values[i]));
+      must.push_back(1'b1);
+      may.push_back(1'b0);
+    end
+    host.wait_idle();
+    repeat (20) @(negedge clk_core);
+
+    if (edges < 0) begin
+      host.out_ready_percent = 0;
+      repeat (6) void'(host.post_read(TOP, TOP_ID));
+    end
+    values.push_back($urandom);
+    last = host.write(TOP, stream_address(0), values[8]);
+    packets.push_back(last);
+    must.push_back(1'b0);
+    may.push_back(edges >= 0);
+    @(posedge clk_host iff (host_in_valid && host_in_ready && host.busy && host.current.id == last && host.sent_words == 2));
+    repeat ((edges < 0) ? 8 : edges + 1) @(negedge clk_core);
+    skewed_host_reset(host_tree_first);
+    host.out_ready_percent = 100;
+    note($sformatf("rst_host_n with the %s", what));
+
+    check_stream(packets, values, 8, zeros, must, may, {"after rst_host_n, ", what});
+    expect_register(0, F_CTRL, 32'(finger_ctrl[0][0]), 32'h7FF, {"carrier 0 finger 0 control after rst_host_n, ", what});
+  endtask
+`endif
 
   task automatic test_reset_host();
     standard_mixed_carriers();
