@@ -17,10 +17,11 @@ the bench of the top's sign-off. ``rake_carrier_tb``
 (``tb/rake_carrier_tb.sv``, section 1.4) drives one ``rake_carrier`` at its
 own ports and checks every symbol word at the partition's symbol port
 against the same model; it is the bench of the partition's sign-off, and
-checks the partition's reset release to the edge. Neither bench overrides
-a parameter, reaches inside the design, uses DPI or writes a file. Each run
-ends with ``BENCH PASS`` when every check passed, and a failed check calls
-``$error``. Sections 1.1 to 1.3 and 2 to 4 describe ``rake_tb``.
+checks the partition's reset release to the edge. Neither bench, as
+sign-off builds it, overrides a parameter, reaches inside the design, uses
+DPI or writes a file (``rake_tb`` reaches inside only in the build of
+section 2.6). Each run ends with ``BENCH PASS`` when every check passed,
+and a failed check calls ``$error``. Sections 1.1 to 1.3 and 2 to 4 describe ``rake_tb``.
 
 1. Testbench
 ============
@@ -56,8 +57,15 @@ races in Verilator, in the simulator and on netlists.
 
 The sample bus carries phase p of carrier c in clk_smp cycle 4p + c of each
 chip, from the model's ``sample(t, q)``, where t is the bench's own chip
-count. The stream starts at chip 0 after the tables are written, so the
-partitions' chip count starts with it. After a sample or core reset the
+count. Interface section 2 leaves the order of the words within a chip
+free, as long as each carrier's phases come in turn once per chip, and
+``+order`` selects one of two other orders: ``carrier`` sends phase p of
+carrier c in cycle 8c + p, and ``phase0`` sends the phase-0 words of the
+four carriers in cycles 0 to 3 and then the other phases carrier by
+carrier. The bench's time of each sample, from which it computes first
+windows and the times of register reads, follows the order. The stream
+starts at chip 0 after the tables are written, so the partitions' chip
+count starts with it. After a sample or core reset the
 bench keeps counting, and every timing register is written relative to the
 chip at which the partitions restart (``set_time_origin`` in the model).
 
@@ -399,104 +407,125 @@ fingers programmed so that window 0 is their first. The runs are listed in
 the following table with what each checks beyond the symbols of its
 windows.
 
-==============================  ============================================================
-Run                             Checks
-==============================  ============================================================
-``+test=workload``              Every finger of every carrier on, all 512 slots at length
-                                128 and descrambled, window 0. Prints
-                                ``FIGURE fingers_per_carrier`` and
-                                ``FIGURE products_per_cycle`` (section 3). C_COUNTS,
-                                LC_STATUS, F_COUNTS, F_POSITION, F_ESTIMATE, F_ENERGY and
-                                lock against the model.
-``+test=lengths``               Lengths 4 to 128 on all four mask sets, flags mixed and all
-                                on, windows 0 and 1 after the long-code load and across
-                                their boundary. A quarter-turn phase step at window 1 with
-                                KE = 0 (carrier 1). Full-scale input on a matching
-                                length-128 channel weighted by the auxiliary pilot
-                                (carrier 2). sym_ready low 9,000 cycles of every window.
-``+test=resets +reset=core``    rst_core_n asserted 2 ns before a clk_host edge in the
-                                middle of a stream of write packets. Packets completed
-                                after the release take effect, those completed in reset are
-                                dropped, and all other registers read their reset values.
-                                Traffic again from the restarted chip count.
-``+test=resets +reset=sample``  rst_smp_n in the middle of window 1 and of a write stream,
-                                released so that its first cycle carries phase 0. Window 0
-                                still read out, nothing later until the fingers are written
-                                again, F_STATE samples-lost and TOP_STATUS, every write
-                                taken. Traffic again from the restarted chip count.
-``+test=resets +reset=host``    rst_host_n after two words of a write packet with a read in
-                                flight, the next packet offered in the first cycle after
-                                release. The cut packet and the read leave no trace, the
-                                others take effect, and window 0, read out after the reset,
-                                is untouched. Then, with host_out_ready low half of the
-                                time, reserved targets and unmapped top, long-code and
-                                carrier addresses read zero. Writes to them change no
-                                register: the long-code registers of carrier 0, the load
-                                states of every carrier, a slot and a mask row, C_STATUS
-                                and finger 0's F_CTRL, F_TIMING and F_LOOP read back as
-                                before.
-``+test=grid``                  Every finger at sample phase 4, so that the last chip's
-                                nominal write falls 0 to 3 cycles from its grid boundary,
-                                with clk_smp stretched 1 ps every second period (about one
-                                core cycle over windows 0 and 1). No pass skipped.
-``+test=tables``                Slot and mask writes refused and flagged while fingers run
-                                and while the last window is processed, tables unchanged,
-                                C_CLEAR. Idle only once every word of the last window has
-                                left the partition, and those still in the top at the pins
-                                within 14 cycles with sym_ready high (section 2.3). New
-                                tables written while idle, no symbol with every finger
-                                off, and the new tables used from the first window after
-                                re-enable (carriers 0 and 1).
-``+test=spread``                A finger 200 chips late (carrier 0) and one 130 chips late
-                                (carrier 2), each on an antenna with no signal: other
-                                symbols exact, their dropped dumps counted and rising, no
-                                overrun. A finger moved 15 chips later and one enabled in
-                                the middle of window 0 (carrier 1).
-``+test=loop``                  Loop on with KD = 0: hunting between offsets 64 and 80
-                                (carrier 0), walking later across +80 (carrier 1), walking
-                                earlier across -80 and then hunting around it (carrier 2),
-                                and a path between two sample phases with noise (carrier 3).
-                                Carrier 2 makes the walk earlier with fingers 0 and 1 in
-                                chip-queue slot 0 and with finger 3 in slot 1. Skipped
-                                passes, and the position, estimate with its window, energy
-                                and lock of fingers 0 and 1 (and 3 of carrier 2) after
-                                window 3 and of finger 1 (and 3) after window 4, against
-                                the model.
-``+test=longcode``              One finger moved 10 chips earlier, so that windows 1 and 2
-                                never open (carrier 0), one finger paused over windows 1 and
-                                2 (carrier 1), every slot descrambled. A finger moved 30
-                                chips earlier with others running (carrier 2).
-``+test=fingers``               First, with test_mode high and clk_scan clocking every
-                                domain: identity, and finger 0 of each carrier finds its
-                                first window and starts receiving. Then, after a reset into
-                                the functional clocks, every finger of every carrier with
-                                the loop on, 1 or 2 eighths after its own path, so that it
-                                walks later across +80 (one idle pass) and then hunts
-                                between its early and late sample. The auxiliary pilot is
-                                selected on half of the fingers. F_POSITION, F_ESTIMATE with
-                                its window, F_ENERGY and F_STATE of every finger after
-                                windows 2 and 3, and skipped passes, against the model.
-                                The PN positions are moved back by whole windows, so that
-                                the window indices of carriers 0 to 3 run from 190, 62,
-                                126 and 254 and cross 191/192, 63/64, 127/128 and 255/0.
-                                Carrier 3 meets the short-PN wrap and its inserted zero
-                                with every finger.
-``+test=overrun``               sym_ready held low from chip 250 until two chips after
-                                finger 3 of carrier 0 starts pass 96 of window 2, beyond
-                                the allowance of specification section 4.3, on every
-                                carrier. Window 2 is never delivered, windows 0, 1 and 3
-                                are exact, C_COUNTS shows exactly one overrun, and every
-                                finger's F_COUNTS shows every dump of window 2 dropped.
-                                The long codes load at the start of window 2, so windows 0
-                                and 1 go out without their bits and LC_STATUS counts
-                                exactly two such windows of three sent. Carrier 0 has
-                                finger 3 alone on its earliest path, the other fingers
-                                9.6 chips later, and its last finger 112 chips after
-                                finger 3 on an antenna with no signal. Its windows 0 and
-                                3 are forced closed, and window 1 is forced closed as the
-                                next window while window 0 waits for readout (section
-                                2.2).
-==============================  ============================================================
+===================================  ============================================================
+Run                                  Checks
+===================================  ============================================================
+``+test=workload``                   Every finger of every carrier on, all 512 slots at length
+                                     128 and descrambled, window 0. Prints
+                                     ``FIGURE fingers_per_carrier`` and
+                                     ``FIGURE products_per_cycle`` (section 3). C_COUNTS,
+                                     LC_STATUS, F_COUNTS, F_POSITION, F_ESTIMATE, F_ENERGY and
+                                     lock against the model.
+``+test=lengths``                    Lengths 4 to 128 on all four mask sets, flags mixed and all
+                                     on, windows 0 and 1 after the long-code load and across
+                                     their boundary. A quarter-turn phase step at window 1 with
+                                     KE = 0 (carrier 1). Full-scale input on a matching
+                                     length-128 channel weighted by the auxiliary pilot
+                                     (carrier 2). sym_ready low 9,000 cycles of every window.
+``+test=resets +reset=host,core``    First rst_host_n at chip 200, after two words of a write
+                                     packet with a read in flight, the next packet offered in
+                                     the first cycle after release. The cut packet and the read
+                                     leave no trace, the others take effect, and window 0, read
+                                     out after the reset, is untouched. Then, with
+                                     host_out_ready low half of the time, reserved targets and
+                                     unmapped top, long-code and carrier addresses read zero.
+                                     Writes to them change no register: the long-code registers
+                                     of carrier 0, the load states of every carrier, a slot and
+                                     a mask row, C_STATUS and finger 0's F_CTRL, F_TIMING and
+                                     F_LOOP read back as before. Then rst_core_n, asserted 2 ns
+                                     before a clk_host edge in the middle of a stream of write
+                                     packets. Packets completed after the release take effect,
+                                     those completed in reset are dropped, and all other
+                                     registers read their reset values. Traffic again from the
+                                     restarted chip count. ``+reset=host`` and ``+reset=core``
+                                     run each part alone.
+``+test=resets +reset=sample``       rst_smp_n in the middle of window 1 and of a write stream,
+                                     released so that its first cycle carries phase 0. Window 0
+                                     still read out, nothing later until the fingers are written
+                                     again, F_STATE samples-lost and TOP_STATUS, every write
+                                     taken. Traffic again from the restarted chip count. The
+                                     long codes run ahead of the fingers, so that windows 2 and
+                                     3 are saved before the flush and window 0 goes out without
+                                     its bits. After the restart LC_CTRL is armed with a load
+                                     after the first two windows of the new count (3 and 4),
+                                     which go out unchanged and are counted as sent without
+                                     their bits, with LC_CTRL still armed (section 2.4).
+``+test=grid``                       Every finger at sample phase 4, so that the last chip's
+                                     nominal write falls 0 to 3 cycles from its grid boundary,
+                                     with clk_smp stretched 1 ps every second period (about one
+                                     core cycle over windows 0 and 1). No pass skipped.
+``+test=tables +order=phase0``       Slot and mask writes refused and flagged while fingers run
+                                     and while the last window is processed, tables unchanged,
+                                     C_CLEAR. Idle only once every word of the last window has
+                                     left the partition, and those still in the top at the pins
+                                     within 14 cycles with sym_ready high (section 2.3). New
+                                     tables written while idle, no symbol with every finger
+                                     off, and the new tables used from the first window after
+                                     re-enable (carriers 0 and 1). The samples come in the
+                                     ``phase0`` order.
+``+test=spread +order=carrier``      A finger 200 chips late (carrier 0) and one 130 chips late
+                                     (carrier 2), each on an antenna with no signal: other
+                                     symbols exact, their dropped dumps counted and rising, no
+                                     overrun. A finger moved 15 chips later and one enabled in
+                                     the middle of window 0 (carrier 1). The samples come in the
+                                     ``carrier`` order.
+``+test=loop``                       Loop on with KD = 0: hunting between offsets 64 and 80
+                                     (carrier 0), walking later across +80 (carrier 1), walking
+                                     earlier across -80 and then hunting around it (carrier 2),
+                                     and a path between two sample phases with noise (carrier 3).
+                                     Carrier 2 makes the walk earlier with fingers 0 and 1 in
+                                     chip-queue slot 0 and with finger 3 in slot 1. Skipped
+                                     passes, and the position, estimate with its window, energy
+                                     and lock of fingers 0 and 1 (and 3 of carrier 2) after
+                                     window 3 and of finger 1 (and 3) after window 4, against
+                                     the model.
+``+test=longcode``                   One finger moved 10 chips earlier, so that windows 1 and 2
+                                     never open (carrier 0), one finger paused over windows 1 and
+                                     2 (carrier 1), every slot descrambled. A finger moved 30
+                                     chips earlier with others running (carrier 2). Carrier 3's
+                                     long code runs ahead, so that the save of window w + 4
+                                     comes 24 chips after window w closes, and sym_ready is low
+                                     for 5,000 cycles after the 100th symbol of its window 2.
+                                     That window keeps its bits to its last symbol and is
+                                     counted once, and windows 0 and 1 go out without their
+                                     bits (section 2.4).
+``+test=fingers``                    First, with test_mode high and clk_scan clocking every
+                                     domain: identity, and finger 0 of each carrier finds its
+                                     first window and starts receiving. Then, after a reset into
+                                     the functional clocks, every finger of every carrier with
+                                     the loop on, 1 or 2 eighths after its own path, so that it
+                                     walks later across +80 (one idle pass) and then hunts
+                                     between its early and late sample. The auxiliary pilot is
+                                     selected on half of the fingers. F_POSITION, F_ESTIMATE with
+                                     its window, F_ENERGY and F_STATE of every finger after
+                                     windows 2 and 3, and skipped passes, against the model.
+                                     The PN positions are moved back by whole windows, so that
+                                     the window indices of carriers 0 to 3 run from 190, 62,
+                                     126 and 254 and cross 191/192, 63/64, 127/128 and 255/0.
+                                     Carrier 3 meets the short-PN wrap and its inserted zero
+                                     with every finger.
+``+test=overrun``                    sym_ready held low from chip 250 until two chips after
+                                     finger 3 of carrier 0 starts pass 96 of window 2, beyond
+                                     the allowance of specification section 4.3, on every
+                                     carrier. Window 2 is never delivered, windows 0, 1 and 3
+                                     are exact, C_COUNTS shows exactly one overrun, and every
+                                     finger's F_COUNTS shows every dump of window 2 dropped.
+                                     The long codes load at the start of window 2, so windows 0
+                                     and 1 go out without their bits and LC_STATUS counts
+                                     exactly two such windows of three sent. Carrier 0 has
+                                     finger 3 alone on its earliest path, the other fingers
+                                     9.6 chips later, and its last finger 112 chips after
+                                     finger 3 on an antenna with no signal. Its windows 0 and
+                                     3 are forced closed, and window 1 is forced closed as the
+                                     next window while window 0 waits for readout (section
+                                     2.2).
+``+test=budget``                     Every carrier with all 512 slots at length 128, descrambled,
+                                     and two fingers at 24 chips. Windows 0, 1 and 2 have spreads
+                                     of 0, 48 and 95 chips, and after each closes sym_ready is
+                                     low for exactly the allowance of specification section 4.3
+                                     at its spread (section 2.5). Windows 0 to 2 exact, and no
+                                     overrun once the earliest finger has started window 4.
+===================================  ============================================================
 
 2.1 Window indices
 ------------------
@@ -575,6 +604,108 @@ the RTL, run once and not kept, failed the check with bench seeds 1, 3
 and 7. An idle that ignored the combiner's symbol FIFO and output register
 left 3, 3 and 5 words in the partition, and a long-code stage that held a
 lone word until the next chip took 76 to 79 cycles with sym_ready high.
+
+2.4 Saved long-code states
+--------------------------
+
+The generator saves its state at every window boundary of its reference
+timing into one of four registers, and the state of window W is stepped
+out when W's first symbol reaches the long-code stage (specification
+section 6.3). Two cases bring a save and a readout together, and each
+is set up through LC_CTRL's reference delay and load window, which the
+host may choose freely.
+
+In the long-code run carrier 3 loads the state of window 2 at the chip
+where window 6 will be saved 24 chips after window 2 closes. A readout
+takes at most about 16 chips with sym_ready high, so the save meets the
+window only because sym_ready is held low for 5,000 cycles once 100
+of its symbols have been taken. The stall is within the allowance of
+every carrier of that run, at least 10,496 cycles, since no carrier has
+a spread above 30 chips. The remaining flagged symbols of window 2 must still be
+negated by their bits, and LC_STATUS must count the window once.
+
+In the sample-reset run the long codes load the state of window 2 about
+20 chips into the stream, so that windows 2 and 3 are saved before the
+flush while the fingers are in window 1. The windows of the new count
+carry the bench's window indices, so the first two are windows 3 and 4,
+and window 3 has the index of a window saved before the flush. LC_CTRL
+is armed again with a load after both have been read out. Both must go
+out unchanged, LC_STATUS must count two more windows sent and two more
+without their bits, and LC_CTRL must still read armed. The run checks
+that one of the two windows was saved before the flush, and fails if the
+set-up no longer gives that.
+
+2.5 Output stall allowance
+--------------------------
+
+Specification section 4.3 allows sym_ready to be low for (96 - S) x 128 +
+2,048 cycles of every window with all slots on, which leaves exactly
+2,048 cycles with sym_ready high between the close of window w and the
+start of window w + 2 by the earliest finger, for the 2,048 symbols of
+the four carriers. The budget run holds every carrier at the same spread
+so that their readouts meet, as listed in the following table.
+
+======  ======  ================  ===============  ================
+Window  Spread  Fingers (chips)   Close near chip  sym_ready low
+======  ======  ================  ===============  ================
+0       0       24, 24            279              14,336 cycles
+1       48      24, 24, 72        455              8,192 cycles
+2       95      24, 24, 72, 119   630              2,176 cycles
+======  ======  ================  ===============  ================
+
+The fingers at 72 and 119 chips are enabled at bench chips 112 and 287,
+40 chips after the first chip of their path in the window before, so
+that each starts at the next window, and the run checks the first window
+of both.
+The close is taken as the grid boundary at which the latest finger
+starts pass 0 of the next window, and the stall starts 200 cycles after
+it. The first symbol of each window came 160 to 185 cycles after that
+boundary, 128 cycles of which are the stepping of the long-code bits, so
+the stall starts well within 50 to 400 cycles of the close. A readout
+that overruns the allowance of window i makes the partition discard
+window i + 2 when the earliest finger starts it, so window 2 is checked
+for its symbols and C_COUNTS for overruns once the earliest finger has
+started window 4 (chip 663). One window at each spread is enough to show
+a loss. ``+spread=S`` runs a single window at spread S, and
+``+budget_margin=N`` shortens every stall by N cycles.
+
+2.6 Skew between the reset trees of the host link
+-------------------------------------------------
+
+The packet FIFO of the host link is written on clk_host and read on
+clk_core, and rst_host_n reaches its two sides through two reset trees,
+each a synchronizer of rst_host_n and rst_core_n, that are timed only
+within their own clocks. In a simulation without delays both fall at the
+same instant. Built with the define ``RAKE_TB_RESET_SKEW``, the host part
+of ``+test=resets +reset=host`` and ``+reset=host,core`` forces the net
+of one tree (``link_host_reset_n`` or ``link_core_reset_n`` of
+``rake_top``) low at a falling clk_core edge and asserts rst_host_n at
+the next falling edge, so that one rising clk_core edge falls between
+the two trees. The cases are listed in the following table. Each runs in
+both orders of the trees.
+
+=========================  ====================================================
+Case                       Stimulus
+=========================  ====================================================
+Waiting                    Six reads with host_out_ready low, so that the last
+                           one waits in the packet FIFO for room in the full
+                           response FIFO, with a write behind it
+Taken, N = 0 to 4          A write whose last word the link took at a
+                           clk_host edge, with the first tree falling at the
+                           falling clk_core edge N + 1 after it. One of these
+                           meets the bridge taking the write
+=========================  ====================================================
+
+Eight writes to the long-code load states precede each case. After the
+reset they must hold their values, a waiting write must have been dropped
+and a write being taken may have completed, F_CTRL of finger 0 of
+carrier 0 must be unchanged, and every read must be answered.
+``+skew_tree=host`` or ``core`` and ``+skew_edges=N`` (-1 for the waiting
+case) run one case, because a case that fails leaves that finger stopped
+for the cases after it. The build with the define is run by hand, since
+the bench of sign-off must stay at the design's ports and the forces
+reach inside it. It is built with the same sources and options as the
+bench of sign-off, with ``-DRAKE_TB_RESET_SKEW`` added.
 
 3. Throughput figure
 ====================
@@ -658,6 +789,14 @@ The bench does not cover the following, for the reason given.
 * Wrapping of the 15-bit chip count and of the status counters. The runs
   last fewer than 8 windows. The 8-bit window index and the short-PN index
   do wrap in the fingers run.
+* Skew between the reset trees of the host link in the bench of sign-off.
+  The forces of section 2.6 reach inside the design and run only in the
+  build with ``RAKE_TB_RESET_SKEW``, by hand. A tree edge that falls
+  inside a flip-flop's setup or hold window, which can leave the bridge
+  out of IDLE with no request, cannot be shown without delays.
+* The output stall allowance at other spreads than 0, 48 and 95 chips, and
+  with the stall starting elsewhere than about 180 cycles after the close.
+  The budget run holds one window at each spread.
 * The release of the partition's own reset synchronizer in ``rake_tb``.
   Through the top, host_in_ready is only bounded below (256 cycles after
   rst_core_n), and the top's synchronizer and the sample crossing add a
@@ -718,31 +857,44 @@ from all ones (24 items).
 Every run starts with about 40 us of reset, finger count and table writes,
 and the first window of symbols is read out about 2.3 windows after the
 sample stream starts, so no run can be much shorter than 300 us. The
-simulated length of each run is listed in the following table.
+simulated length and processor time of each run are listed in the
+following table.
 
-==============================  ==========  ====================
-Run                             Length      Windows of symbols
-==============================  ==========  ====================
-``+test=workload``              384 us      0, first of 1
-``+test=lengths``               395 us      0 and 1
-``+test=resets +reset=core``    601 us      0, then 3
-``+test=resets +reset=sample``  599 us      0, then 3
-``+test=resets +reset=host``    289 us      0
-``+test=grid``                  396 us      0 and 1
-``+test=tables``                600 us      0, then 3
-``+test=spread``                566 us      0 to 2
-``+test=loop``                  594 us      0 to 3
-``+test=longcode``              612 us      0 and 3
-``+test=fingers``               754 us      0 to 3
-``+test=overrun``               671 us      0, 1 and 3
-==============================  ==========  ====================
+==================================  ==========  ==============  ====================
+Run                                 Length      Processor time  Windows of symbols
+==================================  ==========  ==============  ====================
+``+test=workload``                  384 us      6.0 s           0, first of 1
+``+test=lengths``                   395 us      6.3 s           0 and 1
+``+test=resets +reset=host,core``   601 us      8.1 s           0, then 3
+``+test=resets +reset=sample``      703 us      10.0 s          0, then 3 and 4
+``+test=grid``                      396 us      5.4 s           0 and 1
+``+test=tables +order=phase0``      600 us      10.0 s          0, then 3
+``+test=spread +order=carrier``     566 us      7.5 s           0 to 2
+``+test=loop``                      594 us      8.6 s           0 to 3
+``+test=longcode``                  612 us      9.3 s           0 and 3
+``+test=fingers``                   754 us      9.2 s           0 to 3
+``+test=overrun``                   671 us      9.7 s           0, 1 and 3
+``+test=budget``                    584 us      7.8 s           0 to 2
+==================================  ==========  ==============  ====================
 
-The twelve runs of ``rake_tb`` simulate 6.5 ms of clk_core, about 62
-windows. They took 133 s of processor time at rake_top in the bench
-check of run 22, against the 40 s that the bench rules ask for (127 s
+The twelve runs of ``rake_tb`` simulate 6.9 ms of clk_core, about 66
+windows, and took 98 s of processor time in all, two runs at a time on a
+loaded machine, against the 40 s that the bench rules ask for. The
+bench check of run 22 took 133 s for the runs before the host-reset run
+was folded into the core-reset run and the budget run was added (127 s
 with the testbench of commit 21a0798, 134 s with that of commit
-68ecb75). The time depends on the load of the machine. The simulated
-lengths were measured with commit 21a0798 and are those of the table.
+68ecb75). The time depends on the load of the machine. The lengths and
+times of the table were measured with Verilator as sign-off builds the
+bench, on a copy of the RTL with the saved long-code states and the
+packet FIFO's storage mended, because the sample-reset, long-code and
+budget runs and the two runs in other sample orders fail on the RTL of
+commit 5418113 at the checks of sections 2.4 and 2.5 and at the first
+symbol of their first window. The tables and spread runs were timed in
+the standard order and the budget run with ``+budget_margin=2000``,
+which end at the same simulated time. The host-reset checks cost about
+4 s when run alone (``+reset=host``, 289 us), and run within the
+core-reset run before its window 0 is read out, so they add nothing to
+its length.
 The cost of a window in the simulator is set by the four partitions, in
 which every latch cell of the slot and mask tables and every gated clock
 of the lanes is evaluated at each clock edge.

@@ -1738,10 +1738,10 @@ module rake_tb;
 
   // A write waits in the packet FIFO behind a read that the bridge cannot
   // take, since the response FIFO is full (edges < 0), or the first tree
-  // falls at the falling clk_core edge that follows the clk_host edge taking
-  // the write's last word by edges rising clk_core edges, so that one of the
-  // cases meets the bridge taking it. A waiting write is dropped, one being
-  // taken may complete, and no other register may change.
+  // falls at falling clk_core edge edges + 1 after the clk_host edge that
+  // takes the write's last word, so that one of the cases meets the bridge
+  // taking it. A waiting write is dropped, one being taken may complete,
+  // and no other register may change.
   task automatic skewed_host_reset_case(bit host_tree_first, int edges);
     int          packets [$];
     logic [31:0] values  [$];
@@ -1752,7 +1752,7 @@ module rake_tb;
     string       what;
 
     what = $sformatf("%s tree first, %s", host_tree_first ? "host" : "core",
-                     (edges < 0) ? "write waiting behind a read" : $sformatf("write %0d clk_core edges before", edges));
+                     (edges < 0) ? "write waiting behind a read" : $sformatf("write taken %0d clk_core edges before", edges));
     foreach (zeros[r]) zeros[r] = '0;
     for (int i = 0; i < 8; i++) begin
       values.push_back($urandom);
