@@ -297,9 +297,32 @@ module rake_tb;
   // Sample bus
   // ==========================================================================
 
-  // Phase p of carrier c goes in cycle 4p + c of the chip. tick counts
-  // clk_smp cycles from the first chip sent (32 a chip).
+  // Phase p of carrier c goes in cycle 4p + c of the chip, or in another
+  // order that keeps each carrier's phases in turn (+order): carrier by
+  // carrier (8c + p), or phase 0 of every carrier first and then the other
+  // phases carrier by carrier. tick counts clk_smp cycles from the first
+  // chip sent (32 a chip).
+  string  bus_order;
+  int     cycle_carrier [CHIP_TICKS];
+  int     cycle_phase   [CHIP_TICKS];
+  int     carrier_cycle [4][8];
+
+  function automatic void set_bus_order();
+    int cycle;
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (bus_order == "carrier") cycle = 8 * c + p;
+        else if (bus_order == "phase0") cycle = (p == 0) ? c : 4 + 7 * c + p - 1;
+        else cycle = 4 * p + c;
+        carrier_cycle[c][p]  = cycle;
+        cycle_carrier[cycle] = c;
+        cycle_phase[cycle]   = p;
+      end
+    end
+  endfunction
+
   bit     stream_on;
+  longint stream_cycle;
   int     tb_chip;
   int     tb_cycle;
   longint tick;
@@ -318,8 +341,9 @@ module rake_tb;
     end
 
     if (stream_on) begin
-      carrier       = tb_cycle & 3;
-      phase         = tb_cycle >> 2;
+      carrier       = cycle_carrier[tb_cycle];
+      phase         = cycle_phase[tb_cycle];
+      if (tb_chip == 0 && tb_cycle == 0) stream_cycle = core_cycle;
       smp_data      = {1'b1, 2'(carrier), 3'(phase), source[carrier].sample(tb_chip, phase)};
       tick          = longint'(tb_chip) * CHIP_TICKS + tb_cycle;
       host.tick_now = tick;
@@ -399,6 +423,24 @@ module rake_tb;
   bit          plain_window      [longint];
   int          hold_from_chip;
   int          hold_to_chip;
+
+  // sym_ready low for stall_cycles once stall_symbols symbols of one window
+  // of one carrier have been taken
+  bit          stall_armed;
+  int          stall_carrier;
+  int          stall_window;
+  int          stall_symbols;
+  int          stall_cycles;
+  longint      stall_until;
+
+  // sym_ready low for budget_low cycles from budget_from, set anew for each
+  // window of budget_spread (its spread in chips)
+  bit          budget_on;
+  longint      budget_from;
+  int          budget_low;
+  int          budget_spread [$];
+  int          budget_next;
+  int          budget_margin;
 
   function automatic longint key_of(int carrier, int window);
     return longint'(window) * 4 + carrier;
@@ -480,6 +522,12 @@ module rake_tb;
     end
     got[key][slot] = 1'b1;
     got_count[key]++;
+    if (stall_armed && carrier == stall_carrier && window == stall_window && got_count[key] == stall_symbols) begin
+      stall_armed = 1'b0;
+      stall_until = core_cycle + stall_cycles;
+      note($sformatf("sym_ready low for %0d cycles after %0d symbols of carrier %0d window %0d",
+                     stall_cycles, stall_symbols, carrier, window));
+    end
     pin_time.push_back($realtime);
     pin_key.push_back(key);
 
@@ -515,7 +563,9 @@ module rake_tb;
 
     phase     = int'(core_cycle % WINDOW_CYCLES);
     sym_ready = !(phase < ready_burst_low) && !($urandom_range(99) < ready_low_percent)
-                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold;
+                && !(tb_chip >= hold_from_chip && tb_chip < hold_to_chip) && !status_hold
+                && core_cycle >= stall_until
+                && !(budget_on && core_cycle >= budget_from && core_cycle < budget_from + budget_low);
     if (sym_ready) ready_time.push_back($realtime);
     sym_offer     = sym_valid === 1'b1 && sym_ready;
     sym_word      = sym_data;
@@ -846,7 +896,7 @@ module rake_tb;
   endfunction
 
   function automatic longint delay_ticks(int carrier, int eighths);
-    return longint'(eighths >>> 3) * CHIP_TICKS + 4 * (eighths & 7) + carrier;
+    return longint'(eighths >>> 3) * CHIP_TICKS + carrier_cycle[carrier][eighths & 7];
   endfunction
 
   // First window of a change taking effect at change_tick, by the rule of
@@ -1029,7 +1079,7 @@ module rake_tb;
   endfunction
 
   // Drained and sent counts against the windows seen, no overrun, no drop
-  task automatic check_counts(int carrier, int drained_base, int sent_base, int count, int late_finger = -1);
+  task automatic check_counts(int carrier, int drained_base, int sent_base, int count, int late_finger = -1, int missing = 0);
     logic [31:0] value;
     int          seen;
     seen = windows_delivered(carrier);
@@ -1039,10 +1089,11 @@ module rake_tb;
       fail($sformatf("carrier %0d: C_COUNTS shows %0d windows drained, %0d delivered", carrier, value[15:0] - drained_base, seen));
     else pass($sformatf("carrier %0d: %0d windows drained, no overrun", carrier, seen));
     read_register(TOP, long_code_base(carrier) + LC_STATUS, value);
-    if (value[15:8] != 0) fail($sformatf("carrier %0d: %0d windows sent without their long-code bits", carrier, value[15:8]));
+    if (value[15:8] != 8'(missing))
+      fail($sformatf("carrier %0d: %0d windows sent without their long-code bits, expected %0d", carrier, value[15:8], missing));
     else if (value[31:16] != 16'(sent_base + seen))
       fail($sformatf("carrier %0d: LC_STATUS shows %0d windows sent, %0d delivered", carrier, value[31:16] - sent_base, seen));
-    else pass($sformatf("carrier %0d: every window sent with its long-code bits", carrier));
+    else pass($sformatf("carrier %0d: %0d windows sent, %0d of them without their long-code bits", carrier, seen, missing));
     for (int f = 0; f < count; f++) begin
       if (f == late_finger) continue;
       read_register(carrier, 16 * f + F_COUNTS, value);
@@ -1327,7 +1378,9 @@ module rake_tb;
     end
   endtask
 
-  task automatic test_reset_core();
+  // With host_first, rst_host_n is tested first, alone, before window 0 is
+  // read out.
+  task automatic test_reset_core(bit host_first);
     int          packets [$];
     logic [31:0] values  [$];
     bit          must    [$];
@@ -1339,8 +1392,13 @@ module rake_tb;
 
     standard_mixed_carriers();
     start_carriers(fingers);
+    if (host_first) host_reset_checks();
     for (int c = 0; c < 4; c++) wait_complete(c, 0);
     for (int c = 0; c < 4; c++) check_windows(c, 0, 0);
+    if (host_first) begin
+      repeat (600) @(negedge clk_core);
+      for (int c = 0; c < 4; c++) check_counts(c, 0, 0, fingers);
+    end
 
     // a stream of writes that rst_core_n cuts, asserted 2 ns before a clk_host edge
     for (int i = 0; i < 24; i++) begin
@@ -1416,9 +1474,30 @@ module rake_tb;
     int          first;
     int          flush_chip;
     logic [31:0] value;
+    int          sent_before    [4];
+    int          missing_before [4];
+    int          load_chip      [4];
+    int          saved_last;
+    bit          stale_hit;
 
     standard_mixed_carriers();
-    start_carriers(fingers);
+    write_all_tables();
+    for (int c = 0; c < 4; c++) prepare_standard(c, fingers);
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) enable_standard(c, fingers);
+    settle_fingers();
+
+    // The long codes load the state of window 2 about 20 chips into the
+    // stream, so that their saves run ahead of the fingers and windows 2 and
+    // 3 are saved before the flush. Windows 0 and 1 have no saved state.
+    for (int c = 0; c < 4; c++) begin
+      load_chip[c] = tb_chip + 20;
+      program_long_code(c, 2, load_chip[c], model[c]);
+      plain_window[key_of(c, 0)] = 1'b1;
+      plain_window[key_of(c, 1)] = 1'b1;
+    end
+    host.wait_idle();
 
     // flush in the middle of window 1 for every finger
     wait_chip(128 + 80);
@@ -1484,17 +1563,40 @@ module rake_tb;
       for (int f = 0; f < fingers; f++)
         expect_register(c, 16 * f + F_STATE, 32'h0, 32'h4, $sformatf("carrier %0d finger %0d samples-lost flag cleared", c, f));
     end
-    arm_long_codes(fingers);
+
+    // The long codes are armed again with a load after the first two
+    // windows of the new count, which therefore have no saved state. One
+    // of them has the index of a window saved before the flush, whose
+    // state must not descramble it.
     for (int c = 0; c < 4; c++) begin
-      first         = first_of_carrier(c, fingers);
-      allow_low[c]  = first;
-      allow_high[c] = OPEN;
-      window_ref[c] = first;
+      read_register(TOP, long_code_base(c) + LC_STATUS, value);
+      sent_before[c]    = value[31:16];
+      missing_before[c] = value[15:8];
+      first             = first_of_carrier(c, fingers);
+      allow_low[c]      = first;
+      allow_high[c]     = OPEN;
+      window_ref[c]     = first;
+      plain_window[key_of(c, first)]     = 1'b1;
+      plain_window[key_of(c, first + 1)] = 1'b1;
+      saved_last = 2 + (flush_chip - load_chip[c]) / 128;
+      stale_hit  = (first >= 2 && first <= saved_last) || (first + 1 >= 2 && first + 1 <= saved_last);
+      if (!stale_hit)
+        fail($sformatf("carrier %0d: windows %0d and %0d were never saved before the flush (2 to %0d), the case needs one of them",
+                       c, first, first + 1, saved_last));
+      else
+        note($sformatf("carrier %0d: windows %0d and %0d of the new count go out before the long-code load, windows 2 to %0d were saved before the flush",
+                       c, first, first + 1, saved_last));
+      program_long_code(c, first + 4, origin + 128 * (first + 3) + 80, model[c]);
     end
-    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c]);
+    host.wait_idle();
+    for (int c = 0; c < 4; c++) wait_complete(c, allow_low[c] + 1);
     repeat (600) @(negedge clk_core);
-    for (int c = 0; c < 4; c++) check_windows(c, allow_low[c], allow_low[c]);
     for (int c = 0; c < 4; c++) begin
+      check_windows(c, allow_low[c], allow_low[c] + 1);
+      expect_register(TOP, long_code_base(c) + LC_CTRL, 32'h8000_0000, 32'h8000_0000,
+                      $sformatf("carrier %0d long code still armed after two windows of the new count", c));
+      expect_register(TOP, long_code_base(c) + LC_STATUS, {16'(sent_before[c] + 2), 8'(missing_before[c] + 2), 8'h00},
+                      32'hFFFF_FF00, $sformatf("carrier %0d two windows of the new count sent without long-code bits", c));
       read_register(c, C_COUNTS, value);
       if (value[31:16] != 0) fail($sformatf("carrier %0d: %0d overruns", c, value[31:16]));
     end
@@ -1535,7 +1637,8 @@ module rake_tb;
     host.out_ready_percent = 100;
   endtask
 
-  task automatic test_reset_host();
+  // rst_host_n in mid-traffic at chip 200, before window 0 is read out
+  task automatic host_reset_checks();
     int          packets [$];
     logic [31:0] values  [$];
     bit          must    [$];
@@ -1544,12 +1647,11 @@ module rake_tb;
     int          cut_packet;
     int          cut_read;
     int          after_write;
-    int          after_read;
     logic [31:0] after_value;
     realtime     released_at;
+    string       skew_tree;
+    int          skew_edges;
 
-    standard_mixed_carriers();
-    start_carriers(fingers);
     wait_chip(200);
 
     // completed writes, then a read and a write that the reset cuts
@@ -1589,6 +1691,102 @@ module rake_tb;
     if (!host.cut[cut_read] && !host.answered[cut_read]) fail("the read cut by rst_host_n is still outstanding");
     check_unmapped();
     check_stream(packets, values, 8, zeros, must, may, "after writes to unmapped addresses");
+`ifdef RAKE_TB_RESET_SKEW
+    // +skew_tree and +skew_edges pick one case, since a case that fails
+    // leaves finger 0 of carrier 0 stopped for those after it
+    if (!$value$plusargs("skew_tree=%s", skew_tree)) skew_tree = "both";
+    if (!$value$plusargs("skew_edges=%d", skew_edges)) skew_edges = -2;
+    for (int host_tree_first = 1; host_tree_first >= 0; host_tree_first--) begin
+      for (int edges = -1; edges < 5; edges++) begin
+        if ((skew_tree == "both" || (skew_tree == "host") == host_tree_first) && (skew_edges == -2 || skew_edges == edges))
+          skewed_host_reset_case(host_tree_first, edges);
+      end
+    end
+`endif
+  endtask
+
+`ifdef RAKE_TB_RESET_SKEW
+  // ==========================================================================
+  // Skew between the two reset trees of the host-link crossing
+  // ==========================================================================
+
+  // rst_host_n reaches the packet FIFO through two reset trees, one timed
+  // on clk_host (write side) and one on clk_core (read side and bridge),
+  // which fall together in a simulation without delays. Here one tree's
+  // net is forced low, and rst_host_n follows after one clk_core edge.
+  // This reaches inside the design, so sign-off's bench, which must stay at
+  // the ports, leaves it out.
+  task automatic skewed_host_reset(bit host_tree_first);
+    int waited;
+    host.out_reset_seen = 1'b1;
+    if (host_tree_first) force dut.link_host_reset_n = 1'b0;
+    else force dut.link_core_reset_n = 1'b0;
+    @(negedge clk_core);
+    rst_host_n = 1'b0;
+    #1.0;
+    if (host_tree_first) release dut.link_host_reset_n;
+    else release dut.link_core_reset_n;
+    repeat (6) @(negedge clk_host);
+    #1.0;
+    rst_host_n = 1'b1;
+    waited     = 0;
+    while (host_in_ready !== 1'b1 && waited < 100) begin
+      @(negedge clk_host);
+      waited++;
+    end
+  endtask
+
+  // A write waits in the packet FIFO behind a read that the bridge cannot
+  // take, since the response FIFO is full (edges < 0), or the first tree
+  // falls at falling clk_core edge edges + 1 after the clk_host edge that
+  // takes the write's last word, so that one of the cases meets the bridge
+  // taking it. A waiting write is dropped, one being taken may complete,
+  // and no other register may change.
+  task automatic skewed_host_reset_case(bit host_tree_first, int edges);
+    int          packets [$];
+    logic [31:0] values  [$];
+    bit          must    [$];
+    bit          may     [$];
+    logic [31:0] zeros   [8];
+    int          last;
+    string       what;
+
+    what = $sformatf("%s tree first, %s", host_tree_first ? "host" : "core",
+                     (edges < 0) ? "write waiting behind a read" : $sformatf("write taken %0d clk_core edges before", edges));
+    foreach (zeros[r]) zeros[r] = '0;
+    for (int i = 0; i < 8; i++) begin
+      values.push_back($urandom);
+      packets.push_back(host.write(TOP, stream_address(i), values[i]));
+      must.push_back(1'b1);
+      may.push_back(1'b0);
+    end
+    host.wait_idle();
+    repeat (20) @(negedge clk_core);
+
+    if (edges < 0) begin
+      host.out_ready_percent = 0;
+      repeat (6) void'(host.post_read(TOP, TOP_ID));
+    end
+    values.push_back($urandom);
+    last = host.write(TOP, stream_address(0), values[8]);
+    packets.push_back(last);
+    must.push_back(1'b0);
+    may.push_back(edges >= 0);
+    @(posedge clk_host iff (host_in_valid && host_in_ready && host.busy && host.current.id == last && host.sent_words == 2));
+    repeat ((edges < 0) ? 8 : edges + 1) @(negedge clk_core);
+    skewed_host_reset(host_tree_first);
+    host.out_ready_percent = 100;
+    note($sformatf("rst_host_n with the %s", what));
+
+    check_stream(packets, values, 8, zeros, must, may, {"after rst_host_n, ", what});
+    expect_register(0, F_CTRL, 32'(finger_ctrl[0][0]), 32'h7FF, {"carrier 0 finger 0 control after rst_host_n, ", what});
+  endtask
+`endif
+
+  task automatic test_reset_host();
+    standard_mixed_carriers();
+    start_carriers(fingers);
+    host_reset_checks();
 
     // traffic goes on untouched
     wait_windows(0, 0);
@@ -1920,6 +2118,104 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: output stall budget at spreads of 0, 48 and 95 chips
+  // ==========================================================================
+
+  // Every carrier sends all 512 slots at length 128, descrambled, and has
+  // two fingers at D (one on each antenna). Window i has the spread S of
+  // entry i of the list 0, 48 and 95 chips, through a finger at D + S that
+  // is enabled so that its first window is window i. After window i closes,
+  // sym_ready is held low for exactly the allowance of specification
+  // section 4.3 at that spread, (96 - S) x 128 + 2,048 cycles, from 200
+  // cycles after the close. The window closes when its latest finger ends
+  // pass 127, at the grid boundary where that finger starts pass 0 of the
+  // next window. Every window must be delivered, and none of the windows
+  // that start until two windows after the last must be discarded.
+  localparam int BUDGET_DELAY  = 8 * 24;
+  localparam int BUDGET_OFFSET = 200;
+
+  always @(negedge clk_smp) begin
+    int close_chip;
+    if (budget_on && budget_next < budget_spread.size()) begin
+      close_chip = pass_zero_chip(BUDGET_DELAY + 8 * budget_spread[budget_next], budget_next + 1);
+      if (tb_chip >= close_chip - 8) begin
+        budget_from = stream_cycle + 128 * longint'(close_chip) + BUDGET_OFFSET;
+        budget_low  = (96 - budget_spread[budget_next]) * 128 + 2048 - budget_margin;
+        note($sformatf("window %0d at spread %0d closes near chip %0d, sym_ready low for %0d cycles from 200 cycles later",
+                       budget_next, budget_spread[budget_next], close_chip, budget_low));
+        budget_next++;
+      end
+    end
+  end
+
+  task automatic test_budget();
+    int spreads [$];
+    int spread;
+    int last;
+    int enable_chip;
+
+    if ($value$plusargs("spread=%d", spread)) spreads.push_back(spread);
+    else spreads = '{0, 48, 95};
+    if (!$value$plusargs("budget_margin=%d", budget_margin)) budget_margin = 0;
+
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(120);
+      channels_full(model[c], 9);
+      model[c].set_noise(4);
+      add_path(c, BUDGET_DELAY, 0, 80, 30);
+      add_path(c, BUDGET_DELAY, 1, -40, 70);
+      foreach (spreads[i]) if (spreads[i] > 0) add_path(c, BUDGET_DELAY + 8 * spreads[i], 0, 60 - 10 * i, 20 * i - 30);
+    end
+
+    // fingers 0 and 1 at D, and finger 2 + i at D + S of window i
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < 2; f++) prepare_finger(c, f, BUDGET_DELAY, default_loop());
+      foreach (spreads[i]) prepare_finger(c, 2 + i, BUDGET_DELAY + 8 * spreads[i], default_loop());
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      enable_finger(c, 0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+      enable_finger(c, 1, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+      if (spreads[0] > 0) enable_finger(c, 2, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    end
+    settle_fingers();
+    arm_long_codes(2);
+    for (int c = 0; c < 4; c++) begin
+      if (first_of_carrier(c, 2) != 0 || (spreads[0] > 0 && finger_first[c][2] != 0))
+        fail($sformatf("carrier %0d does not start at window 0 with every finger", c));
+    end
+    budget_spread = spreads;
+    budget_next   = 0;
+    budget_on     = 1'b1;
+
+    // The finger of window i is enabled 40 chips after chip 0 of its path in
+    // window i - 1, so that its first window is window i.
+    for (int i = 1; i < spreads.size(); i++) begin
+      enable_chip = 128 * (i - 1) + (BUDGET_DELAY >>> 3) + spreads[i] + 40;
+      wait_chip(enable_chip);
+      for (int c = 0; c < 4; c++) enable_finger(c, 2 + i, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+      settle_fingers();
+      for (int c = 0; c < 4; c++) begin
+        if (finger_first[c][2 + i] != i)
+          fail($sformatf("carrier %0d: the finger at spread %0d starts at window %0d, the case needs %0d", c,
+                         spreads[i], finger_first[c][2 + i], i));
+      end
+    end
+
+    // A window lost to the readout of window i is discarded when the
+    // earliest finger starts it, and C_COUNTS counts the overrun then.
+    last = spreads.size() - 1;
+    for (int c = 0; c < 4; c++) wait_complete(c, last);
+    wait_chip(pass_zero_chip(BUDGET_DELAY, last + 2) + 4);
+    budget_on = 1'b0;
+    for (int c = 0; c < 4; c++) check_windows(c, 0, last);
+    for (int c = 0; c < 4; c++) check_counts(c, 0, 0, 2 + spreads.size());
+  endtask
+
+  // ==========================================================================
   // Test: overrun and windows without long-code bits
   // ==========================================================================
 
@@ -2113,6 +2409,7 @@ module rake_tb;
 
   task automatic test_longcode();
     int last_window;
+    int latest;
 
     for (int c = 0; c < 4; c++) begin
       new_carrier(c);
@@ -2145,9 +2442,26 @@ module rake_tb;
       enable_finger(2, f, control_value(1'b0, 0, 1'b0, (f == fingers - 1) ? 0 : path_antenna[2][f % 6], 1'b1));
     enable_standard(3, fingers);
     settle_fingers();
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 3; c++) begin
       program_long_code(c, first_of_carrier(c, (c < 2) ? 1 : fingers) - 1, tb_chip + 4, model[c]);
     end
+
+    // Carrier 3 runs its long code ahead of its fingers, so that the save of
+    // window w + 4 into the register of window w comes 24 chips after w
+    // closes. That is well after w has been read out, unless sym_ready is
+    // held low meanwhile, which it is for 5,000 cycles (within the allowance
+    // of every carrier) after the 100th symbol of window 2. Windows 0 and 1
+    // have no saved state and go out unchanged.
+    latest = 0;
+    for (int f = 0; f < fingers; f++) if (finger_eighths[3][f] > latest) latest = finger_eighths[3][f];
+    program_long_code(3, 2, pass_zero_chip(latest, 3) + 24 - 128 * 4, model[3]);
+    plain_window[key_of(3, 0)] = 1'b1;
+    plain_window[key_of(3, 1)] = 1'b1;
+    stall_carrier = 3;
+    stall_window  = 2;
+    stall_symbols = 100;
+    stall_cycles  = 5000;
+    stall_armed   = 1'b1;
     host.wait_idle();
 
     // carrier 0: moved 10 chips earlier, carrier 1: paused, carrier 2: moved 30 chips earlier
@@ -2174,7 +2488,8 @@ module rake_tb;
     end
     for (int c = 2; c < 4; c++) check_windows(c, 1, 2);
     check_counts(2, 0, 0, fingers);
-    check_counts(3, 0, 0, fingers);
+    check_counts(3, 0, 0, fingers, -1, 2);
+    if (stall_armed) fail("sym_ready was never held low in window 2 of carrier 3");
   endtask
 
   // ==========================================================================
@@ -2210,6 +2525,12 @@ module rake_tb;
     hold_from_chip    = 0;
     status_hold       = 1'b0;
     hold_to_chip      = 0;
+    stall_armed       = 1'b0;
+    stall_until       = 0;
+    budget_on         = 1'b0;
+    budget_from       = 0;
+    budget_low        = 0;
+    budget_next       = 0;
     watchdog_windows  = 0;
     test_mode         = 1'b0;
     scan_en           = 1'b0;
@@ -2233,10 +2554,16 @@ module rake_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.3578;
+    if (!$value$plusargs("order=%s", bus_order)) bus_order = "standard";
+    if (bus_order != "standard" && bus_order != "carrier" && bus_order != "phase0") begin
+      fail($sformatf("unknown sample bus order %s", bus_order));
+      bus_order = "standard";
+    end
+    set_bus_order();
     void'($urandom(seed));
     if (test_name == "grid") smp_stretch_every = 2;
     watchdog_windows = 8.0;
-    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, clk_core period %0.4f ns, %s sample bus order", test_name, seed, core_period, bus_order));
 
     clocks_on = 1'b1;
     if (test_name == "fingers") check_scan_clocking();
@@ -2248,7 +2575,8 @@ module rake_tb;
       "lengths":    test_lengths();
       "resets": begin
         if (!$value$plusargs("reset=%s", reset_name)) reset_name = "core";
-        if (reset_name == "core") test_reset_core();
+        if (reset_name == "core") test_reset_core(1'b0);
+        else if (reset_name == "host,core") test_reset_core(1'b1);
         else if (reset_name == "sample") test_reset_smp();
         else if (reset_name == "host") test_reset_host();
         else fail($sformatf("unknown reset %s", reset_name));
@@ -2260,6 +2588,7 @@ module rake_tb;
       "longcode":   test_longcode();
       "fingers":    test_fingers();
       "overrun":    test_overrun();
+      "budget":     test_budget();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
