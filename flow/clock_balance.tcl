@@ -330,18 +330,11 @@ proc apply_test_clock_corrections {corrections} {
             remove_buffers $cell
         }
         lassign [[$block findInst $mux] getLocation] x y
-        set kept [[$block findInst $mux] isDoNotTouch]
-        if {$kept} {
-            unset_dont_touch [get_cells $mux]
-        }
         for {set i 0} {$i < $cells} {incr i} {
             set cell [insert_buffer -buffer_cell $::env(TEST_CLOCK_DELAY_CELL) -load_pins [test_pins $mux] \
                           -load_pins_on_diff_nets -buffer_name test_clock_delay -net_name test_clock_delay \
                           -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron - 4.0}]]]
             set_dont_touch $cell
-        }
-        if {$kept} {
-            set_dont_touch [get_cells $mux]
         }
         if {$cells != 0} {
             set pins [test_pins $mux]

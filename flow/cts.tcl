@@ -45,12 +45,6 @@ detailed_placement
 schedule_attach
 balance_test_clock
 
-# Setup repair once cloned the host clock mux, and the copy's select then
-# hung on a net of its own outside the chain, so the muxes are kept.
-if {[info exists ::test_select_muxes]} {
-    set_dont_touch $::test_select_muxes
-}
-
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
