@@ -120,10 +120,6 @@ proc drive_test_selects {} {
         }
     }
     set_dont_touch $::test_select_cells
-
-    # Setup repair once cloned the host clock mux, and the copy's select
-    # then hung on a net of its own outside the chain, so the muxes are kept.
-    set_dont_touch [lmap leaf $leaves {[[lindex $leaf 2] getInst] getName}]
     puts [format "cts: test_mode reaches %d select pins through %d buffers, trunk at y %.1f um" \
               [llength $leaves] [expr {[llength $::test_select_cells] / 2}] [expr {$trunk_y / double($dbu)}]]
 }
