@@ -24,3 +24,9 @@ endef
 define x_check
 SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/xcheck.py $(1) --build $(BUILD)
 endef
+
+# $(call reset_skew): rst_host_n with one of the host link's two reset trees
+# ahead of the other, on the top's RTL, into BUILD/rake_top/reset_skew.
+define reset_skew
+SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/reset_skew.py --build $(BUILD)
+endef
