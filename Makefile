@@ -380,7 +380,7 @@ OWN_CHECKS_rake_carrier := check-floorplan-rake_carrier check-route-rake_carrier
 	equivalence-final-rake_carrier scan-rake_carrier timing-flat-rake_carrier \
 	clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
 OWN_CHECKS_rake_top := check-floorplan-rake_top check-route-rake_top \
-	equivalence-final-rake_top scan-rake_top xcheck timing-flat-rake_top \
+	equivalence-final-rake_top scan-rake_top xcheck reset-skew timing-flat-rake_top \
 	clocks-rake_top hold-buffers-rake_top
 OWN_CHECKS := $(OWN_CHECKS_rake_carrier) $(OWN_CHECKS_rake_top) ir-sum
 
@@ -436,7 +436,13 @@ scan-rake_top: $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD)/rake_carrier/$(OU
 xcheck: $(BUILD)/rake_top/synth.v $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD)/rake_carrier/$(OUTPUT_finish).odb
 	$(call x_check,rtl synth final)
 
-.PHONY: scan-rake_carrier scan-rake_top xcheck
+# rst_host_n with one of the host link's reset trees forced ahead of the
+# other, on the top's RTL. The forces reach inside the design, so this
+# build of the top's bench stays out of sign-off's bench check.
+reset-skew:
+	$(call reset_skew)
+
+.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew
 
 # The IR-drop sum of both levels per rail, from the IR logs of each level's
 # full sign-off run in BUILD/signoff.
@@ -482,7 +488,7 @@ ci-rake_top: $(CI_BUILT_rake_top)
 	$(MAKE) -k $(foreach file,$(CI_BUILT_rake_top),-o $(file)) \
 	    clocks-rake_top-func clocks-rake_top-shift early-rake_top equivalence-rake_top \
 	    check-floorplan-rake_top check-route-rake_top equivalence-final-rake_top \
-	    timing-flat-rake_top scan-rake_top xcheck hold-buffers-rake_top
+	    timing-flat-rake_top scan-rake_top xcheck reset-skew hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top
 

@@ -774,10 +774,14 @@ and a write being taken may have completed, F_CTRL of finger 0 of
 carrier 0 must be unchanged, and every read must be answered.
 ``+skew_tree=host`` or ``core`` and ``+skew_edges=N`` (-1 for the waiting
 case) run one case, because a case that fails leaves that finger stopped
-for the cases after it. The build with the define is run by hand, since
-the bench of sign-off must stay at the design's ports and the forces
-reach inside it. It is built with the same sources and options as the
-bench of sign-off, with ``-DRAKE_TB_RESET_SKEW`` added.
+for the cases after it. Sign-off's bench must stay at the design's ports
+and the forces reach inside it, so the build with the define is run by
+``make reset-skew`` (scripts/reset_skew.py), among the top's own checks
+and in CI. It runs the twelve cases in the simulator, from the same
+sources with ``RAKE_TB_RESET_SKEW`` defined, and fails unless all twelve
+ran and the bench passed. On the RTL of 5418113 it fails at the host-tree
+cases (F_CTRL of finger 0 of carrier 0 reads 0 where 1 is due), and on the
+repaired RTL all twelve pass in 8 s.
 
 3. Throughput figure
 ====================
