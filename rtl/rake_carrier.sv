@@ -88,6 +88,7 @@ module rake_carrier #(
     logic        sample_valid;
     logic [39:0] sample_data;
     logic [2:0]  sample_phase;
+    logic [319:0] sample_bank;
     logic [14:0] sample_chip;
     logic [14:0] reference_i;
     logic [14:0] reference_q;
@@ -109,6 +110,7 @@ module rake_carrier #(
         .sample_valid (sample_valid),
         .sample_data  (sample_data),
         .sample_phase (sample_phase),
+        .sample_bank  (sample_bank),
         .sample_chip  (sample_chip),
         .reference_i  (reference_i),
         .reference_q  (reference_q)
@@ -210,6 +212,7 @@ module rake_carrier #(
             .sample_valid      (sample_valid),
             .sample_data       (sample_data),
             .sample_phase      (sample_phase),
+            .sample_bank       (sample_bank),
             .reference_i       (reference_i),
             .reference_q       (reference_q),
             .smp_flush         (smp_flush_q),

@@ -16,6 +16,7 @@ module rake_carrier_time (
   output logic        sample_valid,
   output logic [39:0] sample_data,
   output logic [2:0]  sample_phase,
+  output logic [319:0] sample_bank,
   output logic [14:0] sample_chip,
   output logic [14:0] reference_i,
   output logic [14:0] reference_q
@@ -84,6 +85,20 @@ module rake_carrier_time (
         sample_data  <= smp_data[39:0];
         sample_phase <= smp_data[42:40];
       end
+    end
+  end
+
+  // ==========================================================================
+  // Sample bank
+  // ==========================================================================
+
+  // Newest sample of each phase. A finger whose loop moves takes the on-time
+  // sample of the next chip from here where it came before the decision.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sample_bank <= 320'd0;
+    end else if (take) begin
+      sample_bank[40 * smp_data[42:40] +: 40] <= smp_data[39:0];
     end
   end
 

@@ -16,6 +16,7 @@ module rake_finger #(
   input  logic        sample_valid,
   input  logic [39:0] sample_data,
   input  logic [2:0]  sample_phase,
+  input  logic [319:0] sample_bank,
   input  logic [14:0] reference_i,
   input  logic [14:0] reference_q,
   input  logic        smp_flush,
@@ -161,11 +162,23 @@ module rake_finger #(
   // Sample sequence
   // ==========================================================================
 
-  logic arrival_ontime;
-  logic arrival_late;
+  logic        arrival_ontime;
+  logic        arrival_late;
+  logic        ontime_hold;
+  logic        late_hold;
+  logic        bank_take;
+  logic [39:0] bank_sample;
+  logic [39:0] sample_word;
 
-  assign arrival_ontime = sample_valid && run_enable && !apply_now && (sample_phase == phase_ontime);
-  assign arrival_late   = sample_valid && run_enable && !apply_now && (sample_phase == phase_late);
+  // While the loop decides, the on-time sample of chip 0 is held off. It is
+  // taken from the bank after the decision where it came before. A late
+  // sample waits for the on-time sample of its chip, because after a move
+  // later the next sample of the new late phase belongs to chip 127.
+  assign arrival_ontime = run_enable && !apply_now
+                          && ((sample_valid && !ontime_hold && (sample_phase == phase_ontime)) || bank_take);
+  assign arrival_late   = sample_valid && run_enable && !apply_now && !late_hold && (sample_phase == phase_late);
+  assign bank_sample    = sample_bank[40 * phase_ontime +: 40];
+  assign sample_word    = bank_take ? bank_sample : sample_data;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -222,7 +235,7 @@ module rake_finger #(
   rake_finger_pilot u_pilot (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .sample     (antenna ? sample_data[39:20] : sample_data[19:0]),
+    .sample     (antenna ? sample_word[39:20] : sample_word[19:0]),
     .despread   (despread),
     .recode     (sequence_state == SEQ_LATE1),
     .code_i     ((sequence_state == SEQ_LATE1) ? next_code_i : code_i),
@@ -247,6 +260,7 @@ module rake_finger #(
   // ==========================================================================
 
   logic loop_busy;
+  logic deciding;
   logic early_ready;
   logic move_request;
   logic move_later;
@@ -290,6 +304,7 @@ module rake_finger #(
     .late_i      (late_i),
     .late_q      (late_q),
     .busy        (loop_busy),
+    .deciding    (deciding),
     .move_request(move_request),
     .move_later  (move_later),
     .lock        (lock),
@@ -360,21 +375,55 @@ module rake_finger #(
   // Loop moves
   // ==========================================================================
 
-  logic       move_pending;
-  logic       move_direction_later;
-  logic       move_tag;
   logic       adjust_pending;
   logic       adjust_idle;
+  logic       adjust_then_skip;
   logic       adjust_tag;
   logic       move_now;
   logic [3:0] offset_later;
   logic [3:0] offset_earlier;
+  logic [2:0] ontime_distance;
+  logic [2:0] arrived_distance;
 
-  // Applied halfway between the late sample of chip 127 and the earliest
-  // on-time sample of chip 0 (one eighth of a chip earlier than nominal)
-  assign move_now       = move_pending && !pending && (grid == {phase_late + 3'd2, 4'd0});
+  // Applied at the decision, between the late sample of chip 127 and the
+  // on-time sample of chip 0 at the new phase
+  assign move_now       = move_request && !pending;
   assign offset_later   = offset + 4'd1;
   assign offset_earlier = offset - 4'd1;
+
+  // Phases after the late one: the new on-time phase and the newest sample
+  always_comb begin
+    ontime_distance = 3'd4;
+    if (move_now) begin
+      ontime_distance = move_later ? 3'd5 : 3'd3;
+    end
+  end
+
+  assign arrived_distance = sample_phase - phase_late;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ontime_hold <= 1'b0;
+      late_hold   <= 1'b0;
+      bank_take   <= 1'b0;
+    end else begin
+      bank_take <= 1'b0;
+      if (apply_now || smp_flush || arrival_ontime) begin
+        late_hold <= 1'b0;
+      end else if (start_late && loop_enable) begin
+        late_hold <= 1'b1;
+      end
+
+      if (apply_now || smp_flush) begin
+        ontime_hold <= 1'b0;
+      end else if (start_late && loop_enable) begin
+        ontime_hold <= 1'b1;
+      end else if (deciding) begin
+        ontime_hold <= 1'b0;
+        bank_take   <= ontime_hold && (arrived_distance >= ontime_distance);
+      end
+    end
+  end
 
   // ==========================================================================
   // Pass schedule
@@ -396,6 +445,14 @@ module rake_finger #(
   logic        resync;
   logic        resync_later;
   logic [14:0] resync_pass;
+  logic        measure_pending;
+  logic        measure;
+  logic [2:0]  measure_passes;
+  logic [9:0]  measure_pending_shift;
+  logic [9:0]  measure_offset;
+  logic        measure_idle;
+  logic        adjust_left;
+  logic        skip_left;
 
   // Window order within half the index range
   function automatic logic is_before(input logic [7:0] first, input logic [7:0] second);
@@ -434,6 +491,29 @@ module rake_finger #(
   assign resync_later = (pass_cycle >= 7'd72) && !boundary;
   assign resync_pass  = chip_index - 15'd127 - {14'd0, resync_later};
 
+  // After a loop move the offset of the late sample from g = 0 is measured
+  // again at its arrival (its pass is k - 127 where the offset is 0), with
+  // the shift of an adjustment still pending. The lanes idle one pass where
+  // it exceeds 88, which in the standard order is where O exceeds 80. Skips
+  // still follow O, which moves by 16 for each eighth of a chip, so that a
+  // skip loses the same symbols in every order of the sample words.
+  assign measure        = measure_pending && arrival_late;
+  assign measure_passes = pass_index[2:0] - chip_index[2:0] - 3'd1;
+  assign adjust_left    = adjust_pending && (!adjust_here || adjust_then_skip);
+  assign skip_left      = adjust_left && (!adjust_idle || adjust_then_skip);
+
+  always_comb begin
+    measure_pending_shift = 10'd0;
+    if (adjust_pending && !adjust_idle) begin
+      measure_pending_shift = 10'd128;
+    end else if (adjust_pending && !adjust_then_skip) begin
+      measure_pending_shift = -10'd128;
+    end
+  end
+
+  assign measure_offset = {measure_passes, pass_cycle} + 10'(SLOT) + measure_pending_shift;
+  assign measure_idle   = measure && ($signed(measure_offset) > 10'sd88);
+
   assign pass_start   = running && (pass_cycle == 7'd0);
   assign start_pulse  = pass_start && ((pass_index == 7'd0) || skipped);
   assign start_window = pass_window;
@@ -468,12 +548,11 @@ module rake_finger #(
       new_begun            <= 1'b0;
       last_window          <= 8'd0;
       samples_lost         <= 1'b0;
-      move_pending         <= 1'b0;
-      move_direction_later <= 1'b0;
-      move_tag             <= 1'b0;
       adjust_pending       <= 1'b0;
       adjust_idle          <= 1'b0;
+      adjust_then_skip     <= 1'b0;
       adjust_tag           <= 1'b0;
+      measure_pending      <= 1'b0;
       pass_window          <= 8'd0;
       pass_index           <= 7'd0;
       running              <= 1'b0;
@@ -504,7 +583,6 @@ module rake_finger #(
         synced       <= 1'b0;
         new_begun    <= 1'b0;
         first_valid  <= 1'b0;
-        move_pending <= 1'b0;
         apply_phase  <= ctrl[0] ? 2'd1 : 2'd0;
       end else if (apply_phase == 2'd1) begin
         first_window <= first_upper;
@@ -522,22 +600,13 @@ module rake_finger #(
       end
 
       // Loop moves
-      if (move_request) begin
-        move_pending         <= 1'b1;
-        move_direction_later <= move_later;
-        move_tag             <= !chip_index[7];
-      end
       if (move_now) begin
-        move_pending <= 1'b0;
-        if (move_direction_later) begin
+        if (move_later) begin
           if (phase_late == 3'd3) begin
             delay <= delay + 15'd1;
           end
           if (offset_later == 4'd6) begin
-            offset         <= 4'b1110;
-            adjust_pending <= 1'b1;
-            adjust_idle    <= 1'b1;
-            adjust_tag     <= move_tag;
+            offset <= 4'b1110;
           end else begin
             offset <= offset_later;
           end
@@ -546,10 +615,11 @@ module rake_finger #(
             delay <= delay - 15'd1;
           end
           if (offset_earlier == 4'b1010) begin
-            offset         <= 4'd2;
-            adjust_pending <= 1'b1;
-            adjust_idle    <= 1'b0;
-            adjust_tag     <= move_tag;
+            offset           <= 4'd2;
+            adjust_pending   <= 1'b1;
+            adjust_idle      <= 1'b0;
+            adjust_then_skip <= 1'b0;
+            adjust_tag       <= !chip_index[7];
           end else begin
             offset <= offset_earlier;
           end
@@ -564,7 +634,9 @@ module rake_finger #(
         skipped          <= skip_here;
         previous_running <= running;
         if (adjust_here) begin
-          adjust_pending <= 1'b0;
+          adjust_pending   <= adjust_then_skip;
+          adjust_idle      <= 1'b0;
+          adjust_then_skip <= 1'b0;
         end
         if (old_mode && next_past_last) begin
           old_mode <= 1'b0;
@@ -574,6 +646,22 @@ module rake_finger #(
         end
         if (next_valid && !old_mode) begin
           new_begun <= 1'b1;
+        end
+      end
+
+      // Measurement after a move. An idle that it finds goes before a skip
+      // still pending.
+      if (apply_now || smp_flush || measure) begin
+        measure_pending <= 1'b0;
+      end else if (move_now) begin
+        measure_pending <= 1'b1;
+      end
+      if (measure_idle) begin
+        adjust_pending   <= 1'b1;
+        adjust_idle      <= 1'b1;
+        adjust_then_skip <= skip_left;
+        if (!adjust_left) begin
+          adjust_tag <= !chip_index[7];
         end
       end
 
@@ -592,7 +680,6 @@ module rake_finger #(
         run_enable   <= 1'b0;
         pending      <= 1'b0;
         apply_phase  <= 2'd0;
-        move_pending <= 1'b0;
         receiving    <= 1'b0;
         if (receiving) begin
           if (old_mode || first_receiving) begin

@@ -22,6 +22,7 @@ module rake_finger_loop (
   input  logic signed [18:0] late_i,
   input  logic signed [18:0] late_q,
   output logic               busy,
+  output logic               deciding,
   output logic               move_request,
   output logic               move_later,
   output logic               lock,
@@ -305,7 +306,8 @@ module rake_finger_loop (
     end
   end
 
-  assign move_request = (step == STEP_EARLIER) && loop_enable && (later || !result[21]);
+  assign deciding     = (step == STEP_EARLIER);
+  assign move_request = deciding && loop_enable && (later || !result[21]);
   assign move_later   = later;
   assign energy       = filter_ontime;
 
