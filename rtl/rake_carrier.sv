@@ -88,7 +88,7 @@ module rake_carrier #(
     logic        sample_valid;
     logic [39:0] sample_data;
     logic [2:0]  sample_phase;
-    logic [319:0] sample_bank;
+    logic [159:0] sample_bank;
     logic [14:0] sample_chip;
     logic [14:0] reference_i;
     logic [14:0] reference_q;

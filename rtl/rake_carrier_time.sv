@@ -16,7 +16,7 @@ module rake_carrier_time (
   output logic        sample_valid,
   output logic [39:0] sample_data,
   output logic [2:0]  sample_phase,
-  output logic [319:0] sample_bank,
+  output logic [159:0] sample_bank,
   output logic [14:0] sample_chip,
   output logic [14:0] reference_i,
   output logic [14:0] reference_q
@@ -92,13 +92,15 @@ module rake_carrier_time (
   // Sample bank
   // ==========================================================================
 
-  // Newest sample of each phase. A finger whose loop moves takes the on-time
-  // sample of the next chip from here where it came before the decision.
+  // The last four samples, one for each phase modulo 4. A finger whose loop
+  // moves takes the on-time sample of the next chip from here where it came
+  // before the decision. That sample is needed up to 19 cycles after the late
+  // sample of chip 127 and is overwritten at least 7 samples after it.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      sample_bank <= 320'd0;
+      sample_bank <= 160'd0;
     end else if (take) begin
-      sample_bank[40 * smp_data[42:40] +: 40] <= smp_data[39:0];
+      sample_bank[40 * smp_data[41:40] +: 40] <= smp_data[39:0];
     end
   end
 

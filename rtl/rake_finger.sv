@@ -16,7 +16,7 @@ module rake_finger #(
   input  logic        sample_valid,
   input  logic [39:0] sample_data,
   input  logic [2:0]  sample_phase,
-  input  logic [319:0] sample_bank,
+  input  logic [159:0] sample_bank,
   input  logic [14:0] reference_i,
   input  logic [14:0] reference_q,
   input  logic        smp_flush,
@@ -177,7 +177,7 @@ module rake_finger #(
   assign arrival_ontime = run_enable && !apply_now
                           && ((sample_valid && !ontime_hold && (sample_phase == phase_ontime)) || bank_take);
   assign arrival_late   = sample_valid && run_enable && !apply_now && !late_hold && (sample_phase == phase_late);
-  assign bank_sample    = sample_bank[40 * phase_ontime +: 40];
+  assign bank_sample    = sample_bank[40 * phase_ontime[1:0] +: 40];
   assign sample_word    = bank_take ? bank_sample : sample_data;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
