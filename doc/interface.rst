@@ -70,14 +70,10 @@ Bits       Field
 
 A full stream sends, in each chip, phase p of carrier c in cycle 4p + c of
 the chip's 32 cycles, so that every carrier receives one sample every four
-clk_smp cycles. While every finger's delay-locked loop is off (F_CTRL bit
-10), the block does not depend on this order within a chip, but the
-samples of one carrier must arrive in phase order, 0 to 7, once per chip,
-in the same order in every chip. A finger whose loop is on needs phase p
-of its carrier in cycles 4p to 4p + 3 of the chip, so that the carriers
-may take any order within each group of four cycles. In other orders its
-loop moves do not follow specification section 2.4. A word with bit 45 low
-is ignored. The sample bus has no ready and is never held off.
+clk_smp cycles. The block does not depend on this order within a chip,
+but the samples of one carrier must arrive in phase order, 0 to 7, once
+per chip, in the same order in every chip. A word with bit 45 low is
+ignored. The sample bus has no ready and is never held off.
 
 3. Host link
 ============

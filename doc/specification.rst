@@ -122,6 +122,13 @@ the first chip after a move is the held late sample, one eighth of a chip
 away from its nominal place. Lock is YO > YE and YO > YL. An F_LOOP write
 applies from the next window end on and does not restart the finger.
 
+The loop decides 18 cycles after the late sample of chip 127 arrives. In
+some orders of the sample words the on-time sample of chip 0 arrives
+before that, so the partition keeps its last four samples, one for each
+phase modulo 4, and the finger takes that sample from them after the
+decision. The moves therefore follow this section in every order that the
+interface specification (section 2) allows.
+
 2.5 Enable and timing changes
 -----------------------------
 
@@ -185,22 +192,33 @@ that sample from the grid point g = 0 that starts the window is then kept
 by the finger, so that crossing jitter never moves the boundary. In the
 standard order the sample arrives near g = 16 ((phi + 4) mod 8), and on an
 enable or timing change O is that value where it is at most 64, else that
-value less 128. A loop move changes O by 16 for each eighth of a chip. Where O would exceed 80, the boundary moves one pass
-later (O falls by 128) and the lanes idle one pass. Where O would fall
-below -80, it moves one pass earlier (O rises by 128) and pass 0 of the
-next window is skipped: its four slots get nothing from that finger, and
+value less 128. A loop move changes O by 16 for each eighth of a chip.
+Where O would exceed 80, it falls by 128. Where O would fall below -80, it
+rises by 128, the boundary moves one pass earlier and pass 0 of the next
+window is skipped: its four slots get nothing from that finger, and
 F_COUNTS counts it. The hysteresis keeps a loop that hunts around the
 half-grid point from losing a pass at every step (review case "tracking
 loop that hunts").
 
-O is counted from g = 0 in every slot, so a finger in slot s crosses both
-thresholds at the same loop moves as a finger of slot 0 on the same path.
-Against its own pass boundary at g = s the write lies at O - s, so that its
-band runs from -80 - s to 80 - s. Its reads come s cycles later than in
-slot 0. That widens the margin after the write and narrows the margin
-before the word is written again, which is well over 100 cycles, by at
-most 3. Every read then comes at least 40 cycles after its word was
-written and before it is written again.
+Skips follow O, so they drop the same slots in every order of the sample
+words. The arrival of the late sample, however, moves by 16 cycles for
+each eighth of a chip only in the standard order. After each move the
+finger therefore measures the offset of its late sample from g = 0 again
+at the sample's arrival, including the shift of an adjustment still
+pending. Where that offset exceeds 88 cycles, the boundary moves one pass
+later and the lanes idle one pass, ahead of any skip still pending. In the
+standard order the measured offset is O within the crossing jitter, so
+the lanes idle exactly where O exceeds 80.
+
+O and the measured offset are counted from g = 0 in every slot, so a
+finger in slot s crosses both thresholds at the same loop moves as a
+finger of slot 0 on the same path. Against its own pass boundary at g = s
+the write lies at O - s, so that in the standard order its band runs from
+-80 - s to 80 - s. Its reads come s cycles later than in slot 0. That
+widens the margin after the write and narrows the margin before the word
+is written again, which is well over 100 cycles, by at most 3. Every read
+then comes at least 40 cycles after its word was written and before it is
+written again.
 
 3.3 Lanes
 ---------
