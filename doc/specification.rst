@@ -486,6 +486,12 @@ f2421a8           rake_async_fifo, rake_host_link, rake_bridge,       Failing te
 47a4b35           rake_ingress, rake_top: the sample FIFO's core end  rst_smp_n alone cleared the partitions'
                   on the core reset, closed at a clk_core edge by     sample inputs between clk_core edges
                   the running flag, three-stage pointers              (section 7)
+7294eb1, 0ed333b  rake_carrier_time, rake_finger, rake_finger_loop:   Failing test: in other legal sample orders a
+                  a bank of the last four samples; chip 0's on-time   loop move took chip 0 at the old phase and
+                  sample after a move taken at the loop's decision;   the pass grid drifted from the real arrival
+                  a late sample waits for its chip's on-time sample;  (sections 2.4, 3.2, interface specification
+                  the late sample's offset measured again after each  section 2)
+                  move
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
