@@ -18,6 +18,15 @@ source [file dirname [file normalize [info script]]]/clock_schedule.tcl
 source [file dirname [file normalize [info script]]]/clock_balance.tcl
 schedule_detach
 
+# The tree builder may copy a clock mux to split its load, and the copy's
+# select then lies outside the test_mode chain, so the muxes whose selects
+# the chain drives are kept while the tree is built.
+set clock_muxes {}
+if {[info exists ::env(TEST_SELECT_PINS)]} {
+    set clock_muxes [lmap pin $::env(TEST_SELECT_PINS) {string range $pin 0 [expr {[string last / $pin] - 1}]}]
+    set_dont_touch $clock_muxes
+}
+
 # The kit's fanout limit of 8 binds the tree too, so no leaf cluster may be
 # larger. A fixed distance between buffers gave a partition 25 levels and
 # 3.5 ns of insertion, and 1.6 ns without it, so the builder spaces its
@@ -28,6 +37,9 @@ clock_tree_synthesis \
     -sink_clustering_size      $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew                  $::env(CTS_MAX_SKEW)
+if {$clock_muxes ne {}} {
+    unset_dont_touch $clock_muxes
+}
 
 # Port budgets count from the mean arrival of the built tree, which the
 # constraints compute once they are read again.
