@@ -739,7 +739,10 @@ window i + 2 when the earliest finger starts it, so window 2 is checked
 for its symbols and C_COUNTS for overruns once the earliest finger has
 started window 4 (chip 663). One window at each spread is enough to show
 a loss. ``+spread=S`` runs a single window at spread S, and
-``+budget_margin=N`` shortens every stall by N cycles.
+``+budget_margin=N`` shortens every stall by N cycles. Below a spread of
+24 chips the window after the last one closes about when the earliest
+finger starts the next (chip 407 at a spread of 0), so the run waits for
+that readout to end before it reads C_COUNTS.
 
 2.6 Skew between the reset trees of the host link
 -------------------------------------------------

@@ -2211,6 +2211,11 @@ module rake_tb;
     for (int c = 0; c < 4; c++) wait_complete(c, last);
     wait_chip(pass_zero_chip(BUDGET_DELAY, last + 2) + 4);
     budget_on = 1'b0;
+
+    // Below a spread of 24 chips the window after the last one closes about
+    // when the earliest finger starts the next, so C_COUNTS is read only
+    // once that readout is over and every window delivered is also drained.
+    if (spreads[last] < 24) for (int c = 0; c < 4; c++) wait_complete(c, last + 1);
     for (int c = 0; c < 4; c++) check_windows(c, 0, last);
     for (int c = 0; c < 4; c++) check_counts(c, 0, 0, 2 + spreads.size());
   endtask
