@@ -168,19 +168,35 @@ module rake_combiner #(
         set_below = spread;
     endfunction
 
+    logic [DUMPS-1:0]  base_dump;
+    logic [DUMPS-1:0]  eligible_base;
+    logic [DUMPS-1:0]  below_base;
     logic [DUMPS-1:0]  below_above;
     logic [DUMPS-1:0]  below_all;
     logic [DUMPS-1:0]  round_mask;
 
+    always_comb begin
+        for (int k = 0; k < DUMPS; k++) begin
+            base_dump[k] = dump_window[k] == base_window;
+        end
+    end
+
     assign eligible       = dump_valid & ~grant_q & (estimate_ready | abandoned);
+    assign eligible_base  = eligible & base_dump;
     assign eligible_above = eligible & round_mask_q;
+    assign below_base     = set_below(eligible_base);
     assign below_above    = set_below(eligible_above);
     assign below_all      = set_below(eligible);
 
-    // Lowest eligible dump above the last grant, else the lowest of all. The
-    // next mask holds the dumps above the one granted.
+    // Dumps of the base window go first, since its close waits for them and
+    // the output stall allowance counts from the last finger's pass
+    // boundary. Otherwise the lowest eligible dump above the last grant, else
+    // the lowest of all. The next mask holds the dumps above the one granted.
     always_comb begin
-        if (|eligible_above) begin
+        if (|eligible_base) begin
+            grant      = eligible_base & ~below_base;
+            round_mask = below_base;
+        end else if (|eligible_above) begin
             grant      = eligible_above & ~below_above;
             round_mask = below_above;
         end else begin
