@@ -492,6 +492,10 @@ f2421a8           rake_async_fifo, rake_host_link, rake_bridge,       Failing te
                   a late sample waits for its chip's on-time sample;  (sections 2.4, 3.2, interface specification
                   the late sample's offset measured again after each  section 2)
                   move
+d76341c           rake_combiner: the dump arbiter takes the base      Failing test: at a spread of 95 chips with
+                  window's dumps first                                four fingers the window closed 22 cycles
+                                                                      late and the top lost a window within the
+                                                                      stall allowance of section 4.3
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
