@@ -263,7 +263,8 @@ A window opens when a finger starts its first pass of it, and only an open
 window can close. Each finger reports the oldest window for which it may
 still produce dumps. Window w closes when every finger that is receiving
 or processing reports a later window, and its dumps have all been taken.
-When some finger starts pass 96 of window w + 1, every finger that has
+Dumps of w are taken ahead of those of later windows, so the close
+follows the last finger's last pass boundary by a few cycles. When some finger starts pass 96 of window w + 1, every finger that has
 not reached pass 127 of w is cut off from it: its later dumps of w are
 dropped and counted, and it no longer holds w open. The fingers that have
 reached pass 127 are waited for, and w closes once their last dumps have
