@@ -112,12 +112,15 @@ set ::env(TOP_SHARED_UNITS)     {u_ingress u_host_link u_bridge u_sym_arbiter u_
 set ::env(TOP_REGION_DEPTH)     120.0
 
 # test_mode selects each clock mux through a buffer chain of its own, with
-# a buffer every 300 um and a larger leaf beside each select pin.
+# a buffer every 150 um and a larger leaf beside each select pin. A select
+# must switch no slower than the mux's clock inputs, which the sample clock
+# drives at 34 ps (slow) and 14 ps (fast), and the leaf's edge follows the
+# chain's.
 set ::env(TEST_SELECT_PORT)     test_mode
 set ::env(TEST_SELECT_PINS)     {u_core_clock_mux.u_mux/S u_sample_clock_mux.u_mux/S u_host_clock_mux.u_mux/S}
-set ::env(TEST_SELECT_BUFFER)   sg13g2_buf_4
-set ::env(TEST_SELECT_LEAF)     sg13g2_buf_8
-set ::env(TEST_SELECT_SPACING)  300.0
+set ::env(TEST_SELECT_BUFFER)   sg13g2_buf_8
+set ::env(TEST_SELECT_LEAF)     sg13g2_buf_16
+set ::env(TEST_SELECT_SPACING)  150.0
 set ::env(OCV_DERATE)           0.05
 
 # ----------------------------------------------------------------------------
