@@ -553,8 +553,10 @@ test_mode reaches the three muxes' select pins through a buffer chain of
 its own, which the tree stage lays once the tree builder has placed the
 muxes (flow/test_selects.tcl). The chain leaves the port buffer, turns
 down to the row of the middle select pin and runs along it with an
-``sg13g2_buf_4`` every 300 um, and an ``sg13g2_buf_8`` beside each pin
-drives that pin alone. The chain's cells and nets are kept from repair.
+``sg13g2_buf_8`` every 150 um, and an ``sg13g2_buf_16`` beside each pin
+drives that pin alone. The chain's cells and nets are kept from repair,
+and the muxes are kept while the tree is built, since the tree builder
+may otherwise copy a mux and leave the copy's select off the chain.
 Left to repair with the rest of test_mode, the host mux's select had a
 slew of 1.83 ns at the slow corner (run 22), and OpenSTA takes a held
 select's slew into the mux's output slew. Flat timing holds each select
