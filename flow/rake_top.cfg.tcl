@@ -150,9 +150,12 @@ set ::env(HOLD_SLACK_MARGIN)    0.1
 # ECO
 # ----------------------------------------------------------------------------
 # Margins over the slack extracted at both corners, below which the routed
-# database is repaired.
+# database is repaired. The top is timed here on the partitions' views, and
+# flat timing of run 24 read a hold path into the sample FIFO 0.09 ns worse
+# in shift at the slow corner (-0.058 ns against +0.031 ns), so hold keeps
+# a wider margin.
 set ::env(ECO_SETUP_MARGIN)     0.02
-set ::env(ECO_HOLD_MARGIN)      0.02
+set ::env(ECO_HOLD_MARGIN)      0.12
 set ::env(ECO_ROUNDS)           3
 
 # ----------------------------------------------------------------------------
