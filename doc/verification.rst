@@ -270,7 +270,7 @@ Run                                Checks
                                    The window already received is delivered exact and
                                    nothing later, every finger is stopped with its
                                    samples-lost flag, no symbol for 3,000 cycles, C_COUNTS.
-                                   Fingers again after the count restarts 130 chips later,
+                                   Fingers again once the count restarts (16,641 cycles on),
                                    flags cleared, first window exact, no overrun.
                                    ``+reset=core`` or ``+reset=flush`` runs one case alone.
 ``+test=release``                  A short reset for every edge n of the release table and
