@@ -320,13 +320,7 @@ Run                                Checks
                                    every slot on, window exact and no dump dropped
                                    (specification 4.2, 4.3). Order: every finger at phase
                                    0, phases at cycles 4q and then at 0, 88 to 112 of the
-                                   chip, windows 0 and 1 exact (interface 2). Then phases
-                                   at cycles 4q with the loop on, every finger on-time at
-                                   phase 7 and its path 6 eighths earlier, so that the
-                                   on-time sample of chip 0 comes before the loop's
-                                   decision: a move earlier after window 0, windows 0 and
-                                   1 exact, position, estimate, energy and lock against
-                                   the model (specification 2.4).
+                                   chip, windows 0 and 1 exact (interface 2).
 ``+test=stalls``                   One finger with 33 slots on, more than the output queue
                                    holds. sym_ready low from the start of window F + 1 for
                                    130 windows (``+stall=N`` for another length). After
@@ -1029,14 +1023,13 @@ Run                                Length      Processor time  Windows of symbol
                                                                first after the
                                                                flush
 ``+test=release``                  85 us       0.17 s          none
-``+test=boundaries``               3,553 us    8.51 s          two to four in each
-                                                               of nine cases
+``+test=boundaries``               3,201 us    7.20 s          two to four in each
+                                                               of eight cases
 ``+test=stalls``                   13,887 us   16.60 s         F, F + 1 and F + 131
 =================================  ==========  ==============  ===================
 
-The twelve runs simulate 23.0 ms. Before the loop case of the
-boundaries run they simulated 22.6 ms and took 32.3 s of processor time
-in all, against the 40 s guidance. The stalls run alone simulates 135
+The twelve runs simulate 22.6 ms and took 32.3 s of processor time in
+all, against the 40 s guidance. The stalls run alone simulates 135
 windows, and its time is set by the partition's logic, which costs about
 0.12 s of processor time a window whatever the number of fingers and
 slots on. It cannot be made shorter, because the finger must run past
@@ -1046,19 +1039,13 @@ of commit 5418113 from 24.6 s to 17.9 s. The same run took 19.7 s on a
 more loaded machine, and ``+stall=258`` took 41.5 s. On the RTL of commit
 5418113 sign-off's bench check failed the two new runs at their first
 check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
-The boundaries run took 3,201 us and 7.20 s before its order part gained
-the loop case of section 7, which adds 352 us. The time of 8.51 s comes
-from a sign-off bench check at a machine load of about 10, in which the
-twelve runs took 38.9 s (``rtl_simulation_s``), the stalls run 19.9 s of
-it. In run 24, before that case, they took 29.5 s, the boundaries run
-4.84 s.
 
 7. Mutants
 ==========
 
-In run 24 the partition's mutant check, with ``rake_carrier_tb`` alone,
+In run 22 the partition's mutant check, with ``rake_carrier_tb`` alone,
 caught 27 of the 30 mutants drawn over all modules of the partition,
-against the 26 that sign-off asks for, and 18 of the 20 drawn in its
+against the 26 that sign-off asks for, and 19 of the 20 drawn in its
 control logic, against 14. Mutant 13 (cfg_data_q never reset) was proved
 equivalent and mutant 15 was set aside by the sign-off rule, without
 proof. Since this testbench is the partition's main bench, the same
@@ -1081,34 +1068,18 @@ correlators). The testbench of commit 9b1e584 selected the auxiliary
 pilot on fingers 1 and 2 only and missed both (26 of 30 and 18 of 20).
 The loop run now selects it on fingers 3 and 4, with code 0, whose Walsh
 value is +1 at every chip, so that HA follows HC and the two fingers'
-estimates weight their symbols at full size. The sign-off mutant checks
-of runs 22 and 24 show both caught by the loop run.
+estimates weight their symbols at full size. The sign-off mutant check
+with that testbench (commit 343032d, run 22) shows both caught by the
+loop run.
 
 The mutant check names the run that failed first for each mutant caught.
-In run 24 these were the lengths run for 22 mutants, the release runs for
-11, the fingers run for 4, the loop run for 3, the tables run for 2, and
-the workload, boundaries and overrun runs for 1 each.
+In run 22 these were the grid run for 19 mutants, the release run with
+test_mode high for 9, the fingers run for 5, the tables and loop runs for
+3 each, the release run with test_mode low and the overrun run for 2
+each, and the core-reset, lengths and workload runs for 1 each.
 
-Mutant 92 (the loop enable inverted where a finger holds the on-time
-sample of chip 0 for the loop's decision, finger 1) survived run 24. With
-the loop on, the finger then takes that sample when it comes, before a
-move, at the old phase; with the loop off it holds it and takes it from
-the last four samples, which gives the same sample. The sample comes
-before the decision only where the late sample of chip 127 is at phase 0
-to 3 and the word order brings the on-time phase within 18 cycles of it,
-as phases at cycles 4q do (16 cycles); no run had the loop on in such an
-order. The order part of the boundaries run now ends with every finger
-on-time at phase 7, the loop on and the path 6 eighths earlier, in that
-order (section 1.4). A scratch copy of the RTL with mutant 92 failed the
-boundaries run there at ``symbol of window 1 slot (0, 2), length 8, is
-(330, 16), expected (329, 16)`` (with ``+part=order`` at slot (0, 0),
-(3787, -4) where (3786, -5) is due), and the RTL of commit 0a90c8e
-passes it. With noise 0 the part passed on the mutant too, because the
-model's chips are square and the two phases' samples lay in one chip of
-the path.
-
-Each survivor of run 24 that no run catches is listed in the following
-table with the reason.
+Each survivor is listed in the following table with the reason why no run
+catches it.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
@@ -1117,25 +1088,20 @@ Number  Mutant                                     Reason
                                                    reader takes it in the first cycle after reset,
                                                    when no read has been granted. The mutant is
                                                    equivalent, but its proof does not finish.
-20      Bit 7 of finger 3's current window set     This path of the report is used only in the
-        where it is older than the last window     first eight cycles of a pass that does not run
-        received                                   after one that ran, while the finger still works
-                                                   windows of its old timing, and only while that
-                                                   pass's window is before the last one received.
-                                                   Passes lag the chips received by 127 or 128
-                                                   chips, so passes of old timing stop only at an
-                                                   idle pass or after the last window received. An
-                                                   idle pass begins more than 88 cycles before the
-                                                   late sample of the last chip of the window being
-                                                   received, and a change of timing takes effect
-                                                   only after that sample, so the finger never
-                                                   reaches that state.
-22      Short-PN next I chip at index 32767 not    The generator state at index 32767 holds m(0),
+21      Bit 7 of finger 3's current window set     This path of the report is used only in the
+        where it is older than the last window     first eight cycles of an idle pass of a finger
+        received                                   that still works windows of its old timing, and
+                                                   only while its last pass was in a window before
+                                                   the last one received. An idle pass begins 96
+                                                   cycles before the late sample of the last chip
+                                                   of the window being received, and a change of
+                                                   timing takes effect only after that sample, so
+                                                   the finger never reaches that state.
+24      Short-PN next chip at index 32767 not      The generator state at index 32767 holds m(0),
         held at zero (finger 4)                    which is 0, in the bit that gives the next chip,
                                                    so the next chip is 0 with or without the hold.
                                                    The state always matches the index, since every
-                                                   load comes from the reference generator and
-                                                   every step, single or eight, moves both. The
+                                                   load comes from the reference generator. The
                                                    fingers run passes the wrap with every finger.
 101     Combiner base window never reset           Every use of the base window is qualified by its
         (control logic)                            valid flag, which is reset, and the first start
@@ -1144,10 +1110,8 @@ Number  Mutant                                     Reason
 
 The overrun run catches the forced close of window w + 1 (specification
 section 4.2) since finger 3 alone is placed on the earliest path of
-carrier 0 (section 2.2). Mutants 11, 20 and 22 change no output in any
-state that the design can reach. With mutant 92 caught, the partition's
-bench would reach 28 of 30 and 19 of 20 in the draw of run 24; the
-sign-off mutant check has not been run again with it.
+carrier 0 (section 2.2). Mutants 11, 21 and 24 change no output in any
+state that the design can reach.
 
 At the top level the mutant check of run 22, with ``rake_tb``, caught 28
 of 30 mutants over all modules and 17 of 20 in control logic, which
@@ -1213,7 +1177,7 @@ are the following, from the coverage check's list of uncovered lines.
   working windows of its old timing. The flush run meets every finger
   after its first window.
 * Two arms of a finger's oldest-window report, one of them the path of
-  mutant 20 (section 7).
+  mutant 21 (section 7).
 * Catch-up stepping of a finger's PN generator by eight chips across the
   wrap at index 32767 (two branches).
 

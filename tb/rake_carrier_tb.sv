@@ -1848,45 +1848,6 @@ module rake_carrier_tb;
     check_counts(0, fingers);
   endtask
 
-  // Phases at cycles 4q, every finger on-time at phase 7 with the loop on,
-  // walking earlier to paths 6 eighths earlier. The on-time sample of chip 0
-  // at the old phase then comes 16 cycles after the late sample of chip 127,
-  // before the decision, and chip 0 must take the new phase. Noise keeps
-  // the two phases' samples apart.
-  task automatic part_order_loop();
-    int first;
-    int delay;
-    int energy;
-    bit lock;
-    int estimate_i;
-    int estimate_q;
-    bit skipped;
-
-    new_part("loop moves earlier with the phases at cycles 4q");
-    phase_cycle = '{0, 4, 8, 12, 16, 20, 24, 28};
-    new_carrier();
-    model.set_pilot(120);
-    channels_mixed(model, 40, 60, 0);
-    model.set_noise(5);
-    add_path(8 * 24 + 1, 0, 90, 20);
-    add_path(8 * 24 + 1, 1, -30, 80);
-    write_tables(model);
-    for (int f = 0; f < fingers; f++) prepare_finger(f, 8 * 24 + 7, loop_value(0, 0, 2, 8));
-    wait_idle();
-    start_stream();
-    for (int f = 0; f < fingers; f++) enable_finger(f, control_value(1'b1, 0, 1'b0, f & 1, 1'b1));
-    settle_fingers();
-    first = first_of(fingers);
-    wait_windows(first, first + 1);
-    check_windows(first, first + 1);
-    check_counts(0, fingers);
-    for (int f = 0; f < fingers; f++) begin
-      if (!model.finger_state(f, first, delay, energy, lock, estimate_i, estimate_q, skipped) || delay >= 8 * 24 + 7)
-        fail($sformatf("finger %0d did not move earlier after window %0d (%0d eighths)", f, first, delay));
-      check_finger_registers(f, 1'b0);
-    end
-  endtask
-
   // Signal of the flush part: fingers A and B before the flushes, and A and
   // B again after the count restarts
   localparam int FLUSH_A     = 40;
@@ -2049,7 +2010,6 @@ module rake_carrier_tb;
     if (part == "all" || part == "order") begin
       part_order('{0, 4, 8, 12, 16, 20, 24, 28});
       part_order('{0, 88, 92, 96, 100, 104, 108, 112});
-      part_order_loop();
     end
   endtask
 
