@@ -1043,6 +1043,23 @@ check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 7. Mutants
 ==========
 
+In run 24, on the repaired RTL, the partition's mutant check caught 27
+of 30 mutants over all modules and 18 of 20 in control logic, with 1
+more proved equivalent and 1 set aside. The draw follows the RTL, so its
+numbers differ from run 22's. Survivors 11 and 101 are those of the
+table below. Survivor 20 is the site of run 22's mutant 21 and survivor
+22 that of its mutant 24, with the same reasons. Survivor 92 inverts
+finger 1's loop enable in the hold of chip 0's on-time sample after a
+move, so that a moving finger takes that sample at its old phase. It
+changes the symbols only with the loop on, a late phase of 0 to 3 and a
+sample order that brings the on-time phase within 18 cycles of the late
+sample, which no run has. A test of that case (phases at cycle 4q, every
+finger on-time at phase 7 with the loop on, noise 5) fails on the mutant
+and passes on the RTL in Verilator, but fails on the RTL as the mutant
+check reads it (window 1 slot (0,0) is (4056,-17) where (4437,15) is
+due), so it is not in the bench. The cause of that difference is not
+found yet, and survivor 92 stays open.
+
 In run 22 the partition's mutant check, with ``rake_carrier_tb`` alone,
 caught 27 of the 30 mutants drawn over all modules of the partition,
 against the 26 that sign-off asks for, and 19 of the 20 drawn in its
