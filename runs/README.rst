@@ -51,6 +51,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 22   rake_top       sign-off      343032d     +0.12       0.00        +0.12  0         0      459,277 (own)
 23   rake_carrier   sign-off      aa3b17a     0.00        0.00        +0.04  none      0      1,049,229
 23   rake_top       sign-off      aa3b17a     +0.40       0.00        +0.11  0         0      465,265 (own)
+24   rake_carrier   sign-off      13560dd     0.00        0.00        +0.05  none      0      1,081,400
+24   rake_top       sign-off      0a90c8e     +0.19       0.00        +0.14  0         0      445,030 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
