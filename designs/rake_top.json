@@ -91,6 +91,7 @@
       "+test=longcode",
       "+test=fingers",
       "+test=overrun",
+      "+test=forced",
       "+test=budget"
     ]
   },
