@@ -91,7 +91,6 @@
       "+test=longcode",
       "+test=fingers",
       "+test=overrun",
-      "+test=forced",
       "+test=budget"
     ]
   },

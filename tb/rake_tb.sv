@@ -2254,16 +2254,24 @@ module rake_tb;
   // close of the next window, because sym_ready is held until after that
   // pass and window 0 is still waiting for readout.
   //
-  // Finger 3 is alone on the earliest path of carrier 0 and the others sit
+  // Finger 2 is alone on the earliest path of carrier 0 and the others sit
   // 9.6 chips later, so that every forced close comes from a finger other
   // than finger 0. Any finger may force the close, and a second finger on
   // the earliest path would force it in the same cycle and hide a fault.
+  //
+  // Finger 1 of carrier 0 sits exactly 97 chips after finger 2, in the same
+  // chip-queue slot and also on the antenna with no signal. It starts pass
+  // 127 of window w as finger 2 starts pass 96 of w + 1, so it is waited for
+  // and not cut, and only the forced close at pass 97 drops the dumps of its
+  // pass 127. For window 1 this close comes while window 0 still waits for
+  // readout.
   task automatic test_overrun();
     int          on_slots [4];
     int          load_chip;
     bit [15:0]   row;
     int          late;
     int          late_eighths;
+    int          waited;
     int          earliest;
     int          close_pass;
     int          sure_drops;
@@ -2275,21 +2283,34 @@ module rake_tb;
     new_carrier(0);
     model[0].set_pilot(110);
     channels_mixed(model[0], 40, 60, 0);
+    row = model[0].slot_row(127);
+    for (int l = 0; l < 4; l++) if (row[4 * l +: 3] == 0) model[0].add_channel(l, 127, 6, 1'b1, 40);
     standard_paths(0, 8 * 24, 1);
     late         = fingers - 1;
     late_eighths = 8 * (24 + 112);
-    earliest     = 3;
+    waited       = 1;
+    earliest     = 2;
 
     write_all_tables();
     for (int c = 1; c < 4; c++) prepare_standard(c, fingers);
-    for (int f = 0; f < late; f++) prepare_finger(0, f, path_eighths[0][(f == earliest) ? 0 : 2], default_loop());
+    for (int f = 0; f < late; f++) begin
+      if (f != waited) prepare_finger(0, f, path_eighths[0][(f == earliest) ? 0 : 2], default_loop());
+    end
+    prepare_finger(0, waited, path_eighths[0][0] + 8 * 97, default_loop());
     prepare_finger(0, late, late_eighths, default_loop());
     host.wait_idle();
     start_stream();
-    for (int c = 0; c < 4; c++) enable_standard(c, (c == 0) ? fingers - 1 : fingers);
-    finger_ctrl[0][late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    for (int c = 0; c < 4; c++) begin
+      if (c > 0) enable_standard(c, fingers);
+      else for (int f = 0; f < late; f++) if (f != waited) enable_finger(0, f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    end
+    finger_ctrl[0][waited] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    finger_ctrl[0][late]   = control_value(1'b0, 0, 1'b0, 1, 1'b1);
+    void'(host.write(0, 16 * waited + F_CTRL, 32'(finger_ctrl[0][waited])));
     void'(host.write(0, 16 * late + F_CTRL, 32'(finger_ctrl[0][late])));
     settle_fingers();
+    read_register(0, 16 * waited + F_STATE, value);
+    finger_first[0][waited] = value[3] ? int'(value[11:4]) : NONE;
     for (int c = 0; c < 4; c++) begin
       if (first_of_carrier(c, (c == 0) ? fingers - 1 : fingers) != 0) fail($sformatf("carrier %0d does not start at window 0", c));
       load_chip = origin + 128 * 2 + 4;
@@ -2325,7 +2346,7 @@ module rake_tb;
       expect_register(TOP, long_code_base(c) + LC_STATUS, {16'd3, 8'd2, 8'd0}, 32'hFFFF_FF00,
                       $sformatf("carrier %0d windows 0 and 1 sent without long-code bits", c));
       for (int f = 0; f < fingers; f++) begin
-        if (c == 0 && f == late) continue;
+        if (c == 0 && (f == late || f == waited)) continue;
         expect_register(c, 16 * f + F_COUNTS, {16'(on_slots[c]), 16'd0}, 32'hFFFF_FFFF,
                         $sformatf("carrier %0d finger %0d every dump of window 2 dropped", c, f));
       end
@@ -2350,115 +2371,15 @@ module rake_tb;
     else
       pass($sformatf("carrier 0 late finger dropped %0d dumps (%0d to %0d allowed), windows 0, 1 and 3 forced closed",
                      value[31:16], sure_drops, sure_drops + boundary_drops));
-  endtask
 
-  // ==========================================================================
-  // Test: forced close of the window after the one awaiting readout
-  // ==========================================================================
-
-  // Finger 4 of every carrier sits exactly 97 chips after finger 3, in the
-  // same chip-queue slot and on an antenna with no signal, so every dump it
-  // adds is zero. It starts pass 127 of window w as finger 3 starts pass 96
-  // of w + 1, so it is waited for and not cut. Window w is then forced
-  // closed as finger 3 starts pass 97, the boundary at which finger 4 ends
-  // pass 127, and the four dumps of that pass are dropped.
-  //
-  // sym_ready is held low from before window 0 closes until finger 3 of
-  // every carrier is past pass 97 of window 2. Window 1 must therefore be
-  // forced closed while window 0 still waits for readout, and window 2 is
-  // discarded whole. Mask set l carries one channel of length 4 << l on its
-  // last code, which takes Walsh slot 127, so few slots are on and windows 0
-  // and 1 are read out before window 3 starts.
-  task automatic test_forced();
-    int          late;
-    int          earliest;
-    int          last_pass_slots [4];
-    int          on_slots [4];
-    int          late_eighths [4];
-    int          read_chip;
-    int          release_chip;
-    bit [15:0]   row;
-    logic [31:0] value;
-
-    late     = fingers - 1;
-    earliest = 3;
-    for (int c = 0; c < 4; c++) begin
-      new_carrier(c);
-      model[c].set_pilot(110);
-      model[c].add_channel(0, 0, 6, 1'b1, 0);
-      for (int l = 0; l < 4; l++) model[c].add_channel(l, (4 << l) - 1, l + 1, 1'b1, 40 + 10 * l);
-      standard_paths(c, 8 * (24 + c) + 2 * c, 1);
-      late_eighths[c] = path_eighths[c][0] + 8 * 97;
-    end
-
-    write_all_tables();
-    for (int c = 0; c < 4; c++) begin
-      for (int f = 0; f < late; f++) prepare_finger(c, f, path_eighths[c][(f == earliest) ? 0 : 2], default_loop());
-      prepare_finger(c, late, late_eighths[c], default_loop());
-    end
-    host.wait_idle();
-    start_stream();
-    for (int c = 0; c < 4; c++) begin
-      for (int f = 0; f < late; f++) enable_finger(c, f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
-      finger_ctrl[c][late] = control_value(1'b0, 0, 1'b0, 1, 1'b1);
-      void'(host.write(c, 16 * late + F_CTRL, 32'(finger_ctrl[c][late])));
-    end
-    settle_fingers();
-
-    release_chip = 0;
-    for (int c = 0; c < 4; c++) begin
-      if (first_of_carrier(c, late) != 0) fail($sformatf("carrier %0d does not start at window 0", c));
-      read_register(c, 16 * late + F_STATE, value);
-      if (!value[3] || value[11:4] != 8'd0)
-        fail($sformatf("carrier %0d finger %0d: F_STATE 0x%08x, expected first window 0", c, late, value));
-      program_long_code(c, 2, origin + 128 * 2 + 4, model[c]);
-      plain_window[key_of(c, 0)] = 1'b1;
-      plain_window[key_of(c, 1)] = 1'b1;
-      discarded_window[c]        = 2;
-      last_pass_slots[c]         = pass_slots(model[c], 127);
-      on_slots[c]                = 0;
-      for (int p = 0; p < 128; p++) begin
-        row = model[c].slot_row(p);
-        for (int l = 0; l < 4; l++) if (row[4 * l +: 3] != 0 && row[4 * l +: 3] != 7) on_slots[c]++;
-      end
-      if (pass_zero_chip(finger_eighths[c][earliest], 2) + 97 + 2 > release_chip)
-        release_chip = pass_zero_chip(finger_eighths[c][earliest], 2) + 97 + 2;
-    end
-    host.wait_idle();
-    hold_from_chip = 250;
-    hold_to_chip   = release_chip;
-
-    // window 0 forced closed, window 1 still open
-    read_chip = pass_zero_chip(finger_eighths[0][earliest], 2) + 40;
-    wait_chip(read_chip);
-    for (int c = 0; c < 4; c++) begin
-      read_register(c, 16 * late + F_COUNTS, value);
-      if (value[31:16] != 16'(last_pass_slots[c]))
-        fail($sformatf("carrier %0d finger %0d dropped %0d dumps by chip %0d, expected %0d from pass 127 of window 0",
-                       c, late, value[31:16], read_chip, last_pass_slots[c]));
-      else
-        pass($sformatf("carrier %0d finger %0d: pass 127 of window 0 dropped at its forced close", c, late));
-    end
-
-    wait_windows(0, 1);
-    if (tb_chip < hold_to_chip) fail("windows 0 and 1 were read out while sym_ready was held low");
-    for (int c = 0; c < 4; c++) check_windows(c, 0, 1);
-
-    // Window 1 forced closed behind window 0, window 2 discarded
-    read_chip = pass_zero_chip(late_eighths[3], 3) + 40;
-    wait_chip(read_chip);
-    for (int c = 0; c < 4; c++) begin
-      expect_register(c, C_COUNTS, {16'd1, 16'd2}, 32'hFFFF_FFFF, $sformatf("carrier %0d one overrun, windows 0 and 1 drained", c));
-      for (int f = 0; f < late; f++)
-        expect_register(c, 16 * f + F_COUNTS, {16'(on_slots[c]), 16'd0}, 32'hFFFF_FFFF,
-                        $sformatf("carrier %0d finger %0d every dump of window 2 dropped", c, f));
-      read_register(c, 16 * late + F_COUNTS, value);
-      if (value[31:16] != 16'(on_slots[c] + 2 * last_pass_slots[c]))
-        fail($sformatf("carrier %0d finger %0d dropped %0d dumps by chip %0d, expected %0d: window 2 whole and pass 127 of windows 0 and 1",
-                       c, late, value[31:16], read_chip, on_slots[c] + 2 * last_pass_slots[c]));
-      else
-        pass($sformatf("carrier %0d finger %0d: pass 127 of window 1 dropped at its forced close behind window 0", c, late));
-    end
+    // Waited finger: pass 127 of windows 0, 1 and 3, and window 2 whole
+    sure_drops = on_slots[0] + 3 * pass_slots(model[0], 127);
+    read_register(0, 16 * waited + F_COUNTS, value);
+    if (value[31:16] != 16'(sure_drops))
+      fail($sformatf("carrier 0 finger %0d dropped %0d dumps, expected %0d: window 2 whole and pass 127 of windows 0, 1 and 3",
+                     waited, value[31:16], sure_drops));
+    else
+      pass($sformatf("carrier 0 finger %0d dropped pass 127 of windows 0, 1 and 3 at their forced closes", waited));
   endtask
 
   // ==========================================================================
@@ -2702,7 +2623,6 @@ module rake_tb;
       "longcode":   test_longcode();
       "fingers":    test_fingers();
       "overrun":    test_overrun();
-      "forced":     test_forced();
       "budget":     test_budget();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
