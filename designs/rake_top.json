@@ -90,6 +90,7 @@
       "+test=loop",
       "+test=longcode",
       "+test=fingers",
+      "+test=walk",
       "+test=overrun",
       "+test=budget"
     ]

@@ -2118,6 +2118,65 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: every finger walking later across the half-grid point
+  // ==========================================================================
+
+  // Each finger starts at sample phase 0, four eighths before its own path,
+  // where only its late sample sees the path. The loop then moves it later
+  // once a window, seven or eight times, until it hunts between offsets 3
+  // and 4. Its late sample comes over 100 cycles later against the grid than
+  // at the enable, so the lanes must idle one pass once the measured offset
+  // exceeds 88 to keep their reads behind the chip writes. The sample clock
+  // is stretched as in the grid run, so the arrivals and the loop's steps
+  // shift by one core cycle every few windows. The auxiliary pilot is weaker
+  // than the main one, so every estimate and symbol shows which pilot the
+  // finger used.
+  localparam int WALK_WINDOWS = 10;
+
+  function automatic int walk_delay(int carrier, int finger);
+    return 8 * (24 + 3 * finger + carrier);
+  endfunction
+
+  task automatic test_walk();
+    bit [15:0] loop;
+    int        aux_code [4];
+
+    aux_code = '{9, 26, 45, 83};
+    loop     = loop_value(1, 0, 2, 8);
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      model[c].set_aux_pilot(aux_code[c], 60);
+      channels_mixed(model[c], 12, 60, aux_code[c]);
+      model[c].set_noise(5);
+      for (int f = 0; f < fingers; f++)
+        add_path(c, walk_delay(c, f) + 4, f & 1, 90 - 10 * (f % 3), (f & 2) ? -40 : 30);
+    end
+
+    smp_stretch_every = 2;
+    write_all_tables();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++) prepare_finger(c, f, walk_delay(c, f), loop);
+    end
+    host.wait_idle();
+    start_stream();
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < fingers; f++)
+        enable_finger(c, f, control_value(1'b1, aux_code[c], (f + c) & 1, f & 1, 1'b1));
+    end
+    settle_fingers();
+    arm_long_codes(fingers);
+
+    wait_windows(0, WALK_WINDOWS - 1);
+    for (int c = 0; c < 4; c++) check_windows(c, 0, WALK_WINDOWS - 1);
+    for (int c = 0; c < 4; c++) for (int f = 0; f < fingers; f++) check_finger_registers(c, f);
+    for (int c = 0; c < 4; c++) begin
+      check_counts(c, 0, 0, fingers);
+      for (int f = 0; f < fingers; f++) check_skips(c, f, WALK_WINDOWS - 1, 0);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: output stall budget at spreads of 0, 48 and 95 chips
   // ==========================================================================
 
@@ -2567,7 +2626,7 @@ module rake_tb;
     set_bus_order();
     void'($urandom(seed));
     if (test_name == "grid") smp_stretch_every = 2;
-    watchdog_windows = 8.0;
+    watchdog_windows = (test_name == "walk") ? 14.0 : 8.0;
     note($sformatf("test %s, seed %0d, clk_core period %0.4f ns, %s sample bus order", test_name, seed, core_period, bus_order));
 
     clocks_on = 1'b1;
@@ -2592,6 +2651,7 @@ module rake_tb;
       "loop":       test_loop();
       "longcode":   test_longcode();
       "fingers":    test_fingers();
+      "walk":       test_walk();
       "overrun":    test_overrun();
       "budget":     test_budget();
       default:      fail($sformatf("unknown test %s", test_name));
