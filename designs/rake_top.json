@@ -90,7 +90,6 @@
       "+test=loop",
       "+test=longcode",
       "+test=fingers",
-      "+test=walk",
       "+test=overrun",
       "+test=budget"
     ]

@@ -2118,7 +2118,7 @@ module rake_tb;
   endtask
 
   // ==========================================================================
-  // Test: every finger walking later across the half-grid point
+  // Test: every finger walking later, second case of the fingers run
   // ==========================================================================
 
   // Each finger starts at sample phase 0, four eighths before its own path,
@@ -2132,6 +2132,31 @@ module rake_tb;
   // than the main one, so every estimate and symbol shows which pilot the
   // finger used.
   localparam int WALK_WINDOWS = 10;
+
+  // Stream stopped, every result forgotten and all resets pulsed, so that a
+  // run can start a second case from chip 0
+  task automatic restart_bench();
+    stream_on = 1'b0;
+    repeat (600) @(negedge clk_core);
+    got.delete();
+    got_count.delete();
+    first_cycle.delete();
+    window_products.delete();
+    plain_window.delete();
+    pin_time.delete();
+    pin_key.delete();
+    ready_time.delete();
+    for (int c = 0; c < 4; c++) begin
+      window_ref[c]        = 0;
+      allow_low[c]         = -OPEN;
+      allow_high[c]        = OPEN;
+      discarded_window[c]  = NONE;
+      last_symbol_cycle[c] = 0;
+    end
+    origin = 0;
+    reset_all();
+    note("bench restarted for the next case");
+  endtask
 
   function automatic int walk_delay(int carrier, int finger);
     return 8 * (24 + 3 * finger + carrier);
@@ -2626,7 +2651,7 @@ module rake_tb;
     set_bus_order();
     void'($urandom(seed));
     if (test_name == "grid") smp_stretch_every = 2;
-    watchdog_windows = (test_name == "walk") ? 14.0 : 8.0;
+    watchdog_windows = (test_name == "fingers") ? 24.0 : 8.0;
     note($sformatf("test %s, seed %0d, clk_core period %0.4f ns, %s sample bus order", test_name, seed, core_period, bus_order));
 
     clocks_on = 1'b1;
@@ -2650,8 +2675,11 @@ module rake_tb;
       "spread":     test_spread();
       "loop":       test_loop();
       "longcode":   test_longcode();
-      "fingers":    test_fingers();
-      "walk":       test_walk();
+      "fingers": begin
+        test_fingers();
+        restart_bench();
+        test_walk();
+      end
       "overrun":    test_overrun();
       "budget":     test_budget();
       default:      fail($sformatf("unknown test %s", test_name));
