@@ -14,20 +14,13 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-The figures of sections 10, 10.1 and 11 come from run 23, the sign-off
-of release 1.2. Run 23's top layout differs from run 22's from the clock
-tree stage on, and its clock, power and IR figures are given in
-runs/23_release_1_2.rst; the outline, pins, supply straps and partition
-are those of run 22. Every other figure below comes from run 22, the
-full sign-off of commit 343032d (``make signoff`` from a clean checkout)
-and the hand-off views built after it, unless its row names another
-source. Run 22 laid out the design of
-commit 2e6c512 again and came out with run 21's layouts, so figures that
-name run 21 hold for run 22 too. The outline, pins and supply
-straps are read from the top's finished DEF, and the clock, scan, power and
-IR figures from the project's own checks and the sign-off reports of that
-run. The partition's layout is that of run 16 and the top's that of run
-20. The block is not signed off. Its open items are listed in section 11.
+Every figure below comes from run 24, the sign-off of commit 0a90c8e in
+which both levels were laid out again, and from the hand-off views that
+``make handoff`` built on that layout. The outline, pins, supply straps and
+rows are read from the top's finished DEF, and the clock, scan, power and
+IR figures from the project's own checks and the sign-off reports of both
+levels. The partition is signed off. The top level is not signed off, and
+its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -40,38 +33,38 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 21)
+Figure                              Value (run 24)
 ==================================  ======================================
-Bounding box                        6097.92 x 2233.98 um (13.623 mm2)
-L (die area)                        10.903 mm2
-Notch                               5897.76 x 461.16 um (2.720 mm2),
-                                    20.0% of the bounding box
-Die corners (um)                    (0, 461.16), (0, 2233.98),
-                                    (6097.92, 2233.98), (6097.92, 0),
-                                    (5897.76, 0), (5897.76, 461.16)
-Partition footprint                 1497.12 x 1519.56 um, four copies
-Partitions, one row (R0)            ``u_carrier0`` at (10.08, 703.08),
-                                    ``u_carrier1`` at (1536.96, 703.08),
-                                    ``u_carrier2`` at (3063.84, 703.08),
-                                    ``u_carrier3`` at (4590.72, 703.08)
+Bounding box                        6097.92 x 2275.56 um (13.876 mm2)
+L (die area)                        11.112 mm2
+Notch                               5897.76 x 468.72 um (2.764 mm2),
+                                    19.9% of the bounding box
+Die corners (um)                    (0, 468.72), (0, 2275.56),
+                                    (6097.92, 2275.56), (6097.92, 0),
+                                    (5897.76, 0), (5897.76, 468.72)
+Partition footprint                 1497.12 x 1553.58 um, four copies
+Partitions, one row (R0)            ``u_carrier0`` at (10.08, 710.64),
+                                    ``u_carrier1`` at (1536.96, 710.64),
+                                    ``u_carrier2`` at (3063.84, 710.64),
+                                    ``u_carrier3`` at (4590.72, 710.64)
 Channels between partitions         29.76 um
-Spine                               y = 461.16 to 703.08 um (241.92 um),
+Spine                               y = 468.72 to 710.64 um (241.92 um),
                                     the whole width of the die
 Foot                                x = 5897.76 to 6097.92 um (200.16 um),
-                                    y = 0 to 461.16 um
+                                    y = 0 to 468.72 um
 ==================================  ======================================
 
-The notch's north edge (y = 461.16 um) and east edge (x = 5897.76 um, the
+The notch's north edge (y = 468.72 um) and east edge (x = 5897.76 um, the
 foot's west side) are the inner edges that face the front end. The
 partitions keep 10.08 um from the west and east die edges and 11.34 um
 from the north edge.
 
-The notch's final rectangle runs from (0, 0) to (5897.76, 461.16) um, a
-strip of about 5.9 by 0.46 mm, which is a limit for integration. The
-largest front end that it holds is that rectangle, 5897.76 x 461.16 um
-(2.720 mm2), less the spacing that chip integration keeps between blocks
-along the notch's north and east edges; at 10 um of spacing it is
-5887.76 x 451.16 um (2.656 mm2). The statement of work fixes its share of the bounding box
+The notch runs from (0, 0) to (5897.76, 468.72) um, a strip of about
+5.9 by 0.47 mm, which is a limit for integration. The largest front end
+that it holds is that rectangle, 5897.76 x 468.72 um (2.764 mm2), less
+the spacing that chip integration keeps between blocks along the notch's
+north and east edges. At 10 um of spacing it is 5887.76 x 458.72 um
+(2.701 mm2). The statement of work fixes its share of the bounding box
 and its corner but gives no shape for the front end, and nothing in the
 block shows that the front end fits such a strip. The front end that
 fills the notch must take that shape, and its sample outputs must reach
@@ -87,19 +80,19 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (positions are pin centres).
+listed in the following table (pin centres in run 24's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
 ================================  ============================  =====================  ==========================
-smp_data[45:0]                    Notch, north (y = 461.82)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
-clk_smp                           Notch, north (y = 461.82)     x 2963.52              Metal2
-rst_smp_n                         Notch, north (y = 461.82)     x 2993.28              Metal4
-clk_core, rst_core_n              East (x = 6097.56)            y 487.20, 491.82       Metal3, Metal5
-sym_data[39:0]                    East (x = 6097.56)            y 496.02 to 666.12     Metal3, Metal5 alternating
-sym_ready, sym_valid              East (x = 6097.56)            y 670.74, 674.94       Metal3, Metal5
-test_mode, scan_*                 North (y = 2233.62)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
-clk_host, rst_host_n, host_*,     North (y = 2233.62)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
+smp_data[45:0]                    Notch, north (y = 469.38)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
+clk_smp                           Notch, north (y = 469.38)     x 2963.52              Metal2
+rst_smp_n                         Notch, north (y = 469.38)     x 2993.28              Metal4
+clk_core, rst_core_n              East (x = 6097.56)            y 494.76, 499.38       Metal3, Metal5
+sym_data[39:0]                    East (x = 6097.56)            y 503.58 to 673.68     Metal3, Metal5 alternating
+sym_ready, sym_valid              East (x = 6097.56)            y 678.30, 682.50       Metal3, Metal5
+test_mode, scan_*                 North (y = 2275.20)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
+clk_host, rst_host_n, host_*,     North (y = 2275.20)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
 clk_scan (x 3035.04)
 VDD, VSS                          Whole L                       Section 4              TopMetal2
 ================================  ============================  =====================  ==========================
@@ -129,7 +122,7 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 16 has no cell, row, signal wire or supply shape inside it, and the
+run 24 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
 takes the notch as an obstruction. The notch is left wholly to the front end, with the sample
@@ -149,18 +142,18 @@ hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps are listed in the following table.
+alone. The straps of run 24 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
 ======  =========================  ==================  ======================
 VDD     37.56 to 437.56            11                  5899.76 to 6092.64
-VDD     477.56 to 2197.56          44                  5.28 to 6092.64
+VDD     477.56 to 2237.56          45                  5.28 to 6092.64
 VSS     17.56 to 457.56            12                  5899.76 to 6092.64
-VSS     497.56 to 2217.56          44                  5.28 to 6092.64
+VSS     497.56 to 2257.56          45                  5.28 to 6092.64
 ======  =========================  ==================  ======================
 
-VDD thus has 55 straps and VSS 56. TopMetal2 is the kit's top layer, so
+VDD thus has 56 straps and VSS 57. TopMetal2 is the kit's top layer, so
 the chip joins its grid to the straps' ends along the west and east die
 edges and along the notch's east edge. The ends stand 5.28 um inside the
 west and east edges and 2.0 um inside the notch's east edge. The supply
@@ -174,24 +167,24 @@ The statement of work allows a static drop of 3% per rail, and since the
 drops of the levels add, the locked limits share it as 1.5% in the
 partition and 1.5% at the top. The sign-off analysis holds every supply
 pin shape of a level at the ideal supply, so the figures start at the
-straps and do not include the chip's grid. The top is fed over its 55 VDD
-and 56 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
+straps and do not include the chip's grid. The top is fed over its 56 VDD
+and 57 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
 and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
 is left are listed in the following table (IR logs of the sign-off of
-run 22, and ``make ir-sum`` at the end of that run).
+run 24, and ``make ir-sum`` at the end of that run).
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition                 0.682 mV (0.057%)       0.713 mV (0.059%)
-Measured, top                       1.530 mV (0.127%)       1.450 mV (0.121%)
-Sum of both levels (IR sum)         0.190%                  0.180%
-Left of the 3%                      2.81%                   2.82%
+Measured, partition                 0.760 mV (0.063%)       0.659 mV (0.055%)
+Measured, top                       1.50 mV (0.125%)        1.32 mV (0.110%)
+Sum of both levels (IR sum)         0.180%                  0.160%
+Left of the 3%                      2.82%                   2.84%
 ==================================  ======================  ======================
 
-The IR sum adds the percentages as the IR logs print them. The drops in
-mV add to 0.184% on VDD and 0.180% on VSS.
+The IR sum adds the percentages as the IR logs print them, to two
+decimals. The drops in mV add to 0.188% on VDD and 0.165% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -225,21 +218,21 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it (sign-off clock check
-of the top, run 21).
+of the top, run 24).
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.850 / 2.468 / 1.672                  0.081 / 0.051 / 0.034
-clk_smp     1.226 / 0.778 / 0.519                  0.016 / 0.010 / 0.010
-clk_host    1.709 / 1.086 / 0.728                  0.036 / 0.021 / 0.017
-clk_scan    4.321 / 2.671 / 1.749                  0.099 / 0.081 / 0.058
+clk_core    3.721 / 2.388 / 1.639                  0.079 / 0.038 / 0.023
+clk_smp     1.175 / 0.749 / 0.509                  0.021 / 0.008 / 0.010
+clk_host    1.786 / 1.131 / 0.762                  0.027 / 0.018 / 0.012
+clk_scan    4.026 / 2.520 / 1.685                  0.077 / 0.047 / 0.057
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 21, mode func for the functional clocks and mode shift
+clock check in run 24, mode func for the functional clocks and mode shift
 for clk_scan). The latest arrival of clk_core and clk_scan lies at a
 long-code register of the top (``g_longcode[2]``).
 
@@ -247,14 +240,14 @@ long-code register of the top (``g_longcode[2]``).
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.249 / 1.783                 0.478 / 0.179
-clk_smp     1.314 / 0.548                 0.068 / 0.028
-clk_host    1.915 / 0.789                 0.055 / 0.027
-clk_scan    4.705 / 1.856                 0.478 / 0.179
+clk_core    4.067 / 1.734                 0.436 / 0.171
+clk_smp     1.267 / 0.537                 0.052 / 0.023
+clk_host    1.963 / 0.814                 0.049 / 0.021
+clk_scan    4.347 / 1.770                 0.436 / 0.171
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
-factor of about 2.4 on clk_core. Where the chip's own tree scales
+factor of about 2.3 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
@@ -265,13 +258,13 @@ Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
 its group's intent at both corners, as the following table shows (clock
-check of run 16). The offsets are the same in every copy.
+check of the partition in run 24). The offsets are the same in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
 ===========  =========  ==================  ==================  ============
-chip_queue   0.29 ns    0.376 to 0.405      0.162 to 0.171      0.128 ns
-deskew       0.26 ns    0.288 to 0.402      0.129 to 0.171      0.142 ns
+chip_queue   0.29 ns    0.375 to 0.383      0.155 to 0.175      0.135 ns
+deskew       0.26 ns    0.296 to 0.386      0.132 to 0.160      0.128 ns
 ===========  =========  ==================  ==================  ============
 
 6. Port budgets
@@ -281,8 +274,8 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, unchanged since run 09, and are listed in the
-following table by mode.
+constraints of both modes, and the hand-off constraints of run 24 carry
+them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
 Ports                                              Mode   Clock     Input max / min       Output max / min
@@ -372,27 +365,28 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 16, which shifted every chain in full).
+finished netlists of run 24, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
        flip-flops   (4 x chain)   latches     (flip-flops)
 =====  ===========  ============  ==========  ============
-0      491          4 x 860       2           3931
-1      493          4 x 861       2           3937
-2      492          4 x 861       2           3936
-3      493          4 x 861       2           3937
-4      492          4 x 860       2           3932
-5      493          4 x 861       2           3937
-6      492          4 x 861       2           3936
-7      493          4 x 861       2           3937
+0      448          4 x 883       2           3980
+1      450          4 x 884       2           3986
+2      449          4 x 883       2           3981
+3      450          4 x 884       2           3986
+4      448          4 x 884       2           3984
+5      451          4 x 883       2           3983
+6      448          4 x 884       2           3984
+7      451          4 x 884       2           3987
 =====  ===========  ============  ==========  ============
 
-A full load therefore takes 3937 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by seven delay
-cells each (1.819 and 1.812 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.151 ns from its
-multiplexer input (clock balance report of run 21). The ECO balances the
+A full load therefore takes 3987 clk_scan cycles. In shift, clk_scan is
+delayed ahead of the sample and host clock multiplexers by nine delay
+cells each (1.949 and 1.945 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.153 ns from its
+multiplexer input. The balance leaves the sample tree 0.049 ns early and
+the host tree 0.061 ns late (clock balance report of run 24). The ECO balances the
 trees again on the extracted wires before hold is repaired.
 
 9. Power
@@ -402,23 +396,23 @@ The power of the block comes from sign-off's analysis of the routed
 netlists with their parasitics, at the typical corner (1.20 V, 25 C), on
 the activity of each level's testbench in its sustained workload (the run
 ``+test=workload``). At the top every finger of every carrier is on, with
-all 512 slots at length 128 and descrambled, over 383.6 us. The
+all 512 slots at length 128 and descrambled, over 383.1 us. The
 partition's figure comes from the partition testbench: every finger on,
 all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table (power reports of both levels' sign-off in run 22).
+table (power reports of both levels' sign-off in run 24).
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        68.9         Clock 16.4, registers 35.9,
-                                                   logic 4.9, SRAMs 11.7
-Four partitions                       275.7
-Top level's own cells                 36.6         Clock 13.3, registers 22.1,
-                                                   logic 1.3
-Block                                 312.4        260 mA at 1.20 V
+Each partition                        70.8         Clock 17.3, registers 36.9,
+                                                   logic 5.0, SRAMs 11.7
+Four partitions                       283.3
+Top level's own cells                 34.1         Clock 12.8, registers 19.9,
+                                                   logic 1.4
+Block                                 317.5        265 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
@@ -430,7 +424,7 @@ workload.
 
 The views of both levels are built from the finished layouts by ``make
 handoff``, and ``make check-views`` compares every port arc of each
-timing view with flat timing of its level, within 10 ps (run 14). Each
+timing view with flat timing of its level, within 10 ps. Each
 timing view is written by the layout tool from the functional constraints
 without driving cells, in a session of its own for each corner. The
 partition's sessions read its routed database (flow/views.tcl). The top's
@@ -438,20 +432,19 @@ sessions read the final netlists of both levels and the stitched SPEF of
 the corner, the files that flat timing reads (flow/views_flat.tcl). The
 top's abstract, netlist and parasitics still come from its routed
 database. ``make signoff`` builds the partition's views, which the top
-reads, and the top's GDS, and ``make handoff`` the rest (run 21).
+reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written
 by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 762
-nets that cross a partition's edge (on 768 partition pins, six nets reach
-two) becomes one net in which the top's part and the partition's part
-meet at the partition pin. Read as two files, one after the other, such a
-net lost the partition's coupling capacitors on its port node, 77.4 fF
-over 164 nets at the slow corner and at most 2.86 fF on one net. Each
-coupling capacitor that the top's SPEF hangs on a pin inside a partition
-(75 in each instance, 4.37 fF at slow) is written as a capacitor to
-ground on that pin, since OpenSTA drops a coupling capacitor whose other
-node lies in another net's part. After each read, every flat session
+with every partition net under the path of each instance. Each of the 759
+nets that cross a partition's edge in run 24 (on 768 partition pins, nine
+nets reach two) becomes one net in which the top's part and the
+partition's part meet at the partition pin. Read as two files, one after
+the other, such a net would lose the partition's coupling capacitors on
+its port node. Each coupling capacitor that hangs on a cell pin of a
+boundary net inside a partition (132 at the slow corner, 33 in each
+instance) is written as a capacitor to ground on that pin, since OpenSTA
+drops a coupling capacitor whose other node lies in another net's part. After each read, every flat session
 checks that each boundary net's wire capacitance equals the sum of its
 two parts as the table beside the SPEF lists them, and fails otherwise
 (fault case flat_timing_boundary_part).
@@ -475,87 +468,74 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 ==================================  ============================================
 
 
-10.1 Top timing views against flat timing
------------------------------------------
+10.1 Timing views against flat timing
+-------------------------------------
 
-The top's views of release 1.2 were built by ``make handoff-rake_top``
-and checked by ``make check-views-rake_top`` in a build whose finished
-DEF and netlist of both levels are byte for byte those of run 23. The
-view check gives the figures of the following table, against those of
-run 22. The partition's views were not checked again, since its layout
-is that of run 22.
+The views of run 24's layout were built by ``make handoff`` and checked by
+``make check-views``. The view check gives the figures of the following
+table, in ns.
 
-============  ======  ====  ===========================  ==========================================  =======
-Level         Corner  Arcs  Run 22 worst (ns), outside   Run 23 worst (ns)                           Outside
-============  ======  ====  ===========================  ==========================================  =======
-rake_carrier  slow    754   0.0035, 0                    as run 22                                   0
-rake_carrier  typ     754   0.0023, 0                    as run 22                                   0
-rake_carrier  fast    754   0.0015, 0                    as run 22                                   0
-rake_top      slow    592   0.0211, 114                  0.0103, scan_out[6] output late rise        1
-rake_top      typ     592   0.0124, 3                    0.0062, scan_out[5] output late rise        0
-rake_top      fast    592   0.0053, 0                    0.0016, host_out_data[1] output early rise  0
-============  ======  ====  ===========================  ==========================================  =======
+============  ======  ====  ======  ==================================  =======
+Level         Corner  Arcs  Worst   Worst arc                           Outside
+============  ======  ====  ======  ==================================  =======
+rake_carrier  slow    754   0.0039  sym_data[15] output early rise      0
+rake_carrier  typ     754   0.0017  scan_out[2] output late fall        0
+rake_carrier  fast    754   0.0012  sym_data[9] output late fall        0
+rake_top      slow    592   0.0121  scan_out[2] output late fall        6
+rake_top      typ     592   0.0073  scan_out[2] output late fall        0
+rake_top      fast    592   0.0030  host_out_data[0] output late rise   0
+============  ======  ====  ======  ==================================  =======
 
-Two faults of run 22 caused its misses, and both are mended. The first
-was the long test_mode net, which reached the host clock mux's select
-pin with a slew of 1.83 ns at the slow corner. OpenSTA takes the slew of
-a held select into the mux's output slew, so each clk_host register was
-clocked about 17 ps later in flat timing than in the view, and 104 host
-arcs lay outside. The layout now drives the three select pins through a
-buffer chain of their own (floorplan document, section 5.3), and the
-select slews are those of the following table, the least slew of each
-mux's clock inputs beside them. Flat timing judges these slews in every
-session.
+The six arcs outside 10 ps are late falls of scan outputs at the slow
+corner, and they are listed in signoff/pending. They are given in the
+following table.
 
-=========================  ==========================  ==========================
-Select pin (ns)            Run 22, slow / fast         Run 23, slow / fast
-=========================  ==========================  ==========================
-u_host_clock_mux.u_mux     1.828 / 0.661               0.033 / 0.014
-u_sample_clock_mux.u_mux   0.623 / 0.230               0.032 / 0.014
-u_core_clock_mux.u_mux     0.357 / 0.125               0.034 / 0.015
-Least clock input, func    not run / 0.058             0.104 / 0.053
-Least clock input, shift   0.041 / not run             0.047 / 0.020
-=========================  ==========================  ==========================
+===========  ==========  ==========  ===============
+Pin          View (ns)   Flat (ns)   Difference (ps)
+===========  ==========  ==========  ===============
+scan_out[2]  9.6316      9.6195      12.1
+scan_out[6]  9.3746      9.3628      11.8
+scan_out[7]  9.1976      9.1859      11.8
+scan_out[4]  9.9445      9.9331      11.4
+scan_out[5]  9.6906      9.6798      10.8
+scan_out[3]  9.2614      9.2512      10.2
+===========  ==========  ==========  ===============
 
-Run 22's figures come from flat timing of its layout with the stitched
-SPEF, in func at fast and in shift at slow, where the select check fails
-(``3 of 3 pins slower than their clocks`` and ``2 of 3``); run 23's from
-flat timing in every mode at both corners, where it passes.
+These are shift paths from the partitions' last scan flip-flops through
+the top's chain to the port. On them the layout tool and OpenSTA, reading
+the same netlists and stitched SPEF, differ in the delay of the stages
+that drive slews of 0.36 to 1.15 ns and in the clock's arrival at the
+flip-flop. Shift timing has over 10 ns to spare on these paths, so repair
+leaves their slews up to the library's limit. The path analysis is that
+of run 23's scan_out[6] arc, which put 4.9 ps of its difference in the
+data arrival and 5.4 ps in the clock (record of run 23), and it
+was not repeated on run 24's layout. A tighter slew limit on the top's
+scan outputs would shorten these slews and the tools' difference with
+them, and has not been tried. No constraint was added to bring the view
+nearer flat timing, since that would make the timing that signs off less
+pessimistic to suit a view.
 
-The second fault was flat timing's reading of the nets that leave a
-partition, which lost the partition's coupling capacitors on the port
-node (section 10). With the stitched SPEF, run 22's own layout and views
-leave 105 slow arcs outside, all 104 host arcs and scan_out[4] (10.3 ps),
-and the nine other scan_out arcs within 10 ps. The layout tool's view is the
-same with either reading.
+The top's view and flat timing agree only while the clock multiplexers'
+select pins switch no slower than their clock inputs, because OpenSTA
+takes the slew of a held select into the mux's output slew and the view
+does not. The layout drives the three select pins from test_mode through
+a buffer chain of their own (floorplan document, section 5.3), and flat
+timing holds each select pin's slew to at most the least slew of the
+same mux's clock inputs, in both modes at both corners. The slews of run
+24 are listed in the following table (flat timing reports of the top),
+in ns.
 
-The one arc left outside is the late rise of scan_out[6], 10.3 ps,
-which lies in signoff/pending. Its path runs from
-``u_carrier3/g_queue[1].u_queue.g_slot[1].read_word[9]`` through the
-partition's output buffer and the top's chain to the port, and the two
-tools time it from the same netlists and stitched SPEF as follows.
+==========================  ===============  ===================  ===================
+Mux                         Select           Least clock input,   Least clock input,
+                            slow / fast      func, slow / fast    shift, slow / fast
+==========================  ===============  ===================  ===================
+u_host_clock_mux.u_mux      0.0274 / 0.0123  0.0452 / 0.0179      0.0584 / 0.0237
+u_sample_clock_mux.u_mux    0.0271 / 0.0122  0.0284 / 0.0121      0.0467 / 0.0198
+u_core_clock_mux.u_mux      0.0272 / 0.0122  0.1027 / 0.0535      0.2874 / 0.1029
+==========================  ===============  ===================  ===================
 
-==========================================  ===============  ===============
-Figure (slow)                               Layout tool      OpenSTA, flat
-==========================================  ===============  ===============
-Slew at u_carrier3/output11438/X (ns)       0.3567           0.3549
-Delay of rebuffer7121 (ns)                  0.6527           0.6513
-Delay of rebuffer7122 (ns)                  1.0961           1.0942
-Data arrival at scan_out[6] (ns)            6.2472           6.2423
-Clock-to-output, late rise (ns)             9.8054           9.7951
-==========================================  ===============  ===============
-
-The data path gives 4.9 ps of the difference, spread over the stages
-that drive slews of 0.36 to 1.15 ns, where the two delay calculators
-part by 1 to 2 ps a stage. The other 5.4 ps lie in the clock's arrival
-at the flip-flop, by difference. The top's part of this path runs with
-slews up to 1.35 ns, where an inverter (``rebuffer7122``, sg13g2_inv_2)
-drives 0.330 pF. In shift the path has 10.57 ns to spare, so repair
-leaves its slews up to the library's limit. A tighter slew limit on the
-top's scan outputs would shorten these slews and the tools' difference
-with them, and was not tried in this release. No constraint was added to
-bring the view nearer flat timing, since that would make the timing that
-signs off less pessimistic to suit a view.
+The sample mux's select is 0.1 ps slower than its clock inputs in func at
+the fast corner, the one miss of the check, which stays open (section 11).
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
@@ -565,36 +545,39 @@ period, so it has not replaced the layout tool's views.
 11. Known limits
 ================
 
-The items that signoff/pending lists as open in release 1.2, and the
-checks that fail in the release runs of run 23, are given in plain words
-in the following table.
+The items that signoff/pending lists as open and that bear on placing the
+block are given in plain words in the following table, with the figures
+of run 24.
 
 =========================================  ====================================================
 Item                                       Limit
 =========================================  ====================================================
-Outline (pending)                          The L takes 10.90 mm2 (bounding box 13.62 mm2)
+Outline (pending)                          The L takes 11.11 mm2 (bounding box 13.88 mm2)
                                            against the 7.0 mm2 of the specification. A
-                                           partition needs 2.275 mm2 at 62% utilization
+                                           partition needs 2.326 mm2 at 62% utilization
                                            with five fingers, the fewest the specification
                                            accepts, so the four partitions alone take
-                                           9.10 mm2.
-Bounding box (pending)                     13.62 mm2 against the 8.75 mm2 box of a 7 mm2 L
+                                           9.30 mm2.
+Bounding box (pending)                     13.88 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
-Notch shape                                The notch is a strip of 5.90 by 0.46 mm. The
-                                           front end must take that shape (section 1).
-Top timing views (pending)                 One of 592 port arcs of the top's slow view,
-                                           the late rise of scan_out[6], lies 10.3 ps from
-                                           flat timing, against the 10 ps of the view
-                                           check. Its path runs with slews up to 1.35 ns
-                                           in the top, where the layout tool and OpenSTA
-                                           derive delays 4.9 ps apart (section 10.1).
+Top timing views (pending)                 Six of 592 port arcs of the top's slow view, all
+                                           late falls of scan outputs, lie up to 12.1 ps
+                                           (scan_out[2]) from flat timing, against the
+                                           10 ps of the view check. The typical and fast
+                                           views pass (section 10.1).
+Sample mux select at fast (pending)        test_mode reaches the select of
+                                           ``u_sample_clock_mux`` 0.1 ps slower than the
+                                           clock at its inputs (0.0122 against 0.0121 ns)
+                                           in func at the fast corner. The select is
+                                           driven by the kit's largest buffer, and the
+                                           slow corner passes (section 10.1).
 =========================================  ====================================================
 
+The shape of the notch, which the front end must take, is given in
+section 1.
+
 The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels. The partition's sign-off passes (SIGNOFF PASS), and so does its
-release run, with the partition's own testbench as its main bench. The
-top's sign-off ends in SIGNOFF OPEN on the die-area goal alone, and its
-release run fails on that goal.
-The block is not signed off until the items above are closed.
+levels in run 24. The partition's sign-off passes (SIGNOFF PASS). The
+top's sign-off state is given in the README.
