@@ -444,10 +444,10 @@ the other, such a net would lose the partition's coupling capacitors on
 its port node. Each coupling capacitor that hangs on a cell pin of a
 boundary net inside a partition (132 at the slow corner, 33 in each
 instance) is written as a capacitor to ground on that pin, since OpenSTA
-drops a coupling capacitor whose other node lies in another net's part. After each read, every flat session
-checks that each boundary net's wire capacitance equals the sum of its
-two parts as the table beside the SPEF lists them, and fails otherwise
-(fault case flat_timing_boundary_part).
+drops a coupling capacitor whose other node lies in another net's part.
+After each read, every flat session checks that each boundary net's wire
+capacitance equals the sum of its two parts as the table beside the SPEF
+lists them, and fails otherwise (fault case flat_timing_boundary_part).
 
 The top's views are listed in the following table, in
 build/handoff/rake_top/.
