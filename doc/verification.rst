@@ -110,7 +110,8 @@ sym_valid low while rst_core_n is asserted        Interface 1
 sym_valid and sym_data held until the transfer,   Interface 1
 unless rst_core_n intervenes
 Every read answered within 4,000 clk_host cycles  Interface 3.1
-Watchdog of 8 windows (131,072 clk_core cycles)
+Watchdog of 8 windows (131,072 clk_core cycles),
+24 in the fingers run
 ================================================  ==========================
 
 1.4 Partition testbench
@@ -575,7 +576,16 @@ Run                                  Checks
                                      the window indices of carriers 0 to 3 run from 190, 62,
                                      126 and 254 and cross 191/192, 63/64, 127/128 and 255/0.
                                      Carrier 3 meets the short-PN wrap and its inserted zero
-                                     with every finger.
+                                     with every finger. Then, after every reset and a restart
+                                     of the stream, every finger of every carrier at sample
+                                     phase 0, four eighths before its own path, with the loop
+                                     on and the auxiliary pilot, weaker than the main one, on
+                                     half of the fingers. The loop moves each finger later
+                                     once a window, seven or eight times, so that its late
+                                     sample passes the measured offset of 88 cycles at which
+                                     the lanes idle one pass, with clk_smp stretched as in the
+                                     grid run. Every symbol of windows 0 to 9, every finger's
+                                     registers, skipped passes and C_COUNTS against the model.
 ``+test=overrun``                    sym_ready held low from chip 250 until two chips after
                                      finger 2 of carrier 0 starts pass 96 of window 2, beyond
                                      the allowance of specification section 4.3, on every
