@@ -24,6 +24,9 @@ FLAT_SPEF_DIR := $(BUILD)/rake_top/flat
 CHECK_PARASITICS_rake_carrier = $(BUILD)/rake_carrier/7_finish_$(1).spef
 CHECK_PARASITICS_rake_top     = $(FLAT_SPEF_DIR)/7_finish_$(1).spef $(FLAT_SPEF_DIR)/7_finish_$(1).tsv
 
+# With CHECK_ALONE set, the stitched parasitics and flat timing take the
+# finished netlists and SPEF files as they are and walk none of the layout
+# stages behind them, as in a copy of the project that holds only those.
 check_environment = LEVEL=$(1) DESIGN_DIR=$(BUILD)/$(1) PARTITION_DIR=$(BUILD)/rake_carrier \
 	OUT=$(CHECK_BUILD)/$(1)/checks
 
@@ -36,7 +39,7 @@ check_environment = LEVEL=$(1) DESIGN_DIR=$(BUILD)/$(1) PARTITION_DIR=$(BUILD)/r
 # would leave only one part of such a net. It follows the stamp of both
 # levels' SPEF files and of the script.
 define stitch_rule
-$(FLAT_SPEF_DIR)/7_finish_$(1).sha: FORCE | $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef
+$(FLAT_SPEF_DIR)/7_finish_$(1).sha: FORCE $(if $(CHECK_ALONE),,| $(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef)
 	$$(call stamp,$(BUILD)/rake_top/7_finish_$(1).spef $(BUILD)/rake_carrier/7_finish_$(1).spef scripts/stitch_spef.py,)
 
 $(FLAT_SPEF_DIR)/7_finish_$(1).spef $(FLAT_SPEF_DIR)/7_finish_$(1).tsv &: $(FLAT_SPEF_DIR)/7_finish_$(1).sha
@@ -60,7 +63,7 @@ $(foreach corner,$(FLAT_CORNERS),$(eval $(call stitch_rule,$(corner))))
 # of a failed run too. The typical corner has rules of its own, outside
 # the checks.
 define flat_timing_rule
-timing-flat-$(1)-$(2)-$(3): $(CHECK_INPUTS_$(1)) $(call CHECK_PARASITICS_$(1),$(3))
+timing-flat-$(1)-$(2)-$(3): $(if $(CHECK_ALONE),,$(CHECK_INPUTS_$(1))) $(call CHECK_PARASITICS_$(1),$(3))
 	@mkdir -p $(CHECK_BUILD)/$(1)/checks
 	status=0; $(call check_environment,$(1)) MODE=$(2) CORNER=$(3) \
 	    $(STA_COMMAND) -threads $(CHECK_THREADS) -no_splash -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/$(1)/checks/flat_timing.$(1).$(2).$(3).log 2>&1 \

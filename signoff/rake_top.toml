@@ -147,8 +147,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 # Each case damages the copy's build and runs its check with -o on the
-# stage databases, so that make takes the finished files as they are and
-# lays nothing out again. The IR-sum case has no entry: its check reads
+# stage databases, or flat timing with CHECK_ALONE, so that make takes the
+# finished files as they are and lays nothing out again. The IR-sum case has no entry: its check reads
 # the IR logs that the same run writes, and the copy that the fault check
 # plants is taken before they exist.
 [[fault]]
@@ -161,7 +161,7 @@ needs   = ["build/rake_top/4_place.def", "build/rake_carrier/views/rake_carrier.
 [[fault]]
 name    = "flat_timing_slow_parasitics"
 build   = "python3 tests/cases/flat_timing_slow_parasitics.py"
-command = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb timing-flat-rake_top-func-slow"
+command = "make CHECK_ALONE=1 timing-flat-rake_top-func-slow"
 says    = "FAIL timing.rake_top.func.slow.setup"
 release = true
 needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
@@ -170,8 +170,8 @@ needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "bu
 # sums of its inputs alone, so make keeps the damaged copy.
 [[fault]]
 name    = "flat_timing_boundary_part"
-build   = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb stitch-rake_top-slow && python3 tests/cases/flat_timing_boundary_part.py"
-command = "make -o build/rake_top/7_finish.odb -o build/rake_carrier/7_finish.odb timing-flat-rake_top-func-slow"
+build   = "make CHECK_ALONE=1 stitch-rake_top-slow && python3 tests/cases/flat_timing_boundary_part.py"
+command = "make CHECK_ALONE=1 timing-flat-rake_top-func-slow"
 says    = "of wire, and its parts sum to"
 release = true
 needs   = ["build/rake_top/7_finish.v", "build/rake_top/7_finish_slow.spef", "build/rake_carrier/7_finish.v", "build/rake_carrier/7_finish_slow.spef"]
