@@ -2331,21 +2331,23 @@ module rake_tb;
   // The long codes load at the start of window 2, so windows 0 and 1 have
   // no saved state and go out unchanged.
   //
-  // Carrier 0 also has its last finger 112 chips after finger 3, on an
+  // Carrier 0 also has its last finger 112 chips after finger 1, on an
   // antenna with no signal, so that every dump it adds is zero. Each window
-  // w of that finger is forced closed when finger 3 starts pass 96 of
+  // w of that finger is forced closed when finger 1 starts pass 96 of
   // w + 1, which drops its last 16 passes. For window 1 this is the forced
   // close of the next window, because sym_ready is held until after that
   // pass and window 0 is still waiting for readout.
   //
-  // Finger 2 is alone on the earliest path of carrier 0 and the others sit
+  // Finger 1 is alone on the earliest path of carrier 0 and the others sit
   // 9.6 chips later, so that every forced close comes from a finger other
   // than finger 0. Any finger may force the close, and a second finger on
   // the earliest path would force it in the same cycle and hide a fault.
+  // The combiner ORs the close terms in finger order, so finger 1 is used
+  // because a break in that chain at finger 1 or later also loses its term.
   //
-  // Finger 1 of carrier 0 sits exactly 97 chips after finger 2, in the same
+  // Finger 2 of carrier 0 sits exactly 97 chips after finger 1, in the same
   // chip-queue slot and also on the antenna with no signal. It starts pass
-  // 127 of window w as finger 2 starts pass 96 of w + 1, so it is waited for
+  // 127 of window w as finger 1 starts pass 96 of w + 1, so it is waited for
   // and not cut, and only the forced close at pass 97 drops the dumps of its
   // pass 127. For window 1 this close comes while window 0 still waits for
   // readout.
@@ -2372,8 +2374,8 @@ module rake_tb;
     standard_paths(0, 8 * 24, 1);
     late         = fingers - 1;
     late_eighths = 8 * (24 + 112);
-    waited       = 1;
-    earliest     = 2;
+    waited       = 2;
+    earliest     = 1;
 
     write_all_tables();
     for (int c = 1; c < 4; c++) prepare_standard(c, fingers);
@@ -2413,7 +2415,7 @@ module rake_tb;
 
     // The fingers lie 24 to 37 chips late, so window 0 closes near chip 290
     // and window 2 starts near chip 408. The hold ends two chips after
-    // finger 3 of carrier 0 starts pass 96 of window 2.
+    // finger 1 of carrier 0 starts pass 96 of window 2.
     hold_from_chip = 250;
     hold_to_chip   = pass_zero_chip(finger_eighths[0][earliest], 2) + 96 + 2;
     wait_windows(0, 1);
