@@ -587,7 +587,7 @@ Run                                  Checks
                                      grid run. Every symbol of windows 0 to 9, every finger's
                                      registers, skipped passes and C_COUNTS against the model.
 ``+test=overrun``                    sym_ready held low from chip 250 until two chips after
-                                     finger 2 of carrier 0 starts pass 96 of window 2, beyond
+                                     finger 1 of carrier 0 starts pass 96 of window 2, beyond
                                      the allowance of specification section 4.3, on every
                                      carrier. Window 2 is never delivered, windows 0, 1 and 3
                                      are exact, C_COUNTS shows exactly one overrun, and every
@@ -595,8 +595,8 @@ Run                                  Checks
                                      The long codes load at the start of window 2, so windows 0
                                      and 1 go out without their bits and LC_STATUS counts
                                      exactly two such windows of three sent. Carrier 0 has
-                                     finger 2 alone on its earliest path, fingers 0 and 3
-                                     9.6 chips later, finger 1 exactly 97 chips after finger 2
+                                     finger 1 alone on its earliest path, fingers 0 and 3
+                                     9.6 chips later, finger 2 exactly 97 chips after finger 1
                                      and its last finger 112 chips after it, both on an
                                      antenna with no signal. Its windows 0 and 3 are forced
                                      closed, and window 1 is forced closed as the next window
@@ -640,24 +640,27 @@ When some finger starts pass 96 of window w + 1, every finger that has
 not reached pass 127 of w is cut off from it, and w is forced closed when
 some finger starts pass 97 of w + 1 (specification section 4.2). The rule
 applies in the same way to w + 1 while w is still held, which only
-happens when the readout of w is held off. In the overrun run finger 2 of
+happens when the readout of w is held off. In the overrun run finger 1 of
 carrier 0 sits at 24 chips and phase 0, so it starts pass 0 of window w
 at chip 151 + 128 w. The late finger sits at 136 chips and starts pass 0
-of window w at chip 263 + 128 w, so it is in pass 112 of w when finger 2
-starts pass 96 of w + 1 and is cut off. Finger 1 sits exactly 97 chips
-after finger 2 on the same sample phase and in the same chip-queue slot.
-It starts pass 127 of w as finger 2 starts pass 96 of w + 1, so it is
+of window w at chip 263 + 128 w, so it is in pass 112 of w when finger 1
+starts pass 96 of w + 1 and is cut off. Finger 2 sits exactly 97 chips
+after finger 1 on the same sample phase and in the same chip-queue slot.
+It starts pass 127 of w as finger 1 starts pass 96 of w + 1, so it is
 waited for, and only the forced close at pass 97 drops the dumps of its
-pass 127. sym_ready stays low until two chips after finger 2 starts pass
+pass 127. sym_ready stays low until two chips after finger 1 starts pass
 96 of window 2, so window 1 is closed as the next window, with window 0
 still waiting for readout.
 
-Any finger may force the close, so finger 2 alone is placed on the
+Any finger may force the close, so finger 1 alone is placed on the
 earliest path and fingers 0 and 3 9.6 chips later. A second finger on
 that path would force the same close in the same cycle and hide a fault in
-the first finger's part of the rule. Without the close of the next
-window, window 1 would close only after window 0 is read out, and the
-late finger and finger 1 would drop fewer dumps than the counts below.
+the first finger's part of the rule. The combiner ORs the fingers'
+terms of the rule in finger order, and finger 1 is chosen so that a term
+lost at finger 1 or at any later step of that chain changes the count.
+Without the close of the next window, window 1 would close only after
+window 0 is read out, and the late finger and finger 2 would drop fewer
+dumps than the counts below.
 
 The late finger's dropped dumps are counted as follows: every slot that
 is on in window 2, which is discarded, and in each of windows 0, 1 and 3
@@ -665,7 +668,7 @@ the slots of passes 112 to 127 (pass i works Walsh slot p, the 7-bit
 reversal of i). The slots of pass 111, which ends at the close, may be
 counted or not, because the specification does not give the cycle of the
 close against a dump made at the same pass boundary. Walsh slot 127 is on
-in every mask set, and finger 1 must drop exactly every slot that is on
+in every mask set, and finger 2 must drop exactly every slot that is on
 in window 2 and the slots of pass 127 in windows 0, 1 and 3. Both fingers
 add zero to every entry, so the symbols of the carrier are still exact.
 Only carrier 0 has a finger 97 chips late, since the fingers of the other
