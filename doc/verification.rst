@@ -985,36 +985,29 @@ following table.
 ==================================  ==========  ==============  ====================
 Run                                 Length      Processor time  Windows of symbols
 ==================================  ==========  ==============  ====================
-``+test=workload``                  384 us      6.0 s           0, first of 1
-``+test=lengths``                   395 us      6.3 s           0 and 1
-``+test=resets +reset=host,core``   601 us      8.1 s           0, then 3
-``+test=resets +reset=sample``      703 us      10.0 s          0, then 3 and 4
-``+test=grid``                      396 us      5.4 s           0 and 1
-``+test=tables +order=phase0``      600 us      10.0 s          0, then 3
-``+test=spread +order=carrier``     566 us      7.5 s           0 to 2
-``+test=loop``                      594 us      8.6 s           0 to 3
-``+test=longcode``                  612 us      9.3 s           0 and 3
-``+test=fingers``                   754 us      9.2 s           0 to 3
-``+test=overrun``                   671 us      9.7 s           0, 1 and 3
-``+test=budget``                    584 us      7.8 s           0 to 2
+``+test=workload``                  383 us      7.9 s           0, first of 1
+``+test=lengths``                   395 us      6.1 s           0 and 1
+``+test=resets +reset=host,core``   601 us      12.5 s          0, then 3
+``+test=resets +reset=sample``      703 us      13.2 s          0, then 3 and 4
+``+test=grid``                      396 us      9.3 s           0 and 1
+``+test=tables +order=phase0``      600 us      11.7 s          0, then 3
+``+test=spread +order=carrier``     566 us      11.8 s          0 to 2
+``+test=loop``                      594 us      11.2 s          0 to 3
+``+test=longcode``                  612 us      12.1 s          0 and 3
+``+test=fingers``                   1,997 us    41.8 s          0 to 3, then 0 to 9
+``+test=overrun``                   671 us      14.0 s          0, 1 and 3
+``+test=budget``                    585 us      11.0 s          0 to 2
 ==================================  ==========  ==============  ====================
 
-The twelve runs of ``rake_tb`` simulate 6.9 ms of clk_core, about 66
-windows, and took 98 s of processor time in all, two runs at a time on a
-loaded machine, against the 40 s that the bench rules ask for. The
-bench check of run 22 took 133 s for the runs before the host-reset run
-was folded into the core-reset run and the budget run was added (127 s
-with the testbench of commit 21a0798, 134 s with that of commit
-68ecb75). The time depends on the load of the machine. The lengths and
-times of the table were measured with Verilator as sign-off builds the
-bench, on a copy of the RTL with the saved long-code states and the
-packet FIFO's storage mended, because the sample-reset, long-code and
-budget runs and the two runs in other sample orders fail on the RTL of
-commit 5418113 at the checks of sections 2.4 and 2.5 and at the first
-symbol of their first window. The tables and spread runs were timed in
-the standard order and the budget run with ``+budget_margin=2000``,
-which end at the same simulated time. The host-reset checks cost about
-4 s when run alone (``+reset=host``, 289 us), and run within the
+The twelve runs of ``rake_tb`` simulate 8.1 ms of clk_core, about 78
+windows, and took 163 s of processor time in all in run 25's full
+sign-off, four runs at a time beside the top's release run, against the
+40 s that the bench rules ask for. The fingers run takes a quarter of it,
+since its walk case needs ten windows after a restart of the bench. The
+time depends on the load of the machine. Before the walk case the
+fingers run simulated 754 us, and the twelve runs took 98 s two at a
+time. The host-reset checks cost
+about 4 s when run alone (``+reset=host``, 289 us), and run within the
 core-reset run before its window 0 is read out, so they add nothing to
 its length.
 The cost of a window in the simulator is set by the four partitions, in
@@ -1154,40 +1147,76 @@ section 4.2) since finger 3 alone is placed on the earliest path of
 carrier 0 (section 2.2). Mutants 11, 21 and 24 change no output in any
 state that the design can reach.
 
-At the top level the mutant check of run 22, with ``rake_tb``, caught 28
-of 30 mutants over all modules and 17 of 20 in control logic, which
-meets both bars, with the same survivors as the testbench of commit
-68ecb75. Mutant 5 of that draw (bit 1 of a finger's estimate
-window stuck at 0) is caught by the loop run, which reads F_ESTIMATE of
-finger 1 after window 3. Every window that the fingers run reads has bit 1
-clear. The mutant run itself counted mutants 1, 3, 4 and 5 as hangs,
-because their first runs reached the processor-time limit while the
-machine was loaded. Mutants 1, 3 and 4 failed a run in the top's mutant
-run of 651a475, with the same RTL, and a repeat of the loop run with
-mutant 5 fails at that read. The survivors are listed in the following
-table.
+At the top level the mutant check of run 25, with ``rake_tb``, caught
+28 of 30 mutants over all modules (1 more proved equivalent) and
+16 of 20 in control logic, which meets both bars. The draw of run 24
+left five survivors over all modules (25 of 30), and three of them are
+caught by the tests below:
+
+* Mutant 1 inverts the hold of finger 1's pilot select in carrier 2, so
+  that the select toggles in every cycle without a change and the loop's
+  two estimate steps, two cycles apart, read the pilot that the parity of
+  the cycle count gives. The fingers run's walk case, with the auxiliary
+  pilot weaker than the main one and the sample clock stretched, fails on
+  it at carrier 2 window 3 slot (0, 0): (89, 7) where (69, 11) is due.
+* Mutant 30 inverts the pending measurement of finger 4 of carrier 0
+  after a loop move, so that the lanes miss the idle pass once the
+  measured offset exceeds 88 cycles. The walk case fails on it at carrier
+  0 window 8 slot (0, 0): (855, -92) where (865, -86) is due.
+* Mutant 27 cuts the forced close of the next window in carrier 0 after
+  the term of finger 1, since the combiner ORs the fingers' terms in
+  finger order (section 2.2). The overrun run fails on it: carrier 0
+  finger 2 drops 277 dumps where 281 are due.
+
+Mutant 27 was seen to fail in the mutant check's own netlist, and
+mutants 1 and 30 on scratch copies of the RTL with the mutation, as that
+netlist makes it, in one instance. The walk case also fails on mutants 1
+and 30 placed in each of the 20 fingers in turn, and run 25's mutant
+check counts all three as caught. The remaining survivors are listed in
+the following table with their reasons. Mutants 95, 98 and 101 sit at the
+sites of run 22's mutants 93, 97 and 100, whose reasons are given for
+them and were not derived again for the repaired RTL.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
 ======  =========================================  ===================================================
-24      Chip-queue SRAM enable stuck at 1          The SRAM also reads in idle cycles, and nothing
-                                                   uses those reads. The rule that sets such
-                                                   mutants aside did not finish at this size.
-27      Despread condition of a pilot              The sign register is then loaded in every
-        correlator's sign register stuck at 1      cycle. It differs only for one cycle after the
-                                                   early update's step, before the chip index
-                                                   advances, and no update uses it then.
-93      Phase condition of a finger's start of     The first window is shown valid only once the
-        reception stuck at 1 (control logic)       phase has returned to zero, so the term is
-                                                   redundant.
-97      Condition of the dump arbiter's round      The arbiter takes the lowest finger first
-        robin inverted (control logic)             instead of in turn. The order of dumps is free
-                                                   (interface section 4.3), and the combiner takes
-                                                   one dump a cycle against 4 FINGERS in 128.
-100     Recode condition of a pilot                The swap flag then also toggles outside a
-        correlator's swap flag stuck at 1          recode, by a term that is zero once the chip
-        (control logic)                            index has advanced, and the next sample clears
-                                                   it before any update uses it.
+24      Chip-queue SRAM enable stuck at 1          The SRAM then also reads in idle cycles. A write
+        (carrier 3, queue 2)                       needs the enable and the write strobe, and the
+                                                   strobe is set only with the enable, so the memory
+                                                   never changes. The one reader loads the read data
+                                                   only in the cycle after an access that it asked
+                                                   for, so the extra reads are never loaded. A scratch
+                                                   copy of the RTL with the mutation and a check in
+                                                   all twelve chip queues passed all twelve runs, and
+                                                   the only unasked loads came right after a core
+                                                   reset, four cycles before the first pass.
+29      Despread condition of finger 4's pilot     The sign register then loads the chip's code in
+        sign register stuck at 1 (carrier 1)       every cycle. Both branches that it skips load the
+                                                   same value, so it differs only in the cycle after
+                                                   the code advances, when the sequencer is idle and
+                                                   nothing is accumulated. The mutation in all 20
+                                                   pilots at once passed the workload, tables,
+                                                   spread, loop and fingers runs.
+90      First-window term of finger 2's old        A change applied in the first chip of a finger's
+        timing flag stuck at 0 (carrier 0,         first window then sets the old-timing flag, as
+        control logic)                             before the repair of specification section 2.5.
+                                                   No run of ``rake_tb`` writes F_CTRL or F_TIMING in
+                                                   that chip. The partition testbench's boundaries
+                                                   run does, and fails on that fault. The top's
+                                                   bench has no such case yet.
+95      Phase condition of finger 2's start of     The first window is shown valid only once the
+        reception stuck at 1 (carrier 0,           phase has returned to zero, so the term is
+        control logic)                             redundant (run 22, mutant 93).
+98      Condition of the dump arbiter's round      The arbiter takes the lowest finger first
+        robin inverted (carrier 0, control         instead of in turn. The order of dumps is free
+        logic)                                     (interface section 4.3), and the combiner takes
+                                                   one dump a cycle against 4 FINGERS in 128
+                                                   (run 22, mutant 97).
+101     Recode condition of finger 2's pilot       The swap flag then also toggles outside a
+        swap flag stuck at 1 (carrier 2,           recode, by a term that is zero once the chip
+        control logic)                             index has advanced, and the next sample clears
+                                                   it before any update uses it (run 22, mutant
+                                                   100).
 ======  =========================================  ===================================================
 
 8. Code coverage
