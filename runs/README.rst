@@ -53,6 +53,7 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 23   rake_top       sign-off      aa3b17a     +0.40       0.00        +0.11  0         0      465,265 (own)
 24   rake_carrier   sign-off      13560dd     0.00        0.00        +0.05  none      0      1,081,400
 24   rake_top       sign-off      0a90c8e     +0.19       0.00        +0.14  0         0      445,030 (own)
+25   rake_top       sign-off      2b7da42     +0.19       0.00        +0.14  0         0      445,030 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -104,7 +105,12 @@ with ``--record``, after four earlier full runs that stopped, the
 release runs of both levels and the hand-off views, which make release 1.2:
 flat timing with each boundary net whole, a buffer chain from test_mode
 to the clock mux selects, and the diodes at the partitions' inputs in
-the regions in front of them. The file signoff.csv in
+the regions in front of them. Run 24 lays out both levels again from the
+RTL repaired for eleven faults and signs off the partition; its top
+failed the mutant check. Run 25 signs off the top again on run 24's
+layouts with the bench of commit 2b7da42, which catches three more of
+the top's mutants, and repeats the partition's release run; with run 24
+it makes release 1.3. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
 
@@ -123,4 +129,6 @@ Release  Commit of the records      Design                              Runs
 1.1      881ca68                    both levels 343032d (the RTL,       22
                                     constraints and flow of 2e6c512)
 1.2      7ff5df4                    both levels aa3b17a                 23
+1.3      the commit adding run 25   design 0a90c8e, the top's bench of  24, 25
+                                    2b7da42
 =======  =========================  ==================================  =======
