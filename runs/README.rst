@@ -129,6 +129,6 @@ Release  Commit of the records      Design                              Runs
 1.1      881ca68                    both levels 343032d (the RTL,       22
                                     constraints and flow of 2e6c512)
 1.2      7ff5df4                    both levels aa3b17a                 23
-1.3      the commit adding run 25   design 0a90c8e, the top's bench of  24, 25
+1.3      956c431                    design 0a90c8e, the top's bench of  24, 25
                                     2b7da42
 =======  =========================  ==================================  =======
