@@ -703,8 +703,10 @@ module rake_combiner #(
     // Fingers still in an earlier pass of it then lose their dumps and stop
     // holding it open, while fingers that have finished it deliver their last
     // dumps. Pass 127 counts as finished, because the pass boundary of a later
-    // chip-queue slot comes up to three cycles after. The close is forced one
-    // pass later.
+    // chip-queue slot comes up to three cycles after. A finger that runs no
+    // pass, because it has stopped or idles after a loop move, is judged by
+    // its pass count, which moves on from its last pass. The close is forced
+    // one pass later.
     always_comb begin
         cut_base   = 1'b0;
         cut_next   = 1'b0;
@@ -725,8 +727,8 @@ module rake_combiner #(
             cut_next           = cut_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && cut_pass)));
             force_base         = force_base || (ahead && ((proc_distance[f] >= 8'd2) || ((proc_distance[f] == 8'd1) && force_pass)));
             force_next         = force_next || (ahead && ((proc_distance[f] >= 8'd3) || ((proc_distance[f] == 8'd2) && force_pass)));
-            late_base[f]       = !ahead || ((proc_distance[f] == 8'd0) && !final_pass);
-            late_next[f]       = !ahead || (proc_distance[f] == 8'd0) || ((proc_distance[f] == 8'd1) && !final_pass);
+            late_base[f]       = proc_distance[f][7] || ((proc_distance[f] == 8'd0) && !final_pass);
+            late_next[f]       = proc_distance[f][7] || (proc_distance[f] == 8'd0) || ((proc_distance[f] == 8'd1) && !final_pass);
         end
     end
 

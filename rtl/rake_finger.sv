@@ -702,20 +702,42 @@ module rake_finger #(
   // Chip words
   // ==========================================================================
 
+  // A word can wait up to a chip for its write, so the next word's first
+  // chip may come before it. That chip waits in lead_chip and enters the
+  // word when the write is taken.
+  logic [15:0] lead_chip;
+  logic        lead_chip_now;
+  logic        word_waiting;
+
+  assign lead_chip_now = (sequence_state == SEQ_ONTIME1) && (chip_in_window[1:0] == 2'd0);
+  assign word_waiting  = wr_valid && !wr_ack;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      wr_data   <= 64'd0;
-      wr_valid  <= 1'b0;
-      wr_word   <= 5'd0;
-      wr_parity <= 1'b0;
+      wr_data    <= 64'd0;
+      wr_valid   <= 1'b0;
+      wr_word    <= 5'd0;
+      wr_parity  <= 1'b0;
+      lead_chip  <= 16'd0;
     end else begin
+      if (lead_chip_now) begin
+        lead_chip <= rounded_chip;
+      end
+      if (lead_chip_now && !word_waiting) begin
+        wr_data[15:0] <= rounded_chip;
+      end else if (wr_ack) begin
+        wr_data[15:0] <= lead_chip;
+      end
       if (sequence_state == SEQ_ONTIME1) begin
-        case (chip_in_window[1:0])
-          2'd0:    wr_data[15:0]  <= rounded_chip;
-          2'd1:    wr_data[31:16] <= rounded_chip;
-          2'd2:    wr_data[47:32] <= rounded_chip;
-          default: wr_data[63:48] <= rounded_chip;
-        endcase
+        if (chip_in_window[1:0] == 2'd1) begin
+          wr_data[31:16] <= rounded_chip;
+        end
+        if (chip_in_window[1:0] == 2'd2) begin
+          wr_data[47:32] <= rounded_chip;
+        end
+        if (chip_in_window[1:0] == 2'd3) begin
+          wr_data[63:48] <= rounded_chip;
+        end
       end
       if (wr_ack) begin
         wr_valid <= 1'b0;

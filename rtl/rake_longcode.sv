@@ -298,9 +298,17 @@ module rake_longcode (
   logic [1:0] head_slot;
   logic       window_start;
   logic       saved_hit;
+  logic [8:0] head_key;
+  logic [8:0] last_key;
+  logic       last_key_valid;
+  logic       key_restart;
 
+  // Readout keys rise within a window, so a key that does not rise marks a
+  // new window with the held index after a stall of 256 windows or more.
+  assign head_key     = head[44:36];
+  assign key_restart  = last_key_valid && head_key <= last_key;
   assign head_slot    = head_window[1:0];
-  assign window_match = bits_valid && bits_window == head_window;
+  assign window_match = bits_valid && bits_window == head_window && !key_restart;
   // A start waits out the chip strobe, the only cycle with saves, and its
   // lookup then sees a slot's new contents.
   assign window_start = head_valid && !filling && !window_match && !chip_strobe;
@@ -339,11 +347,23 @@ module rake_longcode (
       if (fill_done) begin
         filling <= 1'b0;
       end
-    end else if ((save_now && reference_chip[14:7] == bits_window) || (stale_drop && !(head_valid && window_match))) begin
+    end else if (((save_now && reference_chip[14:7] == bits_window) || stale_drop) && !(head_valid && window_match)) begin
       // The count has come round to this window index again, or has
       // restarted. Dropping the bits makes that window fetch fresh ones,
       // while a window held at the head in a long stall keeps its own.
       bits_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_key       <= '0;
+      last_key_valid <= 1'b0;
+    end else if (window_start) begin
+      last_key_valid <= 1'b0;
+    end else if (advance) begin
+      last_key       <= head_key;
+      last_key_valid <= 1'b1;
     end
   end
 
