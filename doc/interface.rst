@@ -72,8 +72,7 @@ A full stream sends, in each chip, phase p of carrier c in cycle 4p + c of
 the chip's 32 cycles, so that every carrier receives one sample every four
 clk_smp cycles. The block does not depend on this order within a chip,
 but the samples of one carrier must arrive in phase order, 0 to 7, once
-per chip, in the same order in every chip. A word with bit 45 low is
-ignored. The sample bus has no ready and is never held off.
+per chip. A word with bit 45 low is ignored. The sample bus has no ready and is never held off.
 
 3. Host link
 ============

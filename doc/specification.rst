@@ -38,9 +38,11 @@ has the eighth-chip time 8t + q.
 
 The partition also keeps a grid counter g of 7 bits. It is set to 0 in the
 cycle in which the phase-0 sample that starts the chip count is taken from
-the port register, and then counts every cycle. A sample of phase q
-is due at g = 16q, and arrives within a few cycles of that because of the
-asynchronous crossing.
+the port register, and then counts every cycle. In the standard order of
+the sample bus words (interface specification section 2), a sample of
+phase q is due at g = 16q, and arrives within a few cycles of that because
+of the asynchronous crossing. Other orders bring it at other values of g,
+which may change from chip to chip.
 
 1.2 Finger timing
 -----------------
@@ -268,7 +270,9 @@ follows the last finger's last pass boundary by a few cycles. When some finger s
 not reached pass 127 of w is cut off from it: its later dumps of w are
 dropped and counted, and it no longer holds w open. The fingers that have
 reached pass 127 are waited for, and w closes once their last dumps have
-been taken. It is forced closed when some finger starts pass 97 of window
+been taken. A finger that has ended pass 127 of w and runs no later pass,
+because it has stopped or idles a pass after a loop move, counts as one
+that has reached it. It is forced closed when some finger starts pass 97 of window
 w + 1, which leaves 31 passes (3,968 cycles) to read it out before w + 2
 needs its entries (review case "forced close mixes window w with
 w + 2"). If a finger starts window w + 2 or a later window while w is
@@ -368,8 +372,10 @@ no saved state of W exists, the window's symbols are sent unchanged and
 LC_STATUS counts the window. A save into the register being stepped out
 ends the step-out: the rest of that window is sent unchanged, and
 LC_STATUS counts it as sent without its bits. The bits of a window held
-at the head in a long output stall are kept until the count comes round
-to its index again.
+at the head are kept until its last symbol has been sent, however long
+the output stall. A symbol whose mask set and p do not come after those
+of the symbol before it starts a new window, so that a window with the
+same index that follows it directly fetches its own bits.
 
 States saved before a sample flush still serve the windows received
 before it, and are dropped at chip 192 of the restarted count, before the
@@ -497,6 +503,18 @@ d76341c           rake_combiner: the dump arbiter takes the base      Failing te
                   window's dumps first                                four fingers the window closed 22 cycles
                                                                       late and the top lost a window within the
                                                                       stall allowance of section 4.3
+48fa597           rake_combiner: a finger that runs no pass is        Failing test: a finger 96 chips behind that
+                  judged by its pass count when a window is cut       stopped after its last window lost its pass
+                                                                      127 dumps (sections 4.2, 4.3)
+48fa597           rake_finger: the next word's first chip waits in    Failing test: in legal sample orders that
+                  a register of its own while the word waits for      bring a chip's on-time sample near the chip
+                  the chip queue's write                              queue's write cycle, the first chip of a
+                                                                      word was overwritten (section 1.1,
+                                                                      interface specification section 2)
+48fa597           rake_longcode: a held window keeps its bits         Failing test: a window held through a stall
+                  through a save of its index, and a readout key      of 257 windows took the bits of the window
+                  that does not rise starts a new window              256 later and was counted twice (section
+                                                                      6.3, interface specification section 4.1)
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
