@@ -68,16 +68,18 @@ if {[info exists ::env(PARTITION_DIODE)]} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# The incremental route opens ahead of the repairs, so that every net they
+# change or move is routed again before detailed routing.
 global_route -verbose -congestion_report_file $::env(OUT)/reports/6_congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_antennas
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 join_region_buffers
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(OUT)/reports/6_congestion_final.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
