@@ -1753,6 +1753,50 @@ module rake_carrier_tb;
       expect_register(16 * f + F_STATE, 32'h0, 32'h1001, $sformatf("finger %0d stopped after window %0d", f, last_received));
   endtask
 
+  // Finger A at phase 0, B 96 chips later at phase 0 and C 95 chips later
+  // at phase 4, all in chip-queue slot 0 with every slot on. All three are
+  // disabled in A's window w + 1, so that w is the last window of B and C.
+  // Their pass 127 of w ends in the cycle in which A starts pass 96 of
+  // w + 1, and w must still come out with their last dumps.
+  task automatic part_spread_stop();
+    int eighths [3];
+    int last    [3];
+    int first;
+    int w;
+
+    new_part("fingers 96 and 95 chips apart stopped after their last window");
+    new_carrier();
+    model.set_pilot(110);
+    channels_full(model, 9);
+    model.set_noise(4);
+    eighths = '{8 * 24, 8 * (24 + 96), 8 * (24 + 95) + 4};
+    for (int f = 0; f < 3; f++) add_path(eighths[f], f & 1, 90 - 20 * f, 30 + 15 * f);
+    write_tables(model);
+    for (int f = 0; f < 3; f++) prepare_finger(f, eighths[f], default_loop());
+    wait_idle();
+    start_stream();
+    for (int f = 0; f < 3; f++) enable_finger(f, control_value(1'b0, 0, 1'b0, f & 1, 1'b1));
+    settle_fingers();
+    first = first_of(3);
+    if (finger_first[1] != first || finger_first[2] != first) fail("the three fingers do not start in one window");
+    w = first + 1;
+    for (int f = 1; f < 3; f++)
+      if (pass_zero_chip(eighths[f], w) + 128 != pass_zero_chip(eighths[0], w + 1) + 96)
+        fail($sformatf("finger %0d does not end pass 127 of window %0d as A starts pass 96 of the next", f, w));
+
+    // between A's boundary before w + 1 and that of B and C
+    wait_chip(24 + 128 * (w + 1) + 48);
+    for (int f = 0; f < 3; f++) disable_finger(f, last[f]);
+    if (last[0] != w + 1 || last[1] != w || last[2] != w)
+      fail($sformatf("disables written in windows %0d, %0d and %0d, not in %0d, %0d and %0d",
+                     last[0], last[1], last[2], w + 1, w, w));
+    allow_high = w + 1;
+    wait_delivered(w + 1, 300);
+    wait_cycles(600);
+    check_windows(first, w + 1);
+    check_counts(0, 3);
+  endtask
+
   // A new timing carried out between the on-time and the late sample of
   // chip 0 of the finger's first window F acts at the boundary before F, so
   // F is not received, no window is processed, and the first window follows
@@ -2006,6 +2050,7 @@ module rake_carrier_tb;
     end
     if (part == "all" || part == "first") part_first_chip();
     if (part == "all" || part == "flushes") part_flushes();
+    if (part == "all" || part == "stop") part_spread_stop();
     if (part == "all" || part == "spread") part_spread();
     if (part == "all" || part == "order") begin
       part_order('{0, 4, 8, 12, 16, 20, 24, 28});
