@@ -1848,6 +1848,67 @@ module rake_carrier_tb;
     check_counts(0, fingers);
   endtask
 
+  // Phase q of every chip after chip 0 in cycle 16q + 4r, with r (0 to 3)
+  // drawn afresh for each chip and phase. The driver adds 0 to 2 cycles, so
+  // each sample also comes a cycle early or late. Runs until disabled.
+  task automatic redraw_order();
+    longint sent;
+    int     phase;
+    sent = 0;
+    forever begin
+      @(posedge clk_core);
+      while (sent < sample_index) begin
+        phase              = int'(sent % 8);
+        phase_cycle[phase] = 16 * phase + 4 * $urandom_range(3) - 1;
+        sent++;
+      end
+    end
+  endtask
+
+  // An order of the bus words that changes from chip to chip must not change
+  // the symbols. Fingers sit at random phases up to 60 chips apart, and
+  // those of chip-queue slot 3 (f / 3 = 3, built from 10 fingers on) at
+  // phase 7, whose on-time sample then falls on either side of the slot's
+  // write cycle. Chip 0's phase-0 sample starts the grid, so it is sent at
+  // cycle 0 and later samples reach 13 cycles past their standard place.
+  task automatic part_redrawn_order();
+    int first;
+    int last;
+    int jitter_saved;
+
+    new_part("order redrawn in every chip");
+    new_carrier();
+    model.set_pilot(110);
+    channels_mixed(model, 40, 60, 0);
+    model.set_noise(5);
+    for (int f = 0; f < fingers; f++)
+      add_path(8 * (24 + $urandom_range(60)) + ((f / 3 == 3) ? 7 : $urandom_range(7)), f & 1,
+               40 + $urandom_range(50), $urandom_range(80) - 40);
+    phase_cycle[0] = 0;
+    for (int q = 1; q < 8; q++) phase_cycle[q] = 16 * q + 4 * $urandom_range(3) - 1;
+    jitter_saved = jitter_max;
+    jitter_max   = 2;
+
+    write_tables(model);
+    prepare_standard(fingers);
+    wait_idle();
+    start_stream();
+    fork
+      redraw_order();
+    join_none
+    enable_standard(fingers);
+    settle_fingers();
+
+    first = first_of(fingers);
+    last  = first;
+    for (int f = 0; f < fingers; f++) if (finger_first[f] > last) last = finger_first[f];
+    wait_windows(first, last);
+    disable fork;
+    jitter_max = jitter_saved;
+    check_windows(first, last);
+    check_counts(0, fingers);
+  endtask
+
   // Signal of the flush part: fingers A and B before the flushes, and A and
   // B again after the count restarts
   localparam int FLUSH_A     = 40;
@@ -2010,6 +2071,7 @@ module rake_carrier_tb;
     if (part == "all" || part == "order") begin
       part_order('{0, 4, 8, 12, 16, 20, 24, 28});
       part_order('{0, 88, 92, 96, 100, 104, 108, 112});
+      part_redrawn_order();
     end
   endtask
 
