@@ -30,3 +30,9 @@ endef
 define reset_skew
 SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/reset_skew.py --build $(BUILD)
 endef
+
+# $(call wide_partition): boundaries parts of the partition's bench on a
+# twelve-finger copy of the RTL, into BUILD/rake_carrier/wide.
+define wide_partition
+SIMULATOR='$(SIMULATOR_COMMAND)' python3 scripts/wide_partition.py --build $(BUILD)
+endef
