@@ -442,7 +442,13 @@ xcheck: $(BUILD)/rake_top/synth.v $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD
 reset-skew:
 	$(call reset_skew)
 
-.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew
+# The boundaries parts that need four fingers on a chip-queue SRAM, on a
+# copy of the partition's RTL and bench with twelve fingers. Sign-off's
+# bench check builds the five fingers of the design alone.
+wide-partition:
+	$(call wide_partition)
+
+.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew wide-partition
 
 # The IR-drop sum of both levels per rail, from the IR logs of each level's
 # full sign-off run in BUILD/signoff.
@@ -471,7 +477,8 @@ ci: test ci-rake_carrier ci-rake_top
 
 CI_CHECKS_rake_carrier := early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
 	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
-	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier
+	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier \
+	wide-partition
 
 CI_BUILT_rake_carrier := $(BUILD)/rake_carrier/synth.v $(BUILD)/rake_carrier/$(OUTPUT_place).def \
 	$(BUILD)/rake_carrier/$(OUTPUT_finish).odb
