@@ -292,9 +292,9 @@ Run                                Checks
                                    high, where the reset synchronizer is bypassed and every
                                    edge of the table comes two edges earlier
                                    (``+test_mode=0`` or ``+test_mode=1`` runs one).
-``+test=boundaries``               Five parts, each after a core reset and with a new sample
+``+test=boundaries``               Six parts, each after a core reset and with a new sample
                                    stream (``+part=disable``, ``first``, ``flushes``,
-                                   ``spread`` or ``order`` runs one). Disable: fingers on one
+                                   ``stop``, ``spread`` or ``order`` runs one). Disable: fingers on one
                                    delay with every slot at length 128 are disabled in
                                    window F + 1, so that the change acts a few cycles after
                                    pass 127 of F has ended (one finger at phase 3, then every
@@ -317,11 +317,23 @@ Run                                Checks
                                    second flush 30 cycles into pass 0 of W + 1, while A
                                    still receives it: W + 1 exact without A and A's four
                                    pass-0 dumps counted (specification 2.5).
+                                   Stop: finger A at phase 0, B 96 chips behind at phase 0
+                                   and C 95 chips behind at phase 4, every slot on at
+                                   length 128. All three are disabled so that w is the last
+                                   window of B and C, whose pass 127 of w ends in the cycle
+                                   in which A starts pass 96 of w + 1. Windows w - 1 to
+                                   w + 1 exact with B's and C's last dumps in w, no dump
+                                   dropped (specification 4.2, 4.3).
                                    Spread: two fingers 96 chips apart on one sample phase,
                                    every slot on, window exact and no dump dropped
                                    (specification 4.2, 4.3). Order: every finger at phase
                                    0, phases at cycles 4q and then at 0, 88 to 112 of the
-                                   chip, windows 0 and 1 exact (interface 2).
+                                   chip, windows 0 and 1 exact; then phase q at cycle
+                                   16q + 4r with r drawn afresh for every chip and phase and
+                                   one cycle of jitter either way, every finger at a random
+                                   phase within 60 chips of the others on random tables,
+                                   the fingers of chip-queue slot 3 at phase 7, window 0 of
+                                   every finger exact, no dump dropped (interface 2).
 ``+test=stalls``                   One finger with 33 slots on, more than the output queue
                                    holds. sym_ready low from the start of window F + 1 for
                                    130 windows (``+stall=N`` for another length). After
@@ -367,10 +379,26 @@ spread           Window 0 slot (0, 127) is (-66, -87), expected (25, -368),
                  and four dumps of the late finger dropped
 order            Window 0 slot (0, 0) is (1530, -20), expected (1728, -16)
                  (phase q at cycle 4q)
+stop             Not in that RTL (written against the RTL of commit 92f2803,
+                 below)
 stalls           F_STATE after window 129 reads 0x0010200b (not processing),
                  expected 0x0010300b; with the finger corrected alone, C_COUNTS
                  shows 126 overruns where 128 are due
 ===============  =============================================================
+
+The stop part and the redrawn order of the order part were written
+against the RTL of commit 92f2803 and are mended by commit 48fa597. The
+stop part fails there with window 1 slot (0, 127) at (14, -34), A's sum
+alone, where (-30, 359) is due, and four dumps of each stopped finger
+dropped. The redrawn order passes there with the five fingers built,
+because three chip-queue SRAMs then serve at most two fingers each and
+take a write every fourth cycle. It needs four fingers on an SRAM, which
+only ten fingers or more give, so ``make wide-partition`` runs the order,
+stop and disable parts on a copy of the RTL and the testbench with
+FINGERS = 12 (``scripts/wide_partition.py``), in CI among the partition's
+own checks. On the finger of commit 92f2803 its order part fails with
+window 0 slot (0, 0) at (2499, 23) where (2533, 47) is due, and it passes
+on the mended RTL.
 
 1.5 Four-state run of the top
 -----------------------------
@@ -896,7 +924,16 @@ The bench does not cover the following, for the reason given.
   where 257 are due), because F + 1 is closed during the stall and the
   dumps with its index are dropped, so a stall that adds such dumps into
   the held window is not reproduced by this bench.
-* Twelve fingers. With the five fingers built, the disable part at phase 5
+* The stop part with a finger that idles a pass after a loop move, which
+  the mend of commit 48fa597 treats like a stopped finger, and with a
+  stopped finger in a later chip-queue slot. The loops are off in that
+  part, and its three fingers are in slot 0. A spread of exactly 95 chips
+  with no finger at 96 ran only in a scratch copy of the testbench.
+* A chip whose phase-0 sample comes late in the redrawn order. Chip 0's
+  phase 0 is sent at cycle 0 so that the pass grid keeps its place, and
+  the single-finger case at phase 0 with only phase 0 moving is therefore
+  not reached.
+* Twelve fingers in sign-off's runs. With the five fingers built, the disable part at phase 5
   passes on the RTL of commit 5418113 as well, since the round robin takes
   the last dumps before the change acts, and the order part has two
   fingers on chip-queue SRAM 0, where the last word of each window is
@@ -904,7 +941,9 @@ The bench does not cover the following, for the reason given.
   of the RTL and the testbench built with FINGERS = 12. On the RTL of
   commit 5418113 twelve fingers at phase 5 left window 0 slot (0, 127) at
   (980, -1434) where (1278, -1884) is due, and the order part failed at
-  window 0 slot (0, 0). Both parts passed on the corrected RTL.
+  window 0 slot (0, 0). Both parts passed on the corrected RTL. They now
+  run with twelve fingers in ``make wide-partition`` (section 1.4), outside
+  sign-off, whose bench may not change a parameter.
 * A flush inside pass 0 of a window still being received, and the second
   order of the boundaries run (phase 0 first, then phases 1 to 7 at cycles
   88 to 112), pass on the RTL of commit 5418113 as well.
