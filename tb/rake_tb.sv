@@ -124,6 +124,7 @@ module rake_tb;
   int          errors;
   int          checks;
   int          symbol_failures;
+  int          long_stall;
   bit          bench_started;
 
   function automatic void fail(string message);
@@ -289,6 +290,23 @@ module rake_tb;
         for (int p = code; p < 128; p += length) taken[p] = 1'b1;
         target.add_channel(l, code, $clog2(length) - 1, $urandom_range(99) < flag_percent,
                            amplitude + $urandom_range(amplitude));
+      end
+    end
+  endfunction
+
+  // Every slot on. Each mask set has codes 1 to 3 at length 4 and one code
+  // of each length from 8 to 128 in the slots left. The flag is on code 1
+  // and on every code from length 8 up, 256 of the 512 slots, and slot
+  // (0, 0) carries the pilot.
+  function automatic void channels_every_slot(rake_carrier_model target, int amplitude);
+    int codes        [9];
+    int length_codes [9];
+    codes        = '{1, 2, 3, 4, 8, 16, 32, 64, 0};
+    length_codes = '{1, 1, 1, 2, 3, 4, 5, 6, 6};
+    for (int l = 0; l < 4; l++) begin
+      foreach (codes[i]) begin
+        target.add_channel(l, codes[i], length_codes[i], i == 0 || i > 2,
+                           (l == 0 && codes[i] == 0) ? 0 : amplitude + $urandom_range(amplitude));
       end
     end
   endfunction
@@ -2614,6 +2632,143 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: a window held at the head through a long output stall
+  // ==========================================================================
+
+  // With +stall=N the long-code run holds a window of carrier 0 at the head
+  // of its long-code stage for N windows, long enough for the count to come
+  // round to its index. That takes minutes, so sign-off's bench check runs
+  // the long-code run without it and make long-stall runs it alone.
+  //
+  // Carrier 0 alone sends symbols, with every slot on and half of them
+  // flagged. Its fingers receive their first window W alone, on antenna 0,
+  // and sym_ready is low for N windows once 150 symbols of W have been
+  // taken. The long code saves the state of W 16 chips before W closes, so
+  // that the state of W + 256, which has W's index, is saved during the
+  // stall. The rest of W must carry W's own bits, and LC_STATUS must count
+  // W once.
+  //
+  // Once W has been read out, the fingers start again on antenna 1, whose
+  // paths are placed so that the fingers' first window is W + 256, starting
+  // about 40 chips after sym_ready rises. It is the next window read out
+  // after W and has W's index, and must carry its own bits and be counted
+  // as a window of its own. Its state is read about 60 chips before the
+  // save of W + 260 replaces it. The fingers are enabled only once W has
+  // left, because while a finger is busy the combiner keeps W + 1 as its
+  // base window and takes no start with W's index. The paths of antenna 1
+  // are added once W is known, since no finger uses that antenna before.
+  localparam int LONG_STALL_SYMBOLS = 150;
+
+  task automatic test_long_stall(int windows);
+    int base;
+    int later_base;
+    int held;
+    int later;
+    int latest;
+    int close_chip;
+    int reference;
+    int last_window;
+    int need;
+    int waited;
+    int save_chip;
+    int enable_chip;
+
+    if (windows < 256) begin
+      fail($sformatf("a stall of %0d windows ends before the count comes round to the held window's index", windows));
+      return;
+    end
+    base = 8 * 24 + 2;
+    for (int c = 0; c < 4; c++) new_carrier(c);
+    model[0].set_pilot(110);
+    channels_every_slot(model[0], 30);
+    model[0].set_noise(5);
+    standard_paths(0, base, 1);
+
+    // fingers on the paths of antenna 0, long code loaded before W
+    write_tables(0, model[0]);
+    for (int f = 0; f < fingers; f++) prepare_finger(0, f, path_eighths[0][f % 3], default_loop());
+    host.wait_idle();
+    start_stream();
+    for (int f = 0; f < fingers; f++) enable_finger(0, f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+    held   = first_of_carrier(0, fingers);
+    later  = held + 256;
+    latest = 0;
+    for (int f = 0; f < fingers; f++) if (finger_eighths[0][f] > latest) latest = finger_eighths[0][f];
+    close_chip = pass_zero_chip(latest, held + 1);
+    reference  = close_chip - 16 - 128 * held;
+    if (reference + 128 * (held - 1) < tb_chip + 8)
+      fail($sformatf("the long code of carrier 0 cannot be loaded before window %0d any more", held));
+    program_long_code(0, held - 1, reference + 128 * (held - 1), model[0]);
+    later_base = 8 * (close_chip + 42 + 128 * (windows - 256) - 128 * held) + (base & 7);
+    for (int i = 0; i < 3; i++) add_path(0, path_eighths[0][i] - base + later_base, 1, -40 + 25 * i, 70 - 20 * i);
+    stall_carrier = 0;
+    stall_window  = held;
+    stall_symbols = LONG_STALL_SYMBOLS;
+    stall_cycles  = windows * WINDOW_CYCLES;
+    stall_armed   = 1'b1;
+    host.wait_idle();
+
+    // W is the last window received
+    wait_chip((latest >>> 3) + 128 * held + 64);
+    for (int f = 0; f < fingers; f++) begin
+      disable_finger(0, f, last_window);
+      if (last_window != held) fail($sformatf("carrier 0 finger %0d stops after window %0d, the case needs %0d", f, last_window, held));
+    end
+    allow_high[0] = held;
+    host.wait_idle();
+
+    // the stall, which must outlast the save of W + 256
+    while (stall_armed && tb_chip < 128 * (held + 3)) @(negedge clk_smp);
+    if (stall_armed) begin
+      fail($sformatf("sym_ready was never held low in window %0d of carrier 0", held));
+      return;
+    end
+    for (int f = 0; f < fingers; f++) prepare_finger(0, f, path_eighths[0][3 + f % 3], default_loop());
+    while (core_cycle < stall_until) @(negedge clk_core);
+    save_chip = reference + 128 * later;
+    if (tb_chip <= save_chip)
+      fail($sformatf("sym_ready rose at chip %0d, before the state of window %0d was saved at chip %0d", tb_chip, later, save_chip));
+    else
+      note($sformatf("sym_ready high again at chip %0d, after the state of window %0d was saved at chip %0d", tb_chip, later, save_chip));
+
+    // the rest of W, and W counted once
+    need   = expected_count(0, held);
+    waited = 0;
+    while (got_count[key_of(0, held)] < need && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (64) @(negedge clk_core);
+    check_windows(0, held, held);
+    check_counts(0, 0, 0, fingers);
+
+    // fingers again on the paths of antenna 1, first window W + 256
+    enable_chip = (later_base >>> 3) + 128 * later - 25;
+    if (tb_chip >= enable_chip) fail($sformatf("window %0d was not read out in time for the fingers to start at window %0d", held, later));
+    wait_chip(enable_chip);
+    for (int f = 0; f < fingers; f++) enable_finger(0, f, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+    settle_fingers();
+    for (int f = 0; f < fingers; f++) begin
+      if (finger_first[0][f] != later)
+        fail($sformatf("carrier 0 finger %0d starts again at window %0d, the case needs %0d", f, finger_first[0][f], later));
+    end
+    window_ref[0] = later;
+    allow_low[0]  = later;
+    allow_high[0] = OPEN;
+    need          = expected_count(0, later);
+    wait_chip(pass_zero_chip(later_base + path_eighths[0][5] - path_eighths[0][3], later + 1));
+    waited = 0;
+    while (!(got_count.exists(key_of(0, later)) && got_count[key_of(0, later)] >= need) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (600) @(negedge clk_core);
+    check_windows(0, later, later);
+    check_counts(0, 0, 0, fingers);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2683,7 +2838,9 @@ module rake_tb;
     set_bus_order();
     void'($urandom(seed));
     if (test_name == "grid") smp_stretch_every = 2;
-    watchdog_windows = (test_name == "fingers") ? 24.0 : 8.0;
+    long_stall = 0;
+    if (test_name == "longcode") void'($value$plusargs("stall=%d", long_stall));
+    watchdog_windows = (test_name == "fingers") ? 24.0 : (long_stall > 0) ? 16.0 + long_stall : 8.0;
     note($sformatf("test %s, seed %0d, clk_core period %0.4f ns, %s sample bus order", test_name, seed, core_period, bus_order));
 
     clocks_on = 1'b1;
@@ -2706,7 +2863,10 @@ module rake_tb;
       "tables":     test_tables();
       "spread":     test_spread();
       "loop":       test_loop();
-      "longcode":   test_longcode();
+      "longcode": begin
+        if (long_stall > 0) test_long_stall(long_stall);
+        else test_longcode();
+      end
       "fingers": begin
         test_fingers();
         restart_bench();
