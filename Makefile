@@ -442,7 +442,41 @@ xcheck: $(BUILD)/rake_top/synth.v $(BUILD)/rake_top/$(OUTPUT_finish).odb $(BUILD
 reset-skew:
 	$(call reset_skew)
 
-.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew
+# The long-code run with an output stall of 257 windows, through which a
+# window waits at the head of the long-code stage until the count comes
+# round to its index. It takes minutes, so sign-off's bench check leaves
+# it out. The bench is built as that check builds it, from the top's
+# design description with the kit's cell and SRAM models, into
+# BUILD/long_stall.
+VERILATOR           ?= verilator
+LONG_STALL_OUT      := $(BUILD)/long_stall
+LONG_STALL_MODELS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                       $(addprefix -v $(KIT_REF)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                       sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                       sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                       $(foreach sram,$(SRAMS),sg13g2_sram/verilog/$(sram).v))
+LONG_STALL_PLUSARGS := +test=longcode +stall=257
+LONG_STALL_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("designs/rake_top.json"))["clocks"][0]["period_ns"])')
+bench_setting        = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value or []))' designs/$(1).json $(2) 2>/dev/null)
+
+long-stall:
+	@mkdir -p $(LONG_STALL_OUT)
+	@echo "long-stall bench of rake_top"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --timescale $(call bench_setting,rake_top,timescale) --top-module $(call bench_setting,rake_top,top) \
+	    --Mdir $(LONG_STALL_OUT) -o long_stall $(addprefix -I,$(INCLUDES_rake_top) $(call bench_setting,rake_top,inc)) \
+	    $(LONG_STALL_MODELS) $(RTL_rake_top) $(call bench_setting,rake_top,files) > $(LONG_STALL_OUT)/build.log 2>&1 \
+	    || { tail -n 40 $(LONG_STALL_OUT)/build.log; exit 1; }
+	$(LONG_STALL_OUT)/long_stall $(LONG_STALL_PLUSARGS) +period_ns=$(LONG_STALL_PERIOD) \
+	    > $(LONG_STALL_OUT)/long_stall.log 2>&1 || true
+	@if tail -n 1 $(LONG_STALL_OUT)/long_stall.log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS long_stall.rake_top: $(LONG_STALL_PLUSARGS)"; \
+	else \
+	    tail -n 20 $(LONG_STALL_OUT)/long_stall.log; \
+	    echo "FAIL long_stall.rake_top: the bench did not end with BENCH PASS"; exit 1; \
+	fi
+
+.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew long-stall
 
 # The IR-drop sum of both levels per rail, from the IR logs of each level's
 # full sign-off run in BUILD/signoff.
@@ -488,7 +522,7 @@ ci-rake_top: $(CI_BUILT_rake_top)
 	$(MAKE) -k $(foreach file,$(CI_BUILT_rake_top),-o $(file)) \
 	    clocks-rake_top-func clocks-rake_top-shift early-rake_top equivalence-rake_top \
 	    check-floorplan-rake_top check-route-rake_top equivalence-final-rake_top \
-	    timing-flat-rake_top scan-rake_top xcheck reset-skew hold-buffers-rake_top
+	    timing-flat-rake_top scan-rake_top xcheck reset-skew long-stall hold-buffers-rake_top
 
 .PHONY: ci-rake_carrier ci-rake_top
 
