@@ -380,7 +380,7 @@ OWN_CHECKS_rake_carrier := check-floorplan-rake_carrier check-route-rake_carrier
 	equivalence-final-rake_carrier scan-rake_carrier timing-flat-rake_carrier \
 	clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier wide-partition
 OWN_CHECKS_rake_top := check-floorplan-rake_top check-route-rake_top \
-	equivalence-final-rake_top scan-rake_top xcheck reset-skew timing-flat-rake_top \
+	equivalence-final-rake_top scan-rake_top xcheck reset-skew long-stall timing-flat-rake_top \
 	clocks-rake_top hold-buffers-rake_top
 OWN_CHECKS := $(OWN_CHECKS_rake_carrier) $(OWN_CHECKS_rake_top) ir-sum
 
