@@ -759,6 +759,25 @@ without their bits, and LC_CTRL must still read armed. The run checks
 that one of the two windows was saved before the flush, and fails if the
 set-up no longer gives that.
 
+A third case holds a window through a stall of 257 windows
+(``+test=longcode +stall=257``). It takes about 13 minutes of processor
+time, so it runs as ``make long-stall`` in CI and among the top's own
+checks, outside sign-off's bench check, whose long-code run it leaves
+unchanged. Carrier 0 alone has every slot on, half of them flagged, and
+its fingers receive one window W and are then disabled. sym_ready is low
+for 257 windows once 150 of W's symbols have been taken, so that the
+state of W + 256, which has W's index, is saved during the stall; the run
+checks that the save fell inside it. Every remaining symbol of W must
+carry W's own bits, and LC_STATUS and C_COUNTS must count W once. The
+fingers then start again, after W has left, so that W + 256 is the next
+window read out. It must carry its own bits and count as a window of its
+own. On the RTL of commit 92f2803 the run fails at window 0 slot (1, 32),
+(6, 45) where (-5, -45) is due, with 60 wrong symbols of W and LC_STATUS
+at 2 windows sent where 1 is due, and it passes on the RTL of commit
+48fa597. The W + 256 check passes on the RTL of 92f2803 as well, which
+fetches new bits while W is still held; on a scratch copy of 48fa597
+without the readout-key restart it fails at slot (0, 0) of W + 256.
+
 2.5 Output stall allowance
 --------------------------
 
@@ -917,6 +936,19 @@ The bench does not cover the following, for the reason given.
 * A window whose state is still open when w + 2 starts. The overrun run
   discards one window while its older window is being read out, and the
   stalls run discards 128 in a row while both held windows are closed.
+* A window that waits behind W through a stall of 256 windows or more.
+  With the fingers running through the long stall, W + 1 closes and waits
+  while the generator saves the state of W + 257, which has its index, so
+  W + 1 is descrambled with the bits of W + 257 where specification 6.3
+  sends a window whose state is gone unchanged. This follows from the
+  8-bit window index of the saved states and is open. The long-stall
+  case makes W the last window received to keep it apart.
+* A finger that starts a window with the index of the window just read
+  out, one window behind the combiner's base. A first version of the
+  long-stall case re-enabled the fingers during the stall, and W + 256
+  was never opened, with all 512 of its symbols missing. From the RTL,
+  the start then falls behind the base and is dropped. No short case
+  reproduces it, and it is open.
 * A stall long enough that a window 256 after F + 1 starts during it.
   ``+test=stalls +stall=258`` reaches it, but takes 41.5 s of processor time
   and stays out of the runs of sign-off. It passes on the corrected RTL.
