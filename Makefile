@@ -453,7 +453,8 @@ wide-partition:
 # round to its index. It takes minutes, so sign-off's bench check leaves
 # it out. The bench is built as that check builds it, from the top's
 # design description with the kit's cell and SRAM models, into
-# BUILD/long_stall.
+# BUILD/long_stall. The simulator's own closing lines start with "- " and
+# are passed over in finding the bench's last line.
 VERILATOR           ?= verilator
 LONG_STALL_OUT      := $(BUILD)/long_stall
 LONG_STALL_MODELS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -475,7 +476,7 @@ long-stall:
 	    || { tail -n 40 $(LONG_STALL_OUT)/build.log; exit 1; }
 	$(LONG_STALL_OUT)/long_stall $(LONG_STALL_PLUSARGS) +period_ns=$(LONG_STALL_PERIOD) \
 	    > $(LONG_STALL_OUT)/long_stall.log 2>&1 || true
-	@if tail -n 1 $(LONG_STALL_OUT)/long_stall.log | grep -qx 'BENCH PASS'; then \
+	@if grep -v '^- ' $(LONG_STALL_OUT)/long_stall.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 	    echo "PASS long_stall.rake_top: $(LONG_STALL_PLUSARGS)"; \
 	else \
 	    tail -n 20 $(LONG_STALL_OUT)/long_stall.log; \
