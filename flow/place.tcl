@@ -18,6 +18,36 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 if {[info exists ::env(TOP_REGIONS)]} {
     build_regions
 }
+
+# Clock muxes stand where the test clock meets the spine. Left free, the
+# placer drew the core clock mux 1.4 mm east towards clk_core, and the test
+# clock's last wire to it then had a slew of 0.80 ns, which added 1.3 ns to
+# every register's shift clock and a delay chain to the other two muxes.
+if {[info exists ::env(CLOCK_MUX_PLACES)]} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    foreach {name x y} $::env(CLOCK_MUX_PLACES) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no clock mux $name"
+        }
+        set x [expr {round($x * $micron)}]
+        set y [expr {round($y * $micron)}]
+        set orient ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+                set orient [$row getOrient]
+            }
+        }
+        if {$orient eq ""} {
+            error "clock mux $name: no row starts at y = [expr {$y / double($micron)}] um"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+}
 global_placement -density $::env(PLACE_DENSITY)
 source [file dirname [file normalize [info script]]]/scan_stitch.tcl
 

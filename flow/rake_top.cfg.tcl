@@ -137,6 +137,12 @@ set ::env(CLOCK_SCHEDULE_GROUPS) {}
 # sample and host muxes until their trees' registers arrive with the top's
 # clk_core registers, whose tree is about 2 ns longer.
 set ::env(TEST_CLOCK_PORT)       clk_scan
+# Clock mux places (um), on rows beside the test clock's entry at x = 3035
+set ::env(CLOCK_MUX_PLACES) {
+    u_core_clock_mux.u_mux   3086.40 495.18
+    u_sample_clock_mux.u_mux 3026.88 491.40
+    u_host_clock_mux.u_mux   3031.68 551.88
+}
 set ::env(TEST_CLOCK_REFERENCE)  {u_core_clock_mux.u_mux clk_core}
 set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_mux.u_mux clk_host}
 set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
