@@ -651,7 +651,7 @@ tables add a load to their driving cell alone, whereas flat timing also
 sees the port net's wire answer to it, and the view is written to five
 digits. A view of the wrong corner moves clock-to-output arcs by hundreds
 of picoseconds, and 10 ps is under a tenth of the top's least hold slack
-at the fast corner (+0.138 ns in sign-off, run 24).
+at the fast corner (+0.123 ns in sign-off, run 26).
 
 8. Checks
 =========
@@ -707,18 +707,18 @@ section 3.1
 
     L = (W + q W f / (W - f - q W)) (s + b + m) = 6148 um x (252 um + b)
 
-for a = 1497.12 um, m = 10 um, s = 241.92 um and f = 200 um (run 24,
-where b = 1553.58 um gives 11.11 mm2). The L stays within 7.0 mm2, and
+for a = 1497.12 um, m = 10 um, s = 241.92 um and f = 200 um (run 26,
+where b = 1568.70 um gives 11.20 mm2). The L stays within 7.0 mm2, and
 the bounding box within 8.75 mm2, only for a partition die height b of
 about 886 um or less. That leaves a core height of about 870 um and,
 after the 0.721 mm2 that macros and halos take, about 0.58 mm2 of rows,
 so about 0.36 mm2 of cells at 62%, flip-flops counted with scan. The
-partition of run 24 places 1.08 mm2 of cells.
+partition of run 26 places 1.10 mm2 of cells.
 
 At that height the arrangement of three partitions over one, with a 150
 um spine, would also come to about 7.07 mm2, so one row gains little
 there. It is kept at the present partition height, where it saves 1.21
 mm2 against run 09, at the cost of a clk_core trunk 1.6 mm longer (skew
 0.56 ns against 0.35 ns, hold buffers 1.78% against 0.92%, run 11). The
-notch is a strip of about 5.9 by 0.47 mm (run 24), and the front end that fills it
+notch is a strip of about 5.9 by 0.47 mm (run 26), and the front end that fills it
 must take that shape (integration notes, section 1).

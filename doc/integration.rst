@@ -14,13 +14,14 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 24, the sign-off of commit 0a90c8e in
-which both levels were laid out again, and from the hand-off views that
-``make handoff`` built on that layout. The outline, pins, supply straps and
-rows are read from the top's finished DEF, and the clock, scan, power and
-IR figures from the project's own checks and the sign-off reports of both
-levels. The partition is signed off. The top level is not signed off, and
-its open items are listed in section 11.
+Every figure below comes from run 26, the sign-off of commit 5959c69
+(whose layout inputs are those of 7372747) in which both levels were laid
+out again, and from the hand-off views that ``make handoff`` built on that
+layout. The outline, pins, supply straps and rows are read from the top's
+finished DEF, and the clock, scan, power and IR figures from the project's
+own checks and the sign-off reports of both levels. The partition is
+signed off. The top level is not signed off, and its open items are
+listed in section 11.
 
 1. Outline
 ==========
@@ -33,38 +34,38 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 24)
+Figure                              Value (run 26)
 ==================================  ======================================
-Bounding box                        6097.92 x 2275.56 um (13.876 mm2)
-L (die area)                        11.112 mm2
-Notch                               5897.76 x 468.72 um (2.764 mm2),
+Bounding box                        6097.92 x 2294.46 um (13.991 mm2)
+L (die area)                        11.205 mm2
+Notch                               5897.76 x 472.50 um (2.787 mm2),
                                     19.9% of the bounding box
-Die corners (um)                    (0, 468.72), (0, 2275.56),
-                                    (6097.92, 2275.56), (6097.92, 0),
-                                    (5897.76, 0), (5897.76, 468.72)
-Partition footprint                 1497.12 x 1553.58 um, four copies
-Partitions, one row (R0)            ``u_carrier0`` at (10.08, 710.64),
-                                    ``u_carrier1`` at (1536.96, 710.64),
-                                    ``u_carrier2`` at (3063.84, 710.64),
-                                    ``u_carrier3`` at (4590.72, 710.64)
+Die corners (um)                    (0, 472.50), (0, 2294.46),
+                                    (6097.92, 2294.46), (6097.92, 0),
+                                    (5897.76, 0), (5897.76, 472.50)
+Partition footprint                 1497.12 x 1568.70 um, four copies
+Partitions, one row (R0)            ``u_carrier0`` at (10.08, 714.42),
+                                    ``u_carrier1`` at (1536.96, 714.42),
+                                    ``u_carrier2`` at (3063.84, 714.42),
+                                    ``u_carrier3`` at (4590.72, 714.42)
 Channels between partitions         29.76 um
-Spine                               y = 468.72 to 710.64 um (241.92 um),
+Spine                               y = 472.50 to 714.42 um (241.92 um),
                                     the whole width of the die
 Foot                                x = 5897.76 to 6097.92 um (200.16 um),
-                                    y = 0 to 468.72 um
+                                    y = 0 to 472.50 um
 ==================================  ======================================
 
-The notch's north edge (y = 468.72 um) and east edge (x = 5897.76 um, the
+The notch's north edge (y = 472.50 um) and east edge (x = 5897.76 um, the
 foot's west side) are the inner edges that face the front end. The
 partitions keep 10.08 um from the west and east die edges and 11.34 um
 from the north edge.
 
-The notch runs from (0, 0) to (5897.76, 468.72) um, a strip of about
+The notch runs from (0, 0) to (5897.76, 472.50) um, a strip of about
 5.9 by 0.47 mm, which is a limit for integration. The largest front end
-that it holds is that rectangle, 5897.76 x 468.72 um (2.764 mm2), less
+that it holds is that rectangle, 5897.76 x 472.50 um (2.787 mm2), less
 the spacing that chip integration keeps between blocks along the notch's
-north and east edges. At 10 um of spacing it is 5887.76 x 458.72 um
-(2.701 mm2). The statement of work fixes its share of the bounding box
+north and east edges. At 10 um of spacing it is 5887.76 x 462.50 um
+(2.723 mm2). The statement of work fixes its share of the bounding box
 and its corner but gives no shape for the front end, and nothing in the
 block shows that the front end fits such a strip. The front end that
 fills the notch must take that shape, and its sample outputs must reach
@@ -80,19 +81,19 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (pin centres in run 24's finished DEF).
+listed in the following table (pin centres in run 26's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
 ================================  ============================  =====================  ==========================
-smp_data[45:0]                    Notch, north (y = 469.38)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
-clk_smp                           Notch, north (y = 469.38)     x 2963.52              Metal2
-rst_smp_n                         Notch, north (y = 469.38)     x 2993.28              Metal4
-clk_core, rst_core_n              East (x = 6097.56)            y 494.76, 499.38       Metal3, Metal5
-sym_data[39:0]                    East (x = 6097.56)            y 503.58 to 673.68     Metal3, Metal5 alternating
-sym_ready, sym_valid              East (x = 6097.56)            y 678.30, 682.50       Metal3, Metal5
-test_mode, scan_*                 North (y = 2275.20)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
-clk_host, rst_host_n, host_*,     North (y = 2275.20)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
+smp_data[45:0]                    Notch, north (y = 473.16)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
+clk_smp                           Notch, north (y = 473.16)     x 2963.52              Metal2
+rst_smp_n                         Notch, north (y = 473.16)     x 2993.28              Metal4
+clk_core, rst_core_n              East (x = 6097.56)            y 498.54, 503.16       Metal3, Metal5
+sym_data[39:0]                    East (x = 6097.56)            y 507.36 to 677.46     Metal3, Metal5 alternating
+sym_ready, sym_valid              East (x = 6097.56)            y 682.08, 686.28       Metal3, Metal5
+test_mode, scan_*                 North (y = 2294.10)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
+clk_host, rst_host_n, host_*,     North (y = 2294.10)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
 clk_scan (x 3035.04)
 VDD, VSS                          Whole L                       Section 4              TopMetal2
 ================================  ============================  =====================  ==========================
@@ -122,7 +123,7 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 24 has no cell, row, signal wire or supply shape inside it, and the
+run 26 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
 takes the notch as an obstruction. The notch is left wholly to the front end, with the sample
@@ -142,18 +143,18 @@ hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps of run 24 are listed in the following table.
+alone. The straps of run 26 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
 ======  =========================  ==================  ======================
 VDD     37.56 to 437.56            11                  5899.76 to 6092.64
-VDD     477.56 to 2237.56          45                  5.28 to 6092.64
+VDD     477.56 to 2277.56          46                  5.28 to 6092.64
 VSS     17.56 to 457.56            12                  5899.76 to 6092.64
 VSS     497.56 to 2257.56          45                  5.28 to 6092.64
 ======  =========================  ==================  ======================
 
-VDD thus has 56 straps and VSS 57. TopMetal2 is the kit's top layer, so
+VDD thus has 57 straps and VSS 57. TopMetal2 is the kit's top layer, so
 the chip joins its grid to the straps' ends along the west and east die
 edges and along the notch's east edge. The ends stand 5.28 um inside the
 west and east edges and 2.0 um inside the notch's east edge. The supply
@@ -167,24 +168,24 @@ The statement of work allows a static drop of 3% per rail, and since the
 drops of the levels add, the locked limits share it as 1.5% in the
 partition and 1.5% at the top. The sign-off analysis holds every supply
 pin shape of a level at the ideal supply, so the figures start at the
-straps and do not include the chip's grid. The top is fed over its 56 VDD
+straps and do not include the chip's grid. The top is fed over its 57 VDD
 and 57 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
 and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
 is left are listed in the following table (IR logs of the sign-off of
-run 24, and ``make ir-sum`` at the end of that run).
+run 26, and ``make ir-sum`` on that run's sign-off reports).
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition                 0.760 mV (0.063%)       0.659 mV (0.055%)
-Measured, top                       1.50 mV (0.125%)        1.32 mV (0.110%)
-Sum of both levels (IR sum)         0.180%                  0.160%
-Left of the 3%                      2.82%                   2.84%
+Measured, partition                 1.16 mV (0.097%)        0.601 mV (0.050%)
+Measured, top                       1.59 mV (0.133%)        1.86 mV (0.155%)
+Sum of both levels (IR sum)         0.230%                  0.200%
+Left of the 3%                      2.77%                   2.80%
 ==================================  ======================  ======================
 
 The IR sum adds the percentages as the IR logs print them, to two
-decimals. The drops in mV add to 0.188% on VDD and 0.165% on VSS.
+decimals. The drops in mV add to 0.229% on VDD and 0.205% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -218,32 +219,32 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it (sign-off clock check
-of the top, run 24).
+of the top, run 26).
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.721 / 2.388 / 1.639                  0.079 / 0.038 / 0.023
-clk_smp     1.175 / 0.749 / 0.509                  0.021 / 0.008 / 0.010
-clk_host    1.786 / 1.131 / 0.762                  0.027 / 0.018 / 0.012
-clk_scan    4.026 / 2.520 / 1.685                  0.077 / 0.047 / 0.057
+clk_core    3.560 / 2.286 / 1.565                  0.104 / 0.069 / 0.048
+clk_smp     1.296 / 0.814 / 0.546                  0.033 / 0.012 / 0.011
+clk_host    1.804 / 1.129 / 0.749                  0.019 / 0.015 / 0.015
+clk_scan    5.314 / 3.289 / 2.161                  0.134 / 0.102 / 0.098
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 24, mode func for the functional clocks and mode shift
+clock check in run 26, mode func for the functional clocks and mode shift
 for clk_scan). The latest arrival of clk_core and clk_scan lies at a
-long-code register of the top (``g_longcode[2]``).
+long-code register of the top (``g_longcode[1]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.067 / 1.734                 0.436 / 0.171
-clk_smp     1.267 / 0.537                 0.052 / 0.023
-clk_host    1.963 / 0.814                 0.049 / 0.021
-clk_scan    4.347 / 1.770                 0.436 / 0.171
+clk_core    3.964 / 1.696                 0.532 / 0.224
+clk_smp     1.425 / 0.611                 0.089 / 0.048
+clk_host    2.008 / 0.818                 0.045 / 0.024
+clk_scan    5.798 / 2.323                 0.532 / 0.224
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -252,19 +253,20 @@ differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
 of the pin is not part of that limit. Every clock meets both at both
-corners.
+corners except clk_scan, whose insertion delay of 5.798 ns at the slow
+corner is over the limit, so the project's clock check fails on it.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
 its group's intent at both corners, as the following table shows (clock
-check of the partition in run 24). The offsets are the same in every copy.
+check of the partition in run 26). The offsets are the same in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
 ===========  =========  ==================  ==================  ============
-chip_queue   0.29 ns    0.375 to 0.383      0.155 to 0.175      0.135 ns
-deskew       0.26 ns    0.296 to 0.386      0.132 to 0.160      0.128 ns
+chip_queue   0.29 ns    0.298 to 0.386      0.138 to 0.155      0.152 ns
+deskew       0.26 ns    0.361 to 0.376      0.143 to 0.158      0.117 ns
 ===========  =========  ==================  ==================  ============
 
 6. Port budgets
@@ -274,7 +276,7 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, and the hand-off constraints of run 24 carry
+constraints of both modes, and the hand-off constraints of run 26 carry
 them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -365,28 +367,28 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 24, which shifted every chain in full).
+finished netlists of run 26, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
        flip-flops   (4 x chain)   latches     (flip-flops)
 =====  ===========  ============  ==========  ============
-0      448          4 x 883       2           3980
-1      450          4 x 884       2           3986
-2      449          4 x 883       2           3981
-3      450          4 x 884       2           3986
-4      448          4 x 884       2           3984
-5      451          4 x 883       2           3983
-6      448          4 x 884       2           3984
-7      451          4 x 884       2           3987
+0      453          4 x 893       2           4025
+1      455          4 x 894       2           4031
+2      454          4 x 893       2           4026
+3      455          4 x 894       2           4031
+4      453          4 x 894       2           4029
+5      456          4 x 893       2           4028
+6      453          4 x 894       2           4029
+7      456          4 x 894       2           4032
 =====  ===========  ============  ==========  ============
 
-A full load therefore takes 3987 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by nine delay
-cells each (1.949 and 1.945 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.153 ns from its
-multiplexer input. The balance leaves the sample tree 0.049 ns early and
-the host tree 0.061 ns late (clock balance report of run 24). The ECO balances the
+A full load therefore takes 4032 clk_scan cycles. In shift, clk_scan is
+delayed ahead of the sample and host clock multiplexers by 11 and 12 delay
+cells (2.445 and 2.649 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.354 ns from its
+multiplexer input. The balance leaves the sample tree 0.083 ns early and
+the host tree 0.083 ns late (clock balance report of run 26). The ECO balances the
 trees again on the extracted wires before hold is repaired.
 
 9. Power
@@ -402,20 +404,20 @@ all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table (power reports of both levels' sign-off in run 24).
+table (power reports of both levels' sign-off in run 26).
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        70.8         Clock 17.3, registers 36.9,
-                                                   logic 5.0, SRAMs 11.7
-Four partitions                       283.3
-Top level's own cells                 34.1         Clock 12.8, registers 19.9,
+Each partition                        70.9         Clock 17.0, registers 37.3,
+                                                   logic 4.9, SRAMs 11.7
+Four partitions                       283.4
+Top level's own cells                 34.6         Clock 13.0, registers 20.2,
                                                    logic 1.4
-Block                                 317.5        265 mA at 1.20 V
+Block                                 318.0        265 mA at 1.20 V
 ====================================  ===========  ==============================
 
-Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
+Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
 cells. No figure was taken at the slow or fast corner or with another
 workload.
 
@@ -436,13 +438,13 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written
 by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 759
-nets that cross a partition's edge in run 24 (on 768 partition pins, nine
+with every partition net under the path of each instance. Each of the 766
+nets that cross a partition's edge in run 26 (on 768 partition pins, two
 nets reach two) becomes one net in which the top's part and the
 partition's part meet at the partition pin. Read as two files, one after
 the other, such a net would lose the partition's coupling capacitors on
 its port node. Each coupling capacitor that hangs on a cell pin of a
-boundary net inside a partition (132 at the slow corner, 33 in each
+boundary net inside a partition (172 at the slow corner, 43 in each
 instance) is written as a capacitor to ground on that pin, since OpenSTA
 drops a coupling capacitor whose other node lies in another net's part.
 After each read, every flat session checks that each boundary net's wire
@@ -471,49 +473,44 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The views of run 24's layout were built by ``make handoff`` and checked by
+The views of run 26's layout were built by ``make handoff`` and checked by
 ``make check-views``. The view check gives the figures of the following
 table, in ns.
 
 ============  ======  ====  ======  ==================================  =======
 Level         Corner  Arcs  Worst   Worst arc                           Outside
 ============  ======  ====  ======  ==================================  =======
-rake_carrier  slow    754   0.0039  sym_data[15] output early rise      0
-rake_carrier  typ     754   0.0017  scan_out[2] output late fall        0
-rake_carrier  fast    754   0.0012  sym_data[9] output late fall        0
-rake_top      slow    592   0.0121  scan_out[2] output late fall        6
-rake_top      typ     592   0.0073  scan_out[2] output late fall        0
-rake_top      fast    592   0.0030  host_out_data[0] output late rise   0
+rake_carrier  slow    754   0.0034  sym_data[25] output early rise      0
+rake_carrier  typ     754   0.0017  scan_out[7] output late fall        0
+rake_carrier  fast    754   0.0014  scan_out[7] output late fall        0
+rake_top      slow    592   0.0121  sym_ready hold fall                 43
+rake_top      typ     592   0.0100  sym_ready hold fall                 0
+rake_top      fast    592   0.0043  sym_ready hold fall                 0
 ============  ======  ====  ======  ==================================  =======
 
-The six arcs outside 10 ps are late falls of scan outputs at the slow
-corner, and they are listed in signoff/pending. They are given in the
-following table.
+The 43 arcs outside 10 ps lie at the slow corner, all on the symbol
+interface in func, and the view check reports them as open under the
+item of signoff/pending for the top's slow view. They are given by arc
+in the following table.
 
-===========  ==========  ==========  ===============
-Pin          View (ns)   Flat (ns)   Difference (ps)
-===========  ==========  ==========  ===============
-scan_out[2]  9.6316      9.6195      12.1
-scan_out[6]  9.3746      9.3628      11.8
-scan_out[7]  9.1976      9.1859      11.8
-scan_out[4]  9.9445      9.9331      11.4
-scan_out[5]  9.6906      9.6798      10.8
-scan_out[3]  9.2614      9.2512      10.2
-===========  ==========  ==========  ===============
+==================  ====  ===============  ==================================
+Arc                 Arcs  Difference (ps)  Pins
+==================  ====  ===============  ==================================
+Hold, both edges    2     12.1             sym_ready
+Late fall           24    10.1 to 11.2     sym_data[0] to [10], [12] to [14],
+                                           [16] to [22], [25], [28], [39]
+Late rise           17    10.3 to 11.0     sym_data[0] to [10], [12] to [14],
+                                           [17], [20], [28]
+==================  ====  ===============  ==================================
 
-These are shift paths from the partitions' last scan flip-flops through
-the top's chain to the port. On them the layout tool and OpenSTA, reading
-the same netlists and stitched SPEF, differ in the delay of the stages
-that drive slews of 0.36 to 1.15 ns and in the clock's arrival at the
-flip-flop. Shift timing has over 10 ns to spare on these paths, so repair
-leaves their slews up to the library's limit. The path analysis is that
-of run 23's scan_out[6] arc, which put 4.9 ps of its difference in the
-data arrival and 5.4 ps in the clock (record of run 23), and it
-was not repeated on run 24's layout. A tighter slew limit on the top's
-scan outputs would shorten these slews and the tools' difference with
-them, and has not been tried. No constraint was added to bring the view
-nearer flat timing, since that would make the timing that signs off less
-pessimistic to suit a view.
+In every one of them the view gives the smaller figure, so it is
+optimistic by the difference. In flat timing the symbol outputs arrive
+up to 11.2 ps later (sym_data[2], [5], [17] and [19] late fall), and
+sym_ready's hold requirement is 12.1 ps larger. These arcs were not
+analysed on run 26's layout. The scan outputs' late arcs, six of which
+lay outside 10 ps in run 24, lie within 7.8 ps (scan_out[7] late rise).
+No constraint was added to bring the view nearer flat timing, since that
+would make the timing that signs off less pessimistic to suit a view.
 
 The top's view and flat timing agree only while the clock multiplexers'
 select pins switch no slower than their clock inputs, because OpenSTA
@@ -522,20 +519,20 @@ does not. The layout drives the three select pins from test_mode through
 a buffer chain of their own (floorplan document, section 5.3), and flat
 timing holds each select pin's slew to at most the least slew of the
 same mux's clock inputs, in both modes at both corners. The slews of run
-24 are listed in the following table (flat timing reports of the top),
+26 are listed in the following table (flat timing reports of the top),
 in ns.
 
 ==========================  ===============  ===================  ===================
 Mux                         Select           Least clock input,   Least clock input,
                             slow / fast      func, slow / fast    shift, slow / fast
 ==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0274 / 0.0123  0.0452 / 0.0179      0.0584 / 0.0237
-u_sample_clock_mux.u_mux    0.0271 / 0.0122  0.0284 / 0.0121      0.0467 / 0.0198
-u_core_clock_mux.u_mux      0.0272 / 0.0122  0.1027 / 0.0535      0.2874 / 0.1029
+u_host_clock_mux.u_mux      0.0274 / 0.0122  0.0436 / 0.0173      0.0575 / 0.0234
+u_sample_clock_mux.u_mux    0.0271 / 0.0121  0.0292 / 0.0124      0.0465 / 0.0197
+u_core_clock_mux.u_mux      0.0269 / 0.0118  0.0828 / 0.0417      0.7959 / 0.3184
 ==========================  ===============  ===================  ===================
 
-The sample mux's select is 0.1 ps slower than its clock inputs in func at
-the fast corner, the one miss of the check, which stays open (section 11).
+Every select passes. The least margin is 0.3 ps, at the sample mux in
+func at the fast corner (0.0121 against 0.0124 ns).
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
@@ -547,37 +544,33 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 24.
+of run 26.
 
 =========================================  ====================================================
 Item                                       Limit
 =========================================  ====================================================
-Outline (pending)                          The L takes 11.11 mm2 (bounding box 13.88 mm2)
+Outline (pending)                          The L takes 11.20 mm2 (bounding box 13.99 mm2)
                                            against the 7.0 mm2 of the specification. A
-                                           partition needs 2.326 mm2 at 62% utilization
+                                           partition needs 2.349 mm2 at 62% utilization
                                            with five fingers, the fewest the specification
                                            accepts, so the four partitions alone take
-                                           9.30 mm2.
-Bounding box (pending)                     13.88 mm2 against the 8.75 mm2 box of a 7 mm2 L
+                                           9.39 mm2.
+Bounding box (pending)                     13.99 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
-Top timing views (pending)                 Six of 592 port arcs of the top's slow view, all
-                                           late falls of scan outputs, lie up to 12.1 ps
-                                           (scan_out[2]) from flat timing, against the
-                                           10 ps of the view check. The typical and fast
-                                           views pass (section 10.1).
-Sample mux select at fast (pending)        test_mode reaches the select of
-                                           ``u_sample_clock_mux`` 0.1 ps slower than the
-                                           clock at its inputs (0.0122 against 0.0121 ns)
-                                           in func at the fast corner. The select is
-                                           driven by the kit's largest buffer, and the
-                                           slow corner passes (section 10.1).
+Top timing views (pending)                 43 of 592 port arcs of the top's slow view, the
+                                           hold arcs of sym_ready and late arcs of 24
+                                           sym_data outputs, lie up to 12.1 ps
+                                           (sym_ready) on the optimistic side of flat
+                                           timing, against the 10 ps of the view check.
+                                           The typical and fast views pass, the typical
+                                           one at 10.0 ps (section 10.1).
 =========================================  ====================================================
 
 The shape of the notch, which the front end must take, is given in
 section 1.
 
 The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels in run 24. The partition's sign-off passes (SIGNOFF PASS). The
+levels in run 26. The partition's sign-off passes (SIGNOFF PASS). The
 top's sign-off state is given in the README.
