@@ -1111,13 +1111,16 @@ Run                                Length      Processor time  Windows of symbol
                                                                first after the
                                                                flush
 ``+test=release``                  85 us       0.17 s          none
-``+test=boundaries``               3,201 us    7.20 s          two to four in each
-                                                               of eight cases
+``+test=boundaries``               3,949 us    6.96 s          two to four in each
+                                                               of ten cases
 ``+test=stalls``                   13,887 us   16.60 s         F, F + 1 and F + 131
 =================================  ==========  ==============  ===================
 
-The twelve runs simulate 22.6 ms and took 32.3 s of processor time in
-all, against the 40 s guidance. The stalls run alone simulates 135
+The twelve runs simulate about 23.4 ms and took 34.1 s of processor time in
+all in run 26's full sign-off of the partition, which ran beside its
+release run and the top's layout, against the 40 s guidance. The other
+runs' times in the table are those of an earlier measurement on a
+quieter machine; the boundaries run's are run 26's. The stalls run alone simulates 135
 windows, and its time is set by the partition's logic, which costs about
 0.12 s of processor time a window whatever the number of fingers and
 slots on. It cannot be made shorter, because the finger must run past
@@ -1131,9 +1134,12 @@ check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 7. Mutants
 ==========
 
-In run 24, on the repaired RTL, the partition's mutant check caught 27
-of 30 mutants over all modules and 18 of 20 in control logic, with 1
-more proved equivalent and 1 set aside. The draw follows the RTL, so its
+In run 26, on the RTL of commit 48fa597, the partition's mutant check
+drew the same mutants as in run 24 and again caught 27 of 30 over all
+modules and 18 of 20 in control logic, with the same survivors 11, 20,
+22, 92 and 101. In run 24, on the repaired RTL, the partition's mutant
+check caught 27 of 30 mutants over all modules and 18 of 20 in control
+logic, with 1 more proved equivalent and 1 set aside. The draw follows the RTL, so its
 numbers differ from run 22's. Survivors 11 and 101 are those of the
 table below. Survivor 20 is the site of run 22's mutant 21 and survivor
 22 that of its mutant 24, with the same reasons. Survivor 92 inverts
@@ -1243,15 +1249,24 @@ Mutant 27 was seen to fail in the mutant check's own netlist, and
 mutants 1 and 30 on scratch copies of the RTL with the mutation, as that
 netlist makes it, in one instance. The walk case also fails on mutants 1
 and 30 placed in each of the 20 fingers in turn, and run 25's mutant
-check counts all three as caught. The remaining survivors are listed in
-the following table with their reasons. Mutants 95, 98 and 101 sit at the
-sites of run 22's mutants 93, 97 and 100, whose reasons are given for
-them and were not derived again for the repaired RTL.
+check counts all three as caught.
+
+In run 26, on the RTL of commit 48fa597, the top's mutant check caught
+29 of 30 over all modules (1 more proved equivalent, 1 set aside) and 16
+of 20 in control logic. Mutant 24 (the chip-queue SRAM enable stuck at
+1) was set aside by the sign-off rule for a RAM's idle pins. Mutant 101
+of this draw, the host write term of finger 2's samples-lost flag in
+carrier 2, is caught by the sample-reset run, and the recode mutant
+that run 25 numbered 101 is number 100. The survivors of runs 25 and 26
+are listed in the following table with their reasons. Mutants 95, 98 and
+100 sit at the sites of run 22's mutants 93, 97 and 100, whose reasons
+are given for them and were not derived again for the repaired RTL.
 
 ======  =========================================  ===================================================
 Number  Mutant                                     Reason
 ======  =========================================  ===================================================
-24      Chip-queue SRAM enable stuck at 1          The SRAM then also reads in idle cycles. A write
+24      Chip-queue SRAM enable stuck at 1          Set aside in run 26. The SRAM then also reads in
+                                                   idle cycles. A write
         (carrier 3, queue 2)                       needs the enable and the write strobe, and the
                                                    strobe is set only with the enable, so the memory
                                                    never changes. The one reader loads the read data
@@ -1283,7 +1298,7 @@ Number  Mutant                                     Reason
         logic)                                     (interface section 4.3), and the combiner takes
                                                    one dump a cycle against 4 FINGERS in 128
                                                    (run 22, mutant 97).
-101     Recode condition of finger 2's pilot       The swap flag then also toggles outside a
+100     Recode condition of finger 2's pilot       The swap flag then also toggles outside a
         swap flag stuck at 1 (carrier 2,           recode, by a term that is zero once the chip
         control logic)                             index has advanced, and the next sample clears
                                                    it before any update uses it (run 22, mutant
@@ -1295,13 +1310,14 @@ Number  Mutant                                     Reason
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
 listed in the following table. Each level's figures come from its main
-bench alone in run 22. Nothing is excluded.
+bench alone in run 26. Nothing is excluded. The lists below were taken
+from run 22 and were not derived again.
 
 =============================  ============================  ============================
 Level and testbench            Lines                         Branches
 =============================  ============================  ============================
-rake_carrier, rake_carrier_tb  98.2% (1,139 of 1,160)        97.4% (454 of 466)
-rake_top, rake_tb              98.2% (1,467 of 1,494)        96.8% (609 of 629)
+rake_carrier, rake_carrier_tb  98.6% (1,234 of 1,251)        97.2% (495 of 509)
+rake_top, rake_tb              98.0% (1,597 of 1,630)        96.5% (670 of 694)
 =============================  ============================  ============================
 
 The branches of the partition that no run of ``rake_carrier_tb`` reaches
