@@ -87,7 +87,7 @@ set ::env(SCAN_FLOP_MAP) {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set ::env(SCAN_LOCKUP_CELL)     sg13g2_dllrq_1
-set ::env(SCAN_SYNC_FIRST)      {*stage1*}
+set ::env(SCAN_SYNC_STAGES)     {*stage1*}
 set ::env(SCAN_ROW_BAND)        30.24
 set ::env(SCAN_PARTITION_MASTER) {}
 set ::env(TIEHI_CELL_AND_PORT)  {sg13g2_tiehi L_HI}

@@ -131,12 +131,22 @@ if {$last_domain in $domains} {
     set domains [concat [lsearch -all -inline -not -exact $domains $last_domain] [list $last_domain]]
 }
 
-# A segment must not end on a synchronizer's first stage, since the next
-# domain's lockup latch, a partition or scan_out would then load it. The
-# last flop that is not a first stage moves to the end of the segment.
+# A segment must not end on a synchronizer stage that feeds another stage,
+# since the next domain's lockup latch, a partition or scan_out would then
+# load it. The last flop that is not such a stage moves to the end of the
+# segment.
+proc sync_inner {name} {
+    foreach pattern $::env(SCAN_SYNC_STAGES) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc sync_off_end {flops} {
     set last [expr {[llength $flops] - 1}]
-    while {$last >= 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $flops $last] getName]]} {
+    while {$last >= 0 && [sync_inner [[lindex $flops $last] getName]]} {
         incr last -1
     }
     if {$last < 0 || $last == [llength $flops] - 1} {
