@@ -25,11 +25,15 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # otherwise pushed it out below the region, up to 130 um from its pin,
 # and sign-off found the wire to u_carrier3/smp_data[30] over the ratio
 # (run 23).
-if {[info exists ::env(PARTITION_DIODE)]} {
+# The repairs after global routing may put a buffer between a diode and
+# its pin, so every input whose net then lacks a diode gets one again
+# (u_carrier0/rst_core_n at an antenna ratio of 269, run 26).
+set ::partition_diodes 0
+proc place_partition_diodes {} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
     set micron [$block getDbUnitsPerMicron]
-    set diodes 0
+    set placed 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -40,6 +44,15 @@ if {[info exists ::env(PARTITION_DIODE)]} {
             if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
+            set covered 0
+            foreach load [$net getITerms] {
+                if {[[[$load getInst] getMaster] getName] eq $::env(PARTITION_DIODE)} {
+                    set covered 1
+                }
+            }
+            if {$covered} {
+                continue
+            }
             set pin [$iterm getBBox]
             set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -48,7 +61,7 @@ if {[info exists ::env(PARTITION_DIODE)]} {
             } else {
                 set y [expr {[$box yMax] + 2 * $micron}]
             }
-            set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+            set diode [odb::dbInst_create $block $diode_master partition_diode_$::partition_diodes]
             [$diode findITerm A] connect $net
             set group [$block findGroup group_[$inst getName]]
             if {$group ne "NULL"} {
@@ -56,10 +69,16 @@ if {[info exists ::env(PARTITION_DIODE)]} {
             }
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
-            incr diodes
+            incr ::partition_diodes
+            incr placed
         }
     }
     global_connect
+    return $placed
+}
+
+if {[info exists ::env(PARTITION_DIODE)]} {
+    set diodes [place_partition_diodes]
     join_region_buffers
     detailed_placement
     puts "route: $diodes diodes at partition inputs"
@@ -76,6 +95,9 @@ global_route -start_incremental
 repair_antennas
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(PARTITION_DIODE)]} {
+    puts "route: [place_partition_diodes] diodes at partition inputs after the repairs"
+}
 join_region_buffers
 detailed_placement
 check_placement -verbose
