@@ -489,6 +489,16 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through scan data pins, lockup
 # latches and partitions to a scan_out port.
+# A synchronizer stage that feeds another stage, which no chain may end on
+proc sync_stage {name} {
+    foreach pattern $::env(SCAN_SYNC_STAGES) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -617,7 +627,7 @@ if {!$placed} {
             }
             set net $next
         }
-        set bad_end [expr {$last ne {} && [string match $::env(SCAN_SYNC_FIRST) $last]}]
+        set bad_end [expr {$last ne {} && [sync_stage $last]}]
         judge scan.chain_$chain [expr {$ended && $length > 0 && !$bad_end && $missing_lockups == 0}] \
             "$length flip-flops, ends on $last, [expr {$ended ? "reaches" : "does not reach"}] scan_out,\
              $missing_lockups domain changes without a lockup latch, $inversions inverted links"
