@@ -651,7 +651,7 @@ tables add a load to their driving cell alone, whereas flat timing also
 sees the port net's wire answer to it, and the view is written to five
 digits. A view of the wrong corner moves clock-to-output arcs by hundreds
 of picoseconds, and 10 ps is under a tenth of the top's least hold slack
-at the fast corner (+0.123 ns in sign-off, run 26).
+at the fast corner (+0.131 ns in sign-off, run 26).
 
 8. Checks
 =========

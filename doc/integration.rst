@@ -14,14 +14,14 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 26, the sign-off of commit 5959c69
-(whose layout inputs are those of 7372747) in which both levels were laid
-out again, and from the hand-off views that ``make handoff`` built on that
-layout. The outline, pins, supply straps and rows are read from the top's
-finished DEF, and the clock, scan, power and IR figures from the project's
-own checks and the sign-off reports of both levels. The partition is
-signed off. The top level is not signed off, and its open items are
-listed in section 11.
+Every figure below comes from run 26, the sign-off of commit d391f9d,
+in which the top level was laid out again on the partition layout signed
+off at 100a585, and from the hand-off views that ``make handoff`` built
+on that layout. The outline, pins, supply straps and rows are read from
+the top's finished DEF, and the clock, scan, power and IR figures from
+the project's own checks and the sign-off reports of both levels. The
+partition is signed off. The top level is not signed off, and its open
+items are listed in section 11.
 
 1. Outline
 ==========
@@ -179,13 +179,13 @@ Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
 Measured, partition                 1.16 mV (0.097%)        0.601 mV (0.050%)
-Measured, top                       1.59 mV (0.133%)        1.86 mV (0.155%)
+Measured, top                       1.61 mV (0.134%)        1.81 mV (0.151%)
 Sum of both levels (IR sum)         0.230%                  0.200%
 Left of the 3%                      2.77%                   2.80%
 ==================================  ======================  ======================
 
 The IR sum adds the percentages as the IR logs print them, to two
-decimals. The drops in mV add to 0.229% on VDD and 0.205% on VSS.
+decimals. The drops in mV add to 0.231% on VDD and 0.201% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -225,10 +225,10 @@ of the top, run 26).
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.560 / 2.286 / 1.565                  0.104 / 0.069 / 0.048
-clk_smp     1.296 / 0.814 / 0.546                  0.033 / 0.012 / 0.011
-clk_host    1.804 / 1.129 / 0.749                  0.019 / 0.015 / 0.015
-clk_scan    5.314 / 3.289 / 2.161                  0.134 / 0.102 / 0.098
+clk_core    3.726 / 2.384 / 1.626                  0.104 / 0.065 / 0.038
+clk_smp     1.251 / 0.793 / 0.538                  0.024 / 0.013 / 0.011
+clk_host    1.977 / 1.250 / 0.840                  0.023 / 0.012 / 0.009
+clk_scan    3.847 / 2.402 / 1.594                  0.107 / 0.060 / 0.049
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
@@ -241,10 +241,10 @@ long-code register of the top (``g_longcode[1]``).
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    3.964 / 1.696                 0.532 / 0.224
-clk_smp     1.425 / 0.611                 0.089 / 0.048
-clk_host    2.008 / 0.818                 0.045 / 0.024
-clk_scan    5.798 / 2.323                 0.532 / 0.224
+clk_core    4.113 / 1.738                 0.462 / 0.176
+clk_smp     1.349 / 0.572                 0.056 / 0.029
+clk_host    2.138 / 0.893                 0.072 / 0.041
+clk_scan    4.207 / 1.708                 0.462 / 0.176
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -253,8 +253,7 @@ differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
 of the pin is not part of that limit. Every clock meets both at both
-corners except clk_scan, whose insertion delay of 5.798 ns at the slow
-corner is over the limit, so the project's clock check fails on it.
+corners.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
@@ -384,11 +383,11 @@ Chain  Top's own    Partitions    Lockup      Length
 =====  ===========  ============  ==========  ============
 
 A full load therefore takes 4032 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by 11 and 12 delay
-cells (2.445 and 2.649 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.354 ns from its
-multiplexer input. The balance leaves the sample tree 0.083 ns early and
-the host tree 0.083 ns late (clock balance report of run 26). The ECO balances the
+delayed ahead of the sample and host clock multiplexers by nine delay
+cells each (1.949 and 1.945 ns), so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.260 ns from its
+multiplexer input. The balance leaves the sample tree 0.092 ns early and
+the host tree 0.023 ns late (clock balance report of run 26). The ECO balances the
 trees again on the extracted wires before hold is repaired.
 
 9. Power
@@ -412,9 +411,9 @@ Part                                  Power (mW)   Note
 Each partition                        70.9         Clock 17.0, registers 37.3,
                                                    logic 4.9, SRAMs 11.7
 Four partitions                       283.4
-Top level's own cells                 34.6         Clock 13.0, registers 20.2,
+Top level's own cells                 34.3         Clock 12.7, registers 20.2,
                                                    logic 1.4
-Block                                 318.0        265 mA at 1.20 V
+Block                                 317.7        265 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
@@ -438,8 +437,8 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written
 by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 766
-nets that cross a partition's edge in run 26 (on 768 partition pins, two
+with every partition net under the path of each instance. Each of the 765
+nets that cross a partition's edge in run 26 (on 768 partition pins, three
 nets reach two) becomes one net in which the top's part and the
 partition's part meet at the partition pin. Read as two files, one after
 the other, such a net would lose the partition's coupling capacitors on
@@ -483,34 +482,31 @@ Level         Corner  Arcs  Worst   Worst arc                           Outside
 rake_carrier  slow    754   0.0034  sym_data[25] output early rise      0
 rake_carrier  typ     754   0.0017  scan_out[7] output late fall        0
 rake_carrier  fast    754   0.0014  scan_out[7] output late fall        0
-rake_top      slow    592   0.0121  sym_ready hold fall                 43
-rake_top      typ     592   0.0100  sym_ready hold fall                 0
-rake_top      fast    592   0.0043  sym_ready hold fall                 0
+rake_top      slow    592   0.0107  scan_out[2] output late fall        2
+rake_top      typ     592   0.0071  scan_out[5] output late fall        0
+rake_top      fast    592   0.0031  host_out_data[12] output late rise  0
 ============  ======  ====  ======  ==================================  =======
 
-The 43 arcs outside 10 ps lie at the slow corner, all on the symbol
-interface in func, and the view check reports them as open under the
-item of signoff/pending for the top's slow view. They are given by arc
-in the following table.
+The two arcs outside 10 ps lie at the slow corner, both on one scan
+output, and the view check reports them as open under the item of
+signoff/pending for the top's slow view. They are given by arc in the
+following table.
 
 ==================  ====  ===============  ==================================
 Arc                 Arcs  Difference (ps)  Pins
 ==================  ====  ===============  ==================================
-Hold, both edges    2     12.1             sym_ready
-Late fall           24    10.1 to 11.2     sym_data[0] to [10], [12] to [14],
-                                           [16] to [22], [25], [28], [39]
-Late rise           17    10.3 to 11.0     sym_data[0] to [10], [12] to [14],
-                                           [17], [20], [28]
+Late fall           1     10.7             scan_out[2]
+Late rise           1     10.6             scan_out[2]
 ==================  ====  ===============  ==================================
 
-In every one of them the view gives the smaller figure, so it is
-optimistic by the difference. In flat timing the symbol outputs arrive
-up to 11.2 ps later (sym_data[2], [5], [17] and [19] late fall), and
-sym_ready's hold requirement is 12.1 ps larger. These arcs were not
-analysed on run 26's layout. The scan outputs' late arcs, six of which
-lay outside 10 ps in run 24, lie within 7.8 ps (scan_out[7] late rise).
-No constraint was added to bring the view nearer flat timing, since that
-would make the timing that signs off less pessimistic to suit a view.
+In both the view gives the larger figure, so it is pessimistic by the
+difference (9.3852 against 9.3745 ns on the fall). Both run from the end
+of chain 2 in ``u_carrier3`` through three repair cells and the port
+buffer of the top. These arcs were not analysed further on run 26's
+layout. The symbol interface's arcs lie within 3.6 ps (sym_data[20] late
+rise). No constraint was added to bring the view nearer flat timing,
+since that would make the timing that signs off less pessimistic to suit
+a view.
 
 The top's view and flat timing agree only while the clock multiplexers'
 select pins switch no slower than their clock inputs, because OpenSTA
@@ -526,13 +522,13 @@ in ns.
 Mux                         Select           Least clock input,   Least clock input,
                             slow / fast      func, slow / fast    shift, slow / fast
 ==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0274 / 0.0122  0.0436 / 0.0173      0.0575 / 0.0234
-u_sample_clock_mux.u_mux    0.0271 / 0.0121  0.0292 / 0.0124      0.0465 / 0.0197
-u_core_clock_mux.u_mux      0.0269 / 0.0118  0.0828 / 0.0417      0.7959 / 0.3184
+u_host_clock_mux.u_mux      0.0274 / 0.0123  0.0462 / 0.0183      0.0555 / 0.0227
+u_sample_clock_mux.u_mux    0.0272 / 0.0122  0.0283 / 0.0121      0.0423 / 0.0183
+u_core_clock_mux.u_mux      0.0272 / 0.0122  0.0875 / 0.0436      0.2959 / 0.1058
 ==========================  ===============  ===================  ===================
 
-Every select passes. The least margin is 0.3 ps, at the sample mux in
-func at the fast corner (0.0121 against 0.0124 ns).
+The sample mux's select is 0.1 ps slower than its clock inputs in func at
+the fast corner, the one miss of the check, which stays open (section 11).
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
@@ -559,13 +555,18 @@ Bounding box (pending)                     13.99 mm2 against the 8.75 mm2 box of
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
-Top timing views (pending)                 43 of 592 port arcs of the top's slow view, the
-                                           hold arcs of sym_ready and late arcs of 24
-                                           sym_data outputs, lie up to 12.1 ps
-                                           (sym_ready) on the optimistic side of flat
+Top timing views (pending)                 Two of 592 port arcs of the top's slow view,
+                                           the late rise and fall of scan_out[2], lie up
+                                           to 10.7 ps on the pessimistic side of flat
                                            timing, against the 10 ps of the view check.
-                                           The typical and fast views pass, the typical
-                                           one at 10.0 ps (section 10.1).
+                                           The typical and fast views pass (section
+                                           10.1).
+Sample mux select at fast (pending)        test_mode reaches the select of
+                                           ``u_sample_clock_mux`` 0.1 ps slower than the
+                                           clock at its inputs (0.0122 against 0.0121 ns)
+                                           in func at the fast corner. The select is
+                                           driven by the kit's largest buffer, and the
+                                           slow corner passes (section 10.1).
 =========================================  ====================================================
 
 The shape of the notch, which the front end must take, is given in
