@@ -14,12 +14,17 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 26, the sign-off of commit d391f9d,
-in which the top level was laid out again on the partition layout signed
-off at 100a585, and from the hand-off views that ``make handoff`` built
-on that layout. The outline, pins, supply straps and rows are read from
-the top's finished DEF, and the clock, scan, power and IR figures from
-the project's own checks and the sign-off reports of both levels. The
+Every figure below comes from run 26. The partition's figures are those
+of its layout, signed off at commit 100a585. The top's figures come from
+its second layout of run 26 (commit d391f9d), its sign-off reports and
+the hand-off views that ``make handoff`` built on it. The final top
+layout of run 26 (commit ea4ee33) has the same floorplan, pins, straps
+and rows, but other scan segment ends, routing-stage repairs and three
+more diodes, and its clock skew and hold-buffer figures, which the README
+gives, were not carried into this document; its hand-off views were not
+rebuilt. The outline, pins, supply straps and rows are read from the
+top's finished DEF, and the clock, scan, power and IR figures from the
+project's own checks and the sign-off reports of both levels. The
 partition is signed off. The top level is not signed off, and its open
 items are listed in section 11.
 
