@@ -54,6 +54,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 24   rake_carrier   sign-off      13560dd     0.00        0.00        +0.05  none      0      1,081,400
 24   rake_top       sign-off      0a90c8e     +0.19       0.00        +0.14  0         0      445,030 (own)
 25   rake_top       sign-off      2b7da42     +0.19       0.00        +0.14  0         0      445,030 (own)
+26   rake_carrier   sign-off      100a585     0.00        0.00        +0.05  1,205     0      1,101,900
+26   rake_top       finish        ea4ee33     +0.15       0.00        +0.13  1         0      455,402 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -110,7 +112,11 @@ RTL repaired for eleven faults and signs off the partition; its top
 failed the mutant check. Run 25 signs off the top again on run 24's
 layouts with the bench of commit 2b7da42, which catches three more of
 the top's mutants, and repeats the partition's release run; with run 24
-it makes release 1.3. The file signoff.csv in
+it makes release 1.3. Run 26 lays out both levels again from the RTL
+mended for three more faults, with four flow changes that its layouts
+called for, and signs off the partition; it makes release 1.4. The
+partition's overflow figure is the tracks over the adjusted capacity
+before detailed routing. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
 
@@ -131,4 +137,6 @@ Release  Commit of the records      Design                              Runs
 1.2      7ff5df4                    both levels aa3b17a                 23
 1.3      956c431                    design 0a90c8e, the top's bench of  24, 25
                                     2b7da42
+1.4      RECORDS                    design ea4ee33, the top's           26
+                                    pending rows of bf7d590
 =======  =========================  ==================================  =======
