@@ -137,6 +137,6 @@ Release  Commit of the records      Design                              Runs
 1.2      7ff5df4                    both levels aa3b17a                 23
 1.3      956c431                    design 0a90c8e, the top's bench of  24, 25
                                     2b7da42
-1.4      RECORDS                    design ea4ee33, the top's           26
+1.4      438d7c2                    design ea4ee33, the top's           26
                                     pending rows of bf7d590
 =======  =========================  ==================================  =======
