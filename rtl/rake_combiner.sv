@@ -93,6 +93,7 @@ module rake_combiner #(
     logic              discard_valid;
     logic [7:0]        discard_window;
     logic              discard_far;
+    logic              idle_seen;
     logic              event_q;
 
     logic              base_parity;
@@ -789,8 +790,11 @@ module rake_combiner #(
         end
     end
 
-    assign close_base = ((&(past_base_q | cut_q[base_parity])) && !pending_parity[base_parity]) || force_base_q;
-    assign close_next = ((&(past_next_q | cut_q[~base_parity])) && !pending_parity[~base_parity]) || force_next_q;
+    // Once every finger has been idle, an open or discarded window has no
+    // dumps to come, whatever distance a finger's report shows after it
+    // starts again.
+    assign close_base = (((&(past_base_q | cut_q[base_parity])) || idle_seen) && !pending_parity[base_parity]) || force_base_q;
+    assign close_next = (((&(past_next_q | cut_q[~base_parity])) || idle_seen) && !pending_parity[~base_parity]) || force_next_q;
 
     assign readout_in_flight = (a_valid && a_readout) || (r_valid && r_readout) || (d_valid && d_readout);
 
@@ -853,12 +857,22 @@ module rake_combiner #(
             end else if (|start_pending) begin
                 event_now  = 1'b1;
                 take_start = 1'b1;
-                if (!base_valid || ((slot_state == {EMPTY, EMPTY}) && !start_distance[7])) begin
+                if (!base_valid || ((slot_state == {EMPTY, EMPTY}) && (idle_seen || !start_distance[7]))) begin
                     // First start after idle sets the window index
                     next_base_valid                 = 1'b1;
                     next_base_window                = start_value;
                     next_slot_state                 = {EMPTY, EMPTY};
                     next_slot_state[start_value[0]] = OPEN;
+                end else if (idle_seen) begin
+                    // After a time with no finger busy the base may have been
+                    // held for any number of windows, so the 8-bit distance of
+                    // a start says nothing. A finger that starts again is at
+                    // least two windows past every window held, so the start
+                    // is discarded whole.
+                    count_overrun       = 1'b1;
+                    next_discard_valid  = 1'b1;
+                    next_discard_window = start_value;
+                    next_discard_far    = 1'b1;
                 end else if (discard_valid) begin
                     // While the output stalls, the held windows can fall any number
                     // of windows behind the fingers, so a start is judged against the
@@ -897,6 +911,7 @@ module rake_combiner #(
             discard_valid  <= 1'b0;
             discard_window <= '0;
             discard_far    <= 1'b0;
+            idle_seen      <= 1'b0;
             event_q        <= 1'b0;
             start_pending  <= '0;
             start_held     <= '0;
@@ -908,6 +923,12 @@ module rake_combiner #(
             discard_window <= next_discard_window;
             discard_far    <= next_discard_valid && next_discard_far;
             event_q        <= event_now;
+            // No finger busy since the last start
+            if (take_start) begin
+                idle_seen <= 1'b0;
+            end else if (!(|busy_q) && !(|start_pending)) begin
+                idle_seen <= 1'b1;
+            end
             for (int f = 0; f < FINGERS; f++) begin
                 if (start_pulse[f]) begin
                     start_pending[f] <= 1'b1;
