@@ -175,6 +175,7 @@ module rake_longcode (
   logic [3:0][41:0] saved_state;
   logic [3:0][5:0]  saved_tag;
   logic [3:0]       saved_valid;
+  logic [3:0]       saved_far;
   logic [3:0]       saved_stale;
   logic             stale_drop;
   logic [31:0]      bits;
@@ -243,6 +244,10 @@ module rake_longcode (
   logic [52:0] landed;
   logic        held_valid;
   logic [52:0] held;
+  logic        landed_late;
+  logic        held_late;
+  logic        head_late;
+  logic        close_now;
   logic        head_valid;
   logic [52:0] head;
   logic [7:0]  head_window;
@@ -257,6 +262,7 @@ module rake_longcode (
   assign head_valid  = landed_valid || held_valid;
   assign head        = held_valid ? held : landed;
   assign head_window = head[52:45];
+  assign head_late   = held_valid ? held_late : landed_late;
   assign bits_ready  = window_match && !bit_waiting;
   assign advance     = head_valid && bits_ready && (!symbol_valid || symbol_take);
 
@@ -275,16 +281,25 @@ module rake_longcode (
     if (!core_rst_n) begin
       landed_valid <= 1'b0;
       landed       <= '0;
+      landed_late  <= 1'b0;
       held_valid   <= 1'b0;
       held         <= '0;
+      held_late    <= 1'b0;
       part_ready   <= 1'b0;
     end else begin
       if (!held_valid || advance) begin
         landed_valid <= arrival;
         held         <= landed;
+        held_late    <= landed_late;
       end
       if (arrival) begin
-        landed <= part_data;
+        landed      <= part_data;
+        landed_late <= 1'b1;
+      end
+      // Words in the stage when its window is closed are that window's own
+      if (close_now) begin
+        landed_late <= 1'b0;
+        held_late   <= 1'b0;
       end
       held_valid <= held_valid_next;
       part_ready <= !held_valid_next;
@@ -302,17 +317,20 @@ module rake_longcode (
   logic [8:0] last_key;
   logic       last_key_valid;
   logic       key_restart;
+  logic       bits_closed;
+  logic       lap_save;
 
   // Readout keys rise within a window, so a key that does not rise marks a
   // new window with the held index after a stall of 256 windows or more.
   assign head_key     = head[44:36];
   assign key_restart  = last_key_valid && head_key <= last_key;
   assign head_slot    = head_window[1:0];
-  assign window_match = bits_valid && bits_window == head_window && !key_restart;
+  assign window_match = bits_valid && bits_window == head_window && !key_restart && !(bits_closed && head_late);
   // A start waits out the chip strobe, the only cycle with saves, and its
   // lookup then sees a slot's new contents.
   assign window_start = head_valid && !filling && !window_match && !chip_strobe;
-  assign saved_hit    = saved_valid[head_slot] && saved_tag[head_slot] == head_window[7:2];
+  assign lap_save     = save_now && reference_chip[14:7] == bits_window;
+  assign saved_hit    = saved_valid[head_slot] && !saved_far[head_slot] && saved_tag[head_slot] == head_window[7:2];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -347,7 +365,7 @@ module rake_longcode (
       if (fill_done) begin
         filling <= 1'b0;
       end
-    end else if (((save_now && reference_chip[14:7] == bits_window) || stale_drop) && !(head_valid && window_match)) begin
+    end else if ((lap_save || stale_drop) && !(head_valid && window_match)) begin
       // The count has come round to this window index again, or has
       // restarted. Dropping the bits makes that window fetch fresh ones,
       // while a window held at the head in a long stall keeps its own.
@@ -364,6 +382,79 @@ module rake_longcode (
     end else if (advance) begin
       last_key       <= head_key;
       last_key_valid <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Laps of the count
+  // ==========================================================================
+
+  logic offered;
+  logic quiet;
+  logic lapped;
+  logic lap_moved;
+  logic lap_held;
+
+  assign lap_held = lap_save && head_valid && window_match;
+
+  // Nothing offered for a whole window, so the partition holds no symbol
+  assign quiet = !offered && !part_valid;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= part_valid || (offered && !save_now);
+    end
+  end
+
+  // A window held at the head when the count comes round to its index is a
+  // lap old. A window waiting behind it can then share its index with the
+  // states saved from that save on, so they are marked and serve no window.
+  // Marking goes on until the first save after the next window starts, to
+  // cover the windows queued behind that one, and stops at once when a
+  // window finds its own state.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lapped    <= 1'b0;
+      lap_moved <= 1'b0;
+    end else if (lap_held && !quiet) begin
+      lapped    <= 1'b1;
+      lap_moved <= 1'b0;
+    end else if ((window_start && saved_hit) || (save_now && (quiet || lap_moved))) begin
+      lapped    <= 1'b0;
+      lap_moved <= 1'b0;
+    end else if (window_start) begin
+      lap_moved <= lapped;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      saved_far <= '0;
+    end else if (save_now) begin
+      if (quiet) begin
+        saved_far <= '0;
+      end
+      saved_far[save_slot] <= lapped && !quiet;
+    end else if (window_start && saved_hit) begin
+      saved_far <= '0;
+    end
+  end
+
+  // When the count comes round to a held window with nothing offered for a
+  // whole window, none of its symbols is left in the partition. Those in
+  // the stage keep its bits, and a later symbol with its index starts the
+  // window a lap on.
+  assign close_now = lap_held && quiet && !bits_closed;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bits_closed <= 1'b0;
+    end else if (window_start) begin
+      bits_closed <= 1'b0;
+    end else if (close_now) begin
+      bits_closed <= 1'b1;
     end
   end
 
