@@ -352,3 +352,59 @@ proc apply_test_clock_corrections {corrections} {
     }
     return [lsort -unique $nets]
 }
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The tree balances the top's registers against a partition's clock pin
+# plus the latest internal arrival of its timing view, so the top's
+# registers came after every partition register (run 26: 3.90 to 4.10 ns
+# against 3.47 to 3.92 ns at slow), which cost skew and hold buffers on
+# every path out of a partition. Delay cells ahead of each partition's
+# clock pin bring the mean of its registers to that of the top's.
+proc delay_partition_clocks {} {
+    if {![info exists ::env(PARTITION_REGISTER_MEAN)]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set clock $::env(PARTITION_CLOCK)
+    set top_mean [mean_arrival [clock_pin_names $clock] slow]
+    set target [expr {$top_mean - $::env(PARTITION_REGISTER_MEAN)}]
+
+    set report [open $::env(OUT)/reports/partition_clock_delay.txt w]
+    puts $report [format "top registers' mean arrival %.3f ns, partition registers' mean %.3f ns behind the pin" \
+                      $top_mean $::env(PARTITION_REGISTER_MEAN)]
+    puts $report [format "%-24s %10s %10s %7s %10s" pin "tree (ns)" "added (ns)" cells "miss (ns)"]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+            continue
+        }
+        set pin [$inst getName]/$clock
+        lassign [[$inst findITerm $clock] getAvgXY] found x y
+        set start [pin_arrival $pin]
+        set arrival $start
+        set step 0.0
+        set cells 0
+        while {$arrival + $step / 2 < $target} {
+            if {$cells == $::env(PARTITION_CLOCK_MAX_CELLS)} {
+                error "partition clock delay: $pin needs more than $cells delay cells"
+            }
+            set cell [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_DELAY_CELL) -load_pins [list $pin] \
+                          -buffer_name partition_clock_delay -net_name partition_clock_delay \
+                          -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron - 8.0}]]]
+            set_dont_touch $cell
+            incr cells
+            estimate_parasitics -placement
+            set now [pin_arrival $pin]
+            set step [expr {$now - $arrival}]
+            set arrival $now
+        }
+        puts $report [format "%-24s %10.3f %10.3f %7d %10.3f" $pin $start [expr {$arrival - $start}] \
+                          $cells [expr {$arrival - $target}]]
+    }
+    close $report
+    detailed_placement
+    puts "partition clock delay: written to reports/partition_clock_delay.txt"
+}

@@ -54,6 +54,7 @@ if {[info exists ::env(TEST_SELECT_PINS)]} {
 }
 join_region_buffers
 detailed_placement
+delay_partition_clocks
 schedule_attach
 balance_test_clock
 

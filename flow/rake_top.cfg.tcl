@@ -22,9 +22,9 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # a narrow foot closes the L at the east end.
 set ::env(TOP_PARTITIONS)       {u_carrier0 u_carrier1 u_carrier2 u_carrier3}
 set ::env(TOP_CHANNEL)          30.0
-set ::env(TOP_EDGE_MARGIN)      10.0
+set ::env(TOP_EDGE_MARGIN)      5.04
 set ::env(TOP_SPINE_HEIGHT)     240.0
-set ::env(TOP_FOOT_WIDTH)       200.0
+set ::env(TOP_FOOT_WIDTH)       60.0
 set ::env(TOP_NOTCH_SHARE)      0.20
 set ::env(CORE_MARGIN)          5.04
 set ::env(PARTITION_HALO)       10.0
@@ -147,6 +147,12 @@ set ::env(TEST_CLOCK_REFERENCE)  {u_core_clock_mux.u_mux clk_core}
 set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_mux.u_mux clk_host}
 set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(TEST_CLOCK_MAX_CELLS)  24
+# Mean arrival of the partition's registers behind its clock pin at slow,
+# from the partition's own clock check (run 26: 1.651 ns, the latest 1.921)
+set ::env(PARTITION_CLOCK)            clk_core
+set ::env(PARTITION_REGISTER_MEAN)    1.651
+set ::env(PARTITION_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
+set ::env(PARTITION_CLOCK_MAX_CELLS)  6
 # Setup read up to 0.38 ns worse after detailed routing than at global
 # route, so the repair there keeps 0.1 ns in hand.
 set ::env(SETUP_SLACK_MARGIN)   0.1
