@@ -5,10 +5,12 @@
 
 # test_mode reaches the select pins of the clock muxes through a buffer
 # chain of its own, laid from the port buffer along the pins' middle row,
-# with a leaf buffer beside each pin. Left to repair, the long test_mode net
-# reached the host mux's select with a slew of 1.83 ns at the slow corner,
-# which the timer takes into the mux's output slew. The chain is laid once
-# the clock tree has placed the muxes.
+# with two leaf buffers in series beside each pin. Left to repair, the long
+# test_mode net reached the host mux's select with a slew of 1.83 ns at the
+# slow corner, which the timer takes into the mux's output slew. A single leaf fed from
+# the chain switched the sample mux's select 0.6 ps slower than its clock
+# input at the fast corner; the first leaf of the pair gives the second a
+# sharp input. The chain is laid once the clock tree has placed the muxes.
 proc test_select_buffer {master x y input} {
     set block [ord::get_db_block]
     set name test_select_[expr {[llength $::test_select_cells] / 2}]
@@ -116,6 +118,7 @@ proc drive_test_selects {} {
             $iterm disconnect
             prune_buffers $old_net
             set leaf_net [test_select_buffer $leaf_master $x $y $net]
+            set leaf_net [test_select_buffer $leaf_master $x $y $leaf_net]
             $iterm connect $leaf_net
         }
     }
