@@ -1013,6 +1013,18 @@ module rake_carrier_tb;
     end
   endtask
 
+  // One field of a status register
+  task automatic expect_field(int addr, int low, int width, int due, string what);
+    logic [31:0] value;
+    int          seen;
+    read_register(addr, value);
+    seen = int'((value >> low) & ((32'd1 << width) - 1));
+    if (seen != due)
+      fail($sformatf("%s: 0x%03x bits %0d:%0d read %0d, due %0d", what, addr, low + width - 1, low, seen, due));
+    else
+      pass($sformatf("%s: 0x%03x bits %0d:%0d read %0d", what, addr, low + width - 1, low, seen));
+  endtask
+
   // Every finger register against the model, read between chips 8 and 112
   // of the finger's own window, away from the updates at the boundary
   task automatic check_finger_registers(int finger, bit full_state = 1'b1);
@@ -2133,14 +2145,21 @@ module rake_carrier_tb;
     while (!(got_count.exists(window) && got_count[window] >= need) && stream_cycle < deadline) wait_cycles(64);
   endtask
 
+  function automatic int stall_windows();
+    int stall;
+    if (!$value$plusargs("stall=%d", stall)) stall = 130;
+    return stall;
+  endfunction
+
   // One finger with 33 slots on, more than the readout can move into the
   // output queue, so that window F stays in readout. sym_ready is low from
   // the start of the finger's second window for +stall windows (130 unless
   // given): the finger runs past F + 128, and every window started after
   // F + 1 is discarded and counted. With +stall=258, F + 257, which has the
   // index of F + 1, is processed during the stall too. F and F + 1 must
-  // come out as they were. Idle inputs stay unchanged in this run, which
-  // almost halves its time.
+  // come out as they were. A second stall of the same length follows with
+  // the finger off. Idle inputs stay unchanged in this run, which almost
+  // halves its time.
   task automatic test_stalls();
     int          first;
     int          release_window;
@@ -2150,7 +2169,7 @@ module rake_carrier_tb;
     int          into;
     bit [15:0]   row;
 
-    if (!$value$plusargs("stall=%d", stall)) stall = 130;
+    stall     = stall_windows();
     filler_on = 1'b0;
     new_carrier();
     model.set_pilot(110);
@@ -2201,6 +2220,122 @@ module rake_carrier_tb;
     expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd3}, 32'hFFFF_FFFF, "three windows drained");
     expect_register(F_COUNTS, {16'(on_slots * (release_window - first - 2)), 16'd0}, 32'hFFFF_FFFF,
                     "every dump of the discarded windows dropped");
+
+    stall_finger_off(stall);
+  endtask
+
+  // Every slot on at length 128, one finger at phase 0. sym_ready falls
+  // once +fall symbols of window X have been taken (32 unless given), and
+  // the finger is disabled in the next cycle. Up to about 80 symbols the
+  // write comes before chip 0 of X + 2, so X + 1 is the last window and
+  // nothing starts for the whole stall. From about 180 on, X + 2 is
+  // received too and discarded. Counts in between meet chip 0 of X + 2,
+  // where the bench's last window may differ from the partition's. The
+  // finger is enabled again +enable chips before the release (192 unless
+  // given), so that its first window F starts while X is still read out
+  // and is discarded. Below about 145 chips F starts after X + 1 has left
+  // and is read out. From about 275 F + 1 starts in the stall as well,
+  // which the run refuses.
+  task automatic stall_finger_off(int stall);
+    int          x;
+    int          fall;
+    int          lead;
+    int          last_received;
+    int          first;
+    int          read_first;
+    int          discards;
+    int          taken;
+    bit          early;
+    longint      fall_tick;
+    longint      start_tick;
+    longint      release_tick;
+    longint      offset;
+    string       discarded;
+
+    if (!$value$plusargs("fall=%d", fall)) fall = 32;
+    if (!$value$plusargs("enable=%d", lead)) lead = 192;
+    new_part($sformatf("finger off through a stall of %0d windows", stall));
+    new_carrier();
+    model.set_pilot(110);
+    channels_full(model, 9);
+    model.set_noise(4);
+    add_path(8 * 20, 0, 90, -30);
+    start_fingers(1);
+    x          = finger_first[0];
+    offset     = delay_ticks(finger_eighths[0]);
+    window_ref = x;
+    allow_low  = x;
+    allow_high = x + 1;
+
+    // fall in the readout of X, disable in the next cycle
+    while (!(got_count.exists(x) && got_count[x] >= fall) && bench_chip() < 128 * (x + 3) + 200)
+      @(negedge clk_core);
+    if (!got_count.exists(x) || got_count[x] < fall || got_count[x] >= 512) begin
+      fail($sformatf("window %0d: %0d of 512 symbols taken when sym_ready was to fall, due %0d and some left",
+                     x, got_count.exists(x) ? got_count[x] : 0, fall));
+      return;
+    end
+    ready_low_percent = 100;
+    taken             = got_count[x];
+    fall_tick         = stream_cycle;
+    release_tick      = fall_tick + longint'(stall) * WINDOW_CYCLES;
+    disable_finger(0, last_received);
+    if (last_received != x + 1 && last_received != x + 2)
+      fail($sformatf("finger disabled in window %0d, due in %0d or %0d", last_received, x + 1, x + 2));
+    note($sformatf("sym_ready low from cycle %0d for %0d windows, %0d symbols of window %0d taken, last window %0d",
+                   fall_tick, stall, taken, x, last_received));
+
+    // enabled again with its timing unchanged
+    while (stream_cycle < release_tick - longint'(lead) * CHIP_CYCLES) @(negedge clk_core);
+    finger_ctrl[0][0] = 1'b1;
+    enable_finger(0, finger_ctrl[0]);
+    settle_fingers();
+
+    // Pass 0 of F comes up to 120 cycles after its chip 127, and X still
+    // needs 504 - taken cycles after the release. F must start before X has
+    // left and F + 1 after X + 1 has, or F itself after X + 1.
+    first      = finger_first[0];
+    start_tick = offset + longint'(first + 1) * WINDOW_CYCLES - CHIP_CYCLES;
+    early      = start_tick + 120 <= release_tick + 504 - taken;
+    if (early ? (start_tick + WINDOW_CYCLES < release_tick + 2048) : (start_tick < release_tick + 2048))
+      fail($sformatf("window %0d starts at cycle %0d, neither while window %0d is read out nor after window %0d has left",
+                     first, start_tick, x, x + 1));
+    read_first = early ? first + 1 : first;
+    discards   = (last_received == x + 2) + early;
+    if (last_received == x + 2 && early) discarded = $sformatf("windows %0d and %0d", x + 2, first);
+    else if (last_received == x + 2)     discarded = $sformatf("window %0d", x + 2);
+    else if (early)                      discarded = $sformatf("window %0d", first);
+    else                                 discarded = "no window";
+
+    while (stream_cycle < release_tick) @(negedge clk_core);
+    ready_low_percent = 0;
+    expect_field(C_COUNTS, 16, 16, discards,
+                 $sformatf("C_COUNTS overruns at the release (%s discarded)", discarded));
+    expect_field(C_COUNTS, 0, 16, 0, $sformatf("C_COUNTS windows drained at the release, window %0d held", x));
+
+    // X and X + 1 as they were
+    wait_delivered(x, 40);
+    wait_delivered(x + 1, 40);
+    check_windows(x, x);
+    check_windows(x + 1, x + 1);
+
+    // every later window read out
+    window_ref       = read_first;
+    allow_low        = read_first;
+    allow_high       = OPEN;
+    discarded_window = early ? first : NONE;
+    wait_delivered(read_first, 300);
+    wait_delivered(read_first + 1, 200);
+    wait_cycles(600);
+    check_windows(read_first, read_first);
+    check_windows(read_first + 1, read_first + 1);
+    expect_field(C_COUNTS, 16, 16, discards,
+                 $sformatf("C_COUNTS overruns after window %0d (%s discarded, counted once)", read_first + 1, discarded));
+    expect_field(C_COUNTS, 0, 16, 4,
+                 $sformatf("C_COUNTS windows drained, %0d, %0d, %0d and %0d", x, x + 1, read_first, read_first + 1));
+    expect_field(F_COUNTS, 16, 16, 512 * discards,
+                 $sformatf("F_COUNTS dropped dumps (512 for each window discarded, %s)", discarded));
+    expect_field(F_COUNTS, 0, 16, 0, "F_COUNTS skipped passes");
   endtask
 
   // ==========================================================================
@@ -2275,7 +2410,7 @@ module rake_carrier_tb;
       release_run();
     end else begin
       case (test_name)
-        "stalls":     watchdog_windows = 300.0;
+        "stalls":     watchdog_windows = 2.0 * stall_windows() + 40.0;
         "boundaries": watchdog_windows = 60.0;
         "resets":     watchdog_windows = 16.0;
         default:      watchdog_windows = 8.0;
