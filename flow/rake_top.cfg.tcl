@@ -148,9 +148,9 @@ set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_
 set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(TEST_CLOCK_MAX_CELLS)  24
 # Mean arrival of the partition's registers behind its clock pin at slow,
-# from the partition's own clock check (run 26: 1.651 ns, the latest 1.921)
+# from the partition's own clock check (run 27: 1.631 ns, the latest 1.814)
 set ::env(PARTITION_CLOCK)            clk_core
-set ::env(PARTITION_REGISTER_MEAN)    1.651
+set ::env(PARTITION_REGISTER_MEAN)    1.631
 set ::env(PARTITION_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(PARTITION_CLOCK_MAX_CELLS)  6
 # Setup read up to 0.38 ns worse after detailed routing than at global
