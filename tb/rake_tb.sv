@@ -298,17 +298,63 @@ module rake_tb;
   // of each length from 8 to 128 in the slots left. The flag is on code 1
   // and on every code from length 8 up, 256 of the 512 slots, and slot
   // (0, 0) carries the pilot.
-  function automatic void channels_every_slot(rake_carrier_model target, int amplitude);
+  function automatic void channels_every_slot(rake_carrier_model target, int amplitude, int first_set = 0);
     int codes        [9];
     int length_codes [9];
     codes        = '{1, 2, 3, 4, 8, 16, 32, 64, 0};
     length_codes = '{1, 1, 1, 2, 3, 4, 5, 6, 6};
-    for (int l = 0; l < 4; l++) begin
+    for (int l = first_set; l < 4; l++) begin
       foreach (codes[i]) begin
         target.add_channel(l, codes[i], length_codes[i], i == 0 || i > 2,
                            (l == 0 && codes[i] == 0) ? 0 : amplitude + $urandom_range(amplitude));
       end
     end
+  endfunction
+
+  // Codes of random lengths drawn into the free part of each mask set's
+  // code tree until about three quarters of its slots are on; slot (0, 0)
+  // carries the pilot
+  function automatic void channels_random(rake_carrier_model target, int amplitude, int flag_percent);
+    bit taken [128];
+    int used;
+    int length;
+    int code;
+    bit free;
+    for (int l = 0; l < 4; l++) begin
+      foreach (taken[p]) taken[p] = 1'b0;
+      used = 0;
+      if (l == 0) begin
+        target.add_channel(0, 0, 6, 1'b1, 0);
+        taken[0] = 1'b1;
+        used     = 1;
+      end
+      for (int tries = 0; tries < 200 && used < 96; tries++) begin
+        length = 4 << $urandom_range(5);
+        code   = $urandom_range(length - 1);
+        free   = used + 128 / length <= 100;
+        for (int p = code; p < 128; p += length) if (taken[p]) free = 1'b0;
+        if (!free) continue;
+        for (int p = code; p < 128; p += length) taken[p] = 1'b1;
+        used += 128 / length;
+        target.add_channel(l, code, $clog2(length) - 1, $urandom_range(99) < flag_percent,
+                           amplitude + $urandom_range(amplitude));
+      end
+    end
+  endfunction
+
+  // Flagged slots that are on and that the given bits would negate
+  function automatic int negated_slots(rake_carrier_model target, bit [127:0] bits);
+    bit [15:0] row;
+    int        code;
+    int        count;
+    count = 0;
+    for (int s = 0; s < 512; s++) begin
+      row  = target.slot_row(s % 128);
+      code = row[4 * (s / 128) +: 3];
+      if (code < 1 || code > 6 || !row[4 * (s / 128) + 3]) continue;
+      if (bits[(s % 128) & ~((1 << (code + 1)) - 1)]) count++;
+    end
+    return count;
   endfunction
 
   // ==========================================================================
@@ -451,6 +497,14 @@ module rake_tb;
   int          stall_cycles;
   longint      stall_until;
 
+  // Once jump_count symbols of window jump_from have been taken, the next
+  // symbols of the carrier belong to window jump_to. This tells apart two
+  // windows with the same low index bits that follow each other directly.
+  bit          jump_armed [4];
+  int          jump_from  [4];
+  int          jump_count [4];
+  int          jump_to    [4];
+
   // sym_ready low for budget_low cycles from budget_from, set anew for each
   // window of budget_spread (its spread in chips)
   bit          budget_on;
@@ -509,6 +563,11 @@ module rake_tb;
     slot    = word[37:29];
     value_i = int'(signed'(word[25:13]));
     value_q = int'(signed'(word[12:0]));
+    if (jump_armed[carrier] && got_count.exists(key_of(carrier, jump_from[carrier]))
+        && got_count[key_of(carrier, jump_from[carrier])] >= jump_count[carrier]) begin
+      window_ref[carrier] = jump_to[carrier];
+      jump_armed[carrier] = 1'b0;
+    end
     window  = full_window(window_ref[carrier], word[28:26], 3);
     if (window > window_ref[carrier]) window_ref[carrier] = window;
     key     = key_of(carrier, window);
@@ -2632,140 +2691,369 @@ module rake_tb;
   endtask
 
   // ==========================================================================
-  // Test: a window held at the head through a long output stall
+  // Test: windows held at the head through a long output stall
   // ==========================================================================
 
-  // With +stall=N the long-code run holds a window of carrier 0 at the head
-  // of its long-code stage for N windows, long enough for the count to come
-  // round to its index. That takes minutes, so sign-off's bench check runs
-  // the long-code run without it and make long-stall runs it alone.
+  // With +stall=N the long-code run holds windows at the head of their
+  // long-code stages for N windows, long enough for the count to come round
+  // to their index. That takes minutes, so sign-off's bench check runs the
+  // long-code run without it and make long-stall runs it alone.
   //
-  // Carrier 0 alone sends symbols, with every slot on and half of them
-  // flagged. Its fingers receive their first window W alone, on antenna 0,
-  // and sym_ready is low for N windows once 150 symbols of W have been
-  // taken. The long code saves the state of W 16 chips before W closes, so
-  // that the state of W + 256, which has W's index, is saved during the
-  // stall. The rest of W must carry W's own bits, and LC_STATUS must count
-  // W once.
+  // Carrier 0 has a random slot table, about three quarters of the slots
+  // on and half of them flagged, and its fingers run throughout. Its long
+  // code is loaded at the delay of the earliest path, so each window's
+  // state is saved at that window's first chip. sym_ready is low for N
+  // windows once 315 symbols of the fingers' first window W have been
+  // taken. W + 1 closes in the stall and waits behind W, while the saves of
+  // W + 5 and later go into its register, the last of them W + 257 with
+  // W + 1's index. The rest of W must carry W's own bits, and W + 1, whose
+  // state is gone, must go out unchanged. Every window that starts while W
+  // or W + 1 is held is discarded. The next window read out closes a whole
+  // window after W + 1 has left, and it and the two after it must carry
+  // their own bits. LC_STATUS must count each window once and W + 1 as sent
+  // without its bits.
   //
-  // Once W has been read out, the fingers start again on antenna 1, whose
-  // paths are placed so that the fingers' first window is W + 256, starting
-  // about 40 chips after sym_ready rises. It is the next window read out
-  // after W and has W's index, and must carry its own bits and be counted
-  // as a window of its own. Its state is read about 60 chips before the
-  // save of W + 260 replaces it. The fingers are enabled only once W has
-  // left, because while a finger is busy the combiner keeps W + 1 as its
-  // base window and takes no start with W's index. The paths of antenna 1
-  // are added once W is known, since no finger uses that antenna before.
-  localparam int LONG_STALL_SYMBOLS = 150;
+  // Carrier 1 has every slot on, half of them flagged, and its fingers
+  // receive W alone. Its long code saves the state of W 16 chips before W
+  // closes, so that the state of W + 256 is saved in the stall too, and the
+  // rest of W must carry W's own bits. Once W has left, its fingers start
+  // again on antenna 1, whose paths are placed so that their first window
+  // is W + 256, starting about 40 chips after sym_ready rises. It is the
+  // next window read out after W and has W's index, and must carry its own
+  // bits and be counted as a window of its own. Its state is read about 60
+  // chips before the save of W + 260 replaces it. The fingers are enabled
+  // only once W has left, because while a finger is busy the combiner keeps
+  // W + 1 as its base window and takes no start with W's index. The paths
+  // of antenna 1 are added once W is known, since no finger uses that
+  // antenna before.
+  localparam int HELD_SYMBOLS = 315;
+
+  function automatic bit arrived(int carrier, int window, int need);
+    return got_count.exists(key_of(carrier, window)) && got_count[key_of(carrier, window)] >= need;
+  endfunction
 
   task automatic test_long_stall(int windows);
-    int base;
-    int later_base;
-    int held;
-    int later;
-    int latest;
-    int close_chip;
-    int reference;
-    int last_window;
-    int need;
-    int waited;
-    int save_chip;
-    int enable_chip;
+    int          base;
+    int          code_delay;
+    int          later_base;
+    int          held;
+    int          later;
+    int          next;
+    int          latest;
+    int          close_chip;
+    int          reference;
+    int          last_window;
+    int          need;
+    int          need_behind;
+    int          waited;
+    int          save_chip;
+    int          enable_chip;
+    int          release_chip;
+    int          read_chip;
+    int          quiet_saves;
+    longint      behind_end;
+    logic [31:0] value;
 
-    if (windows < 256) begin
-      fail($sformatf("a stall of %0d windows ends before the count comes round to the held window's index", windows));
+    if (windows < 257) begin
+      fail($sformatf("a stall of %0d windows ends before the count comes round to the index of the window behind the held one", windows));
       return;
     end
     base = 8 * 24 + 2;
     for (int c = 0; c < 4; c++) new_carrier(c);
     model[0].set_pilot(110);
-    channels_every_slot(model[0], 30);
+    channels_random(model[0], 30, 50);
     model[0].set_noise(5);
-    standard_paths(0, base, 1);
+    standard_paths(0, base, 2);
+    model[1].set_pilot(110);
+    channels_every_slot(model[1], 30);
+    model[1].set_noise(5);
+    standard_paths(1, base, 1);
 
-    // fingers on the paths of antenna 0, long code loaded before W
+    // carrier 0's long code from window 0, fingers from window 1
+    code_delay = base >>> 3;
     write_tables(0, model[0]);
-    for (int f = 0; f < fingers; f++) prepare_finger(0, f, path_eighths[0][f % 3], default_loop());
+    write_tables(1, model[1]);
+    prepare_standard(0, fingers);
+    for (int f = 0; f < fingers; f++) prepare_finger(1, f, path_eighths[1][f % 3], default_loop());
+    program_long_code(0, 0, code_delay, model[0]);
     host.wait_idle();
     start_stream();
-    for (int f = 0; f < fingers; f++) enable_finger(0, f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    wait_chip(64);
+    enable_standard(0, fingers);
+    for (int f = 0; f < fingers; f++) enable_finger(1, f, control_value(1'b0, 0, 1'b0, 0, 1'b1));
     settle_fingers();
-    held   = first_of_carrier(0, fingers);
-    later  = held + 256;
+    held  = first_of_carrier(0, fingers);
+    later = held + 256;
+    if (first_of_carrier(1, fingers) != held)
+      fail($sformatf("carrier 1 starts at window %0d, carrier 0 at %0d, the case needs one window W", first_of_carrier(1, fingers), held));
+    plain_window[key_of(0, held + 1)] = 1'b1;
+    if (negated_slots(model[0], model[0].long_code_bits(held + 257)) == 0)
+      fail($sformatf("the bits of window %0d negate no symbol of carrier 0, so the case cannot tell them from none", held + 257));
+
+    // carrier 1's long code saves W 16 chips before W closes
     latest = 0;
-    for (int f = 0; f < fingers; f++) if (finger_eighths[0][f] > latest) latest = finger_eighths[0][f];
+    for (int f = 0; f < fingers; f++) if (finger_eighths[1][f] > latest) latest = finger_eighths[1][f];
     close_chip = pass_zero_chip(latest, held + 1);
     reference  = close_chip - 16 - 128 * held;
     if (reference + 128 * (held - 1) < tb_chip + 8)
-      fail($sformatf("the long code of carrier 0 cannot be loaded before window %0d any more", held));
-    program_long_code(0, held - 1, reference + 128 * (held - 1), model[0]);
+      fail($sformatf("the long code of carrier 1 cannot be loaded before window %0d any more", held));
+    program_long_code(1, held - 1, reference + 128 * (held - 1), model[1]);
     later_base = 8 * (close_chip + 42 + 128 * (windows - 256) - 128 * held) + (base & 7);
-    for (int i = 0; i < 3; i++) add_path(0, path_eighths[0][i] - base + later_base, 1, -40 + 25 * i, 70 - 20 * i);
+    for (int i = 0; i < 3; i++) add_path(1, path_eighths[1][i] - base + later_base, 1, -40 + 25 * i, 70 - 20 * i);
     stall_carrier = 0;
     stall_window  = held;
-    stall_symbols = LONG_STALL_SYMBOLS;
+    stall_symbols = HELD_SYMBOLS;
     stall_cycles  = windows * WINDOW_CYCLES;
     stall_armed   = 1'b1;
     host.wait_idle();
 
-    // W is the last window received
+    // W is carrier 1's last window received
     wait_chip((latest >>> 3) + 128 * held + 64);
     for (int f = 0; f < fingers; f++) begin
-      disable_finger(0, f, last_window);
-      if (last_window != held) fail($sformatf("carrier 0 finger %0d stops after window %0d, the case needs %0d", f, last_window, held));
+      disable_finger(1, f, last_window);
+      if (last_window != held) fail($sformatf("carrier 1 finger %0d stops after window %0d, the case needs %0d", f, last_window, held));
     end
-    allow_high[0] = held;
+    allow_high[0] = held + 1;
+    allow_high[1] = held;
     host.wait_idle();
 
-    // the stall, which must outlast the save of W + 256
+    // the stall, which must outlast the saves of W + 256 and W + 257
     while (stall_armed && tb_chip < 128 * (held + 3)) @(negedge clk_smp);
     if (stall_armed) begin
       fail($sformatf("sym_ready was never held low in window %0d of carrier 0", held));
       return;
     end
-    for (int f = 0; f < fingers; f++) prepare_finger(0, f, path_eighths[0][3 + f % 3], default_loop());
+    need = expected_count(1, held);
+    if (!got_count.exists(key_of(1, held)) || got_count[key_of(1, held)] >= need)
+      fail($sformatf("carrier 1 had none or all of the %0d symbols of window %0d out when sym_ready fell", need, held));
+    for (int f = 0; f < fingers; f++) prepare_finger(1, f, path_eighths[1][3 + f % 3], default_loop());
     while (core_cycle < stall_until) @(negedge clk_core);
-    save_chip = reference + 128 * later;
-    if (tb_chip <= save_chip)
-      fail($sformatf("sym_ready rose at chip %0d, before the state of window %0d was saved at chip %0d", tb_chip, later, save_chip));
+    release_chip = tb_chip;
+    save_chip    = reference + 128 * later;
+    if (release_chip <= save_chip)
+      fail($sformatf("sym_ready rose at chip %0d, before carrier 1 saved the state of window %0d at chip %0d", release_chip, later, save_chip));
     else
-      note($sformatf("sym_ready high again at chip %0d, after the state of window %0d was saved at chip %0d", tb_chip, later, save_chip));
+      note($sformatf("sym_ready high again at chip %0d, after carrier 1 saved the state of window %0d at chip %0d", release_chip, later, save_chip));
+    save_chip = code_delay + 128 * (held + 257);
+    if (release_chip <= save_chip)
+      fail($sformatf("sym_ready rose at chip %0d, before carrier 0 saved the state of window %0d at chip %0d", release_chip, held + 257, save_chip));
+    else
+      note($sformatf("sym_ready high again at chip %0d, after carrier 0 saved the state of window %0d at chip %0d", release_chip, held + 257, save_chip));
 
-    // the rest of W, and W counted once
-    need   = expected_count(0, held);
-    waited = 0;
-    while (got_count[key_of(0, held)] < need && waited < 4000) begin
+    // the rest of W on both carriers, and W + 1 of carrier 0
+    need_behind = expected_count(0, held + 1);
+    waited      = 0;
+    while (!(arrived(1, held, need) && arrived(0, held + 1, need_behind)) && waited < 8000) begin
       @(negedge clk_core);
       waited++;
     end
     repeat (64) @(negedge clk_core);
-    check_windows(0, held, held);
-    check_counts(0, 0, 0, fingers);
+    behind_end = last_symbol_cycle[0];
 
-    // fingers again on the paths of antenna 1, first window W + 256
+    // carrier 0 reads out next the first window that starts after W + 1 has left
+    read_chip = tb_chip;
+    next      = held + 2;
+    while (pass_zero_chip(base, next) <= read_chip) next++;
+    if (pass_zero_chip(base, next - 1) >= release_chip)
+      fail($sformatf("window %0d of carrier 0 starts after sym_ready rises, so the case cannot tell whether it is read out", next - 1));
+    window_ref[0] = next;
+    allow_low[0]  = next;
+    allow_high[0] = OPEN;
+
+    check_windows(1, held, held);
+    check_windows(0, held, held + 1);
+    check_counts(1, 0, 0, fingers);
+
+    // carrier 1's fingers again on the paths of antenna 1, first window W + 256
     enable_chip = (later_base >>> 3) + 128 * later - 25;
     if (tb_chip >= enable_chip) fail($sformatf("window %0d was not read out in time for the fingers to start at window %0d", held, later));
     wait_chip(enable_chip);
-    for (int f = 0; f < fingers; f++) enable_finger(0, f, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+    for (int f = 0; f < fingers; f++) enable_finger(1, f, control_value(1'b0, 0, 1'b0, 1, 1'b1));
     settle_fingers();
     for (int f = 0; f < fingers; f++) begin
-      if (finger_first[0][f] != later)
-        fail($sformatf("carrier 0 finger %0d starts again at window %0d, the case needs %0d", f, finger_first[0][f], later));
+      if (finger_first[1][f] != later)
+        fail($sformatf("carrier 1 finger %0d starts again at window %0d, the case needs %0d", f, finger_first[1][f], later));
     end
-    window_ref[0] = later;
-    allow_low[0]  = later;
-    allow_high[0] = OPEN;
-    need          = expected_count(0, later);
-    wait_chip(pass_zero_chip(later_base + path_eighths[0][5] - path_eighths[0][3], later + 1));
+    window_ref[1] = later;
+    allow_low[1]  = later;
+    allow_high[1] = OPEN;
+    need          = expected_count(1, later);
+    wait_chip(pass_zero_chip(later_base + path_eighths[1][5] - path_eighths[1][3], later + 1));
     waited = 0;
-    while (!(got_count.exists(key_of(0, later)) && got_count[key_of(0, later)] >= need) && waited < 4000) begin
+    while (!arrived(1, later, need) && waited < 4000) begin
       @(negedge clk_core);
       waited++;
     end
     repeat (600) @(negedge clk_core);
-    check_windows(0, later, later);
-    check_counts(0, 0, 0, fingers);
+    check_windows(1, later, later);
+    check_counts(1, 0, 0, fingers);
+
+    // carrier 0's windows after the stall, and its long-code counts
+    for (int w = next; w <= next + 2; w++) wait_complete(0, w);
+    repeat (600) @(negedge clk_core);
+    check_windows(0, next, next + 2);
+    read_register(TOP, long_code_base(0) + LC_STATUS, value);
+    if (value[31:16] != 16'(windows_delivered(0)) || value[15:8] != 8'd1)
+      fail($sformatf("carrier 0: LC_STATUS shows %0d windows sent and %0d without their long-code bits, %0d and 1 due",
+                     value[31:16], value[15:8], windows_delivered(0)));
+    else
+      pass($sformatf("carrier 0: %0d windows sent, window %0d without its long-code bits", value[31:16], held + 1));
+
+    // States saved after the count came round to W's index serve no window
+    // until a save follows a whole window in which the partition offered
+    // nothing. The windows after W + 1 carry their own bits only because
+    // such a save comes before the first of them.
+    quiet_saves = 0;
+    for (int w = held + 2; code_delay + 128 * w < int'((first_cycle[key_of(0, next)] - stream_cycle) / 128) - 1; w++)
+      if (code_delay + 128 * w > int'((behind_end - stream_cycle) / 128) + 1) quiet_saves++;
+    if (quiet_saves < 2)
+      fail($sformatf("carrier 0 sent symbols in every window between windows %0d and %0d, so no marked state was dropped", held + 1, next));
+    read_register(0, C_COUNTS, value);
+    if (value[15:0] != 16'(windows_delivered(0)) || value[31:16] != 16'(next - held - 2))
+      fail($sformatf("carrier 0: C_COUNTS shows %0d windows drained and %0d overruns, %0d and %0d due",
+                     value[15:0], value[31:16], windows_delivered(0), next - held - 2));
+    else
+      pass($sformatf("carrier 0: %0d windows drained, windows %0d to %0d discarded", value[15:0], held + 2, next - 1));
+  endtask
+
+  // ==========================================================================
+  // Test: a window with the held window's index after the carrier is idle
+  // ==========================================================================
+
+  // With +stall=N +idle, carrier 0 has slots 0 to 7 of mask set 0 on at
+  // length 128, the odd ones flagged, and one finger on the path at the
+  // long code's reference delay. The finger is disabled in the middle of its
+  // first window W, and sym_ready falls once four of W's eight symbols have
+  // been taken. The other four then fill the symbol arbiter and the
+  // long-code stage, the last of them at its head, and the carrier must read
+  // idle. The slot table is rewritten with only mask sets 2 and 3 on, and
+  // 255.5 windows after W started the finger is enabled again with its
+  // timing unchanged, so that its first window W + N has W's index.
+  // sym_ready rises once W + N has closed. The rest of W must carry W's own
+  // bits. W + N, whose first slot (2, 0) comes after W's last (0, 7), must
+  // carry its own bits, because nothing of W was left in the partition when
+  // the count came round to W's index, and LC_STATUS must count it as a
+  // window of its own.
+  // The mask is drawn again until W's bit at chip 0 is 1, so that W's
+  // flagged symbols show it.
+  task automatic test_idle_stall(int windows);
+    int          path;
+    int          held;
+    int          lap;
+    int          last_window;
+    int          need;
+    int          waited;
+    bit [127:0]  bits;
+    logic [31:0] value;
+
+    if (windows < 256 || windows % 256 != 0) begin
+      fail($sformatf("window W + %0d does not have the index of W", windows));
+      return;
+    end
+    path = 8 * 24 + 2;
+    held = 1;
+    lap  = held + windows;
+    for (int c = 0; c < 4; c++) new_carrier(c);
+    bits = model[0].long_code_bits(held);
+    while (!bits[0]) begin
+      long_code_mask[0] = {$urandom, $urandom} & 64'h3FF_FFFF_FFFF;
+      model[0]          = new_model(0, seed * 16);
+      bits              = model[0].long_code_bits(held);
+    end
+    source[0] = model[0];
+    model[0].set_pilot(110);
+    for (int p = 0; p < 8; p++) model[0].add_channel(0, p, 6, p % 2 == 1, (p == 0) ? 0 : 30 + $urandom_range(30));
+    model[0].set_noise(5);
+    add_path(0, path, 0, 90, 30);
+    later[0] = new_model(0, seed * 16 + 8);
+    later[0].set_pilot(110);
+    channels_every_slot(later[0], 30, 2);
+    later[0].set_noise(5);
+    later[0].add_path(path, 0, 90, 30);
+    switch_window[0] = lap;
+    if (negated_slots(later[0], bits ^ later[0].long_code_bits(lap)) == 0)
+      fail($sformatf("the bits of windows %0d and %0d negate the same symbols of carrier 0, so the case cannot tell them apart", held, lap));
+
+    // long code from window 0, the finger from window W = 1
+    write_tables(0, model[0]);
+    prepare_finger(0, 0, path, default_loop());
+    program_long_code(0, 0, path >>> 3, model[0]);
+    host.wait_idle();
+    start_stream();
+    wait_chip(64);
+    enable_finger(0, 0, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+    if (finger_first[0][0] != held) begin
+      fail($sformatf("carrier 0 finger 0 starts at window %0d, the case needs %0d", finger_first[0][0], held));
+      return;
+    end
+    stall_carrier = 0;
+    stall_window  = held;
+    stall_symbols = 4;
+    stall_cycles  = (windows + 8) * WINDOW_CYCLES;
+    stall_armed   = 1'b1;
+
+    // W is the last window received
+    wait_chip((path >>> 3) + 128 * held + 64);
+    disable_finger(0, 0, last_window);
+    if (last_window != held) fail($sformatf("carrier 0 finger 0 stops after window %0d, the case needs %0d", last_window, held));
+    allow_high[0] = held;
+    host.wait_idle();
+    while (stall_armed && tb_chip < 128 * (held + 3)) @(negedge clk_smp);
+    if (stall_armed) begin
+      fail($sformatf("sym_ready was never held low in window %0d of carrier 0", held));
+      return;
+    end
+
+    // idle with four words of W in the top, then the new slot table
+    waited = 0;
+    do begin
+      read_register(0, C_STATUS, value);
+      waited++;
+    end while (!value[0] && waited < 100);
+    if (!value[0])
+      fail($sformatf("carrier 0 never reads idle with the rest of window %0d in the top", held));
+    else if (got_count[key_of(0, held)] != 4)
+      fail($sformatf("carrier 0 reads idle with %0d symbols of window %0d taken, the case needs 4", got_count[key_of(0, held)], held));
+    else
+      pass($sformatf("carrier 0 reads idle with 4 of the 8 symbols of window %0d in the top", held));
+    write_tables(0, later[0]);
+    host.wait_idle();
+    expect_register(0, C_STATUS, 32'h1, 32'h3, "carrier 0 idle, slot table written and nothing refused");
+    expect_register(0, SLOT_ROW + 0, 32'(later[0].slot_row(0)), 32'hFFFF, "carrier 0 slot row 0 written while idle");
+    expect_register(0, SLOT_ROW + 64, 32'(later[0].slot_row(64)), 32'hFFFF, "carrier 0 slot row 64 written while idle");
+    source[0] = later[0];
+
+    // the finger again half a window before W + N, with its timing unchanged
+    wait_chip((path >>> 3) + 128 * (lap - 1) + 64);
+    finger_ctrl[0][0][0] = 1'b1;
+    enable_finger(0, 0, finger_ctrl[0][0], 1'b1);
+    settle_fingers();
+    if (finger_first[0][0] != lap)
+      fail($sformatf("carrier 0 finger 0 starts again at window %0d, the case needs %0d", finger_first[0][0], lap));
+
+    // sym_ready rises once W + N has closed
+    wait_chip(pass_zero_chip(path, lap + 1) + 4);
+    expect_register(0, C_STATUS, 32'h8, 32'h9, $sformatf("carrier 0 draining window %0d with sym_ready low", lap));
+    need          = expected_count(0, held);
+    jump_from[0]  = held;
+    jump_count[0] = need;
+    jump_to[0]    = lap;
+    jump_armed[0] = 1'b1;
+    allow_high[0] = lap + 1;
+    stall_until   = core_cycle;
+
+    need   = expected_count(0, lap);
+    waited = 0;
+    while (!arrived(0, lap, need) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_complete(0, lap + 1);
+    repeat (600) @(negedge clk_core);
+    check_windows(0, held, held);
+    check_windows(0, lap, lap + 1);
+    check_counts(0, 0, 0, 1);
   endtask
 
   // ==========================================================================
@@ -2825,6 +3113,7 @@ module rake_tb;
       switch_window[c]     = OPEN;
       discarded_window[c]  = NONE;
       window_shift[c]      = 0;
+      jump_armed[c]        = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2864,7 +3153,8 @@ module rake_tb;
       "spread":     test_spread();
       "loop":       test_loop();
       "longcode": begin
-        if (long_stall > 0) test_long_stall(long_stall);
+        if (long_stall > 0 && $test$plusargs("idle")) test_idle_stall(long_stall);
+        else if (long_stall > 0) test_long_stall(long_stall);
         else test_longcode();
       end
       "fingers": begin
