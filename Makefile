@@ -448,13 +448,15 @@ reset-skew:
 wide-partition:
 	$(call wide_partition)
 
-# The long-code run with an output stall of 257 windows, through which a
-# window waits at the head of the long-code stage while the count comes
-# round to its index. It takes minutes, so sign-off's bench check leaves
-# it out. The bench is built as that check builds it, from the top's
-# design description with the kit's cell and SRAM models, into
-# BUILD/long_stall. The simulator's own closing lines start with "- " and
-# are passed over in finding the bench's last line.
+# The long-code runs with output stalls of 256 windows or more, through
+# which windows wait at the head of the long-code stage while the count
+# comes round to their index: held (windows held with fingers running, and
+# a window with a held window's index after it) and idle (a window with the
+# held window's index after the carrier has been idle). Each takes minutes,
+# so sign-off's bench check leaves them out. The bench is built once as that
+# check builds it, from the top's design description with the kit's cell
+# and SRAM models, into BUILD/long_stall. The simulator's own closing lines
+# start with "- " and are passed over in finding the bench's last line.
 VERILATOR           ?= verilator
 LONG_STALL_OUT      := $(BUILD)/long_stall
 LONG_STALL_MODELS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -462,11 +464,13 @@ LONG_STALL_MODELS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_REF)/sg13g2_stdcell/veri
                        sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                        sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                        $(foreach sram,$(SRAMS),sg13g2_sram/verilog/$(sram).v))
-LONG_STALL_PLUSARGS := +test=longcode +stall=257
+LONG_STALL_RUNS          := held idle
+LONG_STALL_PLUSARGS_held := +test=longcode +stall=257
+LONG_STALL_PLUSARGS_idle := +test=longcode +stall=256 +idle
 LONG_STALL_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("designs/rake_top.json"))["clocks"][0]["period_ns"])')
 bench_setting        = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value or []))' designs/$(1).json $(2) 2>/dev/null)
 
-long-stall:
+long-stall-bench:
 	@mkdir -p $(LONG_STALL_OUT)
 	@echo "long-stall bench of rake_top"
 	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
@@ -474,16 +478,21 @@ long-stall:
 	    --Mdir $(LONG_STALL_OUT) -o long_stall $(addprefix -I,$(INCLUDES_rake_top) $(call bench_setting,rake_top,inc)) \
 	    $(LONG_STALL_MODELS) $(RTL_rake_top) $(call bench_setting,rake_top,files) > $(LONG_STALL_OUT)/build.log 2>&1 \
 	    || { tail -n 40 $(LONG_STALL_OUT)/build.log; exit 1; }
-	$(LONG_STALL_OUT)/long_stall $(LONG_STALL_PLUSARGS) +period_ns=$(LONG_STALL_PERIOD) \
-	    > $(LONG_STALL_OUT)/long_stall.log 2>&1 || true
-	@if grep -v '^- ' $(LONG_STALL_OUT)/long_stall.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
-	    echo "PASS long_stall.rake_top: $(LONG_STALL_PLUSARGS)"; \
+
+$(addprefix long-stall-,$(LONG_STALL_RUNS)): long-stall-%: long-stall-bench
+	$(LONG_STALL_OUT)/long_stall $(LONG_STALL_PLUSARGS_$*) +period_ns=$(LONG_STALL_PERIOD) \
+	    > $(LONG_STALL_OUT)/long_stall_$*.log 2>&1 || true
+	@if grep -v '^- ' $(LONG_STALL_OUT)/long_stall_$*.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "PASS long_stall.rake_top: $(LONG_STALL_PLUSARGS_$*)"; \
 	else \
-	    tail -n 20 $(LONG_STALL_OUT)/long_stall.log; \
-	    echo "FAIL long_stall.rake_top: the bench did not end with BENCH PASS"; exit 1; \
+	    tail -n 20 $(LONG_STALL_OUT)/long_stall_$*.log; \
+	    echo "FAIL long_stall.rake_top: $(LONG_STALL_PLUSARGS_$*) did not end with BENCH PASS"; exit 1; \
 	fi
 
-.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew wide-partition long-stall
+long-stall: $(addprefix long-stall-,$(LONG_STALL_RUNS))
+
+.PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew wide-partition long-stall long-stall-bench \
+    $(addprefix long-stall-,$(LONG_STALL_RUNS))
 
 # The IR-drop sum of both levels per rail, from the IR logs of each level's
 # full sign-off run in BUILD/signoff.
