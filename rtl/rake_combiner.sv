@@ -790,9 +790,8 @@ module rake_combiner #(
         end
     end
 
-    // Once every finger has been idle, an open or discarded window has no
-    // dumps to come, whatever distance a finger's report shows after it
-    // starts again.
+    // Once every finger has been idle, an open window has no dumps to come,
+    // whatever distance a finger's report shows after it starts again.
     assign close_base = (((&(past_base_q | cut_q[base_parity])) || idle_seen) && !pending_parity[base_parity]) || force_base_q;
     assign close_next = (((&(past_next_q | cut_q[~base_parity])) || idle_seen) && !pending_parity[~base_parity]) || force_next_q;
 
@@ -899,6 +898,18 @@ module rake_combiner #(
                 event_now          = 1'b1;
                 next_base_valid    = 1'b0;
                 next_discard_valid = 1'b0;
+            end
+        end
+
+        // Discards made before every finger went idle are dropped, because a
+        // finger that starts again can report a window that reads as behind
+        // them, and a discarded slot would then wait for it a whole lap.
+        if (idle_seen && !(|start_pending)) begin
+            next_discard_valid = 1'b0;
+            for (int b = 0; b < 2; b++) begin
+                if (next_slot_state[b] == DISCARD) begin
+                    next_slot_state[b] = EMPTY;
+                end
             end
         end
     end
