@@ -394,8 +394,10 @@ module rake_longcode (
   logic lapped;
   logic lap_moved;
   logic lap_held;
+  logic lap_open;
 
   assign lap_held = lap_save && head_valid && window_match;
+  assign lap_open = lap_save && !quiet;
 
   // Nothing offered for a whole window, so the partition holds no symbol
   assign quiet = !offered && !part_valid;
@@ -408,17 +410,17 @@ module rake_longcode (
     end
   end
 
-  // A window held at the head when the count comes round to its index is a
-  // lap old. A window waiting behind it can then share its index with the
-  // states saved from that save on, so they are marked and serve no window.
-  // Marking goes on until the first save after the next window starts, to
-  // cover the windows queued behind that one, and stops at once when a
-  // window finds its own state.
+  // When the count comes round to the index of the last window started
+  // while the partition offers symbols, that window is a lap old. The
+  // windows queued behind it can share their index with the states saved
+  // from then on, so those states are marked and serve no window. Marking
+  // goes on until the first save after the next window starts, and stops
+  // at once when a window finds its own state.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lapped    <= 1'b0;
       lap_moved <= 1'b0;
-    end else if (lap_held && !quiet) begin
+    end else if (lap_open) begin
       lapped    <= 1'b1;
       lap_moved <= 1'b0;
     end else if ((window_start && saved_hit) || (save_now && (quiet || lap_moved))) begin
@@ -429,6 +431,9 @@ module rake_longcode (
     end
   end
 
+  // A lap save with no word of the window at the head drops the window's
+  // bits. The rest of it may still be in the partition, behind a gap of
+  // slots that are off, so the save is marked too.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       saved_far <= '0;
@@ -436,7 +441,7 @@ module rake_longcode (
       if (quiet) begin
         saved_far <= '0;
       end
-      saved_far[save_slot] <= lapped && !quiet;
+      saved_far[save_slot] <= (lapped || (lap_save && !lap_held)) && !quiet;
     end else if (window_start && saved_hit) begin
       saved_far <= '0;
     end
