@@ -19,11 +19,6 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # after macros and halos are cut out.
 set ::env(CORE_UTILIZATION)     62
 
-# The die area goal of 2.350 mm2 binds the height. At 62% the netlist of
-# the combiner's idle mend needs 414.3 rows, which rounds to a die of
-# 2.354 mm2, so the core stands at 413 rows (62.3% of its rows).
-set ::env(CORE_HEIGHT)          1561.14
-
 # One row above and below the core and five sites beside it. The south
 # pins need no more, and the SRAMs stand on the core's edges.
 set ::env(CORE_MARGIN_X)        2.40
