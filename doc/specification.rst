@@ -278,7 +278,11 @@ needs its entries (review case "forced close mixes window w with
 w + 2"). If a finger starts window w + 2 or a later window while w is
 still open or being read out, that window is discarded whole: none of its
 dumps are added and the carrier's overrun count rises by one for each
-window so discarded, however long sym_ready stays low. A dump for a window that is closed, discarded or not
+window so discarded, however long sym_ready stays low. A finger that
+starts again after a time in which no finger was busy is taken to start
+w + 2 or later, since every window held had ended by then: while a
+window is held its first window is discarded, and once none is held it
+opens a new window, whatever its index. A dump for a window that is closed, discarded or not
 open is dropped and counted against its finger. With no finger active the
 combiner waits, so nothing is sent (design review R1).
 
@@ -371,11 +375,28 @@ none needs a chip later than its own p, so the wait is a few cycles. Where
 no saved state of W exists, the window's symbols are sent unchanged and
 LC_STATUS counts the window. A save into the register being stepped out
 ends the step-out: the rest of that window is sent unchanged, and
-LC_STATUS counts it as sent without its bits. The bits of a window held
-at the head are kept until its last symbol has been sent, however long
-the output stall. A symbol whose mask set and p do not come after those
-of the symbol before it starts a new window, so that a window with the
-same index that follows it directly fetches its own bits.
+LC_STATUS counts it as sent without its bits. The bits of a window
+held at the head serve its symbols however long the output stall.
+
+The window index is 8 bits wide, so the count comes round to it every 256
+windows. When it comes round to the index of the last window started
+while the partition has offered symbols within the last window, every
+state saved from then on is marked, because a window waiting behind that
+one may have the index of the new state. If no symbol of that window is
+at the head, its bits are dropped and that save is marked as well. A
+window that finds its state marked is sent unchanged and counted by
+LC_STATUS as sent without its bits. Marking ends at the first save after
+the next window has started, at once when a window finds an unmarked
+state of its own, and at a save that follows a whole window in which the
+partition offered no symbol, which also clears every mark. When the count
+comes round to a window held at the head after a whole window with no
+symbol offered, none of its symbols is left in the partition. The symbols
+already in the descrambler then keep its bits, and a later symbol with
+its index starts a new window. A symbol whose mask set and p do not come
+after those of the symbol before it starts a new window too. A window
+with the index of a held window that follows it directly while symbols
+of the held window still wait at the partition's symbol port is taken
+for the rest of the held window.
 
 States saved before a sample flush still serve the windows received
 before it, and are dropped at chip 192 of the restarted count, before the
@@ -515,6 +536,17 @@ d76341c           rake_combiner: the dump arbiter takes the base      Failing te
                   through a save of its index, and a readout key      of 257 windows took the bits of the window
                   that does not rise starts a new window              256 later and was counted twice (section
                                                                       6.3, interface specification section 4.1)
+5c2e4b4, 410ccc6  rake_combiner: a start after a time with no finger  Failing test: after an output stall of 130
+                  busy counts as two windows or more after every      windows with the finger off, the window it
+                  window held, whatever its 8-bit distance from the   restarted in was neither discarded nor
+                  base, and discards made before that time are        counted, and every later window was
+                  dropped                                             dropped (section 4.2)
+5a7b77f, ffffce3  rake_longcode: states saved once the count has      Failing test: after a stall of 257 windows
+                  come round to the last started window's index       the window behind the held one took the
+                  are marked and serve no window until the next       bits of the window 256 later, and a window
+                  window has started; a held window with no symbol    256 after a held window on an idle carrier
+                  offered for a whole window passes later symbols of  took the held window's bits (section 6.3)
+                  its index to a new window
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
