@@ -150,13 +150,15 @@ and then sets the core height H from the cell area A as
 
 rounded to whole rows. The east side needs 136.97 + 560.91 um of stacks
 and at least 60 um of logic between them, so H must be at least 758 um.
-The frozen netlist has A = 0.952 mm2, which gives H = 1512.00 um and a
-footprint of 1497.12 x 1519.56 um (2.275 mm2). Of that footprint, 1.536
-mm2 are rows, 0.665 mm2 SRAM, 0.056 mm2 halos and the gap between the
-chip-queue SRAMs, and 0.019 mm2 the die margins. The cells that
-placement, the clock tree and repair add (0.084 mm2 in run 12) are not
-counted, and they fill the rows to 67%. The height may be frozen by setting ``CORE_HEIGHT``
-once the outline becomes a limit.
+The netlist of release 1.5 has A = 0.997 mm2, which gives 412.8 rows,
+so H = 1561.14 um and a footprint of 1497.12 x 1568.70 um (2.348 mm2),
+with the rows 62.0% full. The partition's die is also bound by the goal
+of at most 2.350 mm2, and 414 rows would miss it, which about 2,500 um2
+more cells would bring. The height may then be held with
+``CORE_HEIGHT``. Of the footprint, 1.609 mm2 are rows, 0.665 mm2 SRAM,
+0.056 mm2 halos and the gap between the chip-queue SRAMs, and 0.018 mm2
+the die margins. The cells that placement, the clock tree and repair add
+are not counted.
 
 2.4 Pins
 --------
@@ -207,14 +209,14 @@ The settings that complete the outline are listed in the following table.
 ==========================  ==========  ======================================
 Setting                     Value       Purpose
 ==========================  ==========  ======================================
-Edge margin m               10 um       Between die edge and partitions, as
-                                        wide as the halo, so no row is left
-                                        along the edge
+Edge margin m               5.28 um     Between die edge and partitions,
+                                        inside the partition halo, so no row
+                                        lies along the edge
 Channel c                   29.76 um    Between neighbours in the row (30 um
                                         rounded down to the site grid)
 Spine height s              240 um      Top logic and the wires along it
                                         (section 3.2)
-Foot width f                200 um      Closes the L at the east end
+Foot width f                60 um       Closes the L at the east end
 Notch share q               0.20        Front end at the southwest corner
 Partition halo              10 um       Rows kept away from every partition
 ==========================  ==========  ======================================
@@ -228,15 +230,16 @@ rounded to whole rows. The spine runs from the notch's north edge to the
 row of partitions, and the height of the bounding box is d + s + b + m.
 The die is this L as a polygon, and its core is the same L inset by
 5.04 um, so no row or cell can enter the notch. For the partition of
-1557.12 x 1508.22 um the figures are those of the following table.
+1497.12 x 1568.70 um the figures are those of the following table (run
+27).
 
 =====================================  =======================================
 Figure                                 Value
 =====================================  =======================================
-Bounding box                           6337.92 x 2218.86 um (14.063 mm2)
-Notch                                  6137.76 x 457.38 um (20.0%)
-L                                      11.256 mm2
-Top area (L less four partitions)      1.862 mm2, of which 1.498 mm2 rows
+Bounding box                           6088.32 x 2275.56 um (13.854 mm2)
+Notch                                  6028.32 x 457.38 um (19.9%)
+L                                      11.097 mm2
+Top area (L less four partitions)      1.704 mm2, of which 1.378 mm2 rows
 =====================================  =======================================
 
 Every top-level cell lies in the spine or the foot. A partition that
@@ -523,8 +526,20 @@ At the top, clk_core runs from its port on the east edge along the spine
 to the top's registers and to the partitions' clock pins. The partitions
 are sinks whose timing views carry their internal latency, so the
 builder balances the top's registers against each partition's pin
-arrival plus its internal insertion delay. clk_smp and clk_host have
-trees of their own in the spine. The top has no scheduled pins.
+arrival plus its internal insertion delay. That delay is the view's
+latest internal arrival, which lies 0.27 ns after the mean of the
+partition's registers at the slow corner (1.921 against 1.651 ns in the
+partition's clock check). Balanced this way, every top register came
+after every partition register (run 26: 3.90 to 4.10 ns against 3.47 to
+3.92 ns), the flat skew was 0.63 ns, and hold repair padded every path
+out of a partition. Once the tree is built, each partition's clock pin
+is therefore delayed by ``sg13g2_dlygate4sd1_1`` cells, one at a time,
+until it arrives at the mean of the top's clk_core registers less that
+partition mean (``PARTITION_REGISTER_MEAN`` in the top's settings). One
+cell of about 0.26 ns does it at every partition, and the report
+``reports/partition_clock_delay.txt`` gives each pin's arrival, the
+delay added and the remaining miss. clk_smp and clk_host have trees of
+their own in the spine. The top has no scheduled pins.
 
 In shift, test_mode makes each of the three clock muxes pass clk_scan, so
 every tree is timed against one clock. The clk_core tree behind its mux
@@ -553,8 +568,11 @@ test_mode reaches the three muxes' select pins through a buffer chain of
 its own, which the tree stage lays once the tree builder has placed the
 muxes (flow/test_selects.tcl). The chain leaves the port buffer, turns
 down to the row of the middle select pin and runs along it with an
-``sg13g2_buf_8`` every 150 um, and an ``sg13g2_buf_16`` beside each pin
-drives that pin alone. The chain's cells and nets are kept from repair,
+``sg13g2_buf_8`` every 150 um, and two ``sg13g2_buf_16`` in series
+beside each pin drive that pin alone. With a single leaf, fed from the
+chain with a slew of 39 ps, the sample mux's select switched at 12.4 ps
+against 11.8 ps at its clock input at the fast corner. The first leaf
+gives the second a sharp input. The chain's cells and nets are kept from repair,
 and the muxes are kept while the tree is built, since the tree builder
 may otherwise copy a mux and leave the copy's select off the chain.
 Left to repair with the rest of test_mode, the host mux's select had a
@@ -705,20 +723,20 @@ The outline limit of 7.0 mm2 bounds the partition's height. With the
 notch at exactly a fifth, the L is 0.8 of the bounding box, and from
 section 3.1
 
-    L = (W + q W f / (W - f - q W)) (s + b + m) = 6148 um x (252 um + b)
+    L = (W + q W f / (W - f - q W)) (s + b + m) = 6104 um x (247 um + b)
 
-for a = 1497.12 um, m = 10 um, s = 241.92 um and f = 200 um (run 26,
-where b = 1568.70 um gives 11.20 mm2). The L stays within 7.0 mm2, and
+for a = 1497.12 um, m = 5.28 um, s = 241.92 um and f = 60 um (run 27,
+where b = 1568.70 um gives 11.10 mm2). The L stays within 7.0 mm2, and
 the bounding box within 8.75 mm2, only for a partition die height b of
-about 886 um or less. That leaves a core height of about 870 um and,
-after the 0.721 mm2 that macros and halos take, about 0.58 mm2 of rows,
-so about 0.36 mm2 of cells at 62%, flip-flops counted with scan. The
-partition of run 26 places 1.10 mm2 of cells.
+about 900 um or less. That leaves a core height of about 885 um and,
+after the 0.721 mm2 that macros and halos take, about 0.60 mm2 of rows,
+so about 0.37 mm2 of cells at 62%, flip-flops counted with scan. The
+partition of run 27 places 1.10 mm2 of cells.
 
 At that height the arrangement of three partitions over one, with a 150
 um spine, would also come to about 7.07 mm2, so one row gains little
 there. It is kept at the present partition height, where it saves 1.21
 mm2 against run 09, at the cost of a clk_core trunk 1.6 mm longer (skew
 0.56 ns against 0.35 ns, hold buffers 1.78% against 0.92%, run 11). The
-notch is a strip of about 5.9 by 0.47 mm (run 26), and the front end that fills it
+notch is a strip of about 6.0 by 0.46 mm (run 27), and the front end that fills it
 must take that shape (integration notes, section 1).
