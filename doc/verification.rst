@@ -342,7 +342,17 @@ Run                                Checks
                                    for every window started after F + 1. After the release,
                                    F and F + 1 exact, the first window started after the
                                    stall exact, C_COUNTS, and every dump of the discarded
-                                   windows counted in F_COUNTS (specification 1.2, 2.5, 4.2;
+                                   windows counted in F_COUNTS. A second part resets the
+                                   core, turns every slot on at length 128 with one finger
+                                   at phase 0, and holds sym_ready low for as many windows
+                                   from the 32nd symbol of window X. The finger is disabled
+                                   in the next cycle, so that X + 1 is its last window, and
+                                   enabled again with its timing unchanged 1.5 windows
+                                   before the release. X and X + 1 exact, the first window
+                                   after the re-enable, which starts while X is still read
+                                   out, discarded and counted once in C_COUNTS, the two
+                                   windows after it exact, and exactly that window's 512
+                                   dumps in F_COUNTS (specification 1.2, 2.5, 4.2;
                                    interface 1).
 =================================  ========================================================
 
@@ -385,6 +395,21 @@ stalls           F_STATE after window 129 reads 0x0010200b (not processing),
                  expected 0x0010300b; with the finger corrected alone, C_COUNTS
                  shows 126 overruns where 128 are due
 ===============  =============================================================
+
+The second part of the stalls run was written against the RTL of
+release 1.4 (commit ddefa37), where it fails at its first new check,
+C_COUNTS at the release: 0 overruns where 1 is due for window X + 131.
+With the error limit raised it goes on to windows X + 132 and X + 133
+with 512 of 512 symbols missing each, 2 windows drained where 4 are due,
+and 2,052 dumps dropped where 512 are due. It passes on the combiner of
+commits 5c2e4b4 and 410ccc6. Two plusargs reach other forms of the
+fault by hand and stay out of sign-off's run: ``+fall=N`` sets the
+symbols of X taken before the fall (from about 180 on, X + 2 is received
+and discarded too), and ``+enable=N`` sets the chips before the release
+at which the finger is enabled (below about 145, the first window starts
+after X + 1 has left and must be read out). Both fail on release 1.4 and
+pass on the mended combiner, and so do ``+stall=257`` and ``+stall=258``
+on the mended combiner alone.
 
 The stop part and the redrawn order of the order part were written
 against the RTL of commit 92f2803 and are mended by commit 48fa597. The
@@ -759,24 +784,43 @@ without their bits, and LC_CTRL must still read armed. The run checks
 that one of the two windows was saved before the flush, and fails if the
 set-up no longer gives that.
 
-A third case holds a window through a stall of 257 windows
-(``+test=longcode +stall=257``). It takes about 13 minutes of processor
-time, so it runs as ``make long-stall`` in CI and among the top's own
-checks, outside sign-off's bench check, whose long-code run it leaves
-unchanged. Carrier 0 alone has every slot on, half of them flagged, and
-its fingers receive one window W and are then disabled. sym_ready is low
-for 257 windows once 150 of W's symbols have been taken, so that the
-state of W + 256, which has W's index, is saved during the stall; the run
-checks that the save fell inside it. Every remaining symbol of W must
-carry W's own bits, and LC_STATUS and C_COUNTS must count W once. The
-fingers then start again, after W has left, so that W + 256 is the next
-window read out. It must carry its own bits and count as a window of its
-own. On the RTL of commit 92f2803 the run fails at window 0 slot (1, 32),
-(6, 45) where (-5, -45) is due, with 60 wrong symbols of W and LC_STATUS
-at 2 windows sent where 1 is due, and it passes on the RTL of commit
-48fa597. The W + 256 check passes on the RTL of 92f2803 as well, which
-fetches new bits while W is still held; on a scratch copy of 48fa597
-without the readout-key restart it fails at slot (0, 0) of W + 256.
+Two more cases hold a window at the head of the long-code stage while
+the count comes round to its index. They take about 705 s and 665 s of
+processor time, so they run as ``make long-stall`` in CI and among the
+top's own checks, from one build of the bench, outside sign-off's bench
+check, whose long-code run they leave unchanged.
+
+In ``+test=longcode +stall=257`` the fingers of carrier 0 keep running on
+a random slot table (about three quarters of the slots on, half of them
+flagged), with the long code loaded at the earliest path's delay.
+sym_ready is low for 257 windows once the 315th symbol of window W has
+been taken, so W + 1 closes and waits behind W while the save of W + 257
+takes W + 1's register with W + 1's index. The rest of W must carry W's
+own bits, W + 1 must go out unchanged, the three windows read out next
+must carry their own bits, LC_STATUS must count each window once and W +
+1 alone as sent without its bits, and C_COUNTS must show 257 overruns.
+Carrier 1 shares the stall with fingers that receive W alone and restart
+at W + 256, which must follow W with its own bits and count as a window of
+its own. On the RTL of release 1.4 (commit ddefa37) the run fails at
+carrier 0 window 2 slot (0, 11), (-12, -9) where (12, 9) is due, with 82
+wrong symbols of W + 1 and LC_STATUS at 0 windows sent without bits where
+1 is due.
+
+In ``+test=longcode +stall=256 +idle`` carrier 0 has slots 0 to 7 of mask
+set 0 on, the odd ones flagged, and one finger at the reference delay.
+The finger is disabled in the middle of W, and sym_ready falls with 4 of
+W's 8 symbols left, so that C_STATUS reads idle. The slot table is then
+rewritten with only mask sets 2 and 3 on, which must be accepted, and the
+finger is enabled again 255.5 windows after W started, so that its first
+window W + 256 has W's index. sym_ready rises once W + 256 has closed. W's
+last four symbols must be right, W + 256 and W + 257 must carry their own
+bits, and LC_STATUS must count 3 windows sent and none without bits. On
+the RTL of release 1.4 the run fails at window 257 slot (2, 0), (56, 23)
+where (-56, -23) is due, with 68 wrong symbols and LC_STATUS at 2 windows
+sent where 3 are due. Both runs pass on the long-code stage of commits
+5a7b77f and ffffce3. Each fails with a message where its set-up could not
+show the fault, for example where W + 1's bits and those of W + 257 do
+not differ.
 
 2.5 Output stall allowance
 --------------------------
@@ -936,19 +980,45 @@ The bench does not cover the following, for the reason given.
 * A window whose state is still open when w + 2 starts. The overrun run
   discards one window while its older window is being read out, and the
   stalls run discards 128 in a row while both held windows are closed.
-* A window that waits behind W through a stall of 256 windows or more.
-  With the fingers running through the long stall, W + 1 closes and waits
-  while the generator saves the state of W + 257, which has its index, so
-  W + 1 is descrambled with the bits of W + 257 where specification 6.3
-  sends a window whose state is gone unchanged. This follows from the
-  8-bit window index of the saved states and is open. The long-stall
-  case makes W the last window received to keep it apart.
-* A finger that starts a window with the index of the window just read
-  out, one window behind the combiner's base. A first version of the
-  long-stall case re-enabled the fingers during the stall, and W + 256
-  was never opened, with all 512 of its symbols missing. From the RTL,
-  the start then falls behind the base and is dropped. No short case
-  reproduces it, and it is open.
+* A finger whose timing moves later while every finger is idle. A
+  finger that starts again after such a time is taken to start w + 2 or
+  later (specification 4.2), which holds while its timing is unchanged.
+  With a delay far enough later, the first window of section 2.5 can be
+  w + 1 while w is held, and that window would be discarded and counted.
+  No run changes F_TIMING during an idle time. A finger that stays busy
+  and is moved to a delay whose window index lies 128 or more from the
+  base is still ordered by the 8-bit distance, and can hold an open base
+  until the index comes round. No run moves a finger that far.
+* The idle mend's other ways in, which the stalls run's default does not
+  take: a window w + 2 discarded before the idle, and a first window that
+  starts after both slots are empty. ``+fall`` and ``+enable`` reach them
+  by hand. The part has one finger and the five fingers built, and no run
+  has several fingers go idle together through a long stall.
+* A window with the index of a held window directly behind the held
+  window's last symbols while some of them still wait at the partition's
+  symbol port. The long-code stage cannot tell the two apart and takes it
+  for the rest of the held window, with that window's bits, and does not
+  count it (specification 6.3). Up to four windows after it are then sent
+  unchanged. No run reaches it.
+* Sparse slot tables through a lap of the index. With four slots or fewer
+  on, the partition's symbol port and the long-code stage hold more whole
+  windows than the two behind the held one. If the output then lets
+  exactly one window out between saves, the third and fourth windows
+  behind can take the bits of the windows 256 later. A scratch bench of
+  the long-code stage alone showed it, and no run of the project reaches it.
+* A window whose readout resumes after a gap in which its lap save fell.
+  Its rest is sent unchanged, and LC_STATUS counts it twice. A window that
+  follows one sent unchanged at a lap, and the next, are sent unchanged
+  although their states exist, and so are up to four windows after a
+  marked one while the partition offers symbols in every window. Only the
+  scratch bench of the stage reached these.
+* The lap marks at a sample flush. They are not cleared by the flush, so
+  a window held through a lap and a flush can leave up to four windows of
+  the new count sent unchanged. Not simulated.
+* The lap and close branches of the long-code stage in sign-off's runs.
+  They are reached only by stalls of 256 windows or more, in ``make
+  long-stall``, so sign-off's coverage leaves them uncovered and a mutant
+  drawn there would survive its mutant check.
 * A stall long enough that a window 256 after F + 1 starts during it.
   ``+test=stalls +stall=258`` reaches it, but takes 41.5 s of processor time
   and stays out of the runs of sign-off. It passes on the corrected RTL.
