@@ -151,7 +151,7 @@ and then sets the core height H from the cell area A as
 rounded to whole rows. The east side needs 136.97 + 560.91 um of stacks
 and at least 60 um of logic between them, so H must be at least 758 um.
 The netlist of release 1.5 has A = 0.997 mm2, which gives 412.8 rows,
-so H = 1561.14 um and a footprint of 1497.12 x 1568.70 um (2.348 mm2),
+so H = 1561.14 um and a footprint of 1497.12 x 1568.70 um (2.349 mm2),
 with the rows 62.0% full. The partition's die is also bound by the goal
 of at most 2.350 mm2, and 414 rows would miss it, which about 2,500 um2
 more cells would bring. The height may then be held with
@@ -239,7 +239,7 @@ Figure                                 Value
 Bounding box                           6088.32 x 2275.56 um (13.854 mm2)
 Notch                                  6028.32 x 457.38 um (19.9%)
 L                                      11.097 mm2
-Top area (L less four partitions)      1.704 mm2, of which 1.378 mm2 rows
+Top area (L less four partitions)      1.703 mm2, of which 1.378 mm2 rows
 =====================================  =======================================
 
 Every top-level cell lies in the spine or the foot. A partition that
@@ -527,16 +527,17 @@ to the top's registers and to the partitions' clock pins. The partitions
 are sinks whose timing views carry their internal latency, so the
 builder balances the top's registers against each partition's pin
 arrival plus its internal insertion delay. That delay is the view's
-latest internal arrival, which lies 0.27 ns after the mean of the
-partition's registers at the slow corner (1.921 against 1.651 ns in the
-partition's clock check). Balanced this way, every top register came
-after every partition register (run 26: 3.90 to 4.10 ns against 3.47 to
-3.92 ns), the flat skew was 0.63 ns, and hold repair padded every path
-out of a partition. Once the tree is built, each partition's clock pin
-is therefore delayed by ``sg13g2_dlygate4sd1_1`` cells, one at a time,
+latest internal arrival, which lies after the mean of the partition's
+registers (at the slow corner 1.921 against 1.651 ns in run 26's
+partition clock check, 1.814 against 1.631 ns in run 27's). Balanced this
+way in run 26, every top register came after every partition register
+(3.90 to 4.10 ns against 3.47 to 3.92 ns), the flat skew was 0.63 ns, and
+hold repair padded every path out of a partition. Once the tree is
+built, each partition's clock pin is therefore delayed by
+``sg13g2_dlygate4sd1_1`` cells, one at a time,
 until it arrives at the mean of the top's clk_core registers less that
 partition mean (``PARTITION_REGISTER_MEAN`` in the top's settings). One
-cell of about 0.26 ns does it at every partition, and the report
+cell of about 0.26 ns does it at every partition in run 27, and the report
 ``reports/partition_clock_delay.txt`` gives each pin's arrival, the
 delay added and the remaining miss. clk_smp and clk_host have trees of
 their own in the spine. The top has no scheduled pins.
