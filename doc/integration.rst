@@ -14,19 +14,18 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 26. The partition's figures are those
-of its layout, signed off at commit 100a585. The top's figures come from
-its second layout of run 26 (commit d391f9d), its sign-off reports and
-the hand-off views that ``make handoff`` built on it. The final top
-layout of run 26 (commit ea4ee33) has the same floorplan, pins, straps
-and rows, but other scan segment ends, routing-stage repairs and three
-more diodes, and its clock skew and hold-buffer figures, which the README
-gives, were not carried into this document; its hand-off views were not
-rebuilt. The outline, pins, supply straps and rows are read from the
-top's finished DEF, and the clock, scan, power and IR figures from the
-project's own checks and the sign-off reports of both levels. The
-partition is signed off. The top level is not signed off, and its open
-items are listed in section 11.
+Every figure below comes from run 27, in which both levels were laid
+out from commit d78bc26, unless the figure names another run. The
+outline, pins, supply straps and rows are read from the top's finished
+DEF, the clock, scan and view figures from the project's own checks on
+the finished layouts and from the hand-off views that ``make handoff``
+built on them, and the partition's power and IR figures from its
+sign-off, which passes (SIGNOFF PASS). The figures that only the top's
+sign-off gives (the mean clock arrival at the port registers, and the
+power and IR drop of the top's own cells) are those of run 26 until the
+top's sign-off of run 27 has given them, and they are marked as such.
+The top level is not signed off. Its sign-off state is given in the
+README, and its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -39,42 +38,42 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 26)
+Figure                              Value (run 27)
 ==================================  ======================================
-Bounding box                        6097.92 x 2294.46 um (13.991 mm2)
-L (die area)                        11.205 mm2
-Notch                               5897.76 x 472.50 um (2.787 mm2),
+Bounding box                        6088.32 x 2275.56 um (13.854 mm2)
+L (die area)                        11.097 mm2
+Notch                               6028.32 x 457.38 um (2.757 mm2),
                                     19.9% of the bounding box
-Die corners (um)                    (0, 472.50), (0, 2294.46),
-                                    (6097.92, 2294.46), (6097.92, 0),
-                                    (5897.76, 0), (5897.76, 472.50)
+Die corners (um)                    (0, 457.38), (0, 2275.56),
+                                    (6088.32, 2275.56), (6088.32, 0),
+                                    (6028.32, 0), (6028.32, 457.38)
 Partition footprint                 1497.12 x 1568.70 um, four copies
-Partitions, one row (R0)            ``u_carrier0`` at (10.08, 714.42),
-                                    ``u_carrier1`` at (1536.96, 714.42),
-                                    ``u_carrier2`` at (3063.84, 714.42),
-                                    ``u_carrier3`` at (4590.72, 714.42)
+Partitions, one row (R0)            ``u_carrier0`` at (5.28, 699.30),
+                                    ``u_carrier1`` at (1532.16, 699.30),
+                                    ``u_carrier2`` at (3059.04, 699.30),
+                                    ``u_carrier3`` at (4585.92, 699.30)
 Channels between partitions         29.76 um
-Spine                               y = 472.50 to 714.42 um (241.92 um),
+Spine                               y = 457.38 to 699.30 um (241.92 um),
                                     the whole width of the die
-Foot                                x = 5897.76 to 6097.92 um (200.16 um),
-                                    y = 0 to 472.50 um
+Foot                                x = 6028.32 to 6088.32 um (60.00 um),
+                                    y = 0 to 457.38 um
 ==================================  ======================================
 
-The notch's north edge (y = 472.50 um) and east edge (x = 5897.76 um, the
+The notch's north edge (y = 457.38 um) and east edge (x = 6028.32 um, the
 foot's west side) are the inner edges that face the front end. The
-partitions keep 10.08 um from the west and east die edges and 11.34 um
+partitions keep 5.28 um from the west and east die edges and 7.56 um
 from the north edge.
 
-The notch runs from (0, 0) to (5897.76, 472.50) um, a strip of about
-5.9 by 0.47 mm, which is a limit for integration. The largest front end
-that it holds is that rectangle, 5897.76 x 472.50 um (2.787 mm2), less
+The notch runs from (0, 0) to (6028.32, 457.38) um, a strip of about
+6.0 by 0.46 mm, which is a limit for integration. The largest front end
+that it holds is that rectangle, 6028.32 x 457.38 um (2.757 mm2), less
 the spacing that chip integration keeps between blocks along the notch's
-north and east edges. At 10 um of spacing it is 5887.76 x 462.50 um
-(2.723 mm2). The statement of work fixes its share of the bounding box
+north and east edges. At 10 um of spacing it is 6018.32 x 447.38 um
+(2.692 mm2). The statement of work fixes its share of the bounding box
 and its corner but gives no shape for the front end, and nothing in the
 block shows that the front end fits such a strip. The front end that
 fills the notch must take that shape, and its sample outputs must reach
-the sample pins at x = 2.60 to 2.99 mm along the notch's north edge
+the sample pins at x = 2.66 to 3.06 mm along the notch's north edge
 (section 2). The point stands open in the design review record (section
 4, finding T2).
 
@@ -86,28 +85,28 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (pin centres in run 26's finished DEF).
+listed in the following table (pin centres in run 27's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
 ================================  ============================  =====================  ==========================
-smp_data[45:0]                    Notch, north (y = 473.16)     x 2598.72 to 2944.80   Metal2, Metal4 alternating
-clk_smp                           Notch, north (y = 473.16)     x 2963.52              Metal2
-rst_smp_n                         Notch, north (y = 473.16)     x 2993.28              Metal4
-clk_core, rst_core_n              East (x = 6097.56)            y 498.54, 503.16       Metal3, Metal5
-sym_data[39:0]                    East (x = 6097.56)            y 507.36 to 677.46     Metal3, Metal5 alternating
-sym_ready, sym_valid              East (x = 6097.56)            y 682.08, 686.28       Metal3, Metal5
-test_mode, scan_*                 North (y = 2294.10)           x 1508.16 to 1536.00   Metal2, Metal4 alternating
-clk_host, rst_host_n, host_*,     North (y = 2294.10)           x 3034.56 to 3063.36   Metal2, Metal4 alternating
-clk_scan (x 3035.04)
+smp_data[45:0]                    Notch, north (y = 458.04)     x 2656.32 to 3010.08   Metal2, Metal4 alternating
+clk_smp                           Notch, north (y = 458.04)     x 3029.28              Metal2
+rst_smp_n                         Notch, north (y = 458.04)     x 3059.52              Metal4
+clk_core, rst_core_n              East (x = 6087.96)            y 483.42, 488.04       Metal3, Metal5
+sym_data[39:0]                    East (x = 6087.96)            y 492.24 to 662.34     Metal3, Metal5 alternating
+sym_ready, sym_valid              East (x = 6087.96)            y 666.96, 671.16       Metal3, Metal5
+test_mode, scan_*                 North (y = 2275.20)           x 1503.36 to 1531.20   Metal2, Metal4 alternating
+clk_host, rst_host_n, host_*,     North (y = 2275.20)           x 3029.76 to 3058.56   Metal2, Metal4 alternating
+clk_scan (x 3030.24)
 VDD, VSS                          Whole L                       Section 4              TopMetal2
 ================================  ============================  =====================  ==========================
 
 The symbol output and clk_core enter at the spine's east end. The test
 and scan pins lie in the channel between ``u_carrier0`` and
-``u_carrier1`` (x = 1507.20 to 1536.96 um), and the host link's pins in
-the channel between ``u_carrier1`` and ``u_carrier2`` (x = 3034.08 to
-3063.84 um). The west edge, the south edge of the foot and the notch's
+``u_carrier1`` (x = 1502.40 to 1532.16 um), and the host link's pins in
+the channel between ``u_carrier1`` and ``u_carrier2`` (x = 3029.28 to
+3059.04 um). The west edge, the south edge of the foot and the notch's
 east edge carry no pins.
 
 3. Keep-outs and routing layers
@@ -128,16 +127,16 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 26 has no cell, row, signal wire or supply shape inside it, and the
+run 27 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
-takes the notch as an obstruction. The notch is left wholly to the front end, with the sample
-bus, clk_smp and rst_smp_n on its north edge. The top's rows lie 5.28 um
-inside the west and east die edges and the notch's east edge, and 7.56
-um above the south edge and the notch's north edge. Rows lie only in the
-spine and the foot, and they end 11.34 um below the partitions, outside
-the partitions' halo of 10 um, so the channels between the partitions
-hold no cells.
+takes the notch as an obstruction. The notch is left wholly to the front
+end, with the sample bus, clk_smp and rst_smp_n on its north edge. The
+top's rows lie 5.28 um inside the west and east die edges and the notch's
+east edge, and 7.56 um above the south edge and the notch's north edge.
+Rows lie only in the spine and the foot, and they end 11.34 um below the
+partitions, outside the partitions' halo of 10 um, so the channels
+between the partitions hold no cells.
 
 4. Supply
 =========
@@ -148,18 +147,18 @@ hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps of run 26 are listed in the following table.
+alone. The straps of run 27 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
 ======  =========================  ==================  ======================
-VDD     37.56 to 437.56            11                  5899.76 to 6092.64
-VDD     477.56 to 2277.56          46                  5.28 to 6092.64
-VSS     17.56 to 457.56            12                  5899.76 to 6092.64
-VSS     497.56 to 2257.56          45                  5.28 to 6092.64
+VDD     37.56 to 437.56            11                  6030.32 to 6083.04
+VDD     477.56 to 2237.56          45                  5.28 to 6083.04
+VSS     17.56 to 457.56            12                  6030.32 to 6083.04
+VSS     497.56 to 2257.56          45                  5.28 to 6083.04
 ======  =========================  ==================  ======================
 
-VDD thus has 57 straps and VSS 57. TopMetal2 is the kit's top layer, so
+VDD thus has 56 straps and VSS 57. TopMetal2 is the kit's top layer, so
 the chip joins its grid to the straps' ends along the west and east die
 edges and along the notch's east edge. The ends stand 5.28 um inside the
 west and east edges and 2.0 um inside the notch's east edge. The supply
@@ -173,24 +172,29 @@ The statement of work allows a static drop of 3% per rail, and since the
 drops of the levels add, the locked limits share it as 1.5% in the
 partition and 1.5% at the top. The sign-off analysis holds every supply
 pin shape of a level at the ideal supply, so the figures start at the
-straps and do not include the chip's grid. The top is fed over its 57 VDD
-and 57 VSS strap shapes on TopMetal2, and the partition over its 30 VDD
-and 31 VSS pin shapes on TopMetal1. The drops and the share of the 3% that
-is left are listed in the following table (IR logs of the sign-off of
-run 26, and ``make ir-sum`` on that run's sign-off reports).
+straps and do not include the chip's grid. The top is fed over its
+TopMetal2 straps (section 4.1), and the partition over its 30 VDD and 31
+VSS pin shapes on TopMetal1. The drops and the share of the 3% that is
+left are listed in the following table. The partition's drops come from
+the IR logs of its sign-off in run 27. The top's drops come from the IR
+logs of its sign-off in run 26, whose top had 57 VDD straps, since the
+top's sign-off of run 27 has not given them yet.
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition                 1.16 mV (0.097%)        0.601 mV (0.050%)
-Measured, top                       1.61 mV (0.134%)        1.81 mV (0.151%)
-Sum of both levels (IR sum)         0.230%                  0.200%
-Left of the 3%                      2.77%                   2.80%
+Measured, partition (run 27)        0.787 mV (0.066%)       0.694 mV (0.058%)
+Measured, top (run 26)              1.61 mV (0.134%)        1.81 mV (0.151%)
+Sum of both levels                  0.20%                   0.21%
+Left of the 3%                      2.80%                   2.79%
 ==================================  ======================  ======================
 
-The IR sum adds the percentages as the IR logs print them, to two
-decimals. The drops in mV add to 0.231% on VDD and 0.201% on VSS.
+The sum adds the two rows above as the IR logs print their percentages,
+to two decimals (0.07% and 0.13% on VDD, 0.06% and 0.15% on VSS), as
+``make ir-sum`` does. The drops in mV add to 0.200% on VDD and 0.209% on
+VSS. ``make ir-sum`` gives the sum of run 27 once both levels' sign-off
+of that run has ended.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -206,8 +210,12 @@ func and are timed as asynchronous to each other. clk_smp runs at exactly a
 quarter of clk_core's frequency, from the same reference, and its phase is
 free. clk_scan replaces all three in mode shift through the test clock
 multiplexers. Each functional clock has its own tree in the block, and the
-partitions' trees are balanced into the top's clk_core tree. The clocks are
-listed in the following table.
+partitions' trees are balanced into the top's clk_core tree. Each
+partition's clock pin is fed through one ``sg13g2_dlygate4sd1_1`` (0.262 to
+0.263 ns), which at the clock tree stage brought the mean arrival of each
+partition's registers to within 0.127 ns of the mean of the top's own
+clk_core registers, 3.883 ns at the slow corner (partition clock delay
+report of run 27). The clocks are listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty
@@ -223,8 +231,10 @@ the block's port registers, so they assume that the chip clocks its own
 registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
-gives the spread of the port registers around it (sign-off clock check
-of the top, run 26).
+gives the spread of the port registers around it. These figures come from
+the sign-off clock check of the top in run 26, because only the top's
+sign-off measures them and its run on the layout of run 27 has not given
+them yet.
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
@@ -238,22 +248,23 @@ clk_scan    3.847 / 2.402 / 1.594                  0.107 / 0.060 / 0.049
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 26, mode func for the functional clocks and mode shift
-for clk_scan). The latest arrival of clk_core and clk_scan lies at a
-long-code register of the top (``g_longcode[1]``).
+clock check in run 27, mode func for the functional clocks and mode shift
+for clk_scan). The latest arrival of clk_core and clk_scan lies at the
+gate of a slot-table latch of ``u_carrier2`` (row 74 of
+``u_slot_table``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.113 / 1.738                 0.462 / 0.176
-clk_smp     1.349 / 0.572                 0.056 / 0.029
-clk_host    2.138 / 0.893                 0.072 / 0.041
-clk_scan    4.207 / 1.708                 0.462 / 0.176
+clk_core    4.236 / 1.785                 0.366 / 0.167
+clk_smp     1.579 / 0.666                 0.058 / 0.021
+clk_host    2.051 / 0.820                 0.059 / 0.034
+clk_scan    4.469 / 1.805                 0.366 / 0.167
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
-factor of about 2.3 on clk_core. Where the chip's own tree scales
+factor of about 2.4 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
@@ -264,13 +275,14 @@ Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
 its group's intent at both corners, as the following table shows (clock
-check of the partition in run 26). The offsets are the same in every copy.
+check of the partition in run 27). The top's clock check finds the same
+offsets in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
 ===========  =========  ==================  ==================  ============
-chip_queue   0.29 ns    0.298 to 0.386      0.138 to 0.155      0.152 ns
-deskew       0.26 ns    0.361 to 0.376      0.143 to 0.158      0.117 ns
+chip_queue   0.29 ns    0.358 to 0.374      0.144 to 0.156      0.146 ns
+deskew       0.26 ns    0.266 to 0.358      0.108 to 0.146      0.152 ns
 ===========  =========  ==================  ==================  ============
 
 6. Port budgets
@@ -280,7 +292,7 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, and the hand-off constraints of run 26 carry
+constraints of both modes, and the hand-off constraints of run 27 carry
 them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -371,29 +383,34 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 26, which shifted every chain in full).
+finished netlists of run 27, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
        flip-flops   (4 x chain)   latches     (flip-flops)
 =====  ===========  ============  ==========  ============
-0      453          4 x 893       2           4025
-1      455          4 x 894       2           4031
-2      454          4 x 893       2           4026
-3      455          4 x 894       2           4031
-4      453          4 x 894       2           4029
-5      456          4 x 893       2           4028
-6      453          4 x 894       2           4029
-7      456          4 x 894       2           4032
+0      458          4 x 893       2           4030
+1      460          4 x 894       2           4036
+2      459          4 x 894       2           4035
+3      460          4 x 894       2           4036
+4      458          4 x 893       2           4030
+5      461          4 x 894       2           4037
+6      458          4 x 894       2           4034
+7      461          4 x 894       2           4037
 =====  ===========  ============  ==========  ============
 
-A full load therefore takes 4032 clk_scan cycles. In shift, clk_scan is
-delayed ahead of the sample and host clock multiplexers by nine delay
-cells each (1.949 and 1.945 ns), so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.260 ns from its
-multiplexer input. The balance leaves the sample tree 0.092 ns early and
-the host tree 0.023 ns late (clock balance report of run 26). The ECO balances the
-trees again on the extracted wires before hold is repaired.
+A full load therefore takes 4037 clk_scan cycles. In shift, clk_scan is
+delayed ahead of the sample and host clock multiplexers by chains of
+``sg13g2_dlygate4sd1_1`` cells, so that those trees' registers arrive
+with the top's clk_core registers, whose tree takes 3.068 ns from its
+multiplexer input. The clock tree stage of run 27 placed seven cells
+ahead of the sample mux (1.540 ns) and nine ahead of the host mux
+(1.939 ns), which left the sample tree 0.068 ns early and the host tree
+0.047 ns late (clock balance report). The ECO balances the trees again on
+the extracted wires before hold is repaired. In run 27 it found the
+sample tree 0.369 ns and the host tree 0.208 ns early and added two cells
+and one, so the finished layout has nine cells ahead of the sample mux
+and ten ahead of the host mux.
 
 9. Power
 ========
@@ -402,28 +419,32 @@ The power of the block comes from sign-off's analysis of the routed
 netlists with their parasitics, at the typical corner (1.20 V, 25 C), on
 the activity of each level's testbench in its sustained workload (the run
 ``+test=workload``). At the top every finger of every carrier is on, with
-all 512 slots at length 128 and descrambled, over 383.1 us. The
+all 512 slots at length 128 and descrambled, over 383.1 us in run 26. The
 partition's figure comes from the partition testbench: every finger on,
 all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table (power reports of both levels' sign-off in run 26).
+table. The partition's figure comes from its sign-off in run 27, and the
+top's own figure from the top's sign-off in run 26, since the top's
+sign-off of run 27 has not given it yet.
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        70.9         Clock 17.0, registers 37.3,
-                                                   logic 4.9, SRAMs 11.7
-Four partitions                       283.4
-Top level's own cells                 34.3         Clock 12.7, registers 20.2,
+Each partition (run 27)               71.4         Clock 17.2, registers 37.4,
+                                                   logic 5.1, SRAMs 11.7
+Four partitions (run 27)              285.4
+Top level's own cells (run 26)        34.3         Clock 12.7, registers 20.2,
                                                    logic 1.4
-Block                                 317.7        265 mA at 1.20 V
+Block                                 319.7        266 mA at 1.20 V, the
+                                                   partitions of run 27 with
+                                                   the top of run 26
 ====================================  ===========  ==============================
 
-Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
-cells. No figure was taken at the slow or fast corner or with another
-workload.
+Leakage is 0.016 mW in each partition (run 27) and 0.006 mW in the top's
+own cells (run 26). No figure was taken at the slow or fast corner or
+with another workload.
 
 10. Hand-off views
 ==================
@@ -442,13 +463,13 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written
 by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 765
-nets that cross a partition's edge in run 26 (on 768 partition pins, three
-nets reach two) becomes one net in which the top's part and the
+with every partition net under the path of each instance. Each of the 767
+nets that cross a partition's edge in run 27 (on 768 partition pins, one
+net reaches two) becomes one net in which the top's part and the
 partition's part meet at the partition pin. Read as two files, one after
 the other, such a net would lose the partition's coupling capacitors on
 its port node. Each coupling capacitor that hangs on a cell pin of a
-boundary net inside a partition (172 at the slow corner, 43 in each
+boundary net inside a partition (228 at the slow corner, 57 in each
 instance) is written as a capacitor to ground on that pin, since OpenSTA
 drops a coupling capacitor whose other node lies in another net's part.
 After each read, every flat session checks that each boundary net's wire
@@ -477,41 +498,38 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The views of run 26's layout were built by ``make handoff`` and checked by
+The views of run 27's layout were built by ``make handoff`` and checked by
 ``make check-views``. The view check gives the figures of the following
 table, in ns.
 
 ============  ======  ====  ======  ==================================  =======
 Level         Corner  Arcs  Worst   Worst arc                           Outside
 ============  ======  ====  ======  ==================================  =======
-rake_carrier  slow    754   0.0034  sym_data[25] output early rise      0
-rake_carrier  typ     754   0.0017  scan_out[7] output late fall        0
-rake_carrier  fast    754   0.0014  scan_out[7] output late fall        0
-rake_top      slow    592   0.0107  scan_out[2] output late fall        2
-rake_top      typ     592   0.0071  scan_out[5] output late fall        0
-rake_top      fast    592   0.0031  host_out_data[12] output late rise  0
+rake_carrier  slow    754   0.0029  sym_data[17] output early rise      0
+rake_carrier  typ     754   0.0019  scan_out[5] output late rise        0
+rake_carrier  fast    754   0.0013  sym_data[16] output early fall      0
+rake_top      slow    592   0.0113  scan_out[3] output late fall        2
+rake_top      typ     592   0.0078  scan_out[5] output late fall        0
+rake_top      fast    592   0.0031  host_out_data[28] output late rise  0
 ============  ======  ====  ======  ==================================  =======
 
-The two arcs outside 10 ps lie at the slow corner, both on one scan
-output, and the view check reports them as open under the item of
-signoff/pending for the top's slow view. They are given by arc in the
+The two arcs outside 10 ps lie at the slow corner, on two scan outputs,
+so the top's slow view misses the view check. They are given in the
 following table.
 
 ==================  ====  ===============  ==================================
 Arc                 Arcs  Difference (ps)  Pins
 ==================  ====  ===============  ==================================
-Late fall           1     10.7             scan_out[2]
-Late rise           1     10.6             scan_out[2]
+Late fall           1     11.3             scan_out[3]
+Late fall           1     11.2             scan_out[2]
 ==================  ====  ===============  ==================================
 
 In both the view gives the larger figure, so it is pessimistic by the
-difference (9.3852 against 9.3745 ns on the fall). Both run from the end
-of chain 2 in ``u_carrier3`` through three repair cells and the port
-buffer of the top. These arcs were not analysed further on run 26's
-layout. The symbol interface's arcs lie within 3.6 ps (sym_data[20] late
-rise). No constraint was added to bring the view nearer flat timing,
-since that would make the timing that signs off less pessimistic to suit
-a view.
+difference (9.3428 against 9.3314 ns on scan_out[3]). These arcs were not
+analysed further on run 27's layout. The symbol interface's arcs lie
+within 5.6 ps (sym_data[29] late rise). No constraint was added to bring
+the view nearer flat timing, since that would make the timing that signs
+off less pessimistic to suit a view.
 
 The top's view and flat timing agree only while the clock multiplexers'
 select pins switch no slower than their clock inputs, because OpenSTA
@@ -520,20 +538,21 @@ does not. The layout drives the three select pins from test_mode through
 a buffer chain of their own (floorplan document, section 5.3), and flat
 timing holds each select pin's slew to at most the least slew of the
 same mux's clock inputs, in both modes at both corners. The slews of run
-26 are listed in the following table (flat timing reports of the top),
+27 are listed in the following table (flat timing reports of the top),
 in ns.
 
 ==========================  ===============  ===================  ===================
 Mux                         Select           Least clock input,   Least clock input,
                             slow / fast      func, slow / fast    shift, slow / fast
 ==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0274 / 0.0123  0.0462 / 0.0183      0.0555 / 0.0227
-u_sample_clock_mux.u_mux    0.0272 / 0.0122  0.0283 / 0.0121      0.0423 / 0.0183
-u_core_clock_mux.u_mux      0.0272 / 0.0122  0.0875 / 0.0436      0.2959 / 0.1058
+u_host_clock_mux.u_mux      0.0273 / 0.0118  0.0422 / 0.0167      0.0445 / 0.0191
+u_sample_clock_mux.u_mux    0.0268 / 0.0116  0.0272 / 0.0117      0.0488 / 0.0205
+u_core_clock_mux.u_mux      0.0272 / 0.0117  0.0681 / 0.0339      0.2979 / 0.1063
 ==========================  ===============  ===================  ===================
 
-The sample mux's select is 0.1 ps slower than its clock inputs in func at
-the fast corner, the one miss of the check, which stays open (section 11).
+Every select pin passes. The least margin is that of the sample mux in
+func, whose select is 0.4 ps faster than its clock inputs at the slow
+corner and 0.1 ps faster at the fast corner.
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
@@ -545,38 +564,27 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 26.
+of run 27.
 
 =========================================  ====================================================
 Item                                       Limit
 =========================================  ====================================================
-Outline (pending)                          The L takes 11.20 mm2 (bounding box 13.99 mm2)
+Outline (pending)                          The L takes 11.10 mm2 (bounding box 13.85 mm2)
                                            against the 7.0 mm2 of the specification. A
                                            partition needs 2.349 mm2 at 62% utilization
                                            with five fingers, the fewest the specification
                                            accepts, so the four partitions alone take
                                            9.39 mm2.
-Bounding box (pending)                     13.99 mm2 against the 8.75 mm2 box of a 7 mm2 L
+Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
-Top timing views (pending)                 Two of 592 port arcs of the top's slow view,
-                                           the late rise and fall of scan_out[2], lie up
-                                           to 10.7 ps on the pessimistic side of flat
-                                           timing, against the 10 ps of the view check.
-                                           The typical and fast views pass (section
-                                           10.1).
-Sample mux select at fast (pending)        test_mode reaches the select of
-                                           ``u_sample_clock_mux`` 0.1 ps slower than the
-                                           clock at its inputs (0.0122 against 0.0121 ns)
-                                           in func at the fast corner. The select is
-                                           driven by the kit's largest buffer, and the
-                                           slow corner passes (section 10.1).
 =========================================  ====================================================
 
 The shape of the notch, which the front end must take, is given in
-section 1.
+section 1. The top's slow timing view also lies outside the view check's
+10 ps on two arcs of scan outputs (section 10.1).
 
-The block is laid out and checked to GDS, with DRC and LVS clean at both
-levels in run 26. The partition's sign-off passes (SIGNOFF PASS). The
-top's sign-off state is given in the README.
+The block is laid out to GDS at both levels in run 27. The partition's
+sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
+top's sign-off state, with its DRC and LVS, is given in the README.
