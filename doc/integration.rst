@@ -579,11 +579,16 @@ Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
+Top timing views (pending)                 Two of 592 port arcs of the top's slow view,
+                                           the late falls of scan_out[3] and scan_out[2],
+                                           lie 11.3 and 11.2 ps on the pessimistic side of
+                                           flat timing, against the 10 ps of the view
+                                           check. The typical and fast views pass
+                                           (section 10.1).
 =========================================  ====================================================
 
 The shape of the notch, which the front end must take, is given in
-section 1. The top's slow timing view also lies outside the view check's
-10 ps on two arcs of scan outputs (section 10.1).
+section 1.
 
 The block is laid out to GDS at both levels in run 27. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
