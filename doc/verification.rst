@@ -1183,17 +1183,21 @@ Run                                Length      Processor time  Windows of symbol
 ``+test=release``                  85 us       0.17 s          none
 ``+test=boundaries``               3,949 us    6.96 s          two to four in each
                                                                of ten cases
-``+test=stalls``                   13,887 us   16.60 s         F, F + 1 and F + 131
+``+test=stalls``                   27,983 us   34.1 s          F, F + 1 and F + 131,
+                                                               then X, X + 1, X + 132
+                                                               and X + 133
 =================================  ==========  ==============  ===================
 
-The twelve runs simulate about 23.4 ms and took 34.1 s of processor time in
-all in run 26's full sign-off of the partition, which ran beside its
-release run and the top's layout, against the 40 s guidance. The other
-runs' times in the table are those of an earlier measurement on a
-quieter machine; the boundaries run's are run 26's. The stalls run alone simulates 135
-windows, and its time is set by the partition's logic, which costs about
-0.12 s of processor time a window whatever the number of fingers and
-slots on. It cannot be made shorter, because the finger must run past
+The twelve runs simulate about 37.5 ms and took 53 s of processor time in
+all in run 27's full sign-off of the partition, which ran beside its
+release run and the top's layout, against the 40 s guidance (34.1 s in
+run 26, before the stalls run's idle part). The other runs' times in the
+table are those of an earlier measurement on a quieter machine; the
+boundaries run's are run 26's, and the stalls run's were measured on the
+mended RTL with the machine's load about 5. The stalls run alone
+simulates about 270 windows in its two parts, and its time is set by the
+partition's logic, which costs about 0.12 s of processor time a window
+whatever the number of fingers and slots on. It cannot be made shorter, because the finger must run past
 window F + 128 and the stall must outlast 128 window starts. Holding the
 idle inputs unchanged in this run took its first 130 windows on the RTL
 of commit 5418113 from 24.6 s to 17.9 s. The same run took 19.7 s on a
