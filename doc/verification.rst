@@ -990,9 +990,16 @@ The bench does not cover the following, for the reason given.
   base is still ordered by the 8-bit distance, and can hold an open base
   until the index comes round. No run moves a finger that far.
 * The idle mend's other ways in, which the stalls run's default does not
-  take: a window w + 2 discarded before the idle, and a first window that
+  take: a window X + 2 discarded before the idle, and a first window that
   starts after both slots are empty. ``+fall`` and ``+enable`` reach them
-  by hand. The part has one finger and the five fingers built, and no run
+  by hand. The variant that commit 410ccc6 mends, a discarded window
+  placed behind the base when the held window retires during a short
+  rise of sym_ready inside the stall, was shown only by a scratch copy of
+  the partition testbench (sym_ready high for 700 cycles in the middle of
+  a 130-window stall), where windows 131 and 132 were lost on the RTL of
+  commit 5c2e4b4. No run of the project reaches it, and sign-off's
+  coverage lists its branch (``rake_combiner.sv`` line 910) as not
+  covered. The part has one finger and the five fingers built, and no run
   has several fingers go idle together through a long stall.
 * A window with the index of a held window directly behind the held
   window's last symbols while some of them still wait at the partition's
@@ -1207,6 +1214,11 @@ check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 
 7. Mutants
 ==========
+
+In run 27, on the RTL of commit 410ccc6, the partition's mutant check
+caught 27 of 30 over all modules (1 more proved equivalent, 1 set aside)
+and 18 of 20 in control logic. Its survivors 11, 20, 22, 93 and 102 are
+those that run 26 numbered 11, 20, 22, 92 and 101, at the same sites.
 
 In run 26, on the RTL of commit 48fa597, the partition's mutant check
 drew the same mutants as in run 24 and again caught 27 of 30 over all
