@@ -20,11 +20,10 @@ outline, pins, supply straps and rows are read from the top's finished
 DEF, the clock, scan and view figures from the project's own checks on
 the finished layouts and from the hand-off views that ``make handoff``
 built on them, and the partition's power and IR figures from its
-sign-off, which passes (SIGNOFF PASS). The figures that only the top's
-sign-off gives (the mean clock arrival at the port registers, and the
-power and IR drop of the top's own cells) are those of run 26 until the
-top's sign-off of run 27 has given them, and they are marked as such.
-The top level is not signed off. Its sign-off state is given in the
+sign-off, which passes (SIGNOFF PASS). The mean clock arrival at the
+port registers and the power and IR drop of the top's own cells come
+from the top's sign-off of run 27 (SIGNOFF OPEN, the die-area goal
+alone). The top level is not signed off. Its sign-off state is given in the
 README, and its open items are listed in section 11.
 
 1. Outline
@@ -176,25 +175,23 @@ straps and do not include the chip's grid. The top is fed over its
 TopMetal2 straps (section 4.1), and the partition over its 30 VDD and 31
 VSS pin shapes on TopMetal1. The drops and the share of the 3% that is
 left are listed in the following table. The partition's drops come from
-the IR logs of its sign-off in run 27. The top's drops come from the IR
-logs of its sign-off in run 26, whose top had 57 VDD straps, since the
-top's sign-off of run 27 has not given them yet.
+the IR logs of its sign-off in run 27, and the top's from those of the
+top's sign-off in the same run.
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
 Measured, partition (run 27)        0.787 mV (0.066%)       0.694 mV (0.058%)
-Measured, top (run 26)              1.61 mV (0.134%)        1.81 mV (0.151%)
-Sum of both levels                  0.20%                   0.21%
-Left of the 3%                      2.80%                   2.79%
+Measured, top (run 27)              1.67 mV (0.140%)        1.84 mV (0.153%)
+Sum of both levels                  0.21%                   0.21%
+Left of the 3%                      2.79%                   2.79%
 ==================================  ======================  ======================
 
 The sum adds the two rows above as the IR logs print their percentages,
-to two decimals (0.07% and 0.13% on VDD, 0.06% and 0.15% on VSS), as
-``make ir-sum`` does. The drops in mV add to 0.200% on VDD and 0.209% on
-VSS. ``make ir-sum`` gives the sum of run 27 once both levels' sign-off
-of that run has ended.
+to two decimals (0.07% and 0.14% on VDD, 0.06% and 0.15% on VSS), as
+``make ir-sum`` does (0.210% on each rail in run 27). The drops in mV
+add to 0.205% on VDD and 0.211% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -232,18 +229,16 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it. These figures come from
-the sign-off clock check of the top in run 26, because only the top's
-sign-off measures them and its run on the layout of run 27 has not given
-them yet.
+the sign-off clock check of the top in run 27.
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.726 / 2.384 / 1.626                  0.104 / 0.065 / 0.038
-clk_smp     1.251 / 0.793 / 0.538                  0.024 / 0.013 / 0.011
-clk_host    1.977 / 1.250 / 0.840                  0.023 / 0.012 / 0.009
-clk_scan    3.847 / 2.402 / 1.594                  0.107 / 0.060 / 0.049
+clk_core    3.700 / 2.356 / 1.591                  0.045 / 0.032 / 0.022
+clk_smp     1.469 / 0.928 / 0.630                  0.022 / 0.011 / 0.006
+clk_host    1.816 / 1.124 / 0.734                  0.028 / 0.017 / 0.016
+clk_scan    3.998 / 2.489 / 1.642                  0.091 / 0.035 / 0.030
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
@@ -419,15 +414,13 @@ The power of the block comes from sign-off's analysis of the routed
 netlists with their parasitics, at the typical corner (1.20 V, 25 C), on
 the activity of each level's testbench in its sustained workload (the run
 ``+test=workload``). At the top every finger of every carrier is on, with
-all 512 slots at length 128 and descrambled, over 383.1 us in run 26. The
+all 512 slots at length 128 and descrambled, over 383.1 us. The
 partition's figure comes from the partition testbench: every finger on,
 all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table. The partition's figure comes from its sign-off in run 27, and the
-top's own figure from the top's sign-off in run 26, since the top's
-sign-off of run 27 has not given it yet.
+table, from the sign-off of both levels in run 27.
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
@@ -435,15 +428,13 @@ Part                                  Power (mW)   Note
 Each partition (run 27)               71.4         Clock 17.2, registers 37.4,
                                                    logic 5.1, SRAMs 11.7
 Four partitions (run 27)              285.4
-Top level's own cells (run 26)        34.3         Clock 12.7, registers 20.2,
-                                                   logic 1.4
-Block                                 319.7        266 mA at 1.20 V, the
-                                                   partitions of run 27 with
-                                                   the top of run 26
+Top level's own cells (run 27)        34.8         Clock 13.0, registers 20.4,
+                                                   logic 1.3
+Block                                 320.3        267 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.016 mW in each partition (run 27) and 0.006 mW in the top's
-own cells (run 26). No figure was taken at the slow or fast corner or
+own cells (run 27). No figure was taken at the slow or fast corner or
 with another workload.
 
 10. Hand-off views
