@@ -1337,6 +1337,15 @@ netlist makes it, in one instance. The walk case also fails on mutants 1
 and 30 placed in each of the 20 fingers in turn, and run 25's mutant
 check counts all three as caught.
 
+In run 27, on the RTL of commit ffffce3, the top's mutant check caught
+28 of 30 over all modules (1 more proved equivalent, 1 set aside) and 16
+of 20 in control logic. Survivor 4 sets bit 2 of the long-code stage's
+state marks on every save of carrier 2, which differs from the RTL only
+through a lap of the window index. The bench of sign-off has no stall of
+256 windows, and the long-stall runs, which reach the lap, were not run
+against the mutant. Survivors 29, 90, 95, 98 and 100 are at the sites
+of run 26's survivors and mutants with the same numbers.
+
 In run 26, on the RTL of commit 48fa597, the top's mutant check caught
 29 of 30 over all modules (1 more proved equivalent, 1 set aside) and 16
 of 20 in control logic. Mutant 24 (the chip-queue SRAM enable stuck at
@@ -1396,14 +1405,14 @@ Number  Mutant                                     Reason
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
 listed in the following table. Each level's figures come from its main
-bench alone in run 26. Nothing is excluded. The lists below were taken
+bench alone in run 27. Nothing is excluded. The lists below were taken
 from run 22 and were not derived again.
 
 =============================  ============================  ============================
 Level and testbench            Lines                         Branches
 =============================  ============================  ============================
-rake_carrier, rake_carrier_tb  98.6% (1,234 of 1,251)        97.2% (495 of 509)
-rake_top, rake_tb              98.0% (1,597 of 1,630)        96.5% (670 of 694)
+rake_carrier, rake_carrier_tb  98.5% (1,247 of 1,266)        97.1% (502 of 517)
+rake_top, rake_tb              97.2% (1,638 of 1,686)        96.0% (694 of 723)
 =============================  ============================  ============================
 
 The branches of the partition that no run of ``rake_carrier_tb`` reaches
