@@ -56,6 +56,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 25   rake_top       sign-off      2b7da42     +0.19       0.00        +0.14  0         0      445,030 (own)
 26   rake_carrier   sign-off      100a585     0.00        0.00        +0.05  1,205     0      1,101,900
 26   rake_top       finish        ea4ee33     +0.15       0.00        +0.13  1         0      455,402 (own)
+27   rake_carrier   sign-off      d78bc26     0.00        0.00        +0.03  1,164     0      1,097,612
+27   rake_top       sign-off      a30d012     +0.10       0.00        +0.13  2         0      449,601 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -114,7 +116,11 @@ layouts with the bench of commit 2b7da42, which catches three more of
 the top's mutants, and repeats the partition's release run; with run 24
 it makes release 1.3. Run 26 lays out both levels again from the RTL
 mended for three more faults, with four flow changes that its layouts
-called for, and signs off the partition; it makes release 1.4. The
+called for, and signs off the partition; it makes release 1.4. Run 27
+lays out both levels again from the RTL mended for two faults of the
+8-bit window index under long output stalls, with four flow changes, and
+signs off the partition (SIGNOFF PASS) and the top (SIGNOFF OPEN, the
+die-area goal alone); it makes release 1.5. The
 partition's overflow figure is the tracks over the adjusted capacity
 before detailed routing. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
@@ -139,4 +145,6 @@ Release  Commit of the records      Design                              Runs
                                     2b7da42
 1.4      438d7c2                    design ea4ee33, the top's           26
                                     pending rows of bf7d590
+1.5      @@REC@@                    design d78bc26, the top signed off  27
+                                    at a30d012
 =======  =========================  ==================================  =======
