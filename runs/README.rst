@@ -145,6 +145,6 @@ Release  Commit of the records      Design                              Runs
                                     2b7da42
 1.4      438d7c2                    design ea4ee33, the top's           26
                                     pending rows of bf7d590
-1.5      @@REC@@                    design d78bc26, the top signed off  27
+1.5      38b2dc6                    design d78bc26, the top signed off  27
                                     at a30d012
 =======  =========================  ==================================  =======
