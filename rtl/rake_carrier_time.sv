@@ -12,6 +12,9 @@ module rake_carrier_time (
   input  logic        align_allowed,
   output logic        time_valid,
   output logic [14:0] chip_count,
+  output logic [2:0]  chip_lap,
+  output logic        age_tick,
+  output logic        count_start,
   output logic [6:0]  grid,
   output logic        sample_valid,
   output logic [39:0] sample_data,
@@ -133,5 +136,31 @@ module rake_carrier_time (
   );
 
   assign sample_chip = chip_count;
+
+  // ==========================================================================
+  // Laps and age ticks
+  // ==========================================================================
+
+  // chip_lap extends the chip count by its wraps and restarts at 0 with it,
+  // after a reset or a flush. age_tick marks the first cycle of every chip
+  // count with its 11 low bits at zero, the restart included.
+  logic low_zero_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      chip_lap   <= 3'd0;
+      low_zero_q <= 1'b1;
+    end else begin
+      low_zero_q <= (chip_count[10:0] == 11'd0);
+      if (align) begin
+        chip_lap <= 3'd0;
+      end else if (chip_start && (chip_count == 15'h7FFF)) begin
+        chip_lap <= chip_lap + 3'd1;
+      end
+    end
+  end
+
+  assign age_tick    = (chip_count[10:0] == 11'd0) && !low_zero_q;
+  assign count_start = align;
 
 endmodule

@@ -29,7 +29,9 @@ module rake_combiner #(
     input  logic [FINGERS-1:0][7:0]          proc_window,
     input  logic [FINGERS-1:0][6:0]          proc_index,
     input  logic [FINGERS-1:0]               start_pulse,
-    input  logic [FINGERS-1:0][7:0]          start_window,
+    input  logic [FINGERS-1:0][10:0]         start_window,
+    input  logic                             age_tick,
+    input  logic                             count_start,
 
     output logic                             slot_req,
     output logic [6:0]                       slot_row,
@@ -53,6 +55,12 @@ module rake_combiner #(
     localparam int DUMPS       = 4 * FINGERS;
     localparam int FIFO_DEPTH  = 4;
     localparam int QUEUE_LIMIT = 3;
+
+    // A start is judged on its 8-bit distance while the base is younger than
+    // AGE_YOUNG ticks, else on the lap-extended distance, which stays inside
+    // its range below AGE_LIMIT ticks.
+    localparam logic [5:0] AGE_YOUNG = 6'd2;
+    localparam logic [5:0] AGE_LIMIT = 6'd47;
 
     localparam logic [1:0] EMPTY   = 2'd0;
     localparam logic [1:0] OPEN    = 2'd1;
@@ -87,22 +95,27 @@ module rake_combiner #(
     // ========================================================================
 
     // Slot b holds window base_window when b equals its parity, else the next.
+    // base_window carries the lap of the start that set it above its index.
     logic              base_valid;
-    logic [7:0]        base_window;
+    logic [10:0]       base_window;
+    logic [7:0]        base_index;
     logic [1:0][1:0]   slot_state;
     logic              discard_valid;
     logic [7:0]        discard_window;
     logic              discard_far;
     logic              idle_seen;
+    logic              lap_unknown;
+    logic [1:0][5:0]   window_age;
     logic              event_q;
 
     logic              base_parity;
-    logic [7:0]        next_window;
+    logic [7:0]        next_index;
     logic              accept_base;
     logic              accept_next;
 
+    assign base_index  = base_window[7:0];
     assign base_parity = base_window[0];
-    assign next_window = base_window + 8'd1;
+    assign next_index  = base_index + 8'd1;
     assign accept_base = base_valid && (slot_state[base_parity] == OPEN);
     assign accept_next = base_valid && (slot_state[~base_parity] == OPEN);
 
@@ -178,7 +191,7 @@ module rake_combiner #(
 
     always_comb begin
         for (int k = 0; k < DUMPS; k++) begin
-            base_dump[k] = dump_window[k] == base_window;
+            base_dump[k] = dump_window[k] == base_index;
         end
     end
 
@@ -272,8 +285,8 @@ module rake_combiner #(
     end
 
     assign take_accept = !(|refused_q)
-                      && ((accept_base && (take_window == base_window))
-                       || (accept_next && (take_window == next_window)));
+                      && ((accept_base && (take_window == base_index))
+                       || (accept_next && (take_window == next_index)));
 
     // ========================================================================
     // Readout fetch
@@ -653,7 +666,7 @@ module rake_combiner #(
     assign fifo_count_now = fifo_count - {2'b00, fifo_pop};
 
     assign fifo_push = d_valid && d_readout && d_emit;
-    assign push_word = {base_window, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
+    assign push_word = {base_index, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -690,7 +703,7 @@ module rake_combiner #(
     logic              force_base_q;
     logic              force_next_q;
     logic [FINGERS-1:0] start_pending;
-    logic [FINGERS-1:0][7:0] start_held;
+    logic [FINGERS-1:0][10:0] start_held;
     logic [FINGERS-1:0][7:0] oldest_distance;
     logic [FINGERS-1:0][7:0] proc_distance;
     logic [FINGERS-1:0] late_base;
@@ -718,8 +731,8 @@ module rake_combiner #(
             logic final_pass;
             logic cut_pass;
             logic force_pass;
-            oldest_distance[f] = oldest_q[f] - base_window;
-            proc_distance[f]   = proc_window[f] - base_window;
+            oldest_distance[f] = oldest_q[f] - base_index;
+            proc_distance[f]   = proc_window[f] - base_index;
             ahead              = proc_valid[f] && !proc_distance[f][7];
             final_pass         = (proc_index[f] == 7'd127);
             cut_pass           = (proc_index[f] >= 7'd96);
@@ -768,16 +781,27 @@ module rake_combiner #(
     logic              close_next;
     logic              readout_in_flight;
     logic [FINGERS-1:0] start_pick;
-    logic [7:0]        start_value;
+    logic [10:0]       start_value;
+    logic [10:0]       start_offset;
     logic [7:0]        start_distance;
+    logic [10:0]       start_judged;
+    logic              start_one;
+    logic              start_ahead;
+    logic              start_behind;
+    logic              start_far;
+    logic              start_unbounded;
     logic [7:0]        discard_distance;
+    logic [7:0]        discard_ahead;
+    logic [5:0]        base_age;
 
     logic              next_base_valid;
-    logic [7:0]        next_base_window;
+    logic [10:0]       next_base_window;
     logic [1:0][1:0]   next_slot_state;
     logic              next_discard_valid;
     logic [7:0]        next_discard_window;
     logic              next_discard_far;
+    logic [1:0]        open_slot;
+    logic              base_set;
     logic              event_now;
     logic              retire_drained;
     logic              count_overrun;
@@ -805,12 +829,28 @@ module rake_combiner #(
         for (int f = 0; f < FINGERS; f++) begin
             start_pick[f] = start_pending[f] && !earlier;
             earlier       = earlier || start_pending[f];
-            start_value   = start_value | (start_held[f] & {8{start_pick[f]}});
+            start_value   = start_value | (start_held[f] & {11{start_pick[f]}});
         end
     end
 
-    assign start_distance   = start_value - base_window;
-    assign discard_distance = start_value - discard_window;
+    // Start judgment
+    //
+    // A young base has been held for less than 32 windows, so the 8-bit
+    // distance is exact for any start within 96 windows of it and does not
+    // depend on delays that straddle the lap of the count. An older base is
+    // judged on the lap-extended distance. Past AGE_LIMIT, or once the count
+    // has restarted under it, a start is at least two windows on.
+    assign base_age         = window_age[base_parity];
+    assign start_offset     = start_value - base_window;
+    assign start_distance   = start_offset[7:0];
+    assign start_judged     = (base_age >= AGE_YOUNG) ? start_offset : {{3{start_distance[7]}}, start_distance};
+    assign start_one        = (start_judged == 11'd1);
+    assign start_behind     = start_judged[10] || (start_judged == 11'd0);
+    assign start_ahead      = !start_behind && !start_one;
+    assign start_far        = !start_judged[10] && (start_judged[9:7] != 3'd0);
+    assign start_unbounded  = lap_unknown || (base_age >= AGE_LIMIT);
+    assign discard_distance = start_value[7:0] - discard_window;
+    assign discard_ahead    = discard_window - base_index;
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -819,6 +859,8 @@ module rake_combiner #(
         next_discard_valid  = discard_valid;
         next_discard_window = discard_window;
         next_discard_far    = discard_far;
+        open_slot           = 2'b00;
+        base_set            = 1'b0;
         event_now           = 1'b0;
         retire_drained      = 1'b0;
         count_overrun       = 1'b0;
@@ -834,8 +876,8 @@ module rake_combiner #(
                 event_now        = 1'b1;
                 retire_drained   = (slot_state[base_parity] == CLOSED);
                 drain_reset      = 1'b1;
-                next_base_window = next_window;
-                if (discard_valid && (discard_window == base_window + 8'd2)) begin
+                next_base_window = base_window + 11'd1;
+                if (discard_valid && (discard_window == base_index + 8'd2)) begin
                     next_slot_state[base_parity] = DISCARD;
                     next_discard_valid           = 1'b0;
                 end else begin
@@ -849,28 +891,28 @@ module rake_combiner #(
                 next_slot_state[~base_parity] = CLOSED;
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && discard_valid) begin
                 event_now                          = 1'b1;
-                next_base_window                   = discard_window;
+                next_base_window                   = base_window + {3'd0, discard_ahead};
                 next_slot_state                    = {EMPTY, EMPTY};
                 next_slot_state[discard_window[0]] = DISCARD;
                 next_discard_valid                 = 1'b0;
             end else if (|start_pending) begin
                 event_now  = 1'b1;
                 take_start = 1'b1;
-                if (!base_valid || ((slot_state == {EMPTY, EMPTY}) && (idle_seen || !start_distance[7]))) begin
-                    // First start after idle sets the window index
+                if (!base_valid
+                    || ((slot_state == {EMPTY, EMPTY}) && (idle_seen || start_unbounded || !start_behind))) begin
+                    // With no window held, a start sets the window index
                     next_base_valid                 = 1'b1;
                     next_base_window                = start_value;
                     next_slot_state                 = {EMPTY, EMPTY};
                     next_slot_state[start_value[0]] = OPEN;
-                end else if (idle_seen) begin
-                    // After a time with no finger busy the base may have been
-                    // held for any number of windows, so the 8-bit distance of
-                    // a start says nothing. A finger that starts again is at
-                    // least two windows past every window held, so the start
-                    // is discarded whole.
+                    open_slot[start_value[0]]       = 1'b1;
+                    base_set                        = 1'b1;
+                end else if (slot_state == {EMPTY, EMPTY}) begin
+                    // A late start of a window already retired is ignored
+                end else if (start_unbounded) begin
                     count_overrun       = 1'b1;
                     next_discard_valid  = 1'b1;
-                    next_discard_window = start_value;
+                    next_discard_window = start_value[7:0];
                     next_discard_far    = 1'b1;
                 end else if (discard_valid) begin
                     // While the output stalls, the held windows can fall any number
@@ -879,20 +921,23 @@ module rake_combiner #(
                     // base, a start that seems to follow the base is a later lap.
                     if (!discard_distance[7] && (discard_distance != 8'd0)) begin
                         count_overrun       = 1'b1;
-                        next_discard_window = start_value;
-                        next_discard_far    = discard_far || start_distance[7];
-                    end else if (!discard_far && (start_distance == 8'd1) && (slot_state[~base_parity] == EMPTY)) begin
+                        next_discard_window = start_value[7:0];
+                        next_discard_far    = discard_far || start_far;
+                    end else if (!discard_far && start_one && (slot_state[~base_parity] == EMPTY)) begin
                         next_slot_state[~base_parity] = OPEN;
+                        open_slot[~base_parity]       = 1'b1;
                     end
-                end else if (start_distance == 8'd1) begin
+                end else if (start_one) begin
                     if (slot_state[~base_parity] == EMPTY) begin
                         next_slot_state[~base_parity] = OPEN;
+                        open_slot[~base_parity]       = 1'b1;
                     end
-                end else if (!start_distance[7] && (start_distance >= 8'd2)) begin
+                end else if (start_ahead) begin
                     // Window w+2 or later while w is still held is discarded whole
                     count_overrun       = 1'b1;
                     next_discard_valid  = 1'b1;
-                    next_discard_window = start_value;
+                    next_discard_window = start_value[7:0];
+                    next_discard_far    = start_far;
                 end
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
                 event_now          = 1'b1;
@@ -923,6 +968,8 @@ module rake_combiner #(
             discard_window <= '0;
             discard_far    <= 1'b0;
             idle_seen      <= 1'b0;
+            lap_unknown    <= 1'b0;
+            window_age     <= '0;
             event_q        <= 1'b0;
             start_pending  <= '0;
             start_held     <= '0;
@@ -940,6 +987,23 @@ module rake_combiner #(
             end else if (!(|busy_q) && !(|start_pending)) begin
                 idle_seen <= 1'b1;
             end
+
+            // The held windows' laps belong to the count before its restart
+            if (count_start) begin
+                lap_unknown <= 1'b1;
+            end else if (base_set) begin
+                lap_unknown <= 1'b0;
+            end
+
+            // Ticks since each slot's window opened
+            for (int b = 0; b < 2; b++) begin
+                if (open_slot[b]) begin
+                    window_age[b] <= '0;
+                end else if (age_tick && (window_age[b] != AGE_LIMIT)) begin
+                    window_age[b] <= window_age[b] + 6'd1;
+                end
+            end
+
             for (int f = 0; f < FINGERS; f++) begin
                 if (start_pulse[f]) begin
                     start_pending[f] <= 1'b1;
