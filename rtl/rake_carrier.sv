@@ -20,7 +20,7 @@ module rake_carrier #(
     output logic [31:0] sts_data,
     output logic        sym_valid,
     input  logic        sym_ready,
-    output logic [52:0] sym_data,
+    output logic [57:0] sym_data,
     input  logic        test_mode,
     input  logic        scan_en,
     input  logic [7:0]  scan_in,

@@ -39,7 +39,7 @@ module rake_combiner #(
     input  logic [15:0]                      slot_data,
 
     output logic                             sym_valid,
-    output logic [52:0]                      sym_data,
+    output logic [57:0]                      sym_data,
     input  logic                             sym_ready,
 
     input  logic [FINGERS-1:0]               count_clear,
@@ -652,41 +652,61 @@ module rake_combiner #(
     // The port drives sym_valid and sym_data from registers. The ready from
     // the top selects the next word into them, so a word leaves the FIFO
     // in the cycle of its transfer.
-    logic [FIFO_DEPTH-1:0][52:0] fifo_word;
+    logic [FIFO_DEPTH-1:0][53:0] fifo_word;
+    logic [FIFO_DEPTH-1:0][3:0]  fifo_age;
     logic [1:0]        fifo_head;
     logic [1:0]        fifo_tail;
     logic [2:0]        fifo_count;
     logic              output_load;
     logic              fifo_pop;
     logic              fifo_push;
-    logic [52:0]       push_word;
+    logic [53:0]       push_word;
+    logic [3:0]        push_age;
+    logic              first_pending;
+
+    // Age fields saturate at 15 and keep counting ticks while queued
+    function automatic logic [3:0] aged(input logic [3:0] age, input logic tick);
+        aged = (tick && (age != 4'd15)) ? age + 4'd1 : age;
+    endfunction
 
     assign output_load    = !sym_valid || sym_ready;
     assign fifo_pop       = output_load && (fifo_count != 3'd0);
     assign fifo_count_now = fifo_count - {2'b00, fifo_pop};
 
     assign fifo_push = d_valid && d_readout && d_emit;
-    assign push_word = {base_index, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
+    assign push_word = {first_pending, base_index, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
+    assign push_age  = aged((window_age[base_parity] > 6'd15) ? 4'd15 : window_age[base_parity][3:0], age_tick);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            fifo_word  <= '0;
-            fifo_head  <= '0;
-            fifo_tail  <= '0;
-            fifo_count <= '0;
-            sym_valid  <= 1'b0;
-            sym_data   <= '0;
+            fifo_word     <= '0;
+            fifo_age      <= '0;
+            fifo_head     <= '0;
+            fifo_tail     <= '0;
+            fifo_count    <= '0;
+            first_pending <= 1'b1;
+            sym_valid     <= 1'b0;
+            sym_data      <= '0;
         end else begin
             fifo_count <= fifo_count_now + {2'b00, fifo_push};
+            for (int e = 0; e < FIFO_DEPTH; e++) begin
+                fifo_age[e] <= aged(fifo_age[e], age_tick);
+            end
             if (fifo_push) begin
                 fifo_word[fifo_tail] <= push_word;
+                fifo_age[fifo_tail]  <= push_age;
                 fifo_tail            <= fifo_tail + 2'd1;
+            end
+            if (drain_reset) begin
+                first_pending <= 1'b1;
+            end else if (fifo_push) begin
+                first_pending <= 1'b0;
             end
             if (output_load) begin
                 sym_valid <= (fifo_count != 3'd0);
             end
             if (fifo_pop) begin
-                sym_data  <= fifo_word[fifo_head];
+                sym_data  <= {aged(fifo_age[fifo_head], age_tick), fifo_word[fifo_head]};
                 fifo_head <= fifo_head + 2'd1;
             end
         end
