@@ -295,7 +295,7 @@ sts_valid              out    Read response valid (one cycle, no ready)
 sts_data[31:0]         out    Read response data
 sym_valid              out    Symbol valid
 sym_ready              in     Symbol accepted
-sym_data[52:0]         out    Partition symbol word (below)
+sym_data[57:0]         out    Partition symbol word (below)
 test_mode              in     Test mode
 scan_en                in     Scan shift enable
 scan_in[7:0]           in     Scan chain inputs
@@ -317,6 +317,10 @@ Bits       Field
 35:33      Length code of the slot
 44:36      Slot: mask set in 44:43, Walsh slot p in 42:36
 52:45      Window index
+53         First word of the window (1 on the first word sent of each
+           window read out, else 0)
+57:54      Age of the window in ticks of 2,048 chips when the word is
+           loaded into the port register, saturating at 15
 =========  ==========================================================
 
 6.1 Reset and first access
