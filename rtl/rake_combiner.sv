@@ -101,7 +101,7 @@ module rake_combiner #(
     logic [7:0]        base_index;
     logic [1:0][1:0]   slot_state;
     logic              discard_valid;
-    logic [7:0]        discard_window;
+    logic [10:0]       discard_window;
     logic              discard_far;
     logic              idle_seen;
     logic              lap_unknown;
@@ -811,16 +811,15 @@ module rake_combiner #(
     logic              start_far;
     logic              start_unbounded;
     logic [7:0]        discard_distance;
-    logic [7:0]        discard_ahead;
     logic [5:0]        base_age;
 
     logic              next_base_valid;
     logic [10:0]       next_base_window;
     logic [1:0][1:0]   next_slot_state;
     logic              next_discard_valid;
-    logic [7:0]        next_discard_window;
+    logic [10:0]       next_discard_window;
     logic              next_discard_far;
-    logic [1:0]        open_slot;
+    logic [1:0]        age_clear;
     logic              base_set;
     logic              event_now;
     logic              retire_drained;
@@ -869,8 +868,7 @@ module rake_combiner #(
     assign start_ahead      = !start_behind && !start_one;
     assign start_far        = !start_judged[10] && (start_judged[9:7] != 3'd0);
     assign start_unbounded  = lap_unknown || (base_age >= AGE_LIMIT);
-    assign discard_distance = start_value[7:0] - discard_window;
-    assign discard_ahead    = discard_window - base_index;
+    assign discard_distance = start_value[7:0] - discard_window[7:0];
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -879,7 +877,7 @@ module rake_combiner #(
         next_discard_valid  = discard_valid;
         next_discard_window = discard_window;
         next_discard_far    = discard_far;
-        open_slot           = 2'b00;
+        age_clear           = 2'b00;
         base_set            = 1'b0;
         event_now           = 1'b0;
         retire_drained      = 1'b0;
@@ -897,9 +895,10 @@ module rake_combiner #(
                 retire_drained   = (slot_state[base_parity] == CLOSED);
                 drain_reset      = 1'b1;
                 next_base_window = base_window + 11'd1;
-                if (discard_valid && (discard_window == base_index + 8'd2)) begin
+                if (discard_valid && (discard_window[7:0] == base_index + 8'd2)) begin
                     next_slot_state[base_parity] = DISCARD;
                     next_discard_valid           = 1'b0;
+                    age_clear[base_parity]       = 1'b1;
                 end else begin
                     next_slot_state[base_parity] = EMPTY;
                 end
@@ -911,9 +910,10 @@ module rake_combiner #(
                 next_slot_state[~base_parity] = CLOSED;
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && discard_valid) begin
                 event_now                          = 1'b1;
-                next_base_window                   = base_window + {3'd0, discard_ahead};
+                next_base_window                   = discard_window;
                 next_slot_state                    = {EMPTY, EMPTY};
                 next_slot_state[discard_window[0]] = DISCARD;
+                age_clear[discard_window[0]]       = 1'b1;
                 next_discard_valid                 = 1'b0;
             end else if (|start_pending) begin
                 event_now  = 1'b1;
@@ -925,14 +925,14 @@ module rake_combiner #(
                     next_base_window                = start_value;
                     next_slot_state                 = {EMPTY, EMPTY};
                     next_slot_state[start_value[0]] = OPEN;
-                    open_slot[start_value[0]]       = 1'b1;
+                    age_clear[start_value[0]]       = 1'b1;
                     base_set                        = 1'b1;
                 end else if (slot_state == {EMPTY, EMPTY}) begin
                     // A late start of a window already retired is ignored
                 end else if (start_unbounded) begin
                     count_overrun       = 1'b1;
                     next_discard_valid  = 1'b1;
-                    next_discard_window = start_value[7:0];
+                    next_discard_window = start_value;
                     next_discard_far    = 1'b1;
                 end else if (discard_valid) begin
                     // While the output stalls, the held windows can fall any number
@@ -941,22 +941,22 @@ module rake_combiner #(
                     // base, a start that seems to follow the base is a later lap.
                     if (!discard_distance[7] && (discard_distance != 8'd0)) begin
                         count_overrun       = 1'b1;
-                        next_discard_window = start_value[7:0];
+                        next_discard_window = start_value;
                         next_discard_far    = discard_far || start_far;
                     end else if (!discard_far && start_one && (slot_state[~base_parity] == EMPTY)) begin
                         next_slot_state[~base_parity] = OPEN;
-                        open_slot[~base_parity]       = 1'b1;
+                        age_clear[~base_parity]       = 1'b1;
                     end
                 end else if (start_one) begin
                     if (slot_state[~base_parity] == EMPTY) begin
                         next_slot_state[~base_parity] = OPEN;
-                        open_slot[~base_parity]       = 1'b1;
+                        age_clear[~base_parity]       = 1'b1;
                     end
                 end else if (start_ahead) begin
                     // Window w+2 or later while w is still held is discarded whole
                     count_overrun       = 1'b1;
                     next_discard_valid  = 1'b1;
-                    next_discard_window = start_value[7:0];
+                    next_discard_window = start_value;
                     next_discard_far    = start_far;
                 end
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
@@ -1015,9 +1015,11 @@ module rake_combiner #(
                 lap_unknown <= 1'b0;
             end
 
-            // Ticks since each slot's window opened
+            // Ticks since each slot's window opened. A discarded slot counts
+            // from its placement, since its window started with the newest
+            // discard and the slot's own count belongs to an older window.
             for (int b = 0; b < 2; b++) begin
-                if (open_slot[b]) begin
+                if (age_clear[b]) begin
                     window_age[b] <= '0;
                 end else if (age_tick && (window_age[b] != AGE_LIMIT)) begin
                     window_age[b] <= window_age[b] + 6'd1;
