@@ -293,18 +293,19 @@ needs its entries (review case "forced close mixes window w with
 w + 2").
 
 Each window has an age, the number of age ticks (section 1.1) since it
-opened. A start is judged by its distance d from the oldest window w
-held. While w is younger than 2 ticks, d is the distance of the 8-bit
-window indices, from -128 to 127. From 2 ticks on, d is the distance of
-the extended indices (section 1.2), from -1,024 to 1,023. From 47 ticks
-on, and after the chip count has restarted under w, d is taken as 2 or
-more, because d then exceeds the age in windows less one lap and a few
-windows. A start with d = 1 opens w + 1 beside w, however long w has
-been held and whether or not the fingers were idle meanwhile. A start
-with d of 2 or more, while w is still open or being read out, is
-discarded whole: none of its dumps are added and the carrier's overrun
-count rises by one for each window so discarded, however long sym_ready
-stays low. A start with d of 0 or less is ignored.
+opened. A discarded window that waits for its fingers in place of an open
+one counts its age from the time it takes that place. A start is judged by
+its distance d from the oldest window w held. While w is younger than 2
+ticks, d is the distance of the 8-bit window indices, from -128 to 127.
+From 2 ticks on, d is the distance of the extended indices (section 1.2),
+from -1,024 to 1,023. From 47 ticks on, and after the chip count has
+restarted under w, d is taken as 2 or more, because d is then at least
+the age in windows less one lap and a few windows. A start with d = 1 opens w + 1
+beside w, however long w has been held and whether or not the fingers were
+idle meanwhile. A start with d of 2 or more, while w is still open or
+being read out, is discarded whole: none of its dumps are added and the
+carrier's overrun count rises by one for each window so discarded, however
+long sym_ready stays low. A start with d of 0 or less is ignored.
 
 With no window held, a start opens a new window and sets the window index
 from its own. It is ignored only where some finger has been busy since
@@ -325,18 +326,18 @@ are passed over at one a cycle. The readout of one carrier takes at least
 512 cycles and, with all four carriers sharing the symbol output, up to
 2,048 cycles.
 
-The first word sent of each window read out has the first bit set, and
-every word carries the window's age in ticks (section 4.2) as it stood
-when the word was loaded into the port register, limited to 15. Words
-waiting in the combiner's output queue keep counting ticks. The interface
-specification gives the bit positions.
-
 The delay spread S (in chips) is the largest difference of delay between
 the fingers of a carrier. A window closes 128 S cycles after the earliest
 finger starts the next one, and must be read out within the forced-close
 allowance, so sym_ready may be low for at most (96 - S) x 128 + 2,048
 cycles of every window with all slots on. At S = 96 that is 2,048 cycles,
 and at S = 0 it is 14,336.
+
+The first word sent of each window read out has the first bit set, and
+every word carries the window's age in ticks (section 4.2) as it stood
+when the word was loaded into the port register, limited to 15. Words
+waiting in the combiner's output queue keep counting ticks. The interface
+specification gives the bit positions.
 
 4.4 Initialization
 ------------------
