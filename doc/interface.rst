@@ -319,8 +319,9 @@ Bits       Field
 52:45      Window index
 53         First word of the window (1 on the first word sent of each
            window read out, else 0)
-57:54      Age of the window in ticks of 2,048 chips when the word is
-           loaded into the port register, saturating at 15
+57:54      Age of the window in units of 16 windows (2,048 chips)
+           when the word is loaded into the port register, saturating
+           at 15
 =========  ==========================================================
 
 6.1 Reset and first access

@@ -36,10 +36,10 @@ idle pass and an offset of 80 cycles), so that no running pass sees the
 grid restart. A sample of phase q that follows the phase-0 sample of chip t
 has the eighth-chip time 8t + q.
 
-A lap count L of 3 bits counts the wraps of t and restarts at 0 with it,
-so that {L, t} is an 18-bit extended chip count. An age tick is the chip
-at which t has its 11 low bits at zero, once every 2,048 chips (16
-windows), the first chip of a restarted count included.
+A window tick is the chip at which t has its 7 low bits at zero, once
+every 128 chips, and an age tick the chip at which t has its 11 low bits
+at zero, once every 2,048 chips (16 windows). The first chip of a
+restarted count is both.
 
 The partition also keeps a grid counter g of 7 bits. It is set to 0 in the
 cycle in which the phase-0 sample that starts the chip count is taken from
@@ -60,14 +60,6 @@ late sample of chip k is the next sample of phase (phi + 4) mod 8, half a
 chip later, and the early sample of chip k is the late sample of chip
 k - 1, held in a register. The finger's window index is k / 128 (8 bits)
 and its chip within the window is n = k mod 128.
-
-Each window that a finger starts also has an extended index of 11 bits,
-with the window index in its 8 low bits and a lap in its 3 upper bits.
-When the passes are numbered after an enable or a timing change (section
-3.2), the lap is that of ({L, t} - D) / 128 at that moment, moved by one
-where that value and the window index lie either side of a wrap. From
-then on it steps with every wrap of the window index, so loop moves and
-the windows still processed under the old timing keep their lap.
 
 2. Finger front end
 ===================
@@ -167,9 +159,10 @@ partition's port has taken the late sample of its chip 127 four or more
 edges before it takes the flush. Where pass 0 of the abandoned window has
 started, that window is still read out, without the flushed finger's dumps,
 which are dropped and counted in F_COUNTS. The finger stays stopped until
-the host writes F_CTRL or F_TIMING. When the chip count restarts, the laps
-of the windows still held belong to the old count, so the combiner
-discards every start made while such a window is held (section 4.2).
+the host writes F_CTRL or F_TIMING. When the chip count restarts, the ages
+of the windows still held no longer measure their distance from new
+starts, so the combiner discards every start made while such a window is
+held (section 4.2).
 
 A finger enabled before the chip count starts, after a reset or during a
 flush's wait, computes F when the count starts, from t = 0. Until then
@@ -292,28 +285,31 @@ w + 1, which leaves 31 passes (3,968 cycles) to read it out before w + 2
 needs its entries (review case "forced close mixes window w with
 w + 2").
 
-Each window has an age, the number of age ticks (section 1.1) since it
-opened. A discarded window that waits for its fingers in place of an open
-one counts its age from the time it takes that place. A start is judged by
-its distance d from the oldest window w held. While w is younger than 2
-ticks, d is the distance of the 8-bit window indices, from -128 to 127.
-From 2 ticks on, d is the distance of the extended indices (section 1.2),
-from -1,024 to 1,023. From 47 ticks on, and after the chip count has
-restarted under w, d is taken as 2 or more, because d is then at least
-the age in windows less one lap and a few windows. A start with d = 1 opens w + 1
-beside w, however long w has been held and whether or not the fingers were
-idle meanwhile. A start with d of 2 or more, while w is still open or
-being read out, is discarded whole: none of its dumps are added and the
-carrier's overrun count rises by one for each window so discarded, however
-long sym_ready stays low. A start with d of 0 or less is ignored.
+Each window has an age A, the number of window ticks (section 1.1) since
+it opened, up to 255. A discarded window that waits for its fingers in
+place of an open one counts its age from the time it takes that place,
+and a window that is passed over with no start takes the age of the
+window before it. A start is judged by its distance d from the oldest
+window w held. A start made with the timing of w's fingers comes A
+windows after w, and a finger whose delay differs from theirs by less
+than half the short-PN period (16,384 chips) starts within 128 windows
+of that, so d is the one distance from A - 128 to A + 127 that agrees
+with the 8-bit window indices. A timing change of 16,384 chips or more
+is therefore taken the other way round the period. At an age of 255, and
+after the chip count has restarted under w, d is taken as 2 or more. A
+start with d = 1 opens w + 1 beside w, however long w has been held and
+whether or not the fingers were idle meanwhile. A start with d of 2 or
+more, while w is still open or being read out, is discarded whole: none
+of its dumps are added and the carrier's overrun count rises by one for
+each window so discarded, however long sym_ready stays low. A start with
+d of 0 or less is ignored.
 
 With no window held, a start opens a new window and sets the window index
 from its own. It is ignored only where some finger has been busy since
-the last start and d is 0 or less, taken against the index after the last
-window retired with the age of the window before that one. This leaves
-out late starts of windows already read out. A dump for a window that is
-closed, discarded or not open is dropped and counted against its finger.
-With no finger active the combiner waits, so nothing is sent (design
+the last start and d is below 0, taken against the index after the last
+window retired. This leaves out late starts of windows already read out.
+A dump for a window that is closed, discarded or not open is dropped and
+counted against its finger. With no finger active the combiner waits, so nothing is sent (design
 review R1).
 
 4.3 Readout
@@ -334,9 +330,10 @@ cycles of every window with all slots on. At S = 96 that is 2,048 cycles,
 and at S = 0 it is 14,336.
 
 The first word sent of each window read out has the first bit set, and
-every word carries the window's age in ticks (section 4.2) as it stood
-when the word was loaded into the port register, limited to 15. Words
-waiting in the combiner's output queue keep counting ticks. The interface
+every word carries the window's age (section 4.2) in units of 16
+windows, as it stood when the word was loaded into the port register,
+limited to 15. A word waiting in the combiner's output queue adds one at
+each age tick (section 1.1). The interface
 specification gives the bit positions.
 
 4.4 Initialization

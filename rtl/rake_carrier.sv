@@ -84,7 +84,7 @@ module rake_carrier #(
 
     logic        time_valid;
     logic [14:0] chip_count;
-    logic [2:0]  chip_lap;
+    logic        window_tick;
     logic        age_tick;
     logic        count_start;
     logic [6:0]  grid;
@@ -109,7 +109,7 @@ module rake_carrier #(
         .smp_flush    (smp_flush_q),
         .time_valid   (time_valid),
         .chip_count   (chip_count),
-        .chip_lap     (chip_lap),
+        .window_tick  (window_tick),
         .age_tick     (age_tick),
         .count_start  (count_start),
         .grid         (grid),
@@ -162,7 +162,7 @@ module rake_carrier #(
     logic [FINGERS-1:0][7:0]  proc_window;
     logic [FINGERS-1:0][6:0]  proc_index;
     logic [FINGERS-1:0]       start_pulse;
-    logic [FINGERS-1:0][10:0] start_window;
+    logic [FINGERS-1:0][7:0]  start_window;
     logic [FINGERS-1:0]       skip_pulse;
 
     logic [FINGERS-1:0]       receiving;
@@ -214,7 +214,6 @@ module rake_carrier #(
             .rst_core_n        (core_reset_n),
             .time_valid        (time_valid),
             .chip_count        (chip_count),
-            .chip_lap          (chip_lap),
             .grid              (grid),
             .sample_valid      (sample_valid),
             .sample_data       (sample_data),
@@ -432,6 +431,7 @@ module rake_carrier #(
         .proc_index      (proc_index),
         .start_pulse     (start_pulse),
         .start_window    (start_window),
+        .window_tick     (window_tick),
         .age_tick        (age_tick),
         .count_start     (count_start),
         .slot_req        (readout_slot_req),

@@ -12,7 +12,7 @@ module rake_carrier_time (
   input  logic        align_allowed,
   output logic        time_valid,
   output logic [14:0] chip_count,
-  output logic [2:0]  chip_lap,
+  output logic        window_tick,
   output logic        age_tick,
   output logic        count_start,
   output logic [6:0]  grid,
@@ -138,29 +138,26 @@ module rake_carrier_time (
   assign sample_chip = chip_count;
 
   // ==========================================================================
-  // Laps and age ticks
+  // Window and age ticks
   // ==========================================================================
 
-  // chip_lap extends the chip count by its wraps and restarts at 0 with it,
-  // after a reset or a flush. age_tick marks the first cycle of every chip
-  // count with its 11 low bits at zero, the restart included.
-  logic low_zero_q;
+  // Each tick marks the first cycle of a chip count with its 7 (window) or
+  // 11 (age) low bits at zero, the restart after a reset or a flush included.
+  logic window_zero_q;
+  logic age_zero_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      chip_lap   <= 3'd0;
-      low_zero_q <= 1'b1;
+      window_zero_q <= 1'b1;
+      age_zero_q    <= 1'b1;
     end else begin
-      low_zero_q <= (chip_count[10:0] == 11'd0);
-      if (align) begin
-        chip_lap <= 3'd0;
-      end else if (chip_start && (chip_count == 15'h7FFF)) begin
-        chip_lap <= chip_lap + 3'd1;
-      end
+      window_zero_q <= (chip_count[6:0] == 7'd0);
+      age_zero_q    <= (chip_count[10:0] == 11'd0);
     end
   end
 
-  assign age_tick    = (chip_count[10:0] == 11'd0) && !low_zero_q;
+  assign window_tick = (chip_count[6:0] == 7'd0) && !window_zero_q;
+  assign age_tick    = (chip_count[10:0] == 11'd0) && !age_zero_q;
   assign count_start = align;
 
 endmodule

@@ -29,7 +29,8 @@ module rake_combiner #(
     input  logic [FINGERS-1:0][7:0]          proc_window,
     input  logic [FINGERS-1:0][6:0]          proc_index,
     input  logic [FINGERS-1:0]               start_pulse,
-    input  logic [FINGERS-1:0][10:0]         start_window,
+    input  logic [FINGERS-1:0][7:0]          start_window,
+    input  logic                             window_tick,
     input  logic                             age_tick,
     input  logic                             count_start,
 
@@ -56,11 +57,7 @@ module rake_combiner #(
     localparam int FIFO_DEPTH  = 4;
     localparam int QUEUE_LIMIT = 3;
 
-    // A start is judged on its 8-bit distance while the base is younger than
-    // AGE_YOUNG ticks, else on the lap-extended distance, which stays inside
-    // its range below AGE_LIMIT ticks.
-    localparam logic [5:0] AGE_YOUNG = 6'd2;
-    localparam logic [5:0] AGE_LIMIT = 6'd47;
+    localparam logic [7:0] AGE_LIMIT = 8'd255;
 
     localparam logic [1:0] EMPTY   = 2'd0;
     localparam logic [1:0] OPEN    = 2'd1;
@@ -95,17 +92,15 @@ module rake_combiner #(
     // ========================================================================
 
     // Slot b holds window base_window when b equals its parity, else the next.
-    // base_window carries the lap of the start that set it above its index.
     logic              base_valid;
-    logic [10:0]       base_window;
+    logic [7:0]        base_window;
     logic [7:0]        base_index;
     logic [1:0][1:0]   slot_state;
     logic              discard_valid;
-    logic [10:0]       discard_window;
-    logic              discard_far;
+    logic [7:0]        discard_window;
     logic              idle_seen;
     logic              lap_unknown;
-    logic [1:0][5:0]   window_age;
+    logic [1:0][7:0]   window_age;
     logic              event_q;
 
     logic              base_parity;
@@ -113,7 +108,7 @@ module rake_combiner #(
     logic              accept_base;
     logic              accept_next;
 
-    assign base_index  = base_window[7:0];
+    assign base_index  = base_window;
     assign base_parity = base_window[0];
     assign next_index  = base_index + 8'd1;
     assign accept_base = base_valid && (slot_state[base_parity] == OPEN);
@@ -675,7 +670,7 @@ module rake_combiner #(
 
     assign fifo_push = d_valid && d_readout && d_emit;
     assign push_word = {first_pending, base_index, d_lane, d_address[6:0], d_entry[2:0], d_entry[3], current_value};
-    assign push_age  = aged((window_age[base_parity] > 6'd15) ? 4'd15 : window_age[base_parity][3:0], age_tick);
+    assign push_age  = aged(window_age[base_parity][7:4], age_tick);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -723,7 +718,7 @@ module rake_combiner #(
     logic              force_base_q;
     logic              force_next_q;
     logic [FINGERS-1:0] start_pending;
-    logic [FINGERS-1:0][10:0] start_held;
+    logic [FINGERS-1:0][7:0] start_held;
     logic [FINGERS-1:0][7:0] oldest_distance;
     logic [FINGERS-1:0][7:0] proc_distance;
     logic [FINGERS-1:0] late_base;
@@ -801,25 +796,24 @@ module rake_combiner #(
     logic              close_next;
     logic              readout_in_flight;
     logic [FINGERS-1:0] start_pick;
-    logic [10:0]       start_value;
-    logic [10:0]       start_offset;
+    logic [7:0]        start_value;
     logic [7:0]        start_distance;
-    logic [10:0]       start_judged;
+    logic [7:0]        start_correction;
+    logic [9:0]        start_judged;
     logic              start_one;
     logic              start_ahead;
     logic              start_behind;
-    logic              start_far;
     logic              start_unbounded;
     logic [7:0]        discard_distance;
-    logic [5:0]        base_age;
+    logic [7:0]        base_age;
 
     logic              next_base_valid;
-    logic [10:0]       next_base_window;
+    logic [7:0]        next_base_window;
     logic [1:0][1:0]   next_slot_state;
     logic              next_discard_valid;
-    logic [10:0]       next_discard_window;
-    logic              next_discard_far;
+    logic [7:0]        next_discard_window;
     logic [1:0]        age_clear;
+    logic [1:0]        age_copy;
     logic              base_set;
     logic              event_now;
     logic              retire_drained;
@@ -848,27 +842,27 @@ module rake_combiner #(
         for (int f = 0; f < FINGERS; f++) begin
             start_pick[f] = start_pending[f] && !earlier;
             earlier       = earlier || start_pending[f];
-            start_value   = start_value | (start_held[f] & {11{start_pick[f]}});
+            start_value   = start_value | (start_held[f] & {8{start_pick[f]}});
         end
     end
 
     // Start judgment
     //
-    // A young base has been held for less than 32 windows, so the 8-bit
-    // distance is exact for any start within 96 windows of it and does not
-    // depend on delays that straddle the lap of the count. An older base is
-    // judged on the lap-extended distance. Past AGE_LIMIT, or once the count
-    // has restarted under it, a start is at least two windows on.
-    assign base_age         = window_age[base_parity];
-    assign start_offset     = start_value - base_window;
-    assign start_distance   = start_offset[7:0];
-    assign start_judged     = (base_age >= AGE_YOUNG) ? start_offset : {{3{start_distance[7]}}, start_distance};
-    assign start_one        = (start_judged == 11'd1);
-    assign start_behind     = start_judged[10] || (start_judged == 11'd0);
-    assign start_ahead      = !start_behind && !start_one;
-    assign start_far        = !start_judged[10] && (start_judged[9:7] != 3'd0);
-    assign start_unbounded  = lap_unknown || (base_age >= AGE_LIMIT);
-    assign discard_distance = start_value[7:0] - discard_window[7:0];
+    // The base's age A counts the windows since it opened, so a start with
+    // the base's timing is A windows on. A finger whose delay differs from
+    // that of the base's fingers by less than half the short-PN period
+    // (16,384 chips, 128 windows) starts within 128 windows of that, and the
+    // one distance with the start's 8-bit offset in that range is exact.
+    // From an age of 255 windows on, every start is at least two windows on.
+    assign base_age          = window_age[base_parity];
+    assign start_distance    = start_value - base_index;
+    assign start_correction  = start_distance - base_age;
+    assign start_judged      = {2'b00, base_age} + {{2{start_correction[7]}}, start_correction};
+    assign start_one         = (start_judged == 10'd1);
+    assign start_behind      = start_judged[9] || (start_judged == 10'd0);
+    assign start_ahead       = !start_behind && !start_one;
+    assign start_unbounded   = lap_unknown || (base_age == AGE_LIMIT);
+    assign discard_distance  = start_value - discard_window;
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -876,8 +870,8 @@ module rake_combiner #(
         next_slot_state     = slot_state;
         next_discard_valid  = discard_valid;
         next_discard_window = discard_window;
-        next_discard_far    = discard_far;
         age_clear           = 2'b00;
+        age_copy            = 2'b00;
         base_set            = 1'b0;
         event_now           = 1'b0;
         retire_drained      = 1'b0;
@@ -894,13 +888,17 @@ module rake_combiner #(
                 event_now        = 1'b1;
                 retire_drained   = (slot_state[base_parity] == CLOSED);
                 drain_reset      = 1'b1;
-                next_base_window = base_window + 11'd1;
-                if (discard_valid && (discard_window[7:0] == base_index + 8'd2)) begin
+                next_base_window = next_index;
+                if (discard_valid && (discard_window == base_index + 8'd2)) begin
                     next_slot_state[base_parity] = DISCARD;
                     next_discard_valid           = 1'b0;
                     age_clear[base_parity]       = 1'b1;
                 end else begin
                     next_slot_state[base_parity] = EMPTY;
+                end
+                // An unopened next window takes the base's age
+                if (slot_state[~base_parity] == EMPTY) begin
+                    age_copy[~base_parity] = 1'b1;
                 end
             end else if (base_valid && (slot_state[base_parity] == OPEN) && close_base) begin
                 event_now                    = 1'b1;
@@ -919,7 +917,7 @@ module rake_combiner #(
                 event_now  = 1'b1;
                 take_start = 1'b1;
                 if (!base_valid
-                    || ((slot_state == {EMPTY, EMPTY}) && (idle_seen || start_unbounded || !start_behind))) begin
+                    || ((slot_state == {EMPTY, EMPTY}) && (idle_seen || start_unbounded || !start_judged[9]))) begin
                     // With no window held, a start sets the window index
                     next_base_valid                 = 1'b1;
                     next_base_window                = start_value;
@@ -929,35 +927,20 @@ module rake_combiner #(
                     base_set                        = 1'b1;
                 end else if (slot_state == {EMPTY, EMPTY}) begin
                     // A late start of a window already retired is ignored
-                end else if (start_unbounded) begin
-                    count_overrun       = 1'b1;
-                    next_discard_valid  = 1'b1;
-                    next_discard_window = start_value;
-                    next_discard_far    = 1'b1;
-                end else if (discard_valid) begin
-                    // While the output stalls, the held windows can fall any number
-                    // of windows behind the fingers, so a start is judged against the
-                    // newest discarded window. Once that lies 128 or more after the
-                    // base, a start that seems to follow the base is a later lap.
-                    if (!discard_distance[7] && (discard_distance != 8'd0)) begin
-                        count_overrun       = 1'b1;
-                        next_discard_window = start_value;
-                        next_discard_far    = discard_far || start_far;
-                    end else if (!discard_far && start_one && (slot_state[~base_parity] == EMPTY)) begin
-                        next_slot_state[~base_parity] = OPEN;
-                        age_clear[~base_parity]       = 1'b1;
-                    end
-                end else if (start_one) begin
+                end else if (start_one && !start_unbounded) begin
                     if (slot_state[~base_parity] == EMPTY) begin
                         next_slot_state[~base_parity] = OPEN;
                         age_clear[~base_parity]       = 1'b1;
                     end
-                end else if (start_ahead) begin
-                    // Window w+2 or later while w is still held is discarded whole
-                    count_overrun       = 1'b1;
-                    next_discard_valid  = 1'b1;
-                    next_discard_window = start_value;
-                    next_discard_far    = start_far;
+                end else if (start_ahead || start_unbounded) begin
+                    // Window w+2 or later while w is still held is discarded
+                    // whole, once. A later finger's start of the newest
+                    // discarded window, or of one before it, adds nothing.
+                    if (!discard_valid || (!discard_distance[7] && (discard_distance != 8'd0))) begin
+                        count_overrun       = 1'b1;
+                        next_discard_valid  = 1'b1;
+                        next_discard_window = start_value;
+                    end
                 end
             end else if (base_valid && (slot_state == {EMPTY, EMPTY}) && !(|busy_q)) begin
                 event_now          = 1'b1;
@@ -986,7 +969,6 @@ module rake_combiner #(
             slot_state     <= {EMPTY, EMPTY};
             discard_valid  <= 1'b0;
             discard_window <= '0;
-            discard_far    <= 1'b0;
             idle_seen      <= 1'b0;
             lap_unknown    <= 1'b0;
             window_age     <= '0;
@@ -999,7 +981,6 @@ module rake_combiner #(
             slot_state     <= next_slot_state;
             discard_valid  <= next_discard_valid;
             discard_window <= next_discard_window;
-            discard_far    <= next_discard_valid && next_discard_far;
             event_q        <= event_now;
             // No finger busy since the last start
             if (take_start) begin
@@ -1015,14 +996,17 @@ module rake_combiner #(
                 lap_unknown <= 1'b0;
             end
 
-            // Ticks since each slot's window opened. A discarded slot counts
-            // from its placement, since its window started with the newest
-            // discard and the slot's own count belongs to an older window.
+            // Windows since each slot's window opened. A discarded slot
+            // counts from its placement, since its window started with the
+            // newest discard and the slot's own count belongs to an older
+            // window.
             for (int b = 0; b < 2; b++) begin
                 if (age_clear[b]) begin
                     window_age[b] <= '0;
-                end else if (age_tick && (window_age[b] != AGE_LIMIT)) begin
-                    window_age[b] <= window_age[b] + 6'd1;
+                end else if (age_copy[b]) begin
+                    window_age[b] <= window_age[1 - b];
+                end else if (window_tick && (window_age[b] != AGE_LIMIT)) begin
+                    window_age[b] <= window_age[b] + 8'd1;
                 end
             end
 

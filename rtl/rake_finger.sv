@@ -12,7 +12,6 @@ module rake_finger #(
   // Carrier time
   input  logic        time_valid,
   input  logic [14:0] chip_count,
-  input  logic [2:0]  chip_lap,
   input  logic [6:0]  grid,
   input  logic        sample_valid,
   input  logic [39:0] sample_data,
@@ -57,7 +56,7 @@ module rake_finger #(
   output logic [7:0]  proc_window,
   output logic [6:0]  proc_index,
   output logic        start_pulse,
-  output logic [10:0] start_window,
+  output logic [7:0]  start_window,
   output logic        skip_pulse,
 
   // Status
@@ -432,7 +431,6 @@ module rake_finger #(
 
   logic        running;
   logic        skipped;
-  logic [2:0]  pass_lap;
   logic        previous_running;
   logic [6:0]  pass_cycle;
   logic        boundary;
@@ -493,25 +491,6 @@ module rake_finger #(
   assign resync_later = (pass_cycle >= 7'd72) && !boundary;
   assign resync_pass  = chip_index - 15'd127 - {14'd0, resync_later};
 
-  // Lap of the first window after a change. The lap of the carrier chip less
-  // the delay is corrected where the window index and that chip's window lie
-  // either side of a wrap, since the two can differ by a window.
-  // verilator lint_off UNUSEDSIGNAL
-  logic [17:0] lap_chip;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [2:0]  resync_lap;
-
-  assign lap_chip = {chip_lap, chip_count} - {3'd0, delay};
-
-  always_comb begin
-    resync_lap = lap_chip[17:15];
-    if ((lap_chip[14:13] == 2'b11) && (resync_pass[14:13] == 2'b00)) begin
-      resync_lap = lap_chip[17:15] + 3'd1;
-    end else if ((lap_chip[14:13] == 2'b00) && (resync_pass[14:13] == 2'b11)) begin
-      resync_lap = lap_chip[17:15] - 3'd1;
-    end
-  end
-
   // After a loop move the offset of the late sample from g = 0 is measured
   // again at its arrival (its pass is k - 127 where the offset is 0), with
   // the shift of an adjustment still pending. The lanes idle one pass where
@@ -537,7 +516,7 @@ module rake_finger #(
 
   assign pass_start   = running && (pass_cycle == 7'd0);
   assign start_pulse  = pass_start && ((pass_index == 7'd0) || skipped);
-  assign start_window = {pass_lap, pass_window};
+  assign start_window = pass_window;
   assign skip_pulse   = pass_start && skipped;
   assign proc_valid   = running;
   assign proc_window  = pass_window;
@@ -575,7 +554,6 @@ module rake_finger #(
       adjust_tag           <= 1'b0;
       measure_pending      <= 1'b0;
       pass_window          <= 8'd0;
-      pass_lap             <= 3'd0;
       pass_index           <= 7'd0;
       running              <= 1'b0;
       skipped              <= 1'b0;
@@ -652,9 +630,6 @@ module rake_finger #(
       if (boundary) begin
         pass_window      <= next_window;
         pass_index       <= next_index;
-        if (pass_window[7] && !next_window[7]) begin
-          pass_lap <= pass_lap + 3'd1;
-        end
         running          <= next_valid;
         skipped          <= skip_here;
         previous_running <= running;
@@ -692,7 +667,6 @@ module rake_finger #(
 
       if (resync) begin
         pass_window    <= resync_pass[14:7];
-        pass_lap       <= resync_lap;
         pass_index     <= resync_pass[6:0];
         synced         <= 1'b1;
         adjust_pending <= 1'b0;
