@@ -99,7 +99,7 @@ module rake_combiner #(
     logic              discard_valid;
     logic [7:0]        discard_window;
     logic              idle_seen;
-    logic              lap_unknown;
+    logic              age_unknown;
     logic [1:0][7:0]   window_age;
     logic              event_q;
 
@@ -861,7 +861,7 @@ module rake_combiner #(
     assign start_one         = (start_judged == 10'd1);
     assign start_behind      = start_judged[9] || (start_judged == 10'd0);
     assign start_ahead       = !start_behind && !start_one;
-    assign start_unbounded   = lap_unknown || (base_age == AGE_LIMIT);
+    assign start_unbounded   = age_unknown || (base_age == AGE_LIMIT);
     assign discard_distance  = start_value - discard_window;
 
     always_comb begin
@@ -970,7 +970,7 @@ module rake_combiner #(
             discard_valid  <= 1'b0;
             discard_window <= '0;
             idle_seen      <= 1'b0;
-            lap_unknown    <= 1'b0;
+            age_unknown    <= 1'b0;
             window_age     <= '0;
             event_q        <= 1'b0;
             start_pending  <= '0;
@@ -989,11 +989,11 @@ module rake_combiner #(
                 idle_seen <= 1'b1;
             end
 
-            // The held windows' laps belong to the count before its restart
+            // The held windows' ages say nothing of starts on a restarted count
             if (count_start) begin
-                lap_unknown <= 1'b1;
+                age_unknown <= 1'b1;
             end else if (base_set) begin
-                lap_unknown <= 1'b0;
+                age_unknown <= 1'b0;
             end
 
             // Windows since each slot's window opened. A discarded slot
