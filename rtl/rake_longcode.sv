@@ -14,7 +14,7 @@ module rake_longcode (
   input  logic [31:0] reg_data,
   output logic [31:0] reg_read_data,
   input  logic        part_valid,
-  input  logic [52:0] part_data,
+  input  logic [57:0] part_data,
   output logic        part_ready,
   output logic        symbol_valid,
   output logic [37:0] symbol_data,
@@ -175,20 +175,16 @@ module rake_longcode (
   logic [3:0][41:0] saved_state;
   logic [3:0][5:0]  saved_tag;
   logic [3:0]       saved_valid;
-  logic [3:0]       saved_far;
   logic [3:0]       saved_stale;
   logic             stale_drop;
   logic [31:0]      bits;
-  logic [7:0]       bits_window;
-  logic             bits_valid;
+  logic [1:0]       bits_slot;
   logic             bits_present;
   logic             filling;
   logic [6:0]       fill_count;
-  logic [1:0]       bits_slot;
   logic             fill_done;
   logic             fill_lost;
 
-  assign bits_slot = bits_window[1:0];
   assign fill_done = filling && fill_count == 7'd127;
   assign fill_lost = filling && save_now && save_slot == bits_slot;
 
@@ -240,17 +236,17 @@ module rake_longcode (
   // Symbol intake
   // ==========================================================================
 
+  logic        age_tick;
+  logic [3:0]  port_ticks;
   logic        landed_valid;
-  logic [52:0] landed;
+  logic [57:0] landed;
+  logic [3:0]  landed_ticks;
   logic        held_valid;
-  logic [52:0] held;
-  logic        landed_late;
-  logic        held_late;
-  logic        head_late;
-  logic        close_now;
+  logic [57:0] held;
+  logic [3:0]  held_ticks;
   logic        head_valid;
-  logic [52:0] head;
-  logic [7:0]  head_window;
+  logic [57:0] head;
+  logic [3:0]  head_ticks;
   logic        window_match;
   logic        bit_waiting;
   logic        bits_ready;
@@ -258,11 +254,15 @@ module rake_longcode (
   logic        arrival;
   logic        held_valid_next;
 
+  function automatic logic [3:0] count_tick(input logic [3:0] ticks, input logic tick);
+    return (tick && ticks != 4'd15) ? ticks + 4'd1 : ticks;
+  endfunction
+
+  assign age_tick    = chip_strobe && chip[10:0] == 11'd0;
   assign arrival     = part_valid && part_ready;
   assign head_valid  = landed_valid || held_valid;
   assign head        = held_valid ? held : landed;
-  assign head_window = head[52:45];
-  assign head_late   = held_valid ? held_late : landed_late;
+  assign head_ticks  = held_valid ? held_ticks : landed_ticks;
   assign bits_ready  = window_match && !bit_waiting;
   assign advance     = head_valid && bits_ready && (!symbol_valid || symbol_take);
 
@@ -274,6 +274,20 @@ module rake_longcode (
     end
   end
 
+  // A word's age field stops at the partition's output register, so the
+  // ticks that pass while it waits at the port and in the stage are counted
+  // here. They are added to the field only at the head, to keep the
+  // partition's port register to landed path free of logic.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_ticks <= '0;
+    end else if (arrival) begin
+      port_ticks <= '0;
+    end else if (part_valid) begin
+      port_ticks <= count_tick(port_ticks, age_tick);
+    end
+  end
+
   // The ready to the partition is a register, so a word may land while the
   // head is stalled. The held register takes it, and ready stays low while
   // that register is full.
@@ -281,25 +295,24 @@ module rake_longcode (
     if (!core_rst_n) begin
       landed_valid <= 1'b0;
       landed       <= '0;
-      landed_late  <= 1'b0;
+      landed_ticks <= '0;
       held_valid   <= 1'b0;
       held         <= '0;
-      held_late    <= 1'b0;
+      held_ticks   <= '0;
       part_ready   <= 1'b0;
     end else begin
       if (!held_valid || advance) begin
         landed_valid <= arrival;
         held         <= landed;
-        held_late    <= landed_late;
+        held_ticks   <= count_tick(landed_ticks, age_tick);
+      end else begin
+        held_ticks   <= count_tick(held_ticks, age_tick);
       end
       if (arrival) begin
-        landed      <= part_data;
-        landed_late <= 1'b1;
-      end
-      // Words in the stage when its window is closed are that window's own
-      if (close_now) begin
-        landed_late <= 1'b0;
-        held_late   <= 1'b0;
+        landed       <= part_data;
+        landed_ticks <= count_tick(port_ticks, age_tick);
+      end else begin
+        landed_ticks <= count_tick(landed_ticks, age_tick);
       end
       held_valid <= held_valid_next;
       part_ready <= !held_valid_next;
@@ -310,41 +323,57 @@ module rake_longcode (
   // Window bits
   // ==========================================================================
 
+  logic       head_first;
+  logic [7:0] head_window;
   logic [1:0] head_slot;
+  logic [4:0] head_age;
+  logic       head_old;
+  logic       window_active;
+  logic       first_taken;
   logic       window_start;
   logic       saved_hit;
-  logic [8:0] head_key;
-  logic [8:0] last_key;
-  logic       last_key_valid;
-  logic       key_restart;
-  logic       bits_closed;
-  logic       lap_save;
 
-  // Readout keys rise within a window, so a key that does not rise marks a
-  // new window with the held index after a stall of 256 windows or more.
-  assign head_key     = head[44:36];
-  assign key_restart  = last_key_valid && head_key <= last_key;
-  assign head_slot    = head_window[1:0];
-  assign window_match = bits_valid && bits_window == head_window && !key_restart && !(bits_closed && head_late);
+  assign head_first  = head[53];
+  assign head_window = head[52:45];
+  assign head_slot   = head_window[1:0];
+  assign head_age    = {1'b0, head[57:54]} + {1'b0, head_ticks};
+
+  // Eight ticks are at least 112 windows, so a state with the window's
+  // index is then either overwritten or saved a lap later.
+  assign head_old = head_age >= 5'd8;
+
+  // Only a first word starts a window. A later word continues the window
+  // being sent, and starts one without bits only after a reset.
+  assign window_match = window_active && (!head_first || first_taken);
+
   // A start waits out the chip strobe, the only cycle with saves, and its
   // lookup then sees a slot's new contents.
   assign window_start = head_valid && !filling && !window_match && !chip_strobe;
-  assign lap_save     = save_now && reference_chip[14:7] == bits_window;
-  assign saved_hit    = saved_valid[head_slot] && !saved_far[head_slot] && saved_tag[head_slot] == head_window[7:2];
+  assign saved_hit    = head_first && !head_old && saved_valid[head_slot] && saved_tag[head_slot] == head_window[7:2];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_active <= 1'b0;
+      first_taken   <= 1'b0;
+    end else if (window_start) begin
+      window_active <= 1'b1;
+      first_taken   <= 1'b1;
+    end else if (advance) begin
+      first_taken   <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bits            <= '0;
-      bits_window     <= '0;
-      bits_valid      <= 1'b0;
+      bits_slot       <= '0;
       bits_present    <= 1'b0;
       filling         <= 1'b0;
       fill_count      <= '0;
       windows_sent    <= '0;
       windows_missing <= '0;
     end else if (window_start) begin
-      bits_window  <= head_window;
-      bits_valid   <= 1'b1;
+      bits_slot    <= head_slot;
       bits_present <= saved_hit;
       filling      <= saved_hit;
       fill_count   <= '0;
@@ -365,101 +394,6 @@ module rake_longcode (
       if (fill_done) begin
         filling <= 1'b0;
       end
-    end else if ((lap_save || stale_drop) && !(head_valid && window_match)) begin
-      // The count has come round to this window index again, or has
-      // restarted. Dropping the bits makes that window fetch fresh ones,
-      // while a window held at the head in a long stall keeps its own.
-      bits_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      last_key       <= '0;
-      last_key_valid <= 1'b0;
-    end else if (window_start) begin
-      last_key_valid <= 1'b0;
-    end else if (advance) begin
-      last_key       <= head_key;
-      last_key_valid <= 1'b1;
-    end
-  end
-
-  // ==========================================================================
-  // Laps of the count
-  // ==========================================================================
-
-  logic offered;
-  logic quiet;
-  logic lapped;
-  logic lap_moved;
-  logic lap_held;
-  logic lap_open;
-
-  assign lap_held = lap_save && head_valid && window_match;
-  assign lap_open = lap_save && !quiet;
-
-  // Nothing offered for a whole window, so the partition holds no symbol
-  assign quiet = !offered && !part_valid;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      offered <= 1'b0;
-    end else begin
-      offered <= part_valid || (offered && !save_now);
-    end
-  end
-
-  // When the count comes round to the index of the last window started
-  // while the partition offers symbols, that window is a lap old. The
-  // windows queued behind it can share their index with the states saved
-  // from then on, so those states are marked and serve no window. Marking
-  // goes on until the first save after the next window starts, and stops
-  // at once when a window finds its own state.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      lapped    <= 1'b0;
-      lap_moved <= 1'b0;
-    end else if (lap_open) begin
-      lapped    <= 1'b1;
-      lap_moved <= 1'b0;
-    end else if ((window_start && saved_hit) || (save_now && (quiet || lap_moved))) begin
-      lapped    <= 1'b0;
-      lap_moved <= 1'b0;
-    end else if (window_start) begin
-      lap_moved <= lapped;
-    end
-  end
-
-  // A lap save with no word of the window at the head drops the window's
-  // bits. The rest of it may still be in the partition, behind a gap of
-  // slots that are off, so the save is marked too.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      saved_far <= '0;
-    end else if (save_now) begin
-      if (quiet) begin
-        saved_far <= '0;
-      end
-      saved_far[save_slot] <= (lapped || (lap_save && !lap_held)) && !quiet;
-    end else if (window_start && saved_hit) begin
-      saved_far <= '0;
-    end
-  end
-
-  // When the count comes round to a held window with nothing offered for a
-  // whole window, none of its symbols is left in the partition. Those in
-  // the stage keep its bits, and a later symbol with its index starts the
-  // window a lap on.
-  assign close_now = lap_held && quiet && !bits_closed;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bits_closed <= 1'b0;
-    end else if (window_start) begin
-      bits_closed <= 1'b0;
-    end else if (close_now) begin
-      bits_closed <= 1'b1;
     end
   end
 

@@ -123,7 +123,7 @@ module rake_top (
   logic [3:0][31:0]  carrier_sts_data;
   logic [3:0]        carrier_sym_valid;
   logic [3:0]        carrier_sym_ready;
-  logic [3:0][52:0]  carrier_sym_data;
+  logic [3:0][57:0]  carrier_sym_data;
 
   // Scan pins stay open until the chains are stitched in the layout
   /* verilator lint_off UNUSEDSIGNAL */
