@@ -399,41 +399,46 @@ whether or not a finger is active (review case "long-code descrambler
 falls out of step").
 At every chip with r mod 128 = 0 it saves its state, tagged with the
 window r / 128, in one of four registers chosen by the window's two low
-bits. When the first symbol of a window W reaches the descrambler, the
-masked bits of W are stepped out from the saved state, one chip a cycle,
-while the window is sent. A flagged symbol of slot p and length L is
-negated (with saturation) where the bit at chip p AND NOT (L - 1) is 1,
-and waits until that bit has been stepped out. Slots come in order and
-none needs a chip later than its own p, so the wait is a few cycles. Where
-no saved state of W exists, the window's symbols are sent unchanged and
-LC_STATUS counts the window. A save into the register being stepped out
-ends the step-out: the rest of that window is sent unchanged, and
-LC_STATUS counts it as sent without its bits. The bits of a window
-held at the head serve its symbols however long the output stall.
+bits. A state is therefore overwritten four windows after its save.
 
-The window index is 8 bits wide, so the count comes round to it every 256
-windows. When it comes round to the index of the last window started
-while the partition has offered symbols within the last window, every
-state saved from then on is marked, because a window waiting behind that
-one may have the index of the new state. If no symbol of that window is
-at the head, its bits are dropped and that save is marked as well. A
-window that finds its state marked is sent unchanged and counted by
-LC_STATUS as sent without its bits. Marking ends at the first save after
-the next window has started, at once when a window finds an unmarked
-state of its own, and at a save that follows a whole window in which the
-partition offered no symbol, which also clears every mark. When the count
-comes round to a window held at the head after a whole window with no
-symbol offered, none of its symbols is left in the partition. The symbols
-already in the descrambler then keep its bits, and a later symbol with
-its index starts a new window. A symbol whose mask set and p do not come
-after those of the symbol before it starts a new window too. A window
-with the index of a held window that follows it directly while symbols
-of the held window still wait at the partition's symbol port is taken
-for the rest of the held window.
+Windows are told apart by the first flag of the partition symbol word
+(interface specification section 6), and not by their index. A word with
+the flag set starts a window, which LC_STATUS counts once as sent, and the
+words without it that follow belong to that window. When the first word of
+a window W reaches the descrambler, the masked bits of W are stepped out
+from the saved state of W, one chip a cycle, while the window is sent. A
+flagged symbol of slot p and length L is negated (with saturation) where
+the bit at chip p AND NOT (L - 1) is 1, and waits until that bit has been
+stepped out. Slots come in order and none needs a chip later than its own
+p, so the wait is a few cycles. The bits of a window serve all of its
+words however long the output stall, and a save of its index while it is
+being sent does not change them.
+
+Where no saved state of W exists when its first word reaches the
+descrambler, or that word is 8 age ticks old or more, the window's symbols
+are sent unchanged and LC_STATUS counts it as sent without its bits. A save
+into the register being stepped out ends the step-out. The rest of that
+window is then sent unchanged, and LC_STATUS counts it as sent without its
+bits. A word without the first flag that arrives when no window has been
+started since the reset starts a window without bits, which is counted in
+the same way.
+
+An age tick is a chip of the carrier's count whose 11 low bits are zero,
+so ticks come every 2,048 chips (16 windows). The age of a first word is
+the age field of its partition symbol word plus the ticks that pass while
+it waits at the partition's symbol port and in the descrambler's input
+registers, saturating at 15. A window whose first word is 8 ticks old
+opened at least 112 windows before, so its own state has been overwritten,
+and a saved state with its index can only come from a later lap of the
+8-bit index. A younger window opened less than 128 windows before, while a
+state of its index a lap later is saved 256 windows after its own. The rule
+is exact while the reference delay lies within 100 windows (12,800 chips)
+of the fingers' delays, modulo the PN period.
 
 States saved before a sample flush still serve the windows received
 before it, and are dropped at chip 192 of the restarted count, before the
-first window of the new count can be read out.
+first window of the new count can be read out. A window that is being sent
+at that chip keeps its bits.
 
 Where LC_CTRL is armed while the generator runs, the new reference delay
 applies at once. The generator steps its old sequence until the load, and
