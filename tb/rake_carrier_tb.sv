@@ -54,7 +54,7 @@ module rake_carrier_tb;
   logic [31:0] sts_data;
   logic        sym_valid;
   logic        sym_ready;
-  logic [52:0] sym_data;
+  logic [57:0] sym_data;
   logic        test_mode;
   logic        scan_en;
   logic [7:0]  scan_in;
@@ -250,6 +250,7 @@ module rake_carrier_tb;
   bit     flush_request;
   longint flush_cycle;
   longint flush_at = -1;
+  bit     flushed;
   bit     drive_on;
   bit     filler_on = 1'b1;
 
@@ -261,6 +262,7 @@ module rake_carrier_tb;
       smp_flush     = 1'b1;
       flush_request = 1'b0;
       flush_cycle   = stream_cycle;
+      flushed       = 1'b1;
     end
     if (stream_on) begin
       if (stream_cycle == CHIP_CYCLES * (sample_index / 8) + phase_cycle[sample_index % 8] + sample_jitter) begin
@@ -528,9 +530,9 @@ module rake_carrier_tb;
   // ==========================================================================
 
   bit          sym_offer;
-  logic [52:0] sym_word;
+  logic [57:0] sym_word;
   bit          sym_held;
-  logic [52:0] sym_held_word;
+  logic [57:0] sym_held_word;
   bit          reset_between;
   int          ready_low_percent;
   int          ready_burst_low;
@@ -548,6 +550,14 @@ module rake_carrier_tb;
   int          symbol_total = 0;
   int          last_window;
   int          last_slot;
+
+  // Window fields of the word. Every window but one held through a stall
+  // lives for less than 2,048 chips, so it meets one age tick at most, and
+  // one more where the chip count restarts after a flush.
+  int          word_window;
+  int          word_age;
+  int          age_limit       [int];
+  int          window_age      [int];
 
   // A window with two allowed outcomes: the model's, or alternative's
   rake_carrier_model alternative;
@@ -575,9 +585,12 @@ module rake_carrier_tb;
                      window, slot / 128, slot % 128, value_i, value_q, model_i, model_q, other_i, other_q));
   endfunction
 
-  function automatic void collect(logic [52:0] word);
+  function automatic void collect(logic [57:0] word);
     int                slot;
     int                window;
+    int                age;
+    int                age_most;
+    bit                first_due;
     int                value_i;
     int                value_q;
     int                expect_i;
@@ -586,15 +599,29 @@ module rake_carrier_tb;
     rake_carrier_model target;
 
     if ($isunknown(word)) begin
-      fail($sformatf("symbol word 0x%014x has unknown bits", word));
+      fail($sformatf("symbol word 0x%015x has unknown bits", word));
       return;
     end
     slot    = int'(word[44:36]);
     value_i = int'(signed'(word[31:16]));
     value_q = int'(signed'(word[15:0]));
     window  = full_window(window_ref, int'(word[52:45]), 8);
+    age     = int'(word[57:54]);
     if (window > window_ref) window_ref = window;
     symbol_total++;
+
+    // first flag and age
+    first_due = window != word_window;
+    if (word[53] !== first_due)
+      fail($sformatf("symbol of window %0d slot %0d has first flag %b, due %b", window, slot, word[53], first_due));
+    if (!first_due && age < word_age)
+      fail($sformatf("symbol of window %0d slot %0d has age %0d after %0d", window, slot, age, word_age));
+    age_most = age_limit.exists(window) ? age_limit[window] : flushed ? 2 : 1;
+    if (age > age_most)
+      fail($sformatf("symbol of window %0d slot %0d has age %0d, at most %0d allowed", window, slot, age, age_most));
+    word_window        = window;
+    word_age           = age;
+    window_age[window] = age;
 
     if (window < last_window || (window == last_window && slot <= last_slot))
       fail($sformatf("symbol of window %0d slot %0d after window %0d slot %0d", window, slot, last_window, last_slot));
@@ -642,10 +669,11 @@ module rake_carrier_tb;
 
   always @(negedge clk_core) if (drive_on) begin : sym_port
     int phase;
+    if (reset_between) word_window = NONE;
     if (sym_offer && rst_core_n === 1'b1 && !reset_between) collect(sym_word);
 
     if (sym_held && rst_core_n === 1'b1 && !reset_between && (sym_valid !== 1'b1 || sym_data !== sym_held_word))
-      fail($sformatf("sym_data 0x%014x withdrawn or changed before it was taken", sym_held_word));
+      fail($sformatf("sym_data 0x%015x withdrawn or changed before it was taken", sym_held_word));
     if (reset_seen && rst_core_n === 1'b1 && sym_valid !== 1'b0 && sym_valid !== 1'b1) fail("sym_valid unknown");
     reset_between = 1'b0;
 
@@ -1712,6 +1740,9 @@ module rake_carrier_tb;
     discarded_window = NONE;
     either_window    = NONE;
     alternative      = null;
+    flushed          = 1'b0;
+    age_limit.delete();
+    window_age.delete();
     hold_from_chip   = 0;
     hold_to_chip     = 0;
     origin           = 0;
@@ -2151,6 +2182,32 @@ module rake_carrier_tb;
     return stall;
   endfunction
 
+  // A window held through a stall of N windows opens at most a window
+  // before the fall or after it, and its last word is loaded within two
+  // windows of the release. It lives between N - 1 and N + 3 windows, so it
+  // meets at least floor(N / 16) - 1 ticks and at most floor((N + 3) / 16) + 1.
+  function automatic int held_age_least(int stall);
+    return (stall / 16 - 1 < 15) ? stall / 16 - 1 : 15;
+  endfunction
+
+  function automatic int held_age_most(int stall);
+    return ((stall + 3) / 16 + 1 < 15) ? (stall + 3) / 16 + 1 : 15;
+  endfunction
+
+  function automatic void hold_window(int window, int stall);
+    age_limit[window] = held_age_most(stall);
+  endfunction
+
+  function automatic void check_held_age(int window, int stall);
+    if (!window_age.exists(window))
+      fail($sformatf("window %0d held through the stall has no word", window));
+    else if (window_age[window] < held_age_least(stall))
+      fail($sformatf("window %0d held through %0d windows ends at age %0d, at least %0d due", window, stall,
+                     window_age[window], held_age_least(stall)));
+    else
+      pass($sformatf("window %0d held through %0d windows ends at age %0d", window, stall, window_age[window]));
+  endfunction
+
   // One finger with 33 slots on, more than the readout can move into the
   // output queue, so that window F stays in readout. sym_ready is low from
   // the start of the finger's second window for +stall windows (130 unless
@@ -2193,6 +2250,8 @@ module rake_carrier_tb;
     allow_high     = first + 1;
     hold_from_chip = (path_eighths[0] >>> 3) + 128 * (first + 1);
     hold_to_chip   = (path_eighths[0] >>> 3) + 128 * release_window + 64;
+    hold_window(first, stall);
+    hold_window(first + 1, stall);
     note($sformatf("first window %0d, sym_ready low from chip %0d to chip %0d", first, hold_from_chip, hold_to_chip));
 
     // still running 130 windows on, every later start counted
@@ -2209,6 +2268,8 @@ module rake_carrier_tb;
     wait_delivered(first, 40);
     wait_delivered(first + 1, 40);
     check_windows(first, first + 1);
+    check_held_age(first, stall);
+    check_held_age(first + 1, stall);
     check_finger_registers(0);
     expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd2}, 32'hFFFF_FFFF,
                     $sformatf("windows %0d to %0d discarded, two drained", first + 2, release_window - 1));
@@ -2277,6 +2338,8 @@ module rake_carrier_tb;
     end
     ready_low_percent = 100;
     taken             = got_count[x];
+    hold_window(x, stall);
+    hold_window(x + 1, stall);
     fall_tick         = stream_cycle;
     release_tick      = fall_tick + longint'(stall) * WINDOW_CYCLES;
     disable_finger(0, last_received);
@@ -2318,6 +2381,8 @@ module rake_carrier_tb;
     wait_delivered(x + 1, 40);
     check_windows(x, x);
     check_windows(x + 1, x + 1);
+    check_held_age(x, stall);
+    check_held_age(x + 1, stall);
 
     // every later window read out
     window_ref       = read_first;
@@ -2378,6 +2443,9 @@ module rake_carrier_tb;
     discarded_window  = NONE;
     last_window       = NONE;
     last_slot         = 0;
+    word_window       = NONE;
+    word_age          = 0;
+    flushed           = 1'b0;
     origin            = 0;
     shift             = 0;
     rst_core_n        = 1'b0;

@@ -66,7 +66,7 @@ module rake_scan_tb;
   logic        sts_valid;
   logic [31:0] sts_data;
   logic        sym_valid;
-  logic [52:0] sym_data;
+  logic [57:0] sym_data;
 
   // In shift the top passes clk_scan to the partition's clk_core port.
   rake_carrier dut (
