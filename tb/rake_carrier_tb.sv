@@ -2214,20 +2214,15 @@ module rake_carrier_tb;
   // given): the finger runs past F + 128, and every window started after
   // F + 1 is discarded and counted. With +stall=258, F + 257, which has the
   // index of F + 1, is processed during the stall too. F and F + 1 must
-  // come out as they were. A second stall of the same length follows with
-  // the finger off. Idle inputs stay unchanged in this run, which almost
-  // halves its time.
-  task automatic test_stalls();
+  // come out as they were.
+  task automatic stall_finger_running(int stall);
     int          first;
     int          release_window;
-    int          stall;
     int          started;
     int          on_slots;
     int          into;
     bit [15:0]   row;
 
-    stall     = stall_windows();
-    filler_on = 1'b0;
     new_carrier();
     model.set_pilot(110);
     model.add_channel(0, 0, 6, 1'b0, 0);
@@ -2281,8 +2276,6 @@ module rake_carrier_tb;
     expect_register(C_COUNTS, {16'(release_window - first - 2), 16'd3}, 32'hFFFF_FFFF, "three windows drained");
     expect_register(F_COUNTS, {16'(on_slots * (release_window - first - 2)), 16'd0}, 32'hFFFF_FFFF,
                     "every dump of the discarded windows dropped");
-
-    stall_finger_off(stall);
   endtask
 
   // Every slot on at length 128, one finger at phase 0. sym_ready falls
@@ -2403,6 +2396,106 @@ module rake_carrier_tb;
     expect_field(F_COUNTS, 0, 16, 0, "F_COUNTS skipped passes");
   endtask
 
+  // Every slot on at length 128, half of them flagged, and one finger whose
+  // window 141 comes about 150 chips after the start. The finger is disabled
+  // in 141, its last window, and sym_ready falls at chip 30 of 142, while 141
+  // is processed, so 141 closes and is held. Once its passes have ended the
+  // finger is enabled again step chips later, with first window 142, and
+  // sym_ready rises at chip 4 of the new timing's 143, after 142 has started
+  // beside the held 141. 142 must open as the next window and come out after
+  // 141 (specification 4.2).
+  task automatic stall_restart(int finger, int phase, int position, int step, int disable_chip);
+    int          held;
+    int          last_received;
+    int          eighths;
+    int          moved;
+    int          polls;
+    logic [31:0] state;
+
+    new_part($sformatf("finger %0d enabled again %0d chips later beside its held last window", finger, step));
+    new_carrier();
+    model.set_pilot(110);
+    channels_full(model, 9);
+    model.set_noise(4);
+    eighths = 8 * position + phase;
+    moved   = eighths + 8 * step;
+    add_path(eighths, 0, 90, -30);
+    add_path(moved, 0, -40, 70);
+
+    write_tables(model);
+    prepare_finger(finger, eighths, default_loop());
+    wait_idle();
+    start_stream();
+    enable_finger(finger, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    settle_fingers();
+    held = full_window(finger_first[finger], 141, 8);
+    if (finger_first[finger] != held - 1) begin
+      fail($sformatf("finger %0d starts at index %0d, the case needs 140", finger, finger_first[finger] & 255));
+      return;
+    end
+    window_ref     = held - 1;
+    allow_low      = held - 1;
+    allow_high     = OPEN;
+    hold_from_chip = position + 128 * (held + 1) + 30;
+    hold_to_chip   = position + step + 128 * (held + 2) + 4;
+    note($sformatf("window %0d (index 141) held, sym_ready low from chip %0d to chip %0d", held, hold_from_chip,
+                   hold_to_chip));
+
+    // last window 141
+    wait_chip(position + 128 * held + disable_chip);
+    disable_finger(finger, last_received);
+    if (last_received != held)
+      fail($sformatf("finger %0d disabled in window %0d, due in %0d", finger, last_received, held));
+
+    // 140 read out, 141 processed and then held
+    wait_chip(hold_from_chip);
+    if (!got_count.exists(held - 1) || got_count[held - 1] != expected_count(held - 1))
+      fail($sformatf("window %0d not read out when sym_ready fell", held - 1));
+    polls = 0;
+    do begin
+      read_register(16 * finger + F_STATE, state);
+      polls++;
+    end while (state[12] === 1'b1 && bench_chip() < hold_to_chip);
+    if (polls < 2) fail($sformatf("finger %0d not processing window %0d when sym_ready fell", finger, held));
+    wait_cycles(200);
+    if (got_count.exists(held)) fail($sformatf("window %0d read out before the restart", held));
+
+    // enabled again, first window 142
+    finger_eighths[finger] = moved;
+    void'(post_write(16 * finger + F_TIMING, 24'(timing_value(moved))));
+    finger_ctrl[finger][0] = 1'b1;
+    enable_finger(finger, finger_ctrl[finger]);
+    settle_fingers();
+    if (finger_first[finger] != held + 1)
+      fail($sformatf("finger %0d starts again at window %0d, the case needs %0d", finger, finger_first[finger], held + 1));
+
+    // 141, 142 and 143 whole, nothing discarded
+    wait_chip(hold_to_chip);
+    wait_delivered(held, 40);
+    wait_delivered(held + 1, 300);
+    wait_delivered(held + 2, 200);
+    wait_cycles(600);
+    for (int w = held - 1; w <= held + 2; w++) check_windows(w, w);
+    expect_field(C_COUNTS, 16, 16, 0, "C_COUNTS overruns after the restart");
+    expect_field(C_COUNTS, 0, 16, 4, $sformatf("C_COUNTS windows drained, %0d to %0d", held - 1, held + 2));
+    expect_field(16 * finger + F_COUNTS, 16, 16, 0, "F_COUNTS dropped dumps after the restart");
+    expect_field(16 * finger + F_COUNTS, 0, 16, 0, "F_COUNTS skipped passes after the restart");
+  endtask
+
+  // +part=running, off or restart runs one part alone. Idle inputs stay
+  // unchanged in this run, which almost halves its time.
+  task automatic test_stalls();
+    string part;
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    filler_on = 1'b0;
+    if (part == "all" || part == "running") stall_finger_running(stall_windows());
+    if (part == "all" || part == "off") stall_finger_off(stall_windows());
+    if (part == "all" || part == "restart") begin
+      stall_restart(0, 0, 14873, 229, 64);
+      stall_restart(3, 5, 14880, 170, 45);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2478,7 +2571,7 @@ module rake_carrier_tb;
       release_run();
     end else begin
       case (test_name)
-        "stalls":     watchdog_windows = 2.0 * stall_windows() + 40.0;
+        "stalls":     watchdog_windows = 2.0 * stall_windows() + 60.0;
         "boundaries": watchdog_windows = 60.0;
         "resets":     watchdog_windows = 16.0;
         default:      watchdog_windows = 8.0;
