@@ -149,7 +149,8 @@ configuration port stays offered, unchanged, until it is taken, and
 random address and data stand on the port between requests. sym_ready is
 low in a random share of the cycles that each run sets (up to 30%), in a
 burst of 9,000 cycles of every window in the lengths run, held low
-over a window in the overrun run and for 130 windows in the stalls run.
+over a window in the overrun run, and for 130 windows and for about 2.6
+windows in the stalls run.
 Every run but the release runs starts
 with a reset released at a random phase, then writes F_CTRL of all 16
 finger slots, reads them back to find the fingers built (``FIGURE
@@ -168,6 +169,15 @@ code and flag of its slot table entry, and equals the
 model's partial sum of the slot, I and Q, bit for bit
 Every symbol that the model expects in a checked window is   Specification
 delivered                                                    4.2, 4.3
+The first flag set on exactly the first word of each window  Interface 6
+taken, and the age never falling within a window. The age
+is at most 1 in a window that is read out without a long
+stall, because such a window lives for less than 2,048
+chips, and at most 2 once a flush has restarted the chip
+count at a tick. A window held through a stall of N
+windows lives between N - 1 and N + 3 windows, so its last
+word's age is at least floor(N / 16) - 1 and every age at
+most floor((N + 3) / 16) + 1, both limited to 15
 sym_data held unchanged until it is taken, unless a reset    Interface 6
 intervenes
 A read taken at edge T answered at T + 2, a slot row read    Interface
@@ -353,7 +363,20 @@ Run                                Checks
                                    out, discarded and counted once in C_COUNTS, the two
                                    windows after it exact, and exactly that window's 512
                                    dumps in F_COUNTS (specification 1.2, 2.5, 4.2;
-                                   interface 1).
+                                   interface 1). A third part has every slot on at length
+                                   128, half of them flagged, and one finger whose window
+                                   141 comes about 150 chips after the start. The finger is
+                                   disabled in 141, sym_ready falls at chip 30 of 142 while
+                                   141 is processed, and once F_STATE shows the passes ended
+                                   and 200 cycles more, the finger is enabled again later
+                                   by step chips, with first window 142 beside the held
+                                   141. sym_ready rises at chip 4 of the new timing's 143.
+                                   Windows 140 to 143 exact, C_COUNTS no overrun and four
+                                   windows drained, no dump dropped and no pass skipped.
+                                   It runs twice, finger 0 at D = 14,873, phase 0 and a
+                                   step of 229 chips, and finger 3 at D = 14,880, phase 5
+                                   and a step of 170 (specification 1.2, 2.5, 4.2).
+                                   ``+part=running``, ``off`` or ``restart`` runs one part.
 =================================  ========================================================
 
 The simulated length and the processor time of each run are given in
@@ -410,6 +433,14 @@ at which the finger is enabled (below about 145, the first window starts
 after X + 1 has left and must be read out). Both fail on release 1.4 and
 pass on the mended combiner, and so do ``+stall=257`` and ``+stall=258``
 on the mended combiner alone.
+
+The third part of the stalls run was written against the RTL of commit
+6311c22, where both of its cases fail in the same way. Window 142 (model
+window -114) is discarded whole, with 512 of 512 symbols missing, C_COUNTS
+shows one overrun and three windows drained where four are due, and
+F_COUNTS shows 512 dropped dumps. Windows 140, 141 and 143 come out
+exact. That RTL has no first flag or age in its symbol word, so the
+checks of those fields fail there too.
 
 The stop part and the redrawn order of the order part were written
 against the RTL of commit 92f2803 and are mended by commit 48fa597. The
