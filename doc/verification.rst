@@ -149,7 +149,7 @@ configuration port stays offered, unchanged, until it is taken, and
 random address and data stand on the port between requests. sym_ready is
 low in a random share of the cycles that each run sets (up to 30%), in a
 burst of 9,000 cycles of every window in the lengths run, held low
-over a window in the overrun run, and for 130 windows and for about 2.6
+over a window in the overrun run, and for 130 windows and for 2.1 to 2.6
 windows in the stalls run.
 Every run but the release runs starts
 with a reset released at a random phase, then writes F_CTRL of all 16
@@ -440,7 +440,9 @@ window -114) is discarded whole, with 512 of 512 symbols missing, C_COUNTS
 shows one overrun and three windows drained where four are due, and
 F_COUNTS shows 512 dropped dumps. Windows 140, 141 and 143 come out
 exact. That RTL has no first flag or age in its symbol word, so the
-checks of those fields fail there too.
+checks of those fields fail there too. Every run passes on the RTL of
+commits ab341d2 and 2150437, where both held windows of each 130-window
+stall end at age 8.
 
 The stop part and the redrawn order of the order part were written
 against the RTL of commit 92f2803 and are mended by commit 48fa597. The
