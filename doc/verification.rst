@@ -440,9 +440,8 @@ window -114) is discarded whole, with 512 of 512 symbols missing, C_COUNTS
 shows one overrun and three windows drained where four are due, and
 F_COUNTS shows 512 dropped dumps. Windows 140, 141 and 143 come out
 exact. That RTL has no first flag or age in its symbol word, so the
-checks of those fields fail there too. Every run passes on the RTL of
-commits ab341d2 and 2150437, where both held windows of each 130-window
-stall end at age 8.
+checks of those fields fail there too. Every run of the bench passes on
+the RTL of commits f38bda2 and 5c11e40.
 
 The stop part and the redrawn order of the order part were written
 against the RTL of commit 92f2803 and are mended by commit 48fa597. The
