@@ -585,6 +585,26 @@ d76341c           rake_combiner: the dump arbiter takes the base      Failing te
                   window has started; a held window with no symbol    256 after a held window on an idle carrier
                   offered for a whole window passes later symbols of  took the held window's bits (section 6.3)
                   its index to a new window
+860ebeb, ff98be1  rake_combiner, rake_carrier_time: each window       Failing test: a finger enabled again after
+                  slot counts its age; the idle branch of 5c2e4b4     an idle time with its delay 229 chips later
+                  goes; a discarded slot counts its age from its      had its first window w + 1 discarded beside
+                  placement (the lapped finger index of 860ebeb is    a held w and counted as an overrun
+                  replaced by 5c11e40)                                (sections 1.1, 4.2)
+5c11e40, a9947df  rake_combiner, rake_finger: a start's distance      Analysis: the lapped index of 860ebeb
+                  is the one value within 128 windows of the base's   put fingers either side of D = 0 a lap apart
+                  age that agrees with the 8-bit indices; the         and misjudged their starts after 32 windows
+                  fingers carry no lap bits                           of age (section 4.2)
+f38bda2           rake_combiner, rake_carrier: symbol word of 58      Failing test (with 0834d18): the long-code
+                  bits with the first word of each window (bit 53)    stage told windows apart by their 8-bit
+                  and the window's age (57:54)                        index (section 4.3, interface specification
+                                                                      section 6)
+0834d18           rake_longcode, rake_top: a window starts only at    Failing test: after a stall of 257 windows
+                  a first word and is counted once; a first word      the first window started after the held ones
+                  aged 8 units or more finds no state; the lap        went out unchanged although its state was
+                  marks, lap saves and key restarts go                saved, and a window whose state was saved in
+                                                                      a gap of its readout was counted twice
+                                                                      (section 6.3, interface specification
+                                                                      section 4.1)
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
