@@ -19,6 +19,11 @@ set ::env(DONT_USE_CELLS)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # after macros and halos are cut out.
 set ::env(CORE_UTILIZATION)     62
 
+# The die area goal of 2.350 mm2 binds the height. At 62% the netlist of
+# the age-based start judgment needs 416 rows, a die of 2.366 mm2, so the
+# core stands at 413 rows, the height of release 1.5.
+set ::env(CORE_HEIGHT)          1561.14
+
 # One row above and below the core and five sites beside it. The south
 # pins need no more, and the SRAMs stand on the core's edges.
 set ::env(CORE_MARGIN_X)        2.40
