@@ -261,14 +261,18 @@ module rake_tb;
   endfunction
 
   // Each mask set carries every length from 4 to 128, on codes drawn at
-  // random from the free part of the code tree.
-  function automatic void channels_mixed(rake_carrier_model target, int amplitude, int flag_percent, int reserved_code);
+  // random from the free part of the code tree. A mask set left out of sets
+  // is drawn all the same, so that the later draws do not change.
+  function automatic void channels_mixed(rake_carrier_model target, int amplitude, int flag_percent, int reserved_code,
+                                         bit [3:0] sets = 4'b1111);
     int lengths [8];
     bit taken [128];
     int length;
     int start;
     int code;
     bit free;
+    bit flag;
+    int gain;
     lengths = '{4, 8, 16, 32, 64, 128, 128, 64};
     for (int l = 0; l < 4; l++) begin
       foreach (taken[p]) taken[p] = 1'b0;
@@ -288,8 +292,9 @@ module rake_tb;
         end
         if (code < 0) continue;
         for (int p = code; p < 128; p += length) taken[p] = 1'b1;
-        target.add_channel(l, code, $clog2(length) - 1, $urandom_range(99) < flag_percent,
-                           amplitude + $urandom_range(amplitude));
+        flag = $urandom_range(99) < flag_percent;
+        gain = amplitude + $urandom_range(amplitude);
+        if (sets[l]) target.add_channel(l, code, $clog2(length) - 1, flag, gain);
       end
     end
   endfunction
@@ -472,6 +477,7 @@ module rake_tb;
   bit [511:0]  got               [longint];
   int          got_count         [longint];
   realtime     pin_time          [$];
+  longint      pin_cycle         [$];
   longint      pin_key           [$];
   realtime     ready_time        [$];
   bit          status_hold;
@@ -606,6 +612,7 @@ module rake_tb;
                      stall_cycles, stall_symbols, carrier, window));
     end
     pin_time.push_back($realtime);
+    pin_cycle.push_back(core_cycle);
     pin_key.push_back(key);
 
     target = model_for(carrier, window);
@@ -2221,6 +2228,7 @@ module rake_tb;
     window_products.delete();
     plain_window.delete();
     pin_time.delete();
+    pin_cycle.delete();
     pin_key.delete();
     ready_time.delete();
     for (int c = 0; c < 4; c++) begin
@@ -2606,13 +2614,18 @@ module rake_tb;
   // ==========================================================================
 
   task automatic test_longcode();
-    int last_window;
-    int latest;
+    int     last_window;
+    int     latest;
+    int     gap_reference;
+    int     gaps;
+    longint save_cycle;
+    longint word_before;
+    longint word_after;
 
     for (int c = 0; c < 4; c++) begin
       new_carrier(c);
       model[c].set_pilot(110);
-      channels_mixed(model[c], 40, 100, 0);
+      channels_mixed(model[c], 40, 100, 0, (c == 2) ? 4'b1001 : 4'b1111);
       model[c].set_noise(5);
     end
     // carriers 0 and 1: one finger at 30 chips, a second path 10 chips earlier
@@ -2640,9 +2653,20 @@ module rake_tb;
       enable_finger(2, f, control_value(1'b0, 0, 1'b0, (f == fingers - 1) ? 0 : path_antenna[2][f % 6], 1'b1));
     enable_standard(3, fingers);
     settle_fingers();
-    for (int c = 0; c < 3; c++) begin
-      program_long_code(c, first_of_carrier(c, (c < 2) ? 1 : fingers) - 1, tb_chip + 4, model[c]);
-    end
+    for (int c = 0; c < 2; c++) program_long_code(c, first_of_carrier(c, 1) - 1, tb_chip + 4, model[c]);
+
+    // Carrier 2 saves the state of each window two chips after the window
+    // closes, in the middle of the 256 slots of mask sets 1 and 2, which
+    // are off. Windows 1 to 3 are read out before their states exist and go
+    // out unchanged, and each must be counted once, although its own state
+    // is saved while no word of it waits in the long-code stage. Window 0,
+    // whose latest finger is 6.75 chips later, finds its state saved.
+    if (first_of_carrier(2, fingers) != 0) fail("carrier 2 does not start at window 0");
+    latest = 0;
+    for (int f = 0; f < fingers - 1; f++) if (finger_eighths[2][f] > latest) latest = finger_eighths[2][f];
+    gap_reference = pass_zero_chip(latest, 1) + 2;
+    program_long_code(2, 0, gap_reference, model[2]);
+    for (int w = 1; w <= 3; w++) plain_window[key_of(2, w)] = 1'b1;
 
     // Carrier 3 runs its long code ahead of its fingers, so that the save of
     // window w + 4 into the register of window w comes 24 chips after w
@@ -2685,9 +2709,31 @@ module rake_tb;
       check_counts(c, 0, 0, 1);
     end
     for (int c = 2; c < 4; c++) check_windows(c, 1, 2);
-    check_counts(2, 0, 0, fingers);
+    check_counts(2, 0, 0, fingers, -1, 3);
     check_counts(3, 0, 0, fingers, -1, 2);
     if (stall_armed) fail("sym_ready was never held low in window 2 of carrier 3");
+
+    // A save that meets a word of the window in the stage shows nothing, so
+    // at least one save must fall in a gap of the window's words at the pins.
+    gaps = 0;
+    for (int w = 1; w <= 3; w++) begin
+      save_cycle  = stream_cycle + 128 * longint'(gap_reference + 128 * w) + 4 * carrier_cycle[2][0];
+      word_before = 0;
+      word_after  = 0;
+      foreach (pin_cycle[i]) begin
+        if (pin_key[i] != key_of(2, w)) continue;
+        if (pin_cycle[i] < save_cycle) word_before = pin_cycle[i];
+        else if (word_after == 0) word_after = pin_cycle[i];
+      end
+      if (word_before > 0 && word_after > 0 && save_cycle - word_before >= 32 && word_after - save_cycle >= 32) begin
+        gaps++;
+        note($sformatf("carrier 2 saved the state of window %0d %0d cycles after one word of it and %0d before the next",
+                       w, save_cycle - word_before, word_after - save_cycle));
+      end else begin
+        note($sformatf("carrier 2 saved the state of window %0d outside a gap of its words", w));
+      end
+    end
+    if (gaps == 0) fail("carrier 2 saved no state in a gap of its own window's words, so a second count cannot show");
   endtask
 
   // ==========================================================================
