@@ -451,8 +451,10 @@ wide-partition:
 # The long-code runs with output stalls of 256 windows or more, through
 # which windows wait at the head of the long-code stage while the count
 # comes round to their index: held (windows held with fingers running, and
-# a window with a held window's index after it) and idle (a window with the
-# held window's index after the carrier has been idle). Each takes minutes,
+# a window with a held window's index after it), idle (a window with the
+# held window's index after the carrier has been idle) and lap (on every
+# carrier, the first window started after the held ones, whose state is
+# saved while they are still sent). Each takes minutes,
 # so sign-off's bench check leaves them out. The bench is built once as that
 # check builds it, from the top's design description with the kit's cell
 # and SRAM models, into BUILD/long_stall. The simulator's own closing lines
@@ -464,9 +466,10 @@ LONG_STALL_MODELS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_REF)/sg13g2_stdcell/veri
                        sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                        sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                        $(foreach sram,$(SRAMS),sg13g2_sram/verilog/$(sram).v))
-LONG_STALL_RUNS          := held idle
+LONG_STALL_RUNS          := held idle lap
 LONG_STALL_PLUSARGS_held := +test=longcode +stall=257
 LONG_STALL_PLUSARGS_idle := +test=longcode +stall=256 +idle
+LONG_STALL_PLUSARGS_lap  := +test=longcode +stall=257 +lap
 LONG_STALL_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("designs/rake_top.json"))["clocks"][0]["period_ns"])')
 bench_setting        = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value or []))' designs/$(1).json $(2) 2>/dev/null)
 

@@ -3103,6 +3103,213 @@ module rake_tb;
   endtask
 
   // ==========================================================================
+  // Test: the first window after windows held through a lap
+  // ==========================================================================
+
+  // With +stall=N +lap every carrier has a random slot table, about three
+  // quarters of the slots on and half of them flagged, and one to five
+  // fingers whose latest one sits at chip 100, with a spread under 60
+  // chips. Its long code is armed with a reference delay 28 to 34 chips
+  // after that finger and loads window 2, so window 1, the fingers' first,
+  // goes out unchanged. sym_ready falls once 327 symbols of carrier 0's
+  // window 3 have been taken. On every carrier the window at the head then
+  // keeps its bits, and the window behind it waits for N windows and goes
+  // out unchanged, since it is 8 age ticks old or more.
+  //
+  // The stall lasts N windows and as many cycles as place carrier 0's next
+  // save three chips after sym_ready rises, about 2,000 cycles with these
+  // delays, while the held windows are still being sent. That save is the
+  // state of the first window each carrier starts after its held ones,
+  // which must carry its own bits, as must the two after it. LC_STATUS must
+  // count window 1 and the window behind as sent without their bits, and
+  // every window once.
+  localparam int LAP_SYMBOLS = 327;
+  localparam int LAP_LATEST  = 100;
+
+  task automatic test_lap_stall(int windows);
+    int          count       [4];
+    int          earliest    [4];
+    int          latest      [4];
+    int          reference   [4];
+    int          held        [4];
+    int          behind      [4];
+    int          held_need   [4];
+    int          behind_need [4];
+    int          next        [4];
+    int          eighths;
+    int          last;
+    int          need;
+    int          sent;
+    int          waited;
+    int          shown;
+    int          release_chip;
+    int          read_chip;
+    int          save_chip;
+    longint      save_cycle;
+    longint      behind_end;
+    longint      stall_start;
+    bit          done;
+    logic [31:0] value;
+
+    if (windows < 257) begin
+      fail($sformatf("a stall of %0d windows ends before the count comes round to the index of the window behind the held one", windows));
+      return;
+    end
+
+    // carriers, fingers and paths
+    for (int c = 0; c < 4; c++) begin
+      new_carrier(c);
+      model[c].set_pilot(110);
+      channels_random(model[c], 30, 50);
+      model[c].set_noise(5);
+      count[c]    = 1 + $urandom_range(((fingers < 5) ? fingers : 5) - 1);
+      earliest[c] = 8 * LAP_LATEST + 7;
+      latest[c]   = 0;
+      for (int f = 0; f < count[c]; f++) begin
+        eighths = 8 * LAP_LATEST + $urandom_range(7) - ((f == 0) ? 0 : $urandom_range(8 * 59 - 8));
+        if (eighths < earliest[c]) earliest[c] = eighths;
+        if (eighths > latest[c]) latest[c] = eighths;
+        add_path(c, eighths, $urandom_range(1), (f % 2 == 0) ? 80 - 10 * f : -50 + 10 * f, 30 + 10 * f);
+      end
+      reference[c] = LAP_LATEST + 28 + $urandom_range(6);
+    end
+
+    // fingers from window 1, long codes loaded at window 2
+    for (int c = 0; c < 4; c++) begin
+      write_tables(c, model[c]);
+      for (int f = 0; f < count[c]; f++) prepare_finger(c, f, path_eighths[c][f], default_loop());
+    end
+    host.wait_idle();
+    start_stream();
+    wait_chip(LAP_LATEST + 20);
+    for (int c = 0; c < 4; c++) begin
+      for (int f = 0; f < count[c]; f++) enable_finger(c, f, control_value(1'b0, 0, 1'b0, path_antenna[c][f], 1'b1));
+    end
+    settle_fingers();
+    for (int c = 0; c < 4; c++) begin
+      if (first_of_carrier(c, count[c]) != 1)
+        fail($sformatf("carrier %0d starts at window %0d, the case needs window 1", c, first_of_carrier(c, count[c])));
+      program_long_code(c, 2, reference[c] + 128 * 2, model[c]);
+      plain_window[key_of(c, 1)] = 1'b1;
+      note($sformatf("carrier %0d: %0d fingers from %0d to %0d eighths, reference delay %0d chips",
+                     c, count[c], earliest[c], latest[c], reference[c]));
+    end
+    if (expected_count(0, 3) < LAP_SYMBOLS + 6)
+      fail($sformatf("window 3 of carrier 0 has %0d symbols, too few to leave some in the partition at the stall",
+                     expected_count(0, 3)));
+    stall_carrier = 0;
+    stall_window  = 3;
+    stall_symbols = LAP_SYMBOLS;
+    stall_cycles  = windows * WINDOW_CYCLES;
+    stall_armed   = 1'b1;
+    host.wait_idle();
+
+    // The window at the head keeps its bits through the stall. Where a
+    // carrier had sent all of its last window, the next one reaches the
+    // head early in the stall. With 1 to 5 words left, which the top can
+    // hold, it cannot be told which window is at the head.
+    while (stall_armed && tb_chip < 128 * 7) @(negedge clk_smp);
+    if (stall_armed) begin
+      fail("sym_ready was never held low in window 3 of carrier 0");
+      return;
+    end
+    stall_start = stall_until - stall_cycles;
+    for (int c = 0; c < 4; c++) begin
+      last = window_ref[c];
+      need = expected_count(c, last);
+      sent = got_count.exists(key_of(c, last)) ? got_count[key_of(c, last)] : 0;
+      if (sent > 0 && sent == need) begin
+        held[c] = last + 1;
+      end else if (sent > 0 && need - sent >= 6) begin
+        held[c] = last;
+      end else begin
+        fail($sformatf("carrier %0d has %0d of the %0d symbols of window %0d out at the stall, so its window at the head is not known",
+                       c, sent, need, last));
+        return;
+      end
+      behind[c]      = held[c] + 1;
+      held_need[c]   = expected_count(c, held[c]);
+      behind_need[c] = expected_count(c, behind[c]);
+      allow_high[c]  = behind[c];
+      plain_window[key_of(c, behind[c])] = 1'b1;
+      note($sformatf("carrier %0d holds window %0d at the head and window %0d behind it", c, held[c], behind[c]));
+    end
+
+    // sym_ready rises three chips before carrier 0's first save after N windows
+    save_chip   = int'((stall_until - stream_cycle) / 128) + 3;
+    save_chip   = reference[0] + 128 * ((save_chip - reference[0] + 127) / 128);
+    stall_until = stream_cycle + 128 * longint'(save_chip - 3);
+    while (core_cycle < stall_until) @(negedge clk_core);
+    release_chip = tb_chip;
+    for (int c = 0; c < 4; c++) begin
+      if (reference[c] + 128 * (behind[c] + 256) >= release_chip)
+        fail($sformatf("sym_ready rose at chip %0d, before carrier %0d saved the state of window %0d", release_chip, c, behind[c] + 256));
+    end
+    note($sformatf("sym_ready high again at chip %0d, after %0d windows and %0d cycles", release_chip,
+                   windows, stall_until - stall_start - longint'(windows) * WINDOW_CYCLES));
+
+    // the rest of the held windows and the windows behind them
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int c = 0; c < 4; c++) if (!arrived(c, held[c], held_need[c]) || !arrived(c, behind[c], behind_need[c])) done = 1'b0;
+    end while (!done && waited < 12000);
+    repeat (64) @(negedge clk_core);
+    read_chip = tb_chip;
+
+    // Each carrier reads out next the first window that starts after its
+    // window behind has left. The window before that one must start while
+    // the window behind still waits, so that it is surely discarded.
+    shown = 0;
+    for (int c = 0; c < 4; c++) begin
+      next[c] = behind[c] + 1;
+      while (pass_zero_chip(earliest[c], next[c]) <= read_chip) next[c]++;
+      if (!got_count.exists(key_of(c, behind[c]))
+          || pass_zero_chip(earliest[c], next[c] - 1) >= int'((first_cycle[key_of(c, behind[c])] - stream_cycle) / 128))
+        fail($sformatf("window %0d of carrier %0d starts after window %0d is sent, so the case cannot tell whether it is read out",
+                       next[c] - 1, c, behind[c]));
+      behind_end = 0;
+      foreach (pin_cycle[i]) if (pin_key[i] == key_of(c, behind[c])) behind_end = pin_cycle[i];
+      save_cycle = stream_cycle + 128 * longint'(reference[c] + 128 * next[c]) + 4 * carrier_cycle[c][0];
+      if (save_cycle < behind_end - 64) begin
+        shown++;
+        note($sformatf("carrier %0d saved the state of window %0d %0d cycles from the rise of sym_ready, with window %0d still being sent",
+                       c, next[c], save_cycle - stall_until, behind[c]));
+      end else begin
+        note($sformatf("carrier %0d saved the state of window %0d after window %0d had been sent", c, next[c], behind[c]));
+      end
+      window_ref[c] = next[c];
+      allow_low[c]  = next[c];
+      allow_high[c] = OPEN;
+    end
+    if (shown == 0) fail("no carrier saved the state of its next window while its held windows were sent, so the case shows nothing");
+    for (int c = 0; c < 4; c++) check_windows(c, 1, behind[c]);
+
+    // the three windows after the stall, and the counts
+    for (int w = 0; w < 3; w++) begin
+      for (int c = 0; c < 4; c++) wait_complete(c, next[c] + w);
+    end
+    repeat (600) @(negedge clk_core);
+    for (int c = 0; c < 4; c++) begin
+      check_windows(c, next[c], next[c] + 2);
+      read_register(TOP, long_code_base(c) + LC_STATUS, value);
+      if (value[31:16] != 16'(windows_delivered(c)) || value[15:8] != 8'd2)
+        fail($sformatf("carrier %0d: LC_STATUS shows %0d windows sent and %0d without their long-code bits, %0d and 2 due",
+                       c, value[31:16], value[15:8], windows_delivered(c)));
+      else
+        pass($sformatf("carrier %0d: %0d windows sent, windows 1 and %0d without their long-code bits", c, value[31:16], behind[c]));
+      read_register(c, C_COUNTS, value);
+      if (value[15:0] != 16'(windows_delivered(c)) || value[31:16] != 16'(next[c] - behind[c] - 1))
+        fail($sformatf("carrier %0d: C_COUNTS shows %0d windows drained and %0d overruns, %0d and %0d due",
+                       c, value[15:0], value[31:16], windows_delivered(c), next[c] - behind[c] - 1));
+      else
+        pass($sformatf("carrier %0d: %0d windows drained, windows %0d to %0d discarded", c, value[15:0], behind[c] + 1, next[c] - 1));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3200,6 +3407,7 @@ module rake_tb;
       "loop":       test_loop();
       "longcode": begin
         if (long_stall > 0 && $test$plusargs("idle")) test_idle_stall(long_stall);
+        else if (long_stall > 0 && $test$plusargs("lap")) test_lap_stall(long_stall);
         else if (long_stall > 0) test_long_stall(long_stall);
         else test_longcode();
       end
