@@ -84,6 +84,13 @@ word. The symbol must lie in the windows that the run allows at that moment,
 must not repeat, and must equal ``expected(window, slot)``. Each run then
 checks that every symbol expected in its windows was delivered.
 
+A window that specification section 6.3 sends without its long-code bits
+is expected with its rounded sums unchanged. The run that sets it up marks
+the window so, from the times of the saves and of the window's first word.
+Where a run reads LC_STATUS, both counts must match exactly: every window
+delivered is counted once as sent, and every window expected without its
+bits once as sent without them.
+
 The first window of every enable or timing write is computed by the bench
 by the rule of specification section 2.5 and compared with F_STATE. Where
 the write arrives within half a chip of a threshold, either window is
@@ -792,7 +799,7 @@ lone word until the next chip took 76 to 79 cycles with sym_ready high.
 The generator saves its state at every window boundary of its reference
 timing into one of four registers, and the state of window W is stepped
 out when W's first symbol reaches the long-code stage (specification
-section 6.3). Two cases bring a save and a readout together, and each
+section 6.3). Three cases bring a save and a readout together, and each
 is set up through LC_CTRL's reference delay and load window, which the
 host may choose freely.
 
@@ -805,6 +812,22 @@ every carrier of that run, at least 10,496 cycles, since no carrier has
 a spread above 30 chips. The remaining flagged symbols of window 2 must still be
 negated by their bits, and LC_STATUS must count the window once.
 
+In the same run carrier 2 has mask sets 1 and 2 off, so that its readout
+passes 256 slots without a word, and its long code saves the state of each
+window two chips after the window closes, in the middle of that gap.
+Windows 1 to 3 reach the long-code stage before their states are saved and
+go out unchanged. Each must be counted once as sent and once as sent
+without its bits, although its own state is saved while none of its words
+waits in the stage. Window 0, whose latest finger lies 6.75 chips later,
+finds its state and carries its bits. Window 2 is read out during carrier
+3's stall, so its save meets a waiting word. The run fails unless at least
+one save falls between two words of its window at the pins, at least 32
+cycles from each. In the run the saves of windows 1 and 3 fall 88 and 83
+cycles after a word and 187 and 194 cycles before the next. On the RTL of
+commit 6311c22 the run fails with LC_STATUS of carrier 2 at 5 windows sent
+without their bits where 3 are due, since windows 1 and 3 were each started
+again after their saves. Their symbols are right.
+
 In the sample-reset run the long codes load the state of window 2 about
 20 chips into the stream, so that windows 2 and 3 are saved before the
 flush while the fingers are in window 1. The windows of the new count
@@ -816,11 +839,11 @@ without their bits, and LC_CTRL must still read armed. The run checks
 that one of the two windows was saved before the flush, and fails if the
 set-up no longer gives that.
 
-Two more cases hold a window at the head of the long-code stage while
-the count comes round to its index. They take about 705 s and 665 s of
-processor time, so they run as ``make long-stall`` in CI and among the
-top's own checks, from one build of the bench, outside sign-off's bench
-check, whose long-code run they leave unchanged.
+Three more cases hold a window at the head of the long-code stage while
+the count comes round to its index. They take about 705 s, 665 s and
+880 s of processor time, so they run as ``make long-stall`` in CI and
+among the top's own checks, from one build of the bench, outside
+sign-off's bench check, whose long-code run they leave unchanged.
 
 In ``+test=longcode +stall=257`` the fingers of carrier 0 keep running on
 a random slot table (about three quarters of the slots on, half of them
@@ -853,6 +876,33 @@ sent where 3 are due. Both runs pass on the long-code stage of commits
 5a7b77f and ffffce3. Each fails with a message where its set-up could not
 show the fault, for example where W + 1's bits and those of W + 257 do
 not differ.
+
+In ``+test=longcode +stall=257 +lap`` every carrier has a random slot table
+as in the held case, and one to five fingers, the latest at chip 100 and
+the others up to 59 chips earlier. Each long code has a reference delay 28
+to 34 chips after the latest finger and loads window 2, so window 1, the
+fingers' first, goes out unchanged. sym_ready falls once the 327th symbol
+of carrier 0's window 3 has been taken, and stays low for 257 windows and
+as many cycles as bring carrier 0's next save three chips after it rises
+(2,011 cycles in the run). Every carrier then holds one window at the
+head, which must keep its bits, and the window behind it, whose first word
+is 8 age ticks old or more when it reaches the stage and which must go out
+unchanged. The first window that each carrier starts after them has its
+state saved while they are still being sent, and it and the two windows
+after it must carry their own bits. LC_STATUS must count every window once
+and window 1 and the window behind as sent without their bits, and
+C_COUNTS must count the windows started in the stall as overruns. The run
+fails where a carrier has 1 to 5 symbols of its window left at the stall,
+because the top can hold that many and the window at the head is then not
+known, and where no carrier saves the state of its next window while its
+held windows are still being sent. In the run every carrier holds window
+3 with window 4 behind it, and saves the state of window 262 between 260
+and 904 cycles after sym_ready rises. On the RTL of commit 6311c22 the run
+fails at carrier 1 window 262 slot (0, 0), (519, 37) where (-519, -37) is
+due, with 351 wrong symbols of window 262 over the four carriers and
+LC_STATUS at 3 windows sent without their bits where 2 are due on each.
+All three runs pass on the RTL that starts a long-code window on the
+partition's first flag and judges it by its age.
 
 2.5 Output stall allowance
 --------------------------
