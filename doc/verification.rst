@@ -1062,15 +1062,12 @@ The bench does not cover the following, for the reason given.
 * A window whose state is still open when w + 2 starts. The overrun run
   discards one window while its older window is being read out, and the
   stalls run discards 128 in a row while both held windows are closed.
-* A finger whose timing moves later while every finger is idle. A
-  finger that starts again after such a time is taken to start w + 2 or
-  later (specification 4.2), which holds while its timing is unchanged.
-  With a delay far enough later, the first window of section 2.5 can be
-  w + 1 while w is held, and that window would be discarded and counted.
-  No run changes F_TIMING during an idle time. A finger that stays busy
-  and is moved to a delay whose window index lies 128 or more from the
-  base is still ordered by the 8-bit distance, and can hold an open base
-  until the index comes round. No run moves a finger that far.
+* A timing change of half the short-PN period (16,384 chips) or more.
+  The combiner takes it the other way round the period (specification
+  4.2), so a window that follows a held one after such a change is judged
+  a lap off. No run moves a finger that far. The restart part of the
+  stalls run moves the delay 229 and 170 chips later while every finger
+  is idle.
 * The idle mend's other ways in, which the stalls run's default does not
   take: a window X + 2 discarded before the idle, and a first window that
   starts after both slots are empty. ``+fall`` and ``+enable`` reach them
@@ -1083,31 +1080,22 @@ The bench does not cover the following, for the reason given.
   coverage lists its branch (``rake_combiner.sv`` line 910) as not
   covered. The part has one finger and the five fingers built, and no run
   has several fingers go idle together through a long stall.
-* A window with the index of a held window directly behind the held
-  window's last symbols while some of them still wait at the partition's
-  symbol port. The long-code stage cannot tell the two apart and takes it
-  for the rest of the held window, with that window's bits, and does not
-  count it (specification 6.3). Up to four windows after it are then sent
-  unchanged. No run reaches it.
-* Sparse slot tables through a lap of the index. With four slots or fewer
-  on, the partition's symbol port and the long-code stage hold more whole
-  windows than the two behind the held one. If the output then lets
-  exactly one window out between saves, the third and fourth windows
-  behind can take the bits of the windows 256 later. A scratch bench of
-  the long-code stage alone showed it, and no run of the project reaches it.
-* A window whose readout resumes after a gap in which its lap save fell.
-  Its rest is sent unchanged, and LC_STATUS counts it twice. A window that
-  follows one sent unchanged at a lap, and the next, are sent unchanged
-  although their states exist, and so are up to four windows after a
-  marked one while the partition offers symbols in every window. Only the
-  scratch bench of the stage reached these.
-* The lap marks at a sample flush. They are not cleared by the flush, so
-  a window held through a lap and a flush can leave up to four windows of
-  the new count sent unchanged. Not simulated.
-* The lap and close branches of the long-code stage in sign-off's runs.
-  They are reached only by stalls of 256 windows or more, in ``make
-  long-stall``, so sign-off's coverage leaves them uncovered and a mutant
-  drawn there would survive its mutant check.
+* Sparse slot tables (four slots or fewer) through a stall of 256 windows
+  or more, where the partition's port and the long-code stage hold
+  several whole windows, each with its own first word and age. No run has
+  such a table in a long stall. A scratch bench of the stage alone,
+  driving the port's fields, passed it on the mended stage.
+* The long-code stage's start of a window at a word with first = 0, which
+  only a word that arrives before any first word since reset can take.
+  The partition is reset with the stage, so no run reaches it, and a
+  mutant drawn there would survive.
+* A reference delay R more than about 100 windows from the fingers'
+  delays (modulo the short-PN period). The age rule of specification 6.3
+  assumes that a window's state is saved within a few windows of its
+  opening. Every run keeps R within 100 chips of the fingers.
+* A long-code save in a readout gap for every window. Carrier 2 of the
+  long-code run has its save in the gap of windows 1 and 3 only, since
+  window 2's save falls in a stall of that run.
 * A stall long enough that a window 256 after F + 1 starts during it.
   ``+test=stalls +stall=258`` reaches it, but takes 41.5 s of processor time
   and stays out of the runs of sign-off. It passes on the corrected RTL.
