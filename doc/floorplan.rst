@@ -150,12 +150,11 @@ and then sets the core height H from the cell area A as
 
 rounded to whole rows. The east side needs 136.97 + 560.91 um of stacks
 and at least 60 um of logic between them, so H must be at least 758 um.
-The netlist of release 1.5 has A = 0.997 mm2, which gives 412.8 rows,
-so H = 1561.14 um and a footprint of 1497.12 x 1568.70 um (2.349 mm2),
-with the rows 62.0% full. The partition's die is also bound by the goal
-of at most 2.350 mm2, and 414 rows would miss it, which about 2,500 um2
-more cells would bring. The height may then be held with
-``CORE_HEIGHT``. Of the footprint, 1.609 mm2 are rows, 0.665 mm2 SRAM,
+The partition's die is also bound by the goal of at most 2.350 mm2,
+which 414 rows would miss. The netlist of run 28 has A = 1.009 mm2, which
+gives 416.2 rows and a die of 2.366 mm2, so ``CORE_HEIGHT`` holds the core
+at 413 rows, H = 1561.14 um, and a footprint of 1497.12 x 1568.70 um
+(2.349 mm2), with the rows 62.7% full. Of the footprint, 1.609 mm2 are rows, 0.665 mm2 SRAM,
 0.056 mm2 halos and the gap between the chip-queue SRAMs, and 0.018 mm2
 the die margins. The cells that placement, the clock tree and repair add
 are not counted.
