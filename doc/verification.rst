@@ -1076,10 +1076,14 @@ The bench does not cover the following, for the reason given.
   rise of sym_ready inside the stall, was shown only by a scratch copy of
   the partition testbench (sym_ready high for 700 cycles in the middle of
   a 130-window stall), where windows 131 and 132 were lost on the RTL of
-  commit 5c2e4b4. No run of the project reaches it, and sign-off's
-  coverage lists its branch (``rake_combiner.sv`` line 910) as not
-  covered. The part has one finger and the five fingers built, and no run
-  has several fingers go idle together through a long stall.
+  commit 5c2e4b4, and a scratch copy of the testbench passed it on the
+  RTL of commit 5c11e40. No run of the project reaches it, and sign-off's
+  coverage of run 28 lists its branch (``rake_combiner.sv`` line 958) as
+  not covered. The part has one finger and the five fingers built, and no
+  run has several fingers go idle together through a long stall.
+* A late start of a window already retired while no window is held, which
+  the combiner ignores (specification 4.2). Sign-off's coverage of run 28
+  lists the branch (``rake_combiner.sv`` line 928) as not covered.
 * Sparse slot tables (four slots or fewer) through a stall of 256 windows
   or more, where the partition's port and the long-code stage hold
   several whole windows, each with its own first word and age. No run has
