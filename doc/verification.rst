@@ -1264,15 +1264,17 @@ Run                                Length      Processor time  Windows of symbol
 ``+test=release``                  85 us       0.17 s          none
 ``+test=boundaries``               3,949 us    6.96 s          two to four in each
                                                                of ten cases
-``+test=stalls``                   27,983 us   34.1 s          F, F + 1 and F + 131,
+``+test=stalls``                   29,400 us   47.0 s          F, F + 1 and F + 131,
                                                                then X, X + 1, X + 132
-                                                               and X + 133
+                                                               and X + 133, then 140
+                                                               to 143 twice
 =================================  ==========  ==============  ===================
 
-The twelve runs simulate about 37.5 ms and took 53 s of processor time in
-all in run 27's full sign-off of the partition, which ran beside its
-release run and the top's layout, against the 40 s guidance (34.1 s in
-run 26, before the stalls run's idle part). The other runs' times in the
+The twelve runs simulate about 39 ms and took 55 s of processor time in
+all in run 28's full sign-off of the partition, which ran beside its
+release run and the top's own checks, against the 40 s guidance (53 s in
+run 27, before the stalls run's restart part, and 34.1 s in run 26,
+before its idle part). The other runs' times in the
 table are those of an earlier measurement on a quieter machine; the
 boundaries run's are run 26's, and the stalls run's were measured on the
 mended RTL with the machine's load about 5. The stalls run alone
@@ -1288,6 +1290,23 @@ check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 
 7. Mutants
 ==========
+
+In run 28, on the RTL of commit a9947df, the partition's mutant check
+caught 26 of 30 over all modules, the bar, and 18 of 20 in control
+logic. The draw follows the RTL, so the numbers differ from run 27's.
+Survivors 11 (the slot table's read data never reset) and 92 (finger 1's
+loop enable inverted in the hold of chip 0's on-time sample) are the
+sites of run 27's 11 and 93. Survivor 31 lets the combiner's idle ignore
+its output register, the case of section 5 that no status read meets.
+Survivor 19 sits in the finger's choice of its oldest window between a
+current and an old-timing window, and survivor 21 in the short-PN
+generator's step across its wrap while ahead. Sign-off's coverage of run
+28 lists both branches as not covered (``rake_finger.sv`` lines 783 and
+795, ``rake_pn_gen.sv`` lines 105 and 137), so no run reaches them.
+Survivor 101 leaves the combiner's base index without a reset. The index
+is read only while a window is held, which sets it first, and in the
+dump arbiter's order, which decides no sum. Each of the six stays open
+with its reason. No test was added for them in this run.
 
 In run 27, on the RTL of commit 410ccc6, the partition's mutant check
 caught 27 of 30 over all modules (1 more proved equivalent, 1 set aside)
