@@ -361,9 +361,10 @@ proc apply_test_clock_corrections {corrections} {
 # registers came after every partition register (run 26: 3.90 to 4.10 ns
 # against 3.47 to 3.92 ns at slow), which cost skew and hold buffers on
 # every path out of a partition. Delay cells ahead of each partition's
-# clock pin bring the mean of its registers to that of the top's.
+# clock pin bring the centre of its registers' arrivals to the mean of the
+# top's.
 proc delay_partition_clocks {} {
-    if {![info exists ::env(PARTITION_REGISTER_MEAN)]} {
+    if {![info exists ::env(PARTITION_REGISTER_ARRIVAL)]} {
         return
     }
     set block [ord::get_db_block]
@@ -371,11 +372,11 @@ proc delay_partition_clocks {} {
     estimate_parasitics -placement
     set clock $::env(PARTITION_CLOCK)
     set top_mean [mean_arrival [clock_pin_names $clock] slow]
-    set target [expr {$top_mean - $::env(PARTITION_REGISTER_MEAN)}]
+    set target [expr {$top_mean - $::env(PARTITION_REGISTER_ARRIVAL)}]
 
     set report [open $::env(OUT)/reports/partition_clock_delay.txt w]
-    puts $report [format "top registers' mean arrival %.3f ns, partition registers' mean %.3f ns behind the pin" \
-                      $top_mean $::env(PARTITION_REGISTER_MEAN)]
+    puts $report [format "top registers' mean arrival %.3f ns, partition registers' centre %.3f ns behind the pin" \
+                      $top_mean $::env(PARTITION_REGISTER_ARRIVAL)]
     puts $report [format "%-24s %10s %10s %7s %10s" pin "tree (ns)" "added (ns)" cells "miss (ns)"]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {

@@ -147,10 +147,13 @@ set ::env(TEST_CLOCK_REFERENCE)  {u_core_clock_mux.u_mux clk_core}
 set ::env(TEST_CLOCK_BALANCED)   {u_sample_clock_mux.u_mux clk_smp u_host_clock_mux.u_mux clk_host}
 set ::env(TEST_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(TEST_CLOCK_MAX_CELLS)  24
-# Mean arrival of the partition's registers behind its clock pin at slow,
-# from the partition's own clock check (run 27: 1.631 ns, the latest 1.814)
+# Centre of the partition's register arrivals behind its clock pin at
+# slow, midway between the earliest and the latest of the partition's own
+# clock check (run 28: 1.486 and 1.866 ns, mean 1.587). A few late
+# registers pull the mean below the centre, and a partition pin delayed to
+# the mean took the flat skew to 0.707 ns.
 set ::env(PARTITION_CLOCK)            clk_core
-set ::env(PARTITION_REGISTER_MEAN)    1.631
+set ::env(PARTITION_REGISTER_ARRIVAL) 1.676
 set ::env(PARTITION_CLOCK_DELAY_CELL) sg13g2_dlygate4sd1_1
 set ::env(PARTITION_CLOCK_MAX_CELLS)  6
 # Setup read up to 0.38 ns worse after detailed routing than at global
