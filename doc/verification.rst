@@ -1430,6 +1430,14 @@ netlist makes it, in one instance. The walk case also fails on mutants 1
 and 30 placed in each of the 20 fingers in turn, and run 25's mutant
 check counts all three as caught.
 
+In run 28, on the final top layout's sign-off (RTL of commit a9947df
+and 0834d18), the top's mutant check caught 28 of 30 over all modules and
+16 of 20 in control logic. Survivor 24 holds the enable of a chip-queue
+SRAM of carrier 3 at 1, which run 26 set aside by the rule for a RAM's
+idle pins. Survivors 29, 90, 95, 98 and 100 are at the sites of run 27's
+survivors with the same numbers. Run 27's survivor 4 lay in the
+long-code stage's lap marks, which are gone.
+
 In run 27, on the RTL of commit ffffce3, the top's mutant check caught
 28 of 30 over all modules (1 more proved equivalent, 1 set aside) and 16
 of 20 in control logic. Survivor 4 sets bit 2 of the long-code stage's
@@ -1498,14 +1506,14 @@ Number  Mutant                                     Reason
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
 listed in the following table. Each level's figures come from its main
-bench alone in run 27. Nothing is excluded. The lists below were taken
+bench alone in run 28. Nothing is excluded. The lists below were taken
 from run 22 and were not derived again.
 
 =============================  ============================  ============================
 Level and testbench            Lines                         Branches
 =============================  ============================  ============================
-rake_carrier, rake_carrier_tb  98.5% (1,247 of 1,266)        97.1% (502 of 517)
-rake_top, rake_tb              97.2% (1,638 of 1,686)        96.0% (694 of 723)
+rake_carrier, rake_carrier_tb  98.6%                         97.2%
+rake_top, rake_tb              98.2%                         96.7%
 =============================  ============================  ============================
 
 The branches of the partition that no run of ``rake_carrier_tb`` reaches
