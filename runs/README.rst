@@ -58,6 +58,9 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 26   rake_top       finish        ea4ee33     +0.15       0.00        +0.13  1         0      455,402 (own)
 27   rake_carrier   sign-off      d78bc26     0.00        0.00        +0.03  1,164     0      1,097,612
 27   rake_top       sign-off      a30d012     +0.10       0.00        +0.13  2         0      449,601 (own)
+28   rake_carrier   sign-off      4e38947     0.00        0.00        +0.07  2,129     0      1,103,219
+28   rake_top       sign-off      4e38947     +0.28       0.00        +0.14  2         0      451,865 (own)
+28   rake_top       sign-off      f083841     +0.07       0.00        +0.14  2         0      451,611 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -120,7 +123,13 @@ called for, and signs off the partition; it makes release 1.4. Run 27
 lays out both levels again from the RTL mended for two faults of the
 8-bit window index under long output stalls, with four flow changes, and
 signs off the partition (SIGNOFF PASS) and the top (SIGNOFF OPEN, the
-die-area goal alone); it makes release 1.5. The
+die-area goal alone); it makes release 1.5. Run 28 lays out both levels
+again from the RTL mended for three faults of idle restarts and of the
+8-bit window index at the long-code stage, and signs off the partition
+(SIGNOFF PASS). Its first top layout ends SIGNOFF OPEN with a flat skew
+over the limit; the top laid out again with the partition clock pins
+delayed to the centre of the partition's arrivals ends SIGNOFF FAIL on
+one capacitance item. It makes no release. The
 partition's overflow figure is the tracks over the adjusted capacity
 before detailed routing. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
