@@ -37,7 +37,7 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 27)
+Figure                              Value (run 28)
 ==================================  ======================================
 Bounding box                        6088.32 x 2275.56 um (13.854 mm2)
 L (die area)                        11.097 mm2
@@ -84,7 +84,7 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (pin centres in run 27's finished DEF).
+listed in the following table (pin centres in run 28's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
@@ -126,7 +126,7 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 27 has no cell, row, signal wire or supply shape inside it, and the
+run 28 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
 takes the notch as an obstruction. The notch is left wholly to the front
@@ -146,7 +146,7 @@ between the partitions hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps of run 27 are listed in the following table.
+alone. The straps of run 28 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
