@@ -207,12 +207,17 @@ func and are timed as asynchronous to each other. clk_smp runs at exactly a
 quarter of clk_core's frequency, from the same reference, and its phase is
 free. clk_scan replaces all three in mode shift through the test clock
 multiplexers. Each functional clock has its own tree in the block, and the
-partitions' trees are balanced into the top's clk_core tree. Each
-partition's clock pin is fed through one ``sg13g2_dlygate4sd1_1`` (0.262 to
-0.263 ns), which at the clock tree stage brought the mean arrival of each
-partition's registers to within 0.127 ns of the mean of the top's own
-clk_core registers, 3.883 ns at the slow corner (partition clock delay
-report of run 27). The clocks are listed in the following table.
+partitions' trees are balanced into the top's clk_core tree. The clock
+pins of ``u_carrier0``, ``u_carrier1`` and ``u_carrier3`` are each fed
+through one ``sg13g2_dlygate4sd1_1`` (0.261 to 0.262 ns), and that of
+``u_carrier2`` through two (0.461 ns). At the clock tree stage this brought
+the mean arrival of each partition's registers to within 0.077 ns of the
+mean of the top's own clk_core registers, 4.070 ns at the slow corner
+(partition clock delay report of run 28). That report takes the
+partition's registers to arrive 1.631 ns behind its pin, the figure of run
+27. Run 28's partition clock check gives 1.587 ns, so each copy's
+registers arrive about 0.044 ns earlier than the report counts. The clocks
+are listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty
@@ -270,14 +275,14 @@ Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
 its group's intent at both corners, as the following table shows (clock
-check of the partition in run 27). The top's clock check finds the same
+check of the partition in run 28). The top's clock check finds the same
 offsets in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
 ===========  =========  ==================  ==================  ============
-chip_queue   0.29 ns    0.358 to 0.374      0.144 to 0.156      0.146 ns
-deskew       0.26 ns    0.266 to 0.358      0.108 to 0.146      0.152 ns
+chip_queue   0.29 ns    0.311 to 0.389      0.117 to 0.157      0.173 ns
+deskew       0.26 ns    0.273 to 0.387      0.120 to 0.165      0.140 ns
 ===========  =========  ==================  ==================  ============
 
 6. Port budgets
@@ -287,7 +292,7 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, and the hand-off constraints of run 27 carry
+constraints of both modes, and the hand-off constraints of run 28 carry
 them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -378,34 +383,35 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 27, which shifted every chain in full).
+finished netlists of run 28, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
        flip-flops   (4 x chain)   latches     (flip-flops)
 =====  ===========  ============  ==========  ============
-0      458          4 x 893       2           4030
-1      460          4 x 894       2           4036
-2      459          4 x 894       2           4035
-3      460          4 x 894       2           4036
-4      458          4 x 893       2           4030
-5      461          4 x 894       2           4037
-6      458          4 x 894       2           4034
-7      461          4 x 894       2           4037
+0      457          4 x 899       2           4053
+1      458          4 x 899       2           4054
+2      458          4 x 899       2           4054
+3      458          4 x 900       2           4058
+4      457          4 x 899       2           4053
+5      459          4 x 899       2           4055
+6      457          4 x 899       2           4053
+7      459          4 x 900       2           4059
 =====  ===========  ============  ==========  ============
 
-A full load therefore takes 4037 clk_scan cycles. In shift, clk_scan is
+A full load therefore takes 4059 clk_scan cycles. In shift, clk_scan is
 delayed ahead of the sample and host clock multiplexers by chains of
 ``sg13g2_dlygate4sd1_1`` cells, so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.068 ns from its
-multiplexer input. The clock tree stage of run 27 placed seven cells
-ahead of the sample mux (1.540 ns) and nine ahead of the host mux
-(1.939 ns), which left the sample tree 0.068 ns early and the host tree
-0.047 ns late (clock balance report). The ECO balances the trees again on
-the extracted wires before hold is repaired. In run 27 it found the
-sample tree 0.369 ns and the host tree 0.208 ns early and added two cells
-and one, so the finished layout has nine cells ahead of the sample mux
-and ten ahead of the host mux.
+with the top's clk_core registers, whose tree takes 3.262 ns from its
+multiplexer input. The clock tree stage of run 28 placed nine cells
+ahead of the sample mux (1.947 ns) and nine ahead of the host mux
+(1.939 ns), which left the sample tree 0.076 ns early and the host tree
+0.060 ns late (clock balance report). The ECO balances the trees again on
+the extracted wires before hold is repaired. In run 28 it found the
+sample tree 0.230 ns and the host tree 0.063 ns early and added one cell
+ahead of the sample mux and none ahead of the host mux, so the finished
+layout has ten cells ahead of the sample mux and nine ahead of the host
+mux.
 
 9. Power
 ========
