@@ -460,13 +460,13 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written
 by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 767
-nets that cross a partition's edge in run 27 (on 768 partition pins, one
-net reaches two) becomes one net in which the top's part and the
-partition's part meet at the partition pin. Read as two files, one after
-the other, such a net would lose the partition's coupling capacitors on
-its port node. Each coupling capacitor that hangs on a cell pin of a
-boundary net inside a partition (228 at the slow corner, 57 in each
+with every partition net under the path of each instance. Each of the 786
+nets that cross a partition's edge in run 28 (on 788 partition pins, 197
+on each copy, where two nets reach two pins each) becomes one net in which
+the top's part and the partition's part meet at the partition pin. Read as
+two files, one after the other, such a net would lose the partition's
+coupling capacitors on its port node. Each coupling capacitor that hangs on a cell pin of a
+boundary net inside a partition (52 at each corner in run 28, 13 in each
 instance) is written as a capacitor to ground on that pin, since OpenSTA
 drops a coupling capacitor whose other node lies in another net's part.
 After each read, every flat session checks that each boundary net's wire
