@@ -230,7 +230,7 @@ row of partitions, and the height of the bounding box is d + s + b + m.
 The die is this L as a polygon, and its core is the same L inset by
 5.04 um, so no row or cell can enter the notch. For the partition of
 1497.12 x 1568.70 um the figures are those of the following table (run
-27).
+28, unchanged from run 27).
 
 =====================================  =======================================
 Figure                                 Value
@@ -528,7 +528,8 @@ builder balances the top's registers against each partition's pin
 arrival plus its internal insertion delay. That delay is the view's
 latest internal arrival, which lies after the mean of the partition's
 registers (at the slow corner 1.921 against 1.651 ns in run 26's
-partition clock check, 1.775 against 1.618 ns in run 27's). Balanced this
+partition clock check, 1.775 against 1.618 ns in run 27's and 1.866
+against 1.587 ns in run 28's). Balanced this
 way in run 26, every top register came after every partition register
 (3.90 to 4.10 ns against 3.47 to 3.92 ns), the flat skew was 0.63 ns, and
 hold repair padded every path out of a partition. Once the tree is
@@ -536,8 +537,11 @@ built, each partition's clock pin is therefore delayed by
 ``sg13g2_dlygate4sd1_1`` cells, one at a time,
 until it arrives at the mean of the top's clk_core registers less that
 partition mean (``PARTITION_REGISTER_MEAN`` in the top's settings, 1.631
-ns from the first partition layout of run 27, 13 ps off the final one). One
-cell of about 0.26 ns does it at every partition in run 27, and the report
+ns from the first partition layout of run 27, 13 ps off the final one and
+44 ps above run 28's). One cell of about 0.26 ns does it at every
+partition in run 27. In run 28 one cell does it at ``u_carrier0``,
+``u_carrier1`` and ``u_carrier3``, and ``u_carrier2`` takes two (0.461
+ns). The report
 ``reports/partition_clock_delay.txt`` gives each pin's arrival, the
 delay added and the remaining miss. clk_smp and clk_host have trees of
 their own in the spine. The top has no scheduled pins.
