@@ -495,24 +495,29 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The views of run 27's layout were built by ``make handoff`` and checked by
-``make check-views``. The view check gives the figures of the following
+The partition's views of run 28 were built by ``make handoff`` and
+checked by ``make check-views``. The top's were not. Run 28's hand-off
+of the top stopped at the stitched SPEF of the slow corner, which two
+makes wrote at the same time, so the top's abstract, netlist and timing
+views of run 28 were not built. The top's rows below come from the views
+of run 27's layout. The view check gives the figures of the following
 table, in ns.
 
-============  ======  ====  ======  ==================================  =======
-Level         Corner  Arcs  Worst   Worst arc                           Outside
-============  ======  ====  ======  ==================================  =======
-rake_carrier  slow    754   0.0029  sym_data[17] output early rise      0
-rake_carrier  typ     754   0.0019  scan_out[5] output late rise        0
-rake_carrier  fast    754   0.0013  sym_data[16] output early fall      0
-rake_top      slow    592   0.0113  scan_out[3] output late fall        2
-rake_top      typ     592   0.0078  scan_out[5] output late fall        0
-rake_top      fast    592   0.0031  host_out_data[28] output late rise  0
-============  ======  ====  ======  ==================================  =======
+============  ======  ===  ====  ======  ==================================  =======
+Level         Corner  Run  Arcs  Worst   Worst arc                           Outside
+============  ======  ===  ====  ======  ==================================  =======
+rake_carrier  slow    28   774   0.0032  sym_data[14] output early rise      0
+rake_carrier  typ     28   774   0.0015  sym_data[4] output early rise       0
+rake_carrier  fast    28   774   0.0012  sym_data[2] output early rise       0
+rake_top      slow    27   592   0.0113  scan_out[3] output late fall        2
+rake_top      typ     27   592   0.0078  scan_out[5] output late fall        0
+rake_top      fast    27   592   0.0031  host_out_data[28] output late rise  0
+============  ======  ===  ====  ======  ==================================  =======
 
-The two arcs outside 10 ps lie at the slow corner, on two scan outputs,
-so the top's slow view misses the view check. They are given in the
-following table.
+The partition has 20 arcs more than in run 27, those of the five new bits
+of its symbol word. The two arcs outside 10 ps lie at the slow corner, on
+two scan outputs, so the top's slow view of run 27 misses the view check.
+They are given in the following table.
 
 ==================  ====  ===============  ==================================
 Arc                 Arcs  Difference (ps)  Pins
@@ -534,22 +539,25 @@ takes the slew of a held select into the mux's output slew and the view
 does not. The layout drives the three select pins from test_mode through
 a buffer chain of their own (floorplan document, section 5.3), and flat
 timing holds each select pin's slew to at most the least slew of the
-same mux's clock inputs, in both modes at both corners. The slews of run
-27 are listed in the following table (flat timing reports of the top),
-in ns.
+same mux's clock inputs, in both modes at both corners. On run 28's
+layout flat timing ran at the fast corner only, since the slow corner
+lacked the same stitched SPEF. The slews of run 28 at the fast corner
+are listed in the following table (flat timing reports of the top), in
+ns.
 
-==========================  ===============  ===================  ===================
-Mux                         Select           Least clock input,   Least clock input,
-                            slow / fast      func, slow / fast    shift, slow / fast
-==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0273 / 0.0118  0.0422 / 0.0167      0.0445 / 0.0191
-u_sample_clock_mux.u_mux    0.0268 / 0.0116  0.0272 / 0.0117      0.0488 / 0.0205
-u_core_clock_mux.u_mux      0.0272 / 0.0117  0.0681 / 0.0339      0.2979 / 0.1063
-==========================  ===============  ===================  ===================
+==========================  ======  ===========================  ============================
+Mux                         Select  Least clock input, func      Least clock input, shift
+==========================  ======  ===========================  ============================
+u_host_clock_mux.u_mux      0.0117  0.0140                       0.0216
+u_sample_clock_mux.u_mux    0.0116  0.0117                       0.0205
+u_core_clock_mux.u_mux      0.0115  0.0355                       0.1155
+==========================  ======  ===========================  ============================
 
-Every select pin passes. The least margin is that of the sample mux in
-func, whose select is 0.4 ps faster than its clock inputs at the slow
-corner and 0.1 ps faster at the fast corner.
+Every select pin passes at the fast corner. The least margin is that of
+the sample mux in func, whose select is 0.1 ps faster than its clock
+inputs. At the slow corner of run 27 the selects took 0.0268 to 0.0273 ns
+against at least 0.0272 ns at their clock inputs, and the sample mux in
+func had the least margin there too (0.4 ps).
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
