@@ -249,9 +249,10 @@ clk_scan    3.998 / 2.489 / 1.642                  0.091 / 0.035 / 0.030
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
 clock check in run 27, mode func for the functional clocks and mode shift
-for clk_scan). The latest arrival of clk_core and clk_scan lies at the
-gate of a slot-table latch of ``u_carrier2`` (row 74 of
-``u_slot_table``).
+for clk_scan). That check reads the stitched SPEF of the slow corner, so
+it did not run on run 28's layout (section 10.1). In run 27 the latest
+arrival of clk_core and clk_scan lay at the gate of a slot-table latch of
+``u_carrier2`` (row 74 of ``u_slot_table``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
@@ -264,19 +265,19 @@ clk_scan    4.469 / 1.805                 0.366 / 0.167
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
-factor of about 2.4 on clk_core. Where the chip's own tree scales
+factor of about 2.4 on clk_core (run 27). Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
-of the pin is not part of that limit. Every clock meets both at both
-corners.
+of the pin is not part of that limit. Every clock met both at both
+corners in run 27.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
-pins. Every one of the 44 pins of the four copies lies within 0.25 ns of
-its group's intent at both corners, as the following table shows (clock
-check of the partition in run 28). The top's clock check finds the same
-offsets in every copy.
+pins. Every one of the eleven pins lies within 0.25 ns of its group's
+intent at both corners, as the following table shows (clock check of the
+partition in run 28). In run 27 the top's clock check found the same
+offsets in every copy, and on run 28's layout it did not run.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
