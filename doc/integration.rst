@@ -540,25 +540,22 @@ takes the slew of a held select into the mux's output slew and the view
 does not. The layout drives the three select pins from test_mode through
 a buffer chain of their own (floorplan document, section 5.3), and flat
 timing holds each select pin's slew to at most the least slew of the
-same mux's clock inputs, in both modes at both corners. On run 28's
-layout flat timing ran at the fast corner only, since the slow corner
-lacked the same stitched SPEF. The slews of run 28 at the fast corner
-are listed in the following table (flat timing reports of the top), in
-ns.
+same mux's clock inputs, in both modes at both corners. The slews of run
+28 are listed in the following table (flat timing reports of the top),
+in ns.
 
-==========================  ======  ===========================  ============================
-Mux                         Select  Least clock input, func      Least clock input, shift
-==========================  ======  ===========================  ============================
-u_host_clock_mux.u_mux      0.0117  0.0140                       0.0216
-u_sample_clock_mux.u_mux    0.0116  0.0117                       0.0205
-u_core_clock_mux.u_mux      0.0115  0.0355                       0.1155
-==========================  ======  ===========================  ============================
+==========================  ===============  ===================  ===================
+Mux                         Select           Least clock input,   Least clock input,
+                            slow / fast      func, slow / fast    shift, slow / fast
+==========================  ===============  ===================  ===================
+u_host_clock_mux.u_mux      0.0272 / 0.0117  0.0339 / 0.0140      0.0522 / 0.0216
+u_sample_clock_mux.u_mux    0.0270 / 0.0116  0.0273 / 0.0117      0.0488 / 0.0205
+u_core_clock_mux.u_mux      0.0267 / 0.0115  0.0713 / 0.0355      0.3255 / 0.1155
+==========================  ===============  ===================  ===================
 
-Every select pin passes at the fast corner. The least margin is that of
-the sample mux in func, whose select is 0.1 ps faster than its clock
-inputs. At the slow corner of run 27 the selects took 0.0268 to 0.0273 ns
-against at least 0.0272 ns at their clock inputs, and the sample mux in
-func had the least margin there too (0.4 ps).
+Every select pin passes. The least margin is that of the sample mux in
+func, whose select is 0.3 ps faster than its clock inputs at the slow
+corner and 0.1 ps faster at the fast corner.
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
 timing-views-rake_top``). It writes the late clock-to-output arcs only,
