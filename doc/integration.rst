@@ -175,23 +175,24 @@ straps and do not include the chip's grid. The top is fed over its
 TopMetal2 straps (section 4.1), and the partition over its 30 VDD and 31
 VSS pin shapes on TopMetal1. The drops and the share of the 3% that is
 left are listed in the following table. The partition's drops come from
-the IR logs of its sign-off in run 27, and the top's from those of the
+the IR logs of its sign-off in run 28, and the top's from those of the
 top's sign-off in the same run.
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition (run 27)        0.787 mV (0.066%)       0.694 mV (0.058%)
-Measured, top (run 27)              1.67 mV (0.140%)        1.84 mV (0.153%)
-Sum of both levels                  0.21%                   0.21%
-Left of the 3%                      2.79%                   2.79%
+Measured, partition (run 28)        1.062 mV (0.0885%)      1.098 mV (0.0915%)
+Measured, top (run 28)              1.851 mV (0.154%)       1.707 mV (0.142%)
+Sum of both levels                  0.24%                   0.23%
+Left of the 3%                      2.76%                   2.77%
 ==================================  ======================  ======================
 
 The sum adds the two rows above as the IR logs print their percentages,
-to two decimals (0.07% and 0.14% on VDD, 0.06% and 0.15% on VSS), as
-``make ir-sum`` does (0.210% on each rail in run 27). The drops in mV
-add to 0.205% on VDD and 0.211% on VSS.
+to two decimals (0.09% and 0.15% on VDD, 0.09% and 0.14% on VSS), as
+``make ir-sum`` does. Its script, run on the sign-off folders of run 28,
+gives 0.240% on VDD and 0.230% on VSS. The drops in mV add to 0.243% on
+VDD and 0.234% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -234,16 +235,16 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it. These figures come from
-the sign-off clock check of the top in run 27.
+the sign-off clock check of the top in run 28.
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.700 / 2.356 / 1.591                  0.045 / 0.032 / 0.022
-clk_smp     1.469 / 0.928 / 0.630                  0.022 / 0.011 / 0.006
-clk_host    1.816 / 1.124 / 0.734                  0.028 / 0.017 / 0.016
-clk_scan    3.998 / 2.489 / 1.642                  0.091 / 0.035 / 0.030
+clk_core    3.810 / 2.414 / 1.627                  0.063 / 0.022 / 0.022
+clk_smp     1.266 / 0.803 / 0.544                  0.017 / 0.010 / 0.012
+clk_host    1.988 / 1.254 / 0.843                  0.016 / 0.019 / 0.022
+clk_scan    3.922 / 2.425 / 1.591                  0.065 / 0.027 / 0.022
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
@@ -427,21 +428,21 @@ all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table, from the sign-off of both levels in run 27.
+table, from the sign-off of both levels in run 28.
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition (run 27)               71.4         Clock 17.2, registers 37.4,
-                                                   logic 5.1, SRAMs 11.7
-Four partitions (run 27)              285.4
-Top level's own cells (run 27)        34.8         Clock 13.0, registers 20.4,
-                                                   logic 1.3
-Block                                 320.3        267 mA at 1.20 V
+Each partition                        72.3         Clock 18.0, registers 37.6,
+                                                   logic 5.0, SRAMs 11.7
+Four partitions                       289.3
+Top level's own cells                 34.6         Clock 12.9, registers 20.4,
+                                                   logic 1.4
+Block                                 323.9        270 mA at 1.20 V
 ====================================  ===========  ==============================
 
-Leakage is 0.016 mW in each partition (run 27) and 0.006 mW in the top's
-own cells (run 27). No figure was taken at the slow or fast corner or
+Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
+cells. No figure was taken at the slow or fast corner or
 with another workload.
 
 10. Hand-off views
