@@ -14,15 +14,15 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 27, in which both levels were laid
-out from commit d78bc26, unless the figure names another run. The
+Every figure below comes from run 28, in which both levels were laid
+out from commit 4e38947, unless the figure names another run. The
 outline, pins, supply straps and rows are read from the top's finished
 DEF, the clock, scan and view figures from the project's own checks on
 the finished layouts and from the hand-off views that ``make handoff``
 built on them, and the partition's power and IR figures from its
 sign-off, which passes (SIGNOFF PASS). The mean clock arrival at the
 port registers and the power and IR drop of the top's own cells come
-from the top's sign-off of run 27 (SIGNOFF OPEN, the die-area goal
+from the top's sign-off of run 28 (SIGNOFF OPEN, the die-area goal
 alone). The top level is not signed off. Its sign-off state is given in the
 README, and its open items are listed in section 11.
 
@@ -568,17 +568,19 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 27.
+of run 28. The row of the top's timing views keeps those of run 27,
+whose views are the last that were built (section 10.1).
 
 =========================================  ====================================================
 Item                                       Limit
 =========================================  ====================================================
 Outline (pending)                          The L takes 11.10 mm2 (bounding box 13.85 mm2)
                                            against the 7.0 mm2 of the specification. A
-                                           partition needs 2.349 mm2 at 62% utilization
-                                           with five fingers, the fewest the specification
-                                           accepts, so the four partitions alone take
-                                           9.39 mm2.
+                                           partition takes 2.349 mm2 with five fingers,
+                                           the fewest the specification accepts, with its
+                                           core held at 413 rows that are 62.7% full
+                                           (floorplan document, section 2.3), so the four
+                                           partitions alone take 9.39 mm2.
 Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
@@ -594,6 +596,6 @@ Top timing views (pending)                 Two of 592 port arcs of the top's slo
 The shape of the notch, which the front end must take, is given in
 section 1.
 
-The block is laid out to GDS at both levels in run 27. The partition's
+The block is laid out to GDS at both levels in run 28. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
 top's sign-off state, with its DRC and LVS, is given in the README.
