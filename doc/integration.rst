@@ -275,9 +275,9 @@ corners in run 27.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
-pins. Every one of the eleven pins lies within 0.25 ns of its group's
-intent at both corners, as the following table shows (clock check of the
-partition in run 28). In run 27 the top's clock check found the same
+pins. Each of them lies within 0.25 ns of its group's intent at both
+corners, as the following table shows (clock check of the partition in
+run 28). In run 27 the top's clock check found the same
 offsets in every copy, and on run 28's layout it did not run.
 
 ===========  =========  ==================  ==================  ============
