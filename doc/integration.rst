@@ -249,36 +249,40 @@ clk_scan    3.922 / 2.425 / 1.591                  0.065 / 0.027 / 0.022
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 27, mode func for the functional clocks and mode shift
-for clk_scan). That check reads the stitched SPEF of the slow corner, so
-it did not run on run 28's layout (section 10.1). In run 27 the latest
-arrival of clk_core and clk_scan lay at the gate of a slot-table latch of
-``u_carrier2`` (row 74 of ``u_slot_table``).
+clock check, mode func for the functional clocks and mode shift for
+clk_scan). The functional clocks' figures are those of run 28. The check
+in mode shift had not finished on run 28's layout, so clk_scan's row is
+that of run 27. The latest arrival of clk_core lies at the clock pin of a
+flip-flop of ``u_carrier2`` (``g_finger[1].u_finger.wr_data[26]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.236 / 1.785                 0.366 / 0.167
-clk_smp     1.579 / 0.666                 0.058 / 0.021
-clk_host    2.051 / 0.820                 0.059 / 0.034
+clk_core    4.585 / 1.927                 0.707 / 0.283
+clk_smp     1.358 / 0.575                 0.063 / 0.022
+clk_host    2.126 / 0.893                 0.053 / 0.028
 clk_scan    4.469 / 1.805                 0.366 / 0.167
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
-factor of about 2.4 on clk_core (run 27). Where the chip's own tree scales
+factor of about 2.4 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
-of the pin is not part of that limit. Every clock met both at both
-corners in run 27.
+of the pin is not part of that limit. Every clock meets the insertion
+limit at both corners. clk_core misses the skew limit at the slow corner
+by 0.107 ns, and the clock check of run 28 fails there. Its registers
+arrive from 3.658 to 4.365 ns. The mean arrival of each copy's
+flip-flops ranges from 3.745 ns (``u_carrier3``) to 4.071 ns
+(``u_carrier2``), where the partition clock delay report of the clock
+tree stage expected 3.99 to 4.12 ns. In run 27 the skew was 0.366 ns.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Each of them lies within 0.25 ns of its group's intent at both
 corners, as the following table shows (clock check of the partition in
-run 28). In run 27 the top's clock check found the same
-offsets in every copy, and on run 28's layout it did not run.
+run 28). The top's clock check finds the same offsets in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
