@@ -597,8 +597,10 @@ Top timing views (pending)                 Two of 592 port arcs of the top's slo
                                            (section 10.1).
 =========================================  ====================================================
 
-The shape of the notch, which the front end must take, is given in
-section 1.
+The flat clk_core skew of run 28 at the slow corner, 0.707 ns against the
+0.6 ns of the specification (section 5), fails the project's clock check
+and is not listed there. The shape of the notch, which the front end must
+take, is given in section 1.
 
 The block is laid out to GDS at both levels in run 28. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
