@@ -446,8 +446,8 @@ Block                                 323.9        270 mA at 1.20 V
 ====================================  ===========  ==============================
 
 Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
-cells. No figure was taken at the slow or fast corner or
-with another workload.
+cells. No figure was taken at the slow or fast corner or with another
+workload.
 
 10. Hand-off views
 ==================
