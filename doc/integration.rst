@@ -14,17 +14,20 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 28, in which both levels were laid
-out from commit 4e38947, unless the figure names another run. The
-outline, pins, supply straps and rows are read from the top's finished
-DEF, the clock, scan and view figures from the project's own checks on
-the finished layouts and from the hand-off views that ``make handoff``
-built on them, and the partition's power and IR figures from its
-sign-off, which passes (SIGNOFF PASS). The mean clock arrival at the
-port registers and the power and IR drop of the top's own cells come
-from the top's sign-off of run 28 (SIGNOFF OPEN, the die-area goal
-alone). The top level is not signed off. Its sign-off state is given in the
-README, and its open items are listed in section 11.
+Every figure below comes from run 28 unless the figure names another
+run. In run 28 the partition was laid out from commit 4e38947 and the top
+from commit f083841, whose layout settings differ only in the delay
+ahead of each partition's clock pin (section 5). The outline, pins, supply straps and
+rows are read from the top's finished DEF, the clock, scan and view
+figures from the project's own checks on the finished layouts and from
+the hand-off views that ``make handoff`` built on them, and the
+partition's power and IR figures from its sign-off, which passes (SIGNOFF
+PASS). The mean clock arrival at the port registers and the power and IR
+drop of the top's own cells come from the top's sign-off of run 28
+(SIGNOFF FAIL). It fails on the load of one buffer output in the top,
+302.1 fF against the limit of 300 fF at the slow corner, and leaves the
+die-area goal open. The top level is not signed off. Its sign-off state is
+given in the README, and its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -183,16 +186,16 @@ Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
 Measured, partition (run 28)        1.062 mV (0.0885%)      1.098 mV (0.0915%)
-Measured, top (run 28)              1.851 mV (0.154%)       1.707 mV (0.142%)
-Sum of both levels                  0.24%                   0.23%
-Left of the 3%                      2.76%                   2.77%
+Measured, top (run 28)              1.870 mV (0.156%)       1.853 mV (0.154%)
+Sum of both levels                  0.25%                   0.24%
+Left of the 3%                      2.75%                   2.76%
 ==================================  ======================  ======================
 
 The sum adds the two rows above as the IR logs print their percentages,
-to two decimals (0.09% and 0.15% on VDD, 0.09% and 0.14% on VSS), as
+to two decimals (0.09% and 0.16% on VDD, 0.09% and 0.15% on VSS), as
 ``make ir-sum`` does. Its script, run on the sign-off folders of run 28,
-gives 0.240% on VDD and 0.230% on VSS. The drops in mV add to 0.243% on
-VDD and 0.234% on VSS.
+gives 0.250% on VDD and 0.240% on VSS. The drops in mV add to 0.244% on
+VDD and 0.246% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -208,17 +211,12 @@ func and are timed as asynchronous to each other. clk_smp runs at exactly a
 quarter of clk_core's frequency, from the same reference, and its phase is
 free. clk_scan replaces all three in mode shift through the test clock
 multiplexers. Each functional clock has its own tree in the block, and the
-partitions' trees are balanced into the top's clk_core tree. The clock
-pins of ``u_carrier0``, ``u_carrier1`` and ``u_carrier3`` are each fed
-through one ``sg13g2_dlygate4sd1_1`` (0.261 to 0.262 ns), and that of
-``u_carrier2`` through two (0.461 ns). At the clock tree stage this brought
-the mean arrival of each partition's registers to within 0.077 ns of the
-mean of the top's own clk_core registers, 4.070 ns at the slow corner
-(partition clock delay report of run 28). That report takes the
-partition's registers to arrive 1.631 ns behind its pin, the figure of run
-27. Run 28's partition clock check gives 1.587 ns, so each copy's
-registers arrive about 0.044 ns earlier than the report counts. The clocks
-are listed in the following table.
+partitions' trees are balanced into the top's clk_core tree. Each
+partition's clock pin is fed through one ``sg13g2_dlygate4sd1_1`` (0.261
+to 0.262 ns), which at the clock tree stage brought the centre of each
+partition's register arrivals to within 0.102 ns of the mean of the top's
+own clk_core registers, 4.070 ns at the slow corner (partition clock delay
+report of run 28). The clocks are listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty
@@ -241,10 +239,10 @@ the sign-off clock check of the top in run 28.
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.810 / 2.414 / 1.627                  0.063 / 0.022 / 0.022
-clk_smp     1.266 / 0.803 / 0.544                  0.017 / 0.010 / 0.012
-clk_host    1.988 / 1.254 / 0.843                  0.016 / 0.019 / 0.022
-clk_scan    3.922 / 2.425 / 1.591                  0.065 / 0.027 / 0.022
+clk_core    3.843 / 2.439 / 1.648                  0.100 / 0.051 / 0.024
+clk_smp     1.269 / 0.806 / 0.546                  0.016 / 0.012 / 0.013
+clk_host    1.988 / 1.254 / 0.843                  0.019 / 0.009 / 0.011
+clk_scan    3.924 / 2.429 / 1.598                  0.106 / 0.058 / 0.032
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
@@ -253,15 +251,15 @@ clock check, mode func for the functional clocks and mode shift for
 clk_scan). The functional clocks' figures are those of run 28. The check
 in mode shift had not finished on run 28's layout, so clk_scan's row is
 that of run 27. The latest arrival of clk_core lies at the clock pin of a
-flip-flop of ``u_carrier2`` (``g_finger[1].u_finger.wr_data[26]``).
+flip-flop of ``u_carrier1`` (``g_finger[1].u_finger.wr_data[26]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.585 / 1.927                 0.707 / 0.283
-clk_smp     1.358 / 0.575                 0.063 / 0.022
-clk_host    2.126 / 0.893                 0.053 / 0.028
+clk_core    4.432 / 1.899                 0.558 / 0.252
+clk_smp     1.361 / 0.577                 0.063 / 0.023
+clk_host    2.121 / 0.883                 0.051 / 0.019
 clk_scan    4.469 / 1.805                 0.366 / 0.167
 ==========  ============================  ============================
 
@@ -270,13 +268,10 @@ factor of about 2.4 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
-of the pin is not part of that limit. Every clock meets the insertion
-limit at both corners. clk_core misses the skew limit at the slow corner
-by 0.107 ns, and the clock check of run 28 fails there. Its registers
-arrive from 3.658 to 4.365 ns. The mean arrival of each copy's
-flip-flops ranges from 3.745 ns (``u_carrier3``) to 4.071 ns
-(``u_carrier2``), where the partition clock delay report of the clock
-tree stage expected 3.99 to 4.12 ns. In run 27 the skew was 0.366 ns.
+of the pin is not part of that limit. Every clock meets both at both
+corners. The skew of clk_core at the slow corner is the nearest to its
+limit, because the mean arrival of each copy's flip-flops ranges from
+3.748 ns (``u_carrier3``) to 3.926 ns (``u_carrier1``).
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
@@ -414,7 +409,7 @@ ahead of the sample mux (1.947 ns) and nine ahead of the host mux
 (1.939 ns), which left the sample tree 0.076 ns early and the host tree
 0.060 ns late (clock balance report). The ECO balances the trees again on
 the extracted wires before hold is repaired. In run 28 it found the
-sample tree 0.230 ns and the host tree 0.063 ns early and added one cell
+sample tree 0.244 ns and the host tree 0.086 ns early and added one cell
 ahead of the sample mux and none ahead of the host mux, so the finished
 layout has ten cells ahead of the sample mux and nine ahead of the host
 mux.
@@ -441,7 +436,7 @@ Each partition                        72.3         Clock 18.0, registers 37.6,
                                                    logic 5.0, SRAMs 11.7
 Four partitions                       289.3
 Top level's own cells                 34.6         Clock 12.9, registers 20.4,
-                                                   logic 1.4
+                                                   logic 1.3
 Block                                 323.9        270 mA at 1.20 V
 ====================================  ===========  ==============================
 
@@ -597,10 +592,8 @@ Top timing views (pending)                 Two of 592 port arcs of the top's slo
                                            (section 10.1).
 =========================================  ====================================================
 
-The flat clk_core skew of run 28 at the slow corner, 0.707 ns against the
-0.6 ns of the specification (section 5), fails the project's clock check
-and is not listed there. The shape of the notch, which the front end must
-take, is given in section 1.
+The shape of the notch, which the front end must take, is given in
+section 1.
 
 The block is laid out to GDS at both levels in run 28. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
