@@ -529,19 +529,22 @@ arrival plus its internal insertion delay. That delay is the view's
 latest internal arrival, which lies after the mean of the partition's
 registers (at the slow corner 1.921 against 1.651 ns in run 26's
 partition clock check, 1.775 against 1.618 ns in run 27's and 1.866
-against 1.587 ns in run 28's). Balanced this
-way in run 26, every top register came after every partition register
+against 1.587 ns in run 28's). Balanced this way in run 26, every top
+register came after every partition register
 (3.90 to 4.10 ns against 3.47 to 3.92 ns), the flat skew was 0.63 ns, and
 hold repair padded every path out of a partition. Once the tree is
 built, each partition's clock pin is therefore delayed by
-``sg13g2_dlygate4sd1_1`` cells, one at a time,
-until it arrives at the mean of the top's clk_core registers less that
-partition mean (``PARTITION_REGISTER_MEAN`` in the top's settings, 1.631
-ns from the first partition layout of run 27, 13 ps off the final one and
-44 ps above run 28's). One cell of about 0.26 ns does it at every
-partition in run 27. In run 28 one cell does it at ``u_carrier0``,
-``u_carrier1`` and ``u_carrier3``, and ``u_carrier2`` takes two (0.461
-ns). The report
+``sg13g2_dlygate4sd1_1`` cells, one at a time, until it arrives at the
+mean of the top's clk_core registers less the centre of the partition's
+register arrivals, midway between the earliest and the latest
+(``PARTITION_REGISTER_ARRIVAL`` in the top's settings, 1.676 ns from run
+28's partition clock check, where they run from 1.486 to 1.866 ns). Up to
+run 27 the pin was delayed by the partition's mean instead (1.631 ns). A
+few late registers pull the mean below the centre, and in run 28's first
+top layout that gave ``u_carrier2`` a second cell, left its flip-flops'
+mean 0.137 ns after that of the latest other copy and took the flat
+clk_core skew to 0.707 ns at the slow corner. With the centre one cell of about 0.26 ns
+does it at every partition, and the skew is 0.558 ns. The report
 ``reports/partition_clock_delay.txt`` gives each pin's arrival, the
 delay added and the remaining miss. clk_smp and clk_host have trees of
 their own in the spine. The top has no scheduled pins.
