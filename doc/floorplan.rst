@@ -530,9 +530,9 @@ latest internal arrival, which lies after the mean of the partition's
 registers (at the slow corner 1.921 against 1.651 ns in run 26's
 partition clock check, 1.775 against 1.618 ns in run 27's and 1.866
 against 1.587 ns in run 28's). Balanced this way in run 26, every top
-register came after every partition register
-(3.90 to 4.10 ns against 3.47 to 3.92 ns), the flat skew was 0.63 ns, and
-hold repair padded every path out of a partition. Once the tree is
+register came after every partition register (3.90 to 4.10 ns against
+3.47 to 3.92 ns), the flat skew was 0.63 ns, and hold repair padded every
+path out of a partition. Once the tree is
 built, each partition's clock pin is therefore delayed by
 ``sg13g2_dlygate4sd1_1`` cells, one at a time, until it arrives at the
 mean of the top's clk_core registers less the centre of the partition's
