@@ -170,8 +170,8 @@ mutants 28 of 30 and 16 of 20 (survivors 24, 29, 90, 95, 98 and 100),
 coverage 98.2% of lines and 96.7% of branches, IR drop 1.87 mV VDD and
 1.85 mV VSS, setup +0.066 ns, hold +0.135 ns, 323.91 mW. ``make ir-sum``
 gave 0.250% VDD and 0.240% VSS. Of the top's own checks on the final
-layout, the floorplan (outline open), route, clock (skew 0.558 ns) and
-hold-buffer (1.824%) checks passed. The long-stall runs (held, idle and
+layout, the floorplan (outline open), route, clock (skew 0.558 ns in
+func and shift at slow) and hold-buffer (1.824%) checks passed. The long-stall runs (held, idle and
 lap) and the skewed-reset run, which depend on the RTL alone, passed in
 this run. The scan, four-state, equivalence and flat timing checks
 passed on the first layout. Those of the final layout, and its hand-off
