@@ -173,13 +173,17 @@ gave 0.250% VDD and 0.240% VSS. Of the top's own checks on the final
 layout, the floorplan (outline open), route, clock (skew 0.558 ns in
 func and shift at slow) and hold-buffer (1.824%) checks passed. The long-stall runs (held, idle and
 lap) and the skewed-reset run, which depend on the RTL alone, passed in
-this run. The scan, four-state, equivalence and flat timing checks
-passed on the first layout. Those of the final layout, and its hand-off
-views and their check, had not finished when the run was closed.
-The CI script was started twice on clean clones (commits 0e52209 and
-f083841) and stopped both times before its end, the first time because
-its top clock check would fail and the second to give the machine to the
-top's checks, so no CI result of this run is on record here.
+this run. Flat timing of the final layout passed in func at both
+corners (setup 0.000 ns with the latches' borrow, hold +0.078 ns at
+fast). The scan, four-state, equivalence and flat timing checks passed
+on the first layout. On the final layout the shift flat timing, scan,
+four-state and equivalence checks, the hand-off views and their check
+had not finished when the run was closed.
+The CI script was started three times on clean clones. The runs on
+commits 0e52209 and f083841 were stopped before their end, the first
+because its top clock check would fail and the second to give the
+machine to the top's checks. The run on commit 41fc25e had not ended
+when the run was closed, so no CI result of this run is on record here.
 
 4. Open
 =======
