@@ -247,11 +247,10 @@ clk_scan    3.924 / 2.429 / 1.598                  0.106 / 0.058 / 0.032
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check, mode func for the functional clocks and mode shift for
-clk_scan). The functional clocks' figures are those of run 28. The check
-in mode shift had not finished on run 28's layout, so clk_scan's row is
-that of run 27. The latest arrival of clk_core lies at the clock pin of a
-flip-flop of ``u_carrier1`` (``g_finger[1].u_finger.wr_data[26]``).
+clock check in run 28, mode func for the functional clocks and mode shift
+for clk_scan). The latest arrival of clk_core and clk_scan lies at the
+clock pin of a flip-flop of ``u_carrier1``
+(``g_finger[1].u_finger.wr_data[26]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
@@ -260,18 +259,19 @@ Clock       Latest arrival (ns)           Skew (ns)
 clk_core    4.432 / 1.899                 0.558 / 0.252
 clk_smp     1.361 / 0.577                 0.063 / 0.023
 clk_host    2.121 / 0.883                 0.051 / 0.019
-clk_scan    4.469 / 1.805                 0.366 / 0.167
+clk_scan    4.494 / 1.851                 0.558 / 0.252
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
-factor of about 2.4 on clk_core. Where the chip's own tree scales
+factor of about 2.3 on clk_core. Where the chip's own tree scales
 differently, the difference at the other corners is taken from the port
 budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
 of the pin is not part of that limit. Every clock meets both at both
-corners. The skew of clk_core at the slow corner is the nearest to its
-limit, because the mean arrival of each copy's flip-flops ranges from
-3.748 ns (``u_carrier3``) to 3.926 ns (``u_carrier1``).
+corners. The skew of clk_core and clk_scan at the slow corner comes
+nearest to its limit, since the mean arrival of each copy's flip-flops
+ranges from 3.748 ns (``u_carrier3``) to 3.926 ns (``u_carrier1``) in
+func.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
