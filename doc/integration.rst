@@ -548,9 +548,9 @@ in ns.
 Mux                         Select           Least clock input,   Least clock input,
                             slow / fast      func, slow / fast    shift, slow / fast
 ==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0272 / 0.0117  0.0339 / 0.0140      0.0522 / 0.0216
-u_sample_clock_mux.u_mux    0.0270 / 0.0116  0.0273 / 0.0117      0.0488 / 0.0205
-u_core_clock_mux.u_mux      0.0267 / 0.0115  0.0713 / 0.0355      0.3255 / 0.1155
+u_host_clock_mux.u_mux      0.0272 / 0.0117  0.0341 / 0.0140      0.0506 / 0.0211
+u_sample_clock_mux.u_mux    0.0269 / 0.0116  0.0272 / 0.0117      0.0489 / 0.0205
+u_core_clock_mux.u_mux      0.0267 / 0.0115  0.0767 / 0.0394      0.3149 / 0.1118
 ==========================  ===============  ===================  ===================
 
 Every select pin passes. The least margin is that of the sample mux in
