@@ -496,43 +496,30 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The partition's views of run 28 were built by ``make handoff`` and
-checked by ``make check-views``. The top's were not. Run 28's hand-off
-of the top stopped at the stitched SPEF of the slow corner, which two
-makes wrote at the same time, so the top's abstract, netlist and timing
-views of run 28 were not built. The top's rows below come from the views
-of run 27's layout. The view check gives the figures of the following
-table, in ns.
+The views of run 28's layout were built by ``make handoff`` and checked
+by ``make check-views``. The view check gives the figures of the
+following table, in ns.
 
-============  ======  ===  ====  ======  ==================================  =======
-Level         Corner  Run  Arcs  Worst   Worst arc                           Outside
-============  ======  ===  ====  ======  ==================================  =======
-rake_carrier  slow    28   774   0.0032  sym_data[14] output early rise      0
-rake_carrier  typ     28   774   0.0015  sym_data[4] output early rise       0
-rake_carrier  fast    28   774   0.0012  sym_data[2] output early rise       0
-rake_top      slow    27   592   0.0113  scan_out[3] output late fall        2
-rake_top      typ     27   592   0.0078  scan_out[5] output late fall        0
-rake_top      fast    27   592   0.0031  host_out_data[28] output late rise  0
-============  ======  ===  ====  ======  ==================================  =======
+============  ======  ====  ======  ==================================  =======
+Level         Corner  Arcs  Worst   Worst arc                           Outside
+============  ======  ====  ======  ==================================  =======
+rake_carrier  slow    774   0.0032  sym_data[14] output early rise      0
+rake_carrier  typ     774   0.0015  sym_data[4] output early rise       0
+rake_carrier  fast    774   0.0012  sym_data[2] output early rise       0
+rake_top      slow    592   0.0060  scan_out[7] output late rise        0
+rake_top      typ     592   0.0042  scan_out[0] output late rise        0
+rake_top      fast    592   0.0019  host_in_ready output late fall      0
+============  ======  ====  ======  ==================================  =======
 
 The partition has 20 arcs more than in run 27, those of the five new bits
-of its symbol word. The two arcs outside 10 ps lie at the slow corner, on
-two scan outputs, so the top's slow view of run 27 misses the view check.
-They are given in the following table.
-
-==================  ====  ===============  ==================================
-Arc                 Arcs  Difference (ps)  Pins
-==================  ====  ===============  ==================================
-Late fall           1     11.3             scan_out[3]
-Late fall           1     11.2             scan_out[2]
-==================  ====  ===============  ==================================
-
-In both the view gives the larger figure, so it is pessimistic by the
-difference (9.3428 against 9.3314 ns on scan_out[3]). These arcs were not
-analysed further on run 27's layout. The symbol interface's arcs lie
-within 5.6 ps (sym_data[29] late rise). No constraint was added to bring
-the view nearer flat timing, since that would make the timing that signs
-off less pessimistic to suit a view.
+of its symbol word. Every arc of both levels lies within 10 ps. The top's
+slow view, which missed the check in run 27 with the late falls of
+scan_out[3] and scan_out[2] at 11.3 and 11.2 ps, has its worst arc at
+6.0 ps, where the view is the pessimistic one (9.0564 against 9.0504 ns
+on scan_out[7]). The symbol interface's arcs lie within 4.4 ps
+(sym_data[38] late rise). No constraint was added to bring the views
+nearer flat timing, since that would make the timing that signs off less
+pessimistic to suit a view.
 
 The top's view and flat timing agree only while the clock multiplexers'
 select pins switch no slower than their clock inputs, because OpenSTA
@@ -567,8 +554,7 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 28. The row of the top's timing views keeps those of run 27,
-whose views are the last that were built (section 10.1).
+of run 28.
 
 =========================================  ====================================================
 Item                                       Limit
@@ -584,16 +570,16 @@ Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
-Top timing views (pending)                 Two of 592 port arcs of the top's slow view,
-                                           the late falls of scan_out[3] and scan_out[2],
-                                           lie 11.3 and 11.2 ps on the pessimistic side of
-                                           flat timing, against the 10 ps of the view
-                                           check. The typical and fast views pass
-                                           (section 10.1).
 =========================================  ====================================================
 
-The shape of the notch, which the front end must take, is given in
-section 1.
+The list also holds the top's slow timing view, two of whose arcs lay
+11.3 and 11.2 ps from flat timing in run 27, against the 10 ps of the
+view check. Every view of run 28 passes that check (section 10.1), so
+that item is no longer a limit. The list does not hold the one item that
+fails the top's sign-off of run 28, the load of an inserted buffer's
+output inside the top (302.1 fF against 300 fF at the slow corner), which
+the chip does not see at the block's pins. The shape of the notch, which the front
+end must take, is given in section 1.
 
 The block is laid out to GDS at both levels in run 28. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
