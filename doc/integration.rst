@@ -14,20 +14,20 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 28 unless the figure names another
-run. In run 28 the partition was laid out from commit 4e38947 and the top
-from commit f083841, whose layout settings differ only in the delay
-ahead of each partition's clock pin (section 5). The outline, pins, supply straps and
-rows are read from the top's finished DEF, the clock, scan and view
-figures from the project's own checks on the finished layouts and from
-the hand-off views that ``make handoff`` built on them, and the
-partition's power and IR figures from its sign-off, which passes (SIGNOFF
-PASS). The mean clock arrival at the port registers and the power and IR
-drop of the top's own cells come from the top's sign-off of run 28
-(SIGNOFF FAIL). It fails on the load of one buffer output in the top,
-302.1 fF against the limit of 300 fF at the slow corner, and leaves the
-die-area goal open. The top level is not signed off. Its sign-off state is
-given in the README, and its open items are listed in section 11.
+Every figure below comes from run 28 unless the figure names another run.
+In run 28 the partition was laid out from commit 4e38947 and the top from
+commit f083841, whose layout settings differ only in the delay ahead of
+each partition's clock pin (section 5). The outline, pins, supply straps
+and rows are read from the top's finished DEF, the clock, scan and view
+figures from the project's own checks on the finished layouts and from the
+hand-off views that ``make handoff`` built on them, and the partition's
+power and IR figures from its sign-off, which passes (SIGNOFF PASS). The
+mean clock arrival at the port registers and the power and IR drop of the
+top's own cells come from the top's sign-off of run 28 (SIGNOFF FAIL). It
+fails on the load of one buffer output in the top, 302.1 fF against the
+limit of 300 fF at the slow corner, and leaves the die-area goal open. The
+top level is not signed off. Its sign-off state is given in the README,
+and its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -459,20 +459,21 @@ top's abstract, netlist and parasitics still come from its routed
 database. ``make signoff`` builds the partition's views, which the top
 reads, and the top's GDS, and ``make handoff`` the rest.
 
-The stitched SPEF holds the whole flat top at one corner. It is written
-by scripts/stitch_spef.py from the top's SPEF and the partition's SPEF,
-with every partition net under the path of each instance. Each of the 786
-nets that cross a partition's edge in run 28 (on 788 partition pins, 197
-on each copy, where two nets reach two pins each) becomes one net in which
+The stitched SPEF holds the whole flat top at one corner. It is written by
+scripts/stitch_spef.py from the top's SPEF and the partition's SPEF, with
+every partition net under the path of each instance. Each of the 786 nets
+that cross a partition's edge in run 28 (on 788 partition pins, 197 on
+each copy, where two nets reach two pins each) becomes one net in which
 the top's part and the partition's part meet at the partition pin. Read as
 two files, one after the other, such a net would lose the partition's
-coupling capacitors on its port node. Each coupling capacitor that hangs on a cell pin of a
-boundary net inside a partition (52 at each corner in run 28, 13 in each
-instance) is written as a capacitor to ground on that pin, since OpenSTA
-drops a coupling capacitor whose other node lies in another net's part.
-After each read, every flat session checks that each boundary net's wire
-capacitance equals the sum of its two parts as the table beside the SPEF
-lists them, and fails otherwise (fault case flat_timing_boundary_part).
+coupling capacitors on its port node. Each coupling capacitor that hangs
+on a cell pin of a boundary net inside a partition (52 at each corner in
+run 28, 13 in each instance) is written as a capacitor to ground on that
+pin, since OpenSTA drops a coupling capacitor whose other node lies in
+another net's part. After each read, every flat session checks that each
+boundary net's wire capacitance equals the sum of its two parts as the
+table beside the SPEF lists them, and fails otherwise (fault case
+flat_timing_boundary_part).
 
 The top's views are listed in the following table, in
 build/handoff/rake_top/.
@@ -572,14 +573,14 @@ Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of
                                            die-area goal as open.
 =========================================  ====================================================
 
-The list also holds the top's slow timing view, two of whose arcs lay
-11.3 and 11.2 ps from flat timing in run 27, against the 10 ps of the
-view check. Every view of run 28 passes that check (section 10.1), so
-that item is no longer a limit. The list does not hold the one item that
-fails the top's sign-off of run 28, the load of an inserted buffer's
-output inside the top (302.1 fF against 300 fF at the slow corner), which
-the chip does not see at the block's pins. The shape of the notch, which the front
-end must take, is given in section 1.
+The list also holds the top's slow timing view, two of whose arcs lay 11.3
+and 11.2 ps from flat timing in run 27, against the 10 ps of the view
+check. Every view of run 28 passes that check (section 10.1), so that item
+is no longer a limit. The list does not hold the one item that fails the
+top's sign-off of run 28, the load of an inserted buffer's output inside
+the top (302.1 fF against 300 fF at the slow corner), which the chip does
+not see at the block's pins. The shape of the notch, which the front end
+must take, is given in section 1.
 
 The block is laid out to GDS at both levels in run 28. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
