@@ -173,12 +173,10 @@ gave 0.250% VDD and 0.240% VSS. Of the top's own checks on the final
 layout, the floorplan (outline open), route, clock (skew 0.558 ns in
 func and shift at slow) and hold-buffer (1.824%) checks passed. The long-stall runs (held, idle and
 lap) and the skewed-reset run, which depend on the RTL alone, passed in
-this run. Flat timing of the final layout passed in func at both
-corners (setup 0.000 ns with the latches' borrow, hold +0.078 ns at
-fast). The scan, four-state, equivalence and flat timing checks passed
-on the first layout. On the final layout the shift flat timing, scan,
-four-state and equivalence checks, the hand-off views and their check
-had not finished when the run was closed.
+this run. Flat timing of the final layout (both modes and corners), the
+equivalence, scan and four-state checks and the hand-off views' check
+then passed as well. The top's views pass at every corner (592 arcs,
+worst 6.0 ps at slow), so the slow-view miss of runs 24 to 27 is gone.
 The CI script was started three times on clean clones. The runs on
 commits 0e52209 and f083841 were stopped before their end, the first
 because its top clock check would fail and the second to give the
@@ -190,8 +188,7 @@ when the run was closed, so no CI result of this run is on record here.
 
 The top's capacitance item (one net 0.7% over, which the flow's own
 extraction does not see) is open for an ECO on the routed database. The
-outline and the top's die-area goal, the top's slow timing view (not
-checked on run 28's layout), and the partition's global-route overflow
+outline and the top's die-area goal and the partition's global-route overflow
 before detailed routing, now about twice run 27's, are open. The
 partition's new mutant survivors 19, 21, 31 and 101 have no test yet,
 and the bench times stay over the 40 s guidance. The combiner takes a
