@@ -573,10 +573,9 @@ Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of
                                            die-area goal as open.
 =========================================  ====================================================
 
-The list also holds the top's slow timing view, two of whose arcs lay 11.3
-and 11.2 ps from flat timing in run 27, against the 10 ps of the view
-check. Every view of run 28 passes that check (section 10.1), so that item
-is no longer a limit. The list does not hold the one item that fails the
+The top's slow timing view, two of whose arcs lay 11.3 and 11.2 ps from
+flat timing in run 27 against the 10 ps of the view check, passes in run
+28 (section 10.1) and has left the list. The list does not hold the one item that fails the
 top's sign-off of run 28, the load of an inserted buffer's output inside
 the top (302.1 fF against 300 fF at the slow corner), which the chip does
 not see at the block's pins. The shape of the notch, which the front end
