@@ -34,6 +34,14 @@ proc restore_test_cases {} {
     set_propagated_clock [all_clocks]
 }
 
+# Sign-off extracts on its own and scales the slow corner's capacitance
+# by 12%, the flow by 11%, so a load that the flow reads just under its
+# limit can lie just over it at sign-off. ECO_ELECTRICAL_MARGIN (percent
+# of each slew and capacitance limit, 0 if unset) keeps that much in hand:
+# a worst pin within it counts as a violation, and repair_design repairs
+# every pin within it.
+set electrical_margin [expr {[info exists ::env(ECO_ELECTRICAL_MARGIN)] ? $::env(ECO_ELECTRICAL_MARGIN) : 0}]
+
 # Both modes at both corners: the shift scenes join after the first
 # extraction.
 proc extracted_figures {} {
@@ -44,6 +52,18 @@ proc extracted_figures {} {
     lift_test_cases
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    if {$::electrical_margin > 0} {
+        set slew_ratio        [sta::max_slew_check_slack_limit]
+        set capacitance_ratio [sta::max_capacitance_check_slack_limit]
+        puts [format "eco: worst slew %.1f%% and capacitance %.1f%% of their limits in hand (margin %s%%)" \
+                  [expr {$slew_ratio * 100}] [expr {$capacitance_ratio * 100}] $::electrical_margin]
+        if {$slew == 0 && $slew_ratio < $::electrical_margin / 100.0} {
+            set slew 1
+        }
+        if {$capacitance == 0 && $capacitance_ratio < $::electrical_margin / 100.0} {
+            set capacitance 1
+        }
+    }
     restore_test_cases
     return [list [expr {[sta::worst_slack_cmd max] * 1e9}] \
                  [expr {[sta::worst_slack_cmd min] * 1e9}] \
@@ -100,7 +120,11 @@ while {$repaired < $::env(ECO_ROUNDS)
     # that hold repair put on long wires (a port wire up a channel).
     if {$electrical > 0 || $hold < $::env(ECO_HOLD_MARGIN)} {
         lift_test_cases
-        repair_design
+        if {$electrical_margin > 0} {
+            repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+        } else {
+            repair_design
+        }
         restore_test_cases
     }
     join_region_buffers

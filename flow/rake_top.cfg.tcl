@@ -173,6 +173,12 @@ set ::env(ECO_SETUP_MARGIN)     0.02
 set ::env(ECO_HOLD_MARGIN)      0.12
 set ::env(ECO_ROUNDS)           3
 
+# Slew and capacitance kept in hand, in percent of each limit. Sign-off
+# extracts on its own and scales the slow corner's capacitance by 12%,
+# the flow by 11%, so a load that the flow reads just under its limit can
+# lie over it at sign-off.
+set ::env(ECO_ELECTRICAL_MARGIN) 3
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
