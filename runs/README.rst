@@ -61,6 +61,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 28   rake_carrier   sign-off      4e38947     0.00        0.00        +0.07  2,129     0      1,103,219
 28   rake_top       sign-off      4e38947     +0.28       0.00        +0.14  2         0      451,865 (own)
 28   rake_top       sign-off      f083841     +0.07       0.00        +0.14  2         0      451,611 (own)
+29   rake_carrier   sign-off      2d7ef4e     0.00        0.00        +0.07  2,129     0      1,103,219
+29   rake_top       sign-off      2d7ef4e     +0.07       0.00        +0.14  2         0      451,604 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -129,8 +131,11 @@ again from the RTL mended for three faults of idle restarts and of the
 (SIGNOFF PASS). Its first top layout ends SIGNOFF OPEN with a flat skew
 over the limit; the top laid out again with the partition clock pins
 delayed to the centre of the partition's arrivals ends SIGNOFF FAIL on
-one capacitance item. It makes no release. The
-partition's overflow figure is the tracks over the adjusted capacity
+one capacitance item. It makes no release. Run 29 gives the top's ECO a
+margin of 3% on each slew and capacitance limit, lays both levels out
+again at commit 2d7ef4e and signs off the partition (SIGNOFF PASS, with
+run 28's figures) and the top (SIGNOFF OPEN, the die-area goal alone);
+it makes no release. The partition's overflow figure is the tracks over the adjusted capacity
 before detailed routing. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
