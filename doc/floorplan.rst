@@ -600,18 +600,22 @@ kit's via resistances replace the platform's, which are a tenth of them,
 and the nominal extraction after routing is written as a SPEF copy for
 each corner with its resistances and capacitances scaled the same way.
 Sign-off scales capacitance alone by 1.12 and 0.88, so the flow's slow
-corner reads slightly the worse of the two. With nominal RC, the flow had
-read 0.00 ns on a path that sign-off timed at -0.041 ns.
+corner reads path delays slightly the worse of the two, but loads about
+0.9% under sign-off's. With nominal RC, the flow had read 0.00 ns on a
+path that sign-off timed at -0.041 ns.
 
 Setup is repaired after the tree and after global routing with 100 ps of
 margin in the partition and none at the top, and hold with 100 ps, in
 the functional mode. After detailed routing, the ECO stage extracts both
 corners and times the shift mode beside the functional one, each corner a
-scene of its own. Where setup or hold in either mode is within 20 ps of
-failing or a slew or capacitance limit is broken, it repairs the timing,
-legalizes the changed cells with the rest held in place, and routes again
-only the nets of changed or moved cells. The finish stage reports both
-modes.
+scene of its own. Where setup or hold in either mode is within its
+margin of failing (20 ps, and 120 ps for hold at the top) or a slew or
+capacitance limit is broken, it repairs the timing, legalizes the
+changed cells with the rest held in place, and routes again only the
+nets of changed or moved cells. At the top, a slew or capacitance pin
+within 3% of its limit counts as broken, and the repair keeps that
+margin (ECO_ELECTRICAL_MARGIN), since the flow reads loads a little
+under sign-off. The finish stage reports both modes.
 
 Before global routing, each signal input of a partition gets an antenna
 diode (``sg13g2_antennanp``) beside its pin at the top. The partition's

@@ -14,20 +14,17 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 28 unless the figure names another run.
-In run 28 the partition was laid out from commit 4e38947 and the top from
-commit f083841, whose layout settings differ only in the delay ahead of
-each partition's clock pin (section 5). The outline, pins, supply straps
-and rows are read from the top's finished DEF, the clock, scan and view
-figures from the project's own checks on the finished layouts and from the
-hand-off views that ``make handoff`` built on them, and the partition's
-power and IR figures from its sign-off, which passes (SIGNOFF PASS). The
-mean clock arrival at the port registers and the power and IR drop of the
-top's own cells come from the top's sign-off of run 28 (SIGNOFF FAIL). It
-fails on the load of one buffer output in the top, 302.1 fF against the
-limit of 300 fF at the slow corner, and leaves the die-area goal open. The
-top level is not signed off. Its sign-off state is given in the README,
-and its open items are listed in section 11.
+Every figure below comes from run 29 unless the figure names another run.
+In run 29 both levels were laid out from commit 2d7ef4e. The outline,
+pins, supply straps and rows are read from the top's finished DEF, the
+clock, scan and view figures from the project's own checks on the
+finished layouts and from the hand-off views that ``make handoff`` built
+on them, and the partition's power and IR figures from its sign-off,
+which passes (SIGNOFF PASS). The mean clock arrival at the port registers
+and the power and IR drop of the top's own cells come from the top's
+sign-off of run 29 (SIGNOFF OPEN), which leaves only the die-area goal
+open. The top level is not signed off. Its sign-off state is given in the
+README, and its open items are listed in section 11.
 
 1. Outline
 ==========
@@ -40,7 +37,7 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 28)
+Figure                              Value (run 29)
 ==================================  ======================================
 Bounding box                        6088.32 x 2275.56 um (13.854 mm2)
 L (die area)                        11.097 mm2
@@ -87,7 +84,7 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (pin centres in run 28's finished DEF).
+listed in the following table (pin centres in run 29's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
@@ -129,7 +126,7 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 28 has no cell, row, signal wire or supply shape inside it, and the
+run 29 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
 takes the notch as an obstruction. The notch is left wholly to the front
@@ -149,7 +146,7 @@ between the partitions hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps of run 28 are listed in the following table.
+alone. The straps of run 29 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
@@ -178,22 +175,22 @@ straps and do not include the chip's grid. The top is fed over its
 TopMetal2 straps (section 4.1), and the partition over its 30 VDD and 31
 VSS pin shapes on TopMetal1. The drops and the share of the 3% that is
 left are listed in the following table. The partition's drops come from
-the IR logs of its sign-off in run 28, and the top's from those of the
+the IR logs of its sign-off in run 29, and the top's from those of the
 top's sign-off in the same run.
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition (run 28)        1.062 mV (0.0885%)      1.098 mV (0.0915%)
-Measured, top (run 28)              1.870 mV (0.156%)       1.853 mV (0.154%)
+Measured, partition (run 29)        1.062 mV (0.0885%)      1.098 mV (0.0915%)
+Measured, top (run 29)              1.870 mV (0.156%)       1.853 mV (0.154%)
 Sum of both levels                  0.25%                   0.24%
 Left of the 3%                      2.75%                   2.76%
 ==================================  ======================  ======================
 
 The sum adds the two rows above as the IR logs print their percentages,
 to two decimals (0.09% and 0.16% on VDD, 0.09% and 0.15% on VSS), as
-``make ir-sum`` does. Its script, run on the sign-off folders of run 28,
+``make ir-sum`` does. Its script, run on the sign-off folders of run 29,
 gives 0.250% on VDD and 0.240% on VSS. The drops in mV add to 0.244% on
 VDD and 0.246% on VSS.
 
@@ -216,7 +213,7 @@ partition's clock pin is fed through one ``sg13g2_dlygate4sd1_1`` (0.261
 to 0.262 ns), which at the clock tree stage brought the centre of each
 partition's register arrivals to within 0.102 ns of the mean of the top's
 own clk_core registers, 4.070 ns at the slow corner (partition clock delay
-report of run 28). The clocks are listed in the following table.
+report of run 29). The clocks are listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty
@@ -233,7 +230,7 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it. These figures come from
-the sign-off clock check of the top in run 28.
+the sign-off clock check of the top in run 29.
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
@@ -247,7 +244,7 @@ clk_scan    3.924 / 2.429 / 1.598                  0.106 / 0.058 / 0.032
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 28, mode func for the functional clocks and mode shift
+clock check in run 29, mode func for the functional clocks and mode shift
 for clk_scan). The latest arrival of clk_core and clk_scan lies at the
 clock pin of a flip-flop of ``u_carrier1``
 (``g_finger[1].u_finger.wr_data[26]``).
@@ -256,10 +253,10 @@ clock pin of a flip-flop of ``u_carrier1``
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.432 / 1.899                 0.558 / 0.252
+clk_core    4.431 / 1.898                 0.557 / 0.251
 clk_smp     1.361 / 0.577                 0.063 / 0.023
 clk_host    2.121 / 0.883                 0.051 / 0.019
-clk_scan    4.494 / 1.851                 0.558 / 0.252
+clk_scan    4.494 / 1.850                 0.557 / 0.251
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -270,14 +267,14 @@ clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
 of the pin is not part of that limit. Every clock meets both at both
 corners. The skew of clk_core and clk_scan at the slow corner comes
 nearest to its limit, since the mean arrival of each copy's flip-flops
-ranges from 3.748 ns (``u_carrier3``) to 3.926 ns (``u_carrier1``) in
+ranges from 3.748 ns (``u_carrier3``) to 3.925 ns (``u_carrier1``) in
 func.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Each of them lies within 0.25 ns of its group's intent at both
 corners, as the following table shows (clock check of the partition in
-run 28). The top's clock check finds the same offsets in every copy.
+run 29). The top's clock check finds the same offsets in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
@@ -293,7 +290,7 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, and the hand-off constraints of run 28 carry
+constraints of both modes, and the hand-off constraints of run 29 carry
 them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -384,7 +381,7 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 28, which shifted every chain in full).
+finished netlists of run 29, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
@@ -404,11 +401,11 @@ A full load therefore takes 4059 clk_scan cycles. In shift, clk_scan is
 delayed ahead of the sample and host clock multiplexers by chains of
 ``sg13g2_dlygate4sd1_1`` cells, so that those trees' registers arrive
 with the top's clk_core registers, whose tree takes 3.262 ns from its
-multiplexer input. The clock tree stage of run 28 placed nine cells
+multiplexer input. The clock tree stage of run 29 placed nine cells
 ahead of the sample mux (1.947 ns) and nine ahead of the host mux
 (1.939 ns), which left the sample tree 0.076 ns early and the host tree
 0.060 ns late (clock balance report). The ECO balances the trees again on
-the extracted wires before hold is repaired. In run 28 it found the
+the extracted wires before hold is repaired. In run 29 it found the
 sample tree 0.244 ns and the host tree 0.086 ns early and added one cell
 ahead of the sample mux and none ahead of the host mux, so the finished
 layout has ten cells ahead of the sample mux and nine ahead of the host
@@ -427,7 +424,7 @@ all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table, from the sign-off of both levels in run 28.
+table, from the sign-off of both levels in run 29.
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
@@ -462,13 +459,13 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 The stitched SPEF holds the whole flat top at one corner. It is written by
 scripts/stitch_spef.py from the top's SPEF and the partition's SPEF, with
 every partition net under the path of each instance. Each of the 786 nets
-that cross a partition's edge in run 28 (on 788 partition pins, 197 on
+that cross a partition's edge in run 29 (on 788 partition pins, 197 on
 each copy, where two nets reach two pins each) becomes one net in which
 the top's part and the partition's part meet at the partition pin. Read as
 two files, one after the other, such a net would lose the partition's
 coupling capacitors on its port node. Each coupling capacitor that hangs
 on a cell pin of a boundary net inside a partition (52 at each corner in
-run 28, 13 in each instance) is written as a capacitor to ground on that
+run 29, 13 in each instance) is written as a capacitor to ground on that
 pin, since OpenSTA drops a coupling capacitor whose other node lies in
 another net's part. After each read, every flat session checks that each
 boundary net's wire capacitance equals the sum of its two parts as the
@@ -497,7 +494,7 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The views of run 28's layout were built by ``make handoff`` and checked
+The views of run 29's layout were built by ``make handoff`` and checked
 by ``make check-views``. The view check gives the figures of the
 following table, in ns.
 
@@ -516,8 +513,8 @@ The partition has 20 arcs more than in run 27, those of the five new bits
 of its symbol word. Every arc of both levels lies within 10 ps. The top's
 slow view, which missed the check in run 27 with the late falls of
 scan_out[3] and scan_out[2] at 11.3 and 11.2 ps, has its worst arc at
-6.0 ps, where the view is the pessimistic one (9.0564 against 9.0504 ns
-on scan_out[7]). The symbol interface's arcs lie within 4.4 ps
+6.0 ps, where the view is the pessimistic one (9.0582 against 9.0522 ns
+on scan_out[7]). The symbol interface's arcs lie within 4.3 ps
 (sym_data[38] late rise). No constraint was added to bring the views
 nearer flat timing, since that would make the timing that signs off less
 pessimistic to suit a view.
@@ -555,7 +552,7 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 28.
+of run 29.
 
 =========================================  ====================================================
 Item                                       Limit
@@ -574,13 +571,12 @@ Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of
 =========================================  ====================================================
 
 The top's slow timing view, two of whose arcs lay 11.3 and 11.2 ps from
-flat timing in run 27 against the 10 ps of the view check, passes in run
-28 (section 10.1) and has left the list. The list does not hold the one item that fails the
-top's sign-off of run 28, the load of an inserted buffer's output inside
-the top (302.1 fF against 300 fF at the slow corner), which the chip does
-not see at the block's pins. The shape of the notch, which the front end
-must take, is given in section 1.
+flat timing in run 27 against the 10 ps of the view check, passes in
+runs 28 and 29 (section 10.1) and has left the list. Every other check of
+the top's sign-off passes in run 29, the electrical check with its worst
+load at 289.5 fF against 300 fF at the slow corner. The shape of the
+notch, which the front end must take, is given in section 1.
 
-The block is laid out to GDS at both levels in run 28. The partition's
+The block is laid out to GDS at both levels in run 29. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
 top's sign-off state, with its DRC and LVS, is given in the README.
