@@ -3,9 +3,9 @@
 .. The top's ECO keeps a margin on slew and capacitance
 .. ===========================================================================
 
-==================================================================
+===================================================================
 Run 29: The top's ECO keeps a margin on slew and capacitance limits
-==================================================================
+===================================================================
 
 Run 28's final top layout failed sign-off on one load: ``rebuffer1598/Y``
 at 302.1 fF against the 300 fF limit at the slow corner, in both modes.
