@@ -804,6 +804,10 @@ module rake_combiner #(
     logic              start_ahead;
     logic              start_behind;
     logic              start_unbounded;
+    logic              placed_valid;
+    logic [7:0]        placed_window;
+    logic              newest_valid;
+    logic [7:0]        newest_window;
     logic [7:0]        discard_distance;
     logic [7:0]        base_age;
 
@@ -862,7 +866,16 @@ module rake_combiner #(
     assign start_behind      = start_judged[9] || (start_judged == 10'd0);
     assign start_ahead       = !start_behind && !start_one;
     assign start_unbounded   = age_unknown || (base_age == AGE_LIMIT);
-    assign discard_distance  = start_value - discard_window;
+
+    // The newest discarded window: the one that waits for its slot, or else
+    // the one already placed in a slot (the next slot's where both are).
+    // Any start at or before it is a later finger's start of a window
+    // already discarded.
+    assign placed_valid      = base_valid && ((slot_state[0] == DISCARD) || (slot_state[1] == DISCARD));
+    assign placed_window     = (slot_state[~base_parity] == DISCARD) ? next_index : base_index;
+    assign newest_valid      = discard_valid || placed_valid;
+    assign newest_window     = discard_valid ? discard_window : placed_window;
+    assign discard_distance  = start_value - newest_window;
 
     always_comb begin
         next_base_valid     = base_valid;
@@ -935,8 +948,9 @@ module rake_combiner #(
                 end else if (start_ahead || start_unbounded) begin
                     // Window w+2 or later while w is still held is discarded
                     // whole, once. A later finger's start of the newest
-                    // discarded window, or of one before it, adds nothing.
-                    if (!discard_valid || (!discard_distance[7] && (discard_distance != 8'd0))) begin
+                    // discarded window, or of one before it, adds nothing,
+                    // whether that discard still waits or has been placed.
+                    if (!newest_valid || (!discard_distance[7] && (discard_distance != 8'd0))) begin
                         count_overrun       = 1'b1;
                         next_discard_valid  = 1'b1;
                         next_discard_window = start_value;
