@@ -378,7 +378,8 @@ views: $(foreach level,$(LEVELS),views-$(level))
 # step runs even after one has failed.
 OWN_CHECKS_rake_carrier := check-floorplan-rake_carrier check-route-rake_carrier \
 	equivalence-final-rake_carrier scan-rake_carrier timing-flat-rake_carrier \
-	clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier wide-partition
+	clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier wide-partition \
+	long-stall-partition
 OWN_CHECKS_rake_top := check-floorplan-rake_top check-route-rake_top \
 	equivalence-final-rake_top scan-rake_top xcheck reset-skew long-stall timing-flat-rake_top \
 	clocks-rake_top hold-buffers-rake_top
@@ -494,8 +495,37 @@ $(addprefix long-stall-,$(LONG_STALL_RUNS)): long-stall-%: long-stall-bench
 
 long-stall: $(addprefix long-stall-,$(LONG_STALL_RUNS))
 
+# The partition's stalls run through an output stall of 257 windows with
+# two fingers 47 chips apart, so that the base window reaches the age limit
+# and the late finger starts the newest discarded window after the retire
+# of the held one has placed it. It runs past the lap in which a second
+# discard of that index would drop a window, several million cycles, so
+# sign-off's bench check leaves it out. The bench is built as that check
+# builds it, from the partition's design description, into
+# BUILD/rake_carrier/long_stall.
+PARTITION_STALL_OUT      := $(BUILD)/rake_carrier/long_stall
+PARTITION_STALL_PLUSARGS := +test=stalls +part=late +stall=257
+PARTITION_STALL_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("designs/rake_carrier.json"))["clocks"][0]["period_ns"])')
+
+long-stall-partition:
+	@mkdir -p $(PARTITION_STALL_OUT)
+	@echo "long-stall bench of rake_carrier"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --timescale $(call bench_setting,rake_carrier,timescale) --top-module $(call bench_setting,rake_carrier,top) \
+	    --Mdir $(PARTITION_STALL_OUT) -o long_stall $(addprefix -I,$(INCLUDES_rake_carrier) $(call bench_setting,rake_carrier,inc)) \
+	    $(LONG_STALL_MODELS) $(RTL_rake_carrier) $(call bench_setting,rake_carrier,files) > $(PARTITION_STALL_OUT)/build.log 2>&1 \
+	    || { tail -n 40 $(PARTITION_STALL_OUT)/build.log; exit 1; }
+	$(PARTITION_STALL_OUT)/long_stall $(PARTITION_STALL_PLUSARGS) +period_ns=$(PARTITION_STALL_PERIOD) \
+	    > $(PARTITION_STALL_OUT)/long_stall.log 2>&1 || true
+	@if grep -v '^- ' $(PARTITION_STALL_OUT)/long_stall.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "PASS long_stall.rake_carrier: $(PARTITION_STALL_PLUSARGS)"; \
+	else \
+	    tail -n 20 $(PARTITION_STALL_OUT)/long_stall.log; \
+	    echo "FAIL long_stall.rake_carrier: $(PARTITION_STALL_PLUSARGS) did not end with BENCH PASS"; exit 1; \
+	fi
+
 .PHONY: scan-rake_carrier scan-rake_top xcheck reset-skew wide-partition long-stall long-stall-bench \
-    $(addprefix long-stall-,$(LONG_STALL_RUNS))
+    $(addprefix long-stall-,$(LONG_STALL_RUNS)) long-stall-partition
 
 # The IR-drop sum of both levels per rail, from the IR logs of each level's
 # full sign-off run in BUILD/signoff.
@@ -525,7 +555,7 @@ ci: test ci-rake_carrier ci-rake_top
 CI_CHECKS_rake_carrier := early-rake_carrier equivalence-rake_carrier check-floorplan-rake_carrier \
 	check-route-rake_carrier equivalence-final-rake_carrier scan-rake_carrier \
 	timing-flat-rake_carrier clocks-rake_carrier hold-buffers-rake_carrier latches-rake_carrier \
-	wide-partition
+	wide-partition long-stall-partition
 
 CI_BUILT_rake_carrier := $(BUILD)/rake_carrier/synth.v $(BUILD)/rake_carrier/$(OUTPUT_place).def \
 	$(BUILD)/rake_carrier/$(OUTPUT_finish).odb

@@ -450,6 +450,32 @@ exact. That RTL has no first flag or age in its symbol word, so the
 checks of those fields fail there too. Every run of the bench passes on
 the RTL of commits f38bda2 and 5c11e40.
 
+A fourth part of the stalls run, ``+part=late``, runs only by name,
+because it simulates about 8.5 million cycles (54 ms). Finger 1 at
+D = 169, phase 1, and finger 4 at D = 216, phase 3, run on every slot at
+length 128 with random flags. sym_ready falls with 20 to 60 words of
+window X left, so that X + 1 closes and is held, and the fingers start
+X + 2 to X + 1 + N in the stall (``+stall=N``, 257 unless given). It
+rises 300 cycles before the late finger starts X + 1 + N, and X must
+leave before that start, so that X's retire places the newest discard,
+which has the index of X + 2, beside X + 1 while X + 1 is 255 windows
+old. The part fails where the set-up does not give that order. X and
+X + 1 must come out whole with their held ages, C_COUNTS must show N
+overruns before the release, five windows after it and at the end, every
+window from X + 2 + N to X + 259 + N must come out whole (past the next
+window with the newest discard's index), and each finger's F_COUNTS must
+show 512 dropped dumps for each discarded window, in a field that wraps
+(512 at N = 257), and no skipped pass (specification 4.2, interface
+specification 1 and 4.2). It runs as
+``make long-stall-partition`` among the partition's own checks and in
+CI, on a bench built as sign-off's bench check builds it. On the RTL of
+commit 51db055 it fails at C_COUNTS five windows after the release, 258
+overruns where 257 are due, and when run on past its first error, window
+X + 258 + N has 512 of 512 symbols missing, C_COUNTS reads 258 overruns
+and 259 windows drained where 257 and 260 are due, and each finger's
+F_COUNTS reads 1,024 dropped dumps where 512 are due. It passes on the
+combiner of commit e51939d.
+
 The stop part and the redrawn order of the order part were written
 against the RTL of commit 92f2803 and are mended by commit 48fa597. The
 stop part fails there with window 1 slot (0, 127) at (14, -34), A's sum
@@ -1100,6 +1126,26 @@ The bench does not cover the following, for the reason given.
 * A long-code save in a readout gap for every window. Carrier 2 of the
   long-code run has its save in the gap of windows 1 and 3 only, since
   window 2's save falls in a stall of that run.
+* A restart of the chip count (a flush) under a held window while the
+  fingers go on starting windows. This is an open fault of the combiner,
+  not a gap of the bench alone. Specification 4.2 takes d as 2 or more
+  for starts against the windows held at the restart, but the combiner
+  keeps doing so until a start sets a new base window with both slots
+  empty, so once a discarded window has taken the base's place, each
+  following window is discarded in turn. A scratch copy of the partition
+  testbench showed it with fingers 1 and 4 of the late part: a flush 40
+  chips before the lead finger's start of X + 2, both fingers enabled
+  again at delays whose first window has X + 2's index, and sym_ready
+  high again 300 cycles before the late finger's start of it. Every
+  window after the release was discarded and counted for the 40 windows
+  run, and C_COUNTS windows drained stayed at 2, on the RTL of commits
+  51db055 and e51939d alike. On e51939d each overrun reading was one
+  lower, the later finger's start of the placed discard that this commit
+  no longer counts. The same copy reported a word of X with age 1 ahead
+  of one with age 0 after the restart, which the bench's rule that ages
+  never fall within a window refuses. That was not examined further. No
+  run of the project has a restart under a held window with the fingers
+  running, and the scratch copy is not kept.
 * A stall long enough that a window 256 after F + 1 starts during it.
   ``+test=stalls +stall=258`` reaches it, but takes 41.5 s of processor time
   and stays out of the runs of sign-off. It passes on the corrected RTL.

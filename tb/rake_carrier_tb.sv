@@ -2176,9 +2176,9 @@ module rake_carrier_tb;
     while (!(got_count.exists(window) && got_count[window] >= need) && stream_cycle < deadline) wait_cycles(64);
   endtask
 
-  function automatic int stall_windows();
+  function automatic int stall_windows(int fallback = 130);
     int stall;
-    if (!$value$plusargs("stall=%d", stall)) stall = 130;
+    if (!$value$plusargs("stall=%d", stall)) stall = fallback;
     return stall;
   endfunction
 
@@ -2482,7 +2482,162 @@ module rake_carrier_tb;
     expect_field(16 * finger + F_COUNTS, 0, 16, 0, "F_COUNTS skipped passes after the restart");
   endtask
 
-  // +part=running, off or restart runs one part alone. Idle inputs stay
+  // Finger 1 at D = 169, phase 1, and finger 4 at D = 216, phase 3, 47
+  // chips behind, with every slot on at length 128 and flags drawn at
+  // random. sym_ready falls with 33 words of window X left, so X + 1 closes
+  // and is held beside it, and the fingers start X + 2 to X + 1 + N in the
+  // stall (+stall=N, 257 unless given), each discarded once. sym_ready rises
+  // 300 cycles before the late finger starts X + 1 + N. X needs about 35 of
+  // them to leave, so it retires between the two fingers' starts of that
+  // window. At N = 257, X + 1 is 255 windows old by then and the newest
+  // discard has the index of X + 2, so X's retire places it in X's slot
+  // ahead of the late finger's start of it. That start must add nothing,
+  // and every window after the stall must come out, past the next window
+  // with the newest discard's index.
+  task automatic stall_late_finger(int stall);
+    int     lead;
+    int     late;
+    int     lead_eighths;
+    int     late_eighths;
+    int     x;
+    int     newest;
+    int     lap;
+    int     last;
+    int     left;
+    int     dropped;
+    longint lead_start;
+    longint late_start;
+    longint release_tick;
+
+    new_part($sformatf("late finger through a stall of %0d windows", stall));
+    if (stall < 1) begin
+      fail($sformatf("a stall of %0d windows discards nothing", stall));
+      return;
+    end
+    new_carrier();
+    model.set_pilot(110);
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 128; k++) model.add_channel(l, k, 6, 1'($urandom), (l == 0 && k == 0) ? 0 : 9);
+    end
+    model.set_noise(4);
+    lead         = 1;
+    late         = 4;
+    lead_eighths = 8 * 169 + 1;
+    late_eighths = 8 * 216 + 3;
+    add_path(lead_eighths, 0, 90, -30);
+    add_path(late_eighths, 1, -40, 70);
+
+    write_tables(model);
+    prepare_finger(lead, lead_eighths, default_loop());
+    prepare_finger(late, late_eighths, default_loop());
+    wait_idle();
+    start_stream();
+    enable_finger(lead, control_value(1'b0, 0, 1'b0, 0, 1'b1));
+    enable_finger(late, control_value(1'b0, 0, 1'b0, 1, 1'b1));
+    settle_fingers();
+    x = finger_first[lead];
+    if (finger_first[late] != x) begin
+      fail($sformatf("fingers %0d and %0d start at windows %0d and %0d, not in one window", lead, late, x,
+                     finger_first[late]));
+      return;
+    end
+    newest       = x + 1 + stall;
+    lap          = newest + 256;
+    last         = lap + 2;
+    lead_start   = longint'(pass_zero_chip(lead_eighths, newest)) * CHIP_CYCLES;
+    late_start   = longint'(pass_zero_chip(late_eighths, newest)) * CHIP_CYCLES;
+    release_tick = late_start - 300;
+    window_ref   = x;
+    allow_low    = x;
+    allow_high   = x + 1;
+
+    // fall in the readout of X
+    while (!(got_count.exists(x) && got_count[x] >= 512 - 33) && bench_chip() < 128 * (x + 4)) @(negedge clk_core);
+    ready_low_percent = 100;
+    wait_cycles(4);
+    left = got_count.exists(x) ? 512 - got_count[x] : 512;
+    if (left < 20 || left > 60 || got_count.exists(x + 1)) begin
+      fail($sformatf("window %0d has %0d of 512 words left when sym_ready falls, 20 to 60 due", x, left));
+      return;
+    end
+    hold_window(x, stall);
+    hold_window(x + 1, stall);
+    note($sformatf("sym_ready low at bench chip %0d with %0d words of window %0d left", bench_chip(), left, x));
+
+    // every start of the stall counted, X still held
+    while (stream_cycle < release_tick - 200) @(negedge clk_core);
+    expect_field(C_COUNTS, 16, 16, stall, $sformatf("C_COUNTS overruns before the release, windows %0d to %0d discarded",
+                                                    x + 2, newest));
+    expect_field(C_COUNTS, 0, 16, 0, $sformatf("C_COUNTS windows drained before the release, window %0d held", x));
+    if (stream_cycle >= release_tick || lead_start >= release_tick - 200)
+      fail($sformatf("release at cycle %0d not between the fingers' starts of window %0d at %0d and %0d", release_tick,
+                     newest, lead_start, late_start));
+    while (stream_cycle < release_tick) @(negedge clk_core);
+    ready_low_percent = 0;
+    note($sformatf("sym_ready high at cycle %0d, the fingers start window %0d at cycles %0d and %0d", stream_cycle,
+                   newest, lead_start, late_start));
+
+    // X gone before the late finger's start
+    while (!(got_count.exists(x) && got_count[x] >= 512) && stream_cycle < late_start) @(negedge clk_core);
+    if (!got_count.exists(x) || got_count[x] < 512) begin
+      fail($sformatf("window %0d not read out before the late finger's start of window %0d at cycle %0d", x, newest,
+                     late_start));
+      return;
+    end
+    note($sformatf("last word of window %0d taken at cycle %0d, %0d cycles before the late finger's start", x,
+                   stream_cycle, late_start - stream_cycle));
+    expect_field(C_COUNTS, 0, 16, 1, $sformatf("C_COUNTS windows drained once window %0d has left", x));
+    if (stream_cycle >= late_start)
+      fail($sformatf("windows drained read at cycle %0d, after the late finger's start", stream_cycle));
+
+    // X and X + 1 as they were
+    wait_delivered(x + 1, 40);
+    wait_cycles(600);
+    check_windows(x, x);
+    check_windows(x + 1, x + 1);
+    check_held_age(x, stall);
+    check_held_age(x + 1, stall);
+
+    // five windows after the release
+    window_ref       = newest + 1;
+    allow_low        = newest + 1;
+    allow_high       = OPEN;
+    discarded_window = newest;
+    for (int w = newest + 1; w <= newest + 5; w++) wait_delivered(w, 300);
+    wait_cycles(600);
+    check_windows(newest + 1, newest + 5);
+    expect_field(C_COUNTS, 16, 16, stall, $sformatf("C_COUNTS overruns after window %0d, windows %0d to %0d counted once",
+                                                    newest + 5, x + 2, newest));
+    expect_field(C_COUNTS, 0, 16, 7, $sformatf("C_COUNTS windows drained, %0d, %0d and %0d to %0d", x, x + 1, newest + 1,
+                                               newest + 5));
+
+    // on through the next lap of the index
+    for (int w = newest + 6; w <= last; w++) wait_delivered(w, 300);
+    wait_cycles(600);
+    check_windows(newest + 6, lap - 1);
+    check_windows(lap, lap);
+    check_windows(lap + 1, last);
+    expect_field(C_COUNTS, 16, 16, stall, $sformatf("C_COUNTS overruns after window %0d", last));
+    expect_field(C_COUNTS, 0, 16, 2 + last - newest,
+                 $sformatf("C_COUNTS windows drained, %0d, %0d and %0d to %0d", x, x + 1, newest + 1, last));
+    dropped = (512 * stall) & 16'hFFFF;
+    expect_field(16 * lead + F_COUNTS, 16, 16, dropped,
+                 $sformatf("F_COUNTS of finger %0d, 512 dumps dropped in each of windows %0d to %0d", lead, x + 2, newest));
+    expect_field(16 * late + F_COUNTS, 16, 16, dropped,
+                 $sformatf("F_COUNTS of finger %0d, 512 dumps dropped in each of windows %0d to %0d", late, x + 2, newest));
+    expect_field(16 * lead + F_COUNTS, 0, 16, 0, $sformatf("F_COUNTS of finger %0d, skipped passes", lead));
+    expect_field(16 * late + F_COUNTS, 0, 16, 0, $sformatf("F_COUNTS of finger %0d, skipped passes", late));
+  endtask
+
+  // The late part runs a lap of the window index beyond its stall
+  function automatic real stalls_watchdog();
+    string part;
+    if ($value$plusargs("part=%s", part) && part == "late") return real'(stall_windows(257)) + 320.0;
+    return 2.0 * stall_windows() + 60.0;
+  endfunction
+
+  // +part=running, off or restart runs one part alone. The late part runs
+  // only by name, because it takes several million cycles. Idle inputs stay
   // unchanged in this run, which almost halves its time.
   task automatic test_stalls();
     string part;
@@ -2494,6 +2649,7 @@ module rake_carrier_tb;
       stall_restart(0, 0, 14873, 229, 64);
       stall_restart(3, 5, 14880, 170, 45);
     end
+    if (part == "late") stall_late_finger(stall_windows(257));
   endtask
 
   // ==========================================================================
@@ -2571,7 +2727,7 @@ module rake_carrier_tb;
       release_run();
     end else begin
       case (test_name)
-        "stalls":     watchdog_windows = 2.0 * stall_windows() + 60.0;
+        "stalls":     watchdog_windows = stalls_watchdog();
         "boundaries": watchdog_windows = 60.0;
         "resets":     watchdog_windows = 16.0;
         default:      watchdog_windows = 8.0;
