@@ -301,8 +301,10 @@ start with d = 1 opens w + 1 beside w, however long w has been held and
 whether or not the fingers were idle meanwhile. A start with d of 2 or
 more, while w is still open or being read out, is discarded whole: none
 of its dumps are added and the carrier's overrun count rises by one for
-each window so discarded, however long sym_ready stays low. A start with
-d of 0 or less is ignored.
+each window so discarded, however long sym_ready stays low. A later
+finger's start of a window already discarded adds nothing, whether that
+window still waits to take the place of an open one or has taken it, and
+however d is judged. A start with d of 0 or less is ignored.
 
 With no window held, a start opens a new window and sets the window index
 from its own. It is ignored only where some finger has been busy since
@@ -605,6 +607,12 @@ f38bda2           rake_combiner, rake_carrier: symbol word of 58      Failing te
                                                                       a gap of its readout was counted twice
                                                                       (section 6.3, interface specification
                                                                       section 4.1)
+e51939d           rake_combiner: a start judged at the age limit or   Failing test: after an output stall of 257
+                  after a restart of the chip count adds nothing      windows a later finger's start of the
+                  where it is at or before the newest discarded       discarded window placed beside the held one
+                  window, whether that window waits for its place or  counted a second overrun, and the window 256
+                  has taken it                                        after it was dropped whole with sym_ready
+                                                                      high (section 4.2)
 ================  ==================================================  ============================================
 
 Release 1.0 (commit 3f2da3d) carries the frozen RTL unchanged. Its
