@@ -1,18 +1,18 @@
 name,figure,value
 rake_carrier,bench_fingers_per_carrier,5
 rake_carrier,bench_products_per_cycle,20
-rake_carrier,cell_area_um2,1.10322e+06
+rake_carrier,cell_area_um2,1.09836e+06
 rake_carrier,core_area_um2,2.13793e+06
 rake_carrier,die_area_um2,2.34853e+06
 rake_carrier,excepted_endpoints,0
 rake_carrier,exceptions,5
-rake_carrier,hold_slack_ns,0.074202
+rake_carrier,hold_slack_ns,0.028865
 rake_carrier,period_ns,6.3578
-rake_carrier,power_mw,72.3229
+rake_carrier,power_mw,71.8072
 rake_carrier,setup_slack_ns,0
-rake_carrier,synth_cells,57618
+rake_carrier,synth_cells,57176
 rake_carrier,timed_endpoints,43108
-rake_carrier,wire_length_um,3.97617e+06
+rake_carrier,wire_length_um,3.87159e+06
 rake_top,bench_fingers_per_carrier,5
 rake_top,bench_products_per_cycle,80
 rake_top,cell_area_um2,451604
