@@ -151,10 +151,10 @@ and then sets the core height H from the cell area A as
 rounded to whole rows. The east side needs 136.97 + 560.91 um of stacks
 and at least 60 um of logic between them, so H must be at least 758 um.
 The partition's die is also bound by the goal of at most 2.350 mm2,
-which 414 rows would miss. The netlist of run 28 has A = 1.009 mm2, which
-gives 416.2 rows and a die of 2.366 mm2, so ``CORE_HEIGHT`` holds the core
+which 414 rows would miss. The netlist of run 30 has A = 1.002 mm2, which
+gives 414.3 rows and a die of 2.354 mm2, so ``CORE_HEIGHT`` holds the core
 at 413 rows, H = 1561.14 um, and a footprint of 1497.12 x 1568.70 um
-(2.349 mm2), with the rows 62.7% full. Of the footprint, 1.609 mm2 are rows, 0.665 mm2 SRAM,
+(2.349 mm2), with the rows 62.3% full. Of the footprint, 1.609 mm2 are rows, 0.665 mm2 SRAM,
 0.056 mm2 halos and the gap between the chip-queue SRAMs, and 0.018 mm2
 the die margins. The cells that placement, the clock tree and repair add
 are not counted.
@@ -544,7 +544,11 @@ few late registers pull the mean below the centre, and in run 28's first
 top layout that gave ``u_carrier2`` a second cell, left its flip-flops'
 mean 0.137 ns after that of the latest other copy and took the flat
 clk_core skew to 0.707 ns at the slow corner. With the centre one cell of about 0.26 ns
-does it at every partition, and the skew is 0.558 ns. The report
+did it at every partition in runs 28 and 29, and the skew was 0.558 ns.
+Run 30's partition has its registers 1.446 to 1.678 ns behind the pin
+(centre 1.562 ns), while the setting keeps run 28's centre. Its top tree
+reached every partition pin 0.08 to 0.13 ns after the target, so no cell
+was added, and the flat skew is 0.316 ns. The report
 ``reports/partition_clock_delay.txt`` gives each pin's arrival, the
 delay added and the remaining miss. clk_smp and clk_host have trees of
 their own in the spine. The top has no scheduled pins.

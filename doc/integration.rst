@@ -14,15 +14,15 @@ The front end of the receiver fills the notch, a strip along the south
 edge under the west part of the top-level spine. The block is handed over
 as the views of section 10.
 
-Every figure below comes from run 29 unless the figure names another run.
-In run 29 both levels were laid out from commit 2d7ef4e. The outline,
+Every figure below comes from run 30 unless the figure names another run.
+In run 30 both levels were laid out from commit e51939d. The outline,
 pins, supply straps and rows are read from the top's finished DEF, the
 clock, scan and view figures from the project's own checks on the
 finished layouts and from the hand-off views that ``make handoff`` built
 on them, and the partition's power and IR figures from its sign-off,
 which passes (SIGNOFF PASS). The mean clock arrival at the port registers
 and the power and IR drop of the top's own cells come from the top's
-sign-off of run 29 (SIGNOFF OPEN), which leaves only the die-area goal
+sign-off of run 30 (SIGNOFF OPEN), which leaves only the die-area goal
 open. The top level is not signed off. Its sign-off state is given in the
 README, and its open items are listed in section 11.
 
@@ -37,7 +37,7 @@ the foot at the east end closes the L beside it. The figures of the
 outline are listed in the following table.
 
 ==================================  ======================================
-Figure                              Value (run 29)
+Figure                              Value (run 30)
 ==================================  ======================================
 Bounding box                        6088.32 x 2275.56 um (13.854 mm2)
 L (die area)                        11.097 mm2
@@ -84,7 +84,7 @@ Every signal pin is a rectangle of 0.20 x 0.72 um on Metal2 or Metal4
 vertical edge), with its outer side on the die edge. Pins on the notch's
 north edge stand 0.30 um inside the die from that edge, because the router
 takes the notch as an obstruction. The pins are placed by interface as
-listed in the following table (pin centres in run 29's finished DEF).
+listed in the following table (pin centres in run 30's finished DEF).
 
 ================================  ============================  =====================  ==========================
 Ports                             Edge                          Position (um)          Layers
@@ -126,7 +126,7 @@ Level             Signal layers             Grid                 Supply pins
 ================  ========================  ===================  =================
 
 Nothing of the block lies in the notch on any layer. The finished DEF of
-run 29 has no cell, row, signal wire or supply shape inside it, and the
+run 30 has no cell, row, signal wire or supply shape inside it, and the
 floorplan check finds no cell, macro or row there (item
 outline.notch_empty). The core is the L inset by 5.04 um, and the router
 takes the notch as an obstruction. The notch is left wholly to the front
@@ -146,7 +146,7 @@ between the partitions hold no cells.
 VDD and VSS are pins of horizontal TopMetal2 straps, 4.0 um wide on a
 40 um pitch, the two nets alternating every 20 um. Above the notch the
 straps run the whole width of the die, and beside it they cover the foot
-alone. The straps of run 29 are listed in the following table.
+alone. The straps of run 30 are listed in the following table.
 
 ======  =========================  ==================  ======================
 Net     Strap centres, y (um)      Straps              Extent in x (um)
@@ -175,24 +175,24 @@ straps and do not include the chip's grid. The top is fed over its
 TopMetal2 straps (section 4.1), and the partition over its 30 VDD and 31
 VSS pin shapes on TopMetal1. The drops and the share of the 3% that is
 left are listed in the following table. The partition's drops come from
-the IR logs of its sign-off in run 29, and the top's from those of the
+the IR logs of its sign-off in run 30, and the top's from those of the
 top's sign-off in the same run.
 
 ==================================  ======================  ======================
 Figure                              VDD                     VSS
 ==================================  ======================  ======================
 Limit, partition / top              1.5% / 1.5% (18 mV)     1.5% / 1.5% (18 mV)
-Measured, partition (run 29)        1.062 mV (0.0885%)      1.098 mV (0.0915%)
-Measured, top (run 29)              1.870 mV (0.156%)       1.853 mV (0.154%)
-Sum of both levels                  0.25%                   0.24%
-Left of the 3%                      2.75%                   2.76%
+Measured, partition (run 30)        0.925 mV (0.0771%)      0.803 mV (0.0669%)
+Measured, top (run 30)              1.980 mV (0.165%)       1.880 mV (0.156%)
+Sum of both levels                  0.25%                   0.23%
+Left of the 3%                      2.75%                   2.77%
 ==================================  ======================  ======================
 
 The sum adds the two rows above as the IR logs print their percentages,
-to two decimals (0.09% and 0.16% on VDD, 0.09% and 0.15% on VSS), as
-``make ir-sum`` does. Its script, run on the sign-off folders of run 29,
-gives 0.250% on VDD and 0.240% on VSS. The drops in mV add to 0.244% on
-VDD and 0.246% on VSS.
+to two decimals (0.08% and 0.17% on VDD, 0.07% and 0.16% on VSS), as
+``make ir-sum`` does. Its script, run on the sign-off folders of run 30,
+gives 0.250% on VDD and 0.230% on VSS. The drops in mV add to 0.242% on
+VDD and 0.224% on VSS.
 
 The 3% is allotted to the block's two levels, and no part of it is set
 aside for the chip. A chip that counts the block under the same 3% can
@@ -208,12 +208,13 @@ func and are timed as asynchronous to each other. clk_smp runs at exactly a
 quarter of clk_core's frequency, from the same reference, and its phase is
 free. clk_scan replaces all three in mode shift through the test clock
 multiplexers. Each functional clock has its own tree in the block, and the
-partitions' trees are balanced into the top's clk_core tree. Each
-partition's clock pin is fed through one ``sg13g2_dlygate4sd1_1`` (0.261
-to 0.262 ns), which at the clock tree stage brought the centre of each
-partition's register arrivals to within 0.102 ns of the mean of the top's
-own clk_core registers, 4.070 ns at the slow corner (partition clock delay
-report of run 29). The clocks are listed in the following table.
+partitions' trees are balanced into the top's clk_core tree. In run 30
+the top's tree reaches the partitions' clock pins at 2.096 to 2.140 ns at
+the slow corner with no delay cell ahead of them (partition clock delay
+report). The partition's registers arrive 1.446 to 1.678 ns behind its
+pin (its own clock check), so the centre of each copy's arrivals lies
+within 0.031 ns of the mean of the top's own clk_core registers, 3.689
+ns. The clocks are listed in the following table.
 
 ==========  ===========  ======  =================  ====================
 Clock       Period (ns)  Mode    Setup uncertainty  Hold uncertainty
@@ -230,33 +231,35 @@ registers on the other side of each interface at that same instant. The
 chip's clock must therefore reach each clock pin earlier than its own
 facing registers by the mean arrival in the following table, which also
 gives the spread of the port registers around it. These figures come from
-the sign-off clock check of the top in run 29.
+the sign-off clock check of the top in run 30.
 
 ==========  =====================================  =====================================
 Clock       Mean arrival at port registers (ns)    Spread of port registers (ns)
             slow / typical / fast                  slow / typical / fast
 ==========  =====================================  =====================================
-clk_core    3.843 / 2.439 / 1.648                  0.100 / 0.051 / 0.024
-clk_smp     1.269 / 0.806 / 0.546                  0.016 / 0.012 / 0.013
-clk_host    1.988 / 1.254 / 0.843                  0.019 / 0.009 / 0.011
-clk_scan    3.924 / 2.429 / 1.598                  0.106 / 0.058 / 0.032
+clk_core    3.506 / 2.276 / 1.576                  0.094 / 0.050 / 0.027
+clk_smp     1.358 / 0.864 / 0.589                  0.062 / 0.039 / 0.026
+clk_host    1.823 / 1.136 / 0.749                  0.030 / 0.019 / 0.014
+clk_scan    3.657 / 2.298 / 1.540                  0.103 / 0.076 / 0.071
 ==========  =====================================  =====================================
 
 The insertion delay and skew of every register of each clock, counted
 flat over both levels, are listed in the following table (the project's
-clock check in run 29, mode func for the functional clocks and mode shift
-for clk_scan). The latest arrival of clk_core and clk_scan lies at the
-clock pin of a flip-flop of ``u_carrier1``
-(``g_finger[1].u_finger.wr_data[26]``).
+clock check in run 30, mode func for the functional clocks and mode shift
+for clk_scan). At the slow corner the latest arrival of clk_core and
+clk_scan lies at the gate of a mask-table latch of ``u_carrier2``
+(``u_mask_table.g_row[29].u_latch.q[11]``), and at the fast corner at a
+flip-flop of the long-code stage of carrier 2
+(``g_longcode[2].u_longcode.chip[6]``).
 
 ==========  ============================  ============================
 Clock       Latest arrival (ns)           Skew (ns)
             slow / fast                   slow / fast
 ==========  ============================  ============================
-clk_core    4.431 / 1.898                 0.557 / 0.251
-clk_smp     1.361 / 0.577                 0.063 / 0.023
-clk_host    2.121 / 0.883                 0.051 / 0.019
-clk_scan    4.494 / 1.850                 0.557 / 0.251
+clk_core    3.877 / 1.667                 0.316 / 0.135
+clk_smp     1.506 / 0.639                 0.100 / 0.038
+clk_host    2.067 / 0.832                 0.081 / 0.037
+clk_scan    4.003 / 1.641                 0.316 / 0.135
 ==========  ============================  ============================
 
 The arrival inside the block falls from the slow to the fast corner by a
@@ -266,21 +269,20 @@ budgets. The specification limits the insertion delay to 5.1 ns from the
 clock pin and the skew to 0.6 ns per clock. The chip's own insertion ahead
 of the pin is not part of that limit. Every clock meets both at both
 corners. The skew of clk_core and clk_scan at the slow corner comes
-nearest to its limit, since the mean arrival of each copy's flip-flops
-ranges from 3.748 ns (``u_carrier3``) to 3.925 ns (``u_carrier1``) in
-func.
+nearest to its limit. The mean arrival of each copy's flip-flops ranges
+from 3.458 ns (``u_carrier0``) to 3.541 ns (``u_carrier2``) in func.
 
 Eleven SRAM clock pins in each partition are scheduled early against the
 partition's own flip-flops, which the chip does not see at the block's
 pins. Each of them lies within 0.25 ns of its group's intent at both
 corners, as the following table shows (clock check of the partition in
-run 29). The top's clock check finds the same offsets in every copy.
+run 30). The top's clock check finds the same offsets in every copy.
 
 ===========  =========  ==================  ==================  ============
 Group        Intent     Offsets, slow (ns)  Offsets, fast (ns)  Worst miss
 ===========  =========  ==================  ==================  ============
-chip_queue   0.29 ns    0.311 to 0.389      0.117 to 0.157      0.173 ns
-deskew       0.26 ns    0.273 to 0.387      0.120 to 0.165      0.140 ns
+chip_queue   0.29 ns    0.377 to 0.448      0.152 to 0.185      0.158 ns
+deskew       0.26 ns    0.275 to 0.403      0.129 to 0.162      0.143 ns
 ===========  =========  ==================  ==================  ============
 
 6. Port budgets
@@ -290,7 +292,7 @@ Every input is timed as driven by a ``sg13g2_buf_4``, and every output
 drives 20 fF. The budgets are the delays outside the block, counted from
 the mean arrival of the port's clock at its port registers (section 5),
 with 5% on-chip variation inside the block. They are set in the
-constraints of both modes, and the hand-off constraints of run 29 carry
+constraints of both modes, and the hand-off constraints of run 30 carry
 them as listed in the following table by mode.
 
 =================================================  =====  ========  ====================  ==================
@@ -381,7 +383,7 @@ No segment ends on a synchronizer's first stage. The SRAMs' BIST inputs
 are tied inactive, and the slot and mask tables, which are latch arrays,
 are on no chain. The lengths of the chains are listed in the following
 table (chain report of the scan stage and the scan shift check on the
-finished netlists of run 29, which shifted every chain in full).
+finished netlists of run 30, which shifted every chain in full).
 
 =====  ===========  ============  ==========  ============
 Chain  Top's own    Partitions    Lockup      Length
@@ -400,16 +402,15 @@ Chain  Top's own    Partitions    Lockup      Length
 A full load therefore takes 4059 clk_scan cycles. In shift, clk_scan is
 delayed ahead of the sample and host clock multiplexers by chains of
 ``sg13g2_dlygate4sd1_1`` cells, so that those trees' registers arrive
-with the top's clk_core registers, whose tree takes 3.262 ns from its
-multiplexer input. The clock tree stage of run 29 placed nine cells
-ahead of the sample mux (1.947 ns) and nine ahead of the host mux
-(1.939 ns), which left the sample tree 0.076 ns early and the host tree
-0.060 ns late (clock balance report). The ECO balances the trees again on
-the extracted wires before hold is repaired. In run 29 it found the
-sample tree 0.244 ns and the host tree 0.086 ns early and added one cell
-ahead of the sample mux and none ahead of the host mux, so the finished
-layout has ten cells ahead of the sample mux and nine ahead of the host
-mux.
+with the top's clk_core registers, whose tree takes 2.915 ns from its
+multiplexer input. The clock tree stage of run 30 placed seven cells
+ahead of the sample mux (1.542 ns) and eight ahead of the host mux
+(1.740 ns), which left the sample tree 0.050 ns and the host tree 0.034
+ns early (clock balance report). The ECO balances the trees again on
+the extracted wires before hold is repaired. In run 30 it found the
+sample tree 0.267 ns and the host tree 0.139 ns early and added one cell
+ahead of each mux, so the finished layout has eight cells ahead of the
+sample mux and nine ahead of the host mux.
 
 9. Power
 ========
@@ -424,20 +425,20 @@ all 512 slots at length 128 and every other one descrambled, over
 361.8 us. The activity comes from a simulation without cell delays, so
 glitch power is left out. The top counts each partition with the figure
 of the partition's own run. The figures are listed in the following
-table, from the sign-off of both levels in run 29.
+table, from the sign-off of both levels in run 30.
 
 ====================================  ===========  ==============================
 Part                                  Power (mW)   Note
 ====================================  ===========  ==============================
-Each partition                        72.3         Clock 18.0, registers 37.6,
+Each partition                        71.8         Clock 17.5, registers 37.6,
                                                    logic 5.0, SRAMs 11.7
-Four partitions                       289.3
-Top level's own cells                 34.6         Clock 12.9, registers 20.4,
+Four partitions                       287.2
+Top level's own cells                 35.5         Clock 13.8, registers 20.4,
                                                    logic 1.3
-Block                                 323.9        270 mA at 1.20 V
+Block                                 322.7        269 mA at 1.20 V
 ====================================  ===========  ==============================
 
-Leakage is 0.016 mW in each partition and 0.006 mW in the top's own
+Leakage is 0.015 mW in each partition and 0.006 mW in the top's own
 cells. No figure was taken at the slow or fast corner or with another
 workload.
 
@@ -458,14 +459,14 @@ reads, and the top's GDS, and ``make handoff`` the rest.
 
 The stitched SPEF holds the whole flat top at one corner. It is written by
 scripts/stitch_spef.py from the top's SPEF and the partition's SPEF, with
-every partition net under the path of each instance. Each of the 786 nets
-that cross a partition's edge in run 29 (on 788 partition pins, 197 on
-each copy, where two nets reach two pins each) becomes one net in which
+every partition net under the path of each instance. Each of the 788 nets
+that cross a partition's edge in run 30 (on 788 partition pins, 197 on
+each copy) becomes one net in which
 the top's part and the partition's part meet at the partition pin. Read as
 two files, one after the other, such a net would lose the partition's
 coupling capacitors on its port node. Each coupling capacitor that hangs
-on a cell pin of a boundary net inside a partition (52 at each corner in
-run 29, 13 in each instance) is written as a capacitor to ground on that
+on a cell pin of a boundary net inside a partition (96 at each corner in
+run 30, 24 in each instance) is written as a capacitor to ground on that
 pin, since OpenSTA drops a coupling capacitor whose other node lies in
 another net's part. After each read, every flat session checks that each
 boundary net's wire capacitance equals the sum of its two parts as the
@@ -494,28 +495,28 @@ Constraints                         rake_top.func.sdc, rake_top.shift.sdc, with
 10.1 Timing views against flat timing
 -------------------------------------
 
-The views of run 29's layout were built by ``make handoff`` and checked
+The views of run 30's layout were built by ``make handoff`` and checked
 by ``make check-views``. The view check gives the figures of the
 following table, in ns.
 
 ============  ======  ====  ======  ==================================  =======
 Level         Corner  Arcs  Worst   Worst arc                           Outside
 ============  ======  ====  ======  ==================================  =======
-rake_carrier  slow    774   0.0032  sym_data[14] output early rise      0
-rake_carrier  typ     774   0.0015  sym_data[4] output early rise       0
-rake_carrier  fast    774   0.0012  sym_data[2] output early rise       0
-rake_top      slow    592   0.0060  scan_out[7] output late rise        0
-rake_top      typ     592   0.0042  scan_out[0] output late rise        0
-rake_top      fast    592   0.0019  host_in_ready output late fall      0
+rake_carrier  slow    774   0.0032  scan_out[7] output early rise       0
+rake_carrier  typ     774   0.0017  scan_in[7] setup fall               0
+rake_carrier  fast    774   0.0012  scan_out[7] output late fall        0
+rake_top      slow    592   0.0067  host_out_data[22] output late fall  0
+rake_top      typ     592   0.0038  scan_out[1] output late rise        0
+rake_top      fast    592   0.0028  host_out_data[18] output late rise  0
 ============  ======  ====  ======  ==================================  =======
 
 The partition has 20 arcs more than in run 27, those of the five new bits
 of its symbol word. Every arc of both levels lies within 10 ps. The top's
 slow view, which missed the check in run 27 with the late falls of
 scan_out[3] and scan_out[2] at 11.3 and 11.2 ps, has its worst arc at
-6.0 ps, where the view is the pessimistic one (9.0582 against 9.0522 ns
-on scan_out[7]). The symbol interface's arcs lie within 4.3 ps
-(sym_data[38] late rise). No constraint was added to bring the views
+6.7 ps, where the view is the pessimistic one (4.2341 against 4.2275 ns
+on the late fall of host_out_data[22]). The symbol interface's arcs lie
+within 4.5 ps (sym_data[20] early fall). No constraint was added to bring the views
 nearer flat timing, since that would make the timing that signs off less
 pessimistic to suit a view.
 
@@ -526,20 +527,20 @@ does not. The layout drives the three select pins from test_mode through
 a buffer chain of their own (floorplan document, section 5.3), and flat
 timing holds each select pin's slew to at most the least slew of the
 same mux's clock inputs, in both modes at both corners. The slews of run
-28 are listed in the following table (flat timing reports of the top),
+30 are listed in the following table (flat timing reports of the top),
 in ns.
 
 ==========================  ===============  ===================  ===================
 Mux                         Select           Least clock input,   Least clock input,
                             slow / fast      func, slow / fast    shift, slow / fast
 ==========================  ===============  ===================  ===================
-u_host_clock_mux.u_mux      0.0272 / 0.0117  0.0341 / 0.0140      0.0506 / 0.0211
-u_sample_clock_mux.u_mux    0.0269 / 0.0116  0.0272 / 0.0117      0.0489 / 0.0205
-u_core_clock_mux.u_mux      0.0267 / 0.0115  0.0767 / 0.0394      0.3149 / 0.1118
+u_host_clock_mux.u_mux      0.0266 / 0.0115  0.0336 / 0.0139      0.0405 / 0.0178
+u_sample_clock_mux.u_mux    0.0270 / 0.0116  0.0274 / 0.0118      0.0426 / 0.0184
+u_core_clock_mux.u_mux      0.0272 / 0.0117  0.1054 / 0.0556      0.3280 / 0.1162
 ==========================  ===============  ===================  ===================
 
 Every select pin passes. The least margin is that of the sample mux in
-func, whose select is 0.3 ps faster than its clock inputs at the slow
+func, whose select is 0.4 ps faster than its clock inputs at the slow
 corner and 0.1 ps faster at the fast corner.
 
 OpenSTA's own write_timing_model was tried on the flat design (``make
@@ -552,7 +553,7 @@ period, so it has not replaced the layout tool's views.
 
 The items that signoff/pending lists as open and that bear on placing the
 block are given in plain words in the following table, with the figures
-of run 29.
+of run 30.
 
 =========================================  ====================================================
 Item                                       Limit
@@ -561,22 +562,28 @@ Outline (pending)                          The L takes 11.10 mm2 (bounding box 1
                                            against the 7.0 mm2 of the specification. A
                                            partition takes 2.349 mm2 with five fingers,
                                            the fewest the specification accepts, with its
-                                           core held at 413 rows that are 62.7% full
+                                           core held at 413 rows that are 62.3% full
                                            (floorplan document, section 2.3), so the four
                                            partitions alone take 9.39 mm2.
 Bounding box (pending)                     13.85 mm2 against the 8.75 mm2 box of a 7 mm2 L
                                            whose notch is a fifth of it. It follows the
                                            outline, and the top's sign-off lists its
                                            die-area goal as open.
+Restart of the chip count under a held     A sample flush while sym_ready holds a window and
+window (open fault)                        the fingers keep running makes the carrier discard
+                                           and count every later window. In a scratch copy
+                                           of the partition testbench no window was read out
+                                           for the 40 windows run after the release
+                                           (verification plan, section 5).
 =========================================  ====================================================
 
 The top's slow timing view, two of whose arcs lay 11.3 and 11.2 ps from
 flat timing in run 27 against the 10 ps of the view check, passes in
-runs 28 and 29 (section 10.1) and has left the list. Every other check of
-the top's sign-off passes in run 29, the electrical check with its worst
-load at 289.5 fF against 300 fF at the slow corner. The shape of the
+runs 28 to 30 (section 10.1) and has left the list. Every other check of
+the top's sign-off passes in run 30, the electrical check with its worst
+load at 288.2 fF against 300 fF at the slow corner. The shape of the
 notch, which the front end must take, is given in section 1.
 
-The block is laid out to GDS at both levels in run 29. The partition's
+The block is laid out to GDS at both levels in run 30. The partition's
 sign-off of that run passes (SIGNOFF PASS), with DRC and LVS clean. The
 top's sign-off state, with its DRC and LVS, is given in the README.

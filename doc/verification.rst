@@ -471,7 +471,7 @@ specification 1 and 4.2). It runs as
 CI, on a bench built as sign-off's bench check builds it. On the RTL of
 commit 51db055 it fails at C_COUNTS five windows after the release, 258
 overruns where 257 are due, and when run on past its first error, window
-X + 258 + N has 512 of 512 symbols missing, C_COUNTS reads 258 overruns
+X + 257 + N has 512 of 512 symbols missing, C_COUNTS reads 258 overruns
 and 259 windows drained where 257 and 260 are due, and each finger's
 F_COUNTS reads 1,024 dropped dumps where 512 are due. It passes on the
 combiner of commit e51939d.
@@ -1104,12 +1104,12 @@ The bench does not cover the following, for the reason given.
   a 130-window stall), where windows 131 and 132 were lost on the RTL of
   commit 5c2e4b4, and a scratch copy of the testbench passed it on the
   RTL of commit 5c11e40. No run of the project reaches it, and sign-off's
-  coverage of run 28 lists its branch (``rake_combiner.sv`` line 958) as
+  coverage of run 30 lists its branch (``rake_combiner.sv`` line 972) as
   not covered. The part has one finger and the five fingers built, and no
   run has several fingers go idle together through a long stall.
 * A late start of a window already retired while no window is held, which
-  the combiner ignores (specification 4.2). Sign-off's coverage of run 28
-  lists the branch (``rake_combiner.sv`` line 928) as not covered.
+  the combiner ignores (specification 4.2). Sign-off's coverage of run 30
+  lists the branch (``rake_combiner.sv`` line 941) as not covered.
 * Sparse slot tables (four slots or fewer) through a stall of 256 windows
   or more, where the partition's port and the long-code stage hold
   several whole windows, each with its own first word and age. No run has
@@ -1337,6 +1337,14 @@ check, and the ten runs that passed took 10.3 s (``rtl_simulation_s``).
 7. Mutants
 ==========
 
+In run 30, on the RTL of commit e51939d, the partition's mutant check
+caught 27 of 30 over all modules (1 more proved equivalent, 1 set aside)
+and 18 of 20 in control logic. Its survivors 11, 20, 22, 92 and 101 lie
+at the sites of run 26's survivors with the same numbers, with the
+reasons given below and in the table (where 20 and 22 stand as 21 and
+24). Run 28's survivors 19, 21 and 31 are not in this draw, and no test
+was added for their sites, which the paragraph on run 28 describes.
+
 In run 28, on the RTL of commit a9947df, the partition's mutant check
 caught 26 of 30 over all modules, the bar, and 18 of 20 in control
 logic. The draw follows the RTL, so the numbers differ from run 27's.
@@ -1482,7 +1490,12 @@ and 0834d18), the top's mutant check caught 28 of 30 over all modules and
 SRAM of carrier 3 at 1, which run 26 set aside by the rule for a RAM's
 idle pins. Survivors 29, 90, 95, 98 and 100 are at the sites of run 27's
 survivors with the same numbers. Run 27's survivor 4 lay in the
-long-code stage's lap marks, which are gone.
+long-code stage's lap marks, which are gone. In run 30, on the RTL of
+commit e51939d, the top's mutant check caught 29 of 30 over all modules
+(1 more proved equivalent, 1 set aside) and 16 of 20 in control logic.
+Survivors 29, 90, 95, 98 and 100 are those of run 28 at the same sites,
+and mutant 24, run 28's survivor at the same site, is set aside by the
+rule for a RAM's idle pins, as in run 26.
 
 In run 27, on the RTL of commit ffffce3, the top's mutant check caught
 28 of 30 over all modules (1 more proved equivalent, 1 set aside) and 16
@@ -1552,7 +1565,7 @@ Number  Mutant                                     Reason
 
 The coverage of the RTL, as the sign-off coverage check measures it, is
 listed in the following table. Each level's figures come from its main
-bench alone in run 28. Nothing is excluded. The lists below were taken
+bench alone in run 30. Nothing is excluded. The lists below were taken
 from run 22 and were not derived again.
 
 =============================  ============================  ============================

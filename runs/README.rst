@@ -63,6 +63,8 @@ Run  Level          Stage         Commit      WNS (ns)    TNS (ns)    Hold   Ove
 28   rake_top       sign-off      f083841     +0.07       0.00        +0.14  2         0      451,611 (own)
 29   rake_carrier   sign-off      2d7ef4e     0.00        0.00        +0.07  2,129     0      1,103,219
 29   rake_top       sign-off      2d7ef4e     +0.07       0.00        +0.14  2         0      451,604 (own)
+30   rake_carrier   sign-off      314dd3b     0.00        0.00        +0.03  1,260     0      1,098,358
+30   rake_top       sign-off      c541e7c     +0.04       0.00        +0.14  3         0      453,185 (own)
 ===  =============  ============  ==========  ==========  ==========  =====  ========  =====  ==================
 
 Run 01 synthesized the partition for each FINGERS value. Run 05 showed
@@ -135,7 +137,11 @@ one capacitance item. It makes no release. Run 29 gives the top's ECO a
 margin of 3% on each slew and capacitance limit, lays both levels out
 again at commit 2d7ef4e and signs off the partition (SIGNOFF PASS, with
 run 28's figures) and the top (SIGNOFF OPEN, the die-area goal alone);
-it makes no release. The partition's overflow figure is the tracks over the adjusted capacity
+it makes no release. Run 30 mends the combiner's count of a later
+finger's start of a discard already placed in its slot, lays both levels
+out again from the RTL of commit e51939d and signs off the partition
+(SIGNOFF PASS) and the top (SIGNOFF OPEN, the die-area goal alone); it
+makes no release. The partition's overflow figure is the tracks over the adjusted capacity
 before detailed routing. The file signoff.csv in
 this folder holds the main figures of each level's last full run, as the
 sign-off command's ``--record`` option writes them.
