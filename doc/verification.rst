@@ -457,9 +457,9 @@ length 128 with random flags. sym_ready falls with 20 to 60 words of
 window X left, so that X + 1 closes and is held, and the fingers start
 X + 2 to X + 1 + N in the stall (``+stall=N``, 257 unless given). It
 rises 300 cycles before the late finger starts X + 1 + N, and X must
-leave before that start, so that X's retire places the newest discard,
-which has the index of X + 2, beside X + 1 while X + 1 is 255 windows
-old. The part fails where the set-up does not give that order. X and
+leave before that start, so that at N = 257 X's retire places the
+newest discard, which then has the index of X + 2, beside X + 1 while
+X + 1 is 255 windows old. The part fails where the set-up does not give that order. X and
 X + 1 must come out whole with their held ages, C_COUNTS must show N
 overruns before the release, five windows after it and at the end, every
 window from X + 2 + N to X + 259 + N must come out whole (past the next
