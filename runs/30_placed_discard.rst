@@ -194,6 +194,8 @@ The fault after a restart of the chip count under a held window (section
 1) is open. The outline and the top's die-area goal, the partition's
 global-route overflow before detailed routing (1,260 tracks over the
 adjusted capacity on 656 gcell edges after the routing stage's repairs),
-the top's overflow of 3 tracks on 3 edges, the partition's mutant
+the top's overflow of 3 tracks on 3 edges (2 on 2 in run 29, one track
+over on each of three gcell edges in the spine beside carrier 2's
+long-code region), the partition's mutant
 survivors without a test, and the bench times over the 40 s guidance stay
 open, as listed in the verification plan (section 5) and signoff/pending.
