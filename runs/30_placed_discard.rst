@@ -184,8 +184,10 @@ ps of flat timing: the partition's 774 arcs with the worst at 3.2, 1.7
 and 1.2 ps at slow, typical and fast, and the top's 592 arcs with the
 worst at 6.7, 3.8 and 2.8 ps.
 
-The CI script was run on a clean clone of commit e2b9aad with an empty
-HOME (result below).
+The CI script ran on a clean clone of commit e2b9aad with an empty HOME
+and passed in 24 min 44 s, the late part included. Its synthesis netlist
+of the partition and the finished DEFs of both levels are byte for byte
+those of run 30.
 
 4. Open
 =======
